@@ -1,0 +1,327 @@
+=============================
+Dachstein-ARE interface
+=============================
+
+This is what the tile sees at the ports and registers of ``are_top``. The
+function behind it is in the specification (*Dachstein-ARE specification*).
+
+Ports
+=====
+
+N is 0 or 1. Every output is driven from a register, and every input is
+registered at the pins before it is used, except the clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 937.5 MHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 468.75 MHz, rising with every second ``core_clk`` edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register domain reset, active low
+   * - ``linkN_rx_valid``
+     - in
+     - 1
+     - core
+     - a flit is presented on ``linkN_rx_flit``
+   * - ``linkN_rx_flit``
+     - in
+     - 544
+     - core
+     - ingress flit
+   * - ``linkN_ready``
+     - out
+     - 1
+     - core
+     - the engine is out of reset and enabled; the router presents flits only
+       while it is high
+   * - ``linkN_rx_credit``
+     - out
+     - 1
+     - core
+     - the flit registered in the cycle before was accepted, parked or
+       dropped; returns one ingress credit
+   * - ``linkN_rx_hold``
+     - out
+     - 1
+     - core
+     - the flit registered in the cycle before was held; returns one ingress
+       credit, and the router presents the flit again
+   * - ``linkN_tx_valid``
+     - out
+     - 1
+     - core
+     - a flit is sent on ``linkN_tx_flit``
+   * - ``linkN_tx_flit``
+     - out
+     - 544
+     - core
+     - egress flit
+   * - ``linkN_tx_credit``
+     - in
+     - 1
+     - core
+     - one egress credit returned by the router
+   * - ``barrier_arrive``
+     - in
+     - 1
+     - core
+     - one-cycle pulse: the tile arrives at a barrier
+   * - ``barrier_done``
+     - out
+     - 1
+     - core
+     - one-cycle pulse: the barrier has completed on all tiles
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - reg
+     - AXI4-Lite write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - reg
+     - AXI4-Lite write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - reg
+     - AXI4-Lite write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     -
+     - reg
+     - AXI4-Lite read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - reg
+     - AXI4-Lite read data
+   * - ``irq``
+     - out
+     - 1
+     - reg
+     - interrupt, high while ``ERR_STATUS & IRQ_ENABLE`` is not zero
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable; 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     - test mode; bypasses the reset synchronizers; 0 in function
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - scan chain outputs
+
+Link protocol
+=============
+
+The engine registers ``linkN_rx_valid`` and ``linkN_rx_flit`` in cycle 0 and
+drives exactly one of ``linkN_rx_credit`` and ``linkN_rx_hold`` high for one
+cycle in cycle 1 (the next cycle), for every flit presented while
+``linkN_ready`` was high. A flit presented while ``linkN_ready`` is low gets
+no response and is ignored.
+
+The router's obligations:
+
+- it presents a flit only while ``linkN_ready`` is high and it holds an
+  ingress credit; it starts with 4 ingress credits each time
+  ``linkN_ready`` rises, and regains one with each ``linkN_rx_credit`` or
+  ``linkN_rx_hold``;
+- it presents a held flit again later, behind the other flits that wait for
+  that link, and it may present other flits in between;
+- it grants at least 16 and at most 31 egress credits each time
+  ``linkN_ready`` rises, one ``linkN_tx_credit`` pulse each, and then one
+  pulse for each egress flit whose buffer it frees;
+- when ``linkN_ready`` falls, it drops its credit counts, and when it rises
+  again, it presents again every flit that got no response.
+
+The host's obligations: it loads a line only after it has received that
+line's previous result, and it issues loads and barriers only once every tile
+has applied the same epoch (*Dachstein-ARE specification*, Starting and
+changing epochs).
+
+Registers
+=========
+
+The register port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte
+address and 32-bit data. Reads and writes of an unmapped address, and
+accesses that are not 32-bit aligned, complete with SLVERR (``2``) and change
+nothing; other accesses complete with OKAY. Write strobes are honoured byte
+by byte. Fields not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE (staged)
+   * - 0x004
+     - TILE
+     - RW
+     - 0
+     - bits 5:0 tile index (staged)
+   * - 0x008
+     - EPOCH
+     - RW
+     - 0
+     - bits 1:0 epoch (staged)
+   * - 0x00C
+     - LINES
+     - RW
+     - 0
+     - bits 8:0 active line count, 0 to ``LINES`` (staged; larger values
+       are taken as ``LINES``)
+   * - 0x010
+     - APPLY
+     - WO
+     - 0
+     - writing 1 to bit 0 copies the staged CTRL, TILE, EPOCH and LINES to
+       the core; reads 0
+   * - 0x014
+     - APPLIED
+     - RO
+     - 0
+     - bits 5:0 tile, 9:8 epoch, 24:16 active line count, 31 ENABLE, as the
+       core uses them
+   * - 0x018
+     - STATUS
+     - RO
+     - 0
+     - bit 0 idle (no active line, no early entry, no barrier in flight and
+       no flit in the pipeline), bit 1 barrier in flight, bit 2 link 0
+       ready, bit 3 link 1 ready
+   * - 0x01C
+     - ERR_STATUS
+     - W1C
+     - 0
+     - sticky drop and error flags: bit 0 epoch, 1 destination, 2 kind,
+       3 line, 4 load on a busy line, 5 passed round, 6 duplicate, 7 barrier
+       overrun
+   * - 0x020
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 7:0 enable of each ERR_STATUS flag onto ``irq``
+   * - 0x024
+     - DROP_COUNT
+     - RO
+     - 0
+     - dropped flits, both links, saturating at 0xFFFFFFFF
+   * - 0x028
+     - ACCEPT_COUNT0
+     - RO
+     - 0
+     - flits accepted on link 0 (wraps)
+   * - 0x02C
+     - ACCEPT_COUNT1
+     - RO
+     - 0
+     - flits accepted on link 1 (wraps)
+   * - 0x030
+     - PARK_COUNT
+     - RO
+     - 0
+     - flits parked, both links (wraps)
+   * - 0x034
+     - HOLD_COUNT
+     - RO
+     - 0
+     - flits held, both links (wraps)
+   * - 0x038
+     - RESULT_COUNT
+     - RO
+     - 0
+     - result flits sent (wraps)
+
+CTRL, TILE, EPOCH, LINES and IRQ_ENABLE belong to the register domain and are
+cleared by a register reset. APPLIED, STATUS, ERR_STATUS and the counters
+belong to the core domain and are cleared by a core reset only. The counters
+count accepted flits (loads, partials, barrier and credit flits), not drains.
+
+Outcomes where requests meet
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - both links name one line in one cycle
+     - only the flit whose round is next for the line can be accepted; the
+       other is early and is parked, or held when the park port is taken
+   * - both links need one bank in one cycle
+     - the link that lost the previous conflict is accepted; the other is
+       parked (partial) or held (load)
+   * - both links' sums go to one egress link
+     - both are accepted while two of that link's four egress slots are free;
+       the second waits one cycle in the egress queue
+   * - both links have a flit to park in one cycle
+     - the link that lost the previous conflict parks; the other flit is held
+   * - a drain and an incoming flit on one link
+     - the drain takes the slot when it can go; the incoming flit is then
+       parked, or held
+   * - a park and a drain in one cycle
+     - both happen; a drain never reads the entry being written in that cycle
+   * - two drainable entries of one link
+     - taken in round-robin order of entry index
+   * - an AXI write and read in one cycle
+     - the write is performed first; a read of the same register in the same
+       cycle returns the value from before the write
+   * - AXI write address and write data in different cycles
+     - the slave waits for both; ``axi_awready`` and ``axi_wready`` rise
+       together when both are valid
+   * - ERR_STATUS write-one-to-clear in the cycle that the core sets the flag
+     - the flag stays set
+   * - ``barrier_arrive`` while a barrier is in flight
+     - ignored; ERR_STATUS bit 7
+   * - a flit in the first cycle after a core reset ends
+     - ``linkN_ready`` is low until a configuration with ENABLE is applied,
+       so no flit is presented; a flit presented in the first cycle after
+       ready rises is decided as usual
+   * - an AXI access in the first cycle after a register reset ends
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
+       reset and rise on the first ``reg_clk`` edge after it ends; an access
+       presented then completes normally
+   * - a write to APPLY while the core is in reset
+     - lost; the core comes out of reset with nothing applied
+   * - the register domain in reset
+     - the core ignores APPLY and ERR_STATUS writes; it keeps its applied
+       configuration

@@ -1,0 +1,568 @@
+=================================
+Dachstein-ARE specification
+=================================
+
+Dachstein-ARE is the allreduce and barrier engine of one tile of a 64-tile
+training die. The tiles form an 8 x 8 mesh and the tile index has six bits:
+bits 2:0 select the column (X) and bits 5:3 the row (Y). An allreduce sums one
+FP32 gradient chunk of 16 lanes, a *line*, over all 64 tiles by recursive
+doubling. In round k (0 to 5) a tile sends its running partial of the line to
+its partner k, the tile whose index differs in bit k, and adds the partial
+that it receives from that partner. Rounds 0 to 2 use link 0 (X) and rounds 3
+to 5 use link 1 (Y). IEEE addition is commutative, so both tiles of a pair
+compute the same bits, and after round 5 every tile holds the same sum.
+Addition is not associative, so sums are taken in round order: a partial that
+arrives early waits until its line has reached its round. A barrier is the
+same six-round exchange with header-only flits.
+
+The engine runs at 937.5 MHz in ASAP7 (1.0667 ns) and takes one flit per link
+per cycle. It is hardened as a top (``are_top``) with one sequencer partition
+(``u_sequencer``) and four slice partitions (``u_slice0`` to ``u_slice3``), and
+released as revisions A0 and B0 from one netlist.
+
+The ports, registers and the outcome of every collision are given in the
+interface description (*Dachstein-ARE interface*). This document gives the
+function, the pipeline and the physical plan.
+
+Arithmetic
+==========
+
+Every sum is an IEEE 754 binary32 addition with round to nearest, ties to
+even, with subnormal inputs and outputs kept (no flush to zero). The sum of
+exact zeros of opposite sign is +0. A sum that is a NaN (from a NaN operand or
+from the sum of opposite infinities) is always the canonical quiet NaN
+``0x7FC00000``, so the operand order of a pair cannot change the bits.
+Overflow gives an infinity of the sign of the exact result.
+
+A load passes through the adder with the operand -0, so the round-0 partial
+equals the loaded lanes bit for bit, except that a NaN lane leaves as the
+canonical quiet NaN.
+
+Let ``P(t, 0)`` be the loaded line of tile t. For k = 0 to 5,
+``P(t, k+1) = P(t, k) + P(t ^ 2^k, k)`` lane by lane. Tile t sends
+``P(t, k)`` to partner k as the round-k partial, and its result flit carries
+``P(t, 6)``, which is equal on all 64 tiles.
+
+Flit format
+===========
+
+A flit has 544 bits: the header in bits 31:0 and lane i (0 to 15) in bits
+32i+63:32i+32.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - kind
+     - 1 load, 2 partial, 3 result, 4 barrier, 5 credit; 0, 6 and 7 are not used
+   * - 5:3
+     - round
+     - round 0 to 5 of a partial or barrier flit; the partner index of a credit flit
+   * - 6
+     - seq
+     - sequence bit of the line (partial, result) or of the barrier
+   * - 14:7
+     - line
+     - line index (load, partial, result); 0 in barrier and credit flits
+   * - 20:15
+     - src
+     - source tile
+   * - 26:21
+     - dst
+     - destination tile
+   * - 28:27
+     - epoch
+     - epoch of the sender's configuration
+   * - 31:29
+     - credits
+     - end-to-end credits returned to the destination (0 to 7)
+
+A load comes from the tile's host and a result goes to it: both have src and
+dst equal to the tile index, and the engine ignores the round, seq and credits
+fields of a load. Barrier and credit flits carry lanes of zero.
+
+Lines and sequences
+===================
+
+The engine keeps ``LINES`` lines (the sizing parameter, 128 to 256). Software
+sets the active line count; a line at or above it is not used. Each line has
+these flags:
+
+.. list-table:: Flags of one line
+   :header-rows: 1
+
+   * - flag
+     - bits
+     - meaning
+   * - active
+     - 1
+     - a load has been taken and the result has not yet left
+   * - round
+     - 3
+     - the round whose partial the line awaits (valid while active)
+   * - seq
+     - 1
+     - the sequence bit of the current allreduce; it toggles when the result is sent
+   * - load link
+     - 1
+     - the link that the load used; the result leaves on it
+   * - parked, current
+     - 6
+     - rounds of the current sequence that hold an early-arrival entry
+   * - parked, next
+     - 6
+     - rounds of the next sequence that hold an early-arrival entry
+
+After a core reset every line is idle with seq 0 and nothing parked. The host
+loads a line only after it has received the line's previous result, so a
+load always finds its line idle. The load carries no sequence bit: it starts
+the sequence that the line's seq flag names.
+
+A partner can be at most one allreduce ahead of a line, because it cannot
+finish an allreduce without this tile's partial. One sequence bit therefore
+tells the current allreduce (seq equal to the line's) from the next one (seq
+different). When the result of a line is sent, its seq toggles and its next
+parked rounds become its current parked rounds.
+
+Flow control
+============
+
+Link credits
+------------
+
+Each link carries one flit per cycle in each direction. The engine grants 4
+ingress credits per link. The router spends one credit for every presentation
+of a flit, a repeated one included, and the engine returns it with the
+response to that presentation: ``linkN_rx_credit`` when the flit was
+accepted, parked or dropped, and ``linkN_rx_hold`` when it was held. Every
+presentation gets exactly one response, in the cycle after the flit is
+registered at the pins, so 4 credits cover the router's loop and a link is
+never stopped by a hold.
+
+On egress the router grants at least 16 credits per link, one
+``linkN_tx_credit`` pulse each, and returns one per flit as its buffer frees.
+The engine takes an egress credit when it decides a flit that will leave on
+that link, so the credit loop runs from the decision (cycle 1) to the pins
+(cycle 7 at the earliest, 10 at the latest), through the router's buffer and
+back to the pins and the counter: at most 14 cycles, which 16 credits cover
+at one flit per cycle. The engine counts at most 31 egress credits per link.
+
+End-to-end credits
+------------------
+
+Each tile has 64 early-arrival entries, shared out among its six partners:
+11 each for partners 0 to 3 and 10 each for partners 4 and 5. A tile sends a
+partial to partner k only while it holds one of partner k's credits; it
+starts with the partner's full share, spends one when it decides the flit
+whose sum becomes that partial, and gains those that arrive in the credits
+field of flits from partner k. Each partial therefore has an entry reserved
+for it at its destination, so a partial can always be parked, and no partial
+waits in the router for room in the engine.
+
+The receiver owes partner k one credit for each partial of partner k that it
+has finished with: accepted, dropped, or drained from the early-arrival
+buffer. It returns owed credits, at most 7 per flit, in the credits field of
+the next partial or barrier flit that it sends to partner k. When a credit
+has been owed to a partner for 16 cycles without such a flit, the engine
+sends a credit flit (kind 5, round = k) that carries up to 7.
+
+Load, barrier and credit flits need no entry and spend no end-to-end credit.
+Results need no credit: they go to the host.
+
+Decision
+========
+
+The engine registers the flit at the pins in cycle 0. In cycle 1 the
+sequencer reads the flags of the flit's line and decides one of four
+outcomes for each link. The response is registered at the pins at the end of
+cycle 1.
+
+Checks (drop)
+-------------
+
+A flit is dropped, counted and flagged in ``ERR_STATUS`` when the first of
+these checks in order fails:
+
+1. epoch: the epoch field equals the applied epoch;
+2. destination: dst equals the applied tile index;
+3. kind: the kind is load, partial, barrier or credit; a partial or barrier
+   has round 0 to 2 on link 0 and 3 to 5 on link 1; a partial, barrier or
+   credit flit comes from partner ``round`` (src = tile ^ 2^round), and a
+   credit flit has round 0 to 5 and comes on that partner's link;
+4. line: a load or partial names a line below the active line count;
+5. load on a busy line: a load names an active line;
+6. passed round: a partial or barrier of the current sequence is for a round
+   that its line or barrier has passed;
+7. duplicate: an early partial or barrier whose line, round and sequence
+   already hold an entry or a received flag.
+
+The credits field of a flit dropped by checks 4 to 7 is taken (the sender
+did spend them), and such a partial is owed back to its sender. A flit that
+fails checks 1 to 3 is dropped whole.
+
+Accept, park and hold
+---------------------
+
+A flit that passes the checks is *in order* when it is a load on an idle line,
+or a partial of the line's sequence for the round that the active line awaits.
+A partial for a later round, of an idle line, or of the next sequence is
+*early*. Barrier and credit flits are always taken (see below).
+
+An in-order flit is accepted when all of these hold:
+
+- its link's pipeline slot is free (no drain was chosen for it this cycle);
+- no flit of the same line was accepted or drained in this cycle on the other
+  link or in the two cycles before (the bypass gap);
+- its bank (line bit 0) is not used by the other link's flit this cycle;
+- its egress link has a free egress slot within the next four slots, and an
+  egress credit;
+- it holds an end-to-end credit of the partner that its sum goes to (not for
+  a round-5 partial, whose sum is the result).
+
+An in-order partial that cannot be accepted, and every early partial, is
+parked when the early-arrival write port is free this cycle and the entry
+pool is not empty. Otherwise the flit is held: the router presents it again
+later, behind the other flits that wait for that link. A load is never
+parked, so a load that cannot be accepted is held.
+
+An in-order partial that is parked is drainable at once.
+
+Both links
+----------
+
+Both links are decided in the same cycle, against the flags as they were
+written in the cycle before, with a forward of the decisions of the previous
+cycle. When the two flits compete for one resource (a bank, the last free
+egress slot of a link, the single park port), the link that lost the previous
+such conflict wins; after reset link 0 wins first. When both flits name one
+line, only the first in round order can be in order; the other is early.
+
+Drains
+------
+
+A parked entry becomes drainable when its line reaches the entry's round in
+the entry's sequence. A drain takes the pipeline slot of the link of its
+round, ahead of that link's incoming flit, which is then parked or held, so
+the line furthest behind always advances. A drain must meet the same
+conditions as an accept (bypass gap, bank, egress slot, egress and end-to-end
+credits); a drain that cannot go in a cycle leaves the slot to the incoming
+flit. When several entries of one link are drainable, they are taken in
+round-robin order of their entry index. At most one drain and one park happen
+in a cycle, because the early-arrival buffer has one read and one write port.
+
+Barrier
+-------
+
+A barrier is started by a pulse on ``barrier_arrive``. The engine sends a
+barrier flit of round 0 to partner 0, and for k = 0 to 5 waits for partner
+k's barrier flit of round k; when it has it, it sends its round k+1 flit
+(k < 5) or pulses ``barrier_done`` for one cycle (k = 5), and the barrier's
+sequence bit toggles. Barrier flits that arrive early are recorded in a
+received mask of the current and of the next sequence. A received barrier
+flit is always accepted (it takes no pipeline slot and no entry), unless
+dropped by the checks. A pulse on ``barrier_arrive`` while a barrier is in
+flight is ignored and flagged as a barrier overrun.
+
+Credit flits
+------------
+
+A credit flit is accepted, and its credits are added to the count of its
+partner.
+
+Pipeline
+========
+
+.. list-table:: One flit, no contention
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - step
+   * - 0
+     - top
+     - flit registered at the pins
+   * - 1
+     - top, sequencer
+     - flags read and decision; response registered at the pins; lanes
+       registered at the slice inputs
+   * - 2
+     - sequencer, slice
+     - flags written from the registered decision, with a forward to the
+       next lookup of the same line; command registered in the slice; bank
+       and early-buffer read address at the macros; a park writes the
+       early-arrival entry
+   * - 3
+     - slice
+     - bank or early-buffer data out; operand select
+   * - 4 to 6
+     - slice
+     - FP32 add in three stages; sum written to the bank at the end of cycle 6
+   * - 7
+     - top
+     - sum steered to its egress link and registered at the pins
+
+A flit therefore leaves 7 cycles after it was registered, or up to 10 when it
+waits for an egress slot. The latency limit is 10 cycles.
+
+Bypass
+------
+
+A read of a bank row on the edge that writes it returns the old data. The
+running partial of a line is therefore taken from the stage-6 sum of the flit
+of the same line three cycles ahead, from that flit's result register when it
+is four cycles ahead, and from the bank when it is five or more ahead. A flit
+of the same line one or two cycles behind (or in the same cycle on the other
+link) is not accepted. The earlier flit may be on either link, so the operand
+select names the link of the bypass source.
+
+Egress slots
+------------
+
+Each egress link has a slot every cycle. The sum of a flit decided in cycle 1
+is ready at the end of cycle 6 and takes the first free slot of its egress
+link that leaves the pins in cycle 7, 8, 9 or 10 (delay 0 to 3). The decision
+reserves the slot and an egress credit, so two sums for one egress link in one
+cycle both go ahead, one of them queued. The slice keeps each waiting sum in a
+queue of its egress link; the sequencer keeps its header. A barrier or credit
+flit takes a slot left free by the flits decided in that cycle. In a slot that
+no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero.
+
+Egress of each kind of accepted flit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - accepted flit
+     - outgoing flit
+     - egress link
+   * - load
+     - partial, round 0, to partner 0
+     - link 0
+   * - partial of round k, k = 0 to 4
+     - partial, round k+1, to partner k+1
+     - link 0 for k+1 up to 2, else link 1
+   * - partial of round 5
+     - result, to the host
+     - the line's load link
+
+Throughput
+==========
+
+The engine takes one flit per link in every cycle in which the two flits use
+different banks and the egress slots allow. The sustained workload streams
+lines in order with link 1's line parity opposite to link 0's, and there the
+figure must be 1.0. Under random skew, bank conflicts, drains and egress
+queueing lower it; the bench prints that rate from its own run.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.0667 ns
+     - links, sequencer, slices, status and counters
+   * - ``reg_clk``
+     - 2.1333 ns
+     - register port; divided from ``core_clk`` outside the block, rising
+       with every second ``core_clk`` edge
+   * - shift
+     - 10 ns
+     - every register in scan shift, on both clock ports
+
+The two functional clocks are timed together and no path between them has a
+synchronizer. ``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low,
+and each resets its own domain alone. Each is synchronized in its domain by a
+wrapped two-stage synchronizer, for both assertion and release, so every
+register of the domain, the handshake output registers included, resets on
+the same clock edge. A domain enters reset on the second or third edge of its
+clock after its reset input falls, and leaves it on the second or third edge
+after the input rises. The synchronizers are the only registers that the raw
+reset reaches; every register has a synchronous reset or none, because no
+ASAP7 scan flop has a reset pin. In test mode the synchronizer is bypassed so
+that scan controls the reset.
+
+A core reset alone clears every line, early entry, barrier, credit count,
+error flag and counter, and the applied configuration, so ``linkN_ready``
+stays low after it until software applies a configuration with ENABLE set.
+The lines in flight are lost on every tile that exchanges with this one, so
+software recovers with a new epoch on all tiles (see *Starting and changing
+epochs*).
+
+A register reset alone clears the register port and the staged
+configuration, and abandons AXI transactions in flight (no response is
+given). The core keeps running on the last applied configuration and ignores
+the register side while it is in reset, so traffic and sums are not
+disturbed.
+
+Starting and changing epochs
+============================
+
+A flit of another epoch is dropped, so tiles must not exchange while they
+disagree on the epoch. Software starts or changes the epoch in two steps:
+
+1. On every tile, with no load or barrier issued since the tile's status
+   reported idle, write the tile index, epoch, active line count and ENABLE,
+   then APPLY, and read the applied configuration back.
+2. Once all 64 tiles have confirmed, issue loads and barriers.
+
+``linkN_ready`` is low from reset until the first APPLY with ENABLE set, so no
+router presents a flit to an unconfigured engine.
+
+Modes
+=====
+
+The modes are ``func`` and ``shift``. The design has full scan: every
+register except the synchronizers is a scan flop, and every clock gate is an
+ICG whose test enable is ``scan_en``. ``test_mode`` bypasses the reset
+synchronizers. Chains stay inside one clock domain and one level, and the top
+stitches them to ``scan_in`` and ``scan_out`` (16 chains).
+
+Partition interfaces
+====================
+
+All boundary signals below are on ``core_clk``. The top registers every pin.
+The sequencer's decision outputs are the one combinational path through a
+partition boundary (the accept-or-hold path); every other output of a
+partition comes from a register, and every input of a partition goes to a
+register or to a macro's clocked pin.
+
+The top synchronizes ``core_rst_n`` and distributes the synchronized reset
+(``core_rst``, active high). The top and each partition register it once more
+before use, so every level enters and leaves reset on the same edge.
+
+Sequencer (``are_sequencer``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1
+     - clock, synchronized reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - scan (``scan_out`` is tied low in the RTL)
+   * - ``rxN_valid``, ``rxN_hdr``
+     - in
+     - 1, 32
+     - header of the flit in the link N pin register (cycle 1)
+   * - ``rxN_credit``, ``rxN_hold``
+     - out
+     - 1, 1
+     - decision of cycle 1, combinational; the top registers them at the pins
+   * - ``cfg_enable``, ``cfg_tile``, ``cfg_epoch``, ``cfg_lines``
+     - in
+     - 1, 6, 2, 9
+     - applied configuration
+   * - ``txN_credit``
+     - in
+     - 1
+     - one egress credit from the router (registered at the pins)
+   * - ``barrier_arrive``, ``barrier_done``
+     - in, out
+     - 1, 1
+     - barrier pulses (registered at the pins by the top)
+   * - ``cmdN_valid``
+     - out
+     - 1
+     - pipe N carries an add this cycle (cycle 2 of its flit)
+   * - ``cmdN_drain``
+     - out
+     - 1
+     - the incoming operand comes from the early-buffer read data, not from
+       link N's lanes
+   * - ``cmdN_opsel``
+     - out
+     - 3
+     - running partial: 0 bank, 1 pipe 0 stage-6 sum, 2 pipe 1 stage-6 sum,
+       3 pipe 0 result register, 4 pipe 1 result register, 5 negative zero
+       (load)
+   * - ``cmdN_line``
+     - out
+     - 8
+     - line; bank = bit 0, bank row = bits 7:1
+   * - ``cmdN_egress``, ``cmdN_delay``
+     - out
+     - 1, 2
+     - egress link of the sum, and the egress slots it waits (0 to 3)
+   * - ``park_valid``, ``park_link``, ``park_entry``
+     - out
+     - 1, 1, 6
+     - write link ``park_link``'s lanes into early-arrival entry ``park_entry``
+   * - ``drain_entry``
+     - out
+     - 6
+     - early-arrival entry read for the pipe whose ``cmdN_drain`` is set
+   * - ``txN_valid``, ``txN_hdr``
+     - out
+     - 1, 32
+     - header of the egress flit of cycle 7
+   * - ``ev_drop``
+     - out
+     - 8
+     - ERR_STATUS flags raised this cycle (bit 7 barrier overrun)
+   * - ``ev_drops``, ``ev_holds``
+     - out
+     - 2, 2
+     - flits dropped and held this cycle (0 to 2)
+   * - ``ev_accept0``, ``ev_accept1``, ``ev_park``, ``ev_result``
+     - out
+     - 1 each
+     - a flit accepted on link 0, on link 1, a flit parked, a result sent
+   * - ``st_idle``, ``st_barrier``
+     - out
+     - 1, 1
+     - STATUS bits 0 and 1
+
+The command outputs come from the sequencer's decision register, so they are
+valid in cycle 2 of their flit; the slice uses the line and entry numbers as
+macro read addresses in that cycle.
+
+Slice (``are_slice``)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst``
+     - in
+     - 1
+     - clock, synchronized reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan (``scan_out`` is tied low in the RTL)
+   * - ``rxN_lanes``
+     - in
+     - 128
+     - lanes 4s to 4s+3 of the flit in the link N pin register (cycle 1);
+       lane 4s+j is bits 32j+31:32j
+   * - command inputs
+     - in
+     -
+     - ``cmdN_*``, ``park_*`` and ``drain_entry`` from the sequencer (cycle 2)
+   * - ``txN_lanes``
+     - out
+     - 128
+     - lanes 4s to 4s+3 of the egress flit of cycle 7, zero when no sum leaves
+
+Slice s takes bits ``128s+159:128s+32`` of each flit, so the four slices
+together hold the 16 lanes.
