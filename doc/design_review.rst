@@ -1,0 +1,204 @@
+====================
+Design review
+====================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below is a failing
+case worked through the plan, with the fix that the plan or the specification
+took and the test or run that covers it. A second review of the plan raised
+the cases D1 to D5, and a review of the changed plan raised the cases C1
+onwards. Where a covering test or run does not exist yet, the row says so.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Link 0 brings line 4 round 2 and link 1 brings line 6 round 3 in one
+       cycle. Both need bank 0 and egress link 1, so one is held. With random
+       line parity about 70% of cycles collide and a link takes about 0.65
+       flit per cycle.
+     - The two flits of a cycle must use different banks; egress collisions
+       are taken by the egress queues (D4). The sustained workload streams
+       lines with opposite parity on the links and must reach 1.0; the
+       contended rate is measured.
+     - bench runs ``workload`` (figure ``flits_per_link_cycle``) and
+       ``skew`` (figure ``contended_flits_per_link_cycle``)
+   * - R2
+     - high
+     - Flit A of a line writes its sum at the end of its cycle 6, and flit B
+       of the same line, four cycles behind, reads the row on that edge and
+       gets the stale partial, so the two tiles of the pair diverge.
+     - A read on the edge that writes the row returns the old data, in the
+       macro models too. The operand comes from the stage-6 sum at a gap of
+       three cycles, from the result register at four and from the bank at
+       five or more; a flit one or two cycles behind is parked or held.
+     - pipeline model; bench run ``gaps`` (gaps of 1 to 6 cycles and a drain
+       right after an accept)
+   * - R3
+     - high
+     - Early flits arrive on both links in one cycle and both are parked,
+       but the early-arrival buffer has one write port, so one entry is lost.
+       Two drains in one cycle meet the single read port the same way.
+     - At most one park and one drain per cycle; the other early flit is
+       held.
+     - pipeline model; bench run ``both_early``
+   * - R4
+     - medium
+     - Drains used only cycles without an incoming flit, so every park cost
+       a second link cycle and a line whose in-order partial was parked
+       stalled until the buffer filled.
+     - A drainable entry has priority over the incoming flit of its link.
+     - message model (liveness); bench run ``skew``
+   * - R5
+     - medium
+     - The egress credit is taken at the decision and returns 11 to 14
+       cycles later, so with 4 router credits an egress link runs at about
+       0.36 flit per cycle.
+     - The router grants at least 16 egress credits per link; the
+       specification derives the loop.
+     - bench run ``workload`` at 16 credits
+   * - R6
+     - high
+     - A tile loads late while its six partners send; 64 partials are parked,
+       the rest are held and fill the router, the loads queue behind them and
+       the die deadlocks.
+     - End-to-end credits: the 64 entries are shared among the partners, a
+       partial is sent only with a credit of its receiver, and credits
+       return in headers or credit flits. Hold is left only for conflicts
+       that clear inside the engine.
+     - message model with a late tile; bench run ``late_tile``
+   * - R7
+     - high
+     - A core reset alone clears the credit counts while the router keeps
+       its own, a pre-reset partial is later added into a new sum, and a
+       flit of a passed round is held for ever.
+     - ``linkN_ready`` with a restart of the link credits when it rises; an
+       epoch in the header; a drop outcome for another epoch, a line out of
+       range, a wrong destination or kind, and a passed round, counted with
+       an interrupt.
+     - bench runs ``core_reset`` and ``drops``
+   * - R8
+     - high
+     - A register reset alone returns the tile index to 0 and the idle core
+       sends its round-0 partial to the wrong tile; an accepted AXI write
+       never gets its response.
+     - The core takes configuration only on an APPLY write and ignores the
+       register side during its reset; transactions in flight at a register
+       reset are abandoned, as the interface states.
+     - bench run ``reg_reset``
+   * - R9
+     - medium
+     - Asynchronous reset on every register cannot be built with full scan,
+       because no ASAP7 scan flop has a reset pin.
+     - Synchronous resets on every scan flop; the wrapped synchronizers are
+       the only non-scan flops.
+     - scan shift simulation (not built yet); the floorplan and scan check
+       lists the non-scan flops
+   * - R10
+     - high (B0)
+     - Lane buses kept to the western half of the rows need 102% of the free
+       M7 tracks there in A0 and 114% in B0.
+     - Buses spread over the whole row width; east-west runs in the channels
+       on reserved M4 and M6 tracks.
+     - global route of the top in A0 and B0 (not run yet); the floorplan
+       check measures the M7 reservation
+   * - R11
+     - medium
+     - With the flag write in cycle 1 and the flag table across a full-width
+       row, the accept-or-hold path needs 980 to 1,100 ps against about 875.
+     - Flags are written in cycle 2 with a forward to the next lookup; the
+       flag table sits within about 70 um of the header pins.
+     - placed timing of the flat accept-or-hold path; pipeline model
+   * - R12
+     - medium
+     - At 2.5 to 3.4 W/mm2 with bumps on a 40 um pitch, the top's drop of
+       1.3 to 1.8% leaves little room in a 2.0% share.
+     - Shares of 2.4% for the top and 0.6% for each partition; each bump
+       is modelled as feed points across its pad.
+     - sign-off ``ir`` at every level (not run yet)
+   * - R13
+     - low
+     - A NaN sum's payload depends on operand order, so the two tiles of a
+       pair could hold different bits.
+     - A NaN sum is the canonical quiet NaN.
+     - bench run ``specials``
+   * - R14
+     - low
+     - The cell ceiling of twice each estimate lets the size check pass a
+       netlist three times the plan.
+     - No change. The count at the first synthesis is compared with the
+       estimates and ``LINES`` is set from it.
+     - cell counts of the first synthesis (runs)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - Tiles move to a new epoch one after another. Tile 0 changes first and
+       loads line 0; its round-0 partial reaches tile 1, still in the old
+       epoch, and is dropped with its credit returned, so tile 1 later waits
+       for round 0 for ever. At power-up the links come ready before software
+       has applied any configuration.
+     - Two-step start in the specification: every tile applies the new epoch
+       while no load or barrier is issued, software confirms it on all
+       tiles, and only then issues loads. ``linkN_ready`` stays low until a
+       configuration with ENABLE is applied, and a core reset clears it.
+     - bench runs ``core_reset`` (ready low until APPLY) and ``registers``
+       (two-step epoch change); message model
+   * - D2
+     - medium
+     - Four loads are held while drains take their link's slot. If only
+       accepted, parked and dropped flits return the link credit, the router
+       runs out of credits and the link stops.
+     - Every presentation spends one credit and gets exactly one response;
+       ``linkN_rx_hold`` returns the credit too.
+     - bench assertion on every run (one response per presentation); bench
+       run ``gaps`` with a held load
+   * - D3
+     - high
+     - The raw reset forced handshake outputs low inside the router's setup
+       window. The path cannot be timed: a reset input's 533 ps plus
+       ``barrier_done``'s 587 ps exceed the period.
+     - Reset assertion is synchronized as well as release; no output is
+       gated by the raw reset; every handshake output register resets on the
+       same edge as the logic behind it.
+     - bench assertion that handshake outputs change only at clock edges,
+       in runs ``core_reset`` and ``reg_reset``; crossings check
+   * - D4
+     - high
+     - Link 0 brings round 2 of an even line and link 1 round 3 of an odd
+       line; both sums leave on link 1, so one flit is refused although the
+       parities differ. With arrivals not in exact pairs about 41% of full
+       cycles collide.
+     - Each egress link has a queue of four slots, written by both pipes,
+       with the slot reserved at the decision. A sum without contention
+       leaves in cycle 7, so the latency stays at 7.
+     - bench run ``skew`` (two sums to one egress link in one cycle)
+   * - D5
+     - medium
+     - B0 keeps the row heights and removes a tenth of the width, so the
+       slice, whose macros keep their size, exceeds 56% utilization.
+     - Row and channel heights of both revisions are derived up front from
+       B0's limits with the macro area held constant, and the slice rows grow
+       in B0 too.
+     - floorplan of B0 and the floorplan check (not run yet)
