@@ -303,11 +303,12 @@ Outcomes where requests meet
    * - two drainable entries of one link
      - taken in round-robin order of entry index
    * - an AXI write and read in one cycle
-     - the write is performed first; a read of the same register in the same
-       cycle returns the value from before the write
+     - both take effect in the same cycle; a read of the register being
+       written returns the value from before the write
    * - AXI write address and write data in different cycles
-     - the slave waits for both; ``axi_awready`` and ``axi_wready`` rise
-       together when both are valid
+     - the slave waits for both; ``axi_awready`` and ``axi_wready`` are high
+       together for one cycle once both are valid, and the slave takes one
+       write and one read at a time
    * - ERR_STATUS write-one-to-clear in the cycle that the core sets the flag
      - the flag stays set
    * - ``barrier_arrive`` while a barrier is in flight
@@ -318,8 +319,8 @@ Outcomes where requests meet
        ready rises is decided as usual
    * - an AXI access in the first cycle after a register reset ends
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
-       reset and rise on the first ``reg_clk`` edge after it ends; an access
-       presented then completes normally
+       reset; an access presented in the first cycle after the reset ends is
+       taken on the next ``reg_clk`` edge and completes normally
    * - a write to APPLY while the core is in reset
      - lost; the core comes out of reset with nothing applied
    * - the register domain in reset

@@ -328,7 +328,9 @@ reserves the slot and an egress credit, so two sums for one egress link in one
 cycle both go ahead, one of them queued. The slice keeps each waiting sum in a
 queue of its egress link; the sequencer keeps its header. A barrier or credit
 flit takes a slot left free by the flits decided in that cycle. In a slot that
-no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero.
+no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero. In the
+cycle in which the core enters reset the flit bits are not defined; only
+``linkN_tx_valid`` is.
 
 Egress of each kind of accepted flit:
 
@@ -382,9 +384,11 @@ synchronizer. ``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low,
 and each resets its own domain alone. Each is synchronized in its domain by a
 wrapped two-stage synchronizer, for both assertion and release, so every
 register of the domain, the handshake output registers included, resets on
-the same clock edge. A domain enters reset on the second or third edge of its
-clock after its reset input falls, and leaves it on the second or third edge
-after the input rises. The synchronizers are the only registers that the raw
+the same clock edge. The synchronizer's output changes on the second or third
+edge of the domain's clock after the reset input falls or rises, and every
+level registers it once more, so the registers of a domain take their reset
+values on the fourth or fifth edge after the input falls, and leave reset on
+the fourth or fifth edge after it rises. The synchronizers are the only registers that the raw
 reset reaches; every register has a synchronous reset or none, because no
 ASAP7 scan flop has a reset pin. In test mode the synchronizer is bypassed so
 that scan controls the reset.
@@ -414,7 +418,11 @@ disagree on the epoch. Software starts or changes the epoch in two steps:
 2. Once all 64 tiles have confirmed, issue loads and barriers.
 
 ``linkN_ready`` is low from reset until the first APPLY with ENABLE set, so no
-router presents a flit to an unconfigured engine.
+router presents a flit to an unconfigured engine. It follows the applied
+ENABLE one cycle later. A flit registered while ``linkN_ready`` was high is
+decided as usual even when ENABLE is cleared meanwhile. Software clears
+ENABLE only while STATUS reports idle, because the egress credit counts are
+cleared while ENABLE is low.
 
 Modes
 =====
