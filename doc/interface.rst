@@ -162,14 +162,23 @@ The router's obligations:
   that link, and it may present other flits in between;
 - it grants at least 16 and at most 31 egress credits each time
   ``linkN_ready`` rises, one ``linkN_tx_credit`` pulse each, and then one
-  pulse for each egress flit whose buffer it frees;
+  pulse for each egress flit whose buffer it frees, within 2 cycles of
+  registering the flit while its downstream is free;
+- it takes the egress flits that leave after ``linkN_ready`` falls (at most
+  10 cycles' worth) into the buffer their credits reserved, returns no credit
+  for them, and grants its free buffer again only when ``linkN_ready`` rises;
 - when ``linkN_ready`` falls, it drops its credit counts, and when it rises
   again, it presents again every flit that got no response.
 
 The host's obligations: it loads a line only after it has received that
-line's previous result, and it issues loads and barriers only once every tile
-has applied the same epoch (*Dachstein-ARE specification*, Starting and
-changing epochs).
+line's previous result; every tile loads the lines of an epoch in one common
+order with barriers at the same places; and it issues loads and barriers only
+once every tile has applied the same epoch (*Dachstein-ARE specification*,
+Starting and changing epochs).
+
+Each reset input is held low for at least 5 edges of its own clock with both
+clocks running, and the router and the register fabric ignore the engine's
+outputs until the fifth edge after the reset input falls.
 
 Registers
 =========
@@ -227,7 +236,8 @@ by byte. Fields not listed read as 0 and ignore writes.
      - 0
      - bit 0 idle (no active line, no early entry, no barrier in flight and
        no flit in the pipeline), bit 1 barrier in flight, bit 2 link 0
-       ready, bit 3 link 1 ready
+       ready, bit 3 link 1 ready, bit 4 quiet (no flit in the pipeline or
+       the egress queues)
    * - 0x01C
      - ERR_STATUS
      - W1C
@@ -292,7 +302,8 @@ Outcomes where requests meet
        parked (partial) or held (load)
    * - both links' sums go to one egress link
      - both are accepted while two of that link's four egress slots are free;
-       the second waits one cycle in the egress queue
+       each takes the first free slot, link 0's sum first, and a sum waits 0
+       to 3 cycles
    * - both links have a flit to park in one cycle
      - the link that lost the previous conflict parks; the other flit is held
    * - a drain and an incoming flit on one link
@@ -310,7 +321,7 @@ Outcomes where requests meet
        together for one cycle once both are valid, and the slave takes one
        write and one read at a time
    * - ERR_STATUS write-one-to-clear in the cycle that the core sets the flag
-     - the flag stays set
+     - the flag stays set; the clear acts on one core edge only
    * - ``barrier_arrive`` while a barrier is in flight
      - ignored; ERR_STATUS bit 7
    * - a flit in the first cycle after a core reset ends

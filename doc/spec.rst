@@ -99,13 +99,14 @@ these flags:
      - meaning
    * - active
      - 1
-     - a load has been taken and the result has not yet left
+     - a load has been decided and the round-5 partial has not
    * - round
      - 3
      - the round whose partial the line awaits (valid while active)
    * - seq
      - 1
-     - the sequence bit of the current allreduce; it toggles when the result is sent
+     - the sequence bit of the current allreduce; it toggles at the decision of
+       the round-5 partial
    * - load link
      - 1
      - the link that the load used; the result leaves on it
@@ -124,8 +125,18 @@ the sequence that the line's seq flag names.
 A partner can be at most one allreduce ahead of a line, because it cannot
 finish an allreduce without this tile's partial. One sequence bit therefore
 tells the current allreduce (seq equal to the line's) from the next one (seq
-different). When the result of a line is sent, its seq toggles and its next
-parked rounds become its current parked rounds.
+different). The decision that accepts or drains a line's round-5 partial
+makes the line idle, toggles its seq and turns its next parked rounds into its
+current parked rounds, in the flag write of cycle 2 like every other flag
+update, so the forward to the next lookup covers it. A flit of the next
+sequence that arrives while the result still waits in the pipeline is
+therefore parked as a flit of the current sequence of an idle line.
+
+Every tile loads the lines of an epoch in one common order, with barriers at
+the same places in it. Two tiles that load in different orders can each spend
+all of the other's end-to-end credits on partials that the other parks for
+lines it has not loaded yet, and then neither can send the partials that the
+other waits for.
 
 Flow control
 ============
@@ -147,8 +158,17 @@ On egress the router grants at least 16 credits per link, one
 The engine takes an egress credit when it decides a flit that will leave on
 that link, so the credit loop runs from the decision (cycle 1) to the pins
 (cycle 7 at the earliest, 10 at the latest), through the router's buffer and
-back to the pins and the counter: at most 14 cycles, which 16 credits cover
-at one flit per cycle. The engine counts at most 31 egress credits per link.
+back to the pins and the counter. At the latest egress slot the flit is at
+the pins in cycle 10, in the router's input register in 11, its credit pulse
+leaves the router in 12 when the router frees the buffer at once, is in the
+engine's pin register in 13 and in the counter in 14, so 14 credits are tied
+up. The router must return the credit within 2 cycles of registering the flit
+while its downstream is free, which makes 16, the router's minimum grant.
+The engine counts at most 31 egress credits per link. While
+``linkN_ready`` is low it holds its egress count at 0 and ignores
+``linkN_tx_credit``. Flits that were already decided still leave after
+``linkN_ready`` falls (within 10 cycles); the router takes them into the
+buffer that their credits reserved and returns no credit for them.
 
 End-to-end credits
 ------------------
@@ -163,8 +183,8 @@ for it at its destination, so a partial can always be parked, and no partial
 waits in the router for room in the engine.
 
 The receiver owes partner k one credit for each partial of partner k that it
-has finished with: accepted, dropped, or drained from the early-arrival
-buffer. It returns owed credits, at most 7 per flit, in the credits field of
+has finished with: accepted, dropped by check 4, or drained from the
+early-arrival buffer. It returns owed credits, at most 7 per flit, in the credits field of
 the next partial or barrier flit that it sends to partner k. When a credit
 has been owed to a partner for 16 cycles without such a flit, the engine
 sends a credit flit (kind 5, round = k) that carries up to 7.
@@ -196,12 +216,14 @@ these checks in order fails:
 5. load on a busy line: a load names an active line;
 6. passed round: a partial or barrier of the current sequence is for a round
    that its line or barrier has passed;
-7. duplicate: an early partial or barrier whose line, round and sequence
-   already hold an entry or a received flag.
+7. duplicate: a partial (in order or early) or a barrier whose line, round
+   and sequence already hold an entry or a received flag.
 
-The credits field of a flit dropped by checks 4 to 7 is taken (the sender
-did spend them), and such a partial is owed back to its sender. A flit that
-fails checks 1 to 3 is dropped whole.
+The credits field of a flit dropped by check 4 is taken (the sender did
+spend them), and such a partial is owed back to its sender. A flit that fails
+any other check is dropped whole: checks 1 to 3 find a flit that is not for
+this engine, check 5 a load, which carries no credits, and checks 6 and 7 a
+copy of a flit that was already taken, whose credits were counted then.
 
 Accept, park and hold
 ---------------------
@@ -302,7 +324,7 @@ Pipeline
      - FP32 add in three stages; sum written to the bank at the end of cycle 6
    * - 7
      - top
-     - sum steered to its egress link and registered at the pins
+     - sum registered at the pins (steered to its egress link in cycle 6)
 
 A flit therefore leaves 7 cycles after it was registered, or up to 10 when it
 waits for an egress slot. The latency limit is 10 cycles.
@@ -322,8 +344,12 @@ Egress slots
 ------------
 
 Each egress link has a slot every cycle. The sum of a flit decided in cycle 1
-is ready at the end of cycle 6 and takes the first free slot of its egress
-link that leaves the pins in cycle 7, 8, 9 or 10 (delay 0 to 3). The decision
+is ready in cycle 6 and takes the first free slot of its egress link that
+leaves the pins in cycle 7, 8, 9 or 10 (a wait of 0 to 3 cycles). Of two sums
+decided in one cycle for one egress link, link 0's takes the earlier slot.
+The slice steers each sum in cycle 6, after the last add stage, into its
+egress register or into its queue, and the egress registers of the slices
+and the sequencer feed the top's pin registers in cycle 7. The decision
 reserves the slot and an egress credit, so two sums for one egress link in one
 cycle both go ahead, one of them queued. The slice keeps each waiting sum in a
 queue of its egress link; the sequencer keeps its header. A barrier or credit
@@ -393,6 +419,17 @@ reset reaches; every register has a synchronous reset or none, because no
 ASAP7 scan flop has a reset pin. In test mode the synchronizer is bypassed so
 that scan controls the reset.
 
+Each reset input must be held low for at least 5 edges of its own clock with
+both clocks running. The outputs of a domain are defined from the fifth edge
+after its reset input falls; until then the router and the register fabric
+ignore them. This differs from AXI, which wants BVALID and RVALID low from the
+moment ARESETn is low, so ``reg_rst_n`` must not be the fabric's ARESETn
+unless the fabric waits those 5 edges.
+
+A write on the register side acts in the core on the first ``core_clk`` edge
+after the ``reg_clk`` edge that performs it, exactly once, although the
+register-side signal lasts two core cycles.
+
 A core reset alone clears every line, early entry, barrier, credit count,
 error flag and counter, and the applied configuration, so ``linkN_ready``
 stays low after it until software applies a configuration with ENABLE set.
@@ -410,19 +447,30 @@ Starting and changing epochs
 ============================
 
 A flit of another epoch is dropped, so tiles must not exchange while they
-disagree on the epoch. Software starts or changes the epoch in two steps:
+disagree on the epoch. An APPLY that changes the epoch clears the protocol
+state of the core: every line idle with seq 0 and nothing parked, every
+early-arrival entry free, the barrier idle with seq 0 and empty masks, every
+end-to-end credit count at its partner's full share and every owed count at
+0. Software starts or changes the epoch in two steps:
 
-1. On every tile, with no load or barrier issued since the tile's status
-   reported idle, write the tile index, epoch, active line count and ENABLE,
-   then APPLY, and read the applied configuration back.
+1. On every tile, stop issuing loads and barriers, APPLY with ENABLE clear,
+   and wait until STATUS reports the pipeline quiet. Then write the tile
+   index, the new epoch, the active line count and ENABLE, APPLY, and read
+   the applied configuration back.
 2. Once all 64 tiles have confirmed, issue loads and barriers.
+
+Step 1 needs no idle line: after a core reset of one tile, the lines that
+wait for that tile's lost partials never finish, and the epoch change clears
+them on every tile. Credits still owed under the old epoch are not lost,
+because every tile starts the new epoch with full counts, and a credit flit
+of the old epoch that arrives later is dropped.
 
 ``linkN_ready`` is low from reset until the first APPLY with ENABLE set, so no
 router presents a flit to an unconfigured engine. It follows the applied
 ENABLE one cycle later. A flit registered while ``linkN_ready`` was high is
-decided as usual even when ENABLE is cleared meanwhile. Software clears
-ENABLE only while STATUS reports idle, because the egress credit counts are
-cleared while ENABLE is low.
+decided as usual even when ENABLE is cleared meanwhile. With ENABLE clear the
+engine sends nothing new, because its egress counts are held at 0, so the
+pipeline becomes quiet within about 10 cycles.
 
 Modes
 =====
@@ -531,10 +579,10 @@ Sequencer (``are_sequencer``)
      - out
      - 1 each
      - a flit accepted on link 0, on link 1, a flit parked, a result sent
-   * - ``st_idle``, ``st_barrier``
+   * - ``st_idle``, ``st_barrier``, ``st_quiet``
      - out
-     - 1, 1
-     - STATUS bits 0 and 1
+     - 1, 1, 1
+     - STATUS bits 0, 1 and 4
 
 The command outputs come from the sequencer's decision register, so they are
 valid in cycle 2 of their flit; the slice uses the line and entry numbers as
