@@ -202,3 +202,119 @@ Second review
        B0's limits with the macro area held constant, and the slice rows grow
        in B0 too.
      - floorplan of B0 and the floorplan check (not run yet)
+
+Review of the changed plan
+==========================
+
+The specification changed the plan (egress queues, synchronized reset
+assertion, held flits returning their credit, ready gated by ENABLE, the
+two-step epoch start, the header and credit-return details). A review of the
+changed plan, with only the requirements and the plan, raised these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - After all tiles finish line 0 (seq 1), tile 5 takes a core reset and
+       returns to seq 0. The epoch change then loads line 0 everywhere, and
+       tiles 4 and 5 each park the other's partial as the next sequence, so
+       line 0 stops on every tile. In mid-traffic tile 4 never reports idle,
+       so the epoch change cannot even start.
+     - An APPLY that changes the epoch clears the protocol state (lines,
+       entries, barrier, end-to-end and owed credit counts). The procedure
+       waits for STATUS quiet with ENABLE clear, not for idle.
+     - bench run ``core_reset`` (recovery by epoch change); message model
+   * - C2
+     - high
+     - Tile 1 loads lines 0 to 10, tile 0 loads lines 11 to 21 and then 0
+       to 10. Each spends all of the other's partner-0 credits on partials
+       that the other parks, and neither can send what the other waits for.
+     - Host obligation: every tile loads the lines of an epoch in one common
+       order, with barriers at the same places.
+     - message model (common order); not shown sufficient beyond its size
+   * - C3
+     - high
+     - ENABLE is cleared and set again without a core reset; the router
+       grants 16 more credits on top of the 16 held, and the 5-bit count
+       wraps to 0, so the link's egress is dead.
+     - The egress count is held at 0 and credit pulses are ignored while
+       ``linkN_ready`` is low; flits already decided leave into the buffer
+       their credits reserved, and the router grants again at the rise.
+     - bench run ``core_reset`` (ENABLE cleared and set in mid-traffic)
+   * - C4
+     - medium
+     - A credit owed for a round-5 partial waits for its 16-cycle credit
+       flit; the partner changes epoch first and drops it, losing one credit
+       of its share for good at every epoch change.
+     - Covered by C1: every tile starts a new epoch with full counts.
+     - bench run ``registers`` (epoch change with credits owed)
+   * - C5
+     - medium
+     - The line's seq toggled when the result left, 6 to 9 cycles after the
+       decision, outside the one-cycle forward; a next-sequence partial parked
+       in that window wrote its mask bit on the edge that moved the masks, and
+       the line stopped after its next load.
+     - The round-5 decision makes the line idle, toggles seq and moves the
+       masks in its own cycle-2 flag write; the barrier likewise.
+     - bench run ``gaps`` (next-sequence partial while the result is queued);
+       pipeline model
+   * - C6
+     - medium
+     - A reset pulse shorter than a clock period is never sampled, and the
+       outputs keep their values for up to 5 edges after the reset input
+       falls, while AXI wants BVALID and RVALID low during ARESETn.
+     - Each reset is held low for at least 5 edges of its clock with both
+       clocks running; outputs are defined from the fifth edge; the deviation
+       from AXI's reset rule is stated in the interface.
+     - bench runs ``core_reset`` and ``reg_reset`` hold each reset 5 edges
+       or more
+   * - C7
+     - low
+     - The specification counted reset entry and exit from the synchronizer
+       output, two edges early.
+     - Counted to the fourth or fifth edge, with the distribution register.
+     - bench runs ``core_reset`` and ``reg_reset``
+   * - C8
+     - low
+     - A copy of an in-order partial that is parked but not yet drained is
+       taken again and added twice; a copy dropped as passed or duplicate has
+       its credits counted twice.
+     - The duplicate check covers in-order partials too, and copies are
+       dropped whole.
+     - bench run ``drops``
+   * - C9
+     - low
+     - The order and the wait of two sums for one egress link were not
+       stated exactly.
+     - Each sum takes the first free slot, link 0's first; the wait is 0 to
+       3 cycles.
+     - bench run ``skew``
+   * - C10
+     - low
+     - The 16-credit egress loop assumed that the router frees its buffer in
+       the cycle it registers a flit.
+     - Router obligation: the credit pulse within 2 cycles; 14 + 2 = 16 is
+       derived in the specification.
+     - bench run ``workload`` (router model at the obligation's limit)
+   * - C11
+     - low
+     - The pipeline table placed egress steering in the top in cycle 7,
+       after a partition register, which would add a cycle.
+     - Steering is in the slice in cycle 6, after the last add stage, and is
+       part of the slice's stage-6 timing.
+     - placed timing of the slice
+   * - C12
+     - low
+     - A register-side strobe lasts two core cycles, so a write-one-to-clear
+       could erase a flag set in the second cycle, and an APPLY could act when
+       the core leaves reset in between.
+     - Each register-side write acts on exactly one core edge, the first
+       after its ``reg_clk`` edge.
+     - bench run ``registers``; the top's scratch register test (not kept)
