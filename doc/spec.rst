@@ -488,7 +488,8 @@ All boundary signals below are on ``core_clk``. The top registers every pin.
 The sequencer's decision outputs are the one combinational path through a
 partition boundary (the accept-or-hold path); every other output of a
 partition comes from a register, and every input of a partition goes to a
-register or to a macro's clocked pin.
+register, or through a few levels of logic to a macro's clocked pin (the bank
+and early-buffer addresses of cycle 2).
 
 The top synchronizes ``core_rst_n`` and distributes the synchronized reset
 (``core_rst``, active high). The top and each partition register it once more
