@@ -1,0 +1,148 @@
+module are_seq_credits (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            enable,
+  input  logic [1:0]      tx_credit,
+  input  logic [1:0][1:0] egress_use,
+  output logic [1:0]      egress_have1,
+  output logic [1:0]      egress_have2,
+  output logic [1:0]      egress_have3,
+  input  logic [5:0][1:0] partner_use,
+  output logic [5:0]      partner_have1,
+  output logic            partner0_have2,
+  input  logic [1:0]      gain_valid,
+  input  logic [1:0][2:0] gain_partner,
+  input  logic [1:0][2:0] gain_count,
+  input  logic [5:0][1:0] owe_add,
+  input  logic [1:0]      depart_valid,
+  input  logic [1:0][2:0] depart_partner,
+  input  logic [1:0][2:0] depart_count,
+  input  logic [1:0]      depart_credit_flit,
+  output logic [5:0][3:0] owed,
+  input  logic [5:0]      flit_grant,
+  output logic [5:0]      flit_request
+);
+
+  localparam int EGRESS_MAX = 31;
+  localparam int OWED_WAIT = 16;
+
+  // egress credits per link
+  for (genvar l = 0; l < 2; l++) begin : g_egress
+    logic [4:0] count_q;
+    logic [6:1] at_least_q;
+    logic [5:0] sum;
+    logic [4:0] count_d;
+
+    assign sum = 6'(count_q) + 6'(tx_credit[l]) - 6'(egress_use[l]);
+    assign count_d = (sum > 6'(EGRESS_MAX)) ? 5'(EGRESS_MAX) : sum[4:0];
+
+    always_ff @(posedge clk) begin
+      if (rst || !enable) begin
+        count_q <= '0;
+        at_least_q <= '0;
+      end else begin
+        count_q <= count_d;
+        for (int k = 1; k <= 6; k++) begin
+          at_least_q[k] <= 32'(count_d) >= k;
+        end
+      end
+    end
+
+    // the decision of the cycle before is not yet in the count
+    always_comb begin
+      case (egress_use[l])
+        2'd0: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[3:1];
+        2'd1: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[4:2];
+        2'd2: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[5:3];
+        default: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[6:4];
+      endcase
+    end
+  end
+
+  // end-to-end credits and owed credits per partner
+  for (genvar p = 0; p < 6; p++) begin : g_partner
+    localparam logic [3:0] SHARE = (p < 4) ? 4'd11 : 4'd10;
+    localparam int LINK = (p < 3) ? 0 : 1;
+    localparam int DEPTH = (p == 0) ? 4 : 3;
+
+    logic [3:0] count_q;
+    logic [DEPTH:1] at_least_q;
+    logic [2:0] gain;
+    logic [5:0] sum;
+    logic [3:0] count_d;
+    logic [3:0] owed_q;
+    logic [2:0] taken;
+    logic departs;
+    logic [4:0] owed_sum;
+    logic [3:0] owed_d;
+    logic [4:0] age_q;
+    logic pending_q;
+
+    assign gain = (gain_valid[LINK] && gain_partner[LINK] == 3'(p)) ? gain_count[LINK] : 3'd0;
+    assign sum = 6'(count_q) + 6'(gain) - 6'(partner_use[p]);
+    assign count_d = (sum > 6'd15) ? 4'd15 : sum[3:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q <= SHARE;
+        for (int k = 1; k <= DEPTH; k++) begin
+          at_least_q[k] <= 32'(SHARE) >= k;
+        end
+      end else begin
+        count_q <= count_d;
+        for (int k = 1; k <= DEPTH; k++) begin
+          at_least_q[k] <= 32'(count_d) >= k;
+        end
+      end
+    end
+
+    always_comb begin
+      case (partner_use[p])
+        2'd0: partner_have1[p] = at_least_q[1];
+        2'd1: partner_have1[p] = at_least_q[2];
+        default: partner_have1[p] = at_least_q[3];
+      endcase
+    end
+
+    // only partner 0 can take two credits in one decision (a load on each link)
+    if (p == 0) begin : g_two
+      always_comb begin
+        case (partner_use[p])
+          2'd0: partner0_have2 = at_least_q[2];
+          2'd1: partner0_have2 = at_least_q[3];
+          default: partner0_have2 = at_least_q[DEPTH];
+        endcase
+      end
+    end
+
+    // owed credits leave in the header of each flit to the partner
+    assign departs = depart_valid[LINK] && depart_partner[LINK] == 3'(p);
+    assign taken = departs ? depart_count[LINK] : 3'd0;
+    assign owed_sum = 5'(owed_q) - 5'(taken) + 5'(owe_add[p]);
+    assign owed_d = (owed_sum > 5'd15) ? 4'd15 : owed_sum[3:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        owed_q <= '0;
+        age_q <= '0;
+        pending_q <= 1'b0;
+      end else begin
+        owed_q <= owed_d;
+        if (owed_d == 4'd0 || departs) begin
+          age_q <= '0;
+        end else if (age_q < 5'(OWED_WAIT)) begin
+          age_q <= age_q + 5'd1;
+        end
+        if (flit_grant[p]) begin
+          pending_q <= 1'b1;
+        end else if (departs && depart_credit_flit[LINK]) begin
+          pending_q <= 1'b0;
+        end
+      end
+    end
+
+    assign owed[p] = owed_q;
+    assign flit_request[p] = owed_q != 4'd0 && age_q == 5'(OWED_WAIT) && !pending_q && !flit_grant[p];
+  end
+
+endmodule

@@ -1,0 +1,139 @@
+module are_seq_egress
+  import are_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [2:0]       reserve_valid,
+  input  logic [2:0][1:0]  reserve_delay,
+  input  logic [2:0][14:0] reserve_header,
+  input  logic [5:0]       tile,
+  input  logic [1:0]       epoch,
+  input  logic [5:0][3:0]  owed,
+  output logic             free_two,
+  output logic             free_three,
+  output logic [1:0]       slot_first,
+  output logic [1:0]       slot_second,
+  output logic [1:0]       slot_third,
+  output logic             depart_valid,
+  output logic [2:0]       depart_partner,
+  output logic [2:0]       depart_count,
+  output logic             depart_credit_flit,
+  output logic             tx_valid,
+  output logic [31:0]      tx_hdr,
+  output logic             busy
+);
+
+  // slot k holds the flit that reaches the tx register k cycles from now;
+  // a reservation of the decision register with delay d lands in slot 4 + d
+  localparam int SLOTS = 7;
+
+  logic [SLOTS:1] slot_valid_q;
+  logic [14:0] slot_header_q [SLOTS:1];
+  logic [SLOTS:1] slot_valid_d;
+  logic [14:0] slot_header_d [SLOTS:1];
+
+  always_comb begin
+    for (int k = 1; k < SLOTS; k++) begin
+      slot_valid_d[k] = slot_valid_q[k + 1];
+      slot_header_d[k] = slot_header_q[k + 1];
+    end
+    slot_valid_d[SLOTS] = 1'b0;
+    slot_header_d[SLOTS] = slot_header_q[SLOTS];
+    for (int i = 0; i < 3; i++) begin
+      if (reserve_valid[i]) begin
+        slot_valid_d[4 + 32'(reserve_delay[i])] = 1'b1;
+        slot_header_d[4 + 32'(reserve_delay[i])] = reserve_header[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid_q <= '0;
+    end else begin
+      slot_valid_q <= slot_valid_d;
+    end
+    for (int k = 1; k <= SLOTS; k++) begin
+      slot_header_q[k] <= slot_header_d[k];
+    end
+  end
+
+  // free slots of the window seen by the decision: delays 0 to 3
+  logic [2:0] reserved_now;
+  logic [3:0] free;
+
+  always_comb begin
+    reserved_now = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (reserve_valid[i] && reserve_delay[i] != 2'd0) begin
+        reserved_now[reserve_delay[i] - 2'd1] = 1'b1;
+      end
+    end
+  end
+
+  assign free[0] = !slot_valid_q[6] && !reserved_now[0];
+  assign free[1] = !slot_valid_q[7] && !reserved_now[1];
+  assign free[2] = !reserved_now[2];
+  assign free[3] = 1'b1;
+
+  always_comb begin
+    int found;
+    found = 0;
+    slot_first = 2'd3;
+    slot_second = 2'd3;
+    slot_third = 2'd3;
+    for (int k = 0; k < 4; k++) begin
+      if (free[k]) begin
+        if (found == 0) begin
+          slot_first = 2'(k);
+        end else if (found == 1) begin
+          slot_second = 2'(k);
+        end else if (found == 2) begin
+          slot_third = 2'(k);
+        end
+        found = found + 1;
+      end
+    end
+    free_two = found >= 2;
+    free_three = found >= 3;
+  end
+
+  // header assembly one cycle ahead of the tx register
+  logic [2:0] next_kind;
+  logic [2:0] next_round;
+  logic next_seq;
+  logic [7:0] next_line;
+  logic next_result;
+  logic [3:0] next_owed;
+  logic [5:0] next_dst;
+
+  assign next_kind = slot_header_q[1][2:0];
+  assign next_round = slot_header_q[1][5:3];
+  assign next_seq = slot_header_q[1][6];
+  assign next_line = slot_header_q[1][14:7];
+  assign next_result = next_kind == KIND_RESULT;
+  assign next_owed = owed[next_round];
+  assign next_dst = next_result ? tile : tile ^ (6'd1 << next_round);
+
+  assign depart_valid = slot_valid_q[1] && !next_result;
+  assign depart_partner = next_round;
+  assign depart_count = (next_owed > 4'd7) ? 3'd7 : next_owed[2:0];
+  assign depart_credit_flit = next_kind == KIND_CREDIT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_valid <= 1'b0;
+      tx_hdr <= '0;
+    end else begin
+      tx_valid <= slot_valid_q[1];
+      if (slot_valid_q[1]) begin
+        tx_hdr <= {next_result ? 3'd0 : depart_count, epoch, next_dst, tile, next_line, next_seq, next_round, next_kind};
+      end else begin
+        tx_hdr <= '0;
+      end
+    end
+  end
+
+  assign busy = (|slot_valid_q) | tx_valid;
+
+endmodule

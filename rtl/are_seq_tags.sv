@@ -1,0 +1,205 @@
+module are_seq_tags
+  import are_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            park_valid,
+  input  logic [ENTRY_BITS-1:0]      park_entry,
+  input  logic [LINE_BITS-1:0]      park_line,
+  input  logic [2:0]      park_round,
+  input  logic            park_seq,
+  input  logic            park_ready,
+  input  logic            park_load_link,
+  input  logic            drain_valid,
+  input  logic            drain_link,
+  input  logic [ENTRY_BITS-1:0]      drain_entry,
+  input  logic [1:0]      advance_valid,
+  input  logic [1:0][LINE_BITS-1:0] advance_line,
+  input  logic [1:0][2:0] advance_round,
+  input  logic [1:0]      advance_seq,
+  input  logic [1:0]      advance_load_link,
+  input  logic [1:0][LINE_BITS-1:0] find_line,
+  input  logic [1:0][2:0] find_round,
+  input  logic [1:0]      find_seq,
+  output logic [1:0]      find_hit,
+  output logic [ENTRY_BITS-1:0]      free_low,
+  output logic [ENTRY_BITS-1:0]      free_high,
+  output logic            free_one,
+  output logic            free_two,
+  output logic [1:0]      candidate_valid,
+  output logic [1:0][ENTRY_BITS-1:0] candidate_entry,
+  output logic [1:0][LINE_BITS-1:0] candidate_line,
+  output logic [1:0][2:0] candidate_round,
+  output logic [1:0]      candidate_seq,
+  output logic [1:0]      candidate_load_link,
+  output logic            any_valid
+);
+
+  function automatic logic [ENTRY_BITS:0] lowest(input logic [ENTRIES-1:0] mask);
+    lowest = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (mask[e]) begin
+        lowest = {1'b1, ENTRY_BITS'(e)};
+      end
+    end
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] highest(input logic [ENTRIES-1:0] mask);
+    highest = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (mask[e]) begin
+        highest = ENTRY_BITS'(e);
+      end
+    end
+  endfunction
+
+  // tags
+  logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES-1:0] ready_q;
+  logic [ENTRIES-1:0] link_q;
+  logic [ENTRIES-1:0] seq_q;
+  logic [LINE_BITS-1:0] line_q [ENTRIES];
+  logic [2:0] round_q [ENTRIES];
+  logic [ENTRY_BITS-1:0] pointer_q [2];
+
+  logic [ENTRIES-1:0] valid_d;
+  logic [ENTRIES-1:0] ready_d;
+  logic [ENTRIES-1:0] link_d;
+  logic [ENTRIES-1:0] seq_d;
+  logic [LINE_BITS-1:0] line_d [ENTRIES];
+  logic [2:0] round_d [ENTRIES];
+  logic [ENTRIES-1:0] upper_d;
+
+  // park against the advances of the same decision
+  logic [1:0] park_meets;
+  for (genvar i = 0; i < 2; i++) begin : g_park_meets
+    assign park_meets[i] = advance_valid[i] && park_line == advance_line[i] && park_round == advance_round[i] && park_seq == advance_seq[i];
+  end
+
+  // next state of each entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic park_hit;
+    logic drain_hit;
+    logic [1:0] meets;
+
+    assign park_hit = park_valid && park_entry == ENTRY_BITS'(e);
+    assign drain_hit = drain_valid && drain_entry == ENTRY_BITS'(e);
+
+    for (genvar i = 0; i < 2; i++) begin : g_meets
+      assign meets[i] = valid_q[e] && advance_valid[i] && line_q[e] == advance_line[i] && round_q[e] == advance_round[i] && seq_q[e] == advance_seq[i];
+    end
+
+    always_comb begin
+      valid_d[e] = park_hit | (valid_q[e] & ~drain_hit);
+      line_d[e] = park_hit ? park_line : line_q[e];
+      round_d[e] = park_hit ? park_round : round_q[e];
+      seq_d[e] = park_hit ? park_seq : seq_q[e];
+      if (park_hit) begin
+        ready_d[e] = park_ready | (|park_meets);
+        if (park_ready) begin
+          link_d[e] = park_load_link;
+        end else if (park_meets[0]) begin
+          link_d[e] = advance_load_link[0];
+        end else begin
+          link_d[e] = advance_load_link[1];
+        end
+      end else begin
+        ready_d[e] = (ready_q[e] & ~drain_hit) | (|meets);
+        if (meets[0]) begin
+          link_d[e] = advance_load_link[0];
+        end else if (meets[1]) begin
+          link_d[e] = advance_load_link[1];
+        end else begin
+          link_d[e] = link_q[e];
+        end
+      end
+      upper_d[e] = round_d[e] >= 3'd3;
+    end
+
+    always_ff @(posedge clk) begin
+      line_q[e] <= line_d[e];
+      round_q[e] <= round_d[e];
+      seq_q[e] <= seq_d[e];
+      link_q[e] <= link_d[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      valid_q <= valid_d;
+      ready_q <= ready_d & valid_d;
+    end
+  end
+
+  // duplicate lookup of cycle 1, with the park of the decision before
+  for (genvar n = 0; n < 2; n++) begin : g_find
+    logic [ENTRIES-1:0] same;
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_same
+      assign same[e] = valid_q[e] && line_q[e] == find_line[n] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+    end
+    assign find_hit[n] = (|same) | (park_valid && park_line == find_line[n] && park_round == find_round[n] && park_seq == find_seq[n]);
+  end
+
+  // free entries for the next decision
+  logic [ENTRY_BITS:0] low_free;
+
+  assign low_free = lowest(~valid_d);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_low <= '0;
+      free_high <= '0;
+      free_one <= 1'b0;
+      free_two <= 1'b0;
+    end else begin
+      free_low <= low_free[ENTRY_BITS-1:0];
+      free_high <= highest(~valid_d);
+      free_one <= low_free[ENTRY_BITS];
+      free_two <= low_free[ENTRY_BITS] && low_free[ENTRY_BITS-1:0] != highest(~valid_d);
+    end
+  end
+
+  // round-robin drain candidate per link
+  for (genvar n = 0; n < 2; n++) begin : g_candidate
+    logic [ENTRY_BITS-1:0] pointer_d;
+    logic [ENTRIES-1:0] drainable;
+    logic [ENTRIES-1:0] at_or_after;
+    logic [ENTRY_BITS:0] after_pick;
+    logic [ENTRY_BITS:0] any_pick;
+    logic [ENTRY_BITS:0] pick;
+
+    assign pointer_d = (drain_valid && drain_link == n[0]) ? drain_entry + ENTRY_BITS'(1) : pointer_q[n];
+    assign drainable = ready_d & valid_d & (n == 0 ? ~upper_d : upper_d);
+    assign at_or_after = drainable & ~((ENTRIES'(1) << pointer_d) - ENTRIES'(1));
+    assign after_pick = lowest(at_or_after);
+    assign any_pick = lowest(drainable);
+    assign pick = after_pick[ENTRY_BITS] ? after_pick : any_pick;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer_q[n] <= '0;
+        candidate_valid[n] <= 1'b0;
+      end else begin
+        pointer_q[n] <= pointer_d;
+        candidate_valid[n] <= pick[ENTRY_BITS];
+      end
+      candidate_entry[n] <= pick[ENTRY_BITS-1:0];
+      candidate_line[n] <= line_d[pick[ENTRY_BITS-1:0]];
+      candidate_round[n] <= round_d[pick[ENTRY_BITS-1:0]];
+      candidate_seq[n] <= seq_d[pick[ENTRY_BITS-1:0]];
+      candidate_load_link[n] <= link_d[pick[ENTRY_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_valid <= 1'b0;
+    end else begin
+      any_valid <= |valid_d;
+    end
+  end
+
+endmodule
