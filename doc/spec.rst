@@ -117,6 +117,10 @@ these flags:
      - 6
      - rounds of the next sequence that hold an early-arrival entry
 
+The parked rounds may be kept in the early-arrival tags instead of the table
+(each tag holds its line, round and sequence bit), which gives the same
+answers.
+
 After a core reset every line is idle with seq 0 and nothing parked. The host
 loads a line only after it has received the line's previous result, so a
 load always finds its line idle. The load carries no sequence bit: it starts
@@ -215,7 +219,10 @@ these checks in order fails:
 4. line: a load or partial names a line below the active line count;
 5. load on a busy line: a load names an active line;
 6. passed round: a partial or barrier of the current sequence is for a round
-   that its line or barrier has passed;
+   that its line or barrier has passed, or a partial of the other sequence
+   names an idle line (or a barrier flit of the other sequence arrives while
+   no barrier is in flight), which can only be left over from the allreduce
+   or barrier that has finished;
 7. duplicate: a partial (in order or early) or a barrier whose line, round
    and sequence already hold an entry or a received flag.
 
@@ -230,8 +237,9 @@ Accept, park and hold
 
 A flit that passes the checks is *in order* when it is a load on an idle line,
 or a partial of the line's sequence for the round that the active line awaits.
-A partial for a later round, of an idle line, or of the next sequence is
-*early*. Barrier and credit flits are always taken (see below).
+A partial for a later round of the line's sequence, a partial of the line's
+sequence for an idle line, and a partial of the other sequence for an active
+line (the next allreduce) are *early*. Barrier and credit flits are always taken (see below).
 
 An in-order flit is accepted when all of these hold:
 
@@ -258,8 +266,8 @@ Both links
 Both links are decided in the same cycle, against the flags as they were
 written in the cycle before, with a forward of the decisions of the previous
 cycle. When the two flits compete for one resource (a bank, the last free
-egress slot of a link, the single park port), the link that lost the previous
-such conflict wins; after reset link 0 wins first. When both flits name one
+egress slot of a link, the single park port, the single early-buffer read
+port), the link that lost the previous such conflict wins; after reset link 0 wins first. When both flits name one
 line, only the first in round order can be in order; the other is early.
 
 Drains
