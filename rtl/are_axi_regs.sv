@@ -37,6 +37,7 @@ module are_axi_regs (
   input  logic [8:0]  cfg_lines,
   input  logic        status_idle,
   input  logic        status_barrier,
+  input  logic        status_quiet,
   input  logic        link0_ready,
   input  logic        link1_ready,
   input  logic [7:0]  err_status,
@@ -181,7 +182,7 @@ module are_axi_regs (
       REG_EPOCH: read_value[1:0] = staged_epoch;
       REG_LINES: read_value[8:0] = staged_lines;
       REG_APPLIED: read_value = {cfg_enable, 6'd0, cfg_lines, 6'd0, cfg_epoch, 2'd0, cfg_tile};
-      REG_STATUS: read_value[3:0] = {link1_ready, link0_ready, status_barrier, status_idle};
+      REG_STATUS: read_value[4:0] = {status_quiet, link1_ready, link0_ready, status_barrier, status_idle};
       REG_ERR_STATUS: read_value[7:0] = err_status;
       REG_IRQ_ENABLE: read_value[7:0] = irq_enable;
       REG_DROP_COUNT: read_value = drop_count;

@@ -21,6 +21,7 @@ module are_core_regs
   input  logic        ev_result,
   input  logic        st_idle,
   input  logic        st_barrier,
+  input  logic        st_quiet,
 
   output logic        cfg_enable,
   output logic [5:0]  cfg_tile,
@@ -29,6 +30,7 @@ module are_core_regs
 
   output logic        status_idle,
   output logic        status_barrier,
+  output logic        status_quiet,
   output logic [7:0]  err_status,
   output logic [31:0] drop_count,
   output logic [31:0] accept_count0,
@@ -99,6 +101,7 @@ module are_core_regs
       result_q <= 1'b0;
       status_idle <= 1'b0;
       status_barrier <= 1'b0;
+      status_quiet <= 1'b0;
     end else begin
       drop_q <= ev_drop;
       drops_q <= ev_drops;
@@ -109,6 +112,7 @@ module are_core_regs
       result_q <= ev_result;
       status_idle <= st_idle;
       status_barrier <= st_barrier;
+      status_quiet <= st_quiet;
     end
   end
 

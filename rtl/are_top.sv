@@ -118,8 +118,10 @@ module are_top
   logic                  ev_result;
   logic                  st_idle;
   logic                  st_barrier;
+  logic                  st_quiet;
   logic                  status_idle;
   logic                  status_barrier;
+  logic                  status_quiet;
   logic [7:0]            err_status;
   logic [31:0]           drop_count;
   logic [31:0]           accept_count0;
@@ -272,7 +274,8 @@ module are_top
     .ev_park(ev_park),
     .ev_result(ev_result),
     .st_idle(st_idle),
-    .st_barrier(st_barrier)
+    .st_barrier(st_barrier),
+    .st_quiet(st_quiet)
   );
 
   are_slice u_slice0 (
@@ -427,6 +430,7 @@ module are_top
     .cfg_lines(cfg_lines),
     .status_idle(status_idle),
     .status_barrier(status_barrier),
+    .status_quiet(status_quiet),
     .link0_ready(link0_ready),
     .link1_ready(link1_ready),
     .err_status(err_status),
@@ -457,12 +461,14 @@ module are_top
     .ev_result(ev_result),
     .st_idle(st_idle),
     .st_barrier(st_barrier),
+    .st_quiet(st_quiet),
     .cfg_enable(cfg_enable),
     .cfg_tile(cfg_tile),
     .cfg_epoch(cfg_epoch),
     .cfg_lines(cfg_lines),
     .status_idle(status_idle),
     .status_barrier(status_barrier),
+    .status_quiet(status_quiet),
     .err_status(err_status),
     .drop_count(drop_count),
     .accept_count0(accept_count0),
