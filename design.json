@@ -1,0 +1,46 @@
+{
+  "top": "are_top",
+  "files": [
+    "rtl/are_pkg.sv",
+    "rtl/are_clock_gate.sv",
+    "rtl/are_reset_sync.sv",
+    "rtl/are_ram_128x64.sv",
+    "rtl/are_ram_64x64.sv",
+    "rtl/are_fp32_add.sv",
+    "rtl/are_slice_egress.sv",
+    "rtl/are_slice.sv",
+    "rtl/are_seq_flags.sv",
+    "rtl/are_seq_tags.sv",
+    "rtl/are_seq_credits.sv",
+    "rtl/are_seq_barrier.sv",
+    "rtl/are_seq_egress.sv",
+    "rtl/are_sequencer.sv",
+    "rtl/are_link_ingress.sv",
+    "rtl/are_link_egress.sv",
+    "rtl/are_axi_regs.sv",
+    "rtl/are_core_regs.sv",
+    "rtl/are_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.066667, "target_ns": 1.066667},
+    {"port": "reg_clk", "period_ns": 2.133333, "target_ns": 2.133333}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "PENDING_BENCH_TOP",
+    "files": ["tb/PENDING_BENCH_FILES.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/are_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/are_top.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
