@@ -52,7 +52,7 @@ module are_seq_barrier (
 
   for (genvar n = 0; n < 2; n++) begin : g_check
     logic [5:0] seen;
-    assign check_passed[n] = in_flight && check_seq[n] == seq_q && check_round[n] < round_q;
+    assign check_passed[n] = in_flight ? (check_seq[n] == seq_q && check_round[n] < round_q) : check_seq[n] != seq_q;
     assign seen = (check_seq[n] == seq_q) ? current_seen : next_seen;
     assign check_duplicate[n] = check_round[n] < 3'd6 && seen[check_round[n]];
   end

@@ -1,6 +1,7 @@
 module are_seq_credits (
   input  logic            clk,
   input  logic            rst,
+  input  logic            clear,
   input  logic            enable,
   input  logic [1:0]      tx_credit,
   input  logic [1:0][1:0] egress_use,
@@ -83,7 +84,7 @@ module are_seq_credits (
     assign count_d = (sum > 6'd15) ? 4'd15 : sum[3:0];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || clear) begin
         count_q <= SHARE;
         for (int k = 1; k <= DEPTH; k++) begin
           at_least_q[k] <= 32'(SHARE) >= k;
@@ -122,7 +123,7 @@ module are_seq_credits (
     assign owed_d = (owed_sum > 5'd15) ? 4'd15 : owed_sum[3:0];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || clear) begin
         owed_q <= '0;
         age_q <= '0;
         pending_q <= 1'b0;

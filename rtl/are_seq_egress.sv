@@ -5,7 +5,7 @@ module are_seq_egress
   input  logic             rst,
   input  logic [2:0]       reserve_valid,
   input  logic [2:0][1:0]  reserve_delay,
-  input  logic [2:0][14:0] reserve_header,
+  input  logic [2:0][16:0] reserve_header,
   input  logic [5:0]       tile,
   input  logic [1:0]       epoch,
   input  logic [5:0][3:0]  owed,
@@ -28,9 +28,9 @@ module are_seq_egress
   localparam int SLOTS = 7;
 
   logic [SLOTS:1] slot_valid_q;
-  logic [14:0] slot_header_q [SLOTS:1];
+  logic [16:0] slot_header_q [SLOTS:1];
   logic [SLOTS:1] slot_valid_d;
-  logic [14:0] slot_header_d [SLOTS:1];
+  logic [16:0] slot_header_d [SLOTS:1];
 
   always_comb begin
     for (int k = 1; k < SLOTS; k++) begin
@@ -106,16 +106,21 @@ module are_seq_egress
   logic next_result;
   logic [3:0] next_owed;
   logic [5:0] next_dst;
+  logic [1:0] next_epoch;
+  logic fresh;
 
   assign next_kind = slot_header_q[1][2:0];
   assign next_round = slot_header_q[1][5:3];
   assign next_seq = slot_header_q[1][6];
   assign next_line = slot_header_q[1][14:7];
+  assign next_epoch = slot_header_q[1][16:15];
   assign next_result = next_kind == KIND_RESULT;
   assign next_owed = owed[next_round];
   assign next_dst = next_result ? tile : tile ^ (6'd1 << next_round);
 
-  assign depart_valid = slot_valid_q[1] && !next_result;
+  // a flit decided before an epoch change leaves with its own epoch and no credits
+  assign fresh = next_epoch == epoch;
+  assign depart_valid = slot_valid_q[1] && !next_result && fresh;
   assign depart_partner = next_round;
   assign depart_count = (next_owed > 4'd7) ? 3'd7 : next_owed[2:0];
   assign depart_credit_flit = next_kind == KIND_CREDIT;
@@ -127,7 +132,7 @@ module are_seq_egress
     end else begin
       tx_valid <= slot_valid_q[1];
       if (slot_valid_q[1]) begin
-        tx_hdr <= {next_result ? 3'd0 : depart_count, epoch, next_dst, tile, next_line, next_seq, next_round, next_kind};
+        tx_hdr <= {depart_valid ? depart_count : 3'd0, next_epoch, next_dst, tile, next_line, next_seq, next_round, next_kind};
       end else begin
         tx_hdr <= '0;
       end

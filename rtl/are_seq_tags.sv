@@ -76,21 +76,54 @@ module are_seq_tags
     assign park_meets[i] = advance_valid[i] && park_line == advance_line[i] && park_round == advance_round[i] && park_seq == advance_seq[i];
   end
 
+  // a load on pipe 1 reaches round 0 of its line
+  logic load1;
+  logic park_load1;
+
+  assign load1 = advance_valid[1] && advance_round[1] == 3'd0;
+  assign park_load1 = park_round == 3'd0 && park_line == find_line[1];
+
+  // lines named by the link 1 flit of cycle 1
+  logic [ENTRIES-1:0] find1_line;
+  logic [ENTRIES-1:0] load1_match_q;
+
   // next state of each entry
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic park_hit;
     logic drain_hit;
     logic [1:0] meets;
+    logic by_pipe1;
+    logic key_valid;
+    logic [LINE_BITS-1:0] key_line;
+    logic [2:0] key_round;
+    logic key_seq;
+    logic key_meets;
 
     assign park_hit = park_valid && park_entry == ENTRY_BITS'(e);
     assign drain_hit = drain_valid && drain_entry == ENTRY_BITS'(e);
 
-    for (genvar i = 0; i < 2; i++) begin : g_meets
-      assign meets[i] = valid_q[e] && advance_valid[i] && line_q[e] == advance_line[i] && round_q[e] == advance_round[i] && seq_q[e] == advance_seq[i];
+    // Rounds 1 to 3 are reached only on pipe 0 and rounds 4 and 5 only on
+    // pipe 1, so each tag compares with one advance. Round 0 is also reached
+    // by a load on pipe 1, which is matched on the line alone in cycle 1 and
+    // registered. Every entry of an idle line holds the line's sequence, so
+    // the load's match needs no sequence bit.
+    assign by_pipe1 = round_q[e] >= 3'd4;
+    assign key_valid = by_pipe1 ? advance_valid[1] : advance_valid[0];
+    assign key_line = by_pipe1 ? advance_line[1] : advance_line[0];
+    assign key_round = by_pipe1 ? advance_round[1] : advance_round[0];
+    assign key_seq = by_pipe1 ? advance_seq[1] : advance_seq[0];
+    assign key_meets = valid_q[e] && key_valid && line_q[e] == key_line && round_q[e] == key_round && seq_q[e] == key_seq;
+    assign meets[0] = key_meets && !by_pipe1;
+    assign meets[1] = (key_meets && by_pipe1) || (valid_q[e] && load1 && load1_match_q[e]);
+
+    assign find1_line[e] = line_q[e] == find_line[1];
+
+    always_ff @(posedge clk) begin
+      load1_match_q[e] <= (valid_q[e] && find1_line[e] && round_q[e] == 3'd0) || (park_hit && park_load1);
     end
 
     always_comb begin
-      valid_d[e] = park_hit | (valid_q[e] & ~drain_hit);
+      valid_d[e] = !rst && (park_hit || (valid_q[e] && !drain_hit));
       line_d[e] = park_hit ? park_line : line_q[e];
       round_d[e] = park_hit ? park_round : round_q[e];
       seq_d[e] = park_hit ? park_seq : seq_q[e];
@@ -125,41 +158,35 @@ module are_seq_tags
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
-      ready_q <= '0;
-    end else begin
-      valid_q <= valid_d;
-      ready_q <= ready_d & valid_d;
-    end
+    valid_q <= valid_d;
+    ready_q <= ready_d & valid_d;
   end
 
   // duplicate lookup of cycle 1, with the park of the decision before
   for (genvar n = 0; n < 2; n++) begin : g_find
     logic [ENTRIES-1:0] same;
     for (genvar e = 0; e < ENTRIES; e++) begin : g_same
-      assign same[e] = valid_q[e] && line_q[e] == find_line[n] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+      if (n == 1) begin : g_shared
+        assign same[e] = valid_q[e] && find1_line[e] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+      end else begin : g_own
+        assign same[e] = valid_q[e] && line_q[e] == find_line[n] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+      end
     end
     assign find_hit[n] = (|same) | (park_valid && park_line == find_line[n] && park_round == find_round[n] && park_seq == find_seq[n]);
   end
 
   // free entries for the next decision
   logic [ENTRY_BITS:0] low_free;
+  logic [ENTRY_BITS-1:0] high_free;
 
   assign low_free = lowest(~valid_d);
+  assign high_free = highest(~valid_d);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      free_low <= '0;
-      free_high <= '0;
-      free_one <= 1'b0;
-      free_two <= 1'b0;
-    end else begin
-      free_low <= low_free[ENTRY_BITS-1:0];
-      free_high <= highest(~valid_d);
-      free_one <= low_free[ENTRY_BITS];
-      free_two <= low_free[ENTRY_BITS] && low_free[ENTRY_BITS-1:0] != highest(~valid_d);
-    end
+    free_low <= low_free[ENTRY_BITS-1:0];
+    free_high <= high_free;
+    free_one <= low_free[ENTRY_BITS];
+    free_two <= low_free[ENTRY_BITS] && low_free[ENTRY_BITS-1:0] != high_free;
   end
 
   // round-robin drain candidate per link
@@ -195,11 +222,7 @@ module are_seq_tags
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      any_valid <= 1'b0;
-    end else begin
-      any_valid <= |valid_d;
-    end
+    any_valid <= |valid_d;
   end
 
 endmodule

@@ -51,7 +51,8 @@ module are_sequencer
   output logic        ev_park,
   output logic        ev_result,
   output logic        st_idle,
-  output logic        st_barrier
+  output logic        st_barrier,
+  output logic        st_quiet
 );
 
   // late class of a load or partial, known after the flag lookup
@@ -207,6 +208,26 @@ module are_sequencer
     end
   end
 
+  // epoch change
+  logic [1:0] epoch_last_q;
+  logic epoch_clear;
+  logic clear;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      epoch_last_q <= '0;
+    end else begin
+      epoch_last_q <= epoch_q;
+    end
+  end
+
+  // The first cycle of a new epoch clears the protocol state at its end, and
+  // every flit presented in it is held, so that no decision is taken against
+  // the state being cleared. The clear also wins over the flag, tag, credit
+  // and barrier updates of the decision register in that cycle.
+  assign epoch_clear = epoch_q != epoch_last_q;
+  assign clear = rst || epoch_clear;
+
   // decision register (cycle 2)
   logic [1:0] op_valid_q;
   logic [1:0] op_drain_q;
@@ -217,7 +238,7 @@ module are_sequencer
   logic [1:0][2:0] op_opsel_q;
   logic [1:0] op_egress_q;
   logic [1:0][1:0] op_delay_q;
-  logic [1:0][14:0] op_header_q;
+  logic [1:0][16:0] op_header_q;
   logic [5:0] drain_entry_q;
   logic park_valid_q;
   logic park_link_q;
@@ -230,7 +251,7 @@ module are_sequencer
   logic [1:0] side_valid_q;
   logic [1:0] side_barrier_q;
   logic [1:0][1:0] side_delay_q;
-  logic [1:0][14:0] side_header_q;
+  logic [1:0][16:0] side_header_q;
   logic [5:0] flit_grant_q;
   logic [1:0][1:0] egress_use_q;
   logic [5:0][1:0] partner_use_q;
@@ -282,8 +303,11 @@ module are_sequencer
   logic [1:0][1:0] epoch;
   logic [1:0][2:0] credits;
 
+  logic [1:0] rx_live;
+
   assign rx_valid = {rx1_valid, rx0_valid};
   assign rx_hdr = {rx1_hdr, rx0_hdr};
+  assign rx_live = rx_valid & ~{2{epoch_clear}};
 
   for (genvar n = 0; n < 2; n++) begin : g_fields
     assign kind[n] = rx_hdr[n][HDR_KIND_LSB +: 3];
@@ -302,7 +326,7 @@ module are_sequencer
 
   are_seq_flags u_flags (
     .clk(core_clk),
-    .rst(rst),
+    .rst(clear),
     .scan_en(scan_en),
     .read0_line(line[0]),
     .read1_line(line[1]),
@@ -342,7 +366,7 @@ module are_sequencer
 
   are_seq_tags u_tags (
     .clk(core_clk),
-    .rst(rst),
+    .rst(clear),
     .park_valid(park_valid_q),
     .park_entry(park_entry_q),
     .park_line(park_line_q),
@@ -391,6 +415,7 @@ module are_sequencer
   are_seq_credits u_credits (
     .clk(core_clk),
     .rst(rst),
+    .clear(epoch_clear),
     .enable(enable_q),
     .tx_credit(tx_credit_q),
     .egress_use(egress_use_q),
@@ -424,7 +449,7 @@ module are_sequencer
 
   are_seq_barrier u_barrier (
     .clk(core_clk),
-    .rst(rst),
+    .rst(clear),
     .arrive(arrive_q),
     .receive_valid(barrier_valid_q),
     .receive_round(barrier_round_q),
@@ -456,7 +481,7 @@ module are_sequencer
   for (genvar l = 0; l < 2; l++) begin : g_egress
     logic [2:0] reserve_valid;
     logic [2:0][1:0] reserve_delay;
-    logic [2:0][14:0] reserve_header;
+    logic [2:0][16:0] reserve_header;
 
     assign reserve_valid[0] = op_valid_q[0] && op_egress_q[0] == l[0];
     assign reserve_valid[1] = op_valid_q[1] && op_egress_q[1] == l[0];
@@ -544,13 +569,16 @@ module are_sequencer
     assign flag_seq[n] = flags[n][4];
     assign flag_link[n] = flags[n][5];
 
+    logic left_over;
+
     assign current = flag_active[n] && seq[n] == flag_seq[n];
-    assign passed[n] = is_partial[n] && current && round[n] < flag_round[n];
+    assign left_over = !flag_active[n] && seq[n] != flag_seq[n];
+    assign passed[n] = is_partial[n] && ((current && round[n] < flag_round[n]) || left_over);
 
     always_comb begin
       if (is_load[n]) begin
         line_class[n] = flag_active[n] ? CLASS_DROP : CLASS_IN_ORDER;
-      end else if (round[n] < flag_round[n] && current) begin
+      end else if ((round[n] < flag_round[n] && current) || left_over) begin
         line_class[n] = CLASS_DROP;
       end else if (round[n] == flag_round[n] && current) begin
         line_class[n] = CLASS_IN_ORDER;
@@ -574,7 +602,7 @@ module are_sequencer
     assign drain_gap_ok[n] = !(op_valid_q[0] && op_line_q[0] == candidate_line[n]) && !(op_valid_q[1] && op_line_q[1] == candidate_line[n]) && !(history2_valid[0] && history2_line[0] == candidate_line[n]) && !(history2_valid[1] && history2_line[1] == candidate_line[n]);
     assign drain_egress[n] = (candidate_round[n] == 3'd5) ? candidate_load_link[n] : candidate_round[n] >= 3'd2;
     assign to_partner = candidate_round[n] == 3'd5 || partner_have1[candidate_round[n] + 3'd1];
-    assign candidate_go[n] = candidate_valid[n] && !blocked && drain_gap_ok[n] && egress_have1[drain_egress[n]] && to_partner;
+    assign candidate_go[n] = candidate_valid[n] && !epoch_clear && !blocked && drain_gap_ok[n] && egress_have1[drain_egress[n]] && to_partner;
   end
 
   // early inputs of the decision
@@ -588,7 +616,7 @@ module are_sequencer
   assign pool_entry = (park_valid_q && park_entry_q == free_low) ? free_high : free_low;
 
   for (genvar n = 0; n < 2; n++) begin : g_early
-    assign pipe_flit[n] = rx_valid[n] && (is_load[n] || is_partial[n]) && !header_fail[n] && !fail_line[n] && !(is_partial[n] && duplicate[n]);
+    assign pipe_flit[n] = rx_live[n] && (is_load[n] || is_partial[n]) && !header_fail[n] && !fail_line[n] && !(is_partial[n] && duplicate[n]);
     assign incoming_egress[n] = !is_load[n] && round[n] >= 3'd2;
     assign early.gap_ok[n] = !(op_valid_q[0] && op_line_q[0] == line[n]) && !(op_valid_q[1] && op_line_q[1] == line[n]) && !(history2_valid[0] && history2_line[0] == line[n]) && !(history2_valid[1] && history2_line[1] == line[n]);
     assign early.partner_ok[n] = is_load[n] ? partner_have1[0] : (round[n] == 3'd5 || partner_have1[round[n] + 3'd1]);
@@ -627,10 +655,10 @@ module are_sequencer
   assign outcome = outcome_by_class[line_class[0]][line_class[1]][flag_link[1]];
 
   // link responses
-  assign rx0_hold = outcome.hold[0];
-  assign rx1_hold = outcome.hold[1];
-  assign rx0_credit = rx_valid[0] && !outcome.hold[0];
-  assign rx1_credit = rx_valid[1] && !outcome.hold[1];
+  assign rx0_hold = outcome.hold[0] || (rx_valid[0] && epoch_clear);
+  assign rx1_hold = outcome.hold[1] || (rx_valid[1] && epoch_clear);
+  assign rx0_credit = rx_valid[0] && !rx0_hold;
+  assign rx1_credit = rx_valid[1] && !rx1_hold;
 
   // operations of the two pipes
   logic [1:0] op_valid;
@@ -643,7 +671,7 @@ module are_sequencer
   logic [1:0] op_egress;
   logic [1:0][5:0] op_flags;
   logic [1:0][2:0] op_opsel;
-  logic [1:0][14:0] op_header;
+  logic [1:0][16:0] op_header;
 
   for (genvar n = 0; n < 2; n++) begin : g_op
     logic [2:0] out_round;
@@ -658,7 +686,7 @@ module are_sequencer
     assign op_egress[n] = op_load[n] ? 1'b0 : (op_result[n] ? op_link[n] : op_round[n] >= 3'd2);
     assign out_round = (op_load[n] || op_result[n]) ? 3'd0 : op_round[n] + 3'd1;
     assign op_flags[n] = op_result[n] ? {op_link[n], !op_seq[n], 3'd0, 1'b0} : {op_link[n], op_seq[n], out_round, 1'b1};
-    assign op_header[n] = {op_line[n], op_seq[n], out_round, op_result[n] ? KIND_RESULT : KIND_PARTIAL};
+    assign op_header[n] = {epoch_q, op_line[n], op_seq[n], out_round, op_result[n] ? KIND_RESULT : KIND_PARTIAL};
 
     always_comb begin
       if (op_load[n]) begin
@@ -686,7 +714,7 @@ module are_sequencer
   logic [1:0] side_seq;
   logic [1:0] side_valid;
   logic [1:0][1:0] side_delay;
-  logic [1:0][14:0] side_header;
+  logic [1:0][16:0] side_header;
   logic [5:0] flit_grant;
 
   assign op_delay[0] = slot_first[op_egress[0]];
@@ -711,11 +739,11 @@ module are_sequencer
       end
     end
 
-    assign side_request[l] = barrier_here || credit_here;
+    assign side_request[l] = (barrier_here || credit_here) && !epoch_clear;
     assign side_barrier[l] = barrier_here;
     assign side_round[l] = barrier_here ? barrier_send_round : credit_partner;
     assign side_seq[l] = barrier_here && barrier_send_seq;
-    assign side_header[l] = {8'd0, side_seq[l], side_round[l], barrier_here ? KIND_BARRIER : KIND_CREDIT};
+    assign side_header[l] = {epoch_q, 8'd0, side_seq[l], side_round[l], barrier_here ? KIND_BARRIER : KIND_CREDIT};
 
     always_comb begin
       case (ops_on_link[l])
@@ -768,16 +796,18 @@ module are_sequencer
     always_comb begin
       drop_code[n] = '0;
       for (int k = 0; k < 7; k++) begin
-        if (rx_valid[n] && fail[k] && drop_code[n] == '0) begin
+        if (rx_live[n] && fail[k] && drop_code[n] == '0) begin
           drop_code[n][k] = 1'b1;
         end
       end
     end
 
     assign dropped[n] = |drop_code[n];
-    assign barrier_taken[n] = rx_valid[n] && is_barrier[n] && !dropped[n];
-    assign accepted[n] = outcome.accept[n] || (rx_valid[n] && (is_barrier[n] || is_credit[n]) && !dropped[n]);
-    assign gain_valid[n] = rx_valid[n] && (is_partial[n] || is_barrier[n] || is_credit[n]) && !header_fail[n] && !outcome.hold[n];
+    assign barrier_taken[n] = rx_live[n] && is_barrier[n] && !dropped[n];
+    assign accepted[n] = outcome.accept[n] || (rx_live[n] && (is_barrier[n] || is_credit[n]) && !dropped[n]);
+
+    // only a drop by the line check takes the credits field
+    assign gain_valid[n] = rx_live[n] && (is_partial[n] || is_barrier[n] || is_credit[n]) && !outcome.hold[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
   end
 
   always_comb begin
@@ -793,7 +823,7 @@ module are_sequencer
       if (outcome.drain[n]) begin
         owe_add[candidate_round[n]] += 2'd1;
       end
-      if (rx_valid[n] && is_partial[n] && !header_fail[n] && (outcome.accept[n] || dropped[n])) begin
+      if (rx_live[n] && is_partial[n] && (outcome.accept[n] || drop_code[n][ERR_LINE])) begin
         owe_add[round[n]] += 2'd1;
       end
     end
@@ -913,6 +943,7 @@ module are_sequencer
       ev_park <= 1'b0;
       ev_result <= 1'b0;
       st_idle <= 1'b0;
+      st_quiet <= 1'b0;
     end else begin
       ev_drop <= 8'(drop_code_q[0] | drop_code_q[1]);
       ev_drop[ERR_BARRIER_OVERRUN] <= barrier_overrun;
@@ -923,6 +954,7 @@ module are_sequencer
       ev_park <= park_valid_q;
       ev_result <= |(op_valid_q & op_result_q);
       st_idle <= !any_active && !any_entry && !barrier_busy && !arrive_q && !(|egress_busy) && !(|op_valid_q) && !park_valid_q && !(|side_valid_q) && !(|present_q) && !(|rx_valid);
+      st_quiet <= !(|egress_busy) && !(|op_valid_q) && !park_valid_q && !(|side_valid_q) && !(|present_q) && !(|rx_valid);
     end
   end
 
