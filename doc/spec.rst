@@ -87,7 +87,8 @@ fields of a load. Barrier and credit flits carry lanes of zero.
 Lines and sequences
 ===================
 
-The engine keeps ``LINES`` lines (the sizing parameter, 128 to 256). Software
+The engine keeps ``LINES`` lines, 128 (the sizing parameter may be 128 to
+256; see Size). Software
 sets the active line count; a line at or above it is not used. Each line has
 these flags:
 
@@ -631,3 +632,16 @@ Slice (``are_slice``)
 
 Slice s takes bits ``128s+159:128s+32`` of each flit, so the four slices
 together hold the 16 lanes.
+
+Size
+====
+
+``LINES`` sets the sequencer's flag table and moves the cell count more than
+anything else. The first synthesis at ``LINES`` = 256 (ASAP7 SS, RVT and LVT,
+cells without buffers and ties) gave 25,554 cells for each slice, 31,933 for
+the sequencer and 6,218 of the top's own, 140,367 in all against the planned
+121,000. ``LINES`` is therefore set to 128, the value within the accepted
+range that comes nearest the plan. The accumulate macros keep their size, and
+rows at and above 64 in each bank stay unused. With 128 lines the engine
+absorbs a round skew of 128 lines at one flit per link per cycle. The cell
+counts of the current netlists stand in the run records.

@@ -1,7 +1,7 @@
 package are_pkg;
 
   // lines in flight
-  localparam int LINES = 256;
+  localparam int LINES = 128;
   localparam int LINE_BITS = 8;
   localparam int ENTRIES = 64;
   localparam int ENTRY_BITS = 6;
