@@ -318,3 +318,39 @@ changed plan, with only the requirements and the plan, raised these cases.
      - Each register-side write acts on exactly one core edge, the first
        after its ``reg_clk`` edge.
      - bench run ``registers``; the top's scratch register test (not kept)
+
+Protocol model
+==============
+
+The protocol models (see *Dachstein-ARE protocol model checking*) found two
+faults in the rules as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - With one credit per partner, both hosts load line 0 then line 1; A
+       spends its credit of B on line 0, B's line-0 load is held and comes
+       back behind line 1, B spends its credit of A on line 1, each parks the
+       other's partial, and both remaining loads wait for ever for a credit.
+     - Open. Under study: a sum goes to partner k without a credit when
+       partner k's partial of the same line, round and sequence is already
+       parked, since partner k's line awaits it.
+     - model run ``messages_lines`` (fails); no bench test yet
+   * - M2
+     - medium
+     - One link completes a line while the other parks that line's
+       next-sequence round-0 partial in the same cycle; the toggle moves the
+       next parked rounds to current while the park writes next, and the
+       entry is lost to its line.
+     - Parked rounds are kept per sequence bit, so the toggle moves no bits;
+       the sequencer keeps them in the tags with their sequence bit.
+     - model runs ``pipeline_lines`` and ``pipeline_seq`` (pass);
+       ``pipeline_spec`` keeps the old wording and fails; bench run ``gaps``

@@ -111,16 +111,20 @@ these flags:
    * - load link
      - 1
      - the link that the load used; the result leaves on it
-   * - parked, current
+   * - parked, seq 0
      - 6
-     - rounds of the current sequence that hold an early-arrival entry
-   * - parked, next
+     - rounds of sequence bit 0 that hold an early-arrival entry
+   * - parked, seq 1
      - 6
-     - rounds of the next sequence that hold an early-arrival entry
+     - rounds of sequence bit 1 that hold an early-arrival entry
 
-The parked rounds may be kept in the early-arrival tags instead of the table
-(each tag holds its line, round and sequence bit), which gives the same
-answers.
+A parked flit sets the bit of its own sequence, and the current parked rounds
+are those of the line's seq. The toggle at the end of an allreduce therefore
+moves no bits. (Sets named current and next would be misfiled when one link
+parks a next-sequence partial in the cycle in which the other link completes
+the line: the protocol model found this.) The parked rounds may be kept in
+the early-arrival tags instead of the table, since each tag holds its line,
+round and sequence bit.
 
 After a core reset every line is idle with seq 0 and nothing parked. The host
 loads a line only after it has received the line's previous result, so a
@@ -131,9 +135,8 @@ A partner can be at most one allreduce ahead of a line, because it cannot
 finish an allreduce without this tile's partial. One sequence bit therefore
 tells the current allreduce (seq equal to the line's) from the next one (seq
 different). The decision that accepts or drains a line's round-5 partial
-makes the line idle, toggles its seq and turns its next parked rounds into its
-current parked rounds, in the flag write of cycle 2 like every other flag
-update, so the forward to the next lookup covers it. A flit of the next
+makes the line idle and toggles its seq, in the flag write of cycle 2 like
+every other flag update, so the forward to the next lookup covers it. A flit of the next
 sequence that arrives while the result still waits in the pipeline is
 therefore parked as a flit of the current sequence of an idle line.
 
@@ -195,7 +198,27 @@ has been owed to a partner for 16 cycles without such a flit, the engine
 sends a credit flit (kind 5, round = k) that carries up to 7.
 
 Load, barrier and credit flits need no entry and spend no end-to-end credit.
-Results need no credit: they go to the host.
+Results need no credit: they go to the host. The credits field of a held flit
+is not taken: it is taken once, when the flit is accepted or parked (or
+dropped by check 4).
+
+An early-arrival entry returns to the pool in the flag write of its drain's
+cycle 2 and is seen free through the forward; a park never takes the entry
+that a drain chose in the same cycle.
+
+The end-to-end credits do not yet make the exchange free of deadlock when
+holds reorder the loads of two partners. The protocol model shows it with
+one credit per partner: both hosts load line 0 and then line 1; tile A
+accepts its line-0 load and spends its only credit of B; B's line-0 load is
+held by a conflict and presented again behind its line-1 load, which B
+accepts, spending its only credit of A; each tile parks the other's partial
+for a line that it has not loaded, and each remaining load needs the credit
+that only the other's held load would return. With 10 or 11 credits per
+partner the same needs about eleven crossed lines. This is an open fault of
+the protocol (see the design review, M1). The fix under study lets a sum go
+to partner k without a credit when partner k's partial of the same line,
+round and sequence is already parked here, because partner k's line then
+awaits it.
 
 Decision
 ========

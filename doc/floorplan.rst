@@ -1,0 +1,310 @@
+=======================
+Dachstein-ARE floorplan
+=======================
+
+The engine is a rectangle with the link pins on its west edge and the control
+pins on the western half of its north edge. East of a west strip that holds
+the pin registers, the five partitions are stacked as full-width rows, north
+to south: slice 0, the sequencer, slices 1, 2 and 3. The channels between the
+rows carry the top's own cells, the repeaters of the lane buses and the
+east-west runs of those buses. Revision B0 gives the east tenth of the die to
+the matrix engine and keeps every west and north pin where A0 has it.
+
+The plan is held in ``flow/lib/plan.tcl``, which every level reads, and the
+numbers below are the ones that file derives. Each stage saves its database
+as ``build/<level>/<revision>/<stage>.odb`` for the stages ``floorplan``,
+``pdn`` and ``place``. ``scripts/check_floorplan.tcl`` holds a placed level to
+this plan.
+
+Outline
+=======
+
+The outline follows from the first synthesis. Every flop is counted at the
+size of its scan twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), because
+the placed design is full scan.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - standard cells (um2)
+     - with scan flops (um2)
+     - macros (um2)
+   * - ``are_slice``
+     - 27,170
+     - 3,193
+     - 3,106.1
+     - 3,338.9
+     - 1,591.8
+   * - ``are_sequencer``
+     - 35,914
+     - 3,296
+     - 4,124.9
+     - 4,365.2
+     - 0
+   * - ``are_top`` (own cells)
+     - 6,304
+     -
+     - 985.6
+     -
+     - 0
+
+A partition's core area is its cell and macro area over its starting
+utilization, and its core height is that area over the core width, rounded up
+to whole rows of 0.27 um. A partition has a margin of 0.54 um between its
+outline and its core on every side.
+
+The row width comes from three bounds. The lane buses need 1,024 north-south
+wires on M7 over the rows. A row of 190.6 um has 2,978 M7 tracks, of which
+the top keeps 1,985 after the reservation and loses about 83 to its power via
+stacks, so the buses take 54% of what is left in A0 and 60% in B0. A
+narrower row would push B0 past what global routing can carry next to the
+top's own M7 wiring. A wider row lengthens the sequencer, whose flag table and
+decision logic must stay within about 70 um of its header pins, and it
+flattens the die further. The utilizations then set the row heights. The
+result is a die of 205.2 um by 313.2 um in A0. It is taller than the estimate
+of 240 um because synthesis gave more cells than the estimates (27,170
+against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - die (um)
+     - 205.20 x 313.20
+     - 184.68 x 313.20
+   * - top core margin (um)
+     - 1.08
+     - 1.08
+   * - west strip (um, die edge to the rows)
+     - 13.50
+     - 13.50
+   * - partition width (um)
+     - 190.62
+     - 170.10
+   * - slice height (um, rows)
+     - 53.19 (193)
+     - 55.35 (201)
+   * - sequencer height (um, rows)
+     - 42.39 (153)
+     - 45.09 (163)
+   * - slice utilization, with scan flops
+     - 49.9%
+     - 53.8%
+   * - sequencer utilization, with scan flops
+     - 55.8%
+     - 58.7%
+
+B0 keeps the die height, so the west pins keep their places, and its north
+pins stand between 13.5 um and 92.34 um (half of B0's width) in both
+revisions. Narrowing the rows by 20.5 um alone would leave the slice at 55.9%
+and the sequencer at 62.5%, over its ceiling of 62%. B0's partitions
+therefore grow by eight and ten rows, and the height comes from the channels,
+which A0 plans wider than B0 needs. B0 is planned at 54% and 59%, two and
+three points below the ceilings, because placement repair added 0.7 points
+in the slice and about 2.5 in the sequencer.
+
+Row stack
+=========
+
+Every partition origin lies on the power lattice of 2.7 um (the pitch of the
+top's M8 straps, see `Power grid`_), so the row pitch from one partition
+origin to the next is a multiple of 2.7 um. The pitch is set by B0's taller
+rows plus a channel of at least 8 um, and A0 keeps the same origins with
+wider channels.
+
+.. list-table:: Row stack (y of the south edge, um)
+   :header-rows: 1
+
+   * - row
+     - origin
+     - A0 space above
+     - B0 space above
+   * - ``u_slice0``
+     - 252.18
+     - 6.75 (north band)
+     - 4.59 (north band)
+   * - ``u_sequencer``
+     - 198.18
+     - 11.61
+     - 8.91
+   * - ``u_slice1``
+     - 133.38
+     - 11.61
+     - 9.45
+   * - ``u_slice2``
+     - 68.58
+     - 11.61
+     - 9.45
+   * - ``u_slice3``
+     - 3.78
+     - 11.61
+     - 9.45
+
+The south band below slice 3 is 2.7 um to the core edge. Every partition is placed R0 at x = 13.5 um. A channel carries at most about
+256 east-west wires of the lane buses on M4 and M6. A channel of 10 um holds
+208 M4 and 156 M6 tracks, so the buses take about 70% of its signal tracks
+before the top's M6 straps. The channels are kept near the 12 um ceiling for
+that reason.
+
+The sequencer row lies between the two link headers. Link 0's header is at
+the north-west corner (y = 312.1 um) and link 1's at the middle of the west
+edge (y = 156.6 um). The sequencer's header pins are centred at y = 234.4 um,
+78 um from each header, where the plan assumed 60 um: the die is taller than
+estimated, and slice 0 must stay above the sequencer.
+
+Pins
+====
+
+The top's pins are placed by script along the edges, at an even pitch,
+alternating between two layers so that two neighbours never share a track.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - link 0 from the north-west corner, then link 1: ``rx_valid``,
+       ``tx_valid``, ``rx_credit``, ``rx_hold``, ``tx_credit``, ``ready``,
+       then ``rx_flit[i]`` beside ``tx_flit[i]`` for i = 0 to 543
+       (2,188 pins)
+     - M4, M6
+     - 312.12 down to 1.08
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, barrier,
+       AXI4-Lite write address, write data, write response, read address,
+       read data, ``irq``
+     - M5, M7
+     - 13.5 to 92.34
+
+The partitions' pins face the data flow and are placed from the same plan.
+The slice has link 0's lanes (``rx0_lanes``, ``tx0_lanes``, bit by bit side by
+side) along its north edge and link 1's along its south edge on M5, spread
+over the whole width, so that the four lane buses spread over the M7 tracks
+of the rows. Its commands, clock, reset and scan pins are on the west edge
+on M4 and M6. The sequencer has every pin on its west edge on M4 and M6, with
+the two headers and their responses (``rxN_valid``, ``rxN_hdr``,
+``rxN_credit``, ``rxN_hold``) grouped at the point between the top's two
+link headers, and the rest above and below them.
+
+Slice macros
+============
+
+The six register files stand on the south edge of the slice core in three
+back-to-back pairs, centred at one sixth, one half and five sixths of the
+width: bank 0 (``g_bank[0]``), the early-arrival buffer (``u_early``) and
+bank 1 (``g_bank[1]``). In each pair the western macro is R0 and the eastern
+one MY, so both face their pins (all on the macro's west edge, on M4) out into
+the logic on either side. A macro sits flush with the core's south edge, so
+no short row runs under it.
+
+Two keep-outs hold the logic away. Rows are cut 1.08 um from each macro's
+sides and 0.54 um from its top, and every row segment that remains starts and
+ends with a tap cell. A soft placement blockage in front of each pin side
+keeps global placement out of the room that hold buffers need: five
+BUFx2 (0.0729 um2) for each of the 144 inputs of a 128x64 register file, at
+60% density along its 33.6 um edge, is 2.6 um; the 64x64 file needs 3.0 um.
+Repair and legalization may still place buffers there.
+
+Sequencer fence
+===============
+
+The accept-or-hold path runs from the header pins through a lookup of the
+flag table and the decision back to the response pins in one cycle, so the
+flag table and the decision logic sit at the sequencer's west end. The fence
+holds the flag flops and clock gates (``u_flags``) and every cell that they
+drive up to the next registers, 8,086 cells and 1,124 um2 at the current
+synthesis. Its width is that area at 65% density over the core height
+(41.9 um in A0, 39.3 um in B0), and it is exclusive, so the rest of the
+sequencer is placed east of it. Repair buffers that land inside it join it
+before legalization.
+
+Without the fence the placer spread the flag table over the whole row, and
+95% of its cells lay within 210 um of the header pins. With it they lie
+within 65 um in A0 and 63 um in B0.
+
+Taps
+====
+
+Tap cells (TAPCELL_ASAP7_75t_R) are inserted at a distance of 25 um in a
+checkerboard, with one at each end of every row segment, so that every cell
+lies within the kit's 30 um of a tap along both of its wells.
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - supply pins
+   * - ``are_slice``, ``are_sequencer``
+     - M2 to M6
+     - M4 to M6
+     - VDD and VSS on M6
+   * - ``are_top``
+     - M2 to M7, with a third of M7 reserved
+     - M4 to M7
+     - bumps on M9
+
+One third of the M7 tracks over the whole tile is left to the die's mesh
+wires. The top keeps two tracks of every three of the kit's M7 grid (offset
+0.016 um, pitch 0.064 um): its floorplan reads that grid, removes it, and
+makes two interleaved grids at three times the pitch, so the reserved tracks
+lie every 0.192 um, evenly over the tile. In A0, 1,069 of 3,206 tracks are
+reserved. Global and detailed routing see only the remaining tracks, and no
+supply shape of the top lies within spacing of a reserved track.
+
+Power grid
+==========
+
+Each partition has its own grid up to M6: M1 and M2 rails on every row, M5
+straps 0.12 um wide on a 5.4 um pitch, and M6 straps 0.288 um wide, VDD and
+VSS 1.35 um apart and each on a 5.4 um pitch. The M6 straps are the
+partition's power pins. In the slice the register files' M4 rails join the
+M5 straps through a macro grid.
+
+The top has rails and M5 and M6 straps of its own in the strip and the
+channels, and M8 and M9 straps over the whole tile. The M8 straps are
+0.288 um wide, with VDD and VSS each on a pitch of 2.7 um, and their phase is
+read from the partitions' VDD pins, so every partition VDD and VSS strap lies
+under an M8 strap of its net. M9 straps are 1.6 um wide, VDD and VSS 4 um
+apart, each on an 8 um pitch, joined to M8 with vias at a cut pitch of
+0.114 um. M6 (partition pins and the top's own M6 straps) is joined to M8 by
+via stacks of single VIA67 and VIA78 cuts every 2.3 um along each overlap.
+Each stack stands on one of the top's own M7 tracks with an M7 pad of
+0.032 x 0.08 um, which meets the layer's minimum area and stays 0.032 um
+from the nearest reserved track, so the reservation stays clear.
+
+The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6%
+for each partition. A partition is fed over its M6 pins, which the top's M8
+covers every 2.7 um. The top is fed only at the die's bumps: one bump for each
+rail on a 40 um pitch (VDD at x, y = 20 + 40i, 20 + 40j um in tile
+coordinates, VSS at 40 + 40i, 40 + 40j um), each modelled as five feed points
+every 4 um on each M9 strap of its net under its 16 um pad. Each register file
+is taken at 3 mW. The feed points are written by ``flow/are_top/bumps.tcl``
+(``make bumps``) from the top's power grid as
+``build/are_top/<revision>/power_sources.toml``, a ``[power]`` table of
+``sources.VDD`` and ``sources.VSS`` for the top's sign-off configuration.
+The kit gives M8 and M9 no resistance, so the top's grid script sets 8.4 and
+8.9 mohm per square on them before any analysis.
+
+Placement
+=========
+
+Each level is placed by timing-driven global placement at the slow corner,
+with the level's functional constraints (5% derates, 32 ps of setup
+uncertainty), then repaired for slew and load, legalized and checked. A
+partition writes its LEF abstract (``build/<level>/<revision>/<level>.lef``)
+and a timing view (``<level>.lib``) from its placed database, and the top
+places the partitions by those views.

@@ -1,0 +1,655 @@
+-- one rule firing is one core_clk edge; round r arrives on link r
+
+const
+  LINES: 2;
+  ROUNDS: 2;
+  GENS: 2;
+  ENTRIES: 2;
+  SHARE: 1;
+  PROGRESS: true;
+  PARK_BY_SEQ: true;
+
+type
+  link_t: 0..1;
+  line_t: 0..LINES-1;
+  round_t: 0..ROUNDS-1;
+  level_t: 0..ROUNDS;
+  gen_t: 0..GENS;
+  entry_t: 0..ENTRIES-1;
+  delay_t: 0..3;
+  share_t: 0..SHARE;
+
+  -- abstract lanes: a running partial P(t, level) or a partner's P(p, level)
+  value_t: record
+    line: line_t;
+    gen: gen_t;
+    level: level_t;
+    own: boolean;
+  end;
+
+  op_t: enum {LOAD, ADD, DRAIN};
+  opsel_t: enum {BANK, SUM0, SUM1, RESULT0, RESULT1, NEG_ZERO};
+
+  flit_t: record
+    valid: boolean;
+    load: boolean;
+    line: line_t;
+    round: round_t;
+    seq: boolean;
+    value: value_t;
+  end;
+
+  -- command of one pipe, from the decision register on
+  stage_t: record
+    valid: boolean;
+    op: op_t;
+    line: line_t;
+    round: round_t;
+    opsel: opsel_t;
+    entry: entry_t;
+    incoming: value_t;
+    bank: value_t;
+    sum: value_t;
+    egress: link_t;
+    delay: delay_t;
+  end;
+
+  park_t: record
+    valid: boolean;
+    entry: entry_t;
+    line: line_t;
+    round: round_t;
+    seq: boolean;
+    next: boolean;
+    value: value_t;
+  end;
+
+  flags_t: record
+    active: boolean;
+    round: level_t;
+    seq: boolean;
+    load_link: link_t;
+    parked_current: array[round_t] of boolean;
+    parked_next: array[round_t] of boolean;
+    gen: gen_t;
+  end;
+
+  tag_t: record
+    used: boolean;
+    line: line_t;
+    round: round_t;
+    seq: boolean;
+  end;
+
+  table_t: record
+    flags: array[line_t] of flags_t;
+    tags: array[entry_t] of tag_t;
+  end;
+
+  out_t: record
+    valid: boolean;
+    line: line_t;
+    value: value_t;
+  end;
+
+  -- WAIT: a partner's partial or the host's load is in the router
+  waiting_t: enum {IDLE, WAIT};
+
+var
+  table: table_t;
+  decision: array[link_t] of stage_t;
+  park_reg: park_t;
+  operand: array[link_t] of stage_t;
+  add4: array[link_t] of stage_t;
+  add5: array[link_t] of stage_t;
+  add6: array[link_t] of stage_t;
+  result: array[link_t] of stage_t;
+  queue: array[link_t] of array[1..3] of out_t;
+  reserved: array[link_t] of array[1..9] of boolean;
+  bank: array[line_t] of value_t;
+  early: array[entry_t] of value_t;
+  rx: array[link_t] of flit_t;
+  winner: link_t;
+
+  -- environment: partners, host and the e2e credits between them
+  partner_gen: array[line_t] of array[round_t] of gen_t;
+  partner_state: array[line_t] of array[round_t] of waiting_t;
+  partner_seq: array[line_t] of array[round_t] of boolean;
+  partner_credits: array[round_t] of share_t;
+  sent: array[line_t] of array[round_t] of gen_t;
+  credits: array[round_t] of share_t;
+  host_gen: array[line_t] of gen_t;
+  host_state: array[line_t] of waiting_t;
+  host_link: array[line_t] of link_t;
+  results: array[line_t] of gen_t;
+
+function egress_of(f: flags_t; op: op_t; r: round_t): link_t;
+begin
+  if op = LOAD then
+    return 0;
+  elsif r + 1 < ROUNDS then
+    return r + 1;
+  else
+    return f.load_link;
+  endif;
+end;
+
+function sum_of(running: value_t; incoming: value_t; op: op_t): value_t;
+var v: value_t;
+begin
+  v := running;
+  if op = LOAD then
+    v := incoming;
+  else
+    v.level := running.level + 1;
+  endif;
+  return v;
+end;
+
+-- flag write of the decision register, also used as the forward
+procedure apply_decisions(var t: table_t);
+begin
+  for p: link_t do
+    if decision[p].valid then
+      alias f: t.flags[decision[p].line] do
+        if decision[p].op = LOAD then
+          f.active := true;
+          f.round := 0;
+          f.load_link := p;
+        else
+          if decision[p].op = DRAIN then
+            t.tags[decision[p].entry].used := false;
+            undefine t.tags[decision[p].entry].line;
+            undefine t.tags[decision[p].entry].round;
+            undefine t.tags[decision[p].entry].seq;
+            f.parked_current[decision[p].round] := false;
+          endif;
+          f.round := decision[p].round + 1;
+          if f.round = ROUNDS then
+            f.active := false;
+            undefine f.round;
+            undefine f.load_link;
+            f.seq := !f.seq;
+            f.parked_current := f.parked_next;
+            for r: round_t do
+              f.parked_next[r] := false;
+            end;
+            f.gen := f.gen + 1;
+          endif;
+        endif;
+      end;
+    endif;
+  end;
+  if park_reg.valid then
+    t.tags[park_reg.entry].used := true;
+    t.tags[park_reg.entry].line := park_reg.line;
+    t.tags[park_reg.entry].round := park_reg.round;
+    t.tags[park_reg.entry].seq := park_reg.seq;
+    -- PARK_BY_SEQ: the park's flag follows the flit's own seq bit, so a line
+    -- completed on the other link in the same cycle cannot misfile it
+    if PARK_BY_SEQ & park_reg.seq != t.flags[park_reg.line].seq
+       | !PARK_BY_SEQ & park_reg.next then
+      t.flags[park_reg.line].parked_next[park_reg.round] := true;
+    else
+      t.flags[park_reg.line].parked_current[park_reg.round] := true;
+    endif;
+  endif;
+end;
+
+function same_line_busy(l: line_t): boolean;
+begin
+  return exists p: link_t do
+    (decision[p].valid & decision[p].line = l)
+    | (operand[p].valid & operand[p].line = l)
+  end;
+end;
+
+-- running partial: bypass at gaps 3 and 4, bank at 5 or more
+function select_operand(l: line_t): opsel_t;
+begin
+  for p: link_t do
+    if add4[p].valid & add4[p].line = l then
+      if p = 0 then return SUM0; else return SUM1; endif;
+    endif;
+  end;
+  for p: link_t do
+    if add5[p].valid & add5[p].line = l then
+      if p = 0 then return RESULT0; else return RESULT1; endif;
+    endif;
+  end;
+  return BANK;
+end;
+
+function free_slot(e: link_t; taken: array[1..10] of boolean): 0..4;
+begin
+  for d: delay_t do
+    if !taken[7 + d] then
+      return d;
+    endif;
+  end;
+  return 4;
+end;
+
+function free_entry(t: table_t): 0..ENTRIES;
+begin
+  for e: entry_t do
+    if !t.tags[e].used then
+      return e;
+    endif;
+  end;
+  return ENTRIES;
+end;
+
+function flags_consistent(t: table_t): boolean;
+begin
+  return forall l: line_t do forall r: round_t do
+    t.flags[l].parked_current[r] =
+      (exists e: entry_t do t.tags[e].used & t.tags[e].line = l & t.tags[e].round = r
+                           & t.tags[e].seq = t.flags[l].seq end)
+    & t.flags[l].parked_next[r] =
+      (exists e: entry_t do t.tags[e].used & t.tags[e].line = l & t.tags[e].round = r
+                           & t.tags[e].seq != t.flags[l].seq end)
+  end end;
+end;
+
+function settled(): boolean;
+begin
+  return (forall l: line_t do results[l] = GENS end)
+       & (forall e: entry_t do !table.tags[e].used end)
+       & (forall p: link_t do !rx[p].valid & !decision[p].valid & !result[p].valid end);
+end;
+
+startstate "reset"
+begin
+  for l: line_t do
+    table.flags[l].active := false;
+    undefine table.flags[l].round;
+    table.flags[l].seq := false;
+    undefine table.flags[l].load_link;
+    for r: round_t do
+      table.flags[l].parked_current[r] := false;
+      table.flags[l].parked_next[r] := false;
+      partner_gen[l][r] := 0;
+      partner_state[l][r] := IDLE;
+      partner_seq[l][r] := false;
+      sent[l][r] := 0;
+    end;
+    table.flags[l].gen := 0;
+    undefine bank[l];
+    host_gen[l] := 0;
+    host_state[l] := IDLE;
+    undefine host_link[l];
+    results[l] := 0;
+  end;
+  for e: entry_t do
+    table.tags[e].used := false;
+    undefine table.tags[e].line;
+    undefine table.tags[e].round;
+    undefine table.tags[e].seq;
+    undefine early[e];
+  end;
+  for p: link_t do
+    undefine decision[p]; decision[p].valid := false;
+    undefine operand[p]; operand[p].valid := false;
+    undefine add4[p]; add4[p].valid := false;
+    undefine add5[p]; add5[p].valid := false;
+    undefine add6[p]; add6[p].valid := false;
+    undefine result[p]; result[p].valid := false;
+    undefine rx[p]; rx[p].valid := false;
+    for i: 1..3 do
+      undefine queue[p][i]; queue[p][i].valid := false;
+    end;
+    for i: 1..9 do
+      reserved[p][i] := false;
+    end;
+  end;
+  undefine park_reg; park_reg.valid := false;
+  winner := 0;
+  for r: round_t do
+    partner_credits[r] := SHARE;
+    credits[r] := SHARE;
+  end;
+end;
+
+-- pick0 and pick1: what the router presents on each link for the next cycle
+-- (0 nothing, 1..LINES the partner's partial of line pick-1, and
+-- LINES+1..2*LINES the host's load of line pick-LINES-1)
+
+ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
+  rule "core_clk"
+    true
+  ==>
+  var eff: table_t;
+  var next_decision: array[link_t] of stage_t;
+  var next_park: park_t;
+  var held: array[link_t] of boolean;
+  var taken: array[link_t] of array[1..10] of boolean;
+  var order: array[link_t] of link_t;
+  var p: link_t;
+  var q: link_t;
+  var l: line_t;
+  var d: 0..4;
+  var e: 0..ENTRIES;
+  var drained: boolean;
+  var parked: boolean;
+  var lost: boolean;
+  var in_order: boolean;
+  var can_go: boolean;
+  var next_operand: array[link_t] of stage_t;
+  var next_add4: array[link_t] of stage_t;
+  var v: value_t;
+  var out: out_t;
+  var pick: 0..2*LINES;
+  begin
+
+    -- lookup: table with the forward of the decision register
+    eff := table;
+    apply_decisions(eff);
+    assert flags_consistent(eff) "parked flags disagree with the entries";
+
+    -- cycle 1: decide both links, the link that lost the last conflict first
+    for i: link_t do
+      undefine next_decision[i];
+      next_decision[i].valid := false;
+      held[i] := false;
+      for j: 1..10 do
+        taken[i][j] := (j <= 9) & reserved[i][j];
+      end;
+    end;
+    undefine next_park;
+    next_park.valid := false;
+    drained := false;
+    lost := false;
+    order[0] := winner;
+    order[1] := 1 - winner;
+
+    for i: link_t do
+      p := order[i];
+      q := 1 - p;
+
+      -- drain first, in the slot of its round's link
+      if !drained then
+        for x: entry_t do
+          if !next_decision[p].valid & eff.tags[x].used & eff.tags[x].round = p
+             & !(next_park.valid & next_park.entry = x) then
+            l := eff.tags[x].line;
+            alias f: eff.flags[l] do
+              if f.active & f.seq = eff.tags[x].seq & f.round = p
+                 & !same_line_busy(l)
+                 & !(next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2)) then
+                d := free_slot(egress_of(f, DRAIN, p), taken[egress_of(f, DRAIN, p)]);
+                if d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0) then
+                  next_decision[p].valid := true;
+                  next_decision[p].op := DRAIN;
+                  next_decision[p].line := l;
+                  next_decision[p].round := p;
+                  next_decision[p].entry := x;
+                  next_decision[p].egress := egress_of(f, DRAIN, p);
+                  next_decision[p].delay := d;
+                  next_decision[p].opsel := select_operand(l);
+                  taken[next_decision[p].egress][7 + d] := true;
+                  if p + 1 < ROUNDS then
+                    credits[p + 1] := credits[p + 1] - 1;
+                  endif;
+                  partner_credits[p] := partner_credits[p] + 1;
+                  drained := true;
+                endif;
+              endif;
+            end;
+          endif;
+        end;
+      endif;
+
+      -- the incoming flit of this link
+      if rx[p].valid then
+        l := rx[p].line;
+        alias f: eff.flags[l] do
+          if rx[p].load then
+            in_order := !f.active;
+            assert in_order "load on a busy line";
+          else
+            in_order := f.active & f.seq = rx[p].seq & f.round = rx[p].round;
+            if f.seq = rx[p].seq then
+              assert !(f.active & f.round > rx[p].round) "partial for a passed round";
+              assert !f.parked_current[rx[p].round] "duplicate partial";
+            else
+              assert f.active "next-sequence partial on an idle line";
+              assert !f.parked_next[rx[p].round] "duplicate partial";
+            endif;
+          endif;
+
+          can_go := false;
+          if in_order & !next_decision[p].valid & !same_line_busy(l) then
+            if next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2) then
+              lost := true;
+            else
+              if rx[p].load then
+                d := free_slot(0, taken[0]);
+                can_go := d < 4 & credits[0] > 0;
+              else
+                d := free_slot(egress_of(f, ADD, p), taken[egress_of(f, ADD, p)]);
+                can_go := d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0);
+              endif;
+            endif;
+          endif;
+
+          if can_go then
+            next_decision[p].valid := true;
+            next_decision[p].line := l;
+            next_decision[p].delay := d;
+            if rx[p].load then
+              next_decision[p].op := LOAD;
+              next_decision[p].opsel := NEG_ZERO;
+              next_decision[p].egress := 0;
+              credits[0] := credits[0] - 1;
+            else
+              next_decision[p].op := ADD;
+              next_decision[p].round := rx[p].round;
+              next_decision[p].opsel := select_operand(l);
+              next_decision[p].egress := egress_of(f, ADD, p);
+              if p + 1 < ROUNDS then
+                credits[p + 1] := credits[p + 1] - 1;
+              endif;
+              partner_credits[p] := partner_credits[p] + 1;
+            endif;
+            next_decision[p].incoming := rx[p].value;
+            taken[next_decision[p].egress][7 + d] := true;
+          elsif !rx[p].load & !next_park.valid then
+            e := free_entry(eff);
+            assert e < ENTRIES "early-arrival pool empty for a credited partial";
+            next_park.valid := true;
+            next_park.entry := e;
+            next_park.line := l;
+            next_park.round := rx[p].round;
+            next_park.seq := rx[p].seq;
+            next_park.next := f.seq != rx[p].seq;
+            next_park.value := rx[p].value;
+            eff.tags[e].used := true;
+            eff.tags[e].line := l;
+            eff.tags[e].round := rx[p].round;
+            eff.tags[e].seq := rx[p].seq;
+          else
+            if !rx[p].load & next_park.valid then
+              lost := true;
+            endif;
+            held[p] := true;
+          endif;
+        end;
+      endif;
+    end;
+    if lost then
+      winner := 1 - winner;
+    endif;
+
+    -- router: responses, then the next presentations
+    for i: link_t do
+      if rx[i].valid then
+        if rx[i].load then
+          if !held[i] then
+            host_state[rx[i].line] := IDLE;
+            undefine host_link[rx[i].line];
+          endif;
+        else
+          if !held[i] then
+            partner_state[rx[i].line][i] := IDLE;
+            partner_gen[rx[i].line][i] := partner_gen[rx[i].line][i] + 1;
+          endif;
+        endif;
+      endif;
+    end;
+
+    -- egress: the sums that leave the pins at this edge
+    for x: link_t do
+      out := queue[x][1];
+      for y: link_t do
+        if result[y].valid & result[y].delay = 0 & result[y].egress = x then
+          assert !out.valid "two sums in one egress slot";
+          out.valid := true;
+          out.line := result[y].line;
+          out.value := result[y].sum;
+        endif;
+      end;
+      assert out.valid = reserved[x][1] "egress slot reservation missed";
+      if out.valid then
+        if out.value.level = ROUNDS then
+          assert out.value.gen = results[out.line] "result of the wrong allreduce";
+          results[out.line] := results[out.line] + 1;
+        else
+          assert out.value.level = x "partial on the wrong link";
+          sent[out.line][x] := sent[out.line][x] + 1;
+          credits[x] := credits[x] + 1;
+        endif;
+      endif;
+      for i: 1..2 do
+        queue[x][i] := queue[x][i + 1];
+      end;
+      undefine queue[x][3];
+      queue[x][3].valid := false;
+      for i: 1..8 do
+        reserved[x][i] := reserved[x][i + 1];
+      end;
+      reserved[x][9] := false;
+    end;
+    for y: link_t do
+      if result[y].valid & result[y].delay > 0 then
+        assert !queue[result[y].egress][result[y].delay].valid "egress queue slot taken";
+        queue[result[y].egress][result[y].delay].valid := true;
+        queue[result[y].egress][result[y].delay].line := result[y].line;
+        queue[result[y].egress][result[y].delay].value := result[y].sum;
+      endif;
+    end;
+    for x: link_t do
+      for i: 6..9 do
+        reserved[x][i] := taken[x][i + 1];
+      end;
+    end;
+
+    -- slice: operand select at the end of cycle 3, bank and early-buffer read
+    -- at the end of cycle 2 (old data on a same-edge write)
+    for y: link_t do
+      next_add4[y] := operand[y];
+      if operand[y].valid then
+        alias o: operand[y] do
+          switch o.opsel
+          case BANK: v := o.bank;
+          case SUM0: v := add6[0].sum;
+          case SUM1: v := add6[1].sum;
+          case RESULT0: v := result[0].sum;
+          case RESULT1: v := result[1].sum;
+          case NEG_ZERO: undefine v;
+          endswitch;
+          if o.op = LOAD then
+            next_add4[y].sum := o.incoming;
+          else
+            assert !isundefined(v.gen) "operand read from an empty row";
+            assert v.own & v.line = o.line & v.level = o.round & v.gen = o.incoming.gen "stale running partial";
+            assert !o.incoming.own & o.incoming.line = o.line & o.incoming.level = o.round "wrong incoming partial";
+            next_add4[y].sum := sum_of(v, o.incoming, o.op);
+          endif;
+        end;
+      endif;
+    end;
+
+    for y: link_t do
+      next_operand[y] := decision[y];
+      if decision[y].valid then
+        next_operand[y].bank := bank[decision[y].line];
+        if decision[y].op = DRAIN then
+          next_operand[y].incoming := early[decision[y].entry];
+        endif;
+      endif;
+    end;
+
+    -- bank write at the end of cycle 6
+    for y: link_t do
+      if add6[y].valid then
+        bank[add6[y].line] := add6[y].sum;
+      endif;
+    end;
+
+    -- park writes the early-arrival entry at the end of cycle 2
+    if park_reg.valid then
+      early[park_reg.entry] := park_reg.value;
+    endif;
+
+    -- flag write from the decision register
+    apply_decisions(table);
+
+    for y: link_t do
+      result[y] := add6[y];
+      add6[y] := add5[y];
+      add5[y] := add4[y];
+      add4[y] := next_add4[y];
+      operand[y] := next_operand[y];
+      decision[y] := next_decision[y];
+    end;
+    park_reg := next_park;
+
+    -- router: present the next flits
+    for i: link_t do
+      undefine rx[i];
+      rx[i].valid := false;
+      if i = 0 then pick := pick0; else pick := pick1; endif;
+      if pick >= 1 & pick <= LINES then
+        l := pick - 1;
+        if partner_state[l][i] = WAIT
+           | partner_state[l][i] = IDLE & partner_gen[l][i] < GENS
+             & partner_credits[i] > 0 & sent[l][i] >= partner_gen[l][i] then
+          if partner_state[l][i] = IDLE then
+            partner_credits[i] := partner_credits[i] - 1;
+          endif;
+          partner_state[l][i] := WAIT;
+          rx[i].valid := true;
+          rx[i].load := false;
+          rx[i].line := l;
+          rx[i].round := i;
+          rx[i].seq := (partner_gen[l][i] % 2 = 1);
+          rx[i].value.line := l;
+          rx[i].value.gen := partner_gen[l][i];
+          rx[i].value.level := i;
+          rx[i].value.own := false;
+        endif;
+      elsif pick > LINES then
+        l := pick - LINES - 1;
+        if host_state[l] = WAIT & host_link[l] = i
+           | host_state[l] = IDLE & host_gen[l] = results[l] & host_gen[l] < GENS then
+          if host_state[l] = IDLE then
+            host_gen[l] := host_gen[l] + 1;
+            host_link[l] := i;
+          endif;
+          host_state[l] := WAIT;
+          rx[i].valid := true;
+          rx[i].load := true;
+          rx[i].line := l;
+          rx[i].value.line := l;
+          rx[i].value.gen := host_gen[l] - 1;
+          rx[i].value.level := 0;
+          rx[i].value.own := true;
+        endif;
+      endif;
+    end;
+  end;
+end;
+
+liveness "every allreduce completes and every entry is freed"
+  !PROGRESS | settled();
