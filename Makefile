@@ -2,11 +2,12 @@
 REVISION ?= a0
 THREADS ?= 8
 
-.PHONY: all ci signoff model clean
+.PHONY: all clean
 
 all: place
 
 include $(sort $(wildcard mk/*.mk))
+include model/murphi/model.mk
 
 clean:
 	rm -rf build/*
