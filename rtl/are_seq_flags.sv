@@ -22,20 +22,22 @@ module are_seq_flags
   logic [LINES-1:0] active;
 
   // predecoded write selects
-  logic [15:0] write0_high;
+  localparam int GROUPS = LINES / 16;
+
+  logic [GROUPS-1:0] write0_high;
   logic [15:0] write0_low;
-  logic [15:0] write1_high;
+  logic [GROUPS-1:0] write1_high;
   logic [15:0] write1_low;
 
   always_comb begin
-    write0_high = '0;
-    write0_low = '0;
-    write1_high = '0;
-    write1_low = '0;
-    write0_high[write0_line[7:4]] = write0_valid;
-    write0_low[write0_line[3:0]] = 1'b1;
-    write1_high[write1_line[7:4]] = write1_valid;
-    write1_low[write1_line[3:0]] = 1'b1;
+    for (int h = 0; h < GROUPS; h++) begin
+      write0_high[h] = write0_valid && write0_line[7:4] == 4'(h);
+      write1_high[h] = write1_valid && write1_line[7:4] == 4'(h);
+    end
+    for (int l = 0; l < 16; l++) begin
+      write0_low[l] = write0_line[3:0] == 4'(l);
+      write1_low[l] = write1_line[3:0] == 4'(l);
+    end
   end
 
   // one gated row per line
@@ -75,8 +77,10 @@ module are_seq_flags
     assign read0_flags = rows[read0_line];
     assign read1_flags = rows[read1_line];
   end else begin : g_part
-    assign read0_flags = (32'(read0_line) < LINES) ? rows[read0_line] : '0;
-    assign read1_flags = (32'(read1_line) < LINES) ? rows[read1_line] : '0;
+    localparam int ROW_BITS = $clog2(LINES);
+
+    assign read0_flags = (32'(read0_line) < LINES) ? rows[read0_line[ROW_BITS-1:0]] : '0;
+    assign read1_flags = (32'(read1_line) < LINES) ? rows[read1_line[ROW_BITS-1:0]] : '0;
   end
 
   assign any_active = |active;

@@ -35,21 +35,29 @@ module are_seq_tags
   output logic            any_valid
 );
 
-  function automatic logic [ENTRY_BITS:0] lowest(input logic [ENTRIES-1:0] mask);
-    lowest = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (mask[e]) begin
-        lowest = {1'b1, ENTRY_BITS'(e)};
-      end
+  // first and last set bit as one-hot masks, through log-depth prefix ors
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] below;
+    below = mask << 1;
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
+      below = below | (below << s);
     end
+    first_one = mask & ~below;
   endfunction
 
-  function automatic logic [ENTRY_BITS-1:0] highest(input logic [ENTRIES-1:0] mask);
-    highest = '0;
+  function automatic logic [ENTRIES-1:0] last_one(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] above;
+    above = mask >> 1;
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
+      above = above | (above >> s);
+    end
+    last_one = mask & ~above;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] one_hot);
+    encode = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (mask[e]) begin
-        highest = ENTRY_BITS'(e);
-      end
+      encode = encode | (one_hot[e] ? ENTRY_BITS'(e) : '0);
     end
   endfunction
 
@@ -176,34 +184,69 @@ module are_seq_tags
   end
 
   // free entries for the next decision
-  logic [ENTRY_BITS:0] low_free;
+  logic [ENTRIES-1:0] free_mask;
+  logic [ENTRY_BITS-1:0] low_free;
   logic [ENTRY_BITS-1:0] high_free;
 
-  assign low_free = lowest(~valid_d);
-  assign high_free = highest(~valid_d);
+  assign free_mask = ~valid_d;
+  assign low_free = encode(first_one(free_mask));
+  assign high_free = encode(last_one(free_mask));
 
   always_ff @(posedge clk) begin
-    free_low <= low_free[ENTRY_BITS-1:0];
+    free_low <= low_free;
     free_high <= high_free;
-    free_one <= low_free[ENTRY_BITS];
-    free_two <= low_free[ENTRY_BITS] && low_free[ENTRY_BITS-1:0] != high_free;
+    free_one <= |free_mask;
+    free_two <= (|free_mask) && low_free != high_free;
   end
 
   // round-robin drain candidate per link
   for (genvar n = 0; n < 2; n++) begin : g_candidate
+    logic own_drain;
     logic [ENTRY_BITS-1:0] pointer_d;
     logic [ENTRIES-1:0] drainable;
+    logic [ENTRIES-1:0] from_pointer;
+    logic [ENTRIES-1:0] after_drain;
     logic [ENTRIES-1:0] at_or_after;
-    logic [ENTRY_BITS:0] after_pick;
-    logic [ENTRY_BITS:0] any_pick;
-    logic [ENTRY_BITS:0] pick;
+    logic [ENTRIES-1:0] pick;
+    logic [LINE_BITS-1:0] pick_line;
+    logic [2:0] pick_round;
+    logic pick_seq;
+    logic pick_link;
 
-    assign pointer_d = (drain_valid && drain_link == n[0]) ? drain_entry + ENTRY_BITS'(1) : pointer_q[n];
+    assign own_drain = drain_valid && drain_link == n[0];
+    assign pointer_d = own_drain ? drain_entry + ENTRY_BITS'(1) : pointer_q[n];
     assign drainable = ready_d & valid_d & (n == 0 ? ~upper_d : upper_d);
-    assign at_or_after = drainable & ~((ENTRIES'(1) << pointer_d) - ENTRIES'(1));
-    assign after_pick = lowest(at_or_after);
-    assign any_pick = lowest(drainable);
-    assign pick = after_pick[ENTRY_BITS] ? after_pick : any_pick;
+
+    // The window starts at the pointer, or just after this link's drain. A drain
+    // of entry 63 wraps the pointer to 0, which picks the same entry as the
+    // empty window after it.
+    assign from_pointer = {ENTRIES{1'b1}} << pointer_q[n];
+    assign after_drain = ({ENTRIES{1'b1}} << drain_entry) << 1;
+
+    assign at_or_after = drainable & (own_drain ? after_drain : from_pointer);
+
+    // with nothing drainable the pick is entry 0, as an index would give
+    always_comb begin
+      if (|at_or_after) begin
+        pick = first_one(at_or_after);
+      end else begin
+        pick = first_one(drainable);
+        pick[0] = pick[0] | ~(|drainable);
+      end
+    end
+
+    always_comb begin
+      pick_line = '0;
+      pick_round = '0;
+      pick_seq = 1'b0;
+      pick_link = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pick_line = pick_line | (pick[e] ? line_d[e] : '0);
+        pick_round = pick_round | (pick[e] ? round_d[e] : '0);
+        pick_seq = pick_seq | (pick[e] & seq_d[e]);
+        pick_link = pick_link | (pick[e] & link_d[e]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -211,13 +254,13 @@ module are_seq_tags
         candidate_valid[n] <= 1'b0;
       end else begin
         pointer_q[n] <= pointer_d;
-        candidate_valid[n] <= pick[ENTRY_BITS];
+        candidate_valid[n] <= |drainable;
       end
-      candidate_entry[n] <= pick[ENTRY_BITS-1:0];
-      candidate_line[n] <= line_d[pick[ENTRY_BITS-1:0]];
-      candidate_round[n] <= round_d[pick[ENTRY_BITS-1:0]];
-      candidate_seq[n] <= seq_d[pick[ENTRY_BITS-1:0]];
-      candidate_load_link[n] <= link_d[pick[ENTRY_BITS-1:0]];
+      candidate_entry[n] <= encode(pick);
+      candidate_line[n] <= pick_line;
+      candidate_round[n] <= pick_round;
+      candidate_seq[n] <= pick_seq;
+      candidate_load_link[n] <= pick_link;
     end
   end
 

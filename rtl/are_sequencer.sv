@@ -167,6 +167,48 @@ module are_sequencer
     return o;
   endfunction
 
+  // fields of a pipe operation, built for the incoming flit and for the drain
+  // candidate alike so that the outcome only selects between them
+  typedef struct packed {
+    logic [7:0] line;
+    logic result;
+    logic egress;
+    logic [5:0] flags;
+    logic [16:0] header;
+    logic [5:0] partner;
+  } pipe_t;
+
+  function automatic pipe_t pipe_fields(input logic load, input logic [7:0] line_in, input logic [2:0] round_in, input logic seq_in, input logic link, input logic [1:0] epoch_in);
+    logic [2:0] out_round;
+    pipe_t f;
+
+    f.line = line_in;
+    f.result = !load && round_in == 3'd5;
+    f.egress = load ? 1'b0 : (f.result ? link : round_in >= 3'd2);
+    out_round = (load || f.result) ? 3'd0 : round_in + 3'd1;
+    f.flags = f.result ? {link, !seq_in, 3'd0, 1'b0} : {link, seq_in, out_round, 1'b1};
+    f.header = {epoch_in, line_in, seq_in, out_round, f.result ? KIND_RESULT : KIND_PARTIAL};
+    f.partner = '0;
+    if (!f.result) begin
+      f.partner[load ? 3'd0 : round_in + 3'd1] = 1'b1;
+    end
+    return f;
+  endfunction
+
+  function automatic logic [2:0] operand_select(input logic [7:0] line_in, input logic [1:0] valid3, input logic [1:0][7:0] line3, input logic [1:0] valid4, input logic [1:0][7:0] line4);
+    if (valid3[0] && line3[0] == line_in) begin
+      operand_select = OPSEL_SUM0;
+    end else if (valid3[1] && line3[1] == line_in) begin
+      operand_select = OPSEL_SUM1;
+    end else if (valid4[0] && line4[0] == line_in) begin
+      operand_select = OPSEL_RESULT0;
+    end else if (valid4[1] && line4[1] == line_in) begin
+      operand_select = OPSEL_RESULT1;
+    end else begin
+      operand_select = OPSEL_BANK;
+    end
+  endfunction
+
   // scan chains are stitched after synthesis, and the sequencer has no reset synchronizer for test_mode to bypass
   assign scan_out = '0;
 
@@ -235,13 +277,13 @@ module are_sequencer
   logic [1:0][5:0] op_flags_q;
   logic [1:0] op_advance_q;
   logic [1:0] op_result_q;
-  logic [1:0][2:0] op_opsel_q;
   logic [1:0] op_egress_q;
   logic [1:0][1:0] op_delay_q;
   logic [1:0][16:0] op_header_q;
+  logic [1:0][7:0] write_line_q;
+  logic [1:0][5:0] write_flags_q;
   logic [5:0] drain_entry_q;
   logic park_valid_q;
-  logic park_link_q;
   logic [5:0] park_entry_q;
   logic [7:0] park_line_q;
   logic [2:0] park_round_q;
@@ -286,7 +328,7 @@ module are_sequencer
       history3_valid <= history2_valid;
       history4_valid <= history3_valid;
     end
-    history2_line <= op_line_q;
+    history2_line <= write_line_q;
     history3_line <= history2_line;
     history4_line <= history3_line;
   end
@@ -333,11 +375,11 @@ module are_sequencer
     .read0_flags(table_flags[0]),
     .read1_flags(table_flags[1]),
     .write0_valid(op_valid_q[0]),
-    .write0_line(op_line_q[0]),
-    .write0_flags(op_flags_q[0]),
+    .write0_line(write_line_q[0]),
+    .write0_flags(write_flags_q[0]),
     .write1_valid(op_valid_q[1]),
-    .write1_line(op_line_q[1]),
-    .write1_flags(op_flags_q[1]),
+    .write1_line(write_line_q[1]),
+    .write1_flags(write_flags_q[1]),
     .any_active(any_active)
   );
 
@@ -359,9 +401,9 @@ module are_sequencer
   logic [1:0] advance_load_link;
 
   for (genvar n = 0; n < 2; n++) begin : g_advance
-    assign advance_round[n] = op_flags_q[n][3:1];
-    assign advance_seq[n] = op_flags_q[n][4];
-    assign advance_load_link[n] = op_flags_q[n][5];
+    assign advance_round[n] = write_flags_q[n][3:1];
+    assign advance_seq[n] = write_flags_q[n][4];
+    assign advance_load_link[n] = write_flags_q[n][5];
   end
 
   are_seq_tags u_tags (
@@ -378,7 +420,7 @@ module are_sequencer
     .drain_link(op_drain_q[1]),
     .drain_entry(drain_entry_q),
     .advance_valid(op_valid_q & op_advance_q),
-    .advance_line(op_line_q),
+    .advance_line(write_line_q),
     .advance_round(advance_round),
     .advance_seq(advance_seq),
     .advance_load_link(advance_load_link),
@@ -660,54 +702,35 @@ module are_sequencer
   assign rx0_credit = rx_valid[0] && !rx0_hold;
   assign rx1_credit = rx_valid[1] && !rx1_hold;
 
-  // operations of the two pipes
+  // operations of the two pipes, selected late by the outcome
+  pipe_t [1:0] incoming_fields;
+  pipe_t [1:0] drain_fields;
+  logic [1:0][2:0] incoming_opsel;
+  logic [1:0][2:0] drain_opsel;
   logic [1:0] op_valid;
-  logic [1:0] op_load;
-  logic [1:0][7:0] op_line;
-  logic [1:0][2:0] op_round;
-  logic [1:0] op_seq;
-  logic [1:0] op_link;
-  logic [1:0] op_result;
-  logic [1:0] op_egress;
-  logic [1:0][5:0] op_flags;
+  pipe_t [1:0] op;
   logic [1:0][2:0] op_opsel;
-  logic [1:0][16:0] op_header;
+  logic [1:0][1:0] on_link;
 
   for (genvar n = 0; n < 2; n++) begin : g_op
-    logic [2:0] out_round;
+    assign incoming_fields[n] = pipe_fields(is_load[n], line[n], round[n], flag_seq[n], is_load[n] ? n[0] : flag_link[n], epoch_q);
+    assign drain_fields[n] = pipe_fields(1'b0, candidate_line[n], candidate_round[n], candidate_seq[n], candidate_load_link[n], epoch_q);
+    assign incoming_opsel[n] = is_load[n] ? OPSEL_NEG_ZERO : operand_select(line[n], history3_valid, history3_line, history4_valid, history4_line);
+    assign drain_opsel[n] = operand_select(candidate_line[n], history3_valid, history3_line, history4_valid, history4_line);
 
     assign op_valid[n] = outcome.accept[n] || outcome.drain[n];
-    assign op_load[n] = !outcome.drain[n] && is_load[n];
-    assign op_line[n] = outcome.drain[n] ? candidate_line[n] : line[n];
-    assign op_round[n] = outcome.drain[n] ? candidate_round[n] : round[n];
-    assign op_seq[n] = outcome.drain[n] ? candidate_seq[n] : flag_seq[n];
-    assign op_link[n] = outcome.drain[n] ? candidate_load_link[n] : (is_load[n] ? n[0] : flag_link[n]);
-    assign op_result[n] = !op_load[n] && op_round[n] == 3'd5;
-    assign op_egress[n] = op_load[n] ? 1'b0 : (op_result[n] ? op_link[n] : op_round[n] >= 3'd2);
-    assign out_round = (op_load[n] || op_result[n]) ? 3'd0 : op_round[n] + 3'd1;
-    assign op_flags[n] = op_result[n] ? {op_link[n], !op_seq[n], 3'd0, 1'b0} : {op_link[n], op_seq[n], out_round, 1'b1};
-    assign op_header[n] = {epoch_q, op_line[n], op_seq[n], out_round, op_result[n] ? KIND_RESULT : KIND_PARTIAL};
+    assign op[n] = outcome.drain[n] ? drain_fields[n] : incoming_fields[n];
+    assign op_opsel[n] = outcome.drain[n] ? drain_opsel[n] : incoming_opsel[n];
 
-    always_comb begin
-      if (op_load[n]) begin
-        op_opsel[n] = OPSEL_NEG_ZERO;
-      end else if (history3_valid[0] && history3_line[0] == op_line[n]) begin
-        op_opsel[n] = OPSEL_SUM0;
-      end else if (history3_valid[1] && history3_line[1] == op_line[n]) begin
-        op_opsel[n] = OPSEL_SUM1;
-      end else if (history4_valid[0] && history4_line[0] == op_line[n]) begin
-        op_opsel[n] = OPSEL_RESULT0;
-      end else if (history4_valid[1] && history4_line[1] == op_line[n]) begin
-        op_opsel[n] = OPSEL_RESULT1;
-      end else begin
-        op_opsel[n] = OPSEL_BANK;
-      end
+    // pipe n takes a slot of egress link l
+    for (genvar l = 0; l < 2; l++) begin : g_link
+      assign on_link[n][l] = outcome.drain[n] ? drain_fields[n].egress == l[0] : outcome.accept[n] && incoming_fields[n].egress == l[0];
     end
   end
 
   // egress slots of the pipes, then of barrier and credit flits
   logic [1:0][1:0] op_delay;
-  logic [1:0][1:0] ops_on_link;
+  logic [1:0][1:0] delay1;
   logic [1:0] side_request;
   logic [1:0] side_barrier;
   logic [1:0][2:0] side_round;
@@ -717,15 +740,26 @@ module are_sequencer
   logic [1:0][16:0] side_header;
   logic [5:0] flit_grant;
 
-  assign op_delay[0] = slot_first[op_egress[0]];
-  assign op_delay[1] = (op_valid[0] && op_egress[0] == op_egress[1]) ? slot_second[op_egress[1]] : slot_first[op_egress[1]];
+  assign op_delay[0] = outcome.drain[0] ? slot_first[drain_fields[0].egress] : slot_first[incoming_fields[0].egress];
+
+  // pipe 1 takes the second free slot when pipe 0 uses its egress link
+  for (genvar s = 0; s < 2; s++) begin : g_delay1
+    logic egress1;
+
+    assign egress1 = s == 0 ? incoming_fields[1].egress : drain_fields[1].egress;
+    assign delay1[s] = on_link[0][egress1] ? slot_second[egress1] : slot_first[egress1];
+  end
+
+  assign op_delay[1] = outcome.drain[1] ? delay1[1] : delay1[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_side
     logic barrier_here;
     logic [2:0] credit_partner;
     logic credit_here;
+    logic none;
+    logic one;
+    logic two;
 
-    assign ops_on_link[l] = 2'(op_valid[0] && op_egress[0] == l[0]) + 2'(op_valid[1] && op_egress[1] == l[0]);
     assign barrier_here = barrier_request && (barrier_send_round >= 3'd3) == l[0];
 
     always_comb begin
@@ -745,22 +779,13 @@ module are_sequencer
     assign side_seq[l] = barrier_here && barrier_send_seq;
     assign side_header[l] = {epoch_q, 8'd0, side_seq[l], side_round[l], barrier_here ? KIND_BARRIER : KIND_CREDIT};
 
-    always_comb begin
-      case (ops_on_link[l])
-        2'd0: begin
-          side_valid[l] = side_request[l] && egress_have1[l];
-          side_delay[l] = slot_first[l];
-        end
-        2'd1: begin
-          side_valid[l] = side_request[l] && slot_free_two[l] && egress_have2[l];
-          side_delay[l] = slot_second[l];
-        end
-        default: begin
-          side_valid[l] = side_request[l] && slot_free_three[l] && egress_have3[l];
-          side_delay[l] = slot_third[l];
-        end
-      endcase
-    end
+    // pipes on this link: none, one or two
+    assign none = !on_link[0][l] && !on_link[1][l];
+    assign one = on_link[0][l] ^ on_link[1][l];
+    assign two = on_link[0][l] && on_link[1][l];
+
+    assign side_valid[l] = side_request[l] && ((none && egress_have1[l]) || (one && slot_free_two[l] && egress_have2[l]) || (two && slot_free_three[l] && egress_have3[l]));
+    assign side_delay[l] = none ? slot_first[l] : one ? slot_second[l] : slot_third[l];
   end
 
   always_comb begin
@@ -781,6 +806,7 @@ module are_sequencer
   logic [1:0] dropped;
   logic [1:0] barrier_taken;
   logic [1:0] accepted;
+  logic [1:0] owe_incoming;
 
   for (genvar n = 0; n < 2; n++) begin : g_outcome
     logic [6:0] fail;
@@ -808,23 +834,19 @@ module are_sequencer
 
     // only a drop by the line check takes the credits field
     assign gain_valid[n] = rx_live[n] && (is_partial[n] || is_barrier[n] || is_credit[n]) && !outcome.hold[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
+    assign owe_incoming[n] = rx_live[n] && is_partial[n] && (outcome.accept[n] || drop_code[n][ERR_LINE]);
   end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      egress_use[l] = ops_on_link[l] + 2'(side_valid[l]);
+      egress_use[l] = 2'(on_link[0][l]) + 2'(on_link[1][l]) + 2'(side_valid[l]);
     end
-    partner_use = '0;
-    owe_add = '0;
-    for (int n = 0; n < 2; n++) begin
-      if (op_valid[n] && !op_result[n]) begin
-        partner_use[op_load[n] ? 3'd0 : op_round[n] + 3'd1] += 2'd1;
-      end
-      if (outcome.drain[n]) begin
-        owe_add[candidate_round[n]] += 2'd1;
-      end
-      if (rx_live[n] && is_partial[n] && (outcome.accept[n] || drop_code[n][ERR_LINE])) begin
-        owe_add[round[n]] += 2'd1;
+    for (int p = 0; p < 6; p++) begin
+      partner_use[p] = '0;
+      owe_add[p] = '0;
+      for (int n = 0; n < 2; n++) begin
+        partner_use[p] = partner_use[p] + 2'(outcome.drain[n] ? drain_fields[n].partner[p] : outcome.accept[n] && incoming_fields[n].partner[p]);
+        owe_add[p] = owe_add[p] + 2'(outcome.drain[n] && candidate_round[n] == 3'(p)) + 2'(owe_incoming[n] && round[n] == 3'(p));
       end
     end
   end
@@ -838,13 +860,11 @@ module are_sequencer
       op_flags_q <= '0;
       op_advance_q <= '0;
       op_result_q <= '0;
-      op_opsel_q <= '0;
       op_egress_q <= '0;
       op_delay_q <= '0;
       op_header_q <= '0;
       drain_entry_q <= '0;
       park_valid_q <= 1'b0;
-      park_link_q <= 1'b0;
       park_entry_q <= '0;
       park_line_q <= '0;
       park_round_q <= '0;
@@ -873,17 +893,17 @@ module are_sequencer
     end else begin
       op_valid_q <= op_valid;
       op_drain_q <= outcome.drain;
-      op_line_q <= op_line;
-      op_flags_q <= op_flags;
-      op_advance_q <= ~op_result;
-      op_result_q <= op_result;
-      op_opsel_q <= op_opsel;
-      op_egress_q <= op_egress;
+      for (int n = 0; n < 2; n++) begin
+        op_line_q[n] <= op[n].line;
+        op_flags_q[n] <= op[n].flags;
+        op_advance_q[n] <= !op[n].result;
+        op_result_q[n] <= op[n].result;
+        op_egress_q[n] <= op[n].egress;
+        op_header_q[n] <= op[n].header;
+      end
       op_delay_q <= op_delay;
-      op_header_q <= op_header;
       drain_entry_q <= outcome.drain[1] ? candidate_entry[1] : candidate_entry[0];
       park_valid_q <= |outcome.park;
-      park_link_q <= outcome.park[1];
       park_entry_q <= pool_entry;
       park_line_q <= outcome.park[1] ? line[1] : line[0];
       park_round_q <= outcome.park[1] ? round[1] : round[0];
@@ -914,23 +934,77 @@ module are_sequencer
     end
   end
 
+  // Copies of the line and flags for the table write, the tag advance and the
+  // line history, which load them heavily, so that the forward compare of the
+  // next lookup sees a lightly loaded register. They need no reset because
+  // every user qualifies them with op_valid_q.
+  always_ff @(posedge core_clk) begin
+    for (int n = 0; n < 2; n++) begin
+      write_line_q[n] <= op[n].line;
+      write_flags_q[n] <= op[n].flags;
+    end
+  end
+
+  // Every command port has its own flop, so that the slices see clock to
+  // output and not the fan-out of the decision register. The port flops are
+  // stored inverted, which keeps synthesis from merging them with the
+  // internal registers and lets the flop's inverted output drive the port.
+  logic [1:0] cmd_valid_n_q;
+  logic [1:0] cmd_drain_n_q;
+  logic [1:0][7:0] cmd_line_n_q;
+  logic [1:0] cmd_egress_n_q;
+  logic [1:0][1:0] cmd_delay_n_q;
+  logic [1:0][2:0] cmd_opsel_n_q;
+  logic park_valid_n_q;
+  logic park_link_n_q;
+  logic [5:0] park_entry_n_q;
+  logic [5:0] drain_entry_n_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cmd_valid_n_q <= '1;
+      cmd_drain_n_q <= '1;
+      cmd_line_n_q <= '1;
+      cmd_egress_n_q <= '1;
+      cmd_delay_n_q <= '1;
+      cmd_opsel_n_q <= '1;
+      park_valid_n_q <= 1'b1;
+      park_link_n_q <= 1'b1;
+      park_entry_n_q <= '1;
+      drain_entry_n_q <= '1;
+    end else begin
+      cmd_valid_n_q <= ~op_valid;
+      cmd_drain_n_q <= ~outcome.drain;
+      for (int n = 0; n < 2; n++) begin
+        cmd_line_n_q[n] <= ~op[n].line;
+        cmd_egress_n_q[n] <= !op[n].egress;
+      end
+      cmd_delay_n_q <= ~op_delay;
+      cmd_opsel_n_q <= ~op_opsel;
+      park_valid_n_q <= !(|outcome.park);
+      park_link_n_q <= !outcome.park[1];
+      park_entry_n_q <= ~pool_entry;
+      drain_entry_n_q <= outcome.drain[1] ? ~candidate_entry[1] : ~candidate_entry[0];
+    end
+  end
+
   // commands to the slices
-  assign cmd0_valid = op_valid_q[0];
-  assign cmd1_valid = op_valid_q[1];
-  assign cmd0_drain = op_drain_q[0];
-  assign cmd1_drain = op_drain_q[1];
-  assign cmd0_opsel = op_opsel_q[0];
-  assign cmd1_opsel = op_opsel_q[1];
-  assign cmd0_line = op_line_q[0];
-  assign cmd1_line = op_line_q[1];
-  assign cmd0_egress = op_egress_q[0];
-  assign cmd1_egress = op_egress_q[1];
-  assign cmd0_delay = op_delay_q[0];
-  assign cmd1_delay = op_delay_q[1];
-  assign park_valid = park_valid_q;
-  assign park_link = park_link_q;
-  assign park_entry = park_entry_q;
-  assign drain_entry = drain_entry_q;
+  assign cmd0_valid = !cmd_valid_n_q[0];
+  assign cmd1_valid = !cmd_valid_n_q[1];
+  assign cmd0_drain = !cmd_drain_n_q[0];
+  assign cmd1_drain = !cmd_drain_n_q[1];
+  assign cmd0_opsel = ~cmd_opsel_n_q[0];
+  assign cmd1_opsel = ~cmd_opsel_n_q[1];
+  assign cmd0_line = ~cmd_line_n_q[0];
+  assign cmd1_line = ~cmd_line_n_q[1];
+  assign cmd0_egress = !cmd_egress_n_q[0];
+  assign cmd1_egress = !cmd_egress_n_q[1];
+  assign cmd0_delay = ~cmd_delay_n_q[0];
+  assign cmd1_delay = ~cmd_delay_n_q[1];
+  assign park_valid = !park_valid_n_q;
+  assign park_link = !park_link_n_q;
+  assign park_entry = ~park_entry_n_q;
+  assign drain_entry = ~drain_entry_n_q;
 
   // events and status
   always_ff @(posedge core_clk) begin
