@@ -19,11 +19,11 @@ this plan.
 Outline
 =======
 
-The outline follows from the first synthesis. Every flop is counted at the
+The outline follows from synthesis. Every flop is counted at the
 size of its scan twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), because
 the placed design is full scan.
 
-.. list-table:: First synthesis
+.. list-table:: Synthesis
    :header-rows: 1
 
    * - level
@@ -61,9 +61,10 @@ wires on M7 over the rows. A row of 190.6 um has 2,978 M7 tracks, of which
 the top keeps 1,985 after the reservation and loses about 83 to its power via
 stacks, so the buses take 54% of what is left in A0 and 60% in B0. A
 narrower row would push B0 past what global routing can carry next to the
-top's own M7 wiring. A wider row lengthens the sequencer, whose flag table and
-decision logic must stay within about 70 um of its header pins, and it
-flattens the die further. The utilizations then set the row heights. The
+top's own M7 wiring. A wider row lengthens the sequencer row, whose flag
+table and decision logic must stay within about 70 um of its header pins, and
+widens the tile beyond its plan of about 205 um. The utilizations then set
+the row heights. The
 result is a die of 205.2 um by 313.2 um in A0. It is taller than the estimate
 of 240 um because synthesis gave more cells than the estimates (27,170
 against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
@@ -101,12 +102,13 @@ against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
 
 B0 keeps the die height, so the west pins keep their places, and its north
 pins stand between 13.5 um and 92.34 um (half of B0's width) in both
-revisions. Narrowing the rows by 20.5 um alone would leave the slice at 55.9%
+revisions. Narrowing the rows by 20.5 um alone would leave the slice at 56.0%
 and the sequencer at 62.5%, over its ceiling of 62%. B0's partitions
 therefore grow by eight and ten rows, and the height comes from the channels,
 which A0 plans wider than B0 needs. B0 is planned at 54% and 59%, two and
-three points below the ceilings, because placement repair added 0.7 points
-in the slice and about 2.5 in the sequencer.
+three points below the ceilings, to leave room for placement repair, which
+added 1.0 point in the slice and 4.6 in the sequencer while its paths still
+miss by about 0.5 ns.
 
 Row stack
 =========
@@ -145,11 +147,12 @@ wider channels.
      - 11.61
      - 9.45
 
-The south band below slice 3 is 2.7 um to the core edge. Every partition is placed R0 at x = 13.5 um. A channel carries at most about
-256 east-west wires of the lane buses on M4 and M6. A channel of 10 um holds
-208 M4 and 156 M6 tracks, so the buses take about 70% of its signal tracks
-before the top's M6 straps. The channels are kept near the 12 um ceiling for
-that reason.
+The south band below slice 3 is 2.7 um to the core edge. Every partition is
+placed R0 at x = 13.5 um. A channel carries at most about 256 east-west wires
+of the lane buses on M4 and M6. A channel of 10 um holds 208 M4 and 156 M6
+tracks, so the buses take about 70% of its signal tracks before the top's M6
+straps, and about 80% in B0's channels of 9 um. The channels are kept near
+the 12 um ceiling for that reason.
 
 The sequencer row lies between the two link headers. Link 0's header is at
 the north-west corner (y = 312.1 um) and link 1's at the middle of the west
@@ -261,8 +264,8 @@ One third of the M7 tracks over the whole tile is left to the die's mesh
 wires. The top keeps two tracks of every three of the kit's M7 grid (offset
 0.016 um, pitch 0.064 um): its floorplan reads that grid, removes it, and
 makes two interleaved grids at three times the pitch, so the reserved tracks
-lie every 0.192 um, evenly over the tile. In A0, 1,069 of 3,206 tracks are
-reserved. Global and detailed routing see only the remaining tracks, and no
+lie every 0.192 um, evenly over the tile. In A0, 1,069 of 3,207 tracks are
+reserved, and 962 of 2,886 in B0. Global and detailed routing see only the remaining tracks, and no
 supply shape of the top lies within spacing of a reserved track.
 
 Power grid
@@ -296,8 +299,8 @@ is taken at 3 mW. The feed points are written by ``flow/are_top/bumps.tcl``
 (``make bumps``) from the top's power grid as
 ``build/are_top/<revision>/power_sources.toml``, a ``[power]`` table of
 ``sources.VDD`` and ``sources.VSS`` for the top's sign-off configuration.
-The kit gives M8 and M9 no resistance, so the top's grid script sets 8.4 and
-8.9 mohm per square on them before any analysis.
+The kit gives M8 and M9 no resistance, so every stage sets them to the
+extraction rules' values (8.4e-3 and 8.9e-3) when it loads a database.
 
 Placement
 =========

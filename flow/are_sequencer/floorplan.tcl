@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit
+read_verilog [file join $flow_root build are_sequencer synth.v]
+link_design are_sequencer
+read_constraints
+
+# outline: one full-width row of the top
+set margin $partition_margin
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $outline_width $outline_height] \
+  -core_area [list $margin $margin [expr {$outline_width - $margin}] [expr {$outline_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+lassign [rect_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# pins: all on the west edge; the two headers and their responses face the
+# point between the top's link headers, the rest above and below them
+set header {}
+foreach link {0 1} {
+  lappend header rx${link}_valid rx${link}_credit rx${link}_hold
+  set header [concat $header [bus_bits rx${link}_hdr*]]
+}
+set others {core_clk core_rst scan_en test_mode}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $header $name] < 0 && [lsearch -exact $others $name] < 0} {
+    lappend others $name
+  }
+}
+set others [concat [lrange $others 0 3] [lsort -dictionary [lrange $others 4 end]]]
+
+set pitch [expr {($core_y1 - $core_y0) / double([llength $header] + [llength $others])}]
+set centre [expr {$sequencer_header_y - $origin_y(u_sequencer)}]
+set window [expr {$pitch * [llength $header] / 2.0}]
+set centre [expr {min(max($centre, $core_y0 + $window), $core_y1 - $window)}]
+set header_bottom [expr {$centre - $window}]
+set header_top [expr {$centre + $window}]
+set below [expr {int(round(($header_bottom - $core_y0) / $pitch))}]
+place_pin_column $header west $header_bottom $header_top {M4 M6}
+place_pin_column [lrange $others 0 [expr {$below - 1}]] west $core_y0 $header_bottom {M4 M6}
+place_pin_column [lrange $others $below end] west $header_top $core_y1 {M4 M6}
+
+# flag table and decision logic: the flag flops and the logic they drive up
+# to the next registers, fenced at the west end next to the header pins
+set members {}
+set seen {}
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match u_flags.* [$inst getName]]} {
+    lappend members $inst
+    dict set seen [$inst getName] 1
+    lappend front $inst
+  }
+}
+if {[llength $members] == 0} {
+  error "no flag table instances (u_flags.*)"
+}
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set cell [$sink getInst]
+        if {[dict exists $seen [$cell getName]]} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        set kind [[$cell getMaster] getName]
+        if {[string match {DFF*} $kind] || [string match {SDF*} $kind] || [string match {ICG*} $kind] || [[$cell getMaster] getType] ne "CORE"} {
+          continue
+        }
+        lappend members $cell
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+set dbu [$block getDbUnitsPerMicron]
+set fence_area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set fence_area [expr {$fence_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set fence_width [expr {ceil($fence_area / (0.65 * ($core_y1 - $core_y0)) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block flag_table]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $fence_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region flag_table]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "flag table fence: %d cells, %.0f um2, %.2f um wide" [llength $members] $fence_area $fence_width]
+
+insert_taps 1.08 0.54
+
+save_stage floorplan

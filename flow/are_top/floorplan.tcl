@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach part {are_slice are_sequencer} {
+  if {![file exists [file join $flow_root build $part $revision $part.lef]]} {
+    error "no abstract of $part for $revision: place the partition first"
+  }
+}
+read_kit
+read_verilog [file join $flow_root build are_top synth.v]
+link_design are_top
+read_constraints
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $outline_width $outline_height] \
+  -core_area [list $top_margin $top_margin [expr {$outline_width - $top_margin}] [expr {$outline_height - $top_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# M7 reservation: every third track of the kit's M7 grid is left to the
+# die's mesh wires over the tile, so the top keeps two tracks in three
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set grid [$block findTrackGrid $m7]
+lassign [$grid getGridPatternX 0] m7_origin m7_lines m7_step
+set m7_offset [expr {$m7_origin / double($dbu)}]
+set m7_pitch [expr {$m7_step / double($dbu)}]
+odb::dbTrackGrid_destroy $grid
+make_tracks M7 -x_offset $m7_offset -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
+make_tracks M7 -x_offset [expr {$m7_offset + $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
+
+# partitions: full-width rows east of the west strip, north to south
+# slice 0, sequencer, slices 1 to 3
+foreach name {u_slice0 u_sequencer u_slice1 u_slice2 u_slice3} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [partition_master $name]} {
+    error "partition $name not found"
+  }
+  # exact origins: the power lattice needs them, so no snapping to tracks
+  $inst setOrient R0
+  $inst setLocation [expr {round($strip_east * $dbu)}] [expr {round($origin_y($name) * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# west edge: link 0 from the north-west corner, then link 1, with rx and tx
+# of one bit side by side and the handshake pins beside the header bits
+set west {}
+foreach link {0 1} {
+  lappend west link${link}_rx_valid link${link}_tx_valid link${link}_rx_credit link${link}_rx_hold \
+    link${link}_tx_credit link${link}_ready
+  foreach rx [bus_bits link${link}_rx_flit*] tx [bus_bits link${link}_tx_flit*] {
+    lappend west $rx $tx
+  }
+}
+place_pin_column $west west $west_pin_top $west_pin_bottom {M4 M6}
+
+# north edge, western half: clocks and resets, test, barrier, register port
+set north {core_clk core_rst_n reg_clk reg_rst_n scan_en test_mode}
+foreach group {scan_in* scan_out* barrier_* axi_aw* axi_w* axi_b* axi_ar* axi_r* irq} {
+  foreach name [bus_bits $group] {
+    if {[lsearch -exact $north $name] < 0} {
+      lappend north $name
+    }
+  }
+}
+set unplaced [expr {[llength [get_ports *]] - [llength $west] - [llength $north]}]
+if {$unplaced != 0} {
+  error "$unplaced ports have no place in the pin plan"
+}
+place_pin_column $north north $north_pin_west $north_pin_east {M5 M7}
+
+# strip and channel rows stop short of the partitions
+insert_taps 1.08 1.08
+
+save_stage floorplan

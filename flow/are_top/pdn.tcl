@@ -1,0 +1,144 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [rect_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# strap lattice, read from the partitions' M6 power pins: every VDD pin must
+# sit on one M8 VDD strap and every VSS pin on one VSS strap
+proc partition_pin_boxes {net_name} {
+  global block
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "[$inst getName] must be placed R0"
+    }
+    lassign [$inst getLocation] x y
+    set mterm [[$inst getMaster] findMTerm $net_name]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+set pitch [expr {round($power_pitch * $dbu)}]
+array unset phase
+foreach net_name {VDD VSS} {
+  foreach box [partition_pin_boxes $net_name] {
+    lassign $box x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    set pin_phase($net_name) [expr {$centre % $pitch}]
+    lappend phase($net_name) $pin_phase($net_name)
+  }
+  if {[llength [lsort -unique $phase($net_name)]] != 1} {
+    error "$net_name pins of the partitions are off the [format %.2f $power_pitch] um lattice"
+  }
+}
+set m8_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - 0.144 - $core_y0) + 10 * $power_pitch, $power_pitch)}]
+set m6_offset [expr {fmod($m8_offset, $power_pitch)}]
+
+# grid: rails and M5/M6 straps for the strip and channels, M8 and M9 over
+# the whole tile for the bumps
+define_pdn_grid -name core -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$power_pitch / 2 - 0.288}] \
+  -pitch [expr {2 * $power_pitch}] -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing [expr {$power_pitch / 2 - 0.288}] \
+  -pitch $power_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+# M6 to M8 via stacks on the top's own M7 tracks only, so the reserved
+# tracks stay clear; an M7 pad of 0.032 x 0.08 meets the layer's minimum area
+set tech [ord::get_db_tech]
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
+set m7 [$tech findLayer M7]
+set track_x {}
+set grid [$block findTrackGrid $m7]
+for {set pattern 0} {$pattern < [$grid getNumGridPatternsX]} {incr pattern} {
+  lassign [$grid getGridPatternX $pattern] origin lines step
+  for {set line 0} {$line < $lines} {incr line} {
+    lappend track_x [expr {$origin + $line * $step}]
+  }
+}
+set track_x [lsort -integer $track_x]
+set stack_step [expr {round(2.3 * $dbu)}]
+set pad_half_width [expr {round(0.016 * $dbu)}]
+set pad_half_height [expr {round(0.04 * $dbu)}]
+set edge_clearance [expr {round(0.2 * $dbu)}]
+
+set stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m6_boxes [partition_pin_boxes $net_name]
+  set m8_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer eq "M6"} {
+        lappend m6_boxes $rect
+      } elseif {$layer eq "M8"} {
+        lappend m8_boxes $rect
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach upper $m8_boxes {
+    lassign $upper ux0 uy0 ux1 uy1
+    foreach lower $m6_boxes {
+      lassign $lower lx0 ly0 lx1 ly1
+      set y0 [expr {max($uy0, $ly0)}]
+      set y1 [expr {min($uy1, $ly1)}]
+      if {$y1 - $y0 < 2 * $pad_half_width} {
+        continue
+      }
+      set y [expr {($y0 + $y1) / 2}]
+      set x0 [expr {max($ux0, $lx0) + $edge_clearance}]
+      set x1 [expr {min($ux1, $lx1) - $edge_clearance}]
+      set next $x0
+      foreach x $track_x {
+        if {$x < $next} {
+          continue
+        }
+        if {$x > $x1} {
+          break
+        }
+        odb::dbSBox_create $swire $via67 $x $y STRIPE
+        odb::dbSBox_create $swire $via78 $x $y STRIPE
+        odb::dbSBox_create $swire $m7 [expr {$x - $pad_half_width}] [expr {$y - $pad_half_height}] \
+          [expr {$x + $pad_half_width}] [expr {$y + $pad_half_height}] STRIPE
+        incr stacks
+        set next [expr {$x + $stack_step}]
+      }
+    }
+  }
+}
+puts "via stacks M6 to M8: $stacks"
+
+check_supplies
+
+save_stage pdn

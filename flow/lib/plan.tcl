@@ -1,0 +1,92 @@
+# physical plan of both revisions; the partition outlines follow the top's
+# row stack, so every level reads this file
+
+# kit grid
+set site_width 0.054
+set row_height 0.27
+
+# the partitions' M6 power pins and the top's M8 straps share this pitch, and
+# every partition origin lies on it, so the straps land on the pins
+set power_pitch 2.7
+
+# synthesis: standard-cell area (um2) with each flop counted at its scan
+# twin's size (SDFHx1 is 0.0729 um2 larger than DFFHQNx1)
+set cell_area(are_slice) [expr {3106.1 + 3193 * 0.0729}]
+set cell_area(are_sequencer) [expr {4124.9 + 3296 * 0.0729}]
+set macro_area(are_slice) [expr {4 * 8.36 * 33.6 + 2 * 8.36 * 28.0}]
+set macro_area(are_sequencer) 0.0
+
+# starting utilization; b0 leaves room under its ceiling for placement repair
+set utilization(a0,are_slice) 0.50
+set utilization(b0,are_slice) 0.54
+set utilization(a0,are_sequencer) 0.56
+set utilization(b0,are_sequencer) 0.59
+
+# top outline: b0 gives the east tenth of the die to the matrix engine
+set die_width(a0) 205.2
+set die_width(b0) 184.68
+set top_margin 1.08
+set strip_east 13.5
+set partition_margin 0.54
+
+# channel floor in b0, and ceiling in both
+set channel_min 8.0
+set channel_max 12.0
+set north_band_min 3.78
+
+proc lattice_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+
+# partition outlines: full-width rows, height from area and utilization
+foreach rev {a0 b0} {
+  set partition_width($rev) [expr {$die_width($rev) - $top_margin - $strip_east}]
+  set core_width [expr {$partition_width($rev) - 2 * $partition_margin}]
+  foreach part {are_slice are_sequencer} {
+    set need [expr {($cell_area($part) + $macro_area($part)) / $utilization($rev,$part)}]
+    set rows($rev,$part) [expr {int(ceil($need / $core_width / $row_height))}]
+    set partition_height($rev,$part) [expr {$rows($rev,$part) * $row_height + 2 * $partition_margin}]
+  }
+}
+
+# row stack: b0's taller rows set the pitch from one partition origin to the
+# next, and a0 keeps the same origins with wider channels
+set slice_pitch [lattice_up [expr {$partition_height(b0,are_slice) + $channel_min}] $power_pitch]
+set sequencer_pitch [lattice_up [expr {$partition_height(b0,are_sequencer) + $channel_min}] $power_pitch]
+set origin_y(u_slice3) [expr {$top_margin + $power_pitch}]
+set origin_y(u_slice2) [expr {$origin_y(u_slice3) + $slice_pitch}]
+set origin_y(u_slice1) [expr {$origin_y(u_slice2) + $slice_pitch}]
+set origin_y(u_sequencer) [expr {$origin_y(u_slice1) + $slice_pitch}]
+set origin_y(u_slice0) [expr {$origin_y(u_sequencer) + $sequencer_pitch}]
+set die_height [lattice_up [expr {$origin_y(u_slice0) + $partition_height(b0,are_slice) + $north_band_min + $top_margin}] $power_pitch]
+
+foreach rev {a0 b0} {
+  set channel($rev,slice) [expr {$slice_pitch - $partition_height($rev,are_slice)}]
+  set channel($rev,sequencer) [expr {$sequencer_pitch - $partition_height($rev,are_sequencer)}]
+  foreach kind {slice sequencer} {
+    if {$channel($rev,$kind) > $channel_max || $channel($rev,$kind) < $channel_min} {
+      error "plan: $rev channel above the $kind is $channel($rev,$kind) um"
+    }
+  }
+}
+
+proc partition_master {inst} {
+  if {$inst eq "u_sequencer"} {
+    return are_sequencer
+  }
+  return are_slice
+}
+
+# west pins of the top: link 0 from the north-west corner, then link 1 from
+# the middle of the edge; the sequencer's header pins sit between the two
+# headers so that both halves of the accept-or-hold path are alike
+set west_pin_top [expr {$die_height - $top_margin}]
+set west_pin_bottom $top_margin
+set link_header_y(0) $west_pin_top
+set link_header_y(1) [expr {($west_pin_top + $west_pin_bottom) / 2.0}]
+set sequencer_header_y [expr {($link_header_y(0) + $link_header_y(1)) / 2.0}]
+
+# north pins: control pins from the strip to the middle of b0's die, so both
+# revisions keep them in the same places on the western half
+set north_pin_west $strip_east
+set north_pin_east [expr {$die_width(b0) / 2.0}]

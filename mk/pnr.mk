@@ -1,0 +1,71 @@
+# physical flow through placement: build/<level>/<revision>/<stage>.odb for
+# the stages floorplan, pdn and place; each stage starts from the one before
+
+PNR_LEVELS := are_slice are_sequencer are_top
+PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl
+PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit flow/$(1)/$(2).tcl \
+	> build/$(1)/$(REVISION)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(REVISION)/$(2).log; exit 1; }
+
+# the slice is placed by CI, as the synthesis flow expects
+SLICE_PLACED := build/are_slice/$(REVISION)/place.odb
+
+.PHONY: floorplan pdn place place-slice place-sequencer place-top \
+	floorplan-slice floorplan-sequencer floorplan-top pdn-slice pdn-sequencer pdn-top \
+	clock-slice clock-sequencer clock-top \
+	check-floorplan check-floorplan-all bumps layout-pictures
+
+floorplan: floorplan-slice floorplan-sequencer floorplan-top
+pdn: pdn-slice pdn-sequencer pdn-top
+place: place-slice place-sequencer place-top
+
+floorplan-slice: build/are_slice/$(REVISION)/floorplan.odb
+floorplan-sequencer: build/are_sequencer/$(REVISION)/floorplan.odb
+floorplan-top: build/are_top/$(REVISION)/floorplan.odb
+pdn-slice: build/are_slice/$(REVISION)/pdn.odb
+pdn-sequencer: build/are_sequencer/$(REVISION)/pdn.odb
+pdn-top: build/are_top/$(REVISION)/pdn.odb
+place-slice: build/are_slice/$(REVISION)/place.odb
+place-sequencer: build/are_sequencer/$(REVISION)/place.odb
+place-top: build/are_top/$(REVISION)/place.odb
+
+build/%/$(REVISION)/floorplan.odb: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl $(PNR_LIB)
+	mkdir -p $(@D)
+	$(call PNR_RUN,$*,floorplan)
+
+build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb flow/%/pdn.tcl
+	$(call PNR_RUN,$*,pdn)
+
+build/%/$(REVISION)/place.odb: build/%/$(REVISION)/pdn.odb flow/%/place.tcl constraints/%.func.sdc
+	$(call PNR_RUN,$*,place)
+
+# first clock tree, outside CI
+clock-slice: build/are_slice/$(REVISION)/clock.odb
+clock-sequencer: build/are_sequencer/$(REVISION)/clock.odb
+clock-top: build/are_top/$(REVISION)/clock.odb
+
+build/%/$(REVISION)/clock.odb: build/%/$(REVISION)/place.odb flow/%/clock.tcl
+	$(call PNR_RUN,$*,clock)
+
+# the top places the partitions by their abstracts, written at their placement
+build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/place.odb build/are_sequencer/$(REVISION)/place.odb
+
+# bump feed points for the top's drop analysis
+bumps: build/are_top/$(REVISION)/power_sources.toml
+
+build/are_top/$(REVISION)/power_sources.toml: build/are_top/$(REVISION)/pdn.odb flow/are_top/bumps.tcl
+	$(call PNR_RUN,are_top,bumps)
+
+# floorplan and scan targets: CI checks the placed slice, the rest on demand
+check-floorplan: $(SLICE_PLACED)
+	LEVEL=are_slice REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-all: place
+	for level in $(PNR_LEVELS); do \
+	  LEVEL=$$level REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# layout pictures of the placed levels for runs/place
+layout-pictures: place
+	for level in $(PNR_LEVELS); do \
+	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
+	done
