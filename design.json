@@ -23,24 +23,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "reg_clk", "period_ns": 2.133333, "target_ns": 2.133333}
+    {
+      "port": "core_clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.133333,
+      "target_ns": 2.133333
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
-    "top": "PENDING_BENCH_TOP",
-    "files": ["tb/PENDING_BENCH_FILES.sv"],
+    "top": "are_top_tb",
+    "files": [
+      "tb/are_tb_pkg.sv",
+      "tb/are_top_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/fp32_add.hex",
+      "tests/cases/allreduce.hex"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=skew",
+      "+test=late",
+      "+test=gaps",
+      "+test=collide",
+      "+test=barrier",
+      "+test=drops",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=special",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/are_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/are_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/are_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,11 +12,19 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.066667, "target_ns": 1.066667}
+    {
+      "port": "core_clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    }
   ],
-  "reset": {"port": "core_rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
-    "top": "PENDING_BENCH_TOP",
+    "top": "are_top_tb",
     "files": [
       "rtl/are_reset_sync.sv",
       "rtl/are_ram_128x64.sv",
@@ -29,19 +37,47 @@
       "rtl/are_axi_regs.sv",
       "rtl/are_core_regs.sv",
       "rtl/are_top.sv",
-      "tb/PENDING_BENCH_FILES.sv"
+      "tb/are_tb_pkg.sv",
+      "tb/are_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/fp32_add.hex",
+      "tests/cases/allreduce.hex"
+    ],
+    "seconds": 10,
     "instance": "dut.u_sequencer",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=skew",
+      "+test=late",
+      "+test=gaps",
+      "+test=collide",
+      "+test=barrier",
+      "+test=drops",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=special",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/are_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/are_sequencer.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/are_sequencer.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2723 @@
+`timescale 1ns/1ps
+
+module are_top_tb;
+  import are_tb_pkg::*;
+
+  localparam int FLIT = 544;
+  localparam int NLINES = 256;
+
+  localparam int CL_LOAD = 0;
+  localparam int CL_PARTIAL = 1;
+  localparam int CL_BARRIER = 2;
+  localparam int CL_CREDIT = 3;
+  localparam int CL_DROP = 4;
+
+  localparam logic [11:0] A_CTRL = 12'h000;
+  localparam logic [11:0] A_TILE = 12'h004;
+  localparam logic [11:0] A_EPOCH = 12'h008;
+  localparam logic [11:0] A_LINES = 12'h00c;
+  localparam logic [11:0] A_APPLY = 12'h010;
+  localparam logic [11:0] A_APPLIED = 12'h014;
+  localparam logic [11:0] A_STATUS = 12'h018;
+  localparam logic [11:0] A_ERR = 12'h01c;
+  localparam logic [11:0] A_IRQEN = 12'h020;
+  localparam logic [11:0] A_DROPS = 12'h024;
+  localparam logic [11:0] A_ACCEPT0 = 12'h028;
+  localparam logic [11:0] A_ACCEPT1 = 12'h02c;
+  localparam logic [11:0] A_PARKS = 12'h030;
+  localparam logic [11:0] A_HOLDS = 12'h034;
+  localparam logic [11:0] A_RESULTS = 12'h038;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+  logic link0_rx_valid = 0;
+  logic link1_rx_valid = 0;
+  logic [FLIT-1:0] link0_rx_flit = '0;
+  logic [FLIT-1:0] link1_rx_flit = '0;
+  logic link0_ready;
+  logic link1_ready;
+  logic link0_rx_credit;
+  logic link1_rx_credit;
+  logic link0_rx_hold;
+  logic link1_rx_hold;
+  logic link0_tx_valid;
+  logic link1_tx_valid;
+  logic [FLIT-1:0] link0_tx_flit;
+  logic [FLIT-1:0] link1_tx_flit;
+  logic link0_tx_credit = 0;
+  logic link1_tx_credit = 0;
+  logic barrier_arrive = 0;
+  logic barrier_done;
+  logic axi_awvalid = 0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic irq;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  are_top dut (.*);
+
+  // link views
+  logic [1:0] ready_w;
+  logic [1:0] rx_credit_w;
+  logic [1:0] rx_hold_w;
+  logic [1:0] tx_valid_w;
+  logic [FLIT-1:0] tx_flit_w [2];
+  assign ready_w = {link1_ready, link0_ready};
+  assign rx_credit_w = {link1_rx_credit, link0_rx_credit};
+  assign rx_hold_w = {link1_rx_hold, link0_rx_hold};
+  assign tx_valid_w = {link1_tx_valid, link0_tx_valid};
+  assign tx_flit_w[0] = link0_tx_flit;
+  assign tx_flit_w[1] = link1_tx_flit;
+
+  typedef struct {
+    logic [FLIT-1:0] flit;
+    int cls;
+    int line;
+    int round_index;
+    int gen;
+    int partner_index;
+    int drop_bit;
+    bit owed;
+    bit take_credits;
+    bit credits_set;
+    bit lanes_set;
+    int tag;
+    int pres;
+    int due;
+  } flit_t;
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int errors;
+  int cyc;
+  realtime last_core_rise;
+  realtime last_reg_rise;
+  bit monitor_on;
+  bit running;
+  bit core_window;
+  bit offer_while_down;
+  bit restarted;
+  int progress_cycle;
+  int watchdog_cycles;
+  int trace_line = -1;
+
+  // applied configuration, as the bench expects it
+  int tile;
+  int epoch;
+  int lines_active;
+
+  // knobs
+  int present_pct;
+  int send_pct;
+  int early_pct;
+  int load_pct;
+  int gap_min;
+  int grant;
+  int return_min;
+  int return_max;
+  int partner_delay_max;
+  int credit_flit_after;
+  int load_link_mode;
+  bit strict;
+  bit junk_idle;
+  bit host_on;
+  bit partners_on;
+  bit barriers_on;
+  int bar_pct;
+  int line_lo;
+  int line_hi;
+  int data_mode;
+  int bar_goal;
+  bit hold_partner5_barrier;
+
+  // per line
+  int done_cnt [NLINES];
+  int gen_cnt [NLINES];
+  int seq_goal [NLINES];
+  bit load_issued [NLINES];
+  bit load_taken [NLINES];
+  int load_link [NLINES];
+  int egress_round [NLINES];
+  int egress_last [NLINES];
+  int psent [NLINES][6];
+  int ptaken [NLINES][6];
+  int take_edge [NLINES][2][7];
+  bit line_strict [NLINES];
+  logic [31:0] own_part [NLINES][2][7][16];
+  logic [31:0] partner_part [NLINES][2][6][16];
+  logic [31:0] captured [NLINES][16];
+
+  // per partner
+  int share [6] = '{11, 11, 11, 11, 10, 10};
+  int pcred [6];
+  int powed [6];
+  int powed_due [6][$];
+  int plast [6];
+  int eng_returned [6];
+  int owed_basis [6];
+  int eng_sent_to [6];
+  int eng_taken_from [6];
+
+  // barrier
+  int bar_arrivals;
+  int bar_done_cnt;
+  int bar_egress_num;
+  int bar_egress_round;
+  int bar_sent [6];
+  int bar_taken [6];
+  int bar_arrive_at;
+
+  // router
+  flit_t rq [2][$];
+  flit_t awaiting [2][$];
+  flit_t unanswered [2][$];
+  int icred [2];
+  int avail [2];
+  int tx_pending [2];
+  int return_due [2][$];
+  bit ready_seen [2];
+
+  // counts since the last core reset
+  int n_taken [2];
+  int n_taken_load [2];
+  int n_holds;
+  int n_drops;
+  int n_results;
+  int n_parkable;
+  logic [7:0] exp_err;
+  int window_lo;
+  int window_hi;
+  int window_taken [2];
+  int window_demand [2];
+  int max_latency;
+  int lat_hist [32];
+  int tag_holds [16];
+  int tag_taken [16];
+
+  // fp32 vectors from the model
+  logic [31:0] vec_fp32 [0:3*4096];
+  logic [31:0] vec_reduce [0:64*16+13*16];
+
+  logic [31:0] rng_state;
+  int n_tiles = 64;
+  int n_lanes = 16;
+  int n_rounds = 6;
+  int n_vectors = 4096;
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int urange(input int lo, input int hi);
+    if (hi <= lo) begin
+      return lo;
+    end
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return int'(rnd() % 100) < pct;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cyc, text);
+    if (errors >= 8) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic int partner_of(input int k);
+    return tile ^ (1 << k);
+  endfunction
+
+  function automatic int link_of(input int k);
+    return (k < 3) ? 0 : 1;
+  endfunction
+
+  // line data: loaded lanes of every tile, reduced by recursive doubling
+  function automatic logic [31:0] hash32(input int a, input int b, input int c, input int d);
+    logic [31:0] h;
+    h = 32'h9e3779b9 ^ 32'(seed);
+    h = (h ^ 32'(a)) * 32'h85ebca6b;
+    h = (h ^ (h >> 13) ^ 32'(b)) * 32'hc2b2ae35;
+    h = (h ^ (h >> 16) ^ 32'(c)) * 32'h27d4eb2f;
+    h = (h ^ (h >> 15) ^ 32'(d)) * 32'h165667b1;
+    return h ^ (h >> 16);
+  endfunction
+
+  function automatic logic [31:0] special_value(input logic [31:0] h);
+    case (h[4:0])
+      0: return 32'h00000000;
+      1: return 32'h80000000;
+      2: return 32'h7f800000;
+      3: return 32'hff800000;
+      4: return 32'h7fc00000;
+      5: return 32'hffc00001;
+      6: return 32'h7f800001;
+      7: return 32'hff812345;
+      8: return 32'h00000001;
+      9: return 32'h80000001;
+      10: return 32'h007fffff;
+      11: return 32'h807fffff;
+      12: return 32'h00800000;
+      13: return 32'h7f7fffff;
+      14: return 32'hff7fffff;
+      15: return {h[31], 8'h00, h[27:5]};
+      16: return {h[31], 8'hfe, h[27:5]};
+      17: return {h[31], 8'h01, h[27:5]};
+      default: return {h[31], 8'(8'd120 + h[7:5]), h[27:5]};
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_value(input int line, input int gen, input int t, input int lane);
+    logic [31:0] h;
+    h = hash32(line, (data_mode == 2) ? 0 : gen, t, lane);
+    if (data_mode != 0 && h[31:30] != 0) begin
+      return special_value(hash32(h, 7, t, lane));
+    end
+    return {h[31], 8'(8'd112 + h[30:27]), h[22:0]};
+  endfunction
+
+  // loop bounds are variables so that the simulator keeps these loops rolled
+  logic [31:0] red_loaded [64][16];
+  logic [31:0] red_cur [64][16];
+  logic [31:0] red_next [64][16];
+  logic [31:0] red_mine [7][16];
+  logic [31:0] red_theirs [6][16];
+
+  function automatic void reduce(input int me);
+    for (int t = 0; t < n_tiles; t++) begin
+      for (int i = 0; i < n_lanes; i++) begin
+        red_cur[t][i] = fp32_add(32'h80000000, red_loaded[t][i]);
+      end
+    end
+    for (int i = 0; i < n_lanes; i++) begin
+      red_mine[0][i] = red_cur[me][i];
+    end
+    for (int k = 0; k < n_rounds; k++) begin
+      for (int i = 0; i < n_lanes; i++) begin
+        red_theirs[k][i] = red_cur[me ^ (1 << k)][i];
+      end
+      for (int t = 0; t < n_tiles; t++) begin
+        for (int i = 0; i < n_lanes; i++) begin
+          red_next[t][i] = fp32_add(red_cur[t][i], red_cur[t ^ (1 << k)][i]);
+        end
+      end
+      for (int t = 0; t < n_tiles; t++) begin
+        for (int i = 0; i < n_lanes; i++) begin
+          red_cur[t][i] = red_next[t][i];
+        end
+      end
+      for (int i = 0; i < n_lanes; i++) begin
+        red_mine[k + 1][i] = red_cur[me][i];
+      end
+    end
+  endfunction
+
+  function automatic void ensure_gen(input int line, input int n);
+    while (gen_cnt[line] <= n) begin
+      for (int t = 0; t < n_tiles; t++) begin
+        for (int i = 0; i < n_lanes; i++) begin
+          red_loaded[t][i] = lane_value(line, gen_cnt[line], t, i);
+        end
+      end
+      reduce(tile);
+      for (int k = 0; k <= n_rounds; k++) begin
+        for (int i = 0; i < n_lanes; i++) begin
+          own_part[line][gen_cnt[line] & 1][k][i] = red_mine[k][i];
+        end
+      end
+      for (int k = 0; k < n_rounds; k++) begin
+        for (int i = 0; i < n_lanes; i++) begin
+          partner_part[line][gen_cnt[line] & 1][k][i] = red_theirs[k][i];
+        end
+      end
+      gen_cnt[line]++;
+    end
+  endfunction
+
+  // flit builders
+  function automatic flit_t new_flit(input int cls);
+    flit_t f;
+    f.flit = '0;
+    f.cls = cls;
+    f.line = 0;
+    f.round_index = 0;
+    f.gen = 0;
+    f.partner_index = -1;
+    f.drop_bit = -1;
+    f.owed = 0;
+    f.take_credits = 1;
+    f.credits_set = 0;
+    f.lanes_set = 0;
+    f.tag = 0;
+    f.pres = 0;
+    f.due = 0;
+    return f;
+  endfunction
+
+  function automatic flit_t load_flit_raw(input int line);
+    flit_t f;
+    f = new_flit(CL_LOAD);
+    f.line = line;
+    f.gen = done_cnt[line];
+    f.take_credits = 0;
+    // round, seq and credits of a load are ignored, so they carry noise
+    f.flit[31:0] = make_header(1, (data_mode == 0) ? 0 : urange(0, 7), urange(0, 1), line, tile, tile,
+                               epoch, urange(0, 7));
+    return f;
+  endfunction
+
+  function automatic flit_t load_flit(input int line, input int link);
+    flit_t f;
+    f = load_flit_raw(line);
+    load_issued[line] = 1;
+    load_taken[line] = 0;
+    load_link[line] = link;
+    return f;
+  endfunction
+
+  function automatic flit_t partial_flit(input int line, input int k, input int n);
+    flit_t f;
+    f = new_flit(CL_PARTIAL);
+    f.line = line;
+    f.round_index = k;
+    f.gen = n;
+    f.partner_index = k;
+    f.flit[31:0] = make_header(2, k, n & 1, line, partner_of(k), tile, epoch, 0);
+    return f;
+  endfunction
+
+  function automatic flit_t barrier_flit(input int k, input int n);
+    flit_t f;
+    f = new_flit(CL_BARRIER);
+    f.lanes_set = 1;
+    f.round_index = k;
+    f.gen = n;
+    f.partner_index = k;
+    f.flit[31:0] = make_header(4, k, n & 1, 0, partner_of(k), tile, epoch, 0);
+    return f;
+  endfunction
+
+  function automatic flit_t credit_flit(input int k, input int credits);
+    flit_t f;
+    f = new_flit(CL_CREDIT);
+    f.lanes_set = 1;
+    f.round_index = k;
+    f.partner_index = k;
+    f.credits_set = 1;
+    f.flit[31:0] = make_header(5, k, 0, 0, partner_of(k), tile, epoch, credits);
+    return f;
+  endfunction
+
+  function automatic void push(input int link, input flit_t f);
+    rq[link].push_back(f);
+  endfunction
+
+  function automatic void send_partial(input int line, input int k);
+    flit_t f;
+    if (pcred[k] <= 0) begin
+      fail($sformatf("partner %0d has no credit for line %0d", k, line));
+      return;
+    end
+    f = partial_flit(line, k, psent[line][k]);
+    pcred[k]--;
+    psent[line][k]++;
+    push(link_of(k), f);
+  endfunction
+
+  function automatic void send_load(input int line, input int link);
+    if (load_issued[line]) begin
+      fail($sformatf("load of line %0d before its previous result", line));
+      return;
+    end
+    push(link, load_flit(line, link));
+  endfunction
+
+  // bench model reset, after a core reset or at the start
+  function automatic void model_reset();
+    for (int l = 0; l < NLINES; l++) begin
+      done_cnt[l] = 0;
+      gen_cnt[l] = 0;
+      load_issued[l] = 0;
+      load_taken[l] = 0;
+      load_link[l] = 0;
+      egress_round[l] = 0;
+      egress_last[l] = 0;
+      line_strict[l] = 0;
+      for (int k = 0; k < 6; k++) begin
+        psent[l][k] = 0;
+        ptaken[l][k] = 0;
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      pcred[k] = share[k];
+      powed[k] = 0;
+      powed_due[k].delete();
+      plast[k] = cyc;
+      eng_returned[k] = 0;
+      owed_basis[k] = 0;
+      eng_sent_to[k] = 0;
+      eng_taken_from[k] = 0;
+      bar_sent[k] = 0;
+      bar_taken[k] = 0;
+    end
+    bar_arrivals = 0;
+    bar_done_cnt = 0;
+    bar_egress_num = 0;
+    bar_egress_round = 0;
+    for (int n = 0; n < 2; n++) begin
+      n_taken[n] = 0;
+      n_taken_load[n] = 0;
+      window_taken[n] = 0;
+      avail[n] = 0;
+      tx_pending[n] = 0;
+      return_due[n].delete();
+      icred[n] = 0;
+    end
+    n_holds = 0;
+    n_drops = 0;
+    n_results = 0;
+    n_parkable = 0;
+    exp_err = 0;
+  endfunction
+
+  // responses
+  function automatic void on_taken(input int link, input flit_t f);
+    int k;
+    k = f.partner_index;
+    progress_cycle = cyc;
+    if (f.pres >= window_lo && f.pres < window_hi) begin
+      window_taken[link]++;
+    end
+    if (f.tag != 0) begin
+      tag_taken[f.tag]++;
+    end
+    if (trace_line >= 0 && f.line == trace_line) begin
+      $display("cycle %0d link %0d taken class %0d round %0d sequence %0d (presented %0d)", cyc, link, f.cls,
+               f.round_index, f.gen, f.pres);
+    end
+    if (f.cls == CL_DROP) begin
+      n_drops++;
+      exp_err[f.drop_bit] = 1'b1;
+      if (f.owed) begin
+        owed_basis[k]++;
+      end
+      if (f.take_credits && k >= 0) begin
+        eng_taken_from[k] += int'(f.flit[31:29]);
+      end
+      return;
+    end
+    n_taken[link]++;
+    case (f.cls)
+      CL_LOAD: begin
+        n_taken_load[link]++;
+        load_taken[f.line] = 1;
+        take_edge[f.line][f.gen & 1][0] = f.pres;
+      end
+      CL_PARTIAL: begin
+        n_parkable++;
+        ptaken[f.line][k]++;
+        if (ptaken[f.line][k] != f.gen + 1) begin
+          fail($sformatf("line %0d partner %0d partial taken out of order", f.line, k));
+        end
+        take_edge[f.line][f.gen & 1][k + 1] = f.pres;
+        owed_basis[k]++;
+        eng_taken_from[k] += int'(f.flit[31:29]);
+      end
+      CL_BARRIER: begin
+        n_taken_load[link]++;
+        bar_taken[k]++;
+        eng_taken_from[k] += int'(f.flit[31:29]);
+      end
+      CL_CREDIT: begin
+        n_taken_load[link]++;
+        eng_taken_from[k] += int'(f.flit[31:29]);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void on_held(input int link, input flit_t f);
+    n_holds++;
+    progress_cycle = cyc;
+    if (f.tag != 0) begin
+      tag_holds[f.tag]++;
+    end
+    if (strict) begin
+      fail($sformatf("link %0d flit held in a contention-free run (line %0d)", link, f.line));
+    end
+    if (f.cls == CL_DROP || f.cls == CL_BARRIER || f.cls == CL_CREDIT) begin
+      fail($sformatf("link %0d: a flit that must be taken (class %0d) was held", link, f.cls));
+    end
+    rq[link].push_back(f);
+  endfunction
+
+  function automatic void check_responses();
+    flit_t f;
+    for (int n = 0; n < 2; n++) begin
+      if (awaiting[n].size() > 0 && awaiting[n][0].due == cyc) begin
+        f = awaiting[n].pop_front();
+        if (rx_credit_w[n] && rx_hold_w[n]) begin
+          fail($sformatf("link %0d: credit and hold together", n));
+        end else if (!rx_credit_w[n] && !rx_hold_w[n]) begin
+          if (core_window && !ready_w[n]) begin
+            unanswered[n].push_back(f);
+          end else begin
+            fail($sformatf("link %0d: no response to the flit presented at cycle %0d", n, f.pres));
+          end
+        end else begin
+          icred[n]++;
+          if (rx_credit_w[n]) begin
+            on_taken(n, f);
+          end else begin
+            on_held(n, f);
+          end
+        end
+      end else if (rx_credit_w[n] || rx_hold_w[n]) begin
+        fail($sformatf("link %0d: response without a presentation", n));
+      end
+    end
+  endfunction
+
+  // egress
+  function automatic void expect_field(input string what, input int got, input int want);
+    if (got != want) begin
+      fail($sformatf("%s is %0d, expected %0d", what, got, want));
+    end
+  endfunction
+
+  function automatic void lanes_zero(input int n, input string what);
+    if (tx_flit_w[n][FLIT-1:32] != '0) begin
+      fail($sformatf("link %0d: lanes not zero (%s)", n, what));
+    end
+  endfunction
+
+  function automatic void credit_returned(input int k, input int credits);
+    eng_returned[k] += credits;
+    pcred[k] += credits;
+    if (eng_returned[k] > owed_basis[k]) begin
+      fail($sformatf("engine returned %0d credits to partner %0d, owes %0d", eng_returned[k], k, owed_basis[k]));
+    end
+  endfunction
+
+  function automatic void check_latency(input int line, input int n, input int r, input int edge_seen);
+    int latency;
+    latency = edge_seen - take_edge[line][n & 1][r] - 2;
+    if (latency < 7) begin
+      fail($sformatf("line %0d egress %0d after %0d cycles, below the pipeline's 7", line, r, latency));
+    end
+    if (strict || line_strict[line]) begin
+      if (latency != 7) begin
+        fail($sformatf("line %0d egress %0d after %0d cycles without contention, expected 7 (sequence %0d, flit at %0d)",
+                       line, r, latency, n, take_edge[line][n & 1][r]));
+      end
+      if (latency > max_latency) begin
+        max_latency = latency;
+      end
+    end
+    if (latency < 32) begin
+      lat_hist[latency]++;
+    end
+  endfunction
+
+  function automatic void check_egress_partial(input int n, input logic [31:0] h);
+    int r;
+    int line;
+    int gen;
+    r = int'(h[5:3]);
+    line = int'(h[14:7]);
+    gen = done_cnt[line];
+    if (r > 5) begin
+      fail($sformatf("partial round %0d", r));
+      return;
+    end
+    expect_field($sformatf("link %0d partial round %0d line %0d egress link", n, r, line), n, link_of(r));
+    expect_field("partial dst", int'(h[26:21]), partner_of(r));
+    expect_field("partial src", int'(h[20:15]), tile);
+    if (line >= lines_active) begin
+      fail($sformatf("partial for line %0d at or above the active count", line));
+      return;
+    end
+    expect_field($sformatf("line %0d partial seq", line), int'(h[6]), gen & 1);
+    if (egress_round[line] != r) begin
+      fail($sformatf("line %0d sent round %0d, expected round %0d", line, r, egress_round[line]));
+      return;
+    end
+    if (r == 0 && !load_taken[line]) begin
+      fail($sformatf("line %0d round-0 partial without a load", line));
+      return;
+    end
+    if (r > 0 && ptaken[line][r - 1] <= gen) begin
+      fail($sformatf("line %0d round-%0d partial before partner %0d's partial was taken", line, r, r - 1));
+      return;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (tx_flit_w[n][32 * i + 32 +: 32] != own_part[line][gen & 1][r][i]) begin
+        fail($sformatf("line %0d round %0d lane %0d is %08x, expected %08x", line, r, i,
+                       tx_flit_w[n][32 * i + 32 +: 32], own_part[line][gen & 1][r][i]));
+        break;
+      end
+    end
+    if (data_mode == 2 && r == 1) begin
+      for (int i = 0; i < 16; i++) begin
+        captured[line][i] = tx_flit_w[n][32 * i + 32 +: 32];
+      end
+    end
+    check_latency(line, gen, r, cyc);
+    egress_round[line] = r + 1;
+    egress_last[line] = cyc;
+    eng_sent_to[r]++;
+    if (eng_sent_to[r] > share[r] + eng_taken_from[r]) begin
+      fail($sformatf("engine sent partner %0d a partial without one of its credits", r));
+    end
+    credit_returned(r, int'(h[31:29]));
+    powed_due[r].push_back(cyc + urange(0, partner_delay_max));
+  endfunction
+
+  function automatic void check_egress_result(input int n, input logic [31:0] h);
+    int line;
+    int gen;
+    line = int'(h[14:7]);
+    gen = done_cnt[line];
+    expect_field("result dst", int'(h[26:21]), tile);
+    expect_field("result src", int'(h[20:15]), tile);
+    expect_field("result credits", int'(h[31:29]), 0);
+    if (line >= lines_active || egress_round[line] != 6) begin
+      fail($sformatf("result of line %0d before its round-5 partial was taken", line));
+      return;
+    end
+    expect_field($sformatf("line %0d result seq", line), int'(h[6]), gen & 1);
+    expect_field($sformatf("line %0d result link", line), n, load_link[line]);
+    if (ptaken[line][5] <= gen) begin
+      fail($sformatf("result of line %0d before partner 5's partial was taken", line));
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (tx_flit_w[n][32 * i + 32 +: 32] != own_part[line][gen & 1][6][i]) begin
+        fail($sformatf("line %0d result lane %0d is %08x, expected %08x", line, i,
+                       tx_flit_w[n][32 * i + 32 +: 32], own_part[line][gen & 1][6][i]));
+        break;
+      end
+    end
+    check_latency(line, gen, 6, cyc);
+    done_cnt[line]++;
+    egress_round[line] = 0;
+    egress_last[line] = cyc;
+    load_issued[line] = 0;
+    load_taken[line] = 0;
+    n_results++;
+  endfunction
+
+  function automatic void check_egress_barrier(input int n, input logic [31:0] h);
+    int r;
+    r = int'(h[5:3]);
+    lanes_zero(n, "barrier");
+    if (r > 5) begin
+      fail($sformatf("barrier round %0d", r));
+      return;
+    end
+    expect_field("barrier egress link", n, link_of(r));
+    expect_field("barrier dst", int'(h[26:21]), partner_of(r));
+    expect_field("barrier src", int'(h[20:15]), tile);
+    expect_field("barrier line", int'(h[14:7]), 0);
+    expect_field("barrier seq", int'(h[6]), bar_egress_num & 1);
+    expect_field("barrier round", r, bar_egress_round);
+    if (r == 0 && bar_arrivals <= bar_egress_num) begin
+      fail("barrier flit without barrier_arrive");
+    end
+    if (r > 0 && bar_taken[r - 1] <= bar_egress_num) begin
+      fail($sformatf("barrier round %0d sent before partner %0d's flit was taken", r, r - 1));
+    end
+    credit_returned(r, int'(h[31:29]));
+    if (r == 5) begin
+      bar_egress_num++;
+      bar_egress_round = 0;
+    end else begin
+      bar_egress_round = r + 1;
+    end
+  endfunction
+
+  function automatic void check_egress_credit(input int n, input logic [31:0] h);
+    int k;
+    k = int'(h[5:3]);
+    lanes_zero(n, "credit flit");
+    if (k > 5) begin
+      fail($sformatf("credit flit for partner %0d", k));
+      return;
+    end
+    expect_field("credit flit link", n, link_of(k));
+    expect_field("credit flit dst", int'(h[26:21]), partner_of(k));
+    expect_field("credit flit src", int'(h[20:15]), tile);
+    expect_field("credit flit line", int'(h[14:7]), 0);
+    if (h[31:29] == 0) begin
+      fail($sformatf("credit flit carries no credit (header %08x)", h));
+    end
+    credit_returned(k, int'(h[31:29]));
+  endfunction
+
+  function automatic void check_egress();
+    logic [31:0] h;
+    for (int n = 0; n < 2; n++) begin
+      if (!tx_valid_w[n]) begin
+        // lanes are left free while the core is in reset
+        if (!(core_window && restarted)) begin
+          lanes_zero(n, "no flit");
+        end
+        continue;
+      end
+      progress_cycle = cyc;
+      if (core_window && restarted) begin
+        fail($sformatf("link %0d sent a flit while the core is in reset", n));
+        continue;
+      end
+      if (avail[n] <= 0) begin
+        fail($sformatf("link %0d sent a flit without an egress credit", n));
+      end
+      avail[n]--;
+      return_due[n].push_back(cyc + urange(return_min, return_max));
+      h = tx_flit_w[n][31:0];
+      if (trace_line >= 0 && int'(h[14:7]) == trace_line) begin
+        $display("cycle %0d link %0d egress kind %0d round %0d seq %0d credits %0d", cyc, n, h[2:0], h[5:3], h[6],
+                 h[31:29]);
+      end
+      expect_field($sformatf("link %0d egress epoch", n), int'(h[28:27]), epoch);
+      case (h[2:0])
+        3'd2: check_egress_partial(n, h);
+        3'd3: check_egress_result(n, h);
+        3'd4: check_egress_barrier(n, h);
+        3'd5: check_egress_credit(n, h);
+        default: fail($sformatf("link %0d egress kind %0d", n, h[2:0]));
+      endcase
+    end
+  endfunction
+
+  // router: egress credits
+  function automatic void drive_tx_credit();
+    logic [1:0] pulse;
+    pulse = 0;
+    for (int n = 0; n < 2; n++) begin
+      while (return_due[n].size() > 0 && return_due[n][0] <= cyc) begin
+        void'(return_due[n].pop_front());
+        tx_pending[n]++;
+      end
+      if (tx_pending[n] > 0 && ready_w[n] && !core_window) begin
+        tx_pending[n]--;
+        avail[n]++;
+        pulse[n] = 1;
+      end
+    end
+    link0_tx_credit <= pulse[0];
+    link1_tx_credit <= pulse[1];
+  endfunction
+
+  // router: ingress
+  function automatic void present();
+    flit_t f;
+    logic [FLIT-1:0] idle;
+    logic [1:0] valid;
+    logic [FLIT-1:0] flits [2];
+    for (int n = 0; n < 2; n++) begin
+      idle = '0;
+      if (junk_idle) begin
+        for (int i = 0; i < 17; i++) begin
+          idle[32 * i +: 32] = rnd();
+        end
+      end
+      valid[n] = 0;
+      flits[n] = idle;
+      if (rq[n].size() > 0 && cyc >= window_lo && cyc < window_hi) begin
+        window_demand[n]++;
+      end
+      if (ready_w[n] && !core_window && icred[n] > 0 && rq[n].size() > 0 && chance(present_pct)) begin
+        f = rq[n].pop_front();
+        if (!f.lanes_set) begin
+          f.lanes_set = 1;
+          ensure_gen(f.line, f.gen);
+          for (int i = 0; i < n_lanes; i++) begin
+            if (f.flit[2:0] == 3'd1) begin
+              f.flit[32 * i + 32 +: 32] = lane_value(f.line, f.gen, tile, i);
+            end else begin
+              f.flit[32 * i + 32 +: 32] = partner_part[f.line][f.gen & 1][f.round_index][i];
+            end
+          end
+        end
+        if (!f.credits_set && f.partner_index >= 0) begin
+          int c;
+          c = (powed[f.partner_index] > 7) ? 7 : powed[f.partner_index];
+          if (f.cls == CL_DROP && !f.take_credits) begin
+            c = urange(1, 7);
+          end else begin
+            powed[f.partner_index] -= c;
+          end
+          f.flit[31:29] = 3'(c);
+          f.credits_set = 1;
+          plast[f.partner_index] = cyc;
+        end
+        f.pres = cyc;
+        f.due = cyc + 3;
+        awaiting[n].push_back(f);
+        icred[n]--;
+        valid[n] = 1;
+        flits[n] = f.flit;
+      end
+    end
+    // a flit offered while the link is down must be ignored
+    if (offer_while_down && !ready_w[0]) begin
+      valid[0] = 1;
+      flits[0][31:0] = make_header(1, 0, 0, 3, tile, tile, epoch, 0);
+      offer_while_down = 0;
+    end
+    link0_rx_valid <= valid[0];
+    link1_rx_valid <= valid[1];
+    link0_rx_flit <= flits[0];
+    link1_rx_flit <= flits[1];
+  endfunction
+
+  // host and partners
+  function automatic bit partial_eligible(input int l, input int k);
+    int n;
+    n = psent[l][k];
+    if (n >= seq_goal[l] || pcred[k] <= 0) begin
+      return 0;
+    end
+    if (n > done_cnt[l] + 1) begin
+      return 0;
+    end
+    if (n == done_cnt[l] + 1) begin
+      return egress_round[l] > k && chance(early_pct);
+    end
+    if (chance(early_pct)) begin
+      return 1;
+    end
+    if (k == 0) begin
+      return load_taken[l] && cyc - take_edge[l][n & 1][0] >= gap_min;
+    end
+    return ptaken[l][k - 1] > n && cyc - take_edge[l][n & 1][k] >= gap_min;
+  endfunction
+
+  // hosts of every tile load in one program order, and each partner sends in that order
+  int order_line [$];
+  int order_gen [$];
+  int host_ptr;
+  int partner_ptr [6];
+  int order_signature;
+
+  function automatic void build_order();
+    int lines [$];
+    int most;
+    order_line.delete();
+    order_gen.delete();
+    most = 0;
+    for (int l = line_lo; l < line_hi; l++) begin
+      if (seq_goal[l] - done_cnt[l] > most) begin
+        most = seq_goal[l] - done_cnt[l];
+      end
+    end
+    for (int d = 0; d < most; d++) begin
+      lines.delete();
+      for (int l = line_lo; l < line_hi; l++) begin
+        if (done_cnt[l] + d < seq_goal[l]) begin
+          lines.push_back(l);
+        end
+      end
+      // shuffle
+      for (int i = lines.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = urange(0, i);
+        swap = lines[i];
+        lines[i] = lines[j];
+        lines[j] = swap;
+      end
+      foreach (lines[i]) begin
+        order_line.push_back(lines[i]);
+        order_gen.push_back(done_cnt[lines[i]] + d);
+      end
+    end
+    host_ptr = 0;
+    for (int k = 0; k < 6; k++) begin
+      partner_ptr[k] = 0;
+    end
+  endfunction
+
+  function automatic void generate_traffic();
+    int signature;
+    for (int k = 0; k < 6; k++) begin
+      while (powed_due[k].size() > 0 && powed_due[k][0] <= cyc) begin
+        void'(powed_due[k].pop_front());
+        powed[k]++;
+      end
+    end
+    signature = line_lo * 7919 + line_hi;
+    for (int l = line_lo; l < line_hi; l++) begin
+      signature = signature * 31 + seq_goal[l];
+    end
+    if (signature != order_signature) begin
+      order_signature = signature;
+      build_order();
+    end
+    if (host_on) begin
+      while (host_ptr < order_line.size()) begin
+        int l;
+        int g;
+        l = order_line[host_ptr];
+        g = order_gen[host_ptr];
+        if (done_cnt[l] > g || (done_cnt[l] == g && load_issued[l])) begin
+          host_ptr++;
+          continue;
+        end
+        if (done_cnt[l] == g && chance(load_pct)) begin
+          int link;
+          case (load_link_mode)
+            0: link = l & 1;
+            1: link = int'(rnd() & 1);
+            default: link = 0;
+          endcase
+          send_load(l, link);
+          host_ptr++;
+        end
+        break;
+      end
+    end
+    if (partners_on) begin
+      for (int k = 0; k < 6; k++) begin
+        while (partner_ptr[k] < order_line.size()) begin
+          int l;
+          int g;
+          l = order_line[partner_ptr[k]];
+          g = order_gen[partner_ptr[k]];
+          if (psent[l][k] > g) begin
+            partner_ptr[k]++;
+            continue;
+          end
+          if (psent[l][k] == g && chance(send_pct) && partial_eligible(l, k)) begin
+            send_partial(l, k);
+            partner_ptr[k]++;
+          end
+          break;
+        end
+      end
+    end
+    if (barriers_on) begin
+      for (int k = 0; k < 6; k++) begin
+        int n;
+        bit ok;
+        n = bar_sent[k];
+        ok = n < bar_goal && chance(bar_pct);
+        if (n > bar_done_cnt + 1) begin
+          ok = 0;
+        end
+        if (n == bar_done_cnt + 1 && !(bar_egress_num > n - 1 || (bar_egress_num == n - 1 && bar_egress_round > k))) begin
+          ok = 0;
+        end
+        if (k == 5 && hold_partner5_barrier) begin
+          ok = 0;
+        end
+        if (ok) begin
+          push(link_of(k), barrier_flit(k, n));
+          bar_sent[k]++;
+        end
+      end
+    end
+    // credit flits of the partners
+    for (int k = 0; k < 6; k++) begin
+      if (powed[k] > 0 && cyc - plast[k] >= credit_flit_after) begin
+        int c;
+        c = (powed[k] > 7) ? 7 : powed[k];
+        powed[k] -= c;
+        push(link_of(k), credit_flit(k, c));
+        plast[k] = cyc;
+      end
+    end
+  endfunction
+
+  // core reset seen at the link: restart the model
+  function automatic void link_restart();
+    flit_t f;
+    flit_t keep [2][$];
+    for (int n = 0; n < 2; n++) begin
+      while (awaiting[n].size() > 0) begin
+        unanswered[n].push_back(awaiting[n].pop_front());
+      end
+      keep[n] = unanswered[n];
+      unanswered[n].delete();
+      while (rq[n].size() > 0) begin
+        keep[n].push_back(rq[n].pop_front());
+      end
+    end
+    model_reset();
+    // flits of the old epoch are presented again and dropped
+    for (int n = 0; n < 2; n++) begin
+      while (keep[n].size() > 0) begin
+        f = keep[n].pop_front();
+        f.cls = CL_DROP;
+        f.drop_bit = 0;
+        f.owed = 0;
+        f.take_credits = 0;
+        f.credits_set = 1;
+        f.lanes_set = 1;
+        rq[n].push_back(f);
+      end
+    end
+  endfunction
+
+  function automatic void dump_state();
+    $display("queues %0d %0d, awaiting %0d %0d, link credits %0d %0d, egress credits %0d %0d pending %0d %0d",
+             rq[0].size(), rq[1].size(), awaiting[0].size(), awaiting[1].size(), icred[0], icred[1], avail[0],
+             avail[1], tx_pending[0], tx_pending[1]);
+    for (int k = 0; k < 6; k++) begin
+      $display("partner %0d: holds %0d, owes %0d (+%0d due), engine returned %0d of %0d, sent to it %0d, took %0d",
+               k, pcred[k], powed[k], powed_due[k].size(), eng_returned[k], owed_basis[k], eng_sent_to[k],
+               eng_taken_from[k]);
+    end
+    $display("barrier: arrivals %0d, done %0d, egress barrier %0d round %0d, partners sent %0d %0d %0d %0d %0d %0d, taken %0d %0d %0d %0d %0d %0d",
+             bar_arrivals, bar_done_cnt, bar_egress_num, bar_egress_round, bar_sent[0], bar_sent[1], bar_sent[2],
+             bar_sent[3], bar_sent[4], bar_sent[5], bar_taken[0], bar_taken[1], bar_taken[2], bar_taken[3],
+             bar_taken[4], bar_taken[5]);
+    $display("order: %0d items, host at %0d, partners at %0d %0d %0d %0d %0d %0d", order_line.size(), host_ptr,
+             partner_ptr[0], partner_ptr[1], partner_ptr[2], partner_ptr[3], partner_ptr[4], partner_ptr[5]);
+    for (int l = line_lo; l < line_hi; l++) begin
+      if (done_cnt[l] < seq_goal[l] || load_issued[l]) begin
+        $display("line %0d: done %0d of %0d, load %0d/%0d link %0d, egress round %0d, sent %0d %0d %0d %0d %0d %0d, taken %0d %0d %0d %0d %0d %0d",
+                 l, done_cnt[l], seq_goal[l], load_issued[l], load_taken[l], load_link[l], egress_round[l],
+                 psent[l][0], psent[l][1], psent[l][2], psent[l][3], psent[l][4], psent[l][5], ptaken[l][0],
+                 ptaken[l][1], ptaken[l][2], ptaken[l][3], ptaken[l][4], ptaken[l][5]);
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < rq[n].size() && i < 6; i++) begin
+        $display("link %0d queue %0d: class %0d line %0d round %0d sequence %0d header %08x", n, i, rq[n][i].cls,
+                 rq[n][i].line, rq[n][i].round_index, rq[n][i].gen, rq[n][i].flit[31:0]);
+      end
+    end
+  endfunction
+
+  logic [1:0] ready_last;
+  logic barrier_done_last;
+
+  always @(posedge core_clk) begin
+    cyc++;
+    if (monitor_on) begin
+      if ($isunknown({link0_ready, link1_ready, link0_rx_credit, link1_rx_credit, link0_rx_hold, link1_rx_hold,
+                      link0_tx_valid, link1_tx_valid, link0_tx_flit, link1_tx_flit, barrier_done, irq,
+                      axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
+                      axi_rresp, scan_out})) begin
+        fail("an output is unknown after reset");
+      end
+      if (barrier_done && barrier_done_last) begin
+        fail("barrier_done longer than one cycle");
+      end
+      if (barrier_done) begin
+        if (bar_arrivals <= bar_done_cnt) begin
+          fail("barrier_done without a barrier in flight");
+        end
+        if (bar_taken[5] <= bar_done_cnt || bar_taken[4] <= bar_done_cnt) begin
+          fail("barrier_done before partners 4 and 5 sent their flits");
+        end
+        bar_done_cnt++;
+        progress_cycle = cyc;
+      end
+      barrier_done_last = barrier_done;
+    end
+    if (running) begin
+      for (int n = 0; n < 2; n++) begin
+        if (ready_w[n] && !ready_last[n]) begin
+          if (core_window) begin
+            fail($sformatf("link %0d ready rose before the configuration was applied", n));
+          end
+          icred[n] = 4;
+          tx_pending[n] += grant;
+          restarted = 0;
+          ready_seen[n] = 1;
+        end
+        if (!ready_w[n] && ready_last[n]) begin
+          if (!core_window) begin
+            fail($sformatf("link %0d ready fell outside a core reset", n));
+          end
+          if (!restarted) begin
+            link_restart();
+            restarted = 1;
+          end
+          ready_seen[n] = 0;
+        end
+      end
+      check_responses();
+      check_egress();
+      drive_tx_credit();
+      generate_traffic();
+      present();
+      if (cyc - progress_cycle > 4000) begin
+        dump_state();
+        fail("no progress for 4000 cycles");
+        $finish;
+      end
+    end
+    ready_last = ready_w;
+  end
+
+  // handshake outputs change only on their clock's rising edge
+  always @(link0_ready, link1_ready, link0_rx_credit, link1_rx_credit, link0_rx_hold, link1_rx_hold,
+           link0_tx_valid, link1_tx_valid, barrier_done) begin
+    if (monitor_on && $realtime != last_core_rise) begin
+      fail("core handshake output changed between core_clk edges");
+    end
+  end
+
+  always @(axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq) begin
+    if (monitor_on && $realtime != last_reg_rise) begin
+      fail("register port output changed between reg_clk edges");
+    end
+  end
+
+  // AXI rules seen from the master
+  logic axi_bvalid_last;
+  logic axi_rvalid_last;
+  logic axi_bready_last;
+  logic axi_rready_last;
+  logic [33:0] axi_r_last;
+  always @(posedge reg_clk) begin
+    if (monitor_on && reg_rst_n) begin
+      if (axi_awready != axi_wready) begin
+        fail("axi_awready and axi_wready differ");
+      end
+      if ((axi_awvalid && axi_awready) != (axi_wvalid && axi_wready)) begin
+        fail("write address and write data taken on different edges");
+      end
+      if (axi_bvalid_last && !axi_bready_last && !axi_bvalid) begin
+        fail("axi_bvalid fell before axi_bready");
+      end
+      if (axi_rvalid_last && !axi_rready_last && (!axi_rvalid || {axi_rresp, axi_rdata} != axi_r_last)) begin
+        fail("read data changed before axi_rready");
+      end
+    end
+    axi_bvalid_last <= axi_bvalid;
+    axi_rvalid_last <= axi_rvalid;
+    axi_bready_last <= axi_bready;
+    axi_rready_last <= axi_rready;
+    axi_r_last <= {axi_rresp, axi_rdata};
+  end
+
+  // clocks from one timebase
+  initial begin
+    period_ns = 1.066667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      last_core_rise = $realtime;
+      if (!reg_clk) begin
+        last_reg_rise = $realtime;
+      end
+      reg_clk = ~reg_clk;
+      core_clk = 1;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  task automatic at_next_edge();
+    @(posedge core_clk);
+    #(period_ns * 0.25);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // scripted stimulus moves a quarter period after the edge and samples what that edge launched
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #(period_ns * 0.25);
+  endtask
+
+  // AXI master
+  bit axi_abort;
+  int axi_bready_delay;
+
+  int reg_cyc;
+  int last_aw_edge;
+  int last_ar_edge;
+  always @(posedge reg_clk) reg_cyc++;
+
+  task automatic axi_write_raw(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               output logic [1:0] resp, output bit done);
+    int count;
+    done = 0;
+    resp = 2'bxx;
+    reg_edge();
+    axi_awaddr = addr;
+    axi_awvalid = 1;
+    axi_wdata = data;
+    axi_wstrb = strb;
+    axi_wvalid = 1;
+    axi_bready = (axi_bready_delay == 0);
+    count = 0;
+    forever begin
+      if (axi_awready && axi_wready) begin
+        break;
+      end
+      reg_edge();
+      count++;
+      if (axi_abort) begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        return;
+      end
+      if (count > 300) begin
+        fail($sformatf("AXI write to %03x not accepted", addr));
+        return;
+      end
+    end
+    // taken on the coming edge
+    reg_edge();
+    last_aw_edge = reg_cyc;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_awaddr = 12'(rnd());
+    axi_wdata = rnd();
+    count = 0;
+    forever begin
+      if (count >= axi_bready_delay) begin
+        axi_bready = 1;
+      end
+      if (axi_bvalid && axi_bready) begin
+        break;
+      end
+      reg_edge();
+      count++;
+      if (axi_abort) begin
+        axi_bready = 0;
+        return;
+      end
+      if (count > 300) begin
+        fail($sformatf("AXI write to %03x got no response", addr));
+        return;
+      end
+    end
+    resp = axi_bresp;
+    reg_edge();
+    axi_bready = 0;
+    done = 1;
+  endtask
+
+  task automatic axi_read_raw(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                              output bit done);
+    int count;
+    done = 0;
+    reg_edge();
+    axi_araddr = addr;
+    axi_arvalid = 1;
+    axi_rready = (axi_bready_delay == 0);
+    count = 0;
+    forever begin
+      if (axi_arready) begin
+        break;
+      end
+      reg_edge();
+      count++;
+      if (axi_abort) begin
+        axi_arvalid = 0;
+        axi_rready = 0;
+        return;
+      end
+      if (count > 300) begin
+        fail($sformatf("AXI read of %03x not accepted", addr));
+        return;
+      end
+    end
+    reg_edge();
+    last_ar_edge = reg_cyc;
+    axi_arvalid = 0;
+    axi_araddr = 12'(rnd());
+    count = 0;
+    forever begin
+      if (count >= axi_bready_delay) begin
+        axi_rready = 1;
+      end
+      if (axi_rvalid && axi_rready) begin
+        break;
+      end
+      reg_edge();
+      count++;
+      if (axi_abort) begin
+        axi_rready = 0;
+        return;
+      end
+      if (count > 300) begin
+        fail($sformatf("AXI read of %03x got no data", addr));
+        return;
+      end
+    end
+    data = axi_rdata;
+    resp = axi_rresp;
+    reg_edge();
+    axi_rready = 0;
+    done = 1;
+  endtask
+
+  task automatic wr(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hf,
+                    input logic [1:0] want = OKAY);
+    logic [1:0] resp;
+    bit done;
+    axi_write_raw(addr, data, strb, resp, done);
+    if (done && resp !== want) begin
+      fail($sformatf("write of %03x: response %0d, expected %0d", addr, resp, want));
+    end
+  endtask
+
+  task automatic rd(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] resp;
+    bit done;
+    axi_read_raw(addr, data, resp, done);
+    if (done && resp !== want) begin
+      fail($sformatf("read of %03x: response %0d, expected %0d", addr, resp, want));
+    end
+  endtask
+
+  task automatic rd_check(input logic [11:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if (data !== want) begin
+      fail($sformatf("%s (%03x) reads %08x, expected %08x", what, addr, data, want));
+    end
+  endtask
+
+  function automatic logic [31:0] applied_value(input int t, input int e, input int l, input int en);
+    return (32'(en) << 31) | (32'(l) << 16) | (32'(e) << 8) | 32'(t);
+  endfunction
+
+  // configuration by the two-step procedure
+  task automatic configure(input int t, input int e, input int l, input bit wait_ready = 1);
+    wr(A_TILE, 32'(t));
+    wr(A_EPOCH, 32'(e));
+    wr(A_LINES, 32'(l));
+    wr(A_CTRL, 32'd1);
+    wr(A_APPLY, 32'd1);
+    tile = t;
+    epoch = e;
+    lines_active = (l > are_pkg::LINES) ? are_pkg::LINES : l;
+    repeat (4) reg_edge();
+    rd_check(A_APPLIED, applied_value(t, e, lines_active, 1), "APPLIED");
+    if (wait_ready) begin
+      for (int i = 0; i < 40 && !(link0_ready && link1_ready); i++) begin
+        core_cycles(1);
+      end
+      if (!(link0_ready && link1_ready)) begin
+        fail("links not ready after APPLY with ENABLE");
+      end
+    end
+  endtask
+
+  task automatic regenerate_data();
+    for (int l = 0; l < NLINES; l++) begin
+      gen_cnt[l] = done_cnt[l];
+    end
+  endtask
+
+  function automatic bit traffic_done();
+    for (int n = 0; n < 2; n++) begin
+      if (rq[n].size() > 0 || awaiting[n].size() > 0) begin
+        return 0;
+      end
+    end
+    for (int l = line_lo; l < line_hi; l++) begin
+      if (done_cnt[l] < seq_goal[l] || load_issued[l]) begin
+        return 0;
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (psent[l][k] > done_cnt[l]) begin
+          return 0;
+        end
+      end
+    end
+    if (barriers_on && (bar_done_cnt < bar_goal || bar_egress_num < bar_goal)) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit credits_settled();
+    for (int k = 0; k < 6; k++) begin
+      if (eng_returned[k] != owed_basis[k] || powed[k] != 0 || powed_due[k].size() != 0) begin
+        return 0;
+      end
+    end
+    return rq[0].size() == 0 && rq[1].size() == 0 && awaiting[0].size() == 0 && awaiting[1].size() == 0;
+  endfunction
+
+  task automatic wait_quiet(input int limit = 20000);
+    int start;
+    start = cyc;
+    while (!traffic_done()) begin
+      core_cycles(1);
+      if (cyc - start > limit) begin
+        fail("traffic did not complete");
+        return;
+      end
+    end
+    start = cyc;
+    while (!credits_settled()) begin
+      core_cycles(1);
+      if (cyc - start > 400) begin
+        for (int k = 0; k < 6; k++) begin
+          $display("partner %0d: engine returned %0d of %0d, partner owes %0d", k, eng_returned[k],
+                   owed_basis[k], powed[k]);
+        end
+        fail("end-to-end credits were not all returned");
+        return;
+      end
+    end
+    core_cycles(30);
+  endtask
+
+  task automatic check_counters(input bit idle = 1);
+    logic [31:0] a0;
+    logic [31:0] a1;
+    logic [31:0] parks;
+    logic [31:0] status;
+    rd(A_ACCEPT0, a0);
+    rd(A_ACCEPT1, a1);
+    rd(A_PARKS, parks);
+    rd_check(A_HOLDS, 32'(n_holds), "HOLD_COUNT");
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT");
+    rd_check(A_RESULTS, 32'(n_results), "RESULT_COUNT");
+    rd_check(A_ERR, 32'(exp_err), "ERR_STATUS");
+    if (a0 + a1 + parks != 32'(n_taken[0] + n_taken[1])) begin
+      fail($sformatf("ACCEPT_COUNT0 %0d + ACCEPT_COUNT1 %0d + PARK_COUNT %0d, expected %0d flits taken",
+                     a0, a1, parks, n_taken[0] + n_taken[1]));
+    end
+    for (int n = 0; n < 2; n++) begin
+      logic [31:0] a;
+      a = (n == 0) ? a0 : a1;
+      if (a > 32'(n_taken[n]) || a < 32'(n_taken_load[n])) begin
+        fail($sformatf("ACCEPT_COUNT%0d is %0d, link took %0d flits, %0d of them never parked", n, a,
+                       n_taken[n], n_taken_load[n]));
+      end
+    end
+    if (parks > 32'(n_parkable)) begin
+      fail($sformatf("PARK_COUNT %0d exceeds the %0d partials taken", parks, n_parkable));
+    end
+    if (strict && parks != 0) begin
+      fail($sformatf("PARK_COUNT %0d in a contention-free run", parks));
+    end
+    if (idle) begin
+      rd_check(A_STATUS, 32'h0000000d, "STATUS when idle");
+    end
+    $display("counters: accept %0d %0d, park %0d, hold %0d, drop %0d, result %0d", a0, a1, parks, n_holds,
+             n_drops, n_results);
+  endtask
+
+  task automatic start_traffic_defaults();
+    present_pct = 100;
+    send_pct = 30;
+    early_pct = 0;
+    load_pct = 20;
+    gap_min = 3;
+    grant = 20;
+    return_min = 1;
+    return_max = 3;
+    partner_delay_max = 0;
+    credit_flit_after = 20;
+    load_link_mode = 0;
+    strict = 0;
+    junk_idle = 0;
+    host_on = 0;
+    partners_on = 0;
+    barriers_on = 0;
+    bar_pct = 20;
+    line_lo = 0;
+    line_hi = 0;
+    data_mode = 0;
+    bar_goal = 0;
+    hold_partner5_barrier = 0;
+  endtask
+
+  task automatic set_goal(input int lo, input int hi, input int goal);
+    line_lo = lo;
+    line_hi = hi;
+    for (int l = lo; l < hi; l++) begin
+      seq_goal[l] = done_cnt[l] + goal;
+    end
+  endtask
+
+  task automatic reset_both();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_cycles(8);
+    #(period_ns * 0.37);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    core_cycles(6);
+  endtask
+
+  task automatic check_vectors();
+    logic [31:0] got;
+    int bad;
+    for (int i = 0; i <= 3 * n_vectors; i++) begin
+      vec_fp32[i] = 32'hx;
+    end
+    $readmemh("tests/cases/fp32_add.hex", vec_fp32);
+    $readmemh("tests/cases/allreduce.hex", vec_reduce);
+    if (vec_fp32[3 * 4096] !== 32'ha5e0f00d || vec_reduce[64 * 16 + 13 * 16] !== 32'ha5e0f00d) begin
+      fail("model vectors in tests/cases are missing or short");
+      return;
+    end
+    bad = 0;
+    for (int i = 0; i < n_vectors; i++) begin
+      got = fp32_add(vec_fp32[3 * i], vec_fp32[3 * i + 1]);
+      if (got !== vec_fp32[3 * i + 2]) begin
+        bad++;
+        if (bad < 4) begin
+          $display("bench adder: %08x + %08x = %08x, model %08x", vec_fp32[3 * i], vec_fp32[3 * i + 1], got,
+                   vec_fp32[3 * i + 2]);
+        end
+      end
+    end
+    for (int t = 0; t < n_tiles; t++) begin
+      for (int i = 0; i < n_lanes; i++) begin
+        red_loaded[t][i] = vec_reduce[16 * t + i];
+      end
+    end
+    reduce(45);
+    for (int i = 0; i < n_lanes; i++) begin
+      for (int k = 0; k <= n_rounds; k++) begin
+        if (red_mine[k][i] !== vec_reduce[1024 + 16 * k + i]) begin
+          bad++;
+        end
+      end
+      for (int k = 0; k < n_rounds; k++) begin
+        if (red_theirs[k][i] !== vec_reduce[1024 + 112 + 16 * k + i]) begin
+          bad++;
+        end
+      end
+    end
+    if (bad != 0) begin
+      fail($sformatf("bench reference differs from the model in %0d vectors", bad));
+    end
+  endtask
+
+  // contention-free workload: two lines every seven cycles on both links
+  task automatic run_workload();
+    int pairs;
+    int start;
+    int even_off [7] = '{0, 3, 6, 9, 12, 15, 18};
+    int odd_off [7] = '{2, 5, 8, 11, 14, 17, 20};
+    int end_cycle;
+    pairs = 300;
+    strict = 1;
+    grant = 20;
+    return_min = 2;
+    return_max = 3;
+    credit_flit_after = 28;
+    configure(45, 1, are_pkg::LINES);
+    set_goal(0, are_pkg::LINES, 0);
+    for (int l = 0; l < are_pkg::LINES; l++) begin
+      seq_goal[l] = 1000;
+    end
+    line_lo = 0;
+    line_hi = 0;
+    core_cycles(30);
+    at_next_edge();
+    start = cyc + 1;
+    window_lo = start + 21;
+    window_hi = start + 7 * pairs;
+    end_cycle = start + 7 * pairs + 21;
+    while (cyc <= end_cycle) begin
+      // flits queued now are presented at the next edge
+      for (int m = 0; m < pairs; m++) begin
+        int t;
+        int e;
+        int o;
+        t = cyc + 1 - start - 7 * m;
+        if (t < 0) begin
+          break;
+        end
+        if (t > 20) begin
+          continue;
+        end
+        e = (2 * m) % are_pkg::LINES;
+        o = (2 * m + 1) % are_pkg::LINES;
+        for (int j = 0; j < 7; j++) begin
+          if (t == even_off[j]) begin
+            if (j == 0) begin
+              send_load(e, 0);
+            end else begin
+              send_partial(e, j - 1);
+            end
+          end
+          if (t == odd_off[j]) begin
+            if (j == 0) begin
+              send_load(o, 1);
+            end else begin
+              send_partial(o, j - 1);
+            end
+          end
+        end
+      end
+      at_next_edge();
+    end
+    for (int l = 0; l < are_pkg::LINES; l++) begin
+      seq_goal[l] = done_cnt[l] + (load_issued[l] ? 1 : 0);
+    end
+    line_hi = are_pkg::LINES;
+    wait_quiet();
+    begin
+      real figure;
+      int window;
+      window = window_hi - window_lo;
+      figure = real'(window_taken[0] + window_taken[1]) / real'(2 * window);
+      $display("window %0d cycles, link 0 took %0d, link 1 took %0d", window, window_taken[0], window_taken[1]);
+      $display("FIGURE flits_per_link_cycle %0.4f", figure);
+      if (figure < 1.0) begin
+        fail($sformatf("sustained rate %0.4f flit per link per cycle, below 1.0", figure));
+      end
+    end
+  endtask
+
+  // one line at a time, all in order with wide gaps
+  task automatic run_single_line(input int line, input int link, input int spacing);
+    int at;
+    line_strict[line] = 1;
+    seq_goal[line] = done_cnt[line] + 1;
+    @(posedge core_clk);
+    #(period_ns * 0.25);
+    send_load(line, link);
+    for (int k = 0; k < 6; k++) begin
+      at = cyc + spacing;
+      while (cyc < at) begin
+        @(posedge core_clk);
+        #(period_ns * 0.25);
+      end
+      send_partial(line, k);
+    end
+  endtask
+
+  task automatic run_latency();
+    strict = 1;
+    configure(45, 2, 64);
+    set_goal(0, 64, 0);
+    line_lo = 0;
+    line_hi = 64;
+    max_latency = 0;
+    core_cycles(30);
+    run_single_line(3, 0, 12);
+    wait_quiet();
+    run_single_line(6, 1, 11);
+    wait_quiet();
+    run_single_line(6, 0, 9);
+    wait_quiet();
+    $display("FIGURE sum_latency_cycles %0d", max_latency);
+    if (max_latency > 10 || max_latency == 0) begin
+      fail($sformatf("sum latency %0d cycles", max_latency));
+    end
+  endtask
+
+  task automatic wait_cycles_quarter(input int count);
+    repeat (count) at_next_edge();
+  endtask
+
+  task automatic both_egress_one_link(input int a, input int b);
+    // line a awaits round 0 (its load was taken), line b is idle and loads on link 1
+    int start_edge;
+    int seen_a;
+    int seen_b;
+    send_load(a, 0);
+    wait_cycles_quarter(12);
+    line_strict[a] = 0;
+    line_strict[b] = 0;
+    send_partial(a, 0);
+    send_load(b, 1);
+    start_edge = cyc;
+    seen_a = -1;
+    seen_b = -1;
+    for (int i = 0; i < 20; i++) begin
+      at_next_edge();
+      if (seen_a < 0 && egress_round[a] == 2) begin
+        seen_a = egress_last[a];
+      end
+      if (seen_b < 0 && egress_round[b] == 1) begin
+        seen_b = egress_last[b];
+      end
+    end
+    if (seen_a < 0 || seen_b < 0) begin
+      fail("sums of both links for egress link 0 did not leave");
+    end else if (!((seen_a - start_edge == 10 && seen_b - start_edge == 11) || (seen_a - start_edge == 11 && seen_b - start_edge == 10))) begin
+      fail($sformatf("sums meeting on egress link 0 left %0d and %0d cycles after their flits, expected 7 and 8",
+                     seen_a - start_edge - 3, seen_b - start_edge - 3));
+    end
+  endtask
+
+  task automatic run_skew();
+    junk_idle = 1;
+    configure(45, 3, 48);
+    core_cycles(20);
+    // both links' sums for one egress link in one cycle
+    set_goal(0, 48, 0);
+    seq_goal[20] = 1;
+    seq_goal[21] = 1;
+    partners_on = 1;
+    early_pct = 0;
+    send_pct = 0;
+    at_next_edge();
+    both_egress_one_link(20, 21);
+    send_pct = 40;
+    wait_quiet();
+    // random skew with early arrivals and throttled egress credits
+    present_pct = 100;
+    send_pct = 30;
+    early_pct = 25;
+    load_pct = 30;
+    load_link_mode = 1;
+    grant = 16;
+    return_min = 1;
+    return_max = 14;
+    partner_delay_max = 12;
+    credit_flit_after = 18;
+    set_goal(0, 48, 3);
+    host_on = 1;
+    partners_on = 1;
+    window_lo = cyc;
+    window_hi = 1 << 30;
+    window_taken[0] = 0;
+    window_taken[1] = 0;
+    window_demand[0] = 0;
+    window_demand[1] = 0;
+    wait_quiet();
+    // cycles in which the router had a flit waiting for the link
+    $display("link 0 took %0d flits in %0d cycles with a flit waiting, link 1 %0d in %0d", window_taken[0],
+             window_demand[0], window_taken[1], window_demand[1]);
+    $display("FIGURE contended_flits_per_link_cycle %0.4f",
+             real'(window_taken[0] + window_taken[1]) / real'(window_demand[0] + window_demand[1]));
+  endtask
+
+  task automatic run_late();
+    junk_idle = 1;
+    configure(45, 0, 40);
+    core_cycles(20);
+    set_goal(0, 40, 2);
+    host_on = 0;
+    partners_on = 1;
+    early_pct = 100;
+    send_pct = 40;
+    credit_flit_after = 16;
+    partner_delay_max = 6;
+    core_cycles(400);
+    for (int k = 0; k < 6; k++) begin
+      if (pcred[k] != 0) begin
+        fail($sformatf("partner %0d still holds %0d credits before the tile loads", k, pcred[k]));
+      end
+    end
+    if (n_parkable < 64) begin
+      fail($sformatf("only %0d early partials were taken before the loads", n_parkable));
+    end
+    early_pct = 30;
+    host_on = 1;
+    load_pct = 10;
+    load_link_mode = 1;
+    wait_quiet();
+  endtask
+
+  task automatic run_gaps();
+    int base;
+    configure(45, 1, 64);
+    core_cycles(20);
+    set_goal(0, 64, 0);
+    line_lo = 0;
+    line_hi = 64;
+    // every flit of one line g cycles behind the one before
+    for (int g = 1; g <= 6; g++) begin
+      int line;
+      line = 8 + 2 * g;
+      seq_goal[line] = done_cnt[line] + 1;
+      line_strict[line] = (g >= 3);
+      at_next_edge();
+      send_load(line, g & 1);
+      for (int k = 0; k < 6; k++) begin
+        wait_cycles_quarter(g);
+        send_partial(line, k);
+      end
+      wait_quiet();
+      line_strict[line] = 0;
+    end
+    // a drain right after an accept takes the slot of an incoming load
+    begin
+      int x;
+      int r1_edge;
+      x = 40;
+      seq_goal[x] = done_cnt[x] + 1;
+      at_next_edge();
+      send_load(x, 0);
+      at_next_edge();
+      send_partial(x, 1);
+      wait_cycles_quarter(3);
+      send_partial(x, 0);
+      for (int i = 0; i < 8; i++) begin
+        at_next_edge();
+        seq_goal[42 + 2 * i] = done_cnt[42 + 2 * i] + 1;
+        begin
+          flit_t f;
+          f = load_flit(42 + 2 * i, 0);
+          f.tag = 1;
+          push(0, f);
+        end
+      end
+      wait_cycles_quarter(20);
+      if (tag_holds[1] != 1) begin
+        fail($sformatf("%0d of the loads behind a drain were held, expected 1", tag_holds[1]));
+      end
+      if (egress_round[x] < 3) begin
+        fail("drained partial did not leave");
+      end
+      partners_on = 1;
+      send_pct = 50;
+      wait_quiet();
+      if (tag_taken[1] != 8) begin
+        fail("a held load was not taken when presented again");
+      end
+    end
+  endtask
+
+  task automatic run_collide();
+    flit_t f;
+    configure(45, 2, 64);
+    core_cycles(20);
+    set_goal(0, 64, 0);
+    line_lo = 0;
+    line_hi = 64;
+    for (int l = 0; l < 64; l++) begin
+      seq_goal[l] = 1;
+    end
+    // two loads on one bank: link 0 wins first, then link 1
+    at_next_edge();
+    f = load_flit(2, 0);
+    f.tag = 2;
+    push(0, f);
+    f = load_flit(4, 1);
+    f.tag = 3;
+    push(1, f);
+    wait_cycles_quarter(8);
+    if (tag_holds[2] != 0 || tag_holds[3] != 1) begin
+      fail($sformatf("first bank conflict: link 0 held %0d, link 1 held %0d; link 0 wins after reset",
+                     tag_holds[2], tag_holds[3]));
+    end
+    f = load_flit(6, 0);
+    f.tag = 4;
+    push(0, f);
+    f = load_flit(8, 1);
+    f.tag = 5;
+    push(1, f);
+    wait_cycles_quarter(8);
+    if (tag_holds[4] != 1 || tag_holds[5] != 0) begin
+      fail($sformatf("second bank conflict: link 0 held %0d, link 1 held %0d; link 1 lost the first",
+                     tag_holds[4], tag_holds[5]));
+    end
+    // two early partials in one cycle: one park port
+    pcred[1]--;
+    psent[10][1]++;
+    f = partial_flit(10, 1, 0);
+    f.tag = 6;
+    push(0, f);
+    pcred[4]--;
+    psent[12][4]++;
+    f = partial_flit(12, 4, 0);
+    f.tag = 7;
+    push(1, f);
+    wait_cycles_quarter(8);
+    if (tag_holds[6] != 0 || tag_holds[7] != 1) begin
+      fail($sformatf("first park conflict: link 0 held %0d, link 1 held %0d; link 0 lost the last conflict",
+                     tag_holds[6], tag_holds[7]));
+    end
+    pcred[2]--;
+    psent[14][2]++;
+    f = partial_flit(14, 2, 0);
+    f.tag = 8;
+    push(0, f);
+    pcred[5]--;
+    psent[16][5]++;
+    f = partial_flit(16, 5, 0);
+    f.tag = 9;
+    push(1, f);
+    wait_cycles_quarter(8);
+    if (tag_holds[8] != 1 || tag_holds[9] != 0) begin
+      fail($sformatf("second park conflict: link 0 held %0d, link 1 held %0d; link 1 lost the last conflict",
+                     tag_holds[8], tag_holds[9]));
+    end
+    // both links name one line: round 2 in order, round 3 early
+    send_load(20, 0);
+    wait_cycles_quarter(4);
+    send_partial(20, 0);
+    wait_cycles_quarter(4);
+    send_partial(20, 1);
+    wait_cycles_quarter(4);
+    f = partial_flit(20, 2, 0);
+    f.tag = 10;
+    pcred[2]--;
+    psent[20][2]++;
+    push(0, f);
+    f = partial_flit(20, 3, 0);
+    f.tag = 11;
+    pcred[3]--;
+    psent[20][3]++;
+    push(1, f);
+    wait_cycles_quarter(8);
+    if (tag_holds[10] != 0 || tag_holds[11] != 0) begin
+      fail("both links naming one line: a flit was held with the park port free");
+    end
+    // both sums for egress link 0 in one cycle
+    both_egress_one_link(22, 23);
+    // finish every line with early flits on both links
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 50;
+    send_pct = 25;
+    load_pct = 15;
+    load_link_mode = 1;
+    for (int l = 0; l < 64; l++) begin
+      seq_goal[l] = 2;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_barrier();
+    configure(45, 3, 32);
+    core_cycles(20);
+    set_goal(0, 32, 2);
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 20;
+    send_pct = 20;
+    load_pct = 10;
+    barriers_on = 1;
+    bar_goal = 4;
+    bar_pct = 15;
+    for (int b = 0; b < 4; b++) begin
+      wait_cycles_quarter(urange(5, 60));
+      while (bar_done_cnt < b) begin
+        at_next_edge();
+      end
+      if (b == 1) begin
+        hold_partner5_barrier = 1;
+      end
+      barrier_arrive <= 1;
+      bar_arrivals++;
+      at_next_edge();
+      barrier_arrive <= 0;
+      if (b == 1) begin
+        // the barrier stays in flight until partner 5 sends
+        while (bar_egress_num == 1 && bar_egress_round < 2) begin
+          at_next_edge();
+        end
+        rd_check(A_STATUS, 32'h0000000e, "STATUS with a barrier in flight");
+        at_next_edge();
+        barrier_arrive <= 1;
+        at_next_edge();
+        barrier_arrive <= 0;
+        exp_err[7] = 1'b1;
+        wait_cycles_quarter(10);
+        hold_partner5_barrier = 0;
+      end
+    end
+    wait_quiet();
+    if (bar_done_cnt != 4) begin
+      fail($sformatf("%0d barrier_done pulses for 4 barriers", bar_done_cnt));
+    end
+  endtask
+
+  // dropped flits
+  task automatic drop_flit(input int link, input flit_t f, input int bit_index, input bit owed);
+    f.cls = CL_DROP;
+    f.drop_bit = bit_index;
+    f.owed = owed;
+    f.take_credits = owed || bit_index >= 3;
+    if (!f.take_credits) begin
+      f.credits_set = 0;
+    end
+    push(link, f);
+    wait_cycles_quarter(6);
+  endtask
+
+  task automatic run_drops();
+    flit_t f;
+    configure(45, 1, 32);
+    wr(A_IRQEN, 32'h0000007f);
+    core_cycles(20);
+    set_goal(0, 32, 0);
+    line_lo = 0;
+    line_hi = 32;
+    seq_goal[4] = 1;
+    seq_goal[5] = 1;
+    // line 4 in flight, waiting for round 3 from partner 3
+    send_load(4, 0);
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles_quarter(5);
+      send_partial(4, k);
+    end
+    wait_cycles_quarter(14);
+    if (irq !== 1'b0) begin
+      fail("irq before any drop");
+    end
+    // epoch
+    f = partial_flit(4, 3, 0);
+    f.flit[28:27] = 2'(epoch + 1);
+    drop_flit(1, f, 0, 0);
+    // destination
+    f = partial_flit(4, 3, 0);
+    f.flit[26:21] = 6'(tile ^ 6'h11);
+    drop_flit(1, f, 1, 0);
+    // kind: unused kinds, a result, a round on the wrong link, a wrong source, a credit flit on the wrong link
+    f = partial_flit(4, 3, 0);
+    f.flit[2:0] = 3'd0;
+    drop_flit(1, f, 2, 0);
+    f = partial_flit(4, 3, 0);
+    f.flit[2:0] = 3'd6;
+    drop_flit(1, f, 2, 0);
+    f = partial_flit(4, 3, 0);
+    f.flit[2:0] = 3'd7;
+    drop_flit(1, f, 2, 0);
+    f = partial_flit(4, 3, 0);
+    f.flit[2:0] = 3'd3;
+    drop_flit(1, f, 2, 0);
+    f = partial_flit(4, 3, 0);
+    drop_flit(0, f, 2, 0);
+    f = partial_flit(4, 3, 0);
+    f.flit[20:15] = 6'(partner_of(2));
+    drop_flit(1, f, 2, 0);
+    f = credit_flit(1, 1);
+    drop_flit(1, f, 2, 0);
+    f = credit_flit(1, 1);
+    f.flit[5:3] = 3'd6;
+    drop_flit(0, f, 2, 0);
+    f = barrier_flit(4, 0);
+    drop_flit(0, f, 2, 0);
+    // line at or above the active count
+    f = load_flit_raw(40);
+    drop_flit(0, f, 3, 0);
+    pcred[0]--;
+    f = partial_flit(33, 0, 0);
+    drop_flit(0, f, 3, 1);
+    // load on a busy line
+    f = load_flit_raw(4);
+    drop_flit(1, f, 4, 0);
+    // passed round: partner 1 sends its round-1 partial again
+    pcred[1]--;
+    f = partial_flit(4, 1, 0);
+    drop_flit(0, f, 5, 1);
+    // duplicate: an early round-4 partial twice, while the line waits for round 3
+    send_partial(4, 4);
+    wait_cycles_quarter(6);
+    pcred[4]--;
+    f = partial_flit(4, 4, 0);
+    drop_flit(1, f, 6, 1);
+    // duplicate and passed-round barrier flits
+    barriers_on = 0;
+    f = barrier_flit(2, 0);
+    push(0, f);
+    bar_sent[2]++;
+    wait_cycles_quarter(6);
+    f = barrier_flit(2, 0);
+    drop_flit(0, f, 6, 0);
+    wait_cycles_quarter(10);
+    if (irq !== 1'b1) begin
+      fail("irq low with enabled drop flags set");
+    end
+    rd_check(A_ERR, 32'h0000007f, "ERR_STATUS after the drops");
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT after the drops");
+    // write-one-to-clear, a few flags at a time
+    wr(A_ERR, 32'h0000000f);
+    rd_check(A_ERR, 32'h00000070, "ERR_STATUS after clearing bits 3:0");
+    exp_err = 8'h70;
+    wr(A_IRQEN, 32'h0000000f);
+    repeat (3) reg_edge();
+    if (irq !== 1'b0) begin
+      fail("irq high with no enabled flag set");
+    end
+    wr(A_IRQEN, 32'h00000020);
+    repeat (3) reg_edge();
+    if (irq !== 1'b1) begin
+      fail("irq low with ERR_STATUS bit 5 enabled");
+    end
+    wr(A_ERR, 32'h00000000);
+    rd_check(A_ERR, 32'h00000070, "ERR_STATUS after writing zero");
+    wr(A_ERR, 32'h000000ff);
+    exp_err = 0;
+    repeat (3) reg_edge();
+    if (irq !== 1'b0) begin
+      fail("irq high after ERR_STATUS was cleared");
+    end
+    // finish line 4 and the barrier
+    send_partial(4, 3);
+    wait_cycles_quarter(8);
+    send_partial(4, 5);
+    barriers_on = 1;
+    bar_goal = 1;
+    bar_pct = 30;
+    barrier_arrive <= 1;
+    bar_arrivals++;
+    at_next_edge();
+    barrier_arrive <= 0;
+    // a passed-round barrier flit after the tile has moved past round 2
+    while (bar_egress_round < 4 && bar_egress_num == 0) begin
+      at_next_edge();
+    end
+    if (bar_egress_num == 0) begin
+      barriers_on = 0;
+      f = barrier_flit(2, 0);
+      drop_flit(0, f, 5, 0);
+      barriers_on = 1;
+    end
+    // loads that wait on a busy line are not dropped once it is free
+    set_goal(0, 32, 1);
+    seq_goal[4] = 1;
+    partners_on = 1;
+    host_on = 1;
+    wait_quiet();
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    junk_idle = 1;
+    configure(45, 1, 48);
+    wr(A_IRQEN, 32'h00000001);
+    core_cycles(20);
+    set_goal(0, 48, 4);
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 20;
+    send_pct = 25;
+    load_pct = 15;
+    load_link_mode = 1;
+    core_cycles(300);
+    // core reset alone, mid-cycle
+    #(period_ns * 0.41);
+    core_window = 1;
+    core_rst_n = 0;
+    host_on = 0;
+    partners_on = 0;
+    core_cycles(2);
+    #(period_ns * 0.2);
+    // an APPLY while the core is in reset is lost
+    wr(A_APPLY, 32'h1);
+    core_cycles(3);
+    #(period_ns * 0.63);
+    core_rst_n = 1;
+    core_cycles(5);
+    offer_while_down = 1;
+    if (link0_ready || link1_ready) begin
+      fail("ready high after a core reset");
+    end
+    // the register side kept its staged values
+    rd_check(A_TILE, 32'd45, "TILE after a core reset");
+    rd_check(A_LINES, 32'd48, "LINES after a core reset");
+    rd_check(A_APPLIED, 32'h0, "APPLIED after a core reset");
+    rd_check(A_STATUS, 32'h1, "STATUS after a core reset");
+    rd_check(A_DROPS, 32'h0, "DROP_COUNT after a core reset");
+    rd_check(A_ACCEPT0, 32'h0, "ACCEPT_COUNT0 after a core reset");
+    // APPLY without ENABLE keeps the links down
+    wr(A_CTRL, 32'h0);
+    wr(A_EPOCH, 32'd2);
+    wr(A_APPLY, 32'h1);
+    core_cycles(40);
+    rd_check(A_APPLIED, applied_value(45, 2, 48, 0), "APPLIED without ENABLE");
+    if (link0_ready || link1_ready) begin
+      fail("ready high with ENABLE clear");
+    end
+    // new epoch; the router presents its unanswered flits in the first cycle
+    for (int n = 0; n < 2; n++) begin
+      if (rq[n].size() == 0) begin
+        flit_t f;
+        f = credit_flit(3 * n, 1);
+        f.cls = CL_DROP;
+        f.drop_bit = 0;
+        f.take_credits = 0;
+        push(n, f);
+      end
+    end
+    core_window = 0;
+    configure(45, 2, 48);
+    set_goal(0, 48, 2);
+    host_on = 1;
+    partners_on = 1;
+    wait_quiet();
+    exp_err[0] = 1'b1;
+    if (irq !== 1'b1) begin
+      fail("irq low after the old epoch's flits were dropped");
+    end
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    configure(45, 3, 40);
+    wr(A_IRQEN, 32'h000000ff);
+    core_cycles(20);
+    set_goal(0, 40, 3);
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 15;
+    send_pct = 25;
+    load_pct = 15;
+    core_cycles(200);
+    // a write in flight when the register domain is reset
+    fork
+      begin
+        axi_write_raw(A_IRQEN, 32'h1, 4'hf, resp, done);
+      end
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        #(period_ns * 0.3);
+        reg_rst_n = 0;
+        axi_abort = 1;
+      end
+    join
+    reg_edge();
+    axi_abort = 0;
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    for (int i = 0; i < 12; i++) begin
+      reg_edge();
+      if (i >= 3 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+        fail("register port accepts or responds during its reset");
+      end
+      if (i == 6) begin
+        // the access of the first cycle after the reset, presented while it is still on
+        axi_araddr = A_APPLIED;
+        axi_arvalid = 1;
+        axi_rready = 1;
+        axi_awaddr = A_IRQEN;
+        axi_awvalid = 1;
+        axi_wdata = 32'h0000000f;
+        axi_wstrb = 4'hf;
+        axi_wvalid = 1;
+        axi_bready = 1;
+      end
+    end
+    #(period_ns * 0.7);
+    reg_rst_n = 1;
+    begin
+      bit aw_done;
+      bit ar_done;
+      bit b_done;
+      bit r_done;
+      bit aw_take;
+      bit ar_take;
+      bit b_take;
+      bit r_take;
+      logic [33:0] read_beat;
+      logic [1:0] write_beat;
+      int count;
+      aw_done = 0;
+      ar_done = 0;
+      b_done = 0;
+      r_done = 0;
+      count = 0;
+      while (!(b_done && r_done) && count < 20) begin
+        aw_take = !aw_done && axi_awvalid && axi_awready && axi_wready;
+        ar_take = !ar_done && axi_arvalid && axi_arready;
+        b_take = !b_done && axi_bvalid && axi_bready;
+        r_take = !r_done && axi_rvalid && axi_rready;
+        read_beat = {axi_rresp, axi_rdata};
+        write_beat = axi_bresp;
+        reg_edge();
+        count++;
+        if (aw_take) begin
+          aw_done = 1;
+          axi_awvalid = 0;
+          axi_wvalid = 0;
+          if (count > 5) begin
+            fail($sformatf("write taken %0d reg_clk edges after the reset ended", count));
+          end
+        end
+        if (ar_take) begin
+          ar_done = 1;
+          axi_arvalid = 0;
+          if (count > 5) begin
+            fail($sformatf("read taken %0d reg_clk edges after the reset ended", count));
+          end
+        end
+        if (b_take) begin
+          b_done = 1;
+          axi_bready = 0;
+          if (write_beat != OKAY) begin
+            fail("write after the register reset did not complete with OKAY");
+          end
+        end
+        if (r_take) begin
+          r_done = 1;
+          axi_rready = 0;
+          if (read_beat !== {OKAY, applied_value(45, 3, 40, 1)}) begin
+            fail($sformatf("APPLIED reads %08x after a register reset", read_beat[31:0]));
+          end
+        end
+      end
+      if (!(b_done && r_done)) begin
+        fail("access in the first cycle after the register reset did not complete");
+      end
+    end
+    if (!(link0_ready && link1_ready)) begin
+      fail("links dropped ready during a register reset");
+    end
+    rd_check(A_IRQEN, 32'h0000000f, "IRQ_ENABLE written after the register reset");
+    rd_check(A_CTRL, 32'h0, "CTRL after a register reset");
+    rd_check(A_TILE, 32'h0, "TILE after a register reset");
+    rd_check(A_EPOCH, 32'h0, "EPOCH after a register reset");
+    rd_check(A_LINES, 32'h0, "LINES after a register reset");
+    rd_check(A_APPLIED, applied_value(45, 3, 40, 1), "APPLIED after a register reset");
+    wait_quiet();
+  endtask
+
+  task automatic run_special();
+    data_mode = 2;
+    configure(45, 0, 16);
+    core_cycles(20);
+    set_goal(0, 16, 1);
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 20;
+    send_pct = 25;
+    load_pct = 20;
+    load_link_mode = 1;
+    wait_quiet();
+    begin
+      logic [31:0] first [16][16];
+      for (int l = 0; l < 16; l++) begin
+        for (int i = 0; i < 16; i++) begin
+          first[l][i] = captured[l][i];
+        end
+      end
+      // the pair's other tile, by a new epoch
+      rd_check(A_STATUS, 32'h0000000d, "STATUS before the epoch change");
+      configure(45 ^ 1, 1, 16);
+      regenerate_data();
+      set_goal(0, 16, 1);
+      wait_quiet();
+      for (int l = 0; l < 16; l++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (captured[l][i] !== first[l][i]) begin
+            fail($sformatf("line %0d lane %0d: tile 45 sent %08x, tile 44 sent %08x after round 0", l, i,
+                           first[l][i], captured[l][i]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] resp;
+    // reset values
+    rd_check(A_CTRL, 0, "CTRL reset");
+    rd_check(A_TILE, 0, "TILE reset");
+    rd_check(A_EPOCH, 0, "EPOCH reset");
+    rd_check(A_LINES, 0, "LINES reset");
+    rd_check(A_APPLY, 0, "APPLY reset");
+    rd_check(A_APPLIED, 0, "APPLIED reset");
+    rd_check(A_STATUS, 1, "STATUS reset");
+    rd_check(A_ERR, 0, "ERR_STATUS reset");
+    rd_check(A_IRQEN, 0, "IRQ_ENABLE reset");
+    for (logic [11:0] a = A_DROPS; a <= A_RESULTS; a += 4) begin
+      rd_check(a, 0, "counter reset");
+    end
+    // fields and strobes
+    wr(A_CTRL, 32'hffffffff);
+    rd_check(A_CTRL, 32'h1, "CTRL field");
+    wr(A_TILE, 32'hffffffff);
+    rd_check(A_TILE, 32'h3f, "TILE field");
+    wr(A_EPOCH, 32'hffffffff);
+    rd_check(A_EPOCH, 32'h3, "EPOCH field");
+    wr(A_LINES, 32'h000000ff);
+    rd_check(A_LINES, 32'hff, "LINES field");
+    wr(A_LINES, 32'hffffff01, 4'b0010);
+    rd_check(A_LINES, 32'h1ff, "LINES with the strobe of byte 1");
+    wr(A_LINES, 32'h00000000, 4'b0001);
+    rd_check(A_LINES, 32'h100, "LINES with the strobe of byte 0");
+    wr(A_TILE, 32'h00000015, 4'b1110);
+    rd_check(A_TILE, 32'h3f, "TILE with byte 0 masked");
+    wr(A_TILE, 32'h00000015, 4'b0001);
+    rd_check(A_TILE, 32'h15, "TILE with the strobe of byte 0");
+    wr(A_IRQEN, 32'hffffffff);
+    rd_check(A_IRQEN, 32'hff, "IRQ_ENABLE field");
+    wr(A_IRQEN, 32'h00000000, 4'b0000);
+    rd_check(A_IRQEN, 32'hff, "IRQ_ENABLE with no strobe");
+    wr(A_IRQEN, 32'h0);
+    // read-only and write-only registers
+    wr(A_APPLIED, 32'hffffffff);
+    wr(A_STATUS, 32'hffffffff);
+    wr(A_DROPS, 32'hffffffff);
+    wr(A_RESULTS, 32'hffffffff);
+    rd_check(A_APPLIED, 0, "APPLIED after a write");
+    rd_check(A_STATUS, 1, "STATUS after a write");
+    rd_check(A_DROPS, 0, "DROP_COUNT after a write");
+    rd_check(A_RESULTS, 0, "RESULT_COUNT after a write");
+    // unmapped and unaligned
+    wr(12'h03c, 32'h1, 4'hf, SLVERR);
+    wr(12'h800, 32'h1, 4'hf, SLVERR);
+    wr(12'hffc, 32'h1, 4'hf, SLVERR);
+    rd(12'h03c, data, SLVERR);
+    rd(12'h400, data, SLVERR);
+    wr(12'h005, 32'h0, 4'hf, SLVERR);
+    wr(12'h002, 32'h0, 4'hf, SLVERR);
+    rd(12'h007, data, SLVERR);
+    rd(12'h01a, data, SLVERR);
+    rd_check(A_TILE, 32'h15, "TILE after an unaligned write");
+    rd_check(A_CTRL, 32'h1, "CTRL after an unaligned write");
+    // response back-pressure
+    axi_bready_delay = 3;
+    wr(A_EPOCH, 32'h2);
+    rd_check(A_EPOCH, 32'h2, "EPOCH with a slow master");
+    axi_bready_delay = 0;
+    // write address and data in different cycles
+    reg_edge();
+    axi_awaddr = A_EPOCH;
+    axi_awvalid = 1;
+    axi_bready = 1;
+    repeat (3) begin
+      reg_edge();
+      if (axi_awready || axi_wready) begin
+        fail("write address taken without its data");
+      end
+    end
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hf;
+    axi_wvalid = 1;
+    while (!(axi_awready && axi_wready)) reg_edge();
+    reg_edge();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    while (!axi_bvalid) reg_edge();
+    reg_edge();
+    axi_bready = 0;
+    rd_check(A_EPOCH, 32'h1, "EPOCH written with data after the address");
+    reg_edge();
+    axi_wdata = 32'h3;
+    axi_wstrb = 4'hf;
+    axi_wvalid = 1;
+    axi_bready = 1;
+    repeat (3) begin
+      reg_edge();
+      if (axi_awready || axi_wready) begin
+        fail("write data taken without its address");
+      end
+    end
+    axi_awaddr = A_EPOCH;
+    axi_awvalid = 1;
+    while (!(axi_awready && axi_wready)) reg_edge();
+    reg_edge();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    while (!axi_bvalid) reg_edge();
+    reg_edge();
+    axi_bready = 0;
+    rd_check(A_EPOCH, 32'h3, "EPOCH written with the address after the data");
+    // write and read of one register presented together
+    for (int trial = 0; trial < 3; trial++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] got;
+      logic [1:0] wresp;
+      logic [1:0] rresp;
+      bit wdone;
+      bit rdone;
+      old_value = (trial == 0) ? 32'h3 : ((trial == 1) ? 32'h0 : 32'h2);
+      new_value = (trial == 0) ? 32'h0 : ((trial == 1) ? 32'h2 : 32'h1);
+      axi_bready_delay = trial;
+      fork
+        axi_write_raw(A_EPOCH, new_value, 4'hf, wresp, wdone);
+        axi_read_raw(A_EPOCH, got, rresp, rdone);
+      join
+      axi_bready_delay = 0;
+      if (!wdone || !rdone || wresp != OKAY || rresp != OKAY) begin
+        fail("write and read together did not complete with OKAY");
+      end else if (last_ar_edge <= last_aw_edge && got != old_value) begin
+        fail($sformatf("read taken with or before a write returned %08x, expected the old %08x", got, old_value));
+      end else if (last_ar_edge > last_aw_edge && got != new_value) begin
+        fail($sformatf("read taken after a write returned %08x, expected the new %08x", got, new_value));
+      end
+      $display("write and read together: write taken at reg edge %0d, read at %0d", last_aw_edge, last_ar_edge);
+    end
+    // APPLY and the applied configuration
+    wr(A_TILE, 32'd45);
+    wr(A_EPOCH, 32'd2);
+    wr(A_LINES, 32'h1ff);
+    wr(A_CTRL, 32'h1);
+    rd_check(A_APPLIED, 0, "APPLIED before APPLY");
+    wr(A_APPLY, 32'h2);
+    repeat (4) reg_edge();
+    rd_check(A_APPLIED, 0, "APPLIED after writing APPLY bit 1 only");
+    if (link0_ready || link1_ready) begin
+      fail("ready high before APPLY");
+    end
+    wr(A_APPLY, 32'h1);
+    repeat (4) reg_edge();
+    rd_check(A_APPLIED, applied_value(45, 2, are_pkg::LINES, 1), "APPLIED with LINES above the maximum");
+    rd_check(A_APPLY, 0, "APPLY reads");
+    tile = 45;
+    epoch = 2;
+    lines_active = are_pkg::LINES;
+    core_cycles(4);
+    rd_check(A_STATUS, 32'h0000000d, "STATUS when enabled and idle");
+    // some traffic, then the counters
+    configure(45, 2, 24);
+    set_goal(0, 24, 2);
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 20;
+    send_pct = 30;
+    load_pct = 20;
+    wait_quiet();
+    check_counters(1);
+    // epoch change by the two-step procedure; old-epoch flits are dropped
+    configure(45, 3, 24);
+    begin
+      flit_t f;
+      f = credit_flit(1, 1);
+      f.flit[28:27] = 2'd2;
+      drop_flit(0, f, 0, 0);
+    end
+    if (!(link0_ready && link1_ready)) begin
+      fail("ready fell at an epoch change");
+    end
+    set_goal(0, 24, 1);
+    wait_quiet();
+  endtask
+
+  initial begin
+    errors = 0;
+    cyc = 0;
+    monitor_on = 0;
+    running = 0;
+    core_window = 0;
+    axi_abort = 0;
+    axi_bready_delay = 0;
+    ready_last = 0;
+    barrier_done_last = 0;
+    max_latency = 0;
+    restarted = 0;
+    offer_while_down = 0;
+    window_lo = 0;
+    window_hi = 0;
+    order_signature = 0;
+    host_ptr = 0;
+    reg_cyc = 0;
+    last_aw_edge = 0;
+    last_ar_edge = 0;
+    for (int n = 0; n < 2; n++) begin
+      window_demand[n] = 0;
+      ready_seen[n] = 0;
+    end
+    for (int k = 0; k < 6; k++) begin
+      partner_ptr[k] = 0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      lat_hist[i] = 0;
+    end
+    for (int l = 0; l < NLINES; l++) begin
+      seq_goal[l] = 0;
+      for (int g = 0; g < 2; g++) begin
+        for (int r = 0; r < 7; r++) begin
+          take_edge[l][g][r] = 0;
+        end
+      end
+    end
+    for (int t = 0; t < 16; t++) begin
+      tag_holds[t] = 0;
+      tag_taken[t] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("trace_line=%d", trace_line));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+    watchdog_cycles = 30000;
+    tile = 0;
+    epoch = 0;
+    lines_active = 0;
+    start_traffic_defaults();
+    model_reset();
+    check_vectors();
+    reset_both();
+    monitor_on = 1;
+    progress_cycle = 0;
+    if (link0_ready || link1_ready) begin
+      fail("ready high before any APPLY");
+    end
+    running = 1;
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "skew": run_skew();
+      "late": run_late();
+      "gaps": run_gaps();
+      "collide": run_collide();
+      "barrier": run_barrier();
+      "drops": run_drops();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "special": run_special();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_counters(1);
+    $display("egress latency histogram:");
+    for (int i = 0; i < 32; i++) begin
+      if (lat_hist[i] != 0) begin
+        $display("  %0d cycles: %0d", i, lat_hist[i]);
+      end
+    end
+    if (errors == 0) begin
+      $display("cycles %0d", cyc);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    while (cyc < watchdog_cycles) begin
+      @(posedge core_clk);
+    end
+    fail("watchdog");
+    $finish;
+  end
+
+endmodule
