@@ -340,10 +340,25 @@ faults in the rules as written.
        spends its credit of B on line 0, B's line-0 load is held and comes
        back behind line 1, B spends its credit of A on line 1, each parks the
        other's partial, and both remaining loads wait for ever for a credit.
-     - Open. Under study: a sum goes to partner k without a credit when
-       partner k's partial of the same line, round and sequence is already
-       parked, since partner k's line awaits it.
-     - model run ``messages_lines`` (fails); no bench test yet
+     - Open. Candidate: a sum goes to partner k without a credit, as a
+       paired partial (kind 6), when partner k's partial of the same line,
+       round and sequence is already parked here, since partner k's line
+       awaits it. It removes this deadlock in the model at two tiles; holding
+       a paired partial for a credit could not be checked at a size where a
+       circular wait can form (eight tiles), so it is not adopted yet.
+     - model runs ``messages_lines`` (fails, the record of the fault) and
+       ``messages_paired``, ``messages_paired_seq`` (pass with the
+       candidate); the directed bench test in the protocol model document is
+       not built yet
+   * - M3
+     - high
+     - With three lines, both hosts' loads fill the router buffers of both
+       links; every load needs buffer room at the other tile for its round-0
+       partial, so every load is held and no partial is ever sent.
+     - Open. The specification does not yet say whether the router keeps
+       loads apart from partner traffic; a separate buffer or a bound on the
+       loads in the router removes the case.
+     - model run ``messages_loads`` (fails)
    * - M2
      - medium
      - One link completes a line while the other parks that line's

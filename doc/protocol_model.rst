@@ -101,6 +101,30 @@ The checks are:
      - 522
      - under 1 s
      - fails (deadlock, below)
+   * - ``messages_paired``
+     - 2, 1
+     - 2, 1
+     - 1, 2
+     - no, no
+     - 1,082
+     - under 1 s
+     - pass
+   * - ``messages_paired_seq``
+     - 2, 1
+     - 2, 2
+     - 1, 2
+     - no, no
+     - 7,286
+     - under 1 s
+     - pass
+   * - ``messages_loads``
+     - 2, 1
+     - 3, 1
+     - 1, 2
+     - no, no
+     - 14,705
+     - 1 s
+     - fails (router buffers full of loads, below)
 
 The model leaves out the link credit loop (presentation and response are one
 step here and are timed in the pipeline model), egress credits beyond the
@@ -109,7 +133,9 @@ wrap after four epochs, and the 16-cycle timer as a count. The four-tile run
 has one line and no barrier. With the barrier it explored more than 5
 million states without finishing in 300 s, and a second line was not tried
 at four tiles, so the barrier and the reset are checked with two tiles, and
-two lines with two tiles.
+two lines with two tiles. The runs named ``messages_paired`` set ``PAIRED``,
+which adds the paired partial (see *End-to-end credits deadlock across
+lines*); the others run with it off.
 
 Pipeline model
 ==============
@@ -240,24 +266,105 @@ partner's progress on a different line returns. At full size the same
 cycle forms whenever two partners start more than their share (11) of lines
 in different orders, and a hold of a load is enough to change the order.
 
-Directed test (full size, tiles 0 and 1, link 0): host 0 issues loads of
-lines 0 to 10 and then 11 to 21, host 1 issues lines 11 to 21 and then 0 to
-10, all on link 0, one per cycle from the first cycle after both tiles
-confirm the epoch. Expected: all 22 results on both tiles. With the rule as
-written, every later presentation of loads 11 to 21 on tile 0 and 0 to 10 on
-tile 1 gets ``link0_rx_hold`` and no result follows.
+Directed test (full size, the engine as tile 0, the bench as its partner
+tile 1, link 0): both hosts load lines 0 to 21 in that order. The engine
+accepts loads 0 to 10 and spends its 11 credits of tile 1. The bench's router
+for tile 1 withholds tile 1's egress credits on link 0 until its loads 0 to
+10 have each been presented once and held, so they queue behind loads 11 to
+21, which tile 1 accepts; tile 1 sends the round-0 partials of lines 11 to 21
+and spends its 11 credits of tile 0. The engine parks them, since lines 11
+to 21 are idle. With the rule as written, every later presentation of loads
+11 to 21 gets ``link0_rx_hold`` and no result follows. With the paired
+partial, loads 11 to 21 are accepted, their partials leave as paired partials
+(kind 6) without spending a credit, the parked partials drain, tile 1 gets
+its credits back, and all 22 results arrive on both tiles.
 
-Proposed fix, to be checked in this model before it is adopted: credits are
-spent in one order on every tile. Hosts issue loads in ascending line order
-(with each line's allreduces in sequence), and the sequencer decides the
-round-k partial of a line only when every line before it in that order has
-decided its round-k partial of the same pass, or has finished; an in-order
-partial that must wait is parked and drains in order. The earliest unfinished
-line then always has a credit on every link, so it completes, and so does
-every line by induction. Proposed wording for End-to-end credits: "Hosts load
-lines in ascending order of line index. A tile spends partner k's credits in
-that order: it decides the flit whose sum goes to partner k only when every
-earlier line of the same pass has decided its own."
+Paired partial
+~~~~~~~~~~~~~~
+
+The fix under study lets a tile send its round-k partial of a line to
+partner k without a credit when partner k's round-k partial of the same line
+and sequence is already parked at the tile. Partner k has then decided its
+own round-k partial and cannot pass round k without this one, so its line
+awaits the flit in order and needs no entry for it. The flit is marked as a
+paired partial, takes no entry at the receiver and is owed no credit back.
+The receiver accepts it or holds it, and never parks it. The model checks
+with an assertion that every paired partial arrives in order.
+
+With the paired partial, ``messages_lines`` becomes ``messages_paired`` and
+passes (1,082 states). In step 7 above, tile A has B's line-1 partial parked,
+so its load of line 1 goes ahead and its partial leaves paired. B accepts it
+and completes line 1, A drains B's partial and owes B the credit that B's
+load of line 0 needs. ``messages_paired_seq`` adds a second allreduce on each
+line and also passes (7,286 states), so the lookup by sequence bit holds
+across the toggle.
+
+Holding a paired partial is the open question. A paired partial of round k
+that finds the receiver without a credit of partner k+1 (and without
+partner k+1's round-(k+1) partial parked, which would pair it again) is held
+until a credit comes back from another tile. That is a hold that waits
+outside the engine, which the end-to-end credits were introduced to remove,
+and it leaves the flit in the router buffer. In the model every round has its
+own link, so the credit that releases a round-k hold never queues behind it.
+In the engine rounds 0 to 2 share link 0 and rounds 3 to 5 share link 1, so
+a router buffer filled with held paired partials could block the credit flit
+that would release them. The model cannot show this case, and the runs that
+could show a held paired partial did not finish:
+
+.. list-table:: Paired partial at four tiles, two rounds, two lines
+   :header-rows: 1
+
+   * - cut
+     - states explored in 300 s
+     - left in the queue
+   * - none (router buffer 3)
+     - 11.9 million
+     - 2.8 million
+   * - router buffer 2
+     - 12.3 million
+     - 2.7 million
+   * - router buffer 2, loads on link 0 only
+     - 8.4 million
+     - 1.4 million
+   * - as above, no park-port conflict
+     - 8.0 million
+     - 1.3 million
+   * - as above, no conflict on any partial
+     - 7.6 million
+     - 0.7 million
+
+With two rounds a round-1 partial never needs a credit, so even a finished
+run would bound the wait to one step. A circular wait needs three rounds on
+at least eight tiles, which is far beyond the model. The paired partial is
+therefore checked only for two tiles and one round, where it is never held
+for a credit, and the candidate is not adopted as it stands.
+
+The fix proposed instead keeps the pairing and removes the outside wait. A
+paired partial is accepted whenever the local conditions allow it (pipeline
+slot, bypass gap, bank, egress slot and egress credit), with or without a
+credit of partner k+1. When that credit is missing and the line is not
+paired for round k+1, the sum stays in the bank and the line is marked as
+holding an unsent sum. The sum leaves, through the adder with the operand -0
+like a load, as soon as a credit of partner k+1 returns or partner k+1's
+round-(k+1) partial is parked, which pairs it. Until then a partial of
+round k+1 for the line is parked and not drainable. Every hold then clears
+inside the engine again. This variant was not model-checked: it changes
+nothing at one round, and the four-tile runs did not finish.
+
+Router buffers full of loads
+----------------------------
+
+``messages_loads`` violates progress with three lines, with or without the
+paired partial. Both hosts load lines 0, 1 and 2 on link 0, which fills both
+router buffers (3 flits each) with loads. Each load needs room in the other
+tile's buffer for its round-0 partial, so every load is held and no partial
+can leave. The end-to-end credits play no part. The model takes the sender's
+egress room as room in the receiver's router buffer, so this is the case in
+which the router toward a tile is full of held loads while a partner's
+partial waits in the mesh behind it. At full size it needs more waiting loads
+than the router buffers toward both tiles can hold, and whether the router
+keeps loads apart from partner traffic is not stated in the specification.
+The case is recorded and left open.
 
 Park of the next sequence misfiled in the completing cycle
 ----------------------------------------------------------

@@ -218,7 +218,9 @@ partner the same needs about eleven crossed lines. This is an open fault of
 the protocol (see the design review, M1). The fix under study lets a sum go
 to partner k without a credit when partner k's partial of the same line,
 round and sequence is already parked here, because partner k's line then
-awaits it.
+awaits it. A second open case (M3) arises when held loads fill the router's
+buffers toward both tiles of a pair, so that no round-0 partial finds room;
+the router's obligations do not yet keep loads apart from partner traffic.
 
 Decision
 ========

@@ -12,6 +12,7 @@ const
   BARRIER: true;
   CORE_RESET: false;
   COMMON_ORDER: false;
+  PAIRED: false;
 
 type
   tile_t: 0..TILES-1;
@@ -35,6 +36,7 @@ type
     src: tile_t;
     epoch: epoch_t;
     credits: share_t;
+    paired: boolean;
     value: mask_t;
     gen: gen_t;
   end;
@@ -165,6 +167,11 @@ begin
   end;
 end;
 
+function is_paired(t: tile_t; l: line_t; r: round_t): boolean;
+begin
+  return PAIRED & tiles[t].lines[l].parked_current[r];
+end;
+
 procedure send_partial(t: tile_t; r: round_t; l: line_t);
 var f: flit_t;
 begin
@@ -179,20 +186,25 @@ begin
     f.credits := tile.owed[r];
     f.value := tile.lines[l].value;
     f.gen := tile.lines[l].gen;
-    assert tile.credits[r] > 0 "partial sent without an end-to-end credit";
-    tile.credits[r] := tile.credits[r] - 1;
+    -- partner r's partial of this line, round and sequence is parked here,
+    -- so its line awaits this one: no entry is needed there
+    f.paired := is_paired(t, l, r);
+    if !f.paired then
+      assert tile.credits[r] > 0 "partial sent without an end-to-end credit";
+      tile.credits[r] := tile.credits[r] - 1;
+    endif;
     tile.owed[r] := 0;
     push(partner(t, r), r, f);
   end;
 end;
 
 -- an accepted load or partial whose sum can leave now
-function can_send(t: tile_t; r: 0..ROUNDS): boolean;
+function can_send(t: tile_t; l: line_t; r: 0..ROUNDS): boolean;
 begin
   if r = ROUNDS then
     return true;
   endif;
-  return tiles[t].credits[r] > 0 & room(partner(t, r), r);
+  return (tiles[t].credits[r] > 0 | is_paired(t, l, r)) & room(partner(t, r), r);
 end;
 
 procedure finish_line(t: tile_t; l: line_t);
@@ -226,8 +238,10 @@ begin
     for i: tile_t do
       line.value[i] := line.value[i] | f.value[i];
     end;
-    assert tiles[t].owed[f.round] < SHARE "owed credit overflow";
-    tiles[t].owed[f.round] := tiles[t].owed[f.round] + 1;
+    if !f.paired then
+      assert tiles[t].owed[f.round] < SHARE "owed credit overflow";
+      tiles[t].owed[f.round] := tiles[t].owed[f.round] + 1;
+    endif;
     if f.round + 1 = ROUNDS then
       finish_line(t, f.line);
     else
@@ -479,7 +493,7 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
       elsif f.kind = LOAD then
         alias line: tile.lines[f.line] do
           assert !line.active "load on a busy line";
-          if conflict = NONE & can_send(t, 0) then
+          if conflict = NONE & can_send(t, f.line, 0) then
             line.active := true;
             line.round := 0;
             line.load_link := link;
@@ -507,11 +521,23 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
           endif;
         end;
 
+      elsif f.paired then
+        -- a paired partial has no entry here: accepted or held, never parked
+        alias line: tile.lines[f.line] do
+          assert line.active & f.seq = line.seq & f.round = line.round "paired partial not awaited";
+          assert !line.parked_current[f.round] "duplicate partial";
+          if conflict = NONE & can_send(t, f.line, f.round + 1) then
+            add_partial(t, f);
+          else
+            held := true;
+          endif;
+        end;
+
       else
         alias line: tile.lines[f.line] do
           if line.active & f.seq = line.seq & f.round = line.round then
             assert !line.parked_current[f.round] "duplicate partial";
-            if conflict = NONE & can_send(t, f.round + 1) then
+            if conflict = NONE & can_send(t, f.line, f.round + 1) then
               add_partial(t, f);
             elsif conflict = PORT then
               held := true;
@@ -554,7 +580,7 @@ ruleset t: tile_t; e: entry_t do
     & tiles[t].lines[tiles[t].entries[e].flit.line].active
     & tiles[t].lines[tiles[t].entries[e].flit.line].seq = tiles[t].entries[e].flit.seq
     & tiles[t].lines[tiles[t].entries[e].flit.line].round = tiles[t].entries[e].flit.round
-    & can_send(t, tiles[t].entries[e].flit.round + 1)
+    & can_send(t, tiles[t].entries[e].flit.line, tiles[t].entries[e].flit.round + 1)
   ==>
   var f: flit_t;
   begin

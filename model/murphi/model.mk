@@ -7,7 +7,7 @@ RUMUR_FLAGS := --threads 2 --deadlock-detection off
 MODEL_CFLAGS := -O2 -mcx16
 
 # each run is one model with some constants overridden
-MODEL_RUNS := messages_mesh messages_reset messages_lines pipeline_lines pipeline_seq pipeline_live pipeline_spec
+MODEL_RUNS := messages_mesh messages_reset messages_lines messages_paired messages_paired_seq messages_loads pipeline_lines pipeline_seq pipeline_live pipeline_spec
 
 messages_mesh_SRC := are_messages.m
 messages_mesh_SET := TILES=4 ROUNDS=2 LINES=1 GENS=1 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false
@@ -15,8 +15,19 @@ messages_mesh_SET := TILES=4 ROUNDS=2 LINES=1 GENS=1 SHARE=1 ENTRIES=2 BARRIER=f
 messages_reset_SRC := are_messages.m
 messages_reset_SET := TILES=2 ROUNDS=1 LINES=1 GENS=2 SHARE=2 ENTRIES=2 BARRIER=true CORE_RESET=true
 
+# the end-to-end credit deadlock with the paired partial off
 messages_lines_SRC := are_messages.m
 messages_lines_SET := TILES=2 ROUNDS=1 LINES=2 GENS=1 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false COMMON_ORDER=true
+
+messages_paired_SRC := are_messages.m
+messages_paired_SET := TILES=2 ROUNDS=1 LINES=2 GENS=1 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false COMMON_ORDER=true PAIRED=true
+
+messages_paired_seq_SRC := are_messages.m
+messages_paired_seq_SET := TILES=2 ROUNDS=1 LINES=2 GENS=2 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false COMMON_ORDER=true PAIRED=true
+
+# three loads fill each router buffer before either tile sends
+messages_loads_SRC := are_messages.m
+messages_loads_SET := TILES=2 ROUNDS=1 LINES=3 GENS=1 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false COMMON_ORDER=true PAIRED=true
 
 pipeline_lines_SRC := are_pipeline.m
 pipeline_lines_SET := LINES=2 GENS=1 PROGRESS=false
