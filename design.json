@@ -76,6 +76,8 @@
   "spec": "doc/spec.rst",
   "model": "model/are_model.py",
   "macros": [
+    "are_sequencer",
+    "are_slice",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],

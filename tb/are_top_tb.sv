@@ -201,6 +201,10 @@ module are_top_tb;
   int tx_pending [2];
   int return_due [2][$];
   bit ready_seen [2];
+  int fall_cyc [2];
+  bit tx_stop [2];
+  bit enable_clearing;
+  int quiet_cyc;
 
   // counts since the last core reset
   int n_taken [2];
@@ -218,6 +222,9 @@ module are_top_tb;
   int lat_hist [32];
   int tag_holds [16];
   int tag_taken [16];
+  int tag_pres [16];
+  int order_signature;
+  int empty_credit_flits;
 
   // fp32 vectors from the model
   logic [31:0] vec_fp32 [0:3*4096];
@@ -455,6 +462,15 @@ module are_top_tb;
     push(link_of(k), f);
   endfunction
 
+  function automatic void send_partial_tagged(input int line, input int k, input int tag);
+    flit_t f;
+    f = partial_flit(line, k, psent[line][k]);
+    f.tag = tag;
+    pcred[k]--;
+    psent[line][k]++;
+    push(link_of(k), f);
+  endfunction
+
   function automatic void send_load(input int line, input int link);
     if (load_issued[line]) begin
       fail($sformatf("load of line %0d before its previous result", line));
@@ -509,6 +525,41 @@ module are_top_tb;
     n_results = 0;
     n_parkable = 0;
     exp_err = 0;
+    order_signature = -1;
+  endfunction
+
+  // an APPLY that changes the epoch clears the protocol state, not the counters
+  function automatic void model_epoch_reset();
+    for (int l = 0; l < NLINES; l++) begin
+      done_cnt[l] = 0;
+      gen_cnt[l] = 0;
+      load_issued[l] = 0;
+      load_taken[l] = 0;
+      egress_round[l] = 0;
+      line_strict[l] = 0;
+      seq_goal[l] = 0;
+      for (int k = 0; k < 6; k++) begin
+        psent[l][k] = 0;
+        ptaken[l][k] = 0;
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      pcred[k] = share[k];
+      powed[k] = 0;
+      powed_due[k].delete();
+      plast[k] = cyc;
+      eng_returned[k] = 0;
+      owed_basis[k] = 0;
+      eng_sent_to[k] = 0;
+      eng_taken_from[k] = 0;
+      bar_sent[k] = 0;
+      bar_taken[k] = 0;
+    end
+    bar_arrivals = 0;
+    bar_done_cnt = 0;
+    bar_egress_num = 0;
+    bar_egress_round = 0;
+    order_signature = -1;
   endfunction
 
   // responses
@@ -521,6 +572,7 @@ module are_top_tb;
     end
     if (f.tag != 0) begin
       tag_taken[f.tag]++;
+      tag_pres[f.tag] = f.pres;
     end
     if (trace_line >= 0 && f.line == trace_line) begin
       $display("cycle %0d link %0d taken class %0d round %0d sequence %0d (presented %0d)", cyc, link, f.cls,
@@ -591,6 +643,9 @@ module are_top_tb;
           fail($sformatf("link %0d: credit and hold together", n));
         end else if (!rx_credit_w[n] && !rx_hold_w[n]) begin
           if (core_window && !ready_w[n]) begin
+            unanswered[n].push_back(f);
+          end else if (!core_window && !ready_w[n] && f.pres + 1 == fall_cyc[n]) begin
+            // on the wires while ready was already low: ignored, presented again at the rise
             unanswered[n].push_back(f);
           end else begin
             fail($sformatf("link %0d: no response to the flit presented at cycle %0d", n, f.pres));
@@ -778,8 +833,12 @@ module are_top_tb;
     expect_field("credit flit dst", int'(h[26:21]), partner_of(k));
     expect_field("credit flit src", int'(h[20:15]), tile);
     expect_field("credit flit line", int'(h[14:7]), 0);
+    // reported once, then counted, so that later faults still show
     if (h[31:29] == 0) begin
-      fail($sformatf("credit flit carries no credit (header %08x)", h));
+      if (empty_credit_flits == 0) begin
+        fail($sformatf("credit flit carries no credit (header %08x)", h));
+      end
+      empty_credit_flits++;
     end
     credit_returned(k, int'(h[31:29]));
   endfunction
@@ -799,11 +858,21 @@ module are_top_tb;
         fail($sformatf("link %0d sent a flit while the core is in reset", n));
         continue;
       end
-      if (avail[n] <= 0) begin
-        fail($sformatf("link %0d sent a flit without an egress credit", n));
+      if (!ready_w[n] && !core_window) begin
+        // decided before ready fell: the router takes it into reserved buffer and returns no credit
+        if (cyc > fall_cyc[n] + 10) begin
+          fail($sformatf("link %0d sent a flit %0d cycles after ready fell", n, cyc - fall_cyc[n]));
+        end
+        if (quiet_cyc > fall_cyc[n]) begin
+          fail($sformatf("link %0d sent a flit after STATUS reported quiet", n));
+        end
+      end else begin
+        if (avail[n] <= 0) begin
+          fail($sformatf("link %0d sent a flit without an egress credit", n));
+        end
+        avail[n]--;
+        return_due[n].push_back(cyc + urange(return_min, return_max));
       end
-      avail[n]--;
-      return_due[n].push_back(cyc + urange(return_min, return_max));
       h = tx_flit_w[n][31:0];
       if (trace_line >= 0 && int'(h[14:7]) == trace_line) begin
         $display("cycle %0d link %0d egress kind %0d round %0d seq %0d credits %0d", cyc, n, h[2:0], h[5:3], h[6],
@@ -829,9 +898,16 @@ module are_top_tb;
         void'(return_due[n].pop_front());
         tx_pending[n]++;
       end
+      if (tx_stop[n]) begin
+        continue;
+      end
       if (tx_pending[n] > 0 && ready_w[n] && !core_window) begin
         tx_pending[n]--;
         avail[n]++;
+        pulse[n] = 1;
+      end else if (tx_pending[n] > 0 && !ready_w[n] && !core_window) begin
+        // returns still due when ready fell; the engine must ignore them
+        tx_pending[n]--;
         pulse[n] = 1;
       end
     end
@@ -929,7 +1005,6 @@ module are_top_tb;
   int order_gen [$];
   int host_ptr;
   int partner_ptr [6];
-  int order_signature;
 
   function automatic void build_order();
     int lines [$];
@@ -1154,18 +1229,35 @@ module are_top_tb;
           if (core_window) begin
             fail($sformatf("link %0d ready rose before the configuration was applied", n));
           end
+          // the router restarts its counts and presents again what got no response
           icred[n] = 4;
-          tx_pending[n] += grant;
+          avail[n] = 0;
+          return_due[n].delete();
+          tx_pending[n] = grant;
+          while (unanswered[n].size() > 0) begin
+            rq[n].push_front(unanswered[n].pop_back());
+          end
           restarted = 0;
           ready_seen[n] = 1;
         end
         if (!ready_w[n] && ready_last[n]) begin
-          if (!core_window) begin
-            fail($sformatf("link %0d ready fell outside a core reset", n));
-          end
-          if (!restarted) begin
-            link_restart();
-            restarted = 1;
+          fall_cyc[n] = cyc;
+          if (core_window) begin
+            if (!restarted) begin
+              link_restart();
+              restarted = 1;
+            end
+          end else begin
+            if (!enable_clearing) begin
+              fail($sformatf("link %0d ready fell outside a core reset or an APPLY with ENABLE clear", n));
+            end
+            icred[n] = 0;
+            avail[n] = 0;
+            tx_pending[n] = 0;
+            while (return_due[n].size() > 0) begin
+              void'(return_due[n].pop_front());
+              tx_pending[n]++;
+            end
           end
           ready_seen[n] = 0;
         end
@@ -1265,6 +1357,7 @@ module are_top_tb;
   int reg_cyc;
   int last_aw_edge;
   int last_ar_edge;
+  int last_aw_core;
   always @(posedge reg_clk) reg_cyc++;
 
   task automatic axi_write_raw(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -1300,6 +1393,7 @@ module are_top_tb;
     // taken on the coming edge
     reg_edge();
     last_aw_edge = reg_cyc;
+    last_aw_core = cyc;
     axi_awvalid = 0;
     axi_wvalid = 0;
     axi_awaddr = 12'(rnd());
@@ -1415,13 +1509,51 @@ module are_top_tb;
     return (32'(en) << 31) | (32'(l) << 16) | (32'(e) << 8) | 32'(t);
   endfunction
 
+  task automatic rd_check_mask(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                               input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if ((data & mask) !== want) begin
+      fail($sformatf("%s (%03x) reads %08x, expected %08x in the bits of %08x", what, addr, data, want, mask));
+    end
+  endtask
+
+  // step 1 of an epoch change: APPLY with ENABLE clear, then wait for STATUS quiet
+  task automatic quiesce();
+    logic [31:0] data;
+    bit quiet;
+    enable_clearing = 1;
+    wr(A_CTRL, 32'd0);
+    wr(A_APPLY, 32'd1);
+    quiet = 0;
+    for (int i = 0; i < 40 && !quiet; i++) begin
+      rd(A_STATUS, data);
+      quiet = data[4];
+    end
+    if (!quiet) begin
+      fail("STATUS not quiet after APPLY with ENABLE clear");
+    end
+    quiet_cyc = cyc;
+    if (link0_ready || link1_ready) begin
+      fail("ready high after APPLY with ENABLE clear");
+    end
+    rd_check(A_APPLIED, applied_value(tile, epoch, lines_active, 0), "APPLIED with ENABLE clear");
+    enable_clearing = 0;
+  endtask
+
   // configuration by the two-step procedure
   task automatic configure(input int t, input int e, input int l, input bit wait_ready = 1);
+    if (link0_ready || link1_ready) begin
+      quiesce();
+    end
     wr(A_TILE, 32'(t));
     wr(A_EPOCH, 32'(e));
     wr(A_LINES, 32'(l));
     wr(A_CTRL, 32'd1);
     wr(A_APPLY, 32'd1);
+    if (e != epoch) begin
+      model_epoch_reset();
+    end
     tile = t;
     epoch = e;
     lines_active = (l > are_pkg::LINES) ? are_pkg::LINES : l;
@@ -1530,7 +1662,7 @@ module are_top_tb;
       fail($sformatf("PARK_COUNT %0d in a contention-free run", parks));
     end
     if (idle) begin
-      rd_check(A_STATUS, 32'h0000000d, "STATUS when idle");
+      rd_check(A_STATUS, 32'h0000001d, "STATUS when idle");
     end
     $display("counters: accept %0d %0d, park %0d, hold %0d, drop %0d, result %0d", a0, a1, parks, n_holds,
              n_drops, n_results);
@@ -1570,13 +1702,14 @@ module are_top_tb;
   endtask
 
   task automatic reset_both();
+    // at least 5 edges of reg_clk in reset
     core_rst_n = 0;
     reg_rst_n = 0;
-    core_cycles(8);
+    core_cycles(12);
     #(period_ns * 0.37);
     core_rst_n = 1;
     reg_rst_n = 1;
-    core_cycles(6);
+    core_cycles(12);
   endtask
 
   task automatic check_vectors();
@@ -1634,9 +1767,9 @@ module are_top_tb;
     int end_cycle;
     pairs = 300;
     strict = 1;
-    grant = 20;
-    return_min = 2;
-    return_max = 3;
+    grant = 16;
+    return_min = 1;
+    return_max = 2;
     credit_flit_after = 28;
     configure(45, 1, are_pkg::LINES);
     set_goal(0, are_pkg::LINES, 0);
@@ -1770,8 +1903,8 @@ module are_top_tb;
     end
     if (seen_a < 0 || seen_b < 0) begin
       fail("sums of both links for egress link 0 did not leave");
-    end else if (!((seen_a - start_edge == 10 && seen_b - start_edge == 11) || (seen_a - start_edge == 11 && seen_b - start_edge == 10))) begin
-      fail($sformatf("sums meeting on egress link 0 left %0d and %0d cycles after their flits, expected 7 and 8",
+    end else if (!(seen_a - start_edge == 10 && seen_b - start_edge == 11)) begin
+      fail($sformatf("sums meeting on egress link 0 left %0d (link 0's) and %0d (link 1's) cycles after their flits, expected 7 and 8",
                      seen_a - start_edge - 3, seen_b - start_edge - 3));
     end
   endtask
@@ -1994,6 +2127,63 @@ module are_top_tb;
     end
     // both sums for egress link 0 in one cycle
     both_egress_one_link(22, 23);
+    // a next-sequence partial while the result waits in the egress queue is parked, then drained
+    seq_goal[30] = 2;
+    seq_goal[31] = 1;
+    send_load(30, 1);
+    wait_cycles_quarter(4);
+    send_load(31, 0);
+    wait_cycles_quarter(4);
+    for (int k = 0; k < 5; k++) begin
+      send_partial(30, k);
+      wait_cycles_quarter(4);
+      if (k < 2) begin
+        send_partial(31, k);
+        wait_cycles_quarter(4);
+      end
+    end
+    wait_cycles_quarter(8);
+    send_partial(31, 2);
+    send_partial(30, 5);
+    wait_cycles_quarter(3);
+    send_partial_tagged(30, 0, 12);
+    wait_cycles_quarter(16);
+    if (tag_holds[12] != 0 || tag_taken[12] != 1) begin
+      fail("next-sequence partial of an idle line was not parked at once");
+    end
+    if (done_cnt[30] != 1 || egress_round[31] != 4) begin
+      fail("result of line 30 or round 3 of line 31 did not leave");
+    end else if (!(egress_last[31] < egress_last[30] && tag_pres[12] + 2 < egress_last[30])) begin
+      fail($sformatf("line 30: result at %0d, line 31 round 3 at %0d, next-sequence partial at %0d",
+                     egress_last[30], egress_last[31], tag_pres[12]));
+    end
+    send_load(30, 0);
+    wait_cycles_quarter(24);
+    if (egress_round[30] != 2) begin
+      fail("parked next-sequence partial of line 30 did not drain after the load");
+    end
+    // round 5 completes a line while the other link parks its next-sequence round 0
+    seq_goal[40] = 2;
+    send_load(40, 0);
+    for (int k = 0; k < 5; k++) begin
+      wait_cycles_quarter(4);
+      send_partial(40, k);
+    end
+    wait_cycles_quarter(8);
+    send_partial_tagged(40, 5, 13);
+    send_partial_tagged(40, 0, 14);
+    wait_cycles_quarter(16);
+    if (tag_holds[13] != 0 || tag_holds[14] != 0 || tag_pres[13] != tag_pres[14]) begin
+      fail("line 40: round 5 and the next round 0 in one cycle were not both taken at once");
+    end
+    if (done_cnt[40] != 1) begin
+      fail("line 40 result did not leave");
+    end
+    send_load(40, 1);
+    wait_cycles_quarter(24);
+    if (egress_round[40] != 2) begin
+      fail("next-sequence round 0 of line 40, parked as its line completed, did not drain after the load");
+    end
     // finish every line with early flits on both links
     host_on = 1;
     partners_on = 1;
@@ -2008,6 +2198,8 @@ module are_top_tb;
   endtask
 
   task automatic run_barrier();
+    // the router's largest grant, which the engine's count must hold
+    grant = 31;
     configure(45, 3, 32);
     core_cycles(20);
     set_goal(0, 32, 2);
@@ -2036,7 +2228,8 @@ module are_top_tb;
         while (bar_egress_num == 1 && bar_egress_round < 2) begin
           at_next_edge();
         end
-        rd_check(A_STATUS, 32'h0000000e, "STATUS with a barrier in flight");
+        // quiet depends on the traffic still running
+        rd_check_mask(A_STATUS, 32'h0000000f, 32'h0000000e, "STATUS with a barrier in flight");
         at_next_edge();
         barrier_arrive <= 1;
         at_next_edge();
@@ -2053,20 +2246,26 @@ module are_top_tb;
   endtask
 
   // dropped flits
-  task automatic drop_flit(input int link, input flit_t f, input int bit_index, input bit owed);
+  function automatic flit_t as_drop(input flit_t f, input int bit_index, input bit owed);
+    // only a drop by the line check takes the credits field; the others are dropped whole
     f.cls = CL_DROP;
     f.drop_bit = bit_index;
     f.owed = owed;
-    f.take_credits = owed || bit_index >= 3;
+    f.take_credits = (bit_index == 3);
     if (!f.take_credits) begin
       f.credits_set = 0;
     end
-    push(link, f);
+    return f;
+  endfunction
+
+  task automatic drop_flit(input int link, input flit_t f, input int bit_index, input bit owed);
+    push(link, as_drop(f, bit_index, owed));
     wait_cycles_quarter(6);
   endtask
 
   task automatic run_drops();
     flit_t f;
+    grant = 16;
     configure(45, 1, 32);
     wr(A_IRQEN, 32'h0000007f);
     core_cycles(20);
@@ -2128,15 +2327,18 @@ module are_top_tb;
     f = load_flit_raw(4);
     drop_flit(1, f, 4, 0);
     // passed round: partner 1 sends its round-1 partial again
-    pcred[1]--;
     f = partial_flit(4, 1, 0);
-    drop_flit(0, f, 5, 1);
+    drop_flit(0, f, 5, 0);
+    // passed round: the other sequence on an idle line
+    f = partial_flit(6, 0, 1);
+    drop_flit(0, f, 5, 0);
+    f = partial_flit(7, 3, 1);
+    drop_flit(1, f, 5, 0);
     // duplicate: an early round-4 partial twice, while the line waits for round 3
     send_partial(4, 4);
     wait_cycles_quarter(6);
-    pcred[4]--;
     f = partial_flit(4, 4, 0);
-    drop_flit(1, f, 6, 1);
+    drop_flit(1, f, 6, 0);
     // duplicate and passed-round barrier flits
     barriers_on = 0;
     f = barrier_flit(2, 0);
@@ -2145,6 +2347,9 @@ module are_top_tb;
     wait_cycles_quarter(6);
     f = barrier_flit(2, 0);
     drop_flit(0, f, 6, 0);
+    // passed round: a barrier flit of the other sequence with no barrier in flight
+    f = barrier_flit(3, 1);
+    drop_flit(1, f, 5, 0);
     wait_cycles_quarter(10);
     if (irq !== 1'b1) begin
       fail("irq low with enabled drop flags set");
@@ -2172,6 +2377,95 @@ module are_top_tb;
     repeat (3) reg_edge();
     if (irq !== 1'b0) begin
       fail("irq high after ERR_STATUS was cleared");
+    end
+    // the clear acts on one core edge: sweep a drop across the write, a flag set later must stay
+    begin
+      int keys [$];
+      bit kept [$];
+      bit seen_kept;
+      bit seen_cleared;
+      logic [31:0] data;
+      for (int d = 0; d < 16; d++) begin
+        flit_t g;
+        g = partial_flit(4, 3, 0);
+        g.flit[26:21] = 6'(tile ^ 6'h11);
+        g = as_drop(g, 1, 0);
+        g.tag = 12;
+        at_next_edge();
+        fork
+          begin
+            wait_cycles_quarter(d);
+            wr(A_ERR, 32'h00000002);
+          end
+          begin
+            // odd and even trials land on either phase of reg_clk
+            wait_cycles_quarter(7 + d % 2);
+            push(1, g);
+          end
+        join
+        wait_cycles_quarter(8);
+        rd(A_ERR, data);
+        keys.push_back(tag_pres[12] - last_aw_core);
+        kept.push_back(data[1]);
+        $display("ERR_STATUS clear sweep: drop presented %0d cycles from the write, flag %0s", keys[$],
+                 data[1] ? "kept" : "cleared");
+        wr(A_ERR, 32'h00000002);
+      end
+      exp_err[1] = 1'b0;
+      seen_kept = 0;
+      seen_cleared = 0;
+      foreach (keys[i]) begin
+        seen_kept |= kept[i];
+        seen_cleared |= !kept[i];
+        foreach (keys[j]) begin
+          if (keys[i] <= keys[j] && kept[i] && !kept[j]) begin
+            fail($sformatf("ERR_STATUS: a drop %0d cycles from the clearing write kept its flag, one at %0d did not",
+                           keys[i], keys[j]));
+          end
+        end
+      end
+      if (!seen_kept || !seen_cleared) begin
+        fail("ERR_STATUS clear sweep did not reach both outcomes");
+      end
+    end
+    // a copy of an in-order partial that waits parked for an egress credit is a duplicate
+    begin
+      int count;
+      tx_stop[0] = 1;
+      core_cycles(4);
+      count = avail[0] + 2;
+      for (int i = 0; i < count; i++) begin
+        send_load(8 + i, 0);
+      end
+      for (int i = 0; i < 300 && avail[0] != 0; i++) begin
+        at_next_edge();
+      end
+      wait_cycles_quarter(12);
+      send_partial_tagged(8, 0, 13);
+      while (tag_taken[13] == 0 && tag_holds[13] < 40) begin
+        at_next_edge();
+      end
+      if (tag_holds[13] != 0) begin
+        fail("an in-order partial without an egress credit was held with the park port free");
+      end
+      $display("line 8: %0d loads sent with %0d link 0 egress credits, round-0 partial taken at %0d", count,
+               count - 2, tag_pres[13]);
+      f = partial_flit(8, 0, 0);
+      f.tag = 14;
+      f = as_drop(f, 6, 0);
+      push(0, f);
+      while (tag_taken[14] == 0 && tag_holds[14] == 0) begin
+        at_next_edge();
+      end
+      wait_cycles_quarter(4);
+      if (egress_round[8] != 1) begin
+        fail("line 8 went on without an egress credit");
+      end
+      tx_stop[0] = 0;
+      wait_cycles_quarter(40);
+      if (egress_round[8] != 2) begin
+        fail("parked in-order partial of line 8 did not drain once egress credits returned");
+      end
     end
     // finish line 4 and the barrier
     send_partial(4, 3);
@@ -2238,7 +2532,7 @@ module are_top_tb;
     rd_check(A_TILE, 32'd45, "TILE after a core reset");
     rd_check(A_LINES, 32'd48, "LINES after a core reset");
     rd_check(A_APPLIED, 32'h0, "APPLIED after a core reset");
-    rd_check(A_STATUS, 32'h1, "STATUS after a core reset");
+    rd_check(A_STATUS, 32'h11, "STATUS after a core reset");
     rd_check(A_DROPS, 32'h0, "DROP_COUNT after a core reset");
     rd_check(A_ACCEPT0, 32'h0, "ACCEPT_COUNT0 after a core reset");
     // APPLY without ENABLE keeps the links down
@@ -2250,6 +2544,7 @@ module are_top_tb;
     if (link0_ready || link1_ready) begin
       fail("ready high with ENABLE clear");
     end
+    rd_check(A_STATUS, 32'h11, "STATUS quiet before the new epoch is enabled");
     // new epoch; the router presents its unanswered flits in the first cycle
     for (int n = 0; n < 2; n++) begin
       if (rq[n].size() == 0) begin
@@ -2419,7 +2714,7 @@ module are_top_tb;
         end
       end
       // the pair's other tile, by a new epoch
-      rd_check(A_STATUS, 32'h0000000d, "STATUS before the epoch change");
+      rd_check(A_STATUS, 32'h0000001d, "STATUS before the epoch change");
       configure(45 ^ 1, 1, 16);
       regenerate_data();
       set_goal(0, 16, 1);
@@ -2438,6 +2733,7 @@ module are_top_tb;
   task automatic run_registers();
     logic [31:0] data;
     logic [1:0] resp;
+    grant = 16;
     // reset values
     rd_check(A_CTRL, 0, "CTRL reset");
     rd_check(A_TILE, 0, "TILE reset");
@@ -2445,7 +2741,7 @@ module are_top_tb;
     rd_check(A_LINES, 0, "LINES reset");
     rd_check(A_APPLY, 0, "APPLY reset");
     rd_check(A_APPLIED, 0, "APPLIED reset");
-    rd_check(A_STATUS, 1, "STATUS reset");
+    rd_check(A_STATUS, 32'h11, "STATUS reset");
     rd_check(A_ERR, 0, "ERR_STATUS reset");
     rd_check(A_IRQEN, 0, "IRQ_ENABLE reset");
     for (logic [11:0] a = A_DROPS; a <= A_RESULTS; a += 4) begin
@@ -2479,7 +2775,7 @@ module are_top_tb;
     wr(A_DROPS, 32'hffffffff);
     wr(A_RESULTS, 32'hffffffff);
     rd_check(A_APPLIED, 0, "APPLIED after a write");
-    rd_check(A_STATUS, 1, "STATUS after a write");
+    rd_check(A_STATUS, 32'h11, "STATUS after a write");
     rd_check(A_DROPS, 0, "DROP_COUNT after a write");
     rd_check(A_RESULTS, 0, "RESULT_COUNT after a write");
     // unmapped and unaligned
@@ -2588,7 +2884,7 @@ module are_top_tb;
     epoch = 2;
     lines_active = are_pkg::LINES;
     core_cycles(4);
-    rd_check(A_STATUS, 32'h0000000d, "STATUS when enabled and idle");
+    rd_check(A_STATUS, 32'h0000001d, "STATUS when enabled and idle");
     // some traffic, then the counters
     configure(45, 2, 24);
     set_goal(0, 24, 2);
@@ -2599,7 +2895,22 @@ module are_top_tb;
     load_pct = 20;
     wait_quiet();
     check_counters(1);
+    // ENABLE cleared and set again in mid-traffic, same epoch
+    set_goal(0, 24, 2);
+    core_cycles(150);
+    quiesce();
+    core_cycles(20);
+    configure(45, 2, 24);
+    wait_quiet();
+    // again while idle, with the whole grant of 16 held: a count that wrapped would stop the traffic
+    quiesce();
+    configure(45, 2, 24);
+    set_goal(0, 24, 1);
+    wait_quiet();
+    check_counters(1);
     // epoch change by the two-step procedure; old-epoch flits are dropped
+    host_on = 0;
+    partners_on = 0;
     configure(45, 3, 24);
     begin
       flit_t f;
@@ -2608,9 +2919,11 @@ module are_top_tb;
       drop_flit(0, f, 0, 0);
     end
     if (!(link0_ready && link1_ready)) begin
-      fail("ready fell at an epoch change");
+      fail("ready low after an epoch change");
     end
     set_goal(0, 24, 1);
+    host_on = 1;
+    partners_on = 1;
     wait_quiet();
   endtask
 
@@ -2634,9 +2947,15 @@ module are_top_tb;
     reg_cyc = 0;
     last_aw_edge = 0;
     last_ar_edge = 0;
+    enable_clearing = 0;
+    quiet_cyc = 0;
+    empty_credit_flits = 0;
+    last_aw_core = 0;
     for (int n = 0; n < 2; n++) begin
       window_demand[n] = 0;
       ready_seen[n] = 0;
+      fall_cyc[n] = 0;
+      tx_stop[n] = 0;
     end
     for (int k = 0; k < 6; k++) begin
       partner_ptr[k] = 0;
@@ -2655,6 +2974,7 @@ module are_top_tb;
     for (int t = 0; t < 16; t++) begin
       tag_holds[t] = 0;
       tag_taken[t] = 0;
+      tag_pres[t] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2697,6 +3017,9 @@ module are_top_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_counters(1);
+    if (empty_credit_flits > 1) begin
+      fail($sformatf("%0d credit flits in all carried no credit", empty_credit_flits));
+    end
     $display("egress latency histogram:");
     for (int i = 0; i < 32; i++) begin
       if (lat_hist[i] != 0) begin

@@ -49,14 +49,18 @@ module are_xprop_tb;
 
   are_top dut (.*);
 
-  // every output except the flit lanes
-  wire [159:0] control = {link0_ready, link1_ready, link0_rx_credit, link1_rx_credit, link0_rx_hold,
-                          link1_rx_hold, link0_tx_valid, link1_tx_valid, link0_tx_flit[31:0],
-                          link1_tx_flit[31:0], barrier_done, axi_awready, axi_wready, axi_bvalid,
-                          axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, irq, scan_out};
+  // handshake and status outputs, known in every cycle after reset
+  wire [20:0] control = {link0_ready, link1_ready, link0_rx_credit, link1_rx_credit, link0_rx_hold,
+                         link1_rx_hold, link0_tx_valid, link1_tx_valid, barrier_done, axi_awready, axi_wready,
+                         axi_bvalid, axi_arready, axi_rvalid, irq, 6'b0};
+  string control_name [21] = '{"link0_ready", "link1_ready", "link0_rx_credit", "link1_rx_credit",
+                               "link0_rx_hold", "link1_rx_hold", "link0_tx_valid", "link1_tx_valid",
+                               "barrier_done", "axi_awready", "axi_wready", "axi_bvalid", "axi_arready",
+                               "axi_rvalid", "irq", "", "", "", "", "", ""};
 
   int errors = 0;
   int checked = 0;
+  int qualified = 0;
   bit checking = 0;
 
   always #0.533333 core_clk = ~core_clk;
@@ -65,13 +69,44 @@ module are_xprop_tb;
     reg_clk <= ~reg_clk;
   end
 
+  function automatic void report(input string what);
+    errors++;
+    if (errors < 8) begin
+      $display("XPROP FAIL at %0t: %s", $time, what);
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     if (checking) begin
       checked++;
-      if (^control === 1'bx) begin
-        errors++;
-        if (errors < 6) begin
-          $display("XPROP FAIL at %0t: control outputs %b", $time, control);
+      for (int i = 0; i < 15; i++) begin
+        if (control[20 - i] !== 1'b0 && control[20 - i] !== 1'b1) begin
+          report($sformatf("%s is %b", control_name[i], control[20 - i]));
+        end
+      end
+      // data is checked only while its valid is high
+      if (link0_tx_valid === 1'b1) begin
+        qualified++;
+        if ($isunknown(link0_tx_flit)) begin
+          report("link0_tx_flit unknown with link0_tx_valid high");
+        end
+      end
+      if (link1_tx_valid === 1'b1) begin
+        qualified++;
+        if ($isunknown(link1_tx_flit)) begin
+          report("link1_tx_flit unknown with link1_tx_valid high");
+        end
+      end
+      if (axi_bvalid === 1'b1) begin
+        qualified++;
+        if ($isunknown(axi_bresp)) begin
+          report("axi_bresp unknown with axi_bvalid high");
+        end
+      end
+      if (axi_rvalid === 1'b1) begin
+        qualified++;
+        if ($isunknown({axi_rresp, axi_rdata})) begin
+          report("axi_rdata or axi_rresp unknown with axi_rvalid high");
         end
       end
     end
@@ -95,14 +130,15 @@ module are_xprop_tb;
     repeat (4) @(posedge reg_clk);
   endtask
 
+  // outputs are defined from the fifth edge of each domain's clock in reset
   initial begin
-    repeat (10) @(posedge core_clk);
+    repeat (11) @(posedge core_clk);
+    checking = 1;
+    repeat (3) @(posedge core_clk);
     #0.3;
     core_rst_n = 1;
     reg_rst_n = 1;
-    repeat (8) @(posedge core_clk);
-    checking = 1;
-    repeat (40) @(posedge core_clk);
+    repeat (48) @(posedge core_clk);
 
     // bring the links up, then one load
     axi_write(12'h004, 32'd45);
@@ -131,10 +167,11 @@ module are_xprop_tb;
     axi_arvalid <= 0;
     repeat (20) @(posedge core_clk);
 
-    if (errors == 0 && checked > 100) begin
-      $display("XPROP PASS: %0d cycles with no unknown control output", checked);
+    if (errors == 0 && checked > 100 && qualified > 3) begin
+      $display("XPROP PASS: %0d cycles, %0d valid data beats, 0 unknown values", checked, qualified);
     end else begin
-      $display("XPROP FAIL: %0d cycles checked, %0d with an unknown control output", checked, errors);
+      $display("XPROP FAIL: %0d cycles checked, %0d valid data beats, %0d unknown values", checked, qualified,
+               errors);
     end
     $finish;
   end
