@@ -5,6 +5,7 @@ module are_seq_credits (
   input  logic            enable,
   input  logic [1:0]      tx_credit,
   input  logic [1:0][1:0] egress_use,
+  input  logic [1:0]      egress_refund,
   output logic [1:0]      egress_have1,
   output logic [1:0]      egress_have2,
   output logic [1:0]      egress_have3,
@@ -34,7 +35,7 @@ module are_seq_credits (
     logic [5:0] sum;
     logic [4:0] count_d;
 
-    assign sum = 6'(count_q) + 6'(tx_credit[l]) - 6'(egress_use[l]);
+    assign sum = 6'(count_q) + 6'(tx_credit[l]) + 6'(egress_refund[l]) - 6'(egress_use[l]);
     assign count_d = (sum > 6'(EGRESS_MAX)) ? 5'(EGRESS_MAX) : sum[4:0];
 
     always_ff @(posedge clk) begin

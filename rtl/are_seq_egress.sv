@@ -18,6 +18,7 @@ module are_seq_egress
   output logic [2:0]       depart_partner,
   output logic [2:0]       depart_count,
   output logic             depart_credit_flit,
+  output logic             refund,
   output logic             tx_valid,
   output logic [31:0]      tx_hdr,
   output logic             busy
@@ -108,6 +109,8 @@ module are_seq_egress
   logic [5:0] next_dst;
   logic [1:0] next_epoch;
   logic fresh;
+  logic empty_credit;
+  logic send;
 
   assign next_kind = slot_header_q[1][2:0];
   assign next_round = slot_header_q[1][5:3];
@@ -125,13 +128,20 @@ module are_seq_egress
   assign depart_count = (next_owed > 4'd7) ? 3'd7 : next_owed[2:0];
   assign depart_credit_flit = next_kind == KIND_CREDIT;
 
+  // A partial to the same partner can leave between the request of a credit
+  // flit and its slot and take every owed credit, and an epoch change clears
+  // them. The credit flit is then not sent and its egress credit is returned.
+  assign empty_credit = depart_credit_flit && !(depart_valid && next_owed != 4'd0);
+  assign send = slot_valid_q[1] && !empty_credit;
+  assign refund = slot_valid_q[1] && empty_credit;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_valid <= 1'b0;
       tx_hdr <= '0;
     end else begin
-      tx_valid <= slot_valid_q[1];
-      if (slot_valid_q[1]) begin
+      tx_valid <= send;
+      if (send) begin
         tx_hdr <= {depart_valid ? depart_count : 3'd0, next_epoch, next_dst, tile, next_line, next_seq, next_round, next_kind};
       end else begin
         tx_hdr <= '0;

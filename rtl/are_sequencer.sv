@@ -110,6 +110,9 @@ module are_sequencer
     logic conflict_ii;
     logic [1:0] want_park;
     logic [1:0] room_for_two;
+    logic [1:0] flit;
+    logic [1:0] load;
+    logic [1:0] have1;
     outcome_t o;
 
     in_order[0] = class0 == CLASS_IN_ORDER;
@@ -119,9 +122,11 @@ module are_sequencer
     egress[0] = e.egress[0];
     egress[1] = e.round5 ? result_link1 : e.egress[1];
 
-    for (int n = 0; n < 2; n++) begin
-      incoming_ok[n] = e.flit[n] && in_order[n] && e.gap_ok[n] && e.egress_have1[egress[n]] && e.partner_ok[n];
-    end
+    flit = e.flit;
+    load = e.load;
+    have1 = e.egress_have1;
+    incoming_ok[0] = flit[0] && in_order[0] && e.gap_ok[0] && have1[egress[0]] && e.partner_ok[0];
+    incoming_ok[1] = flit[1] && in_order[1] && e.gap_ok[1] && have1[egress[1]] && e.partner_ok[1];
 
     // two drains always meet on the single read port
     room_for_two = e.free_two & e.egress_have2;
@@ -149,12 +154,10 @@ module are_sequencer
     end
 
     // one park port
-    for (int n = 0; n < 2; n++) begin
-      want_park[n] = e.flit[n] && !e.load[n] && (in_order[n] || early[n]) && !incoming_op[n];
-    end
-    o.park = '0;
+    want_park = flit & ~load & (in_order | early) & ~incoming_op;
     if (want_park[0] && want_park[1]) begin
-      o.park[e.priority_link] = e.pool;
+      o.park[0] = !e.priority_link && e.pool;
+      o.park[1] = e.priority_link && e.pool;
       o.lost = o.lost || e.pool;
     end else begin
       o.park = want_park & {2{e.pool}};
@@ -188,10 +191,7 @@ module are_sequencer
     out_round = (load || f.result) ? 3'd0 : round_in + 3'd1;
     f.flags = f.result ? {link, !seq_in, 3'd0, 1'b0} : {link, seq_in, out_round, 1'b1};
     f.header = {epoch_in, line_in, seq_in, out_round, f.result ? KIND_RESULT : KIND_PARTIAL};
-    f.partner = '0;
-    if (!f.result) begin
-      f.partner[load ? 3'd0 : round_in + 3'd1] = 1'b1;
-    end
+    f.partner = f.result ? 6'd0 : 6'd1 << out_round;
     return f;
   endfunction
 
@@ -453,6 +453,7 @@ module are_sequencer
   logic [1:0][2:0] depart_partner;
   logic [1:0][2:0] depart_count;
   logic [1:0] depart_credit_flit;
+  logic [1:0] egress_refund;
 
   are_seq_credits u_credits (
     .clk(core_clk),
@@ -461,6 +462,7 @@ module are_sequencer
     .enable(enable_q),
     .tx_credit(tx_credit_q),
     .egress_use(egress_use_q),
+    .egress_refund(egress_refund),
     .egress_have1(egress_have1),
     .egress_have2(egress_have2),
     .egress_have3(egress_have3),
@@ -549,6 +551,7 @@ module are_sequencer
       .depart_partner(depart_partner[l]),
       .depart_count(depart_count[l]),
       .depart_credit_flit(depart_credit_flit[l]),
+      .refund(egress_refund[l]),
       .tx_valid(tx_valid[l]),
       .tx_hdr(tx_hdr[l]),
       .busy(egress_busy[l])
@@ -617,17 +620,12 @@ module are_sequencer
     assign left_over = !flag_active[n] && seq[n] != flag_seq[n];
     assign passed[n] = is_partial[n] && ((current && round[n] < flag_round[n]) || left_over);
 
-    always_comb begin
-      if (is_load[n]) begin
-        line_class[n] = flag_active[n] ? CLASS_DROP : CLASS_IN_ORDER;
-      end else if ((round[n] < flag_round[n] && current) || left_over) begin
-        line_class[n] = CLASS_DROP;
-      end else if (round[n] == flag_round[n] && current) begin
-        line_class[n] = CLASS_IN_ORDER;
-      end else begin
-        line_class[n] = CLASS_EARLY;
-      end
-    end
+    logic behind;
+    logic due;
+
+    assign behind = (round[n] < flag_round[n] && current) || left_over;
+    assign due = round[n] == flag_round[n] && current;
+    assign line_class[n] = is_load[n] ? (flag_active[n] ? CLASS_DROP : CLASS_IN_ORDER) : behind ? CLASS_DROP : due ? CLASS_IN_ORDER : CLASS_EARLY;
   end
 
   // drain candidates
@@ -694,7 +692,21 @@ module are_sequencer
     end
   end
 
-  assign outcome = outcome_by_class[line_class[0]][line_class[1]][flag_link[1]];
+  // The select is a tree of two-way muxes rather than an array index, so that
+  // four-state simulation keeps the bits that agree in every outcome (no
+  // response while rx_valid is low) when the ungated header register holds X.
+  outcome_t outcome_by_class1 [4][4];
+  outcome_t outcome_by_class0 [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_select
+    for (genvar b = 0; b < 4; b++) begin : g_link1
+      assign outcome_by_class1[a][b] = flag_link[1] ? outcome_by_class[a][b][1] : outcome_by_class[a][b][0];
+    end
+
+    assign outcome_by_class0[a] = line_class[1][1] ? (line_class[1][0] ? outcome_by_class1[a][3] : outcome_by_class1[a][2]) : (line_class[1][0] ? outcome_by_class1[a][1] : outcome_by_class1[a][0]);
+  end
+
+  assign outcome = line_class[0][1] ? (line_class[0][0] ? outcome_by_class0[3] : outcome_by_class0[2]) : (line_class[0][0] ? outcome_by_class0[1] : outcome_by_class0[0]);
 
   // link responses
   assign rx0_hold = outcome.hold[0] || (rx_valid[0] && epoch_clear);
@@ -807,6 +819,8 @@ module are_sequencer
   logic [1:0] barrier_taken;
   logic [1:0] accepted;
   logic [1:0] owe_incoming;
+  logic [1:0][5:0] partner_take;
+  logic [1:0] drain_taken;
 
   for (genvar n = 0; n < 2; n++) begin : g_outcome
     logic [6:0] fail;
@@ -835,18 +849,20 @@ module are_sequencer
     // only a drop by the line check takes the credits field
     assign gain_valid[n] = rx_live[n] && (is_partial[n] || is_barrier[n] || is_credit[n]) && !outcome.hold[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
     assign owe_incoming[n] = rx_live[n] && is_partial[n] && (outcome.accept[n] || drop_code[n][ERR_LINE]);
+    assign partner_take[n] = outcome.drain[n] ? drain_fields[n].partner : incoming_fields[n].partner & {6{outcome.accept[n]}};
   end
+
+  assign drain_taken = outcome.drain;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       egress_use[l] = 2'(on_link[0][l]) + 2'(on_link[1][l]) + 2'(side_valid[l]);
     end
     for (int p = 0; p < 6; p++) begin
-      partner_use[p] = '0;
+      partner_use[p] = 2'(partner_take[0][p]) + 2'(partner_take[1][p]);
       owe_add[p] = '0;
       for (int n = 0; n < 2; n++) begin
-        partner_use[p] = partner_use[p] + 2'(outcome.drain[n] ? drain_fields[n].partner[p] : outcome.accept[n] && incoming_fields[n].partner[p]);
-        owe_add[p] = owe_add[p] + 2'(outcome.drain[n] && candidate_round[n] == 3'(p)) + 2'(owe_incoming[n] && round[n] == 3'(p));
+        owe_add[p] = owe_add[p] + 2'(drain_taken[n] && candidate_round[n] == 3'(p)) + 2'(owe_incoming[n] && round[n] == 3'(p));
       end
     end
   end
