@@ -2,7 +2,7 @@
 REVISION ?= a0
 THREADS ?= 8
 
-.PHONY: all clean
+.PHONY: all clean xprop model-check
 
 all: place
 
@@ -11,3 +11,13 @@ include model/murphi/model.mk
 
 clean:
 	rm -rf build/*
+
+# four-state check of the control outputs after reset (Icarus)
+xprop:
+	sh tests/xprop/run.sh
+
+# the reference model against numpy, and its vectors against the committed ones
+model-check:
+	python3 model/test_are_model.py
+
+ci: xprop model-check

@@ -105,7 +105,9 @@ module are_xprop_tb;
       end
       if (axi_rvalid === 1'b1) begin
         qualified++;
-        if ($isunknown({axi_rresp, axi_rdata})) begin
+        // Icarus 13 reports a concatenation of known values as unknown, so each
+        // part is tested alone
+        if ($isunknown(axi_rresp) || $isunknown(axi_rdata)) begin
           report("axi_rdata or axi_rresp unknown with axi_rvalid high");
         end
       end
