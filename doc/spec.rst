@@ -195,7 +195,11 @@ has finished with: accepted, dropped by check 4, or drained from the
 early-arrival buffer. It returns owed credits, at most 7 per flit, in the credits field of
 the next partial or barrier flit that it sends to partner k. When a credit
 has been owed to a partner for 16 cycles without such a flit, the engine
-sends a credit flit (kind 5, round = k) that carries up to 7.
+reserves an egress slot for a credit flit (kind 5, round = k) that carries up
+to 7. Credits leave at departure, so a partial to the same partner that leaves
+first may take them all; the credit flit is then not sent, its slot stays
+empty and its egress credit returns to the count. A credit flit therefore
+always carries 1 to 7 credits.
 
 Load, barrier and credit flits need no entry and spend no end-to-end credit.
 Results need no credit: they go to the host. The credits field of a held flit
@@ -391,6 +395,13 @@ flit takes a slot left free by the flits decided in that cycle. In a slot that
 no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero. In the
 cycle in which the core enters reset the flit bits are not defined; only
 ``linkN_tx_valid`` is.
+
+After reset the handshake and status outputs (``linkN_ready``,
+``linkN_rx_credit``, ``linkN_rx_hold``, ``linkN_tx_valid``, ``barrier_done``,
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
+``axi_rvalid`` and ``irq``) are never unknown. The flit bits, ``axi_bresp``,
+``axi_rresp`` and ``axi_rdata`` are data qualified by their valid and are
+defined only while it is high.
 
 Egress of each kind of accepted flit:
 
