@@ -118,13 +118,23 @@ cycle, set as the maximum input or output delay.
      - 3000 ps
    * - resets
      - ``core_rst_n``, ``reg_rst_n``
-     - none in ``func``
-     - bounded delay, see Exceptions
+     - ``core_clk``, ``reg_clk``
+     - 534 ps and 1067 ps, bounded, see Exceptions
      - 3000 ps
 
 The scan ports are constrained against ``core_clk`` in ``func`` because the
 chain that a scan pin reaches is known only after stitching, and
-``core_clk`` is the faster of the two clocks.
+``core_clk`` is the faster of the two clocks. Chains 0 to 10 end in the
+partitions, so the top's ``scan_out[0]`` to ``scan_out[10]`` are timed
+through the partitions' views, which carry a clock-to-output arc on each
+``scan_out`` once the partition's chains are stitched at placement. Before
+that the partitions tie ``scan_out`` low and the top sees 11 unconstrained
+endpoints.
+
+Each raw reset has the port budget of the other control pins, half the cycle
+of the clock that its synchronizer runs on, and a bound of one such cycle
+from the pin. Without an input delay the reset pins and the first stage of
+both synchronizers are reported as unconstrained.
 
 Partition budgets
 =================
@@ -276,8 +286,9 @@ in any mode.
      - ``set_max_delay 1066 -ignore_clock_latency -from core_rst_n`` and
        ``set_false_path -hold -from core_rst_n``
      - the raw core reset is asynchronous and reaches only the first stage of
-       its two-stage synchronizer; its delay is bounded to one core cycle,
-       and a hold check has no meaning for it
+       its two-stage synchronizer. Its delay is bounded to one core cycle
+       from the pin, 534 ps of which lie outside, and a hold check has no
+       meaning for it
    * - top, ``func``
      - ``set_max_delay 2133 -ignore_clock_latency -from reg_rst_n`` and
        ``set_false_path -hold -from reg_rst_n``

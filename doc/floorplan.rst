@@ -19,11 +19,22 @@ this plan.
 Outline
 =======
 
-The outline follows from synthesis. Every flop is counted at the
-size of its scan twin (SDFHx1 is 0.0729 um2 larger than DFFHQNx1), because
-the placed design is full scan.
+The outline follows from synthesis, and the plan reads it at run time.
+``flow/lib/plan.tcl`` takes the cell counts of each partition from its
+``build/<level>/synth_stat.json`` and the outline of every cell and register
+file from the kit's LEFs, and sums their areas. Every flop counts at the size
+of its scan twin (``DFFHQNx1`` becomes ``SDFHx1``, 0.0729 um2 larger),
+because the floorplan stage replaces each flop by its twin. A cell type that
+has no LEF outline, or a missing statistics file, stops the plan. Each stage
+prints the figures it used (``plan: are_slice ...``), so an outline always
+follows the netlist it was built from, and ``make place`` rebuilds every
+figure below from the committed files.
 
-.. list-table:: Synthesis
+The figures in this document are those of the second placement run of A0
+and B0 (run record *Second placement of A0 and B0*), with the netlists of
+that run.
+
+.. list-table:: Synthesis, second placement run
    :header-rows: 1
 
    * - level
@@ -33,21 +44,21 @@ the placed design is full scan.
      - with scan flops (um2)
      - macros (um2)
    * - ``are_slice``
-     - 27,170
+     - 27,164
      - 3,193
-     - 3,106.1
-     - 3,338.9
-     - 1,591.8
+     - 3,091.0
+     - 3,323.7
+     - 1,591.7
    * - ``are_sequencer``
-     - 35,914
-     - 3,296
-     - 4,124.9
-     - 4,365.2
+     - 30,864
+     - 2,661
+     - 3,441.1
+     - 3,635.1
      - 0
    * - ``are_top`` (own cells)
-     - 6,304
-     -
-     - 985.6
+     - 6,248
+     - 2,544
+     - 966.4
      -
      - 0
 
@@ -64,10 +75,10 @@ narrower row would push B0 past what global routing can carry next to the
 top's own M7 wiring. A wider row lengthens the sequencer row, whose flag
 table and decision logic must stay within about 70 um of its header pins, and
 widens the tile beyond its plan of about 205 um. The utilizations then set
-the row heights. The
-result is a die of 205.2 um by 313.2 um in A0. It is taller than the estimate
-of 240 um because synthesis gave more cells than the estimates (27,170
-against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
+the row heights. The result is a die of 205.2 um by 305.1 um in A0. It is
+taller than the estimate of 240 um because synthesis gave more cells than the
+estimates (27,170 against 23,000 in the slice, 30,864 against 19,000 in the
+sequencer).
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -76,8 +87,8 @@ against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
      - A0
      - B0
    * - die (um)
-     - 205.20 x 313.20
-     - 184.68 x 313.20
+     - 205.20 x 305.10
+     - 184.68 x 305.10
    * - top core margin (um)
      - 1.08
      - 1.08
@@ -91,24 +102,25 @@ against 23,000 in the slice, 35,914 against 19,000 in the sequencer).
      - 53.19 (193)
      - 55.35 (201)
    * - sequencer height (um, rows)
-     - 42.39 (153)
-     - 45.09 (163)
+     - 35.64 (128)
+     - 37.80 (136)
    * - slice utilization, with scan flops
      - 49.9%
      - 53.8%
    * - sequencer utilization, with scan flops
      - 55.8%
-     - 58.7%
+     - 58.9%
 
 B0 keeps the die height, so the west pins keep their places, and its north
 pins stand between 13.5 um and 92.34 um (half of B0's width) in both
-revisions. Narrowing the rows by 20.5 um alone would leave the slice at 56.0%
-and the sequencer at 62.5%, over its ceiling of 62%. B0's partitions
-therefore grow by eight and ten rows, and the height comes from the channels,
+revisions. Narrowing the rows by 20.5 um alone would leave the slice at 55.9%
+and the sequencer at 62.6%, over its ceiling of 62%. B0's partitions
+therefore grow by eight rows each, and the height comes from the channels,
 which A0 plans wider than B0 needs. B0 is planned at 54% and 59%, two and
 three points below the ceilings, to leave room for placement repair, which
-added 1.0 point in the slice and 4.6 in the sequencer while its paths still
-miss by about 0.5 ns.
+added 0.8 to 0.9 points in the slice and 1.5 to 1.6 in the sequencer in the
+second placement
+run (see `Placement`_).
 
 Row stack
 =========
@@ -127,13 +139,13 @@ wider channels.
      - A0 space above
      - B0 space above
    * - ``u_slice0``
-     - 252.18
+     - 244.08
      - 6.75 (north band)
      - 4.59 (north band)
    * - ``u_sequencer``
      - 198.18
-     - 11.61
-     - 8.91
+     - 10.26
+     - 8.10
    * - ``u_slice1``
      - 133.38
      - 11.61
@@ -151,13 +163,13 @@ The south band below slice 3 is 2.7 um to the core edge. Every partition is
 placed R0 at x = 13.5 um. A channel carries at most about 256 east-west wires
 of the lane buses on M4 and M6. A channel of 10 um holds 208 M4 and 156 M6
 tracks, so the buses take about 70% of its signal tracks before the top's M6
-straps, and about 80% in B0's channels of 9 um. The channels are kept near
+straps, and about 80% in B0's channels of 8 to 9.5 um. The channels are kept near
 the 12 um ceiling for that reason.
 
 The sequencer row lies between the two link headers. Link 0's header is at
-the north-west corner (y = 312.1 um) and link 1's at the middle of the west
-edge (y = 156.6 um). The sequencer's header pins are centred at y = 234.4 um,
-78 um from each header, where the plan assumed 60 um: the die is taller than
+the north-west corner (y = 304.0 um) and link 1's at the middle of the west
+edge (y = 152.6 um). The sequencer's header pins are centred at y = 228.3 um,
+76 um from each header, where the plan assumed 60 um: the die is taller than
 estimated, and slice 0 must stay above the sequencer.
 
 Pins
@@ -179,7 +191,7 @@ alternating between two layers so that two neighbours never share a track.
        then ``rx_flit[i]`` beside ``tx_flit[i]`` for i = 0 to 543
        (2,188 pins)
      - M4, M6
-     - 312.12 down to 1.08
+     - 304.02 down to 1.08
    * - north
      - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, barrier,
@@ -223,16 +235,18 @@ Sequencer fence
 The accept-or-hold path runs from the header pins through a lookup of the
 flag table and the decision back to the response pins in one cycle, so the
 flag table and the decision logic sit at the sequencer's west end. The fence
-holds the flag flops and clock gates (``u_flags``) and every cell that they
-drive up to the next registers, 8,086 cells and 1,124 um2 at the current
-synthesis. Its width is that area at 65% density over the core height
-(41.9 um in A0, 39.3 um in B0), and it is exclusive, so the rest of the
-sequencer is placed east of it. Repair buffers that land inside it join it
-before legalization.
+holds the flag table (``u_flags``) and the whole fan-in cone of the
+response outputs (``rxN_credit``, ``rxN_hold``), traced back to registers and
+ports: 10,525 cells and 1,555 um2 in the second placement run. Its width is
+that area at 65% density over the core height (69.3 um in A0, 65.2 um
+in B0), and it is
+exclusive, so the rest of the sequencer is placed east of it. Repair buffers
+that land inside it join it before legalization.
 
-Without the fence the placer spread the flag table over the whole row, and
-95% of its cells lay within 210 um of the header pins. With it they lie
-within 65 um in A0 and 63 um in B0.
+The first fence took the flag table and every cell that it drives up to the
+next registers. After the sequencer was restructured that cone grew to
+16,499 cells and 81.3 um, and it held the drain candidate logic, which is not
+on the accept-or-hold path, apart from the registers that it feeds.
 
 Taps
 ====
@@ -307,7 +321,43 @@ Placement
 
 Each level is placed by timing-driven global placement at the slow corner,
 with the level's functional constraints (5% derates, 32 ps of setup
-uncertainty), then repaired for slew and load, legalized and checked. A
-partition writes its LEF abstract (``build/<level>/<revision>/<level>.lef``)
-and a timing view (``<level>.lib``) from its placed database, and the top
-places the partitions by those views.
+uncertainty). The placer's own buffering is not kept
+(``-keep_resize_below_overflow 0``), because it rebuffered the whole
+sequencer and raised its density towards 0.99. The scan chains are then
+stitched, the design is repaired for slew, load and fanout, legalized and
+checked, and the constraint gate runs. Setup timing is repaired only after the
+clock tree is built.
+
+.. list-table:: Utilization with scan flops, second placement run
+   :header-rows: 1
+
+   * - level
+     - A0 floorplan
+     - A0 placed
+     - B0 floorplan
+     - B0 placed
+     - ceiling (B0)
+   * - ``are_slice``
+     - 49.9%
+     - 50.7%
+     - 53.8%
+     - 54.7%
+     - 56%
+   * - ``are_sequencer``
+     - 55.8%
+     - 57.4%
+     - 58.9%
+     - 60.4%
+     - 62%
+
+A partition writes its placed netlist and the placement estimate of its
+wires (``place.v``, ``place.spef``), then ``flow/lib/view.tcl`` writes its LEF
+abstract (``build/<level>/<revision>/<level>.lef``) and timing view
+(``<level>.lib``) from the placed database. The view is written from a copy of
+the functional SDC without ``set_driving_cell``, and its clock tree paths are
+taken out. With a driver on ``core_clk`` the first views carried the delay of
+the unbuffered clock net, 1.1 to 2.4 ns, into the top, and even without one
+the nets behind the slice's clock gates gave 777 ps. The views therefore
+count every arc from an ideal clock, as the top is placed, and the top's
+placed timing assumes that each partition's tree will be balanced to the
+top's own. The top places the partitions by those views.

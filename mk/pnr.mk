@@ -2,8 +2,8 @@
 # the stages floorplan, pdn and place; each stage starts from the one before
 
 PNR_LEVELS := are_slice are_sequencer are_top
-PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl
-PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit flow/$(1)/$(2).tcl \
+PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/scan.tcl
+PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit $(or $(3),flow/$(1)/$(2).tcl) \
 	> build/$(1)/$(REVISION)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(REVISION)/$(2).log; exit 1; }
 
 # the slice is placed by CI, as the synthesis flow expects
@@ -12,7 +12,7 @@ SLICE_PLACED := build/are_slice/$(REVISION)/place.odb
 .PHONY: floorplan pdn place place-slice place-sequencer place-top \
 	floorplan-slice floorplan-sequencer floorplan-top pdn-slice pdn-sequencer pdn-top \
 	clock-slice clock-sequencer clock-top \
-	check-floorplan check-floorplan-all bumps layout-pictures
+	check-floorplan check-floorplan-all bumps layout-pictures flat-timing
 
 floorplan: floorplan-slice floorplan-sequencer floorplan-top
 pdn: pdn-slice pdn-sequencer pdn-top
@@ -38,6 +38,14 @@ build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb flow/%/pdn.tcl
 build/%/$(REVISION)/place.odb: build/%/$(REVISION)/pdn.odb flow/%/place.tcl constraints/%.func.sdc
 	$(call PNR_RUN,$*,place)
 
+# the plan sizes every level from both partitions' synthesis
+$(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/floorplan.odb): build/are_slice/synth.v build/are_sequencer/synth.v
+
+# a partition's abstract and timing view for the top
+build/%/$(REVISION)/view.done: build/%/$(REVISION)/place.odb flow/lib/view.tcl constraints/%.func.sdc
+	$(call PNR_RUN,$*,view,flow/lib/view.tcl)
+	touch $@
+
 # first clock tree, outside CI
 clock-slice: build/are_slice/$(REVISION)/clock.odb
 clock-sequencer: build/are_sequencer/$(REVISION)/clock.odb
@@ -46,8 +54,8 @@ clock-top: build/are_top/$(REVISION)/clock.odb
 build/%/$(REVISION)/clock.odb: build/%/$(REVISION)/place.odb flow/%/clock.tcl
 	$(call PNR_RUN,$*,clock)
 
-# the top places the partitions by their abstracts, written at their placement
-build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/place.odb build/are_sequencer/$(REVISION)/place.odb
+# the top places the partitions by their abstracts
+build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/view.done build/are_sequencer/$(REVISION)/view.done
 
 # bump feed points for the top's drop analysis
 bumps: build/are_top/$(REVISION)/power_sources.toml
@@ -69,3 +77,13 @@ layout-pictures: place
 	for level in $(PNR_LEVELS); do \
 	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
 	done
+
+# flat timing of the accept-or-hold path and the sequencer's boundary, top
+# and sequencer placed
+flat-timing: build/are_top/$(REVISION)/flat.timing.rpt
+
+build/are_top/$(REVISION)/flat.timing.rpt: build/are_top/$(REVISION)/place.odb build/are_sequencer/$(REVISION)/place.odb \
+		scripts/flat_timing.tcl constraints/are_top.func.sdc
+	REVISION=$(REVISION) FLAT_OUT=$@ sta -no_init -exit scripts/flat_timing.tcl > build/are_top/$(REVISION)/flat.log 2>&1 \
+	  || { tail -n 30 build/are_top/$(REVISION)/flat.log; exit 1; }
+	tail -n 12 build/are_top/$(REVISION)/flat.log

@@ -45,5 +45,10 @@ early-slice: build/are_slice/synth.v
 ci-bench:
 	signoff run signoff/are_top.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/ci/bench --only lock,design,bench
 
-ci: ci-bench synth early
+# the bench runs last, so that a bench still being written leaves the
+# physical part judged
+ci:
+	$(MAKE) synth
+	$(MAKE) early
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET)
+	$(MAKE) ci-bench

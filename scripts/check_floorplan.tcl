@@ -84,12 +84,24 @@ proc utilization_of {target_block} {
   set core_area [expr {[$core dx] * double([$core dy])}]
   return [list [expr {100 * $area / $core_area}] [expr {100 * $scan_area / $core_area}]]
 }
+# plain flops: only those that the level's setup keeps out of the chains
 set flops 0
+set plain_kept 0
 set scan_flops {}
 foreach inst $insts {
   set name [[$inst getMaster] getName]
   if {[string match DFFHQN* $name]} {
-    incr flops
+    set kept 0
+    foreach pattern $plain_flops {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      incr plain_kept
+    } else {
+      incr flops
+    }
   } elseif {[string match SDF* $name]} {
     lappend scan_flops $inst
   }
@@ -520,8 +532,55 @@ if {[llength $scan_flops] == 0} {
       }
     }
   }
+
+  # each chain from its scan_out port back over QN to SI to its scan_in port
+  set lengths {}
+  dict for {root numbers} $scan_chains {
+    foreach number $numbers {
+      set bterm [$block findBTerm "scan_out\[$number\]"]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      set length 0
+      set reached 0
+      while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+        if {[$block findBTerm "scan_in\[$number\]"] ne "NULL" && [[$block findBTerm "scan_in\[$number\]"] getNet] eq $net} {
+          set reached 1
+          break
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        # repair buffers may stand between two flops
+        while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+          set net [[$driver findITerm A] getNet]
+          set driver NULL
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+        }
+        if {$driver eq "NULL"} {
+          set input [$block findBTerm "scan_in\[$number\]"]
+          set reached [expr {$input ne "NULL" && [$input getNet] eq $net}]
+          break
+        }
+        if {![string match SDF* [[$driver getMaster] getName]]} {
+          break
+        }
+        incr length
+        set net [[$driver findITerm SI] getNet]
+      }
+      if {!$reached} {
+        lappend faults "scan_out\[$number\] does not reach scan_in\[$number\] ($length flops traced)"
+      }
+      lappend lengths "$number:$length"
+    }
+  }
   verdict [expr {[llength $faults] == 0 && $flops == 0}] scan_chains \
-    "[llength $scan_flops] scan flops, $flops plain flops, [llength $faults] open scan inputs[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]"
+    "[llength $scan_flops] scan flops in chains [join $lengths {, }], $flops plain flops outside the kept list ($plain_kept kept), [llength $faults] faults[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]"
 }
 
 puts "$passed passed, $failed failed, $skipped skipped"

@@ -4,6 +4,7 @@ read_kit
 read_verilog [file join $flow_root build are_sequencer synth.v]
 link_design are_sequencer
 read_constraints
+replace_scan_flops $plain_flops
 
 # outline: one full-width row of the top
 set margin $partition_margin
@@ -41,44 +42,49 @@ place_pin_column $header west $header_bottom $header_top {M4 M6}
 place_pin_column [lrange $others 0 [expr {$below - 1}]] west $core_y0 $header_bottom {M4 M6}
 place_pin_column [lrange $others $below end] west $header_top $core_y1 {M4 M6}
 
-# flag table and decision logic: the flag flops and the logic they drive up
-# to the next registers, fenced at the west end next to the header pins
+# flag table and decision logic: the flag table itself and the whole
+# fan-in cone of the accept-or-hold outputs, back to registers and ports,
+# fenced at the west end next to the header pins
 set members {}
 set seen {}
-set front {}
 foreach inst [$block getInsts] {
   if {[string match u_flags.* [$inst getName]]} {
     lappend members $inst
     dict set seen [$inst getName] 1
-    lappend front $inst
   }
 }
 if {[llength $members] == 0} {
   error "no flag table instances (u_flags.*)"
 }
-while {[llength $front] > 0} {
+set nets {}
+foreach port [get_ports {rx*_credit rx*_hold}] {
+  lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+}
+while {[llength $nets] > 0} {
   set next {}
-  foreach inst $front {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
         continue
       }
-      foreach sink [[$iterm getNet] getITerms] {
-        set cell [$sink getInst]
-        if {[dict exists $seen [$cell getName]]} {
-          continue
+      set cell [$iterm getInst]
+      if {[dict exists $seen [$cell getName]] || [[$cell getMaster] getType] ne "CORE"} {
+        continue
+      }
+      dict set seen [$cell getName] 1
+      lappend members $cell
+      set kind [[$cell getMaster] getName]
+      if {[string match {DFF*} $kind] || [string match {SDF*} $kind] || [string match {ICG*} $kind]} {
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
         }
-        dict set seen [$cell getName] 1
-        set kind [[$cell getMaster] getName]
-        if {[string match {DFF*} $kind] || [string match {SDF*} $kind] || [string match {ICG*} $kind] || [[$cell getMaster] getType] ne "CORE"} {
-          continue
-        }
-        lappend members $cell
-        lappend next $cell
       }
     }
   }
-  set front $next
+  set nets $next
 }
 set dbu [$block getDbUnitsPerMicron]
 set fence_area 0.0

@@ -4,3 +4,7 @@ source [file join $flow_root flow lib plan.tcl]
 set outline_width $partition_width($revision)
 set outline_height $partition_height($revision,are_sequencer)
 set routing_layers {M2 M6}
+
+# scan chains by clock port, and the flops that stay out of them
+set scan_chains {core_clk {0 1 2}}
+set plain_flops {}

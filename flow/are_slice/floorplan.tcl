@@ -4,6 +4,7 @@ read_kit
 read_verilog [file join $flow_root build are_slice synth.v]
 link_design are_slice
 read_constraints
+replace_scan_flops $plain_flops
 
 # outline: one full-width row of the top
 set margin $partition_margin

@@ -1,14 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage pdn
-check_constraints_complete
 
 place_level 0.62
+
+# scan inputs are open until the chains are stitched after global placement
+check_constraints_complete
 report_utilization
 check_supplies
 report_stage_timing place
 save_stage place
-
-# abstract and timing view for the top
-write_abstract_lef -bloat_occupied_layers [file join $stage_dir are_slice.lef]
-write_timing_model -library_name are_slice -cell_name are_slice [file join $stage_dir are_slice.lib]
+write_placed_views

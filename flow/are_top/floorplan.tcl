@@ -9,6 +9,7 @@ read_kit
 read_verilog [file join $flow_root build are_top synth.v]
 link_design are_top
 read_constraints
+replace_scan_flops $plain_flops
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $outline_width $outline_height] \

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage pdn
-check_constraints_complete
 
 place_level 0.60
+
+# scan inputs are open until the chains are stitched after global placement
+check_constraints_complete
 report_utilization
 check_supplies
 report_stage_timing place
@@ -24,3 +26,4 @@ report_worst_slack -max -digits 1
 puts "own registers: [llength $own_ends] endpoints, see $report"
 
 save_stage place
+write_placed_views

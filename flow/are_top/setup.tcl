@@ -4,3 +4,7 @@ source [file join $flow_root flow lib plan.tcl]
 set outline_width $die_width($revision)
 set outline_height $die_height
 set routing_layers {M2 M7}
+
+# scan chains by clock port, and the flops that stay out of them
+set scan_chains {core_clk {11 12 13 14} reg_clk {15}}
+set plain_flops {u_core_reset_sync.* u_reg_reset_sync.*}

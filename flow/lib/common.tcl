@@ -7,6 +7,7 @@ set revision [string tolower $::env(REVISION)]
 set stage_dir [file join $flow_root build $level $revision]
 file mkdir $stage_dir
 set_thread_count $::env(THREADS)
+source [file join $flow_root flow lib scan.tcl]
 
 proc read_kit {} {
   read_kit_lefs
@@ -90,6 +91,13 @@ proc load_stage {stage} {
   read_db [file join $stage_dir $stage.odb]
   read_constraints
   set_parasitics
+}
+
+# placed netlist and estimated parasitics for flat timing
+proc write_placed_views {} {
+  global stage_dir
+  write_verilog [file join $stage_dir place.v]
+  estimate_parasitics -placement -spef_file [file join $stage_dir place.spef]
 }
 
 proc save_stage {stage} {
@@ -241,7 +249,13 @@ proc place_level {density} {
   set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+  # the placer's own buffering is not kept: at the default it rebuffered the
+  # whole sequencer netlist (+15.6% of area) and raised the target density
+  # to 0.99; repair_design below buffers what the placement needs
+  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 \
+    -keep_resize_below_overflow 0
+  global scan_chains
+  stitch_scan_chains $scan_chains
   estimate_parasitics -placement
   repair_design
 

@@ -9,12 +9,78 @@ set row_height 0.27
 # every partition origin lies on it, so the straps land on the pins
 set power_pitch 2.7
 
-# synthesis: standard-cell area (um2) with each flop counted at its scan
-# twin's size (SDFHx1 is 0.0729 um2 larger than DFFHQNx1)
-set cell_area(are_slice) [expr {3106.1 + 3193 * 0.0729}]
-set cell_area(are_sequencer) [expr {4124.9 + 3296 * 0.0729}]
-set macro_area(are_slice) [expr {4 * 8.36 * 33.6 + 2 * 8.36 * 28.0}]
-set macro_area(are_sequencer) 0.0
+# outline areas of the kit's cells and register files, from their LEFs
+proc lef_areas {files} {
+  set areas [dict create]
+  foreach file $files {
+    set handle [open $file]
+    set name ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set name $macro
+      } elseif {$name ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+        dict set areas $name [expr {$width * $height}]
+        set name ""
+      }
+    }
+    close $handle
+  }
+  return $areas
+}
+
+# cell and macro area of a partition, summed from its synthesis statistics;
+# each flop counts at its scan twin's size (DFFHQNxN becomes SDFHxN), since
+# the placed design is full scan
+proc synthesized_area {part areas} {
+  global flow_root
+  set stat_file [file join $flow_root build $part synth_stat.json]
+  if {![file exists $stat_file]} {
+    error "plan: no $stat_file, synthesize $part first"
+  }
+  set handle [open $stat_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"num_cells_by_type":\s*\{([^\}]*)\}} $text -> by_type]} {
+    error "plan: no cell counts in $stat_file"
+  }
+  set result [dict create cells 0 flops 0 cell_area 0.0 scan_area 0.0 macros 0 macro_area 0.0]
+  foreach {match master count} [regexp -all -inline {"([^"]+)":\s*(\d+)} $by_type] {
+    if {![dict exists $areas $master]} {
+      error "plan: $master of $part has no LEF outline"
+    }
+    set area [expr {$count * [dict get $areas $master]}]
+    if {[string match fakeregfile_* $master]} {
+      dict incr result macros $count
+      dict set result macro_area [expr {[dict get $result macro_area] + $area}]
+      continue
+    }
+    set scan_area $area
+    if {[regsub {^DFFHQN} $master SDFH twin]} {
+      if {![dict exists $areas $twin]} {
+        error "plan: $master has no scan twin $twin"
+      }
+      dict incr result flops $count
+      set scan_area [expr {$count * [dict get $areas $twin]}]
+    }
+    dict incr result cells $count
+    dict set result cell_area [expr {[dict get $result cell_area] + $area}]
+    dict set result scan_area [expr {[dict get $result scan_area] + $scan_area}]
+  }
+  puts [format "plan: %s %d cells, %d flops, %.1f um2 of cells (%.1f with scan flops), %d macros, %.1f um2" \
+    $part [dict get $result cells] [dict get $result flops] [dict get $result cell_area] \
+    [dict get $result scan_area] [dict get $result macros] [dict get $result macro_area]]
+  return $result
+}
+
+# synthesis of both partitions, read at run time
+set lef_files [glob [file join $platform lef asap7sc7p5t_28_*_1x_220121a.lef]]
+lappend lef_files [file join $platform lef fakeregfile_128x64.lef] [file join $platform lef fakeregfile_64x64.lef]
+set kit_areas [lef_areas $lef_files]
+foreach part {are_slice are_sequencer} {
+  set synthesis($part) [synthesized_area $part $kit_areas]
+  set cell_area($part) [dict get $synthesis($part) scan_area]
+  set macro_area($part) [dict get $synthesis($part) macro_area]
+}
 
 # starting utilization; b0 leaves room under its ceiling for placement repair
 set utilization(a0,are_slice) 0.50

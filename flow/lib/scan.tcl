@@ -1,0 +1,163 @@
+# DFFHQNxN has the same pins as SDFHxN less SE and SI, so swapMaster refuses
+# it; each flop is made again under its own name on the same nets
+proc replace_scan_flops {keep} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_port [$block findBTerm scan_en]
+  if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+    error "scan: no scan_en net"
+  }
+  set enable [$enable_port getNet]
+
+  set replaced 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {^DFFHQN(x\d+)_} $master {SDFH\1_} twin_name]} {
+      continue
+    }
+    set name [$inst getName]
+    set plain 0
+    foreach pattern $keep {
+      if {[string match $pattern $name]} {
+        set plain 1
+      }
+    }
+    if {$plain} {
+      lappend kept $name
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      error "scan: no $twin_name for $name"
+    }
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable
+    incr replaced
+  }
+  puts "scan: $replaced flops replaced by scan flops, [llength $kept] kept plain: [join $kept {, }]"
+}
+
+# clock port that a register's clock comes from, through clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  error "scan: no clock port behind [[$iterm getInst] getName]"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return $bterm
+}
+
+# chains: a dict from clock port to the chain numbers that its registers
+# fill; each domain's flops are ordered in rows of 5.4 um, alternately west
+# to east and east to west, and cut into chains of equal length
+proc stitch_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round(5.4 * $dbu)}]
+
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    dict lappend domains $root [list $row $key $inst]
+  }
+  foreach root [dict keys $domains] {
+    if {![dict exists $chains $root]} {
+      error "scan: registers on $root have no chain"
+    }
+  }
+
+  dict for {root numbers} $chains {
+    if {![dict exists $domains $root]} {
+      error "scan: no scan flop on $root"
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {
+      lappend ordered [lindex $entry 2]
+    }
+    set count [llength $numbers]
+    set total [llength $ordered]
+    set index 0
+    foreach number $numbers {
+      set first [expr {$index * $total / $count}]
+      set last [expr {($index + 1) * $total / $count - 1}]
+      incr index
+
+      # scan input port to the first flop
+      set input [port_net $block "scan_in\[$number\]"]
+      set net [$input getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$number\]"]
+        $input connect $net
+      }
+      set previous $net
+      foreach inst [lrange $ordered $first $last] {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+
+      # last flop to the scan output port, in place of its tie cell
+      set output [port_net $block "scan_out\[$number\]"]
+      set tied [$output getNet]
+      $output disconnect
+      $output connect $previous
+      if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set loads 0
+        set ties {}
+        foreach iterm [$tied getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          foreach tie $ties {
+            odb::dbInst_destroy $tie
+          }
+          odb::dbNet_destroy $tied
+        }
+      }
+      puts "scan: chain $number on $root, [expr {$last - $first + 1}] flops"
+    }
+  }
+}

@@ -1,0 +1,47 @@
+CI from a clean build folder
+============================
+
+``make ci`` was run once in a fresh clone of the repository with the working
+files of the flow laid over it and an empty ``build/`` folder, on this
+machine with ``SIGNOFF_JOBS=1`` (the CI default is 4) and 8 placement
+threads. It took 1,245 s. The order is synthesis of every level, ``signoff
+run --early`` on the top's and the sequencer's netlists, placement of the
+slice in A0 and ``--early`` on its placed database, the floorplan check of
+the placed slice, and the bench last, so that a bench still being written
+leaves the physical part judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make synth``
+     - three netlists
+   * - ``--early`` top
+     - SIGNOFF PARTIAL: lock, exceptions, constrained (12 of 12), sdc (21 of 21)
+   * - ``--early`` sequencer
+     - SIGNOFF PARTIAL: lock, exceptions, constrained (19 of 19), sdc (20 of 20)
+   * - placement of the slice
+     - passed its constraint, placement and supply gates
+   * - ``--early`` slice, placed
+     - SIGNOFF PARTIAL: lock, placement (taps), exceptions, constrained, sdc
+   * - floorplan check, slice
+     - 10 passed, 0 failed, 0 skipped
+   * - ``ci-bench``
+     - SIGNOFF FAIL, exit 2
+
+The bench step failed on the list of open items, and the design step stayed
+open on the design description::
+
+  OPEN  design       13 of 14 items passed, 21 s
+          fail macros: 2 macros of the RTL are missing from "macros": are_sequencer, are_slice
+  FAIL  bench        16 of 17 items passed, 206 s
+          fail pending/*: nothing fails under the pending row are_top:bench: remove the row
+
+With both ``tb/pending`` and ``signoff/pending`` in the checkout, every
+``signoff run`` stops before its first check::
+
+  SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+
+The clone for this run therefore had ``tb/pending`` removed. Until the two
+lists are one, ``make ci`` fails at its first ``--early`` run.

@@ -1,0 +1,240 @@
+Placement runs
+==============
+
+Every row is one run at SS with ideal clocks, the level's ``func`` SDC and
+placement parasitics. The first pass had no scan flops in its netlists, and
+the second pass is full scan. Hold was not analysed, and no level was routed,
+so overflow and DRC count do not apply yet. Area is the placed cell, tap and
+macro area (um2), partitions included at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - revision
+     - pass
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - utilization
+   * - ``are_slice``
+     - A0
+     - first
+     - 27,170 cells, ``LINES`` = 256
+     - detailed placement
+     - -35.2
+     - -2,069
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 49.0% (51.4% with scan flops)
+   * - ``are_slice``
+     - B0
+     - first
+     - 27,170 cells
+     - detailed placement
+     - -14.7
+     - -150
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 52.4% (54.9% with scan flops)
+   * - ``are_sequencer``
+     - A0
+     - first
+     - 35,914 cells, ``LINES`` = 256
+     - detailed placement
+     - -491.1
+     - -66,225
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 57.6% (60.7% with scan flops)
+   * - ``are_sequencer``
+     - B0
+     - first
+     - 35,914 cells
+     - detailed placement
+     - -545.1
+     - -66,796
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 60.5% (63.7% with scan flops)
+   * - ``are_top``
+     - A0
+     - first
+     - 6,304 own cells
+     - detailed placement, constraint gate open
+     - -458.4 (own registers)
+     - -119,327
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 79.1% of the core
+   * - ``are_top``
+     - B0
+     - first
+     - 6,304 own cells
+     - detailed placement, constraint gate open
+     - -439.8 (own registers)
+     - -115,387
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 82.1% of the core
+   * - ``are_sequencer``
+     - A0
+     - second, placer buffering kept, flag fan-out fence
+     - 30,864 cells, ABC target 1066 ps
+     - detailed placement
+     - -1,658.0
+     - -297,467
+     - not analysed
+     - n/a
+     - n/a
+     - 4,616
+     - 71.0%
+   * - ``are_sequencer``
+     - A0
+     - second, flag cone fence
+     - 30,864 cells, ABC target 1066 ps
+     - detailed placement
+     - -1,174.2
+     - -258,883
+     - not analysed
+     - n/a
+     - n/a
+     - 3,739
+     - 57.5%
+   * - ``are_slice``
+     - A0
+     - second, placer buffering kept
+     - 28,568 cells, adder under rework
+     - detailed placement
+     - -199.1
+     - -75,430
+     - not analysed
+     - n/a
+     - n/a
+     - 5,478
+     - 53.0%
+   * - ``are_slice``
+     - A0
+     - second
+     - 27,170 cells, ABC target 1066 ps
+     - detailed placement
+     - -527.8
+     - -225,854
+     - not analysed
+     - n/a
+     - n/a
+     - 4,998
+     - 50.6%
+   * - ``are_slice``
+     - A0
+     - second
+     - 27,170 cells
+     - detailed placement
+     - -300.5
+     - -74,440
+     - not analysed
+     - n/a
+     - n/a
+     - 5,012
+     - 50.7%
+   * - ``are_slice``
+     - B0
+     - second
+     - 27,170 cells
+     - detailed placement
+     - -258.4
+     - -56,805
+     - not analysed
+     - n/a
+     - n/a
+     - 5,015
+     - 54.7%
+   * - ``are_sequencer``
+     - A0
+     - second
+     - 30,864 cells
+     - detailed placement
+     - -727.9
+     - -126,752
+     - not analysed
+     - n/a
+     - n/a
+     - 3,758
+     - 57.4%
+   * - ``are_sequencer``
+     - B0
+     - second
+     - 30,864 cells
+     - detailed placement
+     - -758.2
+     - -128,937
+     - not analysed
+     - n/a
+     - n/a
+     - 3,749
+     - 60.4%
+   * - ``are_top``
+     - A0
+     - second
+     - 6,319 own cells
+     - detailed placement
+     - -644.5
+     - -18,208
+     - not analysed
+     - n/a
+     - n/a
+     - 48,880
+     - 79.5% of the core
+   * - ``are_top``
+     - B0
+     - second
+     - 6,319 own cells
+     - detailed placement
+     - -703.3
+     - -21,285
+     - not analysed
+     - n/a
+     - n/a
+     - 45,544
+     - 82.4% of the core
+   * - flat top and sequencer
+     - A0
+     - second
+     - placed netlists
+     - accept-or-hold path
+     - -616.9
+     - 
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 
+   * - flat top and sequencer
+     - B0
+     - second
+     - placed netlists
+     - accept-or-hold path
+     - -584.4
+     - 
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 
