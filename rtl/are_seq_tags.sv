@@ -54,6 +54,21 @@ module are_seq_tags
     last_one = mask & ~above;
   endfunction
 
+  // at least two set bits, from a tree of pairwise any and two flags
+  function automatic logic two_or_more(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] any;
+    logic [ENTRIES-1:0] two;
+    any = mask;
+    two = '0;
+    for (int width = ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2 * i] | two[2 * i + 1] | (any[2 * i] & any[2 * i + 1]);
+        any[i] = any[2 * i] | any[2 * i + 1];
+      end
+    end
+    two_or_more = two[0];
+  endfunction
+
   function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] one_hot);
     encode = '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -68,7 +83,6 @@ module are_seq_tags
   logic [ENTRIES-1:0] seq_q;
   logic [LINE_BITS-1:0] line_q [ENTRIES];
   logic [2:0] round_q [ENTRIES];
-  logic [ENTRY_BITS-1:0] pointer_q [2];
 
   logic [ENTRIES-1:0] valid_d;
   logic [ENTRIES-1:0] ready_d;
@@ -76,7 +90,6 @@ module are_seq_tags
   logic [ENTRIES-1:0] seq_d;
   logic [LINE_BITS-1:0] line_d [ENTRIES];
   logic [2:0] round_d [ENTRIES];
-  logic [ENTRIES-1:0] upper_d;
 
   // park against the advances of the same decision
   logic [1:0] park_meets;
@@ -154,7 +167,6 @@ module are_seq_tags
           link_d[e] = link_q[e];
         end
       end
-      upper_d[e] = round_d[e] >= 3'd3;
     end
 
     always_ff @(posedge clk) begin
@@ -196,16 +208,29 @@ module are_seq_tags
     free_low <= low_free;
     free_high <= high_free;
     free_one <= |free_mask;
-    free_two <= (|free_mask) && low_free != high_free;
+    free_two <= two_or_more(free_mask);
   end
 
   // round-robin drain candidate per link
+  //
+  // The pick reads registered tags only, so an entry reaches the candidate one
+  // cycle after the flag write that made it ready. The drain held in the
+  // decision register moves the window past the entry it took and masks that
+  // entry; a drain decided while the candidate is registered is caught by the
+  // blocked check of the decision.
+  logic [ENTRIES-1:0] upper;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_upper
+    assign upper[e] = round_q[e] >= 3'd3;
+  end
+
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic own_drain;
-    logic [ENTRY_BITS-1:0] pointer_d;
+    logic [ENTRIES-1:0] window_q;
+    logic [ENTRIES-1:0] chosen_q;
+    logic [ENTRIES-1:0] window;
+    logic [ENTRIES-1:0] drained;
     logic [ENTRIES-1:0] drainable;
-    logic [ENTRIES-1:0] from_pointer;
-    logic [ENTRIES-1:0] after_drain;
     logic [ENTRIES-1:0] at_or_after;
     logic [ENTRIES-1:0] pick;
     logic [LINE_BITS-1:0] pick_line;
@@ -213,17 +238,13 @@ module are_seq_tags
     logic pick_seq;
     logic pick_link;
 
+    // entries at and after the candidate of the cycle before, the one that a
+    // drain of this link in the decision register took
     assign own_drain = drain_valid && drain_link == n[0];
-    assign pointer_d = own_drain ? drain_entry + ENTRY_BITS'(1) : pointer_q[n];
-    assign drainable = ready_d & valid_d & (n == 0 ? ~upper_d : upper_d);
-
-    // The window starts at the pointer, or just after this link's drain. A drain
-    // of entry 63 wraps the pointer to 0, which picks the same entry as the
-    // empty window after it.
-    assign from_pointer = {ENTRIES{1'b1}} << pointer_q[n];
-    assign after_drain = ({ENTRIES{1'b1}} << drain_entry) << 1;
-
-    assign at_or_after = drainable & (own_drain ? after_drain : from_pointer);
+    assign window = own_drain ? chosen_q << 1 : window_q;
+    assign drained = own_drain ? chosen_q & ~(chosen_q << 1) : '0;
+    assign drainable = ready_q & ~drained & (n == 0 ? ~upper : upper);
+    assign at_or_after = drainable & window;
 
     // with nothing drainable the pick is entry 0, as an index would give
     always_comb begin
@@ -241,21 +262,24 @@ module are_seq_tags
       pick_seq = 1'b0;
       pick_link = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        pick_line = pick_line | (pick[e] ? line_d[e] : '0);
-        pick_round = pick_round | (pick[e] ? round_d[e] : '0);
-        pick_seq = pick_seq | (pick[e] & seq_d[e]);
-        pick_link = pick_link | (pick[e] & link_d[e]);
+        pick_line = pick_line | (pick[e] ? line_q[e] : '0);
+        pick_round = pick_round | (pick[e] ? round_q[e] : '0);
+        pick_seq = pick_seq | (pick[e] & seq_q[e]);
+        pick_link = pick_link | (pick[e] & link_q[e]);
       end
     end
 
+    // A drain of entry 63 leaves an empty window, which picks the same entry
+    // as the full window after reset.
     always_ff @(posedge clk) begin
       if (rst) begin
-        pointer_q[n] <= '0;
+        window_q <= '1;
         candidate_valid[n] <= 1'b0;
       end else begin
-        pointer_q[n] <= pointer_d;
+        window_q <= window;
         candidate_valid[n] <= |drainable;
       end
+      chosen_q <= {ENTRIES{1'b1}} << candidate_entry[n];
       candidate_entry[n] <= encode(pick);
       candidate_line[n] <= pick_line;
       candidate_round[n] <= pick_round;

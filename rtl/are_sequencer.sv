@@ -416,7 +416,7 @@ module are_sequencer
     .park_seq(park_seq_q),
     .park_ready(park_ready_q),
     .park_load_link(park_load_link_q),
-    .drain_valid(|(op_valid_q & op_drain_q)),
+    .drain_valid(|op_drain_q),
     .drain_link(op_drain_q[1]),
     .drain_entry(drain_entry_q),
     .advance_valid(op_valid_q & op_advance_q),
