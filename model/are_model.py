@@ -171,6 +171,158 @@ def random_pair(rng):
     return a, b & 0xFFFFFFFF
 
 
+# designed lines: tile 45 and its six partners load, every other tile loads +0, so the
+# partner's round-k partial is chosen freely and each sum of the tile is a picked case
+PATTERN_TILE = 45
+PATTERN_ROWS = 64
+STICKY_ROWS = 12
+
+
+def compose(sign, exp, sig):
+    return (sign & 1) << 31 | (exp & 0xFF) << 23 | (sig & 0x7FFFFF)
+
+
+def regime_value(rng):
+    pick = rng.random()
+    sign = rng.getrandbits(1)
+    if pick < 0.3:
+        return compose(sign, rng.randint(0, 30), rng.getrandbits(23))
+    if pick < 0.85:
+        return compose(sign, rng.randint(100, 150), rng.getrandbits(23))
+    return compose(sign, rng.randint(220, 254), rng.getrandbits(23))
+
+
+def sparse_operand(rng, sign, exp, distance, kind):
+    """Significand with the guard bit set and the bits below it chosen for a tie or a sticky case."""
+    sig = (1 << 23) | rng.getrandbits(23)
+    guard = distance - 1
+    if guard <= 23:
+        sig &= ~((1 << (guard + 1)) - 1) & 0xFFFFFF
+        sig |= 1 << guard
+        sig |= 1 << 23
+    else:
+        sig = 1 << 23
+    if kind == "sticky":
+        # exactly one of the two lost bits right below the round bit
+        lost = distance - rng.choice([3, 4])
+        if 0 <= lost < 23 and lost < guard - 1:
+            sig |= 1 << lost
+    return compose(sign, exp, sig)
+
+
+def partner_operand(rng, p, last):
+    """Partner's partial for a running partial p, drawn so that p + b is a chosen case."""
+    exp = (p >> 23) & 0xFF
+    mag = p & 0x7FFFFFFF
+    sign = p >> 31
+    if exp == 0xFF:
+        return regime_value(rng)
+    if mag == 0:
+        return regime_value(rng)
+    pick = rng.random()
+    if last and pick < 0.04:
+        return rng.choice([0x7F800000, 0xFF800000, 0x7FC00001, compose(sign, 254, rng.getrandbits(23))])
+    if pick < 0.25:
+        # wide exponent difference, either operand larger
+        distance = rng.randint(0, 30)
+        other = exp - distance if rng.getrandbits(1) else exp + distance
+        other = max(0, min(254, other))
+        return compose(rng.getrandbits(1), other, rng.getrandbits(23))
+    if pick < 0.45:
+        # cancellation down to a few units in the last place
+        if (mag & 0x7FFFFF) == 0 and rng.getrandbits(1):
+            near = mag - 1
+        else:
+            near = mag + rng.choice([1, 1, 2, 3, -1, -2, 5, 1 << rng.randint(2, 12)])
+        near = max(1, min(0x7F7FFFFF, near))
+        return (sign ^ 1) << 31 | near
+    if pick < 0.50:
+        return p ^ 0x80000000
+    if pick < 0.75:
+        distance = rng.randint(3, 26)
+        kind = "sticky"
+    else:
+        distance = rng.randint(1, 24)
+        kind = "tie"
+    if exp - distance < 1:
+        # below the normal range: a subnormal partner near the running partial
+        return compose(rng.getrandbits(1), rng.randint(0, max(0, exp)), rng.getrandbits(23))
+    return sparse_operand(rng, rng.getrandbits(1), exp - distance, distance, kind)
+
+
+def sticky_cases():
+    """(distance, lost bit) pairs where one lost bit alone, one or two places below the round bit, sets sticky.
+
+    Above a distance of 24 the hidden bit itself is lost, so sticky is set anyway."""
+    cases = []
+    for distance in range(3, 25):
+        for lost in (distance - 3, distance - 4):
+            if 0 <= lost < 23 and (distance & 2):
+                cases.append((distance, lost))
+    return cases
+
+
+def sticky_operand(rng, p, distance, lost):
+    """Partner partial whose sum with p rounds up only because of the one lost bit."""
+    exp = (p >> 23) & 0xFF
+    sig_p = (p & 0x7FFFFF) | 1 << 23
+    for _ in range(200):
+        sig = (1 << 23) | rng.getrandbits(23)
+        guard = distance - 1
+        if guard <= 23:
+            sig &= ~((1 << (guard + 1)) - 1) & 0xFFFFFF
+            sig |= 1 << guard | 1 << 23
+        sig |= 1 << lost
+        b = compose(p >> 31, exp - distance, sig)
+        # without the lost bit the sum is a tie that rounds to even downwards
+        exact = (sig_p << distance) + sig
+        if exact >> (distance + 24) == 0 and (exact >> distance) & 1 == 0:
+            return b
+    return compose(p >> 31, exp - distance, (1 << 23) | 1 << (distance - 1) | 1 << lost)
+
+
+def sticky_row(rng, index):
+    """Every lane of both pipes steps through the sticky cases, three sums per pipe."""
+    cases = sticky_cases()
+    loads = [[0] * LANES for _ in range(ROUNDS + 1)]
+    for lane in range(LANES):
+        loads[0][lane] = compose(rng.getrandbits(1), rng.randint(100, 150), rng.getrandbits(22))
+        p = fp32_add(0x80000000, loads[0][lane])
+        for k in range(ROUNDS):
+            distance, lost = cases[(3 * index + k % 3 + lane) % len(cases)]
+            b = sticky_operand(rng, p, distance, lost)
+            loads[k + 1][lane] = b
+            p = fp32_add(p, b)
+    loaded = [[0] * LANES for _ in range(TILES)]
+    loaded[PATTERN_TILE] = loads[0]
+    for k in range(ROUNDS):
+        loaded[partner(PATTERN_TILE, k)] = loads[k + 1]
+    return loads, allreduce(loaded)[PATTERN_TILE]
+
+
+def pattern_row(rng):
+    loads = [[0] * LANES for _ in range(ROUNDS + 1)]
+    for lane in range(LANES):
+        if rng.random() < 0.03:
+            loads[0][lane] = rng.choice(SPECIALS)
+        else:
+            loads[0][lane] = regime_value(rng)
+        p = fp32_add(0x80000000, loads[0][lane])
+        for k in range(ROUNDS):
+            b = partner_operand(rng, p, k == ROUNDS - 1)
+            loads[k + 1][lane] = b
+            # the partner's group holds +0 besides b
+            q = fp32_add(0x80000000, b)
+            for _ in range(k):
+                q = fp32_add(q, 0)
+            p = fp32_add(p, q)
+    loaded = [[0] * LANES for _ in range(TILES)]
+    loaded[PATTERN_TILE] = loads[0]
+    for k in range(ROUNDS):
+        loaded[partner(PATTERN_TILE, k)] = loads[k + 1]
+    return loads, allreduce(loaded)[PATTERN_TILE]
+
+
 def write_vectors(folder, seed, count):
     rng = random.Random(seed)
     folder = Path(folder)
@@ -198,6 +350,16 @@ def write_vectors(folder, seed, count):
         lines.append(" ".join("%08x" % x for x in partials[tile][k]))
     for k in range(ROUNDS):
         lines.append(" ".join("%08x" % x for x in partials[partner(tile, k)][k]))
+    lines.append("// %d designed lines, the last %d of them sticky cases: loaded lanes of tile %d and of"
+                 % (PATTERN_ROWS + STICKY_ROWS, STICKY_ROWS, PATTERN_TILE))
+    lines.append("// partners 0 to 5, then P(%d, 0..6)" % PATTERN_TILE)
+    for index in range(PATTERN_ROWS + STICKY_ROWS):
+        if index < PATTERN_ROWS:
+            loads, mine = pattern_row(rng)
+        else:
+            loads, mine = sticky_row(rng, index - PATTERN_ROWS)
+        for row in loads + mine:
+            lines.append(" ".join("%08x" % x for x in row))
     lines.append("a5e0f00d")
     (folder / "allreduce.hex").write_text("\n".join(lines) + "\n")
 

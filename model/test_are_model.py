@@ -83,6 +83,29 @@ def check_allreduce(rng):
     return failures
 
 
+def check_pattern_rows(rng):
+    """Each designed line's sums against numpy, and its partners' partials as the loaded values."""
+    failures = 0
+    for _ in range(64):
+        loads, mine = m.pattern_row(rng)
+        for lane in range(m.LANES):
+            p = numpy_add(0x80000000, loads[0][lane])
+            for k in range(m.ROUNDS):
+                if p != mine[k][lane]:
+                    failures += 1
+                    print("designed line: P(45, %d) lane %d is %08x, numpy %08x" % (k, lane, mine[k][lane], p))
+                    break
+                q = numpy_add(0x80000000, loads[k + 1][lane])
+                if q == 0x80000000 and k > 0:
+                    q = 0
+                p = numpy_add(p, q)
+            else:
+                if p != mine[m.ROUNDS][lane]:
+                    failures += 1
+                    print("designed line: result lane %d is %08x, numpy %08x" % (lane, mine[m.ROUNDS][lane], p))
+    return failures
+
+
 def main():
     rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 7)
     pairs = [(a, b) for a in m.SPECIALS for b in m.SPECIALS]
@@ -91,6 +114,7 @@ def main():
     failures = check_against_numpy(pairs)
     failures += check_fixed_cases()
     failures += check_allreduce(rng)
+    failures += check_pattern_rows(rng)
     print("%d pairs against numpy float32, %d failures" % (len(pairs), failures))
     if failures:
         print("MODEL TEST FAIL")

@@ -202,6 +202,7 @@ module are_top_tb;
   int return_due [2][$];
   bit ready_seen [2];
   int fall_cyc [2];
+  int ready_rise_cyc;
   bit tx_stop [2];
   bit enable_clearing;
   int quiet_cyc;
@@ -228,7 +229,11 @@ module are_top_tb;
 
   // fp32 vectors from the model
   logic [31:0] vec_fp32 [0:3*4096];
-  logic [31:0] vec_reduce [0:64*16+13*16];
+  localparam int PATTERN_BASE = 64 * 16 + 13 * 16;
+  localparam int PATTERN_ROWS = 76;
+  localparam int PATTERN_SIZE = 14 * 16;
+  localparam int REDUCE_WORDS = PATTERN_BASE + PATTERN_ROWS * PATTERN_SIZE;
+  logic [31:0] vec_reduce [0:REDUCE_WORDS];
 
   logic [31:0] rng_state;
   int n_tiles = 64;
@@ -305,8 +310,26 @@ module are_top_tb;
     endcase
   endfunction
 
+  // designed lines of the model: tile 45 and its partners load, every other tile loads +0
+  function automatic int pattern_row(input int line, input int gen);
+    if (data_mode != 3) begin
+      return -1;
+    end
+    return (line + 41 * gen) % PATTERN_ROWS;
+  endfunction
+
   function automatic logic [31:0] lane_value(input int line, input int gen, input int t, input int lane);
     logic [31:0] h;
+    int row;
+    row = pattern_row(line, gen);
+    if (row >= 0) begin
+      for (int k = 0; k <= 6; k++) begin
+        if (t == ((k == 0) ? 45 : (45 ^ (1 << (k - 1))))) begin
+          return vec_reduce[PATTERN_BASE + row * PATTERN_SIZE + 16 * k + lane];
+        end
+      end
+      return 32'h0;
+    end
     h = hash32(line, (data_mode == 2) ? 0 : gen, t, lane);
     if (data_mode != 0 && h[31:30] != 0) begin
       return special_value(hash32(h, 7, t, lane));
@@ -358,6 +381,18 @@ module are_top_tb;
         end
       end
       reduce(tile);
+      if (tile == 45 && pattern_row(line, gen_cnt[line]) >= 0) begin
+        int base;
+        base = PATTERN_BASE + pattern_row(line, gen_cnt[line]) * PATTERN_SIZE + 7 * 16;
+        for (int k = 0; k <= n_rounds; k++) begin
+          for (int i = 0; i < n_lanes; i++) begin
+            if (red_mine[k][i] !== vec_reduce[base + 16 * k + i]) begin
+              fail($sformatf("designed line %0d: bench P(45, %0d) lane %0d is %08x, the model's %08x",
+                             pattern_row(line, gen_cnt[line]), k, i, red_mine[k][i], vec_reduce[base + 16 * k + i]));
+            end
+          end
+        end
+      end
       for (int k = 0; k <= n_rounds; k++) begin
         for (int i = 0; i < n_lanes; i++) begin
           own_part[line][gen_cnt[line] & 1][k][i] = red_mine[k][i];
@@ -1114,7 +1149,8 @@ module are_top_tb;
         if (n == bar_done_cnt + 1 && !(bar_egress_num > n - 1 || (bar_egress_num == n - 1 && bar_egress_round > k))) begin
           ok = 0;
         end
-        if (k == 5 && hold_partner5_barrier) begin
+        // partner 5's round 5 needs nothing from this tile, so it is held from before this tile arrives
+        if (k == 5 && hold_partner5_barrier && n >= 1) begin
           ok = 0;
         end
         if (ok) begin
@@ -1239,6 +1275,7 @@ module are_top_tb;
           end
           restarted = 0;
           ready_seen[n] = 1;
+          ready_rise_cyc = cyc;
         end
         if (!ready_w[n] && ready_last[n]) begin
           fall_cyc[n] = cyc;
@@ -1566,6 +1603,12 @@ module are_top_tb;
       if (!(link0_ready && link1_ready)) begin
         fail("links not ready after APPLY with ENABLE");
       end
+      // APPLY acts on the core edge after its reg_clk edge and ready follows one cycle later, on a reg_clk edge,
+      // so the bench sees it an odd number of core cycles after that reg_clk edge
+      if ((ready_rise_cyc - last_aw_core) % 2 != 1) begin
+        fail($sformatf("ready seen %0d core cycles after the reg_clk edge of the APPLY write",
+                       ready_rise_cyc - last_aw_core));
+      end
     end
   endtask
 
@@ -1720,7 +1763,7 @@ module are_top_tb;
     end
     $readmemh("tests/cases/fp32_add.hex", vec_fp32);
     $readmemh("tests/cases/allreduce.hex", vec_reduce);
-    if (vec_fp32[3 * 4096] !== 32'ha5e0f00d || vec_reduce[64 * 16 + 13 * 16] !== 32'ha5e0f00d) begin
+    if (vec_fp32[3 * 4096] !== 32'ha5e0f00d || vec_reduce[REDUCE_WORDS] !== 32'ha5e0f00d) begin
       fail("model vectors in tests/cases are missing or short");
       return;
     end
@@ -1771,6 +1814,7 @@ module are_top_tb;
     return_min = 1;
     return_max = 2;
     credit_flit_after = 28;
+    data_mode = 3;
     configure(45, 1, are_pkg::LINES);
     set_goal(0, are_pkg::LINES, 0);
     for (int l = 0; l < are_pkg::LINES; l++) begin
@@ -1911,6 +1955,7 @@ module are_top_tb;
 
   task automatic run_skew();
     junk_idle = 1;
+    data_mode = 3;
     configure(45, 3, 48);
     core_cycles(20);
     // both links' sums for one egress link in one cycle
@@ -1954,6 +1999,7 @@ module are_top_tb;
 
   task automatic run_late();
     junk_idle = 1;
+    data_mode = 3;
     configure(45, 0, 40);
     core_cycles(20);
     set_goal(0, 40, 2);
@@ -2041,6 +2087,7 @@ module are_top_tb;
 
   task automatic run_collide();
     flit_t f;
+    data_mode = 3;
     configure(45, 2, 64);
     core_cycles(20);
     set_goal(0, 64, 0);
@@ -2195,11 +2242,168 @@ module are_top_tb;
       seq_goal[l] = 2;
     end
     wait_quiet();
+    host_on = 0;
+    partners_on = 0;
+    early_pct = 0;
+    // loads on link 1 with link 1's egress credits withheld: their round-0 partials leave on link 0
+    tx_stop[1] = 1;
+    configure(45, 3, are_pkg::LINES);
+    line_lo = 0;
+    line_hi = are_pkg::LINES;
+    for (int i = 0; i < 8; i++) begin
+      seq_goal[64 + i] = 1;
+      f = load_flit(64 + i, 1);
+      f.tag = 15;
+      push(1, f);
+      at_next_edge();
+    end
+    wait_cycles_quarter(24);
+    if (tag_holds[15] != 0 || tag_taken[15] != 8) begin
+      fail($sformatf("loads on link 1 without link 1 egress credits: %0d held, %0d of 8 taken", tag_holds[15],
+                     tag_taken[15]));
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (egress_round[64 + i] != 1) begin
+        fail($sformatf("line %0d: round-0 partial of a link-1 load did not leave on link 0", 64 + i));
+      end
+    end
+    tx_stop[1] = 0;
+    finish_lines(64, 72);
+    // a round-0 partial parked 0 to 3 cycles before the load of its line on link 1
+    for (int d = 0; d < 4; d++) begin
+      int l;
+      l = 97 + 9 * d;
+      seq_goal[l] = done_cnt[l] + 1;
+      at_next_edge();
+      send_partial(l, 0);
+      wait_cycles_quarter(d);
+      send_load(l, 1);
+      wait_cycles_quarter(24);
+      if (egress_round[l] < 2) begin
+        fail($sformatf("line %0d: round-0 partial parked %0d cycles before a link-1 load did not drain", l, d));
+      end
+    end
+    finish_lines(97, 125);
+    // a drain and a park of the line's next round decided in one cycle
+    for (int o = 0; o < 7; o++) begin
+      drain_meets_park(2 * o, 0, o);
+      drain_meets_park(40 + 2 * o, 1, o);
+      drain_meets_park(81 + 2 * o, 2, o);
+    end
+    // an in-order partial parked after losing its bank to the other link
+    for (int i = 0; i < 2; i++) begin
+      int l;
+      l = 30 + 4 * i;
+      seq_goal[l] = done_cnt[l] + 1;
+      seq_goal[l + 2] = done_cnt[l + 2] + 1;
+      at_next_edge();
+      send_load(l, 0);
+      wait_cycles_quarter(6);
+      send_partial(l, 0);
+      wait_cycles_quarter(6);
+      send_partial(l, 1);
+      send_load(l + 2, 1);
+      wait_cycles_quarter(24);
+      if (egress_round[l] < 3) begin
+        fail($sformatf("line %0d: round-1 partial that met a link-1 load on its bank did not go", l));
+      end
+    end
+    finish_lines(0, are_pkg::LINES);
+    // round-0 partials parked above fillers reach every early-arrival entry, then loads on link 1
+    round0_park_batch(0, 0);
+    round0_park_batch(21, 11);
+    round0_park_batch(42, 22);
+    round0_park_batch(63, 33);
+    round0_park_batch(84, 43);
+    round0_park_batch(105, 53);
+  endtask
+
+  task automatic finish_lines(input int lo, input int hi);
+    line_lo = lo;
+    line_hi = hi;
+    host_on = 1;
+    partners_on = 1;
+    send_pct = 50;
+    wait_quiet();
+    host_on = 0;
+    partners_on = 0;
+  endtask
+
+  // case 0: link 0 drains round 2 while link 1 parks round 3; case 1: link 0 drains round 1 while its own
+  // round 2 is parked; case 2: link 1 drains round 4 while its own round 5 is parked
+  task automatic drain_meets_park(input int l, input int which, input int offset);
+    int early;
+    int done_before;
+    early = (which == 0) ? 2 : ((which == 1) ? 1 : 4);
+    done_before = done_cnt[l];
+    seq_goal[l] = done_cnt[l] + 1;
+    at_next_edge();
+    send_load(l, which == 2);
+    for (int k = 0; k < early - 1; k++) begin
+      wait_cycles_quarter(6);
+      send_partial(l, k);
+    end
+    wait_cycles_quarter(6);
+    send_partial(l, early);
+    wait_cycles_quarter(6);
+    send_partial(l, early - 1);
+    wait_cycles_quarter(offset);
+    send_partial(l, early + 1);
+    wait_cycles_quarter(30);
+    if (egress_round[l] < early + 3 && done_cnt[l] == done_before) begin
+      fail($sformatf("line %0d: round %0d parked as round %0d drained (offset %0d) did not go", l, early + 1, early,
+                     offset));
+    end
+    finish_lines(l, l + 1);
+  endtask
+
+  task automatic round0_park_batch(input int first, input int fillers);
+    int count;
+    int taken;
+    int start;
+    for (int l = first; l < first + 11; l++) begin
+      seq_goal[l] = done_cnt[l] + 1;
+    end
+    count = 0;
+    for (int k = 1; k < 6; k++) begin
+      for (int i = 0; i < share[k] && count < fillers; i++) begin
+        send_partial(first + i, k);
+        count++;
+      end
+    end
+    start = cyc;
+    taken = -1;
+    while (taken < fillers && cyc - start < 400) begin
+      at_next_edge();
+      taken = 0;
+      for (int l = first; l < first + 11; l++) begin
+        for (int k = 1; k < 6; k++) begin
+          taken += ptaken[l][k] - done_cnt[l];
+        end
+      end
+    end
+    for (int i = 0; i < 11; i++) begin
+      send_partial(first + i, 0);
+    end
+    wait_cycles_quarter(30);
+    for (int i = 0; i < 11; i++) begin
+      send_load(first + i, 1);
+      wait_cycles_quarter(2);
+    end
+    wait_cycles_quarter(100);
+    for (int i = 0; i < 11; i++) begin
+      if (egress_round[first + i] < 2 && done_cnt[first + i] < seq_goal[first + i]) begin
+        fail($sformatf("line %0d: round-0 partial parked above %0d others did not drain after its link-1 load",
+                       first + i, fillers));
+      end
+    end
+    finish_lines(first, first + 11);
   endtask
 
   task automatic run_barrier();
     // the router's largest grant, which the engine's count must hold
     grant = 31;
+    data_mode = 3;
     configure(45, 3, 32);
     core_cycles(20);
     set_goal(0, 32, 2);
@@ -2211,13 +2415,11 @@ module are_top_tb;
     barriers_on = 1;
     bar_goal = 4;
     bar_pct = 15;
+    hold_partner5_barrier = 1;
     for (int b = 0; b < 4; b++) begin
       wait_cycles_quarter(urange(5, 60));
       while (bar_done_cnt < b) begin
         at_next_edge();
-      end
-      if (b == 1) begin
-        hold_partner5_barrier = 1;
       end
       barrier_arrive <= 1;
       bar_arrivals++;
@@ -2949,6 +3151,7 @@ module are_top_tb;
     last_ar_edge = 0;
     enable_clearing = 0;
     quiet_cyc = 0;
+    ready_rise_cyc = 0;
     empty_credit_flits = 0;
     last_aw_core = 0;
     for (int n = 0; n < 2; n++) begin
