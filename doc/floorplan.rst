@@ -13,7 +13,8 @@ the matrix engine and keeps every west and north pin where A0 has it.
 The plan is held in ``flow/lib/plan.tcl``, which every level reads, and the
 numbers below are the ones that file derives. Each stage saves its database
 as ``build/<level>/<revision>/<stage>.odb`` for the stages ``floorplan``,
-``pdn`` and ``place``. ``scripts/check_floorplan.tcl`` holds a placed level to
+``pdn``, ``global`` and ``place``, and each stage starts from the database of
+the one before, so a change reruns only the stages from it onwards. ``scripts/check_floorplan.tcl`` holds a placed level to
 this plan.
 
 Outline
@@ -30,11 +31,11 @@ prints the figures it used (``plan: are_slice ...``), so an outline always
 follows the netlist it was built from, and ``make place`` rebuilds every
 figure below from the committed files.
 
-The figures in this document are those of the second placement run of A0
-and B0 (run record *Second placement of A0 and B0*), with the netlists of
-that run.
+The figures in this document are those of the third placement run of A0
+and B0 (run record *Setup repair at placement*), with the netlists of that
+run.
 
-.. list-table:: Synthesis, second placement run
+.. list-table:: Synthesis, third placement run
    :header-rows: 1
 
    * - level
@@ -46,19 +47,19 @@ that run.
    * - ``are_slice``
      - 27,164
      - 3,193
-     - 3,091.0
-     - 3,323.7
+     - 3,106.1
+     - 3,338.9
      - 1,591.7
    * - ``are_sequencer``
-     - 30,864
-     - 2,661
-     - 3,441.1
-     - 3,635.1
+     - 28,649
+     - 2,903
+     - 3,309.0
+     - 3,520.6
      - 0
    * - ``are_top`` (own cells)
-     - 6,248
+     - 6,324
      - 2,544
-     - 966.4
+     - 985.9
      -
      - 0
 
@@ -77,7 +78,7 @@ table and decision logic must stay within about 70 um of its header pins, and
 widens the tile beyond its plan of about 205 um. The utilizations then set
 the row heights. The result is a die of 205.2 um by 305.1 um in A0. It is
 taller than the estimate of 240 um because synthesis gave more cells than the
-estimates (27,170 against 23,000 in the slice, 30,864 against 19,000 in the
+estimates (27,164 against 23,000 in the slice, 28,649 against 19,000 in the
 sequencer).
 
 .. list-table:: Outlines
@@ -102,25 +103,28 @@ sequencer).
      - 53.19 (193)
      - 55.35 (201)
    * - sequencer height (um, rows)
-     - 35.64 (128)
+     - 34.29 (123)
      - 37.80 (136)
    * - slice utilization, with scan flops
      - 49.9%
      - 53.8%
    * - sequencer utilization, with scan flops
-     - 55.8%
-     - 58.9%
+     - 55.9%
+     - 56.7%
 
 B0 keeps the die height, so the west pins keep their places, and its north
 pins stand between 13.5 um and 92.34 um (half of B0's width) in both
 revisions. Narrowing the rows by 20.5 um alone would leave the slice at 55.9%
-and the sequencer at 62.6%, over its ceiling of 62%. B0's partitions
-therefore grow by eight rows each, and the height comes from the channels,
-which A0 plans wider than B0 needs. B0 is planned at 54% and 59%, two and
-three points below the ceilings, to leave room for placement repair, which
-added 0.8 to 0.9 points in the slice and 1.5 to 1.6 in the sequencer in the
-second placement
-run (see `Placement`_).
+and the sequencer at 62.7%, over its ceiling of 62%. B0's partitions
+therefore grow by 8 and 13 rows, and the height comes from the channels,
+which A0 plans wider than B0 needs. B0 is planned at 54% and 57%, two and
+five points below the ceilings, to leave room for placement repair, which
+added about one point in the slice and 2.5 to 3.1 in the sequencer in the
+third placement run (see `Placement`_). 57% is the lowest figure for the
+sequencer that keeps the row pitch at 45.9 um. Where an A0 row would leave a
+channel over 12 um, the plan adds whole rows to it instead, which puts it
+slightly under its starting utilization; the present netlists do not need
+this.
 
 Row stack
 =========
@@ -234,19 +238,26 @@ Sequencer fence
 
 The accept-or-hold path runs from the header pins through a lookup of the
 flag table and the decision back to the response pins in one cycle, so the
-flag table and the decision logic sit at the sequencer's west end. The fence
-holds the flag table (``u_flags``) and the whole fan-in cone of the
-response outputs (``rxN_credit``, ``rxN_hold``), traced back to registers and
-ports: 10,525 cells and 1,555 um2 in the second placement run. Its width is
-that area at 65% density over the core height (69.3 um in A0, 65.2 um
-in B0), and it is
-exclusive, so the rest of the sequencer is placed east of it. Repair buffers
-that land inside it join it before legalization.
+flag table and the decision logic sit at the sequencer's west end, in two
+exclusive fences over the full core height. The first holds the flag table
+(``u_flags``, its 788 flag flops and 128 clock gates) against the header pins.
+The second lies east of it and holds the whole fan-in cone of the response
+outputs (``rxN_credit``, ``rxN_hold``), traced back to registers and ports,
+without the flag table: 9,240 cells and 1,211 um2 in the third placement run.
+Each fence is as wide as its cell area at 72% density over the core height
+(flag table 13.45 um and cone 50.71 um in A0, 12.15 um and 45.85 um in B0).
+The rest of the sequencer is placed east of them, and repair buffers that
+land inside a fence join it before legalization.
 
 The first fence took the flag table and every cell that it drives up to the
 next registers. After the sequencer was restructured that cone grew to
 16,499 cells and 81.3 um, and it held the drain candidate logic, which is not
-on the accept-or-hold path, apart from the registers that it feeds.
+on the accept-or-hold path, apart from the registers that it feeds. The
+second held the flag table and the cone in one fence at 65% density. In B0
+the placer then put the flag rows up to 86 um from the header pins, and the
+drain candidate paths, which leave the cone and return to it, were the
+sequencer's worst in the wider fence of A0 (run record *Setup repair at
+placement*).
 
 Taps
 ====
@@ -324,11 +335,19 @@ with the level's functional constraints (5% derates, 32 ps of setup
 uncertainty). The placer's own buffering is not kept
 (``-keep_resize_below_overflow 0``), because it rebuffered the whole
 sequencer and raised its density towards 0.99. The scan chains are then
-stitched, the design is repaired for slew, load and fanout, legalized and
-checked, and the constraint gate runs. Setup timing is repaired only after the
-clock tree is built.
+stitched, and the ``global`` stage saves the database.
 
-.. list-table:: Utilization with scan flops, second placement run
+The ``place`` stage starts from it. The design is repaired for slew, load
+and fanout and legalized, and setup timing is then repaired on the legal
+placement (``repair_timing -setup``) with a margin of 20 ps and the level's
+utilization ceiling (56% in the slice, 62% in the sequencer, 90% of the top's
+core). Repair may swap a cell to LVT or SLVT, resize it, buffer or clone. The
+cells that it adds inside a fence join the fence, and the result is legalized
+again and checked before the constraint gate runs. Each level's target density
+and repair settings stand in its ``setup.tcl``. The stage reports utilization
+and the share of SLVT cells, which the specification limits to 32%.
+
+.. list-table:: Utilization with scan flops and SLVT share, third placement run
    :header-rows: 1
 
    * - level
@@ -337,18 +356,21 @@ clock tree is built.
      - B0 floorplan
      - B0 placed
      - ceiling (B0)
+     - SLVT A0, B0
    * - ``are_slice``
-     - 49.9%
-     - 50.7%
-     - 53.8%
-     - 54.7%
+     - 50.4%
+     - 51.0%
+     - 54.2%
+     - 54.9%
      - 56%
+     - 6.1%, 4.3%
    * - ``are_sequencer``
-     - 55.8%
-     - 57.4%
-     - 58.9%
-     - 60.4%
+     - 56.2%
+     - 59.0%
+     - 57.0%
+     - 59.2%
      - 62%
+     - 15.2%, 13.0%
 
 A partition writes its placed netlist and the placement estimate of its
 wires (``place.v``, ``place.spef``), then ``flow/lib/view.tcl`` writes its LEF

@@ -1,5 +1,6 @@
 # physical flow through placement: build/<level>/<revision>/<stage>.odb for
-# the stages floorplan, pdn and place; each stage starts from the one before
+# the stages floorplan, pdn, global and place; each stage starts from the one
+# before
 
 PNR_LEVELS := are_slice are_sequencer are_top
 PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/scan.tcl
@@ -11,6 +12,7 @@ SLICE_PLACED := build/are_slice/$(REVISION)/place.odb
 
 .PHONY: floorplan pdn place place-slice place-sequencer place-top \
 	floorplan-slice floorplan-sequencer floorplan-top pdn-slice pdn-sequencer pdn-top \
+	global-slice global-sequencer global-top \
 	clock-slice clock-sequencer clock-top \
 	check-floorplan check-floorplan-all bumps layout-pictures flat-timing
 
@@ -24,6 +26,9 @@ floorplan-top: build/are_top/$(REVISION)/floorplan.odb
 pdn-slice: build/are_slice/$(REVISION)/pdn.odb
 pdn-sequencer: build/are_sequencer/$(REVISION)/pdn.odb
 pdn-top: build/are_top/$(REVISION)/pdn.odb
+global-slice: build/are_slice/$(REVISION)/global.odb
+global-sequencer: build/are_sequencer/$(REVISION)/global.odb
+global-top: build/are_top/$(REVISION)/global.odb
 place-slice: build/are_slice/$(REVISION)/place.odb
 place-sequencer: build/are_sequencer/$(REVISION)/place.odb
 place-top: build/are_top/$(REVISION)/place.odb
@@ -35,7 +40,11 @@ build/%/$(REVISION)/floorplan.odb: build/%/synth.v flow/%/setup.tcl flow/%/floor
 build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb flow/%/pdn.tcl
 	$(call PNR_RUN,$*,pdn)
 
-build/%/$(REVISION)/place.odb: build/%/$(REVISION)/pdn.odb flow/%/place.tcl constraints/%.func.sdc
+build/%/$(REVISION)/global.odb: build/%/$(REVISION)/pdn.odb flow/lib/global.tcl constraints/%.func.sdc
+	$(call PNR_RUN,$*,global,flow/lib/global.tcl)
+
+# setup repair and legalization start from the global placement
+build/%/$(REVISION)/place.odb: build/%/$(REVISION)/global.odb flow/%/place.tcl constraints/%.func.sdc
 	$(call PNR_RUN,$*,place)
 
 # the plan sizes every level from both partitions' synthesis

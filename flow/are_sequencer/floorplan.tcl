@@ -43,19 +43,19 @@ place_pin_column [lrange $others 0 [expr {$below - 1}]] west $core_y0 $header_bo
 place_pin_column [lrange $others $below end] west $header_top $core_y1 {M4 M6}
 
 # flag table and decision logic: the flag table itself and the whole
-# fan-in cone of the accept-or-hold outputs, back to registers and ports,
-# fenced at the west end next to the header pins
-set members {}
+# fan-in cone of the accept-or-hold outputs, back to registers and ports
+set flags {}
 set seen {}
 foreach inst [$block getInsts] {
   if {[string match u_flags.* [$inst getName]]} {
-    lappend members $inst
+    lappend flags $inst
     dict set seen [$inst getName] 1
   }
 }
-if {[llength $members] == 0} {
+if {[llength $flags] == 0} {
   error "no flag table instances (u_flags.*)"
 }
+set cone {}
 set nets {}
 foreach port [get_ports {rx*_credit rx*_hold}] {
   lappend nets [[$block findBTerm [get_full_name $port]] getNet]
@@ -72,7 +72,7 @@ while {[llength $nets] > 0} {
         continue
       }
       dict set seen [$cell getName] 1
-      lappend members $cell
+      lappend cone $cell
       set kind [[$cell getMaster] getName]
       if {[string match {DFF*} $kind] || [string match {SDF*} $kind] || [string match {ICG*} $kind]} {
         continue
@@ -86,22 +86,32 @@ while {[llength $nets] > 0} {
   }
   set nets $next
 }
+
+# two exclusive fences at the west end, each at 72% density over the core
+# height: the flag rows against the header pins, and the rest of the cone
+# east of them. In one fence the placer put the flag rows of B0 up to 86 um
+# from the header pins, and at 65% the drain candidate paths, which leave
+# the cone and return to it, missed by 99 ps in the wider fence of A0.
 set dbu [$block getDbUnitsPerMicron]
-set fence_area 0.0
-foreach inst $members {
-  set master [$inst getMaster]
-  set fence_area [expr {$fence_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+set fence_x $core_x0
+foreach name {flag_table accept_hold} members [list $flags $cone] {
+  set fence_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set fence_area [expr {$fence_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  set fence_width [expr {ceil($fence_area / (0.72 * ($core_y1 - $core_y0)) / $site_width) * $site_width}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($fence_x * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(($fence_x + $fence_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "%s fence: %d cells, %.0f um2, %.2f um wide from x = %.2f um" $name [llength $members] $fence_area $fence_width $fence_x]
+  set fence_x [expr {$fence_x + $fence_width}]
 }
-set fence_width [expr {ceil($fence_area / (0.65 * ($core_y1 - $core_y0)) / $site_width) * $site_width}]
-set region [odb::dbRegion_create $block flag_table]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-  [expr {round(($core_x0 + $fence_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set group [odb::dbGroup_create $region flag_table]
-foreach inst $members {
-  $group addInst $inst
-}
-puts [format "flag table fence: %d cells, %.0f um2, %.2f um wide" [llength $members] $fence_area $fence_width]
 
 insert_taps 1.08 0.54
 

@@ -8,3 +8,9 @@ set routing_layers {M2 M6}
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {0 1 2}}
 set plain_flops {}
+
+# placement: target density, setup margin (ps) and utilization ceiling (%)
+# for repair
+set placement_density 0.68
+set setup_margin 20
+set utilization_ceiling 62

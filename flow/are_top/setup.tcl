@@ -8,3 +8,9 @@ set routing_layers {M2 M7}
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}
 set plain_flops {u_core_reset_sync.* u_reg_reset_sync.*}
+
+# placement: target density, setup margin (ps) and utilization ceiling (%)
+# for repair
+set placement_density 0.60
+set setup_margin 20
+set utilization_ceiling 90

@@ -243,24 +243,29 @@ proc check_supplies {} {
   }
 }
 
-# global placement, repair of slew and load, and legalization
-proc place_level {density} {
+# placement settings that no database keeps
+proc set_placement_cells {} {
   global routing_layers
   set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# global placement and scan stitching
+proc global_place_level {density} {
+  set_placement_cells
 
   # the placer's own buffering is not kept: at the default it rebuffered the
   # whole sequencer netlist (+15.6% of area) and raised the target density
-  # to 0.99; repair_design below buffers what the placement needs
+  # to 0.99; repair_design buffers what the placement needs
   global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow 0
   global scan_chains
   stitch_scan_chains $scan_chains
-  estimate_parasitics -placement
-  repair_design
+}
 
-  # repair buffers put inside a fence join its group, so legalization may
-  # keep them there
+# repair buffers put inside a fence join its group, so legalization may
+# keep them there
+proc join_fences {} {
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -279,6 +284,28 @@ proc place_level {density} {
       }
     }
   }
+}
+
+# repair of slew and load, legalization, then setup repair on the legal
+# placement and legalization of what it added
+proc repair_level {setup_margin max_utilization} {
+  set_placement_cells
+  estimate_parasitics -placement
+  repair_design -max_utilization $max_utilization
+  join_fences
+  detailed_placement
+
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  # repair_timing stops with RSZ-0025 once the ceiling is reached; the
+  # placement is then legalized and judged as it stands
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "repair_timing stopped at the utilization ceiling of $max_utilization%"
+  }
+  join_fences
   detailed_placement
   optimize_mirroring
   check_placement -verbose
@@ -300,4 +327,22 @@ proc report_utilization {} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   puts [format "utilization: %.1f%% (%.0f of %.0f um2)" [expr {100 * $area / $core_area}] $area $core_area]
+}
+
+# share of SLVT among the standard cells, taps left out; the specification's
+# ceiling is 32%
+proc report_vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "slvt: %d of %d cells (%.1f%%), at most 32%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 }

@@ -44,6 +44,8 @@ macro_colour = (40, 60, 140)
 partition_colour = (215, 235, 215)
 keepout_colour = (245, 215, 90)
 pin_colour = (210, 30, 30)
+fence_colours = [(230, 120, 40), (150, 60, 170)]
+fences = {group.getName(): fence_colours[index % len(fence_colours)] for index, group in enumerate(block.getGroups())}
 
 for blockage in block.getBlockages():
     if blockage.isSoft():
@@ -57,6 +59,8 @@ for inst in block.getInsts():
         frame(box.xMin(), box.yMin(), box.xMax(), box.yMax(), (30, 90, 30), 2)
     elif master.isBlock():
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), macro_colour)
+    elif inst.getGroup() is not None:
+        fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), fences[inst.getGroup().getName()])
     else:
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), cell_colour)
 frame(die.xMin(), die.yMin(), die.xMax(), die.yMax(), (0, 0, 0), 2)

@@ -86,7 +86,7 @@ foreach part {are_slice are_sequencer} {
 set utilization(a0,are_slice) 0.50
 set utilization(b0,are_slice) 0.54
 set utilization(a0,are_sequencer) 0.56
-set utilization(b0,are_sequencer) 0.59
+set utilization(b0,are_sequencer) 0.57
 
 # top outline: b0 gives the east tenth of the die to the matrix engine
 set die_width(a0) 205.2
@@ -125,6 +125,16 @@ set origin_y(u_slice1) [expr {$origin_y(u_slice2) + $slice_pitch}]
 set origin_y(u_sequencer) [expr {$origin_y(u_slice1) + $slice_pitch}]
 set origin_y(u_slice0) [expr {$origin_y(u_sequencer) + $sequencer_pitch}]
 set die_height [lattice_up [expr {$origin_y(u_slice0) + $partition_height(b0,are_slice) + $north_band_min + $top_margin}] $power_pitch]
+
+# an a0 row that would leave a channel over the ceiling grows by whole rows
+# instead, which puts it slightly under its starting utilization
+foreach {kind part pitch} [list slice are_slice $slice_pitch sequencer are_sequencer $sequencer_pitch] {
+  set least [expr {$pitch - $channel_max - 2 * $partition_margin}]
+  if {$partition_height(a0,$part) - 2 * $partition_margin < $least} {
+    set rows(a0,$part) [expr {int(ceil($least / $row_height - 1e-9))}]
+    set partition_height(a0,$part) [expr {$rows(a0,$part) * $row_height + 2 * $partition_margin}]
+  }
+}
 
 foreach rev {a0 b0} {
   set channel($rev,slice) [expr {$slice_pitch - $partition_height($rev,are_slice)}]

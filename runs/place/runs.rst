@@ -2,10 +2,12 @@ Placement runs
 ==============
 
 Every row is one run at SS with ideal clocks, the level's ``func`` SDC and
-placement parasitics. The first pass had no scan flops in its netlists, and
-the second pass is full scan. Hold was not analysed, and no level was routed,
-so overflow and DRC count do not apply yet. Area is the placed cell, tap and
-macro area (um2), partitions included at the top.
+placement parasitics. The first pass had no scan flops in its netlists, the
+second pass is full scan, and the third adds setup repair to the placement
+stage. Hold was not analysed, and no level was routed, so overflow and DRC
+count do not apply yet. Area is the placed cell, tap and macro area (um2),
+partitions included at the top. The SLVT share counts standard cells, taps
+left out, against the specification's 32%.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,7 @@ macro area (um2), partitions included at the top.
      - DRC
      - area
      - utilization
+     - SLVT share
    * - ``are_slice``
      - A0
      - first
@@ -34,6 +37,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 49.0% (51.4% with scan flops)
+     - not measured
    * - ``are_slice``
      - B0
      - first
@@ -46,6 +50,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 52.4% (54.9% with scan flops)
+     - not measured
    * - ``are_sequencer``
      - A0
      - first
@@ -58,6 +63,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 57.6% (60.7% with scan flops)
+     - not measured
    * - ``are_sequencer``
      - B0
      - first
@@ -70,6 +76,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 60.5% (63.7% with scan flops)
+     - not measured
    * - ``are_top``
      - A0
      - first
@@ -82,6 +89,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 79.1% of the core
+     - not measured
    * - ``are_top``
      - B0
      - first
@@ -94,6 +102,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 82.1% of the core
+     - not measured
    * - ``are_sequencer``
      - A0
      - second, placer buffering kept, flag fan-out fence
@@ -106,6 +115,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 4,616
      - 71.0%
+     - not measured
    * - ``are_sequencer``
      - A0
      - second, flag cone fence
@@ -118,6 +128,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 3,739
      - 57.5%
+     - not measured
    * - ``are_slice``
      - A0
      - second, placer buffering kept
@@ -130,6 +141,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 5,478
      - 53.0%
+     - not measured
    * - ``are_slice``
      - A0
      - second
@@ -142,6 +154,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 4,998
      - 50.6%
+     - not measured
    * - ``are_slice``
      - A0
      - second
@@ -154,6 +167,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 5,012
      - 50.7%
+     - not measured
    * - ``are_slice``
      - B0
      - second
@@ -166,6 +180,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 5,015
      - 54.7%
+     - not measured
    * - ``are_sequencer``
      - A0
      - second
@@ -178,6 +193,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 3,758
      - 57.4%
+     - not measured
    * - ``are_sequencer``
      - B0
      - second
@@ -190,6 +206,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 3,749
      - 60.4%
+     - not measured
    * - ``are_top``
      - A0
      - second
@@ -202,6 +219,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 48,880
      - 79.5% of the core
+     - not measured
    * - ``are_top``
      - B0
      - second
@@ -214,6 +232,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 45,544
      - 82.4% of the core
+     - not measured
    * - flat top and sequencer
      - A0
      - second
@@ -226,6 +245,7 @@ macro area (um2), partitions included at the top.
      - n/a
      - 
      - 
+     - not measured
    * - flat top and sequencer
      - B0
      - second
@@ -236,5 +256,110 @@ macro area (um2), partitions included at the top.
      - not analysed
      - n/a
      - n/a
+     - 
+     - 
+     - not measured
+   * - ``are_slice``
+     - A0
+     - third, setup repair
+     - 27,164 cells
+     - detailed placement
+     - +20.6
+     - 0
+     - not analysed
+     - n/a
+     - n/a
+     - 5,039
+     - 51.0%
+     - 6.1%
+   * - ``are_slice``
+     - B0
+     - third, setup repair
+     - 27,164 cells
+     - detailed placement
+     - +21.8
+     - 0
+     - not analysed
+     - n/a
+     - n/a
+     - 5,039
+     - 54.9%
+     - 4.3%
+   * - ``are_sequencer``
+     - A0
+     - third, setup repair
+     - 28,649 cells
+     - detailed placement
+     - -53.2
+     - -1,199
+     - not analysed
+     - n/a
+     - n/a
+     - 3,716
+     - 59.0%
+     - 15.2%
+   * - ``are_sequencer``
+     - B0
+     - third, setup repair
+     - 28,649 cells
+     - detailed placement
+     - -86.2
+     - -2,286
+     - not analysed
+     - n/a
+     - n/a
+     - 3,676
+     - 59.2%
+     - 13.0%
+   * - ``are_top``
+     - A0
+     - third, setup repair
+     - 6,324 own cells
+     - detailed placement
+     - -90.5 (scan_in[1] to ``u_slice3``; own registers +25.0)
+     - -126
+     - not analysed
+     - n/a
+     - n/a
+     - 48,643
+     - 79.1% of the core
+     - 0.1% (7.5% of the engine)
+   * - ``are_top``
+     - B0
+     - third, setup repair
+     - 6,324 own cells
+     - detailed placement
+     - -77.3 (scan_out[10]; own registers -6.8)
+     - -84
+     - not analysed
+     - n/a
+     - n/a
+     - 45,549
+     - 82.4% of the core
+     - 0.2% (5.8% of the engine)
+   * - flat top and sequencer
+     - A0
+     - third, setup repair
+     - placed netlists
+     - accept-or-hold path
+     - +26.5 (worst boundary pin -37.8)
+     - 
+     - not analysed
+     - n/a
+     - n/a
+     - 
+     - 
+     - 
+   * - flat top and sequencer
+     - B0
+     - third, setup repair
+     - placed netlists
+     - accept-or-hold path
+     - +49.2 (worst boundary pin -38.3)
+     - 
+     - not analysed
+     - n/a
+     - n/a
+     - 
      - 
      - 
