@@ -679,5 +679,14 @@ the sequencer and 6,218 of the top's own, 140,367 in all against the planned
 121,000. ``LINES`` is therefore set to 128, the value within the accepted
 range that comes nearest the plan. The accumulate macros keep their size, and
 rows at and above 64 in each bank stay unused. With 128 lines the engine
-absorbs a round skew of 128 lines at one flit per link per cycle. The cell
-counts of the current netlists stand in the run records.
+absorbs a round skew of 128 lines at one flit per link per cycle.
+
+With 128 lines the engine is still above the plan: 25,554 cells for each
+slice, 26,269 for the sequencer and 6,247 of the top's own, 134,732 in all
+without buffers and ties (143,624 with them). The slice's eight three-stage
+adders with their bypass and egress queues, and the sequencer's early-arrival
+tags with their lookups and drain choice, are larger than the plan assumed,
+and the top's own logic smaller. The planned size is therefore corrected to
+about 135,000 cells: about 25,500 for each slice, 26,000 for the sequencer
+and 6,000 for the top's own logic. The cell counts of the current netlists
+stand in the run records.
