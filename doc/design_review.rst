@@ -51,7 +51,7 @@ First review
        Two drains in one cycle meet the single read port the same way.
      - At most one park and one drain per cycle; the other early flit is
        held.
-     - pipeline model; bench run ``both_early``
+     - pipeline model; bench run ``collide``
    * - R4
      - medium
      - Drains used only cycles without an incoming flit, so every park cost
@@ -76,7 +76,7 @@ First review
        partial is sent only with a credit of its receiver, and credits
        return in headers or credit flits. Hold is left only for conflicts
        that clear inside the engine.
-     - message model with a late tile; bench run ``late_tile``
+     - message model with a late tile; bench run ``late``
    * - R7
      - high
      - A core reset alone clears the credit counts while the router keeps
@@ -131,7 +131,7 @@ First review
      - A NaN sum's payload depends on operand order, so the two tiles of a
        pair could hold different bits.
      - A NaN sum is the canonical quiet NaN.
-     - bench run ``specials``
+     - bench run ``special``
    * - R14
      - low
      - The cell ceiling of twice each estimate lets the size check pass a
@@ -247,7 +247,8 @@ changed plan, with only the requirements and the plan, raised these cases.
      - The egress count is held at 0 and credit pulses are ignored while
        ``linkN_ready`` is low; flits already decided leave into the buffer
        their credits reserved, and the router grants again at the rise.
-     - bench run ``core_reset`` (ENABLE cleared and set in mid-traffic)
+     - bench run ``registers`` (ENABLE cleared and set in mid-traffic and
+       with the whole grant held)
    * - C4
      - medium
      - A credit owed for a round-5 partial waits for its 16-cycle credit
@@ -263,7 +264,8 @@ changed plan, with only the requirements and the plan, raised these cases.
        the line stopped after its next load.
      - The round-5 decision makes the line idle, toggles seq and moves the
        masks in its own cycle-2 flag write; the barrier likewise.
-     - bench run ``gaps`` (next-sequence partial while the result is queued);
+     - bench run ``collide`` (next-sequence partial while the result is
+       queued, and a round-5 completion beside a next-sequence park);
        pipeline model
    * - C6
      - medium
@@ -368,4 +370,5 @@ faults in the rules as written.
      - Parked rounds are kept per sequence bit, so the toggle moves no bits;
        the sequencer keeps them in the tags with their sequence bit.
      - model runs ``pipeline_lines`` and ``pipeline_seq`` (pass);
-       ``pipeline_spec`` keeps the old wording and fails; bench run ``gaps``
+       ``pipeline_spec`` keeps the old wording and fails; bench run
+       ``collide``
