@@ -5,7 +5,7 @@ Each level was synthesized on its own with ``make synth`` (``syn/synth.tcl``)
 at the ASAP7 slow corner, with RVT and LVT cells, no adder map, ``synth
 -noabc`` and an ABC script that maps for delay at 1066 ps. The partitions are
 black boxes in the top, and the register files black boxes in the slice. The
-counts are in ``cells.rst`` beside this file, which ``make synth-cells``
+counts are in the table of synthesized cell counts beside this record, which ``make synth-cells``
 writes. The timing figures below come from the first sequencer netlist (30,694
 cells). The RTL was still changing during these runs, so the levels do not
 come from one state of it: the top was synthesized before ``st_quiet`` was
@@ -74,7 +74,7 @@ OpenSTA read each level's netlist with its ``func`` SDC and ideal clocks
 An earlier split of the command budget (694 ps on both sides) left the slice
 -10 ps short from ``cmd1_opsel`` through the bank address select to the
 register file read address. The command budget was then split as
-``doc/constraints.rst`` gives it (834 ps out of the sequencer, 450 ps into the
+the constraints document (*Dachstein-ARE timing constraints*, Partition budgets) gives it (834 ps out of the sequencer, 450 ps into the
 slice), after which the slice met timing.
 
 The sequencer misses by a third of the cycle on the decision path. The
