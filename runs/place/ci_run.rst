@@ -45,3 +45,32 @@ With both ``tb/pending`` and ``signoff/pending`` in the checkout, every
 
 The clone for this run therefore had ``tb/pending`` removed. Until the two
 lists are one, ``make ci`` fails at its first ``--early`` run.
+
+Second run, whole CI script
+---------------------------
+
+``.ci/run`` was then run as CI runs it: in a fresh clone of the committed
+main (commit "Pending: directed bench tests of the open model
+counterexamples"), with the lock folder beside it, an empty ``HOME``, a
+real and empty ``build/`` folder and the default ``SIGNOFF_JOBS=4``. It
+passed (exit 0) in 26 min 47 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - four-state check, reference model self-test
+     - XPROP PASS (and the planted unknown seen); 250,576 pairs, 0 failures
+   * - ``--early`` top and sequencer
+     - SIGNOFF PARTIAL, nothing failed
+   * - placement of the slice with setup repair, ``--early`` on it
+     - gates passed; SIGNOFF PARTIAL, nothing failed
+   * - floorplan check, slice
+     - every item passed, scan chains 1,596 and 1,597 flops
+   * - ``ci-bench``
+     - lock, design (14 of 14), bench (16 of 16), mutants (27 of 30, 18 of
+       20 in control logic, 628 s); SIGNOFF PARTIAL
+
+The mutants take about ten minutes of the 27, and the slice's placement with
+repair about nine; both are over the aim of 20 minutes for CI together.

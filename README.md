@@ -86,4 +86,5 @@ into `build/` from committed files.
 | `make model` | the protocol models (outside CI) |
 | `make xprop` | the four-state check of the control outputs after reset |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. In a
+clean clone it takes about 27 minutes on this machine (`runs/place/ci_run.rst`).
