@@ -690,3 +690,47 @@ and the top's own logic smaller. The planned size is therefore corrected to
 about 135,000 cells: about 25,500 for each slice, 26,000 for the sequencer
 and 6,000 for the top's own logic. The cell counts of the current netlists
 stand in the run records.
+
+Floorplan and budgets
+=====================
+
+The floorplan is derived in the floorplan document (*Dachstein-ARE
+floorplan*) and the port budgets in the constraints document (*Dachstein-ARE
+timing constraints*). Their main figures, from the current netlists, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - die
+     - 205.2 x 305.1 um
+     - 184.68 x 305.1 um (east tenth removed)
+   * - partition rows, north to south
+     - slice 0, sequencer, slices 1 to 3, 190.6 um wide
+     - the same, 170.1 um wide, slice and sequencer rows taller
+   * - channels between rows
+     - at most 12 um
+     - at most 12 um
+   * - M7 tracks over a row, kept after the mesh reservation
+     - 2,978, of which 1,985 kept
+     - about 2,660, of which about 1,770 kept
+   * - lane buses on M7
+     - 1,024 wires, 54% of the kept tracks left after power
+     - 60%
+   * - starting utilization (slice, sequencer)
+     - 50.4%, 56.2%
+     - 54.2%, 57.0% (limits 56% and 62%)
+
+The die is taller than the plan's 240 um because the cells are about 11%
+more than the plan's estimate (see Size). The link pins take the whole west
+edge in link and bit order, and B0 keeps every west and north pin of A0.
+
+The accept-or-hold path has the whole cycle less the header register's clock
+to output, setup, uncertainty and the top's wires: 815 ps inside the
+sequencer, with 135 ps of input delay and 85 ps of output delay at its pins.
+Every other boundary between the top and a partition is registered on both
+sides. The static drop limit of 3% per rail is shared as 2.4% for the top,
+which carries the tile's current from its bumps on a 40 um pitch, and 0.6%
+for each partition, fed over its own M6 straps.
