@@ -2580,6 +2580,15 @@ module are_top_tb;
     if (irq !== 1'b0) begin
       fail("irq high after ERR_STATUS was cleared");
     end
+    // lines past the flag table on both links (line 132 has the low bits of the waiting line 4)
+    f = load_flit_raw(132);
+    drop_flit(0, f, 3, 0);
+    pcred[3]--;
+    f = partial_flit(132, 3, 0);
+    drop_flit(1, f, 3, 1);
+    rd_check(A_ERR, 32'h00000008, "ERR_STATUS after flits for lines past the flag table");
+    wr(A_ERR, 32'h00000008);
+    exp_err = 0;
     // the clear acts on one core edge: sweep a drop across the write, a flag set later must stay
     begin
       int keys [$];
@@ -2698,9 +2707,37 @@ module are_top_tb;
     wait_quiet();
   endtask
 
+  // core reset in test mode, with the synchronizer bypassed and only each level's own register left
+  task automatic test_mode_reset();
+    int fell;
+    at_next_edge();
+    core_window = 1;
+    test_mode = 1;
+    #(period_ns * 0.2);
+    core_rst_n = 0;
+    fell = 0;
+    for (int e = 1; e <= 6; e++) begin
+      at_next_edge();
+      if (fell == 0 && !link0_ready && !link1_ready) begin
+        fell = e;
+      end
+    end
+    if (fell != 2) begin
+      fail($sformatf("ready fell on edge %0d after a core reset in test mode, expected the second", fell));
+    end
+    #(period_ns * 0.2);
+    core_rst_n = 1;
+    core_cycles(3);
+    test_mode = 0;
+    core_window = 0;
+    rd_check(A_APPLIED, 32'h0, "APPLIED after a core reset in test mode");
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     junk_idle = 1;
+    configure(45, 1, 48);
+    test_mode_reset();
     configure(45, 1, 48);
     wr(A_IRQEN, 32'h00000001);
     core_cycles(20);

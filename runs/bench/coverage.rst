@@ -1,0 +1,152 @@
+Bench coverage
+==============
+
+Coverage of the RTL by the twelve bench runs was measured at every level with
+the coverage check of the sign-off command, on a working tree not yet
+committed (parent commit 75deda9, RTL unchanged against it, testbench with the
+changes below). The configurations are ``are_top-a0``, ``are_slice-a0`` and
+``are_sequencer-a0``. Coverage reads only the sources, so the revision does not
+enter the figures.
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml --only coverage --out build/cov/after_top -j 2
+   signoff run signoff/are_slice.toml --only coverage --out build/cov/after_slice -j 2
+   signoff run signoff/are_sequencer.toml --only coverage --out build/cov/after_sequencer -j 2
+
+The figures before the change come from the same commands with the out
+folders build/cov/before_top, before_slice and before_sequencer. The slice
+and sequencer configurations run the whole bench around the
+partition (``dut.u_slice0``, ``dut.u_sequencer``) and count only its RTL.
+The bar is 90% of lines and 90% of branches.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines, before
+     - branches, before
+     - lines, after
+     - branches, after
+   * - top (whole RTL)
+     - 928 of 928 (100%)
+     - 338 of 348 (97.13%)
+     - 928 of 928 (100%)
+     - 341 of 348 (97.99%)
+   * - slice
+     - 178 of 178 (100%)
+     - 59 of 59 (100%)
+     - 178 of 178 (100%)
+     - 59 of 59 (100%)
+   * - sequencer
+     - 570 of 570 (100%)
+     - 213 of 221 (96.38%)
+     - 570 of 570 (100%)
+     - 215 of 221 (97.29%)
+
+Each run took 182 to 240 s, almost all of it in the Verilator build. The
+check itself still reports FAIL at every level, on its own item
+``pending/*``: "nothing fails under the pending row are_top:coverage: remove
+the row" (and the same for ``are_slice`` and ``are_sequencer``). Lines,
+branches and pragmas pass at every level, so the three ``coverage`` rows in
+signoff/pending have become stale and must be removed.
+
+Branches closed
+---------------
+
+Three branches were real behaviour that no run reached. Two runs were
+extended for them. No run was added, because the bench already has twelve,
+the most that the sign-off command accepts, so the plusargs lists in
+design.json and designs/ are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - behaviour
+     - run and check
+   * - ``are_seq_flags.sv:82`` and ``:83``, else arm
+     - a flit naming a line at or above ``LINES`` (128 to 255) fails the line
+       check on either link
+     - ``drops``: a load of line 132 on link 0 and a partial of line 132 from
+       partner 3 on link 1, while line 4 (same low bits) waits for round 3.
+       Both must be dropped with a credit response, ERR_STATUS must read
+       exactly bit 3, the partial's credit must be owed back, and the
+       counters must agree at the end of the run
+   * - ``are_reset_sync.sv:20``, test-mode arm
+     - ``test_mode`` bypasses the reset synchronizer
+     - ``core_reset``: before the traffic, a core reset with ``test_mode``
+       high must drop ``linkN_ready`` on the second ``core_clk`` edge after
+       the pin falls (the level's own register only), where the synchronized
+       path takes four; APPLIED must read 0 afterwards, and the run then
+       configures again and continues as before
+
+Each new check was seen to fail once on a scratch copy of the RTL under
+build/cov/ (rtl/ untouched), built and run with the bench's own Verilator
+options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - run
+     - failure
+   * - line check on the low 7 bits of the line (``are_sequencer.sv:591``)
+     - ``drops``
+     - "ERR_STATUS after flits for lines past the flag table (01c) reads
+       00000000, expected 00000008", then five more
+   * - synchronizer bypass removed (``are_reset_sync.sv:20``)
+     - ``core_reset``
+     - "ready fell on edge 4 after a core reset in test mode, expected the
+       second"
+
+The other run of each copy (``core_reset`` and ``drops`` respectively) still
+passed.
+
+What remains uncovered
+----------------------
+
+Seven branch arms remain at the top, six of them also counted in the
+sequencer. None is reachable within the specification in a run of bench
+length. None is excluded or waived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - why it is not reached
+   * - ``are_core_regs.sv:140``, DROP_COUNT saturation
+     - needs 2^32 drops, at least 2^31 cycles (about 2.3 s of operation),
+       far beyond any bench run
+   * - ``are_seq_credits.sv:39``, egress count above 31
+     - the router grants at most 31 egress credits and returns one per flit,
+       so the count and the credits in flight never exceed 31
+   * - ``are_seq_credits.sv:85``, end-to-end count above 15
+     - a partner returns only the credits it was given, so the count never
+       exceeds the share of 10 or 11
+   * - ``are_seq_credits.sv:124``, owed count above 15
+     - a partner sends a partial only with one of this tile's credits, so
+       at most 11 are owed (the record *Bench and mutants* lists the same
+       saturation as a surviving mutant)
+   * - ``are_sequencer.sv:247``, active line count above ``LINES``
+     - the top already limits ``cfg_lines`` to ``LINES`` in are_core_regs,
+       so the sequencer never receives a larger value
+   * - ``are_sequencer.sv:706`` and ``:709``, class code 3
+     - the line class takes only the codes 0 (drop), 1 (in order) and 2
+       (early), so the fourth leaf of the select tree is never chosen
+
+Bench
+-----
+
+``signoff run signoff/are_top.toml --only bench --out build/cov/bench_after -j 2``
+passes 16 of 16 items before and after, with the same figures
+(``flits_per_link_cycle`` 1.0, ``sum_latency_cycles`` 7,
+``contended_flits_per_link_cycle`` 0.2418). The two extended runs grew by
+30 cycles (``drops``, 1,631) and 136 cycles (``core_reset``, 1,693), and all
+twelve runs together simulate 26,556 cycles in about 2.3 s of wall time.
+The check took 191 s before and 176 s after, most of it in the build.
+
+Mutants and gatesim were not run on the extended bench.
