@@ -33,43 +33,101 @@ place-slice: build/are_slice/$(REVISION)/place.odb
 place-sequencer: build/are_sequencer/$(REVISION)/place.odb
 place-top: build/are_top/$(REVISION)/place.odb
 
-build/%/$(REVISION)/floorplan.odb: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl $(PNR_LIB)
+build/%/$(REVISION)/floorplan.odb: build/%/synth.v $(call CONTENT,flow/%/setup.tcl flow/%/floorplan.tcl $(PNR_LIB))
 	mkdir -p $(@D)
 	$(call PNR_RUN,$*,floorplan)
 
-build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb flow/%/pdn.tcl
+build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb $(call CONTENT,flow/%/pdn.tcl)
 	$(call PNR_RUN,$*,pdn)
 
-build/%/$(REVISION)/global.odb: build/%/$(REVISION)/pdn.odb flow/lib/global.tcl constraints/%.func.sdc
+build/%/$(REVISION)/global.odb: build/%/$(REVISION)/pdn.odb $(call CONTENT,flow/lib/global.tcl constraints/%.func.sdc)
 	$(call PNR_RUN,$*,global,flow/lib/global.tcl)
 
 # setup repair and legalization start from the global placement
-build/%/$(REVISION)/place.odb: build/%/$(REVISION)/global.odb flow/%/place.tcl constraints/%.func.sdc
+build/%/$(REVISION)/place.odb: build/%/$(REVISION)/global.odb $(call CONTENT,flow/%/place.tcl constraints/%.func.sdc)
 	$(call PNR_RUN,$*,place)
 
 # the plan sizes every level from both partitions' synthesis
 $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/floorplan.odb): build/are_slice/synth.v build/are_sequencer/synth.v
 
-# a partition's abstract and timing view for the top
-build/%/$(REVISION)/view.done: build/%/$(REVISION)/place.odb flow/lib/view.tcl constraints/%.func.sdc
-	$(call PNR_RUN,$*,view,flow/lib/view.tcl)
+# the top of A0 is built on its partitions' routed views, the top of B0 is
+# only placed, on placed views
+VIEW_STAGE := $(if $(filter b0,$(REVISION)),place,final)
+VIEW_DIR = build/$(1)/$(REVISION)$(if $(filter place,$(VIEW_STAGE)),/placed)
+PNR_BACKEND := flow/lib/common.tcl flow/lib/backend.tcl
+
+# a partition's abstract and timing views for the top, one session a corner
+build/%/$(REVISION)/views.$(VIEW_STAGE).done: build/%/$(REVISION)/$(VIEW_STAGE).odb $(call CONTENT,flow/lib/view.tcl constraints/%.func.sdc)
+	for corner in SS TT FF; do \
+	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call PNR_RUN,$*,view_$$corner,flow/lib/view.tcl); \
+	done
 	touch $@
 
-# first clock tree, outside CI
+# the top places the partitions by their abstracts
+build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/views.$(VIEW_STAGE).done build/are_sequencer/$(REVISION)/views.$(VIEW_STAGE).done
+
+# clock tree, scan hold, global and detailed route, fill
+.PHONY: clock route final gds $(foreach stage,shift groute route final gds,$(addprefix $(stage)-,slice sequencer top))
+clock: clock-slice clock-sequencer clock-top
+route: route-slice route-sequencer route-top
+final: final-slice final-sequencer final-top
+gds: gds-slice gds-sequencer gds-top
 clock-slice: build/are_slice/$(REVISION)/clock.odb
 clock-sequencer: build/are_sequencer/$(REVISION)/clock.odb
 clock-top: build/are_top/$(REVISION)/clock.odb
+$(foreach stage,shift groute route final,$(eval $(stage)-slice: build/are_slice/$(REVISION)/$(stage).odb))
+$(foreach stage,shift groute route final,$(eval $(stage)-sequencer: build/are_sequencer/$(REVISION)/$(stage).odb))
+$(foreach stage,shift groute route final,$(eval $(stage)-top: build/are_top/$(REVISION)/$(stage).odb))
+gds-slice: build/are_slice/$(REVISION)/final.gds
+gds-sequencer: build/are_sequencer/$(REVISION)/final.gds
+gds-top: build/are_top/$(REVISION)/final.gds
 
-build/%/$(REVISION)/clock.odb: build/%/$(REVISION)/place.odb flow/%/clock.tcl
+build/%/$(REVISION)/clock.odb: build/%/$(REVISION)/place.odb $(call CONTENT,flow/%/clock.tcl $(PNR_BACKEND))
 	$(call PNR_RUN,$*,clock)
 
-# the top places the partitions by their abstracts
-build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/view.done build/are_sequencer/$(REVISION)/view.done
+build/%/$(REVISION)/shift.odb: build/%/$(REVISION)/clock.odb $(call CONTENT,flow/lib/shift.tcl constraints/%.shift.sdc)
+	$(call PNR_RUN,$*,shift,flow/lib/shift.tcl)
+
+build/%/$(REVISION)/groute.odb: build/%/$(REVISION)/shift.odb $(call CONTENT,flow/lib/groute.tcl)
+	$(call PNR_RUN,$*,groute,flow/lib/groute.tcl)
+
+build/%/$(REVISION)/route.odb: build/%/$(REVISION)/groute.odb $(call CONTENT,flow/lib/route.tcl)
+	$(call PNR_RUN,$*,route,flow/lib/route.tcl)
+
+# engineering changes on the routed database, where a level has any
+build/%/$(REVISION)/eco.odb: build/%/$(REVISION)/route.odb $(call CONTENT,flow/%/eco.tcl) $$(call CONTENT,$$(wildcard eco/$$*/*.tcl))
+	$(call PNR_RUN,$*,eco)
+
+FINAL_FROM = $(if $(wildcard eco/$(1)/*.tcl),eco,route)
+build/%/$(REVISION)/final.odb: build/%/$(REVISION)/$$(call FINAL_FROM,$$*).odb $(call CONTENT,flow/lib/final.tcl)
+	FINAL_FROM=$(call FINAL_FROM,$*) $(call PNR_RUN,$*,final,flow/lib/final.tcl)
+
+# layout: the kit's cells and, at the top, the partitions' own layouts
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_LEFS := $(foreach part,are_slice are_sequencer,build/$(part)/$(REVISION)/$(part).lef)
+PART_GDS := $(foreach part,are_slice are_sequencer,build/$(part)/$(REVISION)/$(part).gds)
+
+build/%/$(REVISION)/final.gds: build/%/$(REVISION)/final.odb $(call CONTENT,flow/lib/stream.py) $$(if $$(filter are_top,$$*),$(PART_GDS))
+	klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top=$* \
+	  -rd def_file=build/$*/$(REVISION)/final.def -rd out_file=$@ \
+	  -rd lef_files="$(abspath $(KIT_LEFS) $(if $(filter are_top,$*),$(PART_LEFS)))" \
+	  -rd gds_files="$(abspath $(KIT_GDS) $(if $(filter are_top,$*),$(PART_GDS)))" \
+	  -r flow/lib/stream.py > build/$*/$(REVISION)/gds.log 2>&1 || { tail -n 20 build/$*/$(REVISION)/gds.log; exit 1; }
+
+# a partition's layout under its own name, for the top
+build/are_slice/$(REVISION)/are_slice.gds: build/are_slice/$(REVISION)/final.gds
+	cp $< $@
+
+build/are_sequencer/$(REVISION)/are_sequencer.gds: build/are_sequencer/$(REVISION)/final.gds
+	cp $< $@
 
 # bump feed points for the top's drop analysis
 bumps: build/are_top/$(REVISION)/power_sources.toml
 
-build/are_top/$(REVISION)/power_sources.toml: build/are_top/$(REVISION)/pdn.odb flow/are_top/bumps.tcl
+build/are_top/$(REVISION)/power_sources.toml: build/are_top/$(REVISION)/pdn.odb $(call CONTENT,flow/are_top/bumps.tcl)
 	$(call PNR_RUN,are_top,bumps)
 
 # floorplan and scan targets: CI checks the placed slice, the rest on demand
@@ -86,13 +144,3 @@ layout-pictures: place
 	for level in $(PNR_LEVELS); do \
 	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
 	done
-
-# flat timing of the accept-or-hold path and the sequencer's boundary, top
-# and sequencer placed
-flat-timing: build/are_top/$(REVISION)/flat.timing.rpt
-
-build/are_top/$(REVISION)/flat.timing.rpt: build/are_top/$(REVISION)/place.odb build/are_sequencer/$(REVISION)/place.odb \
-		scripts/flat_timing.tcl constraints/are_top.func.sdc
-	REVISION=$(REVISION) FLAT_OUT=$@ sta -no_init -exit scripts/flat_timing.tcl > build/are_top/$(REVISION)/flat.log 2>&1 \
-	  || { tail -n 30 build/are_top/$(REVISION)/flat.log; exit 1; }
-	tail -n 12 build/are_top/$(REVISION)/flat.log

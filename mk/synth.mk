@@ -19,7 +19,7 @@ SIGNOFF_JOBS ?= 4
 
 synth: $(foreach level,$(SYN_LEVELS),build/$(level)/synth.v)
 
-build/%/synth.v: $(RTL_FILES) $(SYN_SCRIPTS)
+build/%/synth.v: $(call CONTENT,$(RTL_FILES) $(SYN_SCRIPTS))
 	mkdir -p build/$*
 	TMPDIR=/tmp LEVEL=$* OUT_DIR=build/$* SYN_DIR=syn PERIOD_PS=$(SYN_PERIOD_PS) RTL_FILES="$(RTL_FILES)" \
 	  yosys -q -l build/$*/synth.log -c syn/synth.tcl

@@ -9,8 +9,9 @@ set routing_layers {M2 M6}
 set scan_chains {core_clk {0 1 2}}
 set plain_flops {}
 
-# placement: target density, setup margin (ps) and utilization ceiling (%)
-# for repair
+# placement and repair: target density, setup and hold margins (ps) and
+# utilization ceiling (%)
 set placement_density 0.68
 set setup_margin 20
+set hold_margin 10
 set utilization_ceiling 62

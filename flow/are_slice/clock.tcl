@@ -1,28 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib backend.tcl]
 
-load_stage place
+load_stage_corners place
 
-# clock wires on M5 and up: the kit's clock estimate of 51 ohm/um is well
-# above M5's 19
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+detach_macro_clocks
+build_clock_tree
+attach_macro_clocks
+report_tree clock
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
-
-# the port budgets count from the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement -verbose
+repair_after_tree $setup_margin $hold_margin $utilization_ceiling
 check_supplies
-
+report_utilization
+report_vt_share
 report_stage_timing clock
-report_worst_slack -min -digits 1
-report_clock_skew -digits 1
+report_hold_timing clock
+report_tree clock
 save_stage clock

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 foreach part {are_slice are_sequencer} {
-  if {![file exists [file join $flow_root build $part $revision $part.lef]]} {
+  if {![file exists [view_file $part .lef]]} {
     error "no abstract of $part for $revision: place the partition first"
   }
 }

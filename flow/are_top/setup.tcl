@@ -5,12 +5,23 @@ set outline_width $die_width($revision)
 set outline_height $die_height
 set routing_layers {M2 M7}
 
+# the channels carry the lane buses east and west, so the lower layers keep
+# nearly all their tracks; M7 already lost its reserved third at the
+# floorplan
+set routing_adjustments {M2-M6 0.05 M7 0.0}
+
+# the lane buses overflow the channels and the west strip at global route,
+# so both routers are stopped after a bounded number of iterations
+set congestion_iterations 10
+set route_iterations 12
+
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}
 set plain_flops {u_core_reset_sync.* u_reg_reset_sync.*}
 
-# placement: target density, setup margin (ps) and utilization ceiling (%)
-# for repair
+# placement and repair: target density, setup and hold margins (ps) and
+# utilization ceiling (%)
 set placement_density 0.60
 set setup_margin 20
+set hold_margin 10
 set utilization_ceiling 90

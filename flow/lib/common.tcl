@@ -9,6 +9,17 @@ file mkdir $stage_dir
 set_thread_count $::env(THREADS)
 source [file join $flow_root flow lib scan.tcl]
 
+# views of the hardened partitions: routed ones in the revision's folder,
+# placed ones (for a top that is only placed) in placed/ below it
+proc view_file {part suffix} {
+  global flow_root revision
+  set folder [file join $flow_root build $part $revision]
+  if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "place"} {
+    set folder [file join $folder placed]
+  }
+  return [file join $folder $part$suffix]
+}
+
 proc read_kit {} {
   read_kit_lefs
   read_kit_libs
@@ -24,21 +35,21 @@ proc read_kit_lefs {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach part {are_slice are_sequencer} {
-    set view [file join $flow_root build $part $revision $part.lef]
+    set view [view_file $part .lef]
     if {[file exists $view]} {
       read_lef $view
     }
   }
 }
 
-proc read_kit_libs {} {
+proc read_kit_libs {{tag SS}} {
   global platform flow_root revision
 
-  # slow corner only: placement is judged at SS
+  # placement is judged at SS; a view is written at each corner alone
   set lib_dir $platform/lib/NLDM
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
     }
   }
   foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
@@ -47,7 +58,7 @@ proc read_kit_libs {} {
 
   # hardened partitions, for the top
   foreach part {are_slice are_sequencer} {
-    set view [file join $flow_root build $part $revision $part.lib]
+    set view [view_file $part _$tag.lib]
     if {[file exists $view]} {
       read_liberty $view
     }

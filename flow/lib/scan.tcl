@@ -78,12 +78,11 @@ proc port_net {block name} {
 }
 
 # chains: a dict from clock port to the chain numbers that its registers
-# fill; each domain's flops are ordered in rows of 5.4 um, alternately west
-# to east and east to west, and cut into chains of equal length
+# fill; each domain's flops are cut by height into one band a chain, and a
+# chain runs east along the lower half of its band and back west along the
+# upper half, so it starts and ends at the west edge beside the scan pins
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set band [expr {round(5.4 * $dbu)}]
 
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -92,9 +91,7 @@ proc stitch_scan_chains {chains} {
     }
     set root [clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend domains $root [list $row $key $inst]
+    dict lappend domains $root [list $x $y $inst]
   }
   foreach root [dict keys $domains] {
     if {![dict exists $chains $root]} {
@@ -106,17 +103,23 @@ proc stitch_scan_chains {chains} {
     if {![dict exists $domains $root]} {
       error "scan: no scan flop on $root"
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {
-      lappend ordered [lindex $entry 2]
-    }
+    set by_height [lsort -integer -index 1 [lsort -integer -index 0 [dict get $domains $root]]]
     set count [llength $numbers]
-    set total [llength $ordered]
+    set total [llength $by_height]
     set index 0
     foreach number $numbers {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
       incr index
+      set band [lrange $by_height $first $last]
+      set half [expr {[llength $band] / 2}]
+      set ordered {}
+      foreach entry [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] {
+        lappend ordered [lindex $entry 2]
+      }
+      foreach entry [lsort -integer -decreasing -index 0 [lrange $band $half end]] {
+        lappend ordered [lindex $entry 2]
+      }
 
       # scan input port to the first flop
       set input [port_net $block "scan_in\[$number\]"]
@@ -126,7 +129,7 @@ proc stitch_scan_chains {chains} {
         $input connect $net
       }
       set previous $net
-      foreach inst [lrange $ordered $first $last] {
+      foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -157,7 +160,7 @@ proc stitch_scan_chains {chains} {
           odb::dbNet_destroy $tied
         }
       }
-      puts "scan: chain $number on $root, [expr {$last - $first + 1}] flops"
+      puts "scan: chain $number on $root, [llength $ordered] flops"
     }
   }
 }

@@ -1,12 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# abstract and timing view of a placed partition for the top
-read_kit_libs
-read_db [file join $stage_dir place.odb]
+# abstract and timing view of a routed partition for the top, one corner a
+# session: with several corners loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top
+set tag $::env(CORNER)
+read_kit_libs $tag
+set view_stage $::env(VIEW_STAGE)
+read_db [file join $stage_dir $view_stage.odb]
 
 # the view is written from a copy of the functional constraints without the
-# input drivers: a driver on core_clk would put the delay of the unbuffered
-# clock net into the view as clock tree latency, and the top drives the pins
+# input drivers, which would put the driver's delay into every arc
 set sdc [file join $flow_root constraints $level.func.sdc]
 set handle [open $sdc]
 set text [read $handle]
@@ -21,47 +24,65 @@ foreach line [split $text \n] {
 }
 close $handle
 set ::env(SDC) $view_sdc
-read_constraints
-set_parasitics
-estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers [file join $stage_dir $level.lef]
-set view [file join $stage_dir $level.lib]
-write_timing_model -library_name $level -cell_name $level $view
-
-# the arcs count from an ideal clock, as the top is timed before any tree is
-# built; the clock tree paths are taken out because they hold the delay of
-# the unbuffered clock nets behind the clock gates, which no tree will have
-set handle [open $view]
-set lines [split [read $handle] \n]
-close $handle
-set kept {}
-set block {}
-set depth 0
-set removed 0
-foreach line $lines {
-  if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
-    set block [list $line]
-    set depth 1
-    continue
-  }
-  if {$depth > 0} {
-    lappend block $line
-    incr depth [regexp -all {\{} $line]
-    incr depth -[regexp -all {\}} $line]
-    if {$depth == 0} {
-      if {[regexp {timing_type : (min|max)_clock_tree_path;} [join $block \n]]} {
-        incr removed
-      } else {
-        set kept [concat $kept $block]
-      }
-    }
-    continue
-  }
-  lappend kept $line
+# a placed view is timed with ideal clocks and estimated wires, a routed one
+# with its tree and extracted wires
+if {$view_stage eq "place"} {
+  read_constraints
+  set_parasitics
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $stage_dir view_$tag.spef]
+  write_spef $spef
+  read_spef $spef
 }
-set handle [open $view w]
-puts -nonewline $handle [join $kept \n]
-close $handle
-puts "$view: $removed clock tree paths taken out"
-puts "wrote [file join $stage_dir $level.lef] and $level.lib"
+
+if {$tag eq "SS"} {
+  file mkdir [file dirname [view_file $level .lef]]
+  write_abstract_lef -bloat_occupied_layers [view_file $level .lef]
+}
+set view [view_file $level _$tag.lib]
+write_timing_model -library_name ${level}_$tag -cell_name $level $view
+
+# a placed view leaves out the clock tree paths: they hold the delay of the
+# unbuffered clock nets behind the clock gates, which no tree will have
+if {$view_stage eq "place"} {
+  set handle [open $view]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set block {}
+  set depth 0
+  set removed 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+      set block [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend block $line
+      incr depth [regexp -all {\{} $line]
+      incr depth -[regexp -all {\}} $line]
+      if {$depth == 0} {
+        if {[regexp {timing_type : (min|max)_clock_tree_path;} [join $block \n]]} {
+          incr removed
+        } else {
+          set kept [concat $kept $block]
+        }
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set handle [open $view w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  puts "$view: $removed clock tree paths taken out"
+}
+puts "wrote $view from $view_stage.odb"

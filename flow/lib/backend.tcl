@@ -1,0 +1,251 @@
+# procedures of the stages from the clock tree on, shared by the three levels
+
+# slow corner for setup and fast corner for hold, each with its own views
+proc read_corner_libs {} {
+  global platform flow_root revision
+  define_corners slow fast
+  set lib_dir $platform/lib/NLDM
+  foreach corner {slow fast} tag {SS FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+      }
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach part {are_slice are_sequencer} {
+      set view [view_file $part _$tag.lib]
+      if {[file exists $view]} {
+        read_liberty -corner $corner $view
+      }
+    }
+  }
+}
+
+proc load_stage_corners {stage} {
+  global stage_dir
+  read_corner_libs
+  read_db [file join $stage_dir $stage.odb]
+  read_constraints
+  set_parasitics
+}
+
+# register file clock pins are taken off the tree before it is built, since
+# the tree builder gives macros a tree of their own that arrives well ahead
+# of the flops; each register file then gets a buffer of its own beside its
+# clock pins, on the net that drives the leaf buffer of the nearest ungated
+# flop, so that it is clocked with the flops
+proc detach_macro_clocks {} {
+  global macro_clocks
+  set macro_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend macro_clocks $iterm
+        $iterm disconnect
+      }
+    }
+  }
+  puts "clock: [llength $macro_clocks] register file clock pins taken off the tree"
+}
+
+# a clock net reached from the clock port over buffers alone, with no clock
+# gate on the way
+proc ungated_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc attach_macro_clocks {} {
+  global macro_clocks
+  if {[llength $macro_clocks] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated_net $net]} {
+      continue
+    }
+    lappend leaves [concat [$inst getLocation] [list [[[$driver getInst] findITerm A] getNet]]]
+  }
+  if {[llength $leaves] == 0} {
+    error "clock: no buffered leaf net for the register files"
+  }
+
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set macros [dict create]
+  foreach iterm $macro_clocks {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+  }
+  dict for {name iterms} $macros {
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set distance -1
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < 0 || $length < $distance} {
+        set distance $length
+        set best $net
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$name"]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set clock [odb::dbNet_create $block "clk_macro_$name"]
+    $clock setSigType CLOCK
+    [$buffer findITerm Y] connect $clock
+    foreach iterm $iterms {
+      $iterm connect $clock
+    }
+    puts "clock: $name on [$best getName] over [$buffer getName]"
+  }
+  global_connect
+  detailed_placement
+}
+
+# tree of RVT buffers with its wires estimated on M5
+proc build_clock_tree {} {
+  set_placement_cells
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -sink_clustering_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_clock_nets
+  join_fences
+  detailed_placement
+}
+
+# the port budgets count from the built tree, so the constraints are read
+# again before the repair
+proc repair_after_tree {setup_margin hold_margin max_utilization} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_timing_within $setup_margin $hold_margin $max_utilization
+  join_fences
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# setup repair stops at the level's utilization ceiling; hold repair does
+# not, since a hold miss fails at every clock period
+proc repair_timing_within {setup_margin hold_margin max_utilization} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "repair_timing -setup stopped at the utilization ceiling of $max_utilization%"
+  }
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
+
+proc report_hold_timing {stage} {
+  global stage_dir
+  set report [file join $stage_dir $stage.hold.rpt]
+  report_checks -path_delay min -format full_clock_expanded -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -format end >> $report
+  puts "hold at $stage:"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+proc report_tree {stage} {
+  global stage_dir
+  report_clock_skew -digits 1 > [file join $stage_dir $stage.skew.rpt]
+  report_clock_skew -digits 1
+  report_clock_min_period
+}
+
+# global route on the level's layers, derated by a quarter unless the level
+# sets its own adjustments; the top keeps a third of its M7 tracks out of the
+# grid at the floorplan, so the router sees two in three
+proc route_globally {} {
+  global routing_layers stage_dir
+  set bottom [lindex $routing_layers 0]
+  set top [lindex $routing_layers 1]
+  set_routing_layers -signal $bottom-$top -clock M4-$top
+  set adjustments [list $bottom-$top 0.25]
+  if {[info exists ::routing_adjustments]} {
+    set adjustments $::routing_adjustments
+  }
+  foreach {layers adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set iterations 15
+  if {[info exists ::congestion_iterations]} {
+    set iterations $::congestion_iterations
+  }
+  global_route -congestion_iterations $iterations -allow_congestion -verbose \
+    -congestion_report_file [file join $stage_dir congestion.rpt]
+}
+
+# repair on global route parasitics, with the router kept up to date
+proc repair_on_global_route {setup_margin hold_margin max_utilization} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  global_route -start_incremental
+  repair_design -max_utilization $max_utilization
+  repair_timing_within $setup_margin $hold_margin $max_utilization
+  join_fences
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $::stage_dir congestion.repair.rpt]
+  estimate_parasitics -global_routing
+}
+
+# a level may bound the router's iterations, and is then left with the
+# markers of the last one
+proc route_in_detail {} {
+  global routing_layers stage_dir
+  set command [list detailed_route -bottom_routing_layer [lindex $routing_layers 0] \
+    -top_routing_layer [lindex $routing_layers 1] \
+    -output_drc [file join $stage_dir route.drc.rpt] \
+    -save_guide_updates -verbose 1]
+  if {[info exists ::route_iterations]} {
+    lappend command -droute_end_iter $::route_iterations
+  }
+  {*}$command
+}
+
+proc fill_rows {} {
+  # fill only: decap cells put in after routing can break spacing to wires
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  check_placement -verbose
+  global_connect
+}
