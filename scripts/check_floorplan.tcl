@@ -1,6 +1,7 @@
 # holds a placed level to the floorplan and scan targets; LEVEL and REVISION
 # name it, CHECK_DB may point at another database of that level
 source [file join [file dirname [info script]] .. flow $::env(LEVEL) setup.tcl]
+source [file join $flow_root scripts floorplan_measures.tcl]
 
 set database [file join $stage_dir place.odb]
 if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
@@ -11,20 +12,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 puts "checking $level $revision: $database"
-
-set passed 0
-set failed 0
-set skipped 0
-proc verdict {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
 
 proc um {value} {
   global dbu
@@ -63,27 +50,6 @@ set actual [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 verdict [expr {abs([lindex $actual 0] - [lindex $expected 0]) < 0.01 && abs([lindex $actual 1] - [lindex $expected 1]) < 0.01}] \
   outline [format "%.2f x %.2f um, plan %.2f x %.2f" {*}$actual {*}$expected]
 
-# utilization as sign-off measures it: at the floorplan, with every flop at
-# its scan twin's size, for the plan's starting utilization, and as placed
-set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
-proc utilization_of {target_block} {
-  global scan_width
-  set scale [expr {double([$target_block getDbUnitsPerMicron]) ** 2}]
-  set area 0.0
-  set scan_area 0.0
-  foreach inst [$target_block getInsts] {
-    set master [$inst getMaster]
-    set cell [expr {[$master getWidth] * double([$master getHeight])}]
-    set area [expr {$area + $cell}]
-    if {[string match DFFHQN* [$master getName]]} {
-      set cell [expr {$scan_width * double([$master getHeight])}]
-    }
-    set scan_area [expr {$scan_area + $cell}]
-  }
-  set core [$target_block getCoreArea]
-  set core_area [expr {[$core dx] * double([$core dy])}]
-  return [list [expr {100 * $area / $core_area}] [expr {100 * $scan_area / $core_area}]]
-}
 # plain flops: only those that the level's setup keeps out of the chains
 set flops 0
 set plain_kept 0
@@ -106,46 +72,27 @@ foreach inst $insts {
     lappend scan_flops $inst
   }
 }
-lassign [utilization_of $block] measured with_scan
+# utilization at the floorplan, for the plan's starting utilization, and as
+# placed
 set floorplan_db [file join $stage_dir floorplan.odb]
 if {![file exists $floorplan_db]} {
   verdict 0 utilization "no floorplan database at $floorplan_db"
 } elseif {$level ne "are_top"} {
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $floorplan_db
-  lassign [utilization_of [[$start_db getChip] getBlock]] start_measured start_scan
   set target [expr {100 * $utilization(a0,$level)}]
   set ceiling [dict get {are_slice 56.0 are_sequencer 62.0} $level]
-  if {$revision eq "a0"} {
-    set ok [expr {abs($start_scan - $target) <= 1.0}]
-    set rule "starting utilization within a point of $target%"
-  } else {
-    set ok [expr {$start_scan <= $ceiling && $with_scan <= $ceiling}]
-    set rule "at most $ceiling% with scan flops at the start and as placed"
-  }
-  verdict $ok utilization [format "%.1f%% at the floorplan with scan flops (%.1f%% without), %.1f%% as placed (%.1f%% with scan flops), %s" \
-    $start_scan $start_measured $measured $with_scan $rule]
+  lassign [utilization_rule $revision [[$start_db getChip] getBlock] $block $target $ceiling "as placed"] ok detail
+  verdict $ok utilization $detail
 } else {
-  puts [format "note utilization: %.1f%% of the top's core, partitions included" $measured]
+  puts [format "note utilization: %.1f%% of the top's core, partitions included" [lindex [utilization_of $block] 0]]
 }
 
 # channels between the partition rows
 if {$level eq "are_top"} {
-  set stack {}
-  foreach inst $blocks {
-    lappend stack [list [$inst getName] {*}[rect_um [$inst getBBox]]]
-  }
-  set stack [lsort -real -index 2 $stack]
-  set widest 0.0
-  set narrowest 1e9
-  for {set index 1} {$index < [llength $stack]} {incr index} {
-    set gap [expr {[lindex $stack $index 2] - [lindex $stack [expr {$index - 1}] 4]}]
-    set widest [expr {max($widest, $gap)}]
-    set narrowest [expr {min($narrowest, $gap)}]
-  }
-  set order [lreverse [lmap row $stack {lindex $row 0}]]
+  lassign [partition_rows $block] order narrowest widest
   verdict [expr {$order eq {u_slice0 u_sequencer u_slice1 u_slice2 u_slice3}}] row_order "north to south: $order"
-  verdict [expr {[llength $stack] == 5 && $widest <= 12.0 && $narrowest > 0}] channels \
+  verdict [expr {[llength $order] == 5 && $widest <= 12.0 && $narrowest > 0}] channels \
     [format "%.2f to %.2f um, at most 12" $narrowest $widest]
 }
 
@@ -435,52 +382,19 @@ if {$level ne "are_top"} {
 # M7 reservation: a third of the kit's M7 tracks, every third one, left free
 # of the top's tracks and shapes
 if {$level eq "are_top"} {
-  set m7 [$tech findLayer M7]
-  set pitch [$m7 getPitchX]
-  set offset [expr {round(0.016 * $dbu)}]
-  set kit_tracks [expr {([$die xMax] - $offset) / $pitch + 1}]
-  set grid_m7 [$block findTrackGrid $m7]
-  set own {}
-  for {set pattern 0} {$pattern < [$grid_m7 getNumGridPatternsX]} {incr pattern} {
-    lassign [$grid_m7 getGridPatternX $pattern] origin lines step
-    for {set line 0} {$line < $lines} {incr line} {
-      lappend own [expr {$origin + $line * $step}]
-    }
-  }
-  set own [lsort -integer -unique $own]
-  set reserved {}
-  set index 0
-  for {set x $offset} {$x <= [$die xMax]} {incr x $pitch} {
-    if {$index < [llength $own] && [lindex $own $index] == $x} {
-      incr index
-    } else {
-      lappend reserved $x
-    }
-  }
-  set even 1
-  for {set i 1} {$i < [llength $reserved]} {incr i} {
-    if {[lindex $reserved $i] - [lindex $reserved [expr {$i - 1}]] != 3 * $pitch} {
-      set even 0
-    }
-  }
+  lassign [m7_reservation $block] kit_tracks reserved even
   set share [expr {100.0 * [llength $reserved] / $kit_tracks}]
-  set clash 0
-  set clearance [expr {round(0.048 * $dbu)}]
+  set spans {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-          continue
-        }
-        foreach x $reserved {
-          if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance} {
-            incr clash
-            break
-          }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend spans [list [$box xMin] [$box xMax]]
         }
       }
     }
   }
+  set clash [llength [reserved_hits $spans $reserved [expr {round(0.048 * $dbu)}]]]
   verdict [expr {$even && abs($share - 100.0 / 3) < 0.5 && $clash == 0}] m7_reservation \
     [format "%d of %d M7 tracks reserved (%.1f%%), every third: %s, supply shapes on them: %d" \
       [llength $reserved] $kit_tracks $share [expr {$even ? "yes" : "no"}] $clash]
