@@ -323,7 +323,9 @@ every 4 um on each M9 strap of its net under its 16 um pad. Each register file
 is taken at 3 mW. The feed points are written by ``flow/are_top/bumps.tcl``
 (``make bumps``) from the top's power grid as
 ``build/are_top/<revision>/power_sources.toml``, a ``[power]`` table of
-``sources.VDD`` and ``sources.VSS`` for the top's sign-off configuration.
+``sources.VDD`` and ``sources.VSS``. The top's sign-off configuration
+includes the committed copy, ``signoff/are_top.power_<revision>.toml``, and
+holds it equal to the rebuilt one.
 The kit gives M8 and M9 no resistance, so every stage sets them to the
 extraction rules' values (8.4e-3 and 8.9e-3) when it loads a database.
 
@@ -373,13 +375,96 @@ and the share of SLVT cells, which the specification limits to 32%.
      - 15.2%, 13.0%
 
 A partition writes its placed netlist and the placement estimate of its
-wires (``place.v``, ``place.spef``), then ``flow/lib/view.tcl`` writes its LEF
-abstract (``build/<level>/<revision>/<level>.lef``) and timing view
-(``<level>.lib``) from the placed database. The view is written from a copy of
-the functional SDC without ``set_driving_cell``, and its clock tree paths are
-taken out. With a driver on ``core_clk`` the first views carried the delay of
-the unbuffered clock net, 1.1 to 2.4 ns, into the top, and even without one
-the nets behind the slice's clock gates gave 777 ps. The views therefore
-count every arc from an ideal clock, as the top is placed, and the top's
-placed timing assumes that each partition's tree will be balanced to the
-top's own. The top places the partitions by those views.
+wires (``place.v``, ``place.spef``). B0's top is only placed, on views of the
+placed partitions (``build/<level>/b0/placed/``): ``flow/lib/view.tcl``
+writes them from the placed database with ideal clocks and with the clock
+tree paths taken out, because the nets behind the slice's clock gates are
+still unbuffered there (777 ps in the first views). A0's top is built on the
+views of the routed partitions.
+
+Clock trees
+===========
+
+Every level builds its own tree at the ``clock`` stage, from RVT buffers
+(BUFx4, BUFx8 and BUFx12, BUFx12 at the root) with sink clustering, and with
+the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), since the
+kit's estimate of 51 ohm/um is well above M5's 19. The port budgets count
+from the mean arrival at the level's registers, so the constraints are read
+again once the tree is built, and setup and then hold are repaired with
+propagated clocks at both corners (SS for setup, FF for hold). Setup repair
+stops at the level's utilization ceiling. Hold repair does not, with a
+margin of 10 ps, since flat timing reads hold inside a partition a few
+picoseconds worse than the partition does alone.
+
+The register files are taken off the tree before it is built, because the
+tree builder gives them a tree of their own that arrives well ahead of the
+flops. Each then gets a BUFx4 beside its clock pins, driven from the net
+that feeds the leaf buffer of the nearest ungated flop, so that it is
+clocked with the flops (``attach_macro_clocks`` in ``flow/lib/backend.tcl``).
+The sequencer's two placement fences are released before its tree: the
+tree's and the repairs' buffers could not be legalized inside the full
+exclusive fences.
+
+The top's tree runs from ``core_clk`` and ``reg_clk`` on the north edge to
+its own registers in the west strip and to the partitions' clock pins. The
+partitions' routed views carry their insertion delay as clock tree paths,
+which the tree builder balances the top's registers against.
+
+Scan chains
+===========
+
+Every flop but the top's reset synchronizers becomes its SDFH twin at the
+floorplan, and the chains are stitched after global placement
+(``flow/lib/scan.tcl``). A clock domain's flops are cut by height into one
+band for each chain. A chain runs east along the lower half of its band and
+back west along the upper half, so that it starts and ends at the west edge
+beside the level's scan pins. At the placement of the trial netlist the
+chains ran in rows from the south-west corner and ended wherever the last
+row did, and the flat path from the top's ``scan_in[10]`` pin to the first
+flop of a chain in slice 3 missed by 230 ps. The ``shift`` stage then
+repairs hold in the shift mode (``constraints/<level>.shift.sdc``, one
+100 MHz clock, ``scan_en`` at 1), which the functional repair does not see.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+   * - ``are_slice``
+     - 0 and 1 (``scan_in[1:0]``)
+     - ``core_clk``
+   * - ``are_sequencer``
+     - 0 to 2
+     - ``core_clk``
+   * - ``are_top``
+     - 0 to 2 through the sequencer, 3 to 10 through slices 0 to 3, 11 to 14
+       on its own ``core_clk`` flops, 15 on its ``reg_clk`` flops
+     - ``core_clk``, ``reg_clk``
+
+Routing
+=======
+
+The ``groute`` stage removes the non-default rules that the tree builder
+puts on its root nets (the global router otherwise gives them up one net at
+a time, each after a full round of congestion iterations), routes globally
+with 15 congestion iterations (10 at the top), and repairs slew, setup and
+hold on the global route's parasitics with the router kept up to date. The
+partitions derate every layer by a quarter. The top derates M2 to M6 by
+5% and M7 not at all, because its channels carry the lane buses and M7 has
+already lost its reserved third. The ``route`` stage routes in detail, the
+top with at most 12 iterations of the detailed router. The ``final`` stage
+fills every row with FILLER cells (decap cells put in after routing can
+break spacing to wires), writes the database, the DEF and the netlist, and
+extracts the parasitics. ``flow/lib/stream.py`` then writes the GDS with
+KLayout from the DEF and the kit's cell layouts, and at the top with the
+partitions' own GDS. The register files have no layout and stay empty
+cells. An engineering change on the routed database is a script under
+``eco/<level>/``, applied by ``flow/<level>/eco.tcl``, and the final stage
+then starts from it.
+
+Each routed partition writes its LEF abstract and a timing view for each of
+SS, TT and FF, each corner in a session of its own, from the functional
+constraints without ``set_driving_cell``, with propagated clocks and
+extracted parasitics (``build/<level>/a0/<level>.lef`` and
+``<level>_<corner>.lib``).

@@ -4,7 +4,7 @@
 
 PNR_LEVELS := are_slice are_sequencer are_top
 PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/scan.tcl
-PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit $(or $(3),flow/$(1)/$(2).tcl) \
+PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -exit $(or $(3),flow/$(1)/$(2).tcl) \
 	> build/$(1)/$(REVISION)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(REVISION)/$(2).log; exit 1; }
 
 # the slice is placed by CI, as the synthesis flow expects

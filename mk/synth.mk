@@ -43,7 +43,7 @@ early-slice: build/are_slice/synth.v
 	signoff run signoff/are_slice.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/ci/early-slice --early $(SLICE_PLACED)
 
 ci-bench:
-	signoff run signoff/are_top.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/ci/bench --only lock,design,bench,mutants
+	signoff run signoff/are_top.toml -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out build/ci/bench --only lock,design,bench,mutants,coverage
 
 # the bench runs last, so that a bench still being written leaves the
 # physical part judged

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 foreach part {are_slice are_sequencer} {
-  if {![file exists [view_file $part .lef]]} {
-    error "no abstract of $part for $revision: place the partition first"
+  foreach suffix {.lef _SS.lib _FF.lib} {
+    if {![file exists [view_file $part $suffix]]} {
+      error "no view [view_file $part $suffix] of $part for $revision"
+    }
   }
 }
 read_kit

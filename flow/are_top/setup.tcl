@@ -11,9 +11,8 @@ set routing_layers {M2 M7}
 set routing_adjustments {M2-M6 0.05 M7 0.0}
 
 # the lane buses overflow the channels and the west strip at global route,
-# so both routers are stopped after a bounded number of iterations
+# so the global router is stopped early
 set congestion_iterations 10
-set route_iterations 12
 
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}

@@ -207,26 +207,21 @@ proc route_globally {} {
   foreach {layers adjustment} $adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
   }
+  # the tree's double-spaced root nets are routed by the default rule: the
+  # router otherwise gives up their rule one net at a time, each after a full
+  # round of congestion iterations
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   set iterations 15
   if {[info exists ::congestion_iterations]} {
     set iterations $::congestion_iterations
   }
   global_route -congestion_iterations $iterations -allow_congestion -verbose \
     -congestion_report_file [file join $stage_dir congestion.rpt]
-}
-
-# repair on global route parasitics, with the router kept up to date
-proc repair_on_global_route {setup_margin hold_margin max_utilization} {
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  global_route -start_incremental
-  repair_design -max_utilization $max_utilization
-  repair_timing_within $setup_margin $hold_margin $max_utilization
-  join_fences
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file [file join $::stage_dir congestion.repair.rpt]
-  estimate_parasitics -global_routing
 }
 
 # a level may bound the router's iterations, and is then left with the

@@ -6,8 +6,12 @@ load_stage_corners shift
 set_propagated_clock [all_clocks]
 set_placement_cells
 
+# timing is reported on the global route but not repaired here: in the
+# slice its parasitics gave 293 ps of setup and 126 ps of hold misses
+# against the trees' M5 estimates, and the hold repair alone ran for over
+# twenty minutes; the routed database is judged and repaired instead
 route_globally
-repair_on_global_route $setup_margin $hold_margin $utilization_ceiling
+estimate_parasitics -global_routing
 check_placement -verbose
 check_supplies
 report_utilization
