@@ -1,20 +1,17 @@
-# stages follow their inputs' content, not their dates: each source file has
-# a digest under build/content/ that is rewritten only when the content
-# changes, and rules name the digest in place of the file; a digest made for
-# the first time is dated back, so a build folder kept from an earlier
-# checkout is not redone for the new dates alone
+# stages follow their inputs' content, not their dates: mk/content.sh keeps
+# a digest of each source file under build/content/, rewritten only when the
+# content changes, before any rule is read, and rules name the digest in
+# place of the file
+CONTENT_UPDATE := $(shell sh mk/content.sh && echo ok)
+ifneq ($(CONTENT_UPDATE),ok)
+$(error mk/content.sh could not write the digests under build/content)
+endif
 
 CONTENT = $(patsubst %,build/content/%.md5,$(1))
-
-.PHONY: content-force
-build/content/%.md5: content-force
-	@mkdir -p $(@D)
-	@if [ ! -f $@ ]; then md5sum $* > $@ && touch -d @0 $@; \
-	elif ! md5sum $* | cmp -s - $@; then md5sum $* > $@; fi
 
 # some stages name their inputs by their own stem
 .SECONDEXPANSION:
 
-# digests and stage databases are kept: as intermediate files make would
-# delete them after each run and redo every stage on the next
+# stage databases are kept: as intermediate files make would delete them
+# after each run and redo every stage on the next
 .SECONDARY:

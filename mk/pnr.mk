@@ -50,18 +50,25 @@ build/%/$(REVISION)/place.odb: build/%/$(REVISION)/global.odb $(call CONTENT,flo
 # the plan sizes every level from both partitions' synthesis
 $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/floorplan.odb): build/are_slice/synth.v build/are_sequencer/synth.v
 
-# the top of A0 is built on its partitions' routed views, the top of B0 is
-# only placed, on placed views
-VIEW_STAGE := $(if $(filter b0,$(REVISION)),place,final)
-VIEW_DIR = build/$(1)/$(REVISION)$(if $(filter place,$(VIEW_STAGE)),/placed)
+# the top of B0 is only placed, on placed views; the top of A0 is built on
+# views of the partitions after their trees and hold repair (the shift
+# stage), with estimated wires, so that it can be built while they route,
+# and is signed off on the views of the routed partitions, which are written
+# to the same files
+VIEW_STAGE := $(if $(filter b0,$(REVISION)),place,shift)
 PNR_BACKEND := flow/lib/common.tcl flow/lib/backend.tcl
 
-# a partition's abstract and timing views for the top, one session a corner
-build/%/$(REVISION)/views.$(VIEW_STAGE).done: build/%/$(REVISION)/$(VIEW_STAGE).odb $(call CONTENT,flow/lib/view.tcl constraints/%.func.sdc)
+# a partition's abstract and timing views, one session a corner
+define VIEW_RULE
+build/%/$$(REVISION)/views.$(1).done: build/%/$$(REVISION)/$(1).odb $$(call CONTENT,flow/lib/view.tcl constraints/%.func.sdc)
 	for corner in SS TT FF; do \
-	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call PNR_RUN,$*,view_$$corner,flow/lib/view.tcl); \
+	  LEVEL=$$* REVISION=$$(REVISION) THREADS=$$(THREADS) CORNER=$$$$corner VIEW_STAGE=$(1) \
+	    openroad -no_init -exit flow/lib/view.tcl > build/$$*/$$(REVISION)/view_$(1)_$$$$corner.log 2>&1 \
+	    || { tail -n 30 build/$$*/$$(REVISION)/view_$(1)_$$$$corner.log; exit 1; }; \
 	done
-	touch $@
+	touch $$@
+endef
+$(foreach stage,place shift final,$(eval $(call VIEW_RULE,$(stage))))
 
 # the top places the partitions by their abstracts
 build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/views.$(VIEW_STAGE).done build/are_sequencer/$(REVISION)/views.$(VIEW_STAGE).done

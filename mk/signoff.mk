@@ -19,7 +19,8 @@ signoff-sequencer: build/are_sequencer/$(REVISION)/final.gds
 signoff-partitions: signoff-slice signoff-sequencer
 
 # the top judges the partitions by their own runs, so they go first
-signoff-top: build/are_top/$(REVISION)/final.gds build/are_top/$(REVISION)/power_sources.toml signoff-partitions
+signoff-top: build/are_top/$(REVISION)/final.gds build/are_top/$(REVISION)/power_sources.toml signoff-partitions \
+		build/are_slice/$(REVISION)/views.final.done build/are_sequencer/$(REVISION)/views.final.done
 	$(call SIGNOFF_RUN,are_top)
 
 # B0: the same netlist placed in the narrower outline, with the west and

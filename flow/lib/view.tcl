@@ -25,10 +25,17 @@ foreach line [split $text \n] {
 close $handle
 set ::env(SDC) $view_sdc
 
-# a placed view is timed with ideal clocks and estimated wires, a routed one
-# with its tree and extracted wires
+# a placed view is timed with ideal clocks and estimated wires, a view after
+# the tree with the tree and estimated wires, a routed one with its tree and
+# extracted wires
 if {$view_stage eq "place"} {
   read_constraints
+  set_parasitics
+  estimate_parasitics -placement
+} elseif {$view_stage ne "final"} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
   set_parasitics
   estimate_parasitics -placement
 } else {
