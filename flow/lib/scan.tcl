@@ -77,6 +77,24 @@ proc port_net {block name} {
   return $bterm
 }
 
+# a BUFx4 beside a scan port, from the net given to a new net (or the one
+# given); the partitions' chains would otherwise drive or load the top's
+# long wires to its pins straight from a flop
+proc port_buffer {bterm from name {to ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {$to eq ""} {
+    set to [odb::dbNet_create $block "${name}_buffered"]
+  }
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+  return $to
+}
+
 # chains: a dict from clock port to the chain numbers that its registers
 # fill; each domain's flops are cut by height into one band a chain, and a
 # chain runs east along the lower half of its band and back west along the
@@ -121,14 +139,14 @@ proc stitch_scan_chains {chains} {
         lappend ordered [lindex $entry 2]
       }
 
-      # scan input port to the first flop
+      # scan input port to the first flop, over a port buffer
       set input [port_net $block "scan_in\[$number\]"]
       set net [$input getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$number\]"]
         $input connect $net
       }
-      set previous $net
+      set previous [port_buffer $input $net "scan_in_$number"]
       foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -138,11 +156,14 @@ proc stitch_scan_chains {chains} {
         }
       }
 
-      # last flop to the scan output port, in place of its tie cell
+      # last flop to the scan output port over a port buffer, in place of
+      # its tie cell
       set output [port_net $block "scan_out\[$number\]"]
       set tied [$output getNet]
       $output disconnect
-      $output connect $previous
+      set driven [odb::dbNet_create $block "scan_out_${number}_port"]
+      $output connect $driven
+      port_buffer $output $previous "scan_out_$number" $driven
       if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set loads 0
         set ties {}

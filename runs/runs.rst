@@ -1,13 +1,17 @@
-Placement runs
-==============
+Runs
+====
 
-Every row is one run at SS with ideal clocks, the level's ``func`` SDC and
-placement parasitics. The first pass had no scan flops in its netlists, the
-second pass is full scan, and the third adds setup repair to the placement
-stage. Hold was not analysed, and no level was routed, so overflow and DRC
-count do not apply yet. Area is the placed cell, tap and macro area (um2),
-partitions included at the top. The SLVT share counts standard cells, taps
-left out, against the specification's 32%.
+Every row is one run at SS with the level's ``func`` SDC. The first pass had
+no scan flops in its netlists, the second pass is full scan, and the third
+adds setup repair to the placement stage; these three have ideal clocks and
+placement parasitics, and no hold analysis. The fourth pass is the first
+full one (``runs/route/clock_and_global_route.rst``): from the clock stage on,
+clocks are propagated, hold is read at FF, and the stage reached gives the
+parasitics (placement estimate after the tree, global route after it).
+Overflow is the global router's total after its congestion iterations.
+Area is the placed cell, tap and macro area (um2), partitions included at
+the top. The SLVT share counts standard cells, taps left out, against the
+specification's 32%.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +367,81 @@ left out, against the specification's 32%.
      - 
      - 
      - 
+   * - ``are_slice``
+     - A0
+     - fourth, first full pass
+     - 27,164 cells
+     - global route
+     - -293.2 (clock stage -1.0)
+     - -109,751
+     - -125.8 (clock stage +6.5)
+     - 2,060
+     - detailed route running
+     - 5,486
+     - 55.5%
+     - 6.2%
+   * - ``are_sequencer``
+     - A0
+     - fourth, first full pass
+     - 28,649 cells
+     - global route; detailed route stopped at 10% of the first pass
+     - -198.1 (clock stage -28.2)
+     - -39,834
+     - +0.3
+     - 326,417 (111% of the derated tracks)
+     - n/a
+     - 3,920
+     - 62.3%
+     - 19.6%
+   * - ``are_top``
+     - A0
+     - fourth, first full pass
+     - on the partitions' views after their trees
+     - clock tree
+     - -347.0 (reset input; placed -256.1 on scan_out[9])
+     - -1,430
+     - -99.3 (link input registers), 2,542 hold buffers
+     - 56,995 on the trial placement
+     - n/a
+     - 48,995
+     - 79.7% of the core
+     - 0.9%
+   * - ``are_slice``
+     - B0
+     - fourth
+     - 27,164 cells
+     - detailed placement
+     - +0.0
+     - 0
+     - not analysed
+     - n/a
+     - n/a
+     - 5,040
+     - 54.9%
+     - 4.4%
+   * - ``are_sequencer``
+     - B0
+     - fourth
+     - 28,649 cells
+     - detailed placement
+     - -87.4
+     - -4,135
+     - not analysed
+     - n/a
+     - n/a
+     - 3,668
+     - 59.1%
+     - 13.9%
+   * - ``are_top``
+     - B0
+     - fourth
+     - on placed views
+     - detailed placement
+     - -365.3 (scan_out[10] from slice 3)
+     - -1,254
+     - not analysed
+     - n/a
+     - n/a
+     - 45,560
+     - 82.4% of the core
+     - 0.6% (6.1% of the engine)

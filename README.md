@@ -72,7 +72,7 @@ Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
 ## Targets and results
 
 Figures come from the runs of commit 35c3798 (A0) and a87596f (B0
-placement), recorded in `runs/route/clock_and_global_route.rst`, and from
+placement), recorded in `runs/route/clock_and_global_route.rst` and the table of runs `runs/runs.rst`, and from
 commit d34badc for the bench and coverage. Timing is at SS 0.63 V 100 C for
 setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 
