@@ -228,9 +228,8 @@ proc route_globally {} {
 # markers of the last one
 proc route_in_detail {} {
   global routing_layers stage_dir
-  set command [list detailed_route -bottom_routing_layer [lindex $routing_layers 0] \
-    -top_routing_layer [lindex $routing_layers 1] \
-    -output_drc [file join $stage_dir route.drc.rpt] \
+  set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+  set command [list detailed_route -output_drc [file join $stage_dir route.drc.rpt] \
     -save_guide_updates -verbose 1]
   if {[info exists ::route_iterations]} {
     lappend command -droute_end_iter $::route_iterations
