@@ -407,8 +407,12 @@ exclusive fences.
 
 The top's tree runs from ``core_clk`` and ``reg_clk`` on the north edge to
 its own registers in the west strip and to the partitions' clock pins. The
-partitions' routed views carry their insertion delay as clock tree paths,
-which the tree builder balances the top's registers against.
+partitions' views carry their insertion delay as clock tree paths, which the
+tree builder balances the top's ``core_clk`` registers against. ``reg_clk``
+is divided from ``core_clk`` outside the block and timed with it in phase,
+but its own tree is far shorter, so BUFx4 cells are added at its root until
+its mean arrival at the slow corner is within 15 ps of ``core_clk``'s
+(20 buffers for 614 ps in the first pass).
 
 Scan chains
 ===========
@@ -418,7 +422,9 @@ floorplan, and the chains are stitched after global placement
 (``flow/lib/scan.tcl``). A clock domain's flops are cut by height into one
 band for each chain. A chain runs east along the lower half of its band and
 back west along the upper half, so that it starts and ends at the west edge
-beside the level's scan pins. At the placement of the trial netlist the
+beside the level's scan pins, and each scan port has a BUFx4 beside its
+pin, so that no chain flop drives or loads the top's wire to a port. At the
+placement of the trial netlist the
 chains ran in rows from the south-west corner and ended wherever the last
 row did, and the flat path from the top's ``scan_in[10]`` pin to the first
 flop of a chain in slice 3 missed by 230 ps. The ``shift`` stage then

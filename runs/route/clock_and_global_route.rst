@@ -165,5 +165,38 @@ edge, so the floorplan needs bands of channel height at the north and
 south edges and fewer lane wires through the strip. The top's detailed
 route is stopped after four iterations.
 
+Top clock tree
+--------------
+
+The top of A0 is built on views of the partitions written after their
+trees and hold repair (the ``shift`` stage), with propagated clocks and
+placement estimates, so that it can be built while the partitions route.
+Its placement missed by 256.1 ps on ``scan_out[9]``, driven straight by the
+last chain flop of slice 3 (64.7 fF, 1,017 ps of slew at the slice's pin);
+its own registers had +34.4 ps. The scan ports now get a buffer at the pin
+when the chains are stitched (commit 558afc0), which this pass's databases
+do not have yet.
+
+The first tree left ``reg_clk`` 614 ps ahead of ``core_clk``, whose tree the
+tree builder balances to the partitions' insertion delay, and hold repair
+stopped at its buffer count (``RSZ-0060``) with -550.1 ps on
+``u_core_regs.strobe_seen_reg/D``. Since ``reg_clk`` is divided from
+``core_clk`` outside the block and timed with it in phase, the clock stage
+now delays ``reg_clk`` at its root until the mean arrivals agree::
+
+    clock: reg_clk arrives 614.0 ps before core_clk
+    clock: 20 buffers at the root of reg_clk, which now arrives -14.9 ps before core_clk
+
+Hold repair then again stopped at its buffer count, after 2,542 buffers,
+with -99.3 ps (TNS -81,294 ps) left on the link input registers
+(``rx1_flit[412]_reg/D`` from ``link1_rx_flit[412]``). The input delays count
+from the register nearest the mean arrival, and the tree spreads the top's
+own registers widely (core_clk source latency 883.9 ps at
+``u_core_reset_sync.stage2_n_reg``), so the port registers are far outside
+the 53 ps that the specification allows. Setup is -347.0 ps on the raw reset
+into its synchronizer (``u_core_reset_sync.stage1_n_reg/D``, bounded to one
+cycle from the pin). The port registers need a tree of their own, balanced
+against the mean, before the top can close.
+
 Not done in this pass: repair after global route, an engineering change on
 the routed databases, and antenna repair (the kit has no antenna rules).
