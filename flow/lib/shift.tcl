@@ -10,8 +10,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_hold_timing shift.before
 
+# a hold miss that is left when repair reaches its buffer count stays in the
+# report
 set_placement_cells
-repair_timing -hold -hold_margin $hold_margin
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "repair_timing -hold stopped at its buffer count"
+}
 join_fences
 detailed_placement
 check_placement -verbose
