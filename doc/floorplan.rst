@@ -453,13 +453,13 @@ Routing
 
 The ``groute`` stage removes the non-default rules that the tree builder
 puts on its root nets (the global router otherwise gives them up one net at
-a time, each after a full round of congestion iterations), routes globally
-with 15 congestion iterations (10 at the top), and repairs slew, setup and
-hold on the global route's parasitics with the router kept up to date. The
-partitions derate every layer by a quarter. The top derates M2 to M6 by
-5% and M7 not at all, because its channels carry the lane buses and M7 has
-already lost its reserved third. The ``route`` stage routes in detail, the
-top with at most 12 iterations of the detailed router. The ``final`` stage
+a time, each after a full round of congestion iterations) and routes
+globally with 15 congestion iterations (10 at the top). The partitions
+derate every layer by a quarter. The top derates M2 to M6 by 5% and M7 not
+at all, because its channels carry the lane buses and M7 has already lost
+its reserved third. Timing is reported on the global route's parasitics but
+not repaired there in this pass, and the ``route`` stage, where every global
+route overflows, stops the detailed router after three iterations. The ``final`` stage
 fills every row with FILLER cells (decap cells put in after routing can
 break spacing to wires), writes the database, the DEF and the netlist, and
 extracts the parasitics. ``flow/lib/stream.py`` then writes the GDS with

@@ -148,7 +148,7 @@ demand on M2 to M6 is 111% of the derated tracks (81% of the raw tracks).
 The starting utilization of 56% is a target of the specification, so the
 remedy lies in the plan rather than the utilization: a sequencer row with
 its logic nearer its pins, or a flag table that needs less wiring. Until
-then its detailed route is stopped after four iterations and keeps its
+then its detailed route is stopped after three iterations and keeps its
 markers.
 
 The top was routed globally once on the trial netlist's placement, before
@@ -162,8 +162,12 @@ between two slices carries the lane wires of both (512), and the strip
 carries every bus from the link headers down to its channel. The plan's
 estimate of about 256 east-west lane wires a channel counted one slice
 edge, so the floorplan needs bands of channel height at the north and
-south edges and fewer lane wires through the strip. The top's detailed
-route is stopped after four iterations.
+south edges and fewer lane wires through the strip. In this pass the top
+of A0, placed on the partitions' views after their trees and through its
+own clock and shift stages, was routed globally with 10 congestion
+iterations: the overflow is 47,069 (35,043 of it on M3, in the west strip),
+and on the global route's parasitics setup reads -890.1 ps and hold
+-444.1 ps. The top was not routed in detail in this pass.
 
 Top clock tree
 --------------
