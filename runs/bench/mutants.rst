@@ -61,3 +61,57 @@ Survivors
        (control)
      - a round-0 partial parked in the same cycle as a link-1 load of its
        line; the offsets tried (0 to 3 cycles) pass with the mutant; open
+
+Partition configurations
+------------------------
+
+The slice and the sequencer have their own sign-off configurations, with
+the bench's twelve runs around the named instance (``dut.u_slice0``,
+``dut.u_sequencer``). Their mutants were drawn once, at commit 32b74aa with
+the bench of commit d34badc (``signoff run signoff/are_slice.toml --only
+bench,coverage,mutants`` and the same for the sequencer, each in a folder of
+its own). Both pass their bars, so their pending rows are removed. The
+survivors are open: none has a better test yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all
+     - caught, control
+   * - ``are_slice``
+     - 28 of 30 (93.3%; 5 more proved equivalent)
+     - 16 of 20 (80%)
+   * - ``are_sequencer``
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%)
+
+.. list-table:: Survivors in the partitions
+   :header-rows: 1
+
+   * - mutant
+     - state
+   * - ``are_fp32_add.sv:253``, ``group_propagate[i] & group_propagate[i -
+       distance]`` stuck at 1 (slice, pipe 1, lane 0, rounding)
+     - open
+   * - ``are_fp32_add.sv:252``, bit 16 of ``x ^ y`` stuck at 0 (slice, pipe 0,
+       lane 2, operand compare)
+     - open
+   * - ``are_slice_egress.sv:23``, reset value of ``slot_now`` bit 1 inverted
+       (control)
+     - open
+   * - ``are_slice.sv:286``, ``g_bank[0].read0`` stuck at 1 (control)
+     - open
+   * - ``are_slice_egress.sv:84``, ``rst`` stuck at 0 in ``~rst`` (control)
+     - open
+   * - ``are_slice.sv:287``, ``cmd1_opsel == OPSEL_BANK`` stuck at 1 (control)
+     - open
+   * - ``are_seq_barrier.sv:107``, ``in_flight`` stuck at 0
+     - open
+   * - ``are_sequencer.sv:642``, ``op_line_q[13]`` stuck at 1 in the drain gap
+       compare
+     - open
+   * - ``are_sequencer.sv:322``, reset value of ``history3_valid`` inverted
+     - open
+   * - ``are_seq_tags.sv:65``, ``free_two`` term stuck at 1
+     - open

@@ -50,8 +50,9 @@ Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
   route was stopped at 10% of the first pass after about 50 minutes, so it
   has no routed database, GDS or sign-off run;
 - the top's lane buses overflow the south band, the channel mouths and the
-  west strip (global route overflow 56,995 on the trial placement); the
-  floorplan needs channel-height bands at the north and south edges;
+  west strip (global route overflow 47,069, 35,043 of it on M3 in the west
+  strip); the floorplan needs channel-height bands at the north and south
+  edges, and the top was not routed in detail;
 - the top's tree spreads its port registers far beyond 53 ps of the mean
   arrival, and hold repair stops at its buffer count with -99 ps left on the
   link input registers;
@@ -91,7 +92,7 @@ setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 | M7 reservation | a third of the tracks | 1,069 of 3,207 (A0), 962 of 2,886 (B0), no shape of the top on them | met at placement |
 | west and north pins of B0 | identical to A0 | identical in position and order | met |
 | cells | about 121,000 placed, 24 macros | 149,183 placed A0, 148,509 B0, 24 macros | open: +23% |
-| routing | no overflow, DRC clean | slice: global route overflow 2,060, detailed route running; sequencer: overflow 326,417; top: 56,995 on the trial placement | open |
+| routing | no overflow, DRC clean | global route overflow: slice 2,060, sequencer 326,417, top 47,069; slice routed in detail with three iterations of the router | open |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | not analysed | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
 | sign-off at every level, A0 and B0 | SIGNOFF PASS | no complete run yet | open |
