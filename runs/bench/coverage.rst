@@ -2,9 +2,9 @@ Bench coverage
 ==============
 
 Coverage of the RTL by the twelve bench runs was measured at every level with
-the coverage check of the sign-off command, on a working tree not yet
-committed (parent commit 75deda9, RTL unchanged against it, testbench with the
-changes below). The configurations are ``are_top-a0``, ``are_slice-a0`` and
+the coverage check of the sign-off command. The figures before are those of
+commit 75deda9, and the figures after those of commit d34badc, which adds the
+bench changes below and leaves the RTL unchanged. The configurations are ``are_top-a0``, ``are_slice-a0`` and
 ``are_sequencer-a0``. Coverage reads only the sources, so the revision does not
 enter the figures.
 
