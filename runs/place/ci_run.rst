@@ -74,3 +74,17 @@ passed (exit 0) in 26 min 47 s:
 
 The mutants take about ten minutes of the 27, and the slice's placement with
 repair about nine; both are over the aim of 20 minutes for CI together.
+
+First full pass
+---------------
+
+``.ci/run`` was run twice from a clean clone with the shared folder beside
+it and an empty ``HOME``, on a machine busy with the flow's own runs (so
+under ``nice``). At commit a87596f, with 3 placement threads and
+``SIGNOFF_JOBS=2``, it passed in 60 min 3 s. At commit 11bfa85, which keeps
+the stages' input digests with ``mk/content.sh`` and adds coverage to
+``ci-bench``, with 4 placement threads and ``SIGNOFF_JOBS=3``, it passed in
+32 min 44 s: lock, design, bench (16 of 16), coverage (3 of 3) and mutants
+(2 of 2) at the top, the early checks of every level, and the floorplan
+check of the placed slice. Both are over the aim of 20 minutes; the bench
+and the mutants take most of it.
