@@ -238,8 +238,10 @@ proc route_in_detail {} {
 }
 
 proc fill_rows {} {
-  # fill only: decap cells put in after routing can break spacing to wires
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  # fill only, in each threshold voltage's own cells so that every row keeps
+  # its implant: decap cells put in after routing can break spacing to wires
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   check_placement -verbose
   global_connect
 }
