@@ -14,7 +14,7 @@ SLICE_PLACED := build/are_slice/$(REVISION)/place.odb
 	floorplan-slice floorplan-sequencer floorplan-top pdn-slice pdn-sequencer pdn-top \
 	global-slice global-sequencer global-top \
 	clock-slice clock-sequencer clock-top \
-	check-floorplan check-floorplan-all bumps layout-pictures flat-timing
+	check-floorplan check-floorplan-all bumps layout-pictures route-pictures
 
 floorplan: floorplan-slice floorplan-sequencer floorplan-top
 pdn: pdn-slice pdn-sequencer pdn-top
@@ -150,4 +150,12 @@ check-floorplan-all: place
 layout-pictures: place
 	for level in $(PNR_LEVELS); do \
 	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
+	done
+
+# routed layout pictures for runs/route: M4 to M6 and the outline, so that
+# the routing shows over the cells
+route-pictures: $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/final.gds)
+	for level in $(PNR_LEVELS); do \
+	  klayout -zz -rd gds_file=build/$$level/$(REVISION)/final.gds -rd out_file=runs/route/$$level-$(REVISION).png \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd shown="40 50 60 235" -r flow/lib/layout_picture.py || exit 1; \
 	done
