@@ -371,12 +371,12 @@ specification's 32%.
      - A0
      - fourth, first full pass
      - 27,164 cells
-     - global route
-     - -293.2 (clock stage -1.0)
-     - -109,751
-     - -125.8 (clock stage +6.5)
+     - detailed route (three iterations), GDS, sign-off run
+     - -425.9 sign-off (global route -293.2, clock stage -1.0)
+     - about -180,000 (1,565 endpoints)
+     - -118.8 sign-off (global route -125.8, clock stage +6.5)
      - 2,060
-     - detailed route running
+     - 644 router markers, 70 deck markers
      - 5,486
      - 55.5%
      - 6.2%

@@ -51,6 +51,13 @@ output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# the slice keeps the common test pins of every partition, and its reset
+# needs no bypass: the top's synchronizers and their test_mode bypass feed it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only acts at the top's reset synchronizers; the slice's reset arrives synchronized"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,6 +10,8 @@ A0 and B0 from one netlist.
 
 ![placed A0 top](runs/place/are_top-a0.png)
 
+![routed A0 slice, M4 to M6](runs/route/are_slice-a0.png)
+
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
 `doc/constraints.rst`, the protocol models in `doc/protocol_model.rst` and
@@ -18,7 +20,9 @@ the review of the plan in `doc/design_review.rst`.
 ## Status
 
 The block is in its first full pass through the physical flow, at the RTL of
-commit 860cd45. The flow now builds every level from placement through the
+commit 860cd45. The slice of A0 is routed, streamed to GDS and has a
+complete `signoff run` in both modes (`runs/signoff/are_slice-a0.rst`); the
+sequencer and the top are not routed. The flow now builds every level from placement through the
 clock tree, the shift-mode hold repair, global and detailed route, fill, GDS
 and the partitions' views (`doc/floorplan.rst`), and `make signoff` runs
 every level and the project's own checks. Nothing is signed off: no level
@@ -41,7 +45,10 @@ Closed so far:
   59.1%, and its west and north pins are identical to A0's in position and
   order (floorplan check of every level passes);
 - the slice's tree meets setup within 1 ps and hold at both corners after the
-  clock stage.
+  clock stage;
+- on the routed slice, gate-level simulation, equivalence, the RTL and
+  netlist checks, crossings, structure, placement, macros, grid, power,
+  corners, parasitics and the constraint checks pass.
 
 Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
 
@@ -58,9 +65,12 @@ Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
   link input registers;
 - the partitions' scan ports have no port buffer: a slice's `scan_out` is
   driven by its last chain flop, which misses by 256 ps at the top's pins;
-- the slice's timing on the global route's parasitics (-293 ps setup,
-  -126 ps hold) is not repaired yet; there is no repair after global route
-  or on the routed database in this pass;
+- the routed slice fails slack (-425.9 ps setup at SS, -118.8 ps hold),
+  clocks (slew 269.6 ps at TT, port registers up to 135 ps from the mean),
+  electrical (`scan_en` has no buffer tree), routing, DRC and LVS (644
+  router markers left after three iterations, 60 shorts) and drop (1.86%
+  against 0.6%); there is no repair after global route or on the routed
+  database in this pass;
 - the sequencer's drain-candidate pick misses by 134 ps at placement and
   28 ps after the tree;
 - the engine has 149,183 placed cells against the planned 121,000 (and the
@@ -72,15 +82,15 @@ Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
 
 ## Targets and results
 
-Figures come from the runs of commit 35c3798 (A0) and a87596f (B0
-placement), recorded in `runs/route/clock_and_global_route.rst` and the table of runs `runs/runs.rst`, and from
+Figures come from the runs of commits 35c3798 to aaa5c44 (A0), a87596f (B0
+placement) and the slice's sign-off run (`runs/signoff/are_slice-a0.rst`), recorded in `runs/route/clock_and_global_route.rst` and the table of runs `runs/runs.rst`, and from
 commit d34badc for the bench and coverage. Timing is at SS 0.63 V 100 C for
 setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice: placed +0 ps (20 ps margin), after the tree -1.0 ps, on global route -293 ps; sequencer: placed -133.9 ps, after the tree -28.2 ps, on global route -198 ps; top: after the tree -347 ps (reset input) | open |
-| hold | met at every corner | slice +6.5 ps after the tree, -126 ps on global route; sequencer +10.1 ps; top -99.3 ps (link input registers) | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice: placed +0 ps (20 ps margin), after the tree -1.0 ps, on global route -293 ps, routed and extracted -425.9 ps (sign-off); sequencer: placed -133.9 ps, after the tree -28.2 ps, on global route -198 ps; top: after the tree -347 ps (reset input) | open |
+| hold | met at every corner | slice +6.5 ps after the tree, -126 ps on global route, -118.8 ps routed (sign-off); sequencer +10.1 ps; top -99.3 ps (link input registers) | open |
 | accept-or-hold path | one cycle | +26.5 ps setup, +332 ps hold, flat at placement | met at placement |
 | port registers | within 53 ps of the mean clock arrival | top: not met (hold misses of -99 ps at the link input registers) | open |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | met at RTL |
@@ -93,9 +103,10 @@ setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 | west and north pins of B0 | identical to A0 | identical in position and order | met |
 | cells | about 121,000 placed, 24 macros | 149,183 placed A0, 148,509 B0, 24 macros | open: +23% |
 | routing | no overflow, DRC clean | global route overflow: slice 2,060, sequencer 326,417, top 47,069; slice routed in detail with three iterations of the router | open |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | not analysed | open |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 1.86% VDD, 1.18% VSS at 67.8 mW (sign-off) | open |
+| clock slew, port registers | at most 60 ps at TT; within 53 ps of the mean | slice 269.6 ps; up to 135 ps | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
-| sign-off at every level, A0 and B0 | SIGNOFF PASS | no complete run yet | open |
+| sign-off at every level, A0 and B0 | SIGNOFF PASS | slice A0: SIGNOFF FAIL, complete run; sequencer and top: no routed database | open |
 
 ## Building
 
