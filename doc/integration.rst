@@ -33,7 +33,9 @@ Clocks and resets
 every second ``core_clk`` edge, and the two are timed together with no
 synchronizer between them. The tile must deliver them with the phase
 relation the block's constraints assume (``reg_clk`` as a clock of its own
-port, in phase with ``core_clk``).
+port, in phase with ``core_clk``). Inside the block, ``reg_clk`` is delayed
+at its root until its mean arrival at the registers matches ``core_clk``'s,
+so the two pins must arrive together at the block's edge.
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each must be
 held low for at least 5 edges of its own clock with both clocks running. The
