@@ -88,3 +88,8 @@ the stages' input digests with ``mk/content.sh`` and adds coverage to
 (2 of 2) at the top, the early checks of every level, and the floorplan
 check of the placed slice. Both are over the aim of 20 minutes; the bench
 and the mutants take most of it.
+
+At commit 39921a9, which adds the scan port buffers, on a quieter machine
+with 8 placement threads and ``SIGNOFF_JOBS=6``, it passed in 21 min 4 s;
+the floorplan check traces both chains of the slice through their port
+buffers (``scan_chains: 3193 scan flops in chains 0:1596, 1:1597``).
