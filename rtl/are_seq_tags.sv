@@ -213,10 +213,12 @@ module are_seq_tags
 
   // round-robin drain candidate per link
   //
-  // The pick reads registered tags only, so an entry reaches the candidate one
-  // cycle after the flag write that made it ready. The drain held in the
-  // decision register moves the window past the entry it took and masks that
-  // entry; a drain decided while the candidate is registered is caught by the
+  // The pick is registered as a one-hot mask and the picked entry is read in
+  // the next cycle, so an entry reaches the candidate two cycles after the
+  // flag write that made it ready. The drain held in the decision register
+  // moves the window past the entry it took and masks that entry. A pick made
+  // while that drain was still being decided is dropped in the read cycle,
+  // and a drain decided while the candidate is registered is caught by the
   // blocked check of the decision.
   logic [ENTRIES-1:0] upper;
 
@@ -233,6 +235,9 @@ module are_seq_tags
     logic [ENTRIES-1:0] drainable;
     logic [ENTRIES-1:0] at_or_after;
     logic [ENTRIES-1:0] pick;
+    logic [ENTRIES-1:0] pick_q;
+    logic pick_valid_q;
+    logic pick_drained;
     logic [LINE_BITS-1:0] pick_line;
     logic [2:0] pick_round;
     logic pick_seq;
@@ -256,31 +261,43 @@ module are_seq_tags
       end
     end
 
+    // A drain of entry 63 leaves an empty window, which picks the same entry
+    // as the full window after reset.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_q <= '1;
+        pick_valid_q <= 1'b0;
+      end else begin
+        window_q <= window;
+        pick_valid_q <= |drainable;
+      end
+      pick_q <= pick;
+    end
+
+    // read of the picked entry
+    assign pick_drained = |(pick_q & drained);
+
     always_comb begin
       pick_line = '0;
       pick_round = '0;
       pick_seq = 1'b0;
       pick_link = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        pick_line = pick_line | (pick[e] ? line_q[e] : '0);
-        pick_round = pick_round | (pick[e] ? round_q[e] : '0);
-        pick_seq = pick_seq | (pick[e] & seq_q[e]);
-        pick_link = pick_link | (pick[e] & link_q[e]);
+        pick_line = pick_line | (pick_q[e] ? line_q[e] : '0);
+        pick_round = pick_round | (pick_q[e] ? round_q[e] : '0);
+        pick_seq = pick_seq | (pick_q[e] & seq_q[e]);
+        pick_link = pick_link | (pick_q[e] & link_q[e]);
       end
     end
 
-    // A drain of entry 63 leaves an empty window, which picks the same entry
-    // as the full window after reset.
     always_ff @(posedge clk) begin
       if (rst) begin
-        window_q <= '1;
         candidate_valid[n] <= 1'b0;
       end else begin
-        window_q <= window;
-        candidate_valid[n] <= |drainable;
+        candidate_valid[n] <= pick_valid_q && !pick_drained;
       end
       chosen_q <= {ENTRIES{1'b1}} << candidate_entry[n];
-      candidate_entry[n] <= encode(pick);
+      candidate_entry[n] <= encode(pick_q);
       candidate_line[n] <= pick_line;
       candidate_round[n] <= pick_round;
       candidate_seq[n] <= pick_seq;
