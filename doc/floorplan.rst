@@ -4,11 +4,14 @@ Dachstein-ARE floorplan
 
 The engine is a rectangle with the link pins on its west edge and the control
 pins on the western half of its north edge. East of a west strip that holds
-the pin registers, the five partitions are stacked as full-width rows, north
-to south: slice 0, the sequencer, slices 1, 2 and 3. The channels between the
-rows carry the top's own cells, the repeaters of the lane buses and the
-east-west runs of those buses. Revision B0 gives the east tenth of the die to
-the matrix engine and keeps every west and north pin where A0 has it.
+the pin registers, the partitions are stacked north to south: slice 0, the
+sequencer, slices 1, 2 and 3. The slices are full-width rows. The sequencer
+sits at the west end of its band, next to the link headers, and the rest of
+that band is the top's own area. The channels between the rows and the
+bands along the north and south edges carry the top's own cells, the
+repeaters of the lane buses and the east-west runs of those buses. Revision
+B0 gives the east tenth of the die to the matrix engine and keeps every west
+and north pin where A0 has it.
 
 The plan is held in ``flow/lib/plan.tcl``, which every level reads, and the
 numbers below are the ones that file derives. Each stage saves its database
@@ -31,11 +34,11 @@ prints the figures it used (``plan: are_slice ...``), so an outline always
 follows the netlist it was built from, and ``make place`` rebuilds every
 figure below from the committed files.
 
-The figures in this document are those of the third placement run of A0
-and B0 (run record *Setup repair at placement*), with the netlists of that
-run.
+The figures in this document are those of the netlists of commit 254057b
+(the sequencer with its registered drain pick). The table gives the
+synthesis figures that the plan reads.
 
-.. list-table:: Synthesis, third placement run
+.. list-table:: Synthesis
    :header-rows: 1
 
    * - level
@@ -51,16 +54,10 @@ run.
      - 3,338.9
      - 1,591.7
    * - ``are_sequencer``
-     - 28,649
-     - 2,903
-     - 3,309.0
-     - 3,520.6
-     - 0
-   * - ``are_top`` (own cells)
-     - 6,324
-     - 2,544
-     - 985.9
-     -
+     - 27,418
+     - 3,033
+     - 3,221.2
+     - 3,442.3
      - 0
 
 A partition's core area is its cell and macro area over its starting
@@ -68,18 +65,60 @@ utilization, and its core height is that area over the core width, rounded up
 to whole rows of 0.27 um. A partition has a margin of 0.54 um between its
 outline and its core on every side.
 
-The row width comes from three bounds. The lane buses need 1,024 north-south
-wires on M7 over the rows. A row of 190.6 um has 2,978 M7 tracks, of which
-the top keeps 1,985 after the reservation and loses about 83 to its power via
-stacks, so the buses take 54% of what is left in A0 and 60% in B0. A
-narrower row would push B0 past what global routing can carry next to the
-top's own M7 wiring. A wider row lengthens the sequencer row, whose flag
-table and decision logic must stay within about 70 um of its header pins, and
-widens the tile beyond its plan of about 205 um. The utilizations then set
-the row heights. The result is a die of 205.2 um by 305.1 um in A0. It is
-taller than the estimate of 240 um because synthesis gave more cells than the
-estimates (27,164 against 23,000 in the slice, 28,649 against 19,000 in the
-sequencer).
+The slice row width comes from three bounds. The lane buses need 1,024
+north-south wires on M7 over the rows. A row of 190.6 um has 2,978 M7
+tracks, of which the top keeps 1,985 after the reservation and loses about
+83 to its power via stacks, so the buses take 54% of what is left in A0 and
+60% in B0. A narrower row would push B0 past what global routing can carry
+next to the top's own M7 wiring. A wider row widens the tile beyond its plan
+of about 205 um.
+
+The sequencer is twice as wide as it is tall, and both revisions use A0's
+width. As a full-width row of 190.6 um by 34.3 um, its global route needed
+111% of the derated tracks (overflow 326,417), nearly all of it on the
+horizontal layers (M2 220%, M4 141%, M6 103%, against M3 73% and M5 29%).
+In a row that flat, the logic spreads east and west and every cut across the
+row is crossed by more wires than its 34 um of horizontal tracks hold. The
+same netlist, placed without fences and routed globally in outlines of equal
+area, gave these overflows:
+
+.. list-table:: Sequencer outline trials (global placement and global route only)
+   :header-rows: 1
+
+   * - outline (um)
+     - width over height
+     - overflow
+     - usage
+   * - 190.6 x 35.4
+     - 5.4
+     - 14,370
+     - 60.6%
+   * - 150.0 x 45.1
+     - 3.3
+     - 6,689
+     - 61.4%
+   * - 135.0 x 50.2
+     - 2.7
+     - 24
+     - 55.6%
+   * - 120.0 x 56.2
+     - 2.1
+     - 15
+     - 54.9%
+   * - 95.0 x 70.2
+     - 1.4
+     - 0
+     - 53.9%
+
+These trials had no repair and no fences, so the sequencer takes the ratio
+of 2, with margin for the repair buffers and its two fences. Its accept-or-hold
+path also gets shorter, because no cell lies more than 113 um from the header
+pins.
+
+The west strip is 18.9 um wide. In the first global route of the top, with
+a strip of 13.5 um, the strip's M3 overflowed by 35,043, because the lane
+wires of link 0 that serve slices 1 to 3 run south along it and those of
+link 1 that serve slice 0 run north.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -88,43 +127,36 @@ sequencer).
      - A0
      - B0
    * - die (um)
-     - 205.20 x 305.10
-     - 184.68 x 305.10
+     - 210.60 x 334.80
+     - 189.54 x 334.80
    * - top core margin (um)
      - 1.08
      - 1.08
-   * - west strip (um, die edge to the rows)
-     - 13.50
-     - 13.50
-   * - partition width (um)
-     - 190.62
-     - 170.10
-   * - slice height (um, rows)
-     - 53.19 (193)
-     - 55.35 (201)
-   * - sequencer height (um, rows)
-     - 34.29 (123)
-     - 37.80 (136)
+   * - west strip (um, die edge to the partitions)
+     - 18.90
+     - 18.90
+   * - slice (um, rows)
+     - 190.62 x 53.19 (193)
+     - 169.56 x 55.35 (201)
+   * - sequencer (um, rows)
+     - 113.40 x 55.89 (203)
+     - 113.40 x 55.08 (200)
    * - slice utilization, with scan flops
-     - 49.9%
-     - 53.8%
+     - 50.0%
+     - 54.0%
    * - sequencer utilization, with scan flops
-     - 55.9%
-     - 56.7%
+     - 56.0%
+     - 57.0%
 
 B0 keeps the die height, so the west pins keep their places, and its north
-pins stand between 13.5 um and 92.34 um (half of B0's width) in both
-revisions. Narrowing the rows by 20.5 um alone would leave the slice at 55.9%
-and the sequencer at 62.7%, over its ceiling of 62%. B0's partitions
-therefore grow by 8 and 13 rows, and the height comes from the channels,
-which A0 plans wider than B0 needs. B0 is planned at 54% and 57%, two and
-five points below the ceilings, to leave room for placement repair, which
-added about one point in the slice and 2.5 to 3.1 in the sequencer in the
-third placement run (see `Placement`_). 57% is the lowest figure for the
-sequencer that keeps the row pitch at 45.9 um. Where an A0 row would leave a
-channel over 12 um, the plan adds whole rows to it instead, which puts it
-slightly under its starting utilization; the present netlists do not need
-this.
+pins stand between 18.9 um and 94.77 um (half of B0's width) in both
+revisions. B0's slices grow by 8 rows, and the height comes from the
+channels, which A0 plans wider than B0 needs. B0 is planned at 54% and 57%,
+two and five points below the ceilings, to leave room for placement repair,
+which added about one point in the slice and 2.5 to 3.1 in the sequencer in
+earlier runs. Where an A0 row would leave a channel over 12 um, the plan
+adds whole rows to it instead, which puts it slightly under its starting
+utilization; the present netlists do not need this.
 
 Row stack
 =========
@@ -133,7 +165,9 @@ Every partition origin lies on the power lattice of 2.7 um (the pitch of the
 top's M8 straps, see `Power grid`_), so the row pitch from one partition
 origin to the next is a multiple of 2.7 um. The pitch is set by B0's taller
 rows plus a channel of at least 8 um, and A0 keeps the same origins with
-wider channels.
+wider channels. The bands along the north and south edges are at least 8 um
+as well, since slice 0's link 0 lanes and slice 3's link 1 lanes run east in
+them like in a channel.
 
 .. list-table:: Row stack (y of the south edge, um)
    :header-rows: 1
@@ -143,38 +177,41 @@ wider channels.
      - A0 space above
      - B0 space above
    * - ``u_slice0``
-     - 244.08
-     - 6.75 (north band)
-     - 4.59 (north band)
+     - 270.00
+     - 10.53 (north band)
+     - 8.37 (north band)
    * - ``u_sequencer``
-     - 198.18
-     - 10.26
-     - 8.10
+     - 205.20
+     - 8.91
+     - 9.72
    * - ``u_slice1``
-     - 133.38
+     - 140.40
      - 11.61
      - 9.45
    * - ``u_slice2``
-     - 68.58
+     - 75.60
      - 11.61
      - 9.45
    * - ``u_slice3``
-     - 3.78
+     - 10.80
      - 11.61
      - 9.45
 
-The south band below slice 3 is 2.7 um to the core edge. Every partition is
-placed R0 at x = 13.5 um. A channel carries at most about 256 east-west wires
-of the lane buses on M4 and M6. A channel of 10 um holds 208 M4 and 156 M6
-tracks, so the buses take about 70% of its signal tracks before the top's M6
-straps, and about 80% in B0's channels of 8 to 9.5 um. The channels are kept near
-the 12 um ceiling for that reason.
+The south band below slice 3 is 9.72 um to the core edge. Every partition is
+placed R0 at x = 18.9 um. East of the sequencer, from x = 132.3 um, lies the
+top's own area, 76.4 um tall between slice 1 and slice 0 in A0. It holds top
+cells and carries lane wires east and west, and it is not a channel of the
+plan: the channel check measures every pair of partitions that face each
+other, and reports this gap as over the 12 um ceiling. A channel carries
+about 256 east-west wires of the lane buses on M4 and M6. A channel of 10 um
+holds 208 M4 and 156 M6 tracks, so the buses take about 70% of its signal
+tracks before the top's M6 straps, and about 80% in B0's channels of 8 to
+9.5 um.
 
-The sequencer row lies between the two link headers. Link 0's header is at
-the north-west corner (y = 304.0 um) and link 1's at the middle of the west
-edge (y = 152.6 um). The sequencer's header pins are centred at y = 228.3 um,
-76 um from each header, where the plan assumed 60 um: the die is taller than
-estimated, and slice 0 must stay above the sequencer.
+The sequencer lies between the two link headers. Link 0's header is at the
+north-west corner (y = 333.7 um) and link 1's at the middle of the west edge
+(y = 167.4 um). The sequencer's header pins are centred on y = 250.6 um,
+83 um from each header.
 
 Pins
 ====
@@ -243,9 +280,9 @@ exclusive fences over the full core height. The first holds the flag table
 (``u_flags``, its 788 flag flops and 128 clock gates) against the header pins.
 The second lies east of it and holds the whole fan-in cone of the response
 outputs (``rxN_credit``, ``rxN_hold``), traced back to registers and ports,
-without the flag table: 9,240 cells and 1,211 um2 in the third placement run.
+without the flag table: 8,459 cells and 1,136 um2 with the netlist of commit 254057b.
 Each fence is as wide as its cell area at 72% density over the core height
-(flag table 13.45 um and cone 50.71 um in A0, 12.15 um and 45.85 um in B0).
+(flag table 8.15 um and cone 28.84 um in A0, with 916 and 8,459 cells).
 The rest of the sequencer is placed east of them, and repair buffers that
 land inside a fence join it before legalization.
 
@@ -297,10 +334,15 @@ Power grid
 ==========
 
 Each partition has its own grid up to M6: M1 and M2 rails on every row, M5
-straps 0.12 um wide on a 5.4 um pitch, and M6 straps 0.288 um wide, VDD and
+straps 0.12 um wide, VDD beside VSS on a 2.7 um pitch, and M6 straps 0.288 um wide, VDD and
 VSS 1.35 um apart and each on a 5.4 um pitch. The M6 straps are the
 partition's power pins. In the slice the register files' M4 rails join the
 M5 straps through a macro grid.
+The slice's first routed run dropped 1.86% on VDD and 1.18% on VSS against
+its share of 0.6%, with M5 straps on a 5.4 um pitch. Most of that drop lies
+in the rails, 0.018 um wide, between the straps, and it grows with the
+square of the distance from a row point to its nearest strap. The straps
+now stand every 2.7 um, which takes 11.6% of M5 instead of 5.8%.
 
 The top has rails and M5 and M6 straps of its own in the strip and the
 channels, and M8 and M9 straps over the whole tile. The M8 straps are

@@ -44,7 +44,7 @@ foreach inst $insts {
 if {$level eq "are_top"} {
   set expected [list $die_width($revision) $die_height]
 } else {
-  set expected [list $partition_width($revision) $partition_height($revision,$level)]
+  set expected [list $partition_width($revision,$level) $partition_height($revision,$level)]
 }
 set actual [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 verdict [expr {abs([lindex $actual 0] - [lindex $expected 0]) < 0.01 && abs([lindex $actual 1] - [lindex $expected 1]) < 0.01}] \

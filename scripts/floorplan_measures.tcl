@@ -63,16 +63,43 @@ proc partition_rows {top_block} {
   foreach inst [$top_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend stack [list [$inst getName] [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      lappend stack [list [$inst getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
   }
-  set stack [lsort -real -index 1 $stack]
+  set stack [lsort -real -index 2 $stack]
+
+  # every stretch of a partition's north edge faces the nearest partition
+  # above it; the channel there is the gap between the two
   set widest 0.0
   set narrowest 1e9
-  for {set index 1} {$index < [llength $stack]} {incr index} {
-    set gap [expr {[lindex $stack $index 1] - [lindex $stack [expr {$index - 1}] 2]}]
-    set widest [expr {max($widest, $gap)}]
-    set narrowest [expr {min($narrowest, $gap)}]
+  foreach lower $stack {
+    lassign $lower lower_name x0 y0 x1 y1
+    set cuts [list $x0 $x1]
+    foreach upper $stack {
+      lassign $upper name ux0 uy0 ux1 uy1
+      if {$uy0 >= $y1} {
+        lappend cuts [expr {max($x0, min($x1, $ux0))}] [expr {max($x0, min($x1, $ux1))}]
+      }
+    }
+    set cuts [lsort -real -unique $cuts]
+    for {set index 1} {$index < [llength $cuts]} {incr index} {
+      set middle [expr {([lindex $cuts [expr {$index - 1}]] + [lindex $cuts $index]) / 2.0}]
+      set gap ""
+      foreach upper $stack {
+        lassign $upper name ux0 uy0 ux1 uy1
+        if {$uy0 >= $y1 && $ux0 <= $middle && $ux1 >= $middle} {
+          set here [expr {$uy0 - $y1}]
+          if {$gap eq "" || $here < $gap} {
+            set gap $here
+          }
+        }
+      }
+      if {$gap ne ""} {
+        set widest [expr {max($widest, $gap)}]
+        set narrowest [expr {min($narrowest, $gap)}]
+      }
+    }
   }
   set order [lreverse [lmap row $stack {lindex $row 0}]]
   return [list $order $narrowest $widest]

@@ -10,9 +10,6 @@ set routing_layers {M2 M7}
 # floorplan
 set routing_adjustments {M2-M6 0.05 M7 0.0}
 
-# the lane buses overflow the channels and the west strip at global route,
-# so the global router is stopped early
-set congestion_iterations 10
 
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}

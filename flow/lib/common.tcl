@@ -225,7 +225,7 @@ proc build_partition_grid {} {
   define_pdn_grid -name core -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $power_pitch -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$power_pitch / 2 - 0.288}] \
     -pitch [expr {2 * $power_pitch}] -offset [expr {$power_pitch / 2 - 0.144}]
   add_pdn_connect -grid core -layers {M1 M2}
@@ -302,7 +302,13 @@ proc join_fences {} {
 proc repair_level {setup_margin max_utilization} {
   set_placement_cells
   estimate_parasitics -placement
+
+  # scan_en and test_mode are held constant in both modes' constraints, and
+  # repair leaves a constant net alone: they are buffered as plain nets
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
   repair_design -max_utilization $max_utilization
+  set_case_analysis 0 $test_ports
   join_fences
   detailed_placement
 

@@ -88,27 +88,39 @@ set utilization(b0,are_slice) 0.54
 set utilization(a0,are_sequencer) 0.56
 set utilization(b0,are_sequencer) 0.57
 
-# top outline: b0 gives the east tenth of the die to the matrix engine
-set die_width(a0) 205.2
-set die_width(b0) 184.68
-set top_margin 1.08
-set strip_east 13.5
-set partition_margin 0.54
-
-# channel floor in b0, and ceiling in both
-set channel_min 8.0
-set channel_max 12.0
-set north_band_min 3.78
-
 proc lattice_up {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
-# partition outlines: full-width rows, height from area and utilization
+# top outline: b0 gives the east tenth of the die to the matrix engine
+set die_width(a0) 210.6
+set die_width(b0) 189.54
+set top_margin 1.08
+set strip_east 18.9
+set partition_margin 0.54
+
+# channel floor in b0, and ceiling in both; the bands along the north and
+# south edges carry the lane buses of slice 0 and slice 3 like a channel
+set channel_min 8.0
+set channel_max 12.0
+set north_band_min $channel_min
+set south_band_min $channel_min
+
+# the sequencer is about twice as wide as it is tall: as a full-width row
+# (190 um by 34 um) its wiring was almost all east-west and its global route
+# needed 111% of the derated tracks
+set sequencer_aspect 2.0
+
+# partition outlines: the slices are full-width rows and the sequencer
+# keeps a0's width in both revisions; heights follow from area and
+# utilization
+set sequencer_need [expr {$cell_area(are_sequencer) / $utilization(a0,are_sequencer)}]
+set sequencer_width [lattice_up [expr {sqrt($sequencer_need * $sequencer_aspect) + 2 * $partition_margin}] $power_pitch]
 foreach rev {a0 b0} {
-  set partition_width($rev) [expr {$die_width($rev) - $top_margin - $strip_east}]
-  set core_width [expr {$partition_width($rev) - 2 * $partition_margin}]
+  set partition_width($rev,are_slice) [expr {$die_width($rev) - $top_margin - $strip_east}]
+  set partition_width($rev,are_sequencer) $sequencer_width
   foreach part {are_slice are_sequencer} {
+    set core_width [expr {$partition_width($rev,$part) - 2 * $partition_margin}]
     set need [expr {($cell_area($part) + $macro_area($part)) / $utilization($rev,$part)}]
     set rows($rev,$part) [expr {int(ceil($need / $core_width / $row_height))}]
     set partition_height($rev,$part) [expr {$rows($rev,$part) * $row_height + 2 * $partition_margin}]
@@ -119,7 +131,7 @@ foreach rev {a0 b0} {
 # next, and a0 keeps the same origins with wider channels
 set slice_pitch [lattice_up [expr {$partition_height(b0,are_slice) + $channel_min}] $power_pitch]
 set sequencer_pitch [lattice_up [expr {$partition_height(b0,are_sequencer) + $channel_min}] $power_pitch]
-set origin_y(u_slice3) [expr {$top_margin + $power_pitch}]
+set origin_y(u_slice3) [lattice_up [expr {$top_margin + $south_band_min}] $power_pitch]
 set origin_y(u_slice2) [expr {$origin_y(u_slice3) + $slice_pitch}]
 set origin_y(u_slice1) [expr {$origin_y(u_slice2) + $slice_pitch}]
 set origin_y(u_sequencer) [expr {$origin_y(u_slice1) + $slice_pitch}]
@@ -166,3 +178,9 @@ set sequencer_header_y [expr {($link_header_y(0) + $link_header_y(1)) / 2.0}]
 # revisions keep them in the same places on the western half
 set north_pin_west $strip_east
 set north_pin_east [expr {$die_width(b0) / 2.0}]
+
+foreach rev {a0 b0} {
+  puts [format "plan: %s die %.2f x %.2f um, slice %.2f x %.2f, sequencer %.2f x %.2f" $rev \
+    $die_width($rev) $die_height $partition_width($rev,are_slice) $partition_height($rev,are_slice) \
+    $partition_width($rev,are_sequencer) $partition_height($rev,are_sequencer)]
+}
