@@ -321,6 +321,91 @@ changed plan, with only the requirements and the plan, raised these cases.
        after its ``reg_clk`` edge.
      - bench run ``registers``; the top's scratch register test (not kept)
 
+Review of the changed floorplan
+===============================
+
+The first full pass changed the floorplan: the sequencer stopped being a
+full-width row, the west strip and the bands grew, and the partitions' M5
+straps halved their pitch. A review of the changed plan, with only the
+requirements, the specification and the floorplan, raised these cases. The
+plan it read had the sequencer at the west end of a band between slice 0 and
+slice 1 and a strip of 18.9 um; F1 and F3 changed that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - The top's area east of the sequencer lies between slice 1 and slice 0,
+       so their edges face each other across 76.4 um (A0) and 74.3 um (B0)
+       against the channel ceiling of 12 um. No sequencer outline can fill a
+       band between two full-width slices.
+     - The sequencer takes the north-west corner, above slice 0; the area
+       east of it faces only slice 0 and the north edge.
+     - channel check (``make check-targets``), which measures every facing
+       pair of partitions
+   * - F2
+     - high
+     - Every lane wire crosses x = 19 um from the strip into a gap, and the
+       gaps gave 2,332 M4 and M6 tracks in A0 and 2,047 in B0 for 2,048 lane
+       wires; a channel between two slices carries 512 lane wires against
+       422 tracks (A0) and 343 (B0).
+     - Partly taken: the south band grows to 17.8 um and the north band to
+       10.5 um, so the gaps at the strip add up to 74.8 um (about 2,730 M4
+       and M6 tracks in A0, with M2 besides) and lane wires can run east in
+       the bands and reach their slice on M7. Not taken: lane pins on the
+       slices' west edges, because the lane buses are to spread over the
+       rows' width on M7. Open until the top's global route shows it.
+     - global route of the top (overflow by layer and region)
+   * - F3
+     - medium
+     - At y = 205.5 um about 981 lane, header and command wires run along
+       the strip against 1,008 vertical tracks in 18.9 um (101% after a 5%
+       derate).
+     - The strip is 21.6 um wide (85%).
+     - global route of the top
+   * - F4
+     - medium
+     - The header bits lie 85 to 110 um from the sequencer's pins; an RVT
+       driver at SS takes 143 to 160 ps on the input side against 135 ps,
+       and the sequencer in the corner moves link 1's header further away.
+     - The top's header and response registers need not stand at the pins,
+       since the link ports leave 427 ps and 480 ps of the cycle outside;
+       placement and repair put them near the sequencer, with LVT where
+       repair needs it.
+     - placed and routed timing of the top and flat timing
+       (accept-or-hold paths)
+   * - F5
+     - medium
+     - The outline trials were placed without fences or repair at about
+       6,745 um2, and the chosen outline is 6 to 7% smaller and has both
+       fences.
+     - The sequencer of A0 is placed and routed globally with its fences
+       and repair; a trial without fences runs beside it. Open until then.
+     - global route of the sequencer
+   * - F6
+     - medium
+     - Halving the M5 pitch divides only the rail part of the slice's 1.86%
+       drop by four; 0.6% needs 90% of the drop in the rails, and B0's die
+       loses the VSS bump column at x = 200 um.
+     - Open. The slice's drop is measured again on the new grid; B0's top is
+       not routed in this pass.
+     - ``ir`` of the slice's sign-off run
+   * - F7
+     - low
+     - The specification and the floorplan kept figures of the old die (die
+       size, pin spans, M7 track counts, B0 row width) and printed the
+       target utilizations as achieved ones.
+     - The floorplan's figures follow the new plan; the specification's
+       floorplan section is brought in line.
+     - reading of both documents
+
 Protocol model
 ==============
 

@@ -4,11 +4,11 @@ Dachstein-ARE floorplan
 
 The engine is a rectangle with the link pins on its west edge and the control
 pins on the western half of its north edge. East of a west strip that holds
-the pin registers, the partitions are stacked north to south: slice 0, the
-sequencer, slices 1, 2 and 3. The slices are full-width rows. The sequencer
-sits at the west end of its band, next to the link headers, and the rest of
-that band is the top's own area. The channels between the rows and the
-bands along the north and south edges carry the top's own cells, the
+the pin registers, the partitions are stacked north to south: the sequencer,
+then slices 0, 1, 2 and 3. The slices are full-width rows. The sequencer
+sits at the north-west corner, and the rest of its band is the top's own
+area, which faces only slice 0 and the north edge. The channels between the
+rows and the bands along the north and south edges carry the top's own cells, the
 repeaters of the lane buses and the east-west runs of those buses. Revision
 B0 gives the east tenth of the die to the matrix engine and keeps every west
 and north pin where A0 has it.
@@ -70,8 +70,8 @@ north-south wires on M7 over the rows. A row of 190.6 um has 2,978 M7
 tracks, of which the top keeps 1,985 after the reservation and loses about
 83 to its power via stacks, so the buses take 54% of what is left in A0 and
 60% in B0. A narrower row would push B0 past what global routing can carry
-next to the top's own M7 wiring. A wider row widens the tile beyond its plan
-of about 205 um.
+next to the top's own M7 wiring. A wider row widens the tile further beyond
+its plan of about 205 um.
 
 The sequencer is twice as wide as it is tall, and both revisions use A0's
 width. As a full-width row of 190.6 um by 34.3 um, its global route needed
@@ -111,14 +111,17 @@ area, gave these overflows:
      - 53.9%
 
 These trials had no repair and no fences, so the sequencer takes the ratio
-of 2, with margin for the repair buffers and its two fences. Its accept-or-hold
-path also gets shorter, because no cell lies more than 113 um from the header
-pins.
+of 2, with margin for the repair buffers and its two fences. No sequencer
+outline can fill a band between two full-width slices, so the sequencer
+takes the north-west corner, and the top's area east of it is a band along
+the north edge rather than a channel.
 
-The west strip is 18.9 um wide. In the first global route of the top, with
+The west strip is 21.6 um wide. In the first global route of the top, with
 a strip of 13.5 um, the strip's M3 overflowed by 35,043, because the lane
-wires of link 0 that serve slices 1 to 3 run south along it and those of
-link 1 that serve slice 0 run north.
+wires of link 0 that serve the southern slices run south along it and those
+of link 1 that serve the northern ones run north. At the worst cut about 980
+lane, header and command wires run along the strip, against 1,008 vertical
+tracks (M3, M5 and the kept M7) in a strip of 18.9 um; 21.6 um gives 85%.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -127,17 +130,17 @@ link 1 that serve slice 0 run north.
      - A0
      - B0
    * - die (um)
-     - 210.60 x 334.80
-     - 189.54 x 334.80
+     - 213.30 x 345.60
+     - 191.97 x 345.60
    * - top core margin (um)
      - 1.08
      - 1.08
    * - west strip (um, die edge to the partitions)
-     - 18.90
-     - 18.90
+     - 21.60
+     - 21.60
    * - slice (um, rows)
      - 190.62 x 53.19 (193)
-     - 169.56 x 55.35 (201)
+     - 169.29 x 55.62 (202)
    * - sequencer (um, rows)
      - 113.40 x 55.89 (203)
      - 113.40 x 55.08 (200)
@@ -149,8 +152,8 @@ link 1 that serve slice 0 run north.
      - 57.0%
 
 B0 keeps the die height, so the west pins keep their places, and its north
-pins stand between 18.9 um and 94.77 um (half of B0's width) in both
-revisions. B0's slices grow by 8 rows, and the height comes from the
+pins stand between 21.6 um and 95.99 um (half of B0's width) in both
+revisions. B0's slices grow by 9 rows, and the height comes from the
 channels, which A0 plans wider than B0 needs. B0 is planned at 54% and 57%,
 two and five points below the ceilings, to leave room for placement repair,
 which added about one point in the slice and 2.5 to 3.1 in the sequencer in
@@ -164,10 +167,19 @@ Row stack
 Every partition origin lies on the power lattice of 2.7 um (the pitch of the
 top's M8 straps, see `Power grid`_), so the row pitch from one partition
 origin to the next is a multiple of 2.7 um. The pitch is set by B0's taller
-rows plus a channel of at least 8 um, and A0 keeps the same origins with
-wider channels. The bands along the north and south edges are at least 8 um
-as well, since slice 0's link 0 lanes and slice 3's link 1 lanes run east in
-them like in a channel.
+slices plus a channel of at least 8 um, and A0 keeps the same origins with
+wider channels.
+
+The gaps between the rows are the top's only east-west tracks: M7 runs
+north and south, and the partitions hold M2 to M6. Every lane wire crosses
+the line x = 21.6 um from the pin registers in the strip into a gap. Each
+channel between two slices takes one slice's link 1 lanes and the next one's
+link 0 lanes, 512 wires against about 423 M4 and M6 tracks, so lane wires
+must also run east in the bands and reach their slice over the rows on M7.
+The south band is therefore 17.8 um, and the north band 10.5 um, which also
+lets the north pins out over the sequencer. At the line x = 21.6 um the gaps
+add up to 74.8 um, about 2,730 M4 and M6 tracks for 2,048 lane wires, with
+M2 on top of that.
 
 .. list-table:: Row stack (y of the south edge, um)
    :header-rows: 1
@@ -176,42 +188,39 @@ them like in a channel.
      - origin
      - A0 space above
      - B0 space above
-   * - ``u_slice0``
-     - 270.00
-     - 10.53 (north band)
-     - 8.37 (north band)
    * - ``u_sequencer``
-     - 205.20
-     - 8.91
-     - 9.72
+     - 278.10
+     - 10.53 (north band)
+     - 11.34 (north band)
+   * - ``u_slice0``
+     - 213.30
+     - 11.61
+     - 9.18
    * - ``u_slice1``
-     - 140.40
+     - 148.50
      - 11.61
-     - 9.45
+     - 9.18
    * - ``u_slice2``
-     - 75.60
+     - 83.70
      - 11.61
-     - 9.45
+     - 9.18
    * - ``u_slice3``
-     - 10.80
+     - 18.90
      - 11.61
-     - 9.45
+     - 9.18
 
-The south band below slice 3 is 9.72 um to the core edge. Every partition is
-placed R0 at x = 18.9 um. East of the sequencer, from x = 132.3 um, lies the
-top's own area, 76.4 um tall between slice 1 and slice 0 in A0. It holds top
-cells and carries lane wires east and west, and it is not a channel of the
-plan: the channel check measures every pair of partitions that face each
-other, and reports this gap as over the 12 um ceiling. A channel carries
-about 256 east-west wires of the lane buses on M4 and M6. A channel of 10 um
-holds 208 M4 and 156 M6 tracks, so the buses take about 70% of its signal
-tracks before the top's M6 straps, and about 80% in B0's channels of 8 to
-9.5 um.
+The south band below slice 3 is 17.82 um to the core edge. Every partition
+is placed R0 at x = 21.6 um. East of the sequencer, from x = 135.0 um to the
+east edge, the top's own area lies between slice 0 and the north edge. It
+holds top cells and carries lane wires east and west.
 
-The sequencer lies between the two link headers. Link 0's header is at the
-north-west corner (y = 333.7 um) and link 1's at the middle of the west edge
-(y = 167.4 um). The sequencer's header pins are centred on y = 250.6 um,
-83 um from each header.
+Link 0's header is at the north-west corner (y = 344.5 um) and link 1's at
+the middle of the west edge (y = 172.8 um). The sequencer's header pins
+stand at the south end of its west edge, as near the point between the two
+headers as the edge reaches. The top's header and response registers need
+not stand at the pins: the link ports have 427 ps and 480 ps of the cycle
+outside, and the wire from a pin to its register fits in the rest, so the
+accept-or-hold path from register to register can stay near the sequencer.
 
 Pins
 ====
@@ -232,14 +241,14 @@ alternating between two layers so that two neighbours never share a track.
        then ``rx_flit[i]`` beside ``tx_flit[i]`` for i = 0 to 543
        (2,188 pins)
      - M4, M6
-     - 304.02 down to 1.08
+     - 344.52 down to 1.08
    * - north
      - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, barrier,
        AXI4-Lite write address, write data, write response, read address,
        read data, ``irq``
      - M5, M7
-     - 13.5 to 92.34
+     - 21.6 to 95.99
 
 The partitions' pins face the data flow and are placed from the same plan.
 The slice has link 0's lanes (``rx0_lanes``, ``tx0_lanes``, bit by bit side by
@@ -248,8 +257,8 @@ over the whole width, so that the four lane buses spread over the M7 tracks
 of the rows. Its commands, clock, reset and scan pins are on the west edge
 on M4 and M6. The sequencer has every pin on its west edge on M4 and M6, with
 the two headers and their responses (``rxN_valid``, ``rxN_hdr``,
-``rxN_credit``, ``rxN_hold``) grouped at the point between the top's two
-link headers, and the rest above and below them.
+``rxN_credit``, ``rxN_hold``) grouped at the south end of the edge, nearest
+the point between the top's two link headers, and the rest above them.
 
 Slice macros
 ============
@@ -326,8 +335,8 @@ One third of the M7 tracks over the whole tile is left to the die's mesh
 wires. The top keeps two tracks of every three of the kit's M7 grid (offset
 0.016 um, pitch 0.064 um): its floorplan reads that grid, removes it, and
 makes two interleaved grids at three times the pitch, so the reserved tracks
-lie every 0.192 um, evenly over the tile. In A0, 1,069 of 3,207 tracks are
-reserved, and 962 of 2,886 in B0. Global and detailed routing see only the remaining tracks, and no
+lie every 0.192 um, evenly over the tile. In A0, 1,111 of 3,333 tracks are
+reserved, and 1,000 of 3,000 in B0. Global and detailed routing see only the remaining tracks, and no
 supply shape of the top lies within spacing of a reserved track.
 
 Power grid

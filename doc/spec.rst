@@ -705,26 +705,29 @@ timing constraints*). Their main figures, from the current netlists, are:
      - A0
      - B0
    * - die
-     - 205.2 x 305.1 um
-     - 184.68 x 305.1 um (east tenth removed)
-   * - partition rows, north to south
-     - slice 0, sequencer, slices 1 to 3, 190.6 um wide
-     - the same, 170.1 um wide, slice and sequencer rows taller
+     - 213.3 x 345.6 um
+     - 191.97 x 345.6 um (east tenth removed)
+   * - partitions, north to south
+     - the sequencer (113.4 x 55.9 um) at the north-west corner, then slices
+       0 to 3 as rows 190.6 um wide
+     - the same sequencer outline, slices 169.3 um wide and taller
    * - channels between rows
      - at most 12 um
      - at most 12 um
-   * - M7 tracks over a row, kept after the mesh reservation
+   * - M7 tracks over a slice row, kept after the mesh reservation
      - 2,978, of which 1,985 kept
-     - about 2,660, of which about 1,770 kept
+     - 2,645, of which 1,763 kept
    * - lane buses on M7
      - 1,024 wires, 54% of the kept tracks left after power
      - 60%
    * - starting utilization (slice, sequencer)
-     - 50.4%, 56.2%
-     - 54.2%, 57.0% (limits 56% and 62%)
+     - 49.9%, 55.9%
+     - 53.7%, 56.8% (limits 56% and 62%)
 
 The die is taller than the plan's 240 um because the cells are about 11%
-more than the plan's estimate (see Size). The link pins take the whole west
+more than the plan's estimate (see Size), because a full-width sequencer row
+could not be routed and the sequencer's band holds it beside the top's own
+area, and because the bands carry lane wires. The link pins take the whole west
 edge in link and bit order, and B0 keeps every west and north pin of A0.
 
 The accept-or-hold path has the whole cycle less the header register's clock

@@ -2,53 +2,177 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib backend.tcl]
 
 load_stage_corners place
-
-# the partitions' views carry their insertion delay, which the tree builder
-# balances the top's core_clk registers against
-build_clock_tree
-report_tree clock
-
-# reg_clk is divided from core_clk outside the block and timed with it in
-# phase, but its own tree is far shorter; buffers at its root make up the
-# difference of the mean arrivals at the slow corner
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set port_location [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
-set net [[$block findBTerm reg_clk] getNet]
-set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
-puts [format "clock: reg_clk arrives %.1f ps before core_clk" $gap]
-for {set index 0} {$index < 40 && $gap > 15} {incr index} {
+
+# a buffer between a net and the loads given, placed at x, y (dbu); returns
+# the buffer's output net
+proc delay_loads {net loads name x y} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  return $delayed
+}
+
+proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  set delay [odb::dbInst_create $block $buffer_master "clkbuf_reg_clk_delay_$index"]
-  $delay setLocation [$port_location xMin] [expr {[$port_location yMin] - 2000}]
-  $delay setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block "reg_clk_delay_$index"]
-  $delayed setSigType CLOCK
-  [$delay findITerm A] connect $net
-  [$delay findITerm Y] connect $delayed
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  set net $delayed
+  return $loads
+}
+
+proc update_arrivals {} {
   global_connect
   estimate_parasitics -placement
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# the partitions come off core_clk before the tree, so that the tree builder
+# balances the top's own registers alone: their mean arrival is what the
+# port budgets count from, and the partitions' clock pins are not among them
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm core_clk] disconnect
+    lappend partitions $inst
+  }
+}
+build_clock_tree
+
+# every partition pin gets a buffer of its own beside it, on a branch from
+# the core_clk port with its own repeaters
+set root [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set port_y [expr {[$port_box yMin] - 2 * $dbu}]
+set branch [odb::dbNet_create $block core_clk_partitions]
+$branch setSigType CLOCK
+set branch_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_partitions]
+$branch_driver setLocation $port_x $port_y
+$branch_driver setPlacementStatus PLACED
+[$branch_driver findITerm A] connect $root
+[$branch_driver findITerm Y] connect $branch
+foreach inst $partitions {
+  set name [$inst getName]
+  set pin [$inst findITerm core_clk]
+  set box [$pin getBBox]
+  set pin_net($name) [odb::dbNet_create $block core_clk_$name]
+  $pin_net($name) setSigType CLOCK
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] clkbuf_$name]
+  $driver setLocation [expr {[$box xMin] - 2 * $dbu}] [$box yMin]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $branch
+  [$driver findITerm Y] connect $pin_net($name)
+  $pin connect $pin_net($name)
+}
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+update_arrivals
+
+# a partition's own registers are clocked at its pin's arrival plus its
+# insertion delay, which its slow view gives as the mean of the shortest and
+# longest clock tree path
+proc insertion_delay {part} {
+  set handle [open [view_file $part _SS.lib]]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock: no $kind in the slow view of $part"
+    }
+    lappend found $value
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+foreach part {are_slice are_sequencer} {
+  set insertion($part) [insertion_delay $part]
+}
+proc partition_arrival {inst} {
+  global insertion
+  return [expr {[pin_arrival [$inst getName]/core_clk] + $insertion([[$inst getMaster] getName])}]
+}
+
+# the top's tree is delayed at its root until its registers' mean arrival
+# reaches the latest partition's registers
+set latest 0.0
+foreach inst $partitions {
+  set latest [expr {max($latest, [partition_arrival $inst])}]
+}
+set mean [mean_clock_arrival core_clk slow]
+puts [format "clock: top registers at %.1f ps, the latest partition's registers at %.1f ps" $mean $latest]
+set net $root
+for {set index 0} {$index < 40 && $mean < $latest - 12} {incr index} {
+  set loads {}
+  foreach iterm [input_loads $net] {
+    if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+      lappend loads $iterm
+    }
+  }
+  set net [delay_loads $net $loads core_clk_delay_$index $port_x $port_y]
+  update_arrivals
+  set mean [mean_clock_arrival core_clk slow]
+}
+puts [format "clock: %d buffers at the root of the top's core_clk tree, whose registers now arrive at %.1f ps" $index $mean]
+
+# each partition that is still early gets buffers ahead of its own pin
+foreach inst $partitions {
+  set name [$inst getName]
+  set box [[$inst findITerm core_clk] getBBox]
+  set arrival [partition_arrival $inst]
+  for {set index 0} {$index < 20 && $arrival < $mean - 12} {incr index} {
+    set driver [[$pin_net($name) getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    delay_loads [$input getNet] [list $input] ${name}_delay_$index [expr {[$box xMin] - 4 * $dbu}] [$box yMin]
+    update_arrivals
+    set arrival [partition_arrival $inst]
+  }
+  puts [format "clock: %s registers at %.1f ps after %d buffers" $name $arrival $index]
+}
+
+# reg_clk is divided from core_clk outside the block and timed with it in
+# phase, but its own tree is far shorter; buffers at its root make up the
+# difference of the mean arrivals at the slow corner
+set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set net [[$block findBTerm reg_clk] getNet]
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+puts [format "clock: reg_clk arrives %.1f ps before core_clk" $gap]
+for {set index 0} {$index < 40 && $gap > 15} {incr index} {
+  set net [delay_loads $net [input_loads $net] reg_clk_delay_$index [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
+  update_arrivals
   set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
 }
 puts [format "clock: %d buffers at the root of reg_clk, which now arrives %.1f ps before core_clk" $index $gap]
 detailed_placement
+report_tree clock
 
-# a hold miss that is left after repair stays in the report; this pass
-# takes every level to layout however dirty
+# the port budgets count from the mean arrival, so the constraints are read
+# again; a hold miss that is left after repair stays in the report
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
   if {![string match *RSZ-0025* $message]} {

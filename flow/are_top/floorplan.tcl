@@ -31,8 +31,8 @@ odb::dbTrackGrid_destroy $grid
 make_tracks M7 -x_offset $m7_offset -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 make_tracks M7 -x_offset [expr {$m7_offset + $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 
-# partitions: full-width rows east of the west strip, north to south
-# slice 0, sequencer, slices 1 to 3
+# partitions east of the west strip, north to south: the sequencer at the
+# north-west corner, then slices 0 to 3 as full-width rows
 foreach name {u_slice0 u_sequencer u_slice1 u_slice2 u_slice3} {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [partition_master $name]} {

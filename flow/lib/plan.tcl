@@ -93,18 +93,19 @@ proc lattice_up {value pitch} {
 }
 
 # top outline: b0 gives the east tenth of the die to the matrix engine
-set die_width(a0) 210.6
-set die_width(b0) 189.54
+set die_width(a0) 213.3
+set die_width(b0) 191.97
 set top_margin 1.08
-set strip_east 18.9
+set strip_east 21.6
 set partition_margin 0.54
 
-# channel floor in b0, and ceiling in both; the bands along the north and
-# south edges carry the lane buses of slice 0 and slice 3 like a channel
+# channel floor in b0, and ceiling in both; the north band lets the north
+# pins out over the sequencer, and the south band carries lane wires east
+# beside the channels, since the gaps are the top's only east-west tracks
 set channel_min 8.0
 set channel_max 12.0
-set north_band_min $channel_min
-set south_band_min $channel_min
+set north_band_min 8.0
+set south_band_min 16.0
 
 # the sequencer is about twice as wide as it is tall: as a full-width row
 # (190 um by 34 um) its wiring was almost all east-west and its global route
@@ -127,34 +128,31 @@ foreach rev {a0 b0} {
   }
 }
 
-# row stack: b0's taller rows set the pitch from one partition origin to the
-# next, and a0 keeps the same origins with wider channels
+# row stack: the sequencer at the north-west corner, so that the top's area
+# east of it faces only slice 0 and the die edge, and the slices below it;
+# b0's taller slices set the pitch from one origin to the next, and a0 keeps
+# the same origins with wider channels
 set slice_pitch [lattice_up [expr {$partition_height(b0,are_slice) + $channel_min}] $power_pitch]
-set sequencer_pitch [lattice_up [expr {$partition_height(b0,are_sequencer) + $channel_min}] $power_pitch]
 set origin_y(u_slice3) [lattice_up [expr {$top_margin + $south_band_min}] $power_pitch]
 set origin_y(u_slice2) [expr {$origin_y(u_slice3) + $slice_pitch}]
 set origin_y(u_slice1) [expr {$origin_y(u_slice2) + $slice_pitch}]
-set origin_y(u_sequencer) [expr {$origin_y(u_slice1) + $slice_pitch}]
-set origin_y(u_slice0) [expr {$origin_y(u_sequencer) + $sequencer_pitch}]
-set die_height [lattice_up [expr {$origin_y(u_slice0) + $partition_height(b0,are_slice) + $north_band_min + $top_margin}] $power_pitch]
+set origin_y(u_slice0) [expr {$origin_y(u_slice1) + $slice_pitch}]
+set origin_y(u_sequencer) [expr {$origin_y(u_slice0) + $slice_pitch}]
+set sequencer_top [expr {max($partition_height(a0,are_sequencer), $partition_height(b0,are_sequencer))}]
+set die_height [lattice_up [expr {$origin_y(u_sequencer) + $sequencer_top + $north_band_min + $top_margin}] $power_pitch]
 
-# an a0 row that would leave a channel over the ceiling grows by whole rows
+# an a0 slice that would leave a channel over the ceiling grows by whole rows
 # instead, which puts it slightly under its starting utilization
-foreach {kind part pitch} [list slice are_slice $slice_pitch sequencer are_sequencer $sequencer_pitch] {
-  set least [expr {$pitch - $channel_max - 2 * $partition_margin}]
-  if {$partition_height(a0,$part) - 2 * $partition_margin < $least} {
-    set rows(a0,$part) [expr {int(ceil($least / $row_height - 1e-9))}]
-    set partition_height(a0,$part) [expr {$rows(a0,$part) * $row_height + 2 * $partition_margin}]
-  }
+set least [expr {$slice_pitch - $channel_max - 2 * $partition_margin}]
+if {$partition_height(a0,are_slice) - 2 * $partition_margin < $least} {
+  set rows(a0,are_slice) [expr {int(ceil($least / $row_height - 1e-9))}]
+  set partition_height(a0,are_slice) [expr {$rows(a0,are_slice) * $row_height + 2 * $partition_margin}]
 }
 
 foreach rev {a0 b0} {
-  set channel($rev,slice) [expr {$slice_pitch - $partition_height($rev,are_slice)}]
-  set channel($rev,sequencer) [expr {$sequencer_pitch - $partition_height($rev,are_sequencer)}]
-  foreach kind {slice sequencer} {
-    if {$channel($rev,$kind) > $channel_max || $channel($rev,$kind) < $channel_min} {
-      error "plan: $rev channel above the $kind is $channel($rev,$kind) um"
-    }
+  set channel($rev) [expr {$slice_pitch - $partition_height($rev,are_slice)}]
+  if {$channel($rev) > $channel_max || $channel($rev) < $channel_min} {
+    error "plan: $rev channel above a slice is $channel($rev) um"
   }
 }
 
@@ -166,8 +164,8 @@ proc partition_master {inst} {
 }
 
 # west pins of the top: link 0 from the north-west corner, then link 1 from
-# the middle of the edge; the sequencer's header pins sit between the two
-# headers so that both halves of the accept-or-hold path are alike
+# the middle of the edge; the sequencer's header pins stand as near the point
+# between the two headers as its west edge reaches, at its south end
 set west_pin_top [expr {$die_height - $top_margin}]
 set west_pin_bottom $top_margin
 set link_header_y(0) $west_pin_top
