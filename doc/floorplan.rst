@@ -449,7 +449,7 @@ picoseconds worse than the partition does alone.
 
 The register files are taken off the tree before it is built, because the
 tree builder gives them a tree of their own that arrives well ahead of the
-flops. Each then gets a BUFx4 beside its clock pins, driven from the net
+flops. Each then gets a BUFx12 beside its clock pins, driven from the net
 that feeds the leaf buffer of the nearest ungated flop, so that it is
 clocked with the flops (``attach_macro_clocks`` in ``flow/lib/backend.tcl``).
 The sequencer's two placement fences are released before its tree: the

@@ -55,29 +55,56 @@ foreach inst [$block getInsts] {
 }
 build_clock_tree
 
-# every partition pin gets a buffer of its own beside it, on a branch from
-# the core_clk port with its own repeaters
+# every partition pin gets a buffer of its own beside it, fed from a chain
+# of repeaters that runs down the strip from the core_clk port
 set root [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [$port_box xMin]
 set port_y [expr {[$port_box yMin] - 2 * $dbu}]
-set branch [odb::dbNet_create $block core_clk_partitions]
-$branch setSigType CLOCK
-set branch_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_partitions]
-$branch_driver setLocation $port_x $port_y
-$branch_driver setPlacementStatus PLACED
-[$branch_driver findITerm A] connect $root
-[$branch_driver findITerm Y] connect $branch
+set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set lowest $port_y
+foreach inst $partitions {
+  set lowest [expr {min($lowest, [[[$inst findITerm core_clk] getBBox] yMin])}]
+}
+set chain_x [expr {round(($strip_east - 3.0) * $dbu)}]
+set step [expr {round(40.0 * $dbu)}]
+set chain {}
+set net $root
+set y $port_y
+for {set index 0} {$index < 20} {incr index} {
+  set repeater [odb::dbInst_create $block $repeater_master clkbuf_partitions_$index]
+  $repeater setLocation [expr {$index == 0 ? $port_x : $chain_x}] $y
+  $repeater setPlacementStatus PLACED
+  set next [odb::dbNet_create $block core_clk_partitions_$index]
+  $next setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $next
+  lappend chain [list $y $next]
+  set net $next
+  if {$y <= $lowest} {
+    break
+  }
+  set y [expr {max($lowest, $y - $step)}]
+}
 foreach inst $partitions {
   set name [$inst getName]
   set pin [$inst findITerm core_clk]
   set box [$pin getBBox]
+  set tap ""
+  set distance -1
+  foreach link $chain {
+    lassign $link link_y link_net
+    if {$distance < 0 || abs($link_y - [$box yMin]) < $distance} {
+      set distance [expr {abs($link_y - [$box yMin])}]
+      set tap $link_net
+    }
+  }
   set pin_net($name) [odb::dbNet_create $block core_clk_$name]
   $pin_net($name) setSigType CLOCK
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] clkbuf_$name]
+  set driver [odb::dbInst_create $block $repeater_master clkbuf_$name]
   $driver setLocation [expr {[$box xMin] - 2 * $dbu}] [$box yMin]
   $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $branch
+  [$driver findITerm A] connect $tap
   [$driver findITerm Y] connect $pin_net($name)
   $pin connect $pin_net($name)
 }
@@ -128,7 +155,7 @@ set net $root
 for {set index 0} {$index < 40 && $mean < $latest - 12} {incr index} {
   set loads {}
   foreach iterm [input_loads $net] {
-    if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+    if {[[$iterm getInst] getName] ne "clkbuf_partitions_0"} {
       lappend loads $iterm
     }
   }

@@ -99,7 +99,9 @@ proc attach_macro_clocks {} {
     error "clock: no buffered leaf net for the register files"
   }
 
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  # two clock pins and their wire are about 50 fF, which a BUFx4 drove with
+  # 200 ps of slew at SS
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   set macros [dict create]
   foreach iterm $macro_clocks {
     dict lappend macros [[$iterm getInst] getName] $iterm
