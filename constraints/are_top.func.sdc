@@ -70,12 +70,14 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # the raw resets are asynchronous and reach only the first stage of their
 # two-stage synchronizer; each keeps its port budget of half its clock's
 # cycle outside, is bounded to one cycle of that clock from the pin, and has
-# no hold check
+# no hold check. The bound keeps the clock latencies: the input delay counts
+# from the mean arrival and so carries a register's latency, which a bound
+# that ignored latency would set against the synchronizer's none.
 set_input_delay {*}$core -max 534 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_max_delay 1066 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1066 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$reg -max 1067 [get_ports reg_rst_n]
 set_input_delay {*}$reg -min 0 [get_ports reg_rst_n]
-set_max_delay 2133 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 2133 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -111,7 +111,7 @@ area, gave these overflows:
      - 53.9%
 
 These trials had no repair and no fences, so the sequencer takes the ratio
-of 2, with margin for the repair buffers and its two fences. No sequencer
+of 2, with margin for the repair buffers. No sequencer
 outline can fill a band between two full-width slices, so the sequencer
 takes the north-west corner, and the top's area east of it is a band along
 the north edge rather than a channel.
@@ -279,31 +279,39 @@ BUFx2 (0.0729 um2) for each of the 144 inputs of a 128x64 register file, at
 60% density along its 33.6 um edge, is 2.6 um; the 64x64 file needs 3.0 um.
 Repair and legalization may still place buffers there.
 
-Sequencer fence
-===============
+Sequencer placement
+===================
 
 The accept-or-hold path runs from the header pins through a lookup of the
-flag table and the decision back to the response pins in one cycle, so the
-flag table and the decision logic sit at the sequencer's west end, in two
-exclusive fences over the full core height. The first holds the flag table
-(``u_flags``, its 788 flag flops and 128 clock gates) against the header pins.
-The second lies east of it and holds the whole fan-in cone of the response
-outputs (``rxN_credit``, ``rxN_hold``), traced back to registers and ports,
-without the flag table: 8,459 cells and 1,136 um2 with the netlist of commit 254057b.
-Each fence is as wide as its cell area at 72% density over the core height
-(flag table 8.15 um and cone 28.84 um in A0, with 916 and 8,459 cells).
-The rest of the sequencer is placed east of them, and repair buffers that
-land inside a fence join it before legalization.
+flag table and the decision back to the response pins in one cycle. The
+sequencer's header pins stand at the south end of its west edge, and
+timing-driven placement keeps the flag table and the decision logic near
+them without fences.
 
-The first fence took the flag table and every cell that it drives up to the
-next registers. After the sequencer was restructured that cone grew to
-16,499 cells and 81.3 um, and it held the drain candidate logic, which is not
-on the accept-or-hold path, apart from the registers that it feeds. The
-second held the flag table and the cone in one fence at 65% density. In B0
-the placer then put the flag rows up to 86 um from the header pins, and the
-drain candidate paths, which leave the cone and return to it, were the
-sequencer's worst in the wider fence of A0 (run record *Setup repair at
-placement*).
+Earlier placements held the flag table (``u_flags``) and the whole fan-in
+cone of the response outputs in two exclusive fences at the west end, at
+72% density over the core height. In the outline of 113.4 x 55.9 um they
+cost the routing more than they gave the timing:
+
+.. list-table:: Sequencer of A0, 113.4 x 55.9 um, netlist of commit 254057b
+   :header-rows: 1
+
+   * - placement
+     - placed WNS (ps)
+     - global route overflow
+     - usage
+   * - two fences, 8.15 um and 28.84 um wide
+     - -23.8 (command ports)
+     - 98,526
+     - 85.2%
+   * - no fences
+     - -85.3 (header to register)
+     - 183
+     - 62.0%
+
+The fenced global route overflowed on M2 (114.5%) and M4 (103.9%) in and
+beside the fences, and the placement without fences misses by less than
+repair can take back.
 
 Taps
 ====
@@ -395,8 +403,7 @@ and fanout and legalized, and setup timing is then repaired on the legal
 placement (``repair_timing -setup``) with a margin of 20 ps and the level's
 utilization ceiling (56% in the slice, 62% in the sequencer, 90% of the top's
 core). Repair may swap a cell to LVT or SLVT, resize it, buffer or clone. The
-cells that it adds inside a fence join the fence, and the result is legalized
-again and checked before the constraint gate runs. Each level's target density
+result is legalized again and checked before the constraint gate runs. Each level's target density
 and repair settings stand in its ``setup.tcl``. The stage reports utilization
 and the share of SLVT cells, which the specification limits to 32%.
 
@@ -452,10 +459,6 @@ tree builder gives them a tree of their own that arrives well ahead of the
 flops. Each then gets a BUFx12 beside its clock pins, driven from the net
 that feeds the leaf buffer of the nearest ungated flop, so that it is
 clocked with the flops (``attach_macro_clocks`` in ``flow/lib/backend.tcl``).
-The sequencer's two placement fences are released before its tree: the
-tree's and the repairs' buffers could not be legalized inside the full
-exclusive fences.
-
 The top's tree runs from ``core_clk`` and ``reg_clk`` on the north edge to
 its own registers in the west strip and to the partitions' clock pins. The
 partitions' views carry their insertion delay as clock tree paths, which the

@@ -3,19 +3,6 @@ source [file join $flow_root flow lib backend.tcl]
 
 load_stage_corners place
 
-# the placement fences have done their work once the cells are placed: the
-# tree's and the repairs' buffers would otherwise have to fit inside a full
-# exclusive fence, which legalization cannot do
-foreach group [[ord::get_db_block] getGroups] {
-  set region [$group getRegion]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  puts "clock: fence [$group getName] released"
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
-
 detach_macro_clocks
 build_clock_tree
 attach_macro_clocks

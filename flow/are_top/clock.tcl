@@ -43,49 +43,82 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# repeaters every 40 um on a line at x from from_y to to_y, each driving the
+# next; returns the y and output net of each
+proc repeater_chain {net name x from_y to_y} {
+  global block dbu
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set step [expr {round(40.0 * $dbu) * ($to_y < $from_y ? -1 : 1)}]
+  set chain {}
+  set y $from_y
+  for {set index 0} {$index < 20} {incr index} {
+    set repeater [odb::dbInst_create $block $master clkbuf_${name}_$index]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${name}_$index]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    lappend chain [list $y $next]
+    set net $next
+    if {$y == $to_y} {
+      break
+    }
+    set y [expr {$step < 0 ? max($to_y, $y + $step) : min($to_y, $y + $step)}]
+  }
+  return $chain
+}
+
 # the partitions come off core_clk before the tree, so that the tree builder
 # balances the top's own registers alone: their mean arrival is what the
 # port budgets count from, and the partitions' clock pins are not among them
 set partitions {}
+set lowest ""
+set highest ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    [$inst findITerm core_clk] disconnect
+    set pin [$inst findITerm core_clk]
+    set pin_y([$inst getName]) [[$pin getBBox] yMin]
+    $pin disconnect
     lappend partitions $inst
+    set lowest [expr {$lowest eq "" ? $pin_y([$inst getName]) : min($lowest, $pin_y([$inst getName]))}]
+    set highest [expr {$highest eq "" ? $pin_y([$inst getName]) : max($highest, $pin_y([$inst getName]))}]
   }
 }
-build_clock_tree
 
-# every partition pin gets a buffer of its own beside it, fed from a chain
-# of repeaters that runs down the strip from the core_clk port
+# a trunk of repeaters takes core_clk from its port down the strip to the
+# middle of the partitions' clock pins; the top's own tree and the
+# partitions' branches both start at its end, so that every path between a
+# partition and the top shares it
 set root [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [$port_box xMin]
 set port_y [expr {[$port_box yMin] - 2 * $dbu}]
-set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set lowest $port_y
-foreach inst $partitions {
-  set lowest [expr {min($lowest, [[[$inst findITerm core_clk] getBBox] yMin])}]
-}
 set chain_x [expr {round(($strip_east - 3.0) * $dbu)}]
-set step [expr {round(40.0 * $dbu)}]
-set chain {}
-set net $root
-set y $port_y
-for {set index 0} {$index < 20} {incr index} {
-  set repeater [odb::dbInst_create $block $repeater_master clkbuf_partitions_$index]
-  $repeater setLocation [expr {$index == 0 ? $port_x : $chain_x}] $y
-  $repeater setPlacementStatus PLACED
-  set next [odb::dbNet_create $block core_clk_partitions_$index]
-  $next setSigType CLOCK
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $next
-  lappend chain [list $y $next]
-  set net $next
-  if {$y <= $lowest} {
-    break
-  }
-  set y [expr {max($lowest, $y - $step)}]
+set middle [expr {($lowest + $highest) / 2}]
+set sinks [input_loads $root]
+set trunk_end [lindex [repeater_chain $root core_clk_trunk $chain_x $port_y $middle] end 1]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $trunk_end
 }
+global_connect
+detailed_placement
+
+set_placement_cells
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -clk_nets [list [$trunk_end getName] [[[$block findBTerm reg_clk] getNet] getName]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# every partition pin gets a buffer of its own beside it, fed from chains of
+# repeaters north and south from the trunk's end
+set chain [concat [repeater_chain $trunk_end core_clk_north $chain_x $middle $highest] \
+  [repeater_chain $trunk_end core_clk_south $chain_x $middle $lowest]]
+set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 foreach inst $partitions {
   set name [$inst getName]
   set pin [$inst findITerm core_clk]
@@ -101,7 +134,7 @@ foreach inst $partitions {
   }
   set pin_net($name) [odb::dbNet_create $block core_clk_$name]
   $pin_net($name) setSigType CLOCK
-  set driver [odb::dbInst_create $block $repeater_master clkbuf_$name]
+  set driver [odb::dbInst_create $block $branch_master clkbuf_$name]
   $driver setLocation [expr {[$box xMin] - 2 * $dbu}] [$box yMin]
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $tap
@@ -151,15 +184,16 @@ foreach inst $partitions {
 }
 set mean [mean_clock_arrival core_clk slow]
 puts [format "clock: top registers at %.1f ps, the latest partition's registers at %.1f ps" $mean $latest]
-set net $root
+set net $trunk_end
+lassign [[[$trunk_end getFirstOutput] getInst] getLocation] trunk_x trunk_y
 for {set index 0} {$index < 40 && $mean < $latest - 12} {incr index} {
   set loads {}
   foreach iterm [input_loads $net] {
-    if {[[$iterm getInst] getName] ne "clkbuf_partitions_0"} {
+    if {![string match clkbuf_core_clk_north_* [[$iterm getInst] getName]] && ![string match clkbuf_core_clk_south_* [[$iterm getInst] getName]]} {
       lappend loads $iterm
     }
   }
-  set net [delay_loads $net $loads core_clk_delay_$index $port_x $port_y]
+  set net [delay_loads $net $loads core_clk_delay_$index $trunk_x $trunk_y]
   update_arrivals
   set mean [mean_clock_arrival core_clk slow]
 }
