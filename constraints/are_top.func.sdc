@@ -72,12 +72,14 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # cycle outside, is bounded to one cycle of that clock from the pin, and has
 # no hold check. The bound keeps the clock latencies: the input delay counts
 # from the mean arrival and so carries a register's latency, which a bound
-# that ignored latency would set against the synchronizer's none.
+# that ignored latency would set against the synchronizer's none. It ends
+# at the first stage, since the bypass gate behind the pin is held by
+# test_mode and has no clock to count from.
 set_input_delay {*}$core -max 534 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_max_delay 1066 -from [get_ports core_rst_n]
+set_max_delay 1066 -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.stage1_n_reg/D]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$reg -max 1067 [get_ports reg_rst_n]
 set_input_delay {*}$reg -min 0 [get_ports reg_rst_n]
-set_max_delay 2133 -from [get_ports reg_rst_n]
+set_max_delay 2133 -from [get_ports reg_rst_n] -to [get_pins u_reg_reset_sync.stage1_n_reg/D]
 set_false_path -hold -from [get_ports reg_rst_n]

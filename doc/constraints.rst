@@ -283,7 +283,7 @@ in any mode.
      - every scan flop takes its scan input, every clock gate is open and the
        reset synchronizers are bypassed while the chains shift
    * - top, ``func``
-     - ``set_max_delay 1066 -from core_rst_n`` and
+     - ``set_max_delay 1066 -from core_rst_n -to`` the first stage and
        ``set_false_path -hold -from core_rst_n``
      - the raw core reset is asynchronous and reaches only the first stage of
        its two-stage synchronizer. Its delay is bounded to one core cycle
@@ -291,9 +291,11 @@ in any mode.
        meaning for it. The bound keeps the clock latencies, because the
        input delay counts from the mean arrival and carries a register's
        latency (with ``-ignore_clock_latency`` the top's tree of about
-       1,000 ps read as a miss of 558.6 ps)
+       1,000 ps read as a miss of 558.6 ps). It ends at the first stage,
+       since the bypass gate behind the pin is held by ``test_mode`` and has
+       no clock to count from
    * - top, ``func``
-     - ``set_max_delay 2133 -from reg_rst_n`` and
+     - ``set_max_delay 2133 -from reg_rst_n -to`` the first stage and
        ``set_false_path -hold -from reg_rst_n``
      - the same for the register reset and its synchronizer, bounded to one
        register clock cycle

@@ -104,11 +104,19 @@ foreach iterm $sinks {
 global_connect
 detailed_placement
 
+# the tree builder starts at the trunk's end, and builds a tree behind a
+# clock gate only where its output net is named too
+set tree_nets [list [$trunk_end getName] [[[$block findBTerm reg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set_placement_cells
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -clk_nets [list [$trunk_end getName] [[[$block findBTerm reg_clk] getNet] getName]]
+  -sink_clustering_enable -clk_nets [join $tree_nets]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
