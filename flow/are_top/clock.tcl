@@ -235,6 +235,64 @@ for {set index 0} {$index < 40 && $gap > 15} {incr index} {
   set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
 }
 puts [format "clock: %d buffers at the root of reg_clk, which now arrives %.1f ps before core_clk" $index $gap]
+
+# the tree builder balances the branches behind the link clock gates against
+# the free ones only coarsely (the gated link registers arrived 35 ps early
+# on average, the counters 85 ps late), so every leaf buffer whose registers
+# arrive early gets BUFx4 cells ahead of it, about 30 ps each, until its
+# mean reaches the 80th percentile of the top's core_clk registers
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice*/* $name] || [string match u_sequencer/* $name]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+proc report_spread {groups} {
+  set all [concat {*}[dict values $groups]]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set outside 0
+  foreach arrival $all {
+    if {abs($arrival - $mean) > 53} {
+      incr outside
+    }
+  }
+  puts [format "clock: %d top core_clk registers from %.1f to %.1f ps, %d of them over 53 ps from the mean" \
+    [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $outside]
+  return $all
+}
+set groups [leaf_groups]
+set all [lsort -real [report_spread $groups]]
+set target [lindex $all [expr {int(0.8 * [llength $all])}]]
+set added 0
+dict for {leaf arrivals} $groups {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set count [expr {int(floor(($target - $mean) / 30.0))}]
+  if {$count < 1} {
+    continue
+  }
+  set inst [$block findInst $leaf]
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    delay_loads [$input getNet] [list $input] leaf_delay_${added} $x $y
+    incr added
+  }
+}
+update_arrivals
+puts "clock: $added delay buffers ahead of early leaves"
+report_spread [leaf_groups]
 detailed_placement
 report_tree clock
 
