@@ -459,14 +459,39 @@ tree builder gives them a tree of their own that arrives well ahead of the
 flops. Each then gets a BUFx12 beside its clock pins, driven from the net
 that feeds the leaf buffer of the nearest ungated flop, so that it is
 clocked with the flops (``attach_macro_clocks`` in ``flow/lib/backend.tcl``).
-The top's tree runs from ``core_clk`` and ``reg_clk`` on the north edge to
-its own registers in the west strip and to the partitions' clock pins. The
-partitions' views carry their insertion delay as clock tree paths, which the
-tree builder balances the top's ``core_clk`` registers against. ``reg_clk``
-is divided from ``core_clk`` outside the block and timed with it in phase,
-but its own tree is far shorter, so BUFx4 cells are added at its root until
-its mean arrival at the slow corner is within 15 ps of ``core_clk``'s
-(20 buffers for 614 ps in the first pass).
+The top's port budgets count from the mean arrival at its own registers,
+and the specification holds its port registers within 53 ps of that mean,
+so the top builds its tree for its own registers apart from the
+partitions (``flow/are_top/clock.tcl``):
+
+- The partitions' clock pins are taken off ``core_clk``, and a trunk of
+  BUFx12 repeaters, 40 um apart, takes ``core_clk`` from its port down the
+  strip to the middle of the partitions' clock pins.
+- The tree builder builds the tree of the top's own registers from the
+  trunk's end, and the trees behind the link clock gates, whose output nets
+  are named to it.
+- Chains of repeaters run north and south from the trunk's end, and every
+  partition's clock pin gets a BUFx8 beside it on the nearest one.
+- A partition's registers are clocked at its pin's arrival plus its
+  insertion delay, which its slow view gives as the mean of its shortest
+  and longest clock tree path. The top's tree gets BUFx4 cells after the
+  trunk until its registers' mean arrival reaches the latest partition's
+  registers, and each partition that is still early gets BUFx4 cells ahead
+  of its pin.
+- The tree builder balances the gated branches against the free ones only
+  coarsely, so each leaf buffer whose registers arrive early gets BUFx4
+  cells ahead of it, about 30 ps each, up to the 80th percentile of the
+  top's ``core_clk`` registers.
+- ``reg_clk`` is divided from ``core_clk`` outside the block and timed with
+  it in phase, but its own tree is far shorter, so BUFx4 cells are added at
+  its root until its mean arrival at the slow corner is within 15 ps of
+  ``core_clk``'s.
+
+On the placed top of A0 the leaf buffers took the top's ``core_clk``
+registers from 879 of 2,430 over 53 ps from the mean (1,020 to 1,245 ps at
+SS) to 64 (1,121 to 1,245 ps), with 430 buffers. The whole tree is deep:
+the partitions' insertion delay is about 430 ps, and the top's registers
+arrive at about 1 ns.
 
 Scan chains
 ===========
