@@ -737,3 +737,11 @@ Every other boundary between the top and a partition is registered on both
 sides. The static drop limit of 3% per rail is shared as 2.4% for the top,
 which carries the tile's current from its bumps on a 40 um pitch, and 0.6%
 for each partition, fed over its own M6 straps.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 254057b, the netlists of the second routing
+pass (run record *Floorplan rework and second routing pass*). From this
+commit on, a change to the RTL needs a reason from a report, a review or a
+failing test, which its commit message and a record under ``runs/`` give.

@@ -91,7 +91,7 @@ if {![file exists $floorplan_db]} {
 # channels between the partition rows
 if {$level eq "are_top"} {
   lassign [partition_rows $block] order narrowest widest
-  verdict [expr {$order eq {u_slice0 u_sequencer u_slice1 u_slice2 u_slice3}}] row_order "north to south: $order"
+  verdict [expr {$order eq {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3}}] row_order "north to south: $order"
   verdict [expr {[llength $order] == 5 && $widest <= 12.0 && $narrowest > 0}] channels \
     [format "%.2f to %.2f um, at most 12" $narrowest $widest]
 }

@@ -65,6 +65,13 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# the sequencer keeps the common test pins of every partition, and its reset
+# needs no bypass: the top's synchronizers and their test_mode bypass feed it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only acts at the top's reset synchronizers; the sequencer's reset arrives synchronized"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -31,16 +31,26 @@ odb::dbTrackGrid_destroy $grid
 make_tracks M7 -x_offset $m7_offset -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 make_tracks M7 -x_offset [expr {$m7_offset + $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] -y_offset $m7_offset -y_pitch $m7_pitch
 
+# the power lattice of 2.7 um misses the M4 pitch, so every partition is
+# raised by the rest: its M4 pins then lie on the top's M4 tracks (three
+# pins 0.036 um off them had no access point for the router)
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set lift [expr {($m4_pitch - round($origin_y(u_slice3) * $dbu) % $m4_pitch) % $m4_pitch}]
+
 # partitions east of the west strip, north to south: the sequencer at the
 # north-west corner, then slices 0 to 3 as full-width rows
-foreach name {u_slice0 u_sequencer u_slice1 u_slice2 u_slice3} {
+foreach name {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3} {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [partition_master $name]} {
     error "partition $name not found"
   }
-  # exact origins: the power lattice needs them, so no snapping to tracks
+  # origins on the power lattice plus the lift, with no snapping to rows
   $inst setOrient R0
-  $inst setLocation [expr {round($strip_east * $dbu)}] [expr {round($origin_y($name) * $dbu)}]
+  set y [expr {round($origin_y($name) * $dbu) + $lift}]
+  if {$y % $m4_pitch != 0} {
+    error "partition $name at y = $y off the M4 tracks"
+  }
+  $inst setLocation [expr {round($strip_east * $dbu)}] $y
   $inst setPlacementStatus FIRM
 }
 

@@ -100,3 +100,78 @@ What is open, and why:
   0.6%. The register files are counted at 3 mW each by the specification,
   and the grid under them has only the M5 and M6 straps.
 - Record: no figures are recorded while the run fails.
+
+Second pass
+===========
+
+``make signoff-slice`` ran again (4 jobs, 29 minutes) on the slice routed by
+the flow of commit 80d2569: ``scan_en`` and ``test_mode`` buffered as plain
+nets, M5 straps every 2.7 um, BUFx12 clock buffers for the register files,
+repair of slew, load and setup on the global route's parasitics with a
+second global route (overflow 2,455), and four iterations of the detailed
+router (19,267, 4,939, 4,385 and 809 markers). The netlist is that of
+commit 254057b. The verdict is SIGNOFF OPEN: 20 checks pass, and what fails
+stands on the pending list. Structure and electrical's ``scan_en`` miss are
+gone, and the drop fell from 1.86% to 0.83%.
+
+::
+
+    SIGNOFF OPEN are_slice-a0 (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures, first and second pass
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - setup slack, func, SS / TT / FF
+     - -425.9 / -153.3 / -51.2 ps
+     - -316.9 / -59.5 / +27.7 ps
+   * - setup endpoints missed at SS
+     - 1,565 of 6,880
+     - 407 of 6,880
+   * - hold slack, every mode and corner
+     - -118.8 ps
+     - -102.7 ps (686 endpoints at FF, scan inputs)
+   * - clock latency, skew, slew at TT
+     - 480 ps, 181.8 ps, 269.6 ps
+     - 481 ps, 153.7 ps, 308.9 ps (64 of 3,193 pins)
+   * - port registers from the mean arrival at SS
+     - up to 135 ps
+     - up to 91.4 ps (41 of 551)
+   * - slew over Liberty's 320 ps at SS
+     - 4,260 pins (``scan_en``)
+     - 563 pins, worst 751 ps
+   * - router markers, DRC markers, LVS shorts
+     - 633, 70, 60
+     - 807, 60, 76
+   * - wire length, vias
+     - 334,368 um, 430,934
+     - 331,802 um, 433,658
+   * - placed cells, utilization
+     - 32,583, 55.5%
+     - 32,730, 56.3%
+   * - power (workload)
+     - 67.8 mW
+     - 68.0 mW
+   * - static drop VDD, VSS (limit 0.6%)
+     - 1.86%, 1.18%
+     - 0.83%, 0.80%
+
+What is open, and why:
+
+- Slack: the worst setup path runs from ``g_pipe[1].line3[0]_reg`` to an
+  adder operand (``g_pipe[1].g_lane[1].u_add.b[14]_reg/D``) through the
+  congested middle of the slice. The repair on the global route reached
+  -145 ps by its own estimate, and the second global route, which detours
+  around the middle register files, lost the rest. Hold misses sit on scan
+  inputs between gated branches (``g_pipe[1].lanes3[15]_reg`` to
+  ``s5_inf_reg/SI``), which the routed database has not repaired.
+- Routing, DRC and LVS: 807 router markers, 60 deck markers and 76 shorts,
+  all between x = 84 and 104 um around the early buffer's register files.
+- Clocks: 64 flops behind clock gates see up to 308.9 ps of clock slew at
+  TT, and 41 port registers lie more than 53 ps from the mean.
+- Electrical: 563 pins over 320 ps of slew, and ``cmd0_valid`` and
+  ``cmd1_valid`` reach logic with no buffer between.
+- Drop: 0.83% on VDD and 0.80% on VSS at ``u_early_low.u_macro``, against
+  0.6%.
