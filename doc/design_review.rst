@@ -349,7 +349,7 @@ slice 1 and a strip of 18.9 um; F1 and F3 changed that.
      - The sequencer takes the north-west corner, above slice 0; the area
        east of it faces only slice 0 and the north edge.
      - channel check (``make check-targets``), which measures every facing
-       pair of partitions
+       pair of partitions: 11.61 um at placement, passing
    * - F2
      - high
      - Every lane wire crosses x = 19 um from the strip into a gap, and the
@@ -361,7 +361,9 @@ slice 1 and a strip of 18.9 um; F1 and F3 changed that.
        and M6 tracks in A0, with M2 besides) and lane wires can run east in
        the bands and reach their slice on M7. Not taken: lane pins on the
        slices' west edges, because the lane buses are to spread over the
-       rows' width on M7. Open until the top's global route shows it.
+       rows' width on M7. Still open: the top's global route overflows by
+       18,129 at the channel mouths east of the strip and uses 2.2% of the
+       M7 tracks, so the west-edge pins are the next candidate.
      - global route of the top (overflow by layer and region)
    * - F3
      - medium
@@ -369,7 +371,8 @@ slice 1 and a strip of 18.9 um; F1 and F3 changed that.
        the strip against 1,008 vertical tracks in 18.9 um (101% after a 5%
        derate).
      - The strip is 21.6 um wide (85%).
-     - global route of the top
+     - global route of the top: M3 still overflows by 13,107, near the
+       channel mouths
    * - F4
      - medium
      - The header bits lie 85 to 110 um from the sequencer's pins; an RVT
@@ -387,15 +390,17 @@ slice 1 and a strip of 18.9 um; F1 and F3 changed that.
        6,745 um2, and the chosen outline is 6 to 7% smaller and has both
        fences.
      - The sequencer of A0 is placed and routed globally with its fences
-       and repair; a trial without fences runs beside it. Open until then.
+       and repair; a trial without fences runs beside it. With its fences it
+       overflowed by 98,526, without them by 183, so the fences were
+       dropped; the routed sequencer's second global route has no overflow.
      - global route of the sequencer
    * - F6
      - medium
      - Halving the M5 pitch divides only the rail part of the slice's 1.86%
        drop by four; 0.6% needs 90% of the drop in the rails, and B0's die
        loses the VSS bump column at x = 200 um.
-     - Open. The slice's drop is measured again on the new grid; B0's top is
-       not routed in this pass.
+     - Open. On the new grid the slice drops 0.83% on VDD (1.86% before);
+       B0's top is not routed in this pass.
      - ``ir`` of the slice's sign-off run
    * - F7
      - low

@@ -8,6 +8,9 @@ placement parasitics, and no hold analysis. The fourth pass is the first
 full one (``runs/route/clock_and_global_route.rst``): from the clock stage on,
 clocks are propagated, hold is read at FF, and the stage reached gives the
 parasitics (placement estimate after the tree, global route after it).
+The fifth pass (``runs/route/second_pass.rst``) has the reworked floorplan
+and repair on the global route; a routed level's row gives its sign-off
+run's figures.
 Overflow is the global router's total after its congestion iterations.
 Area is the placed cell, tap and macro area (um2), partitions included at
 the top. The SLVT share counts standard cells, taps left out, against the
@@ -445,3 +448,55 @@ specification's 32%.
      - 45,560
      - 82.4% of the core
      - 0.6% (6.1% of the engine)
+   * - ``are_slice``
+     - A0
+     - fifth
+     - 27,164 cells (commit 254057b)
+     - routed, four router iterations, sign-off run
+     - -316.9
+     - -21,040 (407 endpoints)
+     - -102.7 at FF (686 endpoints)
+     - 2,455
+     - 807 router, 60 deck, 76 shorts
+     - 5,563
+     - 56.3%
+     - 10.8%
+   * - ``are_sequencer``
+     - A0
+     - fifth
+     - 27,418 cells (commit 254057b)
+     - routed, four router iterations, sign-off run
+     - -256.1
+     - -43,500 (502 endpoints)
+     - -5.7 at FF (3 endpoints)
+     - 0
+     - 2,238 router, 164 deck, 93 shorts
+     - 3,820
+     - 62.0%
+     - 8.3%
+   * - ``are_slice``
+     - B0
+     - fifth
+     - 27,164 cells
+     - detailed placement
+     - +0.0
+     - 0
+     - not analysed
+     - n/a
+     - n/a
+     - 5,082
+     - 55.4%
+     - 4.1%
+   * - ``are_sequencer``
+     - B0
+     - fifth
+     - 27,418 cells
+     - detailed placement
+     - -3.7
+     - -4
+     - not analysed
+     - n/a
+     - n/a
+     - 3,545
+     - 58.4%
+     - 5.7%

@@ -1,0 +1,63 @@
+Sequencer sign-off, second routing pass (A0)
+============================================
+
+``make signoff-sequencer`` ran ``signoff run signoff/are_sequencer.toml``
+(4 jobs, 31 minutes) on the sequencer of A0 routed by the flow of commit
+80d2569, with the netlist of commit 254057b: an outline of 113.4 x 55.9 um
+at the north-west corner of the top, no placement fences, repair on the
+global route's parasitics with a second global route (no overflow), and
+four iterations of the detailed router (20,325, 8,636, 8,277 and 2,279
+markers). It is the sequencer's first complete run.
+
+The first run's verdict was SIGNOFF FAIL, because the checks that passed
+still had the pending rows of the first pass ("no routed database"). Those
+rows were removed, ``test_mode`` was listed as an unread input of the
+sequencer, as it is of the slice (structure then passed alone with
+``--only structure``), and the run was repeated.
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -256.1 / -25.2 / +94.5 ps
+   * - setup endpoints missed at SS
+     - 502 of 6,192
+   * - setup slack, shift, SS
+     - +2,915.7 ps
+   * - hold slack, every mode and corner
+     - -5.7 ps at FF (3 scan inputs)
+   * - clock latency, skew, slew at TT
+     - 320 ps, 28.0 ps, 18.6 ps
+   * - port registers from the mean arrival
+     - within 15.9 ps
+   * - router markers, DRC markers, LVS shorts
+     - 2,238, 164, 93
+   * - wire length, vias
+     - 282,886 um, 424,402
+   * - placed cells, utilization
+     - 29,222, 62.0%
+   * - power (workload)
+     - 11.1 mW
+   * - static drop (limit 0.6%)
+     - 0.24%
+
+Passing: gate-level simulation, equivalence, the RTL and netlist checks,
+crossings, structure (alone, after the allowance), placement, macros,
+grid, power, drop, corners, parasitics, clocks, the three constraint
+checks, bench, coverage and mutants.
+
+What is open, and why:
+
+- Slack: the worst setup paths start at the header inputs (``rx1_hdr[10]``
+  to ``park_ready_q_reg/D``, and to ``rx0_credit``), whose 135 ps of input
+  delay leave little for the header's fan-out to the tags. On the global
+  route the header nets ran long (a BUFx12 drove 59.6 fF, and the next
+  stage saw 288 ps), and repair there reached -191.2 ps by its own
+  estimate. There is no repair on the routed database yet.
+- Routing, DRC and LVS: 2,238 router markers after four iterations, with
+  the deck's spacing markers and 93 shorts around x = 48 to 56 um.
+- Electrical: 346 pins over 320 ps of slew at SS, and 87 input ports
+  (``cfg_lines`` and others) reach logic with no buffer between.
+- Record: no figures are recorded while the run fails.

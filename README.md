@@ -12,6 +12,8 @@ A0 and B0 from one netlist.
 
 ![routed A0 slice, M4 to M6](runs/route/are_slice-a0.png)
 
+![routed A0 sequencer, M4 to M6](runs/route/are_sequencer-a0.png)
+
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
 `doc/constraints.rst`, the protocol models in `doc/protocol_model.rst` and
@@ -19,94 +21,87 @@ the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-The block is in its first full pass through the physical flow, at the RTL of
-commit 860cd45. The slice of A0 is routed, streamed to GDS and has a
-complete `signoff run` in both modes (`runs/signoff/are_slice-a0.rst`); the
-sequencer and the top are not routed. The flow now builds every level from placement through the
-clock tree, the shift-mode hold repair, global and detailed route, fill, GDS
-and the partitions' views (`doc/floorplan.rst`), and `make signoff` runs
-every level and the project's own checks. Nothing is signed off: no level
-has a passing `signoff` run, and every failing check stands in
-`signoff/pending` with its reason.
+The RTL is frozen at commit 254057b (*Dachstein-ARE specification*, RTL
+freeze). The block is in its second routing pass (`runs/route/second_pass.rst`):
+the floorplan was reworked after the first pass and reviewed again
+(`doc/design_review.rst`, F1 to F7), and the slice and the sequencer of A0
+are routed, streamed to GDS and have complete `signoff run` reports in both
+modes. Nothing is signed off: no level has a passing run, and every failing
+check stands in `signoff/pending` with its figure.
 
 Closed so far:
 
-- the bench's twelve runs pass on the RTL; coverage is 100% of lines at every
-  level and 98.0%, 97.3% and 100% of branches at the top, the sequencer and
-  the slice (`runs/bench/coverage.rst`); the mutant check catches 27 of 30
-  mutants (`runs/bench/mutants.rst`);
-- the scan shift simulation (`make scan-sim`) shifts a pattern through all 21
-  chains of the three levels of A0 at placement and catches a planted broken
-  chain (`tests/scan/README.rst`);
-- the project's own target checks (`make check-targets`) hold SLVT, the
-  partitions' utilization, the channels, the M7 reservation and the cell
-  count, each seen to fail on a planted bad database (`tests/targets/README.rst`);
-- B0 is placed at every level, with the slice at 54.9% and the sequencer at
-  59.1%, and its west and north pins are identical to A0's in position and
-  order (floorplan check of every level passes);
-- the slice's tree meets setup within 1 ps and hold at both corners after the
-  clock stage;
-- on the routed slice, gate-level simulation, equivalence, the RTL and
-  netlist checks, crossings, structure, placement, macros, grid, power,
-  corners, parasitics and the constraint checks pass.
+- the bench's twelve runs pass on the RTL and on the partitions' final
+  netlists (gate-level simulation); coverage is 100% of lines at every level
+  and at least 97% of branches (`runs/bench/coverage.rst`); the mutant check
+  catches 28 of 30 in the slice;
+- the slice (`runs/signoff/are_slice-a0.rst`) and the sequencer
+  (`runs/signoff/are_sequencer-a0.rst`) pass gate-level simulation,
+  equivalence, the RTL and netlist checks, crossings, structure, placement,
+  macros, grid, power, corners, parasitics and the three constraint checks;
+  the sequencer also passes clocks (slew 18.6 ps, port registers within
+  15.9 ps of the mean) and its drop (0.24%);
+- the scan shift simulation passes every chain of the slice and the
+  sequencer on their final netlists and catches a planted broken chain
+  (`tests/scan/README.rst`);
+- the own target checks pass at placement for SLVT (5.2% of the engine),
+  the partitions' starting utilization, the channels (11.61 um) and the M7
+  reservation (1,111 of 3,333 tracks);
+- B0's slice and sequencer are placed at 55.4% and 58.4%.
 
-Open, with the runs that showed them (`runs/route/clock_and_global_route.rst`):
+Open:
 
-- the sequencer needs more routing than its core holds: its global route
-  demand is 111% of the derated tracks (overflow 326,417), and its detailed
-  route was stopped at 10% of the first pass after about 50 minutes, so it
-  has no routed database, GDS or sign-off run;
-- the top's lane buses overflow the south band, the channel mouths and the
-  west strip (global route overflow 47,069, 35,043 of it on M3 in the west
-  strip); the floorplan needs channel-height bands at the north and south
-  edges, and the top was not routed in detail;
-- the top's tree spreads its port registers far beyond 53 ps of the mean
-  arrival, and hold repair stops at its buffer count with -99 ps left on the
-  link input registers;
-- the partitions' scan ports have no port buffer: a slice's `scan_out` is
-  driven by its last chain flop, which misses by 256 ps at the top's pins;
-- the routed slice fails slack (-425.9 ps setup at SS, -118.8 ps hold),
-  clocks (slew 269.6 ps at TT, port registers up to 135 ps from the mean),
-  electrical (`scan_en` has no buffer tree), routing, DRC and LVS (644
-  router markers left after three iterations, 60 shorts) and drop (1.86%
-  against 0.6%); there is no repair after global route or on the routed
-  database in this pass;
-- the sequencer's drain-candidate pick misses by 134 ps at placement and
-  28 ps after the tree;
-- the engine has 149,183 placed cells against the planned 121,000 (and the
-  specification's corrected 135,000);
+- the top of A0 is not routed: its first detailed route stopped in pin
+  access on three partition pins off its M4 tracks (fixed by raising the
+  partitions 0.012 um, commit 44f8acf), and its global route overflows by
+  18,129 at the channel mouths east of the strip, where the lane buses
+  leave it; there is no GDS or sign-off run of the top and no flat timing
+  on final netlists;
+- the top's tree holds its port registers within 53 ps of the mean (1 of
+  2,430 over) but at about 1.1 ns of latency, so 5% OCV costs about 100 ps
+  of hold at the link inputs, and the accept-or-hold path misses by 155 to
+  275 ps at the top;
+- the slice misses setup by 316.9 ps and hold by 102.7 ps, and its routing
+  (807 markers), clock slew (308.9 ps at TT), port skew (91.4 ps) and drop
+  (0.83% against 0.6%) are open; the congested middle around the early
+  buffer's register files is the common cause;
+- the sequencer misses setup by 256.1 ps on its header inputs and has 2,238
+  router markers;
+- no repair runs on the routed databases yet;
+- the engine has 149,581 placed cells, 10.8% over the specification's
+  corrected 135,000;
 - two deadlocks of the end-to-end credit protocol found by the protocol
-  model (`doc/design_review.rst`, M1 and M3); `make model` fails on them;
-- RTL freeze is not declared: the sequencer's routability and its drain pick
-  call for RTL changes first.
+  model (`doc/design_review.rst`, M1 and M3); `make model` fails on them.
 
 ## Targets and results
 
-Figures come from the runs of commits 35c3798 to aaa5c44 (A0), a87596f (B0
-placement) and the slice's sign-off run (`runs/signoff/are_slice-a0.rst`), recorded in `runs/route/clock_and_global_route.rst` and the table of runs `runs/runs.rst`, and from
-commit d34badc for the bench and coverage. Timing is at SS 0.63 V 100 C for
-setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
+Figures come from the sign-off runs of the slice and the sequencer of A0 on
+the flow of commit 80d2569 and the netlists of commit 254057b
+(`runs/signoff/`), from the top's stage logs of the same flow
+(`runs/route/second_pass.rst`), and from `make check-targets STAGE=place`.
+Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV and
+32 ps of setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice: placed +0 ps (20 ps margin), after the tree -1.0 ps, on global route -293 ps, routed and extracted -425.9 ps (sign-off); sequencer: placed -133.9 ps, after the tree -28.2 ps, on global route -198 ps; top: after the tree -347 ps (reset input) | open |
-| hold | met at every corner | slice +6.5 ps after the tree, -126 ps on global route, -118.8 ps routed (sign-off); sequencer +10.1 ps; top -99.3 ps (link input registers) | open |
-| accept-or-hold path | one cycle | +26.5 ps setup, +332 ps hold, flat at placement | met at placement |
-| port registers | within 53 ps of the mean clock arrival | top: not met (hold misses of -99 ps at the link input registers) | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice -316.9 ps, sequencer -256.1 ps (sign-off); top -275.2 ps after its tree | open |
+| hold | met at every corner | slice -102.7 ps, sequencer -5.7 ps (sign-off); top -102.6 ps after its tree | open |
+| accept-or-hold path | one cycle | top -155.1 ps placed, -275.2 ps after the tree; sequencer -256.1 ps routed | open |
+| port registers | within 53 ps of the mean clock arrival | sequencer 15.9 ps; slice 91.4 ps; top 1 of 2,430 over after the tree | open |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | met at RTL |
-| SLVT share | at most 32% of cells | slice 6.3%, sequencer 19.7%, top 0.9% after the tree; 6.5% of the engine placed | met |
-| starting utilization | slice 50%, sequencer 56% | 50.4%, 56.2% | met |
-| B0 utilization | slice at most 56%, sequencer at most 62% | 54.9%, 59.1% placed | met at placement |
-| channels | at most 12 um | 11.61 um (A0), 8.10 to 9.45 um (B0) | met |
-| M7 reservation | a third of the tracks | 1,069 of 3,207 (A0), 962 of 2,886 (B0), no shape of the top on them | met at placement |
-| west and north pins of B0 | identical to A0 | identical in position and order | met |
-| cells | about 121,000 placed, 24 macros | 149,183 placed A0, 148,509 B0, 24 macros | open: +23% |
-| routing | no overflow, DRC clean | global route overflow: slice 2,060, sequencer 326,417, top 47,069; slice routed in detail with three iterations of the router | open |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 1.86% VDD, 1.18% VSS at 67.8 mW (sign-off) | open |
-| clock slew, port registers | at most 60 ps at TT; within 53 ps of the mean | slice 269.6 ps; up to 135 ps | open |
+| SLVT share | at most 32% of cells | slice 10.8%, sequencer 8.3% routed; 5.2% of the engine placed | met |
+| starting utilization | slice 50%, sequencer 56% | 50.4%, 56.3% | met |
+| B0 utilization | slice at most 56%, sequencer at most 62% | 55.4%, 58.4% placed | met at placement |
+| channels | at most 12 um | 11.61 um (A0) | met |
+| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), no shape of the top on them | met at placement |
+| west and north pins of B0 | identical to A0 | see `make revision-b0` | open in this pass |
+| cells | about 121,000 placed, 24 macros | 149,581 placed, 24 macros | open: +23.6% |
+| routing | no overflow, DRC clean | slice 807 router markers, sequencer 2,238; top global route overflow 18,129 | open |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.83% VDD, sequencer 0.24% | open |
+| clock slew | at most 60 ps at TT | slice 308.9 ps, sequencer 18.6 ps | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
-| sign-off at every level, A0 and B0 | SIGNOFF PASS | slice A0: SIGNOFF FAIL, complete run; sequencer and top: no routed database | open |
+| sign-off at every level, A0 and B0 | SIGNOFF PASS | slice and sequencer of A0: SIGNOFF OPEN, complete runs; top: no routed database | open |
 
 ## Building
 
