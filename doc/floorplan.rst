@@ -310,8 +310,12 @@ cost the routing more than they gave the timing:
      - 62.0%
 
 The fenced global route overflowed on M2 (114.5%) and M4 (103.9%) in and
-beside the fences, and the placement without fences misses by less than
-repair can take back.
+beside the fences, so the fences were dropped. Without them the flag table
+spreads: 95% of its cells lie within 150 um of the header pins, against the
+70 um that the plan allows it, and the routed sequencer misses by 256.1 ps
+on its header inputs (run record *Sequencer sign-off, second routing
+pass*). A fence for the flag table alone, at a density that the router can
+take, is the next step.
 
 Taps
 ====
