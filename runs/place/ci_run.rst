@@ -93,3 +93,10 @@ At commit 39921a9, which adds the scan port buffers, on a quieter machine
 with 8 placement threads and ``SIGNOFF_JOBS=6``, it passed in 21 min 4 s;
 the floorplan check traces both chains of the slice through their port
 buffers (``scan_chains: 3193 scan flops in chains 0:1596, 1:1597``).
+
+At commit a9d526e (the reworked floorplan, the registered drain pick, the
+reset bounds with latency), beside the flow's own runs, with 4 placement
+threads and ``SIGNOFF_JOBS=4``, it passed in 26 min 56 s: the early checks
+of the top (constrained 12 of 12, sdc 21 of 21), the sequencer and the
+placed slice, the floorplan check of the slice (10 of 10), and lock,
+design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) at the top.
