@@ -47,7 +47,9 @@ Closed so far:
 - the own target checks pass at placement for SLVT (5.2% of the engine),
   the partitions' starting utilization, the channels (11.61 um) and the M7
   reservation (1,111 of 3,333 tracks);
-- B0's slice and sequencer are placed at 55.4% and 58.4%.
+- B0 is placed at every level (slice 55.4%, sequencer 58.4%, channels
+  9.18 um, 1,000 of 3,000 M7 tracks reserved), and its west and north pins
+  are identical to A0's in position and order.
 
 Open:
 
@@ -93,10 +95,10 @@ Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV and
 | SLVT share | at most 32% of cells | slice 10.8%, sequencer 8.3% routed; 5.2% of the engine placed | met |
 | starting utilization | slice 50%, sequencer 56% | 50.4%, 56.3% | met |
 | B0 utilization | slice at most 56%, sequencer at most 62% | 55.4%, 58.4% placed | met at placement |
-| channels | at most 12 um | 11.61 um (A0) | met |
-| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), no shape of the top on them | met at placement |
-| west and north pins of B0 | identical to A0 | see `make revision-b0` | open in this pass |
-| cells | about 121,000 placed, 24 macros | 149,581 placed, 24 macros | open: +23.6% |
+| channels | at most 12 um | 11.61 um (A0), 9.18 um (B0) | met |
+| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0), no shape of the top on them | met at placement |
+| west and north pins of B0 | identical to A0 | identical in position and order (floorplan check of the top, `pins_a0_b0`) | met |
+| cells | about 121,000 placed, 24 macros | 149,581 placed A0, 148,643 B0, 24 macros | open: +23.6% |
 | routing | no overflow, DRC clean | slice 807 router markers, sequencer 2,238; top global route overflow 18,129 | open |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.83% VDD, sequencer 0.24% | open |
 | clock slew | at most 60 ps at TT | slice 308.9 ps, sequencer 18.6 ps | open |
