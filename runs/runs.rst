@@ -500,3 +500,29 @@ specification's 32%.
      - 3,545
      - 58.4%
      - 5.7%
+   * - ``are_top``
+     - A0
+     - fifth
+     - on the partitions' views (final views of the routed partitions)
+     - clock tree and shift-mode hold repair; global route running
+     - -275.2 (rx1_flit[10]_reg into the sequencer's header pin)
+     - -5,333
+     - -102.6 (link input registers), 3,158 hold buffers
+     - 24,510 at the first global route of the rerun (18,129 after repair in the run before)
+     - n/a
+     - 49,097
+     - 67.7% of the core
+     - 0.8%
+   * - ``are_top``
+     - B0
+     - fifth
+     - on placed views
+     - detailed placement
+     - -102.3
+     - -202
+     - not analysed
+     - n/a
+     - n/a
+     - 45,629
+     - 70.0% of the core
+     - 0.4% (4.2% of the engine)
