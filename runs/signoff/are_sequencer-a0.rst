@@ -13,7 +13,9 @@ The first run's verdict was SIGNOFF FAIL, because the checks that passed
 still had the pending rows of the first pass ("no routed database"). Those
 rows were removed, ``test_mode`` was listed as an unread input of the
 sequencer, as it is of the slice (structure then passed alone with
-``--only structure``), and the run was repeated.
+``--only structure``), and the run was repeated (3 jobs, 44 minutes)::
+
+    SIGNOFF OPEN are_sequencer-a0 (not signed off): 21 passed; open: routing, drc, lvs, slack, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 .. list-table:: Figures of the run
    :header-rows: 1
@@ -44,9 +46,9 @@ sequencer, as it is of the slice (structure then passed alone with
      - 0.24%
 
 Passing: gate-level simulation, equivalence, the RTL and netlist checks,
-crossings, structure (alone, after the allowance), placement, macros,
-grid, power, drop, corners, parasitics, clocks, the three constraint
-checks, bench, coverage and mutants.
+crossings, structure, placement, grid, power, drop, corners, parasitics,
+clocks, the three constraint checks, bench, coverage and mutants; macros
+has nothing to judge in the sequencer.
 
 What is open, and why:
 
