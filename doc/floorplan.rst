@@ -284,38 +284,48 @@ Sequencer placement
 
 The accept-or-hold path runs from the header pins through a lookup of the
 flag table and the decision back to the response pins in one cycle. The
-sequencer's header pins stand at the south end of its west edge, and
-timing-driven placement keeps the flag table and the decision logic near
-them without fences.
+sequencer's header pins stand at the south end of its west edge, and the
+flag table (``u_flags``, 916 cells) stands in an exclusive fence against
+the west edge, over the full core height at 50% density (11.72 um wide in
+A0). Timing-driven placement keeps the decision logic near it. The fence is
+released at the clock stage, so that the tree's and the repairs' buffers
+are placed freely, and the scan port buffers, which stand on the west pins,
+join the fence before legalization.
 
-Earlier placements held the flag table (``u_flags``) and the whole fan-in
-cone of the response outputs in two exclusive fences at the west end, at
-72% density over the core height. In the outline of 113.4 x 55.9 um they
-cost the routing more than they gave the timing:
+The first placements held the flag table and the whole fan-in cone of the
+response outputs in two exclusive fences at 72% density, and then no fence
+at all. The fenced global route overflowed on M2 (114.5%) and M4 (103.9%)
+in and beside the fences. Without fences the flag table spread up to
+150 um from the header pins, against the 70 um that the plan allows it, and
+the routed sequencer missed by 256.1 ps on its header inputs (run record
+*Sequencer sign-off, second routing pass*).
 
 .. list-table:: Sequencer of A0, 113.4 x 55.9 um, netlist of commit 254057b
    :header-rows: 1
 
    * - placement
      - placed WNS (ps)
-     - global route overflow
-     - usage
-   * - two fences, 8.15 um and 28.84 um wide
-     - -23.8 (command ports)
-     - 98,526
-     - 85.2%
+     - flag cells within (um of the header pins, 95%)
+     - global route overflow, first / after repair
+     - setup on the global route after repair (ps)
+   * - table and cone fenced at 72%
+     - -23.8
+     - not measured
+     - 98,526 / not run
+     - not run
    * - no fences
-     - -85.3 (header to register)
-     - 183
-     - 62.0%
+     - -85.3 (trial), -4.8 after the tree (routed run)
+     - 150.0
+     - 33 / 0
+     - -259.1
+   * - table fenced at 50%
+     - -25.1
+     - 52.0
+     - 739 / 580
+     - -113.3
 
-The fenced global route overflowed on M2 (114.5%) and M4 (103.9%) in and
-beside the fences, so the fences were dropped. Without them the flag table
-spreads: 95% of its cells lie within 150 um of the header pins, against the
-70 um that the plan allows it, and the routed sequencer misses by 256.1 ps
-on its header inputs (run record *Sequencer sign-off, second routing
-pass*). A fence for the flag table alone, at a density that the router can
-take, is the next step.
+The last row is a trial taken to the global route only; the routed
+sequencer of the second pass had no fences.
 
 Taps
 ====

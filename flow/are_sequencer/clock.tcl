@@ -3,6 +3,18 @@ source [file join $flow_root flow lib backend.tcl]
 
 load_stage_corners place
 
+# the fence has done its work once the cells are placed; the tree's and the
+# repairs' buffers are placed freely
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  puts "clock: fence [$group getName] released"
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 detach_macro_clocks
 build_clock_tree
 attach_macro_clocks

@@ -42,6 +42,36 @@ place_pin_column $header west $header_bottom $header_top {M4 M6}
 place_pin_column [lrange $others 0 [expr {$below - 1}]] west $core_y0 $header_bottom {M4 M6}
 place_pin_column [lrange $others $below end] west $header_top $core_y1 {M4 M6}
 
+# the flag table stands in an exclusive fence against the header pins, at
+# 50% density over the core height: without it the placer spread the table
+# up to 150 um from the pins, and two fences at 72% (table and decision
+# cone) overflowed the global route by 98,526
+set flags {}
+foreach inst [$block getInsts] {
+  if {[string match u_flags.* [$inst getName]]} {
+    lappend flags $inst
+  }
+}
+if {[llength $flags] == 0} {
+  error "no flag table instances (u_flags.*)"
+}
+set dbu [$block getDbUnitsPerMicron]
+set fence_area 0.0
+foreach inst $flags {
+  set master [$inst getMaster]
+  set fence_area [expr {$fence_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set fence_width [expr {ceil($fence_area / (0.50 * ($core_y1 - $core_y0)) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block flag_table]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $fence_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region flag_table]
+foreach inst $flags {
+  $group addInst $inst
+}
+puts [format "flag_table fence: %d cells, %.0f um2, %.2f um wide" [llength $flags] $fence_area $fence_width]
+
 insert_taps 1.08 0.54
 
 save_stage floorplan

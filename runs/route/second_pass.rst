@@ -54,9 +54,19 @@ The sequencer is now 113.4 x 55.9 um (twice as wide as tall) at the
 north-west corner. With its two fences at 72% density it overflowed by
 98,526 (85.2%) at global route; without them by 183 (62.0%), with a placed
 miss of -85.3 ps (``rx0_hdr[8]`` to ``egress_use_q[2]_reg/D``) against
--23.8 ps with them. The fences were dropped. In this pass the sequencer met
-setup within 4.8 ps and hold after its tree, and its second global route
-has no overflow.
+-23.8 ps with them. The fences were dropped for the routed run. The
+sequencer then met setup within 4.8 ps and hold after its tree, and its
+second global route has no overflow, but the flag table spread up to
+150 um from the header pins and the routed sequencer missed by 256.1 ps on
+its header inputs.
+
+A trial then fenced the flag table alone, at 50% density (11.72 um wide),
+through the global route: placed -25.1 ps, after the tree -39.2 ps, 95% of
+the flag cells within 52.0 um of the header pins, global route overflow 739
+and 580 after repair, and setup -113.3 ps on the second global route
+against -259.1 ps without the fence, with hold +2.7 ps. The flow now takes this
+fence (*Dachstein-ARE floorplan*, Sequencer placement); the
+routed sequencer of this pass does not have it.
 
 Repair on the global route
 --------------------------
