@@ -362,7 +362,7 @@ slice 1 and a strip of 18.9 um; F1 and F3 changed that.
        the bands and reach their slice on M7. Not taken: lane pins on the
        slices' west edges, because the lane buses are to spread over the
        rows' width on M7. Still open: the top's global route overflows by
-       18,129 at the channel mouths east of the strip and uses 2.2% of the
+       19,988 at the channel mouths east of the strip and uses 2.7% of the
        M7 tracks, so the west-edge pins are the next candidate.
      - global route of the top (overflow by layer and region)
    * - F3

@@ -139,3 +139,63 @@ pin) read -558.6 ps: the input delay counts from the reference register's
 arrival (about 1 ns), which the bound set against a capture side without
 latency. The bound now keeps the latencies and ends at the synchronizer's
 first stage.
+
+Top global and detailed route
+-----------------------------
+
+The top was routed globally on the final views of the routed partitions,
+with the repair on the global route. The lane wires leave the strip through
+the channel mouths and barely climb to M7 over the rows:
+
+.. list-table:: Top of A0 at global route (15 congestion iterations)
+   :header-rows: 1
+
+   * - run
+     - overflow, first / after repair
+     - M3 overflow after repair
+     - M7 usage
+     - setup / hold after repair (ps)
+   * - first pass (strip 13.5 um, south band 2.7 um)
+     - 47,069 (no repair)
+     - 35,043
+     - not recorded
+     - -890.1 / -444.1
+   * - this pass
+     - 22,795 / 18,129
+     - 13,107
+     - 2.2%
+     - -2,717.5 / -146.1
+   * - this pass, partitions raised onto the M4 tracks
+     - 24,510 / 19,988
+     - 14,854
+     - 2.7%
+     - -2,567.8 / -228.9
+
+The worst setup paths are lane nets that detour around the congestion, for
+example ``u_slice3/tx0_lanes[32]`` to ``link0_tx_flit[448]_reg``, whose last
+repeater (a BUFx24) drove 173.5 fF with 7.5 ns of slew. The review's case
+F2 stands: at the line x = 21.6 um the gaps hold too few east-west tracks
+for the lane buses, and moving the slices' lane pins to their west edges is
+the next candidate.
+
+The first detailed route stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_slice1/cmd0_delay[1] (are_slice).
+    [ERROR DRT-0073] No access point for u_sequencer/barrier_arrive (are_sequencer).
+    [ERROR DRT-0073] No access point for u_slice0/cmd0_delay[1] (are_slice).
+
+The power lattice of 2.7 um leaves every partition 0.036 um off the top's
+M4 tracks (pitch 0.048 um). ``pin_access`` on the same database, with every
+partition raised by 0.012 um, found every pin, and the top's floorplan now
+raises them. The rerun passed pin access (4,147 pins); its detailed route
+was still running when this record was written, so the top has no routed
+database, GDS or sign-off run in this pass.
+
+The top's tree of this run put 1 of 2,430 ``core_clk`` registers over
+53 ps from the mean (1,081.5 to 1,169.8 ps at SS, with 222 leaf delay
+buffers), but at that latency 5% OCV alone separates the reference
+register's early arrival from a port register's late one by about 100 ps,
+with no reconvergence credit for an input delay, and hold repair stopped at
+its buffer count (3,158 buffers, -102.6 ps on ``rx1_flit[287]_reg``). A
+shorter tree (fewer trunk repeaters, partitions fed nearer the trunk's end)
+is the next step.

@@ -54,11 +54,13 @@ Closed so far:
 Open:
 
 - the top of A0 is not routed: its first detailed route stopped in pin
-  access on three partition pins off its M4 tracks (fixed by raising the
-  partitions 0.012 um, commit 44f8acf), and its global route overflows by
-  18,129 at the channel mouths east of the strip, where the lane buses
-  leave it; there is no GDS or sign-off run of the top and no flat timing
-  on final netlists;
+  access on three partition pins off its M4 tracks; with the partitions
+  raised 0.012 um onto them (commit 44f8acf) pin access passes, and that
+  detailed route was still running when this pass was recorded. Its global
+  route overflows by 19,988 at the channel mouths east of the strip, where
+  the lane buses leave it, and reads -2,567.8 ps on lane nets that detour
+  around them. There is no GDS or sign-off run of the top and no flat
+  timing on final netlists;
 - the top's tree holds its port registers within 53 ps of the mean (1 of
   2,430 over) but at about 1.1 ns of latency, so 5% OCV costs about 100 ps
   of hold at the link inputs, and the accept-or-hold path misses by 155 to
@@ -68,7 +70,10 @@ Open:
   (0.83% against 0.6%) are open; the congested middle around the early
   buffer's register files is the common cause;
 - the sequencer misses setup by 256.1 ps on its header inputs and has 2,238
-  router markers;
+  router markers; its flag table spread up to 150 um from the header pins
+  without a fence, and the flow now fences the table alone (commit
+  9f547aa, -113.3 ps against -259.1 ps on the global route in a trial),
+  which the routed sequencer of this pass does not have;
 - no repair runs on the routed databases yet;
 - the engine has 149,581 placed cells, 10.8% over the specification's
   corrected 135,000;
@@ -99,7 +104,7 @@ Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV and
 | M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0), no shape of the top on them | met at placement |
 | west and north pins of B0 | identical to A0 | identical in position and order (floorplan check of the top, `pins_a0_b0`) | met |
 | cells | about 121,000 placed, 24 macros | 149,581 placed A0, 148,643 B0, 24 macros | open: +23.6% |
-| routing | no overflow, DRC clean | slice 807 router markers, sequencer 2,238; top global route overflow 18,129 | open |
+| routing | no overflow, DRC clean | slice 807 router markers, sequencer 2,238; top global route overflow 19,988 | open |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.83% VDD, sequencer 0.24% | open |
 | clock slew | at most 60 ps at TT | slice 308.9 ps, sequencer 18.6 ps | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
