@@ -479,7 +479,7 @@ so the top builds its tree for its own registers apart from the
 partitions (``flow/are_top/clock.tcl``):
 
 - The partitions' clock pins are taken off ``core_clk``, and a trunk of
-  BUFx12 repeaters, 40 um apart, takes ``core_clk`` from its port down the
+  BUFx16f repeaters, 100 um apart, takes ``core_clk`` from its port down the
   strip to the middle of the partitions' clock pins.
 - The tree builder builds the tree of the top's own registers from the
   trunk's end, and the trees behind the link clock gates, whose output nets
@@ -504,8 +504,11 @@ partitions (``flow/are_top/clock.tcl``):
 On the placed top of A0 the leaf buffers took the top's ``core_clk``
 registers from 879 of 2,430 over 53 ps from the mean (1,020 to 1,245 ps at
 SS) to 64 (1,121 to 1,245 ps), with 430 buffers. The whole tree is deep:
-the partitions' insertion delay is about 430 ps, and the top's registers
-arrive at about 1 ns.
+the partitions' insertion delay is about 430 ps. With BUFx12 repeaters every
+40 um the top's registers arrived at about 1,021 ps; with BUFx16f every
+100 um, at about 850 ps, and hold after repair went from -102.6 ps to
+-84.1 ps on the same placement (1 of 2,430 registers over 53 ps from the
+mean in both).
 
 Scan chains
 ===========

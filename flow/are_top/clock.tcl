@@ -43,12 +43,12 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# repeaters every 40 um on a line at x from from_y to to_y, each driving the
+# repeaters every 100 um on a line at x from from_y to to_y, each driving the
 # next; returns the y and output net of each
 proc repeater_chain {net name x from_y to_y} {
   global block dbu
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set step [expr {round(40.0 * $dbu) * ($to_y < $from_y ? -1 : 1)}]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set step [expr {round(100.0 * $dbu) * ($to_y < $from_y ? -1 : 1)}]
   set chain {}
   set y $from_y
   for {set index 0} {$index < 20} {incr index} {
