@@ -196,6 +196,8 @@ The top's tree of this run put 1 of 2,430 ``core_clk`` registers over
 buffers), but at that latency 5% OCV alone separates the reference
 register's early arrival from a port register's late one by about 100 ps,
 with no reconvergence credit for an input delay, and hold repair stopped at
-its buffer count (3,158 buffers, -102.6 ps on ``rx1_flit[287]_reg``). A
-shorter tree (fewer trunk repeaters, partitions fed nearer the trunk's end)
-is the next step.
+its buffer count (3,158 buffers, -102.6 ps on ``rx1_flit[287]_reg``). On
+the same placement, a trunk and branches of BUFx16f every 100 um in place of
+BUFx12 every 40 um brought the partitions' registers from 1,020.6 to
+844.7 ps and the hold left after repair to -84.1 ps (3,153 buffers, again
+at the count); the flow takes it. The top was not rerun with it.

@@ -62,9 +62,10 @@ Open:
   around them. There is no GDS or sign-off run of the top and no flat
   timing on final netlists;
 - the top's tree holds its port registers within 53 ps of the mean (1 of
-  2,430 over) but at about 1.1 ns of latency, so 5% OCV costs about 100 ps
-  of hold at the link inputs, and the accept-or-hold path misses by 155 to
-  275 ps at the top;
+  2,430 over) but at 850 to 1,020 ps of latency, so 5% OCV costs 80 to
+  100 ps of hold at the link inputs (-84.1 ps left after repair with the
+  shorter trunk of commit 197f748), and the accept-or-hold path misses by
+  155 to 275 ps at the top;
 - the slice misses setup by 316.9 ps and hold by 102.7 ps, and its routing
   (807 markers), clock slew (308.9 ps at TT), port skew (91.4 ps) and drop
   (0.83% against 0.6%) are open; the congested middle around the early
