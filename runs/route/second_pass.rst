@@ -187,9 +187,19 @@ The first detailed route stopped in pin access::
 The power lattice of 2.7 um leaves every partition 0.036 um off the top's
 M4 tracks (pitch 0.048 um). ``pin_access`` on the same database, with every
 partition raised by 0.012 um, found every pin, and the top's floorplan now
-raises them. The rerun passed pin access (4,147 pins); its detailed route
-was still running when this record was written, so the top has no routed
-database, GDS or sign-off run in this pass.
+raises them. The rerun passed pin access (4,147 pins) and reached 70% of
+the router's first iteration (27,352 markers), then stopped::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net cmd1_line\[1\] in worker of routeBox ( 19950 47880 ) ( 23940 51870 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net cmd0_delay\[0\] in worker of routeBox ( 19950 159600 ) ( 23940 163590 ).
+
+All 21 such nets end at the partitions' west edges (x = 19.95 to 23.94 um),
+most of them on M6 pins. The lift that puts the M4 pins on the top's
+tracks leaves the M6 pins (pitch 0.064 um) on them in slices 0 and 2 only;
+in slices 1 and 3 and the sequencer they stand half a pitch off, beside the
+crowded mouth of the strip. The partitions' west-edge pins on M4 alone,
+where the lift puts every one on a track, is the next step. The top has no
+routed database, GDS or sign-off run in this pass.
 
 The top's tree of this run put 1 of 2,430 ``core_clk`` registers over
 53 ps from the mean (1,081.5 to 1,169.8 ps at SS, with 222 leaf delay

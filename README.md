@@ -55,8 +55,9 @@ Open:
 
 - the top of A0 is not routed: its first detailed route stopped in pin
   access on three partition pins off its M4 tracks; with the partitions
-  raised 0.012 um onto them (commit 44f8acf) pin access passes, and that
-  detailed route was still running when this pass was recorded. Its global
+  raised 0.012 um onto them (commit 44f8acf) pin access passes, but the
+  router then stopped (DRT-0255) on 21 nets at the partitions' west edges,
+  mostly on M6 pins that stand half a pitch off the top's tracks. Its global
   route overflows by 19,988 at the channel mouths east of the strip, where
   the lane buses leave it, and reads -2,567.8 ps on lane nets that detour
   around them. There is no GDS or sign-off run of the top and no flat
