@@ -100,3 +100,7 @@ threads and ``SIGNOFF_JOBS=4``, it passed in 26 min 56 s: the early checks
 of the top (constrained 12 of 12, sdc 21 of 21), the sequencer and the
 placed slice, the floorplan check of the slice (10 of 10), and lock,
 design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) at the top.
+
+At commit be999c9, the last of the second routing pass, on a quieter
+machine with 8 placement threads and ``SIGNOFF_JOBS=6``, it passed in
+18 min 36 s.
