@@ -306,6 +306,10 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $u
     error $message
   }
 }
+# hold at the link inputs needs about 100 ps on each of some 1,100 pins,
+# which ran out of buffers (RSZ-0060 at 3,158), so the kit's hold buffers
+# (HB1xp67 to HB4xp67, barred with every *xp* cell) are freed for it
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message

@@ -43,9 +43,17 @@ foreach net_name {VDD VSS} {
     set pin_phase($net_name) [expr {$centre % $pitch}]
     lappend phase($net_name) $pin_phase($net_name)
   }
-  if {[llength [lsort -unique $phase($net_name)]] != 1} {
-    error "$net_name pins of the partitions are off the [format %.2f $power_pitch] um lattice"
+  # the partitions are raised by different amounts onto the signal tracks
+  # (floorplan.tcl), so their pins' phases spread by up to 0.096 um; the
+  # straps take the middle, and each strap of 0.288 um still overlaps each
+  # pin of 0.288 um by at least 0.24 um for its via stacks
+  set phases [lsort -integer -unique $phase($net_name)]
+  set spread [expr {[lindex $phases end] - [lindex $phases 0]}]
+  if {$spread > round(0.1 * $dbu)} {
+    error "$net_name pins of the partitions spread [format %.3f [expr {$spread / double($dbu)}]] um on the [format %.2f $power_pitch] um lattice"
   }
+  set pin_phase($net_name) [expr {([lindex $phases 0] + [lindex $phases end]) / 2}]
+  puts [format "%s pins of the partitions within %.3f um on the lattice" $net_name [expr {$spread / double($dbu)}]]
 }
 set m8_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - 0.144 - $core_y0) + 10 * $power_pitch, $power_pitch)}]
 set m6_offset [expr {fmod($m8_offset, $power_pitch)}]
