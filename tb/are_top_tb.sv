@@ -221,9 +221,9 @@ module are_top_tb;
   int window_demand [2];
   int max_latency;
   int lat_hist [32];
-  int tag_holds [16];
-  int tag_taken [16];
-  int tag_pres [16];
+  int tag_holds [24];
+  int tag_taken [24];
+  int tag_pres [24];
   int order_signature;
   int empty_credit_flits;
 
@@ -318,9 +318,38 @@ module are_top_tb;
     return (line + 41 * gen) % PATTERN_ROWS;
   endfunction
 
+  // bench-designed lines: lanes 4s take a round-3 sum that rounds up through bits 10:0 and 26:19 with a zero
+  // between them, and lanes 4s+2 take operands of opposite sign that first differ in bit 15 (a subnormal load
+  // on even lines, a round-0 pair on odd lines)
+  function automatic logic [31:0] designed_value(input int line, input int t, input int lane);
+    logic [31:0] h;
+    h = hash32(line, 11, t, lane);
+    case (lane % 4)
+      0: begin
+        if (t == tile) begin
+          return 32'h3ff807ff;
+        end
+        return (t == (tile ^ 8)) ? ((line % 2 == 0) ? 32'h33c00000 : 32'h33800000) : 32'h0;
+      end
+      2: begin
+        if (line % 2 == 0) begin
+          return (t == tile) ? 32'h0000c001 + 32'(h[9:0]) : 32'h0;
+        end
+        if (t == tile) begin
+          return 32'hbf800000;
+        end
+        return (t == (tile ^ 1)) ? 32'h3f808000 : 32'h0;
+      end
+      default: return {h[31], 8'(8'd112 + h[30:27]), h[22:0]};
+    endcase
+  endfunction
+
   function automatic logic [31:0] lane_value(input int line, input int gen, input int t, input int lane);
     logic [31:0] h;
     int row;
+    if (data_mode == 4) begin
+      return designed_value(line, t, lane);
+    end
     row = pattern_row(line, gen);
     if (row >= 0) begin
       for (int k = 0; k <= 6; k++) begin
@@ -882,8 +911,12 @@ module are_top_tb;
     logic [31:0] h;
     for (int n = 0; n < 2; n++) begin
       if (!tx_valid_w[n]) begin
-        // lanes are left free while the core is in reset
-        if (!(core_window && restarted)) begin
+        // the lanes are free only in the cycle in which the core enters reset
+        if (core_window && restarted) begin
+          if (cyc != fall_cyc[n]) begin
+            lanes_zero(n, $sformatf("%0d cycles after the core entered reset", cyc - fall_cyc[n]));
+          end
+        end else begin
           lanes_zero(n, "no flit");
         end
         continue;
@@ -2083,6 +2116,47 @@ module are_top_tb;
         fail("a held load was not taken when presented again");
       end
     end
+    // a round-4 drain meets a link-1 load of another line decided up to 7 cycles after its round 3
+    // line 32 + 4o meets a load of line 4o, which differs from it only in bit 5, and line 34 + 4o a load of
+    // line (2 + 4o) ^ 16, and since no drain condition names either load both drains leave after the same time
+    partners_on = 0;
+    for (int o = 1; o <= 7; o++) begin
+      int taken [2];
+      for (int v = 0; v < 2; v++) begin
+        int drain_line;
+        int load_line;
+        int start;
+        drain_line = 32 + 4 * o + 2 * v;
+        load_line = (v == 0) ? 4 * o : (2 + 4 * o) ^ 16;
+        seq_goal[drain_line] = done_cnt[drain_line] + 1;
+        seq_goal[load_line] = done_cnt[load_line] + 1;
+        at_next_edge();
+        send_load(drain_line, 0);
+        for (int k = 0; k < 3; k++) begin
+          wait_cycles_quarter(6);
+          send_partial(drain_line, k);
+        end
+        wait_cycles_quarter(6);
+        send_partial(drain_line, 4);
+        wait_cycles_quarter(10);
+        start = cyc;
+        send_partial(drain_line, 3);
+        wait_cycles_quarter(o);
+        send_load(load_line, 1);
+        wait_cycles_quarter(30);
+        taken[v] = (egress_round[drain_line] == 6) ? egress_last[drain_line] - start : -1;
+      end
+      $display("round-4 drain with a load %0d cycles behind its round 3: out after %0d and %0d cycles", o,
+               taken[0], taken[1]);
+      if (taken[0] < 0 || taken[1] < 0) begin
+        fail($sformatf("parked round 4 of line %0d or %0d did not drain (load offset %0d)", 32 + 4 * o, 34 + 4 * o, o));
+      end else if (taken[0] != taken[1]) begin
+        fail($sformatf("round-4 drain of line %0d left %0d cycles after line %0d's at load offset %0d", 32 + 4 * o,
+                       taken[0] - taken[1], 34 + 4 * o, o));
+      end
+    end
+    partners_on = 1;
+    wait_quiet();
   endtask
 
   task automatic run_collide();
@@ -2316,6 +2390,94 @@ module are_top_tb;
     round0_park_batch(63, 33);
     round0_park_batch(84, 43);
     round0_park_batch(105, 53);
+    park_load_sweep();
+  endtask
+
+  // round-0 partials parked with their link-1 load and one cycle before it, above 0 to 57 parked partials
+  // lines 0 to 115 take the two cases of each level and then wait for round 1, and the level rises by an
+  // early partial of partners 2 to 5 on one of them, or of partners 1 and 0 on lines 116 to 127, which are
+  // loaded only at the end
+  task automatic park_load_sweep();
+    int fillers;
+    int next_filler_line;
+    fillers = 0;
+    next_filler_line = 116;
+    for (int level = 0; level < 58; level++) begin
+      for (int d = 0; d < 2; d++) begin
+        int l;
+        int start;
+        flit_t f;
+        l = 2 * level + d;
+        seq_goal[l] = done_cnt[l] + 1;
+        start = cyc;
+        while (rq[0].size() != 0 || rq[1].size() != 0 || icred[0] == 0 || icred[1] == 0 || pcred[0] == 0 ||
+               share[0] + eng_taken_from[0] - eng_sent_to[0] < 1) begin
+          at_next_edge();
+          if (cyc - start > 300) begin
+            fail($sformatf("park sweep: no partner 0 credit for line %0d", l));
+            return;
+          end
+        end
+        f = partial_flit(l, 0, psent[l][0]);
+        f.tag = 16;
+        pcred[0]--;
+        psent[l][0]++;
+        push(0, f);
+        if (d == 1) begin
+          at_next_edge();
+        end
+        f = load_flit(l, 1);
+        f.tag = 17;
+        push(1, f);
+        start = cyc;
+        while (egress_round[l] < 2 && cyc - start < 80) begin
+          at_next_edge();
+        end
+        if (tag_pres[17] - tag_pres[16] != d) begin
+          fail($sformatf("park sweep: line %0d load presented %0d cycles after its round-0 partial, not %0d", l,
+                         tag_pres[17] - tag_pres[16], d));
+        end
+        if (egress_round[l] < 2) begin
+          fail($sformatf("line %0d: round-0 partial parked %0d cycles before its link-1 load, above %0d parked partials, did not drain",
+                         l, d, fillers));
+        end
+      end
+      // one more partial that stays parked
+      if (level < 57) begin
+        bit placed;
+        placed = 0;
+        for (int k = 2; k < 6 && !placed; k++) begin
+          for (int waiting = 0; waiting <= 2 * level + 1 && !placed && pcred[k] > 0; waiting++) begin
+            if (egress_round[waiting] == 2 && psent[waiting][k] == done_cnt[waiting]) begin
+              send_partial(waiting, k);
+              placed = 1;
+            end
+          end
+        end
+        // partner 0 keeps two credits for the next cases, and partner 1 one for the end
+        for (int k = 1; k >= 0 && !placed; k--) begin
+          if (pcred[k] > 2 - k) begin
+            for (int spare = 116; spare <= next_filler_line && spare < 128 && !placed; spare++) begin
+              if (psent[spare][k] == done_cnt[spare]) begin
+                seq_goal[spare] = done_cnt[spare] + 1;
+                send_partial(spare, k);
+                placed = 1;
+                if (spare == next_filler_line) begin
+                  next_filler_line++;
+                end
+              end
+            end
+          end
+        end
+        if (!placed) begin
+          fail($sformatf("park sweep: no credit left for a partial above %0d parked ones", fillers));
+          return;
+        end
+        fillers++;
+        wait_cycles_quarter(8);
+      end
+    end
+    finish_lines(0, are_pkg::LINES);
   endtask
 
   task automatic finish_lines(input int lo, input int hi);
@@ -2444,6 +2606,28 @@ module are_top_tb;
     wait_quiet();
     if (bar_done_cnt != 4) begin
       fail($sformatf("%0d barrier_done pulses for 4 barriers", bar_done_cnt));
+    end
+    // a fifth barrier waits for partner 5 while every line is idle, so STATUS must not read idle
+    host_on = 0;
+    partners_on = 0;
+    bar_goal = 5;
+    hold_partner5_barrier = 1;
+    barrier_arrive <= 1;
+    bar_arrivals++;
+    at_next_edge();
+    barrier_arrive <= 0;
+    for (int i = 0; i < 400 && bar_egress_num < 5; i++) begin
+      at_next_edge();
+    end
+    wait_cycles_quarter(8);
+    if (bar_egress_num != 5 || bar_done_cnt != 4) begin
+      fail("fifth barrier did not reach round 5");
+    end
+    rd_check_mask(A_STATUS, 32'h0000000f, 32'h0000000e, "STATUS with a barrier in flight and every line idle");
+    hold_partner5_barrier = 0;
+    wait_quiet();
+    if (bar_done_cnt != 5) begin
+      fail($sformatf("%0d barrier_done pulses for 5 barriers", bar_done_cnt));
     end
   endtask
 
@@ -2738,7 +2922,7 @@ module are_top_tb;
     junk_idle = 1;
     configure(45, 1, 48);
     test_mode_reset();
-    configure(45, 1, 48);
+    configure(45, 1, 64);
     wr(A_IRQEN, 32'h00000001);
     core_cycles(20);
     set_goal(0, 48, 4);
@@ -2749,6 +2933,24 @@ module are_top_tb;
     load_pct = 15;
     load_link_mode = 1;
     core_cycles(300);
+    // loads of lines 48 to 57 on both links, so that round-0 partials wait in the link 0 queue when the reset comes
+    for (int i = 0; i < 5; i++) begin
+      send_load(48 + 2 * i, 0);
+      send_load(49 + 2 * i, 1);
+    end
+    begin
+      int sent;
+      sent = 0;
+      for (int i = 0; i < 200 && sent == 0; i++) begin
+        at_next_edge();
+        for (int l = 48; l < 58; l++) begin
+          sent += egress_round[l];
+        end
+      end
+      if (sent == 0) begin
+        fail("no round-0 partial of lines 48 to 57 left before the core reset");
+      end
+    end
     // core reset alone, mid-cycle
     #(period_ns * 0.41);
     core_window = 1;
@@ -2769,7 +2971,7 @@ module are_top_tb;
     end
     // the register side kept its staged values
     rd_check(A_TILE, 32'd45, "TILE after a core reset");
-    rd_check(A_LINES, 32'd48, "LINES after a core reset");
+    rd_check(A_LINES, 32'd64, "LINES after a core reset");
     rd_check(A_APPLIED, 32'h0, "APPLIED after a core reset");
     rd_check(A_STATUS, 32'h11, "STATUS after a core reset");
     rd_check(A_DROPS, 32'h0, "DROP_COUNT after a core reset");
@@ -2779,7 +2981,7 @@ module are_top_tb;
     wr(A_EPOCH, 32'd2);
     wr(A_APPLY, 32'h1);
     core_cycles(40);
-    rd_check(A_APPLIED, applied_value(45, 2, 48, 0), "APPLIED without ENABLE");
+    rd_check(A_APPLIED, applied_value(45, 2, 64, 0), "APPLIED without ENABLE");
     if (link0_ready || link1_ready) begin
       fail("ready high with ENABLE clear");
     end
@@ -2967,6 +3169,11 @@ module are_top_tb;
         end
       end
     end
+    // designed carry and compare cases of the adder, with the loads of even lines on link 0
+    data_mode = 4;
+    load_link_mode = 0;
+    set_goal(0, 16, 1);
+    wait_quiet();
   endtask
 
   task automatic run_registers();
@@ -3211,7 +3418,7 @@ module are_top_tb;
         end
       end
     end
-    for (int t = 0; t < 16; t++) begin
+    for (int t = 0; t < 24; t++) begin
       tag_holds[t] = 0;
       tag_taken[t] = 0;
       tag_pres[t] = 0;

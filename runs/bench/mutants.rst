@@ -31,37 +31,6 @@ rounding case, loads on link 1 with link 1's egress credits withheld, drains
 beside parks at every offset, and a check of the core edge on which APPLY
 acts.
 
-Survivors
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - why it survives
-   * - ``are_seq_credits.sv:124``, the constant 15 of the owed-count
-       saturation read as 11
-     - the owed count of a partner never exceeds its share of 11, because a
-       partner sends a partial only with one of this tile's credits; the
-       saturation is redundant in every reachable state
-   * - ``are_seq_tags.sv:152``, ``|park_meets`` stuck at 0
-     - not caught by the drain-beside-park tests at offsets 0 to 6; an
-       in-order park also becomes drainable through the tag advance of its
-       line, and no stimulus found so far separates the two; open
-   * - ``are_fp32_add.sv:98``, a sticky-mask compare stuck in slice 3, pipe
-       1, lane 3
-     - the designed lines cover every mask bit that can change a rounded
-       result in every lane; the drawn bit is most likely one whose loss is
-       always covered by another sticky bit, but the proof did not finish
-   * - ``are_seq_egress.sv:125``, ``fresh`` stuck at 1 (control)
-     - matters only when the epoch changes while flits are still in the
-       egress pipeline, which the epoch procedure excludes by waiting for
-       STATUS quiet
-   * - ``are_seq_tags.sv:143``, ``park_hit && park_load1`` stuck at 0
-       (control)
-     - a round-0 partial parked in the same cycle as a link-1 load of its
-       line; the offsets tried (0 to 3 cycles) pass with the mutant; open
-
 Partition configurations
 ------------------------
 
@@ -70,8 +39,8 @@ the bench's twelve runs around the named instance (``dut.u_slice0``,
 ``dut.u_sequencer``). Their mutants were drawn once, at commit 32b74aa with
 the bench of commit d34badc (``signoff run signoff/are_slice.toml --only
 bench,coverage,mutants`` and the same for the sequencer, each in a folder of
-its own). Both pass their bars, so their pending rows are removed. The
-survivors are open: none has a better test yet.
+its own). Both pass their bars, so their pending rows are removed. Their
+survivors are taken up with the top's below.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +55,92 @@ survivors are open: none has a better test yet.
      - 26 of 30 (86.7%)
      - 20 of 20 (100%)
 
+Survivors
+---------
+
+The survivors of these draws were taken up again on the RTL frozen at
+254057b. That commit changes only ``are_seq_tags.sv`` after the top's draw and
+keeps the drawn expressions. Each survivor was applied by hand to a copy of
+the RTL outside the tree, as the logic function of the cell that the draw
+names and only in the generate copy that it names (entry 55 or entry 1 of the
+tags, the adder lanes given in the tables), and the twelve runs were repeated
+on that copy. With the bench as it was, all fifteen pass, as in the draws.
+With the bench of this change seven fail, each on its new check, and the same
+copy with no mutant selected passes. Where no legal stimulus reaches a
+mutant, the tables give the argument and say whether a proof was run. The
+proofs were run outside the tree on the module alone, with the Yosys
+equivalence passes or with SymbiYosys (k-induction, yices). Each was run once
+more on a copy with a further fault that does reach the outputs, and failed
+there as it must.
+
+The bench gained these checks:
+
+- test=special, lines designed in the bench whose lanes 4s take a round-3
+  sum that rounds up through bits 10:0 and 26:19 of the result with a zero
+  in bits 18:11, and whose lanes 4s+2 take operands of opposite sign that
+  agree in bits 30:16 and first differ in bit 15 (a subnormal load on link 0,
+  or a round-0 pair)
+- test=collide, a round-0 partial parked in the cycle of the link-1 load of
+  its line and one cycle before it, above 0 to 57 parked partials, so that
+  the park reaches each entry from 0 to 57
+- test=gaps, a round-4 drain beside a link-1 load of another line decided 1
+  to 7 cycles after its round 3, once for a line that differs from the
+  drained one only in bit 5 and once for one that does not, where both drains
+  must leave after the same time
+- test=barrier, STATUS while a barrier waits for partner 5 and every line is
+  idle
+- test=core_reset, loads on both links that fill the link-0 egress queue
+  just before the mid-traffic reset, and zero lanes on both links from the
+  cycle after the one in which the core enters reset (the first cycle in
+  which ready is seen low), where nothing was checked during a core reset
+  before
+
+The second check does not reach entries 58 to 63, because each level holds
+two lines until the end and the 128 lines run out first.
+
+.. list-table:: Survivors of the top's draw
+   :header-rows: 1
+
+   * - mutant
+     - state
+   * - ``are_seq_credits.sv:124``, the constant 15 of the owed-count
+       saturation read as 11 (partner 2)
+     - equivalent, argued: every credit owed to partner 2 belongs to a
+       partial that partner 2 sent with one of this tile's 11 credits, and
+       each of those credits is at any time with partner 2, in a partial in
+       flight or parked, in the owed count or in a header on its way back.
+       An epoch change and a core reset start the count from 0, and flits of
+       the old epoch are dropped whole, so no more than 11 are owed and the
+       saturation is never reached with either constant. Not proved.
+   * - ``are_seq_tags.sv:152``, ``|park_meets`` stuck at 0 (entry 55)
+     - caught by test=collide, park in the cycle of the load: ``BENCH FAIL
+       cycle 8164: line 110: round-0 partial parked 0 cycles before its
+       link-1 load, above 55 parked partials, did not drain``
+   * - ``are_fp32_add.sv:98``, ``shift[1]`` stuck at 0 in the compare of
+       sticky-mask bit 17 (slice 3, pipe 1, lane 3)
+     - proved equivalent: ``20 <= shift`` does not change when bit 1 of
+       ``shift`` is cleared, for any of its 32 values. ``equiv_make``,
+       ``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and ``equiv_status
+       -assert`` on ``are_fp32_add`` against the mutated copy report
+       ``Equivalence successfully proven!``, and the same mutation on mask
+       bit 16 leaves 1 unproven cell.
+   * - ``are_seq_egress.sv:125``, ``fresh`` stuck at 1 (egress link 1,
+       control)
+     - equivalent under the epoch procedure, argued: ``fresh`` is low only
+       for a flit decided in one epoch that leaves after an APPLY that
+       changed it. The procedure (*Dachstein-ARE specification*, Starting
+       and changing epochs) changes the epoch only after an APPLY with
+       ENABLE clear and STATUS quiet. With ENABLE clear the egress counts
+       stay at 0, so nothing more is decided for egress, and quiet means the
+       egress slots are empty. A core reset empties them too. What leaves
+       after an epoch change made without the procedure is not specified, so
+       the bench has nothing to check there. Not proved.
+   * - ``are_seq_tags.sv:143``, ``park_hit && park_load1`` stuck at 0
+       (entry 1, control)
+     - caught by test=collide, park one cycle before the load: ``BENCH FAIL
+       cycle 6181: line 3: round-0 partial parked 1 cycles before its link-1
+       load, above 1 parked partials, did not drain``
+
 .. list-table:: Survivors in the partitions
    :header-rows: 1
 
@@ -93,25 +148,132 @@ survivors are open: none has a better test yet.
      - state
    * - ``are_fp32_add.sv:253``, ``group_propagate[i] & group_propagate[i -
        distance]`` stuck at 1 (slice, pipe 1, lane 0, rounding)
-     - open
+     - caught by test=special: ``BENCH FAIL cycle 687: line 13 round 4 lane
+       0 is 37f80800, expected 3ff80800``. In the draw's netlist the stuck
+       cell is the propagate of bits 18:11 of the rounding increment, used
+       only for the carry into bit 27.
    * - ``are_fp32_add.sv:252``, bit 16 of ``x ^ y`` stuck at 0 (slice, pipe 0,
        lane 2, operand compare)
-     - open
+     - caught by test=special: ``BENCH FAIL cycle 671: line 10 round 0 lane
+       2 is 817f9f06, expected 0000c1f4`` (the subnormal load) and ``line 13
+       round 1 lane 2 is c07fc000, expected 3b800000`` (the round-0 pair)
    * - ``are_slice_egress.sv:23``, reset value of ``slot_now`` bit 1 inverted
        (control)
-     - open
+     - proved equivalent: the queue only counts slots modulo 3 from its
+       reset value, so the mutant's slot k + 2 holds what the original's slot
+       k holds. SymbiYosys on a miter of the module and the mutated copy,
+       with that numbering as the invariant and a reset in the first cycle,
+       reports ``successful proof by k-induction`` at depth 6. The same
+       miter with ``leave`` also losing its reset mask fails in step 1.
    * - ``are_slice.sv:286``, ``g_bank[0].read0`` stuck at 1 (control)
-     - open
+     - equivalent, argued: bank 0 is then read in every cycle, at the row
+       that the original reads whenever it reads. Read data is used only in
+       cycle 3 of an operation that selects the bank, and that operation
+       enabled the read in cycle 2 in both designs. The stage-3 command and
+       the adder operands are registered only for valid operations, so the
+       extra reads reach no output, for any command at the slice's pins. Not
+       proved, because the miter would need both register files of each
+       copy.
    * - ``are_slice_egress.sv:84``, ``rst`` stuck at 0 in ``~rst`` (control)
-     - open
+     - caught by test=core_reset: ``BENCH FAIL cycle 524: link 0: lanes not
+       zero (1 cycles after the core entered reset)``
    * - ``are_slice.sv:287``, ``cmd1_opsel == OPSEL_BANK`` stuck at 1 (control)
-     - open
+     - equivalent at the ports of ``are_top``, argued: bank 1 is then also
+       read at pipe 1's row for a pipe-1 operation on an odd line that takes
+       a bypass. That read would matter only if pipe 0 read bank 1 in the
+       same cycle, and the sequencer never gives both pipes one bank in a
+       cycle (*Dachstein-ARE specification*, Accept, park and hold). At the
+       slice's own pins the mutant is not equivalent, and only a bench that
+       drives the slice's commands directly could show it. Not proved.
    * - ``are_seq_barrier.sv:107``, ``in_flight`` stuck at 0
-     - open
+     - caught by test=barrier: ``BENCH FAIL cycle 915: STATUS with a barrier
+       in flight and every line idle (018) reads 0000001f, expected 0000000e
+       in the bits of 0000000f``
    * - ``are_sequencer.sv:642``, ``op_line_q[13]`` stuck at 1 in the drain gap
-       compare
-     - open
+       compare (drain candidate of link 1)
+     - caught by test=gaps: ``BENCH FAIL cycle 1199: round-4 drain of line 44
+       left 1 cycles after line 46's at load offset 3``. The mutant takes a
+       pipe-1 operation on a line L with bit 5 clear for one on line L + 32
+       and holds a drain of L + 32 back by a cycle. Its other effect, missing a true match, has
+       no stimulus: a drain candidate can meet its own line in pipe 1 of the
+       cycle before only as its own drain, which the blocked check covers.
    * - ``are_sequencer.sv:322``, reset value of ``history3_valid`` inverted
-     - open
-   * - ``are_seq_tags.sv:65``, ``free_two`` term stuck at 1
-     - open
+       (bit 0)
+     - equivalent at the ports of ``are_top``, argued: the wrong bit is
+       valid in the first cycle after the sequencer leaves reset and, as
+       ``history4_valid``, in the second, and feeds only the operand select.
+       ``linkN_ready`` leaves reset on the same edge, rises one cycle after
+       an APPLY with ENABLE that acts at the earliest in the first cycle, and
+       a flit taken while ready is high is decided in the next cycle, so no
+       flit is decided before the fourth. The changed select reaches
+       ``cmd0_opsel`` only while ``cmd0_valid`` is low, which the slices do
+       not register. At the sequencer's own pins the mutant is visible. Not
+       proved.
+   * - ``are_seq_tags.sv:65``, ``free_two`` term stuck at 1 (the node of
+       entries 40 to 43, which holds ``free_two`` at 1)
+     - equivalent, argued: ``free_two`` is read only when the park in the
+       decision register took the lowest free entry and another partial is
+       to be parked. The registered free count then misses that park and
+       any drain decided in the cycle before. The 64 entries match the 64
+       end-to-end credits, and a drained partial's credit stays owed until a
+       header carries it back, so with one partial parking and another in
+       flight the registered count is at least 2, the value that the mutant
+       gives. test=late fills all 64 entries with no difference. Not proved.
+
+Bench and draws after the change
+--------------------------------
+
+The bench of this change passes at every level on the real RTL, each run
+with an ``--out`` folder of its own outside the tree:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml --only bench -j 4
+   signoff run signoff/are_slice.toml --only bench -j 4
+   signoff run signoff/are_sequencer.toml --only bench -j 4
+
+They report ``PASS bench 16 of 16 items passed`` at the top and ``15 of 15``
+at the slice and the sequencer, with ``flits_per_link_cycle`` 1.0,
+``sum_latency_cycles`` 7 and ``contended_flits_per_link_cycle`` 0.2359, as
+before the change. The twelve runs take 2.4 s of simulation in all. Gate-level
+runs of the new checks were not made.
+
+The draws were then repeated once with ``--only bench,mutants -j 4`` at each
+level, each in a folder of its own. The top's and the slice's draws are the
+same mutants as before. The sequencer's draw differs from its first one,
+because ``are_seq_tags.sv`` changed after it, and it no longer holds the
+``free_two`` mutant, whose argument above stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all, before
+     - caught, control, before
+     - caught, all, after
+     - caught, control, after
+     - survivors after
+   * - ``are_top``
+     - 27 of 30
+     - 18 of 20
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - ``are_seq_credits.sv:124``, ``are_fp32_add.sv:98``,
+       ``are_seq_egress.sv:125``
+   * - ``are_slice``
+     - 28 of 30 (5 more proved equivalent)
+     - 16 of 20
+     - 30 of 30 (5 more proved equivalent)
+     - 17 of 20 (85%)
+     - ``are_slice_egress.sv:23``, ``are_slice.sv:286``,
+       ``are_slice.sv:287``
+   * - ``are_sequencer``
+     - 26 of 30
+     - 20 of 20
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+     - ``are_sequencer.sv:322``
+
+Every survivor after the change is one of those argued or proved equivalent
+above. The draw proved none of them itself, so they stay survivors in its
+count.
