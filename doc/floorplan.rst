@@ -210,7 +210,12 @@ M2 on top of that.
      - 9.18
 
 The south band below slice 3 is 17.82 um to the core edge. Every partition
-is placed R0 at x = 21.6 um. East of the sequencer, from x = 135.0 um to the
+is placed R0 at x = 21.6 um, and is raised from its lattice origin to the
+next multiple of 0.192 um, the common period of the M4 (0.048 um) and M6
+(0.064 um) pitches, so that its west pins on both layers lie on the top's
+tracks. The sequencer and slices 1 and 3 are raised 0.108 um, slices 0 and 2
+0.012 um, and the top's M8 straps take the middle of the two phases (see
+`Power grid`_). East of the sequencer, from x = 135.0 um to the
 east edge, the top's own area lies between slice 0 and the north edge. It
 holds top cells and carries lane wires east and west.
 
@@ -379,7 +384,9 @@ The top has rails and M5 and M6 straps of its own in the strip and the
 channels, and M8 and M9 straps over the whole tile. The M8 straps are
 0.288 um wide, with VDD and VSS each on a pitch of 2.7 um, and their phase is
 read from the partitions' VDD pins, so every partition VDD and VSS strap lies
-under an M8 strap of its net. M9 straps are 1.6 um wide, VDD and VSS 4 um
+under an M8 strap of its net. The partitions' raises onto the signal tracks
+spread their pins' phases by 0.096 um, so the straps take the middle, and
+each M8 strap still overlaps each M6 pin by at least 0.24 um. M9 straps are 1.6 um wide, VDD and VSS 4 um
 apart, each on an 8 um pitch, joined to M8 with vias at a cut pitch of
 0.114 um. M6 (partition pins and the top's own M6 straps) is joined to M8 by
 via stacks of single VIA67 and VIA78 cuts every 2.3 um along each overlap.
@@ -570,3 +577,12 @@ SS, TT and FF, each corner in a session of its own, from the functional
 constraints without ``set_driving_cell``, with propagated clocks and
 extracted parasitics (``build/<level>/a0/<level>.lef`` and
 ``<level>_<corner>.lib``).
+
+The top reads each abstract without its M6 obstruction and blocks M6 over
+the partition with obstructions of its own, open only in front of the
+partition's M6 signal pins. FastRoute takes a block's obstruction on one
+layer as blocking the layer above it as well, so with the abstract's own M6
+obstruction it saw no M7 over the partitions and sent the lane wires over
+them on M3 and M5. A top-level obstruction does not block the layer above.
+The register files' M4 obstruction hides M5 over them from the slice's
+global route in the same way.

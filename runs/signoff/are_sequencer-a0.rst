@@ -1,5 +1,8 @@
-Sequencer sign-off, second routing pass (A0)
-============================================
+Sequencer sign-off (A0)
+=======================
+
+Second routing pass
+-------------------
 
 ``make signoff-sequencer`` ran ``signoff run signoff/are_sequencer.toml``
 (4 jobs, 31 minutes) on the sequencer of A0 routed by the flow of commit
@@ -63,3 +66,55 @@ What is open, and why:
 - Electrical: 346 pins over 320 ps of slew at SS, and 87 input ports
   (``cfg_lines`` and others) reach logic with no buffer between.
 - Record: no figures are recorded while the run fails.
+
+Flag table fenced
+-----------------
+
+The flow of commit 1b96294 fences the flag table alone at 50% density
+(*Dachstein-ARE floorplan*, Sequencer placement). The sequencer was taken
+from its global route to GDS again: global route overflow 580 after
+repair, three iterations of the detailed router (20,332, 9,849 and 9,017
+in its own count). ``make signoff-sequencer`` (5 jobs, 28 minutes)::
+
+    SIGNOFF OPEN are_sequencer-a0 (not signed off): 21 passed; open: routing, drc, lvs, slack, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Sequencer of A0 with and without the fence
+   :header-rows: 1
+
+   * - figure
+     - no fence (flow of 80d2569)
+     - flag table fenced (flow of 1b96294)
+   * - setup slack, func, SS / TT / FF
+     - -256.1 / -25.2 / +94.5 ps
+     - -172.9 / +0.7 / +51.2 ps
+   * - setup endpoints missed at SS
+     - 502 of 6,192
+     - 708 of 6,192
+   * - worst setup path
+     - ``rx1_hdr[10]`` to ``park_ready_q_reg/D``
+     - ``advance_round[3]_reg`` to ``u_tags.link_q[60]_reg/D``
+   * - output setup to ``rx1_hold``
+     - not recorded
+     - -102.6 ps (29 of 139 outputs)
+   * - hold slack, every mode and corner
+     - -5.7 ps at FF
+     - -2.4 ps at FF (2 scan inputs of the flag table)
+   * - clock latency at SS, slew at TT, port registers from the mean
+     - 320 ps, 18.6 ps, 15.9 ps
+     - 302.7 ps, 22.5 ps, 43.2 ps
+   * - router markers, DRC markers, LVS shorts
+     - 2,238, 164, 93
+     - 2,846, 190, 93
+   * - pins over 320 ps of slew at SS, ports with no buffer
+     - 346, 87
+     - 174, 70
+   * - power (workload), static drop
+     - 11.1 mW, 0.24%
+     - 11.0 mW, 0.21%
+
+The fence moves the worst path off the header inputs and into the tag
+table, and halves the slew misses, at the cost of about 600 more router
+markers around the fence. The clock checks still pass, with the port
+registers 43.2 ps from the mean against 53.3 ps allowed. The open checks
+are the same as in the second pass.
+
