@@ -152,10 +152,12 @@ layout-pictures: place
 	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
 	done
 
-# routed layout pictures for runs/route: M4 to M6 and the outline, so that
-# the routing shows over the cells
+# routed layout pictures for runs/route: M4 to M6 and the outline in the
+# partitions, so that the routing shows over the cells, and M7 and the
+# outline at the top, where the lane wires cross the partitions
 route-pictures: $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/final.gds)
 	for level in $(PNR_LEVELS); do \
+	  shown="40 50 60 235"; [ $$level = are_top ] && shown="70 235"; \
 	  klayout -zz -rd gds_file=build/$$level/$(REVISION)/final.gds -rd out_file=runs/route/$$level-$(REVISION).png \
-	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd shown="40 50 60 235" -r flow/lib/layout_picture.py || exit 1; \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd shown="$$shown" -r flow/lib/layout_picture.py || exit 1; \
 	done
