@@ -15,6 +15,9 @@ Overflow is the global router's total after its congestion iterations.
 Area is the placed cell, tap and macro area (um2), partitions included at
 the top. The SLVT share counts standard cells, taps left out, against the
 specification's 32%.
+The sixth pass (``runs/route/third_pass.rst``) has the top on M7 over the
+partitions and the sequencer's flag table fenced; its rows give the
+sign-off runs' figures.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +529,29 @@ specification's 32%.
      - 45,629
      - 70.0% of the core
      - 0.4% (4.2% of the engine)
+   * - ``are_sequencer``
+     - A0
+     - sixth
+     - 27,418 cells
+     - sign-off run (flag table fenced)
+     - -172.9
+     - -21,200 (708 endpoints)
+     - -2.4 at FF (2 endpoints)
+     - 580
+     - 2,846 router, 190 deck, 93 shorts
+     - 3,769
+     - 61.6%
+     - 7.7%
+   * - ``are_top``
+     - A0
+     - sixth
+     - on the routed partitions' views
+     - sign-off run
+     - -150.1 (``u_sequencer/rx1_credit`` to ``link1_rx_credit_reg``)
+     - -2,187 (32 endpoints)
+     - -62.0 in shift at SS, -34.2 at FF
+     - 0
+     - 492 router, 68 deck (154 of 770 windows), 7 shorts
+     - 49,229
+     - 67.9% of the core
+     - 0.8% (9.4% of the engine)

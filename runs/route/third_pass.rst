@@ -96,8 +96,10 @@ the middle of the two phases of the partitions' power pins::
 Hold at the top
 ---------------
 
-The top's hold repair had stopped at its buffer count (RSZ-0060, 3,158
-buffers, -83.7 ps at ``rx1_flit[287]_reg/D``). Every link input needs about
+The top's hold repair had stopped at its buffer count (RSZ-0060) in every
+run of the second pass and in this pass's first, with 3,153 to 3,167
+buffers and -83.7 to -102.6 ps left at the link input registers
+(``rx1_flit[287]_reg/D``). Every link input needs about
 100 ps, because its input delay counts from the mean arrival at about 900 ps
 of latency and the 5% derates act on both sides. The kit's hold buffers
 (HB1xp67 to HB4xp67) are barred with every ``*xp*`` cell, and are now freed
@@ -118,7 +120,7 @@ Results
      - 24,510 / 19,988
      - 2.7%
      - -2,567.8
-     - -83.7 (3,167 buffers, out of buffers)
+     - -84.1 (3,153 buffers, out of buffers)
    * - this pass
      - 0 / 0
      - 5.6%
@@ -194,3 +196,15 @@ north-west corner to the read addresses of the slices' register files
 the second pass. The worst hold paths are scan inputs between the slices'
 gated clock branches (-87.9 ps at ``g_lane[0].u_add.s5_inf_reg/SI``) and
 the slices' lane outputs into the top's link registers (-47.6 ps).
+
+Sign-off
+--------
+
+The top's sign-off run is recorded in ``runs/signoff/are_top-a0.rst`` and
+the sequencer's in ``runs/signoff/are_sequencer-a0.rst``. The slice was not
+rerouted in this pass; its run of the second pass stands
+(``runs/signoff/are_slice-a0.rst``). ``make check-targets STAGE=final``
+passes every own check except the cell count (175,281 cells, +29.8% over
+135,000), and ``make scan-sim STAGE=final`` passes every chain of every
+level on the final netlists, the top's 16 chains with both partitions
+linked (18,345 scan flops), and catches the planted broken chain.

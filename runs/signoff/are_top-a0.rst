@@ -1,0 +1,79 @@
+Top sign-off (A0)
+=================
+
+``make signoff-top`` ran ``signoff run signoff/are_top.toml`` on the top
+of A0 routed by the flow of commit 1b96294 (``runs/route/third_pass.rst``),
+with the netlists of commit 254057b, the sequencer of the same flow and the
+slice of the flow of commit 80d2569 as hardened blocks, each with its own
+sign-off run, GDS, abstract and timing views at SS, TT and FF. It is the
+top's first complete run. The first run (8 jobs, 83 minutes, most of it
+in the deck) ended::
+
+    SIGNOFF FAIL are_top-a0 (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings, placement, grid, antenna, power, corners, parasitics, clocks, sdc, constrained, exceptions, goals; open: structure, macros, routing, ir, drc, lvs, slack, electrical, levels, record; not applicable: frozen, faults
+
+Each failed check had passed its own items and failed only on its pending
+row from the second pass ("no routed database"), which the rule wants
+removed. Structure found two constant outputs (``axi_bresp[0]``,
+``axi_rresp[0]``, since the port answers only OKAY or SLVERR) and 25 unread
+inputs (``axi_wdata[31:9]``, ``axi_wstrb[3:2]``, since every writable field
+lies in bits 8:0). Those are now listed under ``[[allow]]`` with their
+reasons, the stale rows are removed, and the open checks have rows with the
+figures below.
+
+.. list-table:: Figures of the first run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -150.1 / +86.9 / +119.2 ps
+   * - setup endpoints missed at SS
+     - 32 of 6,405, worst ``u_sequencer/rx1_credit`` to
+       ``link1_rx_credit_reg/D``
+   * - hold slack, func, SS / FF
+     - -26.4 / -34.2 ps
+   * - hold slack, shift, SS
+     - -62.0 ps (``reg_rst_n`` to ``reg_rst_q_reg/D``)
+   * - clock latency at SS, skew, slew at TT
+     - 900.5 ps, 86.9 ps, 38.6 ps
+   * - port registers from the mean arrival
+     - within 51.9 ps (limit 53.3)
+   * - router markers, DRC markers, LVS shorts
+     - 492, 68 (154 of 770 windows), 7
+   * - wire length, vias
+     - 455,060 um, 181,919
+   * - the top's own cells, utilization of its area
+     - 15,247, 67.9%
+   * - power (workload), the partitions' own runs included
+     - 301.1 mW
+   * - static drop (limit 2.4%)
+     - 7.64% VDD, 6.39% VSS
+
+Passing: bench, coverage, mutants, design, size, lock and the rebuilt
+bump file, and, by their own items, gate-level simulation, equivalence, the
+RTL and netlist checks, crossings, placement, grid, power, corners,
+parasitics, clocks, the three constraint checks and goals.
+
+What is open, and why:
+
+- Slack: the worst setup path is the accept-or-hold return, from the
+  sequencer's ``rx1_credit`` output through the top's wires to
+  ``link1_rx_credit_reg`` in the strip. The worst hold paths are the
+  slices' lane outputs into the top's link registers and a scan path in the
+  strip. No repair has run on the routed database.
+- Routing, DRC and LVS: of the router's 492 markers, 453 are the
+  partitions' west M6 pins against the top's own M6 obstruction; the
+  deck's 68 markers and the 7 shorts lie where the router left markers,
+  most near the channel mouth at y = 212 um and at x = 33 um, y = 329 um.
+- Drop: 7.64% on VDD. The engine draws 301 mW on 0.074 mm2, about
+  4 W/mm2 against the plan's estimate of 2.5 to 3.4 W/mm2, and the top's
+  M8 and M9 straps carry it from bumps 40 um apart; the worst point lies
+  over slice 1 at x = 117 um, between bumps.
+- Macros: the top was built on the partitions' abstracts of their shift
+  stage, read without their M6 obstruction; the final abstracts differ in
+  the slice's M6 obstruction and in the sequencer's M6 and implant-layer
+  obstructions.
+- Electrical: 351 pins over 320 ps of slew at SS, and 23 input ports reach
+  logic with no buffer.
+- Levels: the partitions' own runs are SIGNOFF OPEN.
+- Record: no figures are recorded while the run fails.

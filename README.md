@@ -8,7 +8,7 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![placed A0 top](runs/place/are_top-a0.png)
+![routed A0 top, M7 and outlines](runs/route/are_top-a0.png)
 
 ![routed A0 slice, M4 to M6](runs/route/are_slice-a0.png)
 
@@ -22,95 +22,94 @@ the review of the plan in `doc/design_review.rst`.
 ## Status
 
 The RTL is frozen at commit 254057b (*Dachstein-ARE specification*, RTL
-freeze). The block is in its second routing pass (`runs/route/second_pass.rst`):
-the floorplan was reworked after the first pass and reviewed again
-(`doc/design_review.rst`, F1 to F7), and the slice and the sequencer of A0
-are routed, streamed to GDS and have complete `signoff run` reports in both
-modes. Nothing is signed off: no level has a passing run, and every failing
-check stands in `signoff/pending` with its figure.
+freeze). Every level of A0 is routed, streamed to GDS and has a complete
+`signoff run` report in both modes; flat timing has run on the final
+netlists of all three levels (`runs/route/third_pass.rst`). Nothing is
+signed off: no level has a passing run, and every failing check stands in
+`signoff/pending` with its figure.
 
 Closed so far:
 
-- the bench's twelve runs pass on the RTL and on the partitions' final
-  netlists (gate-level simulation); coverage is 100% of lines at every level
-  and at least 97% of branches (`runs/bench/coverage.rst`); the mutant check
-  catches 28 of 30 in the slice;
-- the slice (`runs/signoff/are_slice-a0.rst`) and the sequencer
-  (`runs/signoff/are_sequencer-a0.rst`) pass gate-level simulation,
-  equivalence, the RTL and netlist checks, crossings, structure, placement,
-  macros, grid, power, corners, parasitics and the three constraint checks;
-  the sequencer also passes clocks (slew 18.6 ps, port registers within
-  15.9 ps of the mean) and its drop (0.24%);
-- the scan shift simulation passes every chain of the slice and the
-  sequencer on their final netlists and catches a planted broken chain
-  (`tests/scan/README.rst`);
-- the own target checks pass at placement for SLVT (5.2% of the engine),
-  the partitions' starting utilization, the channels (11.61 um) and the M7
-  reservation (1,111 of 3,333 tracks);
+- the bench's twelve runs pass on the RTL and on the final netlists of every
+  level (gate-level simulation); coverage is 100% of lines at every level
+  and at least 97% of branches (`runs/bench/coverage.rst`); the mutant draws
+  catch 28 of 30 at the top, 30 of 30 in the slice and 29 of 30 in the
+  sequencer, and every survivor is proved or argued equivalent
+  (`runs/bench/mutants.rst`);
+- the top passes gate-level simulation, equivalence, the RTL and netlist
+  checks, crossings, placement, grid, power, corners, parasitics, clocks
+  (its port registers within 53 ps of the mean, clock slew under 60 ps at
+  TT) and the three constraint checks; the slice and the sequencer pass the
+  same checks apart from the slice's clocks, and the sequencer its drop
+  (0.21%) as well (`runs/signoff/`);
+- the top's global route has no overflow: FastRoute took each partition's
+  M6 obstruction as blocking M7 above it, so the top now blocks M6 itself
+  (`runs/route/third_pass.rst`);
+- the scan shift simulation passes every chain of every level on the final
+  netlists, the top with both partitions linked, and catches a planted
+  broken chain (`tests/scan/README.rst`);
+- the own target checks pass on the final databases for SLVT (9.4% of the
+  engine), the partitions' starting utilization, the channels (11.51 to
+  11.71 um) and the M7 reservation (no shape of the top on the 1,111
+  reserved tracks);
 - B0 is placed at every level (slice 55.4%, sequencer 58.4%, channels
   9.18 um, 1,000 of 3,000 M7 tracks reserved), and its west and north pins
   are identical to A0's in position and order.
 
 Open:
 
-- the top of A0 is not routed: its first detailed route stopped in pin
-  access on three partition pins off its M4 tracks; with the partitions
-  raised 0.012 um onto them (commit 44f8acf) pin access passes, but the
-  router then stopped (DRT-0255) on 21 nets at the partitions' west edges,
-  mostly on M6 pins that stand half a pitch off the top's tracks. Its global
-  route overflows by 19,988 at the channel mouths east of the strip, where
-  the lane buses leave it, and reads -2,567.8 ps on lane nets that detour
-  around them. There is no GDS or sign-off run of the top and no flat
-  timing on final netlists;
-- the top's tree holds its port registers within 53 ps of the mean (1 of
-  2,430 over) but at 850 to 1,020 ps of latency, so 5% OCV costs 80 to
-  100 ps of hold at the link inputs (-84.1 ps left after repair with the
-  shorter trunk of commit 197f748), and the accept-or-hold path misses by
-  155 to 275 ps at the top;
-- the slice misses setup by 316.9 ps and hold by 102.7 ps, and its routing
-  (807 markers), clock slew (308.9 ps at TT), port skew (91.4 ps) and drop
-  (0.83% against 0.6%) are open; the congested middle around the early
-  buffer's register files is the common cause;
-- the sequencer misses setup by 256.1 ps on its header inputs and has 2,238
-  router markers; its flag table spread up to 150 um from the header pins
-  without a fence, and the flow now fences the table alone (commit
-  9f547aa, -113.3 ps against -259.1 ps on the global route in a trial),
-  which the routed sequencer of this pass does not have;
-- no repair runs on the routed databases yet;
-- the engine has 149,581 placed cells, 10.8% over the specification's
-  corrected 135,000;
+- setup at SS: the slice misses by 316.9 ps (inside its adders, behind a
+  line register that drives 40.9 fF), the sequencer by 172.9 ps (its tag
+  table, with the flag table fenced), the top by 150.1 ps on the
+  accept-or-hold return to the link credit registers; flat timing reads
+  -316.9 ps, -89.2 ps on the accept-or-hold path and -243.5 ps from the
+  sequencer's `drain_entry` to the slices' register files;
+- hold: the slice -102.7 ps, the sequencer -2.4 ps, the top -34.2 ps at FF,
+  and flat timing -102.7 ps; no repair has run on any routed database;
+- routing: 807 router markers in the slice, 2,846 in the sequencer and 982
+  in the top, where 450 are M6 pins of the partitions against the top's own
+  M6 obstruction; LVS shorts 76, 93 and 7; deck markers 60, 190 and 68 (the top in 154 of its 770 windows);
+- the top's static drop is 7.64% on VDD against its 2.4%, with about
+  4 W/mm2 drawn over M8 and M9 straps fed at bumps 40 um apart, and the
+  slice's own is 0.83% against 0.6%;
+- the lane wires cross the slices on M7 mostly over their west half, not
+  over the rows' width;
+- the slice's clock slew (308.9 ps at TT) and port skew (91.4 ps), and
+  Liberty's slew limit at every level;
+- the engine has 175,281 cells at the final stage, 29.8% over the
+  specification's corrected 135,000;
 - two deadlocks of the end-to-end credit protocol found by the protocol
   model (`doc/design_review.rst`, M1 and M3); `make model` fails on them.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the slice and the sequencer of A0 on
-the flow of commit 80d2569 and the netlists of commit 254057b
-(`runs/signoff/`), from the top's stage logs of the same flow
-(`runs/route/second_pass.rst`), and from `make check-targets STAGE=place`.
-Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV and
-32 ps of setup uncertainty.
+Figures come from the sign-off runs of A0 (`runs/signoff/`): the slice on
+the flow of commit 80d2569, the sequencer and the top on the flow of
+commit 1b96294, all on the netlists of commit 254057b; from flat timing and
+`make check-targets STAGE=final` on the same databases
+(`runs/route/third_pass.rst`). Timing is at SS 0.63 V 100 C for setup and
+FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice -316.9 ps, sequencer -256.1 ps (sign-off); top -275.2 ps after its tree | open |
-| hold | met at every corner | slice -102.7 ps, sequencer -5.7 ps (sign-off); top -102.6 ps after its tree | open |
-| accept-or-hold path | one cycle | top -155.1 ps placed, -275.2 ps after the tree; sequencer -256.1 ps routed | open |
-| port registers | within 53 ps of the mean clock arrival | sequencer 15.9 ps; slice 91.4 ps; top 1 of 2,430 over after the tree | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice -316.9 ps, sequencer -172.9 ps, top -150.1 ps (sign-off); flat -316.9 ps | open |
+| hold | met at every corner | slice -102.7 ps, sequencer -2.4 ps, top -34.2 ps (sign-off); flat -102.7 ps | open |
+| accept-or-hold path | one cycle | flat -89.2 ps; top sign-off -150.1 ps on the partitions' views | open |
+| port registers | within 53 ps of the mean clock arrival | top and sequencer met (sign-off clocks); slice 91.4 ps | open |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | met at RTL |
-| SLVT share | at most 32% of cells | slice 10.8%, sequencer 8.3% routed; 5.2% of the engine placed | met |
+| SLVT share | at most 32% of cells | 9.4% of the engine, 10.8% slice, 7.7% sequencer, 0.8% top (final) | met |
 | starting utilization | slice 50%, sequencer 56% | 50.4%, 56.3% | met |
 | B0 utilization | slice at most 56%, sequencer at most 62% | 55.4%, 58.4% placed | met at placement |
-| channels | at most 12 um | 11.61 um (A0), 9.18 um (B0) | met |
-| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0), no shape of the top on them | met at placement |
+| channels | at most 12 um | 11.51 to 11.71 um (A0 final), 9.18 um (B0) | met |
+| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0); no shape of the routed top on them | met |
 | west and north pins of B0 | identical to A0 | identical in position and order (floorplan check of the top, `pins_a0_b0`) | met |
-| cells | about 121,000 placed, 24 macros | 149,581 placed A0, 148,643 B0, 24 macros | open: +23.6% |
-| routing | no overflow, DRC clean | slice 807 router markers, sequencer 2,238; top global route overflow 19,988 | open |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.83% VDD, sequencer 0.24% | open |
-| clock slew | at most 60 ps at TT | slice 308.9 ps, sequencer 18.6 ps | open |
+| cells | about 121,000 placed, 24 macros | 175,281 at the final stage of A0, 24 macros | open: +44.9% |
+| routing | no overflow, DRC clean | global route: top 0, slice 2,455, sequencer 580; router markers 982, 807, 2,846 | open |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | top 7.64%, slice 0.83%, sequencer 0.21% (VDD) | open |
+| clock slew | at most 60 ps at TT | top and sequencer met; slice 308.9 ps | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
-| sign-off at every level, A0 and B0 | SIGNOFF PASS | slice and sequencer of A0: SIGNOFF OPEN, complete runs; top: no routed database | open |
+| sign-off at every level, A0 and B0 | SIGNOFF PASS | A0: slice and sequencer SIGNOFF OPEN, top SIGNOFF FAIL in its first run, on stale pending rows (`runs/signoff/are_top-a0.rst`); B0 placed only | open |
 
 ## Building
 
