@@ -517,6 +517,15 @@ the partitions' insertion delay is about 430 ps. With BUFx12 repeaters every
 -84.1 ps on the same placement (1 of 2,430 registers over 53 ps from the
 mean in both).
 
+At that latency the 5% derates alone part a link input's launch, which
+counts from the mean arrival, from its register's capture by about 90 ps,
+so every link input needs about 100 ps of hold delay. The top's hold
+repair ran out of buffers (RSZ-0060 after some 3,160) with BUFx cells
+alone, so the kit's hold buffers HB1xp67 to HB4xp67, which the platform
+bars with every ``*xp*`` cell, are freed for it. Hold after the tree then
+reads +9.7 ps with 2,770 buffers, and 0 of 2,430 registers lie over 53 ps
+from the mean.
+
 Scan chains
 ===========
 
