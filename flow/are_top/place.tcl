@@ -2,6 +2,31 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage global
 
+# global placement can leave a cell over a partition, where no row is
+# within the legalizer's reach (B0: link1_tx_flit[413]_reg at 46.3, 45.1 um
+# over slice 3), so such a cell is first put beside the partition's west
+# edge at the same height
+set block [ord::get_db_block]
+set moved 0
+foreach part [$block getInsts] {
+  if {![[$part getMaster] isBlock]} {
+    continue
+  }
+  set box [$part getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setLocation [expr {[$box xMin] - 2 * [[$inst getMaster] getWidth]}] $y
+      puts "place: [$inst getName] moved out of [$part getName]"
+      incr moved
+    }
+  }
+}
+puts "place: $moved cells moved out of the partitions"
+
 repair_level $setup_margin $utilization_ceiling
 
 # scan inputs are open until the chains are stitched after global placement

@@ -123,7 +123,7 @@ content of one of its inputs changes (`mk/content.mk`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench through sign-off (lock, design, bench, mutants, coverage), synthesis of every level, placement of the slice, early sign-off of every level, floorplan check |
-| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top, the own target checks, flat timing, the scan shift simulation, and B0 placed and checked |
+| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS |
 | `make synth` | synthesis of every level into `build/<level>/synth.v` |
 | `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0) |
 | `make final-slice` | one level through the clock tree, routing and fill (`final-sequencer`, `final-top`; `gds-slice` and so on for the GDS) |
