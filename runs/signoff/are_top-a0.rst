@@ -18,9 +18,14 @@ removed. Structure found two constant outputs (``axi_bresp[0]``,
 inputs (``axi_wdata[31:9]``, ``axi_wstrb[3:2]``, since every writable field
 lies in bits 8:0). Those are now listed under ``[[allow]]`` with their
 reasons, the stale rows are removed, and the open checks have rows with the
-figures below.
+figures below. The run was repeated on the same layout (12 jobs, 62
+minutes)::
 
-.. list-table:: Figures of the first run
+    SIGNOFF OPEN are_top-a0 (not signed off): 22 passed; open: macros, routing, ir, drc, lvs, slack, electrical, levels, record; not applicable: frozen, antenna, faults
+
+Its figures are those of the first run.
+
+.. list-table:: Figures of the run
    :header-rows: 1
 
    * - figure
@@ -49,10 +54,10 @@ figures below.
    * - static drop (limit 2.4%)
      - 7.64% VDD, 6.39% VSS
 
-Passing: bench, coverage, mutants, design, size, lock and the rebuilt
-bump file, and, by their own items, gate-level simulation, equivalence, the
-RTL and netlist checks, crossings, placement, grid, power, corners,
-parasitics, clocks, the three constraint checks and goals.
+Passing: gate-level simulation, equivalence, the RTL and netlist checks,
+structure, crossings, placement, grid, power, corners, parasitics, clocks,
+the three constraint checks, bench, coverage, mutants, design, size, goals,
+lock and the rebuilt bump file. The kit has no antenna rules.
 
 What is open, and why:
 
@@ -76,4 +81,4 @@ What is open, and why:
 - Electrical: 351 pins over 320 ps of slew at SS, and 23 input ports reach
   logic with no buffer.
 - Levels: the partitions' own runs are SIGNOFF OPEN.
-- Record: no figures are recorded while the run fails.
+- Record: no figures are recorded until a run passes.

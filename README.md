@@ -23,7 +23,7 @@ the review of the plan in `doc/design_review.rst`.
 
 The RTL is frozen at commit 254057b (*Dachstein-ARE specification*, RTL
 freeze). Every level of A0 is routed, streamed to GDS and has a complete
-`signoff run` report in both modes; flat timing has run on the final
+`signoff run` report in both modes, each SIGNOFF OPEN; flat timing has run on the final
 netlists of all three levels (`runs/route/third_pass.rst`). Nothing is
 signed off: no level has a passing run, and every failing check stands in
 `signoff/pending` with its figure.
@@ -53,7 +53,7 @@ Closed so far:
   11.71 um) and the M7 reservation (no shape of the top on the 1,111
   reserved tracks);
 - B0 is placed at every level (slice 55.4%, sequencer 58.4%, channels
-  9.18 um, 1,000 of 3,000 M7 tracks reserved), and its west and north pins
+  9.08 to 9.28 um, 1,000 of 3,000 M7 tracks reserved, placed again with the flow of commit f245e8b), and its west and north pins
   are identical to A0's in position and order.
 
 Open:
@@ -101,7 +101,7 @@ FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 | SLVT share | at most 32% of cells | 9.4% of the engine, 10.8% slice, 7.7% sequencer, 0.8% top (final) | met |
 | starting utilization | slice 50%, sequencer 56% | 50.4%, 56.3% | met |
 | B0 utilization | slice at most 56%, sequencer at most 62% | 55.4%, 58.4% placed | met at placement |
-| channels | at most 12 um | 11.51 to 11.71 um (A0 final), 9.18 um (B0) | met |
+| channels | at most 12 um | 11.51 to 11.71 um (A0 final), 9.08 to 9.28 um (B0 placed) | met |
 | M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0); no shape of the routed top on them | met |
 | west and north pins of B0 | identical to A0 | identical in position and order (floorplan check of the top, `pins_a0_b0`) | met |
 | cells | about 121,000 placed, 24 macros | 175,281 at the final stage of A0, 24 macros | open: +44.9% |
@@ -109,7 +109,7 @@ FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | top 7.64%, slice 0.83%, sequencer 0.21% (VDD) | open |
 | clock slew | at most 60 ps at TT | top and sequencer met; slice 308.9 ps | open |
 | coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
-| sign-off at every level, A0 and B0 | SIGNOFF PASS | A0: slice and sequencer SIGNOFF OPEN, top SIGNOFF FAIL in its first run, on stale pending rows (`runs/signoff/are_top-a0.rst`); B0 placed only | open |
+| sign-off at every level, A0 and B0 | SIGNOFF PASS | A0: slice and sequencer SIGNOFF OPEN, top SIGNOFF OPEN (`runs/signoff/are_top-a0.rst`); B0 placed only | open |
 
 ## Building
 
