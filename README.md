@@ -37,7 +37,7 @@ Closed so far:
   sequencer, and every survivor is proved or argued equivalent
   (`runs/bench/mutants.rst`);
 - the top passes gate-level simulation, equivalence, the RTL and netlist
-  checks, crossings, placement, grid, power, corners, parasitics, clocks
+  checks, structure, crossings, placement, grid, power, corners, parasitics, clocks
   (its port registers within 53 ps of the mean, clock slew under 60 ps at
   TT) and the three constraint checks; the slice and the sequencer pass the
   same checks apart from the slice's clocks, and the sequencer its drop
@@ -66,9 +66,9 @@ Open:
   sequencer's `drain_entry` to the slices' register files;
 - hold: the slice -102.7 ps, the sequencer -2.4 ps, the top -34.2 ps at FF,
   and flat timing -102.7 ps; no repair has run on any routed database;
-- routing: 807 router markers in the slice, 2,846 in the sequencer and 982
-  in the top, where 450 are M6 pins of the partitions against the top's own
-  M6 obstruction; LVS shorts 76, 93 and 7; deck markers 60, 190 and 68 (the top in 154 of its 770 windows);
+- routing: 807 router markers in the slice, 2,846 in the sequencer and 492
+  in the top (982 in the router's own count), where 453 are M6 pins of the
+  partitions against the top's own M6 obstruction; LVS shorts 76, 93 and 7; deck markers 60, 190 and 68 (the top in 154 of its 770 windows);
 - the top's static drop is 7.64% on VDD against its 2.4%, with about
   4 W/mm2 drawn over M8 and M9 straps fed at bumps 40 um apart, and the
   slice's own is 0.83% against 0.6%;
@@ -78,6 +78,9 @@ Open:
   Liberty's slew limit at every level;
 - the engine has 175,281 cells at the final stage, 29.8% over the
   specification's corrected 135,000;
+- `make signoff` has not yet been run end to end from a clean checkout;
+  the results above were built stage by stage with the same rules, and the
+  routed top of A0 predates the placement change of commit f245e8b;
 - two deadlocks of the end-to-end credit protocol found by the protocol
   model (`doc/design_review.rst`, M1 and M3); `make model` fails on them.
 
