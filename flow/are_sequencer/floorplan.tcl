@@ -55,6 +55,56 @@ foreach inst [$block getInsts] {
 if {[llength $flags] == 0} {
   error "no flag table instances (u_flags.*)"
 }
+set table_cells [llength $flags]
+
+# synthesis leaves the rows' write logic (the next-state muxes, the line
+# decode and the row enables) without the table's name, so global placement
+# put it east of the fence and 1,706 nets crossed the fence's edge, where the
+# global route overflowed by 580 (runs/route/third_pass.rst). A cell whose
+# every load lies in the table joins it, three levels deep, which takes the
+# crossing nets to 968
+set member {}
+foreach inst $flags {
+  dict set member [$inst getName] 1
+}
+for {set level 0} {$level < 3} {incr level} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $member [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        incr outside
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[dict exists $member [[$load getInst] getName]]} {
+          incr inside
+        } else {
+          incr outside
+        }
+      }
+    }
+    if {$inside > 0 && $outside == 0} {
+      lappend joined $inst
+    }
+  }
+  foreach inst $joined {
+    dict set member [$inst getName] 1
+    lappend flags $inst
+  }
+  puts "flag_table fence: write logic level $level, [llength $joined] cells join"
+}
 set dbu [$block getDbUnitsPerMicron]
 set fence_area 0.0
 foreach inst $flags {
@@ -70,7 +120,7 @@ set group [odb::dbGroup_create $region flag_table]
 foreach inst $flags {
   $group addInst $inst
 }
-puts [format "flag_table fence: %d cells, %.0f um2, %.2f um wide" [llength $flags] $fence_area $fence_width]
+puts [format "flag_table fence: %d cells (%d of the table), %.0f um2, %.2f um wide" [llength $flags] $table_cells $fence_area $fence_width]
 
 insert_taps 1.08 0.54
 

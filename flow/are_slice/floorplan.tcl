@@ -13,30 +13,50 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$outline_width - $margin}] [expr {$outline_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# register files: three back-to-back pairs on the south edge (bank 0, early
-# buffer, bank 1), each pair with its pins facing out into the logic
+# register files: three back-to-back pairs on the south edge, each with its
+# pins facing out into the logic. The lane bits lie in bit order from west to
+# east, so bits 0 to 63 (the low halves) sit over the west half and bits 64
+# to 127 over the east half: the low halves of both banks stand at a quarter
+# of the width, the early buffer's two halves in the middle and the high
+# halves of both banks at three quarters, and every macro faces the half
+# whose bits it holds. Each pair's western macro is R0, its eastern one MY.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set banks {}
-set early {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set master [[$inst getMaster] getName]
-  switch -glob $master {
-    fakeregfile_128x64 {lappend banks $inst}
-    fakeregfile_64x64 {lappend early $inst}
+set by_name {}
+foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set pairs {}
+foreach names {
+  {g_bank[0].u_low.u_macro g_bank[1].u_low.u_macro}
+  {u_early_low.u_macro u_early_high.u_macro}
+  {g_bank[0].u_high.u_macro g_bank[1].u_high.u_macro}
+} {
+  set pair {}
+  foreach name $names {
+    if {![dict exists $by_name $name]} {
+      error "register file $name not found"
+    }
+    lappend pair [dict get $by_name $name]
+  }
+  lappend pairs $pair
+}
+set masters {}
+foreach pair $pairs {
+  foreach inst $pair {
+    lappend masters [[$inst getMaster] getName]
   }
 }
-if {[llength $banks] != 4 || [llength $early] != 2} {
-  error "expected four 128x64 and two 64x64 register files, found [llength $banks] and [llength $early]"
+if {$masters ne {fakeregfile_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_64x64 fakeregfile_128x64 fakeregfile_128x64}} {
+  error "unexpected register file masters: $masters"
 }
-set pairs [list [lrange $banks 0 1] $early [lrange $banks 2 3]]
 
 set core [rect_um [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set index 0
 foreach pair $pairs {
-  set centre [expr {$core_x0 + $core_width * (2 * $index + 1) / 6.0}]
+  set centre [expr {$core_x0 + $core_width * ($index + 1) / 4.0}]
   lassign $pair west east
   set west_width [expr {[[$west getMaster] getWidth] / double($dbu)}]
   set x [expr {$core_x0 + round(($centre - $west_width - $core_x0) / $site_width) * $site_width}]

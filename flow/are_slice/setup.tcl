@@ -10,8 +10,11 @@ set scan_chains {core_clk {0 1}}
 set plain_flops {}
 
 # placement and repair: target density, setup and hold margins (ps) and
-# utilization ceiling (%)
+# utilization ceiling (%). B0 keeps the specification's 56%; A0, which
+# starts at 50%, stood at 56.1% after the tree's hold buffers, so that
+# repair on the global route stopped at once at a ceiling of 56% and left
+# setup at -594.4 ps (runs/route/fourth_pass.rst): A0 repairs up to 62%
 set placement_density 0.62
 set setup_margin 20
 set hold_margin 10
-set utilization_ceiling 56
+set utilization_ceiling [expr {$revision eq "b0" ? 56 : 62}]
