@@ -47,7 +47,7 @@ revision-b0: check-floorplan-all
 
 signoff:
 	$(MAKE) -k signoff-top; status=$$?; \
-	$(MAKE) -k STAGE=final FLAT_STAGE=signoff check-targets check-targets-faults flat-timing scan-sim scan-sim-fault revision-b0 || status=1; \
+	$(MAKE) -k STAGE=final FLAT_STAGE=signoff check-targets check-targets-faults check-ir check-ir-fault flat-timing scan-sim scan-sim-fault revision-b0 || status=1; \
 	for level in are_slice are_sequencer are_top; do \
 	  verdict=$$(cat build/signoff/$$level-$(REVISION).status 2>/dev/null || echo missing); \
 	  echo "$$level: SIGNOFF verdict and exit code: $$verdict"; \
