@@ -1,20 +1,143 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root flow lib backend.tcl]
 
 # engineering changes on the routed database: each round is a script in
-# eco/<level>/, applied in name order, and the result is saved as its own stage
-load_stage route
-
+# eco/<level>/, applied in name order between an incremental global route's
+# start and end, and the changed nets are routed again in detail. A script
+# may define eco_after_route, which runs once the detailed route is done.
+# The result is saved as its own stage, which the final stage then fills.
 set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
 if {[llength $patches] == 0} {
   error "no change scripts in eco/$level"
 }
+
+set ::clock_tree_built 1
+load_stage_corners route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# timing on the routed wires: one extraction serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $stage_dir eco.route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing eco.before
+report_hold_timing eco.before
+
+# where every cell stands before the changes
+proc pin_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend names [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $names
+}
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
+}
+
+# the global router starts from the routed nets, with the layers and
+# adjustments of the level's global route (route_globally)
+set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+set adjustments [list [join $routing_layers -] 0.25]
+if {[info exists routing_adjustments]} {
+  set adjustments $routing_adjustments
+}
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
 foreach patch $patches {
   puts "eco: $patch"
   source $patch
 }
 
+# a cell's footprint: its master without the threshold-voltage suffix, since
+# the three flavours of a cell share one layout but for the implant
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+
+# only new and resized cells move: the others are locked while the changes
+# are legalized (the legalizer otherwise moved cells on 17,061 nets of the
+# sequencer for 446 new or resized cells), and placed again after it
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign $before($name) master location
+  if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+
+# the nets of every new, moved or resized cell, and of every cell whose pins
+# changed nets, lose their detailed wires, so that the router draws them
+# again from the new guides; a change of flavour alone keeps them
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]} {
+    lassign $before($name) master location orient nets
+    if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
+        && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires removed, $removed cells removed"
+
+# on the changed sequencer the detailed router counted 616,492 markers half
+# way through its first iteration (the route stage's whole first iteration:
+# 21,121) and was stopped, so it runs only when a cell changed, for three
+# iterations unless a script sets its own
+if {[dict size $touched] > 0 || $removed > 0} {
+  global_route -end_incremental -congestion_report_file [file join $stage_dir eco.congestion.rpt]
+  if {![info exists route_iterations]} {
+    set route_iterations 3
+  }
+  route_in_detail
+} else {
+  puts "eco: no cell changed, so the detailed route stands"
+}
+if {[info procs eco_after_route] ne ""} {
+  eco_after_route
+}
+
 check_supplies
-report_stage_timing eco
+report_utilization
 save_stage eco

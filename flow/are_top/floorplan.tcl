@@ -118,9 +118,12 @@ foreach name {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # M6 over each partition, open only in front of its M6 signal pins on the
-# west edge, so that the router reaches them from the strip
+# west edge, so that the router reaches them from the strip. The router
+# takes an obstruction as a wide shape, which keeps 0.072 um from any wire
+# (the layer's spacing table): one pitch of clearance left 0.064 um beside
+# each pin and gave 453 spacing markers, so the openings leave two pitches
 set m6 [$tech findLayer M6]
-set clearance [$m6 getPitch]
+set clearance [expr {2 * [$m6 getPitch]}]
 foreach name {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3} {
   set inst [$block findInst $name]
   lassign [$inst getLocation] inst_x inst_y

@@ -27,6 +27,52 @@ foreach part [$block getInsts] {
 }
 puts "place: $moved cells moved out of the partitions"
 
+# a buffer at each input port that meets logic, in front of its pin: the
+# third pass's sign-off run found 23 input ports of the top (axi_awvalid,
+# link0_rx_valid, link1_rx_valid, link1_tx_credit, reg_rst_n and others)
+# driving gates with no buffer between (runs/signoff/are_top-a0.rst). The
+# clock ports keep their trees, and a port that meets only buffers or the
+# data and scan inputs of flip-flops needs none
+set dbu [$block getDbUnitsPerMicron]
+lassign [rect_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
+      continue
+    }
+    set logic 1
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+  lappend buffered [$bterm getName]
+}
+puts "place: [llength $buffered] input ports buffered: $buffered"
+
 repair_level $setup_margin $utilization_ceiling
 
 # scan inputs are open until the chains are stitched after global placement

@@ -126,11 +126,12 @@ content of one of its inputs changes (`mk/content.mk`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench through sign-off (lock, design, bench, mutants, coverage), synthesis of every level, placement of the slice, early sign-off of every level, floorplan check |
-| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS |
+| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target and drop checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS |
 | `make synth` | synthesis of every level into `build/<level>/synth.v` |
-| `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0) |
-| `make final-slice` | one level through the clock tree, routing and fill (`final-sequencer`, `final-top`; `gds-slice` and so on for the GDS) |
+| `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0); the top of A0 is built on the routed partitions' views, so for A0 it routes the partitions first |
+| `make final-slice` | one level through the clock tree, routing, the engineering changes under `eco/<level>/` if it has any, and fill (`final-sequencer`, `final-top`; `gds-slice` and so on for the GDS) |
 | `make check-targets STAGE=place` | the own target checks on one stage of every level; `check-targets-faults` plants the bad inputs |
+| `make check-ir` | the own drop check of the top and the slice, with each hard block's current drawn along its power pins; `check-ir-fault` gives the blocks four times their power |
 | `make scan-sim STAGE=place` | the scan shift simulation; `scan-sim-fault` the planted broken chain |
 | `make flat-timing FLAT_STAGE=place` | flat timing of the whole engine, each mode and corner alone |
 | `make model` | the protocol models (outside CI) |
