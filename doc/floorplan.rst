@@ -269,12 +269,27 @@ Slice macros
 ============
 
 The six register files stand on the south edge of the slice core in three
-back-to-back pairs, centred at one sixth, one half and five sixths of the
-width: bank 0 (``g_bank[0]``), the early-arrival buffer (``u_early``) and
-bank 1 (``g_bank[1]``). In each pair the western macro is R0 and the eastern
-one MY, so both face their pins (all on the macro's west edge, on M4) out into
-the logic on either side. A macro sits flush with the core's south edge, so
+back-to-back pairs, centred at a quarter, a half and three quarters of the
+width. The lane pins lie in bit order from west to east, so bits 0 to 63,
+which the low halves of the banks and of the early-arrival buffer hold, sit
+over the west half and bits 64 to 127 over the east half. The pair at a
+quarter is the low halves of bank 0 and bank 1 (``g_bank[0].u_low``,
+``g_bank[1].u_low``), the middle pair the early-arrival buffer's low and
+high halves (``u_early_low``, ``u_early_high``), and the pair at three
+quarters the high halves of both banks. In each pair the western macro is
+R0 and the eastern one MY, so both face their pins (all on the macro's west
+edge, on M4) out into the logic on either side, and every macro faces the
+half whose bits it holds. A macro sits flush with the core's south edge, so
 no short row runs under it.
+
+The first arrangement put each bank's two halves together at one sixth and
+five sixths and the early buffer in the middle, each pair with its high
+half facing west. Every bit then crossed the slice's middle to one bank or
+the other, and the early buffer's halves faced away from their bits: the
+global route overflowed by 2,455 after repair, all of it horizontal and
+within 80 to 110 um of the west edge, over the middle pair, where only M6
+crosses a register file. With the halves sorted by bit, the first global
+route of the slice overflows by 46 (``runs/route/fourth_pass.rst``).
 
 Two keep-outs hold the logic away. Rows are cut 1.08 um from each macro's
 sides and 0.54 um from its top, and every row segment that remains starts and
@@ -290,9 +305,16 @@ Sequencer placement
 The accept-or-hold path runs from the header pins through a lookup of the
 flag table and the decision back to the response pins in one cycle. The
 sequencer's header pins stand at the south end of its west edge, and the
-flag table (``u_flags``, 916 cells) stands in an exclusive fence against
-the west edge, over the full core height at 50% density (11.72 um wide in
-A0). Timing-driven placement keeps the decision logic near it. The fence is
+flag table stands in an exclusive fence against the west edge, over the
+full core height at 50% density. The fence holds the table's own cells
+(``u_flags``, 916 cells: the row registers and their clock gates) and the
+rows' write logic, which synthesis leaves without the table's name: every
+cell whose loads all lie in the table joins it, three levels deep (2,264
+cells), so that the next-state muxes, line decode and row enables stand
+beside their rows. With the table's own cells alone, 1,706 nets crossed the
+fence's east edge and the global route overflowed there by 580 along the
+whole edge; with the write logic, 968 nets cross it. The fence is 3,180
+cells and 19.66 um wide in A0. Timing-driven placement keeps the decision logic near it. The fence is
 released at the clock stage, so that the tree's and the repairs' buffers
 are placed freely, and the scan port buffers, which stand on the west pins,
 join the fence before legalization.
@@ -408,6 +430,25 @@ includes the committed copy, ``signoff/are_top.power_<revision>.toml``, and
 holds it equal to the rebuilt one.
 The kit gives M8 and M9 no resistance, so every stage sets them to the
 extraction rules' values (8.4e-3 and 8.9e-3) when it loads a database.
+
+Sign-off's drop analysis takes a hard block as one instance and draws its
+whole current out of each of the block's power pins at a single node in the
+middle of the pin. At the top, about 10 mA of each VDD pin of a slice then
+runs along the pin to the slices' centre column and down the few via stacks
+beside it: the third pass's top read 7.64% on VDD there (x = 116.9 um),
+while no cell of the top dropped more than 2.0%. In the slice a register
+file's node read 0.83% against 0.48% at the worst cell. A partition or a
+register file draws from its pins along their whole length, so
+``scripts/check_ir.tcl`` (``make check-ir``) repeats the analysis with each
+hard block's current drawn through taps at every via of the grid on its
+pins, with the sign-off runs' own loads and feed points and the RC table's
+resistances (M8 and M9 at M7's). On the third pass's layouts it read 1.40%
+on VDD and 1.77% on VSS at the top and 0.48% and 0.44% in the slice. At the
+top it stands in for sign-off's drop check, which stays open with a reason
+that starts with 'tool:' (``signoff/pending``). The fourth pass's slice
+misses on its own account: 0.66% on VDD at a clock buffer at the end of a
+row beside the high-half pair, in both analyses. With the blocks at four
+times their power the check fails (``tests/ir/README.rst``).
 
 Placement
 =========
@@ -579,7 +620,23 @@ KLayout from the DEF and the kit's cell layouts, and at the top with the
 partitions' own GDS. The register files have no layout and stay empty
 cells. An engineering change on the routed database is a script under
 ``eco/<level>/``, applied by ``flow/<level>/eco.tcl``, and the final stage
-then starts from it.
+then starts from it. That stage times the routed database on its extracted
+parasitics, opens an incremental global route, runs the scripts in name
+order, legalizes with every unchanged cell locked, removes the detailed
+wires of every net of a new, resized or moved cell (a change of threshold
+voltage alone keeps them), closes the incremental route, routes in detail
+again (three iterations) if any cell changed, and then runs the scripts'
+``eco_after_route`` step if one is defined. The top's one script restores
+the partitions' M6 obstruction and changes no cell. A trial on the routed
+sequencer (55 port buffers, setup and hold repair on the extracted wires:
+-199.5 ps to +0.2 ps on the repair's own estimate) was stopped in its
+detailed route, which counted 616,492 markers half way through its first
+iteration against 21,121 for the route stage's whole first iteration; no
+level has a timing change on its routed database yet.
+
+The top buffers each input port that meets logic in its placement stage,
+before repair: a BUFx4 in front of the pin, unless the port meets only
+buffers or the data and scan inputs of flip-flops, or is a clock port.
 
 Each routed partition writes its LEF abstract and a timing view for each of
 SS, TT and FF, each corner in a session of its own, from the functional
@@ -587,9 +644,18 @@ constraints without ``set_driving_cell``, with propagated clocks and
 extracted parasitics (``build/<level>/a0/<level>.lef`` and
 ``<level>_<corner>.lib``).
 
-The top reads each abstract without its M6 obstruction and blocks M6 over
-the partition with obstructions of its own, open only in front of the
-partition's M6 signal pins. FastRoute takes a block's obstruction on one
+The top of A0 is built on these views of the routed partitions, so the
+partitions are routed first. (Built on the views after the partitions'
+trees, the top's masters differed from the final abstracts in the
+sequencer's implant obstructions.) The top reads each abstract without its
+M6 obstruction and blocks M6 over the partition with obstructions of its
+own, open only in front of the partition's M6 signal pins, with two M6
+pitches of clearance round each pin: the router keeps 0.072 um between a
+wire and an obstruction, which it takes as a wide shape, and one pitch
+(0.064 um) gave 453 spacing markers at the pins. After the top's detailed
+route, its engineering-change stage gives the partition masters back the
+abstracts' M6 obstruction and removes the top's own, so that the routed
+database holds each partition as its abstract gives it. FastRoute takes a block's obstruction on one
 layer as blocking the layer above it as well, so with the abstract's own M6
 obstruction it saw no M7 over the partitions and sent the lane wires over
 them on M3 and M5. A top-level obstruction does not block the layer above.

@@ -17,7 +17,10 @@ the top. The SLVT share counts standard cells, taps left out, against the
 specification's 32%.
 The sixth pass (``runs/route/third_pass.rst``) has the top on M7 over the
 partitions and the sequencer's flag table fenced; its rows give the
-sign-off runs' figures.
+sign-off runs' figures. The seventh pass (``runs/route/fourth_pass.rst``)
+has the slice's register files sorted by bit half, the sequencer's fence
+with the rows' write logic, and the top of A0 built on the routed
+partitions' views.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +558,68 @@ sign-off runs' figures.
      - 49,229
      - 67.9% of the core
      - 0.8% (9.4% of the engine)
+   * - ``are_slice``
+     - A0
+     - seventh
+     - 27,164 cells
+     - sign-off run (register files sorted by bit half)
+     - -502.1
+     - -20,490 (196 endpoints)
+     - -78.8 at FF (750 endpoints)
+     - 17
+     - 117 router, 2 deck, 10 shorts
+     - 5,561
+     - 56.3%
+     - 14.9%
+   * - ``are_sequencer``
+     - A0
+     - seventh
+     - 27,418 cells
+     - sign-off run (fence with the rows' write logic)
+     - -199.5
+     - -55,740 (831 endpoints)
+     - +2.7 at FF
+     - 10
+     - 1,959 router, 54 deck, 76 shorts
+     - 3,771
+     - 61.2%
+     - 7.0%
+   * - ``are_slice``
+     - B0
+     - seventh
+     - 27,164 cells
+     - detailed placement
+     - +0.0
+     - 0
+     - not analysed
+     - n/a
+     - n/a
+     - 5,047
+     - 55.0%
+     - 8.0%
+   * - ``are_sequencer``
+     - B0
+     - seventh
+     - 27,418 cells
+     - detailed placement
+     - -24.1
+     - -282
+     - not analysed
+     - n/a
+     - n/a
+     - 3,538
+     - 58.3%
+     - 4.4%
+   * - ``are_top``
+     - B0
+     - seventh
+     - on placed views
+     - detailed placement (25 port buffers)
+     - -202.2
+     - -397
+     - not analysed
+     - n/a
+     - n/a
+     - 45,624
+     - 70.0% of the core
+     - 0.2% (6.8% of the engine)

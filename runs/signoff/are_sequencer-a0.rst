@@ -118,3 +118,37 @@ markers around the fence. The clock checks still pass, with the port
 registers 43.2 ps from the mean against 53.3 ps allowed. The open checks
 are the same as in the second pass.
 
+
+Fourth routing pass
+-------------------
+
+``make signoff-sequencer`` (4 jobs, about 31 minutes) on the sequencer of
+A0 routed by the flow of commit 3f31c82: the flag table's fence holds the
+rows' write logic (3,180 cells, 19.66 um), global route overflow 10 after
+repair, four iterations of the detailed router (1,959 markers), netlist of
+commit 254057b (``runs/route/fourth_pass.rst``)::
+
+    SIGNOFF OPEN are_sequencer-a0 (not signed off): 21 passed; open: routing, drc, lvs, slack, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -199.5 / +97.9 / +194.7 ps
+   * - setup endpoints missed at SS
+     - 831 of 6,192, worst ``u_flags.write0_line[3]_reg`` to the flag rows'
+       clock-gate enables; outputs -114.6 ps (``rx1_hold``)
+   * - hold slack, func, SS / TT / FF
+     - +10.6 / +7.3 / +2.7 ps (met)
+   * - clocks
+     - met: port registers within 29.4 ps of the mean, slew 17.4 ps at TT
+   * - drop, VDD / VSS
+     - 0.19 / 0.19% (met)
+   * - LVS shorts, deck markers
+     - 76 shorts; 54 deck markers
+   * - slew over 320 ps at SS
+     - 167 pins (worst 527.8 ps); 80 input ports without a buffer
+   * - power
+     - 10.7 mW at TT on the workload

@@ -175,3 +175,41 @@ What is open, and why:
   ``cmd1_valid`` reach logic with no buffer between.
 - Drop: 0.83% on VDD and 0.80% on VSS at ``u_early_low.u_macro``, against
   0.6%.
+
+Fourth routing pass
+-------------------
+
+``make signoff-slice`` (4 jobs, about 32 minutes) on the slice of A0
+routed by the flow of commit 3f31c82: register files sorted by bit half,
+repair up to 62% at the global route (overflow 17), four iterations of the
+detailed router (117 markers), netlist of commit 254057b
+(``runs/route/fourth_pass.rst``)::
+
+    SIGNOFF OPEN are_slice-a0 (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -502.1 / -13.7 / +182.6 ps
+   * - setup endpoints missed at SS
+     - 196 of 6,880, worst ``g_pipe[1].g_lane[2].u_add.a[16]_reg`` to
+       ``s5_exp[6]_reg`` inside one adder; outputs -37.3 ps
+       (``tx1_lanes[6]``)
+   * - hold slack, func, SS / TT / FF
+     - -74.2 / -77.8 / -78.8 ps (750 endpoints at FF, scan inputs)
+   * - clocks
+     - slew 285.7 ps at TT at 193 of 3,193 pins; port registers up to
+       86.1 ps from the mean (37 of 552)
+   * - drop, VDD / VSS
+     - 0.83 / 0.80% at ``u_early_high.u_macro``; own check with the
+       register files' current along their pins 0.66 / 0.48%, worst at a
+       clock buffer beside the high-half pair
+   * - router markers in sign-off's count, shorts, deck markers
+     - 25 shorts among them; LVS 10 shorts; deck 2 markers (M4.S.1)
+   * - slew over 320 ps at SS
+     - 417 pins (worst 643.2 ps)
+   * - power
+     - 67.9 mW at TT on the workload
