@@ -16,14 +16,21 @@ load_stage_corners route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# timing on the routed wires: one extraction serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file join $stage_dir eco.route.spef]
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# the global router starts from the routed nets, with the layers and
+# adjustments of the level's global route (route_globally), and its routes
+# give the timing estimates: extract_parasitics would drop the detailed
+# router's patches from the database that this stage saves (the fourth
+# pass's top lost them so, and sign-off read 10,500 M2 minimum-area markers)
+set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+set adjustments [list [join $routing_layers -] 0.25]
+if {[info exists routing_adjustments]} {
+  set adjustments $routing_adjustments
 }
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
 report_stage_timing eco.before
 report_hold_timing eco.before
 
@@ -41,17 +48,6 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
 
-# the global router starts from the routed nets, with the layers and
-# adjustments of the level's global route (route_globally)
-set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
-set adjustments [list [join $routing_layers -] 0.25]
-if {[info exists routing_adjustments]} {
-  set adjustments $routing_adjustments
-}
-foreach {layers adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
 foreach patch $patches {
   puts "eco: $patch"
   source $patch

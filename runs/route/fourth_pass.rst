@@ -237,3 +237,91 @@ input ports). Every floorplan check passes, the west and north pins are
 A0's in position and order, and the own targets pass at placement (slice
 55.0%, sequencer 58.3%, 147,613 cells, +9.3% from 135,000). The committed
 bump feed points of both revisions equal the rebuilt ones.
+
+The top on the routed partitions
+--------------------------------
+
+The top of A0 is now built on the partitions' views of their final stage
+(``mk/pnr.mk``, commit b993581), so that its tree, its repairs and its
+sign-off read the partitions as routed, and no view changes under a running
+top stage. The third pass's top was built on the views after the
+partitions' trees, whose abstracts differed from the final ones in the
+sequencer's implant obstructions (sign-off's macros check failed on that).
+The top's M6 openings in front of the partitions' M6 pins now leave two M6
+pitches: the router keeps 0.072 um between a wire and an obstruction, which
+it takes as a wide shape, and the third pass's one pitch (0.064 um) gave
+453 spacing markers at the pins. The placement stage buffers each input
+port that meets logic (25 ports in A0 and B0). The engineering-change
+stage gives the partition masters back their abstracts' M6 obstruction
+after the detailed route and removes the top's own 234 obstructions; it
+changes no cell, so the detailed route stands.
+
+.. list-table:: Top of A0 by stage (SS setup, FF hold)
+   :header-rows: 1
+
+   * - stage
+     - third pass
+     - this pass
+   * - placement, after repair
+     - not kept
+     - -58.2 ps, 67.2% of the core
+   * - tree and hold repair
+     - +9.7 ps hold, 2,770 buffers
+     - +7.8 ps hold, 2,827 buffers; shift stage 1,161 more
+   * - global route after repair
+     - 0 overflow, -36.3 ps
+     - 0 overflow (11 before repair), -168.4 ps, hold -27.2 ps
+   * - detailed route, markers by iteration
+     - 4,385, 1,257, 982 (47 min)
+     - 6,014, 1,035, 772, 17 (50 min)
+   * - routed, extracted
+     - -150.1 ps (sign-off)
+     - -139.9 ps, hold -54.6 ps
+
+The worst setup paths of the routed top are the accept-or-hold returns
+(``link1_rx_hold_reg/D``, -139.9 ps) and the header into the sequencer
+(``rx1_flit[9]_reg`` to ``u_sequencer/rx1_hdr[9]``, -134.1 ps): the
+sequencer's routed view leaves less of the cycle to the top than its view
+after the tree did.
+
+Flat timing, scan and targets on the final databases
+----------------------------------------------------
+
+``make flat-timing FLAT_STAGE=final`` on this pass's final netlists and
+SPEF of every level (the top with four slices and the sequencer linked),
+each mode and corner in a session of its own:
+
+.. list-table:: Flat timing, fourth pass (ps)
+   :header-rows: 1
+
+   * - session
+     - setup
+     - hold
+   * - func SS
+     - -502.1
+     - -90.6
+   * - func FF
+     -
+     - -78.8
+   * - shift SS
+     -
+     - -67.0
+   * - shift FF
+     -
+     - -7.1
+
+The accept-or-hold path misses by 96.5 ps (``rx1_flit[9]_reg`` to
+``link0_rx_credit_reg``; third pass -89.2 ps). The worst partition
+boundary is now the sequencer's ``cmd1_line`` to a slice's bank read
+address (-294.0 ps to ``u_slice2/g_bank[1].u_low.u_macro/raddr_in[3]``);
+the third pass's worst, ``drain_entry`` to the register files (-243.5 ps),
+now has +126.9 ps.
+
+``make scan-sim STAGE=final`` passes every chain of every level (the top's
+18,345 flops on 16 chains with both partitions linked, 443 s) and catches
+the planted broken chain. ``make check-targets STAGE=final`` passes every
+own target but the cell count: SLVT 12.3% of the engine (14.9% slice, 7.0%
+sequencer, 0.8% of the top's own), starting utilization 50.4% and 56.3%,
+channels 11.51 to 11.71 um, 1,111 of 3,333 M7 tracks reserved with none of
+the top's 38,707 M7 shapes on them; the engine has 174,160 cells, +29.0%
+over 135,000.
