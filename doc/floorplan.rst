@@ -620,9 +620,10 @@ KLayout from the DEF and the kit's cell layouts, and at the top with the
 partitions' own GDS. The register files have no layout and stay empty
 cells. An engineering change on the routed database is a script under
 ``eco/<level>/``, applied by ``flow/<level>/eco.tcl``, and the final stage
-then starts from it. That stage times the routed database on its extracted
-parasitics, opens an incremental global route, runs the scripts in name
-order, legalizes with every unchanged cell locked, removes the detailed
+then starts from it. That stage opens an incremental global route and
+times the routed database on its estimates (an extraction would drop the
+detailed router's patches from the database that the stage saves), runs
+the scripts in name order, legalizes with every unchanged cell locked, removes the detailed
 wires of every net of a new, resized or moved cell (a change of threshold
 voltage alone keeps them), closes the incremental route, routes in detail
 again (three iterations) if any cell changed, and then runs the scripts'

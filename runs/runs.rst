@@ -623,3 +623,16 @@ partitions' views.
      - 45,624
      - 70.0% of the core
      - 0.2% (6.8% of the engine)
+   * - ``are_top``
+     - A0
+     - seventh
+     - on the routed partitions' views
+     - sign-off run
+     - -139.9 (``u_sequencer/rx1_hold`` to ``link1_rx_hold_reg``)
+     - -2,255 (37 endpoints)
+     - -54.6 at SS, -22.9 at FF
+     - 0
+     - 15 router (sign-off's count), 2 deck, 1 short
+     - 49,257
+     - 67.9% of the core
+     - 0.8% (12.3% of the engine)

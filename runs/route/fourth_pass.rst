@@ -325,3 +325,20 @@ sequencer, 0.8% of the top's own), starting utilization 50.4% and 56.3%,
 channels 11.51 to 11.71 um, 1,111 of 3,333 M7 tracks reserved with none of
 the top's 38,707 M7 shapes on them; the engine has 174,160 cells, +29.0%
 over 135,000.
+
+Sign-off of the top
+-------------------
+
+The top's sign-off run on this layout (``runs/signoff/are_top-a0.rst``)
+ended SIGNOFF OPEN with 23 checks passing (the third pass's: 22): macros
+now passes, with the partitions' masters equal to their final abstracts.
+Open: routing (15 markers in sign-off's count, 10 of them wires at the
+partitions' west pins against the partitions' own M6 obstruction, which
+the router did not see), ir (the tool's hard-block model; the own check
+reads 1.39 / 1.83%), drc (2 markers in 154 of 770 windows, was 68), lvs (1
+short, was 7), slack (-139.9 ps setup, -54.6 ps hold at SS), electrical
+(331 pins over the slew limit at SS, 11 scan outputs without a buffer),
+levels and record. A first run had been stopped: the engineering-change
+stage's extraction had dropped the router's patches (10,500 M2
+minimum-area markers); the stage now times on the global route's
+estimates (commit 8b8d252).

@@ -82,3 +82,52 @@ What is open, and why:
   logic with no buffer.
 - Levels: the partitions' own runs are SIGNOFF OPEN.
 - Record: no figures are recorded until a run passes.
+
+Fourth routing pass
+-------------------
+
+``make signoff-top`` (8 jobs) on the top of A0 built on the routed
+partitions' views by the flow of commit 8b8d252, with the slice and the
+sequencer of the fourth pass as hardened blocks (each with its own run,
+GDS, abstract and timing views at SS, TT and FF) and the netlists of commit
+254057b (``runs/route/fourth_pass.rst``).
+
+A first run on this pass's top was stopped in its deck check: the
+engineering-change stage had extracted parasitics before saving, which drops
+the detailed router's patches, and the routing check read 10,500 M2
+minimum-area and 1,244 M3 corner-spacing markers. The stage now takes its
+timing from the global route, and the top was rebuilt from its routed
+database. The first run's other checks read as the second's. The second run (8
+jobs, 76 minutes, most of it in the deck) ended::
+
+    SIGNOFF OPEN are_top-a0 (not signed off): 23 passed; open: routing, ir, drc, lvs, slack, electrical, levels, record; not applicable: frozen, antenna, faults
+
+.. list-table:: Figures of the second run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS
+     - -139.9 ps (37 of 6,405 endpoints), ``u_sequencer/rx1_hold`` to
+       ``link1_rx_hold_reg/D``
+   * - hold slack, func, SS / TT / FF
+     - -54.6 / -30.2 / -22.9 ps, ``u_slice1/tx1_lanes[82]`` to
+       ``link1_tx_flit[242]_reg/D``
+   * - macros
+     - pass: the partitions' masters equal their final abstracts
+   * - clocks
+     - pass
+   * - routing (sign-off's count)
+     - 15: 6 M6 shorts and 4 M6 spacing markers at the partitions' west
+       pins against their own M6 obstruction, 4 M3 spacing markers and
+       1 M3 short in the strip
+   * - LVS
+     - 1 short (VDD and VSS through net12717)
+   * - deck markers
+     - 2 (M4.S.1 at 141.24, 233.86 um) in 154 of 770 windows
+   * - drop, VDD / VSS
+     - 7.63 / 6.38% at the partitions' single nodes; own check 1.39 /
+       1.83%
+   * - slew over 320 ps at SS
+     - 331 pins in func, 375 in shift (worst 624.9 ps); 11 scan outputs
+       without a buffer
