@@ -45,9 +45,11 @@ revision-b0: check-floorplan-all
 	$(MAKE) REVISION=b0 check-floorplan-all
 	$(MAKE) REVISION=b0 STAGE=place check-targets
 
+# one make for all of it, so that with -j the own checks and B0 run beside
+# the top's sign-off as soon as their databases stand
 signoff:
-	$(MAKE) -k signoff-top; status=$$?; \
-	$(MAKE) -k STAGE=final FLAT_STAGE=signoff check-targets check-targets-faults check-ir check-ir-fault flat-timing scan-sim scan-sim-fault revision-b0 || status=1; \
+	$(MAKE) -k STAGE=final FLAT_STAGE=signoff signoff-top check-targets check-targets-faults check-ir check-ir-fault \
+	  flat-timing scan-sim scan-sim-fault revision-b0; status=$$?; \
 	for level in are_slice are_sequencer are_top; do \
 	  verdict=$$(cat build/signoff/$$level-$(REVISION).status 2>/dev/null || echo missing); \
 	  echo "$$level: SIGNOFF verdict and exit code: $$verdict"; \

@@ -146,7 +146,7 @@ content of one of its inputs changes (`mk/content.mk`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench through sign-off (lock, design, bench, mutants, coverage), synthesis of every level, placement of the slice, early sign-off of every level, floorplan check |
-| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target and drop checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS |
+| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target and drop checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS. `make -j3 signoff` builds the two partitions side by side and runs the own checks and B0 beside the top's sign-off; each flow run takes `THREADS` (8) threads and each sign-off run `SIGNOFF_JOBS` jobs |
 | `make synth` | synthesis of every level into `build/<level>/synth.v` |
 | `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0); the top of A0 is built on the routed partitions' views, so for A0 it routes the partitions first |
 | `make final-slice` | one level through the clock tree, routing, the engineering changes under `eco/<level>/` if it has any, and fill (`final-sequencer`, `final-top`; `gds-slice` and so on for the GDS) |
