@@ -2,28 +2,44 @@ source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source [file join $flow_root flow lib backend.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners shift
+
+# the repaired placement is routed again in a session of its own: routed in
+# the session of the repair, the fourth pass's placements overflowed by 17
+# (slice) and 10 (sequencer); the same placements in a fresh session by 0
+# and 7 with 15 iterations, and by 0 and 0 with 60 (runs/route/fifth_pass.rst)
+set phase [expr {[info exists ::env(GROUTE_PHASE)] ? $::env(GROUTE_PHASE) : "repair"}]
+if {$phase eq "repair"} {
+  load_stage_corners shift
+  set_propagated_clock [all_clocks]
+  set_placement_cells
+
+  # the global route's wires are longer than the placement's estimate, most
+  # of all around the slice's register files, where a single-strength buffer
+  # drove 60 fF with 296 ps of slew; slew, load and setup are repaired on its
+  # parasitics and the repaired placement is routed again. Hold is left to the
+  # routed database: its repair here ran for over twenty minutes in the slice.
+  route_globally
+  estimate_parasitics -global_routing
+  report_stage_timing groute.before
+  repair_design -max_utilization $utilization_ceiling
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
+  }
+  join_fences
+  detailed_placement
+  optimize_mirroring
+  write_db [file join $stage_dir groute.repaired.odb]
+  exec env GROUTE_PHASE=route openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  exit 0
+}
+
+load_stage_corners groute.repaired
 set_propagated_clock [all_clocks]
 set_placement_cells
-
-# the global route's wires are longer than the placement's estimate, most
-# of all around the slice's register files, where a single-strength buffer
-# drove 60 fF with 296 ps of slew; slew, load and setup are repaired on its
-# parasitics and the repaired placement is routed again. Hold is left to the
-# routed database: its repair here ran for over twenty minutes in the slice.
-route_globally
-estimate_parasitics -global_routing
-report_stage_timing groute.before
-repair_design -max_utilization $utilization_ceiling
-if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
-  if {![string match *RSZ-0025* $message]} {
-    error $message
-  }
-  puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
-}
-join_fences
-detailed_placement
-optimize_mirroring
+set congestion_iterations 60
 route_globally
 estimate_parasitics -global_routing
 check_placement -verbose

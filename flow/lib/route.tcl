@@ -5,11 +5,11 @@ set ::clock_tree_built 1
 load_stage_corners groute
 set_propagated_clock [all_clocks]
 
-# every global route of this pass overflows (the sequencer's demand is 111%
-# of its derated tracks), so the detailed route is stopped after three
-# iterations and keeps the markers of the last one; in the slice the
-# unbounded router went from 16,818 markers to 3,864 and 3,346 in its first
-# three iterations, at 11 to 27 minutes each
-set route_iterations 3
+# the router stops after its eleventh iteration (0 to 10) and keeps the
+# markers of the last one. Its first iterations take most of the time (in the
+# fourth pass's slice 13,453, 3,351, 2,446 and 117 markers after iterations 0
+# to 3, of which the first took most of the 48 minutes), and with global
+# routes free of overflow the later ones work on a few hundred markers
+set route_iterations 10
 route_in_detail
 save_stage route
