@@ -14,6 +14,8 @@ FLAT_SEQUENCER ?= build/signoff/are_sequencer-$(REVISION)
 FLAT_SLICE ?= build/signoff/are_slice-$(REVISION)
 FLAT_NETLIST ?= layout/final.v
 FLAT_SPEF ?= parasitics/CORNER.spef
+# the runs that write those files go first
+FLAT_RUNS := $(foreach level,are_top are_sequencer are_slice,build/signoff/$(level)-$(REVISION).status)
 else
 FLAT_TOP ?= build/are_top/$(REVISION)
 FLAT_SEQUENCER ?= build/are_sequencer/$(REVISION)
@@ -38,7 +40,7 @@ flat-timing: $(FLAT_REPORTS)
 	@! grep -q '^verdict.*: FAIL' $^
 
 # a session that ends without a verdict has not run, and leaves no report
-$(FLAT_DIR)/%.rpt: $(call CONTENT,scripts/flat_timing.tcl constraints/are_top.func.sdc constraints/are_top.shift.sdc) $(FLAT_INPUTS)
+$(FLAT_DIR)/%.rpt: $(call CONTENT,scripts/flat_timing.tcl constraints/are_top.func.sdc constraints/are_top.shift.sdc) $(FLAT_INPUTS) $(FLAT_RUNS)
 	mkdir -p $(@D)
 	REVISION=$(REVISION) FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$@ FLAT_TOP=$(FLAT_TOP) FLAT_SEQUENCER=$(FLAT_SEQUENCER) \
