@@ -20,7 +20,10 @@ partitions and the sequencer's flag table fenced; its rows give the
 sign-off runs' figures. The seventh pass (``runs/route/fourth_pass.rst``)
 has the slice's register files sorted by bit half, the sequencer's fence
 with the rows' write logic, and the top of A0 built on the routed
-partitions' views.
+partitions' views. The eighth pass (``runs/route/fifth_pass.rst``) is
+``make signoff`` from a clean checkout, with the repaired placement routed
+globally in a session of its own and the detailed router bounded at its
+tenth iteration.
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +639,29 @@ partitions' views.
      - 49,257
      - 67.9% of the core
      - 0.8% (12.3% of the engine)
+   * - ``are_slice``
+     - A0
+     - eighth
+     - 27,164 cells
+     - sign-off run (clean checkout)
+     - -377.9
+     - -17,140 (179 endpoints)
+     - -63.8 at FF (698 endpoints)
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,561
+     - 56.3%
+     - 14.9%
+   * - ``are_sequencer``
+     - A0
+     - eighth
+     - 27,418 cells
+     - sign-off run (clean checkout)
+     - -229.3
+     - -43,660 (698 endpoints)
+     - +4.0 at FF
+     - 0
+     - 411 router, 11 deck, 50 shorts
+     - 3,771
+     - 61.2%
+     - 7.0%
