@@ -665,3 +665,16 @@ tenth iteration.
      - 3,771
      - 61.2%
      - 7.0%
+   * - ``are_top``
+     - A0
+     - eighth
+     - 6,319 cells
+     - sign-off run (clean checkout, on the routed partitions' views)
+     - -230.4 (``rx1_flit[13]_reg`` to ``u_sequencer/rx1_hdr[13]``)
+     - -2,977 (32 endpoints)
+     - -33.7 in shift at SS, -14.9 at FF
+     - 0
+     - 4 router (sign-off's count), deck passes, 0 shorts
+     - 49,175
+     - 67.8% of the core
+     - 1.0% (12.4% of the engine)

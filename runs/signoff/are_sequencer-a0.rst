@@ -152,3 +152,76 @@ commit 254057b (``runs/route/fourth_pass.rst``)::
      - 167 pins (worst 527.8 ps); 80 input ports without a buffer
    * - power
      - 10.7 mW at TT on the workload
+
+Fifth routing pass, from a clean checkout
+-----------------------------------------
+
+``make -j3 signoff`` on a fresh clone of commit 7c8b567 (4 jobs a sign-off
+run, about 30 minutes): the repaired placement routed globally in a session
+of its own (no overflow), eleven iterations of the detailed router (411
+markers), netlist of commit 254057b (``runs/route/fifth_pass.rst``). Its
+pending rows were brought up to date afterwards (commit fc677e8); the
+verdict does not depend on their text::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  design       14 of 14 items passed, 79 s
+    OPEN  lvs          6 of 7 items passed, 178 s
+    PASS  equiv        5 of 5 items passed, 208 s
+    PASS  parasitics   3 of 3 items passed, 505 s
+    OPEN  electrical   6 of 13 items passed, 505 s
+    OPEN  slack        28 of 30 items passed, 505 s
+    PASS  corners      11 of 11 items passed, 505 s
+    PASS  crossings    2 of 2 items passed, 536 s
+    OPEN  routing      4 of 26 items passed, 817 s
+    PASS  clocks       10 of 10 items passed, 1150 s
+    PASS  constrained  19 of 19 items passed, 1150 s
+    PASS  exceptions   3 of 3 items passed, 1150 s
+    PASS  sdc          20 of 20 items passed, 1151 s
+    PASS  power        3 of 3 items passed, 1239 s
+    PASS  ir           2 of 2 items passed, 1372 s
+    PASS  coverage     3 of 3 items passed, 1439 s
+    PASS  bench        15 of 15 items passed, 1455 s
+    PASS  gatesim      24 of 24 items passed, 1563 s
+    PASS  rtl          5 of 5 items passed, 1625 s
+    OPEN  drc          3 of 6 items passed, 1722 s
+    PASS  mutants      2 of 2 items passed, 1734 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN are_sequencer-a0 (not signed off): 21 passed; open: routing, drc, lvs, slack, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -229.3 / +36.9 / +83.9 ps
+   * - setup endpoints missed at SS
+     - 698 of 6,192, worst from the header input ``rx1_hdr[13]`` to
+       ``g_egress[0].reserve_delay[2]_reg``; the output ``rx1_hold``
+       -185.1 ps
+   * - hold slack, func, SS / TT / FF
+     - +12.0 / +8.2 / +4.0 ps
+   * - clocks
+     - slew 18.0 ps at TT; port registers within 30.6 ps of the mean
+   * - drop, VDD / VSS
+     - 0.19 / 0.19%
+   * - router markers in sign-off's count
+     - 411, 78 of them shorts, at x = 72 to 80 um, y = 22 to 34 um; deck
+       11 markers; LVS 50 shorts
+   * - slew over 320 ps at SS
+     - 168 pins (worst 632.2 ps); 80 inputs with no buffer
+   * - power
+     - 10.7 mW at TT on the workload
+   * - wire length
+     - 273,283 um

@@ -213,3 +213,79 @@ detailed router (117 markers), netlist of commit 254057b
      - 417 pins (worst 643.2 ps)
    * - power
      - 67.9 mW at TT on the workload
+
+Fifth routing pass, from a clean checkout
+-----------------------------------------
+
+``make -j3 signoff`` on a fresh clone of commit 7c8b567 (4 jobs a sign-off
+run): the repaired placement routed globally in a session of its own (no
+overflow), the detailed router bounded at iteration 10, which it did not
+reach (0 markers after iteration 7), netlist of commit 254057b
+(``runs/route/fifth_pass.rst``). The run in the make was SIGNOFF FAIL
+only on the pending rows of routing, drc and lvs, under which nothing
+failed any more. With those rows removed (commit fced818) the same layout
+was signed off again (4 jobs, 29 minutes)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  lvs          7 of 7 items passed, 181 s
+    PASS  crossings    2 of 2 items passed, 277 s
+    PASS  rtl          6 of 6 items passed, 453 s
+    PASS  equiv        6 of 6 items passed, 597 s
+    PASS  parasitics   3 of 3 items passed, 768 s
+    OPEN  electrical   6 of 13 items passed, 769 s
+    OPEN  slack        28 of 36 items passed, 769 s
+    PASS  corners      11 of 11 items passed, 769 s
+    PASS  routing      6 of 6 items passed, 1058 s
+    PASS  bench        15 of 15 items passed, 1065 s
+    PASS  coverage     3 of 3 items passed, 1138 s
+    PASS  power        3 of 3 items passed, 1342 s
+    OPEN  clocks       5 of 10 items passed, 1381 s
+    PASS  exceptions   3 of 3 items passed, 1381 s
+    PASS  constrained  19 of 19 items passed, 1381 s
+    PASS  sdc          20 of 20 items passed, 1382 s
+    PASS  macros       11 of 11 items passed, 1500 s
+    OPEN  ir           0 of 2 items passed, 1584 s
+    PASS  gatesim      24 of 24 items passed, 1624 s
+    PASS  drc          3 of 3 items passed, 1707 s
+    PASS  mutants      2 of 2 items passed, 1725 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN are_slice-a0 (not signed off): 23 passed; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -377.9 / +24.8 / +134.8 ps
+   * - setup endpoints missed at SS
+     - 179 of 6,880, worst ``g_pipe[1].g_lane[2].u_add.a[16]_reg`` to
+       ``s5_small[0]_reg`` inside one adder; outputs -40.9 ps
+       (``tx0_lanes[100]``)
+   * - hold slack, func, SS / TT / FF
+     - -50.4 / -60.5 / -63.8 ps (698 endpoints at FF, scan inputs of the
+       port registers)
+   * - clocks
+     - slew 183.9 ps at TT at 195 of 3,193 pins; port registers up to
+       83.1 ps from the mean at SS (67 of 552)
+   * - drop, VDD / VSS
+     - 0.83 / 0.80% at ``u_early_high.u_macro``
+   * - routing, deck, LVS
+     - 0 violations, 0 shorts, 0 opens; deck and LVS pass
+   * - slew over 320 ps at SS
+     - 380 pins (worst 631.9 ps)
+   * - power
+     - 67.9 mW at TT on the workload
+   * - wire length
+     - 301,740 um

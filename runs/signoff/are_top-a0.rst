@@ -131,3 +131,76 @@ jobs, 76 minutes, most of it in the deck) ended::
    * - slew over 320 ps at SS
      - 331 pins in func, 375 in shift (worst 624.9 ps); 11 scan outputs
        without a buffer
+
+Fifth routing pass, from a clean checkout
+-----------------------------------------
+
+``make -j3 signoff`` on a fresh clone of commit 7c8b567 (4 jobs, 105
+minutes beside the other runs): the top built on the routed partitions'
+final views, global route without overflow, seven iterations of the
+detailed router (0 markers in its own count), the engineering-change stage
+restoring the partitions' M6 obstruction, netlist of commit 254057b
+(``runs/route/fifth_pass.rst``). The verdict is SIGNOFF FAIL: clocks
+failed on a port skew of 53.9 ps at SS (limit 53.3 ps, 6 of 2,189 port
+registers), and lvs and drc only on pending rows under which nothing failed
+any more; those rows were brought up to date afterwards (commits d148b1d
+and 99d884f)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 65 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  placement    4 of 4 items passed, 241 s
+    PASS  crossings    4 of 4 items passed, 258 s
+    PASS  grid         7 of 7 items passed, 297 s
+    PASS  rtl          6 of 6 items passed, 871 s
+    PASS  parasitics   3 of 3 items passed, 1008 s
+    PASS  bench        16 of 16 items passed, 1009 s
+    OPEN  electrical   8 of 13 items passed, 1010 s
+    OPEN  slack        23 of 30 items passed, 1012 s
+    PASS  corners      11 of 11 items passed, 1019 s
+    PASS  macros       11 of 11 items passed, 1085 s
+    PASS  power        4 of 4 items passed, 1088 s
+    PASS  coverage     3 of 3 items passed, 1194 s
+    FAIL  clocks       12 of 13 items passed, 1315 s
+    PASS  exceptions   3 of 3 items passed, 1316 s
+    PASS  constrained  19 of 19 items passed, 1316 s
+    OPEN  routing      5 of 6 items passed, 1320 s
+    PASS  sdc          21 of 21 items passed, 1323 s
+    OPEN  ir           0 of 2 items passed, 1607 s
+    FAIL  lvs          7 of 8 items passed, 1620 s
+    PASS  gatesim      24 of 24 items passed, 1682 s
+    PASS  mutants      2 of 2 items passed, 4225 s
+    FAIL  drc          3 of 4 items passed, 6290 s
+    OPEN  levels       0 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL are_top-a0 (not signed off): 22 passed; failed: drc, lvs, clocks; open: routing, ir, slack, electrical, levels, record; not applicable: frozen, antenna, faults
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS
+     - -230.4 ps (32 of 6,405 endpoints), ``rx1_flit[13]_reg`` to
+       ``u_sequencer/rx1_hdr[13]``
+   * - hold slack, SS / TT / FF
+     - -32.1 / -9.8 / -14.9 ps in func; -33.7 ps in shift at SS
+   * - clocks
+     - port registers up to 53.9 ps from the mean at SS (6 of 2,189);
+       met at TT and FF; clock slew met
+   * - routing, deck, LVS
+     - 4 M6 spacing markers at the partitions' west pins; deck nothing in
+       154 of 770 windows; no short
+   * - drop, VDD / VSS
+     - 7.63 / 6.38% in sign-off's model (``tool:`` row); own check 1.39 /
+       1.81%
+   * - slew over 320 ps at SS
+     - 335 pins in func (worst 597.8 ps), 376 in shift; 11 scan outputs
+       with no buffer
