@@ -232,8 +232,11 @@ routing (the 4 M6 spacing markers), ir, slack, electrical, levels and the
 record. The pending rows were brought up to date (clocks row added, lvs
 row removed, commit d148b1d) and the run repeated on the same layout
 while the first was still in its deck, so that the deck's row was still on
-the list; that row was removed afterwards (commit 99d884f). No run of the
-top has been made with the final list.
+the list. The repeat run (4 jobs, 104 minutes) was SIGNOFF FAIL with 23
+checks passing, on that row alone (``nothing fails under the pending row
+are_top:drc: remove the row``), and open on routing, ir, slack, clocks,
+electrical, levels and the record; the row was removed afterwards (commit
+99d884f). No run of the top has been made with the final list.
 
 Sign-off's drop analysis of the top again reads 7.63% on VDD and 6.38% on
 VSS at the slices' middle column (the pending ``tool:`` row); the own

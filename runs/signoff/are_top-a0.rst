@@ -204,3 +204,44 @@ and 99d884f)::
    * - slew over 320 ps at SS
      - 335 pins in func (worst 597.8 ps), 376 in shift; 11 scan outputs
        with no buffer
+
+The run repeated on the same layout with the clocks row added and the lvs
+row removed (commit d148b1d), while the deck's row was still on the list;
+it failed on that row alone, and the row was removed afterwards (commit
+99d884f)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 56 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  placement    4 of 4 items passed, 305 s
+    PASS  grid         7 of 7 items passed, 493 s
+    PASS  crossings    4 of 4 items passed, 602 s
+    PASS  parasitics   3 of 3 items passed, 662 s
+    OPEN  electrical   8 of 13 items passed, 663 s
+    OPEN  slack        23 of 30 items passed, 666 s
+    PASS  corners      11 of 11 items passed, 674 s
+    PASS  bench        16 of 16 items passed, 872 s
+    PASS  equiv        6 of 6 items passed, 924 s
+    OPEN  clocks       12 of 13 items passed, 1050 s
+    PASS  exceptions   3 of 3 items passed, 1050 s
+    PASS  constrained  19 of 19 items passed, 1051 s
+    PASS  sdc          21 of 21 items passed, 1084 s
+    PASS  coverage     3 of 3 items passed, 1194 s
+    PASS  macros       11 of 11 items passed, 1211 s
+    PASS  power        4 of 4 items passed, 1303 s
+    OPEN  routing      5 of 6 items passed, 1368 s
+    PASS  rtl          6 of 6 items passed, 1374 s
+    PASS  lvs          7 of 7 items passed, 1600 s
+    OPEN  ir           0 of 2 items passed, 1622 s
+    PASS  gatesim      24 of 24 items passed, 2012 s
+    PASS  mutants      2 of 2 items passed, 4174 s
+    FAIL  drc          3 of 4 items passed, 6150 s
+    OPEN  levels       0 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL are_top-a0 (not signed off): 23 passed; failed: drc; open: routing, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, faults

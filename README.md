@@ -34,8 +34,11 @@ make in the same tree. Nothing is signed off: the slice and the sequencer
 are SIGNOFF OPEN (the slice after its routing, deck and LVS rows were
 removed, since nothing failed under them), and the top is SIGNOFF FAIL on a
 new miss of 0.6 ps in its port skew and on rows under which nothing failed
-any more; every failing check now stands in `signoff/pending` with its
-figure, but no top run has been made with the final list.
+any more. Repeated on the same layout with its rows brought up to date but
+the deck's, the top's run passed 23 checks and failed on that row alone,
+which was then removed; every failing check now stands in
+`signoff/pending` with its figure, but no top run has been made with the
+final list.
 
 Closed so far:
 
