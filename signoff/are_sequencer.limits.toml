@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# outline at RTL freeze: the frozen netlist's cell area at the starting utilization of 56%
+# (A0 113.40 x 55.89 um = 6,338 um2), with 3% for the open protocol fault's change
+[[goal]]
+figure = "die_area_um2"
+max = 6530

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# outline at RTL freeze: the frozen netlist's cell and macro area at the starting utilization of 50%
+# (A0 190.62 x 53.19 um = 10,139 um2; B0 is narrower)
+[[goal]]
+figure = "die_area_um2"
+max = 10240

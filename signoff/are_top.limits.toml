@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_sum_latency_cycles"        # flit registered at the link pins to its sum leaving them, no contention
 max = 10
+
+# outline at RTL freeze: the partitions at their starting utilization, the pin strip and
+# channels of at most 12 um (A0 213.30 x 345.60 um = 73,716 um2; B0 is narrower)
+[[goal]]
+figure = "die_area_um2"
+max = 75200
