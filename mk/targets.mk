@@ -33,3 +33,17 @@ check-ir: $(IR_INPUTS)
 
 check-ir-fault: $(IR_INPUTS)
 	REVISION=$(REVISION) STAGE=$(STAGE) sh tests/ir/run.sh
+
+# standard cells of each level by origin (synthesis, tree, hold, ports,
+# repair); runs/route/cell_composition.rst is a copy of the table
+.PHONY: cell-composition
+CELLS_DIR = build/cells/$(REVISION)-$(STAGE)
+
+cell-composition: $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/$(STAGE).odb)
+	mkdir -p $(CELLS_DIR)
+	for level in $(PNR_LEVELS); do \
+	  LEVEL=$$level REVISION=$(REVISION) STAGE=$(STAGE) OUT=$(CELLS_DIR)/$$level.txt \
+	    openroad -no_init -exit scripts/cell_composition.tcl > $(CELLS_DIR)/$$level.log 2>&1 \
+	    || { tail -n 20 $(CELLS_DIR)/$$level.log; exit 1; }; \
+	done
+	REVISION=$(REVISION) STAGE=$(STAGE) OUT=$(CELLS_DIR)/composition.rst tclsh scripts/cell_composition.tcl
