@@ -14,7 +14,8 @@ SLICE_PLACED := build/are_slice/$(REVISION)/place.odb
 	floorplan-slice floorplan-sequencer floorplan-top pdn-slice pdn-sequencer pdn-top \
 	global-slice global-sequencer global-top \
 	clock-slice clock-sequencer clock-top \
-	check-floorplan check-floorplan-all bumps layout-pictures route-pictures
+	check-floorplan check-floorplan-all bumps layout-pictures route-pictures \
+	pictures-place pictures-route
 
 floorplan: floorplan-slice floorplan-sequencer floorplan-top
 pdn: pdn-slice pdn-sequencer pdn-top
@@ -148,18 +149,33 @@ check-floorplan-all: place
 	  LEVEL=$$level REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit scripts/check_floorplan.tcl || exit 1; \
 	done
 
-# layout pictures of the placed levels for runs/place
-layout-pictures: place
-	for level in $(PNR_LEVELS); do \
-	  LEVEL=$$level REVISION=$(REVISION) openroad -python -no_init -exit flow/lib/picture.py || exit 1; \
-	done
+# layout pictures: each level's cells by unit with macros, pins and clock
+# tree, the global route usage of the routed levels, and the whole engine,
+# drawn into build/pictures and copied to runs/place and runs/route.
+# PICTURE_FROM names another build tree to draw, whose stages are then
+# taken as they are.
+PICTURE_FROM ?= build
+PICTURE_RUN ?= $(if $(shell git rev-parse --short HEAD 2>/dev/null),commit $(shell git rev-parse --short HEAD))
+PICTURE_DIR := build/pictures/$(REVISION)
+PICTURE_INPUTS = $(if $(filter build,$(PICTURE_FROM)),$(foreach level,$(PNR_LEVELS),$(foreach stage,$(1),build/$(level)/$(REVISION)/$(stage).odb)))
+PICTURE = LEVEL=$(1) REVISION=$(REVISION) STAGE=$(2) PICTURE_FROM=$(PICTURE_FROM) PICTURE_DIR=$(PICTURE_DIR) PICTURE_RUN="$(PICTURE_RUN)" \
+	openroad -python -no_init -exit flow/lib/picture.py > $(PICTURE_DIR)/$(1)-$(2).log 2>&1 || { tail -n 20 $(PICTURE_DIR)/$(1)-$(2).log; exit 1; }
 
-# routed layout pictures for runs/route: M4 to M6 and the outline in the
-# partitions, so that the routing shows over the cells, and M7 and the
-# outline at the top, where the lane wires cross the partitions
-route-pictures: $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/final.gds)
+pictures-place: $(call PICTURE_INPUTS,place)
+	mkdir -p $(PICTURE_DIR)
+	for level in $(PNR_LEVELS); do $(call PICTURE,$$level,place); done
+
+pictures-route: $(call PICTURE_INPUTS,groute final)
+	mkdir -p $(PICTURE_DIR)
+	for level in $(PNR_LEVELS); do $(call PICTURE,$$level,final); done
+
+layout-pictures: pictures-place
+	for level in $(PNR_LEVELS); do cp $(PICTURE_DIR)/$$level-place.png runs/place/$$level-$(REVISION).png; done
+	cp $(PICTURE_DIR)/engine-place.png runs/place/engine-$(REVISION).png
+
+route-pictures: pictures-route
 	for level in $(PNR_LEVELS); do \
-	  shown="40 50 60 235"; [ $$level = are_top ] && shown="70 235"; \
-	  klayout -zz -rd gds_file=build/$$level/$(REVISION)/final.gds -rd out_file=runs/route/$$level-$(REVISION).png \
-	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd shown="$$shown" -r flow/lib/layout_picture.py || exit 1; \
+	  cp $(PICTURE_DIR)/$$level-final.png runs/route/$$level-$(REVISION).png; \
+	  cp $(PICTURE_DIR)/$$level-congestion.png runs/route/$$level-$(REVISION)-congestion.png; \
 	done
+	cp $(PICTURE_DIR)/engine-final.png runs/route/engine-$(REVISION).png
