@@ -138,7 +138,8 @@ not against a shape of the partition, and the deck's own markers in the
 top's sign-off run show whether the layout has a spacing fault there.
 The rest lie in the strip, most near the channel mouth at y = 212 to 213 um.
 
-The M7 picture (``runs/route/are_top-a0.png``, M7 and outlines) shows
+The M7 picture of this pass (since redrawn as the top's cells by unit; the
+M7 use now shows in ``runs/route/are_top-a0-congestion.png``) showed
 the lane wires crossing the slices mostly over their west half, from
 x = 25 to about 120 um, so the lane buses are not yet spread over the rows'
 width.
