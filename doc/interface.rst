@@ -152,6 +152,18 @@ cycle in cycle 1 (the next cycle), for every flit presented while
 ``linkN_ready`` was high. A flit presented while ``linkN_ready`` is low gets
 no response and is ignored.
 
+A hold waits only for the engine's own pipeline (a drain or owed send in the
+flit's pipe, a bank or park port taken by the other link, the bypass gap of
+its line, or an epoch change), never for a credit or another tile, so a held
+flit is taken when it is presented again after the engine has moved on
+(*Dachstein-ARE specification*, Holds).
+
+Partials leave as kind 2, or as paired partials (kind 6) when the partner's
+partial of the same line, round and sequence is parked in the engine. The
+engine takes a paired partial only in order: it never parks one, owes no
+end-to-end credit for it, holds it when its pipe is busy, and drops one that
+its line does not await with ``ERR_STATUS`` bit 2.
+
 The router's obligations:
 
 - it presents a flit only while ``linkN_ready`` is high and it holds an
@@ -299,16 +311,34 @@ Outcomes where requests meet
        other is early and is parked, or held when the park port is taken
    * - both links need one bank in one cycle
      - the link that lost the previous conflict is accepted; the other is
-       parked (partial) or held (load)
-   * - both links' sums go to one egress link
-     - both are accepted while two of that link's four egress slots are free;
-       each takes the first free slot, link 0's sum first, and a sum waits 0
-       to 3 cycles
+       parked (partial), or held (load or paired partial)
+   * - an in-order flit finds no egress slot, egress credit or end-to-end
+       credit for its sum
+     - the flit is accepted; its sum stays in the bank, its line is owed, and
+       the sum leaves later in an owed send
+   * - both links' sums, or a drain's or owed send's sum, go to one egress
+       link
+     - every in-order flit is accepted; the sums take that link's free slots
+       and credits in order (the drain or owed send, then link 0's, then link
+       1's), each the first free slot, a sum waits 0 to 3 cycles, and a sum
+       that finds no slot or credit left makes its line owed
    * - both links have a flit to park in one cycle
      - the link that lost the previous conflict parks; the other flit is held
-   * - a drain and an incoming flit on one link
-     - the drain takes the slot when it can go; the incoming flit is then
-       parked, or held
+   * - a drain or an owed send and an incoming flit on one link
+     - the drain or owed send takes the pipe; the incoming flit is parked
+       (partial), or held (load or paired partial)
+   * - a drain or an owed send and an incoming flit of the other link on one
+       bank
+     - the drain or owed send takes the bank; the incoming flit is parked
+       (partial), or held (load or paired partial)
+   * - a drain and an owed send can both go
+     - the drain goes; at most one of them is decided in a cycle
+   * - drainable entries on both links
+     - the link that lost the previous conflict drains
+   * - an owed send whose partner's partial is parked in the engine
+     - it leaves as a paired partial (kind 6) and spends no end-to-end
+       credit, even when the engine holds one; the parked partial is then
+       drainable
    * - a park and a drain in one cycle
      - both happen; a drain never reads the entry being written in that cycle
    * - two drainable entries of one link

@@ -3,48 +3,72 @@ Dachstein-ARE protocol model checking
 =====================================
 
 The ordering and flow-control rules of the engine are checked in two Murphi
-models with the explicit-state checker rumur, before the sequencer's RTL is
-written. The message model covers the exchange between tiles: router links,
-end-to-end credits, early arrival and parking, epochs, the barrier and a core
+models with the explicit-state checker rumur. The message model covers the
+exchange between tiles: router links, end-to-end credits, early arrival and
+parking, owed lines and paired partials, epochs, the barrier and a core
 reset. The pipeline model covers one tile's sequencer and slice data path
-cycle by cycle: the flag table with its cycle-2 write and forward, the bypass,
-the park and drain ports, both links deciding in one cycle, and the egress
-slots. Both are in ``model/murphi`` and run with ``make model`` (outside CI).
-The target needs the ``rumur`` package, compiles the generated C with
-``-O2 -mcx16`` and gives each run 300 s and 2 threads. A run that ends with
-an error, a violated property or the time-out fails.
+cycle by cycle: the flag table with its cycle-2 write and forward, the
+bypass, the park and drain ports, owed sends, both links deciding in one
+cycle, and the egress slots. Both are in ``model/murphi`` and run with ``make
+model`` (outside CI). The target needs the ``rumur`` package, compiles the
+generated C with ``-O2 -mcx16`` and gives each run 300 s and 2 threads. A run
+that ends with an error, a violated property, a cover statement never hit or
+the time-out fails.
 
-Each model runs at the smallest size at which requests collide, with a few
-constants changed per run (``MODEL_RUNS`` in ``model/murphi/model.mk``).
+Both models keep the rules of the frozen RTL (commit 254057b) behind the
+constant ``OWED``. With ``OWED`` false an accept needs the egress slot, the
+egress credit and the end-to-end credit, and a flit that lacks one is held.
+The runs that found deadlocks M1 and M3 and the misfiled park M2 run on those
+rules and stay in ``make model`` as records: each passes only when the
+checker still reports its recorded error (``_EXPECT`` in
+``model/murphi/model.mk``), so a record that stops failing fails the target.
+Every other run uses the rules of the specification (*Dachstein-ARE
+specification*, Decision).
+
+Each model runs at the smallest size at which its waits can collide, with a
+few constants changed per run (``MODEL_RUNS`` in ``model/murphi/model.mk``).
 Values are abstract: a running partial is the set of tiles (message model) or
 the allreduce and the round level (pipeline model) that it contains, so a
 sum taken out of round order, a stale operand or a partial of another
 allreduce is an assertion failure. Idle fields (empty router slots, free
-entries, invalid pipeline stages) are undefined so that they do not multiply
-the states. A message that a state does not expect (a passed round, a
-duplicate, a load on a busy line, a drop without a reset) is an error.
+entries, invalid pipeline stages, the operands of a stage after its operand
+select, the data of a freed entry) are undefined so that they do not
+multiply the states. A message that a state does not expect (a passed round,
+a duplicate, a load on a busy line, a paired partial that its receiver does
+not await, a drop without a reset) is an error. Cover statements mark the
+owed paths (a sum kept in the bank, an owed send with a credit, a paired
+owed send, a paired partial held), and rumur reports one that is never hit
+as an error, so a run that claims these paths must reach them. Runs too
+small to reach a path drop its cover statement (``_UNCOVERED``).
 
 Message model
 =============
 
 Tiles are numbered so that round r goes to the partner whose index differs
 in bit r and arrives on link r. Each ingress link of each tile has a router
-buffer of 3 flits, kept in presentation order, and a sender may put a flit
-into it only while it has room (the egress credit). The router presents the
-head flit and the engine answers at once: accepted, parked or dropped flits
-leave the buffer, and a held flit goes behind the flits waiting on that
-link. A nondeterministic conflict on each decision stands for what the
-pipeline model resolves cycle by cycle: no slot (bank, egress slot, bypass gap
-or a drain), or no slot and no park port. Loads come from each tile's host on
-either link, only after both steps of the epoch start, and at most one per
-line until its result has come back.
+buffer of ``DEPTH`` flits, kept in presentation order, and a sender may put a
+flit into it only while it has room, which stands for the egress credit. The
+router presents the head flit and the engine answers at once: accepted,
+parked or dropped flits leave the buffer, and a held flit goes behind the
+flits waiting on that link. A nondeterministic conflict on each decision
+stands for what the pipeline model resolves cycle by cycle: no slot (bank,
+bypass gap, a drain or an owed send), or no slot and no park port. Loads come
+from each tile's host on either link, only after both steps of the epoch
+start, and at most one per line until its result has come back. With
+``COMMON_ORDER`` every host loads its lines in one order.
 
-The engine keeps per line the active, round, seq, load link and parked
-current and next flags, an entry pool of ``ENTRIES`` shared by the partners,
-and for each partner the credits that it holds and the credits that it owes.
-Every accept, park, drain, credit and barrier rule follows *Dachstein-ARE
-specification*, Flow control, Decision and Barrier. A credit flit may be sent
-at any time while a credit is owed, which covers the 16-cycle timer.
+The engine keeps per line the active, round, owed and seq flags and the
+parked rounds of the current and next sequence, an entry pool of
+``ENTRIES`` shared by the partners, and for each partner the credits that it
+holds and the credits that it owes. An accept needs only a free slot. Its sum
+leaves at once when the engine holds a credit of the partner and the
+partner's router buffer has room; otherwise the line becomes owed. An owed
+line sends its partial in a separate step when the buffer has room and either
+the partner's partial of the same round and sequence is parked here (a
+paired partial, which spends no credit) or a credit is held. A drain needs
+only the line's round. A result goes to the host at once, so the load link
+is not kept. A credit flit may be sent at any time while a credit is owed,
+which covers the 16-cycle timer.
 
 A core reset may hit any one tile once in mid-traffic. It clears the tile as
 the specification states, and the router then presents every unanswered flit
@@ -56,125 +80,197 @@ The checks are:
 - data: every add takes the running partial and the partner's partial of the
   same round and allreduce, each being exactly the round-ordered block of
   tiles, and every result holds all tiles;
-- ownership: no end-to-end credit count exceeds its share, no credited partial
-  finds the entry pool empty, no parked flag is set twice or cleared without
-  its entry;
+- ownership: no end-to-end credit count exceeds its share, no credited
+  partial finds the entry pool empty, no parked flag is set twice or cleared
+  without its entry, and the credits of each partner (held, in partials on
+  their way or parked, owed back, and in the credits fields of flits on their
+  way) always add up to the share;
 - order: no partial for a passed round, no duplicate, no load on a busy line,
-  no next-sequence partial on an idle line, no epoch drop without a reset;
+  no next-sequence partial on an idle line, no add to an owed line, no epoch
+  drop without a reset; every paired partial, from the moment it is sent, is
+  in order at its receiver (line active at its round and sequence, not owed,
+  nothing parked for that round), and no paired partial is ever parked;
+- holds: a flit is held only under a conflict, never for a credit or for
+  router room;
 - progress: from every reachable state the run can reach the state in which
   every allreduce and the barrier have completed on every tile, every router
-  buffer and entry is empty, and every credit is back with its owner. This
-  rumur ``liveness`` property also shows that no credit is lost.
+  buffer and entry is empty, and every credit is back with its owner. This is
+  rumur's ``liveness`` property and is checked in every message run.
 
 .. list-table:: Message model runs
    :header-rows: 1
 
    * - run
+     - rules
      - tiles, rounds
      - lines, allreduces
-     - credits per partner, entries
-     - barrier, core reset
+     - credits, entries, buffer
      - states
      - time
      - result
-   * - ``messages_mesh``
-     - 4, 2
-     - 1, 1
-     - 1, 2
-     - no, no
-     - 809,450
-     - 142 s
-     - pass
-   * - ``messages_reset``
-     - 2, 1
-     - 1, 2
-     - 2, 2
-     - yes, yes
-     - 76,043
-     - 3 s
-     - pass
    * - ``messages_lines``
+     - frozen
      - 2, 1
      - 2, 1
-     - 1, 2
-     - no, no
+     - 1, 2, 3
      - 522
      - under 1 s
-     - fails (deadlock, below)
-   * - ``messages_paired``
-     - 2, 1
-     - 2, 1
-     - 1, 2
-     - no, no
-     - 1,082
-     - under 1 s
-     - pass
-   * - ``messages_paired_seq``
-     - 2, 1
-     - 2, 2
-     - 1, 2
-     - no, no
-     - 7,286
-     - under 1 s
-     - pass
+     - fails as recorded (M1)
    * - ``messages_loads``
+     - frozen, paired partial
      - 2, 1
      - 3, 1
-     - 1, 2
-     - no, no
+     - 1, 2, 3
      - 14,705
      - 1 s
-     - fails (router buffers full of loads, below)
+     - fails as recorded (M3)
+   * - ``messages_owed_lines``
+     - owed
+     - 2, 1
+     - 2, 1
+     - 1, 2, 3
+     - @ML
+     - @TL
+     - pass
+   * - ``messages_owed_loads``
+     - owed
+     - 2, 1
+     - 3, 1
+     - 1, 2, 3
+     - @MD
+     - @TD
+     - pass
+   * - ``messages_owed_seq``
+     - owed
+     - 2, 1
+     - 2, 2
+     - 1, 2, 3
+     - @MS
+     - @TS
+     - pass
+   * - ``messages_owed_order``
+     - owed, any load order
+     - 2, 1
+     - 2, 1
+     - 1, 2, 3
+     - @MO
+     - @TO
+     - pass
+   * - ``messages_mesh``
+     - owed
+     - 4, 2
+     - 1, 1
+     - 1, 2, 3
+     - @MM
+     - @TM
+     - pass
+   * - ``messages_reset``
+     - owed, barrier, core reset
+     - 2, 1
+     - 1, 2
+     - 2, 2, 3
+     - @MR
+     - @TR
+     - pass
+   * - ``messages_owed_rounds``
+     - owed
+     - 4, 2
+     - 2, 1
+     - 1, 2, 2
+     - @MX
+     - @TX
+     - @RX
+
+The runs with two lines or more at two tiles hit every cover statement of
+the owed paths. With one line (``messages_mesh``, ``messages_reset``) a tile
+never runs short of a credit or of router room, so nothing becomes owed there
+and those runs check the rest of the exchange under the new rules.
+``messages_owed_order`` lets each host load its lines in any order and still
+passes, so at one round the common load order is not needed.
+
+``messages_owed_rounds`` is the size at which pairing meets a second round:
+four tiles, two rounds and two lines with one credit per partner, so that a
+round-1 owed send can wait for credits that round-0 traffic holds. It does
+not finish in 300 s and is a failed run. Removing the load link, which the
+message model never reads, from the line's flags did not bring it within the
+limit, and neither did a router buffer of 2. The tiles are symmetric only
+under the exchange of bit values (a group of four), which rumur's scalarsets
+cannot express, and the lines are not symmetric under the common load
+order, so no symmetry reduction applies. A longer run of the same size
+without the progress property, outside ``make model``, explored @BIG states
+in 1,500 s without an error and still had @BIGQ in its queue, so safety at
+this size is not proved either, and progress across rounds rests on the
+argument under Larger sizes.
 
 The model leaves out the link credit loop (presentation and response are one
 step here and are timed in the pipeline model), egress credits beyond the
-router buffer, malformed flits (checks 2 to 4 of the decision), the epoch
-wrap after four epochs, and the 16-cycle timer as a count. The four-tile run
-has one line and no barrier. With the barrier it explored more than 5
-million states without finishing in 300 s, and a second line was not tried
-at four tiles, so the barrier and the reset are checked with two tiles, and
-two lines with two tiles. The runs named ``messages_paired`` set ``PAIRED``,
-which adds the paired partial (see *End-to-end credits deadlock across
-lines*); the others run with it off.
+router buffer, the result's egress (a result goes to the host at once, so a
+line is never owed at round 6 here), malformed flits (checks 2 to 4 and 8 of
+the decision), the epoch wrap after four epochs, and the 16-cycle timer as a
+count. The barrier and the core reset are checked with two tiles and one
+line only.
 
 Pipeline model
 ==============
 
-One rule firing is one ``core_clk`` edge. The model holds the flag table,
-the entry tags, the decision register and park register (cycle 2), the
-operand stage (cycle 3), the three add stages and the result register of
-each pipe, the bank row and early-arrival entry of each line, the egress
-queue (3 places) and the slot reservations of each egress link, and the
-link-priority bit. Two lines sit in the two banks, round 0 arrives on link 0
-and round 1 on link 1, so a load and round 0 send on link 0 and round 1 is
-the last round, whose result leaves on the load link.
+One rule firing is one ``core_clk`` edge. The model holds the flag table
+with the owed flag, the entry tags, the decision register and park register
+(cycle 2), the operand stage (cycle 3), the three add stages and the result
+register of each pipe, the bank row and early-arrival entry of each line,
+the egress queue (3 places) and the slot reservations of each egress link,
+the link-priority bit, and with ``EGRESS`` above 0 the egress credit count of
+each link, whose credits come back ``EGRESS_DELAY`` (4) cycles after their
+flit leaves the pins. Two lines sit in the two banks, round 0 arrives on
+link 0 and round 1 on link 1, so a load and round 0 send on link 0 and round
+1 is the last round, whose result leaves on the load link.
 
 Each cycle the router may present on each link the partner's next partial
 of a line (only with the partner's end-to-end credit, and only once this
-tile has sent the partial of the previous allreduce to that partner), a
-load, or a flit held earlier. The decision follows the specification
-exactly: lookup in the table with the forward of the decision and park
-registers; a drain first, in the slot of its round's link, at most one per
-cycle; accept when the slot, the bypass gap (no same-line flit in this cycle
-or the two before), the bank, an egress slot with delay 0 to 3 and the
-end-to-end credit allow; otherwise park (one per cycle, never into the entry
-being drained) or hold. The link that lost the last conflict is decided
-first. The slice reads a bank row and an early entry on the edge that ends
-cycle 2, so a same-edge write returns the old data; the operand is the
-stage-6 sum at a gap of 3, the result register at 4, and the bank at 5 or
-more. Flags are written on the edge that ends cycle 2.
+tile has sent the partial of the previous allreduce to that partner), the
+partner's paired partial of a line (only once this tile's partial of that
+allreduce has left as a partial, which the partner then holds parked), a
+load, or a flit held earlier. The decision follows the specification: lookup
+in the table with the forward of the decision and park registers; first the
+internal operation, a drain in the slot of its round's link (the link that
+lost the last conflict first when both have one), else an owed send in the
+slot of its egress link, at least 5 cycles after the last operation of its
+line, with an egress slot and credit and either a credit or the partner's
+parked partial; then the incoming flits, the link that lost the last
+conflict first, accepted when the slot, the bypass gap (no same-line
+operation in this cycle or the two before) and the bank allow; otherwise a
+partial is parked (one per cycle, never into the entry being drained) and a
+load or paired partial is held. The sums then take egress slots, egress
+credits and end-to-end credits, the internal operation's first and then pipe
+0's and pipe 1's, and a sum that finds none makes its line owed. The slice
+reads a bank row and an early entry on the edge that ends cycle 2, so a
+same-edge write returns the old data; the operand is the stage-6 sum at a
+gap of 3, the result register at 4, and the bank at 5 or more, and an owed
+send takes the bank row with the incoming operand -0. Flags are written on
+the edge that ends cycle 2.
 
 The checks are:
 
 - data: the operand of every add is the running partial of its line and
-  allreduce at exactly the flit's round (no stale read) and the incoming
-  partial is the partner's for that line, round and allreduce;
+  allreduce at exactly the flit's round (no stale read), the incoming
+  partial is the partner's for that line, round and allreduce, and every
+  owed send reads its line's running sum of the owed round from the bank;
 - ownership: the parked flags agree with the entry tags in every cycle, no
   credited partial finds the pool empty, and every drain reads the value that
   its park wrote;
+- credits: this tile's credits of each partner (held or in a partial between
+  decision and pins) and the partner's credits of this tile (held, in a
+  presented or held partial, or in an entry) always add up to the share, and
+  with ``EGRESS`` the egress credits of each link (held, reserved by a
+  decided flit, or on their way back) add up to the grant;
 - egress: no two sums leave one link in one slot, every sum leaves in exactly
   the slot that its decision reserved, and partials leave on the link of
   their round;
+- order: every paired partial is in order when it is decided, and none is
+  parked;
+- holds: a flit is held only in a cycle in which its slot went to the
+  internal operation, the other pipe's operation took its line or bank, the
+  other link took the park port, or an operation of its line was decided in
+  one of the two cycles before;
 - progress (``pipeline_live``): every allreduce completes and every entry is
   freed.
 
@@ -182,65 +278,121 @@ The checks are:
    :header-rows: 1
 
    * - run
+     - rules
      - lines, allreduces
-     - flag write
+     - egress credits
      - progress checked
      - states
      - time
      - result
-   * - ``pipeline_lines``
-     - 2, 1
-     - parked by seq bit
+   * - ``pipeline_spec``
+     - frozen, park filed as current and next
+     - 1, 2
+     - not modelled
      - no
-     - 163,428
-     - 66 s
+     - @PS
+     - @TPS
+     - fails as recorded (M2)
+   * - ``pipeline_lines``
+     - owed
+     - 2, 1
+     - not modelled
+     - no
+     - @PL
+     - @TPL
      - pass
    * - ``pipeline_seq``
+     - owed
      - 1, 2
-     - parked by seq bit
+     - 1 per link
      - no
-     - 6,074
-     - 1 s
+     - @PQ
+     - @TPQ
      - pass
    * - ``pipeline_live``
-     - 1, 1
-     - parked by seq bit
-     - yes
-     - 675
-     - under 1 s
-     - pass
-   * - ``pipeline_spec``
+     - owed
      - 1, 2
-     - current and next
-     - no
-     - 182
-     - under 1 s
-     - fails (misfiled park, below)
+     - 1 per link
+     - yes
+     - @PV
+     - @TPV
+     - pass
 
-The model leaves out egress credits from the router (an egress slot is the
-only egress limit), barrier and credit flits and the slots they take, the
+``pipeline_lines`` hits every cover statement except the owed result, which
+needs the egress to run shorter than four slots allow. ``pipeline_seq`` and
+``pipeline_live`` reach the owed result, owed sends with a credit and paired
+owed sends through the single egress credit, but never hold a paired partial,
+which takes a second line. Two lines with one egress credit per link passed
+650,000 states in 300 s without finishing, so the owed result is checked with
+one line only.
+
+The model leaves out barrier and credit flits and the slots they take, the
 drop checks, the link credit count (with a response on the next edge, at
-most two presentations are outstanding, so 4 credits never stop a link), and
-the router's own delay (a held flit may be presented again on the next
-edge, earlier than a real router can). End-to-end credits of this tile come
-back as soon as its partial leaves the pins. Two lines with two allreduces
-pass 900,000 states and the 300 s limit, so the bank and bypass cases run
-with one allreduce and the sequence-bit cases with one line. Progress is
-checked on one line and one allreduce only: rumur proves its liveness
-property at about 40 states a second on this model, so neither two lines
-(163,000 states) nor two allreduces (6,000 states) finished in 300 s. The
-larger runs check safety only, and a deadlock of the pipeline with two lines
-or two allreduces is not excluded by this model.
+most two presentations are outstanding, so 4 credits never stop a link), the
+router's own delay (a held flit may be presented again on the next edge,
+earlier than a real router can), and the round-robin order among drainable
+entries and among owed lines (the models take the lowest index).
+End-to-end credits of this tile come back as soon as its partial leaves the
+pins. Progress is checked on one line: rumur proves its liveness property at
+about 350 states a second on this model, so two lines (@PL states) would not
+finish in 300 s, and a deadlock of the pipeline that needs two lines is not
+excluded by this model.
 
-The data check was seen to fail once: with the operand at a gap of 4 taken
-from the bank instead of the result register, ``pipeline_lines`` stops after
-5 s on an operand read before its row was written.
+Larger sizes
+============
+
+The rules have four kinds of wait, and none of them grows a new case with
+more tiles, lines, rounds or credits:
+
+- A held flit waits only for the engine's own pipeline (*Dachstein-ARE
+  specification*, Holds). It depends on no other tile, so it is never an edge
+  between tiles, and its bound is per cycle whatever the size.
+- A parked partial waits for its line to reach its round, not owed.
+- An owed line waits for an egress slot and credit, and for a credit of its
+  partner or the partner's parked partial. The egress credit comes back when
+  the router passes the flit on, which needs only that the receiver answer
+  its presentations, and every presentation is answered in the next cycle
+  with a hold or a credit, where a hold is again only the first kind.
+- A line at round R waits for partner R's round-R partial.
+
+The only wait between tiles that can close on itself is therefore an owed
+line waiting for a credit of its partner. The partner holds that credit in a
+partial of this tile that it has parked, and it finishes that partial once
+its own line reaches the partial's round: at once when the line is there and
+not owed, after its own owed send when it is owed (which can always pair,
+because this tile's partial is parked there), and after lower rounds or an
+earlier allreduce of that line otherwise. A wait at round R thus leads either
+to the same pair at round R, where pairing ends it, or to a wait at a lower
+round, or to the host's loads. Two tiles with one round and one credit close
+the first case with two lines (M1) and the router room with three
+(``messages_owed_loads``); four tiles with two rounds are the smallest size
+at which a round-1 wait leads to a round-0 wait of another pair. Each more
+round adds one more step down the same chain; more credits or lines only
+need more lines to run them out in the same pattern. A wait through an
+earlier allreduce of a line and through the host's order is excluded by the
+common load order: a tile that has loaded allreduce B has finished the
+earlier allreduces of every line that it reloaded before B, so no two tiles
+can each wait for the other's earlier allreduce. This last argument is not
+model-checked beyond two tiles (``messages_owed_seq``), because the
+four-tile run has one allreduce per line. The whole section is an argument
+from the rules and not a proof: no run covers more than one round with more
+than one line, since ``messages_owed_rounds`` does not finish.
+
+In the engine rounds 0 to 2 share link 0 and rounds 3 to 5 share link 1,
+where the models give each round its own link. A shared link adds only the
+first two kinds of wait across rounds: holds, which stay inside the engine,
+and egress slots and credits, which come back as described. Neither waits
+for another tile's progress, so sharing a link closes no new cycle.
 
 Counterexamples
 ===============
 
-End-to-end credits deadlock across lines
-----------------------------------------
+The first two are deadlocks of the frozen rules and are closed by the owed
+line and the paired partial. The third is a misfiling of the frozen flag
+write. All three run as records in ``make model``.
+
+End-to-end credits deadlock across lines (M1)
+---------------------------------------------
 
 ``messages_lines`` violates progress, even with every host loading lines in
 the same order. With one credit per partner and two lines:
@@ -259,115 +411,80 @@ the same order. With one credit per partner and two lines:
    tile holds a credit of the other, so both loads are held for ever: each
    credit comes back only when the other tile takes its load.
 
-The rule that fails is *Dachstein-ARE specification*, Flow control,
-End-to-end credits: a reserved entry at the destination does not make the
-exchange deadlock-free, because an accept needs a credit that only the
-partner's progress on a different line returns. At full size the same
-cycle forms whenever two partners start more than their share (11) of lines
-in different orders, and a hold of a load is enough to change the order.
+The frozen rule accepted a flit only with the credit of the partner that its
+sum goes to, so an accept waited for the partner's progress on a different
+line. Under the specification's rules, step 7 ends differently: A accepts
+its load of line 1 without a credit, and the line becomes owed. B's partial
+of line 1 is parked at A, so A's owed send leaves as a paired partial, which
+B accepts in order. A then drains B's partial and owes B its credit, B
+accepts its load of line 0 and both lines complete. ``messages_owed_lines``
+passes at this size.
 
-Directed test (full size, the engine as tile 0, the bench as its partner
-tile 1, link 0): both hosts load lines 0 to 21 in that order. The engine
-accepts loads 0 to 10 and spends its 11 credits of tile 1. The bench's router
-for tile 1 withholds tile 1's egress credits on link 0 until its loads 0 to
-10 have each been presented once and held, so they queue behind loads 11 to
-21, which tile 1 accepts; tile 1 sends the round-0 partials of lines 11 to 21
-and spends its 11 credits of tile 0. The engine parks them, since lines 11
-to 21 are idle. With the rule as written, every later presentation of loads
-11 to 21 gets ``link0_rx_hold`` and no result follows. With the paired
-partial, loads 11 to 21 are accepted, their partials leave as paired partials
-(kind 6) without spending a credit, the parked partials drain, tile 1 gets
-its credits back, and all 22 results arrive on both tiles.
+Directed test at full size (the engine as tile 0 with its load link 0, the
+bench playing tile 1 and the other partners, 22 active lines):
 
-Paired partial
-~~~~~~~~~~~~~~
+#. The engine's host loads lines 0 to 21 in that order on link 0.
+#. The bench plays tile 1 as if its loads of lines 0 to 10 had been held and
+   overtaken: it sends its round-0 partials of lines 11 to 21 (kind 2), each
+   with one of its 11 credits of tile 0, and sends those of lines 0 to 10
+   only with credits that come back from tile 0. It returns a credit of
+   tile 0 only for a partial of tile 0 that it has finished, and it finishes
+   a partial of lines 0 to 10 only after sending its own partial of that
+   line. The other partners exchange normally.
+#. On the frozen rules the engine accepts its loads of lines 0 to 10 and
+   spends its 11 credits of tile 1, parks tile 1's partials of lines 11 to
+   21, and answers every presentation of its loads of lines 11 to 21 with
+   ``link0_rx_hold``. No credit comes back, no result follows, and the bench
+   stops on its progress timeout.
+#. On the specification's rules every load is accepted at its first
+   presentation unless a slot, bank or bypass gap takes it. Lines 11 to 21
+   become owed, and each leaves as a paired partial (kind 6, round 0) once
+   tile 1's partial of that line is parked, so exactly 11 kind-6 flits leave,
+   all for lines 11 to 21, and no kind-2 partial leaves without a credit.
+   The parked partials drain, the engine returns tile 1's 11 credits, tile 1
+   sends lines 0 to 10, and all 22 results leave on link 0 with the
+   reference values.
 
-The fix under study lets a tile send its round-k partial of a line to
-partner k without a credit when partner k's round-k partial of the same line
-and sequence is already parked at the tile. Partner k has then decided its
-own round-k partial and cannot pass round k without this one, so its line
-awaits the flit in order and needs no entry for it. The flit is marked as a
-paired partial, takes no entry at the receiver and is owed no credit back.
-The receiver accepts it or holds it, and never parks it. The model checks
-with an assertion that every paired partial arrives in order.
+Router buffers full of loads (M3)
+---------------------------------
 
-With the paired partial, ``messages_lines`` becomes ``messages_paired`` and
-passes (1,082 states). In step 7 above, tile A has B's line-1 partial parked,
-so its load of line 1 goes ahead and its partial leaves paired. B accepts it
-and completes line 1, A drains B's partial and owes B the credit that B's
-load of line 0 needs. ``messages_paired_seq`` adds a second allreduce on each
-line and also passes (7,286 states), so the lookup by sequence bit holds
-across the toggle.
-
-Holding a paired partial is the open question. A paired partial of round k
-that finds the receiver without a credit of partner k+1 (and without
-partner k+1's round-(k+1) partial parked, which would pair it again) is held
-until a credit comes back from another tile. That is a hold that waits
-outside the engine, which the end-to-end credits were introduced to remove,
-and it leaves the flit in the router buffer. In the model every round has its
-own link, so the credit that releases a round-k hold never queues behind it.
-In the engine rounds 0 to 2 share link 0 and rounds 3 to 5 share link 1, so
-a router buffer filled with held paired partials could block the credit flit
-that would release them. The model cannot show this case, and the runs that
-could show a held paired partial did not finish:
-
-.. list-table:: Paired partial at four tiles, two rounds, two lines
-   :header-rows: 1
-
-   * - cut
-     - states explored in 300 s
-     - left in the queue
-   * - none (router buffer 3)
-     - 11.9 million
-     - 2.8 million
-   * - router buffer 2
-     - 12.3 million
-     - 2.7 million
-   * - router buffer 2, loads on link 0 only
-     - 8.4 million
-     - 1.4 million
-   * - as above, no park-port conflict
-     - 8.0 million
-     - 1.3 million
-   * - as above, no conflict on any partial
-     - 7.6 million
-     - 0.7 million
-
-With two rounds a round-1 partial never needs a credit, so even a finished
-run would bound the wait to one step. A circular wait needs three rounds on
-at least eight tiles, which is far beyond the model. The paired partial is
-therefore checked only for two tiles and one round, where it is never held
-for a credit, and the candidate is not adopted as it stands.
-
-The fix proposed instead keeps the pairing and removes the outside wait. A
-paired partial is accepted whenever the local conditions allow it (pipeline
-slot, bypass gap, bank, egress slot and egress credit), with or without a
-credit of partner k+1. When that credit is missing and the line is not
-paired for round k+1, the sum stays in the bank and the line is marked as
-holding an unsent sum. The sum leaves, through the adder with the operand -0
-like a load, as soon as a credit of partner k+1 returns or partner k+1's
-round-(k+1) partial is parked, which pairs it. Until then a partial of
-round k+1 for the line is parked and not drainable. Every hold then clears
-inside the engine again. This variant was not model-checked: it changes
-nothing at one round, and the four-tile runs did not finish.
-
-Router buffers full of loads
-----------------------------
-
-``messages_loads`` violates progress with three lines, with or without the
-paired partial. Both hosts load lines 0, 1 and 2 on link 0, which fills both
+``messages_loads`` violates progress with three lines. It runs the frozen
+rules with a paired partial added to the accept (``PAIRED``), which shows
+that pairing alone does not close this case. Both hosts load lines 0, 1 and 2 on link 0, which fills both
 router buffers (3 flits each) with loads. Each load needs room in the other
 tile's buffer for its round-0 partial, so every load is held and no partial
-can leave. The end-to-end credits play no part. The model takes the sender's
-egress room as room in the receiver's router buffer, so this is the case in
-which the router toward a tile is full of held loads while a partner's
-partial waits in the mesh behind it. At full size it needs more waiting loads
-than the router buffers toward both tiles can hold, and whether the router
-keeps loads apart from partner traffic is not stated in the specification.
-The case is recorded and left open.
+can leave. The end-to-end credits play no part. The model takes the
+sender's egress room as room in the receiver's router buffer, so this is the
+case in which the router toward a tile is full of held loads while a
+partner's partial waits behind it. The frozen rule accepted a flit only with
+an egress slot and credit, so the hold waited for the router. Under the
+specification's rules every load is accepted and its line becomes owed, the
+buffers drain, and the owed sends leave as room comes back.
+``messages_owed_loads`` passes at this size.
 
-Park of the next sequence misfiled in the completing cycle
-----------------------------------------------------------
+Directed test at full size (the engine as tile 0, the bench playing its
+partners and the router of link 0 with 16 egress credits):
+
+#. The engine's host loads lines 0 to 31 in that order on link 0. The bench
+   plays tile 1 as a tile that has loaded the same lines: it takes each of
+   the engine's round-0 partials at once and returns its credit in a credit
+   flit, but sends none of its own partials while the stall lasts.
+#. The bench returns no link-0 egress credit while the stall lasts, as a
+   router whose buffer toward tile 1 is full of tile 1's held loads. The
+   stall lasts until every load that the engine has been presented has been
+   answered with ``link0_rx_credit``.
+#. On the frozen rules the engine accepts 16 loads and spends its 16 egress
+   credits on their partials, then answers every presentation of the other
+   loads with ``link0_rx_hold``. The stall never ends and no result follows.
+#. On the specification's rules the loads after the sixteenth are accepted
+   all the same, their lines become owed and no load is held for an egress
+   or end-to-end credit. The stall ends, the bench returns the egress
+   credits and starts tile 1's partials, the owed sends leave (as paired
+   partials where tile 1's partial is parked first), and all 32 results
+   leave on link 0 with the reference values.
+
+Park of the next sequence misfiled in the completing cycle (M2)
+---------------------------------------------------------------
 
 ``pipeline_spec`` fails with "parked flags disagree with the entries" after
 about 2 s. In one cycle the link-1 pipe drains (or accepts) the last round
@@ -376,13 +493,14 @@ look up the flags of the cycle before, so the park is filed as *next*. On
 the cycle-2 write the completion toggles seq and moves the next parked
 rounds to current, and the park then sets *next*, which now means the
 sequence after. The entry is lost to its line: drained by the flags, the
-line waits for ever for a round-0 partial that was sent once; drained by
-the entry tags, the stale next bit later drops a good partial as a
-duplicate.
+line waits for ever for a round-0 partial that was sent once; drained by the
+entry tags, the stale next bit later drops a good partial as a duplicate.
 
-The rule that fails is *Dachstein-ARE specification*, Lines and sequences
+The rule that failed was *Dachstein-ARE specification*, Lines and sequences
 (parked current and next, moved when the result is sent) together with
-Both links (both decided against the flags of the cycle before).
+Both links (both decided against the flags of the cycle before). The
+specification now keeps the parked rounds by the value of the sequence bit,
+and the other pipeline runs model that.
 
 Directed test (full size): line 4 (bank 0) was loaded on link 0 and awaits
 round 5, and its partner 0 is one allreduce ahead. In cycle 0, link 1
@@ -393,48 +511,64 @@ line 4 after the result. Expected: the parked round-0 partial drains as soon
 as the load is accepted and the allreduce completes. The same test with the
 round-5 partial drained from an entry instead of accepted covers the drain.
 
-Proposed fix, which passes in ``pipeline_lines``, ``pipeline_seq`` and
-``pipeline_live``: keep the parked rounds by the value of the sequence bit.
-Proposed wording for Lines and sequences: "parked, seq 0 and parked, seq 1
-(6 bits each): rounds that hold an early-arrival entry for a flit with that
-sequence bit. A parked flit sets the bit of its own seq. The current parked
-rounds are those of the line's seq." The toggle then changes only the seq
-flag and moves no bits.
-
 Decisions
 =========
 
-These points are not stated in the specification, or are stated loosely,
-and the models take the reading below. Each must be recorded in the
-specification.
+These points were not stated in the rules as first written, and the models
+take the reading below. All but the last are recorded in the specification.
 
 - The credits field of a held flit is not taken, because the flit is
-  presented again. (The message model first took it at every presentation
-  and overflowed a credit count at once.) Credits are taken when the flit is
-  accepted, parked, or dropped by checks 4 to 7.
+  presented again. Credits are taken when the flit is accepted, parked, or
+  dropped by check 4.
 - The line goes idle, its seq toggles and its parked rounds change over in
-  the cycle-2 flag write of the decision that accepts or drains round 5, not
-  when the result leaves the pins, which can be up to 9 cycles later and
-  would need a third writer of the flags without a forward.
+  the cycle-2 flag write of the decision that sends the result, not when the
+  result leaves the pins.
 - An entry returns to the free list on the cycle-2 flag write of its drain
   and is seen free by the next lookup through the forward. A park never takes
   the entry chosen by a drain in the same cycle.
 - A park decided in cycle 1 makes its in-order partial drainable in the next
   cycle through the forward, and the drain then reads the entry written on
   the edge before.
-- When both links have a drain that can go, the link that lost the last
-  conflict drains, as for the other shared resources. Among the drainable
-  entries of one link the models take the lowest index; the specification's
-  round-robin is not modelled.
 - The operand select uses the latest decision of the same line in the last
   four cycles on either pipe. A gap of 0, 1 or 2 never accepts, 3 takes the
-  stage-6 sum, 4 the result register and 5 or more the bank. No stale read
-  was found with these rules.
+  stage-6 sum, 4 the result register and 5 or more the bank. An owed send
+  always reads the bank.
+- The drain or owed send of a cycle is decided before the incoming flits and
+  takes its slot, its bank and its egress slot and credits first, so the
+  response never waits for its choice. The incoming flits' sums then take
+  what is left, pipe 0's first.
+- A round-5 partial is accepted like any other and its result may be owed
+  (round 6). As first written, a round-5 accept still needed the egress slot
+  and credit of the load link, so a paired round-5 partial, which cannot be
+  parked, would be held for an egress credit from the router. That is a hold
+  that waits outside the engine, which the bound on holds excludes.
 - The router keeps a held flit in its buffer and returns the sender's egress
   credit only when the flit is answered with a credit, so a held flit always
   has room to wait.
 - After a core reset of one tile, the partners' lines in flight and their
   credit counts for that tile are never cleared by an APPLY, and the partners
   never report idle for step 1 of the epoch start. The models recover by a
-  core reset of every tile followed by the two-step start of a new epoch, and
-  the specification's Starting and changing epochs must say so.
+  core reset of every tile followed by the two-step start of a new epoch. The
+  specification's Starting and changing epochs does not say this yet.
+
+The target on a bad input
+=========================
+
+Each kind of check was seen to fail once on a bad input:
+
+- With the pairing taken out of the owed send (a credit only),
+  ``messages_owed_lines`` fails and ``make model`` stops with an error. The
+  run first reports the cover statement of a held paired partial never hit,
+  and with that cover dropped it reports the progress property violated: both
+  lines owed, neither tile holding a credit of the other, the M1 cycle again.
+  The owed line alone therefore does not close M1.
+- With a credit owed back for a paired partial, ``messages_owed_lines`` fails
+  on "end-to-end credits conserved".
+- With the owed send allowed at a gap of 3 instead of 5, ``pipeline_seq``
+  fails on "owed send read an empty row".
+- With ``messages_lines`` run on the new rules (``OWED`` true), the record
+  finds no error, its result reads "record no longer fails" and ``make
+  model`` stops with an error.
+- In the frozen pipeline model, the operand at a gap of 4 taken from the bank
+  instead of the result register made ``pipeline_lines`` stop on an operand
+  read before its row was written.

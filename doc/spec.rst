@@ -57,16 +57,20 @@ A flit has 544 bits: the header in bits 31:0 and lane i (0 to 15) in bits
      - meaning
    * - 2:0
      - kind
-     - 1 load, 2 partial, 3 result, 4 barrier, 5 credit; 0, 6 and 7 are not used
+     - 1 load, 2 partial, 3 result, 4 barrier, 5 credit, 6 paired partial;
+       0 and 7 are not used
    * - 5:3
      - round
-     - round 0 to 5 of a partial or barrier flit; the partner index of a credit flit
+     - round 0 to 5 of a partial, paired partial or barrier flit; the partner
+       index of a credit flit
    * - 6
      - seq
-     - sequence bit of the line (partial, result) or of the barrier
+     - sequence bit of the line (partial, paired partial, result) or of the
+       barrier
    * - 14:7
      - line
-     - line index (load, partial, result); 0 in barrier and credit flits
+     - line index (load, partial, paired partial, result); 0 in barrier and
+       credit flits
    * - 20:15
      - src
      - source tile
@@ -82,7 +86,9 @@ A flit has 544 bits: the header in bits 31:0 and lane i (0 to 15) in bits
 
 A load comes from the tile's host and a result goes to it: both have src and
 dst equal to the tile index, and the engine ignores the round, seq and credits
-fields of a load. Barrier and credit flits carry lanes of zero.
+fields of a load. Barrier and credit flits carry lanes of zero. A paired
+partial is a partial that its receiver is known to await (see Owed sends): it
+takes no early-arrival entry and spends no end-to-end credit.
 
 Lines and sequences
 ===================
@@ -100,14 +106,19 @@ these flags:
      - meaning
    * - active
      - 1
-     - a load has been decided and the round-5 partial has not
+     - a load has been decided and the result has not
    * - round
      - 3
-     - the round whose partial the line awaits (valid while active)
+     - the round whose partial the line awaits, 0 to 5, or 6 when only the
+       result is left to send (valid while active)
+   * - owed
+     - 1
+     - the running sum in the bank has not been sent: the round-R partial to
+       partner R for round R of 0 to 5, the result for round 6
    * - seq
      - 1
-     - the sequence bit of the current allreduce; it toggles at the decision of
-       the round-5 partial
+     - the sequence bit of the current allreduce; it toggles at the decision
+       that sends the result
    * - load link
      - 1
      - the link that the load used; the result leaves on it
@@ -126,25 +137,33 @@ the line: the protocol model found this.) The parked rounds may be kept in
 the early-arrival tags instead of the table, since each tag holds its line,
 round and sequence bit.
 
-After a core reset every line is idle with seq 0 and nothing parked. The host
-loads a line only after it has received the line's previous result, so a
-load always finds its line idle. The load carries no sequence bit: it starts
-the sequence that the line's seq flag names.
+After a core reset every line is idle with seq 0, not owed and with nothing
+parked. The host loads a line only after it has received the line's previous
+result, so a load always finds its line idle. The load carries no sequence
+bit: it starts the sequence that the line's seq flag names.
 
 A partner can be at most one allreduce ahead of a line, because it cannot
 finish an allreduce without this tile's partial. One sequence bit therefore
 tells the current allreduce (seq equal to the line's) from the next one (seq
-different). The decision that accepts or drains a line's round-5 partial
-makes the line idle and toggles its seq, in the flag write of cycle 2 like
-every other flag update, so the forward to the next lookup covers it. A flit of the next
-sequence that arrives while the result still waits in the pipeline is
-therefore parked as a flit of the current sequence of an idle line.
+different). The decision that sends a line's result (an accept or drain of
+the round-5 partial whose result leaves at once, or the owed send of the
+result) makes the line idle and toggles its seq, in the flag write of cycle 2
+like every other flag update, so the forward to the next lookup covers it. A
+flit of the next sequence that arrives while the result still waits in the
+pipeline is therefore parked as a flit of the current sequence of an idle
+line. One that arrives while the result is owed is parked as a flit of the
+next sequence.
+
+A line is *owed* when its running sum has been written to the bank but has not
+left, because no egress slot, egress credit or end-to-end credit was free
+when its accept or drain was decided. An owed line at round R (0 to 5) has
+not sent its round-R partial, so a partial of round R for it is early, and it
+sends that partial later from the bank (see Owed sends). The flag is written
+in the flag write of cycle 2 and forwarded like the others.
 
 Every tile loads the lines of an epoch in one common order, with barriers at
-the same places in it. Two tiles that load in different orders can each spend
-all of the other's end-to-end credits on partials that the other parks for
-lines it has not loaded yet, and then neither can send the partials that the
-other waits for.
+the same places in it. The argument for progress at full size rests on this
+order (*Dachstein-ARE protocol model checking*, Larger sizes).
 
 Flow control
 ============
@@ -183,17 +202,21 @@ End-to-end credits
 
 Each tile has 64 early-arrival entries, shared out among its six partners:
 11 each for partners 0 to 3 and 10 each for partners 4 and 5. A tile sends a
-partial to partner k only while it holds one of partner k's credits; it
-starts with the partner's full share, spends one when it decides the flit
-whose sum becomes that partial, and gains those that arrive in the credits
-field of flits from partner k. Each partial therefore has an entry reserved
-for it at its destination, so a partial can always be parked, and no partial
-waits in the router for room in the engine.
+partial (kind 2) to partner k only while it holds one of partner k's
+credits. It starts with the partner's full share, spends one when it decides
+the operation that sends the partial (an accept or drain whose sum leaves at
+once, or an owed send), and gains those that arrive in the credits field of
+flits from partner k. Each partial therefore has an entry reserved for it at
+its destination, so a partial can always be parked. A sum that finds no
+credit does not wait in the router: it stays in the bank and its line is
+owed. A paired partial (kind 6) spends no credit, because its receiver awaits
+it and never parks it.
 
-The receiver owes partner k one credit for each partial of partner k that it
-has finished with: accepted, dropped by check 4, or drained from the
-early-arrival buffer. It returns owed credits, at most 7 per flit, in the credits field of
-the next partial or barrier flit that it sends to partner k. When a credit
+The receiver owes partner k one credit for each partial (kind 2) of partner
+k that it has finished with: accepted, dropped by check 4, or drained from
+the early-arrival buffer. It owes none for a paired partial. It returns owed
+credits, at most 7 per flit, in the credits field of the next partial,
+paired partial or barrier flit that it sends to partner k. When a credit
 has been owed to a partner for 16 cycles without such a flit, the engine
 reserves an egress slot for a credit flit (kind 5, round = k) that carries up
 to 7. Credits leave at departure, so a partial to the same partner that leaves
@@ -201,38 +224,23 @@ first may take them all; the credit flit is then not sent, its slot stays
 empty and its egress credit returns to the count. A credit flit therefore
 always carries 1 to 7 credits.
 
-Load, barrier and credit flits need no entry and spend no end-to-end credit.
-Results need no credit: they go to the host. The credits field of a held flit
-is not taken: it is taken once, when the flit is accepted or parked (or
-dropped by check 4).
+Load, paired partial, barrier and credit flits need no entry and spend no
+end-to-end credit. Results need no credit: they go to the host. The credits
+field of a held flit is not taken: it is taken once, when the flit is
+accepted or parked (or dropped by check 4).
 
 An early-arrival entry returns to the pool in the flag write of its drain's
 cycle 2 and is seen free through the forward; a park never takes the entry
 that a drain chose in the same cycle.
-
-The end-to-end credits do not yet make the exchange free of deadlock when
-holds reorder the loads of two partners. The protocol model shows it with
-one credit per partner: both hosts load line 0 and then line 1; tile A
-accepts its line-0 load and spends its only credit of B; B's line-0 load is
-held by a conflict and presented again behind its line-1 load, which B
-accepts, spending its only credit of A; each tile parks the other's partial
-for a line that it has not loaded, and each remaining load needs the credit
-that only the other's held load would return. With 10 or 11 credits per
-partner the same needs about eleven crossed lines. This is an open fault of
-the protocol (see the design review, M1). The fix under study lets a sum go
-to partner k without a credit when partner k's partial of the same line,
-round and sequence is already parked here, because partner k's line then
-awaits it. A second open case (M3) arises when held loads fill the router's
-buffers toward both tiles of a pair, so that no round-0 partial finds room;
-the router's obligations do not yet keep loads apart from partner traffic.
 
 Decision
 ========
 
 The engine registers the flit at the pins in cycle 0. In cycle 1 the
 sequencer reads the flags of the flit's line and decides one of four
-outcomes for each link. The response is registered at the pins at the end of
-cycle 1.
+outcomes for each link: accept, park, drop or hold. In the same cycle it may
+decide one internal operation, a drain or an owed send. The response is
+registered at the pins at the end of cycle 1.
 
 Checks (drop)
 -------------
@@ -242,11 +250,13 @@ these checks in order fails:
 
 1. epoch: the epoch field equals the applied epoch;
 2. destination: dst equals the applied tile index;
-3. kind: the kind is load, partial, barrier or credit; a partial or barrier
-   has round 0 to 2 on link 0 and 3 to 5 on link 1; a partial, barrier or
-   credit flit comes from partner ``round`` (src = tile ^ 2^round), and a
-   credit flit has round 0 to 5 and comes on that partner's link;
-4. line: a load or partial names a line below the active line count;
+3. kind: the kind is load, partial, paired partial, barrier or credit; a
+   partial, paired partial or barrier has round 0 to 2 on link 0 and 3 to 5
+   on link 1; such a flit or a credit flit comes from partner ``round``
+   (src = tile ^ 2^round), and a credit flit has round 0 to 5 and comes on
+   that partner's link;
+4. line: a load or a partial of either kind names a line below the active
+   line count;
 5. load on a busy line: a load names an active line;
 6. passed round: a partial or barrier of the current sequence is for a round
    that its line or barrier has passed, or a partial of the other sequence
@@ -254,64 +264,152 @@ these checks in order fails:
    no barrier is in flight), which can only be left over from the allreduce
    or barrier that has finished;
 7. duplicate: a partial (in order or early) or a barrier whose line, round
-   and sequence already hold an entry or a received flag.
+   and sequence already hold an entry or a received flag;
+8. paired partial not awaited: a paired partial is not in order (flagged as
+   a kind error, ``ERR_STATUS`` bit 2).
 
 The credits field of a flit dropped by check 4 is taken (the sender did
-spend them), and such a partial is owed back to its sender. A flit that fails
-any other check is dropped whole: checks 1 to 3 find a flit that is not for
-this engine, check 5 a load, which carries no credits, and checks 6 and 7 a
-copy of a flit that was already taken, whose credits were counted then.
+spend them), and a partial (kind 2) dropped by it is owed back to its
+sender. A flit that fails any other check is dropped whole: checks 1 to 3
+find a flit that is not for this engine, check 5 a load, which carries no
+credits, checks 6 and 7 a copy of a flit that was already taken, whose
+credits were counted then, and check 8 a paired partial that the rules
+below never send.
 
 Accept, park and hold
 ---------------------
 
 A flit that passes the checks is *in order* when it is a load on an idle line,
-or a partial of the line's sequence for the round that the active line awaits.
-A partial for a later round of the line's sequence, a partial of the line's
-sequence for an idle line, and a partial of the other sequence for an active
-line (the next allreduce) are *early*. Barrier and credit flits are always taken (see below).
+or a partial or paired partial of the line's sequence for the round that the
+active line awaits while the line is not owed. A partial for a later round of
+the line's sequence, a partial for the round that an owed line awaits, a
+partial of the line's sequence for an idle line, and a partial of the other
+sequence for an active line (the next allreduce) are *early*. Barrier and
+credit flits are always taken (see below).
 
 An in-order flit is accepted when all of these hold:
 
-- its link's pipeline slot is free (no drain was chosen for it this cycle);
-- no flit of the same line was accepted or drained in this cycle on the other
-  link or in the two cycles before (the bypass gap);
-- its bank (line bit 0) is not used by the other link's flit this cycle;
-- its egress link has a free egress slot within the next four slots, and an
-  egress credit;
-- it holds an end-to-end credit of the partner that its sum goes to (not for
-  a round-5 partial, whose sum is the result).
+- its link's pipeline slot is free (no drain or owed send was chosen for it
+  this cycle);
+- no operation of the same line was decided in this cycle on the other pipe
+  or in the two cycles before (the bypass gap);
+- its bank (line bit 0) is not used by the other pipe's operation this cycle.
 
-An in-order partial that cannot be accepted, and every early partial, is
-parked when the early-arrival write port is free this cycle and the entry
-pool is not empty. Otherwise the flit is held: the router presents it again
-later, behind the other flits that wait for that link. A load is never
-parked, so a load that cannot be accepted is held.
+Nothing else is needed. An accept waits for no egress slot, egress credit or
+end-to-end credit, and this holds for every in-order flit, the round-5
+partial included.
 
-An in-order partial that is parked is drainable at once.
+An accepted flit's sum leaves at once when its egress link has a free egress
+slot within the next four slots and an egress credit, and, when the sum is a
+partial (the sum of a load or of a round 0 to 4 partial), the engine holds
+an end-to-end credit of the partner that it goes to. The sum then leaves as a
+partial (kind 2), spending that credit, or as the result. Otherwise it is
+only written to the bank, and the line becomes owed. Either way the line
+advances: a load sets it active at round 0, and a partial of round k moves
+it to round k+1. After round 5 the line becomes idle and its seq toggles when
+the result leaves at once, and otherwise it stays active at round 6, owed.
+Whether the sum leaves at once is decided in cycle 1 with the accept, but the
+response does not depend on it.
+
+A partial (kind 2) that is not accepted, in order or early, is parked when
+the early-arrival write port is free this cycle; its entry was reserved by
+the sender's credit, so the pool always has one for it. Otherwise the flit
+is held: the router presents it again later, behind the other flits that
+wait for that link. A load or a paired partial is never parked, so one that
+cannot be accepted is held. An in-order partial that is parked is drainable
+at once.
+
+The response (credit or hold) therefore depends only on the flag lookup, the
+pipeline slot, the bypass gap, the bank and the park port.
+
+Holds
+-----
+
+A flit is held only in a cycle in which one of these holds:
+
+- its link's pipeline slot went to a drain or an owed send;
+- the other pipe's operation took its bank, or the other link's flit took
+  the park port that this partial needed;
+- an operation of its line was decided in this cycle on the other pipe or in
+  one of the two cycles before;
+- the applied epoch changes in this cycle.
+
+In each case but the last the engine decided another operation in that cycle
+or in one of the two before. A held flit therefore waits only for the
+engine's own pipeline, never for another tile, a credit or the router, and
+no hold lasts while the engine takes no step. Drains and owed sends are
+finite for a finite workload, and the link that lost a bank or park port
+conflict wins the next one, so every held flit is taken in the end.
 
 Both links
 ----------
 
 Both links are decided in the same cycle, against the flags as they were
 written in the cycle before, with a forward of the decisions of the previous
-cycle. When the two flits compete for one resource (a bank, the last free
-egress slot of a link, the single park port, the single early-buffer read
-port), the link that lost the previous such conflict wins; after reset link 0 wins first. When both flits name one
-line, only the first in round order can be in order; the other is early.
+cycle. The internal operation is decided first: it takes its pipe's slot and
+its bank ahead of both incoming flits. When the two incoming flits compete
+for one resource (a bank or the single park port), the link that lost the
+previous such conflict wins; after reset link 0 wins first. When both flits
+name one line, only the first in round order can be in order; the other is
+early.
+
+Sums take egress slots, egress credits and end-to-end credits in this order:
+the internal operation's sum, then pipe 0's, then pipe 1's. Each takes the
+first free slot of its egress link, and a sum that finds no slot or credit
+left makes its line owed.
 
 Drains
 ------
 
-A parked entry becomes drainable when its line reaches the entry's round in
-the entry's sequence. A drain takes the pipeline slot of the link of its
-round, ahead of that link's incoming flit, which is then parked or held, so
-the line furthest behind always advances. A drain must meet the same
-conditions as an accept (bypass gap, bank, egress slot, egress and end-to-end
-credits); a drain that cannot go in a cycle leaves the slot to the incoming
-flit. When several entries of one link are drainable, they are taken in
-round-robin order of their entry index. At most one drain and one park happen
-in a cycle, because the early-arrival buffer has one read and one write port.
+A parked entry becomes drainable when its line, not owed, reaches the
+entry's round in the entry's sequence. A drain takes the pipeline slot of the
+link of its round, ahead of that link's incoming flit, which is then parked
+or held, so the line furthest behind always advances. A drain needs the
+bypass gap and the early-buffer read port only. Its sum leaves at once or
+makes the line owed, exactly as for an accept, and a round-5 drain whose
+result cannot leave makes the line owed at round 6. When several entries of
+one link are drainable, they are taken in round-robin order of their entry
+index, and when both links have one, the link that lost the previous
+conflict drains. At most one park happens in a cycle, because the
+early-arrival buffer has one write port.
+
+Owed sends
+----------
+
+An owed line sends its running sum as an *owed send*: an operation in the
+pipe of the sum's egress link that reads the sum from the bank, adds -0 to it
+(operand select 6), which returns it bit for bit, and sends it like any
+other sum. An owed send of round R (0 to 5) may be decided when all of these
+hold:
+
+- partner R's round-R partial of the line, in the line's sequence, is parked
+  here, or the engine holds an end-to-end credit of partner R;
+- the link of round R has a free egress slot within the next four slots and
+  an egress credit;
+- no operation of the line was decided in the four cycles before, so the sum
+  is read from the bank and no bypass is needed.
+
+When partner R's partial is parked here, the sum goes as a paired partial
+(kind 6) and spends no credit, even when a credit is held. Otherwise it goes
+as a partial (kind 2) and spends one credit of partner R. The owed send
+clears owed in its flag write; the line stays at round R and awaits partner
+R's partial, and a parked partial of partner R becomes drainable. The owed
+send of a result (round 6) needs only an egress slot and an egress credit of
+the load link, runs in the pipe of the load link, and makes the line idle
+and toggles its seq.
+
+At most one internal operation is decided in a cycle, and a drain that can
+go comes before every owed send. Among the owed lines that can send, the
+first in round-robin order of line index after the last line that sent
+goes.
+
+A tile pairs its owed round-R partial only with partner R's round-R partial
+of the same line and sequence that is parked here. Partner R sent that
+partial, so its line is active at round R, not owed, and cannot pass round R
+without this tile's partial: the paired partial is in order when it arrives,
+and its receiver needs no entry for it. Two partners never pair toward each
+other, because each pairs only with a partial (kind 2) that the other has
+already sent.
 
 Barrier
 -------
@@ -384,7 +482,8 @@ Egress slots
 Each egress link has a slot every cycle. The sum of a flit decided in cycle 1
 is ready in cycle 6 and takes the first free slot of its egress link that
 leaves the pins in cycle 7, 8, 9 or 10 (a wait of 0 to 3 cycles). Of two sums
-decided in one cycle for one egress link, link 0's takes the earlier slot.
+decided in one cycle for one egress link, the internal operation's takes the
+earlier slot, and otherwise pipe 0's (see Both links).
 The slice steers each sum in cycle 6, after the last add stage, into its
 egress register or into its queue, and the egress registers of the slices
 and the sequencer feed the top's pin registers in cycle 7. The decision
@@ -420,6 +519,16 @@ Egress of each kind of accepted flit:
    * - partial of round 5
      - result, to the host
      - the line's load link
+   * - owed send of round k, k = 0 to 5
+     - partial or paired partial, round k, to partner k
+     - link 0 for k up to 2, else link 1
+   * - owed send of round 6
+     - result, to the host
+     - the line's load link
+
+An accept or drain whose line becomes owed sends nothing; its sum leaves
+later in the owed send. An owed send runs through the pipeline like an
+accept, from the decision in cycle 1 to the pins in cycle 7 to 10.
 
 Throughput
 ==========
@@ -592,7 +701,7 @@ Sequencer (``are_sequencer``)
      - 3
      - running partial: 0 bank, 1 pipe 0 stage-6 sum, 2 pipe 1 stage-6 sum,
        3 pipe 0 result register, 4 pipe 1 result register, 5 negative zero
-       (load)
+       (load), 6 bank with the incoming operand -0 (owed send)
    * - ``cmdN_line``
      - out
      - 8
@@ -745,3 +854,9 @@ The RTL is frozen at commit 254057b, the netlists of the second routing
 pass (run record *Floorplan rework and second routing pass*). From this
 commit on, a change to the RTL needs a reason from a report, a review or a
 failing test, which its commit message and a record under ``runs/`` give.
+
+The freeze was reopened for one protocol change, the owed line and the
+paired partial (Decision, Owed sends), because the protocol model runs of the
+frozen rules failed: two deadlocks, one of end-to-end credits across lines
+and one of router buffers full of held loads (*Dachstein-ARE protocol model
+checking*, Counterexamples).

@@ -18,7 +18,7 @@ module are_core_regs
   input  logic        ev_accept0,
   input  logic        ev_accept1,
   input  logic        ev_park,
-  input  logic        ev_result,
+  input  logic [1:0]  ev_result,
   input  logic        st_idle,
   input  logic        st_barrier,
   input  logic        st_quiet,
@@ -55,7 +55,7 @@ module are_core_regs
   logic       accept0_q;
   logic       accept1_q;
   logic       park_q;
-  logic       result_q;
+  logic [1:0] result_q;
   logic [32:0] drop_sum;
 
   // a register-side strobe lasts two core cycles, so only its first cycle acts
@@ -98,7 +98,7 @@ module are_core_regs
       accept0_q <= 1'b0;
       accept1_q <= 1'b0;
       park_q <= 1'b0;
-      result_q <= 1'b0;
+      result_q <= '0;
       status_idle <= 1'b0;
       status_barrier <= 1'b0;
       status_quiet <= 1'b0;
@@ -142,7 +142,7 @@ module are_core_regs
       accept_count1 <= accept_count1 + {31'd0, accept1_q};
       park_count <= park_count + {31'd0, park_q};
       hold_count <= hold_count + {30'd0, holds_q};
-      result_count <= result_count + {31'd0, result_q};
+      result_count <= result_count + {30'd0, result_q};
     end
   end
 

@@ -25,6 +25,7 @@ package are_pkg;
   localparam logic [2:0] KIND_RESULT = 3'd3;
   localparam logic [2:0] KIND_BARRIER = 3'd4;
   localparam logic [2:0] KIND_CREDIT = 3'd5;
+  localparam logic [2:0] KIND_PAIRED = 3'd6;
 
   // running partial select
   localparam logic [2:0] OPSEL_BANK = 3'd0;
@@ -33,6 +34,7 @@ package are_pkg;
   localparam logic [2:0] OPSEL_RESULT0 = 3'd3;
   localparam logic [2:0] OPSEL_RESULT1 = 3'd4;
   localparam logic [2:0] OPSEL_NEG_ZERO = 3'd5;
+  localparam logic [2:0] OPSEL_SEND = 3'd6;
 
   // error flags
   localparam int ERR_EPOCH = 0;

@@ -11,7 +11,7 @@ module are_seq_credits (
   output logic [1:0]      egress_have3,
   input  logic [5:0][1:0] partner_use,
   output logic [5:0]      partner_have1,
-  output logic            partner0_have2,
+  output logic [5:0]      partner_have2,
   input  logic [1:0]      gain_valid,
   input  logic [1:0][2:0] gain_partner,
   input  logic [1:0][2:0] gain_count,
@@ -65,10 +65,8 @@ module are_seq_credits (
   for (genvar p = 0; p < 6; p++) begin : g_partner
     localparam logic [3:0] SHARE = (p < 4) ? 4'd11 : 4'd10;
     localparam int LINK = (p < 3) ? 0 : 1;
-    localparam int DEPTH = (p == 0) ? 4 : 3;
-
     logic [3:0] count_q;
-    logic [DEPTH:1] at_least_q;
+    logic [4:1] at_least_q;
     logic [2:0] gain;
     logic [5:0] sum;
     logic [3:0] count_d;
@@ -87,34 +85,24 @@ module are_seq_credits (
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         count_q <= SHARE;
-        for (int k = 1; k <= DEPTH; k++) begin
+        for (int k = 1; k <= 4; k++) begin
           at_least_q[k] <= 32'(SHARE) >= k;
         end
       end else begin
         count_q <= count_d;
-        for (int k = 1; k <= DEPTH; k++) begin
+        for (int k = 1; k <= 4; k++) begin
           at_least_q[k] <= 32'(count_d) >= k;
         end
       end
     end
 
+    // the decision of the cycle before is not yet in the count
     always_comb begin
       case (partner_use[p])
-        2'd0: partner_have1[p] = at_least_q[1];
-        2'd1: partner_have1[p] = at_least_q[2];
-        default: partner_have1[p] = at_least_q[3];
+        2'd0: {partner_have2[p], partner_have1[p]} = at_least_q[2:1];
+        2'd1: {partner_have2[p], partner_have1[p]} = at_least_q[3:2];
+        default: {partner_have2[p], partner_have1[p]} = at_least_q[4:3];
       endcase
-    end
-
-    // only partner 0 can take two credits in one decision (a load on each link)
-    if (p == 0) begin : g_two
-      always_comb begin
-        case (partner_use[p])
-          2'd0: partner0_have2 = at_least_q[2];
-          2'd1: partner0_have2 = at_least_q[3];
-          default: partner0_have2 = at_least_q[DEPTH];
-        endcase
-      end
     end
 
     // owed credits leave in the header of each flit to the partner

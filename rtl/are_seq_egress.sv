@@ -3,17 +3,18 @@ module are_seq_egress
 (
   input  logic             clk,
   input  logic             rst,
-  input  logic [2:0]       reserve_valid,
-  input  logic [2:0][1:0]  reserve_delay,
-  input  logic [2:0][16:0] reserve_header,
+  input  logic [1:0]       reserve_valid,
+  input  logic [1:0][1:0]  reserve_delay,
+  input  logic [1:0][16:0] reserve_header,
+  input  logic             side_valid,
+  input  logic [16:0]      side_header,
   input  logic [5:0]       tile,
   input  logic [1:0]       epoch,
   input  logic [5:0][3:0]  owed,
+  output logic             free_one,
   output logic             free_two,
-  output logic             free_three,
   output logic [1:0]       slot_first,
   output logic [1:0]       slot_second,
-  output logic [1:0]       slot_third,
   output logic             depart_valid,
   output logic [2:0]       depart_partner,
   output logic [2:0]       depart_count,
@@ -24,9 +25,11 @@ module are_seq_egress
   output logic             busy
 );
 
-  // slot k holds the flit that reaches the tx register k cycles from now;
-  // a reservation of the decision register with delay d lands in slot 4 + d
-  localparam int SLOTS = 7;
+  // Slot k holds the flit that reaches the tx register k cycles from now. A
+  // reservation of the decision register with delay d lands in slot 4 + d.
+  // A barrier or credit flit lands in slot 8, one past the last slot that the
+  // decision of its own cycle can take, so it never meets a sum.
+  localparam int SLOTS = 8;
 
   logic [SLOTS:1] slot_valid_q;
   logic [16:0] slot_header_q [SLOTS:1];
@@ -40,11 +43,15 @@ module are_seq_egress
     end
     slot_valid_d[SLOTS] = 1'b0;
     slot_header_d[SLOTS] = slot_header_q[SLOTS];
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       if (reserve_valid[i]) begin
         slot_valid_d[4 + 32'(reserve_delay[i])] = 1'b1;
         slot_header_d[4 + 32'(reserve_delay[i])] = reserve_header[i];
       end
+    end
+    if (side_valid) begin
+      slot_valid_d[SLOTS] = 1'b1;
+      slot_header_d[SLOTS] = side_header;
     end
   end
 
@@ -65,7 +72,7 @@ module are_seq_egress
 
   always_comb begin
     reserved_now = '0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       if (reserve_valid[i] && reserve_delay[i] != 2'd0) begin
         reserved_now[reserve_delay[i] - 2'd1] = 1'b1;
       end
@@ -74,29 +81,26 @@ module are_seq_egress
 
   assign free[0] = !slot_valid_q[6] && !reserved_now[0];
   assign free[1] = !slot_valid_q[7] && !reserved_now[1];
-  assign free[2] = !reserved_now[2];
-  assign free[3] = 1'b1;
+  assign free[2] = !slot_valid_q[8] && !reserved_now[2];
+  assign free[3] = !side_valid;
 
   always_comb begin
     int found;
     found = 0;
     slot_first = 2'd3;
     slot_second = 2'd3;
-    slot_third = 2'd3;
     for (int k = 0; k < 4; k++) begin
       if (free[k]) begin
         if (found == 0) begin
           slot_first = 2'(k);
         end else if (found == 1) begin
           slot_second = 2'(k);
-        end else if (found == 2) begin
-          slot_third = 2'(k);
         end
         found = found + 1;
       end
     end
+    free_one = found >= 1;
     free_two = found >= 2;
-    free_three = found >= 3;
   end
 
   // header assembly one cycle ahead of the tx register

@@ -14,14 +14,23 @@ module are_seq_tags
   input  logic            drain_link,
   input  logic [ENTRY_BITS-1:0]      drain_entry,
   input  logic [1:0]      advance_valid,
+  input  logic [1:0]      advance_owed,
   input  logic [1:0][LINE_BITS-1:0] advance_line,
   input  logic [1:0][2:0] advance_round,
   input  logic [1:0]      advance_seq,
   input  logic [1:0]      advance_load_link,
+  input  logic            paired_valid,
+  input  logic [ENTRY_BITS-1:0]      paired_entry,
   input  logic [1:0][LINE_BITS-1:0] find_line,
   input  logic [1:0][2:0] find_round,
   input  logic [1:0]      find_seq,
   output logic [1:0]      find_hit,
+  input  logic            owed_valid,
+  input  logic [LINE_BITS-1:0]      owed_line,
+  input  logic [2:0]      owed_round,
+  input  logic            owed_seq,
+  output logic            owed_pair,
+  output logic [ENTRY_BITS-1:0]      owed_pair_entry,
   output logic [ENTRY_BITS-1:0]      free_low,
   output logic [ENTRY_BITS-1:0]      free_high,
   output logic            free_one,
@@ -112,6 +121,7 @@ module are_seq_tags
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic park_hit;
     logic drain_hit;
+    logic paired_hit;
     logic [1:0] meets;
     logic by_pipe1;
     logic key_valid;
@@ -122,6 +132,7 @@ module are_seq_tags
 
     assign park_hit = park_valid && park_entry == ENTRY_BITS'(e);
     assign drain_hit = drain_valid && drain_entry == ENTRY_BITS'(e);
+    assign paired_hit = paired_valid && paired_entry == ENTRY_BITS'(e);
 
     // Rounds 1 to 3 are reached only on pipe 0 and rounds 4 and 5 only on
     // pipe 1, so each tag compares with one advance. Round 0 is also reached
@@ -149,16 +160,21 @@ module are_seq_tags
       round_d[e] = park_hit ? park_round : round_q[e];
       seq_d[e] = park_hit ? park_seq : seq_q[e];
       if (park_hit) begin
-        ready_d[e] = park_ready | (|park_meets);
+        ready_d[e] = park_ready | (|(park_meets & ~advance_owed));
+        // An early partial keeps the load link of its lookup, which is
+        // current while its line is active: a paired owed send can make it
+        // drainable without another advance.
         if (park_ready) begin
           link_d[e] = park_load_link;
         end else if (park_meets[0]) begin
           link_d[e] = advance_load_link[0];
-        end else begin
+        end else if (park_meets[1]) begin
           link_d[e] = advance_load_link[1];
+        end else begin
+          link_d[e] = park_load_link;
         end
       end else begin
-        ready_d[e] = (ready_q[e] & ~drain_hit) | (|meets);
+        ready_d[e] = (ready_q[e] & ~drain_hit) | (|(meets & ~advance_owed)) | paired_hit;
         if (meets[0]) begin
           link_d[e] = advance_load_link[0];
         end else if (meets[1]) begin
@@ -193,6 +209,23 @@ module are_seq_tags
       end
     end
     assign find_hit[n] = (|same) | (park_valid && park_line == find_line[n] && park_round == find_round[n] && park_seq == find_seq[n]);
+  end
+
+  // Partner's partial for the owed-line candidate, with the park of the
+  // decision register. A park decided while the result is registered is
+  // compared by the decision itself.
+  logic [ENTRIES-1:0] owed_same;
+  logic owed_park;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_owed_same
+    assign owed_same[e] = valid_q[e] && line_q[e] == owed_line && round_q[e] == owed_round && seq_q[e] == owed_seq;
+  end
+
+  assign owed_park = park_valid && park_line == owed_line && park_round == owed_round && park_seq == owed_seq;
+
+  always_ff @(posedge clk) begin
+    owed_pair <= owed_valid && ((|owed_same) || owed_park);
+    owed_pair_entry <= (|owed_same) ? encode(owed_same) : park_entry;
   end
 
   // free entries for the next decision

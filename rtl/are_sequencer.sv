@@ -35,6 +35,8 @@ module are_sequencer
   output logic        cmd1_egress,
   output logic [1:0]  cmd0_delay,
   output logic [1:0]  cmd1_delay,
+  output logic        cmd0_owed,
+  output logic        cmd1_owed,
   output logic        park_valid,
   output logic        park_link,
   output logic [5:0]  park_entry,
@@ -49,7 +51,7 @@ module are_sequencer
   output logic        ev_accept0,
   output logic        ev_accept1,
   output logic        ev_park,
-  output logic        ev_result,
+  output logic [1:0]  ev_result,
   output logic        st_idle,
   output logic        st_barrier,
   output logic        st_quiet
@@ -60,101 +62,45 @@ module are_sequencer
   localparam logic [1:0] CLASS_IN_ORDER = 2'd1;
   localparam logic [1:0] CLASS_EARLY = 2'd2;
 
-  // inputs of the decision that are ready before the flag lookup
+  // inputs of the response that are ready before the flag lookup
   typedef struct packed {
     logic [1:0] flit;
-    logic [1:0] load;
-    logic round5;
-    logic [1:0] gap_ok;
-    logic [1:0] egress;
-    logic [1:0] partner_ok;
-    logic [1:0] bank;
-    logic [1:0] drain_ok;
-    logic [1:0] drain_egress;
-    logic [1:0] drain_bank;
-    logic same_ii;
-    logic same_id;
-    logic same_di;
-    logic [1:0] egress_have1;
-    logic [1:0] egress_have2;
-    logic [1:0] free_two;
-    logic partner0_have2;
+    logic [1:0] parkable;
+    logic [1:0] clear;
+    logic same_bank;
     logic pool;
     logic priority_link;
   } early_t;
 
   typedef struct packed {
     logic [1:0] accept;
-    logic [1:0] drain;
     logic [1:0] park;
     logic [1:0] hold;
     logic lost;
   } outcome_t;
 
-  function automatic logic pair_conflict(input logic same_line, input logic bank0, input logic bank1, input logic egress0, input logic egress1, input logic both_loads, input logic [1:0] room_for_two, input logic partner0_have2);
-    logic shared_egress;
-    shared_egress = egress0 == egress1 && !room_for_two[egress0];
-    pair_conflict = same_line || bank0 == bank1 || shared_egress || (both_loads && !partner0_have2);
-  endfunction
-
-  function automatic outcome_t resolve(input logic [1:0] class0, input logic [1:0] class1, input logic result_link1, input early_t e);
+  function automatic outcome_t resolve(input logic [1:0] class0, input logic [1:0] class1, input early_t e);
     logic [1:0] in_order;
     logic [1:0] early;
-    logic [1:0] egress;
-    logic [1:0] incoming_ok;
-    logic [1:0] drain_op;
-    logic [1:0] incoming_op;
-    logic conflict_dd;
-    logic conflict_di;
-    logic conflict_id;
-    logic conflict_ii;
+    logic [1:0] ok;
+    logic conflict;
     logic [1:0] want_park;
-    logic [1:0] room_for_two;
-    logic [1:0] flit;
-    logic [1:0] load;
-    logic [1:0] have1;
     outcome_t o;
 
     in_order[0] = class0 == CLASS_IN_ORDER;
     in_order[1] = class1 == CLASS_IN_ORDER;
     early[0] = class0 == CLASS_EARLY;
     early[1] = class1 == CLASS_EARLY;
-    egress[0] = e.egress[0];
-    egress[1] = e.round5 ? result_link1 : e.egress[1];
 
-    flit = e.flit;
-    load = e.load;
-    have1 = e.egress_have1;
-    incoming_ok[0] = flit[0] && in_order[0] && e.gap_ok[0] && have1[egress[0]] && e.partner_ok[0];
-    incoming_ok[1] = flit[1] && in_order[1] && e.gap_ok[1] && have1[egress[1]] && e.partner_ok[1];
-
-    // two drains always meet on the single read port
-    room_for_two = e.free_two & e.egress_have2;
-    conflict_dd = 1'b1;
-    conflict_di = pair_conflict(e.same_di, e.drain_bank[0], e.bank[1], e.drain_egress[0], egress[1], 1'b0, room_for_two, e.partner0_have2);
-    conflict_id = pair_conflict(e.same_id, e.bank[0], e.drain_bank[1], egress[0], e.drain_egress[1], 1'b0, room_for_two, e.partner0_have2);
-    conflict_ii = pair_conflict(e.same_ii, e.bank[0], e.bank[1], egress[0], egress[1], e.load[0] && e.load[1], room_for_two, e.partner0_have2);
-
-    // the priority link takes its pipe first
-    drain_op = '0;
-    incoming_op = '0;
-    o.lost = 1'b0;
-    if (!e.priority_link) begin
-      drain_op[0] = e.drain_ok[0];
-      incoming_op[0] = !e.drain_ok[0] && incoming_ok[0];
-      drain_op[1] = e.drain_ok[1] && !(drain_op[0] && conflict_dd) && !(incoming_op[0] && conflict_id);
-      incoming_op[1] = !drain_op[1] && incoming_ok[1] && !(drain_op[0] && conflict_di) && !(incoming_op[0] && conflict_ii);
-      o.lost = (e.drain_ok[1] && !drain_op[1]) || (incoming_ok[1] && !drain_op[1] && !incoming_op[1]);
-    end else begin
-      drain_op[1] = e.drain_ok[1];
-      incoming_op[1] = !e.drain_ok[1] && incoming_ok[1];
-      drain_op[0] = e.drain_ok[0] && !(drain_op[1] && conflict_dd) && !(incoming_op[1] && conflict_di);
-      incoming_op[0] = !drain_op[0] && incoming_ok[0] && !(drain_op[1] && conflict_id) && !(incoming_op[1] && conflict_ii);
-      o.lost = (e.drain_ok[0] && !drain_op[0]) || (incoming_ok[0] && !drain_op[0] && !incoming_op[0]);
-    end
+    // two flits of one bank: the priority link takes it
+    ok = e.flit & in_order & e.clear;
+    conflict = ok[0] && ok[1] && e.same_bank;
+    o.accept[0] = ok[0] && !(conflict && e.priority_link);
+    o.accept[1] = ok[1] && !(conflict && !e.priority_link);
+    o.lost = conflict;
 
     // one park port
-    want_park = flit & ~load & (in_order | early) & ~incoming_op;
+    want_park = e.flit & e.parkable & (in_order | early) & ~o.accept;
     if (want_park[0] && want_park[1]) begin
       o.park[0] = !e.priority_link && e.pool;
       o.park[1] = e.priority_link && e.pool;
@@ -163,37 +109,24 @@ module are_sequencer
       o.park = want_park & {2{e.pool}};
     end
 
-    o.accept = incoming_op;
-    o.drain = drain_op;
-    o.hold[0] = e.flit[0] && !(class0 == CLASS_DROP) && !incoming_op[0] && !o.park[0];
-    o.hold[1] = e.flit[1] && !(class1 == CLASS_DROP) && !incoming_op[1] && !o.park[1];
+    o.hold[0] = e.flit[0] && class0 != CLASS_DROP && !o.accept[0] && !o.park[0];
+    o.hold[1] = e.flit[1] && class1 != CLASS_DROP && !o.accept[1] && !o.park[1];
     return o;
   endfunction
 
-  // fields of a pipe operation, built for the incoming flit and for the drain
-  // candidate alike so that the outcome only selects between them
+  // fields of a pipe operation, built for the incoming flit and for the
+  // internal operation alike so that the outcome only selects between them
   typedef struct packed {
     logic [7:0] line;
-    logic result;
+    logic [2:0] round;
+    logic seq;
+    logic link;
     logic egress;
-    logic [5:0] flags;
-    logic [16:0] header;
-    logic [5:0] partner;
+    logic [2:0] opsel;
+    logic owes;
+    logic needs_credit;
+    logic paired;
   } pipe_t;
-
-  function automatic pipe_t pipe_fields(input logic load, input logic [7:0] line_in, input logic [2:0] round_in, input logic seq_in, input logic link, input logic [1:0] epoch_in);
-    logic [2:0] out_round;
-    pipe_t f;
-
-    f.line = line_in;
-    f.result = !load && round_in == 3'd5;
-    f.egress = load ? 1'b0 : (f.result ? link : round_in >= 3'd2);
-    out_round = (load || f.result) ? 3'd0 : round_in + 3'd1;
-    f.flags = f.result ? {link, !seq_in, 3'd0, 1'b0} : {link, seq_in, out_round, 1'b1};
-    f.header = {epoch_in, line_in, seq_in, out_round, f.result ? KIND_RESULT : KIND_PARTIAL};
-    f.partner = f.result ? 6'd0 : 6'd1 << out_round;
-    return f;
-  endfunction
 
   function automatic logic [2:0] operand_select(input logic [7:0] line_in, input logic [1:0] valid3, input logic [1:0][7:0] line3, input logic [1:0] valid4, input logic [1:0][7:0] line4);
     if (valid3[0] && line3[0] == line_in) begin
@@ -206,6 +139,16 @@ module are_sequencer
       operand_select = OPSEL_RESULT1;
     end else begin
       operand_select = OPSEL_BANK;
+    end
+  endfunction
+
+  // Flags written by an operation. Round 6 is the result: when it leaves the
+  // line goes idle with its seq toggled, otherwise the line stays owed at 6.
+  function automatic logic [6:0] written_flags(input logic [2:0] round_in, input logic seq_in, input logic link_in, input logic sends);
+    if (round_in == 3'd6 && sends) begin
+      written_flags = {1'b0, link_in, !seq_in, 3'd0, 1'b0};
+    end else begin
+      written_flags = {!sends, link_in, seq_in, round_in, 1'b1};
     end
   endfunction
 
@@ -274,15 +217,19 @@ module are_sequencer
   logic [1:0] op_valid_q;
   logic [1:0] op_drain_q;
   logic [1:0][7:0] op_line_q;
-  logic [1:0][5:0] op_flags_q;
-  logic [1:0] op_advance_q;
-  logic [1:0] op_result_q;
+  logic [1:0][7:0] write_line_q;
+  logic [1:0][2:0] op_round_q;
+  logic [1:0] op_seq_q;
+  logic [1:0] op_link_q;
+  logic [1:0] op_sends_q;
+  logic [1:0] op_paired_q;
+  logic [1:0] op_owes_q;
+  logic [1:0] op_credit_q;
   logic [1:0] op_egress_q;
   logic [1:0][1:0] op_delay_q;
-  logic [1:0][16:0] op_header_q;
-  logic [1:0][7:0] write_line_q;
-  logic [1:0][5:0] write_flags_q;
   logic [5:0] drain_entry_q;
+  logic paired_valid_q;
+  logic [5:0] paired_entry_q;
   logic park_valid_q;
   logic [5:0] park_entry_q;
   logic [7:0] park_line_q;
@@ -292,21 +239,19 @@ module are_sequencer
   logic park_load_link_q;
   logic [1:0] side_valid_q;
   logic [1:0] side_barrier_q;
-  logic [1:0][1:0] side_delay_q;
   logic [1:0][16:0] side_header_q;
   logic [5:0] flit_grant_q;
-  logic [1:0][1:0] egress_use_q;
-  logic [5:0][1:0] partner_use_q;
-  logic [1:0] gain_valid_q;
-  logic [1:0][2:0] gain_partner_q;
-  logic [1:0][2:0] gain_count_q;
-  logic [5:0][1:0] owe_add_q;
-  logic [1:0] barrier_valid_q;
-  logic [1:0][2:0] barrier_round_q;
-  logic [1:0] barrier_seq_q;
-  logic [1:0][6:0] drop_code_q;
+  logic [1:0] live_q;
+  logic [1:0] partial_q;
+  logic [1:0] paired_q;
+  logic [1:0] barrier_q;
+  logic [1:0] credit_q;
+  logic [1:0][6:0] fail_q;
   logic [1:0] hold_q;
   logic [1:0] accept_q;
+  logic [1:0][2:0] round_q;
+  logic [1:0] seq_q;
+  logic [1:0][2:0] credits_q;
   logic [1:0] present_q;
   logic priority_q;
 
@@ -331,6 +276,22 @@ module are_sequencer
     history2_line <= write_line_q;
     history3_line <= history2_line;
     history4_line <= history3_line;
+  end
+
+  // cycle 2: flags, headers and credit use of the decision register
+  logic [1:0][6:0] op_flags;
+  logic [1:0] op_result;
+  logic [1:0][16:0] op_header;
+
+  for (genvar n = 0; n < 2; n++) begin : g_written
+    logic [2:0] kind_out;
+
+    assign op_flags[n] = written_flags(op_round_q[n], op_seq_q[n], op_link_q[n], op_sends_q[n]);
+    assign op_result[n] = op_round_q[n] == 3'd6;
+    assign kind_out = op_result[n] ? KIND_RESULT : op_paired_q[n] ? KIND_PAIRED : KIND_PARTIAL;
+
+    // a flit decided before an epoch change carries the epoch it was decided in
+    assign op_header[n] = {epoch_last_q, op_line_q[n], op_seq_q[n], op_result[n] ? 3'd0 : op_round_q[n], kind_out};
   end
 
   // header fields
@@ -362,8 +323,13 @@ module are_sequencer
     assign credits[n] = rx_hdr[n][HDR_CREDITS_LSB +: 3];
   end
 
-  // flag table
-  logic [1:0][5:0] table_flags;
+  // flag table and owed-line scan
+  logic [1:0][6:0] table_flags;
+  logic owed_scan_valid;
+  logic [7:0] owed_scan_line;
+  logic [2:0] owed_scan_round;
+  logic owed_scan_seq;
+  logic owed_scan_link;
   logic any_active;
 
   are_seq_flags u_flags (
@@ -376,15 +342,41 @@ module are_sequencer
     .read1_flags(table_flags[1]),
     .write0_valid(op_valid_q[0]),
     .write0_line(write_line_q[0]),
-    .write0_flags(write_flags_q[0]),
+    .write0_flags(op_flags[0]),
     .write1_valid(op_valid_q[1]),
     .write1_line(write_line_q[1]),
-    .write1_flags(write_flags_q[1]),
+    .write1_flags(op_flags[1]),
+    .owed_valid(owed_scan_valid),
+    .owed_line(owed_scan_line),
+    .owed_round(owed_scan_round),
+    .owed_seq(owed_scan_seq),
+    .owed_link(owed_scan_link),
     .any_active(any_active)
   );
 
+  // owed-send candidate, read from the table in the cycle before
+  logic owed_valid_q;
+  logic [7:0] owed_line_q;
+  logic [2:0] owed_round_q;
+  logic owed_seq_q;
+  logic owed_link_q;
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      owed_valid_q <= 1'b0;
+    end else begin
+      owed_valid_q <= owed_scan_valid;
+    end
+    owed_line_q <= owed_scan_line;
+    owed_round_q <= owed_scan_round;
+    owed_seq_q <= owed_scan_seq;
+    owed_link_q <= owed_scan_link;
+  end
+
   // early-arrival tags
   logic [1:0] duplicate;
+  logic owed_pair;
+  logic [5:0] owed_pair_entry;
   logic [5:0] free_low;
   logic [5:0] free_high;
   logic free_one;
@@ -396,15 +388,6 @@ module are_sequencer
   logic [1:0] candidate_seq;
   logic [1:0] candidate_load_link;
   logic any_entry;
-  logic [1:0][2:0] advance_round;
-  logic [1:0] advance_seq;
-  logic [1:0] advance_load_link;
-
-  for (genvar n = 0; n < 2; n++) begin : g_advance
-    assign advance_round[n] = write_flags_q[n][3:1];
-    assign advance_seq[n] = write_flags_q[n][4];
-    assign advance_load_link[n] = write_flags_q[n][5];
-  end
 
   are_seq_tags u_tags (
     .clk(core_clk),
@@ -419,15 +402,24 @@ module are_sequencer
     .drain_valid(|op_drain_q),
     .drain_link(op_drain_q[1]),
     .drain_entry(drain_entry_q),
-    .advance_valid(op_valid_q & op_advance_q),
+    .advance_valid(op_valid_q & ~op_result),
+    .advance_owed(~op_sends_q),
     .advance_line(write_line_q),
-    .advance_round(advance_round),
-    .advance_seq(advance_seq),
-    .advance_load_link(advance_load_link),
+    .advance_round(op_round_q),
+    .advance_seq(op_seq_q),
+    .advance_load_link(op_link_q),
+    .paired_valid(paired_valid_q),
+    .paired_entry(paired_entry_q),
     .find_line(line),
     .find_round(round),
     .find_seq(seq),
     .find_hit(duplicate),
+    .owed_valid(owed_scan_valid),
+    .owed_line(owed_scan_line),
+    .owed_round(owed_scan_round),
+    .owed_seq(owed_scan_seq),
+    .owed_pair(owed_pair),
+    .owed_pair_entry(owed_pair_entry),
     .free_low(free_low),
     .free_high(free_high),
     .free_one(free_one),
@@ -441,12 +433,57 @@ module are_sequencer
     .any_valid(any_entry)
   );
 
+  // credit use of the decision register
+  logic [1:0][1:0] egress_use;
+  logic [5:0][1:0] partner_use;
+  logic [5:0][1:0] owe_add;
+  logic [1:0][6:0] drop_code;
+  logic [1:0] dropped;
+  logic [1:0] gain_valid;
+  logic [1:0] barrier_taken;
+  logic [1:0] accepted;
+
+  for (genvar n = 0; n < 2; n++) begin : g_drop
+    always_comb begin
+      drop_code[n] = '0;
+      for (int k = 0; k < 7; k++) begin
+        if (fail_q[n][k] && drop_code[n] == '0) begin
+          drop_code[n][k] = 1'b1;
+        end
+      end
+    end
+
+    // only a drop by the line check takes the credits field
+    assign dropped[n] = |fail_q[n];
+    assign gain_valid[n] = live_q[n] && (partial_q[n] || paired_q[n] || barrier_q[n] || credit_q[n]) && !hold_q[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
+    assign barrier_taken[n] = live_q[n] && barrier_q[n] && !dropped[n];
+    assign accepted[n] = accept_q[n] || (live_q[n] && (barrier_q[n] || credit_q[n]) && !dropped[n]);
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      egress_use[l] = 2'(side_valid_q[l]);
+      for (int n = 0; n < 2; n++) begin
+        egress_use[l] = egress_use[l] + 2'(op_valid_q[n] && op_sends_q[n] && op_egress_q[n] == l[0]);
+      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      partner_use[p] = '0;
+      owe_add[p] = '0;
+      for (int n = 0; n < 2; n++) begin
+        partner_use[p] = partner_use[p] + 2'(op_valid_q[n] && op_credit_q[n] && op_round_q[n] == 3'(p));
+        owe_add[p] = owe_add[p] + 2'(op_valid_q[n] && op_owes_q[n] && op_round_q[n] == 3'(p + 1));
+        owe_add[p] = owe_add[p] + 2'(partial_q[n] && drop_code[n][ERR_LINE] && round_q[n] == 3'(p));
+      end
+    end
+  end
+
   // credits
   logic [1:0] egress_have1;
   logic [1:0] egress_have2;
   logic [1:0] egress_have3;
   logic [5:0] partner_have1;
-  logic partner0_have2;
+  logic [5:0] partner_have2;
   logic [5:0][3:0] owed;
   logic [5:0] flit_request;
   logic [1:0] depart_valid;
@@ -461,18 +498,18 @@ module are_sequencer
     .clear(epoch_clear),
     .enable(enable_q),
     .tx_credit(tx_credit_q),
-    .egress_use(egress_use_q),
+    .egress_use(egress_use),
     .egress_refund(egress_refund),
     .egress_have1(egress_have1),
     .egress_have2(egress_have2),
     .egress_have3(egress_have3),
-    .partner_use(partner_use_q),
+    .partner_use(partner_use),
     .partner_have1(partner_have1),
-    .partner0_have2(partner0_have2),
-    .gain_valid(gain_valid_q),
-    .gain_partner(gain_partner_q),
-    .gain_count(gain_count_q),
-    .owe_add(owe_add_q),
+    .partner_have2(partner_have2),
+    .gain_valid(gain_valid),
+    .gain_partner(round_q),
+    .gain_count(credits_q),
+    .owe_add(owe_add),
     .depart_valid(depart_valid),
     .depart_partner(depart_partner),
     .depart_count(depart_count),
@@ -495,9 +532,9 @@ module are_sequencer
     .clk(core_clk),
     .rst(clear),
     .arrive(arrive_q),
-    .receive_valid(barrier_valid_q),
-    .receive_round(barrier_round_q),
-    .receive_seq(barrier_seq_q),
+    .receive_valid(barrier_taken),
+    .receive_round(round_q),
+    .receive_seq(seq_q),
     .send_grant(|(side_valid_q & side_barrier_q)),
     .check_round(round),
     .check_seq(seq),
@@ -513,40 +550,35 @@ module are_sequencer
   );
 
   // egress slots and headers
+  logic [1:0] slot_free_one;
   logic [1:0] slot_free_two;
-  logic [1:0] slot_free_three;
   logic [1:0][1:0] slot_first;
   logic [1:0][1:0] slot_second;
-  logic [1:0][1:0] slot_third;
   logic [1:0] tx_valid;
   logic [1:0][31:0] tx_hdr;
   logic [1:0] egress_busy;
 
   for (genvar l = 0; l < 2; l++) begin : g_egress
-    logic [2:0] reserve_valid;
-    logic [2:0][1:0] reserve_delay;
-    logic [2:0][16:0] reserve_header;
+    logic [1:0] reserve_valid;
 
-    assign reserve_valid[0] = op_valid_q[0] && op_egress_q[0] == l[0];
-    assign reserve_valid[1] = op_valid_q[1] && op_egress_q[1] == l[0];
-    assign reserve_valid[2] = side_valid_q[l];
-    assign reserve_delay = {side_delay_q[l], op_delay_q[1], op_delay_q[0]};
-    assign reserve_header = {side_header_q[l], op_header_q[1], op_header_q[0]};
+    assign reserve_valid[0] = op_valid_q[0] && op_sends_q[0] && op_egress_q[0] == l[0];
+    assign reserve_valid[1] = op_valid_q[1] && op_sends_q[1] && op_egress_q[1] == l[0];
 
     are_seq_egress u_egress (
       .clk(core_clk),
       .rst(rst),
       .reserve_valid(reserve_valid),
-      .reserve_delay(reserve_delay),
-      .reserve_header(reserve_header),
+      .reserve_delay(op_delay_q),
+      .reserve_header(op_header),
+      .side_valid(side_valid_q[l]),
+      .side_header(side_header_q[l]),
       .tile(tile_q),
       .epoch(epoch_q),
       .owed(owed),
+      .free_one(slot_free_one[l]),
       .free_two(slot_free_two[l]),
-      .free_three(slot_free_three[l]),
       .slot_first(slot_first[l]),
       .slot_second(slot_second[l]),
-      .slot_third(slot_third[l]),
       .depart_valid(depart_valid[l]),
       .depart_partner(depart_partner[l]),
       .depart_count(depart_count[l]),
@@ -563,9 +595,25 @@ module are_sequencer
   assign tx0_hdr = tx_hdr[0];
   assign tx1_hdr = tx_hdr[1];
 
+  // room for one or two sums on each egress link
+  logic [1:0] room1;
+  logic [1:0] room2;
+
+  assign room1 = slot_free_one & egress_have1;
+  assign room2 = slot_free_two & egress_have2;
+
+  // partner credits, indexed by the round of the partial sent
+  logic [7:0] partner_have1_round;
+  logic [7:0] partner_have2_round;
+
+  assign partner_have1_round = {2'b00, partner_have1};
+  assign partner_have2_round = {2'b00, partner_have2};
+
   // checks that need only the header
   logic [1:0] is_load;
   logic [1:0] is_partial;
+  logic [1:0] is_paired;
+  logic [1:0] carries_partial;
   logic [1:0] is_barrier;
   logic [1:0] is_credit;
   logic [1:0] fail_epoch;
@@ -580,6 +628,8 @@ module are_sequencer
 
     assign is_load[n] = kind[n] == KIND_LOAD;
     assign is_partial[n] = kind[n] == KIND_PARTIAL;
+    assign is_paired[n] = kind[n] == KIND_PAIRED;
+    assign carries_partial[n] = is_partial[n] || is_paired[n];
     assign is_barrier[n] = kind[n] == KIND_BARRIER;
     assign is_credit[n] = kind[n] == KIND_CREDIT;
     assign in_range = (n == 0) ? round[n] <= 3'd2 : (round[n] >= 3'd3 && round[n] <= 3'd5);
@@ -587,68 +637,148 @@ module are_sequencer
 
     assign fail_epoch[n] = epoch[n] != epoch_q;
     assign fail_dest[n] = dst[n] != tile_q;
-    assign fail_kind[n] = !(is_load[n] || is_partial[n] || is_barrier[n] || is_credit[n]) || ((is_partial[n] || is_barrier[n] || is_credit[n]) && !(in_range && from_partner));
-    assign fail_line[n] = (is_load[n] || is_partial[n]) && {1'b0, line[n]} >= limit_q;
+    assign fail_kind[n] = !(is_load[n] || carries_partial[n] || is_barrier[n] || is_credit[n]) || ((carries_partial[n] || is_barrier[n] || is_credit[n]) && !(in_range && from_partner));
+    assign fail_line[n] = (is_load[n] || carries_partial[n]) && {1'b0, line[n]} >= limit_q;
     assign header_fail[n] = fail_epoch[n] || fail_dest[n] || fail_kind[n];
   end
 
   // flag lookup with the forward of the decision register
-  logic [1:0][5:0] flags;
+  logic [1:0][6:0] flags;
   logic [1:0] flag_active;
   logic [1:0][2:0] flag_round;
   logic [1:0] flag_seq;
   logic [1:0] flag_link;
+  logic [1:0] flag_owed;
   logic [1:0][1:0] line_class;
   logic [1:0] passed;
+  logic [1:0] not_awaited;
 
   for (genvar n = 0; n < 2; n++) begin : g_lookup
     logic forward0;
     logic forward1;
     logic current;
+    logic left_over;
+    logic behind;
+    logic due;
 
     assign forward0 = op_valid_q[0] && op_line_q[0] == line[n];
     assign forward1 = op_valid_q[1] && op_line_q[1] == line[n];
-    assign flags[n] = forward0 ? op_flags_q[0] : forward1 ? op_flags_q[1] : table_flags[n];
+    assign flags[n] = forward0 ? op_flags[0] : forward1 ? op_flags[1] : table_flags[n];
     assign flag_active[n] = flags[n][0];
     assign flag_round[n] = flags[n][3:1];
     assign flag_seq[n] = flags[n][4];
     assign flag_link[n] = flags[n][5];
-
-    logic left_over;
+    assign flag_owed[n] = flags[n][6];
 
     assign current = flag_active[n] && seq[n] == flag_seq[n];
     assign left_over = !flag_active[n] && seq[n] != flag_seq[n];
-    assign passed[n] = is_partial[n] && ((current && round[n] < flag_round[n]) || left_over);
-
-    logic behind;
-    logic due;
-
     assign behind = (round[n] < flag_round[n] && current) || left_over;
-    assign due = round[n] == flag_round[n] && current;
-    assign line_class[n] = is_load[n] ? (flag_active[n] ? CLASS_DROP : CLASS_IN_ORDER) : behind ? CLASS_DROP : due ? CLASS_IN_ORDER : CLASS_EARLY;
+    assign due = round[n] == flag_round[n] && current && !flag_owed[n];
+    assign passed[n] = carries_partial[n] && behind;
+    assign not_awaited[n] = is_paired[n] && !due;
+
+    // a paired partial is awaited or dropped, never early; a duplicate joins
+    // the class here rather than the early inputs, since its lookup is as slow
+    always_comb begin
+      if (carries_partial[n] && duplicate[n]) begin
+        line_class[n] = CLASS_DROP;
+      end else if (is_load[n]) begin
+        line_class[n] = flag_active[n] ? CLASS_DROP : CLASS_IN_ORDER;
+      end else if (is_paired[n]) begin
+        line_class[n] = due ? CLASS_IN_ORDER : CLASS_DROP;
+      end else begin
+        line_class[n] = behind ? CLASS_DROP : due ? CLASS_IN_ORDER : CLASS_EARLY;
+      end
+    end
   end
 
   // drain candidates
-  logic [1:0] candidate_go;
-  logic [1:0] drain_egress;
-  logic [1:0] drain_gap_ok;
+  logic [1:0] drain_go;
+  pipe_t [1:0] drain_fields;
 
   for (genvar n = 0; n < 2; n++) begin : g_drain
     logic blocked;
-    logic to_partner;
+    logic gap_ok;
+    logic result;
 
     // the decision register may already drain this candidate
     assign blocked = op_valid_q[n] && op_drain_q[n] && drain_entry_q == candidate_entry[n];
-    assign drain_gap_ok[n] = !(op_valid_q[0] && op_line_q[0] == candidate_line[n]) && !(op_valid_q[1] && op_line_q[1] == candidate_line[n]) && !(history2_valid[0] && history2_line[0] == candidate_line[n]) && !(history2_valid[1] && history2_line[1] == candidate_line[n]);
-    assign drain_egress[n] = (candidate_round[n] == 3'd5) ? candidate_load_link[n] : candidate_round[n] >= 3'd2;
-    assign to_partner = candidate_round[n] == 3'd5 || partner_have1[candidate_round[n] + 3'd1];
-    assign candidate_go[n] = candidate_valid[n] && !epoch_clear && !blocked && drain_gap_ok[n] && egress_have1[drain_egress[n]] && to_partner;
+    assign gap_ok = !(op_valid_q[0] && op_line_q[0] == candidate_line[n]) && !(op_valid_q[1] && op_line_q[1] == candidate_line[n]) && !(history2_valid[0] && history2_line[0] == candidate_line[n]) && !(history2_valid[1] && history2_line[1] == candidate_line[n]);
+    assign drain_go[n] = candidate_valid[n] && !epoch_clear && !blocked && gap_ok;
+
+    assign result = candidate_round[n] == 3'd5;
+    assign drain_fields[n].line = candidate_line[n];
+    assign drain_fields[n].round = candidate_round[n] + 3'd1;
+    assign drain_fields[n].seq = candidate_seq[n];
+    assign drain_fields[n].link = candidate_load_link[n];
+    assign drain_fields[n].egress = result ? candidate_load_link[n] : candidate_round[n] >= 3'd2;
+    assign drain_fields[n].opsel = operand_select(candidate_line[n], history3_valid, history3_line, history4_valid, history4_line);
+    assign drain_fields[n].owes = 1'b1;
+    assign drain_fields[n].needs_credit = !result;
+    assign drain_fields[n].paired = 1'b0;
   end
 
-  // early inputs of the decision
+  // owed send: the sum is read from the bank, so the line must have had no
+  // operation in the four cycles before
+  logic send_go;
+  logic send_pipe;
+  logic send_paired;
+  logic [5:0] send_entry;
+  pipe_t send_fields;
+
+  always_comb begin
+    logic park_pair;
+    logic result;
+    logic gap_ok;
+
+    park_pair = park_valid_q && park_line_q == owed_line_q && park_round_q == owed_round_q && park_seq_q == owed_seq_q;
+    result = owed_round_q == 3'd6;
+    gap_ok = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      gap_ok = gap_ok && !(op_valid_q[n] && op_line_q[n] == owed_line_q);
+      gap_ok = gap_ok && !(history2_valid[n] && history2_line[n] == owed_line_q);
+      gap_ok = gap_ok && !(history3_valid[n] && history3_line[n] == owed_line_q);
+      gap_ok = gap_ok && !(history4_valid[n] && history4_line[n] == owed_line_q);
+    end
+
+    send_paired = !result && (owed_pair || park_pair);
+    send_entry = owed_pair ? owed_pair_entry : park_entry_q;
+    send_pipe = result ? owed_link_q : owed_round_q >= 3'd3;
+
+    send_fields.line = owed_line_q;
+    send_fields.round = owed_round_q;
+    send_fields.seq = owed_seq_q;
+    send_fields.link = owed_link_q;
+    send_fields.egress = send_pipe;
+    send_fields.opsel = OPSEL_SEND;
+    send_fields.owes = 1'b0;
+    send_fields.needs_credit = !result && !send_paired;
+    send_fields.paired = send_paired;
+
+    send_go = owed_valid_q && !epoch_clear && !(|drain_go) && gap_ok && room1[send_pipe] && (!send_fields.needs_credit || partner_have1_round[owed_round_q]);
+  end
+
+  // one internal operation: a drain, the priority link's first, or else an owed send
+  logic [1:0] drain_pick;
+  logic internal_valid;
+  logic internal_pipe;
+  logic internal_lost;
+  logic [1:0] internal_here;
+  pipe_t internal_fields;
+
+  assign drain_pick[0] = drain_go[0] && !(drain_go[1] && priority_q);
+  assign drain_pick[1] = drain_go[1] && !(drain_go[0] && !priority_q);
+  assign internal_lost = drain_go[0] && drain_go[1];
+  assign internal_valid = (|drain_go) || send_go;
+  assign internal_pipe = (|drain_go) ? drain_pick[1] : send_pipe;
+  assign internal_fields = drain_pick[1] ? drain_fields[1] : drain_pick[0] ? drain_fields[0] : send_fields;
+  assign internal_here[0] = internal_valid && !internal_pipe;
+  assign internal_here[1] = internal_valid && internal_pipe;
+
+  // early inputs of the response
   early_t early;
   logic [1:0] pipe_flit;
-  logic [1:0] incoming_egress;
+  logic [1:0] gap_ok;
   logic pool;
   logic [5:0] pool_entry;
 
@@ -656,54 +786,36 @@ module are_sequencer
   assign pool_entry = (park_valid_q && park_entry_q == free_low) ? free_high : free_low;
 
   for (genvar n = 0; n < 2; n++) begin : g_early
-    assign pipe_flit[n] = rx_live[n] && (is_load[n] || is_partial[n]) && !header_fail[n] && !fail_line[n] && !(is_partial[n] && duplicate[n]);
-    assign incoming_egress[n] = !is_load[n] && round[n] >= 3'd2;
-    assign early.gap_ok[n] = !(op_valid_q[0] && op_line_q[0] == line[n]) && !(op_valid_q[1] && op_line_q[1] == line[n]) && !(history2_valid[0] && history2_line[0] == line[n]) && !(history2_valid[1] && history2_line[1] == line[n]);
-    assign early.partner_ok[n] = is_load[n] ? partner_have1[0] : (round[n] == 3'd5 || partner_have1[round[n] + 3'd1]);
-    assign early.bank[n] = line[n][0];
-    assign early.drain_bank[n] = candidate_line[n][0];
+    assign pipe_flit[n] = rx_live[n] && (is_load[n] || carries_partial[n]) && !header_fail[n] && !fail_line[n];
+    assign gap_ok[n] = !(op_valid_q[0] && op_line_q[0] == line[n]) && !(op_valid_q[1] && op_line_q[1] == line[n]) && !(history2_valid[0] && history2_line[0] == line[n]) && !(history2_valid[1] && history2_line[1] == line[n]);
+
+    // the internal operation takes its pipe and its bank first
+    assign early.clear[n] = !internal_here[n] && gap_ok[n] && !(internal_valid && internal_fields.line[0] == line[n][0]);
   end
 
   assign early.flit = pipe_flit;
-  assign early.load = is_load;
-  assign early.round5 = is_partial[1] && round[1] == 3'd5;
-  assign early.egress = incoming_egress;
-  assign early.drain_ok = candidate_go;
-  assign early.drain_egress = drain_egress;
-  assign early.same_ii = line[0] == line[1];
-  assign early.same_id = line[0] == candidate_line[1];
-  assign early.same_di = candidate_line[0] == line[1];
-  assign early.egress_have1 = egress_have1;
-  assign early.egress_have2 = egress_have2;
-  assign early.free_two = slot_free_two;
-  assign early.partner0_have2 = partner0_have2;
+  assign early.parkable = is_partial;
+  assign early.same_bank = line[0][0] == line[1][0];
   assign early.pool = pool;
   assign early.priority_link = priority_q;
 
   // every class pair is resolved in parallel; the lookup selects at the end
-  outcome_t outcome_by_class [4][4][2];
+  outcome_t outcome_by_class [4][4];
   outcome_t outcome;
 
   for (genvar a = 0; a < 4; a++) begin : g_class0
     for (genvar b = 0; b < 4; b++) begin : g_class1
-      for (genvar r = 0; r < 2; r++) begin : g_result_link
-        assign outcome_by_class[a][b][r] = resolve(2'(a), 2'(b), r[0], early);
-      end
+      assign outcome_by_class[a][b] = resolve(2'(a), 2'(b), early);
     end
   end
 
   // The select is a tree of two-way muxes rather than an array index, so that
   // four-state simulation keeps the bits that agree in every outcome (no
   // response while rx_valid is low) when the ungated header register holds X.
-  outcome_t outcome_by_class1 [4][4];
   outcome_t outcome_by_class0 [4];
 
   for (genvar a = 0; a < 4; a++) begin : g_select
-    for (genvar b = 0; b < 4; b++) begin : g_link1
-      assign outcome_by_class1[a][b] = flag_link[1] ? outcome_by_class[a][b][1] : outcome_by_class[a][b][0];
-    end
-
-    assign outcome_by_class0[a] = line_class[1][1] ? (line_class[1][0] ? outcome_by_class1[a][3] : outcome_by_class1[a][2]) : (line_class[1][0] ? outcome_by_class1[a][1] : outcome_by_class1[a][0]);
+    assign outcome_by_class0[a] = line_class[1][1] ? (line_class[1][0] ? outcome_by_class[a][3] : outcome_by_class[a][2]) : (line_class[1][0] ? outcome_by_class[a][1] : outcome_by_class[a][0]);
   end
 
   assign outcome = line_class[0][1] ? (line_class[0][0] ? outcome_by_class0[3] : outcome_by_class0[2]) : (line_class[0][0] ? outcome_by_class0[1] : outcome_by_class0[0]);
@@ -714,63 +826,91 @@ module are_sequencer
   assign rx0_credit = rx_valid[0] && !rx0_hold;
   assign rx1_credit = rx_valid[1] && !rx1_hold;
 
-  // operations of the two pipes, selected late by the outcome
+  // operations of the two pipes
   pipe_t [1:0] incoming_fields;
-  pipe_t [1:0] drain_fields;
-  logic [1:0][2:0] incoming_opsel;
-  logic [1:0][2:0] drain_opsel;
-  logic [1:0] op_valid;
   pipe_t [1:0] op;
-  logic [1:0][2:0] op_opsel;
-  logic [1:0][1:0] on_link;
+  logic [1:0] op_valid;
 
   for (genvar n = 0; n < 2; n++) begin : g_op
-    assign incoming_fields[n] = pipe_fields(is_load[n], line[n], round[n], flag_seq[n], is_load[n] ? n[0] : flag_link[n], epoch_q);
-    assign drain_fields[n] = pipe_fields(1'b0, candidate_line[n], candidate_round[n], candidate_seq[n], candidate_load_link[n], epoch_q);
-    assign incoming_opsel[n] = is_load[n] ? OPSEL_NEG_ZERO : operand_select(line[n], history3_valid, history3_line, history4_valid, history4_line);
-    assign drain_opsel[n] = operand_select(candidate_line[n], history3_valid, history3_line, history4_valid, history4_line);
+    logic result;
 
-    assign op_valid[n] = outcome.accept[n] || outcome.drain[n];
-    assign op[n] = outcome.drain[n] ? drain_fields[n] : incoming_fields[n];
-    assign op_opsel[n] = outcome.drain[n] ? drain_opsel[n] : incoming_opsel[n];
+    assign result = !is_load[n] && round[n] == 3'd5;
+    assign incoming_fields[n].line = line[n];
+    assign incoming_fields[n].round = is_load[n] ? 3'd0 : round[n] + 3'd1;
+    assign incoming_fields[n].seq = is_load[n] ? flag_seq[n] : seq[n];
+    assign incoming_fields[n].link = is_load[n] ? n[0] : flag_link[n];
+    assign incoming_fields[n].egress = is_load[n] ? 1'b0 : result ? flag_link[n] : round[n] >= 3'd2;
+    assign incoming_fields[n].opsel = is_load[n] ? OPSEL_NEG_ZERO : operand_select(line[n], history3_valid, history3_line, history4_valid, history4_line);
+    assign incoming_fields[n].owes = is_partial[n];
+    assign incoming_fields[n].needs_credit = !result;
+    assign incoming_fields[n].paired = 1'b0;
 
-    // pipe n takes a slot of egress link l
-    for (genvar l = 0; l < 2; l++) begin : g_link
-      assign on_link[n][l] = outcome.drain[n] ? drain_fields[n].egress == l[0] : outcome.accept[n] && incoming_fields[n].egress == l[0];
+    assign op_valid[n] = internal_here[n] || outcome.accept[n];
+    assign op[n] = internal_here[n] ? internal_fields : incoming_fields[n];
+  end
+
+  // Sums take slots and credits in order: the internal operation, then pipe
+  // 0, then pipe 1. A sum without room stays in the bank and its line is owed.
+  logic first_pipe;
+  logic [1:0] sends;
+  logic [1:0][1:0] op_delay;
+
+  assign first_pipe = internal_here[1];
+
+  always_comb begin
+    logic first_valid;
+    logic first_egress;
+    logic [2:0] first_partner;
+    logic first_credit;
+    logic second_valid;
+    logic second_egress;
+    logic [2:0] second_partner;
+    logic second_credit;
+    logic first_sends;
+    logic second_sends;
+    logic share_link;
+    logic share_partner;
+    logic [1:0] first_delay;
+    logic [1:0] second_delay;
+
+    first_valid = first_pipe ? op_valid[1] : op_valid[0];
+    first_egress = first_pipe ? op[1].egress : op[0].egress;
+    first_partner = first_pipe ? op[1].round : op[0].round;
+    first_credit = first_pipe ? op[1].needs_credit : op[0].needs_credit;
+    second_valid = first_pipe ? op_valid[0] : op_valid[1];
+    second_egress = first_pipe ? op[0].egress : op[1].egress;
+    second_partner = first_pipe ? op[0].round : op[1].round;
+    second_credit = first_pipe ? op[0].needs_credit : op[1].needs_credit;
+
+    first_sends = first_valid && room1[first_egress] && (!first_credit || partner_have1_round[first_partner]);
+    share_link = first_sends && first_egress == second_egress;
+    share_partner = first_sends && first_credit && second_credit && first_partner == second_partner;
+    second_sends = second_valid && (share_link ? room2[second_egress] : room1[second_egress]) && (!second_credit || (share_partner ? partner_have2_round[second_partner] : partner_have1_round[second_partner]));
+    first_delay = slot_first[first_egress];
+    second_delay = share_link ? slot_second[second_egress] : slot_first[second_egress];
+
+    if (first_pipe) begin
+      sends = {first_sends, second_sends};
+      op_delay = {first_delay, second_delay};
+    end else begin
+      sends = {second_sends, first_sends};
+      op_delay = {second_delay, first_delay};
     end
   end
 
-  // egress slots of the pipes, then of barrier and credit flits
-  logic [1:0][1:0] op_delay;
-  logic [1:0][1:0] delay1;
-  logic [1:0] side_request;
+  // barrier and credit flits, from registers alone, in the slot after the
+  // last one that this cycle's sums can take
   logic [1:0] side_barrier;
-  logic [1:0][2:0] side_round;
-  logic [1:0] side_seq;
   logic [1:0] side_valid;
-  logic [1:0][1:0] side_delay;
+  logic [1:0][2:0] side_round;
   logic [1:0][16:0] side_header;
   logic [5:0] flit_grant;
-
-  assign op_delay[0] = outcome.drain[0] ? slot_first[drain_fields[0].egress] : slot_first[incoming_fields[0].egress];
-
-  // pipe 1 takes the second free slot when pipe 0 uses its egress link
-  for (genvar s = 0; s < 2; s++) begin : g_delay1
-    logic egress1;
-
-    assign egress1 = s == 0 ? incoming_fields[1].egress : drain_fields[1].egress;
-    assign delay1[s] = on_link[0][egress1] ? slot_second[egress1] : slot_first[egress1];
-  end
-
-  assign op_delay[1] = outcome.drain[1] ? delay1[1] : delay1[0];
 
   for (genvar l = 0; l < 2; l++) begin : g_side
     logic barrier_here;
     logic [2:0] credit_partner;
     logic credit_here;
-    logic none;
-    logic one;
-    logic two;
+    logic side_seq;
 
     assign barrier_here = barrier_request && (barrier_send_round >= 3'd3) == l[0];
 
@@ -785,19 +925,12 @@ module are_sequencer
       end
     end
 
-    assign side_request[l] = (barrier_here || credit_here) && !epoch_clear;
+    // the sums of this cycle take at most two credits of the link
+    assign side_valid[l] = (barrier_here || credit_here) && !epoch_clear && egress_have3[l];
     assign side_barrier[l] = barrier_here;
     assign side_round[l] = barrier_here ? barrier_send_round : credit_partner;
-    assign side_seq[l] = barrier_here && barrier_send_seq;
-    assign side_header[l] = {epoch_q, 8'd0, side_seq[l], side_round[l], barrier_here ? KIND_BARRIER : KIND_CREDIT};
-
-    // pipes on this link: none, one or two
-    assign none = !on_link[0][l] && !on_link[1][l];
-    assign one = on_link[0][l] ^ on_link[1][l];
-    assign two = on_link[0][l] && on_link[1][l];
-
-    assign side_valid[l] = side_request[l] && ((none && egress_have1[l]) || (one && slot_free_two[l] && egress_have2[l]) || (two && slot_free_three[l] && egress_have3[l]));
-    assign side_delay[l] = none ? slot_first[l] : one ? slot_second[l] : slot_third[l];
+    assign side_seq = barrier_here && barrier_send_seq;
+    assign side_header[l] = {epoch_q, 8'd0, side_seq, side_round[l], barrier_here ? KIND_BARRIER : KIND_CREDIT};
   end
 
   always_comb begin
@@ -809,62 +942,17 @@ module are_sequencer
     end
   end
 
-  // credit use and return
-  logic [1:0][1:0] egress_use;
-  logic [5:0][1:0] partner_use;
-  logic [5:0][1:0] owe_add;
-  logic [1:0] gain_valid;
-  logic [1:0][6:0] drop_code;
-  logic [1:0] dropped;
-  logic [1:0] barrier_taken;
-  logic [1:0] accepted;
-  logic [1:0] owe_incoming;
-  logic [1:0][5:0] partner_take;
-  logic [1:0] drain_taken;
+  // raw check results, resolved into the drop code in cycle 2
+  logic [1:0][6:0] fail;
 
-  for (genvar n = 0; n < 2; n++) begin : g_outcome
-    logic [6:0] fail;
-
-    assign fail[ERR_EPOCH] = fail_epoch[n];
-    assign fail[ERR_DEST] = fail_dest[n];
-    assign fail[ERR_KIND] = fail_kind[n];
-    assign fail[ERR_LINE] = fail_line[n];
-    assign fail[ERR_LOAD_BUSY] = is_load[n] && flag_active[n];
-    assign fail[ERR_PASSED] = passed[n] || (is_barrier[n] && barrier_passed[n]);
-    assign fail[ERR_DUPLICATE] = (is_partial[n] && duplicate[n]) || (is_barrier[n] && barrier_duplicate[n]);
-
-    always_comb begin
-      drop_code[n] = '0;
-      for (int k = 0; k < 7; k++) begin
-        if (rx_live[n] && fail[k] && drop_code[n] == '0) begin
-          drop_code[n][k] = 1'b1;
-        end
-      end
-    end
-
-    assign dropped[n] = |drop_code[n];
-    assign barrier_taken[n] = rx_live[n] && is_barrier[n] && !dropped[n];
-    assign accepted[n] = outcome.accept[n] || (rx_live[n] && (is_barrier[n] || is_credit[n]) && !dropped[n]);
-
-    // only a drop by the line check takes the credits field
-    assign gain_valid[n] = rx_live[n] && (is_partial[n] || is_barrier[n] || is_credit[n]) && !outcome.hold[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
-    assign owe_incoming[n] = rx_live[n] && is_partial[n] && (outcome.accept[n] || drop_code[n][ERR_LINE]);
-    assign partner_take[n] = outcome.drain[n] ? drain_fields[n].partner : incoming_fields[n].partner & {6{outcome.accept[n]}};
-  end
-
-  assign drain_taken = outcome.drain;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      egress_use[l] = 2'(on_link[0][l]) + 2'(on_link[1][l]) + 2'(side_valid[l]);
-    end
-    for (int p = 0; p < 6; p++) begin
-      partner_use[p] = 2'(partner_take[0][p]) + 2'(partner_take[1][p]);
-      owe_add[p] = '0;
-      for (int n = 0; n < 2; n++) begin
-        owe_add[p] = owe_add[p] + 2'(drain_taken[n] && candidate_round[n] == 3'(p)) + 2'(owe_incoming[n] && round[n] == 3'(p));
-      end
-    end
+  for (genvar n = 0; n < 2; n++) begin : g_fail
+    assign fail[n][ERR_EPOCH] = rx_live[n] && fail_epoch[n];
+    assign fail[n][ERR_DEST] = rx_live[n] && fail_dest[n];
+    assign fail[n][ERR_KIND] = rx_live[n] && (fail_kind[n] || not_awaited[n]);
+    assign fail[n][ERR_LINE] = rx_live[n] && fail_line[n];
+    assign fail[n][ERR_LOAD_BUSY] = rx_live[n] && is_load[n] && flag_active[n];
+    assign fail[n][ERR_PASSED] = rx_live[n] && (passed[n] || (is_barrier[n] && barrier_passed[n]));
+    assign fail[n][ERR_DUPLICATE] = rx_live[n] && ((carries_partial[n] && duplicate[n]) || (is_barrier[n] && barrier_duplicate[n]));
   end
 
   // decision register
@@ -872,92 +960,70 @@ module are_sequencer
     if (rst) begin
       op_valid_q <= '0;
       op_drain_q <= '0;
-      op_line_q <= '0;
-      op_flags_q <= '0;
-      op_advance_q <= '0;
-      op_result_q <= '0;
-      op_egress_q <= '0;
-      op_delay_q <= '0;
-      op_header_q <= '0;
-      drain_entry_q <= '0;
+      paired_valid_q <= 1'b0;
       park_valid_q <= 1'b0;
-      park_entry_q <= '0;
-      park_line_q <= '0;
-      park_round_q <= '0;
-      park_seq_q <= 1'b0;
-      park_ready_q <= 1'b0;
-      park_load_link_q <= 1'b0;
       side_valid_q <= '0;
-      side_barrier_q <= '0;
-      side_delay_q <= '0;
-      side_header_q <= '0;
       flit_grant_q <= '0;
-      egress_use_q <= '0;
-      partner_use_q <= '0;
-      gain_valid_q <= '0;
-      gain_partner_q <= '0;
-      gain_count_q <= '0;
-      owe_add_q <= '0;
-      barrier_valid_q <= '0;
-      barrier_round_q <= '0;
-      barrier_seq_q <= '0;
-      drop_code_q <= '0;
+      live_q <= '0;
+      fail_q <= '0;
       hold_q <= '0;
       accept_q <= '0;
       present_q <= '0;
       priority_q <= 1'b0;
     end else begin
       op_valid_q <= op_valid;
-      op_drain_q <= outcome.drain;
-      for (int n = 0; n < 2; n++) begin
-        op_line_q[n] <= op[n].line;
-        op_flags_q[n] <= op[n].flags;
-        op_advance_q[n] <= !op[n].result;
-        op_result_q[n] <= op[n].result;
-        op_egress_q[n] <= op[n].egress;
-        op_header_q[n] <= op[n].header;
-      end
-      op_delay_q <= op_delay;
-      drain_entry_q <= outcome.drain[1] ? candidate_entry[1] : candidate_entry[0];
+      op_drain_q <= internal_here & {2{|drain_go}};
+      paired_valid_q <= send_go && send_paired;
       park_valid_q <= |outcome.park;
-      park_entry_q <= pool_entry;
-      park_line_q <= outcome.park[1] ? line[1] : line[0];
-      park_round_q <= outcome.park[1] ? round[1] : round[0];
-      park_seq_q <= outcome.park[1] ? seq[1] : seq[0];
-      park_ready_q <= outcome.park[1] ? line_class[1] == CLASS_IN_ORDER : line_class[0] == CLASS_IN_ORDER;
-      park_load_link_q <= outcome.park[1] ? flag_link[1] : flag_link[0];
       side_valid_q <= side_valid;
-      side_barrier_q <= side_barrier;
-      side_delay_q <= side_delay;
-      side_header_q <= side_header;
       flit_grant_q <= flit_grant;
-      egress_use_q <= egress_use;
-      partner_use_q <= partner_use;
-      gain_valid_q <= gain_valid;
-      gain_partner_q <= round;
-      gain_count_q <= credits;
-      owe_add_q <= owe_add;
-      barrier_valid_q <= barrier_taken;
-      barrier_round_q <= round;
-      barrier_seq_q <= seq;
-      drop_code_q <= drop_code;
+      live_q <= rx_live;
+      fail_q <= fail;
       hold_q <= outcome.hold;
-      accept_q <= accepted;
+      accept_q <= outcome.accept;
       present_q <= rx_valid;
-      if (outcome.lost) begin
+      if (outcome.lost || internal_lost) begin
         priority_q <= !priority_q;
       end
     end
+    for (int n = 0; n < 2; n++) begin
+      op_line_q[n] <= op[n].line;
+      op_round_q[n] <= op[n].round;
+      op_seq_q[n] <= op[n].seq;
+      op_link_q[n] <= op[n].link;
+      op_paired_q[n] <= op[n].paired;
+      op_owes_q[n] <= op[n].owes;
+      op_credit_q[n] <= sends[n] && op[n].needs_credit;
+      op_egress_q[n] <= op[n].egress;
+    end
+    op_sends_q <= sends;
+    op_delay_q <= op_delay;
+    drain_entry_q <= drain_pick[1] ? candidate_entry[1] : candidate_entry[0];
+    paired_entry_q <= send_entry;
+    park_entry_q <= pool_entry;
+    park_line_q <= outcome.park[1] ? line[1] : line[0];
+    park_round_q <= outcome.park[1] ? round[1] : round[0];
+    park_seq_q <= outcome.park[1] ? seq[1] : seq[0];
+    park_ready_q <= outcome.park[1] ? line_class[1] == CLASS_IN_ORDER : line_class[0] == CLASS_IN_ORDER;
+    park_load_link_q <= outcome.park[1] ? flag_link[1] : flag_link[0];
+    side_barrier_q <= side_barrier;
+    side_header_q <= side_header;
+    partial_q <= is_partial;
+    paired_q <= is_paired;
+    barrier_q <= is_barrier;
+    credit_q <= is_credit;
+    round_q <= round;
+    seq_q <= seq;
+    credits_q <= credits;
   end
 
-  // Copies of the line and flags for the table write, the tag advance and the
-  // line history, which load them heavily, so that the forward compare of the
-  // next lookup sees a lightly loaded register. They need no reset because
-  // every user qualifies them with op_valid_q.
+  // A copy of the line for the table write, the tag advance and the line
+  // history, which load it heavily, so that the forward compare of the next
+  // lookup sees a lightly loaded register. It needs no reset because every
+  // user qualifies it with op_valid_q.
   always_ff @(posedge core_clk) begin
     for (int n = 0; n < 2; n++) begin
       write_line_q[n] <= op[n].line;
-      write_flags_q[n] <= op[n].flags;
     end
   end
 
@@ -971,6 +1037,7 @@ module are_sequencer
   logic [1:0] cmd_egress_n_q;
   logic [1:0][1:0] cmd_delay_n_q;
   logic [1:0][2:0] cmd_opsel_n_q;
+  logic [1:0] cmd_owed_n_q;
   logic park_valid_n_q;
   logic park_link_n_q;
   logic [5:0] park_entry_n_q;
@@ -984,23 +1051,25 @@ module are_sequencer
       cmd_egress_n_q <= '1;
       cmd_delay_n_q <= '1;
       cmd_opsel_n_q <= '1;
+      cmd_owed_n_q <= '1;
       park_valid_n_q <= 1'b1;
       park_link_n_q <= 1'b1;
       park_entry_n_q <= '1;
       drain_entry_n_q <= '1;
     end else begin
       cmd_valid_n_q <= ~op_valid;
-      cmd_drain_n_q <= ~outcome.drain;
+      cmd_drain_n_q <= ~(internal_here & {2{|drain_go}});
       for (int n = 0; n < 2; n++) begin
         cmd_line_n_q[n] <= ~op[n].line;
         cmd_egress_n_q[n] <= !op[n].egress;
+        cmd_opsel_n_q[n] <= ~op[n].opsel;
       end
       cmd_delay_n_q <= ~op_delay;
-      cmd_opsel_n_q <= ~op_opsel;
+      cmd_owed_n_q <= ~(op_valid & ~sends);
       park_valid_n_q <= !(|outcome.park);
       park_link_n_q <= !outcome.park[1];
       park_entry_n_q <= ~pool_entry;
-      drain_entry_n_q <= outcome.drain[1] ? ~candidate_entry[1] : ~candidate_entry[0];
+      drain_entry_n_q <= drain_pick[1] ? ~candidate_entry[1] : ~candidate_entry[0];
     end
   end
 
@@ -1017,6 +1086,8 @@ module are_sequencer
   assign cmd1_egress = !cmd_egress_n_q[1];
   assign cmd0_delay = ~cmd_delay_n_q[0];
   assign cmd1_delay = ~cmd_delay_n_q[1];
+  assign cmd0_owed = !cmd_owed_n_q[0];
+  assign cmd1_owed = !cmd_owed_n_q[1];
   assign park_valid = !park_valid_n_q;
   assign park_link = !park_link_n_q;
   assign park_entry = ~park_entry_n_q;
@@ -1031,18 +1102,18 @@ module are_sequencer
       ev_accept0 <= 1'b0;
       ev_accept1 <= 1'b0;
       ev_park <= 1'b0;
-      ev_result <= 1'b0;
+      ev_result <= '0;
       st_idle <= 1'b0;
       st_quiet <= 1'b0;
     end else begin
-      ev_drop <= 8'(drop_code_q[0] | drop_code_q[1]);
+      ev_drop <= 8'(drop_code[0] | drop_code[1]);
       ev_drop[ERR_BARRIER_OVERRUN] <= barrier_overrun;
-      ev_drops <= 2'(|drop_code_q[0]) + 2'(|drop_code_q[1]);
+      ev_drops <= 2'(dropped[0]) + 2'(dropped[1]);
       ev_holds <= 2'(hold_q[0]) + 2'(hold_q[1]);
-      ev_accept0 <= accept_q[0];
-      ev_accept1 <= accept_q[1];
+      ev_accept0 <= accepted[0];
+      ev_accept1 <= accepted[1];
       ev_park <= park_valid_q;
-      ev_result <= |(op_valid_q & op_result_q);
+      ev_result <= 2'(op_valid_q[0] && op_sends_q[0] && op_result[0]) + 2'(op_valid_q[1] && op_sends_q[1] && op_result[1]);
       st_idle <= !any_active && !any_entry && !barrier_busy && !arrive_q && !(|egress_busy) && !(|op_valid_q) && !park_valid_q && !(|side_valid_q) && !(|present_q) && !(|rx_valid);
       st_quiet <= !(|egress_busy) && !(|op_valid_q) && !park_valid_q && !(|side_valid_q) && !(|present_q) && !(|rx_valid);
     end

@@ -13,12 +13,14 @@ module are_slice (
   input  logic [7:0]   cmd0_line,
   input  logic         cmd0_egress,
   input  logic [1:0]   cmd0_delay,
+  input  logic         cmd0_owed,
   input  logic         cmd1_valid,
   input  logic         cmd1_drain,
   input  logic [2:0]   cmd1_opsel,
   input  logic [7:0]   cmd1_line,
   input  logic         cmd1_egress,
   input  logic [1:0]   cmd1_delay,
+  input  logic         cmd1_owed,
   input  logic         park_valid,
   input  logic         park_link,
   input  logic [5:0]   park_entry,
@@ -49,6 +51,7 @@ module are_slice (
   logic [1:0][7:0] cmd_line;
   logic [1:0] cmd_egress;
   logic [1:0][1:0] cmd_delay;
+  logic [1:0] cmd_owed;
 
   assign cmd_valid = {cmd1_valid, cmd0_valid};
   assign cmd_drain = {cmd1_drain, cmd0_drain};
@@ -56,6 +59,7 @@ module are_slice (
   assign cmd_line = {cmd1_line, cmd0_line};
   assign cmd_egress = {cmd1_egress, cmd0_egress};
   assign cmd_delay = {cmd1_delay, cmd0_delay};
+  assign cmd_owed = {cmd1_owed, cmd0_owed};
 
   // lane input registers (end of cycle 1)
   logic [1:0][127:0] lanes_in;
@@ -119,6 +123,7 @@ module are_slice (
   logic [1:0][7:0] line6;
   logic [1:0] egress6;
   logic [1:0][1:0] delay6;
+  logic [1:0] owed6;
   logic [1:0][127:0] bank_read_data;
 
   for (genvar p = 0; p < 2; p++) begin : g_pipe
@@ -174,9 +179,15 @@ module are_slice (
     logic [7:0] line3;
     logic egress3;
     logic [1:0] delay3;
+    logic owed3;
 
+    // an owed send adds -0 to the bank row, so its incoming lanes are forced here
     always_ff @(posedge stage3_clk) begin
-      lanes3 <= lanes_in[p];
+      if (cmd_opsel[p] == are_pkg::OPSEL_SEND) begin
+        lanes3 <= {4{32'h8000_0000}};
+      end else begin
+        lanes3 <= lanes_in[p];
+      end
       drain3 <= cmd_drain[p];
       select_sum0 <= cmd_opsel[p] == are_pkg::OPSEL_SUM0;
       select_sum1 <= cmd_opsel[p] == are_pkg::OPSEL_SUM1;
@@ -186,6 +197,7 @@ module are_slice (
       line3 <= cmd_line[p];
       egress3 <= cmd_egress[p];
       delay3 <= cmd_delay[p];
+      owed3 <= cmd_owed[p];
     end
 
     // operand select (cycle 3)
@@ -234,31 +246,37 @@ module are_slice (
     logic [7:0] line4;
     logic egress4;
     logic [1:0] delay4;
+    logic owed4;
     logic [7:0] line5;
     logic egress5;
     logic [1:0] delay5;
+    logic owed5;
 
     always_ff @(posedge stage4_clk) begin
       line4 <= line3;
       egress4 <= egress3;
       delay4 <= delay3;
+      owed4 <= owed3;
     end
 
     always_ff @(posedge stage5_clk) begin
       line5 <= line4;
       egress5 <= egress4;
       delay5 <= delay4;
+      owed5 <= owed4;
     end
 
     logic [7:0] line_last;
     logic egress_last;
     logic [1:0] delay_last;
+    logic owed_last;
     logic [127:0] result_data;
 
     always_ff @(posedge stage6_clk) begin
       line_last <= line5;
       egress_last <= egress5;
       delay_last <= delay5;
+      owed_last <= owed5;
     end
 
     always_ff @(posedge result_clk) begin
@@ -268,6 +286,7 @@ module are_slice (
     assign line6[p] = line_last;
     assign egress6[p] = egress_last;
     assign delay6[p] = delay_last;
+    assign owed6[p] = owed_last;
     assign result[p] = result_data;
   end
 
@@ -283,8 +302,8 @@ module are_slice (
     logic [6:0] write_row;
     logic [127:0] write_data;
 
-    assign read0 = cmd0_valid & (cmd0_opsel == are_pkg::OPSEL_BANK) & (cmd0_line[0] == 1'(b));
-    assign read1 = cmd1_valid & (cmd1_opsel == are_pkg::OPSEL_BANK) & (cmd1_line[0] == 1'(b));
+    assign read0 = cmd0_valid & (cmd0_opsel == are_pkg::OPSEL_BANK || cmd0_opsel == are_pkg::OPSEL_SEND) & (cmd0_line[0] == 1'(b));
+    assign read1 = cmd1_valid & (cmd1_opsel == are_pkg::OPSEL_BANK || cmd1_opsel == are_pkg::OPSEL_SEND) & (cmd1_line[0] == 1'(b));
     assign read_enable = read0 | read1;
     assign read_row = read1 ? cmd1_line[7:1] : cmd0_line[7:1];
 
@@ -315,15 +334,19 @@ module are_slice (
     );
   end
 
-  // egress queues (end of cycle 6)
+  // egress queues (end of cycle 6); an owed sum stays in the bank
+  logic [1:0] leaves6;
+
+  assign leaves6 = valid6 & ~owed6;
+
   are_slice_egress u_egress0 (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .write0(valid6[0] & ~egress6[0]),
+    .write0(leaves6[0] & ~egress6[0]),
     .delay0(delay6[0]),
     .sum0(sum6[0]),
-    .write1(valid6[1] & ~egress6[1]),
+    .write1(leaves6[1] & ~egress6[1]),
     .delay1(delay6[1]),
     .sum1(sum6[1]),
     .lanes(tx0_lanes)
@@ -333,10 +356,10 @@ module are_slice (
     .clk(core_clk),
     .rst(rst),
     .scan_en(scan_en),
-    .write0(valid6[0] & egress6[0]),
+    .write0(leaves6[0] & egress6[0]),
     .delay0(delay6[0]),
     .sum0(sum6[0]),
-    .write1(valid6[1] & egress6[1]),
+    .write1(leaves6[1] & egress6[1]),
     .delay1(delay6[1]),
     .sum1(sum6[1]),
     .lanes(tx1_lanes)

@@ -87,12 +87,14 @@ module are_top
   logic [LINE_BITS-1:0]  cmd0_line;
   logic                  cmd0_egress;
   logic [1:0]            cmd0_delay;
+  logic                  cmd0_owed;
   logic                  cmd1_valid;
   logic                  cmd1_drain;
   logic [2:0]            cmd1_opsel;
   logic [LINE_BITS-1:0]  cmd1_line;
   logic                  cmd1_egress;
   logic [1:0]            cmd1_delay;
+  logic                  cmd1_owed;
   logic                  park_valid;
   logic                  park_link;
   logic [ENTRY_BITS-1:0] park_entry;
@@ -115,7 +117,7 @@ module are_top
   logic                  ev_accept0;
   logic                  ev_accept1;
   logic                  ev_park;
-  logic                  ev_result;
+  logic [1:0]            ev_result;
   logic                  st_idle;
   logic                  st_barrier;
   logic                  st_quiet;
@@ -252,12 +254,14 @@ module are_top
     .cmd0_line(cmd0_line),
     .cmd0_egress(cmd0_egress),
     .cmd0_delay(cmd0_delay),
+    .cmd0_owed(cmd0_owed),
     .cmd1_valid(cmd1_valid),
     .cmd1_drain(cmd1_drain),
     .cmd1_opsel(cmd1_opsel),
     .cmd1_line(cmd1_line),
     .cmd1_egress(cmd1_egress),
     .cmd1_delay(cmd1_delay),
+    .cmd1_owed(cmd1_owed),
     .park_valid(park_valid),
     .park_link(park_link),
     .park_entry(park_entry),
@@ -293,12 +297,14 @@ module are_top
     .cmd0_line(cmd0_line),
     .cmd0_egress(cmd0_egress),
     .cmd0_delay(cmd0_delay),
+    .cmd0_owed(cmd0_owed),
     .cmd1_valid(cmd1_valid),
     .cmd1_drain(cmd1_drain),
     .cmd1_opsel(cmd1_opsel),
     .cmd1_line(cmd1_line),
     .cmd1_egress(cmd1_egress),
     .cmd1_delay(cmd1_delay),
+    .cmd1_owed(cmd1_owed),
     .park_valid(park_valid),
     .park_link(park_link),
     .park_entry(park_entry),
@@ -322,12 +328,14 @@ module are_top
     .cmd0_line(cmd0_line),
     .cmd0_egress(cmd0_egress),
     .cmd0_delay(cmd0_delay),
+    .cmd0_owed(cmd0_owed),
     .cmd1_valid(cmd1_valid),
     .cmd1_drain(cmd1_drain),
     .cmd1_opsel(cmd1_opsel),
     .cmd1_line(cmd1_line),
     .cmd1_egress(cmd1_egress),
     .cmd1_delay(cmd1_delay),
+    .cmd1_owed(cmd1_owed),
     .park_valid(park_valid),
     .park_link(park_link),
     .park_entry(park_entry),
@@ -351,12 +359,14 @@ module are_top
     .cmd0_line(cmd0_line),
     .cmd0_egress(cmd0_egress),
     .cmd0_delay(cmd0_delay),
+    .cmd0_owed(cmd0_owed),
     .cmd1_valid(cmd1_valid),
     .cmd1_drain(cmd1_drain),
     .cmd1_opsel(cmd1_opsel),
     .cmd1_line(cmd1_line),
     .cmd1_egress(cmd1_egress),
     .cmd1_delay(cmd1_delay),
+    .cmd1_owed(cmd1_owed),
     .park_valid(park_valid),
     .park_link(park_link),
     .park_entry(park_entry),
@@ -380,12 +390,14 @@ module are_top
     .cmd0_line(cmd0_line),
     .cmd0_egress(cmd0_egress),
     .cmd0_delay(cmd0_delay),
+    .cmd0_owed(cmd0_owed),
     .cmd1_valid(cmd1_valid),
     .cmd1_drain(cmd1_drain),
     .cmd1_opsel(cmd1_opsel),
     .cmd1_line(cmd1_line),
     .cmd1_egress(cmd1_egress),
     .cmd1_delay(cmd1_delay),
+    .cmd1_owed(cmd1_owed),
     .park_valid(park_valid),
     .park_link(park_link),
     .park_entry(park_entry),

@@ -11,6 +11,7 @@ module are_top_tb;
   localparam int CL_BARRIER = 2;
   localparam int CL_CREDIT = 3;
   localparam int CL_DROP = 4;
+  localparam int CL_PAIRED = 5;
 
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_TILE = 12'h004;
@@ -106,6 +107,8 @@ module are_top_tb;
     bit lanes_set;
     int tag;
     int pres;
+    int first;
+    int holds;
     int due;
   } flit_t;
 
@@ -154,6 +157,10 @@ module are_top_tb;
   int data_mode;
   int bar_goal;
   bit hold_partner5_barrier;
+  int paired_pct;
+  int hold_limit;
+  bit partner_off [6];
+  bit defer_credit [6];
 
   // per line
   int done_cnt [NLINES];
@@ -164,8 +171,10 @@ module are_top_tb;
   int load_link [NLINES];
   int egress_round [NLINES];
   int egress_last [NLINES];
+  int egress_kind [NLINES][6];
   int psent [NLINES][6];
   int ptaken [NLINES][6];
+  int last_taken [NLINES][6][2];
   int take_edge [NLINES][2][7];
   bit line_strict [NLINES];
   logic [31:0] own_part [NLINES][2][7][16];
@@ -182,6 +191,8 @@ module are_top_tb;
   int owed_basis [6];
   int eng_sent_to [6];
   int eng_taken_from [6];
+  int eng_paired_to [6];
+  int deferred [6][NLINES];
 
   // barrier
   int bar_arrivals;
@@ -221,9 +232,9 @@ module are_top_tb;
   int window_demand [2];
   int max_latency;
   int lat_hist [32];
-  int tag_holds [24];
-  int tag_taken [24];
-  int tag_pres [24];
+  int tag_holds [32];
+  int tag_taken [32];
+  int tag_pres [32];
   int order_signature;
   int empty_credit_flits;
 
@@ -452,6 +463,8 @@ module are_top_tb;
     f.lanes_set = 0;
     f.tag = 0;
     f.pres = 0;
+    f.first = -1;
+    f.holds = 0;
     f.due = 0;
     return f;
   endfunction
@@ -485,6 +498,15 @@ module are_top_tb;
     f.gen = n;
     f.partner_index = k;
     f.flit[31:0] = make_header(2, k, n & 1, line, partner_of(k), tile, epoch, 0);
+    return f;
+  endfunction
+
+  // a partner pairs its partial with this tile's partial that it has parked, so it spends no credit
+  function automatic flit_t paired_flit(input int line, input int k, input int n);
+    flit_t f;
+    f = partial_flit(line, k, n);
+    f.cls = CL_PAIRED;
+    f.flit[2:0] = 3'd6;
     return f;
   endfunction
 
@@ -535,6 +557,36 @@ module are_top_tb;
     push(link_of(k), f);
   endfunction
 
+  function automatic void send_paired(input int line, input int k);
+    flit_t f;
+    if (egress_round[line] <= k || psent[line][k] != done_cnt[line]) begin
+      fail($sformatf("bench: partner %0d cannot pair line %0d before this tile's round-%0d partial", k, line, k));
+      return;
+    end
+    f = paired_flit(line, k, psent[line][k]);
+    psent[line][k]++;
+    push(link_of(k), f);
+  endfunction
+
+  // a partner that has parked this tile's partial returns its credit only when it drains it
+  function automatic void release_deferred(input int k);
+    for (int l = 0; l < NLINES; l++) begin
+      while (deferred[k][l] > 0) begin
+        deferred[k][l]--;
+        powed_due[k].push_back(cyc + urange(0, partner_delay_max));
+      end
+    end
+  endfunction
+
+  function automatic void release_deferred_line(input int k, input int line);
+    if (deferred[k][line] == 0) begin
+      fail($sformatf("bench: partner %0d has no partial of line %0d to finish", k, line));
+      return;
+    end
+    deferred[k][line]--;
+    powed_due[k].push_back(cyc + urange(0, partner_delay_max));
+  endfunction
+
   function automatic void send_load(input int line, input int link);
     if (load_issued[line]) begin
       fail($sformatf("load of line %0d before its previous result", line));
@@ -557,6 +609,9 @@ module are_top_tb;
       for (int k = 0; k < 6; k++) begin
         psent[l][k] = 0;
         ptaken[l][k] = 0;
+        last_taken[l][k][0] = 0;
+        last_taken[l][k][1] = 0;
+        egress_kind[l][k] = 0;
       end
     end
     for (int k = 0; k < 6; k++) begin
@@ -568,6 +623,10 @@ module are_top_tb;
       owed_basis[k] = 0;
       eng_sent_to[k] = 0;
       eng_taken_from[k] = 0;
+      eng_paired_to[k] = 0;
+      for (int l = 0; l < NLINES; l++) begin
+        deferred[k][l] = 0;
+      end
       bar_sent[k] = 0;
       bar_taken[k] = 0;
     end
@@ -605,6 +664,9 @@ module are_top_tb;
       for (int k = 0; k < 6; k++) begin
         psent[l][k] = 0;
         ptaken[l][k] = 0;
+        last_taken[l][k][0] = 0;
+        last_taken[l][k][1] = 0;
+        egress_kind[l][k] = 0;
       end
     end
     for (int k = 0; k < 6; k++) begin
@@ -616,6 +678,10 @@ module are_top_tb;
       owed_basis[k] = 0;
       eng_sent_to[k] = 0;
       eng_taken_from[k] = 0;
+      eng_paired_to[k] = 0;
+      for (int l = 0; l < NLINES; l++) begin
+        deferred[k][l] = 0;
+      end
       bar_sent[k] = 0;
       bar_taken[k] = 0;
     end
@@ -624,6 +690,22 @@ module are_top_tb;
     bar_egress_num = 0;
     bar_egress_round = 0;
     order_signature = -1;
+  endfunction
+
+  // a held partial goes behind the flits that wait for its link, so the same partner's partial of the next
+  // allreduce may be taken before it, never one further ahead
+  function automatic bit taken(input int line, input int k, input int gen);
+    return last_taken[line][k][gen & 1] >= gen + 1;
+  endfunction
+
+  function automatic void note_taken(input flit_t f);
+    int k;
+    k = f.partner_index;
+    if (taken(f.line, k, f.gen) || (f.gen >= 2 && !taken(f.line, k, f.gen - 2))) begin
+      fail($sformatf("line %0d partner %0d partial of sequence %0d taken out of order", f.line, k, f.gen));
+    end
+    ptaken[f.line][k]++;
+    last_taken[f.line][k][f.gen & 1] = f.gen + 1;
   endfunction
 
   // responses
@@ -662,12 +744,16 @@ module are_top_tb;
       end
       CL_PARTIAL: begin
         n_parkable++;
-        ptaken[f.line][k]++;
-        if (ptaken[f.line][k] != f.gen + 1) begin
-          fail($sformatf("line %0d partner %0d partial taken out of order", f.line, k));
-        end
+        note_taken(f);
         take_edge[f.line][f.gen & 1][k + 1] = f.pres;
         owed_basis[k]++;
+        eng_taken_from[k] += int'(f.flit[31:29]);
+      end
+      CL_PAIRED: begin
+        // awaited, so accepted and never parked, and no credit is owed back for it
+        n_taken_load[link]++;
+        note_taken(f);
+        take_edge[f.line][f.gen & 1][k + 1] = f.pres;
         eng_taken_from[k] += int'(f.flit[31:29]);
       end
       CL_BARRIER: begin
@@ -683,9 +769,32 @@ module are_top_tb;
     endcase
   endfunction
 
+  function automatic string flit_name(input flit_t f);
+    case (f.cls)
+      CL_LOAD: return $sformatf("load of line %0d", f.line);
+      CL_PARTIAL: return $sformatf("partial of line %0d round %0d", f.line, f.round_index);
+      CL_PAIRED: return $sformatf("paired partial of line %0d round %0d", f.line, f.round_index);
+      CL_BARRIER: return $sformatf("barrier flit of round %0d", f.round_index);
+      CL_CREDIT: return $sformatf("credit flit of partner %0d", f.partner_index);
+      default: return $sformatf("flit with header %08x", f.flit[31:0]);
+    endcase
+  endfunction
+
   function automatic void on_held(input int link, input flit_t f);
     n_holds++;
     progress_cycle = cyc;
+    f.holds++;
+    if (trace_line >= 0 && f.line == trace_line) begin
+      $display("cycle %0d link %0d held class %0d round %0d sequence %0d (presented %0d)", cyc, link, f.cls,
+               f.round_index, f.gen, f.pres);
+    end
+    // every hold waits only for the engine's own pipeline, so a flit held this long is held for ever
+    if (hold_limit > 0 && cyc - f.first > hold_limit) begin
+      dump_state();
+      fail($sformatf("link %0d: %s held %0d times over %0d cycles since its first presentation", link,
+                     flit_name(f), f.holds, cyc - f.first));
+      $finish;
+    end
     if (f.tag != 0) begin
       tag_holds[f.tag]++;
     end
@@ -769,7 +878,7 @@ module are_top_tb;
     end
   endfunction
 
-  function automatic void check_egress_partial(input int n, input logic [31:0] h);
+  function automatic void check_egress_partial(input int n, input logic [31:0] h, input bit paired);
     int r;
     int line;
     int gen;
@@ -796,7 +905,7 @@ module are_top_tb;
       fail($sformatf("line %0d round-0 partial without a load", line));
       return;
     end
-    if (r > 0 && ptaken[line][r - 1] <= gen) begin
+    if (r > 0 && !taken(line, r - 1, gen)) begin
       fail($sformatf("line %0d round-%0d partial before partner %0d's partial was taken", line, r, r - 1));
       return;
     end
@@ -815,12 +924,26 @@ module are_top_tb;
     check_latency(line, gen, r, cyc);
     egress_round[line] = r + 1;
     egress_last[line] = cyc;
+    egress_kind[line][r] = paired ? 6 : 2;
+    credit_returned(r, int'(h[31:29]));
+    if (paired) begin
+      // the partner's partial must be parked here, so the partner's line awaits this one in order
+      if (!taken(line, r, gen)) begin
+        fail($sformatf("line %0d: paired partial of round %0d sent before partner %0d's partial was taken", line, r,
+                       r));
+      end
+      eng_paired_to[r]++;
+      return;
+    end
     eng_sent_to[r]++;
     if (eng_sent_to[r] > share[r] + eng_taken_from[r]) begin
       fail($sformatf("engine sent partner %0d a partial without one of its credits", r));
     end
-    credit_returned(r, int'(h[31:29]));
-    powed_due[r].push_back(cyc + urange(0, partner_delay_max));
+    if (defer_credit[r]) begin
+      deferred[r][line]++;
+    end else begin
+      powed_due[r].push_back(cyc + urange(0, partner_delay_max));
+    end
   endfunction
 
   function automatic void check_egress_result(input int n, input logic [31:0] h);
@@ -837,7 +960,7 @@ module are_top_tb;
     end
     expect_field($sformatf("line %0d result seq", line), int'(h[6]), gen & 1);
     expect_field($sformatf("line %0d result link", line), n, load_link[line]);
-    if (ptaken[line][5] <= gen) begin
+    if (!taken(line, 5, gen)) begin
       fail($sformatf("result of line %0d before partner 5's partial was taken", line));
     end
     for (int i = 0; i < 16; i++) begin
@@ -948,7 +1071,8 @@ module are_top_tb;
       end
       expect_field($sformatf("link %0d egress epoch", n), int'(h[28:27]), epoch);
       case (h[2:0])
-        3'd2: check_egress_partial(n, h);
+        3'd2: check_egress_partial(n, h, 0);
+        3'd6: check_egress_partial(n, h, 1);
         3'd3: check_egress_result(n, h);
         3'd4: check_egress_barrier(n, h);
         3'd5: check_egress_credit(n, h);
@@ -1027,6 +1151,9 @@ module are_top_tb;
           plast[f.partner_index] = cyc;
         end
         f.pres = cyc;
+        if (f.first < 0) begin
+          f.first = cyc;
+        end
         f.due = cyc + 3;
         awaiting[n].push_back(f);
         icred[n]--;
@@ -1065,7 +1192,7 @@ module are_top_tb;
     if (k == 0) begin
       return load_taken[l] && cyc - take_edge[l][n & 1][0] >= gap_min;
     end
-    return ptaken[l][k - 1] > n && cyc - take_edge[l][n & 1][k] >= gap_min;
+    return taken(l, k - 1, n) && cyc - take_edge[l][n & 1][k] >= gap_min;
   endfunction
 
   // hosts of every tile load in one program order, and each partner sends in that order
@@ -1153,6 +1280,9 @@ module are_top_tb;
     end
     if (partners_on) begin
       for (int k = 0; k < 6; k++) begin
+        if (partner_off[k]) begin
+          continue;
+        end
         while (partner_ptr[k] < order_line.size()) begin
           int l;
           int g;
@@ -1162,7 +1292,12 @@ module are_top_tb;
             partner_ptr[k]++;
             continue;
           end
-          if (psent[l][k] == g && chance(send_pct) && partial_eligible(l, k)) begin
+          // this tile's partial already sent: the partner may have parked it and pair its own with it
+          if (psent[l][k] == g && g == done_cnt[l] && egress_round[l] > k && paired_pct > 0 &&
+              chance(paired_pct)) begin
+            send_paired(l, k);
+            partner_ptr[k]++;
+          end else if (psent[l][k] == g && chance(send_pct) && partial_eligible(l, k)) begin
             send_partial(l, k);
             partner_ptr[k]++;
           end
@@ -1767,6 +1902,12 @@ module are_top_tb;
     data_mode = 0;
     bar_goal = 0;
     hold_partner5_barrier = 0;
+    paired_pct = 0;
+    hold_limit = 2000;
+    for (int k = 0; k < 6; k++) begin
+      partner_off[k] = 0;
+      defer_credit[k] = 0;
+    end
   endtask
 
   task automatic set_goal(input int lo, input int hi, input int goal);
@@ -2006,6 +2147,7 @@ module are_top_tb;
     present_pct = 100;
     send_pct = 30;
     early_pct = 25;
+    paired_pct = 20;
     load_pct = 30;
     load_link_mode = 1;
     grant = 16;
@@ -2052,6 +2194,7 @@ module are_top_tb;
       fail($sformatf("only %0d early partials were taken before the loads", n_parkable));
     end
     early_pct = 30;
+    paired_pct = 20;
     host_on = 1;
     load_pct = 10;
     load_link_mode = 1;
@@ -2562,6 +2705,335 @@ module are_top_tb;
     finish_lines(first, first + 11);
   endtask
 
+  // both hosts load lines 0 to 21 in order, and partner 0 (tile 1) sends its round-0 partials as if its loads of
+  // lines 0 to 10 had been held and overtaken
+  task automatic run_crossed_lines();
+    int start;
+    hold_limit = 800;
+    configure(0, (epoch + 1) % 4, 22);
+    core_cycles(20);
+    set_goal(0, 22, 1);
+    partner_off[0] = 1;
+    defer_credit[0] = 1;
+    at_next_edge();
+    for (int l = 0; l < 22; l++) begin
+      send_load(l, 0);
+    end
+    for (int l = 11; l < 22; l++) begin
+      send_partial(l, 0);
+    end
+    partners_on = 1;
+
+    // tile 1 sends lines 0 to 10 only with credits that come back, and finishes this tile's partial of a line
+    // only after sending its own
+    start = cyc;
+    for (int l = 0; l < 11; l++) begin
+      while (pcred[0] == 0) begin
+        at_next_edge();
+        if (cyc - start > 4000) begin
+          dump_state();
+          fail($sformatf("crossed lines: no credit of tile 1 came back for line %0d", l));
+          return;
+        end
+      end
+      send_partial(l, 0);
+      release_deferred_line(0, l);
+    end
+    defer_credit[0] = 0;
+    wait_quiet();
+    for (int l = 0; l < 22; l++) begin
+      int want;
+      want = (l < 11) ? 2 : 6;
+      if (done_cnt[l] != 1) begin
+        fail($sformatf("crossed lines: line %0d has %0d results, expected 1", l, done_cnt[l]));
+      end
+      if (egress_kind[l][0] != want) begin
+        fail($sformatf("crossed lines: round-0 partial of line %0d left as kind %0d, expected %0d", l,
+                       egress_kind[l][0], want));
+      end
+    end
+    if (eng_paired_to[0] != 11 || eng_sent_to[0] != 11 || owed_basis[0] != 22 || eng_returned[0] != 22) begin
+      fail($sformatf("crossed lines: to tile 1 %0d paired and %0d other partials, from it %0d partials, %0d credits returned; expected 11, 11, 22 and 22",
+                     eng_paired_to[0], eng_sent_to[0], owed_basis[0], eng_returned[0]));
+    end
+    $display("crossed lines: 22 results, paired partials to partners 0 to 5: %0d %0d %0d %0d %0d %0d",
+             eng_paired_to[0], eng_paired_to[1], eng_paired_to[2], eng_paired_to[3], eng_paired_to[4],
+             eng_paired_to[5]);
+  endtask
+
+  // the router of link 0 returns no egress credit while its buffer toward tile 1 is full of tile 1's held loads,
+  // and that lasts until every load presented to this tile has been taken
+  task automatic run_full_loads();
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int start;
+    int owed [$];
+    flit_t f;
+    hold_limit = 800;
+    grant = 16;
+    configure(0, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+    set_goal(0, 64, 0);
+
+    // line 40, loaded on link 0, awaits round 5
+    seq_goal[40] = 1;
+    at_next_edge();
+    send_load(40, 0);
+    for (int k = 0; k < 5; k++) begin
+      wait_cycles_quarter(8);
+      send_partial(40, k);
+    end
+    start = cyc;
+    while (egress_round[40] != 6 || avail[0] != grant) begin
+      at_next_edge();
+      if (cyc - start > 200) begin
+        fail("full loads: line 40 did not reach round 5");
+        return;
+      end
+    end
+
+    // 32 loads, of which the first 16 use up the egress credits
+    tx_stop[0] = 1;
+    for (int l = 0; l < 32; l++) begin
+      seq_goal[l] = 1;
+      f = load_flit(l, 0);
+      f.tag = 19;
+      push(0, f);
+    end
+    start = cyc;
+    while (tag_taken[19] != 32) begin
+      at_next_edge();
+      if (cyc - start > 600) begin
+        dump_state();
+        fail($sformatf("full loads: %0d of 32 loads taken in 600 cycles, %0d holds, %0d of %0d link 0 egress credits left",
+                       tag_taken[19], tag_holds[19], avail[0], grant));
+        $finish;
+      end
+    end
+    wait_cycles_quarter(30);
+    if (tag_holds[19] != 0 || avail[0] != 0) begin
+      fail($sformatf("full loads: %0d holds of loads, %0d link 0 egress credits unused", tag_holds[19], avail[0]));
+    end
+
+    // round 5 of line 40, then tile 1's partials of ten owed lines, all while link 0 has no egress credit
+    rd(A_PARKS, parks_before);
+    f = partial_flit(40, 5, psent[40][5]);
+    f.tag = 18;
+    pcred[5]--;
+    psent[40][5]++;
+    push(1, f);
+    wait_cycles_quarter(8);
+    for (int l = 0; l < 32 && owed.size() < 10; l++) begin
+      if (egress_round[l] == 0) begin
+        owed.push_back(l);
+        send_partial_tagged(l, 0, 20);
+      end
+    end
+    if (owed.size() != 10) begin
+      fail($sformatf("full loads: %0d lines owed, expected at least 10", owed.size()));
+      return;
+    end
+    start = cyc;
+    while (tag_taken[18] + tag_taken[20] != 11) begin
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("full loads: round 5 of line 40 or partials of owed lines not taken");
+        return;
+      end
+    end
+    rd(A_PARKS, parks_after);
+    if (tag_holds[18] + tag_holds[20] != 0 || parks_after - parks_before != 10) begin
+      fail($sformatf("full loads: %0d holds, PARK_COUNT rose by %0d, expected no hold and 10 parks (the partials for owed lines)",
+                     tag_holds[18] + tag_holds[20], parks_after - parks_before));
+    end
+
+    // the stall ends: egress credits return, owed sums leave and tile 1 sends its partials
+    tx_stop[0] = 0;
+    partners_on = 1;
+    wait_quiet();
+    foreach (owed[i]) begin
+      if (egress_kind[owed[i]][0] != 6) begin
+        fail($sformatf("full loads: owed round-0 partial of line %0d, with tile 1's partial parked, left as kind %0d, expected 6",
+                       owed[i], egress_kind[owed[i]][0]));
+      end
+    end
+    for (int l = 0; l < 32; l++) begin
+      if (done_cnt[l] != 1) begin
+        fail($sformatf("full loads: line %0d has %0d results, expected 1", l, done_cnt[l]));
+      end
+    end
+    if (done_cnt[40] != 1) begin
+      fail("full loads: owed result of line 40 did not leave");
+    end
+    $display("full loads: 32 loads taken with link 0 stalled, %0d paired partials to tile 1", eng_paired_to[0]);
+  endtask
+
+  // a line in order whose partners pair two of its rounds; every sum must leave 7 cycles after its flit
+  task automatic paired_line(input int l, input int link, input int a, input int b);
+    int start;
+    flit_t f;
+    line_strict[l] = 1;
+    seq_goal[l] = done_cnt[l] + 1;
+    at_next_edge();
+    send_load(l, link);
+    for (int k = 0; k < 6; k++) begin
+      start = cyc;
+      while (egress_round[l] <= k) begin
+        at_next_edge();
+        if (cyc - start > 40) begin
+          fail($sformatf("paired: line %0d did not send round %0d", l, k));
+          return;
+        end
+      end
+      wait_cycles_quarter(2);
+      if (k == a || k == b) begin
+        f = paired_flit(l, k, psent[l][k]);
+        f.tag = 21;
+        psent[l][k]++;
+        push(link_of(k), f);
+      end else begin
+        send_partial(l, k);
+      end
+    end
+    start = cyc;
+    while (done_cnt[l] != seq_goal[l]) begin
+      at_next_edge();
+      if (cyc - start > 40) begin
+        fail($sformatf("paired: no result of line %0d", l));
+        return;
+      end
+    end
+    line_strict[l] = 0;
+  endtask
+
+  task automatic run_paired();
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int start;
+    int sent_before;
+    configure(45, (epoch + 1) % 4, 64);
+    core_cycles(20);
+    set_goal(0, 64, 0);
+
+    // paired partials taken in order on both links, the round-5 one included
+    rd(A_PARKS, parks_before);
+    paired_line(5, 1, 2, 4);
+    paired_line(8, 0, 0, 5);
+    rd(A_PARKS, parks_after);
+    if (tag_holds[21] != 0 || tag_taken[21] != 4 || parks_after != parks_before) begin
+      fail($sformatf("paired: of 4 paired partials in order %0d were taken and %0d held, PARK_COUNT rose by %0d",
+                     tag_taken[21], tag_holds[21], parks_after - parks_before));
+    end
+    wait_cycles_quarter(60);
+    for (int k = 0; k < 6; k++) begin
+      if (eng_returned[k] != owed_basis[k]) begin
+        fail($sformatf("paired: %0d credits returned to partner %0d for %0d partials (kind 2) taken", eng_returned[k],
+                       k, owed_basis[k]));
+      end
+    end
+
+    // a paired partial that loses its bank to a load is held, never parked; the loser of one conflict wins the
+    // next, so of two such meetings each flit kind loses one
+    rd(A_PARKS, parks_before);
+    for (int i = 0; i < 2; i++) begin
+      int a;
+      flit_t f;
+      a = 10 + 4 * i;
+      seq_goal[a] = done_cnt[a] + 1;
+      seq_goal[a + 2] = done_cnt[a + 2] + 1;
+      at_next_edge();
+      send_load(a, 0);
+      start = cyc;
+      while (egress_round[a] == 0) begin
+        at_next_edge();
+        if (cyc - start > 40) begin
+          fail($sformatf("paired: line %0d did not send round 0", a));
+          return;
+        end
+      end
+      wait_cycles_quarter(2);
+      f = paired_flit(a, 0, psent[a][0]);
+      f.tag = 23;
+      psent[a][0]++;
+      push(0, f);
+      f = load_flit(a + 2, 1);
+      f.tag = 24;
+      push(1, f);
+      wait_cycles_quarter(16);
+    end
+    rd(A_PARKS, parks_after);
+    if (tag_taken[23] != 2 || tag_holds[23] != 1 || tag_holds[24] != 1 || parks_after != parks_before) begin
+      fail($sformatf("paired: paired partials meeting loads on one bank were held %0d times and loads %0d times, expected once each; PARK_COUNT rose by %0d",
+                     tag_holds[23], tag_holds[24], parks_after - parks_before));
+    end
+    finish_lines(10, 17);
+
+    // partner 3 parks this tile's round-3 partials of lines 20 to 30 and keeps their credits
+    partner_off[3] = 1;
+    partner_off[4] = 1;
+    partner_off[5] = 1;
+    defer_credit[3] = 1;
+    set_goal(20, 31, 1);
+    for (int l = 20; l < 31; l++) begin
+      send_load(l, l & 1);
+    end
+    partners_on = 1;
+    start = cyc;
+    sent_before = eng_sent_to[3];
+    while (eng_sent_to[3] - sent_before != 11) begin
+      at_next_edge();
+      if (cyc - start > 2000) begin
+        fail($sformatf("paired: %0d of 11 round-3 partials sent", eng_sent_to[3] - sent_before));
+        return;
+      end
+    end
+    partners_on = 0;
+    if (share[3] + eng_taken_from[3] - eng_sent_to[3] != 0) begin
+      fail($sformatf("paired: the engine still holds %0d credits of partner 3",
+                     share[3] + eng_taken_from[3] - eng_sent_to[3]));
+    end
+
+    // line 40: partner 3's partial parked first, then the line reaches round 3 with no credit of partner 3
+    seq_goal[40] = 1;
+    at_next_edge();
+    send_partial_tagged(40, 3, 22);
+    wait_cycles_quarter(6);
+    send_load(40, 0);
+    for (int k = 0; k < 4; k++) begin
+      start = cyc;
+      while (egress_round[40] <= k) begin
+        at_next_edge();
+        if (cyc - start > 60) begin
+          fail($sformatf("paired: line 40 did not send round %0d%s", k,
+                         (k == 3) ? " paired with the parked partial of partner 3" : ""));
+          return;
+        end
+      end
+      if (k < 3) begin
+        wait_cycles_quarter(2);
+        send_partial(40, k);
+      end
+    end
+    if (egress_kind[40][3] != 6 || eng_sent_to[3] - sent_before != 11) begin
+      fail($sformatf("paired: owed round 3 of line 40 left as kind %0d after %0d partials (kind 2) to partner 3, expected kind 6 after 11",
+                     egress_kind[40][3], eng_sent_to[3] - sent_before));
+    end
+
+    // partner 3 pairs lines 20 to 30 and drains this tile's partials, then every line completes
+    for (int l = 20; l < 31; l++) begin
+      send_paired(l, 3);
+    end
+    defer_credit[3] = 0;
+    release_deferred(3);
+    for (int k = 3; k < 6; k++) begin
+      partner_off[k] = 0;
+    end
+    line_lo = 20;
+    line_hi = 41;
+    partners_on = 1;
+    wait_quiet();
+  endtask
+
   task automatic run_barrier();
     // the router's largest grant, which the engine's count must hold
     grant = 31;
@@ -2682,9 +3154,11 @@ module are_top_tb;
     f = partial_flit(4, 3, 0);
     f.flit[2:0] = 3'd0;
     drop_flit(1, f, 2, 0);
-    f = partial_flit(4, 3, 0);
-    f.flit[2:0] = 3'd6;
+    // a paired partial that its line does not await: a later round, and a line that is idle
+    f = paired_flit(4, 4, 0);
     drop_flit(1, f, 2, 0);
+    f = paired_flit(6, 0, 0);
+    drop_flit(0, f, 2, 0);
     f = partial_flit(4, 3, 0);
     f.flit[2:0] = 3'd7;
     drop_flit(1, f, 2, 0);
@@ -2823,7 +3297,7 @@ module are_top_tb;
         fail("ERR_STATUS clear sweep did not reach both outcomes");
       end
     end
-    // a copy of an in-order partial that waits parked for an egress credit is a duplicate
+    // an in-order partial without an egress credit is accepted and its line owed, so a copy is a passed round
     begin
       int count;
       tx_stop[0] = 1;
@@ -2841,13 +3315,13 @@ module are_top_tb;
         at_next_edge();
       end
       if (tag_holds[13] != 0) begin
-        fail("an in-order partial without an egress credit was held with the park port free");
+        fail("an in-order partial without an egress credit was held");
       end
       $display("line 8: %0d loads sent with %0d link 0 egress credits, round-0 partial taken at %0d", count,
                count - 2, tag_pres[13]);
       f = partial_flit(8, 0, 0);
       f.tag = 14;
-      f = as_drop(f, 6, 0);
+      f = as_drop(f, 5, 0);
       push(0, f);
       while (tag_taken[14] == 0 && tag_holds[14] == 0) begin
         at_next_edge();
@@ -2859,7 +3333,7 @@ module are_top_tb;
       tx_stop[0] = 0;
       wait_cycles_quarter(40);
       if (egress_round[8] != 2) begin
-        fail("parked in-order partial of line 8 did not drain once egress credits returned");
+        fail("owed round-1 partial of line 8 did not leave once egress credits returned");
       end
     end
     // finish line 4 and the barrier
@@ -3418,7 +3892,7 @@ module are_top_tb;
         end
       end
     end
-    for (int t = 0; t < 24; t++) begin
+    for (int t = 0; t < 32; t++) begin
       tag_holds[t] = 0;
       tag_taken[t] = 0;
       tag_pres[t] = 0;
@@ -3448,21 +3922,42 @@ module are_top_tb;
       fail("ready high before any APPLY");
     end
     running = 1;
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "skew": run_skew();
-      "late": run_late();
-      "gaps": run_gaps();
-      "collide": run_collide();
-      "barrier": run_barrier();
-      "drops": run_drops();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "special": run_special();
-      "registers": run_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run is a list of cases separated by commas, each after the one before
+    begin
+      string cases [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          cases.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (cases[i]) begin
+        if (i > 0) begin
+          start_traffic_defaults();
+          watchdog_cycles += 30000;
+        end
+        case (cases[i])
+          "workload": run_workload();
+          "latency": run_latency();
+          "skew": run_skew();
+          "late": run_late();
+          "gaps": run_gaps();
+          "collide": run_collide();
+          "barrier": run_barrier();
+          "drops": run_drops();
+          "core_reset": run_core_reset();
+          "reg_reset": run_reg_reset();
+          "special": run_special();
+          "registers": run_registers();
+          "crossed_lines": run_crossed_lines();
+          "full_loads": run_full_loads();
+          "paired": run_paired();
+          default: fail($sformatf("unknown test %s", cases[i]));
+        endcase
+      end
+    end
     check_counters(1);
     if (empty_credit_flits > 1) begin
       fail($sformatf("%0d credit flits in all carried no credit", empty_credit_flits));

@@ -13,10 +13,12 @@ const
   CORE_RESET: false;
   COMMON_ORDER: false;
   PAIRED: false;
+  OWED: true;
 
 type
   tile_t: 0..TILES-1;
   round_t: 0..ROUNDS-1;
+  level_t: 0..ROUNDS;
   line_t: 0..LINES-1;
   gen_t: 0..GENS;
   epoch_t: 0..EPOCHS-1;
@@ -49,9 +51,9 @@ type
 
   line_flags_t: record
     active: boolean;
-    round: round_t;
+    round: level_t;
+    owed: boolean;
     seq: boolean;
-    load_link: round_t;
     parked_current: array[round_t] of boolean;
     parked_next: array[round_t] of boolean;
     value: mask_t;
@@ -169,10 +171,12 @@ end;
 
 function is_paired(t: tile_t; l: line_t; r: round_t): boolean;
 begin
-  return PAIRED & tiles[t].lines[l].parked_current[r];
+  return (PAIRED | OWED) & tiles[t].lines[l].parked_current[r];
 end;
 
-procedure send_partial(t: tile_t; r: round_t; l: line_t);
+-- paired: partner r's partial of this line, round and sequence is parked
+-- here, so its line awaits this one and needs no entry for it
+procedure send_partial(t: tile_t; r: round_t; l: line_t; paired: boolean);
 var f: flit_t;
 begin
   alias tile: tiles[t] do
@@ -186,10 +190,8 @@ begin
     f.credits := tile.owed[r];
     f.value := tile.lines[l].value;
     f.gen := tile.lines[l].gen;
-    -- partner r's partial of this line, round and sequence is parked here,
-    -- so its line awaits this one: no entry is needed there
-    f.paired := is_paired(t, l, r);
-    if !f.paired then
+    f.paired := paired;
+    if !paired then
       assert tile.credits[r] > 0 "partial sent without an end-to-end credit";
       tile.credits[r] := tile.credits[r] - 1;
     endif;
@@ -198,13 +200,27 @@ begin
   end;
 end;
 
--- an accepted load or partial whose sum can leave now
+-- old rules: an accepted load or partial whose sum can leave now
 function can_send(t: tile_t; l: line_t; r: 0..ROUNDS): boolean;
 begin
   if r = ROUNDS then
     return true;
   endif;
   return (tiles[t].credits[r] > 0 | is_paired(t, l, r)) & room(partner(t, r), r);
+end;
+
+-- the sum of an accept or drain at level r leaves at once, or the line is owed;
+-- under the old rules the caller has checked can_send
+procedure send_or_owe(t: tile_t; l: line_t; r: round_t);
+begin
+  if !OWED then
+    send_partial(t, r, l, is_paired(t, l, r));
+  elsif tiles[t].credits[r] > 0 & room(partner(t, r), r) then
+    send_partial(t, r, l, false);
+  else
+    tiles[t].lines[l].owed := true;
+    cover "sum stays in the bank, owed" true;
+  endif;
 end;
 
 procedure finish_line(t: tile_t; l: line_t);
@@ -221,7 +237,7 @@ begin
       line.parked_next[r] := false;
     end;
     undefine line.round;
-    undefine line.load_link;
+    undefine line.owed;
     undefine line.value;
     line.gen := line.gen + 1;
   end;
@@ -232,6 +248,7 @@ procedure add_partial(t: tile_t; f: flit_t);
 begin
   alias line: tiles[t].lines[f.line] do
     assert line.active & line.round = f.round & line.seq = f.seq "add out of round order";
+    assert !OWED | !line.owed "add to an owed line";
     assert f.gen = line.gen "partial of another allreduce";
     assert is_block(line.value, t, f.round) "running partial is not the round-ordered sum";
     assert is_block(f.value, partner(t, f.round), f.round) "incoming partial is not the round-ordered sum";
@@ -246,7 +263,7 @@ begin
       finish_line(t, f.line);
     else
       line.round := f.round + 1;
-      send_partial(t, f.round + 1, f.line);
+      send_or_owe(t, f.line, f.round + 1);
     endif;
   end;
 end;
@@ -267,6 +284,39 @@ begin
   return ENTRIES;
 end;
 
+-- the engine never reads an entry by its index here, so the entries are kept
+-- sorted by line, round and sequence, and pools that differ only in their
+-- order are one state
+function entry_key(f: flit_t): 0..LINES * ROUNDS * 2;
+begin
+  if f.seq then
+    return (f.line * ROUNDS + f.round) * 2 + 1;
+  endif;
+  return (f.line * ROUNDS + f.round) * 2;
+end;
+
+procedure sort_entries(t: tile_t);
+var swap: entry_rec_t;
+begin
+  for pass: entry_t do
+    for e: entry_t do
+      if e + 1 < ENTRIES then
+        if !tiles[t].entries[e].used & tiles[t].entries[e + 1].used then
+          swap := tiles[t].entries[e];
+          tiles[t].entries[e] := tiles[t].entries[e + 1];
+          tiles[t].entries[e + 1] := swap;
+        elsif tiles[t].entries[e].used & tiles[t].entries[e + 1].used then
+          if entry_key(tiles[t].entries[e].flit) > entry_key(tiles[t].entries[e + 1].flit) then
+            swap := tiles[t].entries[e];
+            tiles[t].entries[e] := tiles[t].entries[e + 1];
+            tiles[t].entries[e + 1] := swap;
+          endif;
+        endif;
+      endif;
+    end;
+  end;
+end;
+
 procedure park(t: tile_t; f: flit_t; next: boolean);
 var e: 0..ENTRIES;
 begin
@@ -284,6 +334,7 @@ begin
   else
     tiles[t].lines[f.line].parked_current[f.round] := true;
   endif;
+  sort_entries(t);
 end;
 
 procedure reset_core(t: tile_t);
@@ -295,7 +346,7 @@ begin
       tile.lines[l].active := false;
       tile.lines[l].seq := false;
       undefine tile.lines[l].round;
-      undefine tile.lines[l].load_link;
+      undefine tile.lines[l].owed;
       undefine tile.lines[l].value;
       for r: round_t do
         tile.lines[l].parked_current[r] := false;
@@ -481,6 +532,7 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
   ==>
   var f: flit_t;
   var held: boolean;
+  var in_order: boolean;
   begin
     f := ports[t][link].buffer[0];
     held := false;
@@ -493,14 +545,14 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
       elsif f.kind = LOAD then
         alias line: tile.lines[f.line] do
           assert !line.active "load on a busy line";
-          if conflict = NONE & can_send(t, f.line, 0) then
+          if conflict = NONE & (OWED | can_send(t, f.line, 0)) then
             line.active := true;
             line.round := 0;
-            line.load_link := link;
+            line.owed := false;
             for i: tile_t do
               line.value[i] := (i = t);
             end;
-            send_partial(t, 0, f.line);
+            send_or_owe(t, f.line, 0);
           else
             held := true;
           endif;
@@ -521,37 +573,45 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
           endif;
         end;
 
-      elsif f.paired then
-        -- a paired partial has no entry here: accepted or held, never parked
-        alias line: tile.lines[f.line] do
-          assert line.active & f.seq = line.seq & f.round = line.round "paired partial not awaited";
-          assert !line.parked_current[f.round] "duplicate partial";
-          if conflict = NONE & can_send(t, f.line, f.round + 1) then
-            add_partial(t, f);
-          else
-            held := true;
-          endif;
-        end;
-
       else
         alias line: tile.lines[f.line] do
-          if line.active & f.seq = line.seq & f.round = line.round then
+          in_order := line.active & f.seq = line.seq & f.round = line.round;
+          if in_order then
+            in_order := !line.owed;
+          endif;
+
+          if f.paired then
+            -- a paired partial has no entry here: accepted or held, never parked
+            assert in_order "paired partial not awaited";
             assert !line.parked_current[f.round] "duplicate partial";
-            if conflict = NONE & can_send(t, f.line, f.round + 1) then
+            if conflict = NONE & (OWED | can_send(t, f.line, f.round + 1)) then
+              add_partial(t, f);
+            else
+              cover "paired partial held" true;
+              held := true;
+            endif;
+
+          elsif in_order then
+            assert !line.parked_current[f.round] "duplicate partial";
+            if conflict = NONE & (OWED | can_send(t, f.line, f.round + 1)) then
               add_partial(t, f);
             elsif conflict = PORT then
               held := true;
             else
               park(t, f, false);
             endif;
+
           elsif f.seq = line.seq then
-            assert !line.active | f.round > line.round "partial for a passed round";
+            -- early, or for the round that an owed line has not sent yet
+            assert !line.active | f.round > line.round | f.round = line.round & line.owed
+              "partial for a passed round";
             assert !line.parked_current[f.round] "duplicate partial";
             if conflict = PORT then
               held := true;
             else
               park(t, f, false);
             endif;
+
           else
             assert line.active "next-sequence partial on an idle line";
             assert !line.parked_next[f.round] "duplicate partial";
@@ -564,6 +624,10 @@ ruleset t: tile_t; link: round_t; conflict: conflict_t do
         end;
       endif;
     end;
+
+    -- a hold waits only for the engine's own pipeline
+    assert !OWED | !held | conflict != NONE "flit held without a pipeline conflict";
+
     -- a held flit keeps its credits field for its next presentation
     if f.epoch = tiles[t].epoch & f.kind != LOAD & f.kind != CREDIT_FLIT & !held then
       take_credits(t, f);
@@ -574,13 +638,29 @@ end;
 
 -- engine: drain a parked entry whose round has come
 
+function drainable(t: tile_t; e: entry_t): boolean;
+begin
+  alias tile: tiles[t] do
+    if !tile.entries[e].used then
+      return false;
+    endif;
+    alias f: tile.entries[e].flit do
+      alias line: tile.lines[f.line] do
+        if !(line.active & line.seq = f.seq & line.round = f.round) then
+          return false;
+        endif;
+        if OWED then
+          return !line.owed;
+        endif;
+        return can_send(t, f.line, f.round + 1);
+      end;
+    end;
+  end;
+end;
+
 ruleset t: tile_t; e: entry_t do
   rule "drain"
-    tiles[t].ready & tiles[t].entries[e].used
-    & tiles[t].lines[tiles[t].entries[e].flit.line].active
-    & tiles[t].lines[tiles[t].entries[e].flit.line].seq = tiles[t].entries[e].flit.seq
-    & tiles[t].lines[tiles[t].entries[e].flit.line].round = tiles[t].entries[e].flit.round
-    & can_send(t, tiles[t].entries[e].flit.line, tiles[t].entries[e].flit.round + 1)
+    tiles[t].ready & drainable(t, e)
   ==>
   var f: flit_t;
   begin
@@ -589,7 +669,38 @@ ruleset t: tile_t; e: entry_t do
     undefine tiles[t].entries[e].flit;
     assert tiles[t].lines[f.line].parked_current[f.round] "drained entry without its parked flag";
     tiles[t].lines[f.line].parked_current[f.round] := false;
+    sort_entries(t);
     add_partial(t, f);
+  end;
+end;
+
+-- engine: owed send from the bank, paired when partner r's partial is parked
+
+function can_send_owed(t: tile_t; l: line_t): boolean;
+begin
+  alias line: tiles[t].lines[l] do
+    if !(OWED & tiles[t].ready & line.active) then
+      return false;
+    endif;
+    if !line.owed then
+      return false;
+    endif;
+    return room(partner(t, line.round), line.round)
+         & (line.parked_current[line.round] | tiles[t].credits[line.round] > 0);
+  end;
+end;
+
+ruleset t: tile_t; l: line_t do
+  rule "owed send"
+    can_send_owed(t, l)
+  ==>
+  begin
+    alias line: tiles[t].lines[l] do
+      line.owed := false;
+      cover "owed send with a credit" !line.parked_current[line.round];
+      cover "paired owed send" line.parked_current[line.round];
+      send_partial(t, line.round, l, line.parked_current[line.round]);
+    end;
   end;
 end;
 
@@ -625,6 +736,62 @@ ruleset t: tile_t do
 end;
 
 -- properties
+
+-- credits of t toward its partner p on round r: held by t, in partials from t
+-- on their way or parked at p, owed back by p, or in flits from p to t
+function credits_conserved(t: tile_t; r: round_t): boolean;
+var n: 0..TILES * ROUNDS * (DEPTH + ENTRIES + 3) * (SHARE + 1);
+var p: tile_t;
+begin
+  p := partner(t, r);
+  n := tiles[t].credits[r] + tiles[p].owed[r];
+  for i: slot_t do
+    if i < ports[p][r].count then
+      if ports[p][r].buffer[i].kind = PARTIAL & !ports[p][r].buffer[i].paired then
+        n := n + 1;
+      endif;
+    endif;
+    if i < ports[t][r].count then
+      if ports[t][r].buffer[i].kind != LOAD then
+        n := n + ports[t][r].buffer[i].credits;
+      endif;
+    endif;
+  end;
+  for e: entry_t do
+    if tiles[p].entries[e].used then
+      if tiles[p].entries[e].flit.src = t then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  return n = SHARE;
+end;
+
+function paired_awaited(t: tile_t; f: flit_t): boolean;
+begin
+  alias line: tiles[t].lines[f.line] do
+    if !(line.active & line.seq = f.seq & line.round = f.round) then
+      return false;
+    endif;
+    return !line.owed & !line.parked_current[f.round];
+  end;
+end;
+
+invariant "end-to-end credits conserved"
+  resets > 0 | forall t: tile_t do forall r: round_t do credits_conserved(t, r) end end;
+
+invariant "every paired partial is awaited by its receiver"
+  resets > 0 | forall t: tile_t do forall link: round_t do forall i: slot_t do
+    i >= ports[t][link].count
+    | ports[t][link].buffer[i].kind != PARTIAL
+    | !ports[t][link].buffer[i].paired
+    | paired_awaited(t, ports[t][link].buffer[i])
+  end end end;
+
+invariant "no paired partial is parked"
+  forall t: tile_t do forall e: entry_t do
+    !tiles[t].entries[e].used | !tiles[t].entries[e].flit.paired
+  end end;
 
 liveness "every allreduce and the barrier complete"
   phase = RUN & forall t: tile_t do settled(t) end;

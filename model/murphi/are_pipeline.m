@@ -8,6 +8,9 @@ const
   SHARE: 1;
   PROGRESS: true;
   PARK_BY_SEQ: true;
+  OWED: true;
+  EGRESS: 0;
+  EGRESS_DELAY: 4;
 
 type
   link_t: 0..1;
@@ -27,12 +30,13 @@ type
     own: boolean;
   end;
 
-  op_t: enum {LOAD, ADD, DRAIN};
-  opsel_t: enum {BANK, SUM0, SUM1, RESULT0, RESULT1, NEG_ZERO};
+  op_t: enum {LOAD, ADD, DRAIN, SEND};
+  opsel_t: enum {BANK, SUM0, SUM1, RESULT0, RESULT1, NEG_ZERO, BANK_SEND};
 
   flit_t: record
     valid: boolean;
     load: boolean;
+    paired: boolean;
     line: line_t;
     round: round_t;
     seq: boolean;
@@ -40,16 +44,21 @@ type
   end;
 
   -- command of one pipe, from the decision register on
+  -- leaves: the sum goes to the pins in its reserved slot; otherwise the line
+  -- becomes owed and the sum stays in the bank
   stage_t: record
     valid: boolean;
     op: op_t;
     line: line_t;
-    round: round_t;
+    round: level_t;
+    gen: gen_t;
     opsel: opsel_t;
     entry: entry_t;
     incoming: value_t;
     bank: value_t;
     sum: value_t;
+    leaves: boolean;
+    paired: boolean;
     egress: link_t;
     delay: delay_t;
   end;
@@ -67,6 +76,7 @@ type
   flags_t: record
     active: boolean;
     round: level_t;
+    owed: boolean;
     seq: boolean;
     load_link: link_t;
     parked_current: array[round_t] of boolean;
@@ -88,6 +98,7 @@ type
 
   out_t: record
     valid: boolean;
+    paired: boolean;
     line: line_t;
     value: value_t;
   end;
@@ -111,10 +122,16 @@ var
   rx: array[link_t] of flit_t;
   winner: link_t;
 
+  -- egress credits of the new rules (EGRESS = 0: not modelled); a credit
+  -- comes back EGRESS_DELAY cycles after its flit leaves the pins
+  egress_credits: array[link_t] of 0..EGRESS;
+  returning: array[link_t] of array[1..EGRESS_DELAY] of boolean;
+
   -- environment: partners, host and the e2e credits between them
   partner_gen: array[line_t] of array[round_t] of gen_t;
   partner_state: array[line_t] of array[round_t] of waiting_t;
   partner_seq: array[line_t] of array[round_t] of boolean;
+  partner_paired: array[line_t] of array[round_t] of boolean;
   partner_credits: array[round_t] of share_t;
   sent: array[line_t] of array[round_t] of gen_t;
   credits: array[round_t] of share_t;
@@ -123,10 +140,15 @@ var
   host_link: array[line_t] of link_t;
   results: array[line_t] of gen_t;
 
-function egress_of(f: flags_t; op: op_t; r: round_t): link_t;
+function egress_of(f: flags_t; op: op_t; r: level_t): link_t;
 begin
   if op = LOAD then
     return 0;
+  elsif op = SEND then
+    if r < ROUNDS then
+      return r;
+    endif;
+    return f.load_link;
   elsif r + 1 < ROUNDS then
     return r + 1;
   else
@@ -140,10 +162,24 @@ begin
   v := running;
   if op = LOAD then
     v := incoming;
-  else
+  elsif op != SEND then
     v.level := running.level + 1;
   endif;
   return v;
+end;
+
+procedure finish_line(var f: flags_t);
+begin
+  f.active := false;
+  undefine f.round;
+  undefine f.owed;
+  undefine f.load_link;
+  f.seq := !f.seq;
+  f.parked_current := f.parked_next;
+  for r: round_t do
+    f.parked_next[r] := false;
+  end;
+  f.gen := f.gen + 1;
 end;
 
 -- flag write of the decision register, also used as the forward
@@ -155,7 +191,13 @@ begin
         if decision[p].op = LOAD then
           f.active := true;
           f.round := 0;
+          f.owed := !decision[p].leaves;
           f.load_link := p;
+        elsif decision[p].op = SEND then
+          f.owed := false;
+          if decision[p].round = ROUNDS then
+            finish_line(f);
+          endif;
         else
           if decision[p].op = DRAIN then
             t.tags[decision[p].entry].used := false;
@@ -165,16 +207,9 @@ begin
             f.parked_current[decision[p].round] := false;
           endif;
           f.round := decision[p].round + 1;
-          if f.round = ROUNDS then
-            f.active := false;
-            undefine f.round;
-            undefine f.load_link;
-            f.seq := !f.seq;
-            f.parked_current := f.parked_next;
-            for r: round_t do
-              f.parked_next[r] := false;
-            end;
-            f.gen := f.gen + 1;
+          f.owed := !decision[p].leaves;
+          if f.round = ROUNDS & decision[p].leaves then
+            finish_line(f);
           endif;
         endif;
       end;
@@ -196,11 +231,21 @@ begin
   endif;
 end;
 
+-- an operation of the line was decided in the two cycles before
 function same_line_busy(l: line_t): boolean;
 begin
   return exists p: link_t do
     (decision[p].valid & decision[p].line = l)
     | (operand[p].valid & operand[p].line = l)
+  end;
+end;
+
+-- an operation of the line was decided in the four cycles before
+function line_recent(l: line_t): boolean;
+begin
+  return same_line_busy(l) | exists p: link_t do
+    (add4[p].valid & add4[p].line = l)
+    | (add5[p].valid & add5[p].line = l)
   end;
 end;
 
@@ -218,6 +263,18 @@ begin
     endif;
   end;
   return BANK;
+end;
+
+function egress_ok(g: link_t): boolean;
+begin
+  return EGRESS = 0 | egress_credits[g] > 0;
+end;
+
+procedure take_egress(g: link_t);
+begin
+  if EGRESS > 0 then
+    egress_credits[g] := egress_credits[g] - 1;
+  endif;
 end;
 
 function free_slot(e: link_t; taken: array[1..10] of boolean): 0..4;
@@ -252,6 +309,94 @@ begin
   end end;
 end;
 
+-- the entry holds a partial that its line awaits now
+function drainable(t: table_t; x: entry_t; p: link_t): boolean;
+begin
+  if !(t.tags[x].used & t.tags[x].round = p) then
+    return false;
+  endif;
+  alias f: t.flags[t.tags[x].line] do
+    if !(f.active & f.seq = t.tags[x].seq & f.round = p) then
+      return false;
+    endif;
+    if OWED then
+      return !f.owed;
+    endif;
+    return true;
+  end;
+end;
+
+-- level of the partial that an operation sends, ROUNDS for a result
+function sent_level(o: stage_t): level_t;
+begin
+  if o.op = LOAD then
+    return 0;
+  elsif o.op = SEND then
+    return o.round;
+  else
+    return o.round + 1;
+  endif;
+end;
+
+-- this tile's credits of partner r: held, or in a partial on its way out
+function own_credits(r: round_t): 0..SHARE * 8;
+var n: 0..SHARE * 8;
+begin
+  n := credits[r];
+  for p: link_t do
+    if decision[p].valid then
+      if decision[p].leaves & !decision[p].paired & sent_level(decision[p]) = r then n := n + 1; endif;
+    endif;
+    if operand[p].valid then
+      if operand[p].leaves & !operand[p].paired & sent_level(operand[p]) = r then n := n + 1; endif;
+    endif;
+    if add4[p].valid then
+      if add4[p].leaves & !add4[p].paired & add4[p].sum.level = r then n := n + 1; endif;
+    endif;
+    if add5[p].valid then
+      if add5[p].leaves & !add5[p].paired & add5[p].sum.level = r then n := n + 1; endif;
+    endif;
+    if add6[p].valid then
+      if add6[p].leaves & !add6[p].paired & add6[p].sum.level = r then n := n + 1; endif;
+    endif;
+    if result[p].valid then
+      if result[p].leaves & !result[p].paired & result[p].sum.level = r then n := n + 1; endif;
+    endif;
+    for i: 1..3 do
+      if queue[p][i].valid then
+        if !queue[p][i].paired & queue[p][i].value.level = r then n := n + 1; endif;
+      endif;
+    end;
+  end;
+  return n;
+end;
+
+-- partner r's credits of this tile: held, in a partial presented or held in
+-- the router, or in an entry (the park register counts until its tag is
+-- written, a drain until its tag is freed)
+function partner_credits_total(r: round_t): 0..SHARE * 8;
+var n: 0..SHARE * 8;
+begin
+  n := partner_credits[r];
+  for l: line_t do
+    if partner_state[l][r] = WAIT then
+      if !partner_paired[l][r] then n := n + 1; endif;
+    endif;
+  end;
+  for x: entry_t do
+    if table.tags[x].used then
+      if table.tags[x].round = r
+         & !(exists p: link_t do decision[p].valid & decision[p].op = DRAIN & decision[p].entry = x end) then
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  if park_reg.valid then
+    if park_reg.round = r then n := n + 1; endif;
+  endif;
+  return n;
+end;
+
 function settled(): boolean;
 begin
   return (forall l: line_t do results[l] = GENS end)
@@ -264,6 +409,7 @@ begin
   for l: line_t do
     table.flags[l].active := false;
     undefine table.flags[l].round;
+    undefine table.flags[l].owed;
     table.flags[l].seq := false;
     undefine table.flags[l].load_link;
     for r: round_t do
@@ -272,6 +418,7 @@ begin
       partner_gen[l][r] := 0;
       partner_state[l][r] := IDLE;
       partner_seq[l][r] := false;
+      undefine partner_paired[l][r];
       sent[l][r] := 0;
     end;
     table.flags[l].gen := 0;
@@ -305,6 +452,12 @@ begin
   end;
   undefine park_reg; park_reg.valid := false;
   winner := 0;
+  for x: link_t do
+    egress_credits[x] := EGRESS;
+    for i: 1..EGRESS_DELAY do
+      returning[x][i] := false;
+    end;
+  end;
   for r: round_t do
     partner_credits[r] := SHARE;
     credits[r] := SHARE;
@@ -312,12 +465,13 @@ begin
 end;
 
 -- pick0 and pick1: what the router presents on each link for the next cycle
--- (0 nothing, 1..LINES the partner's partial of line pick-1, and
--- LINES+1..2*LINES the host's load of line pick-LINES-1)
+-- (0 nothing, 1..LINES the partner's partial of line pick-1, LINES+1..2*LINES
+-- the host's load of line pick-LINES-1, 2*LINES+1..3*LINES the partner's
+-- paired partial of line pick-2*LINES-1)
 
-ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
+ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
   rule "core_clk"
-    true
+    OWED | pick0 <= 2*LINES & pick1 <= 2*LINES
   ==>
   var eff: table_t;
   var next_decision: array[link_t] of stage_t;
@@ -330,16 +484,21 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
   var l: line_t;
   var d: 0..4;
   var e: 0..ENTRIES;
+  var g: link_t;
   var drained: boolean;
-  var parked: boolean;
   var lost: boolean;
   var in_order: boolean;
   var can_go: boolean;
+  var internal: boolean;
+  var internal_pipe: link_t;
+  var pair: boolean;
+  var reason: boolean;
+  var drain_entry: array[link_t] of 0..ENTRIES;
   var next_operand: array[link_t] of stage_t;
   var next_add4: array[link_t] of stage_t;
   var v: value_t;
   var out: out_t;
-  var pick: 0..2*LINES;
+  var pick: 0..3*LINES;
   begin
 
     -- lookup: table with the forward of the decision register
@@ -347,7 +506,6 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
     apply_decisions(eff);
     assert flags_consistent(eff) "parked flags disagree with the entries";
 
-    -- cycle 1: decide both links, the link that lost the last conflict first
     for i: link_t do
       undefine next_decision[i];
       next_decision[i].valid := false;
@@ -360,123 +518,344 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
     next_park.valid := false;
     drained := false;
     lost := false;
+    internal := false;
+    internal_pipe := 0;
     order[0] := winner;
     order[1] := 1 - winner;
 
-    for i: link_t do
-      p := order[i];
-      q := 1 - p;
+    if OWED then
 
-      -- drain first, in the slot of its round's link
-      if !drained then
+      -- internal operation first: a drain, else an owed send
+      for i: link_t do
+        drain_entry[i] := ENTRIES;
         for x: entry_t do
-          if !next_decision[p].valid & eff.tags[x].used & eff.tags[x].round = p
-             & !(next_park.valid & next_park.entry = x) then
-            l := eff.tags[x].line;
-            alias f: eff.flags[l] do
-              if f.active & f.seq = eff.tags[x].seq & f.round = p
-                 & !same_line_busy(l)
-                 & !(next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2)) then
-                d := free_slot(egress_of(f, DRAIN, p), taken[egress_of(f, DRAIN, p)]);
-                if d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0) then
-                  next_decision[p].valid := true;
-                  next_decision[p].op := DRAIN;
-                  next_decision[p].line := l;
-                  next_decision[p].round := p;
-                  next_decision[p].entry := x;
-                  next_decision[p].egress := egress_of(f, DRAIN, p);
-                  next_decision[p].delay := d;
-                  next_decision[p].opsel := select_operand(l);
-                  taken[next_decision[p].egress][7 + d] := true;
-                  if p + 1 < ROUNDS then
-                    credits[p + 1] := credits[p + 1] - 1;
+          if drain_entry[i] = ENTRIES & drainable(eff, x, i) then
+            if !same_line_busy(eff.tags[x].line) then
+              drain_entry[i] := x;
+            endif;
+          endif;
+        end;
+      end;
+      if drain_entry[0] < ENTRIES & drain_entry[1] < ENTRIES then
+        p := winner;
+        lost := true;
+      elsif drain_entry[0] < ENTRIES then
+        p := 0;
+      elsif drain_entry[1] < ENTRIES then
+        p := 1;
+      endif;
+      if drain_entry[0] < ENTRIES | drain_entry[1] < ENTRIES then
+        l := eff.tags[drain_entry[p]].line;
+        alias f: eff.flags[l] do
+          next_decision[p].valid := true;
+          next_decision[p].op := DRAIN;
+          next_decision[p].line := l;
+          next_decision[p].round := p;
+          next_decision[p].entry := drain_entry[p];
+          next_decision[p].opsel := select_operand(l);
+          next_decision[p].paired := false;
+          g := egress_of(f, DRAIN, p);
+          d := free_slot(g, taken[g]);
+          next_decision[p].egress := g;
+          next_decision[p].leaves := d < 4 & egress_ok(g) & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0);
+          if !next_decision[p].leaves then
+            undefine next_decision[p].egress;
+          endif;
+          if next_decision[p].leaves then
+            next_decision[p].delay := d;
+            taken[g][7 + d] := true;
+            take_egress(g);
+            if p + 1 < ROUNDS then
+              credits[p + 1] := credits[p + 1] - 1;
+            endif;
+          endif;
+          partner_credits[p] := partner_credits[p] + 1;
+          cover "drain makes its line owed" !next_decision[p].leaves;
+        end;
+        internal := true;
+        internal_pipe := p;
+      endif;
+
+      for m: line_t do
+        if !internal then
+          alias f: eff.flags[m] do
+            if f.active then
+              if f.owed & !line_recent(m) then
+                g := egress_of(f, SEND, f.round);
+                d := free_slot(g, taken[g]);
+                pair := false;
+                if f.round < ROUNDS then
+                  pair := f.parked_current[f.round];
+                endif;
+                if d < 4 & egress_ok(g) & (f.round = ROUNDS | pair | credits[f.round % ROUNDS] > 0) then
+                  take_egress(g);
+                  next_decision[g].valid := true;
+                  next_decision[g].op := SEND;
+                  next_decision[g].line := m;
+                  next_decision[g].round := f.round;
+                  next_decision[g].gen := f.gen;
+                  next_decision[g].opsel := BANK_SEND;
+                  next_decision[g].egress := g;
+                  next_decision[g].delay := d;
+                  next_decision[g].leaves := true;
+                  next_decision[g].paired := pair;
+                  taken[g][7 + d] := true;
+                  if f.round < ROUNDS & !pair then
+                    credits[f.round] := credits[f.round] - 1;
                   endif;
-                  partner_credits[p] := partner_credits[p] + 1;
-                  drained := true;
+                  cover "owed send of a partial with a credit" f.round < ROUNDS & !pair;
+                  cover "paired owed send" pair;
+                  cover "owed send of a result" f.round = ROUNDS;
+                  internal := true;
+                  internal_pipe := g;
                 endif;
               endif;
-            end;
-          endif;
-        end;
-      endif;
-
-      -- the incoming flit of this link
-      if rx[p].valid then
-        l := rx[p].line;
-        alias f: eff.flags[l] do
-          if rx[p].load then
-            in_order := !f.active;
-            assert in_order "load on a busy line";
-          else
-            in_order := f.active & f.seq = rx[p].seq & f.round = rx[p].round;
-            if f.seq = rx[p].seq then
-              assert !(f.active & f.round > rx[p].round) "partial for a passed round";
-              assert !f.parked_current[rx[p].round] "duplicate partial";
-            else
-              assert f.active "next-sequence partial on an idle line";
-              assert !f.parked_next[rx[p].round] "duplicate partial";
             endif;
-          endif;
+          end;
+        endif;
+      end;
 
-          can_go := false;
-          if in_order & !next_decision[p].valid & !same_line_busy(l) then
-            if next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2) then
-              lost := true;
-            else
-              if rx[p].load then
-                d := free_slot(0, taken[0]);
-                can_go := d < 4 & credits[0] > 0;
-              else
-                d := free_slot(egress_of(f, ADD, p), taken[egress_of(f, ADD, p)]);
-                can_go := d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0);
-              endif;
-            endif;
-          endif;
-
-          if can_go then
-            next_decision[p].valid := true;
-            next_decision[p].line := l;
-            next_decision[p].delay := d;
+      -- incoming flits, the link that lost the last conflict first
+      for i: link_t do
+        p := order[i];
+        q := 1 - p;
+        if rx[p].valid then
+          l := rx[p].line;
+          alias f: eff.flags[l] do
             if rx[p].load then
-              next_decision[p].op := LOAD;
-              next_decision[p].opsel := NEG_ZERO;
-              next_decision[p].egress := 0;
-              credits[0] := credits[0] - 1;
+              in_order := !f.active;
+              assert in_order "load on a busy line";
             else
-              next_decision[p].op := ADD;
-              next_decision[p].round := rx[p].round;
-              next_decision[p].opsel := select_operand(l);
-              next_decision[p].egress := egress_of(f, ADD, p);
-              if p + 1 < ROUNDS then
-                credits[p + 1] := credits[p + 1] - 1;
+              in_order := f.active & f.seq = rx[p].seq & f.round = rx[p].round;
+              if in_order then
+                in_order := !f.owed;
               endif;
-              partner_credits[p] := partner_credits[p] + 1;
+              if f.seq = rx[p].seq then
+                if f.active then
+                  assert f.round <= rx[p].round "partial for a passed round";
+                  if f.round = rx[p].round then
+                    assert !rx[p].paired | !f.owed "paired partial not awaited";
+                  endif;
+                endif;
+                assert !f.parked_current[rx[p].round] "duplicate partial";
+              else
+                assert f.active "next-sequence partial on an idle line";
+                assert !f.parked_next[rx[p].round] "duplicate partial";
+              endif;
+              assert !rx[p].paired | in_order "paired partial not awaited";
             endif;
-            next_decision[p].incoming := rx[p].value;
-            taken[next_decision[p].egress][7 + d] := true;
-          elsif !rx[p].load & !next_park.valid then
-            e := free_entry(eff);
-            assert e < ENTRIES "early-arrival pool empty for a credited partial";
-            next_park.valid := true;
-            next_park.entry := e;
-            next_park.line := l;
-            next_park.round := rx[p].round;
-            next_park.seq := rx[p].seq;
-            next_park.next := f.seq != rx[p].seq;
-            next_park.value := rx[p].value;
-            eff.tags[e].used := true;
-            eff.tags[e].line := l;
-            eff.tags[e].round := rx[p].round;
-            eff.tags[e].seq := rx[p].seq;
+
+            can_go := false;
+            if in_order & !next_decision[p].valid & !same_line_busy(l) then
+              if next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2) then
+                if !(internal & internal_pipe = q) then
+                  lost := true;
+                endif;
+              else
+                can_go := true;
+              endif;
+            endif;
+
+            if can_go then
+              next_decision[p].valid := true;
+              next_decision[p].line := l;
+              next_decision[p].paired := false;
+              next_decision[p].incoming := rx[p].value;
+              if rx[p].load then
+                next_decision[p].op := LOAD;
+                next_decision[p].opsel := NEG_ZERO;
+                g := 0;
+              else
+                next_decision[p].op := ADD;
+                next_decision[p].round := rx[p].round;
+                next_decision[p].opsel := select_operand(l);
+                g := egress_of(f, ADD, p);
+                if !rx[p].paired then
+                  partner_credits[p] := partner_credits[p] + 1;
+                endif;
+              endif;
+              next_decision[p].egress := g;
+              cover "paired partial accepted" rx[p].paired;
+            elsif !rx[p].load & !rx[p].paired & !next_park.valid then
+              e := free_entry(eff);
+              assert e < ENTRIES "early-arrival pool empty for a credited partial";
+              next_park.valid := true;
+              next_park.entry := e;
+              next_park.line := l;
+              next_park.round := rx[p].round;
+              next_park.seq := rx[p].seq;
+              next_park.next := f.seq != rx[p].seq;
+              next_park.value := rx[p].value;
+              eff.tags[e].used := true;
+              eff.tags[e].line := l;
+              eff.tags[e].round := rx[p].round;
+              eff.tags[e].seq := rx[p].seq;
+            else
+              -- a hold only ever waits for an operation of this engine
+              reason := next_decision[p].valid
+                      | same_line_busy(l)
+                      | next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2)
+                      | !rx[p].load & !rx[p].paired & next_park.valid;
+              assert reason "flit held while the engine takes no step";
+              cover "paired partial held" rx[p].paired;
+              if !rx[p].load & !rx[p].paired & next_park.valid then
+                lost := true;
+              endif;
+              held[p] := true;
+            endif;
+          end;
+        endif;
+      end;
+
+      -- sums of the accepts take slots and credits in pipe order
+      for y: link_t do
+        if next_decision[y].valid & !(internal & internal_pipe = y) then
+          g := next_decision[y].egress;
+          d := free_slot(g, taken[g]);
+          if next_decision[y].op = LOAD then
+            next_decision[y].leaves := d < 4 & egress_ok(g) & credits[0] > 0;
           else
-            if !rx[p].load & next_park.valid then
-              lost := true;
-            endif;
-            held[p] := true;
+            next_decision[y].leaves := d < 4 & egress_ok(g) & (y + 1 = ROUNDS | credits[(y + 1) % ROUNDS] > 0);
           endif;
-        end;
-      endif;
-    end;
+          cover "accept makes its line owed" !next_decision[y].leaves;
+          if next_decision[y].leaves then
+            next_decision[y].delay := d;
+            taken[g][7 + d] := true;
+            take_egress(g);
+            if next_decision[y].op = LOAD then
+              credits[0] := credits[0] - 1;
+            elsif y + 1 < ROUNDS then
+              credits[y + 1] := credits[y + 1] - 1;
+            endif;
+          else
+            undefine next_decision[y].egress;
+          endif;
+        endif;
+      end;
+
+    else
+
+      -- rules of the frozen RTL: accept needs the egress slot and the credit
+      for i: link_t do
+        p := order[i];
+        q := 1 - p;
+
+        -- drain first, in the slot of its round's link
+        if !drained then
+          for x: entry_t do
+            if !next_decision[p].valid & eff.tags[x].used & eff.tags[x].round = p
+               & !(next_park.valid & next_park.entry = x) then
+              l := eff.tags[x].line;
+              alias f: eff.flags[l] do
+                if f.active & f.seq = eff.tags[x].seq & f.round = p
+                   & !same_line_busy(l)
+                   & !(next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2)) then
+                  d := free_slot(egress_of(f, DRAIN, p), taken[egress_of(f, DRAIN, p)]);
+                  if d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0) then
+                    next_decision[p].valid := true;
+                    next_decision[p].op := DRAIN;
+                    next_decision[p].line := l;
+                    next_decision[p].round := p;
+                    next_decision[p].entry := x;
+                    next_decision[p].egress := egress_of(f, DRAIN, p);
+                    next_decision[p].delay := d;
+                    next_decision[p].leaves := true;
+                    next_decision[p].paired := false;
+                    next_decision[p].opsel := select_operand(l);
+                    taken[next_decision[p].egress][7 + d] := true;
+                    if p + 1 < ROUNDS then
+                      credits[p + 1] := credits[p + 1] - 1;
+                    endif;
+                    partner_credits[p] := partner_credits[p] + 1;
+                    drained := true;
+                  endif;
+                endif;
+              end;
+            endif;
+          end;
+        endif;
+
+        -- the incoming flit of this link
+        if rx[p].valid then
+          l := rx[p].line;
+          alias f: eff.flags[l] do
+            if rx[p].load then
+              in_order := !f.active;
+              assert in_order "load on a busy line";
+            else
+              in_order := f.active & f.seq = rx[p].seq & f.round = rx[p].round;
+              if f.seq = rx[p].seq then
+                assert !(f.active & f.round > rx[p].round) "partial for a passed round";
+                assert !f.parked_current[rx[p].round] "duplicate partial";
+              else
+                assert f.active "next-sequence partial on an idle line";
+                assert !f.parked_next[rx[p].round] "duplicate partial";
+              endif;
+            endif;
+
+            can_go := false;
+            if in_order & !next_decision[p].valid & !same_line_busy(l) then
+              if next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2) then
+                lost := true;
+              else
+                if rx[p].load then
+                  d := free_slot(0, taken[0]);
+                  can_go := d < 4 & credits[0] > 0;
+                else
+                  d := free_slot(egress_of(f, ADD, p), taken[egress_of(f, ADD, p)]);
+                  can_go := d < 4 & (p + 1 = ROUNDS | credits[(p + 1) % ROUNDS] > 0);
+                endif;
+              endif;
+            endif;
+
+            if can_go then
+              next_decision[p].valid := true;
+              next_decision[p].line := l;
+              next_decision[p].delay := d;
+              next_decision[p].leaves := true;
+              next_decision[p].paired := false;
+              if rx[p].load then
+                next_decision[p].op := LOAD;
+                next_decision[p].opsel := NEG_ZERO;
+                next_decision[p].egress := 0;
+                credits[0] := credits[0] - 1;
+              else
+                next_decision[p].op := ADD;
+                next_decision[p].round := rx[p].round;
+                next_decision[p].opsel := select_operand(l);
+                next_decision[p].egress := egress_of(f, ADD, p);
+                if p + 1 < ROUNDS then
+                  credits[p + 1] := credits[p + 1] - 1;
+                endif;
+                partner_credits[p] := partner_credits[p] + 1;
+              endif;
+              next_decision[p].incoming := rx[p].value;
+              taken[next_decision[p].egress][7 + d] := true;
+            elsif !rx[p].load & !next_park.valid then
+              e := free_entry(eff);
+              assert e < ENTRIES "early-arrival pool empty for a credited partial";
+              next_park.valid := true;
+              next_park.entry := e;
+              next_park.line := l;
+              next_park.round := rx[p].round;
+              next_park.seq := rx[p].seq;
+              next_park.next := f.seq != rx[p].seq;
+              next_park.value := rx[p].value;
+              eff.tags[e].used := true;
+              eff.tags[e].line := l;
+              eff.tags[e].round := rx[p].round;
+              eff.tags[e].seq := rx[p].seq;
+            else
+              if !rx[p].load & next_park.valid then
+                lost := true;
+              endif;
+              held[p] := true;
+            endif;
+          end;
+        endif;
+      end;
+    endif;
+
     if lost then
       winner := 1 - winner;
     endif;
@@ -492,6 +871,7 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
         else
           if !held[i] then
             partner_state[rx[i].line][i] := IDLE;
+            undefine partner_paired[rx[i].line][i];
             partner_gen[rx[i].line][i] := partner_gen[rx[i].line][i] + 1;
           endif;
         endif;
@@ -500,16 +880,31 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
 
     -- egress: the sums that leave the pins at this edge
     for x: link_t do
+      if EGRESS > 0 then
+        if returning[x][1] then
+          egress_credits[x] := egress_credits[x] + 1;
+        endif;
+        for i: 1..EGRESS_DELAY-1 do
+          returning[x][i] := returning[x][i + 1];
+        end;
+        returning[x][EGRESS_DELAY] := false;
+      endif;
       out := queue[x][1];
       for y: link_t do
-        if result[y].valid & result[y].delay = 0 & result[y].egress = x then
-          assert !out.valid "two sums in one egress slot";
-          out.valid := true;
-          out.line := result[y].line;
-          out.value := result[y].sum;
+        if result[y].valid & result[y].leaves then
+          if result[y].delay = 0 & result[y].egress = x then
+            assert !out.valid "two sums in one egress slot";
+            out.valid := true;
+            out.paired := result[y].paired;
+            out.line := result[y].line;
+            out.value := result[y].sum;
+          endif;
         endif;
       end;
       assert out.valid = reserved[x][1] "egress slot reservation missed";
+      if out.valid & EGRESS > 0 then
+        returning[x][EGRESS_DELAY] := true;
+      endif;
       if out.valid then
         if out.value.level = ROUNDS then
           assert out.value.gen = results[out.line] "result of the wrong allreduce";
@@ -517,7 +912,9 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
         else
           assert out.value.level = x "partial on the wrong link";
           sent[out.line][x] := sent[out.line][x] + 1;
-          credits[x] := credits[x] + 1;
+          if !out.paired then
+            credits[x] := credits[x] + 1;
+          endif;
         endif;
       endif;
       for i: 1..2 do
@@ -531,11 +928,14 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
       reserved[x][9] := false;
     end;
     for y: link_t do
-      if result[y].valid & result[y].delay > 0 then
-        assert !queue[result[y].egress][result[y].delay].valid "egress queue slot taken";
-        queue[result[y].egress][result[y].delay].valid := true;
-        queue[result[y].egress][result[y].delay].line := result[y].line;
-        queue[result[y].egress][result[y].delay].value := result[y].sum;
+      if result[y].valid & result[y].leaves then
+        if result[y].delay > 0 then
+          assert !queue[result[y].egress][result[y].delay].valid "egress queue slot taken";
+          queue[result[y].egress][result[y].delay].valid := true;
+          queue[result[y].egress][result[y].delay].paired := result[y].paired;
+          queue[result[y].egress][result[y].delay].line := result[y].line;
+          queue[result[y].egress][result[y].delay].value := result[y].sum;
+        endif;
       endif;
     end;
     for x: link_t do
@@ -552,6 +952,7 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
         alias o: operand[y] do
           switch o.opsel
           case BANK: v := o.bank;
+          case BANK_SEND: v := o.bank;
           case SUM0: v := add6[0].sum;
           case SUM1: v := add6[1].sum;
           case RESULT0: v := result[0].sum;
@@ -560,6 +961,11 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
           endswitch;
           if o.op = LOAD then
             next_add4[y].sum := o.incoming;
+          elsif o.op = SEND then
+            -- owed send: the bank row plus -0, bit for bit the running sum
+            assert !isundefined(v.gen) "owed send read an empty row";
+            assert v.own & v.line = o.line & v.level = o.round & v.gen = o.gen "owed send read a stale row";
+            next_add4[y].sum := v;
           else
             assert !isundefined(v.gen) "operand read from an empty row";
             assert v.own & v.line = o.line & v.level = o.round & v.gen = o.incoming.gen "stale running partial";
@@ -567,6 +973,14 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
             next_add4[y].sum := sum_of(v, o.incoming, o.op);
           endif;
         end;
+        -- dead after the operand select
+        undefine next_add4[y].opsel;
+        undefine next_add4[y].bank;
+        undefine next_add4[y].incoming;
+        undefine next_add4[y].entry;
+        undefine next_add4[y].gen;
+        undefine next_add4[y].round;
+        undefine next_add4[y].op;
       endif;
     end;
 
@@ -575,15 +989,22 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
       if decision[y].valid then
         next_operand[y].bank := bank[decision[y].line];
         if decision[y].op = DRAIN then
+          -- the tag is freed on this edge, so the entry's data is dead
           next_operand[y].incoming := early[decision[y].entry];
+          undefine early[decision[y].entry];
         endif;
       endif;
     end;
 
-    -- bank write at the end of cycle 6
+    -- bank write at the end of cycle 6; a result that leaves leaves its row
+    -- dead until the next load, and any read of it is an error
     for y: link_t do
       if add6[y].valid then
-        bank[add6[y].line] := add6[y].sum;
+        if add6[y].sum.level = ROUNDS & add6[y].leaves then
+          undefine bank[add6[y].line];
+        else
+          bank[add6[y].line] := add6[y].sum;
+        endif;
       endif;
     end;
 
@@ -610,17 +1031,24 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
       undefine rx[i];
       rx[i].valid := false;
       if i = 0 then pick := pick0; else pick := pick1; endif;
-      if pick >= 1 & pick <= LINES then
-        l := pick - 1;
-        if partner_state[l][i] = WAIT
+      if pick >= 1 & pick <= LINES | pick > 2*LINES then
+        if pick <= LINES then l := pick - 1; else l := pick - 2*LINES - 1; endif;
+        if partner_state[l][i] = WAIT & pick <= LINES
            | partner_state[l][i] = IDLE & partner_gen[l][i] < GENS
-             & partner_credits[i] > 0 & sent[l][i] >= partner_gen[l][i] then
+             & (pick <= LINES & partner_credits[i] > 0 & sent[l][i] >= partner_gen[l][i]
+                -- paired: this tile's partial of the same allreduce has left
+                -- as a partial and waits parked at the partner
+                | pick > 2*LINES & sent[l][i] > partner_gen[l][i]) then
           if partner_state[l][i] = IDLE then
-            partner_credits[i] := partner_credits[i] - 1;
+            partner_paired[l][i] := pick > 2*LINES;
+            if pick <= LINES then
+              partner_credits[i] := partner_credits[i] - 1;
+            endif;
           endif;
           partner_state[l][i] := WAIT;
           rx[i].valid := true;
           rx[i].load := false;
+          rx[i].paired := partner_paired[l][i];
           rx[i].line := l;
           rx[i].round := i;
           rx[i].seq := (partner_gen[l][i] % 2 = 1);
@@ -640,6 +1068,7 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
           host_state[l] := WAIT;
           rx[i].valid := true;
           rx[i].load := true;
+          rx[i].paired := false;
           rx[i].line := l;
           rx[i].value.line := l;
           rx[i].value.gen := host_gen[l] - 1;
@@ -650,6 +1079,25 @@ ruleset pick0: 0..2*LINES; pick1: 0..2*LINES do
     end;
   end;
 end;
+
+invariant "end-to-end credits conserved"
+  forall r: round_t do own_credits(r) = SHARE & partner_credits_total(r) = SHARE end;
+
+function egress_held(x: link_t): 0..EGRESS + 13;
+var n: 0..EGRESS + 13;
+begin
+  n := egress_credits[x];
+  for i: 1..9 do
+    if reserved[x][i] then n := n + 1; endif;
+  end;
+  for i: 1..EGRESS_DELAY do
+    if returning[x][i] then n := n + 1; endif;
+  end;
+  return n;
+end;
+
+invariant "egress credits conserved"
+  EGRESS = 0 | forall x: link_t do egress_held(x) = EGRESS end;
 
 liveness "every allreduce completes and every entry is freed"
   !PROGRESS | settled();
