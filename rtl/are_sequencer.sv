@@ -438,6 +438,7 @@ module are_sequencer
   logic [5:0][1:0] partner_use;
   logic [5:0][1:0] owe_add;
   logic [1:0][6:0] drop_code;
+  logic [1:0] line_drop;
   logic [1:0] dropped;
   logic [1:0] gain_valid;
   logic [1:0] barrier_taken;
@@ -455,6 +456,7 @@ module are_sequencer
 
     // only a drop by the line check takes the credits field
     assign dropped[n] = |fail_q[n];
+    assign line_drop[n] = drop_code[n][ERR_LINE];
     assign gain_valid[n] = live_q[n] && (partial_q[n] || paired_q[n] || barrier_q[n] || credit_q[n]) && !hold_q[n] && (!dropped[n] || drop_code[n][ERR_LINE]);
     assign barrier_taken[n] = live_q[n] && barrier_q[n] && !dropped[n];
     assign accepted[n] = accept_q[n] || (live_q[n] && (barrier_q[n] || credit_q[n]) && !dropped[n]);
@@ -473,7 +475,7 @@ module are_sequencer
       for (int n = 0; n < 2; n++) begin
         partner_use[p] = partner_use[p] + 2'(op_valid_q[n] && op_credit_q[n] && op_round_q[n] == 3'(p));
         owe_add[p] = owe_add[p] + 2'(op_valid_q[n] && op_owes_q[n] && op_round_q[n] == 3'(p + 1));
-        owe_add[p] = owe_add[p] + 2'(partial_q[n] && drop_code[n][ERR_LINE] && round_q[n] == 3'(p));
+        owe_add[p] = owe_add[p] + 2'(partial_q[n] && line_drop[n] && round_q[n] == 3'(p));
       end
     end
   end
