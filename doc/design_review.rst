@@ -462,3 +462,50 @@ faults in the rules as written.
      - model runs ``pipeline_lines`` and ``pipeline_seq`` (pass);
        ``pipeline_spec`` keeps the old wording and fails; bench run
        ``collide``
+
+Review of the owed lines and paired partials
+--------------------------------------------
+
+The rules that fix M1 and M3 (owed lines, paired partials, holds, owed sends
+and drains) were reviewed from the requirements and the changed sections of
+the specification alone, by a reviewer with no part in the change, who worked
+cases by hand. The review stopped before its report was complete, so the
+findings below are those it gave, and the cases it worked without a fault
+are not known. All five are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - case and effect
+     - status
+   * - R1
+     - An owed result (round 6) needs only an egress slot and a credit, so it
+       can be decided one cycle after the round-5 partial was accepted and
+       read the bank before the round-5 sum is written in cycle 6. The tile's
+       result then lacks partner 5's share. The four-cycle gap of owed sends
+       must cover round 6 as well. Whether the RTL allows it has not been
+       checked.
+     - open
+   * - R2
+     - The internal operation is decided first in cycle 1, so the owed-send
+       pick (slot map, credits, parked bits, each owed line's history and a
+       round-robin over the lines) lies on the accept-or-hold path, and the
+       815 ps budget of the decision was derived from netlists without it.
+     - open, to be timed at the sequencer's global route after its tree
+   * - R3
+     - No hold has a stated bound: with drainable entries and owed lines
+       ahead of it, a load can be held for 33 plus LINES cycles, and new work
+       can refill the queue, so the bench has no number to assert.
+     - open
+   * - R4
+     - A core reset of one tile while it owes a line or while a paired
+       partial is in flight towards it, and an epoch change while a line is
+       owed, are not defined by the changed sections (stale partials, a kind
+       error that the checks say the rules never produce, lost credits).
+     - open, worked in part
+   * - R5
+     - End-to-end credits says a credit flit reserves an egress slot, and
+       Egress slots says it takes a slot left free by the sums decided in
+       that cycle.
+     - open
