@@ -21,6 +21,20 @@ the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
+Since the figures below, the rules of the end-to-end credits have changed
+against the deadlocks M1 and M3 (commit f4905c6): a sum without a credit
+stays in the bank and its line owes it, and a partial to a partner whose own
+partial is parked here goes as a paired partial. The bench's twelve runs pass
+on the changed RTL (three of them carry the new cases crossed_lines,
+full_loads and paired), the four-state check passes, and `make model` passes
+12 of its 13 runs, with messages_owed_rounds timing out at 300 s. A review of
+the changed rules left five findings open (R1 to R5 in
+`doc/design_review.rst`, R1 a possible read of an owed result before its
+sum is written). The new cases have not yet been run against the frozen
+rules, coverage and mutants have not been run on the changed RTL, and no
+layout has been built from it: every layout figure below comes from the
+netlists of commit 254057b.
+
 The RTL is frozen at commit 254057b (*Dachstein-ARE specification*, RTL
 freeze). `make -j3 signoff THREADS=8 SIGNOFF_JOBS=4` has run from a clean
 checkout of commit 7c8b567 with an empty `build/` (fifth routing pass,
@@ -105,8 +119,9 @@ Open:
   over the rows' width;
 - the engine has 173,246 cells at the final stage, 28.3% over the
   specification's corrected 135,000;
-- two deadlocks of the end-to-end credit protocol found by the protocol
-  model (`doc/design_review.rst`, M1 and M3); `make model` fails on them.
+- the deadlock fix (M1 and M3) is in the RTL but not closed: the model run
+  messages_owed_rounds times out, the review's findings R1 to R5 are open,
+  and the changed RTL has no layout yet.
 
 ## Targets and results
 
