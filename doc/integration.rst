@@ -2,71 +2,228 @@
 Dachstein-ARE integration notes
 ==============================
 
-The engine is delivered as one hard block, ``are_top``, with its partitions
-inside. It connects to the tile's mesh router by two links on its west edge,
-to the tile fabric by an AXI4-Lite slave and a barrier sideband on the western
-half of its north edge, and to the test controller by 16 scan chains. The
-ports and registers are given in the interface description
-(*Dachstein-ARE interface*); this note gives what the tile needs to place,
-clock and feed the block.
+The engine is delivered as one hard block, ``are_top``, with its five
+partitions inside (one ``are_sequencer`` and four ``are_slice``). It connects
+to the tile's mesh router by two links on its west edge, to the tile fabric by
+an AXI4-Lite slave and a barrier sideband on the western half of its north
+edge, and to the test controller by 16 scan chains. The ports and registers
+are given in the interface description (*Dachstein-ARE interface*). This note
+gives what the tile needs to place, feed, clock, reset and program the block
+in each revision.
 
-Placement in the tile
-=====================
+Outline and pins
+================
 
-The outline and the pin positions are derived in the floorplan document
-(*Dachstein-ARE floorplan*). The west edge carries the link pins, link 0 from
-the north-west corner and then link 1, each in bit order with ``rx_flit[i]``
-beside ``tx_flit[i]``; the router's pins should face them in the same order.
-The control pins lie on the western half of the north edge. Revision B0 has
-the same west and north pins at the same positions, and gives the east tenth
-of the width to the matrix engine.
+Both revisions come from one netlist. B0 is A0 in a narrower outline, so that
+the east tenth of the tile's width goes to the matrix engine.
 
-The block routes up to M7 and leaves every third M7 track free over its whole
-area for the die's mesh wires. M8 and M9 carry its power straps, which the
-tile's bumps feed directly.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
-=================
+   * - item
+     - A0
+     - B0
+   * - outline (um)
+     - 213.30 x 345.60
+     - 191.97 x 345.60
+   * - west edge
+     - link 0 from the north-west corner, then link 1, on M4 and M6
+     - same pins, positions, layers and order as A0
+   * - north edge
+     - clocks, resets, scan, barrier, AXI4-Lite, ``irq`` between x = 21.6
+       and 95.99 um, on M5 and M7
+     - same as A0
+   * - east and south edges
+     - no pins
+     - no pins
 
-``core_clk`` (937.5 MHz) and ``reg_clk`` (468.75 MHz) are synchronous:
-``reg_clk`` is divided from ``core_clk`` outside the block and rises with
-every second ``core_clk`` edge, and the two are timed together with no
-synchronizer between them. The tile must deliver them with the phase
-relation the block's constraints assume (``reg_clk`` as a clock of its own
-port, in phase with ``core_clk``). Inside the block, ``reg_clk`` is delayed
-at its root until its mean arrival at the registers matches ``core_clk``'s,
-so the two pins must arrive together at the block's edge.
+Each link's pins run in bit order with ``rx_flit[i]`` beside ``tx_flit[i]``,
+after the six control pins of the link (``rx_valid``, ``tx_valid``,
+``rx_credit``, ``rx_hold``, ``tx_credit``, ``ready``). The router's pins should
+face them in the same order, so that the 2,188 link wires cross no other. The
+pin table of the hand-off views gives every pin's side, layer, position and
+order.
 
-``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each must be
-held low for at least 5 edges of its own clock with both clocks running. The
-block's outputs are defined from the fifth edge after the reset input falls,
-so the router and the fabric must ignore them until then. Because the AXI
-outputs are not forced low at once, ``reg_rst_n`` must not be the fabric's
-ARESETn unless the fabric waits those 5 edges.
+Routing over the block
+======================
 
-Software
-========
+The block routes on M1 to M7 and keeps every third M7 track free over its whole
+area for the die's north-south mesh wires. The abstract marks M1 to M7 as
+obstructed except for those tracks. M8 and M9 carry the block's power straps
+and nothing else. The tile may cross the block on M8 and M9 only between the
+straps, and on the reserved M7 tracks.
 
-After power-up ``linkN_ready`` stays low until software applies a
-configuration with ENABLE set. Epochs are started and changed by the two-step
-procedure of the specification (Starting and changing epochs), on all 64
-tiles; after a core reset of any tile, software recovers with a new epoch on
-all tiles. Every tile's host loads the lines of an epoch in one common order.
+Power
+=====
 
-Known open faults of the protocol
-=================================
+The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal voltage. Its grid has M8
+straps on a 2.7 um pitch and M9 straps joined to them. The abstract gives the
+M8 and M9 straps as the supply pins.
 
-Two deadlocks of the end-to-end credit scheme are open (the design review,
-M1 and M3): loads of two partners reordered by holds can exhaust each other's
-credits, and held loads can fill the router buffers toward both tiles of a
-pair. Until they are fixed, the tile should not rely on the engine for
-traffic in which the hosts of partner tiles run more than about ten lines
-apart.
+The drop figures assume the die's bumps directly above the block: one bump for
+each rail on a 40 um pitch, VDD at x, y = 20 + 40i, 20 + 40j um and VSS at
+40 + 40i, 40 + 40j um in the block's coordinates, each a 16 um pad feeding
+the M9 straps under it. A tile that feeds the block differently must redo the
+drop analysis. The limit of 3% per rail is split as 2.4% for the top's own
+grid and 0.6% for each partition.
+
+Every drop figure rests on the register files' power of 3 mW each, which is
+an estimate, because the kit gives them no power model.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - frequency
+     - use
+   * - ``core_clk``
+     - 937.5 MHz
+     - links, sequencer, slices, status and counters
+   * - ``reg_clk``
+     - 468.75 MHz
+     - AXI4-Lite register port
+
+``reg_clk`` must be divided from ``core_clk`` outside the block and rise with
+every second ``core_clk`` edge. The two are timed as one synchronous system
+with no synchronizer between them, so the two pins must arrive together at the
+block's edge. Every clock carries 32 ps of setup and 8 ps of hold
+uncertainty in the block's constraints, which must cover the tile's jitter
+and the skew between the two pins.
+
+Inside the block every port register is clocked within 53.3 ps of the mean
+clock arrival, and the port budgets count from that mean arrival. The views'
+SDC gives the mean arrival of each clock as a number. The tile must add it to
+its own insertion delay when it times a path to or from the block.
+
+In scan shift both clock pins carry the test clock (100 MHz). Chains stay
+inside one clock domain.
+
+Port budgets
+============
+
+The budgets are the external part of the core cycle of 1066.7 ps, counted from
+the mean clock arrival inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - external part of the cycle
+   * - link data and valid
+     - ``linkN_rx_valid``, ``linkN_rx_flit``, ``linkN_tx_valid``,
+       ``linkN_tx_flit``, ``linkN_ready``
+     - 427 ps
+   * - link credits and response
+     - ``linkN_tx_credit``, ``linkN_rx_credit``, ``linkN_rx_hold``
+     - 480 ps
+   * - barrier sideband
+     - ``barrier_arrive``, ``barrier_done``
+     - 587 ps
+   * - register port
+     - ``axi_*``, ``irq`` (on ``reg_clk``)
+     - 1070 ps
+   * - scan and test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 534 ps in functional mode, 3000 ps in shift
+
+Every input and output of the block is registered at the pins. The inputs
+are timed with a ``BUFx4`` driver and the outputs with 5 fF of load on the
+link pins and 10 fF elsewhere.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each
+resets its own clock domain alone. Each must be held low for at least 5 edges
+of its own clock with both clocks running. The block's outputs are defined
+from the fifth edge after the reset input falls, so the router and the fabric
+must ignore them until then. The AXI outputs are not forced low at once, so
+``reg_rst_n`` must not be the fabric's ARESETn unless the fabric waits those
+5 edges. ``test_mode`` bypasses both reset synchronizers, and must be low in
+functional operation.
+
+A register reset alone leaves traffic undisturbed. A core reset alone clears
+every line, credit, flag and the applied configuration, and the partner tiles
+lose the lines that were in flight with this tile, so software must follow it
+with a new epoch on all 64 tiles.
+
+Software start-up and epochs
+============================
+
+``linkN_ready`` stays low from reset until software applies a configuration
+with ENABLE set, so no router presents a flit to an engine that has not been
+configured. An epoch is started or changed on all 64 tiles in two steps
+(*Dachstein-ARE specification*, Starting and changing epochs):
+
+1. On every tile, stop issuing loads and barriers, APPLY with ENABLE clear,
+   and wait until STATUS reports the pipeline quiet. Then write the tile
+   index, the new epoch, the active line count and ENABLE, APPLY, and read
+   the applied configuration back.
+2. Once all 64 tiles have confirmed, issue loads and barriers.
+
+Flits of another epoch are dropped and flagged in the sticky drop flags, so no tile may exchange while
+the tiles disagree on the epoch.
+
+Every tile's host must load the lines of an epoch in one common order, with
+barriers at the same places in it, and must load a line only after it has
+received that line's previous result. The engine's freedom from deadlock at
+full size rests on this order (*Dachstein-ARE protocol model checking*,
+Larger sizes). The engine accepts a round's partial for which it has no
+end-to-end credit and keeps the sum in its bank until a credit comes (an owed
+line), so hosts of partner tiles may run any number of lines apart within
+that order.
+
+Open items that concern the tile
+================================
+
+The design review of the owed-line rules lists five findings (*Dachstein-ARE
+design review*, Review of the owed lines and paired partials). Two of them
+concern integration until they are closed: a core reset of one tile or an
+epoch change while a line is owed or a paired partial is in flight, whose
+effect the specification does not yet define (R4), and the longest time a
+load can be held, which has no stated bound yet (R3). The README lists what
+is signed off in each revision.
 
 Hand-off views
 ==============
 
-The views for the tile (GDS, LEF abstract, Liberty timing model for each
-corner, pin placement, netlist, SPEF and SDC) are built by the flow once the
-block is routed. At this stage only the placed databases and the partitions'
-placed views exist, which are not fit for sign-off.
+``make views REVISION=a0`` and ``make views REVISION=b0`` build the views from
+the routed top into ``build/views/<revision>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``are_top.gds``
+     - the final stage's GDS, with both partitions' layouts and fill
+   * - abstract
+     - ``are_top.lef``
+     - OpenROAD's abstract writer, with the occupied layers bloated and the
+       reserved M7 tracks left open, and the M8 and M9 straps added as the
+       supply pins
+   * - timing model
+     - ``are_top_SS.lib``, ``are_top_TT.lib``, ``are_top_FF.lib``
+     - OpenSTA's timing model writer, one corner a session, from an SDC
+       without the clock pins' driving cell
+   * - netlist and parasitics
+     - ``are_top.v``, ``are_sequencer.v``, ``are_slice.v`` and a SPEF of each
+     - the final stage of each level, from OpenROAD's extraction with the
+       kit's RC rules (one extraction; sign-off extracts each corner itself)
+   * - constraints
+     - ``are_top.func.<corner>.sdc``, ``are_top.shift.<corner>.sdc``
+     - the port constraints of each mode, standalone, with the mean clock
+       arrivals written as numbers
+   * - pin placement
+     - ``are_top.pins.csv``
+     - every signal pin with its side, layer, position and order
+
+The timing model and every timing figure inside the slices rest on the
+register files' typical-corner model, which the flow derates by 10% at the
+slow and fast corners, so the slices' figures at SS and FF are estimates.

@@ -51,14 +51,14 @@ build/%/$(REVISION)/place.odb: build/%/$(REVISION)/global.odb $(call CONTENT,flo
 # the plan sizes every level from both partitions' synthesis
 $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/floorplan.odb): build/are_slice/synth.v build/are_sequencer/synth.v
 
-# the top of B0 is only placed, on placed views; the top of A0 is built on
-# the views of the routed partitions (the final stage), so that its tree,
+# the top is built on the views of the routed partitions (the final stage),
+# or on placed views with VIEW_STAGE=place while a partition is open, so that its tree,
 # repairs and sign-off all read the partitions as they are. Built on the
 # views after the partitions' trees (the shift stage), the top's masters
 # differed from the final abstracts in the sequencer's implant obstructions
 # (sign-off's macros check), and a view rewritten by a partition's final
 # stage could change under a top stage that was running
-VIEW_STAGE := $(if $(filter b0,$(REVISION)),place,final)
+VIEW_STAGE ?= final
 PNR_BACKEND := flow/lib/common.tcl flow/lib/backend.tcl
 
 # a partition's abstract and timing views, one session a corner

@@ -7,6 +7,7 @@ VIEW_RUN = LEVEL=are_top REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_in
 views: $(VIEWS_DIR)/views.done
 
 $(VIEWS_DIR)/views.done: build/are_top/$(REVISION)/final.odb build/are_top/$(REVISION)/final.gds \
+	$(foreach level,$(PNR_LEVELS),$(call SIGNOFF_STATUS,$(level))) \
 	$(call CONTENT,flow/lib/handoff.tcl constraints/are_top.func.sdc constraints/are_top.shift.sdc)
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -20,6 +21,8 @@ $(VIEWS_DIR)/views.done: build/are_top/$(REVISION)/final.odb build/are_top/$(REV
 	cp build/are_top/$(REVISION)/final.gds $(VIEWS_DIR)/are_top.gds
 	for level in $(PNR_LEVELS); do \
 	  cp build/$$level/$(REVISION)/final.v $(VIEWS_DIR)/$$level.v; \
-	  cp build/$$level/$(REVISION)/final.spef $(VIEWS_DIR)/$$level.spef; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp build/signoff/$$level-$(REVISION)/parasitics/$$corner.spef $(VIEWS_DIR)/$$level.$$corner.spef || exit 1; \
+	  done; \
 	done
 	touch $@
