@@ -8,120 +8,35 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![routed A0 top, M7 and outlines](runs/route/are_top-a0.png)
-
-![routed A0 slice, M4 to M6](runs/route/are_slice-a0.png)
-
-![routed A0 sequencer, M4 to M6](runs/route/are_sequencer-a0.png)
+![A0 engine, routed, cells by unit (clean-checkout run of commit 7c8b567)](runs/route/engine-a0.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
-`doc/constraints.rst`, the protocol models in `doc/protocol_model.rst` and
-the review of the plan in `doc/design_review.rst`.
+`doc/constraints.rst`, the protocol models in `doc/protocol_model.rst`, the
+design review in `doc/design_review.rst` and the notes for the tile's
+integration in `doc/integration.rst`. Run records are under `runs/`.
 
 ## Status
 
-Since the figures below, the rules of the end-to-end credits have changed
-against the deadlocks M1 and M3 (commit f4905c6): a sum without a credit
-stays in the bank and its line owes it, and a partial to a partner whose own
-partial is parked here goes as a paired partial. The bench's twelve runs pass
-on the changed RTL (three of them carry the new cases crossed_lines,
-full_loads and paired), the four-state check passes, and `make model` passes
-12 of its 13 runs, with messages_owed_rounds timing out at 300 s. A review of
-the changed rules left five findings open (R1 to R5 in
-`doc/design_review.rst`, R1 a possible read of an owed result before its
-sum is written). The new cases have not yet been run against the frozen
-rules, coverage and mutants have not been run on the changed RTL, and no
-layout has been built from it: every layout figure below comes from the
-netlists of commit 254057b.
+Nothing is signed off, and release 1.0 has not been made. The last complete
+`make signoff` (clean checkout of commit 7c8b567, netlists of commit 254057b)
+routed and streamed every level of A0 and placed B0; the slice and the
+sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
+`runs/route/fifth_pass.rst`). Since then the end-to-end credit rules have
+been changed against the deadlocks M1 and M3 (owed lines and paired
+partials), and `make signoff` now builds both revisions with their views.
 
-The RTL is frozen at commit 254057b (*Dachstein-ARE specification*, RTL
-freeze). `make -j3 signoff THREADS=8 SIGNOFF_JOBS=4` has run from a clean
-checkout of commit 7c8b567 with an empty `build/` (fifth routing pass,
-`runs/route/fifth_pass.rst`; 5 h 38 min, 23:05 to 04:44 UTC): every level of A0 was
-synthesized, placed, routed and streamed to GDS, and has a complete
-`signoff run` report in both modes; the own target and drop checks, the
-scan shift simulation and B0's placement ran in the same make. Flat timing
-started there before the top's sign-off had written its parasitics and
-stopped without a verdict (fixed in commit 4f061f9); it was then run by
-make in the same tree. Nothing is signed off: the slice and the sequencer
-are SIGNOFF OPEN (the slice after its routing, deck and LVS rows were
-removed, since nothing failed under them), and the top is SIGNOFF FAIL on a
-new miss of 0.6 ps in its port skew and on rows under which nothing failed
-any more. Repeated on the same layout with its rows brought up to date but
-the deck's, the top's run passed 23 checks and failed on that row alone,
-which was then removed; every failing check now stands in
-`signoff/pending` with its figure, but no top run has been made with the
-final list.
+Closed: the bench's twelve runs, coverage and the mutant bars; the global
+route without overflow at every level; the slice's detailed route, deck and
+LVS; the own checks of utilization, channels, SLVT share, M7 reservation and
+B0's pins; the scan shift simulation; the four-state check.
 
-Closed so far:
-
-- the bench's twelve runs pass on the RTL and on the final netlists of every
-  level (gate-level simulation); coverage is 100% of lines at every level
-  and at least 97% of branches (`runs/bench/coverage.rst`); the mutant draws
-  catch 28 of 30 at the top, 30 of 30 in the slice and 29 of 30 in the
-  sequencer, and every survivor is proved or argued equivalent
-  (`runs/bench/mutants.rst`);
-- no global route overflows: the slice 0 (was 17), the sequencer 0 (was
-  10) and the top 0, with the repaired placement routed in a session of its
-  own (commit 7c8b567);
-- the slice routes clean: 0 router markers, 0 shorts and 0 opens in
-  sign-off's count, and its deck and LVS pass; it passes 23 checks (was
-  20) and is open only on drop, slack, clocks, electrical and the record;
-- the sequencer passes 21 checks, among them clocks and its drop (0.19%),
-  and its hold is met at every corner; the top passes gate-level
-  simulation, equivalence, the RTL and netlist checks, structure,
-  crossings, placement, macros, grid, power, corners, parasitics, LVS (no
-  short, was 1), the deck (nothing in its 154 windows, was 2 markers) and
-  the three constraint checks (`runs/signoff/`);
-- router markers fell to 411 in the sequencer (was 1,959) and 4 at the top
-  (was 15), all four M6 spacing markers at the partitions' pins; the
-  sequencer's deck markers to 11 (was 54) and its shorts to 50 (was 76);
-- the top's drop: sign-off's analysis draws a hard block's whole current at
-  one node of each of its pins and reads 7.63% there; the project's own
-  check, with the partitions' current along their pins and sign-off's own
-  loads, reads 1.39% on VDD and 1.81% on VSS (limit 2.4%) and stands in
-  (`tests/ir/README.rst`);
-- the scan shift simulation passes every chain of every level on the final
-  netlists, the top with both partitions linked (18,345 scan flops), and
-  catches a planted broken chain (`tests/scan/README.rst`);
-- the own target checks pass on the final databases for SLVT (12.4% of the
-  engine), the partitions' starting utilization (50.4%, 56.3%), the
-  channels (11.51 to 11.71 um) and the M7 reservation (no shape of the top
-  on the 1,111 reserved tracks);
-- B0 is placed at every level in the same make (slice 55.0%, sequencer
-  58.3%, channels 9.08 to 9.28 um, 1,000 of 3,000 M7 tracks reserved);
-  every floorplan and own target check passes (147,573 cells placed), and
-  its west and north pins are identical to A0's in position and order.
-
-Open:
-
-- setup at SS: the slice misses by 377.9 ps, inside the adder of lane 2 of
-  pipe 1, whose cells stand on both sides of the high-half register files;
-  the sequencer by 229.3 ps from the header input `rx1_hdr[13]` and 185.1
-  ps to `rx1_hold`; the top by 230.4 ps on the header into the sequencer;
-  flat timing reads -377.9 ps, -166.5 ps on the accept-or-hold path and
-  -291.9 ps at the sequencer's boundary on `rx1_hdr`;
-- hold: the slice -63.8 ps at FF and the top -33.7 ps in shift at SS; no
-  repair has run on any routed database;
-- the sequencer's detailed route ends with 411 markers (78 shorts) after
-  eleven iterations, where the deck finds 11 markers and LVS 50 shorts;
-  the top's 4 M6 spacing markers lie between its wires at the partitions'
-  pins and the partitions' own M6 obstruction;
-- the slice's drop is 0.83% in sign-off's analysis (limit 0.6%), and the
-  own check, with the register files' current along their pins, reads
-  0.69% on VDD at a clock buffer beside the high-half register files;
-- the slice's clock slew (183.9 ps at TT at 195 pins) and port skew
-  (83.1 ps), and the top's port skew at SS (53.9 ps, limit 53.3, at 6 of
-  2,189 port registers); Liberty's slew limit at every level, and ports
-  without a buffer (slice 2, sequencer 80, top 11 scan outputs);
-- the lane wires cross the slices on M7 mostly over their west half, not
-  over the rows' width;
-- the engine has 173,246 cells at the final stage, 28.3% over the
-  specification's corrected 135,000;
-- the deadlock fix (M1 and M3) is in the RTL but not closed: the model run
-  messages_owed_rounds times out, the review's findings R1 to R5 are open,
-  and the changed RTL has no layout yet.
+Open: setup and hold at every level and in flat timing, the slice's clock
+slew and port skew, Liberty's slew limit, the sequencer's router markers, the
+top's M6 markers, the slice's drop (and the top's in sign-off's model, a
+'tool:' row), the cell count, the review findings R1 to R5 of the owed-line
+rules, B0's route and sign-off, and the hand-off views. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -166,9 +81,10 @@ content of one of its inputs changes (`mk/content.mk`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench through sign-off (lock, design, bench, mutants, coverage), synthesis of every level, placement of the slice, early sign-off of every level, floorplan check |
-| `make signoff` | every level of A0 to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target and drop checks, flat timing, the scan shift simulation, and B0 placed and checked; it fails unless every run says SIGNOFF PASS. `make -j3 signoff` builds the two partitions side by side and runs the own checks and B0 beside the top's sign-off; each flow run takes `THREADS` (8) threads and each sign-off run `SIGNOFF_JOBS` jobs |
+| `make signoff` | both revisions side by side: every level to GDS, `signoff run` on the slice, the sequencer and then the top (each redone only when its inputs change), the own target, floorplan and drop checks, flat timing, the scan shift simulation and the hand-off views, then the pin check of B0 against A0 on the final databases; it fails unless every run says SIGNOFF PASS. Each flow run takes `THREADS` (8) threads and each sign-off run `SIGNOFF_JOBS` jobs |
+| `make views REVISION=a0` | the hand-off views of one revision from its routed top into `build/views/<revision>/` (GDS, abstract, timing models, netlists, parasitics per corner, SDC, pin table) |
 | `make synth` | synthesis of every level into `build/<level>/synth.v` |
-| `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0); the top of A0 is built on the routed partitions' views, so for A0 it routes the partitions first |
+| `make place REVISION=a0` | floorplan, power grid and placement of every level (`b0` for B0); the top is built on the routed partitions' views, so it routes the partitions first (`VIEW_STAGE=place` builds it on their placed views) |
 | `make final-slice` | one level through the clock tree, routing, the engineering changes under `eco/<level>/` if it has any, and fill (`final-sequencer`, `final-top`; `gds-slice` and so on for the GDS) |
 | `make check-targets STAGE=place` | the own target checks on one stage of every level; `check-targets-faults` plants the bad inputs |
 | `make check-ir` | the own drop check of the top and the slice, with each hard block's current drawn along its power pins; `check-ir-fault` gives the blocks four times their power |
