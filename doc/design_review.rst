@@ -471,7 +471,7 @@ and drains) were reviewed from the requirements and the changed sections of
 the specification alone, by a reviewer with no part in the change, who worked
 cases by hand. The review stopped before its report was complete, so the
 findings below are those it gave, and the cases it worked without a fault
-are not known. All five are open.
+are not known. The status column gives the fix of each.
 
 .. list-table::
    :header-rows: 1
@@ -486,26 +486,45 @@ are not known. All five are open.
        result then lacks partner 5's share. The four-cycle gap of owed sends
        must cover round 6 as well. Whether the RTL allows it has not been
        checked.
-     - open
+     - Fixed in the specification (Bypass, gap rule for every operation;
+       Owed sends). The RTL already applied the gap of five cycles to every
+       round, and its scan put a new owed line's send at T + 5 at the
+       earliest, which reads the bank one edge after the round-5 sum is
+       written; the registered pick keeps both. The twelve bench runs pass
+       on the changed RTL, but none aims at this case yet.
    * - R2
      - The internal operation is decided first in cycle 1, so the owed-send
        pick (slot map, credits, parked bits, each owed line's history and a
        round-robin over the lines) lies on the accept-or-hold path, and the
        815 ps budget of the decision was derived from netlists without it.
-     - open, to be timed at the sequencer's global route after its tree
+     - Fixed: the owed send is picked a cycle ahead into registers, with its
+       egress and partner credits held against the sums of the pick's cycle,
+       and the decision sees only the registered pick (Owed sends). At
+       synthesis the owed candidate's path to the response went from 24
+       cells (+167.8 ps) to 17 (+361.3 ps); the header paths did not
+       shorten (run record *Registered owed-send pick*). Layout not run.
    * - R3
      - No hold has a stated bound: with drainable entries and owed lines
        ahead of it, a load can be held for 33 plus LINES cycles, and new work
        can refill the queue, so the bench has no number to assert.
-     - open
+     - Fixed: after 4 held presentations in a row on a link, drains and owed
+       sends stop until the link's next flit is taken; a flit presented in
+       every cycle is taken at the eighth presentation at the latest
+       (Holds). No bench test asserts the bound yet.
    * - R4
      - A core reset of one tile while it owes a line or while a paired
        partial is in flight towards it, and an epoch change while a line is
        owed, are not defined by the changed sections (stale partials, a kind
        error that the checks say the rules never produce, lost credits).
-     - open, worked in part
+     - Fixed in the specification (Clocks and resets, Starting and changing
+       epochs, check 8): a reset tile is enabled again only in the new
+       epoch, so old flits are dropped by the epoch check. The RTL clears the
+       registered pick on a reset or epoch change. No bench test aims at it
+       yet.
    * - R5
      - End-to-end credits says a credit flit reserves an egress slot, and
        Egress slots says it takes a slot left free by the sums decided in
        that cycle.
-     - open
+     - Fixed: the rule is stated once, in Egress slots, as the RTL places
+       the flit (the slot one past the sums of its cycle, three egress
+       credits).

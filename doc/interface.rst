@@ -155,7 +155,11 @@ no response and is ignored.
 A hold waits only for the engine's own pipeline (a drain or owed send in the
 flit's pipe, a bank or park port taken by the other link, the bypass gap of
 its line, or an epoch change), never for a credit or another tile, so a held
-flit is taken when it is presented again after the engine has moved on
+flit is taken when it is presented again after the engine has moved on. After
+4 held presentations in a row on a link, drains and owed sends stop until
+that link's next flit is taken, so a flit that the router presents in every
+cycle is held at most 7 times in a row (8 when an epoch change falls among
+them) and is taken at the eighth presentation at the latest
 (*Dachstein-ARE specification*, Holds).
 
 Partials leave as kind 2, or as paired partials (kind 6) when the partner's
@@ -326,13 +330,16 @@ Outcomes where requests meet
      - the link that lost the previous conflict parks; the other flit is held
    * - a drain or an owed send and an incoming flit on one link
      - the drain or owed send takes the pipe; the incoming flit is parked
-       (partial), or held (load or paired partial)
+       (partial), or held (load or paired partial); after 4 held
+       presentations in a row on either link, no drain or owed send is
+       decided until that link's next flit is taken
    * - a drain or an owed send and an incoming flit of the other link on one
        bank
      - the drain or owed send takes the bank; the incoming flit is parked
        (partial), or held (load or paired partial)
    * - a drain and an owed send can both go
-     - the drain goes; at most one of them is decided in a cycle
+     - the drain goes; at most one of them is decided in a cycle; the owed
+       send, picked in the cycle before, is dropped and picked again later
    * - drainable entries on both links
      - the link that lost the previous conflict drains
    * - an owed send whose partner's partial is parked in the engine

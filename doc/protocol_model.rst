@@ -331,8 +331,13 @@ drop checks, the link credit count (with a response on the next edge, at
 most two presentations are outstanding, so 4 credits never stop a link), the
 router's own delay (a held flit may be presented again on the next edge,
 earlier than a real router can), and the round-robin order among drainable
-entries and among owed lines (the models take the lowest index).
-End-to-end credits of this tile come back as soon as its partial leaves the
+entries and among owed lines (the models take the lowest index). It also
+picks the owed send in the cycle of its decision, with the credits that are
+free in that cycle, where the RTL picks it a cycle ahead and holds its egress
+and partner credits against the sums of the pick's cycle, and it has no
+yield of drains and owed sends to a held link (*Dachstein-ARE
+specification*, Owed sends and Holds). The model has not been run on those
+two rules. End-to-end credits of this tile come back as soon as its partial leaves the
 pins. Progress is checked on one line: rumur proves its liveness property at
 about 350 states a second on this model, so two lines (@PL states) would not
 finish in 300 s, and a deadlock of the pipeline that needs two lines is not

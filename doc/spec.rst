@@ -218,11 +218,11 @@ the early-arrival buffer. It owes none for a paired partial. It returns owed
 credits, at most 7 per flit, in the credits field of the next partial,
 paired partial or barrier flit that it sends to partner k. When a credit
 has been owed to a partner for 16 cycles without such a flit, the engine
-reserves an egress slot for a credit flit (kind 5, round = k) that carries up
-to 7. Credits leave at departure, so a partial to the same partner that leaves
-first may take them all; the credit flit is then not sent, its slot stays
-empty and its egress credit returns to the count. A credit flit therefore
-always carries 1 to 7 credits.
+sends a credit flit (kind 5, round = k) that carries up to 7, in the slot
+given under Egress slots. Credits leave at departure, so a partial to the
+same partner that leaves first may take them all; the credit flit is then not
+sent, its slot stays empty and its egress credit returns to the count. A
+credit flit therefore always carries 1 to 7 credits.
 
 Load, paired partial, barrier and credit flits need no entry and spend no
 end-to-end credit. Results need no credit: they go to the host. The credits
@@ -241,6 +241,16 @@ sequencer reads the flags of the flit's line and decides one of four
 outcomes for each link: accept, park, drop or hold. In the same cycle it may
 decide one internal operation, a drain or an owed send. The response is
 registered at the pins at the end of cycle 1.
+
+Cycle 1 holds only what the response needs: the flag lookup with the forward
+of the cycle before, the checks, the pipeline slot, the bypass gap, the bank
+and the park port. The internal operation enters it from registers, because a
+drain candidate is read from the tags a cycle ahead and an owed send is
+picked a cycle ahead (see Owed sends). The egress slot of each sum and
+whether it leaves at once are chosen in cycle 1 beside the response, which
+does not wait for them. The slot map, the credit counts, the flag and tag
+writes and the owed credits are updated from the decision register in cycle
+2, and the next cycle's lookup and pick see them through a forward.
 
 Checks (drop)
 -------------
@@ -274,7 +284,9 @@ sender. A flit that fails any other check is dropped whole: checks 1 to 3
 find a flit that is not for this engine, check 5 a load, which carries no
 credits, checks 6 and 7 a copy of a flit that was already taken, whose
 credits were counted then, and check 8 a paired partial that the rules
-below never send.
+below never send within one epoch. A paired partial that fails check 8 can
+only come from a tile that was reset, or from a router that presents a flit
+to the wrong engine, so it is flagged as a kind error.
 
 Accept, park and hold
 ---------------------
@@ -336,10 +348,42 @@ A flit is held only in a cycle in which one of these holds:
 
 In each case but the last the engine decided another operation in that cycle
 or in one of the two before. A held flit therefore waits only for the
-engine's own pipeline, never for another tile, a credit or the router, and
-no hold lasts while the engine takes no step. Drains and owed sends are
-finite for a finite workload, and the link that lost a bank or park port
-conflict wins the next one, so every held flit is taken in the end.
+engine's own pipeline, never for another tile, a credit or the router.
+
+Drains and owed sends yield to a link that is being held. Each link counts
+its held presentations since its last accepted, parked or dropped one
+(cycles without a presentation and the hold of an epoch change leave the
+count as it is). From the cycle after the fourth hold in a row, and until the
+link's next flit is taken, no drain or owed send is decided. A flit that is
+then presented in every cycle can be held only by the other link or by its
+own line: at most twice by the bypass gap after the last operation of its
+line, since no other flit of the line can be in order meanwhile, and at most
+once by the other link's flit for the bank or the park port, since the link
+that lost a conflict wins the next one. A partial is parked instead of held
+whenever it wins the park port.
+
+The bounds for the testbench are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bound
+   * - held presentations in a row that start the yield
+     - 4
+   * - held presentations in a row of a flit that the router presents in
+       every cycle
+     - at most 7 (4 + 2 + 1), so the eighth presentation is taken
+   * - the same with an epoch change among them
+     - at most 8
+
+A router that presents other flits between the presentations of a held flit
+moves each of them through the same count, so the bound applies to the
+link's presentations in a row, whichever flits they carry, when none of
+them is held for the bypass gap. Holds for the bypass gap of different lines
+can follow each other while the other link takes the lines' previous rounds;
+each lasts at most two cycles of its own line and is not counted in the
+bound.
 
 Both links
 ----------
@@ -347,7 +391,8 @@ Both links
 Both links are decided in the same cycle, against the flags as they were
 written in the cycle before, with a forward of the decisions of the previous
 cycle. The internal operation is decided first: it takes its pipe's slot and
-its bank ahead of both incoming flits. When the two incoming flits compete
+its bank ahead of both incoming flits, unless a link's holds have started the
+yield (see Holds). When the two incoming flits compete
 for one resource (a bank or the single park port), the link that lost the
 previous such conflict wins; after reset link 0 wins first. When both flits
 name one line, only the first in round order can be in order; the other is
@@ -379,29 +424,57 @@ Owed sends
 An owed line sends its running sum as an *owed send*: an operation in the
 pipe of the sum's egress link that reads the sum from the bank, adds -0 to it
 (operand select 6), which returns it bit for bit, and sends it like any
-other sum. An owed send of round R (0 to 5) may be decided when all of these
-hold:
+other sum. The egress link is that of round R for a partial of round R (0 to
+5) and the line's load link for the result (round 6).
 
-- partner R's round-R partial of the line, in the line's sequence, is parked
-  here, or the engine holds an end-to-end credit of partner R;
-- the link of round R has a free egress slot within the next four slots and
-  an egress credit;
-- no operation of the line was decided in the four cycles before, so the sum
-  is read from the bank and no bypass is needed.
+The owed send is picked one cycle ahead of its decision, from registers
+alone, so that the decision of cycle 1 sees only the registered pick. Owed
+lines are scanned in round-robin order of line index after the last line
+taken, one a cycle, and the line taken is read from the flag table in the
+next cycle. In the cycle after that the pick is made, and the owed send is
+decided in the cycle after the pick. A line that becomes owed in the flag
+write of its decision's cycle 2 (cycle T + 1 for a decision in cycle T) is
+scanned in T + 2, read in T + 3 and picked in T + 4, so its owed send is
+decided in T + 5 at the earliest.
 
-When partner R's partial is parked here, the sum goes as a paired partial
-(kind 6) and spends no credit, even when a credit is held. Otherwise it goes
-as a partial (kind 2) and spends one credit of partner R. The owed send
-clears owed in its flag write; the line stays at round R and awaits partner
-R's partial, and a parked partial of partner R becomes drainable. The owed
-send of a result (round 6) needs only an egress slot and an egress credit of
-the load link, runs in the pipe of the load link, and makes the line idle
-and toggles its seq.
+A line is picked in cycle P for an owed send in cycle P + 1 when all of
+these hold:
+
+- no operation of the line was decided in cycles P - 3 to P - 1, and the
+  owed send decided in cycle P is not of this line; nothing else can touch
+  an owed line in cycle P, so no operation of the line falls in the four
+  cycles before the owed send;
+- for a partial of round R, partner R's round-R partial of the line, in the
+  line's sequence, is parked here (or is being parked by the decision of
+  cycle P - 1), or the engine holds a credit of partner R beyond the one that
+  the internal operation of cycle P spends;
+- the engine holds an egress credit of the link beyond the one that the
+  internal operation of cycle P takes on it, and no barrier or credit flit
+  is placed on the link in cycle P;
+- ENABLE is set and the epoch does not change in cycle P.
+
+The egress credit and the partner credit are held from the pick: the sums
+decided in cycle P see one credit fewer of the link and of partner R, so
+they cannot take the ones that the owed send needs. With no barrier or credit
+flit of cycle P the last slot of the owed send's window is free, since the
+sums of cycle P reach at most the slot before it. The owed send is the first
+sum of its cycle and takes the first free slot of its window, so it always
+leaves at once. A pick that asked for spare credits instead of holding one
+would stop for good on a link whose last credits no flit returns.
+
+In cycle P + 1 the owed send is decided unless a drain goes, a link's holds
+have started the yield, or the epoch changes; it is then dropped and the line
+is picked again later. When partner R's partial is parked here, including one
+parked by the decision of cycle P, the sum goes as a paired partial (kind 6)
+and spends no credit, even when a credit is held. Otherwise a partial goes
+as kind 2 and spends one credit of partner R. The owed send clears owed in
+its flag write; the line stays at round R and
+awaits partner R's partial, and a parked partial of partner R becomes
+drainable. The owed send of a result needs no partner credit, makes the line
+idle and toggles its seq.
 
 At most one internal operation is decided in a cycle, and a drain that can
-go comes before every owed send. Among the owed lines that can send, the
-first in round-robin order of line index after the last line that sent
-goes.
+go comes before the owed send.
 
 A tile pairs its owed round-R partial only with partner R's round-R partial
 of the same line and sequence that is parked here. Partner R sent that
@@ -468,13 +541,41 @@ waits for an egress slot. The latency limit is 10 cycles.
 Bypass
 ------
 
-A read of a bank row on the edge that writes it returns the old data. The
-running partial of a line is therefore taken from the stage-6 sum of the flit
-of the same line three cycles ahead, from that flit's result register when it
-is four cycles ahead, and from the bank when it is five or more ahead. A flit
-of the same line one or two cycles behind (or in the same cycle on the other
-link) is not accepted. The earlier flit may be on either link, so the operand
-select names the link of the bypass source.
+A read of a bank row on the edge that writes it returns the old data. An
+operation decided in cycle T writes its sum at the end of cycle T + 5 (its
+cycle 6), and an operation decided in cycle T + k reads the bank at the end
+of T + k + 1 (its cycle 2), so the read returns the new sum only for k of 5
+or more. The running partial of a line is therefore taken from the stage-6
+sum of the operation of the same line three cycles ahead, from that
+operation's result register when it is four cycles ahead, and from the bank
+when it is five or more ahead. The earlier operation may be on either pipe,
+so the operand select names the pipe of the bypass source.
+
+The gap rule, for every operation of a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - operand
+     - last operation of the line at least
+   * - accept or drain of a partial of round 0 to 5
+     - bypass or bank
+     - 3 cycles before (not in the same cycle on the other pipe, nor 1 or 2
+       cycles before)
+   * - accept of a load
+     - -0
+     - 3 cycles before (the line is idle, so in practice far more)
+   * - owed send of round 0 to 5, and of the result (round 6)
+     - bank only
+     - 5 cycles before (none in the four cycles before)
+
+The owed send has no bypass, so it needs the longer gap in every round, the
+result included. For a line that became owed in cycle T the scan and the
+pick alone put the owed send at T + 5 or later, which reads the bank at the
+end of T + 6, one edge after the sum of T is written. The history check of
+the pick keeps the gap for a line whose owed send or later operations were
+decided while the scan was reading it.
 
 Egress slots
 ------------
@@ -489,8 +590,17 @@ egress register or into its queue, and the egress registers of the slices
 and the sequencer feed the top's pin registers in cycle 7. The decision
 reserves the slot and an egress credit, so two sums for one egress link in one
 cycle both go ahead, one of them queued. The slice keeps each waiting sum in a
-queue of its egress link; the sequencer keeps its header. A barrier or credit
-flit takes a slot left free by the flits decided in that cycle. In a slot that
+queue of its egress link; the sequencer keeps its header.
+
+A barrier or credit flit is placed from registers alone, in the cycle in
+which it is due, in the slot one past the last that the sums of that cycle
+can take: it leaves the pins 10 cycles after the cycle of its placement,
+where a sum decided in that cycle leaves after 6 to 9. It needs three egress
+credits of its link, one for itself and two for the sums of its cycle, and
+takes one. At most one barrier or credit flit is placed on a link in a
+cycle, the barrier flit first, then the credit flit of the lowest partner.
+The sums of the next cycle can therefore not take the last slot of their
+window, which the owed-send pick relies on. In a slot that
 no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero. In the
 cycle in which the core enters reset the flit bits are not defined; only
 ``linkN_tx_valid`` is.
@@ -591,6 +701,27 @@ The lines in flight are lost on every tile that exchanges with this one, so
 software recovers with a new epoch on all tiles (see *Starting and changing
 epochs*).
 
+A core reset that comes while the engine owes lines or while flits are on
+their way to it has these effects:
+
+- An owed line is cleared with every other line. Its sum stays in the bank
+  and is never read, since a load takes -0 as its running partial. The
+  partners that wait for the owed partial or result never get it, and their
+  lines wait until the epoch change.
+- The owed send picked for the next cycle, the operations in the pipeline
+  and their egress slots are cleared with the sequencer and the slices, so
+  no sum of them is written or sent. The bank rows keep their old sums,
+  which no operation reads before a load of the line.
+- A partial, paired partial, barrier or credit flit that a partner sent
+  before the reset is presented again when ``linkN_ready`` rises, carrying
+  the old epoch. Because the engine is enabled again only in the new epoch
+  (see *Starting and changing epochs*), it is dropped by check 1 and its
+  credits are not taken. A paired partial therefore never meets an idle line
+  of its own epoch, and check 8 stays a fault indicator.
+- The end-to-end credit counts return to the partners' full shares, and the
+  owed credit counts to 0, on this tile at the reset and on the partners at
+  the epoch change, so no count is left over from the old epoch.
+
 A register reset alone clears the register port and the staged
 configuration, and abandons AXI transactions in flight (no response is
 given). The core keeps running on the last applied configuration and ignores
@@ -612,6 +743,17 @@ end-to-end credit count at its partner's full share and every owed count at
    index, the new epoch, the active line count and ENABLE, APPLY, and read
    the applied configuration back.
 2. Once all 64 tiles have confirmed, issue loads and barriers.
+
+After a core reset of one tile, that tile is enabled only in step 1 of the
+epoch change, with the new epoch. Enabling it in its old epoch would let it
+take the old epoch's flits that the router presents again, for instance a
+partial of an idle line that it would park and later add into a new sum.
+
+An epoch change while lines are owed clears them like every other line. The
+owed send picked in the cycle of the change is not decided, and one decided
+in the cycle before leaves with the old epoch and no credits, so the
+partners drop it. A paired partial that a partner decided before the change
+arrives with the old epoch and is dropped by check 1 in the same way.
 
 Step 1 needs no idle line: after a core reset of one tile, the lines that
 wait for that tile's lost partials never finish, and the epoch change clears
@@ -859,4 +1001,7 @@ The freeze was reopened for one protocol change, the owed line and the
 paired partial (Decision, Owed sends), because the protocol model runs of the
 frozen rules failed: two deadlocks, one of end-to-end credits across lines
 and one of router buffers full of held loads (*Dachstein-ARE protocol model
-checking*, Counterexamples).
+checking*, Counterexamples). It was reopened again for the fixes of
+the review of those rules: the owed send picked a cycle ahead with its
+credits held, and the yield of drains and owed sends to a held link (run
+record *Registered owed-send pick*).

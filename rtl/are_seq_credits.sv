@@ -6,12 +6,18 @@ module are_seq_credits (
   input  logic [1:0]      tx_credit,
   input  logic [1:0][1:0] egress_use,
   input  logic [1:0]      egress_refund,
+  input  logic [1:0]      egress_hold,
   output logic [1:0]      egress_have1,
   output logic [1:0]      egress_have2,
   output logic [1:0]      egress_have3,
+  output logic [1:0]      egress_room1,
+  output logic [1:0]      egress_room2,
   input  logic [5:0][1:0] partner_use,
+  input  logic [5:0]      partner_hold,
   output logic [5:0]      partner_have1,
   output logic [5:0]      partner_have2,
+  output logic [5:0]      partner_room1,
+  output logic [5:0]      partner_room2,
   input  logic [1:0]      gain_valid,
   input  logic [1:0][2:0] gain_partner,
   input  logic [1:0][2:0] gain_count,
@@ -59,6 +65,17 @@ module are_seq_credits (
         default: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[6:4];
       endcase
     end
+
+    // the sums of this cycle see the credit held for the owed send of the next
+    always_comb begin
+      case (3'(egress_use[l]) + 3'(egress_hold[l]))
+        3'd0: {egress_room2[l], egress_room1[l]} = at_least_q[2:1];
+        3'd1: {egress_room2[l], egress_room1[l]} = at_least_q[3:2];
+        3'd2: {egress_room2[l], egress_room1[l]} = at_least_q[4:3];
+        3'd3: {egress_room2[l], egress_room1[l]} = at_least_q[5:4];
+        default: {egress_room2[l], egress_room1[l]} = at_least_q[6:5];
+      endcase
+    end
   end
 
   // end-to-end credits and owed credits per partner
@@ -66,7 +83,7 @@ module are_seq_credits (
     localparam logic [3:0] SHARE = (p < 4) ? 4'd11 : 4'd10;
     localparam int LINK = (p < 3) ? 0 : 1;
     logic [3:0] count_q;
-    logic [4:1] at_least_q;
+    logic [5:1] at_least_q;
     logic [2:0] gain;
     logic [5:0] sum;
     logic [3:0] count_d;
@@ -85,12 +102,12 @@ module are_seq_credits (
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         count_q <= SHARE;
-        for (int k = 1; k <= 4; k++) begin
+        for (int k = 1; k <= 5; k++) begin
           at_least_q[k] <= 32'(SHARE) >= k;
         end
       end else begin
         count_q <= count_d;
-        for (int k = 1; k <= 4; k++) begin
+        for (int k = 1; k <= 5; k++) begin
           at_least_q[k] <= 32'(count_d) >= k;
         end
       end
@@ -102,6 +119,16 @@ module are_seq_credits (
         2'd0: {partner_have2[p], partner_have1[p]} = at_least_q[2:1];
         2'd1: {partner_have2[p], partner_have1[p]} = at_least_q[3:2];
         default: {partner_have2[p], partner_have1[p]} = at_least_q[4:3];
+      endcase
+    end
+
+    // the sums of this cycle see the credit held for the owed send of the next
+    always_comb begin
+      case (3'(partner_use[p]) + 3'(partner_hold[p]))
+        3'd0: {partner_room2[p], partner_room1[p]} = at_least_q[2:1];
+        3'd1: {partner_room2[p], partner_room1[p]} = at_least_q[3:2];
+        3'd2: {partner_room2[p], partner_room1[p]} = at_least_q[4:3];
+        default: {partner_room2[p], partner_room1[p]} = at_least_q[5:4];
       endcase
     end
 

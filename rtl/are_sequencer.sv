@@ -484,8 +484,14 @@ module are_sequencer
   logic [1:0] egress_have1;
   logic [1:0] egress_have2;
   logic [1:0] egress_have3;
+  logic [1:0] egress_room1;
+  logic [1:0] egress_room2;
+  logic [1:0] egress_hold;
   logic [5:0] partner_have1;
   logic [5:0] partner_have2;
+  logic [5:0] partner_room1;
+  logic [5:0] partner_room2;
+  logic [5:0] partner_hold;
   logic [5:0][3:0] owed;
   logic [5:0] flit_request;
   logic [1:0] depart_valid;
@@ -502,12 +508,18 @@ module are_sequencer
     .tx_credit(tx_credit_q),
     .egress_use(egress_use),
     .egress_refund(egress_refund),
+    .egress_hold(egress_hold),
     .egress_have1(egress_have1),
     .egress_have2(egress_have2),
     .egress_have3(egress_have3),
+    .egress_room1(egress_room1),
+    .egress_room2(egress_room2),
     .partner_use(partner_use),
+    .partner_hold(partner_hold),
     .partner_have1(partner_have1),
     .partner_have2(partner_have2),
+    .partner_room1(partner_room1),
+    .partner_room2(partner_room2),
     .gain_valid(gain_valid),
     .gain_partner(round_q),
     .gain_count(credits_q),
@@ -601,15 +613,20 @@ module are_sequencer
   logic [1:0] room1;
   logic [1:0] room2;
 
-  assign room1 = slot_free_one & egress_have1;
-  assign room2 = slot_free_two & egress_have2;
+  assign room1 = slot_free_one & egress_room1;
+  assign room2 = slot_free_two & egress_room2;
 
-  // partner credits, indexed by the round of the partial sent
+  // partner credits, indexed by the round of the partial sent: have before
+  // the credit held for the next cycle's owed send, room after it
   logic [7:0] partner_have1_round;
   logic [7:0] partner_have2_round;
+  logic [7:0] partner_room1_round;
+  logic [7:0] partner_room2_round;
 
   assign partner_have1_round = {2'b00, partner_have1};
   assign partner_have2_round = {2'b00, partner_have2};
+  assign partner_room1_round = {2'b00, partner_room1};
+  assign partner_room2_round = {2'b00, partner_room2};
 
   // checks that need only the header
   logic [1:0] is_load;
@@ -694,6 +711,36 @@ module are_sequencer
     end
   end
 
+  // held presentations in a row on each link; at HOLD_YIELD drains and owed
+  // sends stop until that link's next flit is taken
+  localparam logic [2:0] HOLD_YIELD = 3'd4;
+
+  logic [1:0][2:0] streak_q;
+  logic [1:0][2:0] streak;
+  logic yielding;
+
+  for (genvar n = 0; n < 2; n++) begin : g_streak
+    always_comb begin
+      if (live_q[n] && !hold_q[n]) begin
+        streak[n] = '0;
+      end else if (hold_q[n] && streak_q[n] != HOLD_YIELD) begin
+        streak[n] = streak_q[n] + 3'd1;
+      end else begin
+        streak[n] = streak_q[n];
+      end
+    end
+  end
+
+  assign yielding = streak[0] == HOLD_YIELD || streak[1] == HOLD_YIELD;
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      streak_q <= '0;
+    end else begin
+      streak_q <= streak;
+    end
+  end
+
   // drain candidates
   logic [1:0] drain_go;
   pipe_t [1:0] drain_fields;
@@ -706,7 +753,7 @@ module are_sequencer
     // the decision register may already drain this candidate
     assign blocked = op_valid_q[n] && op_drain_q[n] && drain_entry_q == candidate_entry[n];
     assign gap_ok = !(op_valid_q[0] && op_line_q[0] == candidate_line[n]) && !(op_valid_q[1] && op_line_q[1] == candidate_line[n]) && !(history2_valid[0] && history2_line[0] == candidate_line[n]) && !(history2_valid[1] && history2_line[1] == candidate_line[n]);
-    assign drain_go[n] = candidate_valid[n] && !epoch_clear && !blocked && gap_ok;
+    assign drain_go[n] = candidate_valid[n] && !epoch_clear && !yielding && !blocked && gap_ok;
 
     assign result = candidate_round[n] == 3'd5;
     assign drain_fields[n].line = candidate_line[n];
@@ -720,47 +767,39 @@ module are_sequencer
     assign drain_fields[n].paired = 1'b0;
   end
 
-  // owed send: the sum is read from the bank, so the line must have had no
-  // operation in the four cycles before
-  logic send_go;
-  logic send_pipe;
-  logic send_paired;
-  logic [5:0] send_entry;
+  // owed send picked in the cycle before, from registers alone
+  logic send_q;
+  logic [7:0] send_line_q;
+  logic [2:0] send_round_q;
+  logic send_seq_q;
+  logic send_link_q;
+  logic send_pipe_q;
+  logic send_credit_q;
+  logic send_paired_q;
+  logic [5:0] send_entry_q;
+  logic send_now;
+  logic send_pair_late;
   pipe_t send_fields;
 
-  always_comb begin
-    logic park_pair;
-    logic result;
-    logic gap_ok;
+  assign send_now = send_q && !epoch_clear && !yielding && !(|drain_go);
 
-    park_pair = park_valid_q && park_line_q == owed_line_q && park_round_q == owed_round_q && park_seq_q == owed_seq_q;
-    result = owed_round_q == 3'd6;
-    gap_ok = 1'b1;
-    for (int n = 0; n < 2; n++) begin
-      gap_ok = gap_ok && !(op_valid_q[n] && op_line_q[n] == owed_line_q);
-      gap_ok = gap_ok && !(history2_valid[n] && history2_line[n] == owed_line_q);
-      gap_ok = gap_ok && !(history3_valid[n] && history3_line[n] == owed_line_q);
-      gap_ok = gap_ok && !(history4_valid[n] && history4_line[n] == owed_line_q);
-    end
+  // A partner's partial parked by the decision of the pick's own cycle is
+  // seen only now. The send must pair with it, because the tags match a
+  // round-3 entry against pipe 0 alone and would miss the advance of a kind-2
+  // send on pipe 1.
+  assign send_pair_late = park_valid_q && park_line_q == send_line_q && park_round_q == send_round_q && park_seq_q == send_seq_q && send_round_q != 3'd6;
 
-    send_paired = !result && (owed_pair || park_pair);
-    send_entry = owed_pair ? owed_pair_entry : park_entry_q;
-    send_pipe = result ? owed_link_q : owed_round_q >= 3'd3;
+  assign send_fields.line = send_line_q;
+  assign send_fields.round = send_round_q;
+  assign send_fields.seq = send_seq_q;
+  assign send_fields.link = send_link_q;
+  assign send_fields.egress = send_pipe_q;
+  assign send_fields.opsel = OPSEL_SEND;
+  assign send_fields.owes = 1'b0;
+  assign send_fields.needs_credit = send_credit_q && !send_pair_late;
+  assign send_fields.paired = send_paired_q || send_pair_late;
 
-    send_fields.line = owed_line_q;
-    send_fields.round = owed_round_q;
-    send_fields.seq = owed_seq_q;
-    send_fields.link = owed_link_q;
-    send_fields.egress = send_pipe;
-    send_fields.opsel = OPSEL_SEND;
-    send_fields.owes = 1'b0;
-    send_fields.needs_credit = !result && !send_paired;
-    send_fields.paired = send_paired;
-
-    send_go = owed_valid_q && !epoch_clear && !(|drain_go) && gap_ok && room1[send_pipe] && (!send_fields.needs_credit || partner_have1_round[owed_round_q]);
-  end
-
-  // one internal operation: a drain, the priority link's first, or else an owed send
+  // one internal operation: a drain, the priority link's first, or else the owed send
   logic [1:0] drain_pick;
   logic internal_valid;
   logic internal_pipe;
@@ -771,8 +810,8 @@ module are_sequencer
   assign drain_pick[0] = drain_go[0] && !(drain_go[1] && priority_q);
   assign drain_pick[1] = drain_go[1] && !(drain_go[0] && !priority_q);
   assign internal_lost = drain_go[0] && drain_go[1];
-  assign internal_valid = (|drain_go) || send_go;
-  assign internal_pipe = (|drain_go) ? drain_pick[1] : send_pipe;
+  assign internal_valid = (|drain_go) || send_now;
+  assign internal_pipe = (|drain_go) ? drain_pick[1] : send_pipe_q;
   assign internal_fields = drain_pick[1] ? drain_fields[1] : drain_pick[0] ? drain_fields[0] : send_fields;
   assign internal_here[0] = internal_valid && !internal_pipe;
   assign internal_here[1] = internal_valid && internal_pipe;
@@ -884,10 +923,10 @@ module are_sequencer
     second_partner = first_pipe ? op[0].round : op[1].round;
     second_credit = first_pipe ? op[0].needs_credit : op[1].needs_credit;
 
-    first_sends = first_valid && room1[first_egress] && (!first_credit || partner_have1_round[first_partner]);
+    first_sends = first_valid && room1[first_egress] && (!first_credit || partner_room1_round[first_partner]);
     share_link = first_sends && first_egress == second_egress;
     share_partner = first_sends && first_credit && second_credit && first_partner == second_partner;
-    second_sends = second_valid && (share_link ? room2[second_egress] : room1[second_egress]) && (!second_credit || (share_partner ? partner_have2_round[second_partner] : partner_have1_round[second_partner]));
+    second_sends = second_valid && (share_link ? room2[second_egress] : room1[second_egress]) && (!second_credit || (share_partner ? partner_room2_round[second_partner] : partner_room1_round[second_partner]));
     first_delay = slot_first[first_egress];
     second_delay = share_link ? slot_second[second_egress] : slot_first[second_egress];
 
@@ -944,6 +983,76 @@ module are_sequencer
     end
   end
 
+  // Pick of the owed send for the next cycle. The sum is read from the bank,
+  // so the line must have no operation in the four cycles before that one:
+  // three are in the history, and in this cycle only the owed send of the
+  // line can touch it. With no barrier or credit flit on the link in this
+  // cycle, the last slot of the next window stays free, and the egress and
+  // partner credits are held against this cycle's sums. ENABLE must hold,
+  // since its clear empties the egress counts.
+  logic pick_go;
+  logic pick_pipe;
+  logic pick_paired;
+  logic pick_credit;
+
+  always_comb begin
+    logic park_pair;
+    logic result;
+    logic line_quiet;
+    logic internal_use;
+    logic partner_ok;
+    logic egress_ok;
+
+    park_pair = park_valid_q && park_line_q == owed_line_q && park_round_q == owed_round_q && park_seq_q == owed_seq_q;
+    result = owed_round_q == 3'd6;
+    line_quiet = !(send_q && send_line_q == owed_line_q);
+    for (int n = 0; n < 2; n++) begin
+      line_quiet = line_quiet && !(op_valid_q[n] && op_line_q[n] == owed_line_q);
+      line_quiet = line_quiet && !(history2_valid[n] && history2_line[n] == owed_line_q);
+      line_quiet = line_quiet && !(history3_valid[n] && history3_line[n] == owed_line_q);
+    end
+
+    pick_paired = !result && (owed_pair || park_pair);
+    pick_pipe = result ? owed_link_q : owed_round_q >= 3'd3;
+    pick_credit = !result && !pick_paired;
+
+    internal_use = internal_valid && internal_fields.needs_credit && internal_fields.round == owed_round_q;
+    partner_ok = internal_use ? partner_have2_round[owed_round_q] : partner_have1_round[owed_round_q];
+    egress_ok = (internal_valid && internal_fields.egress == pick_pipe) ? egress_have2[pick_pipe] : egress_have1[pick_pipe];
+
+    pick_go = owed_valid_q && enable_q && !epoch_clear && line_quiet && egress_ok && !side_valid[pick_pipe] && (!pick_credit || partner_ok);
+  end
+
+  always_comb begin
+    partner_hold = '0;
+    partner_hold[owed_round_q] = pick_go && pick_credit;
+    egress_hold = '0;
+    egress_hold[pick_pipe] = pick_go;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      send_q <= 1'b0;
+    end else begin
+      send_q <= pick_go;
+    end
+    send_line_q <= owed_line_q;
+    send_round_q <= owed_round_q;
+    send_seq_q <= owed_seq_q;
+    send_link_q <= owed_link_q;
+    send_pipe_q <= pick_pipe;
+    send_credit_q <= pick_credit;
+    send_paired_q <= pick_paired;
+    send_entry_q <= owed_pair ? owed_pair_entry : park_entry_q;
+  end
+
+  // the pick leaves the owed send room for its sum
+  always @(posedge core_clk) begin
+    if (!rst && send_now) begin
+      assert (sends[send_pipe_q]);
+    end
+  end
+
   // raw check results, resolved into the drop code in cycle 2
   logic [1:0][6:0] fail;
 
@@ -975,7 +1084,7 @@ module are_sequencer
     end else begin
       op_valid_q <= op_valid;
       op_drain_q <= internal_here & {2{|drain_go}};
-      paired_valid_q <= send_go && send_paired;
+      paired_valid_q <= send_now && send_fields.paired;
       park_valid_q <= |outcome.park;
       side_valid_q <= side_valid;
       flit_grant_q <= flit_grant;
@@ -1001,7 +1110,7 @@ module are_sequencer
     op_sends_q <= sends;
     op_delay_q <= op_delay;
     drain_entry_q <= drain_pick[1] ? candidate_entry[1] : candidate_entry[0];
-    paired_entry_q <= send_entry;
+    paired_entry_q <= send_pair_late ? park_entry_q : send_entry_q;
     park_entry_q <= pool_entry;
     park_line_q <= outcome.park[1] ? line[1] : line[0];
     park_round_q <= outcome.park[1] ? round[1] : round[0];

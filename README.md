@@ -24,7 +24,10 @@ routed and streamed every level of A0 and placed B0; the slice and the
 sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
 `runs/route/fifth_pass.rst`). Since then the end-to-end credit rules have
 been changed against the deadlocks M1 and M3 (owed lines and paired
-partials), and `make signoff` now builds both revisions with their views.
+partials), the review findings R1 to R5 of those rules have been fixed in
+the specification and the RTL (the owed send is picked a cycle ahead, and a
+flit is held at most 7 times in a row), and `make signoff` now builds both
+revisions with their views.
 
 Closed: the bench's twelve runs, coverage and the mutant bars; the global
 route without overflow at every level; the slice's detailed route, deck and
@@ -34,8 +37,7 @@ B0's pins; the scan shift simulation; the four-state check.
 Open: setup and hold at every level and in flat timing, the slice's clock
 slew and port skew, Liberty's slew limit, the sequencer's router markers, the
 top's M6 markers, the slice's drop (and the top's in sign-off's model, a
-'tool:' row), the cell count, the review findings R1 to R5 of the owed-line
-rules, B0's route and sign-off, and the hand-off views. Every open item
+'tool:' row), the cell count, directed tests of the fixes of R1 to R5, B0's route and sign-off, and the hand-off views. Every open item
 stands in `signoff/pending` with its figure.
 
 ## Targets and results
