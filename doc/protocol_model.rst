@@ -33,7 +33,9 @@ sum taken out of round order, a stale operand or a partial of another
 allreduce is an assertion failure. Idle fields (empty router slots, free
 entries, invalid pipeline stages, the operands of a stage after its operand
 select, the data of a freed entry) are undefined so that they do not
-multiply the states. A message that a state does not expect (a passed round,
+multiply the states. The message model also leaves the credits field of a
+parked partial undefined, because those credits were taken at the park. A
+message that a state does not expect (a passed round,
 a duplicate, a load on a busy line, a paired partial that its receiver does
 not await, a drop without a reset) is an error. Cover statements mark the
 owed paths (a sum kept in the bank, an owed send with a credit, a paired
@@ -41,18 +43,44 @@ owed send, a paired partial held), and rumur reports one that is never hit
 as an error, so a run that claims these paths must reach them. Runs too
 small to reach a path drop its cover statement (``_UNCOVERED``).
 
+The checks follow rumur's semantics in two ways that matter. Progress is
+rumur's ``liveness``: from every reachable state some sequence of steps
+reaches the goal. Where the engine fixes an order (a drain before an owed
+send, the lowest entry first) the message model lets either go, so a
+progress failure is a real deadlock of the rules, while a pass shows that a
+good order exists and relies on the pipeline model for the order that the
+engine takes. Second, rumur checks an invariant on every successor of a
+state before it looks the state up, which took 60 to 85% of the message
+model's run time (``perf`` at the size of ``messages_owed_rounds``). The
+message model therefore checks its state properties in rules whose guard is
+the property's negation and whose body is an error, so every state is
+checked once, when it is expanded.
+
 Message model
 =============
 
-Tiles are numbered so that round r goes to the partner whose index differs
-in bit r and arrives on link r. Each ingress link of each tile has a router
+Round r goes to the partner whose index differs in bit r and arrives on
+link r. A tile is named by its two index bits (column and row), each a
+scalarset, because flipping one bit of every tile index maps the exchange
+onto itself. rumur's symmetry reduction then keeps one state of each group
+of up to four; its default heuristic may keep more than one. The bit-flip
+group cannot be written as one scalarset of four tiles, which would also
+allow swaps that break the pairs, so the model is limited to one or two
+rounds. The lines are not a scalarset, because the common load order
+already fixes which line is loaded first, so a state and its image with the
+lines swapped are not both reached. The free order runs only at two tiles.
+
+Each ingress link of each tile has a router
 buffer of ``DEPTH`` flits, kept in presentation order, and a sender may put a
 flit into it only while it has room, which stands for the egress credit. The
 router presents the head flit and the engine answers at once: accepted,
 parked or dropped flits leave the buffer, and a held flit goes behind the
 flits waiting on that link. A nondeterministic conflict on each decision
 stands for what the pipeline model resolves cycle by cycle: no slot (bank,
-bypass gap, a drain or an owed send), or no slot and no park port. Loads come
+bypass gap, a drain or an owed send), or no slot and no park port. A
+conflict changes nothing for a barrier or credit flit, and a load or paired
+partial is held under either kind, so those decisions fire once for each
+outcome. Loads come
 from each tile's host on either link, only after both steps of the epoch
 start, and at most one per line until its result has come back. With
 ``COMMON_ORDER`` every host loads its lines in one order.
@@ -113,7 +141,7 @@ The checks are:
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - 522
+     - 264
      - under 1 s
      - fails as recorded (M1)
    * - ``messages_loads``
@@ -121,7 +149,7 @@ The checks are:
      - 2, 1
      - 3, 1
      - 1, 2, 3
-     - 14,705
+     - 6,655
      - 1 s
      - fails as recorded (M3)
    * - ``messages_owed_lines``
@@ -129,57 +157,57 @@ The checks are:
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - @ML
-     - @TL
+     - 694
+     - under 1 s
      - pass
    * - ``messages_owed_loads``
      - owed
      - 2, 1
      - 3, 1
      - 1, 2, 3
-     - @MD
-     - @TD
+     - 18,293
+     - 1 s
      - pass
    * - ``messages_owed_seq``
      - owed
      - 2, 1
      - 2, 2
      - 1, 2, 3
-     - @MS
-     - @TS
+     - 6,058
+     - under 1 s
      - pass
    * - ``messages_owed_order``
      - owed, any load order
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - @MO
-     - @TO
+     - 861
+     - under 1 s
      - pass
    * - ``messages_mesh``
      - owed
      - 4, 2
      - 1, 1
      - 1, 2, 3
-     - @MM
-     - @TM
+     - 27,568
+     - 6 s
      - pass
    * - ``messages_reset``
      - owed, barrier, core reset
      - 2, 1
      - 1, 2
      - 2, 2, 3
-     - @MR
-     - @TR
+     - 39,631
+     - 2 s
      - pass
    * - ``messages_owed_rounds``
      - owed
      - 4, 2
      - 2, 1
-     - 1, 2, 2
-     - @MX
-     - @TX
-     - @RX
+     - 1, 2, 3
+     - over 5,000,000
+     - 300 s (time-out)
+     - fails (time-out)
 
 The runs with two lines or more at two tiles hit every cover statement of
 the owed paths. With one line (``messages_mesh``, ``messages_reset``) a tile
@@ -191,16 +219,46 @@ passes, so at one round the common load order is not needed.
 ``messages_owed_rounds`` is the size at which pairing meets a second round:
 four tiles, two rounds and two lines with one credit per partner, so that a
 round-1 owed send can wait for credits that round-0 traffic holds. It does
-not finish in 300 s and is a failed run. Removing the load link, which the
-message model never reads, from the line's flags did not bring it within the
-limit, and neither did a router buffer of 2. The tiles are symmetric only
-under the exchange of bit values (a group of four), which rumur's scalarsets
-cannot express, and the lines are not symmetric under the common load
-order, so no symmetry reduction applies. A longer run of the same size
-without the progress property, outside ``make model``, explored @BIG states
-in 1,500 s without an error and still had @BIGQ in its queue, so safety at
-this size is not proved either, and progress across rounds rests on the
-argument under Larger sizes.
+not finish in 300 s and is a failed run. In ``make model`` it explored
+5,000,000 states in 300 s with 716,047 still in its queue. The reductions
+tried did not bring it within the limit:
+
+.. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model`` (2 threads)
+   :header-rows: 1
+
+   * - model
+     - router buffer
+     - progress checked
+     - states explored
+     - time
+     - states left in the queue
+   * - without the symmetry reduction
+     - 2
+     - no
+     - 7,550,000
+     - 900 s (stopped)
+     - 1,143,500, still growing
+   * - tiles as scalarsets, properties as invariants
+     - 2
+     - no
+     - 9,080,000
+     - 1,200 s (stopped)
+     - 1,350,960, still growing
+   * - as in ``make model``
+     - 1
+     - yes
+     - 5,960,000
+     - 300 s (stopped)
+     - 698,086, still growing
+
+The symmetry reduction and the checks as rules brought ``messages_mesh``
+from 80,414 states in 16 s to 27,568 states in 6 s, and ``messages_lines``
+from 522 states to 264, but the space at this size is larger than a
+five-minute run covers even with a router buffer of one flit. Removing the
+load link from the line's flags, which the message model never reads, did not
+help either. No run of this size has finished, so neither safety nor
+progress is proved at it, and progress across rounds rests on the argument
+under Larger sizes.
 
 The model leaves out the link credit loop (presentation and response are one
 step here and are timed in the pipeline model), egress credits beyond the
@@ -254,6 +312,8 @@ The checks are:
   allreduce at exactly the flit's round (no stale read), the incoming
   partial is the partner's for that line, round and allreduce, and every
   owed send reads its line's running sum of the owed round from the bank;
+  an owed result reads the sum of the last round, never the row as it was
+  before that sum was written (finding R1 of the design review);
 - ownership: the parked flags agree with the entry tags in every cycle, no
   credited partial finds the pool empty, and every drain reads the value that
   its park wrote;
@@ -290,33 +350,45 @@ The checks are:
      - 1, 2
      - not modelled
      - no
-     - @PS
-     - @TPS
+     - 278
+     - under 1 s
      - fails as recorded (M2)
+   * - ``pipeline_result_gap``
+     - owed, result without the gap
+     - 1, 2
+     - 1 per link
+     - no
+     - 3,250
+     - 1 s
+     - fails as recorded (R1)
    * - ``pipeline_lines``
      - owed
      - 2, 1
      - not modelled
      - no
-     - @PL
-     - @TPL
+     - 174,129
+     - 122 s
      - pass
    * - ``pipeline_seq``
      - owed
      - 1, 2
      - 1 per link
      - no
-     - @PQ
-     - @TPQ
+     - 8,900
+     - 3 s
      - pass
    * - ``pipeline_live``
      - owed
      - 1, 2
      - 1 per link
      - yes
-     - @PV
-     - @TPV
+     - 8,900
+     - 15 s
      - pass
+
+The times in both tables come from one ``make model`` run (results in
+``build/model``) on a shared machine, whose load lengthens them.
+``pipeline_lines``, at 122 s, is the passing run nearest the limit.
 
 ``pipeline_lines`` hits every cover statement except the owed result, which
 needs the egress to run shorter than four slots allow. ``pipeline_seq`` and
@@ -339,9 +411,98 @@ yield of drains and owed sends to a held link (*Dachstein-ARE
 specification*, Owed sends and Holds). The model has not been run on those
 two rules. End-to-end credits of this tile come back as soon as its partial leaves the
 pins. Progress is checked on one line: rumur proves its liveness property at
-about 350 states a second on this model, so two lines (@PL states) would not
+about 350 states a second on this model, so two lines (174,129 states) would not
 finish in 300 s, and a deadlock of the pipeline that needs two lines is not
 excluded by this model.
+
+Specification rules and model rules
+===================================
+
+Each rule of the owed line and the paired partial (*Dachstein-ARE
+specification*, Decision) and the rules around it were compared with both
+models. The message model departs from none of them except where the table
+says that it leaves a rule out or allows more than the rule. The pipeline
+model keeps the gap of five cycles for the owed send of a result, which the
+specification's Owed sends gave only for rounds 0 to 5, and the record
+``pipeline_result_gap`` shows that the text as written fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule (specification section)
+     - message model
+     - pipeline model
+   * - in order: a load on an idle line, or a partial of the line's
+       sequence for the round that the active line awaits while it is not
+       owed; a partial for an owed line's round is early (Accept, park and
+       hold)
+     - ``decide``: ``in_order`` needs ``!line.owed``; an early partial is
+       parked by its sequence
+     - ``core_clk``, incoming flits: the same test against the flags with
+       the forward
+   * - an accept needs only the pipeline slot, the bypass gap and the bank
+       (Accept, park and hold)
+     - ``decide``: with no conflict every in-order flit is accepted; no
+       credit or router room is looked at
+     - ``can_go`` from the slot, ``same_line_busy`` and the other pipe's
+       line and bank
+   * - the sum leaves at once with an egress slot, an egress credit and, for
+       a partial, an end-to-end credit; otherwise the line is owed (Accept,
+       park and hold; Lines and sequences)
+     - ``send_or_owe``: a credit of the partner and room in its router
+       buffer
+     - ``leaves``: a slot within four, an egress credit and a credit; sums
+       in the order internal operation, pipe 0, pipe 1 (Both links)
+   * - a partial that is not accepted is parked when the park port is free;
+       a load or paired partial is held (Accept, park and hold)
+     - ``decide``: ``SLOT`` parks, ``PORT`` holds
+     - one park per cycle, never into the entry being drained
+   * - a hold waits only for the engine's pipeline (Holds)
+     - assertion "flit held without a pipeline conflict"
+     - assertion "flit held while the engine takes no step"
+   * - a drain needs its line at the entry's round and sequence, not owed,
+       and the bypass gap (Drains)
+     - ``drainable``; the gap is left to the pipeline model
+     - ``drainable`` and ``same_line_busy``, ahead of the incoming flit of
+       its link; the lowest entry instead of round-robin
+   * - an owed send of round R needs partner R's parked partial or a credit,
+       an egress slot and credit, and no operation of the line in the four
+       cycles before; it pairs when the partial is parked (Owed sends)
+     - ``owed send``: ``can_send_owed`` (router room, parked partial or
+       credit); the gap is left to the pipeline model
+     - ``line_recent``, ``free_slot``, ``egress_ok``, pair or credit; the
+       lowest owed line instead of round-robin
+   * - the owed send of a result needs an egress slot and credit of the load
+       link (Owed sends), read from the bank after the last sum is written
+       (finding R1 of the design review)
+     - not modelled: a result goes to the host at once
+     - the same gap as every owed send; the assertion "owed result read the
+       bank before the sum of the last round was written"
+   * - a paired partial is in order when it arrives, takes no entry and no
+       credit, and is never parked (Owed sends; End-to-end credits)
+     - rules "every paired partial is awaited by its receiver" and "no
+       paired partial is parked"; no credit owed back for it
+     - assertions "paired partial not awaited" and on the credit counts
+   * - a credit is spent when the sum is decided to leave, taken from the
+       credits field when a flit is accepted or parked, and owed back for
+       every partial (kind 2) accepted or drained (End-to-end credits)
+     - ``send_partial``, ``take_credits``, ``add_partial``; the rule "end-to-end
+       credits conserved"
+     - the credit counts and the invariant "end-to-end credits conserved"
+   * - a credit flit after 16 cycles with credits owed and no flit to the
+       partner (End-to-end credits)
+     - ``credit flit`` at any time while a credit is owed, which allows more
+     - not modelled
+   * - parked rounds kept by the sequence bit (Lines and sequences)
+     - current and next sets moved at the result, which is the same here
+       because a decision and its flag write are one step
+     - ``PARK_BY_SEQ``
+   * - a core reset of one tile, old-epoch flits dropped, recovery by a new
+       epoch on every tile (Clocks and resets; Starting and changing epochs)
+     - ``core reset``, ``recovery reset`` and ``apply`` with the new epoch;
+       the recovery reset stands for the first step of the epoch change,
+       which clears the same state
+     - not modelled
 
 Larger sizes
 ============
@@ -383,6 +544,17 @@ four-tile run has one allreduce per line. The whole section is an argument
 from the rules and not a proof: no run covers more than one round with more
 than one line, since ``messages_owed_rounds`` does not finish.
 
+The pipeline model's waits are inside one tile: a held flit waits for its
+slot, bank, the park port or the bypass gap, a drain for its line's round,
+and an owed send for the gap of five cycles, an egress slot and credit, and a
+credit or a parked partial. Two lines in the two banks are the smallest size
+at which both links contend for a bank and the park port, and one egress
+credit per link the smallest at which a sum is owed for want of it. More
+lines only add contenders for the same bank, slot and port, which the link
+that lost the previous conflict wins next, and more egress credits only make
+the owed case rarer, so neither brings a new kind of wait. Progress of the
+pipeline is checked with one line only (``pipeline_live``).
+
 In the engine rounds 0 to 2 share link 0 and rounds 3 to 5 share link 1,
 where the models give each round its own link. A shared link adds only the
 first two kinds of wait across rounds: holds, which stay inside the engine,
@@ -393,8 +565,10 @@ Counterexamples
 ===============
 
 The first two are deadlocks of the frozen rules and are closed by the owed
-line and the paired partial. The third is a misfiling of the frozen flag
-write. All three run as records in ``make model``.
+line and the paired partial. The third is the owed result of finding R1 of
+the design review, read before its last sum is written. The fourth is a
+misfiling of the frozen flag write. All four run as records in ``make
+model``.
 
 End-to-end credits deadlock across lines (M1)
 ---------------------------------------------
@@ -488,6 +662,30 @@ partners and the router of link 0 with 16 egress credits):
    partials where tile 1's partial is parked first), and all 32 results
    leave on link 0 with the reference values.
 
+Owed result read before its last sum is written (R1)
+----------------------------------------------------
+
+``pipeline_result_gap`` runs the pipeline model with ``RESULT_GAP`` false,
+so an owed result needs only an egress slot and an egress credit of the load
+link, as the owed send of a result was first written. It fails with "owed
+result read the bank before the sum of the last round was written". The
+trace is short. The last round's partial is accepted in cycle T while the
+load link has no egress credit, so the line becomes owed at round 6. A
+credit comes back at the end of cycle T, the owed result is decided in cycle
+T + 1 and reads the bank at the end of cycle T + 2, while the last sum is
+written at the end of cycle T + 5. The result then leaves without
+partner 5's share. With the gap of every owed send (none of the line's
+operations in the four cycles before) the same run passes
+(``pipeline_seq``).
+
+Directed test (full size): line 2 was loaded on link 0 and awaits round 5,
+and the router withholds the link-0 egress credits so that the count is 0
+when the round-5 partial is accepted in cycle T. One egress credit is
+returned so that it reaches the counter in cycle T + 1. Expected: the result
+leaves no earlier than the owed send that the gap allows (decided in cycle
+T + 5 or later) and carries the sum with partner 5's partial, equal to the
+results of the other tiles.
+
 Park of the next sequence misfiled in the completing cycle (M2)
 ---------------------------------------------------------------
 
@@ -567,10 +765,13 @@ Each kind of check was seen to fail once on a bad input:
   and with that cover dropped it reports the progress property violated: both
   lines owed, neither tile holding a credit of the other, the M1 cycle again.
   The owed line alone therefore does not close M1.
-- With a credit owed back for a paired partial, ``messages_owed_lines`` fails
-  on "end-to-end credits conserved".
 - With the owed send allowed at a gap of 3 instead of 5, ``pipeline_seq``
   fails on "owed send read an empty row".
+- With the owed result allowed without the gap, the property of finding R1
+  fails (``pipeline_result_gap``, kept as a record).
+- With a credit owed back for a paired partial, ``messages_owed_lines``
+  fails on its rule "end-to-end credits conserved" (run again after the
+  model's invariants became rules, outside ``make model``).
 - With ``messages_lines`` run on the new rules (``OWED`` true), the record
   finds no error, its result reads "record no longer fails" and ``make
   model`` stops with an error.

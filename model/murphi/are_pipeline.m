@@ -11,6 +11,7 @@ const
   OWED: true;
   EGRESS: 0;
   EGRESS_DELAY: 4;
+  RESULT_GAP: true;
 
 type
   link_t: 0..1;
@@ -580,7 +581,9 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
         if !internal then
           alias f: eff.flags[m] do
             if f.active then
-              if f.owed & !line_recent(m) then
+              -- with RESULT_GAP false an owed result skips the gap; that
+              -- variant runs only as a record that must fail
+              if f.owed & (!line_recent(m) | !RESULT_GAP & f.round = ROUNDS) then
                 g := egress_of(f, SEND, f.round);
                 d := free_slot(g, taken[g]);
                 pair := false;
@@ -963,6 +966,10 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
             next_add4[y].sum := o.incoming;
           elsif o.op = SEND then
             -- owed send: the bank row plus -0, bit for bit the running sum
+            if o.round = ROUNDS then
+              assert !isundefined(v.level) "owed result read the bank before the sum of the last round was written";
+              assert v.level = ROUNDS "owed result read the bank before the sum of the last round was written";
+            endif;
             assert !isundefined(v.gen) "owed send read an empty row";
             assert v.own & v.line = o.line & v.level = o.round & v.gen = o.gen "owed send read a stale row";
             next_add4[y].sum := v;

@@ -9,7 +9,7 @@ MODEL_CFLAGS := -O2 -mcx16
 # each run is one model with some constants overridden; OWED=false gives the
 # rules of the frozen RTL, whose faults are kept as records that must still fail
 MODEL_RUNS := messages_lines messages_loads messages_owed_lines messages_owed_loads messages_owed_seq messages_owed_order messages_mesh messages_reset messages_owed_rounds \
-	pipeline_spec pipeline_lines pipeline_seq pipeline_live
+	pipeline_spec pipeline_result_gap pipeline_lines pipeline_seq pipeline_live
 
 # records: a run with _EXPECT passes only when the checker reports that text
 messages_lines_SRC := are_messages.m
@@ -26,6 +26,13 @@ pipeline_spec_SRC := are_pipeline.m
 pipeline_spec_SET := LINES=1 GENS=2 PROGRESS=false PARK_BY_SEQ=false OWED=false
 pipeline_spec_EXPECT := parked flags disagree with the entries
 pipeline_spec_UNCOVERED := .*
+
+# an owed result without the four-cycle gap reads the bank before the sum of
+# the last round is written
+pipeline_result_gap_SRC := are_pipeline.m
+pipeline_result_gap_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false RESULT_GAP=false
+pipeline_result_gap_EXPECT := owed result read the bank before the sum of the last round was written
+pipeline_result_gap_UNCOVERED := .*
 
 # the owed line and the paired partial at the sizes of the records
 messages_owed_lines_SRC := are_messages.m
@@ -92,7 +99,8 @@ $(addprefix model-,$(MODEL_RUNS)): model-%: $(MODEL_SRC)/are_messages.m $(MODEL_
 	  timeout $(MODEL_TIMEOUT) stdbuf -oL ./$* > $*.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  states=$$(sed -n 's/^\t\([0-9]*\) states, .*/\1/p' $*.log); \
-	  error=$$(grep -m 1 'failed\|violated\|undefined value' $*.log || grep -m 1 'not hit' $*.log); \
+	  error=$$(grep -m 1 'failed\|violated\|undefined value' $*.log || grep -m 1 'not hit' $*.log \
+	    || awk '/error trace for the error:/ {found = 1; next} found && NF {print; exit}' $*.log); \
 	  error=$$(echo "$$error" | sed 's/^\t*//'); \
 	  if [ $$status -eq 124 ]; then \
 	    echo "FAIL time-out after $$seconds s" > $*.result; \
