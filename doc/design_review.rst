@@ -528,3 +528,88 @@ are not known. The status column gives the fix of each.
      - Fixed: the rule is stated once, in Egress slots, as the RTL places
        the flit (the slot one past the sums of its cycle, three egress
        credits).
+
+Review of the fixes of R1 to R5
+-------------------------------
+
+The rules as fixed for R1 to R5 were reviewed from the requirements, the plan
+and the specification alone, by a reviewer with no part in the change, who
+worked cases cycle by cycle (a decision in cycle D is that operation's cycle
+1). Six faults were shown. None loses data, deadlocks or gives a wrong sum
+under the two-step epoch procedure. All six are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - case and effect
+     - severity
+     - status
+   * - Q1
+     - A credit flit takes its egress credit at placement and reaches the
+       pins 10 cycles later, and an owed send's credit is held from its pick
+       a cycle before its decision, so both keep a credit for 15 cycles, 17
+       with the router's two, against Link credits' 14 and the router's
+       minimum grant of 16. A link carrying such flits stalls a cycle for
+       each at a grant of exactly 16. The sustained stream without
+       contention has none, so the throughput target is not touched.
+     - medium
+     - open: state the loop as 15 cycles and raise the minimum grant to 17,
+       or state the rate loss
+   * - Q2
+     - A router cannot present the same flit in consecutive cycles, since
+       its response returns only after the router's credit loop, so other
+       flits come between. Each flit taken resets the hold count, so with 20
+       drainable entries of link 0 and kind-2 partials taken between, a load
+       is held at every fourth cycle while the count never passes 1, about
+       20 to 33 times. The stated bound of 7 does not hold for any real
+       router.
+     - medium
+     - open: count holds over a window of presentations (for example, yield
+       while 4 of the link's last 16 presentations were held) and state the
+       bound per flit; needs an RTL change
+   * - Q3
+     - After the yield starts, a load or paired partial can be held only by
+       the other link's flit taking the bank or park port, once, and a
+       kind-2 partial in its gap is parked, so the bound of a flit presented
+       every cycle is 4 + 1 = 5 (6 with an epoch change), not 7. A bench
+       assertion of 7 would pass a defect that adds two holds.
+     - low
+     - open
+   * - Q4
+     - An epoch change while ENABLE stays set: the cycle-2 updates of a
+       decision of the cycle before the change, and a drain in the change's
+       own cycle, may land after the clear, leaving a line active in the new
+       epoch (its next load dropped by check 5) and credit counts over the
+       partner's share. The epoch field is also not said to be set at
+       decision. The two-step procedure never meets this, since the core is
+       quiet before the APPLY.
+     - low (high effect outside the procedure)
+     - open: state that the clear overrides those updates, no drain or owed
+       send is decided in the change's cycle and the epoch is set at
+       decision, or refuse an epoch change unless ENABLE was clear
+   * - Q5
+     - Starting and changing epochs says the owed send picked in the cycle of
+       the change is not decided; the pick rule already forbids that pick,
+       and the send meant is the one picked in the cycle before.
+     - low
+     - open: wording
+   * - Q6
+     - The credit-flit trigger (owed for 16 cycles without a flit to the
+       partner) does not restart at placement, so a credit flit may be placed
+       in every cycle until the first departs 10 cycles later, each taking an
+       egress credit and refusing that link's owed-send pick.
+     - low
+     - open: at most one credit flit per partner in flight, the count
+       restarting at its departure
+
+Cases worked without a fault: the owed result after a round-5 accept and
+after an owed round-5 send (bank read after the sum's write in both), a line
+rescanned while its own send is in flight, the bypass distances (3, 4 and 5
+or more cycles), a pick with one egress and one partner credit left, the
+owed send's slot window, late pairing against a partial parked in the pick's
+cycle or the next, a paired partial at its receiver, both pipes sending to
+one link with the internal operation, the yield against a flit that needs a
+drain, ENABLE cleared between pick and send, a core reset of one tile with
+lines owed, an epoch change by the two-step procedure, a next-sequence
+partial while the result is owed, and check 8 against resets.
