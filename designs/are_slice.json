@@ -51,11 +51,11 @@
       "+test=workload",
       "+test=latency",
       "+test=skew",
-      "+test=late",
-      "+test=gaps",
+      "+test=late,crossed_lines",
+      "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier",
-      "+test=drops",
+      "+test=drops,paired,owed_result",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=special",

@@ -440,8 +440,9 @@ faults in the rules as written.
        circular wait can form (eight tiles), so it is not adopted yet.
      - model runs ``messages_lines`` (fails, the record of the fault) and
        ``messages_paired``, ``messages_paired_seq`` (pass with the
-       candidate); the directed bench test in the protocol model document is
-       not built yet
+       candidate); bench cases ``crossed_lines`` and ``paired``, which fail
+       on the RTL of the freeze and pass with owed lines and paired partials
+       (*Deadlock cases against the frozen rules*)
    * - M3
      - high
      - With three lines, both hosts' loads fill the router buffers of both
@@ -450,7 +451,9 @@ faults in the rules as written.
      - Open. The specification does not yet say whether the router keeps
        loads apart from partner traffic; a separate buffer or a bound on the
        loads in the router removes the case.
-     - model run ``messages_loads`` (fails)
+     - model run ``messages_loads`` (fails); bench case ``full_loads``,
+       which fails on the RTL of the freeze and passes with owed lines
+       (*Deadlock cases against the frozen rules*)
    * - M2
      - medium
      - One link completes a line while the other parks that line's
@@ -484,14 +487,16 @@ are not known. The status column gives the fix of each.
        can be decided one cycle after the round-5 partial was accepted and
        read the bank before the round-5 sum is written in cycle 6. The tile's
        result then lacks partner 5's share. The four-cycle gap of owed sends
-       must cover round 6 as well. Whether the RTL allows it has not been
-       checked.
+       must cover round 6 as well.
      - Fixed in the specification (Bypass, gap rule for every operation;
        Owed sends). The RTL already applied the gap of five cycles to every
        round, and its scan put a new owed line's send at T + 5 at the
        earliest, which reads the bank one edge after the round-5 sum is
-       written; the registered pick keeps both. The twelve bench runs pass
-       on the changed RTL, but none aims at this case yet.
+       written; the registered pick keeps both. Bench case ``owed_result``
+       (run ``drops,paired,owed_result``) sends owed results as early as the
+       rules allow and checks their values; it passed on the RTL before the
+       registered pick and failed at cycle 340 with a wrong lane value on a
+       copy without the gap (*Deadlock cases against the frozen rules*).
    * - R2
      - The internal operation is decided first in cycle 1, so the owed-send
        pick (slot map, credits, parked bits, each owed line's history and a

@@ -161,6 +161,9 @@ module are_top_tb;
   int hold_limit;
   bit partner_off [6];
   bit defer_credit [6];
+  int release_tag;
+  int release_offset;
+  int release_at;
 
   // per line
   int done_cnt [NLINES];
@@ -1091,6 +1094,12 @@ module are_top_tb;
         tx_pending[n]++;
       end
       if (tx_stop[n]) begin
+        // one credit passes a stopped link 0 at the cycle that the tagged flit's presentation set
+        if (n == 0 && cyc == release_at && tx_pending[n] > 0 && ready_w[n] && !core_window) begin
+          tx_pending[n]--;
+          avail[n]++;
+          pulse[n] = 1;
+        end
         continue;
       end
       if (tx_pending[n] > 0 && ready_w[n] && !core_window) begin
@@ -1151,6 +1160,9 @@ module are_top_tb;
           plast[f.partner_index] = cyc;
         end
         f.pres = cyc;
+        if (f.tag != 0 && f.tag == release_tag) begin
+          release_at = cyc + release_offset;
+        end
         if (f.first < 0) begin
           f.first = cyc;
         end
@@ -1904,6 +1916,9 @@ module are_top_tb;
     hold_partner5_barrier = 0;
     paired_pct = 0;
     hold_limit = 2000;
+    release_tag = 0;
+    release_offset = 0;
+    release_at = -1;
     for (int k = 0; k < 6; k++) begin
       partner_off[k] = 0;
       defer_credit[k] = 0;
@@ -2914,61 +2929,10 @@ module are_top_tb;
     configure(45, (epoch + 1) % 4, 64);
     core_cycles(20);
     set_goal(0, 64, 0);
+    hold_limit = 800;
 
-    // paired partials taken in order on both links, the round-5 one included
-    rd(A_PARKS, parks_before);
-    paired_line(5, 1, 2, 4);
-    paired_line(8, 0, 0, 5);
-    rd(A_PARKS, parks_after);
-    if (tag_holds[21] != 0 || tag_taken[21] != 4 || parks_after != parks_before) begin
-      fail($sformatf("paired: of 4 paired partials in order %0d were taken and %0d held, PARK_COUNT rose by %0d",
-                     tag_taken[21], tag_holds[21], parks_after - parks_before));
-    end
-    wait_cycles_quarter(60);
-    for (int k = 0; k < 6; k++) begin
-      if (eng_returned[k] != owed_basis[k]) begin
-        fail($sformatf("paired: %0d credits returned to partner %0d for %0d partials (kind 2) taken", eng_returned[k],
-                       k, owed_basis[k]));
-      end
-    end
-
-    // a paired partial that loses its bank to a load is held, never parked; the loser of one conflict wins the
-    // next, so of two such meetings each flit kind loses one
-    rd(A_PARKS, parks_before);
-    for (int i = 0; i < 2; i++) begin
-      int a;
-      flit_t f;
-      a = 10 + 4 * i;
-      seq_goal[a] = done_cnt[a] + 1;
-      seq_goal[a + 2] = done_cnt[a + 2] + 1;
-      at_next_edge();
-      send_load(a, 0);
-      start = cyc;
-      while (egress_round[a] == 0) begin
-        at_next_edge();
-        if (cyc - start > 40) begin
-          fail($sformatf("paired: line %0d did not send round 0", a));
-          return;
-        end
-      end
-      wait_cycles_quarter(2);
-      f = paired_flit(a, 0, psent[a][0]);
-      f.tag = 23;
-      psent[a][0]++;
-      push(0, f);
-      f = load_flit(a + 2, 1);
-      f.tag = 24;
-      push(1, f);
-      wait_cycles_quarter(16);
-    end
-    rd(A_PARKS, parks_after);
-    if (tag_taken[23] != 2 || tag_holds[23] != 1 || tag_holds[24] != 1 || parks_after != parks_before) begin
-      fail($sformatf("paired: paired partials meeting loads on one bank were held %0d times and loads %0d times, expected once each; PARK_COUNT rose by %0d",
-                     tag_holds[23], tag_holds[24], parks_after - parks_before));
-    end
-    finish_lines(10, 17);
-
-    // partner 3 parks this tile's round-3 partials of lines 20 to 30 and keeps their credits
+    // partner 3 parks this tile's round-3 partials of lines 20 to 30 and keeps their credits until it pairs; this
+    // part comes first because the rules without owed lines deadlock here
     partner_off[3] = 1;
     partner_off[4] = 1;
     partner_off[5] = 1;
@@ -3032,6 +2996,170 @@ module are_top_tb;
     line_hi = 41;
     partners_on = 1;
     wait_quiet();
+    partners_on = 0;
+
+    // paired partials taken in order on both links, the round-5 one included
+    rd(A_PARKS, parks_before);
+    paired_line(5, 1, 2, 4);
+    paired_line(8, 0, 0, 5);
+    rd(A_PARKS, parks_after);
+    if (tag_holds[21] != 0 || tag_taken[21] != 4 || parks_after != parks_before) begin
+      fail($sformatf("paired: of 4 paired partials in order %0d were taken and %0d held, PARK_COUNT rose by %0d",
+                     tag_taken[21], tag_holds[21], parks_after - parks_before));
+    end
+    wait_cycles_quarter(60);
+    for (int k = 0; k < 6; k++) begin
+      if (eng_returned[k] != owed_basis[k]) begin
+        fail($sformatf("paired: %0d credits returned to partner %0d for %0d partials (kind 2) taken", eng_returned[k],
+                       k, owed_basis[k]));
+      end
+    end
+
+    // a paired partial that loses its bank to a load is held, never parked; the loser of one conflict wins the
+    // next, so of two such meetings each flit kind loses one
+    rd(A_PARKS, parks_before);
+    for (int i = 0; i < 2; i++) begin
+      int a;
+      flit_t f;
+      a = 10 + 4 * i;
+      seq_goal[a] = done_cnt[a] + 1;
+      seq_goal[a + 2] = done_cnt[a + 2] + 1;
+      at_next_edge();
+      send_load(a, 0);
+      start = cyc;
+      while (egress_round[a] == 0) begin
+        at_next_edge();
+        if (cyc - start > 40) begin
+          fail($sformatf("paired: line %0d did not send round 0", a));
+          return;
+        end
+      end
+      wait_cycles_quarter(2);
+      f = paired_flit(a, 0, psent[a][0]);
+      f.tag = 23;
+      psent[a][0]++;
+      push(0, f);
+      f = load_flit(a + 2, 1);
+      f.tag = 24;
+      push(1, f);
+      wait_cycles_quarter(16);
+    end
+    rd(A_PARKS, parks_after);
+    if (tag_taken[23] != 2 || tag_holds[23] != 1 || tag_holds[24] != 1 || parks_after != parks_before) begin
+      fail($sformatf("paired: paired partials meeting loads on one bank were held %0d times and loads %0d times, expected once each; PARK_COUNT rose by %0d",
+                     tag_holds[23], tag_holds[24], parks_after - parks_before));
+    end
+    finish_lines(10, 17);
+  endtask
+
+  // an owed result decided as soon as the rules allow after its round-5 accept: link 0 has no egress credit when
+  // the round-5 partial is decided, and one credit comes back 1 to 8 cycles after its presentation
+  task automatic run_owed_result();
+    int start;
+    int latency;
+    int owed;
+    int earliest;
+    flit_t f;
+    hold_limit = 800;
+    grant = 16;
+    configure(0, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+    set_goal(0, 80, 0);
+
+    // lines 50 to 57, loaded on link 0, reach round 5
+    for (int l = 50; l < 58; l++) begin
+      seq_goal[l] = 1;
+      send_load(l, 0);
+    end
+    for (int k = 0; k < 5; k++) begin
+      start = cyc;
+      for (int l = 50; l < 58; l++) begin
+        while (egress_round[l] <= k) begin
+          at_next_edge();
+          if (cyc - start > 400) begin
+            fail($sformatf("owed result: line %0d did not send round %0d", l, k));
+            return;
+          end
+        end
+      end
+      for (int l = 50; l < 58; l++) begin
+        send_partial(l, k);
+      end
+    end
+    start = cyc;
+    while (!credits_settled() || avail[0] != grant) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("owed result: credits did not settle before the stall");
+        return;
+      end
+    end
+
+    // sixteen loads on link 0 use up its egress credits, and none stays owed
+    tx_stop[0] = 1;
+    for (int l = 60; l < 76; l++) begin
+      seq_goal[l] = 1;
+      send_load(l, 0);
+    end
+    start = cyc;
+    forever begin
+      bit sent;
+      sent = 1;
+      for (int l = 60; l < 76; l++) begin
+        sent &= egress_round[l] == 1;
+      end
+      if (sent && avail[0] == 0 && credits_settled()) begin
+        break;
+      end
+      at_next_edge();
+      if (cyc - start > 600) begin
+        dump_state();
+        fail($sformatf("owed result: link 0 egress credits not used up by the loads (%0d left)", avail[0]));
+        return;
+      end
+    end
+
+    // round 5 of one line at a time, with one credit released at its offset
+    owed = 0;
+    earliest = 1000;
+    for (int o = 1; o <= 8; o++) begin
+      int l;
+      l = 49 + o;
+      f = partial_flit(l, 5, psent[l][5]);
+      f.tag = 25;
+      pcred[5]--;
+      psent[l][5]++;
+      release_tag = 25;
+      release_offset = o;
+      push(1, f);
+      start = cyc;
+      while (done_cnt[l] == 0) begin
+        at_next_edge();
+        if (cyc - start > 100) begin
+          fail($sformatf("owed result: no result of line %0d with the credit released %0d cycles after round 5",
+                         l, o));
+          return;
+        end
+      end
+      latency = egress_last[l] - tag_pres[25] - 2;
+      $display("owed result: credit %0d cycles after round 5, result of line %0d after %0d cycles", o, l, latency);
+      if (latency > 10) begin
+        owed++;
+        if (latency < earliest) begin
+          earliest = latency;
+        end
+      end
+      wait_cycles_quarter(12);
+    end
+    release_tag = 0;
+
+    // the values were checked as they left; the case must also have reached owed results sent soon after the accept
+    if (tag_holds[25] != 0 || owed < 6 || earliest > 13) begin
+      fail($sformatf("owed result: round-5 partials held %0d times, %0d of 8 results owed, the earliest after %0d cycles; expected no hold and owed results sent within 13 cycles",
+                     tag_holds[25], owed, earliest));
+    end
+    tx_stop[0] = 0;
+    finish_lines(60, 76);
   endtask
 
   task automatic run_barrier();
@@ -3954,6 +4082,7 @@ module are_top_tb;
           "crossed_lines": run_crossed_lines();
           "full_loads": run_full_loads();
           "paired": run_paired();
+          "owed_result": run_owed_result();
           default: fail($sformatf("unknown test %s", cases[i]));
         endcase
       end

@@ -150,3 +150,51 @@ twelve runs together simulate 26,556 cycles in about 2.3 s of wall time.
 The check took 191 s before and 176 s after, most of it in the build.
 
 Mutants and gatesim were not run on the extended bench.
+
+On the owed-line RTL
+--------------------
+
+Coverage was measured again on the RTL with owed lines and paired partials
+(commit f4905c6 and after, before the registered owed-send pick of commit
+fec9d68), with the bench of *Deadlock cases against the
+frozen rules* (the reordered ``paired`` and the new ``owed_result``) and with
+the same twelve runs at every level: the partition configurations now list
+the runs that carry ``crossed_lines``, ``full_loads``, ``paired`` and
+``owed_result``, which they did not before. Each level ran in a folder of its
+own:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml --only coverage --out build/so/final-are_top-coverage -j 1
+   signoff run signoff/are_slice.toml --only coverage --out build/so/final-are_slice-coverage -j 1
+   signoff run signoff/are_sequencer.toml --only coverage --out build/so/final-are_sequencer-coverage -j 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines (bar 90%)
+     - branches (bar 90%)
+     - time
+   * - top (whole RTL)
+     - 988 of 988 (100%)
+     - 372 of 379 (98.15%)
+     - 214 s
+   * - slice
+     - 185 of 185 (100%)
+     - 61 of 61 (100%)
+     - 215 s
+   * - sequencer
+     - 623 of 623 (100%)
+     - 244 of 250 (97.6%)
+     - 245 s
+
+All three pass. The arms left are the seven of the table above, at new line
+numbers: ``are_core_regs.sv:140``, ``are_seq_credits.sv:39``, ``:83`` and
+``:112``, ``are_sequencer.sv:190``, ``:820`` and ``:823`` (six of them in the
+sequencer). None is excluded. The bench check of the same bench passes at
+every level (``final-are_top-bench`` 16 of 16 items, ``final-are_slice-bench``
+and ``final-are_sequencer-bench`` 15 of 15), with ``flits_per_link_cycle``
+1.0, ``sum_latency_cycles`` 7 and ``contended_flits_per_link_cycle`` 0.6368.
+The twelve runs simulate 30,066 cycles together, in under 2 s of wall time;
+each check took 174 to 184 s, almost all of it in the Verilator build.

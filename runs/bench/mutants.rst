@@ -277,3 +277,157 @@ because ``are_seq_tags.sv`` changed after it, and it no longer holds the
 Every survivor after the change is one of those argued or proved equivalent
 above. The draw proved none of them itself, so they stay survivors in its
 count.
+
+Draws on the owed-line RTL
+--------------------------
+
+The RTL with owed lines and paired partials (commit f4905c6 and after) was
+drawn again at every level before the registered owed-send pick (commit
+fec9d68, which these draws do not include), with the bench that adds ``owed_result``,
+reorders ``paired`` (*Deadlock cases against the frozen rules*) and gives
+the partition configurations the same twelve runs as the top. Before this,
+``designs/are_slice.json`` and ``designs/are_sequencer.json`` still listed
+the runs without ``crossed_lines``, ``full_loads`` and ``paired``, so the
+partitions' draws did not see the owed paths. Each level ran once, each
+check with a folder of its own:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml --only mutants --out build/so/final-are_top-mutants -j 1
+   signoff run signoff/are_slice.toml --only mutants --out build/so/final-are_slice-mutants -j 1
+   signoff run signoff/are_sequencer.toml --only mutants --out build/so/final-are_sequencer-mutants -j 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all (bar 26 of 30)
+     - caught, control (bar 14 of 20)
+     - result
+     - time
+   * - ``are_top``
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - PASS
+     - 1,038 s
+   * - ``are_slice``
+     - 30 of 30 (5 more proved equivalent)
+     - 18 of 20 (90%; 1 more proved equivalent)
+     - PASS
+     - 216 s
+   * - ``are_sequencer``
+     - 25 of 30 (83.3%)
+     - 18 of 20 (90%)
+     - FAIL, one short of the bar on all modules
+     - 614 s
+
+A first draw of the top with the bench before these changes
+(``build/so/top-mutants``, 1,096 s) gave the same four survivors and the
+same figures.
+
+Survivors of the top's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - state
+   * - ``are_seq_credits.sv:112``, bit 2 of the constant 15 inverted, so the
+       owed count of partner 2 saturates above 11
+     - equivalent under the partners' obligations, argued as for the same
+       saturation before (line 124 then): partner 2 sends a partial only
+       with one of this tile's 11 credits, so the count and the credits
+       added in one cycle never exceed 11, and ``taken`` never exceeds the
+       count that it is read from. The compare is false with either
+       constant. Not proved.
+   * - ``are_fp32_add.sv:98``, ``shift[1]`` stuck at 0 in the compare of
+       sticky-mask bit 17 (``20 <= shift``), slice 3, pipe 1, lane 3
+     - proved equivalent again on the current file: ``equiv_make``,
+       ``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and ``equiv_status
+       -assert`` report ``Equivalence successfully proven!`` (890 cells),
+       and the same mutation on mask bit 16 leaves 1 unproven cell
+       (``build/proofs``)
+   * - ``are_seq_egress.sv:129``, ``fresh`` stuck at 1 (egress link 1)
+     - equivalent under the host's obligations, argued as before (line 125
+       then): ``fresh`` is low only for a flit decided in one epoch that
+       leaves after an APPLY that changed it. The epoch changes only after an
+       APPLY with ENABLE clear and STATUS quiet, and quiet includes every
+       egress slot, so no such flit exists. Not proved.
+   * - ``are_sequencer.sv:708``, the term for pipe 1 two cycles back in the
+       gap check of the link-0 drain candidate stuck at 1
+     - equivalent, argued: the candidate is registered twice after the
+       ready bit (pick, then read), so an entry is decided at the earliest
+       four cycles after the operation whose flag write made it drainable.
+       While a round 0 to 2 entry of a line is drainable, the line is active
+       at that round and not owed, so no pipe-1 operation of the line can be
+       decided: a link-1 load needs an idle line, a round 3 to 5 accept,
+       drain or owed send needs round 3 or more, and an owed result needs
+       round 6. The link-1 load that makes a round-0 entry drainable is
+       itself four cycles back when the drain goes. Not proved: a miter
+       needs the flag table and the tags of both copies.
+
+Survivors of the sequencer's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer's draw falls one short of its bar, and the check fails. It
+stands in the pending list with its figure. Four of the seven survivors are
+observable or undecided and need better tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - state
+   * - ``are_seq_credits.sv:102``, ``at_least_q[2]`` inverted for partner 3
+       when the cycle before used none of its credits (``partner_have2``)
+     - observable, no test yet: with exactly one credit of partner 3, an
+       owed round-3 send (kind 2) and a round-2 accept of another line in
+       one cycle would both take a credit, and the bench would report a
+       partial sent without a credit. The bench never makes that meeting.
+       A directed case for it (partner 3 keeping this tile's credits, seven
+       lines owed at round 3, and one credit released at a time with a
+       round-2 partial of another line 0 to 6 cycles behind) passed on the
+       RTL but left the mutant alive in a second draw
+       (``build/so/last-are_sequencer-mutants``, again 25 of 30), so it did
+       not reach the meeting and was not kept.
+   * - ``are_seq_tags.sv:224``, the sequence compare of the owed line
+       against the park in the decision register stuck at 1
+     - equivalent under the protocol, argued: the park would have to be
+       partner R's round-R partial of the owed line's next allreduce, which
+       partner R cannot send before it has this tile's owed round-R partial.
+       Not proved.
+   * - ``are_seq_tags.sv:134``, ``drain_valid`` stuck at 1 for entry 26
+     - observable, no test yet: ``drain_entry_q`` takes the link-0
+       candidate in every cycle, so entry 26 is freed whenever it was the
+       candidate, drained or not. The bench never parks into entry 26 while
+       it is such a candidate, for instance right after a drain of entry 26
+       with entries 0 to 25 taken.
+   * - ``are_seq_flags.sv:155``, group 6 never taken as a later group by the
+       owed-line scan
+     - observable in the order of owed sends only: owed lines 96 to 111 are
+       then scanned after the lower groups, against the round-robin order
+       of the specification. The bench checks no order among owed sends.
+   * - ``are_sequencer.sv:267``, reset value of ``history3_valid`` bit 0
+       inverted
+     - equivalent at the ports of ``are_top``, argued as before (line 322
+       then); visible at the sequencer's own pins, which no bench drives
+   * - ``are_seq_tags.sv:328``, no reset of ``candidate_valid`` (control)
+     - equivalent, argued: in reset the register takes ``pick_valid_q``,
+       which is reset, so from the second edge of reset it is 0, and the
+       core reset lasts at least 5 edges. Not proved.
+   * - ``are_seq_tags.sv:143``, ``advance_valid[0]`` stuck at 1 for entry 18
+       (control)
+     - not decided: entry 18 then matches the last pipe-0 operation held in
+       the decision register in every cycle. The analysis of whether a
+       stale match can make an entry drainable too early was not finished.
+
+Survivors of the slice's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``are_slice_egress.sv:23`` (reset value of ``slot_now`` bit 1) and
+``are_slice.sv:306`` (``cmd1_opsel == OPSEL_BANK`` stuck at 1, line 287
+before) are the survivors proved and argued equivalent above. The second
+argument still holds with owed sends, which read the bank with operand
+select 6, because the internal operation takes its bank ahead of both
+incoming flits and no cycle gives both pipes one bank.
