@@ -515,7 +515,8 @@ are not known. The status column gives the fix of each.
      - Fixed: after 4 held presentations in a row on a link, drains and owed
        sends stop until the link's next flit is taken; a flit presented in
        every cycle is taken at the eighth presentation at the latest
-       (Holds). No bench test asserts the bound yet.
+       (Holds). No bench test asserts the bound yet. This count was replaced
+       by the window of Q2 below.
    * - R4
      - A core reset of one tile while it owes a line or while a paired
        partial is in flight towards it, and an epoch change while a line is
@@ -541,7 +542,11 @@ The rules as fixed for R1 to R5 were reviewed from the requirements, the plan
 and the specification alone, by a reviewer with no part in the change, who
 worked cases cycle by cycle (a decision in cycle D is that operation's cycle
 1). Six faults were shown. None loses data, deadlocks or gives a wrong sum
-under the two-step epoch procedure. All six are open.
+under the two-step epoch procedure. All six are fixed in the
+specification. Q2 needed an RTL change, and the RTL already did what Q4 and
+Q6 now state. The twelve bench runs pass on the changed RTL, but no bench
+test aims at any of the six cases yet, so none is covered. The hold window
+and the conflict runs of Q2 are new rules, reviewed below.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +564,11 @@ under the two-step epoch procedure. All six are open.
        each at a grant of exactly 16. The sustained stream without
        contention has none, so the throughput target is not touched.
      - medium
-     - open: state the loop as 15 cycles and raise the minimum grant to 17,
-       or state the rate loss
+     - Fixed in the specification (Link credits) and the router's
+       obligations: the loop is 15 cycles from placement or pick, the
+       minimum grant stays 16, and the loss of one cycle of full rate per
+       such flit at a grant of exactly 16 is stated, with 17 or more
+       avoiding it. No RTL change. Not covered by a test.
    * - Q2
      - A router cannot present the same flit in consecutive cycles, since
        its response returns only after the router's credit loop, so other
@@ -570,9 +578,18 @@ under the two-step epoch procedure. All six are open.
        20 to 33 times. The stated bound of 7 does not hold for any real
        router.
      - medium
-     - open: count holds over a window of presentations (for example, yield
-       while 4 of the link's last 16 presentations were held) and state the
-       bound per flit; needs an RTL change
+     - Fixed in the specification (Holds) and the RTL: drains and owed sends
+       stop in a cycle in which at least 4 of a link's responses in the 16
+       cycles before it were holds. The window counts cycles rather than
+       presentations, which keeps the header's valid bit off the response
+       path and lets the yield end on an idle link. A per-flit bound also
+       needs the bank and park-port conflicts to stop alternating against a
+       re-presented flit (a flit presented every fourth cycle among
+       conflicts in every cycle lost each one), so a flit held by the other
+       link gives its link every conflict of the next 4 cycles. For a router that presents a held
+       flit again within 4 cycles, a flit is held at most 6 times. Bench 16
+       of 16 pass on the changed RTL (run record *Hold window and conflict
+       runs*); no test asserts the bound yet.
    * - Q3
      - After the yield starts, a load or paired partial can be held only by
        the other link's flit taking the bank or park port, once, and a
@@ -580,7 +597,9 @@ under the two-step epoch procedure. All six are open.
        every cycle is 4 + 1 = 5 (6 with an epoch change), not 7. A bench
        assertion of 7 would pass a defect that adds two holds.
      - low
-     - open
+     - Fixed in the specification (Holds) for the new rules: 4 holds before
+       the yield covers the flit and at most 2 by the other link after it,
+       6 in all, 7 with an epoch change. Not covered by a test.
    * - Q4
      - An epoch change while ENABLE stays set: the cycle-2 updates of a
        decision of the cycle before the change, and a drain in the change's
@@ -590,23 +609,30 @@ under the two-step epoch procedure. All six are open.
        decision. The two-step procedure never meets this, since the core is
        quiet before the APPLY.
      - low (high effect outside the procedure)
-     - open: state that the clear overrides those updates, no drain or owed
-       send is decided in the change's cycle and the epoch is set at
-       decision, or refuse an epoch change unless ENABLE was clear
+     - Fixed in the specification (Starting and changing epochs): the
+       epoch change while enabled is defined, not refused. The RTL already
+       did what is now stated (the clear wins over the cycle-2 writes of the
+       flag table, tags, barrier and credit counts; no drain, owed send,
+       pick or barrier or credit flit in the change's cycle; the header's
+       epoch from the decision's cycle, credits only for flits of the
+       current epoch); this was read in the RTL, not simulated. Not covered
+       by a test.
    * - Q5
      - Starting and changing epochs says the owed send picked in the cycle of
        the change is not decided; the pick rule already forbids that pick,
        and the send meant is the one picked in the cycle before.
      - low
-     - open: wording
+     - Fixed in the specification (Starting and changing epochs).
    * - Q6
      - The credit-flit trigger (owed for 16 cycles without a flit to the
        partner) does not restart at placement, so a credit flit may be placed
        in every cycle until the first departs 10 cycles later, each taking an
        egress credit and refusing that link's owed-send pick.
      - low
-     - open: at most one credit flit per partner in flight, the count
-       restarting at its departure
+     - Fixed in the specification (End-to-end credits). The RTL already
+       placed at most one credit flit per partner until its departure and
+       restarted the age at every departure to the partner; this was read
+       in the RTL, not simulated. Not covered by a test.
 
 Cases worked without a fault: the owed result after a round-5 accept and
 after an owed round-5 send (bank read after the sum's write in both), a line
@@ -618,3 +644,68 @@ one link with the internal operation, the yield against a flit that needs a
 drain, ENABLE cleared between pick and send, a core reset of one tile with
 lines owed, an epoch change by the two-step procedure, a next-sequence
 partial while the result is owed, and check 8 against resets.
+
+Review of the hold window and conflict runs
+-------------------------------------------
+
+The hold window and the conflict runs that fix Q2 were reviewed in the same
+way, from the requirements, the plan and the specification with the
+interface's router obligations. The per-flit bound of 6 holds (7 with an
+epoch change) held in every case worked. Five faults were shown, none of
+which loses data, deadlocks or gives a wrong sum. All five are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - case and effect
+     - severity
+     - status
+   * - H1
+     - The hold is on the pins in cycle 2, so a router that presents again at
+       once has the flit registered 2 cycles later, not 3, and one that
+       registers the hold first 3, not 4; the derivation's t + 3 and t + 6
+       are t + 2 and t + 4. The interface states a third timing (response
+       in cycle 1). The bound is unchanged, since the other link's older run
+       ends by t + 3.
+     - medium
+     - open: correct the numbers and align the interface
+   * - H2
+     - The interface says a link whose flit lost wins the conflicts of the
+       next 4 cycles, without the exception that the other link's earlier
+       run wins; a flit losing at t and t + 2 to a run that began at t - 1
+       is correct by the specification, and a testbench written from the
+       interface would flag it.
+     - low
+     - open: wording
+   * - H3
+     - The router's credit return within 2 cycles of registering the flit
+       gives loops of 15 for sums and 16 for barrier flits, credit flits and
+       owed sends, not the 15 and 17 that the specification's stated loss
+       at a grant of 16 assumes, so the grant of 16, that loss and the
+       advice of 17 cannot all hold.
+     - medium
+     - open: state the obligation as within 3 cycles, or correct the loops
+   * - H4
+     - The owed-send pick is not stopped during the yield: a pick holds the
+       last partner credit, a sum accepted in the same cycle goes owed for
+       want of it, and the pick's send is then dropped by the yield, again
+       at each pick while the yield lasts. A rate loss bounded by the yield.
+     - low
+     - open: no pick while the yield is on, or state the loss
+   * - H5
+     - A credit flit placed in the cycle before an epoch change reaches
+       departure with nothing owed, since the counts are cleared; the
+       epoch section says flits decided before the change still leave, and
+       End-to-end credits says a credit flit always carries 1 to 7.
+     - low
+     - open: state that such a flit is not sent and its egress credit
+       returns
+
+Cases worked without a fault: a held flit among drains on both links (the
+fifth presentation sees the yield), the bound of 6 and that it is reached,
+both links losing to each other in turn, two overlapping runs, an idle link
+after holds, drains waiting during the yield (bounded by the host's load
+order, as the specification claims no more), a flit needing a drain to be
+taken (none exists), an epoch change inside a run, the 15-cycle loop at a
+grant of 17, and the credit-flit age.

@@ -155,12 +155,14 @@ no response and is ignored.
 A hold waits only for the engine's own pipeline (a drain or owed send in the
 flit's pipe, a bank or park port taken by the other link, the bypass gap of
 its line, or an epoch change), never for a credit or another tile, so a held
-flit is taken when it is presented again after the engine has moved on. After
-4 held presentations in a row on a link, drains and owed sends stop until
-that link's next flit is taken, so a flit that the router presents in every
-cycle is held at most 7 times in a row (8 when an epoch change falls among
-them) and is taken at the eighth presentation at the latest
-(*Dachstein-ARE specification*, Holds).
+flit is taken when it is presented again after the engine has moved on. No
+drain or owed send is decided in a cycle in which at least 4 of a link's
+responses in the 16 cycles before it were holds, and a link
+whose flit lost the bank or the park port to the other link wins the
+conflicts of the next 4 cycles. A flit that the router presents again within
+4 cycles of each hold is therefore held at most 6 times (7 when an epoch
+change falls among them) and is taken at the seventh presentation at the
+latest (*Dachstein-ARE specification*, Holds).
 
 Partials leave as kind 2, or as paired partials (kind 6) when the partner's
 partial of the same line, round and sequence is parked in the engine. The
@@ -174,12 +176,18 @@ The router's obligations:
   ingress credit; it starts with 4 ingress credits each time
   ``linkN_ready`` rises, and regains one with each ``linkN_rx_credit`` or
   ``linkN_rx_hold``;
-- it presents a held flit again later, behind the other flits that wait for
-  that link, and it may present other flits in between;
+- it presents a held flit again, and it may present other flits in
+  between; the bound on the holds of one flit above needs the held flit
+  presented again within 4 cycles of its held presentation, that is, in the
+  first cycle after the router has registered the hold, ahead of the flits
+  that wait;
 - it grants at least 16 and at most 31 egress credits each time
   ``linkN_ready`` rises, one ``linkN_tx_credit`` pulse each, and then one
   pulse for each egress flit whose buffer it frees, within 2 cycles of
-  registering the flit while its downstream is free;
+  registering the flit while its downstream is free; with exactly 16, a
+  barrier flit, credit flit or owed send can cost the link one cycle of one
+  flit per cycle, and 17 or more avoid it (*Dachstein-ARE specification*,
+  Link credits);
 - it takes the egress flits that leave after ``linkN_ready`` falls (at most
   10 cycles' worth) into the buffer their credits reserved, returns no credit
   for them, and grants its free buffer again only when ``linkN_ready`` rises;
@@ -314,8 +322,9 @@ Outcomes where requests meet
      - only the flit whose round is next for the line can be accepted; the
        other is early and is parked, or held when the park port is taken
    * - both links need one bank in one cycle
-     - the link that lost the previous conflict is accepted; the other is
-       parked (partial), or held (load or paired partial)
+     - the link in a conflict run is accepted (of two, the one whose run
+       began first), else the link that lost the previous conflict; the
+       other is parked (partial), or held (load or paired partial)
    * - an in-order flit finds no egress slot, egress credit or end-to-end
        credit for its sum
      - the flit is accepted; its sum stays in the bank, its line is owed, and
@@ -327,12 +336,14 @@ Outcomes where requests meet
        1's), each the first free slot, a sum waits 0 to 3 cycles, and a sum
        that finds no slot or credit left makes its line owed
    * - both links have a flit to park in one cycle
-     - the link that lost the previous conflict parks; the other flit is held
+     - the link in a conflict run parks (of two, the one whose run began
+       first), else the link that lost the previous conflict; the other
+       flit is held
    * - a drain or an owed send and an incoming flit on one link
      - the drain or owed send takes the pipe; the incoming flit is parked
-       (partial), or held (load or paired partial); after 4 held
-       presentations in a row on either link, no drain or owed send is
-       decided until that link's next flit is taken
+       (partial), or held (load or paired partial); no drain or owed send
+       is decided in a cycle in which at least 4 of either link's responses
+       in the 16 cycles before it were holds
    * - a drain or an owed send and an incoming flit of the other link on one
        bank
      - the drain or owed send takes the bank; the incoming flit is parked
@@ -341,7 +352,8 @@ Outcomes where requests meet
      - the drain goes; at most one of them is decided in a cycle; the owed
        send, picked in the cycle before, is dropped and picked again later
    * - drainable entries on both links
-     - the link that lost the previous conflict drains
+     - the link that lost the previous conflict drains (conflict runs do
+       not apply to drains)
    * - an owed send whose partner's partial is parked in the engine
      - it leaves as a paired partial (kind 6) and spends no end-to-end
        credit, even when the engine holds one; the parked partial is then

@@ -407,9 +407,9 @@ entries and among owed lines (the models take the lowest index). It also
 picks the owed send in the cycle of its decision, with the credits that are
 free in that cycle, where the RTL picks it a cycle ahead and holds its egress
 and partner credits against the sums of the pick's cycle, and it has no
-yield of drains and owed sends to a held link (*Dachstein-ARE
-specification*, Owed sends and Holds). The model has not been run on those
-two rules. End-to-end credits of this tile come back as soon as its partial leaves the
+yield of drains and owed sends to a held link and no conflict runs
+(*Dachstein-ARE specification*, Owed sends and Holds). The model has not
+been run on those rules. End-to-end credits of this tile come back as soon as its partial leaves the
 pins. Progress is checked on one line: rumur proves its liveness property at
 about 350 states a second on this model, so two lines (174,129 states) would not
 finish in 300 s, and a deadlock of the pipeline that needs two lines is not
@@ -550,8 +550,8 @@ and an owed send for the gap of five cycles, an egress slot and credit, and a
 credit or a parked partial. Two lines in the two banks are the smallest size
 at which both links contend for a bank and the park port, and one egress
 credit per link the smallest at which a sum is owed for want of it. More
-lines only add contenders for the same bank, slot and port, which the link
-that lost the previous conflict wins next, and more egress credits only make
+lines only add contenders for the same bank, slot and port, which the
+conflict rule shares out between the links, and more egress credits only make
 the owed case rarer, so neither brings a new kind of wait. Progress of the
 pipeline is checked with one line only (``pipeline_live``).
 

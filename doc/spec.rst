@@ -191,6 +191,19 @@ leaves the router in 12 when the router frees the buffer at once, is in the
 engine's pin register in 13 and in the counter in 14, so 14 credits are tied
 up. The router must return the credit within 2 cycles of registering the flit
 while its downstream is free, which makes 16, the router's minimum grant.
+
+Three kinds of flit keep their credit one cycle longer. A barrier or credit
+flit takes its credit at placement and reaches the pins 10 cycles later, in
+cycle 11, and the credit of an owed send is held from its pick, a cycle
+before its decision, and it too can reach the pins in cycle 11. The loop from
+placement or pick to the counter is therefore 15 cycles, 17 with the
+router's 2. With a grant of exactly 16, a link whose sums take every credit
+can find one credit missing for one cycle after each such flit. The sum of
+that cycle makes its line owed and leaves later in an owed send, which
+takes a pipeline slot that an incoming flit could have used, so the link
+runs below one flit per cycle for that cycle. A grant of 17 or more avoids
+the loss. The sustained contention-free workload sends no barrier flit,
+credit flit or owed send, so its rate of 1.0 does not depend on it.
 The engine counts at most 31 egress credits per link. While
 ``linkN_ready`` is low it holds its egress count at 0 and ignores
 ``linkN_tx_credit``. Flits that were already decided still leave after
@@ -216,13 +229,21 @@ The receiver owes partner k one credit for each partial (kind 2) of partner
 k that it has finished with: accepted, dropped by check 4, or drained from
 the early-arrival buffer. It owes none for a paired partial. It returns owed
 credits, at most 7 per flit, in the credits field of the next partial,
-paired partial or barrier flit that it sends to partner k. When a credit
-has been owed to a partner for 16 cycles without such a flit, the engine
-sends a credit flit (kind 5, round = k) that carries up to 7, in the slot
-given under Egress slots. Credits leave at departure, so a partial to the
-same partner that leaves first may take them all; the credit flit is then not
-sent, its slot stays empty and its egress credit returns to the count. A
-credit flit therefore always carries 1 to 7 credits.
+paired partial or barrier flit that it sends to partner k. Credits leave at
+departure, the cycle before the flit is registered at the pins.
+
+The engine keeps an age of the credits owed to each partner. The age is 0
+while nothing is owed and in the cycle after the departure of a flit to that
+partner, a credit flit included. Otherwise it rises by one each cycle up to
+16, so it is 1 in the cycle after the update that makes the owed count
+nonzero. In a cycle in which the age is 16 and credits are still owed, a
+credit flit (kind 5, round = k) that carries up to 7 is placed, in the slot
+given under Egress slots. At most one credit flit per partner is between
+placement and departure: no second one is placed for that partner before the
+first departs, and the age restarts at that departure. A partial to the same partner that leaves first may take all the
+owed credits; the credit flit is then not sent, its slot stays empty and its
+egress credit returns to the count. A credit flit therefore always carries 1
+to 7 credits.
 
 Load, paired partial, barrier and credit flits need no entry and spend no
 end-to-end credit. Results need no credit: they go to the host. The credits
@@ -350,17 +371,48 @@ In each case but the last the engine decided another operation in that cycle
 or in one of the two before. A held flit therefore waits only for the
 engine's own pipeline, never for another tile, a credit or the router.
 
-Drains and owed sends yield to a link that is being held. Each link counts
-its held presentations since its last accepted, parked or dropped one
-(cycles without a presentation and the hold of an epoch change leave the
-count as it is). From the cycle after the fourth hold in a row, and until the
-link's next flit is taken, no drain or owed send is decided. A flit that is
-then presented in every cycle can be held only by the other link or by its
-own line: at most twice by the bypass gap after the last operation of its
-line, since no other flit of the line can be in order meanwhile, and at most
-once by the other link's flit for the bank or the park port, since the link
-that lost a conflict wins the next one. A partial is parked instead of held
-whenever it wins the park port.
+Drains and owed sends yield to a link that is being held. No drain or owed
+send is decided in a cycle in which at least 4 of a link's responses in the
+16 cycles before it were holds. The hold of an epoch change is not counted,
+and the change clears the count. A cycle without a presentation counts as a
+cycle without a hold, so the yield ends at most 16 cycles after the link's
+last hold, and a quiet engine always gets the drains that it needs for
+progress.
+
+A flit that is held because the other link's flit took its bank or the park
+port starts a conflict run of its link, which lasts the next 4 cycles and
+restarts at every such hold while it lasts. In a run the link wins every bank
+and park-port conflict. When both links are in a run, the link whose run
+began first wins. With neither in a run, the link that lost the previous
+conflict wins, and after reset link 0 wins first. An epoch change ends both
+runs.
+
+The bound on the holds of one flit F is derived for a router that presents a
+held flit again within 4 cycles of the held presentation. The hold reaches
+the router in cycle 2 of that presentation, so a router that presents the
+flit again at once is registered again 3 cycles later, or 4 when the router
+registers the hold first. Let F be held at presentations in cycles c1, c2,
+and so on:
+
+- From c1 to c5 at most 16 cycles pass, so the four holds of c1 to c4 lie in
+  the 16 cycles before c5. The same is true at every later presentation for
+  the last four holds of F. From its fifth presentation on, no drain or owed
+  send is decided in a cycle in which F is presented.
+- Without a drain or owed send in its cycle, F is held only by the other
+  link's flit for the bank or the park port, or by the bypass gap. The gap
+  never holds F. A load's line is idle, and the host loads it only after it
+  has received the result, which leaves the pins 6 or more cycles after the
+  line's last operation. The line of a paired partial awaits it, and the
+  line's last operation sent the partial that the partner pairs with. A
+  partial of kind 2 that is not accepted, for the gap or any other reason, is
+  parked unless it loses the park port.
+- From the fifth presentation on, the other link takes the bank or the port
+  from F at most twice. After the first such hold, in cycle t, F's link is in
+  a run whenever F returns, since each hold renews it, so F loses again only
+  to an older run of the other link. A link never loses a conflict while its
+  run is the older, so that run is not renewed and ends by cycle t + 3. F is
+  presented again no earlier than t + 3 and once more no earlier than t + 6,
+  when the other link can only be in a younger run or none.
 
 The bounds for the testbench are therefore:
 
@@ -369,21 +421,24 @@ The bounds for the testbench are therefore:
 
    * - quantity
      - bound
-   * - held presentations in a row that start the yield
+   * - holds of one link in the 16 cycles before a cycle that stop drains
+       and owed sends in it
      - 4
-   * - held presentations in a row of a flit that the router presents in
-       every cycle
-     - at most 7 (4 + 2 + 1), so the eighth presentation is taken
+   * - cycles of a conflict run
+     - 4
+   * - held presentations of one flit that the router presents again within
+       4 cycles of each hold
+     - at most 6 (4 + 2), so the seventh presentation is taken
    * - the same with an epoch change among them
-     - at most 8
+     - at most 7
 
-A router that presents other flits between the presentations of a held flit
-moves each of them through the same count, so the bound applies to the
-link's presentations in a row, whichever flits they carry, when none of
-them is held for the bypass gap. Holds for the bypass gap of different lines
-can follow each other while the other link takes the lines' previous rounds;
-each lasts at most two cycles of its own line and is not counted in the
-bound.
+A router that presents a held flit later than that, behind other flits, gets
+no bound on a single flit from these rules: the yield then starts only when
+the link as a whole is held 4 times in 16 cycles. While a link yields,
+every hold of its flits matches a flit of the other link taken in the same
+cycle, because no internal operation is decided and the gap never holds a
+flit, so a yield lasts only as long as both links present flits that
+collide.
 
 Both links
 ----------
@@ -392,11 +447,11 @@ Both links are decided in the same cycle, against the flags as they were
 written in the cycle before, with a forward of the decisions of the previous
 cycle. The internal operation is decided first: it takes its pipe's slot and
 its bank ahead of both incoming flits, unless a link's holds have started the
-yield (see Holds). When the two incoming flits compete
-for one resource (a bank or the single park port), the link that lost the
-previous such conflict wins; after reset link 0 wins first. When both flits
-name one line, only the first in round order can be in order; the other is
-early.
+yield (see Holds). When the two incoming flits compete for one resource (a
+bank or the single park port), the link in a conflict run wins, and
+otherwise the link that lost the previous such conflict (see Holds). When
+both flits name one line, only the first in round order can be in order; the
+other is early.
 
 Sums take egress slots, egress credits and end-to-end credits in this order:
 the internal operation's sum, then pipe 0's, then pipe 1's. Each takes the
@@ -749,11 +804,29 @@ epoch change, with the new epoch. Enabling it in its old epoch would let it
 take the old epoch's flits that the router presents again, for instance a
 partial of an idle line that it would park and later add into a new sum.
 
-An epoch change while lines are owed clears them like every other line. The
-owed send picked in the cycle of the change is not decided, and one decided
-in the cycle before leaves with the old epoch and no credits, so the
-partners drop it. A paired partial that a partner decided before the change
-arrives with the old epoch and is dropped by check 1 in the same way.
+An epoch change while lines are owed clears them like every other line. No
+owed send is picked in the cycle of the change, the one picked in the cycle
+before is not decided, and one decided before the change leaves with the old
+epoch and no credits. A paired partial that a partner decided before its own
+change arrives with the old epoch, and it is dropped by check 1 once this
+tile has changed epoch.
+
+The epoch may also change while ENABLE stays set, for instance when software
+skips step 1. This is defined, although the lines in flight are lost as in
+the procedure. Let E be the first cycle in which the new epoch is applied:
+
+- In E every flit presented is held, and no drain or owed send is decided,
+  no owed send is picked and no barrier or credit flit is placed.
+- The clear at the end of E overrides every cycle-2 update of the decisions
+  of E - 1. The flags, early-arrival entries, barrier state, end-to-end
+  credit counts and owed credits take their cleared values whatever those
+  decisions wrote, so no line stays active and no count exceeds a share.
+- The egress credit counts, slots and headers are not cleared. The flits
+  decided up to E - 1 still leave. The epoch field of a flit is set at its
+  decision and the credits field at departure, so each of them carries the
+  epoch in which it was decided and no credits. A partner that has changed
+  epoch drops it by check 1, and one that has not takes it as a flit of the
+  old epoch.
 
 Step 1 needs no idle line: after a core reset of one tile, the lines that
 wait for that tile's lost partials never finish, and the epoch change clears
@@ -1004,4 +1077,6 @@ and one of router buffers full of held loads (*Dachstein-ARE protocol model
 checking*, Counterexamples). It was reopened again for the fixes of
 the review of those rules: the owed send picked a cycle ahead with its
 credits held, and the yield of drains and owed sends to a held link (run
-record *Registered owed-send pick*).
+record *Registered owed-send pick*), and a third time for the fixes of the
+review of those fixes: the yield counted over a window of 16 presentations
+and the conflict runs (run record *Hold window and conflict runs*).

@@ -711,33 +711,96 @@ module are_sequencer
     end
   end
 
-  // held presentations in a row on each link; at HOLD_YIELD drains and owed
-  // sends stop until that link's next flit is taken
-  localparam logic [2:0] HOLD_YIELD = 3'd4;
+  // Holds of each link over the last 16 cycles. The counts of the 15 older
+  // cycles are registered, so only the hold of the cycle before is added
+  // here. An idle link's window empties, so a yield never outlasts its holds.
+  localparam int HOLD_WINDOW = 16;
+  localparam int HOLD_YIELD = 4;
 
-  logic [1:0][2:0] streak_q;
-  logic [1:0][2:0] streak;
+  function automatic logic [4:0] held_count(input logic [HOLD_WINDOW-2:0] bits);
+    held_count = '0;
+    for (int i = 0; i < HOLD_WINDOW - 1; i++) begin
+      held_count = held_count + 5'(bits[i]);
+    end
+  endfunction
+
+  logic [1:0][HOLD_WINDOW-2:0] window_q;
+  logic [1:0][HOLD_WINDOW-2:0] window;
+  logic [1:0] window_full_q;
+  logic [1:0] window_near_q;
+  logic [1:0] link_yield;
   logic yielding;
 
-  for (genvar n = 0; n < 2; n++) begin : g_streak
-    always_comb begin
-      if (live_q[n] && !hold_q[n]) begin
-        streak[n] = '0;
-      end else if (hold_q[n] && streak_q[n] != HOLD_YIELD) begin
-        streak[n] = streak_q[n] + 3'd1;
+  for (genvar n = 0; n < 2; n++) begin : g_window
+    logic [4:0] count;
+
+    assign window[n] = {window_q[n][HOLD_WINDOW-3:0], hold_q[n]};
+    assign count = held_count(window[n]);
+    assign link_yield[n] = window_full_q[n] || (window_near_q[n] && hold_q[n]);
+
+    always_ff @(posedge core_clk) begin
+      if (clear) begin
+        window_q[n] <= '0;
+        window_full_q[n] <= 1'b0;
+        window_near_q[n] <= 1'b0;
       end else begin
-        streak[n] = streak_q[n];
+        window_q[n] <= window[n];
+        window_full_q[n] <= 32'(count) >= HOLD_YIELD;
+        window_near_q[n] <= 32'(count) >= HOLD_YIELD - 1;
       end
     end
   end
 
-  assign yielding = streak[0] == HOLD_YIELD || streak[1] == HOLD_YIELD;
+  assign yielding = |link_yield;
+
+  // A flit that lost the bank or the park port to the other link gives its
+  // link every conflict of the next 4 cycles, which covers its next
+  // presentation, and of two runs the older wins. The loss is found in cycle
+  // 2, off the response: a held partial can only have lost the park port, and
+  // a held load or paired partial with its pipe, gap and bank free only the
+  // bank.
+  localparam logic [2:0] RUN_CYCLES = 3'd4;
+
+  logic [1:0] pipe_free_q;
+  logic same_bank_q;
+  logic park_link_q;
+  logic [1:0] beaten;
+  logic [1:0][2:0] run_q;
+  logic [1:0][2:0] run;
+  logic [1:0] run_active;
+  logic [1:0] run_begun;
+  logic run_first_q;
+  logic run_first;
+  logic conflict_link;
+
+  assign beaten[0] = hold_q[0] && (partial_q[0] ? park_valid_q && park_link_q : accept_q[1] && same_bank_q && pipe_free_q[0]);
+  assign beaten[1] = hold_q[1] && (partial_q[1] ? park_valid_q && !park_link_q : accept_q[0] && same_bank_q && pipe_free_q[1]);
+
+  for (genvar n = 0; n < 2; n++) begin : g_run
+    assign run[n] = beaten[n] ? RUN_CYCLES : run_q[n];
+    assign run_active[n] = run[n] != 3'd0;
+    assign run_begun[n] = beaten[n] && run_q[n] == 3'd0;
+  end
+
+  always_comb begin
+    if (run_active[0] && run_active[1]) begin
+      run_first = run_begun[0] ? 1'b1 : run_begun[1] ? 1'b0 : run_first_q;
+    end else begin
+      run_first = run_active[1];
+    end
+  end
+
+  assign conflict_link = (|run_active) ? run_first : priority_q;
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      streak_q <= '0;
+      run_q <= '0;
+      run_first_q <= 1'b0;
     end else begin
-      streak_q <= streak;
+      for (int n = 0; n < 2; n++) begin
+        run_q[n] <= run_active[n] ? run[n] - 3'd1 : 3'd0;
+      end
+      run_first_q <= run_first;
     end
   end
 
@@ -838,7 +901,7 @@ module are_sequencer
   assign early.parkable = is_partial;
   assign early.same_bank = line[0][0] == line[1][0];
   assign early.pool = pool;
-  assign early.priority_link = priority_q;
+  assign early.priority_link = conflict_link;
 
   // every class pair is resolved in parallel; the lookup selects at the end
   outcome_t outcome_by_class [4][4];
@@ -1117,6 +1180,9 @@ module are_sequencer
     park_seq_q <= outcome.park[1] ? seq[1] : seq[0];
     park_ready_q <= outcome.park[1] ? line_class[1] == CLASS_IN_ORDER : line_class[0] == CLASS_IN_ORDER;
     park_load_link_q <= outcome.park[1] ? flag_link[1] : flag_link[0];
+    pipe_free_q <= early.clear;
+    same_bank_q <= early.same_bank;
+    park_link_q <= outcome.park[1];
     side_barrier_q <= side_barrier;
     side_header_q <= side_header;
     partial_q <= is_partial;

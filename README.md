@@ -26,7 +26,8 @@ sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
 been changed against the deadlocks M1 and M3 (owed lines and paired
 partials), the review findings R1 to R5 of those rules have been fixed in
 the specification and the RTL (the owed send is picked a cycle ahead, and a
-flit is held at most 7 times in a row), and `make signoff` now builds both
+flit that the router presents again within 4 cycles is held at most 6
+times), and `make signoff` now builds both
 revisions with their views.
 
 Closed: the bench's twelve runs, coverage and the mutant bars; the global
