@@ -408,13 +408,21 @@ channels, and M8 and M9 straps over the whole tile. The M8 straps are
 read from the partitions' VDD pins, so every partition VDD and VSS strap lies
 under an M8 strap of its net. The partitions' raises onto the signal tracks
 spread their pins' phases by 0.096 um, so the straps take the middle, and
-each M8 strap still overlaps each M6 pin by at least 0.24 um. M9 straps are 1.6 um wide, VDD and VSS 4 um
+each M8 strap still overlaps each M6 pin by at least 0.24 um. (pdngen's
+offset places a strap's centre line. Until the fifth pass the straps stood
+0.144 um below the pins' middle and overlapped the pins of the sequencer and
+slices 1 and 3 by 0.096 um only.) M9 straps are 1.6 um wide, VDD and VSS 4 um
 apart, each on an 8 um pitch, joined to M8 with vias at a cut pitch of
 0.114 um. M6 (partition pins and the top's own M6 straps) is joined to M8 by
 via stacks of single VIA67 and VIA78 cuts every 2.3 um along each overlap.
 Each stack stands on one of the top's own M7 tracks with an M7 pad of
 0.032 x 0.08 um, which meets the layer's minimum area and stays 0.032 um
-from the nearest reserved track, so the reservation stays clear.
+from the nearest reserved track, so the reservation stays clear. Within
+3 um of the middle of each partition power pin, where sign-off's analysis
+draws the partition's current (see below), the stacks stand on every free
+pair of M7 tracks and have three cuts each, 0.08 um apart across the pin, on
+an M7 pad of 0.032 x 0.24 um. Only one track of a pair carries cuts, since
+cuts on both would stand 0.032 um apart, under the 0.034 um that V6 needs.
 
 The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6%
 for each partition. A partition is fed over its M6 pins, which the top's M8
@@ -500,7 +508,13 @@ placed partitions (``build/<level>/b0/placed/``): ``flow/lib/view.tcl``
 writes them from the placed database with ideal clocks and with the clock
 tree paths taken out, because the nets behind the slice's clock gates are
 still unbuffered there (777 ps in the first views). A0's top is built on the
-views of the routed partitions.
+views of the routed partitions, and on placed ones with ``VIEW_STAGE=place``
+while the partitions are still being closed. A placed view's clock pin
+carries every register's clock before the tree (461 fF in the slice, 1,282 fF
+in the sequencer), which the top's branch buffers drove with over a
+nanosecond of delay, so the view gives that pin the load of the BUFx12 that
+will be the tree's root, and the top's clock stage takes its insertion delay
+as zero.
 
 Clock trees
 ===========
@@ -543,7 +557,10 @@ partitions (``flow/are_top/clock.tcl``):
 - The tree builder balances the gated branches against the free ones only
   coarsely, so each leaf buffer whose registers arrive early gets BUFx4
   cells ahead of it, about 30 ps each, up to the 80th percentile of the
-  top's ``core_clk`` registers.
+  top's ``core_clk`` registers, or to 40 ps under the latest register where
+  that is later. With the 80th percentile alone, one port register stood
+  56.4 ps after the mean at SS on the global route (limit 53.3 ps,
+  ``runs/route/top_closure.rst``).
 - ``reg_clk`` is divided from ``core_clk`` outside the block and timed with
   it in phase, but its own tree is far shorter, so BUFx4 cells are added at
   its root until its mean arrival at the slow corner is within 15 ps of
@@ -627,9 +644,9 @@ the scripts in name order, legalizes with every unchanged cell locked, removes t
 wires of every net of a new, resized or moved cell (a change of threshold
 voltage alone keeps them), closes the incremental route, routes in detail
 again (three iterations) if any cell changed, and then runs the scripts'
-``eco_after_route`` step if one is defined. The top's one script restores
-the partitions' M6 obstruction and changes no cell. A trial on the routed
-sequencer (55 port buffers, setup and hold repair on the extracted wires:
+``eco_after_route`` step if one is defined. The top has no script at
+present, so its final stage starts from the detailed route. A trial on the
+routed sequencer (55 port buffers, setup and hold repair on the extracted wires:
 -199.5 ps to +0.2 ps on the repair's own estimate) was stopped in its
 detailed route, which counted 616,492 markers half way through its first
 iteration against 21,121 for the route stage's whole first iteration; no
@@ -637,7 +654,12 @@ level has a timing change on its routed database yet.
 
 The top buffers each input port that meets logic in its placement stage,
 before repair: a BUFx4 in front of the pin, unless the port meets only
-buffers or the data and scan inputs of flip-flops, or is a clock port.
+buffers or the data and scan inputs of flip-flops, or is a clock port. Each
+output port that a partition drives (``scan_out[0]`` to ``scan_out[10]``, the
+ends of the partitions' chains) gets a BUFx4 in front of its pin as well.
+The top's ``groute`` stage also repairs hold in the functional mode on the
+global route's wires (``groute_hold``), since its scan paths, repaired on the
+placement's estimate, missed by 14 ps at FF once routed globally.
 
 Each routed partition writes its LEF abstract and a timing view for each of
 SS, TT and FF, each corner in a session of its own, from the functional
@@ -648,17 +670,24 @@ extracted parasitics (``build/<level>/a0/<level>.lef`` and
 The top of A0 is built on these views of the routed partitions, so the
 partitions are routed first. (Built on the views after the partitions'
 trees, the top's masters differed from the final abstracts in the
-sequencer's implant obstructions.) The top reads each abstract without its
-M6 obstruction and blocks M6 over the partition with obstructions of its
-own, open only in front of the partition's M6 signal pins, with two M6
-pitches of clearance round each pin: the router keeps 0.072 um between a
-wire and an obstruction, which it takes as a wide shape, and one pitch
-(0.064 um) gave 453 spacing markers at the pins. After the top's detailed
-route, its engineering-change stage gives the partition masters back the
-abstracts' M6 obstruction and removes the top's own, so that the routed
-database holds each partition as its abstract gives it. FastRoute takes a block's obstruction on one
-layer as blocking the layer above it as well, so with the abstract's own M6
-obstruction it saw no M7 over the partitions and sent the lane wires over
-them on M3 and M5. A top-level obstruction does not block the layer above.
+sequencer's implant obstructions.) The top reads each abstract as it stands.
+The view writer opens the abstract's M6 obstruction in front of every M6
+signal pin on the partition's west edge, with two M6 pitches of clearance
+round each pin: the router keeps 0.072 um between a wire and an
+obstruction, which it takes as a wide shape, and one pitch (0.064 um) gave
+453 spacing markers at the pins. FastRoute takes a block's obstruction on
+one layer as blocking the layer above it as well, so with the abstract's M6
+obstruction it kept 484,409 of the top's 1,343,285 M7 resources and sent
+the lane wires over the partitions on M3 and M5
+(``runs/route/top_closure.rst``). The partitions are
+therefore typed as cells while the global router and the repairs that
+route incrementally run (``with_blocks_as_cells`` in
+``flow/lib/backend.tcl``, for the blocks that a level names in
+``global_route_cells``). The router then blocks M6 alone over them and keeps
+every M7 resource, and the masters are blocks again before legalization,
+the detailed router and the saved database. Until the fifth pass the top
+routed against obstructions of its own and gave the partitions their M6
+obstruction back after the detailed route, which left 4 spacing markers at
+the partitions' west pins in sign-off's count.
 The register files' M4 obstruction hides M5 over them from the slice's
 global route in the same way.

@@ -678,3 +678,16 @@ tenth iteration.
      - 49,175
      - 67.8% of the core
      - 1.0% (12.4% of the engine)
+   * - ``are_top``
+     - A0
+     - top closure (``runs/route/top_closure.rst``)
+     - 14,722 cells, on the placed partitions' views
+     - final stage (the flow's own extraction, func at SS and FF)
+     - -10.2 (``u_sequencer`` to ``link0_rx_credit_reg``)
+     - -10 (1 endpoint)
+     - +3.2 (func); shift -14.2 at SS at the global route
+     - 0
+     - 5 router
+     - 49,622
+     - 67.9% of the core
+     - 0.9%

@@ -161,8 +161,12 @@ update_arrivals
 
 # a partition's own registers are clocked at its pin's arrival plus its
 # insertion delay, which its slow view gives as the mean of the shortest and
-# longest clock tree path
+# longest clock tree path. A placed view has no tree, and its arcs count
+# from an ideal clock at the pin, so its insertion delay is taken as zero
 proc insertion_delay {part} {
+  if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "place"} {
+    return 0.0
+  }
   set handle [open [view_file $part _SS.lib]]
   set text [read $handle]
   close $handle
@@ -272,6 +276,13 @@ proc report_spread {groups} {
 set groups [leaf_groups]
 set all [lsort -real [report_spread $groups]]
 set target [lindex $all [expr {int(0.8 * [llength $all])}]]
+
+# the target is raised to 40 ps under the latest register where that is
+# higher, so that the late tail stays within the port budgets' 53.3 ps of
+# the mean once routed (link1_tx_flit[337]_reg stood 56.4 ps after it at SS
+# on the global route with the 80th percentile alone)
+set target [expr {max($target, [lindex $all end] - 40.0)}]
+puts [format "clock: early leaves delayed towards %.1f ps" $target]
 set added 0
 dict for {leaf arrivals} $groups {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

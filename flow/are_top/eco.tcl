@@ -29,7 +29,9 @@ if {[info exists routing_adjustments]} {
 foreach {layers adjustment} $adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -start_incremental
+with_blocks_as_cells {
+  global_route -start_incremental
+}
 estimate_parasitics -global_routing
 report_stage_timing eco.before
 report_hold_timing eco.before
@@ -122,7 +124,9 @@ puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires rem
 # 21,121) and was stopped, so it runs only when a cell changed, for three
 # iterations unless a script sets its own
 if {[dict size $touched] > 0 || $removed > 0} {
-  global_route -end_incremental -congestion_report_file [file join $stage_dir eco.congestion.rpt]
+  with_blocks_as_cells {
+    global_route -end_incremental -congestion_report_file [file join $stage_dir eco.congestion.rpt]
+  }
   if {![info exists route_iterations]} {
     set route_iterations 3
   }

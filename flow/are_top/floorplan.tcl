@@ -7,49 +7,13 @@ foreach part {are_slice are_sequencer} {
     }
   }
 }
-# FastRoute takes a block's M6 obstruction as blocking the M7 tracks above
-# it too: on a test die with one slice abstract, M7 kept 472,930 of 751,146
-# resources, and the lane wires of the top went over the partitions on M3
-# and M5 (390 guides longer than 20 um) or round them. Its own obstruction
-# on M6 leaves M7 free. So the top reads each partition's abstract without
-# its M6 obstruction, written beside the top's databases, and blocks M6
-# over the partition itself below
-set m6_obstructions {}
-foreach part {are_slice are_sequencer} {
-  set handle [open [view_file $part .lef]]
-  set text [read $handle]
-  close $handle
-  set kept {}
-  set section ""
-  set layer ""
-  foreach line [split $text \n] {
-    set words [regexp -all -inline {\S+} $line]
-    switch -glob -- [lindex $words 0] {
-      OBS {set section obs; set layer ""}
-      END {set section ""}
-      LAYER {set layer [lindex $words 1]}
-    }
-    if {$section eq "obs" && $layer eq "M6"} {
-      if {[lindex $words 0] eq "RECT"} {
-        lappend m6_obstructions $part [lrange $words 1 4]
-      }
-      continue
-    }
-    lappend kept $line
-  }
-  set route_lef [file join $stage_dir $part.route.lef]
-  set handle [open $route_lef w]
-  puts $handle [join $kept \n]
-  close $handle
-}
-
 read_kit_libs
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lefs $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef \
-  [file join $stage_dir are_slice.route.lef] [file join $stage_dir are_sequencer.route.lef]
+  [view_file are_slice .lef] [view_file are_sequencer .lef]
 foreach lef $lefs {
   read_lef $lef
 }
@@ -115,63 +79,6 @@ foreach name {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3} {
   puts [format "partition %s raised %.3f um onto the M4 and M6 tracks" $name [expr {$lift / double($dbu)}]]
   $inst setLocation [expr {round($strip_east * $dbu)}] $y
   $inst setPlacementStatus FIRM
-}
-
-# M6 over each partition, open only in front of its M6 signal pins on the
-# west edge, so that the router reaches them from the strip. The router
-# takes an obstruction as a wide shape, which keeps 0.072 um from any wire
-# (the layer's spacing table): one pitch of clearance left 0.064 um beside
-# each pin and gave 453 spacing markers, so the openings leave two pitches
-set m6 [$tech findLayer M6]
-set clearance [expr {2 * [$m6 getPitch]}]
-foreach name {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3} {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] inst_x inst_y
-  set master [$inst getMaster]
-  set windows {}
-  set column 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq $m6} {
-          lappend windows [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-          set column [expr {max($column, [$box xMax] + $clearance)}]
-        }
-      }
-    }
-  }
-  set windows [lsort -integer -index 0 $windows]
-  set count 0
-  foreach {part rect} $m6_obstructions {
-    if {$part ne [$master getName]} {
-      continue
-    }
-    lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    odb::dbObstruction_create $block $m6 [expr {$inst_x + max($x0, $column)}] [expr {$inst_y + $y0}] \
-      [expr {$inst_x + $x1}] [expr {$inst_y + $y1}]
-    incr count
-    if {$x0 >= $column} {
-      continue
-    }
-    set bottom $y0
-    foreach window [concat $windows [list [list $y1 $y1]]] {
-      lassign $window low high
-      set top [expr {min($low, $y1)}]
-      if {$top > $bottom} {
-        odb::dbObstruction_create $block $m6 [expr {$inst_x + $x0}] [expr {$inst_y + $bottom}] \
-          [expr {$inst_x + $column}] [expr {$inst_y + $top}]
-        incr count
-      }
-      set bottom [expr {max($bottom, $high)}]
-    }
-  }
-  if {$count == 0} {
-    error "no M6 obstruction for $name"
-  }
-  puts "$name: M6 obstructed in $count rectangles around [llength $windows] M6 pins"
 }
 
 # west edge: link 0 from the north-west corner, then link 1, with rx and tx

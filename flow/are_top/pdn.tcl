@@ -55,7 +55,11 @@ foreach net_name {VDD VSS} {
   set pin_phase($net_name) [expr {([lindex $phases 0] + [lindex $phases end]) / 2}]
   puts [format "%s pins of the partitions within %.3f um on the lattice" $net_name [expr {$spread / double($dbu)}]]
 }
-set m8_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - 0.144 - $core_y0) + 10 * $power_pitch, $power_pitch)}]
+# pdngen's offset places a strap's centre line, not its lower edge: with the
+# half width taken off as well, the straps stood 0.144 um below the pins'
+# middle and overlapped the pins of the sequencer and slices 1 and 3 by
+# 0.096 um only
+set m8_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - $core_y0) + 10 * $power_pitch, $power_pitch)}]
 set m6_offset [expr {fmod($m8_offset, $power_pitch)}]
 
 # grid: rails and M5/M6 straps for the strip and channels, M8 and M9 over
@@ -95,10 +99,24 @@ set pad_half_width [expr {round(0.016 * $dbu)}]
 set pad_half_height [expr {round(0.04 * $dbu)}]
 set edge_clearance [expr {round(0.2 * $dbu)}]
 
+# the drop analysis draws a partition's current at the middle of each of its
+# M6 power pins, so the stacks there come in arrays: one on every free M7
+# track pair within 3 um of the middle, each with three cuts across the pin.
+# Cuts on the two tracks of a pair would stand 0.032 um apart, under the
+# 0.034 um that V6 needs
+set array_half_span [expr {round(3.0 * $dbu)}]
+set array_step [expr {round(0.15 * $dbu)}]
+set cut_pitch [expr {round(0.08 * $dbu)}]
+set array_height [expr {2 * $cut_pitch + round(0.04 * $dbu)}]
+
 set stacks 0
+set arrays 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set m6_boxes [partition_pin_boxes $net_name]
+  set m6_boxes {}
+  foreach rect [partition_pin_boxes $net_name] {
+    lappend m6_boxes [concat $rect 1]
+  }
   set m8_boxes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -108,7 +126,7 @@ foreach net_name {VDD VSS} {
       set layer [[$box getTechLayer] getName]
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {$layer eq "M6"} {
-        lappend m6_boxes $rect
+        lappend m6_boxes [concat $rect 0]
       } elseif {$layer eq "M8"} {
         lappend m8_boxes $rect
       }
@@ -118,7 +136,7 @@ foreach net_name {VDD VSS} {
   foreach upper $m8_boxes {
     lassign $upper ux0 uy0 ux1 uy1
     foreach lower $m6_boxes {
-      lassign $lower lx0 ly0 lx1 ly1
+      lassign $lower lx0 ly0 lx1 ly1 partition_pin
       set y0 [expr {max($uy0, $ly0)}]
       set y1 [expr {min($uy1, $ly1)}]
       if {$y1 - $y0 < 2 * $pad_half_width} {
@@ -127,6 +145,8 @@ foreach net_name {VDD VSS} {
       set y [expr {($y0 + $y1) / 2}]
       set x0 [expr {max($ux0, $lx0) + $edge_clearance}]
       set x1 [expr {min($ux1, $lx1) - $edge_clearance}]
+      set middle [expr {($lx0 + $lx1) / 2}]
+      set array [expr {$partition_pin && $y1 - $y0 >= $array_height}]
       set next $x0
       foreach x $track_x {
         if {$x < $next} {
@@ -135,17 +155,29 @@ foreach net_name {VDD VSS} {
         if {$x > $x1} {
           break
         }
-        odb::dbSBox_create $swire $via67 $x $y STRIPE
-        odb::dbSBox_create $swire $via78 $x $y STRIPE
-        odb::dbSBox_create $swire $m7 [expr {$x - $pad_half_width}] [expr {$y - $pad_half_height}] \
-          [expr {$x + $pad_half_width}] [expr {$y + $pad_half_height}] STRIPE
+        set offsets 0
+        set step $stack_step
+        if {$array && abs($x - $middle) <= $array_half_span} {
+          set offsets [list -$cut_pitch 0 $cut_pitch]
+          set step $array_step
+          incr arrays
+        } elseif {$array && $x < $middle - $array_half_span && $x + $step > $middle - $array_half_span} {
+          set step [expr {$middle - $array_half_span - $x}]
+        }
+        foreach offset $offsets {
+          odb::dbSBox_create $swire $via67 $x [expr {$y + $offset}] STRIPE
+          odb::dbSBox_create $swire $via78 $x [expr {$y + $offset}] STRIPE
+        }
+        set half_height [expr {$pad_half_height + [lindex $offsets end]}]
+        odb::dbSBox_create $swire $m7 [expr {$x - $pad_half_width}] [expr {$y - $half_height}] \
+          [expr {$x + $pad_half_width}] [expr {$y + $half_height}] STRIPE
         incr stacks
-        set next [expr {$x + $stack_step}]
+        set next [expr {$x + $step}]
       }
     }
   }
 }
-puts "via stacks M6 to M8: $stacks"
+puts "via stacks M6 to M8: $stacks, $arrays of them three-cut arrays at the partitions' pin middles"
 
 check_supplies
 

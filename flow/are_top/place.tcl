@@ -73,6 +73,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $buffered] input ports buffered: $buffered"
 
+# a buffer behind each output port that a partition drives, in front of its
+# pin: the chains of the sequencer and the slices reached scan_out[0] to
+# scan_out[10] with no cell of the top between
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+  lappend buffered [$bterm getName]
+}
+puts "place: [llength $buffered] output ports buffered: $buffered"
+
 repair_level $setup_margin $utilization_ceiling
 
 # scan inputs are open until the chains are stitched after global placement

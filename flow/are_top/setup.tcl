@@ -10,6 +10,9 @@ set routing_layers {M2 M7}
 # floorplan
 set routing_adjustments {M2-M6 0.05 M7 0.0}
 
+# the partitions are typed as cells for the global router's grid alone, so
+# that their M6 obstruction leaves M7 over them free (flow/lib/backend.tcl)
+set global_route_cells {are_slice are_sequencer}
 
 # scan chains by clock port, and the flops that stay out of them
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}
@@ -21,3 +24,6 @@ set placement_density 0.60
 set setup_margin 20
 set hold_margin 10
 set utilization_ceiling 90
+
+# hold is repaired on the global route's wires too (flow/lib/groute.tcl)
+set groute_hold 1

@@ -222,8 +222,41 @@ proc route_globally {} {
   if {[info exists ::congestion_iterations]} {
     set iterations $::congestion_iterations
   }
-  global_route -congestion_iterations $iterations -allow_congestion -verbose \
-    -congestion_report_file [file join $stage_dir congestion.rpt]
+  with_blocks_as_cells {
+    global_route -congestion_iterations $iterations -allow_congestion -verbose \
+      -congestion_report_file [file join $stage_dir congestion.rpt]
+  }
+}
+
+# FastRoute takes a hardened block's obstruction on one layer as blocking the
+# layer above as well: with the partitions' M6 obstruction the top kept
+# 484,409 of its 1,343,285 M7 resources, and the lane wires went to M3. A
+# level that names blocks in global_route_cells has them typed as cells while
+# the global router and the repairs that reroute incrementally run, so that
+# the router blocks only the obstruction's own layer. They are blocks again
+# before legalization, the detailed router and the database, which keep each
+# abstract as it stands. Calls may nest
+proc with_blocks_as_cells {script} {
+  set masters {}
+  if {[info exists ::global_route_cells] && ![info exists ::blocks_as_cells]} {
+    set ::blocks_as_cells 1
+    foreach name $::global_route_cells {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL" || ![$master isBlock]} {
+        error "global route: $name is not a block"
+      }
+      lappend masters $master [$master getType]
+      $master setType CORE
+    }
+  }
+  catch {uplevel 1 $script} message options
+  foreach {master type} $masters {
+    $master setType $type
+  }
+  if {[llength $masters] > 0} {
+    unset ::blocks_as_cells
+  }
+  return -options $options $message
 }
 
 # a level may bound the router's iterations, and is then left with the

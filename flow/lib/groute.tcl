@@ -17,16 +17,26 @@ if {$phase eq "repair"} {
   # of all around the slice's register files, where a single-strength buffer
   # drove 60 fF with 296 ps of slew; slew, load and setup are repaired on its
   # parasitics and the repaired placement is routed again. Hold is left to the
-  # routed database: its repair here ran for over twenty minutes in the slice.
-  route_globally
-  estimate_parasitics -global_routing
-  report_stage_timing groute.before
-  repair_design -max_utilization $utilization_ceiling
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
-    if {![string match *RSZ-0025* $message]} {
-      error $message
+  # routed database unless the level asks for it: its repair here ran for
+  # over twenty minutes in the slice.
+  with_blocks_as_cells {
+    route_globally
+    estimate_parasitics -global_routing
+    report_stage_timing groute.before
+    repair_design -max_utilization $utilization_ceiling
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
+      if {![string match *RSZ-0025* $message]} {
+        error $message
+      }
+      puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
     }
-    puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
+
+    # a level that sets groute_hold repairs hold here as well, on the route's
+    # wires: the top's scan paths, repaired on the placement's estimate, missed
+    # by 14 ps at FF once routed globally
+    if {[info exists groute_hold] && $groute_hold} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
   }
   join_fences
   detailed_placement

@@ -50,8 +50,82 @@ if {$view_stage eq "place"} {
 }
 
 if {$tag eq "SS"} {
-  file mkdir [file dirname [view_file $level .lef]]
-  write_abstract_lef -bloat_occupied_layers [view_file $level .lef]
+  set lef [view_file $level .lef]
+  file mkdir [file dirname $lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # pin access on M6: the obstruction is opened in front of every M6 signal
+  # pin on the west edge, two pitches round it. The router takes the
+  # obstruction as a wide shape and keeps 0.072 um from it; one pitch of
+  # clearance left 0.064 um beside each pin and gave 453 spacing markers at
+  # the top
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set clearance [expr {2 * [$m6 getPitch]}]
+  set windows {}
+  set column 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m6 && [$box xMin] == [[$block getDieArea] xMin]} {
+          lappend windows [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+          set column [expr {max($column, [$box xMax] + $clearance)}]
+        }
+      }
+    }
+  }
+  set windows [lsort -integer -index 0 $windows]
+  proc lef_rect {x0 y0 x1 y1} {
+    global dbu
+    return [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]]
+  }
+
+  set handle [open $lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set section ""
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -glob -- [lindex $words 0] {
+      OBS {set section obs; set layer ""}
+      END {set section ""}
+      LAYER {set layer [string trimright [lindex $words 1] ";"]}
+    }
+    if {$section ne "obs" || $layer ne "M6" || [lindex $words 0] ne "RECT" || [llength $windows] == 0} {
+      lappend kept $line
+      continue
+    }
+    lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {$x0 >= $column} {
+      lappend kept $line
+      continue
+    }
+    lappend kept [lef_rect $column $y0 $x1 $y1]
+    set bottom $y0
+    foreach window [concat $windows [list [list $y1 $y1]]] {
+      lassign $window low high
+      set top [expr {min($low, $y1)}]
+      if {$top > $bottom} {
+        lappend kept [lef_rect $x0 $bottom $column $top]
+      }
+      set bottom [expr {max($bottom, $high)}]
+    }
+    incr cut
+  }
+  if {[llength $windows] > 0 && $cut == 0} {
+    error "no M6 obstruction at the west edge of $lef to open for its pins"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  puts "$lef: M6 obstruction opened at [llength $windows] M6 pins on the west edge"
 }
 set view [view_file $level _$tag.lib]
 write_timing_model -library_name ${level}_$tag -cell_name $level $view
@@ -62,11 +136,27 @@ if {$view_stage eq "place"} {
   set handle [open $view]
   set lines [split [read $handle] \n]
   close $handle
+  # nor does it keep its clock pin's load: before the tree that pin carries
+  # every register's clock (461 fF in the slice, 1,282 fF in the sequencer),
+  # which the top's branch buffer drove with over a nanosecond of delay, and
+  # after it the root buffer's input alone
+  set root_load [get_property [lindex [get_lib_pins */BUFx12_ASAP7_75t_R/A] 0] capacitance]
   set kept {}
   set block {}
   set depth 0
   set removed 0
+  set clock_pin 0
   foreach line $lines {
+    if {[regexp {^\s*pin\(} $line]} {
+      set clock_pin 0
+    }
+    if {[regexp {^\s*clock : true;} $line]} {
+      set clock_pin 1
+    }
+    if {$clock_pin && [regexp {^(\s*capacitance : )[0-9.]+;} $line -> prefix]} {
+      set line [format "%s%.4f;" $prefix $root_load]
+      set clock_pin 0
+    }
     if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
       set block [list $line]
       set depth 1

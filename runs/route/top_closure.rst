@@ -1,0 +1,307 @@
+Top of A0: routing against the partitions' abstracts, port skew, hold, ports and drop
+=====================================================================================
+
+The fifth pass left the top of A0 with 4 M6 spacing markers at the
+partitions' west pins, 6 of 2,189 port registers 53.9 ps from the mean
+clock arrival at SS (limit 53.3 ps), hold misses of -33.7 ps in shift at SS
+and -14.9 ps at FF, 335 pins over Liberty's slew, eleven unbuffered
+``scan_out`` ports and sign-off's drop of 7.63% on the pending ``tool:`` row
+(``runs/route/fifth_pass.rst``). The runs below change the top's flow for
+those items. The partitions were being closed in parallel, so the slice and
+the sequencer of the same netlist were placed in the same tree and the top
+was built on their placed views (``VIEW_STAGE=place``, the way B0's top is
+built). Every timing figure below therefore rests on placed partitions with
+ideal clocks and estimated wires, not on their routed views, and none is a
+sign-off figure. All runs used 3 threads.
+
+Routing against the abstracts as they stand
+-------------------------------------------
+
+The top read each partition's abstract without its M6 obstruction, blocked
+M6 over the partition with obstructions of its own, and gave the masters the
+abstract's obstruction back after the detailed route. The detailed router
+therefore never saw the obstruction that sign-off checks against, and the
+4 markers lay between its wires and that obstruction. The view writer
+(``flow/lib/view.tcl``) now cuts the pin access into the abstract itself: the
+M6 obstruction is opened in front of every M6 signal pin on the west edge,
+two M6 pitches round each pin, as the top's own obstructions were. The top
+reads the abstracts as they stand, and the engineering-change script that
+took the obstruction back (``eco/are_top/30_abstracts.tcl``) is removed.
+
+FastRoute takes a block's obstruction on one layer as blocking the layer
+above as well, which is why the top had stripped the LEF. The same global
+route of the top's global placement (5 congestion iterations) shows it:
+
+.. list-table:: Global route resources of the top with the partitions' M6 obstruction
+   :header-rows: 1
+
+   * - partitions seen by FastRoute as
+     - M6 resources
+     - M7 resources
+     - M3 overflow
+   * - blocks with the stripped LEF and the top's own M6 obstructions (old flow)
+     - 566,089
+     - 1,343,285
+     - 0
+   * - blocks with the abstract's M6 obstruction
+     - 558,236
+     - 484,409
+     - 20,777
+   * - cells (``setType CORE``) with the abstract's M6 obstruction
+     - 564,111
+     - 1,343,285
+     - 0
+
+Typed as cells, the partitions still block M6 and leave M7 free. The flow
+types the blocks that a level names in ``global_route_cells`` as cells only
+while the global router and the repairs that reroute incrementally run
+(``with_blocks_as_cells``, ``flow/lib/backend.tcl``); legalization, the
+detailed router and every saved database see them as blocks. The global
+router of this OpenROAD build also offers ``-use_cugr``, which crashed in
+``grt::GRNet::GRNet`` on the same database.
+
+The detailed route of the first global route on the new abstracts (flow
+without the hold repair and grid change below) counted::
+
+    [INFO DRT-0199]   Number of violations = 5438.   (iteration 0)
+    ...
+    [INFO DRT-0199]   Number of violations = 7.      (iterations 7 to 10)
+
+All 7 markers touch a partition: five Metal Spacing on M2 and M3 at the
+slices' west edge (x = 21.587 to 23.67 um) and one spacing marker with a
+short on M6 at slice 0 (x = 21.60 to 21.86 um, y = 246.59 um), where the
+top-level net ``net10139`` runs through the opened window of the pin
+``cmd1_line[2]`` along the obstruction's edge. The fifth pass's router
+reached 0 against the same geometry (its own obstructions), so the markers
+are the router's convergence at the edges rather than the obstruction's
+shape; the final route below is the decisive run.
+
+The final flow (hold repair at the global route and the new grid below)
+routed in 59 min 41 s::
+
+    [INFO DRT-0199]   Number of violations = 5172.   (iteration 0)
+    ...
+    [INFO DRT-0199]   Number of violations = 5.      (iterations 9 and 10)
+
+.. list-table:: Router markers of the top of A0 by iteration
+   :header-rows: 1
+
+   * - run
+     - markers after iterations 0 to 10
+     - left
+   * - fifth pass, the top's own obstructions, taken back afterwards
+     - 4,012, 902, 717, 17, 5, 5, 0
+     - 0 (4 in sign-off's count)
+   * - abstracts as they stand, first global route
+     - 5,438, 943, 767, 51, 41, 37, 37, 7, 7, 7, 7
+     - 7
+   * - abstracts as they stand, final flow
+     - 5,172, 892, 847, 154, 100, 17, 17, 6, 6, 5, 5
+     - 5
+
+The 5 markers again all touch a partition. Two are Metal Spacing on M2 at
+the west edge of slices 0 and 1 (x = 21.587 to 21.600 um). Three lie in the
+opened M6 column (x = 21.600 to 21.856 um): ``net8396``, a net of the top
+that is no partition pin's, runs through the window at y = 28.224 um in
+slice 3 along the obstruction's edge (one spacing marker and one short), and
+``cmd0_owed``, an M4 pin of slice 2 at y = 121.216 um, is reached from
+above, so that its M6 shape overlaps slice 2's M6 obstruction by 0.011 um (a
+short). The router treats a window as free space, so nets other than the
+pin's pass through it, and it reaches some M4 pins over M6 at the edge.
+Closing each window to the pin's own track beyond the pin's end, and
+keeping M6 clear above the M4 pins' ends, are the next attempts; neither
+has run.
+Sign-off's routing check on this layout (``signoff run signoff/are_top.toml
+--only routing``, own folder) counts the same 5 and finds no open and no
+short in its trace::
+
+    OPEN  routing      5 of 8 items passed, 241 s
+            fail rules/Metal_Spacing/M2: 2 ... inst:u_slice0 and net10164 at 21.593 222.705 um, inst:u_slice1 and tx0_lanes[257] at 21.593 154.521 um
+            fail rules/Metal_Spacing/M6: 1 ... inst:u_slice3 and net8396 at 21.830 28.240 um
+            fail rules/Short/M6: 2 ... cmd0_owed and inst:u_slice2 at 21.605 121.232 um, inst:u_slice3 and net8396 at 21.702 28.224 um
+
+For that run the placed views stood in for the routed ones at the paths that
+the configuration names (links in the build folder, removed afterwards).
+The take-back's 4 M6 markers between the wires and the restored obstruction
+are gone, and the markers left are ones that the detailed router sees
+itself.
+
+Port registers
+--------------
+
+With the partitions' clock pins off the tree, the top's tree balances its
+own registers, and every leaf whose registers arrive early got BUFx4 cells
+up to the 80th percentile of the arrivals. The late tail then stayed where
+the tree builder left it. The target is now raised to 40 ps under the latest
+register where that is later (``flow/are_top/clock.tcl``). Port registers
+are those reached from a port or reaching one through combinational cells
+(2,430 of the 2,431 top ``core_clk`` registers, 113 on ``reg_clk``), and the
+figure is the largest distance of a register's mean of early and late
+latency from the mean of all of the top's registers at one corner, with the
+global route's parasitics (one corner loaded a session).
+
+.. list-table:: Port registers at the global route (limit 53.3 ps)
+   :header-rows: 1
+
+   * - run
+     - leaf delay buffers
+     - SS
+     - TT
+     - FF
+   * - fifth pass, sign-off on the routed top
+     - not counted
+     - 53.9 ps, 6 over
+     - within
+     - within
+   * - 80th percentile target, placed views
+     - 157
+     - 56.4 ps, 1 over
+     - 45.2 ps
+     - 38.5 ps
+   * - 40 ps under the latest register, placed views
+     - 333
+     - 32.0 ps
+     - 31.9 ps
+     - 29.7 ps
+
+The worst register is ``link1_tx_flit[337]_reg`` in both runs, late. The
+``reg_clk`` port registers stay within 4.3 ps.
+
+Placed views
+------------
+
+The first clock stage on the placed views added 33 BUFx4 cells at the root
+of the top's tree (``clock: top registers at 468.3 ps, the latest
+partition's registers at 1544.0 ps``). A placed view keeps the whole clock
+net on its clock pin (461.3 fF in the slice, 1,282.5 fF in the sequencer),
+which the top's BUFx8 branch buffers drove with over a nanosecond of delay.
+The view writer now gives a placed view's clock pin the load of a BUFx12
+input (1.12 fF), the tree's root buffer, and the top's clock stage takes a
+placed partition's insertion delay as zero, since the view's arcs count from
+an ideal clock at its pin. The partitions then needed 3 to 6 buffers each to
+meet the top's mean of 468.3 ps.
+
+Hold, ports and slew
+--------------------
+
+The global route stage now repairs hold in the functional mode on the
+route's wires where a level sets ``groute_hold`` (the top only), before the
+repaired placement is routed again. The top's scan paths, repaired in the
+shift stage on the placement's estimate, read -14.0 ps at FF on the first
+global route (``rx1_flit[196]_reg`` to ``link1_tx_flit[214]_reg/SI``). The
+placement stage buffers every output port that a partition drives
+(``scan_out[0]`` to ``scan_out[10]``, the ends of the partitions' chains)::
+
+    place: 11 output ports buffered: {scan_out[0]} {scan_out[10]} {scan_out[1]} ...
+
+A slew and load margin of 15% in the global route's ``repair_design`` was
+tried against the 65 pins over Liberty's 320 ps at SS. It stopped twice::
+
+    [ERROR GRT-0183] Net net15615: heap underflow during 3D maze routing.
+
+``net15615`` joins a new repair buffer ``wire15615`` at (29.9, 248.7) um,
+inside slice 0, to ``_5508_`` in the west strip; the incremental route of a
+pin inside the partition has no way out. The margin was dropped.
+
+.. list-table:: Top of A0 at the global route after the tree and its repair, placed views
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - setup SS
+     - hold func (SS, FF)
+     - hold shift (SS, FF)
+     - pins over 320 ps (SS)
+     - hold buffers (clock, shift, groute)
+   * - first (80th percentile, no hold repair at the global route)
+     - 0
+     - -15.5 ps
+     - -14.0 ps at FF
+     - +12.0, +6.1 ps
+     - 65
+     - 1,958, 1,379, 0
+   * - final flow
+     - 0
+     - -12.1 ps
+     - +23.5, -0.3 ps (stage log: -3.6 ps)
+     - -14.2, +10.6 ps
+     - 49
+     - 2,119, 713, 182
+
+The shift miss at SS is the raw reset ``reg_rst_n`` into
+``u_reg_reset_sync.stage1_n_reg/D``, which the shift stage repaired on the
+placement's estimate; the scan paths of the fifth pass's miss now pass.
+The setup path is the header into the sequencer's placed view
+(``u_sequencer/rx0_hdr[5]``), within 2% of the period. The hold and shift
+figures come from a separate session on the saved ``groute.odb`` (global
+route of 5 congestion iterations, both corners loaded), the stage's own log
+reads the functional hold. After the detailed route, the final stage's own
+extraction reads -10.2 ps of setup at SS (``u_sequencer`` to
+``link0_rx_credit_reg``, one endpoint) and +3.2 ps of hold in the
+functional mode, both corners loaded; the shift mode was not timed there.
+
+Drop
+----
+
+Sign-off's analysis draws each partition's current at one node in the middle
+of each of its M6 power pins. Two grid changes were made in
+``flow/are_top/pdn.tcl``. The M8 straps stood 0.144 um below the pins'
+middle, because pdngen's offset places a strap's centre line and the script
+subtracted the half width as well, so the straps overlapped the pins of the
+sequencer and slices 1 and 3 by 0.096 um instead of 0.24 um. Within 3 um of
+each partition pin's middle the single-cut stacks every 2.3 um are replaced
+by three-cut stacks on every free M7 track pair (3,264 of the 14,323 stacks
+of A0, 3,184 of 12,683 in B0)::
+
+    via stacks M6 to M8: 14323, 3264 of them three-cut arrays at the partitions' pin middles
+
+Sign-off's drop check could not be run on this tree: it needs the power of
+each partition's own sign-off run and the top's workload on its final
+netlist, and neither exists for placed partitions. ``make check-ir`` needs
+the same runs. The grid was judged instead with OpenROAD's own analysis
+(``analyze_power_grid`` with its bump model at 40 um and 16 um pads, 30 mW
+drawn by each partition and none by the top's cells, TT), which also
+takes a partition's current at one node (``u_slice0`` at x = 116.916 um).
+That node's drop:
+
+.. list-table:: Drop at the partitions' nodes, OpenROAD analysis (estimate)
+   :header-rows: 1
+
+   * - grid
+     - VDD, slices
+     - VSS, slices
+   * - fifth pass's grid
+     - 15.9 mV
+     - 15.9 mV
+   * - M8 strap on the pins' middle, three-cut arrays within 3 um
+     - 5.0 mV
+     - 5.3 mV
+   * - the same, arrays within 8 um
+     - 4.9 mV
+     -
+
+Scaled by the same ratio, sign-off's 7.63% and 6.38% would become about 2.4%
+and 2.1%, at the top's limit of 2.4%. Wider arrays gain nothing, so what is
+left lies in the M8 and M9 path to the bumps. The pending row stays until
+sign-off's own check has run on a routed top with the partitions' runs.
+
+B0
+--
+
+The slice, the sequencer and the top of B0 were placed with the changed
+flow, and ``scripts/check_floorplan.tcl`` passes at every level of A0 and
+B0 (10, 8 and 9 checks for A0; 10, 8 and 10 for B0, with the pin
+comparison against A0). B0's top places with 11 output buffers and the new
+grid, and reads -51.4 ps of setup at placement on its placed views.
+
+Open
+----
+
+- 5 router markers at the partitions' west edge, in sign-off's count too.
+- Setup on the routed partitions' views, and the top's sign-off beyond its
+  routing check, have not been run on this flow.
+- 49 pins over Liberty's slew at SS at the global route, and the shift-mode
+  hold miss of -14.2 ps at SS on the reset synchronizer's input; a routed
+  engineering change for both is not written.
+- Sign-off's drop check and ``make check-ir`` on a routed top with the
+  partitions' own runs.
