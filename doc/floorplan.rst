@@ -291,6 +291,14 @@ within 80 to 110 um of the west edge, over the middle pair, where only M6
 crosses a register file. With the halves sorted by bit, the first global
 route of the slice overflows by 46 (``runs/route/fourth_pass.rst``).
 
+Since each lane reads the same half of both banks, a later trial stood the
+two bank macros of each half face to face across a channel of 21.6 um. The
+placer kept the adders beside their lane pins on the north and south edges
+rather than in the channels, and every net between a channel and the rest
+of the row had to cross a register file on M6: the repaired placement
+still overflowed by 1,162 after 60 congestion iterations (run record *Slice
+closure*), so the pairs stay back to back.
+
 Two keep-outs hold the logic away. Rows are cut 1.08 um from each macro's
 sides and 0.54 um from its top, and every row segment that remains starts and
 ends with a tap cell. A soft placement blockage in front of each pin side
@@ -394,13 +402,28 @@ Power grid
 Each partition has its own grid up to M6: M1 and M2 rails on every row, M5
 straps 0.12 um wide, VDD beside VSS on a 2.7 um pitch, and M6 straps 0.288 um wide, VDD and
 VSS 1.35 um apart and each on a 5.4 um pitch. The M6 straps are the
-partition's power pins. In the slice the register files' M4 rails join the
-M5 straps through a macro grid.
+partition's power pins.
 The slice's first routed run dropped 1.86% on VDD and 1.18% on VSS against
 its share of 0.6%, with M5 straps on a 5.4 um pitch. Most of that drop lies
 in the rails, 0.018 um wide, between the straps, and it grows with the
 square of the distance from a row point to its nearest strap. The straps
 now stand every 2.7 um, which takes 11.6% of M5 instead of 5.8%.
+
+Each register file of the slice has a grid of its own. The core grid stops
+at the macro's halo (1.08 um at the sides, 0.54 um at the top), where the
+rows end, and three M5 strap pairs 0.216 um wide run over the macro on the
+same 2.7 um pitch, VDD and VSS 0.864 um apart. They are joined to the macro's
+M4 rails, which lie every 0.768 um for each net, at every crossing, and to
+the M6 straps that cross the macro. A register file draws 3 mW, about 4.8 mA
+at 0.63 V, and with the core's 0.12 um straps over it its M4 rails fed that
+current into three narrow straps: the fifth pass's sign-off analysis read
+0.83% at a register file's node. Straps 1.8 times as wide carry the same
+current at 0.56 times the resistance over the 34 um of the macro, through
+vias at each of the 44 rail crossings of each strap.
+On the routed slice of trial t3 (run record *Slice closure*), sign-off's
+analysis read 0.29% on VDD and 0.59% on VSS against the share of 0.6%, and
+the own check 0.29% and 0.55%; the worst VSS node is the early buffer's,
+beside the clock root buffer.
 
 The top has rails and M5 and M6 straps of its own in the strip and the
 channels, and M8 and M9 straps over the whole tile. The M8 straps are
@@ -468,8 +491,12 @@ uncertainty). The placer's own buffering is not kept
 sequencer and raised its density towards 0.99. The scan chains are then
 stitched, and the ``global`` stage saves the database.
 
-The ``place`` stage starts from it. The design is repaired for slew, load
-and fanout and legalized, and setup timing is then repaired on the legal
+The ``place`` stage starts from it. In the slice, the buffers that synthesis
+put on high-fanout nets are removed first, because those trees were built
+before placement and repair keeps them: the bank select of each pipe
+reached the 128 operand multiplexer bits through four levels of BUFx2 and
+set the worst path of the routed slice. The design is repaired for slew,
+load and fanout and legalized, and setup timing is then repaired on the legal
 placement (``repair_timing -setup``) with a margin of 20 ps and the level's
 utilization ceiling (56% in the slice, 62% in the sequencer, 90% of the top's
 core). Repair may swap a cell to LVT or SLVT, resize it, buffer or clone. The
@@ -530,11 +557,43 @@ stops at the level's utilization ceiling. Hold repair does not, with a
 margin of 10 ps, since flat timing reads hold inside a partition a few
 picoseconds worse than the partition does alone.
 
-The register files are taken off the tree before it is built, because the
-tree builder gives them a tree of their own that arrives well ahead of the
-flops. Each then gets a BUFx12 beside its clock pins, driven from the net
-that feeds the leaf buffer of the nearest ungated flop, so that it is
-clocked with the flops (``attach_macro_clocks`` in ``flow/lib/backend.tcl``).
+In the sequencer, the register files are taken off the tree before it is
+built, because the tree builder gives them a tree of their own that arrives
+well ahead of the flops. Each then gets a BUFx12 beside its clock pins,
+driven from the net that feeds the leaf buffer of the nearest ungated flop,
+so that it is clocked with the flops (``attach_macro_clocks`` in
+``flow/lib/backend.tcl``).
+
+The slice's tree is built from its structure (``flow/are_slice/clock.tcl``).
+Its 3,201 registers stand behind 18 clock gates of the netlist, one for each
+pipe stage and egress slot, and each gate's registers lie across the whole
+row: a stage of one pipe holds the registers of all four lanes, and an
+egress slot all 128 bits. With one gate for each, the tree under a gate
+spanned 190 um, the clock pin slew reached 183.9 ps at TT and 67 port
+registers stood up to 83.1 ps from the mean (fifth pass). The tree is
+therefore built by region:
+
+- The row is cut into columns of about 24 um (8 in A0, 7 in B0) and into a
+  north and a south half. The sinks of each gate are split by region, and
+  each region gets a copy of the gate, with the same enable and test enable,
+  at the centre of its registers. The largest part keeps the netlist's gate.
+  The 18 gates become 158 in A0, each with a short branch of 2 to 25
+  registers, and the rx and tx lane registers along the north and south
+  edges hang on gates of their own.
+- The registers without a gate (the rx lane registers, the pipe valids,
+  the egress slot flags and the reset register) get one BUFx4 for each
+  region, so that every register hangs one cell below the tree's trunk.
+- Each register file gets a BUFx12 beside its clock pins before the tree
+  is built. The tree builder takes the buffer like a clock gate, as a sink
+  with the buffer's delay as its insertion delay.
+- The tree builder then builds the trunk to the 180 region cells and a
+  branch under each, with sink clusters of at most 16 sinks and 16 um, a
+  maximum transition of 80 ps at SS on the clock nets, and its gated
+  branches balanced by level.
+
+The specification's limits are a clock pin slew of 60 ps at TT and port
+registers within 53.3 ps (5% of the period) of the mean arrival at every
+corner.
 The top's port budgets count from the mean arrival at its own registers,
 and the specification holds its port registers within 53 ps of that mean,
 so the top builds its tree for its own registers apart from the
@@ -627,9 +686,14 @@ a time, each after a full round of congestion iterations) and routes
 globally with 15 congestion iterations (10 at the top). The partitions
 derate every layer by a quarter. The top derates M2 to M6 by 5% and M7 not
 at all, because its channels carry the lane buses and M7 has already lost
-its reserved third. Timing is reported on the global route's parasitics but
-not repaired there in this pass, and the ``route`` stage, where every global
-route overflows, stops the detailed router after three iterations. The ``final`` stage
+its reserved third. Slew, load and setup are repaired on the global route's
+parasitics, the placement is legalized and routed again in a fresh session
+with 60 congestion iterations, and the ``route`` stage runs the detailed
+router for up to eleven iterations. The slice also repairs hold in the
+first session, and repairs slew, load, setup and hold once more on the
+fresh route inside an incremental global route, because that route detours
+nets that the first one did not (``groute_hold`` and
+``repair_after_reroute`` in its ``setup.tcl``). The ``final`` stage
 fills every row with FILLER cells (decap cells put in after routing can
 break spacing to wires), writes the database, the DEF and the netlist, and
 extracts the parasitics. ``flow/lib/stream.py`` then writes the GDS with
@@ -645,20 +709,27 @@ wires of every net of a new, resized or moved cell (a change of threshold
 voltage alone keeps them), closes the incremental route, routes in detail
 again (three iterations) if any cell changed, and then runs the scripts'
 ``eco_after_route`` step if one is defined. The top has no script at
-present, so its final stage starts from the detailed route. A trial on the
-routed sequencer (55 port buffers, setup and hold repair on the extracted wires:
+present, so its final stage starts from the detailed route. The slice's
+script repairs slew and load, then setup, then hold without spending setup
+slack. A trial on the routed
+sequencer (55 port buffers, setup and hold repair on the extracted wires:
 -199.5 ps to +0.2 ps on the repair's own estimate) was stopped in its
 detailed route, which counted 616,492 markers half way through its first
 iteration against 21,121 for the route stage's whole first iteration; no
 level has a timing change on its routed database yet.
 
-The top buffers each input port that meets logic in its placement stage,
-before repair: a BUFx4 in front of the pin, unless the port meets only
-buffers or the data and scan inputs of flip-flops, or is a clock port. Each
-output port that a partition drives (``scan_out[0]`` to ``scan_out[10]``, the
-ends of the partitions' chains) gets a BUFx4 in front of its pin as well.
-The top's ``groute`` stage also repairs hold in the functional mode on the
-global route's wires (``groute_hold``), since its scan paths, repaired on the
+The top and the slice buffer each input port that meets logic in their
+placement stage, before repair: a BUFx4 in front of the pin, unless the port
+meets only buffers or the data and scan inputs of flip-flops, or is a clock
+port. In the slice these are the 40 command, park, drain and scan inputs.
+``scan_en`` and ``test_mode``, which the modes hold by case analysis, are
+left to the repair, which buffers them as plain nets: with a BUFx4 in front
+of ``scan_en``, the repair took the net behind it as constant, and the
+routed slice had 1.6 ns of slew at the scan enables. Each output port of the
+top that a partition drives (``scan_out[0]`` to ``scan_out[10]``, the ends
+of the partitions' chains) gets a BUFx4 in front of its pin as well. The
+top's and the slice's ``groute`` stages also repair hold on the global
+route's wires (``groute_hold``): the top's scan paths, repaired on the
 placement's estimate, missed by 14 ps at FF once routed globally.
 
 Each routed partition writes its LEF abstract and a timing view for each of

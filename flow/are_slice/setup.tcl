@@ -18,3 +18,16 @@ set placement_density 0.62
 set setup_margin 20
 set hold_margin 10
 set utilization_ceiling [expr {$revision eq "b0" ? 56 : 62}]
+
+# clock tree: width of a clock gate's region (um), leaf clusters, and the
+# transition on clock nets at SS (ps) that keeps the clock pins under 60 ps
+# at TT
+set clock_column 24.0
+set clock_cluster_size 16
+set clock_cluster_diameter 16
+set clock_slew 80
+
+# hold is repaired on the global route too, so that the detailed route starts
+# from a placement whose hold is met
+set groute_hold 1
+set repair_after_reroute 1

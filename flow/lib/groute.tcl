@@ -18,7 +18,7 @@ if {$phase eq "repair"} {
   # drove 60 fF with 296 ps of slew; slew, load and setup are repaired on its
   # parasitics and the repaired placement is routed again. Hold is left to the
   # routed database unless the level asks for it: its repair here ran for
-  # over twenty minutes in the slice.
+  # over twenty minutes in the slice of the fifth pass.
   with_blocks_as_cells {
     route_globally
     estimate_parasitics -global_routing
@@ -52,6 +52,30 @@ set_placement_cells
 set congestion_iterations 60
 route_globally
 estimate_parasitics -global_routing
+
+# the fresh route of the repaired placement detours some nets that the
+# repair's own route did not (the slice's a[12] register of lane 2 drove
+# 34.7 fF with 564 ps of slew), so a level that sets repair_after_reroute
+# repairs once more on this route and routes the changed nets incrementally
+if {[info exists repair_after_reroute] && $repair_after_reroute} {
+  report_stage_timing groute.rerouted
+  global_route -start_incremental
+  repair_design -max_utilization $utilization_ceiling
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
+    if {![string match *RSZ-0025* $message]} {
+      error $message
+    }
+    puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
+  }
+  if {[info exists groute_hold] && $groute_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  join_fences
+  detailed_placement
+  optimize_mirroring
+  global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rerouted.rpt]
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 check_supplies
 report_utilization

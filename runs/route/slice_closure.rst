@@ -1,0 +1,379 @@
+Slice closure: clock tree by region, register file grid and repair on the global route (A0)
+===========================================================================================
+
+These runs take the slice of A0 on the current RTL (the netlist with the
+owed-line commands, 26,990 cells and 3,201 flops after synthesis) from the
+flow of the fifth pass to a tree built from the slice's structure, a power
+grid of its own over each register file, buffered command ports, and a
+global route stage that repairs hold and repairs again after its own
+reroute. Every run was made at 4 threads in a trial folder of its own under
+the build folder. Each is judged at the global route after the tree and its
+repair (the ``groute`` stage, propagated clocks, setup at SS and hold at SS
+and FF in the functional mode), and the clock figures come from the placement
+estimate at the ``clock`` stage, one corner loaded at a time.
+
+Runs
+----
+
+.. list-table:: Slice of A0 on the current RTL, flow stages to the global route
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow, first route / after repair
+     - setup at the global route, before repair / after (ps)
+     - hold after repair (ps)
+     - utilization at the global route
+   * - base
+     - flow of the fifth pass
+     - 109 / 0
+     - -438.7 / -312.8
+     - -159.2
+     - 56.4%
+   * - t1
+     - bank pairs face to face across a 21.6 um channel, clock gates copied by region (no region buffers), port buffers
+     - 1,888 / 1,162 after 60 iterations
+     - -578.0 / -455.5
+     - -147.6
+     - not read
+   * - t3
+     - back-to-back pairs as before, tree by region, register file grid,
+       port buffers
+     - 23 / 0
+     - -444.7 / -245.7
+     - -19.2
+     - 56.1%
+   * - t4
+     - t3 with the gated branches left unbuffered (gates resized to drive
+       their registers)
+     - not routed
+     - not routed
+     - not routed
+     - 54.1% (clock stage)
+   * - t5
+     - t3 with hold repaired on the global route and a second repair on the
+       fresh route
+     - 23 / 0
+     - -444.7 / -91.5
+     - +6.2
+     - 56.8%
+   * - t6
+     - t5 with the synthesis buffers removed at placement
+     - 0 / 0
+     - -185.5 / -3.5
+     - +10.0
+     - 56.9%
+   * - t7
+     - t6 with ``scan_en`` and ``test_mode`` left to the repair (the flow
+       as it now stands)
+     - 0 / 0
+     - -199.5 / +9.8
+     - +9.6
+     - 57.1%
+
+Trial t2 (t1 with the region buffers added) was stopped in its global route
+once t1 had shown the floorplan's overflow.
+
+Face-to-face register files (t1)
+--------------------------------
+
+Each lane reads the same half of both banks, so t1 stood the two macros of
+each half face to face, bank 0 MY and bank 1 R0, across a channel of
+21.6 um, with the early buffer's halves back to back in the middle. The
+placer did not follow: the adders of pipe 0 lined the north edge beside
+their link 0 pins, those of pipe 1 stood at the row's ends beside their link
+1 pins, and the channels filled with operand and egress logic. Every net
+from a channel to the rest of the row had to cross a register file, where
+only M6 runs east and west over the macro::
+
+    violation type: Horizontal congestion
+    srcs: net:_24264_ net:early_write_data\[20\] ... net:g_bank\[0\].u_low.read_data\[63\] net:g_bank\[1\].u_low.read_data\[63\]
+    comment: capacity:6 usage:7 overflow:1
+    bbox = (62.7000, 9.6900) - (63.2700, 10.2600) on Layer -
+
+The first route overflowed by 1,888, the repaired placement still by 1,162
+after 60 congestion iterations, and setup read -455.5 ps. The pairs stay back
+to back, facing out into the logic.
+
+Clock tree
+----------
+
+The base tree gave each of the 18 clock gates a tree across the whole row
+and put the gates themselves on a macro tree of their own. Its worst path at
+the global route splits as follows (``groute.timing.rpt`` of the base run,
+SS)::
+
+    619.6 ^ g_pipe[1].line3[0]_reg/CLK         launch, behind u_stage3_gate
+    179.1   clkbuf_4_4_0_g_pipe[1].stage3_clk  leaf buffer, 44.4 fF upstream
+    1556.8 ^ g_pipe[1].g_lane[3].u_add.b[23]_reg/CLK   capture, behind u_stage4_gate
+     22.9   clock reconvergence pessimism
+    252.4   _25067_ (OA21x2) after a BUFx2 with 249.1 ps of slew at 38.3 fF
+    194.7   _25073_ (AO21x1) driving 31.1 fF, 501.3 ps of slew, 78.7 ps of wire
+   -312.7   slack
+
+Skew took 106.6 ps (launch 619.6 ps, capture 490.1 ps, less 22.9 ps of
+pessimism), slew about 450 ps (two cells that drive long wires with 250 and
+500 ps of slew), and the rest is the operand select's fan-out to 128
+multiplexer bits. The tree of t3 and t5 is the one described in the
+floorplan document (clock trees): a copy of each gate in each region of
+about 24 um by half the row, a BUFx4 for the ungated registers of each
+region, a BUFx12 at each register file's clock pins before the tree is
+built, and the tree builder's trunk to the 180 region cells.
+
+.. list-table:: Clock at the ``clock`` stage, placement estimate, one corner at a time
+   :header-rows: 1
+
+   * - run
+     - corner
+     - arrival min / mean / max (ps)
+     - clock pin slew, worst (ps)
+     - pins over 60 ps
+     - port registers, worst from the mean (ps)
+   * - base
+     - TT
+     - 282.8 / 345.7 / 419.1
+     - 119.9
+     - 1
+     - 62.9 (1 of 539 over 53.3)
+   * - t1 (gate copies only)
+     - SS
+     - 364.4 / 437.9 / 466.1
+     - 108.4
+     - 2
+     - 73.5 (2 over)
+   * - t3, t5
+     - TT
+     - 302.2 / 335.3 / 375.2
+     - 24.1
+     - 0
+     - 39.9
+   * - t3, t5
+     - SS
+     - 406.7 / 453.4 / 490.2
+     - 34.7
+     - 0
+     - 44.6
+   * - t3, t5
+     - FF
+     - 239.5 / 265.3 / 305.3
+     - 18.8
+     - 0
+     - 40.0
+   * - t4
+     - TT
+     - 254.1 / 299.4 / 362.2
+     - 158.1
+     - 1,262
+     - 39.4
+
+In t1, with gate copies alone, the ungated rx lane registers stayed on the
+tree builder's register tree and arrived 74 ps ahead of the mean at SS,
+which the region buffers of t3 removed. In t4 each region cell drove its
+registers without a tree below it, which left 1,262 clock pins over 60 ps
+at TT. The slew and port figures above rest on the placement estimate with
+clock wires on M5; the routed figures of the sign-off check are listed
+below where they were measured.
+
+Setup at the global route
+-------------------------
+
+With the tree by region, t3's worst path at the global route lay again
+inside the adder of lane 2 of pipe 1, but the clock no longer carried it::
+
+    468.5 ^ g_pipe[1].g_lane[2].u_add.a[12]_reg/CLK
+    267.5   a[12]_reg/QN driving 34.7 fF, 563.7 ps of slew
+    262.3   _31255_ (INVx1) after that slew
+   1489.3 ^ g_pipe[1].g_lane[2].u_add.s5_small[5]_reg/CLK
+    -245.7  slack
+
+Skew was 20.6 ps net of pessimism, and about 440 ps went to one register
+driving a long net. The repair in the stage's first session had left
++16.5 ps on its own route, and the fresh route of the repaired placement
+(60 congestion iterations, overflow 0) detoured that net. t5 therefore
+repairs once more on the fresh route, inside an incremental global route,
+and repairs hold in both sessions without spending setup slack. Its worst
+path is the bank select of pipe 1 into the high-half multiplexers::
+
+    520.3 ^ g_pipe[1].line3[0]_reg/CLK
+    ~400    four levels of synthesis BUFx2 (fan-out 9 to 10) to the 128 bits
+    169.7   _25160_ (OAI21x1) after 266.8 ps of slew
+   1512.2 ^ g_pipe[1].g_lane[3].u_add.b[18]_reg/CLK
+    -91.5   slack
+
+Skew takes 54.8 ps net of pessimism here, and the select's buffer tree,
+which synthesis built before placement and repair keeps, most of the rest.
+t6 removes every buffer of the synthesized netlist at the start of the
+placement stage (``remove_buffers``: 1,619 cells), so that repair buffers
+each net for its placement. The first global route then needs 39.3% of the
+derated tracks instead of 46.8% (302,229 um against 356,752 um of wire) and
+does not overflow, and setup after the stage's two repairs reads -3.5 ps,
+within the gate of 2% of the period, with hold at +10.0 ps.
+
+.. list-table:: Global route of the slice, before and after
+   :header-rows: 1
+
+   * - figure
+     - base (flow of the fifth pass)
+     - t7 (this flow)
+   * - setup at SS (ps)
+     - -312.8
+     - +9.8
+   * - hold (ps)
+     - -159.2
+     - +9.6
+   * - clock pin slew at TT, placement estimate (ps)
+     - 119.9
+     - 24.1
+   * - port registers from the mean, worst corner (ps)
+     - 62.9 (TT)
+     - 44.6 (SS)
+   * - overflow, first route / final
+     - 109 / 0
+     - 0 / 0
+   * - utilization, SLVT share
+     - 56.4%, 12.1%
+     - 57.1%, 14.0%
+   * - input ports buffered at placement
+     - none (sign-off of the fifth pass: cmd0_valid and cmd1_valid reach
+       logic without a buffer)
+     - 40 (every input that meets logic but the scan enable and test mode)
+
+Detailed route, engineering change and fill (t3)
+------------------------------------------------
+
+t3 was routed below the gate, to build a layout for the drop analysis of the
+new grid and to try the routed engineering-change stage; t5's flow came too
+late for a detailed route in this session. The detailed route of t3's
+global route ended clean after 36.5 minutes (markers after iterations 0 to
+6: 13,784, 3,366, 2,662, 58, 10, 10, 0).
+
+The first engineering-change run stopped in its slew repair, on the
+incremental global route's estimate::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_42815_/Y' and net '_17380_'
+    Error: eco.tcl, 54 RSZ-0074
+
+The estimate of that incremental route also read a setup WNS of 0.00 ps on a
+database whose extracted setup is -308 ps, so the slice's change script
+repairs on the placement's estimate instead. The second run changed cells on
+986 nets, removed 442 detailed wires and routed them again in four
+iterations (3,492, 332, 206 and 7 markers), which leaves 7 markers.
+
+.. list-table:: t3 after the detailed route (extracted at the final stage, SS for setup, worst of SS and FF for hold)
+   :header-rows: 1
+
+   * - database
+     - setup (ps)
+     - hold (ps)
+     - router markers
+     - utilization
+   * - route, filled without the change stage
+     - -308.3
+     - -26.1 (``g_bank[0].u_low.u_macro/ren_in``)
+     - 0
+     - 56.1%
+   * - after the change stage
+     - -308.0
+     - -8.3 (``u_early_high.u_macro/raddr_in[5]``)
+     - 7
+     - 56.3%
+
+Setup at the final stage is 62 ps worse than at t3's global route, on the
+same path as t5's worst one: the bank select of pipe 1 (``line3[0]``, 208 ps
+for 31.7 fF with 389 ps of slew) and two synthesis BUFx2 with 223 and 90 ps.
+The placement estimate of the change stage did not see it.
+
+Sign-off of t3
+--------------
+
+``signoff run signoff/are_slice.toml -D revision=a0 -j 4 --out
+build/signoff/are_slice-a0-t3`` ran on t3's final database from the
+trial's own copy of the repository (19 minutes)::
+
+    SIGNOFF FAIL are_slice-a0 (not signed off): 22 passed; failed: routing, ir, clocks; open: slack, electrical, record
+
+Clocks and drop failed only because their pending rows had nothing left
+under them::
+
+    port_skew/func/SS/core_clk  0.042847 ns (at most 0.053334), lanes_in[171]_reg/CLK at 0.4102, mean 0.453; 0 of 809 port registers over
+    slew/func/TT                23.265 ps (at most 60), g_pipe[1].u_stage6_gate.enable_reg/CLK; 0 of 3201 pins over
+    drop/VDD                    0.28886 % (at most 0.6), 2.02 mV at clkbuf_1_0__f_clk_macro_g_bank[1].u_high.u_macro (152.712, 31.05)
+    drop/VSS                    0.58571 % (at most 0.6), 4.1 mV at u_early_high.u_macro (99.48, 14.496)
+
+Routing failed on one M3 spacing marker between VDD and a signal net at
+(154.978, 27.810) um, beside the high-half pair, which the change stage's
+last iterations left (its router ended with 7 markers). The checks rtl and
+equiv passed on the netlist with the gate copies.
+
+.. list-table:: Slice of A0 at sign-off, fifth pass against t3
+   :header-rows: 1
+
+   * - figure
+     - fifth pass (RTL of commit 254057b)
+     - t3 (current RTL)
+   * - setup at SS (ps)
+     - -377.9
+     - -308.0
+   * - hold, worst corner (ps)
+     - -63.8 (FF, 698 endpoints)
+     - -4.9 (FF, 4 endpoints, ``tx1_lanes[110]_reg`` to a scan input)
+   * - clock pin slew at TT (ps)
+     - 183.9 (195 pins over 60)
+     - 23.3 (none over)
+   * - port registers from the mean, SS / TT / FF (ps)
+     - 83.1 at SS
+     - 42.8 / 31.3 / 24.7
+   * - clock latency at SS, skew (ps)
+     - 480 at TT, 150 to 180
+     - 453, 75.2
+   * - static drop, VDD / VSS
+     - 0.83% / 0.80%
+     - 0.29% / 0.59%
+   * - pins over Liberty's slew at SS
+     - 380 (worst 631.9 ps)
+     - 728 (worst 1.613 ns, the scan enables)
+   * - router markers, deck
+     - 0, clean
+     - 1 M3 spacing marker, deck clean
+   * - cells at the final stage
+     - 32,361
+     - 31,530
+
+The 728 pins over Liberty's slew are the scan enable pins of the flip-flops:
+the placement stage of t3 put a BUFx4 in front of ``scan_en`` with the
+other ports, and the repair then took the net behind it as constant (the
+mode's case analysis) and left it unbuffered. The flow now leaves
+``scan_en`` and ``test_mode`` to the repair, which buffers them as plain
+nets; this fix has been run to the global route only (t7).
+
+Cell composition at the final stage of t3 (``scripts/cell_composition.tcl``
+on ``final.odb``): 22,154 logic cells, 1,615 buffers from synthesis, 3,201
+flip-flops, 158 clock gates (18 of the netlist and 140 copies), 897 clock
+tree cells (with the 16 region buffers and 6 register file buffers), 2,156
+hold buffers (2,924 in the fifth pass), 47 port buffers and 1,302 repair
+buffers, 31,530 in all.
+
+What is open
+------------
+
+- The flow as it now stands (t7) meets setup (+9.8 ps) and hold (+9.6 ps)
+  at the global route with no overflow, so it passes the gate for detailed
+  routing, but its detailed route, change stage, fill and sign-off have not
+  been run in this session. t3's routed figures rest on the earlier
+  placement stage, and the sign-off clock and drop figures carry over only
+  as far as the tree and grid scripts are the same.
+- The change stage repairs on the placement's estimate, which did not see
+  t3's -308 ps, and its three router iterations left 7 markers, one of them
+  a spacing marker at sign-off. Its setup repair on the routed database is
+  untested where there is something to repair.
+- The drop on VSS is 0.59% in sign-off's analysis (limit 0.6%) at the early
+  buffer's node and 0.55% in the own check at the clock root buffer beside
+  it, which leaves almost no margin. The core straps at the row ends beside
+  the register files were not added.
+- B0 was placed with these scripts and passes every floorplan check of the
+  slice (10 of 10, 55.0% placed) and of the sequencer; the top's check
+  ``pins_a0_b0`` failed in this folder for want of A0's top. B0's tree and
+  global route were not run.
+- Hold in the shift mode was repaired at the ``shift`` stage on the
+  placement's estimate and read at sign-off (-4.9 ps at FF on t3); it is not
+  judged on the global route.
