@@ -327,6 +327,23 @@ released at the clock stage, so that the tree's and the repairs' buffers
 are placed freely, and the scan port buffers, which stand on the west pins,
 join the fence before legalization.
 
+Every input that reaches logic gets a BUFx4 at its pin at the ``place``
+stage, and so does every output that a register drives, because the flow
+never resizes a scan flop. The buffers on the west pins join the fence in
+the same way.
+
+On the owed-line RTL the response's cone also ends at the duplicate lookup
+of the 64 early-arrival tags, which the placer puts among the tags' other
+logic, 60 to 95 um east of the header pins. Held in a second exclusive
+fence east of the table (6,925 cells at 50% density, 25.4 um wide), the
+cone made the first global route overflow by 53,678, because the tags'
+registers and the rest of their logic stayed outside, and the placer
+treats an inclusive region as exclusive. The tags' compare and drain read
+muxes stand in a column of about 27 pins per um2, where the global route is
+fullest, so the sequencer is placed routability-driven
+(``placement_routability``). The run record *Sequencer closure on the
+owed-line RTL (A0, global route)* gives the figures.
+
 The first placements held the flag table and the whole fan-in cone of the
 response outputs in two exclusive fences at 72% density, and then no fence
 at all. The fenced global route overflowed on M2 (114.5%) and M4 (103.9%)
@@ -563,6 +580,12 @@ well ahead of the flops. Each then gets a BUFx12 beside its clock pins,
 driven from the net that feeds the leaf buffer of the nearest ungated flop,
 so that it is clocked with the flops (``attach_macro_clocks`` in
 ``flow/lib/backend.tcl``).
+
+The sequencer's 128 row clock gates of the flag table are taken off in the
+same way, since the tree builder gave them a tree of their own that reached
+them about 200 ps before the flops. Each eight of them, by height, get a
+BUFx8 driven from the net that feeds the leaf buffer of the nearest
+ungated flop, and no such net feeds more than two of these buffers.
 
 The slice's tree is built from its structure (``flow/are_slice/clock.tcl``).
 Its 3,201 registers stand behind 18 clock gates of the netlist, one for each

@@ -691,3 +691,16 @@ tenth iteration.
      - 49,622
      - 67.9% of the core
      - 0.9%
+   * - ``are_sequencer``
+     - A0
+     - owed-line RTL, ``run4`` of *Sequencer closure on the owed-line RTL*
+     - 30,830 cells, ``LINES`` = 128
+     - global route after the tree and repair
+     - -215.4 (``rx1_hold`` -163.8)
+     - -55,968
+     - -4.9 at FF
+     - 55
+     - not routed
+     - 4,072
+     - 59.9%
+     - 6.9%

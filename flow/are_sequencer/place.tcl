@@ -13,6 +13,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a BUFx4 at every input pin that reaches logic, so that the top's driver
+# sees one known load and the header's fan-out tree starts at the pin; the
+# scan inputs have theirs from stitching
+set dbu [$block getDbUnitsPerMicron]
+lassign [rect_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "core_clk"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      continue
+    }
+    set logic 1
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+  lappend buffered [$bterm getName]
+}
+puts "place: [llength $buffered] input ports buffered"
+
+# a BUFx4 at every output pin that a register drives: the flow never resizes
+# a scan flop, and an SDFHx1 that drove the top's 10 fF and its own wire
+# took 200 ps from clock to output and missed the commands' budget by 22 ps
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  if {![[[[$net getFirstOutput] getInst] getMaster] isSequential]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+  lappend buffered [$bterm getName]
+}
+puts "place: [llength $buffered] registered output ports buffered"
+
 repair_level $setup_margin $utilization_ceiling
 
 # scan inputs are open until the chains are stitched after global placement

@@ -15,3 +15,7 @@ set placement_density 0.68
 set setup_margin 20
 set hold_margin 10
 set utilization_ceiling 62
+
+# the tags' compare and read muxes crowd a column of the core at 27 pins per
+# um2, where the global route ran out of tracks, so the placer spreads them
+set placement_routability 1

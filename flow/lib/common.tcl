@@ -265,11 +265,18 @@ proc set_placement_cells {} {
 proc global_place_level {density} {
   set_placement_cells
 
+  # a level may ask for routability-driven placement, which inflates the
+  # cells where the placer's route estimate is crowded
+  set options {}
+  if {[info exists ::placement_routability] && $::placement_routability} {
+    lappend options -routability_driven
+  }
+
   # the placer's own buffering is not kept: at the default it rebuffered the
   # whole sequencer netlist (+15.6% of area) and raised the target density
   # to 0.99; repair_design buffers what the placement needs
   global_placement -timing_driven -density $density -pad_left 1 -pad_right 1 \
-    -keep_resize_below_overflow 0
+    -keep_resize_below_overflow 0 {*}$options
   global scan_chains
   stitch_scan_chains $scan_chains
 }

@@ -1,0 +1,226 @@
+Sequencer closure on the owed-line RTL (A0, global route)
+========================================================
+
+The sequencer of commit d405e7b (the owed lines and paired partials of
+commit f4905c6, with the flag write and the egress bookkeeping moved to
+cycle 2) was taken through the ``groute`` stage four times at 4 threads, and each run was judged on
+the second global route after the tree and its repair, with propagated
+clocks. The netlist has 30,830 cells and ``LINES`` = 128, and the outline is
+118.80 x 58.86 um. No run reached the detailed route, because none came
+within 2% of the period. Figures name the run folder under
+``build/are_sequencer/runs/`` that holds the stage logs.
+
+Decision path
+-------------
+
+In the baseline run (``baseline``, flow of commit d405e7b) the worst path
+runs from the header input through the duplicate lookup of the 64
+early-arrival tags to the park and command registers, and the same cone
+ends at ``rx1_hold``::
+
+  Startpoint: rx1_hdr[5] (input port clocked by core_clk)
+  Endpoint: park_link_n_q_reg
+    10   54.3  110.4   42.2  614.7 v _35282_/Y (BUFx3_ASAP7_75t_SL)
+    10   17.4   74.4  321.3  936.0 v _35283_/Y (BUFx3_ASAP7_75t_SL)
+     1    0.7   18.8  124.9 1173.2 ^ _37548_/Y (XOR2x2_ASAP7_75t_R)
+                            -323.1   slack (VIOLATED)
+
+The header bit leaves its pin at x = 0 um, y = 11 um, and its buffer tree
+reaches the tags' compare gates at x = 67 to 95 um before the result comes
+back to the decision at x = 47 um and the register at x = 20 um. One net
+of that tree carried 54.3 fF and arrived with 630 ps of slew, so 520 ps of
+the 815 ps that the response has inside the sequencer went from the pin to
+the compare. The capture register was also clocked 93 ps before the mean
+arrival that the input budget counts from (316 against 409 ps), so the
+register endpoints lose that much more than ``rx1_hold`` (-257.7 ps). The
+logic itself, from the compare to the output, took 526 ps. With the compare
+beside the pins and the capture at the mean, the same logic would leave
+about +250 ps, so the cause is placement spread and wire, and clock skew in
+the second place, rather than logic depth or the input budget of 135 ps.
+
+A second exclusive fence for the header's whole combinational fan-out
+(6,925 cells and 733 um2: the table's read muxes, the duplicate compare,
+the checks and the decision), 25.38 um wide at 50% density east of the
+table's fence, was tried in ``run2``. Its first global route overflowed by
+53,678 (83.3% of the tracks used, against 595 and 66.9% without it), over
+the whole band x = 20 to 80 um, so the run was stopped before the repair.
+The compare needs the 64 tags' registers, whose other loads (the advance
+and owed compares and the drain candidates' read muxes) stay east, and the
+fence made about 1,500 of those nets cross its edge. The placer refuses the
+same region as inclusive (``GPL-0301``, 107% utilization outside it), so the
+fan-out cannot be held west without keeping the other cells out.
+
+Clock gates
+-----------
+
+The tree builder put the 128 row clock gates of the flag table on a tree of
+their own, which reached them about 200 ps before the flops (latency 110 to
+419 ps at the global route), and the gates' enables missed by 288 ps. The
+clock stage now takes the gates off before the tree is built and hangs
+each eight of them, by height, on a BUFx8 fed from the net that drives the
+leaf buffer of the nearest ungated flop, as the register files of the slice
+are. Put straight on the nearest leaf nets, 72 gates landed on one BUFx8
+with 360 ps of slew (``-281.8 ps`` on ``owed_scan_line[0]_reg``); with the
+buffers the flag rows are clocked at about 370 ps against 240 to 300 ps for
+the flops, and the enables left the list of worst endpoints.
+
+Ports
+-----
+
+Every input that reaches logic now has a BUFx4 at its pin (82 ports), and
+every output that a register drives has one as well (48 ports). The port
+flops are scan flops, which the flow never resizes, and an SDFHx1 that
+drove the top's 10 fF by itself missed the commands' 834 ps budget by
+22 to 37 ps after the tree. With the buffer the commands still miss by up
+to 26.7 ps at placement, because their registers stand up to 60 um from the
+west pins and the flop drives that wire alone.
+
+Congestion
+----------
+
+The hot boxes of the global route lie in a column at x = 66 to 76 um over
+the full height and in a band at y = 22 to 32 um from there to the east
+edge. The column holds 167 of the tags' 512 line registers with their
+compare gates (354 XOR and XNOR cells) and the drain candidates' read muxes
+(403 AO22 and 207 AO221 cells); the band holds the candidate pick of link 0.
+Their cell density is that of the rest of the core (57 to 61%), but their
+pin density is 27 to 28 pins per um2, and every net between the decision at
+the west end and the tags in the east crosses the column. The router
+resolved its overflow in the second route by detours, and the detours are
+what the timing reads: in ``run3`` a two-pin net from the candidate read
+mux (x = 107 um) to the drain check (x = 50 um), 81 um apart, carried
+52.4 fF and 350 ps of wire delay, the tag register ``u_tags.valid_q[24]``
+drove 34.9 fF with 544 ps of slew, and the clock root net carried 41.8 fF,
+which put 137 ps on one upper-level buffer at FF and made the hold miss of
+-66.1 ps. Setup repair on the first route read -80.9 ps in ``run3`` and the
+second route -522.4 ps, so repair before the route settles does not hold.
+
+``run4`` places the sequencer routability-driven, so that the placer
+inflates the cells in the crowded column (``GPL-1012``, 569 um2 or 10.9% of
+artificial inflation; the placer stopped short of its target congestion,
+``GPL-0089``). The first route's overflow fell from 677 to 400 and the
+second's from 98 to 55, half-perimeter wire length rose by 5%, and the
+second route reads -215.4 ps of setup and -4.9 ps of hold, the best of the
+four runs. The decision path improved to -163.8 ps at ``rx1_hold`` and
+-184.7 ps at the decision registers, but a header bit's tree still has one
+BUFx3 net of 54.2 fF and 288 ps of wire to the duplicate compare. The row
+clock gates now stand 35 ps from the flops that drive their enables, yet
+their enables still miss by up to 215.4 ps, on wire: the table's write line
+comes from ``g_egress[0].u_egress.reserve_header[12]_reg``, with which
+synthesis merged the lightly loaded copy ``write_line_q``, so the line is
+carried from the egress logic to all 128 rows through BUFx2 cells that
+drive 54.7 fF with 358 ps of slew.
+
+Runs
+----
+
+.. list-table:: Sequencer of A0 at the global route after the tree (SS setup, hold at FF)
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow, first / second route
+     - setup after repair, own estimate / second route (ps)
+     - ``rxN_hold`` (ps)
+     - hold (ps)
+     - utilization
+   * - ``baseline``
+     - flow of commit d405e7b
+     - 595 / 116
+     - -35.3 / -323.1
+     - -257.7
+     - -24.3
+     - 61.3%
+   * - ``run2``
+     - header fan-out in an exclusive fence at 50%, port buffers, row clock gates on leaf-fed buffers
+     - 53,678 / not run
+     - not run (-306.9 on the first route)
+     - not run
+     - not run
+     - 60.4% after the tree
+   * - ``run3``
+     - table fence only, port buffers, row clock gates on leaf-fed buffers
+     - 677 / 98
+     - -80.9 / -522.4
+     - -509.1
+     - -66.1
+     - 60.4%
+   * - ``run4``
+     - as ``run3``, placed routability-driven
+     - 400 / 55
+     - -37.1 / -215.4 (decision registers -184.7)
+     - -163.8
+     - -4.9
+     - 59.9%
+
+In shift mode no setup path fails, and hold reads the same worst scan
+input as in function (-66.1 ps in ``run3``, -4.9 ps in ``run4``).
+
+B0's sequencer was placed with these changes (``make REVISION=b0
+place-sequencer``, 58.5% utilization, 130 port buffers), and
+``scripts/check_floorplan.tcl`` passes its 8 checks on it. The slice and
+the top of B0 were not placed again, so ``make check-floorplan-all`` was
+not run.
+
+Owed-send pick a cycle ahead
+----------------------------
+
+The RTL of commit fec9d68 and its successors picks the owed send a cycle
+ahead, off the response. Its netlist (31,607 cells, 3,239 flops) sizes the
+outline to 121.50 x 58.86 um, and with this flow it was taken only to the
+clock stage (``run5``): 83 inputs and 48 outputs buffered, 57.6%
+utilization at placement, setup -26.3 ps and hold +9.8 ps after the tree
+on the placement's parasitics, with ``park_entry[2]`` the worst endpoint.
+Placement parasitics have misled every pass, so this figure judges
+nothing, and the global route of this netlist is still to be run.
+
+Cell composition
+----------------
+
+The final stage was not reached, so the composition is that of ``run4``'s
+global route (``scripts/cell_composition.tcl`` with ``STAGE=groute``),
+against 29,004 cells at the final stage of the fifth pass on the frozen RTL.
+
+.. list-table:: Sequencer of A0, ``run4`` at the global route
+   :header-rows: 1
+
+   * - synthesized logic
+     - synthesized buffers
+     - flops
+     - clock gates
+     - clock tree
+     - hold buffers
+     - port buffers
+     - repair buffers
+     - total
+   * - 24,574
+     - 2,957
+     - 3,166
+     - 128
+     - 524
+     - 145
+     - 136
+     - 767
+     - 32,397
+
+What is open
+------------
+
+- The decision path misses by far more than the +53 ps that it must reach
+  at the global route. Its cone ends at the 64-entry duplicate compare,
+  whose broadcast cannot be both beside the header pins and beside the
+  tags' other logic; moving the duplicate lookup off the response (as the
+  flag write was moved to cycle 2), or keeping a copy of the tags' keys
+  for the compare beside the pins, is a change of the RTL.
+- Congestion in the tags' column, and the detours of the second global
+  route that follow from it, set most of the setup and hold figures; the
+  repair runs on the first route and the detours come after it.
+- The table's write line and the egress header share one register, which
+  keeps the row clock gates' enables 215 ps short; ``write_line_q`` needs
+  to stay a register of its own (a keep attribute or a synthesis setting).
+- The command outputs' registers stand up to 60 um from their pins.
+- The netlist of commit fec9d68 has not been taken to the global route.
+- No detailed route, routed change, final stage, GDS or sign-off run was
+  made on this RTL, so the router markers, the deck, LVS and Liberty's slew
+  limit stay unmeasured, and the cell composition at the final stage was
+  not taken.
