@@ -497,6 +497,9 @@ are not known. The status column gives the fix of each.
        rules allow and checks their values; it passed on the RTL before the
        registered pick and failed at cycle 340 with a wrong lane value on a
        copy without the gap (*Deadlock cases against the frozen rules*).
+       Model runs ``pipeline_result_gap`` (fails on the rule as first
+       written) and ``pipeline_pick_history`` (fails without the pick's
+       history check).
    * - R2
      - The internal operation is decided first in cycle 1, so the owed-send
        pick (slot map, credits, parked bits, each owed line's history and a
@@ -508,6 +511,9 @@ are not known. The status column gives the fix of each.
        synthesis the owed candidate's path to the response went from 24
        cells (+167.8 ps) to 17 (+361.3 ps); the header paths did not
        shorten (run record *Registered owed-send pick*). Layout not run.
+       Model runs ``pipeline_pick_credit`` (fails when the pick does not
+       hold its credits) and ``pipeline_late_pair`` (fails without the late
+       pairing).
    * - R3
      - No hold has a stated bound: with drainable entries and owed lines
        ahead of it, a load can be held for 33 plus LINES cycles, and new work
@@ -517,6 +523,10 @@ are not known. The status column gives the fix of each.
        every cycle is taken at the eighth presentation at the latest
        (Holds). No bench test asserts the bound yet. This count was replaced
        by the window of Q2 below.
+       The pipeline model carries this count, not the window, and at its
+       sizes no flit is held twice in a row, so the yield is not exercised
+       there (``pipeline_frozen_holds`` fails on the frozen rules, which
+       hold a load for a credit).
    * - R4
      - A core reset of one tile while it owes a line or while a paired
        partial is in flight towards it, and an epoch change while a line is

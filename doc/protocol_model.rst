@@ -8,8 +8,9 @@ exchange between tiles: router links, end-to-end credits, early arrival and
 parking, owed lines and paired partials, epochs, the barrier and a core
 reset. The pipeline model covers one tile's sequencer and slice data path
 cycle by cycle: the flag table with its cycle-2 write and forward, the
-bypass, the park and drain ports, owed sends, both links deciding in one
-cycle, and the egress slots. Both are in ``model/murphi`` and run with ``make
+bypass, the park and drain ports, the owed-send scan and pick, the yield of
+drains and owed sends to a held link, both links deciding in one cycle, and
+the egress slots. Both are in ``model/murphi`` and run with ``make
 model`` (outside CI). The target needs the ``rumur`` package, compiles the
 generated C with ``-O2 -mcx16`` and gives each run 300 s and 2 threads. A run
 that ends with an error, a violated property, a cover statement never hit or
@@ -150,7 +151,7 @@ The checks are:
      - 3, 1
      - 1, 2, 3
      - 6,655
-     - 1 s
+     - under 1 s
      - fails as recorded (M3)
    * - ``messages_owed_lines``
      - owed
@@ -166,7 +167,7 @@ The checks are:
      - 3, 1
      - 1, 2, 3
      - 18,293
-     - 1 s
+     - 2 s
      - pass
    * - ``messages_owed_seq``
      - owed
@@ -190,7 +191,7 @@ The checks are:
      - 1, 1
      - 1, 2, 3
      - 27,568
-     - 6 s
+     - 5 s
      - pass
    * - ``messages_reset``
      - owed, barrier, core reset
@@ -205,7 +206,7 @@ The checks are:
      - 4, 2
      - 2, 1
      - 1, 2, 3
-     - over 5,000,000
+     - over 5,370,000
      - 300 s (time-out)
      - fails (time-out)
 
@@ -220,7 +221,7 @@ passes, so at one round the common load order is not needed.
 four tiles, two rounds and two lines with one credit per partner, so that a
 round-1 owed send can wait for credits that round-0 traffic holds. It does
 not finish in 300 s and is a failed run. In ``make model`` it explored
-5,000,000 states in 300 s with 716,047 still in its queue. The reductions
+5,370,000 states in 300 s with 828,783 still in its queue. The reductions
 tried did not bring it within the limit:
 
 .. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model`` (2 threads)
@@ -276,8 +277,10 @@ with the owed flag, the entry tags, the decision register and park register
 (cycle 2), the operand stage (cycle 3), the three add stages and the result
 register of each pipe, the bank row and early-arrival entry of each line,
 the egress queue (3 places) and the slot reservations of each egress link,
-the link-priority bit, and with ``EGRESS`` above 0 the egress credit count of
-each link, whose credits come back ``EGRESS_DELAY`` (4) cycles after their
+the link-priority bit, the held presentations in a row of each link, the
+owed-send scan register and its round-robin pointer, the candidate read
+from the flag table, the registered pick, and with ``EGRESS`` above 0 the
+egress credit count of each link, whose credits come back ``EGRESS_DELAY`` (4) cycles after their
 flit leaves the pins. Two lines sit in the two banks, round 0 arrives on
 link 0 and round 1 on link 1, so a load and round 0 send on link 0 and round
 1 is the last round, whose result leaves on the load link.
@@ -290,10 +293,8 @@ allreduce has left as a partial, which the partner then holds parked), a
 load, or a flit held earlier. The decision follows the specification: lookup
 in the table with the forward of the decision and park registers; first the
 internal operation, a drain in the slot of its round's link (the link that
-lost the last conflict first when both have one), else an owed send in the
-slot of its egress link, at least 5 cycles after the last operation of its
-line, with an egress slot and credit and either a credit or the partner's
-parked partial; then the incoming flits, the link that lost the last
+lost the last conflict first when both have one), else the owed send picked
+in the cycle before; then the incoming flits, the link that lost the last
 conflict first, accepted when the slot, the bypass gap (no same-line
 operation in this cycle or the two before) and the bank allow; otherwise a
 partial is parked (one per cycle, never into the entry being drained) and a
@@ -305,6 +306,25 @@ same-edge write returns the old data; the operand is the stage-6 sum at a
 gap of 3, the result register at 4, and the bank at 5 or more, and an owed
 send takes the bank row with the incoming operand -0. Flags are written on
 the edge that ends cycle 2.
+
+The owed send runs through three registers as the specification gives it
+(*Dachstein-ARE specification*, Owed sends). The scan takes the first owed
+line after the last one taken from the registered flag table, the next
+cycle reads that line's round, seq and load link and whether partner R's
+partial is parked or being parked, and the cycle after picks it. The pick
+needs no operation of the line in the three cycles before and no owed send
+of the line decided in its own cycle, an egress credit beyond the internal
+operation's, and for a partial either the partner's parked partial
+(including one parked by the decision of the cycle before) or a credit
+beyond the internal operation's. It takes both credits at once, so the sums
+of the pick's cycle, which are placed after it, see one credit fewer. In
+the next cycle the owed send is decided in the first free slot of its
+window with the held credits, unless a drain goes or the yield has started,
+and then its credits are given back. It pairs with a partner's partial
+parked by the decision of the pick's cycle and then gives the held partner
+credit back. Each link counts its held presentations since its last
+accepted or parked one, and from the cycle after the fourth no drain or owed
+send is decided until that link's next flit is taken.
 
 The checks are:
 
@@ -327,10 +347,16 @@ The checks are:
   their round;
 - order: every paired partial is in order when it is decided, and none is
   parked;
+- owed sends: an owed send is decided only with no operation of its line in
+  the four cycles before, for a line that is still owed at the round, seq
+  and allreduce of its pick, and finds a slot within four and its credits
+  in every case; it spends no credit while the partner's partial of its
+  round is parked;
 - holds: a flit is held only in a cycle in which its slot went to the
   internal operation, the other pipe's operation took its line or bank, the
   other link took the park port, or an operation of its line was decided in
-  one of the two cycles before;
+  one of the two cycles before, and a flit that the router presents in
+  every cycle is held at most 7 times in a row (``HOLD_BOUND``);
 - progress (``pipeline_live``): every allreduce completes and every entry is
   freed.
 
@@ -350,52 +376,89 @@ The checks are:
      - 1, 2
      - not modelled
      - no
-     - 278
+     - 182
      - under 1 s
      - fails as recorded (M2)
    * - ``pipeline_result_gap``
-     - owed, result without the gap
+     - owed, send chosen in its own cycle, result without the gap
      - 1, 2
      - 1 per link
      - no
-     - 3,250
+     - 4,134
      - 1 s
      - fails as recorded (R1)
+   * - ``pipeline_pick_history``
+     - owed, pick without the history check
+     - 2, 1
+     - not modelled
+     - no
+     - 7,550
+     - 3 s
+     - fails as recorded
+   * - ``pipeline_pick_credit``
+     - owed, pick without held credits
+     - 2, 1
+     - 1 per link
+     - no
+     - 214,672
+     - 137 s
+     - fails as recorded
+   * - ``pipeline_late_pair``
+     - owed, no late pairing
+     - 1, 2
+     - 1 per link
+     - no
+     - 4,188
+     - 1 s
+     - fails as recorded
+   * - ``pipeline_frozen_holds``
+     - frozen
+     - 2, 1
+     - not modelled
+     - no
+     - 96,851
+     - 31 s
+     - fails as recorded (hold bound)
    * - ``pipeline_lines``
      - owed
      - 2, 1
      - not modelled
      - no
-     - 174,129
-     - 122 s
+     - 224,247
+     - 168 s
      - pass
    * - ``pipeline_seq``
      - owed
      - 1, 2
      - 1 per link
      - no
-     - 8,900
-     - 3 s
+     - 9,716
+     - 2 s
      - pass
    * - ``pipeline_live``
      - owed
      - 1, 2
      - 1 per link
      - yes
-     - 8,900
-     - 15 s
+     - 9,716
+     - 20 s
      - pass
 
 The times in both tables come from one ``make model`` run (results in
 ``build/model``) on a shared machine, whose load lengthens them.
-``pipeline_lines``, at 122 s, is the passing run nearest the limit.
+``pipeline_lines``, at 168 s, is the passing run nearest the limit, and
+``pipeline_pick_credit``, at 137 s, the record nearest it. The scan, read
+and pick registers and the hold counts took ``pipeline_lines`` from
+174,129 states to 224,247; no reduction was needed to stay within 300 s.
 
 ``pipeline_lines`` hits every cover statement except the owed result, which
-needs the egress to run shorter than four slots allow. ``pipeline_seq`` and
-``pipeline_live`` reach the owed result, owed sends with a credit and paired
-owed sends through the single egress credit, but never hold a paired partial,
-which takes a second line. Two lines with one egress credit per link passed
-650,000 states in 300 s without finishing, so the owed result is checked with
+needs the egress to run shorter than four slots allow, and reaches owed sends
+paired late and picked owed sends dropped for a drain. ``pipeline_seq`` and
+``pipeline_live`` reach the owed result, owed sends with a credit, paired
+owed sends and late pairing through the single egress credit, but never hold
+a paired partial or drop a picked owed send, which take a second line. Two
+lines with one egress credit per link passed 650,000 states in 300 s without
+finishing (before the registered pick), so the owed result is checked with
 one line only.
 
 The model leaves out barrier and credit flits and the slots they take, the
@@ -403,17 +466,32 @@ drop checks, the link credit count (with a response on the next edge, at
 most two presentations are outstanding, so 4 credits never stop a link), the
 router's own delay (a held flit may be presented again on the next edge,
 earlier than a real router can), and the round-robin order among drainable
-entries and among owed lines (the models take the lowest index). It also
-picks the owed send in the cycle of its decision, with the credits that are
-free in that cycle, where the RTL picks it a cycle ahead and holds its egress
-and partner credits against the sums of the pick's cycle, and it has no
-yield of drains and owed sends to a held link and no conflict runs
-(*Dachstein-ARE specification*, Owed sends and Holds). The model has not
-been run on those rules. End-to-end credits of this tile come back as soon as its partial leaves the
-pins. Progress is checked on one line: rumur proves its liveness property at
-about 350 states a second on this model, so two lines (174,129 states) would not
-finish in 300 s, and a deadlock of the pipeline that needs two lines is not
-excluded by this model.
+entries (the model takes the lowest index). Because it has no barrier or
+credit flits, the pick's condition that none is placed on its link in its
+cycle always holds, and ENABLE and the epoch change, which also drop a
+picked owed send, are not modelled. End-to-end credits of this tile come
+back as soon as its partial leaves the pins.
+
+The model's yield is the count of held presentations in a row of commit
+fec9d68 (drains and owed sends stop after 4 holds in a row), not the
+window of 4 holds in 16 cycles and the conflict runs that replaced it
+(*Dachstein-ARE specification*, Holds); the model has not been run on
+those rules. The hold bound is checked but does not bind at these sizes. With the
+bound set to 1 (``HOLD_BOUND``), ``pipeline_lines`` and ``pipeline_seq``
+still pass, so no flit presented in every cycle is held twice in a row.
+A cover statement on a hold after the link's fourth hold in a row, tried in
+both runs and not kept, was never hit, so the yield is modelled but not
+shown to matter. The bound of 7 and the argument for it (*Dachstein-ARE
+specification*, Holds) therefore rest on the specification's reasoning,
+and no bench test asserts them yet. Two lines with two allreduces each, the
+next size at which one line's internal operations could take several slots
+of the other's flits, explored over 400,000 states in 300 s without
+finishing, and held no flit twice in a row among them.
+
+Progress is checked on one line: rumur proves its liveness property at
+about 500 states a second on this model, so two lines (224,247 states)
+would not finish in 300 s, and a deadlock of the pipeline that needs two
+lines is not excluded by this model.
 
 Specification rules and model rules
 ===================================
@@ -422,9 +500,14 @@ Each rule of the owed line and the paired partial (*Dachstein-ARE
 specification*, Decision) and the rules around it were compared with both
 models. The message model departs from none of them except where the table
 says that it leaves a rule out or allows more than the rule. The pipeline
-model keeps the gap of five cycles for the owed send of a result, which the
-specification's Owed sends gave only for rounds 0 to 5, and the record
-``pipeline_result_gap`` shows that the text as written fails.
+model follows the registered pick of the specification, and keeps the owed
+send chosen in its own cycle (``PICK_AHEAD`` false) only for the record
+``pipeline_result_gap``, which shows that the rule as first written, with
+no gap for the result, fails. Where the pick's history check names the
+owed send of its own cycle, the model takes the owed send actually decided
+in that cycle, as the specification words it; the RTL takes the registered
+pick, which also excludes a pick dropped in that cycle, so the model allows
+more.
 
 .. list-table::
    :header-rows: 1
@@ -465,19 +548,43 @@ specification's Owed sends gave only for rounds 0 to 5, and the record
      - ``drainable``; the gap is left to the pipeline model
      - ``drainable`` and ``same_line_busy``, ahead of the incoming flit of
        its link; the lowest entry instead of round-robin
-   * - an owed send of round R needs partner R's parked partial or a credit,
-       an egress slot and credit, and no operation of the line in the four
-       cycles before; it pairs when the partial is parked (Owed sends)
+   * - an owed send of round R needs partner R's parked partial or a credit
+       and an egress credit, and pairs when the partial is parked (Owed
+       sends)
      - ``owed send``: ``can_send_owed`` (router room, parked partial or
        credit); the gap is left to the pipeline model
-     - ``line_recent``, ``free_slot``, ``egress_ok``, pair or credit; the
-       lowest owed line instead of round-robin
-   * - the owed send of a result needs an egress slot and credit of the load
-       link (Owed sends), read from the bank after the last sum is written
-       (finding R1 of the design review)
+     - the pick: ``egress_ok``, pair or credit, with the credits of the
+       internal operation already taken
+   * - the owed send is scanned round-robin, read and picked from registers
+       a cycle ahead, with its egress and partner credits held against the
+       sums of the pick's cycle, and is decided in the first free slot of
+       its window unless a drain goes or the yield has started (Owed sends)
+     - not modelled: the message model has no cycles
+     - ``scan_valid``, ``candidate`` and ``owed_pick``; the held credits
+       are taken at the pick and given back when the send is dropped; the
+       assertion "picked owed send found no egress slot or credit"
+   * - the owed send pairs with a partner's partial parked by the decision
+       of the pick's cycle (Owed sends)
+     - not modelled
+     - ``late``; the assertion "owed send spends a credit beside a parked
+       partial of its partner"
+   * - every owed send, the result's included, has no operation of its line
+       in the four cycles before: the pick needs none in its three cycles
+       before and no owed send of the line in its own (Bypass, Owed sends;
+       finding R1 of the design review)
      - not modelled: a result goes to the host at once
-     - the same gap as every owed send; the assertion "owed result read the
-       bank before the sum of the last round was written"
+     - ``quiet`` in the pick; the assertions "owed send within four cycles
+       of an operation of its line", "owed send of a line that is not owed"
+       and "owed result read the bank before the sum of the last round was
+       written"
+   * - drains and owed sends stop from the cycle after a link's fourth held
+       presentation in a row until that link's next flit is taken, and a
+       flit presented in every cycle is held at most 7 times in a row
+       (Holds)
+     - not modelled
+     - ``streak`` and ``yielding``; ``run`` and the assertion "flit
+       presented in every cycle held more often in a row than the bound";
+       the hold of an epoch change is not modelled
    * - a paired partial is in order when it arrives, takes no entry and no
        credit, and is never parked (Owed sends; End-to-end credits)
      - rules "every paired partial is awaited by its receiver" and "no
@@ -546,8 +653,11 @@ than one line, since ``messages_owed_rounds`` does not finish.
 
 The pipeline model's waits are inside one tile: a held flit waits for its
 slot, bank, the park port or the bypass gap, a drain for its line's round,
-and an owed send for the gap of five cycles, an egress slot and credit, and a
-credit or a parked partial. Two lines in the two banks are the smallest size
+and an owed line for its scan and pick (the gap of five cycles, an egress
+credit, and a credit or a parked partial), after which its send waits only
+for a drain or the yield. More owed lines lengthen the scan's round-robin
+by one cycle each, which a model of two lines does not show beyond one
+other line. Two lines in the two banks are the smallest size
 at which both links contend for a bank and the park port, and one egress
 credit per link the smallest at which a sum is owed for want of it. More
 lines only add contenders for the same bank, slot and port, which the
@@ -566,7 +676,8 @@ Counterexamples
 
 The first two are deadlocks of the frozen rules and are closed by the owed
 line and the paired partial. The third is the owed result of finding R1 of
-the design review, read before its last sum is written. The fourth is a
+the design review, read before its last sum is written, on the owed send
+as first written. The fourth is a
 misfiling of the frozen flag write. All four run as records in ``make
 model``.
 
@@ -665,8 +776,9 @@ partners and the router of link 0 with 16 egress credits):
 Owed result read before its last sum is written (R1)
 ----------------------------------------------------
 
-``pipeline_result_gap`` runs the pipeline model with ``RESULT_GAP`` false,
-so an owed result needs only an egress slot and an egress credit of the load
+``pipeline_result_gap`` runs the pipeline model with the owed send chosen
+in its own cycle (``PICK_AHEAD`` false) and ``RESULT_GAP`` false, so an
+owed result needs only an egress slot and an egress credit of the load
 link, as the owed send of a result was first written. It fails with "owed
 result read the bank before the sum of the last round was written". The
 trace is short. The last round's partial is accepted in cycle T while the
@@ -674,9 +786,14 @@ load link has no egress credit, so the line becomes owed at round 6. A
 credit comes back at the end of cycle T, the owed result is decided in cycle
 T + 1 and reads the bank at the end of cycle T + 2, while the last sum is
 written at the end of cycle T + 5. The result then leaves without
-partner 5's share. With the gap of every owed send (none of the line's
-operations in the four cycles before) the same run passes
-(``pipeline_seq``).
+partner 5's share. Under the specification's rules the scan, the read
+and the pick alone put the owed send of a line that became owed in cycle T
+at T + 5 or later, and the pick's history check keeps the gap when the
+scan read a line that its own owed send or a later operation has changed
+since. The same size passes (``pipeline_seq``), and without the history
+check the owed send is decided again for a line whose owed send is still in
+the pipeline (``pipeline_pick_history``, under The target on a bad
+input).
 
 Directed test (full size): line 2 was loaded on link 0 and awaits round 5,
 and the router withholds the link-0 egress credits so that the count is 0
@@ -766,9 +883,35 @@ Each kind of check was seen to fail once on a bad input:
   lines owed, neither tile holding a credit of the other, the M1 cycle again.
   The owed line alone therefore does not close M1.
 - With the owed send allowed at a gap of 3 instead of 5, ``pipeline_seq``
-  fails on "owed send read an empty row".
+  failed on "owed send read an empty row" (on the owed send chosen in its
+  own cycle, before the registered pick; not run since).
 - With the owed result allowed without the gap, the property of finding R1
   fails (``pipeline_result_gap``, kept as a record).
+- With the pick's history check left out (``PICK_HISTORY`` false), a line
+  that the scan takes again before the flag write of its owed send is
+  picked in the cycle in which that owed send is decided, so it is sent
+  twice, and ``pipeline_pick_history`` fails on "owed send within four
+  cycles of an operation of its line" (kept as a record). At one line and
+  one egress credit the same variant passes, because the single credit is
+  held by the first send when the stale pick is made.
+- With a pick that only looks for a spare credit and takes it at the
+  decision (``HOLD_CREDITS`` false), a sum decided in the pick's cycle takes
+  the last egress credit, and ``pipeline_pick_credit`` fails on "picked
+  owed send found no egress slot or credit" (kept as a record). It needs two
+  lines with one egress credit per link, where a second line's sum can
+  compete.
+- Without the late pairing (``LATE_PAIR`` false), an owed send whose
+  partner's partial was parked by the decision of the pick's cycle goes as
+  a partial with a credit, and ``pipeline_late_pair`` fails on "owed send
+  spends a credit beside a parked partial of its partner" (kept as a
+  record).
+- On the frozen rules, which hold a flit that lacks an egress slot or an
+  end-to-end credit, ``pipeline_frozen_holds`` fails on the hold bound: a
+  load of line 0 on link 1 is presented in every cycle and held eight times
+  in a row while the only credit of partner 0 is in line 1's round-0
+  partial on its way out (kept as a record). The rules of the
+  specification never reach even two holds in a row at these sizes, so no
+  variant of them was found that breaks the bound.
 - With a credit owed back for a paired partial, ``messages_owed_lines``
   fails on its rule "end-to-end credits conserved" (run again after the
   model's invariants became rules, outside ``make model``).

@@ -12,6 +12,12 @@ const
   EGRESS: 0;
   EGRESS_DELAY: 4;
   RESULT_GAP: true;
+  PICK_AHEAD: true;
+  PICK_HISTORY: true;
+  HOLD_CREDITS: true;
+  LATE_PAIR: true;
+  YIELD: true;
+  HOLD_BOUND: 7;
 
 type
   link_t: 0..1;
@@ -22,6 +28,8 @@ type
   entry_t: 0..ENTRIES-1;
   delay_t: 0..3;
   share_t: 0..SHARE;
+  streak_t: 0..4;
+  run_t: 0..7;
 
   -- abstract lanes: a running partial P(t, level) or a partner's P(p, level)
   value_t: record
@@ -104,6 +112,30 @@ type
     value: value_t;
   end;
 
+  -- owed line taken by the scan, as read from the flag table
+  candidate_t: record
+    valid: boolean;
+    line: line_t;
+    active: boolean;
+    round: level_t;
+    seq: boolean;
+    gen: gen_t;
+    load_link: link_t;
+    pair: boolean;
+  end;
+
+  -- owed send picked for the next cycle, with its credits held
+  owed_pick_t: record
+    valid: boolean;
+    line: line_t;
+    round: level_t;
+    seq: boolean;
+    gen: gen_t;
+    egress: link_t;
+    paired: boolean;
+    credit: boolean;
+  end;
+
   -- WAIT: a partner's partial or the host's load is in the router
   waiting_t: enum {IDLE, WAIT};
 
@@ -122,6 +154,19 @@ var
   early: array[entry_t] of value_t;
   rx: array[link_t] of flit_t;
   winner: link_t;
+
+  -- held presentations in a row of each link, for the yield
+  streak: array[link_t] of streak_t;
+
+  -- holds in a row of the flit now presented, in consecutive cycles
+  run: array[link_t] of run_t;
+
+  -- owed-send scan, read and pick, one cycle each
+  scan_valid: boolean;
+  scan_line: line_t;
+  scan_last: line_t;
+  candidate: candidate_t;
+  owed_pick: owed_pick_t;
 
   -- egress credits of the new rules (EGRESS = 0: not modelled); a credit
   -- comes back EGRESS_DELAY cycles after its flit leaves the pins
@@ -344,6 +389,9 @@ function own_credits(r: round_t): 0..SHARE * 8;
 var n: 0..SHARE * 8;
 begin
   n := credits[r];
+  if HOLD_CREDITS & owed_pick.valid then
+    if owed_pick.credit & owed_pick.round = r then n := n + 1; endif;
+  endif;
   for p: link_t do
     if decision[p].valid then
       if decision[p].leaves & !decision[p].paired & sent_level(decision[p]) = r then n := n + 1; endif;
@@ -453,6 +501,15 @@ begin
   end;
   undefine park_reg; park_reg.valid := false;
   winner := 0;
+  for p: link_t do
+    streak[p] := 0;
+    undefine run[p];
+  end;
+  scan_valid := false;
+  undefine scan_line;
+  scan_last := LINES - 1;
+  undefine candidate; candidate.valid := false;
+  undefine owed_pick; owed_pick.valid := false;
   for x: link_t do
     egress_credits[x] := EGRESS;
     for i: 1..EGRESS_DELAY do
@@ -500,6 +557,17 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
   var v: value_t;
   var out: out_t;
   var pick: 0..3*LINES;
+  var yielding: boolean;
+  var quiet: boolean;
+  var late: boolean;
+  var next_scan_valid: boolean;
+  var next_scan_line: line_t;
+  var next_candidate: candidate_t;
+  var next_pick: owed_pick_t;
+  var was_held: array[link_t] of boolean;
+  var was_load: array[link_t] of boolean;
+  var was_line: array[link_t] of line_t;
+  var was_run: array[link_t] of run_t;
   begin
 
     -- lookup: table with the forward of the decision register
@@ -523,6 +591,12 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
     internal_pipe := 0;
     order[0] := winner;
     order[1] := 1 - winner;
+    undefine next_pick;
+    next_pick.valid := false;
+
+    -- from the cycle after a link's fourth hold in a row, no drain or owed
+    -- send until that link's next flit is taken
+    yielding := YIELD & exists i: link_t do streak[i] = 4 end;
 
     if OWED then
 
@@ -530,7 +604,7 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
       for i: link_t do
         drain_entry[i] := ENTRIES;
         for x: entry_t do
-          if drain_entry[i] = ENTRIES & drainable(eff, x, i) then
+          if drain_entry[i] = ENTRIES & !yielding & drainable(eff, x, i) then
             if !same_line_busy(eff.tags[x].line) then
               drain_entry[i] := x;
             endif;
@@ -577,8 +651,120 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
         internal_pipe := p;
       endif;
 
+      -- owed send picked in the cycle before; a drain or the yield drops it
+      -- and gives its held credits back
+      if PICK_AHEAD & owed_pick.valid then
+        g := owed_pick.egress;
+        if internal | yielding then
+          if HOLD_CREDITS then
+            if EGRESS > 0 then
+              egress_credits[g] := egress_credits[g] + 1;
+            endif;
+            if owed_pick.credit then
+              credits[owed_pick.round] := credits[owed_pick.round] + 1;
+            endif;
+          endif;
+          cover "picked owed send dropped" true;
+        else
+          assert !line_recent(owed_pick.line) "owed send within four cycles of an operation of its line";
+          alias f: eff.flags[owed_pick.line] do
+            assert f.active "owed send of a line that is not owed";
+            assert f.owed & f.round = owed_pick.round & f.seq = owed_pick.seq & f.gen = owed_pick.gen
+              "owed send of a line that is not owed";
+          end;
+
+          -- a partner's partial parked by the decision of the pick's cycle
+          late := LATE_PAIR & owed_pick.round < ROUNDS & !owed_pick.paired & park_reg.valid;
+          if late then
+            late := park_reg.line = owed_pick.line & park_reg.round = owed_pick.round & park_reg.seq = owed_pick.seq;
+          endif;
+          cover "owed send paired late" late;
+          pair := owed_pick.paired | late;
+          if owed_pick.round < ROUNDS then
+            assert pair | !eff.flags[owed_pick.line].parked_current[owed_pick.round]
+              "owed send spends a credit beside a parked partial of its partner";
+          endif;
+
+          d := free_slot(g, taken[g]);
+          if HOLD_CREDITS then
+            assert d < 4 "picked owed send found no egress slot or credit";
+            if late & owed_pick.credit then
+              credits[owed_pick.round] := credits[owed_pick.round] + 1;
+            endif;
+          else
+            assert d < 4 & egress_ok(g) & (pair | owed_pick.round = ROUNDS | credits[owed_pick.round % ROUNDS] > 0)
+              "picked owed send found no egress slot or credit";
+            take_egress(g);
+            if owed_pick.round < ROUNDS & !pair then
+              credits[owed_pick.round] := credits[owed_pick.round] - 1;
+            endif;
+          endif;
+
+          next_decision[g].valid := true;
+          next_decision[g].op := SEND;
+          next_decision[g].line := owed_pick.line;
+          next_decision[g].round := owed_pick.round;
+          next_decision[g].gen := owed_pick.gen;
+          next_decision[g].opsel := BANK_SEND;
+          next_decision[g].egress := g;
+          next_decision[g].delay := d;
+          next_decision[g].leaves := true;
+          next_decision[g].paired := pair;
+          taken[g][7 + d] := true;
+          cover "owed send of a partial with a credit" owed_pick.round < ROUNDS & !pair;
+          cover "paired owed send" pair;
+          cover "owed send of a result" owed_pick.round = ROUNDS;
+          internal := true;
+          internal_pipe := g;
+        endif;
+      endif;
+
+      -- pick for the next cycle, from registers: no operation of the line in
+      -- the three cycles before nor its owed send in this one, and an egress
+      -- credit and a partner credit held against the sums of this cycle
+      if PICK_AHEAD & candidate.valid then
+        l := candidate.line;
+        quiet := !PICK_HISTORY | !same_line_busy(l) & !exists p: link_t do
+          add4[p].valid & add4[p].line = l
+          | next_decision[p].valid & next_decision[p].op = SEND & next_decision[p].line = l
+        end;
+        if quiet & candidate.active then
+          if candidate.round < ROUNDS then
+            g := candidate.round;
+          else
+            g := candidate.load_link;
+          endif;
+          pair := false;
+          if candidate.round < ROUNDS then
+            pair := candidate.pair;
+            if park_reg.valid then
+              if park_reg.line = l & park_reg.round = candidate.round & park_reg.seq = candidate.seq then
+                pair := true;
+              endif;
+            endif;
+          endif;
+          if egress_ok(g) & (candidate.round = ROUNDS | pair | credits[candidate.round % ROUNDS] > 0) then
+            next_pick.valid := true;
+            next_pick.line := l;
+            next_pick.round := candidate.round;
+            next_pick.seq := candidate.seq;
+            next_pick.gen := candidate.gen;
+            next_pick.egress := g;
+            next_pick.paired := pair;
+            next_pick.credit := candidate.round < ROUNDS & !pair;
+            if HOLD_CREDITS then
+              take_egress(g);
+              if next_pick.credit then
+                credits[candidate.round] := credits[candidate.round] - 1;
+              endif;
+            endif;
+          endif;
+        endif;
+      endif;
+
+      -- the owed send of the rules as first written, chosen in its own cycle
       for m: line_t do
-        if !internal then
+        if !PICK_AHEAD & !internal & !yielding then
           alias f: eff.flags[m] do
             if f.active then
               -- with RESULT_GAP false an owed result skips the gap; that
@@ -606,9 +792,6 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
                   if f.round < ROUNDS & !pair then
                     credits[f.round] := credits[f.round] - 1;
                   endif;
-                  cover "owed send of a partial with a credit" f.round < ROUNDS & !pair;
-                  cover "paired owed send" pair;
-                  cover "owed send of a result" f.round = ROUNDS;
                   internal := true;
                   internal_pipe := g;
                 endif;
@@ -704,6 +887,7 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
               if !rx[p].load & !rx[p].paired & next_park.valid then
                 lost := true;
               endif;
+              assert run[p] < HOLD_BOUND "flit presented in every cycle held more often in a row than the bound";
               held[p] := true;
             endif;
           end;
@@ -852,6 +1036,7 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
               if !rx[p].load & next_park.valid then
                 lost := true;
               endif;
+              assert run[p] < HOLD_BOUND "flit presented in every cycle held more often in a row than the bound";
               held[p] := true;
             endif;
           end;
@@ -865,6 +1050,19 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
 
     -- router: responses, then the next presentations
     for i: link_t do
+      was_held[i] := rx[i].valid & held[i];
+      if rx[i].valid then
+        if held[i] then
+          if streak[i] < 4 then
+            streak[i] := streak[i] + 1;
+          endif;
+          was_load[i] := rx[i].load;
+          was_line[i] := rx[i].line;
+          was_run[i] := run[i];
+        else
+          streak[i] := 0;
+        endif;
+      endif;
       if rx[i].valid then
         if rx[i].load then
           if !held[i] then
@@ -1020,6 +1218,47 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
       early[park_reg.entry] := park_reg.value;
     endif;
 
+    -- read of the line that the scan took; its owed bit is not read again
+    undefine next_candidate;
+    next_candidate.valid := scan_valid;
+    if scan_valid then
+      alias f: table.flags[scan_line] do
+        next_candidate.line := scan_line;
+        next_candidate.active := f.active;
+        if f.active then
+          next_candidate.round := f.round;
+          next_candidate.seq := f.seq;
+          next_candidate.gen := f.gen;
+          next_candidate.load_link := f.load_link;
+          next_candidate.pair := false;
+          if f.round < ROUNDS then
+            next_candidate.pair := exists x: entry_t do
+              table.tags[x].used & table.tags[x].line = scan_line
+              & table.tags[x].round = f.round & table.tags[x].seq = f.seq
+            end;
+            if park_reg.valid then
+              if park_reg.line = scan_line & park_reg.round = f.round & park_reg.seq = f.seq then
+                next_candidate.pair := true;
+              endif;
+            endif;
+          endif;
+        endif;
+      end;
+    endif;
+
+    -- scan: the first owed line after the last one taken
+    next_scan_valid := false;
+    undefine next_scan_line;
+    for i: 1..LINES do
+      l := (scan_last + i) % LINES;
+      if !next_scan_valid & table.flags[l].active then
+        if table.flags[l].owed then
+          next_scan_valid := true;
+          next_scan_line := l;
+        endif;
+      endif;
+    end;
+
     -- flag write from the decision register
     apply_decisions(table);
 
@@ -1032,11 +1271,20 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
       decision[y] := next_decision[y];
     end;
     park_reg := next_park;
+    scan_valid := next_scan_valid;
+    undefine scan_line;
+    if next_scan_valid then
+      scan_line := next_scan_line;
+      scan_last := next_scan_line;
+    endif;
+    candidate := next_candidate;
+    owed_pick := next_pick;
 
     -- router: present the next flits
     for i: link_t do
       undefine rx[i];
       rx[i].valid := false;
+      undefine run[i];
       if i = 0 then pick := pick0; else pick := pick1; endif;
       if pick >= 1 & pick <= LINES | pick > 2*LINES then
         if pick <= LINES then l := pick - 1; else l := pick - 2*LINES - 1; endif;
@@ -1083,6 +1331,14 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
           rx[i].value.own := true;
         endif;
       endif;
+      if rx[i].valid then
+        run[i] := 0;
+        if was_held[i] then
+          if rx[i].load = was_load[i] & rx[i].line = was_line[i] then
+            run[i] := was_run[i] + 1;
+          endif;
+        endif;
+      endif;
     end;
   end;
 end;
@@ -1094,6 +1350,9 @@ function egress_held(x: link_t): 0..EGRESS + 13;
 var n: 0..EGRESS + 13;
 begin
   n := egress_credits[x];
+  if HOLD_CREDITS & owed_pick.valid then
+    if owed_pick.egress = x then n := n + 1; endif;
+  endif;
   for i: 1..9 do
     if reserved[x][i] then n := n + 1; endif;
   end;

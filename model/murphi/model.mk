@@ -9,7 +9,8 @@ MODEL_CFLAGS := -O2 -mcx16
 # each run is one model with some constants overridden; OWED=false gives the
 # rules of the frozen RTL, whose faults are kept as records that must still fail
 MODEL_RUNS := messages_lines messages_loads messages_owed_lines messages_owed_loads messages_owed_seq messages_owed_order messages_mesh messages_reset messages_owed_rounds \
-	pipeline_spec pipeline_result_gap pipeline_lines pipeline_seq pipeline_live
+	pipeline_spec pipeline_result_gap pipeline_pick_history pipeline_pick_credit pipeline_late_pair pipeline_frozen_holds \
+	pipeline_lines pipeline_seq pipeline_live
 
 # records: a run with _EXPECT passes only when the checker reports that text
 messages_lines_SRC := are_messages.m
@@ -27,12 +28,36 @@ pipeline_spec_SET := LINES=1 GENS=2 PROGRESS=false PARK_BY_SEQ=false OWED=false
 pipeline_spec_EXPECT := parked flags disagree with the entries
 pipeline_spec_UNCOVERED := .*
 
-# an owed result without the four-cycle gap reads the bank before the sum of
-# the last round is written
+# an owed result chosen in its own cycle without the four-cycle gap reads
+# the bank before the sum of the last round is written
 pipeline_result_gap_SRC := are_pipeline.m
-pipeline_result_gap_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false RESULT_GAP=false
+pipeline_result_gap_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false PICK_AHEAD=false RESULT_GAP=false
 pipeline_result_gap_EXPECT := owed result read the bank before the sum of the last round was written
 pipeline_result_gap_UNCOVERED := .*
+
+# a pick without the history check sends a line again from a stale read
+pipeline_pick_history_SRC := are_pipeline.m
+pipeline_pick_history_SET := LINES=2 GENS=1 PROGRESS=false PICK_HISTORY=false
+pipeline_pick_history_EXPECT := owed send within four cycles of an operation of its line
+pipeline_pick_history_UNCOVERED := .*
+
+# a pick that only looks for a spare egress credit loses it to a sum of its
+# own cycle
+pipeline_pick_credit_SRC := are_pipeline.m
+pipeline_pick_credit_SET := LINES=2 GENS=1 EGRESS=1 PROGRESS=false HOLD_CREDITS=false
+pipeline_pick_credit_EXPECT := picked owed send found no egress slot or credit
+pipeline_pick_credit_UNCOVERED := .*
+
+pipeline_late_pair_SRC := are_pipeline.m
+pipeline_late_pair_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false LATE_PAIR=false
+pipeline_late_pair_EXPECT := owed send spends a credit beside a parked partial of its partner
+pipeline_late_pair_UNCOVERED := .*
+
+# the frozen rules hold a load for an end-to-end credit, past the hold bound
+pipeline_frozen_holds_SRC := are_pipeline.m
+pipeline_frozen_holds_SET := LINES=2 GENS=1 PROGRESS=false OWED=false
+pipeline_frozen_holds_EXPECT := flit presented in every cycle held more often in a row than the bound
+pipeline_frozen_holds_UNCOVERED := .*
 
 # the owed line and the paired partial at the sizes of the records
 messages_owed_lines_SRC := are_messages.m
@@ -66,15 +91,15 @@ pipeline_lines_SRC := are_pipeline.m
 pipeline_lines_SET := LINES=2 GENS=1 PROGRESS=false
 pipeline_lines_UNCOVERED := owed send of a result
 
-# one egress credit per link owes results; a paired partial is held only
-# behind another line
+# one egress credit per link owes results; a paired partial is held, and a
+# picked owed send dropped for a drain, only beside another line
 pipeline_seq_SRC := are_pipeline.m
 pipeline_seq_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false
-pipeline_seq_UNCOVERED := paired partial held
+pipeline_seq_UNCOVERED := paired partial held\|picked owed send dropped
 
 pipeline_live_SRC := are_pipeline.m
 pipeline_live_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=true
-pipeline_live_UNCOVERED := paired partial held
+pipeline_live_UNCOVERED := paired partial held\|picked owed send dropped
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 
