@@ -753,7 +753,15 @@ top that a partition drives (``scan_out[0]`` to ``scan_out[10]``, the ends
 of the partitions' chains) gets a BUFx4 in front of its pin as well. The
 top's and the slice's ``groute`` stages also repair hold on the global
 route's wires (``groute_hold``): the top's scan paths, repaired on the
-placement's estimate, missed by 14 ps at FF once routed globally.
+placement's estimate, missed by 14 ps at FF once routed globally. The top
+then repairs the shift mode as well, in a session of its own with the shift
+constraints (``groute_shift_hold``). The functional constraints take the raw
+resets as false for hold, so only the shift repair sees the path from
+``reg_rst_n`` into its synchronizer's first stage. That path read -14.2 ps at
+SS on the global route, because the route's wires put the ``core_clk``
+register at the mean arrival, from which the input delay counts, 40 ps
+earlier and the synchronizer's ``reg_clk`` pin 11 ps later than the
+placement's estimate (``runs/route/top_closure.rst``).
 
 Each routed partition writes its LEF abstract and a timing view for each of
 SS, TT and FF, each corner in a session of its own, from the functional

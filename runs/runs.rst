@@ -704,3 +704,17 @@ tenth iteration.
      - 4,072
      - 59.9%
      - 6.9%
+   * - ``are_top``
+     - A0
+     - top closure, shift hold repaired at the global route
+       (``runs/route/top_closure.rst``)
+     - 14,723 cells, on the placed partitions' views
+     - global route (not routed further)
+     - -20.1 (``rx0_flit[5]_reg`` to ``u_sequencer``)
+     - -185
+     - +5.8 (func); shift +19.7 at SS, +10.7 at FF
+     - 0
+     - not routed
+     - 49,622
+     - 67.9% of the core
+     - 0.9%

@@ -27,3 +27,4 @@ set utilization_ceiling 90
 
 # hold is repaired on the global route's wires too (flow/lib/groute.tcl)
 set groute_hold 1
+set groute_shift_hold 1

@@ -42,7 +42,39 @@ if {$phase eq "repair"} {
   detailed_placement
   optimize_mirroring
   write_db [file join $stage_dir groute.repaired.odb]
+  if {[info exists groute_shift_hold] && $groute_shift_hold} {
+    exec env GROUTE_PHASE=shift openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  }
   exec env GROUTE_PHASE=route openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  exit 0
+}
+
+# shift-mode hold on the route's wires, in a session of its own because a
+# session reads one mode's constraints. The shift stage repairs it on the
+# placement's estimate, and the functional repair above does not see the raw
+# resets, which are false for hold in that mode. Once routed globally, the
+# top's reg_rst_n read -14.2 ps into its synchronizer at SS
+if {$phase eq "shift"} {
+  set ::env(SDC) [file join $flow_root constraints $level.shift.sdc]
+  load_stage_corners groute.repaired
+  set_propagated_clock [all_clocks]
+  set_placement_cells
+  with_blocks_as_cells {
+    route_globally
+    estimate_parasitics -global_routing
+    report_hold_timing groute.shift.before
+    if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "repair_timing -hold stopped at its buffer count"
+    }
+    report_hold_timing groute.shift
+  }
+  join_fences
+  detailed_placement
+  optimize_mirroring
+  write_db [file join $stage_dir groute.repaired.odb]
   exit 0
 }
 

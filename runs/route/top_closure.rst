@@ -294,14 +294,162 @@ B0 (10, 8 and 9 checks for A0; 10, 8 and 10 for B0, with the pin
 comparison against A0). B0's top places with 11 output buffers and the new
 grid, and reads -51.4 ps of setup at placement on its placed views.
 
+Markers at the partitions' west edge
+------------------------------------
+
+Each of the 5 markers of the final flow's detailed route was read against
+the slice's placed abstract (slices at x = 21.600 um) and the routes in
+``final.def``:
+
+.. list-table:: Router markers of the final flow against the abstract
+   :header-rows: 1
+
+   * - marker
+     - net and shape
+     - against the abstract
+   * - M2 spacing, slice 0, y = 222.705 um
+     - ``net10164``, a VIA23 on the M3 track at x = 21.573 um
+     - the via's M2 end reaches x = 21.587 um, 0.013 um from the M2
+       obstruction, which covers the slice from its edge (0.018 um needed)
+   * - M2 spacing, slice 1, y = 154.521 um
+     - ``tx0_lanes[257]``, the same via on the same track
+     - the same
+   * - M6 short, slice 2, y = 121.232 um
+     - ``cmd0_owed``, a VIA67 on the M7 track at x = 21.584 um, where the
+       net climbs from M5 to M7 on its way to slice 1
+     - the via's M6 end reaches x = 21.611 um, 0.011 um into the
+       obstruction, at a height with no pin window
+   * - M6 short and spacing, slice 3, y = 28.224 um
+     - ``net8396`` (``scan_in[10]``'s port buffer to ``scan_in[1]`` of slice
+       3, pin at y = 24.656 um), dropped from M7 by a VIA67 at x = 21.776 um
+       into the window of ``cmd0_egress`` and run west on the window's
+       lowest track
+     - the wire's lower edge lies on the window's edge (the short), and the
+       via's M6 end stands 0.053 um from the obstruction east of the
+       column (0.072 um needed)
+
+Four of the five are vias on the last track before a partition's edge,
+whose enclosure reaches across the edge where the abstract's obstruction is
+plain. The M6 short at slice 2 is not the router reaching the M4 pin
+``cmd0_owed`` from above, as read before: that pin lies at y = 93.996 um,
+27 um south of the marker. Narrowing the windows to the pin's own track
+would have stopped only the fifth marker, and keeping M6 clear over the M4
+pin ends none, so the abstract was left as it is and the view writer was not
+changed. The router counts all five as its own markers, and its last two
+iterations (the ninth and tenth, the last that the route stage allows)
+ended with the same five.
+
+The fix tried was an engineering change on the routed database: a script
+in ``eco/are_top/`` read the route stage's marker report, and the ECO stage
+(``flow/are_top/eco.tcl``, extended to take nets named by a script) removed
+the detailed wires of the four nets and routed them again with every other
+net in place::
+
+    eco: 5 router markers, nets to route again: net8396 {tx0_lanes\[257\]} net10164 cmd0_owed
+    eco: 4 nets of changed cells, 4 detailed wires removed, 0 cells removed
+
+The detailed router stopped both times, 8 minutes into its first iteration
+with 8 markers counted::
+
+    [ERROR DRT-1231] Pin link0_tx_flit\[511\]_reg/SE does not have access point
+    Error: eco.tcl, 153 DRT-1231
+
+The first run closed the incremental global route, and the detailed router
+read 149,459 guides (the route stage read 157,897). The second left it
+open, so that the router read the 119,120 guides saved with the routed
+database, and stopped at the same pin. That pin is on no rerouted net
+(``link0_tx_flit[511]_reg`` at x = 6.858 um, y = 166.050 um, on
+``net12030`` of the scan enable's tree). The pin access summary is the
+same in both sessions as in the route stage (0 pins without access), so the
+error comes from the detailed router's incremental run on this database.
+The same router on the routed database with no wire removed passed 40% of
+its first iteration with 0 markers and no error before it was stopped, so
+the stop comes with the removed wires, though the pin lies 6 um or more
+from each of the four nets. The ECO stage therefore cannot reroute the top
+as it stands. The script and the stage's extension
+were taken out again, since a script in ``eco/are_top/`` that stops would
+stop the final stage too. A new detailed route of the top takes about an
+hour, which did not fit, so the 5 markers stand, and sign-off's routing
+check was not run again on the unchanged layout.
+
+Shift-mode hold of the raw register reset
+-----------------------------------------
+
+``reg_rst_n`` enters ``u_reg_reset_sync.stage1_n_reg/D`` through its port
+buffer. In ``func`` the raw resets are bounded by a maximum delay and false
+for hold, so the global route stage's hold repair, which runs in ``func``
+alone, never sees the path. In ``shift`` the reset is an ordinary input
+against the shift clock, with its input delay counted from the
+``core_clk`` register at the mean arrival, and only the shift stage repairs
+it, on the placement's estimate, on which the global route's database
+still reads +38.5 ps at SS. The global
+route moves both ends: at SS the reference register's clock arrives
+40.6 ps earlier (514.2 to 473.6 ps) and the synchronizer's ``reg_clk`` pin
+11.2 ps later (488.0 to 499.2 ps), so the path reads -14.2 ps (the same
+``groute.odb`` timed once on the placement's estimate and once on a global
+route of 5 congestion iterations, both corners loaded). The hold check is
+the shift constraints' own, so it stays, and the repair that was missing
+was added: where a level sets ``groute_hold``, the global route stage now
+repairs hold in the shift mode as well, on the route's wires, in a session
+of its own after the functional repair (``flow/lib/groute.tcl``)::
+
+    hold at groute.shift.before:
+    worst slack min 0.8
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    hold at groute.shift:
+    worst slack min 10.8
+
+The whole stage took 7.5 minutes. The ``before`` figure differs from the
+-14.2 ps because that session's global route had 15 congestion iterations
+on the repaired placement.
+
+.. list-table:: Top of A0 at the global route, placed partitions' views
+   :header-rows: 1
+
+   * - groute stage
+     - setup SS (stage log)
+     - hold func (stage log)
+     - shift SS, ``stage1_n_reg/D``
+     - shift SS, worst
+     - shift FF, worst
+     - overflow
+   * - before (final flow above)
+     - -12.1 ps
+     - -3.6 ps
+     - -14.2 ps
+     - -14.2 ps
+     - +10.6 ps
+     - 0
+   * - with the shift repair
+     - -20.1 ps
+     - +5.8 ps
+     - +26.7 ps
+     - +19.7 ps (``rx1_valid_reg/D``)
+     - +10.7 ps
+     - 0
+
+The shift columns come from the same separate session as before (5
+congestion iterations, both corners loaded). The setup path is again
+``rx0_flit[5]_reg`` into the sequencer's placed view, 8 ps worse after the
+repaired placement's new global route. The route, final and sign-off
+stages have not run on this global route: the routed database in the build
+folder is still the final flow's, from the global route before the shift
+repair.
+
 Open
 ----
 
 - 5 router markers at the partitions' west edge, in sign-off's count too.
+  Four are vias on the last track before a partition whose enclosure
+  reaches across its edge, and one is a wire dropped from M7 into another
+  pin's M6 window. Rerouting their nets on the routed database stops in the
+  detailed router (DRT-1231 on an untouched pin).
+- The shift-mode hold repair at the global route has not been followed by a
+  detailed route, so the hold of the routed top in shift is unmeasured.
 - Setup on the routed partitions' views, and the top's sign-off beyond its
   routing check, have not been run on this flow.
-- 49 pins over Liberty's slew at SS at the global route, and the shift-mode
-  hold miss of -14.2 ps at SS on the reset synchronizer's input; a routed
-  engineering change for both is not written.
+- 49 pins over Liberty's slew at SS at the global route, for which no
+  routed engineering change is written.
 - Sign-off's drop check and ``make check-ir`` on a routed top with the
   partitions' own runs.
