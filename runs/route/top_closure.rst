@@ -389,8 +389,8 @@ route moves both ends: at SS the reference register's clock arrives
 ``groute.odb`` timed once on the placement's estimate and once on a global
 route of 5 congestion iterations, both corners loaded). The hold check is
 the shift constraints' own, so it stays, and the repair that was missing
-was added: where a level sets ``groute_hold``, the global route stage now
-repairs hold in the shift mode as well, on the route's wires, in a session
+was added: where a level sets ``groute_shift_hold`` (the top), the global
+route stage now repairs hold in the shift mode as well, on the route's wires, in a session
 of its own after the functional repair (``flow/lib/groute.tcl``)::
 
     hold at groute.shift.before:
