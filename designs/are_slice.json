@@ -55,7 +55,7 @@
       "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier",
-      "+test=drops,paired,owed_result",
+      "+test=drops,paired,owed_result,owed_scan",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=special",

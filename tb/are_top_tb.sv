@@ -2551,7 +2551,8 @@ module are_top_tb;
     park_load_sweep();
   endtask
 
-  // round-0 partials parked with their link-1 load and one cycle before it, above 0 to 57 parked partials
+  // round-0 partials parked with their link-1 load and one cycle before it, above 0 to 57 parked partials, each
+  // followed one cycle after the load by a load of the same line on link 0, which is dropped as a busy line's
   // lines 0 to 115 take the two cases of each level and then wait for round 1, and the level rises by an
   // early partial of partners 2 to 5 on one of them, or of partners 1 and 0 on lines 116 to 127, which are
   // loaded only at the end
@@ -2576,6 +2577,7 @@ module are_top_tb;
             return;
           end
         end
+        at_next_edge();
         f = partial_flit(l, 0, psent[l][0]);
         f.tag = 16;
         pcred[0]--;
@@ -2587,13 +2589,19 @@ module are_top_tb;
         f = load_flit(l, 1);
         f.tag = 17;
         push(1, f);
+        // a second load of the line on link 0, ahead of any credit flit, is dropped and must not change the parked
+        // partial's load link
+        at_next_edge();
+        f = as_drop(load_flit_raw(l), 4, 0);
+        f.tag = 26;
+        rq[0].push_front(f);
         start = cyc;
         while (egress_round[l] < 2 && cyc - start < 80) begin
           at_next_edge();
         end
-        if (tag_pres[17] - tag_pres[16] != d) begin
-          fail($sformatf("park sweep: line %0d load presented %0d cycles after its round-0 partial, not %0d", l,
-                         tag_pres[17] - tag_pres[16], d));
+        if (tag_pres[17] - tag_pres[16] != d || tag_pres[26] - tag_pres[17] != 1) begin
+          fail($sformatf("park sweep: line %0d load presented %0d cycles after its round-0 partial, not %0d, and the second load %0d after it, not 1",
+                         l, tag_pres[17] - tag_pres[16], d, tag_pres[26] - tag_pres[17]));
         end
         if (egress_round[l] < 2) begin
           fail($sformatf("line %0d: round-0 partial parked %0d cycles before its link-1 load, above %0d parked partials, did not drain",
@@ -3162,6 +3170,150 @@ module are_top_tb;
     finish_lines(60, 76);
   endtask
 
+  // line l has sent round 2 and taken partner 2's partial, so its round-3 sum is owed while partner 3 has no credit
+  task automatic reach_owed_round3(input int l, input int limit);
+    int start;
+    start = cyc;
+    while (!(egress_round[l] == 3 && taken(l, 2, done_cnt[l]))) begin
+      at_next_edge();
+      if (cyc - start > limit) begin
+        fail($sformatf("owed scan: line %0d did not reach round 3", l));
+        return;
+      end
+    end
+  endtask
+
+  // partner 3 finishes one of this tile's parked partials and returns its credit in a credit flit of its own
+  function automatic void partner3_credit(input int tag);
+    flit_t f;
+    for (int l = 0; l < NLINES; l++) begin
+      if (deferred[3][l] > 0) begin
+        deferred[3][l]--;
+        break;
+      end
+    end
+    f = credit_flit(3, 1);
+    f.tag = tag;
+    push(1, f);
+  endfunction
+
+  // cycles from the presentation of a tagged credit flit to the first round-3 partial of lines lo to hi - 1
+  task automatic owed_round3_after(input int lo, input int hi, input int tag, output int latency);
+    int start;
+    int first;
+    start = cyc;
+    first = -1;
+    while (first < 0) begin
+      at_next_edge();
+      for (int l = lo; l < hi; l++) begin
+        if (egress_round[l] == 4 && (first < 0 || egress_last[l] < first)) begin
+          first = egress_last[l];
+        end
+      end
+      if (cyc - start > 200) begin
+        fail($sformatf("owed scan: no owed round-3 partial of lines %0d to %0d after partner 3's credit", lo, hi - 1));
+        latency = -1;
+        return;
+      end
+    end
+    latency = first - tag_pres[tag];
+  endtask
+
+  // Owed lines at round 3 wait for partner 3's credits. One credit goes to the line at the pick in the first
+  // cycle that sees it, with one owed line or with two, because the scan takes an owed line in every cycle
+  // and a pick that meets another owed send of partner 3 needs a second credit. An owed line in a later
+  // group of the scan must be picked while the earlier group's owed line still waits.
+  task automatic run_owed_scan();
+    int start;
+    int sent_before;
+    int alone;
+    int two;
+    int left;
+    configure(45, (epoch + 1) % 4, 64);
+    core_cycles(20);
+    set_goal(0, 64, 0);
+    hold_limit = 800;
+
+    // partner 3 keeps this tile's 11 credits in parked round-3 partials of lines 0 to 10
+    partner_off[3] = 1;
+    partner_off[4] = 1;
+    partner_off[5] = 1;
+    defer_credit[3] = 1;
+    set_goal(0, 11, 1);
+    for (int l = 0; l < 11; l++) begin
+      send_load(l, l & 1);
+    end
+    partners_on = 1;
+    start = cyc;
+    sent_before = eng_sent_to[3];
+    while (eng_sent_to[3] - sent_before != 11) begin
+      at_next_edge();
+      if (cyc - start > 2000) begin
+        fail($sformatf("owed scan: %0d of 11 round-3 partials sent", eng_sent_to[3] - sent_before));
+        return;
+      end
+    end
+
+    // one owed line and one credit
+    set_goal(20, 21, 1);
+    send_load(20, 0);
+    reach_owed_round3(20, 200);
+    wait_cycles_quarter(20);
+    partner3_credit(27);
+    owed_round3_after(20, 21, 27, alone);
+
+    // two owed lines and one credit
+    set_goal(21, 23, 1);
+    send_load(21, 1);
+    send_load(22, 0);
+    reach_owed_round3(21, 200);
+    reach_owed_round3(22, 200);
+    wait_cycles_quarter(20);
+    partner3_credit(28);
+    owed_round3_after(21, 23, 28, two);
+    $display("owed scan: round 3 left %0d cycles after partner 3's credit with one owed line, %0d with two", alone,
+             two);
+    if (two != alone) begin
+      fail($sformatf("owed scan: with two owed lines round 3 left %0d cycles after partner 3's credit, with one %0d",
+                     two, alone));
+    end
+    left = (egress_round[21] == 3) ? 21 : 22;
+
+    // line 50, in a later scan group than the line left waiting, is owed at round 3 and then paired
+    set_goal(50, 51, 1);
+    send_load(50, 0);
+    reach_owed_round3(50, 200);
+    partners_on = 0;
+    wait_cycles_quarter(20);
+    send_partial_tagged(50, 3, 29);
+    start = cyc;
+    while (egress_round[50] == 3) begin
+      at_next_edge();
+      if (cyc - start > 60) begin
+        fail($sformatf("owed scan: owed line 50 did not send round 3 paired while line %0d waits for a credit", left));
+        break;
+      end
+    end
+    if (egress_round[50] == 4 && egress_kind[50][3] != 6) begin
+      fail($sformatf("owed scan: owed round 3 of line 50 left as kind %0d, expected 6", egress_kind[50][3]));
+    end
+    if (egress_round[left] != 3) begin
+      fail($sformatf("owed scan: line %0d sent round 3 without a credit of partner 3", left));
+    end
+
+    // partner 3 drains the parked partials and every line completes
+    defer_credit[3] = 0;
+    release_deferred(3);
+    for (int k = 3; k < 6; k++) begin
+      partner_off[k] = 0;
+    end
+    line_lo = 0;
+    line_hi = 51;
+    partners_on = 1;
+    wait_quiet();
+    partners_on = 0;
+  endtask
+
   task automatic run_barrier();
     // the router's largest grant, which the engine's count must hold
     grant = 31;
@@ -3553,12 +3705,32 @@ module are_top_tb;
         fail("no round-0 partial of lines 48 to 57 left before the core reset");
       end
     end
+    // link 0 returns no egress credit until a line has been owed for a while, so the reset finds it owed
+    tx_stop[0] = 1;
+    begin
+      int owed_line;
+      owed_line = -1;
+      for (int i = 0; i < 600 && owed_line < 0; i++) begin
+        at_next_edge();
+        for (int l = 0; l < 58; l++) begin
+          if (load_taken[l] && egress_round[l] == 0 && cyc - take_edge[l][done_cnt[l] & 1][0] > 20) begin
+            owed_line = l;
+          end
+        end
+      end
+      if (owed_line < 0) begin
+        fail("no line owed before the core reset");
+      end else begin
+        $display("core reset: line %0d owed at round 0 when the core enters reset", owed_line);
+      end
+    end
     // core reset alone, mid-cycle
     #(period_ns * 0.41);
     core_window = 1;
     core_rst_n = 0;
     host_on = 0;
     partners_on = 0;
+    tx_stop[0] = 0;
     core_cycles(2);
     #(period_ns * 0.2);
     // an APPLY while the core is in reset is lost
@@ -4083,6 +4255,7 @@ module are_top_tb;
           "full_loads": run_full_loads();
           "paired": run_paired();
           "owed_result": run_owed_result();
+          "owed_scan": run_owed_scan();
           default: fail($sformatf("unknown test %s", cases[i]));
         endcase
       end

@@ -198,3 +198,44 @@ and ``final-are_sequencer-bench`` 15 of 15), with ``flits_per_link_cycle``
 1.0, ``sum_latency_cycles`` 7 and ``contended_flits_per_link_cycle`` 0.6368.
 The twelve runs simulate 30,066 cycles together, in under 2 s of wall time;
 each check took 174 to 184 s, almost all of it in the Verilator build.
+
+On the registered owed-send pick
+--------------------------------
+
+The sequencer's coverage was measured on the RTL of commit fec9d68
+(registered owed-send pick and hold yield, unchanged at baa0a35), once with
+the bench of baa0a35 (folder ``build/so/seq-mut``) and once with the bench
+that adds ``owed_scan``, the busy-line loads of the park sweep and the owed
+line at the core reset (*Bench and mutants*, Draw on the registered
+owed-send pick):
+
+.. code-block:: sh
+
+   signoff run signoff/are_sequencer.toml -D revision=a0 --only coverage --out build/so/v4-seq-coverage -j 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines (bar 90%)
+     - branches (bar 90%)
+     - time
+   * - baa0a35 (``build/so/seq-mut``)
+     - 664 of 666 (99.7%)
+     - 266 of 274 (97.08%)
+     - 275 s
+   * - this change (``build/so/v4-seq-coverage``)
+     - 664 of 666 (99.7%)
+     - 266 of 274 (97.08%)
+     - 226 s
+
+Both pass, and the new checks reach no arm that was missed before. The
+registered pick brought two arms that no run reaches, both the default arm
+of a room case in ``are_seq_credits.sv``. Line 76 needs the decision
+register to take three egress credits of one link (two sums and a barrier or
+credit flit) while the pick holds a fourth, and line 131 needs two sums to
+one partner in the decision register while the pick holds a third credit of
+that partner. Both are legal and neither is excluded. The other six arms are
+those of the table above, at ``are_seq_credits.sv:45``, ``:100`` and
+``:139`` and ``are_sequencer.sv:190``, ``:859`` and ``:862``. The top and
+the slice were not measured again.

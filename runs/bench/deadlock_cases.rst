@@ -141,3 +141,22 @@ A bound on holds (R3) is not asserted by the bench. The specification of
 this change states none; a bound is being written together with an RTL
 change that makes drains and owed sends yield to a link that has been held
 four times in a row, and the current RTL has no such yield.
+
+Core reset with a line owed
+---------------------------
+
+The review's R4 asks what a core reset does to an owed line. The case
+``core_reset`` now stops link 0's egress credits after the loads of lines 48
+to 57 until a line has had its load taken for more than 20 cycles with no
+round-0 partial, which the bench reads as owed, and only then resets the
+core. The tile is enabled again only in a new epoch (*Dachstein-ARE
+specification*, Starting and changing epochs). The flits that got no
+response and those still queued are presented again with the old epoch and
+must be dropped by the epoch check, and DROP_COUNT and ERR_STATUS must agree
+with them at the end of the run. The lines of the new
+epoch, the owed line among them, must all complete with the reference sums,
+so the old sum left in the bank is never read. On the current RTL the run
+passes with line 15 owed at round 0 when the core enters reset
+(``build/so/v4-seq-bench``). No check in this case was seen to fail on a
+faulty copy of the RTL. An epoch change while a line is owed, the other half
+of R4, still has no case, and no hold bound is asserted.

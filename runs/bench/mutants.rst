@@ -431,3 +431,167 @@ before) are the survivors proved and argued equivalent above. The second
 argument still holds with owed sends, which read the bank with operand
 select 6, because the internal operation takes its bank ahead of both
 incoming flits and no cycle gives both pipes one bank.
+
+Draw on the registered owed-send pick
+-------------------------------------
+
+The RTL of commit fec9d68 (registered owed-send pick and hold yield,
+unchanged at baa0a35) was drawn once with the bench of baa0a35, in a folder
+of its own (``build/so/seq-mut``). It gave 25 of 30 (83.3%) and 18 of 20 in
+control logic, one short of the bar, with the same seven survivors as the
+draw before the pick. The draw comes from each expression's own text, so the
+mutants are the same and only ``are_seq_credits.sv:102`` moved, to line 119.
+
+The bench gained these checks for the four survivors that are observable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the pins
+     - new check
+   * - 4: ``are_seq_credits.sv:119``, ``at_least_q[2]`` of partner 3
+       inverted when the decision register spends none of its credits
+       (``partner_have2``)
+     - with one credit of partner 3 and two owed round-3 lines, the pick of
+       the second line in the cycle of the first line's owed send takes the
+       credit that the owed send needs, so that send is lost and round 3
+       leaves one cycle later
+     - test=owed_scan: one owed round-3 line and one credit flit of partner
+       3, then two owed lines and one credit flit; round 3 must leave as many
+       cycles after the credit with two lines as with one (12 on the RTL)
+   * - 19: ``are_seq_flags.sv:155``, ``later_groups[6]`` stuck at 0
+     - the owed-line scan never reaches group 6 (lines 48 to 55) from a lower
+       group, so an owed line there starves while a line of a lower group
+       waits for a credit
+     - test=owed_scan: line 50 is owed at round 3 while line 21 or 22
+       (group 2) still waits for a credit of partner 3; partner 3's round-3
+       partial of line 50 then arrives, and line 50 must send round 3 as a
+       paired partial within 60 cycles
+   * - 102: ``are_seq_tags.sv:143``, ``advance_valid[0]`` stuck at 1 for
+       entry 18 (control)
+     - entry 18 then matches the pipe-0 fields of the decision register in
+       every cycle, valid or not. The fields come from the link-0 header, so a
+       load of a busy line on link 0 rewrites the load link of the line's
+       ready round-0 entry, which the drain writes into the line's flags, and
+       the result leaves on the wrong link. The ready bit is set only by an
+       advance whose sum left, which is always a valid operation, so only
+       the load link is affected. The state recorded before as undecided is
+       therefore observable.
+     - test=collide, park sweep: one cycle after each link-1 load, a load of
+       the same line on link 0, which must be dropped as a busy line's
+       (``ERR_STATUS`` bit 4), and the line's result must leave on link 1
+
+Each new check was seen to fail on its mutant through the draw's own mutant
+runs, which simulate the mutated RTL as Yosys reads it (without the
+assertions of the RTL). The runs that caught each mutant in
+``build/so/v4-seq-mutants`` report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - failure
+   * - 4
+     - ``drops,paired,owed_result,owed_scan``
+     - ``BENCH FAIL cycle 3490: owed scan: with two owed lines round 3 left
+       13 cycles after partner 3's credit, with one 12``
+   * - 19
+     - ``drops,paired,owed_result,owed_scan``
+     - ``BENCH FAIL cycle 3591: owed scan: owed line 50 did not send round 3
+       paired while line 22 waits for a credit``
+   * - 102
+     - ``collide``
+     - ``BENCH FAIL cycle 8588: line 37 result link is 0, expected 1``, then
+       the same for line 36
+
+One copy of the RTL with the three mutations applied by hand was also built
+with the bench's Verilator options (``build/scratch/mut3``, 25 min of build
+at 3 jobs against about 3.5 min for the command's build). There ``collide``
+fails with the same two messages as mutant 102. The run
+``drops,paired,owed_result,owed_scan`` stops at cycle 3479 on the RTL's own
+assertion that an owed send always finds room (``are_sequencer.sv:1052``),
+which mutant 4 breaks and which the draw's Yosys copy does not hold, so in
+that copy neither new message of ``owed_scan`` is reached and mutant 19 was
+not seen alone on a hand-built copy.
+
+The same runs pass on the RTL: the bench check (``build/so/v4-seq-bench``)
+reports ``PASS bench 15 of 15 items passed`` with ``owed scan: round 3 left 12
+cycles after partner 3's credit with one owed line, 12 with two``, and the
+draw itself requires every run to pass with no mutant on. The new case
+``owed_scan`` runs after ``owed_result`` in the run
+``drops,paired,owed_result,owed_scan``, so the bench keeps twelve runs; the
+three configurations (``design.json`` and ``designs/``) list the renamed run.
+The twelve runs simulate 30,512 cycles in all. The top's bench check with
+the same runs (``build/so/v4-top-bench``) reports ``PASS bench 16 of 16 items
+passed``, with ``flits_per_link_cycle`` 1.0, ``sum_latency_cycles`` 7 and
+``contended_flits_per_link_cycle`` 0.6812, the figures of the sequencer's
+check.
+
+Two draws were made with this bench, each in a folder of its own:
+
+.. code-block:: sh
+
+   signoff run signoff/are_sequencer.toml -D revision=a0 --only mutants --out build/so/v4-seq-mutants -j 2
+   signoff run signoff/are_sequencer.toml -D revision=a0 --only mutants --out build/so/v5-seq-mutants -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught, all (bar 26 of 30)
+     - caught, control (bar 14 of 20)
+     - survivors
+     - result
+   * - before (``build/so/seq-mut``, bench of baa0a35)
+     - 25 of 30 (83.3%)
+     - 18 of 20 (90%)
+     - 4, 8, 15, 19, 25, 99, 102
+     - FAIL
+   * - after (``build/so/v4-seq-mutants``, 364 s)
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 8, 15, 25, 99
+     - FAIL on the pending row alone
+   * - after, row removed (``build/so/v5-seq-mutants``, 336 s)
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 8, 15, 25, 99
+     - PASS
+
+The first draw after the change failed only on its pending item ("nothing
+fails under the pending row are_sequencer:mutants: remove the row"), so the
+row was removed from signoff/pending. The second draw, with the same mutants
+and verdicts, reports ``PASS mutants 2 of 2 items passed``. The top's and the
+slice's draws were not repeated with this bench.
+
+Survivors after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 8 (``are_seq_tags.sv:224``), 25 (``are_sequencer.sv:267``) and 99
+(``are_seq_tags.sv:328``) are the ones argued equivalent under *Survivors of
+the sequencer's draw* above, and the arguments do not depend on the
+registered pick. For 25 the registered pick adds one reader of
+``history3_valid``, the line check of the pick, which cannot act before an
+owed line exists, so no earlier than the fourth cycle after reset. None was
+proved.
+
+Mutant 15 (``are_seq_tags.sv:134``, ``drain_valid`` stuck at 1 for entry 26)
+is observable and still has no test. ``drain_entry_q`` takes the link-0
+drain candidate in every cycle in which link 1 does not drain, so the mutant
+frees entry 26 whenever it is that candidate. After a drain of entry 26
+decided in cycle T, the mutant frees the entry again in T + 2 and T + 3. A
+park can write it no earlier than T + 3 (freed in T + 1, seen in the free
+list in T + 2, written one cycle after the park's decision), where the write
+takes precedence over the free, and from T + 4 the candidate has moved on.
+A park right after the drain is therefore safe. Otherwise a drainable
+candidate is drained when it is presented, except while the hold yield stops
+drains, and in that case the mutant loses the entry and its line never
+completes. A probe on a copy of
+the bench, which counts the cycles of the yield in which link 0 has a
+drain candidate, found 15 such cycles in ``skew``, 2 in ``collide``, 2 in
+``late,crossed_lines`` and 1 in ``registers``, with candidates from entry 2
+to 61 but never entry 26. A directed case needs four held presentations in
+a row with entry 26 drainable, and the hold rule is being changed, so no case
+was written.
