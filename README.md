@@ -18,59 +18,69 @@ integration in `doc/integration.rst`. Run records are under `runs/`.
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. The last complete
+Nothing is signed off, and release 1.0 has not been made. The last whole
 `make signoff` (clean checkout of commit 7c8b567, netlists of commit 254057b)
 routed and streamed every level of A0 and placed B0; the slice and the
 sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
-`runs/route/fifth_pass.rst`). Since then the end-to-end credit rules have
-been changed against the deadlocks M1 and M3 (owed lines and paired
-partials), the review findings R1 to R5 of those rules have been fixed in
-the specification and the RTL (the owed send is picked a cycle ahead, and a
-flit that the router presents again within 4 cycles is held at most 6
-times), and `make signoff` now builds both
-revisions with their views.
+`runs/route/fifth_pass.rst`).
 
-Closed: the bench's twelve runs, coverage and the mutant bars; the global
-route without overflow at every level; the slice's detailed route, deck and
-LVS; the own checks of utilization, channels, SLVT share, M7 reservation and
-B0's pins; the scan shift simulation; the four-state check.
+Since then the end-to-end credit rules were changed against the deadlocks M1
+and M3 (owed lines and paired partials), and three reviews of the changed
+rules were worked through: R1 to R5 and Q1 to Q6 are fixed in the
+specification and the RTL, and H1 to H5 (wording, two stated numbers and a
+rate loss) are open (`doc/design_review.rst`). The bench's deadlock cases
+fail on the frozen RTL and pass on the current one. `make model` passes 17
+of 18 runs; messages_owed_rounds does not finish in 300 s, and the models do
+not carry the current hold window. `make signoff` now builds both revisions
+with their views.
 
-Open: setup and hold at every level and in flat timing, the slice's clock
-slew and port skew, Liberty's slew limit, the sequencer's router markers, the
-top's M6 markers, the slice's drop (and the top's in sign-off's model, a
-'tool:' row), the cell count, directed tests of the fixes of R1 to R5, B0's route and sign-off, and the hand-off views. Every open item
-stands in `signoff/pending` with its figure.
+Closure runs on the current RTL, level by level: the slice's new clock tree,
+register-file grid and placement meet setup and hold at the global route
+after the tree, and its routed database passes 25 sign-off checks, clocks and
+drop among them, missing only by 0.15 ps of setup at one input path, 51
+pins of slew at clock-gate scan enables and one unbuffered output. The
+sequencer's decision path still misses by 164 ps at its global route, on the
+wire to the tags' duplicate lookup. The top, on placed partition views, has
+its port registers within 32 ps and 5 router markers against the
+partitions' abstracts.
+
+Open: setup at the sequencer and in flat timing, the accept-or-hold path,
+the top's markers and a top built on routed partitions, Liberty's slew at
+every level, the cell count, the sequencer's outline goal, the open review
+findings, B0's route and sign-off, the hand-off views, and a whole
+`make signoff`. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the clean-checkout run of `make -j3 signoff` on commit
-7c8b567 (`runs/route/fifth_pass.rst`): the sign-off runs of A0
-(`runs/signoff/`; the slice's and the top's repeated on the same layouts
-with their pending rows brought up to date), flat timing, the own target
-and drop checks on the final databases, and B0's placement, all on the
-netlists of commit 254057b. Timing is at SS 0.63 V 100 C for setup and FF
-for hold, with 5% OCV and 32 ps of setup uncertainty.
+No whole `make signoff` has run since the fifth routing pass (clean checkout
+of commit 7c8b567, netlists of commit 254057b). The column "latest" gives
+each level's newest figure on the current RTL and flow from the closure runs
+named in it, which were made level by level: the slice routed and signed off
+alone (`runs/route/slice_closure.rst`), the sequencer to its global route
+after the tree (`runs/route/sequencer_closure.rst`), and the top on the
+partitions' placed views (`runs/route/top_closure.rst`). The column "fifth
+pass" keeps the last whole run. Timing is at SS for setup and FF for hold,
+with 5% OCV and 32 ps of setup uncertainty.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice -377.9 ps, sequencer -229.3 ps, top -230.4 ps (sign-off); flat -377.9 ps | open |
-| hold | met at every corner | slice -63.8 ps at FF, sequencer met, top -33.7 ps in shift at SS and -14.9 ps at FF (sign-off); flat -87.7 ps at SS, -63.8 ps at FF | open |
-| accept-or-hold path | one cycle | flat -166.5 ps; top sign-off -230.4 ps on the header into the sequencer (partitions' views) | open |
-| port registers | within 53 ps of the mean clock arrival | sequencer met; top 53.9 ps at SS (6 of 2,189), slice 83.1 ps | open |
-| throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | met at RTL |
-| latency, no contention | at most 10 cycles | 7 (bench run `latency`) | met at RTL |
-| SLVT share | at most 32% of cells | 12.4% of the engine, 14.9% slice, 7.0% sequencer, 1.0% top (final) | met |
-| starting utilization | slice 50%, sequencer 56% | 50.4%, 56.3% | met |
-| B0 utilization | slice at most 56%, sequencer at most 62% | 55.0%, 58.3% placed | met at placement |
-| channels | at most 12 um | 11.51 to 11.71 um (A0 final), 9.08 to 9.28 um (B0 placed) | met |
-| M7 reservation | a third of the tracks | 1,111 of 3,333 (A0), 1,000 of 3,000 (B0); no shape of the routed top on them | met |
-| west and north pins of B0 | identical to A0 | identical in position and order (floorplan check of the top, `pins_a0_b0`) | met |
-| cells | about 121,000 placed, 24 macros | 173,246 at the final stage of A0, 24 macros; 147,573 placed in B0 | open: +43.2% |
-| routing | no overflow, DRC clean | global route 0 at every level; slice clean (0 markers, deck and LVS pass); sequencer 411 router markers, 11 deck, 50 shorts; top 4 M6 spacing markers, deck passes, no short | open |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | top 7.63% in sign-off's model, 1.39 / 1.81% in the own check; slice 0.83% (sign-off), 0.69% in the own check; sequencer 0.19% | open |
-| clock slew | at most 60 ps at TT | top and sequencer met; slice 183.9 ps | open |
-| coverage | 90% of lines and branches | 100% lines; branches 98.0% top, 97.3% sequencer, 100% slice | met |
-| sign-off at every level, A0 and B0 | SIGNOFF PASS | A0: slice and sequencer SIGNOFF OPEN, top SIGNOFF FAIL (clean-checkout run); B0 placed only | open |
+| target | specification | latest (A0) | fifth pass (A0) | state |
+|---|---|---|---|---|
+| core clock | 937.5 MHz (1.0667 ns) | slice -0.15 ps at one input path (sign-off, run t7 routed); sequencer -215.4 ps at the global route (run4); top -20.1 ps at the global route on placed views | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
+| hold | met at every corner | slice +9.8 ps (sign-off, t7); sequencer -4.9 ps (run4, global route); top +5.8 ps func, shift +19.7 ps at SS (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
+| accept-or-hold path | one cycle | sequencer's response -163.8 ps at the global route (run4), against the +53 ps goal; cause: the wire from the header pins to the tags' duplicate lookup | flat -166.5 ps | open |
+| port registers | within 53.3 ps of the mean clock arrival | slice 42.8 / 31.3 / 24.7 ps at SS / TT / FF (sign-off, t3); top 32.0 / 31.9 / 29.7 ps (global route, placed views) | top 53.9 ps, slice 83.1 ps | met in the slice; top on placed views only |
+| clock slew | at most 60 ps at TT | slice 23.3 ps (sign-off, t3) | slice 183.9 ps | met in the slice |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice passes in sign-off (0.29% VDD, 0.59% VSS in t3); top not measured since its grid change | top 7.63% in sign-off's model ('tool:' row), 1.39 / 1.81% own check; slice 0.83% | met in the slice |
+| routing | no overflow, DRC clean | slice 0 router markers, deck and LVS pass (t7); top 5 markers against the partitions' abstracts (placed views); sequencer not routed | sequencer 411 markers, top 4 | open |
+| slew and ports | Liberty's limit, every port buffered | slice 51 pins over at SS (clock gates' scan enables) and `scan_out[0]` unbuffered; top 49 pins at the global route | 335 to 380 pins at each level | open |
+| throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
+| latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
+| contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
+| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit c6313a7: top coverage and mutants pass; slice pass in its sign-off (t7); sequencer 27 of 30 on commit baa0a35 | pass | met |
+| SLVT share | at most 32% of cells | slice 14.0% (t7), sequencer 6.9% (run4) | 12.4% of the engine | met |
+| outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 7,150 um2 on the current netlist (over its goal) | | open for the sequencer |
+| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
+| cells | about 121,000 placed, 24 macros | slice 31,530 at its final stage (t3), sequencer 32,397 at its global route | 173,246 | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | slice FAIL with 25 checks passing (slack -0.15 ps, electrical, a stale routing row, record); sequencer and top not run | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
