@@ -595,3 +595,36 @@ drain candidate, found 15 such cycles in ``skew``, 2 in ``collide``, 2 in
 to 61 but never entry 26. A directed case needs four held presentations in
 a row with entry 26 drainable, and the hold rule is being changed, so no case
 was written.
+
+Draw on the hold window and conflict runs
+-----------------------------------------
+
+The sequencer was drawn again on commit c35f910 (the RTL of commit 745390d,
+with the hold window and the conflict runs, and the bench with
+``owed_scan``), with
+``signoff run signoff/are_sequencer.toml -D revision=a0 -j 4 --only lock,design,bench,mutants,coverage``
+(run ``seq-mut3``). The bench passed 15 of 15 items, coverage 684 of 686
+lines and 278 of 285 branches, and the draw caught 27 of 30 (90%, bar 85%)
+and 19 of 20 in control logic (95%, bar 70%), so it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutation
+     - status
+   * - 8
+     - ``are_seq_tags.sv:224``, ``park_seq == owed_seq`` stuck at 1
+     - argued equivalent above
+   * - 21
+     - ``are_sequencer.sv:1133``, ``same_bank_q`` inverted, in the loss of a
+       bank conflict that starts a conflict run
+     - not analysed; the conflict runs have no directed case, so this is
+       listed as a weakness of the bench
+   * - 26
+     - ``are_sequencer.sv:267``, a constant bit of the reset of
+       ``history3_valid``
+     - argued equivalent above
+   * - 99
+     - ``are_seq_tags.sv:328``, the candidate's reset stuck at 0
+     - argued equivalent above
