@@ -341,8 +341,12 @@ registers and the rest of their logic stayed outside, and the placer
 treats an inclusive region as exclusive. The tags' compare and drain read
 muxes stand in a column of about 27 pins per um2, where the global route is
 fullest, so the sequencer is placed routability-driven
-(``placement_routability``). The run record *Sequencer closure on the
-owed-line RTL (A0, global route)* gives the figures.
+(``placement_routability``). The duplicate lookup now reads a copy of the
+tags' keys that has no other load, and the placer puts it at x = 50 to
+77 um without a fence (``run6``). A fence around the copy and its compare
+east of the table made the first global route overflow by 35,557
+(``run7``). The run record *Sequencer
+closure on the owed-line RTL (A0, global route)* gives the figures.
 
 The first placements held the flag table and the whole fan-in cone of the
 response outputs in two exclusive fences at 72% density, and then no fence

@@ -86,12 +86,22 @@ module are_seq_tags
   endfunction
 
   // tags
-  logic [ENTRIES-1:0] valid_q;
+  (* keep *) logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] ready_q;
   logic [ENTRIES-1:0] link_q;
-  logic [ENTRIES-1:0] seq_q;
-  logic [LINE_BITS-1:0] line_q [ENTRIES];
-  logic [2:0] round_q [ENTRIES];
+  (* keep *) logic [ENTRIES-1:0] seq_q;
+  (* keep *) logic [ENTRIES-1:0][LINE_BITS-1:0] line_q;
+  (* keep *) logic [ENTRIES-1:0][2:0] round_q;
+
+  // The duplicate lookup of cycle 1 reads its own copy of the keys, written
+  // with the tags, so that the compare can be placed near the header pins
+  // while the tags stay with their advance, owed and drain logic. Both sets
+  // carry keep, because synthesis would otherwise merge each copy with its
+  // twin.
+  (* keep *) logic [ENTRIES-1:0] lookup_valid_q;
+  (* keep *) logic [ENTRIES-1:0] lookup_seq_q;
+  (* keep *) logic [ENTRIES-1:0][LINE_BITS-1:0] lookup_line_q;
+  (* keep *) logic [ENTRIES-1:0][2:0] lookup_round_q;
 
   logic [ENTRIES-1:0] valid_d;
   logic [ENTRIES-1:0] ready_d;
@@ -148,10 +158,10 @@ module are_seq_tags
     assign meets[0] = key_meets && !by_pipe1;
     assign meets[1] = (key_meets && by_pipe1) || (valid_q[e] && load1 && load1_match_q[e]);
 
-    assign find1_line[e] = line_q[e] == find_line[1];
+    assign find1_line[e] = lookup_line_q[e] == find_line[1];
 
     always_ff @(posedge clk) begin
-      load1_match_q[e] <= (valid_q[e] && find1_line[e] && round_q[e] == 3'd0) || (park_hit && park_load1);
+      load1_match_q[e] <= (lookup_valid_q[e] && find1_line[e] && lookup_round_q[e] == 3'd0) || (park_hit && park_load1);
     end
 
     always_comb begin
@@ -191,6 +201,16 @@ module are_seq_tags
       seq_q[e] <= seq_d[e];
       link_q[e] <= link_d[e];
     end
+
+    // the lookup copy takes the same writes from its own state
+    always_ff @(posedge clk) begin
+      lookup_valid_q[e] <= !rst && (park_hit || (lookup_valid_q[e] && !drain_hit));
+      if (park_hit) begin
+        lookup_line_q[e] <= park_line;
+        lookup_round_q[e] <= park_round;
+        lookup_seq_q[e] <= park_seq;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -198,14 +218,26 @@ module are_seq_tags
     ready_q <= ready_d & valid_d;
   end
 
+  // lookup copies against the tags
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (lookup_valid_q == valid_q);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (valid_q[e]) begin
+          assert (lookup_line_q[e] == line_q[e] && lookup_round_q[e] == round_q[e] && lookup_seq_q[e] == seq_q[e]);
+        end
+      end
+    end
+  end
+
   // duplicate lookup of cycle 1, with the park of the decision before
   for (genvar n = 0; n < 2; n++) begin : g_find
     logic [ENTRIES-1:0] same;
     for (genvar e = 0; e < ENTRIES; e++) begin : g_same
       if (n == 1) begin : g_shared
-        assign same[e] = valid_q[e] && find1_line[e] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+        assign same[e] = lookup_valid_q[e] && find1_line[e] && lookup_round_q[e] == find_round[n] && lookup_seq_q[e] == find_seq[n];
       end else begin : g_own
-        assign same[e] = valid_q[e] && line_q[e] == find_line[n] && round_q[e] == find_round[n] && seq_q[e] == find_seq[n];
+        assign same[e] = lookup_valid_q[e] && lookup_line_q[e] == find_line[n] && lookup_round_q[e] == find_round[n] && lookup_seq_q[e] == find_seq[n];
       end
     end
     assign find_hit[n] = (|same) | (park_valid && park_line == find_line[n] && park_round == find_round[n] && park_seq == find_seq[n]);

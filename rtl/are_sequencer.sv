@@ -216,8 +216,8 @@ module are_sequencer
   // decision register (cycle 2)
   logic [1:0] op_valid_q;
   logic [1:0] op_drain_q;
-  logic [1:0][7:0] op_line_q;
-  logic [1:0][7:0] write_line_q;
+  (* keep *) logic [1:0][7:0] op_line_q;
+  (* keep *) logic [1:0][7:0] write_line_q;
   logic [1:0][2:0] op_round_q;
   logic [1:0] op_seq_q;
   logic [1:0] op_link_q;
@@ -1197,10 +1197,22 @@ module are_sequencer
   // A copy of the line for the table write, the tag advance and the line
   // history, which load it heavily, so that the forward compare of the next
   // lookup sees a lightly loaded register. It needs no reset because every
-  // user qualifies it with op_valid_q.
+  // user qualifies it with op_valid_q. Both registers carry keep, because
+  // synthesis merged the two and left one register driving all 128 rows.
   always_ff @(posedge core_clk) begin
     for (int n = 0; n < 2; n++) begin
       write_line_q[n] <= op[n].line;
+    end
+  end
+
+  // the write copy follows the decision register
+  always @(posedge core_clk) begin
+    if (!rst) begin
+      for (int n = 0; n < 2; n++) begin
+        if (op_valid_q[n]) begin
+          assert (write_line_q[n] == op_line_q[n]);
+        end
+      end
     end
   end
 

@@ -718,3 +718,16 @@ tenth iteration.
      - 49,622
      - 67.9% of the core
      - 0.9%
+   * - ``are_sequencer``
+     - A0
+     - lookup copy of the tag keys, ``run6`` of *Sequencer closure on the owed-line RTL*
+     - 34,014 cells, ``LINES`` = 128
+     - global route after the tree and repair
+     - -76.3 (``owed_pair_reg``; ``rx0_hold`` -9.2, ``rx1_hold`` -1.3)
+     - -1,105
+     - -21.9 at FF, -39.0 at SS
+     - 0
+     - not routed
+     - 4,641
+     - 60.2%
+     - not measured

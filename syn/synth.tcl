@@ -48,6 +48,13 @@ if {$level eq "are_top"} {
   }
 }
 
+# Registers that the RTL marks keep are copies of another register with the
+# same writes, kept apart for placement. Yosys reads keep only on cells, and
+# opt_merge folds a register into a twin unless both flops carry it, so the
+# attribute is moved from the variable to the flops that drive it.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+
 # generic synthesis, flat inside the level
 synth -top $level -flatten -noabc
 chformal -remove

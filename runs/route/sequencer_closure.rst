@@ -152,6 +152,20 @@ Runs
      - -163.8
      - -4.9
      - 59.9%
+   * - ``run6``
+     - lookup copy of the tag keys and a separate write line (RTL), flow as ``run4``
+     - 0 / 0
+     - not read (-88.1 on the first route before repair) / -76.3 (``owed_pair_reg``; reservation -59.1)
+     - -9.2 (``rx0_hold``), -1.3 (``rx1_hold``); credits +18.3, +22.7
+     - -39.0 at SS, -21.9 at FF
+     - 60.2%
+   * - ``run7``
+     - as ``run6``, with the copy and its compare in a second exclusive fence
+     - 35,557 / not run
+     - not run (-173.8 on the first route)
+     - not run
+     - not run
+     - 57.6% at placement
 
 In shift mode no setup path fails, and hold reads the same worst scan
 input as in function (-66.1 ps in ``run3``, -4.9 ps in ``run4``).
@@ -173,6 +187,57 @@ utilization at placement, setup -26.3 ps and hold +9.8 ps after the tree
 on the placement's parasitics, with ``park_entry[2]`` the worst endpoint.
 Placement parasitics have misled every pass, so this figure judges
 nothing, and the global route of this netlist is still to be run.
+
+Lookup copy of the tags
+-----------------------
+
+The RTL now gives the duplicate lookup its own copy of the tags' keys
+(valid bit, line, round and sequence bit of the 64 entries), written by the
+same park and drain in the same cycle as the tags, and keeps
+``write_line_q`` apart from ``op_line_q`` by a keep attribute that
+``syn/synth.tcl`` moves onto the flops. The synthesis record *Lookup copy of
+the early-arrival tags* gives the netlist (34,014 cells, 4,087 flops,
+4,004.9 um2, and an outline of 126.90 x 62.37 um). ``run6`` took it through
+``make groute-sequencer REVISION=a0 THREADS=4`` with the flow of commit
+c6313a7 unchanged, and the second global route was read at SS and FF with
+clocks propagated and the global route's parasitics.
+
+The placer put the copy at x = 50 to 77 um (median 62 um), against the
+tags' line registers at 71 to 99 um, and both global routes finished without overflow (64.6% and
+64.1% of the tracks, against 400 and 55 overflow in ``run4``). The header
+bit's buffers now reach the compare at x = 67 um in 245 ps, where the
+baseline run spent 520 ps, and the responses nearly meet::
+
+  Startpoint: rx1_hdr[7] (input port clocked by core_clk)
+  Endpoint: rx0_hold (output port clocked by core_clk)
+    10   25.7   30.8   70.5  683.7 v _40076_/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.7   16.4   65.5  749.3 ^ _42823_/Y (XOR2x2_ASAP7_75t_R)
+     1   16.9  175.8   61.2 1243.6 v _57667_/Y (OAI21x1_ASAP7_75t_SL)
+                               -9.2   slack (VIOLATED)
+
+The same cone still misses into the egress reservation
+(``reserve_delay[2]``, -59.1 ps) and the command registers
+(``cmd_delay_n_q[3]``, -57.0 ps), because it goes out from the pins to
+the compare at x = 67 um and back to the decision at x = 42 to 46 um. The
+worst endpoint is now ``owed_pair_reg`` (-76.3 ps), on a register path from
+a flag row (x < 18 um) through the owed-line compare of the original tags.
+The row clock gates' enables, which ``run4`` missed by 215.4 ps on the
+merged write line, read -24.2 ps. Hold misses by 39.0 ps at SS and
+21.9 ps at FF on the scan inputs of flag rows whose neighbours in the
+chain hang on another gate buffer (``clkbuf_gates_7`` against
+``clkbuf_gates_6``, about 130 ps apart).
+
+``run7`` added a second exclusive fence east of the table for the copy and
+its compare (4,953 cells: the copy, every cell fed only by the copy and by
+functions of the header pins, ten levels deep, and the copy's write logic),
+724 um2 at 55% density and 21.49 um wide. It put the copy at x = 19 to
+39 um, but pushed the decision register east (``op_line_q`` at 68 to
+80 um), read -91.9 ps at placement against -34.1 ps in ``run6``, and its
+first global route overflowed by 35,557 (79.8% of the tracks, M2 at 90.7%
+and M4 at 86.6%) with 24% more wire. It was stopped there, and the fence is
+not in the flow. Because ``run6`` held the build folder, ``run7`` ran the
+same stage scripts, with the fence added, from a copy of ``flow/`` and the
+netlist under ``build/are_sequencer/runs/run7/tree``.
 
 Cell composition
 ----------------
@@ -206,20 +271,23 @@ against 29,004 cells at the final stage of the fifth pass on the frozen RTL.
 What is open
 ------------
 
-- The decision path misses by far more than the +53 ps that it must reach
-  at the global route. Its cone ends at the 64-entry duplicate compare,
-  whose broadcast cannot be both beside the header pins and beside the
-  tags' other logic; moving the duplicate lookup off the response (as the
-  flag write was moved to cycle 2), or keeping a copy of the tags' keys
-  for the compare beside the pins, is a change of the RTL.
-- Congestion in the tags' column, and the detours of the second global
-  route that follow from it, set most of the setup and hold figures; the
-  repair runs on the first route and the detours come after it.
-- The table's write line and the egress header share one register, which
-  keeps the row clock gates' enables 215 ps short; ``write_line_q`` needs
-  to stay a register of its own (a keep attribute or a synthesis setting).
+- The responses miss by 9.2 and 1.3 ps at SS in ``run6`` and the rest of
+  the header's cone by up to 59.1 ps (the egress reservation and the
+  commands), against the +53 ps that the global route must leave. The
+  placer puts the lookup copy at x = 50 to 77 um, so the cone still runs
+  out to the compare and back to the decision at x = 42 to 46 um, and a
+  fence that holds the copy beside the table overflowed (``run7``). A
+  fence that also takes the decision and the reservation logic, or a
+  narrower one at higher density, is untried.
+- ``owed_pair_reg`` (-76.3 ps) reads the flag table at the west end and
+  compares in the tags at the east end in one cycle.
+- Hold misses by 39.0 ps at SS and 21.9 ps at FF on flag-row scan inputs
+  whose chain neighbours hang on different gate buffers; the scan order
+  does not follow the gate groups. In shift mode ``run6`` has no failing
+  setup path and reads -10.1 ps of hold.
 - The command outputs' registers stand up to 60 um from their pins.
-- The netlist of commit fec9d68 has not been taken to the global route.
+- The outline grew to 126.90 x 62.37 um with the copy, and the top and B0
+  were not placed again on it.
 - No detailed route, routed change, final stage, GDS or sign-off run was
   made on this RTL, so the router markers, the deck, LVS and Liberty's slew
   limit stay unmeasured, and the cell composition at the final stage was
