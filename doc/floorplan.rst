@@ -723,27 +723,39 @@ nets that the first one did not (``groute_hold`` and
 ``repair_after_reroute`` in its ``setup.tcl``). The ``final`` stage
 fills every row with FILLER cells (decap cells put in after routing can
 break spacing to wires), writes the database, the DEF and the netlist, and
-extracts the parasitics. ``flow/lib/stream.py`` then writes the GDS with
+extracts the parasitics. It then reads the constraints again, because the
+port budgets count from the mean clock arrival that they take when they
+are read: read before the extracted wires, the reference register of the
+slice arrived 16 ps before sign-off's. ``flow/lib/stream.py`` then writes the GDS with
 KLayout from the DEF and the kit's cell layouts, and at the top with the
 partitions' own GDS. The register files have no layout and stay empty
 cells. An engineering change on the routed database is a script under
 ``eco/<level>/``, applied by ``flow/<level>/eco.tcl``, and the final stage
-then starts from it. That stage opens an incremental global route and
-times the routed database on its estimates (an extraction would drop the
-detailed router's patches from the database that the stage saves), runs
-the scripts in name order, legalizes with every unchanged cell locked, removes the detailed
+then starts from it. That stage extracts the routed database in a session
+of its own (an extraction drops the detailed router's patches from the
+database that it runs on) and times it on that extraction at both corners.
+It then opens an incremental global route, runs the scripts in name order,
+legalizes with every unchanged cell locked, removes the detailed
 wires of every net of a new, resized or moved cell (a change of threshold
 voltage alone keeps them), closes the incremental route, routes in detail
-again (three iterations) if any cell changed, and then runs the scripts'
-``eco_after_route`` step if one is defined. The top has no script at
+again (three iterations unless a script sets more) if any cell changed, and then runs the scripts'
+``eco_after_route`` step if one is defined. The incremental route starts
+without the routes of the nets that it did not route itself, so its own
+estimate is not used for timing: on trial t3 it read +12.1 ps of setup where
+the extraction reads -308.3 ps. The top has no script at
 present, so its final stage starts from the detailed route. The slice's
-script repairs slew and load, then setup, then hold without spending setup
-slack. A trial on the routed
+script repairs slew and load, then setup with the level's margin, then hold
+without spending setup slack. The unchanged nets keep their extracted
+wires, and the nets that the repair changes are timed on the placement's
+estimate. A trial on the routed
 sequencer (55 port buffers, setup and hold repair on the extracted wires:
 -199.5 ps to +0.2 ps on the repair's own estimate) was stopped in its
 detailed route, which counted 616,492 markers half way through its first
-iteration against 21,121 for the route stage's whole first iteration; no
-level has a timing change on its routed database yet.
+iteration against 21,121 for the route stage's whole first iteration. On
+the routed slice of A0 (trial t7, run record *Slice closure*) the stage
+took setup from -17.9 ps to +7.5 ps and hold from +5.1 ps to +9.7 ps at
+sign-off, with 58 new cells, and its router ended clean after four
+iterations.
 
 The top and the slice buffer each input port that meets logic in their
 placement stage, before repair: a BUFx4 in front of the pin, unless the port

@@ -51,7 +51,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 49.0% (51.4% with scan flops)
      - not measured
    * - ``are_slice``
@@ -64,7 +64,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 52.4% (54.9% with scan flops)
      - not measured
    * - ``are_sequencer``
@@ -77,7 +77,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 57.6% (60.7% with scan flops)
      - not measured
    * - ``are_sequencer``
@@ -90,7 +90,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 60.5% (63.7% with scan flops)
      - not measured
    * - ``are_top``
@@ -103,7 +103,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 79.1% of the core
      - not measured
    * - ``are_top``
@@ -116,7 +116,7 @@ tenth iteration.
      - not analysed
      - n/a
      - n/a
-     - 
+     -
      - 82.1% of the core
      - not measured
    * - ``are_sequencer``
@@ -255,12 +255,12 @@ tenth iteration.
      - placed netlists
      - accept-or-hold path
      - -616.9
-     - 
+     -
      - not analysed
      - n/a
      - n/a
-     - 
-     - 
+     -
+     -
      - not measured
    * - flat top and sequencer
      - B0
@@ -268,12 +268,12 @@ tenth iteration.
      - placed netlists
      - accept-or-hold path
      - -584.4
-     - 
+     -
      - not analysed
      - n/a
      - n/a
-     - 
-     - 
+     -
+     -
      - not measured
    * - ``are_slice``
      - A0
@@ -359,26 +359,26 @@ tenth iteration.
      - placed netlists
      - accept-or-hold path
      - +26.5 (worst boundary pin -37.8)
-     - 
+     -
      - not analysed
      - n/a
      - n/a
-     - 
-     - 
-     - 
+     -
+     -
+     -
    * - flat top and sequencer
      - B0
      - third, setup repair
      - placed netlists
      - accept-or-hold path
      - +49.2 (worst boundary pin -38.3)
-     - 
+     -
      - not analysed
      - n/a
      - n/a
-     - 
-     - 
-     - 
+     -
+     -
+     -
    * - ``are_slice``
      - A0
      - fourth, first full pass
@@ -731,3 +731,29 @@ tenth iteration.
      - 4,641
      - 60.2%
      - not measured
+   * - ``are_slice``
+     - A0
+     - slice closure, trial t7 (``runs/route/slice_closure.rst``)
+     - 26,990 cells
+     - sign-off run, after the routed change stage
+     - -0.15 (``cmd0_opsel[1]`` to ``g_pipe[0].lanes3[120]_reg``)
+     - -0.15 (1 endpoint)
+     - +9.8 at FF
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,613
+     - 57.1%
+     - 14.0%
+   * - ``are_slice``
+     - A0
+     - slice closure, trial t7, second change run (``runs/route/slice_closure.rst``)
+     - 26,990 cells
+     - sign-off run, after the routed change stage
+     - +7.5
+     - 0
+     - +9.7 at FF
+     - 0
+     - 0 router, deck and LVS pass
+     - 5,613
+     - 57.1%
+     - 14.1%

@@ -20,7 +20,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file join $stage_dir final.spef]
 write_spef $spef
-read_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# the port budgets count from the mean clock arrival on the extracted wires,
+# as at sign-off, so the constraints are read again and the wires after them
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_stage_timing final
 report_hold_timing final
 report_tree final

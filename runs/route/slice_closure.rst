@@ -6,8 +6,10 @@ owed-line commands, 26,990 cells and 3,201 flops after synthesis) from the
 flow of the fifth pass to a tree built from the slice's structure, a power
 grid of its own over each register file, buffered command ports, and a
 global route stage that repairs hold and repairs again after its own
-reroute. Every run was made at 4 threads in a trial folder of its own under
-the build folder. Each is judged at the global route after the tree and its
+reroute. Every run up to the global route was made at 4 threads in a trial
+folder of its own under the build folder. The detailed route of t7 and the
+stages after it ran at 6 threads, pinned, in the worktree's own build
+folder. Each is judged at the global route after the tree and its
 repair (the ``groute`` stage, propagated clocks, setup at SS and hold at SS
 and FF in the functional mode), and the clock figures come from the placement
 estimate at the ``clock`` stage, one corner loaded at a time.
@@ -353,27 +355,202 @@ tree cells (with the 16 region buffers and 6 register file buffers), 2,156
 hold buffers (2,924 in the fifth pass), 47 port buffers and 1,302 repair
 buffers, 31,530 in all.
 
+Detailed route, change stage and sign-off of t7
+-----------------------------------------------
+
+The committed flow differs from t7's only in the global route stage's
+wrapper for the top, which does nothing at the slice, so t7's databases were
+copied to ``build/are_slice/a0`` and the stages from ``route`` on were run by
+their scripts with the environment of ``PNR_RUN`` (``THREADS=6``). The
+detailed route took 22 minutes and ended clean (markers after iterations 0
+to 6: 10,344, 2,152, 1,579, 57, 5, 5, 0). Extracted, it misses setup by
+17.9 ps on four endpoints, with hold at +5.1 ps::
+
+    timing at eco.before, slow corner:
+    wns max -17.89
+    tns max -25.94
+    g_pipe[0].g_lane[2].u_add.b[18]_reg/D   1356.96 1374.85  -17.89 (VIOLATED)
+    g_pipe[1].g_lane[3].u_add.b[24]_reg/D   1385.31 1389.58   -4.28 (VIOLATED)
+
+The worst path is the three-cycle bypass from pipe 1's stage 6 into pipe 0's
+operand, whose last AOI22x1 drives 18.6 fF with 296.5 ps of slew (133.9 ps,
+then 79.6 ps of setup time at the flop).
+
+The change stage timed the routed database on the incremental global route,
+which starts without the routes of the nets it has not routed itself. On
+t3 its estimate warned 888 times of a missing route (``EST-0026 Missing
+route to pin ...``) and left the unchanged nets without wire capacitance,
+hence +12.1 ps where t3's extraction reads -308.3 ps, and the script's
+fallback to the placement's estimate read +26.9 ps on the same database. The
+stage now extracts ``route.odb`` in a session of its own, writes
+``route.spef`` and reads it at both corners, and the repair script reads it
+again over the placement's estimate, so that only the nets that the repair
+changes are estimated. Setup is repaired with the level's margin of 20 ps,
+since those nets are estimated short. On t3's routed database the repair
+then started from -308.3 ps and ended at +20.1 ps on its own figures (a
+trial stopped before the detailed route). The router of the change stage
+now has up to ten iterations instead of three, and stops when no marker is
+left.
+
+On t7 the stage found 17 slew and 48 setup endpoints (against the margin)
+and 37 hold endpoints, inserted 14, 5 and 38 buffers, resized 21 cells (15
+of them to another threshold voltage only) and swapped pins on 11. It
+legalized 63 cells with the rest locked, removed 507 detailed wires of 564
+nets, and the router ended clean after 4 iterations (2,705, 233, 110, 1, 0
+markers; three iterations would have left one). The stage took 13 minutes.
+Fill, extraction and the final reports read::
+
+    wns max 0.00
+    worst slack max 6.71     g_pipe[1].g_lane[0].u_add.b[19]_reg/D
+    worst slack min 7.5      g_pipe[0].egress4_reg/SI
+    utilization: 57.1% (5613 of 9826 um2)
+    slvt: 4414 of 31461 cells (14.0%), at most 32%
+
+``signoff run signoff/are_slice.toml -D revision=a0 -j 6 --out
+build/signoff/are_slice-a0`` ran on that final database and its GDS in the
+worktree (16 minutes)::
+
+    SIGNOFF FAIL are_slice-a0 (not signed off): 25 passed; failed: routing; open: slack, electrical, record
+    fail setup/func/SS: -0.00015 ns (at least 0), cmd0_opsel[1] to g_pipe[0].lanes3[120]_reg/D; 1 of 7036 endpoints miss
+    fail slew/func/SS: 51 pins over; worst g_pipe[1].u_stage5_gate.u_icg/SE 0.6546 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+    fail pending/*: nothing fails under the pending row are_slice:routing: remove the row
+    hold/func/FF  0.009764 ns, u_egress1.g_slot[1].data[68]_reg/QN to u_egress1.g_slot[0].data[68]_reg/SI
+    drop/VDD 0.28771 %, drop/VSS 0.58571 % (at most 0.6)
+    port_skew/func/SS/core_clk 0.045435 ns (at most 0.053334); slew/func/TT 25.36 ps (at most 60)
+
+Routing, deck, LVS, drop, clocks, bench, gate simulation, coverage and
+mutants pass, and routing failed only on its stale pending row. The three
+misses have these causes:
+
+- Setup misses by 0.15 ps on one input path, which the flow's final stage
+  read at +16.0 ps with the same cell and wire delays. The budget of
+  ``cmd0_opsel[1]`` counts from a reference register near the mean clock
+  arrival, which the constraints take when they are read. The flow reads
+  them before the parasitics, so its reference register
+  (``g_pipe[1].g_lane[2].u_add.a[0]_reg``, 437.3 ps) arrives 16.2 ps before
+  sign-off's (``u_egress1.g_slot[1].data[22]_reg``, 453.5 ps), and every
+  input path reads 16 ps better in the flow than at sign-off (hold 16 ps
+  worse: the change stage put a hold buffer, ``hold12117``, on this input).
+  The path itself runs through a chain of 16 BUFx12f repeaters that the
+  repair built for the select's fan-out of about 100.
+- 36 clock gate test enables (``SE``) on the scan enable nets have up to
+  654.6 ps of slew, on nets of 95 to 104 fF behind a BUFx16f that spans
+  the row (``net8498``, 47 loads from x = 33 to 177 um), and 15 logic pins
+  stand 0.2 to 40.7 ps over 320 ps. The flow's own timer shows the same
+  654.6 ps, but ``repair_design`` finds 4 nets to repair on the final
+  database and 8 once the case analysis on ``scan_en`` and ``test_mode`` is
+  removed, so the held nets are very likely left out as constants. That
+  trial did not read the slew after the repair.
+- ``scan_out[0]`` is driven by the last flop of chain 0 with no buffer.
+  The placement stage's ``remove_buffers`` has no argument and strips every
+  buffer, the scan port buffers of the global stage included.
+  ``scan_out[1]`` has a buffer again only because the repair put one on it.
+
+The change stage and the final stage now read the constraints again once
+the extracted wires are loaded, and read the wires once more after them.
+The second change run started from the same ``route.odb`` in a copy of the
+worktree (``build/trials/t7e``, since the first sign-off run was still
+reading the worktree's final database), at 6 threads. Its extraction read
+-17.9 ps as before but -34.1 ps of total, since the input paths now count
+from sign-off's mean arrival. It found 86 setup and 34 hold endpoints,
+inserted 14, 9 and 35 buffers, resized 45 cells (38 of them to another
+threshold voltage only), legalized 65 cells, removed 532 detailed wires of
+590 nets, and its router ended clean after 4 iterations (2,991, 246, 113,
+18, 0 markers) in 14.5 minutes. The final stage read +7.6 ps of setup
+(``g_pipe[0].lanes3[113]_reg``, from ``cmd0_opsel``) and +9.7 ps of hold,
+at 57.1% utilization and 14.1% SLVT.
+
+The same sign-off command, run from that copy (``--out
+build/signoff/are_slice-a0-t7e``), passes every slack item, with setup at
++7.5 ps (``cmd0_opsel[1]`` to ``g_pipe[0].lanes3[113]_reg``) and hold at
++9.7 ps at FF, and now agrees with the final stage::
+
+    fail slew/func/SS: 46 pins over; worst g_pipe[1].u_stage5_gate.u_icg/SE 0.6499 ns (at most 0.32)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+    fail pending/*: nothing fails under the pending row are_slice:slack: remove the row
+    fail pending/*: nothing fails under the pending row are_slice:routing: remove the row
+
+The copy carried the pending rows from before this run, hence the two
+stale rows, and both are now removed. The electrical misses are those of
+the first run (38 clock gate test enables up to 649.9 ps and 8 logic pins
+up to 360.4 ps). The run ended with
+``SIGNOFF FAIL are_slice-a0 (not signed off): 24 passed; failed: routing,
+slack; open: electrical, record`` (13 minutes). Drop (0.288% and 0.586%),
+port registers (45.5 ps at SS) and clock slew (25.3 ps at TT) read as in
+the first run; ``lock`` was not applicable in the copy, which has no
+repository, and passed in the first run.
+
+.. list-table:: Slice of A0, t7 from the global route to sign-off (SS for setup, worst corner for hold)
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - overflow or markers
+     - log
+   * - global route
+     - +9.8
+     - +9.6
+     - 0 overflow
+     - ``groute.log``
+   * - detailed route, extracted
+     - -17.9 (4 endpoints)
+     - +5.1
+     - 0 markers
+     - ``route.log``, ``eco.before.timing.rpt``
+   * - first change run, its own figures
+     - +20.5
+     - +10.0
+     - 0 markers
+     - ``eco.log``
+   * - first change run, final stage
+     - +6.7
+     - +7.5
+     - 
+     - ``final.log``
+   * - first change run, sign-off
+     - -0.15 (1 endpoint)
+     - +9.8 (FF)
+     - 0 violations, deck passes (17,028 markers of stock rules not judged)
+     - ``build/signoff/are_slice-a0``
+   * - second change run, its own figures
+     - +20.6
+     - +10.0
+     - 0 markers
+     - ``build/trials/t7e/build/are_slice/a0/eco.log``
+   * - second change run, final stage
+     - +7.6
+     - +9.7
+     - 
+     - ``build/trials/t7e/build/are_slice/a0/final.log``
+   * - second change run, sign-off
+     - +7.5
+     - +9.7 (FF)
+     - 0 violations
+     - ``build/trials/t7e/build/signoff/are_slice-a0-t7e``
+
 What is open
 ------------
 
-- The flow as it now stands (t7) meets setup (+9.8 ps) and hold (+9.6 ps)
-  at the global route with no overflow, so it passes the gate for detailed
-  routing, but its detailed route, change stage, fill and sign-off have not
-  been run in this session. t3's routed figures rest on the earlier
-  placement stage, and the sign-off clock and drop figures carry over only
-  as far as the tree and grid scripts are the same.
-- The change stage repairs on the placement's estimate, which did not see
-  t3's -308 ps, and its three router iterations left 7 markers, one of them
-  a spacing marker at sign-off. Its setup repair on the routed database is
-  untested where there is something to repair.
-- The drop on VSS is 0.59% in sign-off's analysis (limit 0.6%) at the early
-  buffer's node and 0.55% in the own check at the clock root buffer beside
-  it, which leaves almost no margin. The core straps at the row ends beside
-  the register files were not added.
+- The slice of A0 is not signed off. Its misses are listed in
+  ``signoff/pending`` with the figures of the last sign-off run above.
+- The scan enable nets need a repair that does not take them as constant
+  (for instance with the case analysis on ``scan_en`` and ``test_mode``
+  lifted around ``repair_design``), and the placement stage's
+  ``remove_buffers`` needs the names of the synthesis buffers alone. Both
+  act before the detailed route, and neither has been run.
+- The placement, clock and global route stages also read the constraints
+  before the parasitics, so their repairs judge every input path with the
+  mean clock arrival of an estimate without wires. Only the change and
+  final stages read them again on the extracted wires.
+- The change stage times the nets that it changes on the placement's
+  estimate, so it repairs setup with a margin of 20 ps. The second change
+  run ended at +20.6 ps on its own figures and +7.5 ps at sign-off.
+- The drop on VSS is 0.586% in sign-off's analysis (limit 0.6%) at the
+  early buffer's node, which leaves almost no margin. The core straps at
+  the row ends beside the register files were not added.
 - B0 was placed with these scripts and passes every floorplan check of the
   slice (10 of 10, 55.0% placed) and of the sequencer; the top's check
   ``pins_a0_b0`` failed in this folder for want of A0's top. B0's tree and
   global route were not run.
-- Hold in the shift mode was repaired at the ``shift`` stage on the
-  placement's estimate and read at sign-off (-4.9 ps at FF on t3); it is not
-  judged on the global route.

@@ -36,9 +36,10 @@ with their views.
 
 Closure runs on the current RTL, level by level: the slice's new clock tree,
 register-file grid and placement meet setup and hold at the global route
-after the tree, and its routed database passes 25 sign-off checks, clocks and
-drop among them, missing only by 0.15 ps of setup at one input path, 51
-pins of slew at clock-gate scan enables and one unbuffered output. The
+after the tree, and after a routed repair stage its sign-off meets setup (+7.5 ps) and hold
+(+9.7 ps), with clocks, drop, routing, the deck and LVS passing; it misses
+only on 46 pins of Liberty's slew (38 of them clock-gate scan enables) and
+one unbuffered scan output. The
 sequencer's responses miss by 9.2 and 1.3 ps at its global route after the
 tree (they missed by 164 ps), with a copy of the tags' keys for the duplicate
 lookup and the flag table's write line kept as a register of its own; its
@@ -66,14 +67,14 @@ with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | latest (A0) | fifth pass (A0) | state |
 |---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice -0.15 ps at one input path (sign-off, run t7 routed); sequencer -76.3 ps at the global route (run6, owed_pair_reg from the flag table to the tags); top -20.1 ps at the global route on placed views | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
-| hold | met at every corner | slice +9.8 ps (sign-off, t7); sequencer -39.0 ps at SS and -21.9 ps at FF (run6, global route; scan inputs of flag rows on different gate buffers); top +5.8 ps func, shift +19.7 ps at SS (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice +7.5 ps (sign-off, run t7e: t7 routed with its repair stage); sequencer -76.3 ps at the global route (run6, owed_pair_reg from the flag table to the tags); top -20.1 ps at the global route on placed views | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
+| hold | met at every corner | slice +9.7 ps at FF (sign-off, t7e); sequencer -39.0 ps at SS and -21.9 ps at FF (run6, global route; scan inputs of flag rows on different gate buffers); top +5.8 ps func, shift +19.7 ps at SS (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
 | accept-or-hold path | one cycle | sequencer's responses -9.2 and -1.3 ps at the global route (run6, with the tags' lookup copy), against the +53 ps goal; the header cone still runs out to the copy and back | flat -166.5 ps | open |
 | port registers | within 53.3 ps of the mean clock arrival | slice 42.8 / 31.3 / 24.7 ps at SS / TT / FF (sign-off, t3); top 32.0 / 31.9 / 29.7 ps (global route, placed views) | top 53.9 ps, slice 83.1 ps | met in the slice; top on placed views only |
 | clock slew | at most 60 ps at TT | slice 23.3 ps (sign-off, t3) | slice 183.9 ps | met in the slice |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice passes in sign-off (0.29% VDD, 0.59% VSS in t3); top not measured since its grid change | top 7.63% in sign-off's model ('tool:' row), 1.39 / 1.81% own check; slice 0.83% | met in the slice |
-| routing | no overflow, DRC clean | slice 0 router markers, deck and LVS pass (t7); top 5 markers against the partitions' abstracts (placed views); sequencer not routed | sequencer 411 markers, top 4 | open |
-| slew and ports | Liberty's limit, every port buffered | slice 51 pins over at SS (clock gates' scan enables) and `scan_out[0]` unbuffered; top 49 pins at the global route | 335 to 380 pins at each level | open |
+| routing | no overflow, DRC clean | slice 0 router markers, deck and LVS pass (t7e); top 5 markers against the partitions' abstracts (placed views); sequencer not routed | sequencer 411 markers, top 4 | open |
+| slew and ports | Liberty's limit, every port buffered | slice 46 pins over at SS (38 clock-gate scan enables) and `scan_out[0]` unbuffered (t7e); top 49 pins at the global route | 335 to 380 pins at each level | open |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
@@ -82,7 +83,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
 | cells | about 121,000 placed, 24 macros | slice 31,530 at its final stage (t3), sequencer 32,397 at its global route (run4, before the lookup copy's 2,400 cells) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | slice FAIL with 25 checks passing (slack -0.15 ps, electrical, a stale routing row, record); sequencer and top not run | slice and sequencer OPEN, top FAIL | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | slice: every check passes but electrical and the record (t7e, whose verdict read FAIL only on two pending rows since removed); sequencer and top not run | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
