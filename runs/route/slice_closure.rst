@@ -554,3 +554,11 @@ What is open
   slice (10 of 10, 55.0% placed) and of the sequencer; the top's check
   ``pins_a0_b0`` failed in this folder for want of A0's top. B0's tree and
   global route were not run.
+
+Pictures
+--------
+
+``slice_closure-t7e.png`` is the final database of run t7e, drawn by
+``flow/lib/picture.py`` with cells by unit, the register files, the pins and
+the clock tree; ``slice_closure-t7e-congestion.png`` is its global route's
+usage.
