@@ -628,3 +628,21 @@ and 19 of 20 in control logic (95%, bar 70%), so it passes.
    * - 99
      - ``are_seq_tags.sv:328``, the candidate's reset stuck at 0
      - argued equivalent above
+
+Draw on the tags' lookup copy
+-----------------------------
+
+On commit e3fa7ad, whose sequencer reads a copy of the tags' keys for the
+duplicate lookup, the sequencer's draw (run ``seq-mut4``, same command) caught
+24 of 30 (80%, bar 85%) and 19 of 20 in control logic, and fails. Coverage
+passes. Four of the survivors lie in the copy: the sequence compare of one
+lookup (``are_seq_tags.sv:240``), two mutations of the copy's write on a park
+(``:208``) and the copy's clear on a drain (``:207``). The copy's assertion
+against the tags is not what the draw counts, and a wrong copy shows only as
+a wrong duplicate decision (a flit parked twice, or a duplicate taken as
+new), which no bench case provokes on purpose. These need directed cases of
+duplicate arrivals against parked and drained entries of every sequence bit
+and round; they are not written yet, and the sequencer's mutant row stands
+in the pending list. The survivors 8 (now 9), 26 (now 27), 99 (now 103) and
+the conflict-run survivor (``are_sequencer.sv:1133``) are as in the draw
+before.
