@@ -78,7 +78,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
-| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit c6313a7: top coverage and mutants pass; slice pass in its sign-off (t7); sequencer 27 of 30 and coverage 99.7% lines, 97.5% branches on commit c35f910 (one survivor in the conflict runs without a test) | pass | met |
+| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit e3fa7ad: top coverage and mutants pass; slice pass in its sign-off (t7e); sequencer coverage 99.7% of lines, its draw 24 of 30 against 26 on e3fa7ad (four survivors in the tags' lookup copy; 27 of 30 before it) | pass | open for the sequencer's draw |
 | SLVT share | at most 32% of cells | slice 14.0% (t7), sequencer 6.9% (run4) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
