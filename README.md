@@ -49,7 +49,7 @@ partitions' abstracts.
 
 Open: setup at the sequencer and in flat timing, the accept-or-hold path,
 the top's markers and a top built on routed partitions, Liberty's slew at
-every level, the cell count, the sequencer's outline goal, the open review
+every level, the cell count, the sequencer's outline goal and mutant draw, the open review
 findings, B0's route and sign-off, the hand-off views, and a whole
 `make signoff`. Every open item stands in `signoff/pending` with its figure.
 
