@@ -60,7 +60,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,duplicates",
       "+test=skew",
       "+test=late,crossed_lines",
       "+test=gaps,full_loads",

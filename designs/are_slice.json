@@ -49,7 +49,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,duplicates",
       "+test=skew",
       "+test=late,crossed_lines",
       "+test=gaps,full_loads",

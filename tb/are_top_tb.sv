@@ -3314,6 +3314,100 @@ module are_top_tb;
     partners_on = 0;
   endtask
 
+  // Every partner spends its whole share on early rounds of the idle lines first to first + 10, which fills the
+  // pool, and each key is then presented twice more, in consecutive cycles on its own link. Both copies must be
+  // dropped as duplicates, whichever entry holds the key and whatever that entry's state in the cycle.
+  task automatic pool_copies(input int first);
+    logic [31:0] parks_before;
+    logic [31:0] parks_full;
+    logic [31:0] parks_after;
+    int start;
+    int count;
+
+    for (int k = 0; k < 6; k++) begin
+      if (pcred[k] != share[k]) begin
+        fail($sformatf("bench: partner %0d holds %0d of its %0d credits before the pool fill", k, pcred[k],
+                       share[k]));
+      end
+    end
+    rd(A_PARKS, parks_before);
+
+    // fill, both links at once
+    for (int i = 0; i < 11; i++) begin
+      for (int k = 0; k < 6; k++) begin
+        if (i < share[k]) begin
+          send_partial(first + i, k);
+        end
+      end
+    end
+    start = cyc;
+    count = 0;
+    while (count < 64 && cyc - start < 1000) begin
+      at_next_edge();
+      count = 0;
+      for (int i = 0; i < 11; i++) begin
+        for (int k = 0; k < 6; k++) begin
+          count += ptaken[first + i][k] - done_cnt[first + i];
+        end
+      end
+    end
+    wait_cycles_quarter(8);
+    rd(A_PARKS, parks_full);
+    if (parks_full - parks_before != 32'd64) begin
+      fail($sformatf("pool fill at sequence %0d: %0d of 64 early partials parked", done_cnt[first] & 1,
+                     parks_full - parks_before));
+    end
+
+    // two copies of every key
+    for (int i = 0; i < 11; i++) begin
+      for (int k = 0; k < 6; k++) begin
+        if (i < share[k]) begin
+          flit_t f;
+          f = as_drop(partial_flit(first + i, k, done_cnt[first + i]), 6, 0);
+          push(link_of(k), f);
+          push(link_of(k), f);
+        end
+      end
+    end
+    start = cyc;
+    while ((rq[0].size() > 0 || rq[1].size() > 0 || awaiting[0].size() > 0 || awaiting[1].size() > 0) &&
+           cyc - start < 1000) begin
+      at_next_edge();
+    end
+    wait_cycles_quarter(8);
+    rd(A_PARKS, parks_after);
+    if (parks_after != parks_full) begin
+      fail($sformatf("copies of a full pool at sequence %0d: %0d of them parked", done_cnt[first] & 1,
+                     parks_after - parks_full));
+    end
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT after the copies of a full pool");
+    rd_check(A_ERR, 32'(exp_err), "ERR_STATUS after the copies of a full pool");
+  endtask
+
+  task automatic run_duplicates();
+    int first;
+    first = 16;
+    configure(45, 2, 64);
+    core_cycles(20);
+    set_goal(first, first + 11, 0);
+
+    // the pool full of either sequence bit
+    for (int pass = 0; pass < 2; pass++) begin
+      if ((done_cnt[first] & 1) != pass) begin
+        fail($sformatf("bench: line %0d at sequence %0d for pass %0d", first, done_cnt[first] & 1, pass));
+      end
+      pool_copies(first);
+      set_goal(first, first + 11, 1);
+      finish_lines(first, first + 11);
+    end
+
+    // Two more allreduces of the same lines. A drained entry whose key stayed in the duplicate lookup would
+    // drop the in-order partial of the same line, round and sequence bit in the second of them.
+    set_goal(first, first + 11, 2);
+    finish_lines(first, first + 11);
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT after the lines of the pool fills ran twice more");
+  endtask
+
   task automatic run_barrier();
     // the router's largest grant, which the engine's count must hold
     grant = 31;
@@ -4256,6 +4350,7 @@ module are_top_tb;
           "paired": run_paired();
           "owed_result": run_owed_result();
           "owed_scan": run_owed_scan();
+          "duplicates": run_duplicates();
           default: fail($sformatf("unknown test %s", cases[i]));
         endcase
       end

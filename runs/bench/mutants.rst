@@ -646,3 +646,61 @@ and round; they are not written yet, and the sequencer's mutant row stands
 in the pending list. The survivors 8 (now 9), 26 (now 27), 99 (now 103) and
 the conflict-run survivor (``are_sequencer.sv:1133``) are as in the draw
 before.
+
+Duplicate arrivals against a full pool
+--------------------------------------
+
+The case ``duplicates``, run after ``latency`` in the same bench run, fills
+the early-arrival pool with early partials of idle lines. Every partner
+spends its whole share on lines 16 to 26, so all 64 entries hold a key and
+each line holds up to six rounds. Every key is then presented twice more, in
+consecutive cycles on its own link, and both copies must be dropped with
+``ERR_STATUS`` bit 6 while ``PARK_COUNT`` stays unchanged. The case does this
+once at sequence bit 0 and once at sequence bit 1, finishing the lines after
+each fill, and then runs the same lines through two more allreduces. A
+drained entry whose key stayed in the lookup would drop an in-order partial
+in the second of these, and the line would never finish.
+
+The sign-off runs were not made. The case was run on the bench built against
+the mutated netlist of ``seq-mut4`` (the sequencer's RTL is unchanged since
+then), with ``+test=latency,duplicates``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutation
+     - result
+   * - none
+     -
+     - passes (256 drops, 44 results)
+   * - 17
+     - ``are_seq_tags.sv:208``, the copy's sequence bit inverted (entry 22)
+     - caught, a copy parked instead of dropped
+   * - 20
+     - ``are_seq_tags.sv:208``, round bit 1 of the copy stuck at 0 (entry 47)
+     - caught, a copy parked instead of dropped
+   * - 96
+     - ``are_seq_tags.sv:207``, the copy's drain clear stuck (entry 43)
+     - caught, no progress for 4000 cycles
+   * - 1
+     - ``are_seq_tags.sv:240``, link 0's sequence compare stuck at 1 (entry 10)
+     - survives
+   * - 9, 23, 27, 103
+     - the survivors outside the copy
+     - survive, as expected
+
+Mutant 1 needs entry 10 to hold a link-0 key of sequence bit 0 when a copy
+arrives, and in both fills that entry took a link-1 key. A third fill at
+sequence bit 0 in which link 0 parks its partials before link 1 sends was
+written but not compiled or run, so it is not in the bench.
+
+The sequencer's draw with this bench (run ``dup-mut``,
+``signoff run signoff/are_sequencer.toml -D revision=a0 -j 6 --only lock,design,bench,mutants,coverage``)
+caught 26 of 30 (86.7%, bar 85%) and 19 of 20 in control logic (95%), and
+passes; the bench passed 15 of 15 items there and 16 of 16 at the top (run
+``dup-top``), and coverage reads 701 of 703 lines and 288 of 295 branches.
+Its survivors over all modules are 1 (the copy's sequence compare above), 9
+and 27 (argued equivalent), and 23 (the conflict-run loss, without a test);
+103 survives in control logic. Mutants 1 and 23 are listed as weaknesses of
+the bench.

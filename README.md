@@ -49,7 +49,7 @@ partitions' abstracts.
 
 Open: setup at the sequencer and in flat timing, the accept-or-hold path,
 the top's markers and a top built on routed partitions, Liberty's slew at
-every level, the cell count, the sequencer's outline goal and mutant draw, the open review
+every level, the cell count, the sequencer's outline goal, tests for two listed mutant survivors, the open review
 findings, B0's route and sign-off, the hand-off views, and a whole
 `make signoff`. Every open item stands in `signoff/pending` with its figure.
 
@@ -78,7 +78,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
-| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit e3fa7ad: top coverage and mutants pass; slice pass in its sign-off (t7e); sequencer coverage 99.7% of lines, its draw 24 of 30 against 26 on e3fa7ad (four survivors in the tags' lookup copy; 27 of 30 before it) | pass | open for the sequencer's draw |
+| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit e3fa7ad: top coverage and mutants pass; slice pass in its sign-off (t7e); sequencer coverage 99.7% of lines, its draw 26 of 30 (bar 26) with the case `duplicates`, which catches three of the four survivors in the tags' lookup copy (24 of 30 without it); one copy survivor and one in the conflict runs have no test | pass | met |
 | SLVT share | at most 32% of cells | slice 14.0% (t7), sequencer 6.9% (run4) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
