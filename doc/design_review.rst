@@ -662,7 +662,11 @@ The hold window and the conflict runs that fix Q2 were reviewed in the same
 way, from the requirements, the plan and the specification with the
 interface's router obligations. The per-flit bound of 6 holds (7 with an
 epoch change) held in every case worked. Five faults were shown, none of
-which loses data, deadlocks or gives a wrong sum. All five are open.
+which loses data, deadlocks or gives a wrong sum. All five are fixed in the
+specification and the interface against the RTL as it stands, with no RTL
+change. The cycles below were read in the RTL (the sequencer, its egress and
+credit units, and the top's link registers), and no bench test aims at any
+of the five yet.
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +683,17 @@ which loses data, deadlocks or gives a wrong sum. All five are open.
        in cycle 1). The bound is unchanged, since the other link's older run
        ends by t + 3.
      - medium
-     - open: correct the numbers and align the interface
+     - Fixed in the specification (Link credits, Holds) and the interface
+       (Link protocol, ports). The ingress pin register takes the flit at
+       the end of cycle 0, the decision is combinational in cycle 1, and the
+       response register takes it at the end of cycle 1, so the hold is on
+       the pin in cycle 2. A router that presents again at once has the flit
+       registered 2 cycles after the held one, and one that registers the
+       hold first 3. The derivation now reads t + 2 and t + 4. A run begun
+       by a hold decided in cycle t is active in t + 1 to t + 4, and an older
+       run of the other link, last renewed by t - 1, ends by t + 3, so the
+       bound of 6 stands. The interface states the response in cycle 2
+       and the flit "presented two cycles before" for both response pins.
    * - H2
      - The interface says a link whose flit lost wins the conflicts of the
        next 4 cycles, without the exception that the other link's earlier
@@ -687,7 +701,16 @@ which loses data, deadlocks or gives a wrong sum. All five are open.
        is correct by the specification, and a testbench written from the
        interface would flag it.
      - low
-     - open: wording
+     - Fixed in the interface (Link protocol, outcomes where requests
+       meet): a run wins except against an older run of the other link,
+       with the case of a flit losing at t and t + 2. The RTL also showed
+       that the rule outside runs was stated wrongly in the specification
+       and the interface: one priority bit, link 0's after a core reset,
+       passes to the other link after every conflict (two flits for one
+       bank or the park port, or drainable entries on both links),
+       whichever link won it, so after a conflict that a run decided against
+       the priority the winner keeps it. Both documents now state that
+       rule; the bound does not use it.
    * - H3
      - The router's credit return within 2 cycles of registering the flit
        gives loops of 15 for sums and 16 for barrier flits, credit flits and
@@ -695,22 +718,54 @@ which loses data, deadlocks or gives a wrong sum. All five are open.
        at a grant of 16 assumes, so the grant of 16, that loss and the
        advice of 17 cannot all hold.
      - medium
-     - open: state the obligation as within 3 cycles, or correct the loops
+     - Fixed in the specification (Link credits) and the interface: the
+       loops are corrected, and the obligation, the grant of 16, the loss
+       and the advice of 17 stand. The RTL registers the credit pulse at the
+       pin, again at the sequencer's input and then in the counter, and
+       the derivation had left out the sequencer's register. A sum at the
+       latest slot is registered at the pins in cycle 10 and in the router
+       in 11. A router that frees at once puts its pulse in its own register
+       in 12, and the pulse is in the engine's pin register in 13, the
+       sequencer's in 14 and the counter in 15, a loop of 15. Within 2
+       cycles of registering the flit is one cycle more than at once, a
+       loop of 16. Barrier and credit flits, registered at the pins in cycle
+       11 from placement, and owed sends, held from their pick, take one
+       cycle more, 16 at once and 17 at the router's limit, so a grant of 16
+       can lose a cycle for each and 17 avoids it. The interface states the
+       obligation at the pins: the pulse is on ``linkN_tx_credit`` at the
+       latest in the third cycle after the flit was on ``linkN_tx_flit``.
    * - H4
      - The owed-send pick is not stopped during the yield: a pick holds the
        last partner credit, a sum accepted in the same cycle goes owed for
        want of it, and the pick's send is then dropped by the yield, again
        at each pick while the yield lasts. A rate loss bounded by the yield.
      - low
-     - open: no pick while the yield is on, or state the loss
+     - Fixed in the specification (Owed sends, Holds) by stating the loss;
+       the pick is unchanged. The pick holds one egress credit of its link
+       and one credit of partner R against the sums of its cycle, with no
+       term for the yield or the drains, and the send is dropped in the
+       next cycle. At most two sums are decided in a cycle, and every sum
+       that needs partner R's credit leaves on the pick's link, so a
+       dropped pick makes at most one sum owed. That sum costs its link one
+       pipeline slot when its owed send goes, after the yield. A yield
+       therefore costs at most one sum for each of its cycles, and the held
+       credits are free again in the next cycle.
    * - H5
      - A credit flit placed in the cycle before an epoch change reaches
        departure with nothing owed, since the counts are cleared; the
        epoch section says flits decided before the change still leave, and
        End-to-end credits says a credit flit always carries 1 to 7.
      - low
-     - open: state that such a flit is not sent and its egress credit
-       returns
+     - Fixed in the specification (End-to-end credits, Starting and
+       changing epochs) and the interface (outcomes where requests meet). A
+       credit flit departs 9 cycles after its placement. At departure the
+       egress unit compares the flit's epoch with the applied one and takes
+       no owed credits for a flit of an older epoch, and a credit flit with
+       nothing taken is not sent and refunds its egress credit in the same
+       cycle. So a credit flit placed in E - 9 to E - 1 is dropped and its
+       credit returns, while partials, results and barrier flits decided
+       before E leave with the old epoch, with no credits when they depart
+       in E or later.
 
 Cases worked without a fault: a held flit among drains on both links (the
 fifth presentation sees the yield), the bound of 6 and that it is reached,

@@ -1,6 +1,6 @@
-==============================
+===============================
 Dachstein-ARE integration notes
-==============================
+===============================
 
 The engine is delivered as one hard block, ``are_top``, with its five
 partitions inside (one ``are_sequencer`` and four ``are_slice``). It connects
@@ -180,13 +180,15 @@ that order.
 Open items that concern the tile
 ================================
 
-The design review of the owed-line rules lists five findings (*Dachstein-ARE
-design review*, Review of the owed lines and paired partials). Two of them
-concern integration until they are closed: a core reset of one tile or an
-epoch change while a line is owed or a paired partial is in flight, whose
-effect the specification does not yet define (R4), and the longest time a
-load can be held, which has no stated bound yet (R3). The README lists what
-is signed off in each revision.
+The router must meet the obligations of the interface description
+(*Dachstein-ARE interface*, Link protocol). It returns each egress credit so
+that the pulse is on ``linkN_tx_credit`` at the latest in the third cycle
+after the flit was on ``linkN_tx_flit``, and it grants at least 16 egress
+credits per link. A grant of 17 or more avoids a lost cycle of full rate
+after each barrier flit, credit flit or owed send. The bound of 6 holds on
+one flit needs a held flit presented again within 4 cycles of its held
+presentation, and no bench test asserts that bound yet. The README lists
+what is signed off in each revision.
 
 Hand-off views
 ==============

@@ -59,13 +59,13 @@ registered at the pins before it is used, except the clocks and resets.
      - out
      - 1
      - core
-     - the flit registered in the cycle before was accepted, parked or
+     - the flit presented two cycles before was accepted, parked or
        dropped; returns one ingress credit
    * - ``linkN_rx_hold``
      - out
      - 1
      - core
-     - the flit registered in the cycle before was held; returns one ingress
+     - the flit presented two cycles before was held; returns one ingress
        credit, and the router presents the flit again
    * - ``linkN_tx_valid``
      - out
@@ -146,23 +146,32 @@ registered at the pins before it is used, except the clocks and resets.
 Link protocol
 =============
 
-The engine registers ``linkN_rx_valid`` and ``linkN_rx_flit`` in cycle 0 and
-drives exactly one of ``linkN_rx_credit`` and ``linkN_rx_hold`` high for one
-cycle in cycle 1 (the next cycle), for every flit presented while
-``linkN_ready`` was high. A flit presented while ``linkN_ready`` is low gets
-no response and is ignored.
+A flit that the router drives on ``linkN_rx_valid`` and ``linkN_rx_flit`` in
+cycle 0 is registered at the end of cycle 0 and decided in cycle 1. The
+response is registered at the end of cycle 1: the engine drives exactly one
+of ``linkN_rx_credit`` and ``linkN_rx_hold`` high for one cycle in cycle 2,
+for every flit presented while ``linkN_ready`` was high. A flit presented
+while ``linkN_ready`` is low gets no response and is ignored.
 
 A hold waits only for the engine's own pipeline (a drain or owed send in the
 flit's pipe, a bank or park port taken by the other link, the bypass gap of
 its line, or an epoch change), never for a credit or another tile, so a held
 flit is taken when it is presented again after the engine has moved on. No
 drain or owed send is decided in a cycle in which at least 4 of a link's
-responses in the 16 cycles before it were holds, and a link
-whose flit lost the bank or the park port to the other link wins the
-conflicts of the next 4 cycles. A flit that the router presents again within
-4 cycles of each hold is therefore held at most 6 times (7 when an epoch
-change falls among them) and is taken at the seventh presentation at the
-latest (*Dachstein-ARE specification*, Holds).
+responses in the 16 cycles before it were holds.
+
+A link whose flit is held because it lost the bank or the park port to the
+other link starts a conflict run, which lasts the next 4 cycles and restarts
+at every such hold. In a run the link wins the bank and park-port conflicts,
+except against an older run of the other link: of two runs, the one that
+began first wins. A flit can therefore lose again inside its own run (a flit
+decided in cycles t and t + 2 can lose both times to a run of the other link
+that began in cycle t - 1). Outside runs the priority link wins. The priority
+is link 0's after a core reset and passes to the other link after every
+conflict, whichever link won it. A flit that the router presents again
+within 4 cycles of each hold is held at most 6 times (7 when an epoch change
+falls among them) and is taken at the seventh presentation at the latest
+(*Dachstein-ARE specification*, Holds).
 
 Partials leave as kind 2, or as paired partials (kind 6) when the partner's
 partial of the same line, round and sequence is parked in the engine. The
@@ -178,13 +187,16 @@ The router's obligations:
   ``linkN_rx_hold``;
 - it presents a held flit again, and it may present other flits in
   between; the bound on the holds of one flit above needs the held flit
-  presented again within 4 cycles of its held presentation, that is, in the
-  first cycle after the router has registered the hold, ahead of the flits
+  presented again within 4 cycles of its held presentation, which a router
+  meets by presenting it in cycle 2 of that presentation, when the hold is
+  on the pin, or in cycle 3, after registering the hold, ahead of the flits
   that wait;
 - it grants at least 16 and at most 31 egress credits each time
   ``linkN_ready`` rises, one ``linkN_tx_credit`` pulse each, and then one
   pulse for each egress flit whose buffer it frees, within 2 cycles of
-  registering the flit while its downstream is free; with exactly 16, a
+  registering the flit while its downstream is free, so that the pulse is on
+  ``linkN_tx_credit`` at the latest in the third cycle after the flit was on
+  ``linkN_tx_flit``; with exactly 16, a
   barrier flit, credit flit or owed send can cost the link one cycle of one
   flit per cycle, and 17 or more avoid it (*Dachstein-ARE specification*,
   Link credits);
@@ -323,8 +335,9 @@ Outcomes where requests meet
        other is early and is parked, or held when the park port is taken
    * - both links need one bank in one cycle
      - the link in a conflict run is accepted (of two, the one whose run
-       began first), else the link that lost the previous conflict; the
-       other is parked (partial), or held (load or paired partial)
+       began first), else the priority link; the other is parked (partial),
+       or held (load or paired partial); the priority passes to the other
+       link
    * - an in-order flit finds no egress slot, egress credit or end-to-end
        credit for its sum
      - the flit is accepted; its sum stays in the bank, its line is owed, and
@@ -337,8 +350,8 @@ Outcomes where requests meet
        that finds no slot or credit left makes its line owed
    * - both links have a flit to park in one cycle
      - the link in a conflict run parks (of two, the one whose run began
-       first), else the link that lost the previous conflict; the other
-       flit is held
+       first), else the priority link; the other flit is held; the priority
+       passes to the other link
    * - a drain or an owed send and an incoming flit on one link
      - the drain or owed send takes the pipe; the incoming flit is parked
        (partial), or held (load or paired partial); no drain or owed send
@@ -352,8 +365,8 @@ Outcomes where requests meet
      - the drain goes; at most one of them is decided in a cycle; the owed
        send, picked in the cycle before, is dropped and picked again later
    * - drainable entries on both links
-     - the link that lost the previous conflict drains (conflict runs do
-       not apply to drains)
+     - the priority link drains (conflict runs do not apply to drains); the
+       priority passes to the other link
    * - an owed send whose partner's partial is parked in the engine
      - it leaves as a paired partial (kind 6) and spends no end-to-end
        credit, even when the engine holds one; the parked partial is then
@@ -381,6 +394,15 @@ Outcomes where requests meet
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low during the
        reset; an access presented in the first cycle after the reset ends is
        taken on the next ``reg_clk`` edge and completes normally
+   * - an APPLY that changes the epoch while ENABLE stays set, with flits in
+       the pipeline
+     - every flit presented in the first cycle of the new epoch is held; the
+       partials, paired partials, results and barrier flits decided before it
+       leave with the old epoch, and those still in the engine at the change
+       carry no credits; a credit flit placed in the
+       9 cycles before it has not departed yet and is not sent, its slot
+       stays empty (``linkN_tx_valid`` low) and no egress credit is spent on
+       it (*Dachstein-ARE specification*, Starting and changing epochs)
    * - a write to APPLY while the core is in reset
      - lost; the core comes out of reset with nothing applied
    * - the register domain in reset

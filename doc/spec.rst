@@ -176,29 +176,36 @@ ingress credits per link. The router spends one credit for every presentation
 of a flit, a repeated one included, and the engine returns it with the
 response to that presentation: ``linkN_rx_credit`` when the flit was
 accepted, parked or dropped, and ``linkN_rx_hold`` when it was held. Every
-presentation gets exactly one response, in the cycle after the flit is
-registered at the pins, so 4 credits cover the router's loop and a link is
-never stopped by a hold.
+presentation gets exactly one response. The flit is registered at the pins
+at the end of cycle 0 and the response at the end of cycle 1, so the
+response is on the pins in cycle 2, and a router that registers it can spend
+the credit again in cycle 3. The 4 credits therefore cover the router's loop
+and a link is never stopped by a hold.
 
 On egress the router grants at least 16 credits per link, one
 ``linkN_tx_credit`` pulse each, and returns one per flit as its buffer frees.
 The engine takes an egress credit when it decides a flit that will leave on
 that link, so the credit loop runs from the decision (cycle 1) to the pins
 (cycle 7 at the earliest, 10 at the latest), through the router's buffer and
-back to the pins and the counter. At the latest egress slot the flit is at
-the pins in cycle 10, in the router's input register in 11, its credit pulse
-leaves the router in 12 when the router frees the buffer at once, is in the
-engine's pin register in 13 and in the counter in 14, so 14 credits are tied
-up. The router must return the credit within 2 cycles of registering the flit
-while its downstream is free, which makes 16, the router's minimum grant.
+back to the pins and the counter. At the latest egress slot the flit is
+registered at the pins in cycle 10 and in the router's input register in 11.
+When the router frees the buffer at once, its credit pulse leaves the router
+in 12 and is in the engine's pin register in 13, in the sequencer's input
+register in 14 and in the counter in 15, so the decision of cycle 16 is the
+first that can spend it and 15 credits are tied up. The router must return
+the credit within 2 cycles of registering the flit while its downstream is
+free, which is one cycle more than at once: the pulse is on
+``linkN_tx_credit`` at the latest in the third cycle after the flit was on
+``linkN_tx_flit``. That makes 16, the router's minimum grant.
 
 Three kinds of flit keep their credit one cycle longer. A barrier or credit
-flit takes its credit at placement and reaches the pins 10 cycles later, in
-cycle 11, and the credit of an owed send is held from its pick, a cycle
-before its decision, and it too can reach the pins in cycle 11. The loop from
-placement or pick to the counter is therefore 15 cycles, 17 with the
-router's 2. With a grant of exactly 16, a link whose sums take every credit
-can find one credit missing for one cycle after each such flit. The sum of
+flit takes its credit at placement and is registered at the pins 10 cycles
+later, in cycle 11, and the credit of an owed send is held from its pick, a
+cycle before its decision, and it too can be registered at the pins in cycle
+11. The loop from placement or pick is therefore 16 cycles when the router
+frees its buffer at once and 17 at the router's limit. With a grant of
+exactly 16, a link whose sums take every credit can find one credit missing
+for one cycle after each such flit. The sum of
 that cycle makes its line owed and leaves later in an owed send, which
 takes a pipeline slot that an incoming flit could have used, so the link
 runs below one flit per cycle for that cycle. A grant of 17 or more avoids
@@ -240,10 +247,13 @@ nonzero. In a cycle in which the age is 16 and credits are still owed, a
 credit flit (kind 5, round = k) that carries up to 7 is placed, in the slot
 given under Egress slots. At most one credit flit per partner is between
 placement and departure: no second one is placed for that partner before the
-first departs, and the age restarts at that departure. A partial to the same partner that leaves first may take all the
-owed credits; the credit flit is then not sent, its slot stays empty and its
-egress credit returns to the count. A credit flit therefore always carries 1
-to 7 credits.
+first departs, and the age restarts at that departure. A credit flit is not
+sent when nothing is owed to its partner at its departure, because a partial
+to the same partner that left first took all the owed credits, and it is
+never sent when its departure falls in or after the first cycle of a new
+epoch (see *Starting and changing epochs*). Its slot then stays empty, and
+its egress credit returns to the count in the cycle of its departure. A
+credit flit that is sent therefore always carries 1 to 7 credits.
 
 Load, paired partial, barrier and credit flits need no entry and spend no
 end-to-end credit. Results need no credit: they go to the host. The credits
@@ -377,20 +387,25 @@ send is decided in a cycle in which at least 4 of a link's responses in the
 and the change clears the count. A cycle without a presentation counts as a
 cycle without a hold, so the yield ends at most 16 cycles after the link's
 last hold, and a quiet engine always gets the drains that it needs for
-progress.
+progress. The owed-send pick goes on during the yield, and the cost of its
+dropped sends is given in Owed sends.
 
 A flit that is held because the other link's flit took its bank or the park
 port starts a conflict run of its link, which lasts the next 4 cycles and
 restarts at every such hold while it lasts. In a run the link wins every bank
 and park-port conflict. When both links are in a run, the link whose run
-began first wins. With neither in a run, the link that lost the previous
-conflict wins, and after reset link 0 wins first. An epoch change ends both
-runs.
+began first wins. With neither in a run, the priority link wins. The
+priority is link 0's after a core reset and passes to the other link after
+every conflict, whichever link won it. A conflict is two incoming flits for
+one bank or for the park port, or drainable entries on both links (see
+Drains). A conflict that the priority decided therefore leaves the priority
+with its loser, and one that a run decided against the priority leaves it
+with the winner. An epoch change ends both runs and keeps the priority.
 
 The bound on the holds of one flit F is derived for a router that presents a
-held flit again within 4 cycles of the held presentation. The hold reaches
-the router in cycle 2 of that presentation, so a router that presents the
-flit again at once is registered again 3 cycles later, or 4 when the router
+held flit again within 4 cycles of the held presentation. The hold is on
+the pins in cycle 2 of that presentation, so a router that presents the flit
+again at once has it registered again 2 cycles later, or 3 when the router
 registers the hold first. Let F be held at presentations in cycles c1, c2,
 and so on:
 
@@ -411,8 +426,9 @@ and so on:
   a run whenever F returns, since each hold renews it, so F loses again only
   to an older run of the other link. A link never loses a conflict while its
   run is the older, so that run is not renewed and ends by cycle t + 3. F is
-  presented again no earlier than t + 3 and once more no earlier than t + 6,
-  when the other link can only be in a younger run or none.
+  presented again no earlier than t + 2, when it can lose once more to that
+  run, and once more no earlier than t + 4, when the other link can only be
+  in a younger run or none.
 
 The bounds for the testbench are therefore:
 
@@ -448,8 +464,8 @@ written in the cycle before, with a forward of the decisions of the previous
 cycle. The internal operation is decided first: it takes its pipe's slot and
 its bank ahead of both incoming flits, unless a link's holds have started the
 yield (see Holds). When the two incoming flits compete for one resource (a
-bank or the single park port), the link in a conflict run wins, and
-otherwise the link that lost the previous such conflict (see Holds). When
+bank or the single park port), the link in a conflict run wins, of two runs
+the older, and otherwise the priority link (see Holds). When
 both flits name one line, only the first in round order can be in order; the
 other is early.
 
@@ -469,8 +485,9 @@ bypass gap and the early-buffer read port only. Its sum leaves at once or
 makes the line owed, exactly as for an accept, and a round-5 drain whose
 result cannot leave makes the line owed at round 6. When several entries of
 one link are drainable, they are taken in round-robin order of their entry
-index, and when both links have one, the link that lost the previous
-conflict drains. At most one park happens in a cycle, because the
+index. When both links have one, the priority link drains, whether or not a
+conflict run is on, and the priority passes to the other link (see Holds).
+At most one park happens in a cycle, because the
 early-arrival buffer has one write port.
 
 Owed sends
@@ -527,6 +544,21 @@ its flag write; the line stays at round R and
 awaits partner R's partial, and a parked partial of partner R becomes
 drainable. The owed send of a result needs no partner credit, makes the line
 idle and toggles its seq.
+
+The pick does not look at the yield or at the drain candidates, so its
+credits are held against the sums of cycle P even when the owed send is then
+dropped. A dropped pick can therefore make one sum of cycle P owed that would
+otherwise have left at once, namely the sum that needed the last egress
+credit of the pick's link or the last credit of partner R. It makes at most
+one, because a cycle has at most two sums and every sum that needs partner
+R's credit leaves on the pick's link as well. That sum leaves later in an
+owed send, which takes the pipeline slot of its egress link from an incoming
+flit, so each dropped pick costs that link at most one cycle of one flit per
+cycle. While the yield lasts, the pick of the cycle before each of its
+cycles is dropped, so a yield costs at most one sum for each of its cycles,
+and those sums leave only after it has ended, since no owed send is decided
+during it. No sum is lost and no count is disturbed: the held credits are
+free again for the sums of cycle P + 1.
 
 At most one internal operation is decided in a cycle, and a drain that can
 go comes before the owed send.
@@ -821,12 +853,18 @@ the procedure. Let E be the first cycle in which the new epoch is applied:
   of E - 1. The flags, early-arrival entries, barrier state, end-to-end
   credit counts and owed credits take their cleared values whatever those
   decisions wrote, so no line stays active and no count exceeds a share.
-- The egress credit counts, slots and headers are not cleared. The flits
-  decided up to E - 1 still leave. The epoch field of a flit is set at its
-  decision and the credits field at departure, so each of them carries the
-  epoch in which it was decided and no credits. A partner that has changed
-  epoch drops it by check 1, and one that has not takes it as a flit of the
-  old epoch.
+- The egress credit counts, slots and headers are not cleared. The
+  partials, paired partials, results and barrier flits decided or placed up
+  to E - 1 still leave. The epoch field of a flit is set at its decision and
+  the credits field at departure, so each of them carries the epoch in which
+  it was decided, and one that departs in E or later carries no credits. A
+  partner that has changed epoch drops it by
+  check 1, and one that has not takes it as a flit of the old epoch.
+- A credit flit departs 9 cycles after its placement, so one placed in
+  E - 9 to E - 1 departs in E or later. It is not sent: its slot stays empty
+  and its egress credit returns to the count in its departure cycle. The
+  owed credits that it would have carried are cleared at the end of E in
+  any case.
 
 Step 1 needs no idle line: after a core reset of one tile, the lines that
 wait for that tile's lost partials never finish, and the epoch change clears

@@ -27,8 +27,9 @@ sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
 Since then the end-to-end credit rules were changed against the deadlocks M1
 and M3 (owed lines and paired partials), and three reviews of the changed
 rules were worked through: R1 to R5 and Q1 to Q6 are fixed in the
-specification and the RTL, and H1 to H5 (wording, two stated numbers and a
-rate loss) are open (`doc/design_review.rst`). The bench's deadlock cases
+specification and the RTL, and H1 to H5 are fixed in the specification and
+the interface against the RTL as it stands, with no test aimed at them yet
+(`doc/design_review.rst`). The bench's deadlock cases
 fail on the frozen RTL and pass on the current one. `make model` passes 17
 of 18 runs; messages_owed_rounds does not finish in 300 s, and the models do
 not carry the current hold window. `make signoff` now builds both revisions
@@ -49,8 +50,8 @@ partitions' abstracts.
 
 Open: setup at the sequencer and in flat timing, the accept-or-hold path,
 the top's markers and a top built on routed partitions, Liberty's slew at
-every level, the cell count, the sequencer's outline goal, tests for two listed mutant survivors, the open review
-findings, B0's route and sign-off, the hand-off views, and a whole
+every level, the cell count, the sequencer's outline goal, tests for two listed mutant survivors, bench tests for the
+review findings, B0's route and sign-off, the hand-off views, and a whole
 `make signoff`. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
