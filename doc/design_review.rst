@@ -774,3 +774,216 @@ after holds, drains waiting during the yield (bounded by the host's load
 order, as the specification claims no more), a flit needing a drain to be
 taken (none exists), an epoch change inside a run, the 15-cycle loop at a
 grant of 17, and the credit-flit age.
+
+Review of the fixes of H1 to H5
+-------------------------------
+
+The sections changed for H1 to H5 were reviewed from the requirements, the
+plan and those sections alone: Link credits, End-to-end credits, Holds, Both
+links, Drains, Owed sends and Starting and changing epochs of the
+specification, with the parts of Decision, Pipeline and Egress slots that
+they use, and the interface's link protocol, router's obligations and
+outcomes. Concrete cases were worked cycle by cycle, where "in cycle n"
+means that a register loads at the end of n and the response to a flit
+decided in cycle 1 is on the pins in cycle 2. Two small throwaway models
+served as aids, one of the egress slot and credit rules and one of the
+hold, yield, run and priority rules, with an adversarial other link and
+adversarial drains. They were not kept, and the figures below that come
+from them are marked as theirs.
+
+Ten faults were shown. Each was then taken against the RTL cycle by cycle
+(the sequencer with its flag, tag, credit, barrier and egress units, and the
+top's link and barrier registers). In nine of them the RTL already did what
+is now stated, and only the text was wrong or silent. K6 needed an RTL
+change, because the RTL let a barrier or credit flit wait without a bound
+that the text could state. No bench test aims at any of the ten yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - case and effect
+     - severity
+     - status
+   * - K1
+     - With ENABLE set and E = 200, the text stopped drains and owed sends
+       only in E and the send picked in E - 1, while a drain candidate and
+       an owed-line read made in E see the old state. A drain of line 9's
+       parked round-2 partial decided in 201 would then make line 9 active
+       in the new epoch, free entry 17 twice, owe partner 2 a twelfth credit
+       and send an old sum as a new-epoch partial, and an owed line scanned
+       in 199 would send its old sum in 202.
+     - high
+     - Fixed in the specification (Starting and changing epochs). The RTL
+       was right: the flag table and the tags take the clear as their
+       reset, so at the end of E the drain candidates (``candidate_valid``)
+       and their registered picks (``pick_valid_q``), the ready, valid and
+       free-entry registers, the scan (``scan_valid_q``), the registered
+       read (``owed_valid_q``) and the pick (``send_q``) are cleared, as are
+       the owed credits' age and pending flags and the barrier's send
+       request. Nothing is decided in E, so the decision register is empty
+       in E + 1, and no drain, owed send, barrier flit or credit flit comes
+       from a read made in E or before. Read in the RTL, not simulated.
+   * - K2
+     - Two conflicts in one cycle: with the priority at link 0, drainable
+       entries on both links and a partial of each link that must park, the
+       text allowed three outcomes of the park port and of the priority in
+       the next cycle, and the outcomes table had no row for the case.
+     - medium
+     - Fixed in the specification (Holds) and the interface (Link protocol,
+       a new row of the outcomes). The RTL keeps one register
+       (``priority_q``) that the drain choice and the bank and park-port
+       resolution all read, and toggles it once when either has a conflict.
+       In the case, link 0 drains and parks, link 1's partial is held and
+       starts a run, and the priority is link 1's in the next cycle.
+   * - K3
+     - The timing of a re-presentation was stated three ways. Accept, park
+       and hold sent the held flit behind the waiting flits, which gives no
+       bound (a load behind 5 parked partials, decided every sixth cycle,
+       is never held 4 times in 16 cycles), and "within 4 cycles of each
+       hold", read from the hold on the pin, allows decisions 5 apart, at
+       which the window misses the fourth hold. The hold model reached 11
+       holds with gaps of 5 and 6 and at most 6 with gaps of 2 to 4.
+     - medium
+     - Fixed in the specification (Accept, park and hold, Holds) and the
+       interface (Link protocol, router's obligations), with one phrase: the
+       router presents the held flit again no later than cycle 4 of its held
+       presentation, so its decisions are at most 4 cycles apart. The RTL's
+       window counts the holds of the 16 decisions before a cycle (15
+       registered bits and ``hold_q``), which holds four such decisions.
+   * - K4
+     - The egress count at the rise of ``linkN_ready`` was not tied to
+       cycles. A router that pulses in the rise's cycle for a buffer freed
+       the cycle before, and grants that buffer too, leaves the engine one
+       credit more than its free buffers.
+     - medium
+     - Fixed in the specification (Link credits) and the interface (router's
+       obligations). The RTL loads ``linkN_ready`` and the sequencer's
+       enable from one register, and a pulse on the pin in cycle c is in the
+       link register at the end of c, in the sequencer's at the end of c + 1
+       and in the count at the end of c + 2, which is held at 0 while the
+       enable is low. So a pulse is counted when ``linkN_ready`` is high in
+       c + 2. The router now sends no pulse while ``linkN_ready`` is low and
+       returns each buffer once, by its own pulse or in the grant.
+   * - K5
+     - The cost of a grant of exactly 16 was laid on barrier flits, credit
+       flits and owed sends. A barrier or credit flit is placed only with
+       three credits free and its slot lies in the window of the next
+       decisions, so it costs no sum. Only the owed-send pick costs one, in
+       its own cycle. The egress model, saturated at the router's limit,
+       made 407,915 sums owed with a free slot but no credit at 16, all in
+       pick cycles, and none at 17.
+     - low
+     - Fixed in the specification (Link credits), the interface and the
+       integration notes. The RTL places a barrier or credit flit only on
+       ``egress_have3``, and the pick's ``egress_hold`` lowers the room of
+       the sums of its own cycle.
+   * - K6
+     - A due barrier or credit flit needs three egress credits and had no
+       precedence over the sums or the pick. On a saturated link these take
+       every returning credit: the egress model had exactly 1 free in 4,988
+       of 5,000 cycles and never placed a due barrier flit in 19,988
+       cycles. ``barrier_done`` and the credit returns wait as long as the
+       link stays saturated.
+     - low
+     - Fixed in the RTL and the specification (Egress slots, Owed sends)
+       and the interface (outcomes). The RTL placed the flit only on
+       ``egress_have3`` and gave the sums their room first, as the review
+       had it. Now a due flit that finds fewer than three credits
+       (``side_wait``) takes the room of the link from its sums, and no
+       owed send is picked on a link with a due flit (``side_request``). In
+       the cycle of an owed send on the link the sums keep their room,
+       because the send's credit is held. No credit of the link is taken
+       after that cycle, so every tied credit returns within the longest
+       loop and the flit is placed at the latest 16 cycles after it became
+       due. Both signals come from registers alone, so the header's response
+       path is not touched (run record *Barrier and credit flits that
+       wait*).
+   * - K7
+     - A re-presentation in cycle 2 is not possible within the port
+       budgets: the hold can reach the pin 587 ps into the cycle, and the
+       flit must be there by 427 ps. Holds also said "presented" for the
+       cycle of the decision.
+     - low
+     - Fixed in the specification (Holds) and the interface: a router
+       presents the flit again in cycle 3 after registering the hold, or in
+       cycle 4 when it also registers its output. F is decided again at
+       t + 3 at the earliest, and the next time at t + 6, after the older
+       run of the other link has ended by t + 3, so the bound of 6 stands.
+   * - K8
+     - An owed send decided before an epoch change was said to leave with
+       no credits, although one decided in E - 8 departs in E - 3 and takes
+       credits like any flit that departs before E.
+     - low
+     - Fixed in the specification (Starting and changing epochs). The
+       RTL's egress unit takes the owed credits at departure when the
+       flit's epoch equals the applied one, so only a departure in E or
+       later carries none.
+   * - K9
+     - Holds said that a link in a run wins every conflict, which the next
+       sentence and the interface's example (a flit losing at t and t + 2
+       to an older run) contradict.
+     - low
+     - Fixed in the specification (Holds) with the interface's wording. In
+       the RTL the conflict goes to the older run (``run_first``) whenever
+       a run is active.
+   * - K10
+     - The barrier around an epoch change was not defined: the completion
+       of a round-5 barrier flit decided in E - 1, and a ``barrier_arrive``
+       taken in E - 1 or E, which end with no flit, no ``barrier_done`` and
+       no overrun flag, so the host waits for ever.
+     - low
+     - Fixed in the specification (Starting and changing epochs) and the
+       interface (outcomes). The barrier unit takes the clear as its reset.
+       A step in E (the cycle after the decision of partner 5's flit in
+       E - 1) sets ``barrier_done`` and is overridden, and a pulse on
+       ``barrier_arrive`` reaches the unit two cycles after the pin, so a
+       pulse in E - 2 or before belongs to the old epoch. A barrier lost in
+       this way is lost on every tile, as the lines are, and software issues
+       it again after the change.
+
+A bench run found one more fault of the same kind, outside the review.
+``HOLD_COUNT`` counts the flits held on both links, but the sequencer's
+event count took ``hold_q`` only, while ``rx0_hold`` and ``rx1_hold`` also
+hold every flit decided in the first cycle of an epoch. The sequencer now
+registers the epoch change beside the decision register
+(``epoch_clear_q``), and the event count adds ``present_q`` of that cycle to
+``hold_q``, which is zero for those flits, so every hold on the pins is
+counted, from registers alone and off the response path.
+
+Cases worked without a fault:
+
+- the ingress credit loop of 3 cycles for a router that registers the
+  response and 4 for one that registers its outputs as well, both within
+  the 4 credits;
+- the bound of 6 with decisions 2 to 4 cycles apart (the hold model's worst
+  case was 6 in its trials), a load never held by the bypass gap, a paired
+  partial always in order at its receiver, and a kind-2 partial held only
+  when it loses the park port;
+- the bound of 7 across an epoch change, because a new-epoch flit is
+  dropped before E and an old-epoch flit after it; a load of the new epoch
+  held in E + 1 by the gap of an old operation of E - 1 is one of the four
+  holds before the yield, so the bound is kept;
+- the operand select of the first operations of a new epoch, which find no
+  old operation of their line in the bypass history, since nothing is
+  decided in E;
+- conflict runs: a run begun by a hold in t covers t + 1 to t + 4, the
+  interface's example, and the order of two runs whether or not a restart
+  resets its start;
+- both links in runs in turn against loads on one bank, and the priority
+  after a conflict that a run decided;
+- the egress credit loops of 15 and 16 for sums and 16 and 17 from
+  placement or pick, the owed send's free last slot when no barrier or
+  credit flit is placed in its pick's cycle, and its bank gap of at least 5;
+- the yield against a pending owed send: the picks of the yield's cycles are
+  dropped, each costs at most one sum, and the held credits are free again
+  in the next cycle;
+- an epoch change with flits in flight at E = 100: the credit flits placed
+  in 91 to 99 are not sent, a partial decided in 97 leaves with the old
+  epoch and no credits, a barrier flit placed in 99 leaves in 109, and
+  partners that change epoch earlier or later end with full shares.
+
+After the RTL change the twelve bench runs pass on the top and on the
+sequencer's configuration, as do the four-state check and the model check
+(run record *Barrier and credit flits that wait*). The bench tests that the
+ten findings and the count still need are listed with the open items.

@@ -184,11 +184,13 @@ The router must meet the obligations of the interface description
 (*Dachstein-ARE interface*, Link protocol). It returns each egress credit so
 that the pulse is on ``linkN_tx_credit`` at the latest in the third cycle
 after the flit was on ``linkN_tx_flit``, and it grants at least 16 egress
-credits per link. A grant of 17 or more avoids a lost cycle of full rate
-after each barrier flit, credit flit or owed send. The bound of 6 holds on
-one flit needs a held flit presented again within 4 cycles of its held
-presentation, and no bench test asserts that bound yet. The README lists
-what is signed off in each revision.
+credits per link, and it sends no pulse while ``linkN_ready`` is low. A
+grant of 17 or more avoids a lost cycle of full rate in a cycle in which an
+owed send is picked. The bound of 6 holds on one flit needs a held flit
+presented again no later than cycle 4 of its held presentation, which a
+router meets by registering the hold and presenting the flit in cycle 3 or
+4, ahead of the flits that wait, and no bench test asserts that bound yet.
+The README lists what is signed off in each revision.
 
 Hand-off views
 ==============

@@ -167,11 +167,12 @@ except against an older run of the other link: of two runs, the one that
 began first wins. A flit can therefore lose again inside its own run (a flit
 decided in cycles t and t + 2 can lose both times to a run of the other link
 that began in cycle t - 1). Outside runs the priority link wins. The priority
-is link 0's after a core reset and passes to the other link after every
-conflict, whichever link won it. A flit that the router presents again
-within 4 cycles of each hold is held at most 6 times (7 when an epoch change
-falls among them) and is taken at the seventh presentation at the latest
-(*Dachstein-ARE specification*, Holds).
+is one register, link 0's after a core reset: every conflict of a cycle
+reads it, and it passes to the other link once at the end of each cycle
+that had a conflict, whichever link won. A flit that the router presents
+again no later than cycle 4 of each held presentation is held at most 6
+times (7 when an epoch change falls among them) and is taken at the seventh
+presentation at the latest (*Dachstein-ARE specification*, Holds).
 
 Partials leave as kind 2, or as paired partials (kind 6) when the partner's
 partial of the same line, round and sequence is parked in the engine. The
@@ -187,19 +188,25 @@ The router's obligations:
   ``linkN_rx_hold``;
 - it presents a held flit again, and it may present other flits in
   between; the bound on the holds of one flit above needs the held flit
-  presented again within 4 cycles of its held presentation, which a router
-  meets by presenting it in cycle 2 of that presentation, when the hold is
-  on the pin, or in cycle 3, after registering the hold, ahead of the flits
-  that wait;
+  presented again no later than cycle 4 of its held presentation (two
+  cycles after the hold is on the pin); the port budgets leave no time to
+  present it in cycle 2, so a router presents it in cycle 3 after
+  registering the hold, or in cycle 4 when it also registers its flit
+  output, ahead of the flits that wait;
 - it grants at least 16 and at most 31 egress credits each time
   ``linkN_ready`` rises, one ``linkN_tx_credit`` pulse each, and then one
   pulse for each egress flit whose buffer it frees, within 2 cycles of
   registering the flit while its downstream is free, so that the pulse is on
   ``linkN_tx_credit`` at the latest in the third cycle after the flit was on
-  ``linkN_tx_flit``; with exactly 16, a
-  barrier flit, credit flit or owed send can cost the link one cycle of one
+  ``linkN_tx_flit``; with exactly 16, an owed-send pick can leave a sum of
+  its cycle without an egress credit, which costs the link one cycle of one
   flit per cycle, and 17 or more avoid it (*Dachstein-ARE specification*,
   Link credits);
+- it sends no ``linkN_tx_credit`` pulse while ``linkN_ready`` is low on its
+  pin, and it returns each buffer once, with its own pulse when the buffer
+  frees while ``linkN_ready`` is high, or else in the grant after the next
+  rise; the engine counts a pulse in cycle c when ``linkN_ready`` is high in
+  cycle c + 2;
 - it takes the egress flits that leave after ``linkN_ready`` falls (at most
   10 cycles' worth) into the buffer their credits reserved, returns no credit
   for them, and grants its free buffer again only when ``linkN_ready`` rises;
@@ -310,7 +317,8 @@ by byte. Fields not listed read as 0 and ignore writes.
      - HOLD_COUNT
      - RO
      - 0
-     - flits held, both links (wraps)
+     - flits held, both links, every ``linkN_rx_hold`` pulse including those
+       of an epoch change (wraps)
    * - 0x038
      - RESULT_COUNT
      - RO
@@ -367,6 +375,18 @@ Outcomes where requests meet
    * - drainable entries on both links
      - the priority link drains (conflict runs do not apply to drains); the
        priority passes to the other link
+   * - drainable entries on both links and a bank or park-port conflict of
+       the incoming flits in one cycle
+     - both conflicts read the priority of the start of the cycle (the bank
+       or park port goes to the link in a conflict run first); the priority
+       passes to the other link once
+   * - a barrier or credit flit is due on a link with fewer than three egress
+       credits free
+     - it waits; no owed send is picked on the link, and the link's sums
+       make their lines owed until it is placed, except in the cycle of an
+       owed send on the link picked before; it is placed at the latest 16
+       cycles after it became due while the router meets its credit
+       obligation
    * - an owed send whose partner's partial is parked in the engine
      - it leaves as a paired partial (kind 6) and spends no end-to-end
        credit, even when the engine holds one; the parked partial is then
@@ -402,7 +422,9 @@ Outcomes where requests meet
        carry no credits; a credit flit placed in the
        9 cycles before it has not departed yet and is not sent, its slot
        stays empty (``linkN_tx_valid`` low) and no egress credit is spent on
-       it (*Dachstein-ARE specification*, Starting and changing epochs)
+       it; a barrier in flight that has not completed in the cycle before
+       the change ends without ``barrier_done`` (*Dachstein-ARE
+       specification*, Starting and changing epochs)
    * - a write to APPLY while the core is in reset
      - lost; the core comes out of reset with nothing applied
    * - the register domain in reset

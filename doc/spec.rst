@@ -203,19 +203,33 @@ flit takes its credit at placement and is registered at the pins 10 cycles
 later, in cycle 11, and the credit of an owed send is held from its pick, a
 cycle before its decision, and it too can be registered at the pins in cycle
 11. The loop from placement or pick is therefore 16 cycles when the router
-frees its buffer at once and 17 at the router's limit. With a grant of
-exactly 16, a link whose sums take every credit can find one credit missing
-for one cycle after each such flit. The sum of
-that cycle makes its line owed and leaves later in an owed send, which
-takes a pipeline slot that an incoming flit could have used, so the link
-runs below one flit per cycle for that cycle. A grant of 17 or more avoids
-the loss. The sustained contention-free workload sends no barrier flit,
-credit flit or owed send, so its rate of 1.0 does not depend on it.
-The engine counts at most 31 egress credits per link. While
-``linkN_ready`` is low it holds its egress count at 0 and ignores
-``linkN_tx_credit``. Flits that were already decided still leave after
-``linkN_ready`` falls (within 10 cycles); the router takes them into the
-buffer that their credits reserved and returns no credit for them.
+frees its buffer at once and 17 at the router's limit.
+
+The longer loop of a barrier or credit flit costs no sum. It is placed only
+when three credits are free, so the sums of its own cycle keep two, and its
+slot lies in the window of the next four decisions, where a sum would have
+tied a credit in the same way. The owed-send pick is different, because it
+holds its credit while the sums of its own cycle are decided and its slot
+lies beyond their window. With a grant of exactly 16 and the router at its
+limit, a sum of the pick's cycle can then find a free slot but no credit.
+That sum makes its line owed and leaves later in an owed send, which takes
+a pipeline slot that an incoming flit could have used, so the link runs
+below one flit per cycle for that cycle. A grant of 17 or more avoids this
+egress loss. The pick's hold on a partner credit can cost a sum at any grant
+(see Owed sends). The sustained contention-free workload sends no barrier
+flit, credit flit or owed send, so its rate of 1.0 does not depend on it.
+
+The engine counts at most 31 egress credits per link, and holds the count
+at 0 while ``linkN_ready`` is low. A pulse on ``linkN_tx_credit`` in cycle c
+reaches the counter at the end of cycle c + 2 and is counted when
+``linkN_ready`` is high in that cycle. The engine therefore counts the
+pulses from the second cycle before ``linkN_ready`` rises to the third cycle
+before it falls. The router sends no pulse while ``linkN_ready`` is low, so
+what it grants after the rise is counted whole, and the pulses of the last
+two cycles before the fall are lost with the count. Flits that were already
+decided still leave after ``linkN_ready`` falls (within 10 cycles); the
+router takes them into the buffer that their credits reserved and returns
+no credit for them.
 
 End-to-end credits
 ------------------
@@ -357,9 +371,9 @@ response does not depend on it.
 A partial (kind 2) that is not accepted, in order or early, is parked when
 the early-arrival write port is free this cycle; its entry was reserved by
 the sender's credit, so the pool always has one for it. Otherwise the flit
-is held: the router presents it again later, behind the other flits that
-wait for that link. A load or a paired partial is never parked, so one that
-cannot be accepted is held. An in-order partial that is parked is drainable
+is held, and the router presents it again (see Holds for the timing that
+the bound on holds needs). A load or a paired partial is never parked, so
+one that cannot be accepted is held. An in-order partial that is parked is drainable
 at once.
 
 The response (credit or hold) therefore depends only on the flag lookup, the
@@ -392,27 +406,36 @@ dropped sends is given in Owed sends.
 
 A flit that is held because the other link's flit took its bank or the park
 port starts a conflict run of its link, which lasts the next 4 cycles and
-restarts at every such hold while it lasts. In a run the link wins every bank
-and park-port conflict. When both links are in a run, the link whose run
-began first wins. With neither in a run, the priority link wins. The
-priority is link 0's after a core reset and passes to the other link after
-every conflict, whichever link won it. A conflict is two incoming flits for
-one bank or for the park port, or drainable entries on both links (see
-Drains). A conflict that the priority decided therefore leaves the priority
-with its loser, and one that a run decided against the priority leaves it
-with the winner. An epoch change ends both runs and keeps the priority.
+restarts at every such hold while it lasts. In a run the link wins the bank
+and park-port conflicts, except against an older run of the other link:
+when both links are in a run, the link whose run began first wins. With
+neither in a run, the priority link wins. A conflict is two incoming flits
+for one bank or for the park port, or drainable entries on both links (see
+Drains). The priority is one register, link 0's after a core reset. Every
+conflict of a cycle reads the value that it had at the start of the cycle,
+and it passes to the other link once at the end of every cycle that had a
+conflict, whichever link won and however many conflicts the cycle had. In a
+cycle with one conflict, a conflict that the priority decided therefore
+leaves the priority with its loser, and one that a run decided against the
+priority leaves it with the winner. For example, with the priority at link
+0 and no run, drainable entries on both links and a partial of each link
+that must park give link 0 the drain and the park port, link 1's partial is
+held, and the priority is link 1's in the next cycle. An epoch change ends
+both runs and keeps the priority.
 
 The bound on the holds of one flit F is derived for a router that presents a
-held flit again within 4 cycles of the held presentation. The hold is on
-the pins in cycle 2 of that presentation, so a router that presents the flit
-again at once has it registered again 2 cycles later, or 3 when the router
-registers the hold first. Let F be held at presentations in cycles c1, c2,
-and so on:
+held flit again no later than cycle 4 of its held presentation (two cycles
+after the hold is on the pins), so that the two decisions are at most 4
+cycles apart. The budgets put the hold on the pins as late as 587 ps into
+cycle 2 and want the flit at the pins 427 ps into its cycle, so no router
+can present the flit again in cycle 2. A router that registers the hold
+presents it again in cycle 3, and one that also registers its flit output in
+cycle 4. Let F be decided at its presentations in cycles c1, c2, and so on:
 
 - From c1 to c5 at most 16 cycles pass, so the four holds of c1 to c4 lie in
   the 16 cycles before c5. The same is true at every later presentation for
   the last four holds of F. From its fifth presentation on, no drain or owed
-  send is decided in a cycle in which F is presented.
+  send is decided in a cycle in which F is decided.
 - Without a drain or owed send in its cycle, F is held only by the other
   link's flit for the bank or the park port, or by the bypass gap. The gap
   never holds F. A load's line is idle, and the host loads it only after it
@@ -426,9 +449,9 @@ and so on:
   a run whenever F returns, since each hold renews it, so F loses again only
   to an older run of the other link. A link never loses a conflict while its
   run is the older, so that run is not renewed and ends by cycle t + 3. F is
-  presented again no earlier than t + 2, when it can lose once more to that
-  run, and once more no earlier than t + 4, when the other link can only be
-  in a younger run or none.
+  decided again no earlier than t + 3, when it can lose once more to that
+  run, and the next time no earlier than t + 6, when the other link can only
+  be in a younger run or none.
 
 The bounds for the testbench are therefore:
 
@@ -442,8 +465,8 @@ The bounds for the testbench are therefore:
      - 4
    * - cycles of a conflict run
      - 4
-   * - held presentations of one flit that the router presents again within
-       4 cycles of each hold
+   * - held presentations of one flit that the router presents again no
+       later than cycle 4 of each held presentation
      - at most 6 (4 + 2), so the seventh presentation is taken
    * - the same with an epoch change among them
      - at most 7
@@ -522,7 +545,7 @@ these hold:
   the internal operation of cycle P spends;
 - the engine holds an egress credit of the link beyond the one that the
   internal operation of cycle P takes on it, and no barrier or credit flit
-  is placed on the link in cycle P;
+  is due on the link in cycle P, placed or waiting;
 - ENABLE is set and the epoch does not change in cycle P.
 
 The egress credit and the partner credit are held from the pick: the sums
@@ -687,10 +710,23 @@ credits of its link, one for itself and two for the sums of its cycle, and
 takes one. At most one barrier or credit flit is placed on a link in a
 cycle, the barrier flit first, then the credit flit of the lowest partner.
 The sums of the next cycle can therefore not take the last slot of their
-window, which the owed-send pick relies on. In a slot that
-no flit has reserved, ``linkN_tx_valid`` is low and the lanes are zero. In the
-cycle in which the core enters reset the flit bits are not defined; only
-``linkN_tx_valid`` is.
+window, which the owed-send pick relies on.
+
+A due flit that finds fewer than three credits waits, and the link gives
+way to it. While it waits, no owed send is picked on the link, and every sum
+for the link finds no egress credit and makes its line owed, so the credits
+that return stay in the count. Without this a link whose sums take every
+returning credit would never place it. In the cycle of an owed send on the
+link, picked the cycle before, the sums keep their credits, so the owed send
+keeps its room. No credit of the link is taken after that cycle, and every
+credit taken before returns within the longest loop (see Link credits), so
+a flit that is first in that order is placed at the latest 16 cycles after
+it becomes due, while ``linkN_ready`` is high and the router returns credits
+within its obligation.
+
+In a slot that no flit has reserved, ``linkN_tx_valid`` is low and the
+lanes are zero. In the cycle in which the core enters reset the flit bits
+are not defined; only ``linkN_tx_valid`` is.
 
 After reset the handshake and status outputs (``linkN_ready``,
 ``linkN_rx_credit``, ``linkN_rx_hold``, ``linkN_tx_valid``, ``barrier_done``,
@@ -839,25 +875,45 @@ partial of an idle line that it would park and later add into a new sum.
 An epoch change while lines are owed clears them like every other line. No
 owed send is picked in the cycle of the change, the one picked in the cycle
 before is not decided, and one decided before the change leaves with the old
-epoch and no credits. A paired partial that a partner decided before its own
-change arrives with the old epoch, and it is dropped by check 1 once this
-tile has changed epoch.
+epoch, with credits only when it departs before the change (see below). A
+paired partial that a partner decided before its own change arrives with
+the old epoch, and it is dropped by check 1 once this tile has changed
+epoch.
 
 The epoch may also change while ENABLE stays set, for instance when software
 skips step 1. This is defined, although the lines in flight are lost as in
 the procedure. Let E be the first cycle in which the new epoch is applied:
 
-- In E every flit presented is held, and no drain or owed send is decided,
-  no owed send is picked and no barrier or credit flit is placed.
+- In E every flit that is decided is held, no drain or owed send is
+  decided, no owed send is picked and no barrier or credit flit is placed.
 - The clear at the end of E overrides every cycle-2 update of the decisions
   of E - 1. The flags, early-arrival entries, barrier state, end-to-end
   credit counts and owed credits take their cleared values whatever those
   decisions wrote, so no line stays active and no count exceeds a share.
+- The registers that carry a read of that state into a later cycle are
+  cleared with it: the drain candidates and their registered picks, the free
+  entries, the owed-line scan and the line that it read, the registered
+  owed-send pick, the age and pending flags of the owed credits, and the
+  barrier's send request. Nothing is decided in E, so the decision register
+  is empty in E + 1. No drain, owed send, barrier flit or credit flit comes
+  from a read made in E or before, and the first drain or owed send of the
+  new epoch is read from the cleared state in E + 1 at the earliest.
+- A barrier in flight is cleared with the rest. It completes only when its
+  last step, the cycle after the decision of partner 5's barrier flit (or
+  later, when its own round-5 flit still waits for its slot), falls in
+  E - 1 or before, and ``barrier_done`` then pulses as usual. Otherwise it
+  ends without ``barrier_done`` and sends no further flit, and so does the
+  barrier on every partner. A pulse on ``barrier_arrive`` in E - 2 or before
+  belongs to the old epoch, and one in E - 2 that meets a barrier in flight
+  is not flagged as an overrun. A pulse in E - 1 or later starts a barrier of
+  the new epoch. Software issues a lost barrier again once every tile has
+  changed epoch.
 - The egress credit counts, slots and headers are not cleared. The
   partials, paired partials, results and barrier flits decided or placed up
   to E - 1 still leave. The epoch field of a flit is set at its decision and
   the credits field at departure, so each of them carries the epoch in which
-  it was decided, and one that departs in E or later carries no credits. A
+  it was decided, and one that departs in E or later carries no credits,
+  while one that departs before E carries credits as usual. A
   partner that has changed epoch drops it by
   check 1, and one that has not takes it as a flit of the old epoch.
 - A credit flit departs 9 cycles after its placement, so one placed in

@@ -253,6 +253,7 @@ module are_sequencer
   logic [1:0] seq_q;
   logic [1:0][2:0] credits_q;
   logic [1:0] present_q;
+  logic epoch_clear_q;
   logic priority_q;
 
   // line history of both pipes, two to four cycles back
@@ -609,12 +610,15 @@ module are_sequencer
   assign tx0_hdr = tx_hdr[0];
   assign tx1_hdr = tx_hdr[1];
 
-  // room for one or two sums on each egress link
+  // room for one or two sums on each egress link, none while a barrier or
+  // credit flit waits there for credits
+  logic [1:0] side_request;
+  logic [1:0] side_wait;
   logic [1:0] room1;
   logic [1:0] room2;
 
-  assign room1 = slot_free_one & egress_room1;
-  assign room2 = slot_free_two & egress_room2;
+  assign room1 = slot_free_one & egress_room1 & ~side_wait;
+  assign room2 = slot_free_two & egress_room2 & ~side_wait;
 
   // partner credits, indexed by the round of the partial sent: have before
   // the credit held for the next cycle's owed send, room after it
@@ -1029,8 +1033,14 @@ module are_sequencer
       end
     end
 
-    // the sums of this cycle take at most two credits of the link
-    assign side_valid[l] = (barrier_here || credit_here) && !epoch_clear && egress_have3[l];
+    // The sums of this cycle take at most two credits of the link. A flit
+    // that finds fewer than three waits, and the link's sums leave the
+    // returning credits to it, since on a busy link they would take every
+    // one. An owed send picked for this cycle keeps its room, because its
+    // credit is held.
+    assign side_request[l] = (barrier_here || credit_here) && !epoch_clear;
+    assign side_valid[l] = side_request[l] && egress_have3[l];
+    assign side_wait[l] = side_request[l] && !egress_have3[l] && !(send_q && send_pipe_q == l[0]);
     assign side_barrier[l] = barrier_here;
     assign side_round[l] = barrier_here ? barrier_send_round : credit_partner;
     assign side_seq = barrier_here && barrier_send_seq;
@@ -1083,7 +1093,7 @@ module are_sequencer
     partner_ok = internal_use ? partner_have2_round[owed_round_q] : partner_have1_round[owed_round_q];
     egress_ok = (internal_valid && internal_fields.egress == pick_pipe) ? egress_have2[pick_pipe] : egress_have1[pick_pipe];
 
-    pick_go = owed_valid_q && enable_q && !epoch_clear && line_quiet && egress_ok && !side_valid[pick_pipe] && (!pick_credit || partner_ok);
+    pick_go = owed_valid_q && enable_q && !epoch_clear && line_quiet && egress_ok && !side_request[pick_pipe] && (!pick_credit || partner_ok);
   end
 
   always_comb begin
@@ -1143,6 +1153,7 @@ module are_sequencer
       hold_q <= '0;
       accept_q <= '0;
       present_q <= '0;
+      epoch_clear_q <= 1'b0;
       priority_q <= 1'b0;
     end else begin
       op_valid_q <= op_valid;
@@ -1156,6 +1167,7 @@ module are_sequencer
       hold_q <= outcome.hold;
       accept_q <= outcome.accept;
       present_q <= rx_valid;
+      epoch_clear_q <= epoch_clear;
       if (outcome.lost || internal_lost) begin
         priority_q <= !priority_q;
       end
@@ -1282,6 +1294,13 @@ module are_sequencer
   assign park_entry = ~park_entry_n_q;
   assign drain_entry = ~drain_entry_n_q;
 
+  // Every hold on the pins is counted, the flits held by an epoch change
+  // included. They are taken from registers a cycle later, beside hold_q,
+  // which is zero for them, to keep the count off the response path.
+  logic [1:0] held;
+
+  assign held = hold_q | (present_q & {2{epoch_clear_q}});
+
   // events and status
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -1298,7 +1317,7 @@ module are_sequencer
       ev_drop <= 8'(drop_code[0] | drop_code[1]);
       ev_drop[ERR_BARRIER_OVERRUN] <= barrier_overrun;
       ev_drops <= 2'(dropped[0]) + 2'(dropped[1]);
-      ev_holds <= 2'(hold_q[0]) + 2'(hold_q[1]);
+      ev_holds <= 2'(held[0]) + 2'(held[1]);
       ev_accept0 <= accepted[0];
       ev_accept1 <= accepted[1];
       ev_park <= park_valid_q;

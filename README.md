@@ -25,11 +25,11 @@ sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
 `runs/route/fifth_pass.rst`).
 
 Since then the end-to-end credit rules were changed against the deadlocks M1
-and M3 (owed lines and paired partials), and three reviews of the changed
-rules were worked through: R1 to R5 and Q1 to Q6 are fixed in the
+and M3 (owed lines and paired partials), and four reviews of the changed
+rules were worked through: R1 to R5, Q1 to Q6 and K1 to K10 are fixed in the
 specification and the RTL, and H1 to H5 are fixed in the specification and
-the interface against the RTL as it stands, with no test aimed at them yet
-(`doc/design_review.rst`). The bench's deadlock cases
+the interface against the RTL as it stands, with no test aimed at H1 to H5
+or K1 to K10 yet (`doc/design_review.rst`). The bench's deadlock cases
 fail on the frozen RTL and pass on the current one. `make model` passes 17
 of 18 runs; messages_owed_rounds does not finish in 300 s, and the models do
 not carry the current hold window. `make signoff` now builds both revisions
