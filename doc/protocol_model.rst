@@ -8,13 +8,13 @@ exchange between tiles: router links, end-to-end credits, early arrival and
 parking, owed lines and paired partials, epochs, the barrier and a core
 reset. The pipeline model covers one tile's sequencer and slice data path
 cycle by cycle: the flag table with its cycle-2 write and forward, the
-bypass, the park and drain ports, the owed-send scan and pick, the yield of
-drains and owed sends to a held link, both links deciding in one cycle, and
-the egress slots. Both are in ``model/murphi`` and run with ``make
-model`` (outside CI). The target needs the ``rumur`` package, compiles the
-generated C with ``-O2 -mcx16`` and gives each run 300 s and 2 threads. A run
-that ends with an error, a violated property, a cover statement never hit or
-the time-out fails.
+bypass, the park and drain ports, the owed-send scan and pick, the hold
+window that makes drains and owed sends yield to a held link, the conflict
+runs, both links deciding in one cycle, and the egress slots. Both are in
+``model/murphi`` and run with ``make model`` (outside CI). The target needs
+the ``rumur`` package, compiles the generated C with ``-O2 -mcx16`` and
+gives each run 300 s and 2 threads. A run that ends with an error, a
+violated property, a cover statement never hit or the time-out fails.
 
 Both models keep the rules of the frozen RTL (commit 254057b) behind the
 constant ``OWED``. With ``OWED`` false an accept needs the egress slot, the
@@ -167,7 +167,7 @@ The checks are:
      - 3, 1
      - 1, 2, 3
      - 18,293
-     - 2 s
+     - 1 s
      - pass
    * - ``messages_owed_seq``
      - owed
@@ -199,14 +199,14 @@ The checks are:
      - 1, 2
      - 2, 2, 3
      - 39,631
-     - 2 s
+     - 1 s
      - pass
    * - ``messages_owed_rounds``
      - owed
      - 4, 2
      - 2, 1
      - 1, 2, 3
-     - over 5,370,000
+     - over 5,130,000 (786,801 left in the queue)
      - 300 s (time-out)
      - fails (time-out)
 
@@ -220,46 +220,98 @@ passes, so at one round the common load order is not needed.
 ``messages_owed_rounds`` is the size at which pairing meets a second round:
 four tiles, two rounds and two lines with one credit per partner, so that a
 round-1 owed send can wait for credits that round-0 traffic holds. It does
-not finish in 300 s and is a failed run. In ``make model`` it explored
-5,370,000 states in 300 s with 828,783 still in its queue. The reductions
-tried did not bring it within the limit:
+not finish in 300 s and is a failed run (figures in the table above, from
+``make model``). The reductions tried did not bring it within the limit:
 
-.. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model`` (2 threads)
+.. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model``
    :header-rows: 1
 
    * - model
      - router buffer
      - progress checked
+     - threads
      - states explored
      - time
      - states left in the queue
    * - without the symmetry reduction
      - 2
      - no
+     - 2
      - 7,550,000
      - 900 s (stopped)
      - 1,143,500, still growing
    * - tiles as scalarsets, properties as invariants
      - 2
      - no
+     - 2
      - 9,080,000
      - 1,200 s (stopped)
      - 1,350,960, still growing
    * - as in ``make model``
      - 1
      - yes
+     - 2
      - 5,960,000
      - 300 s (stopped)
      - 698,086, still growing
+   * - as in ``make model``, safety only
+     - 3
+     - no
+     - 1
+     - 12,460,000
+     - 1,480 s (stopped)
+     - 3,382,596
+   * - as in ``make model``, safety only
+     - 1
+     - no
+     - 1
+     - 14,990,000
+     - 1,718 s (stopped)
+     - 1,427,550
+   * - exhaustive symmetry reduction
+     - 3
+     - yes
+     - 1
+     - 90,000
+     - 60 s (stopped)
+     - 40,057
 
 The symmetry reduction and the checks as rules brought ``messages_mesh``
 from 80,414 states in 16 s to 27,568 states in 6 s, and ``messages_lines``
 from 522 states to 264, but the space at this size is larger than a
-five-minute run covers even with a router buffer of one flit. Removing the
-load link from the line's flags, which the message model never reads, did not
-help either. No run of this size has finished, so neither safety nor
-progress is proved at it, and progress across rounds rests on the argument
-under Larger sizes.
+five-minute run covers. Removing the load link from the line's flags, which
+the message model never reads, did not help either. A run of 300 s with 2
+threads expands about 5,400,000 states, and rumur's liveness check then
+expands the remaining states again in each of its passes, while the
+safety check alone with a router buffer of one flit went past 14,990,000
+states in 29 minutes without finishing. A reduction must therefore remove
+well over two thirds of the states to matter. None of the candidates does:
+
+- Canonical order of the router buffer. A buffer of one flit, which has no
+  order, went past 14,990,000 states without finishing, so the order of
+  waiting flits is not where the states are. A buffer kept as a multiset
+  would also let the router present a flit ahead of a credit flit that
+  came before it, which the ordered buffer, rotated only by holds, cannot
+  do, so the progress property would change meaning.
+- Symmetry between the two lines. Every host loads line 0 before line 1,
+  so a state and its image with the lines swapped are both reached only
+  after every host has loaded both lines. Merging those pairs removes at
+  most half of the states.
+- A smaller bound. One flit per router buffer, two entries (one credit for
+  each of two partners), one credit and two lines are already the least
+  that this case needs.
+- Exhaustive symmetry reduction. It expanded about 1,500 states a second
+  against about 9,600 with the default heuristic (1 thread), which more
+  than cancels what it merges.
+- A longer time-out. No run of this size has finished at any time-out
+  tried, the longest 29 minutes, so no budget can be named for it.
+
+``perf`` on the single-thread run puts 55% of the time in reading and
+writing the packed state and 14% in the symmetry reduction's swaps and
+compares. No run of this size has finished, so neither safety nor progress
+is proved at it, and progress across rounds rests on the argument under
+Larger sizes. The runs are in ``build/mexp`` (``safe3.log``, ``safe1.log``,
+``exh.log``).
 
 The model leaves out the link credit loop (presentation and response are one
 step here and are timed in the pipeline model), egress credits beyond the
@@ -277,7 +329,7 @@ with the owed flag, the entry tags, the decision register and park register
 (cycle 2), the operand stage (cycle 3), the three add stages and the result
 register of each pipe, the bank row and early-arrival entry of each line,
 the egress queue (3 places) and the slot reservations of each egress link,
-the link-priority bit, the held presentations in a row of each link, the
+the link-priority bit, the hold window and conflict run of each link, the
 owed-send scan register and its round-robin pointer, the candidate read
 from the flag table, the registered pick, and with ``EGRESS`` above 0 the
 egress credit count of each link, whose credits come back ``EGRESS_DELAY`` (4) cycles after their
@@ -290,12 +342,16 @@ of a line (only with the partner's end-to-end credit, and only once this
 tile has sent the partial of the previous allreduce to that partner), the
 partner's paired partial of a line (only once this tile's partial of that
 allreduce has left as a partial, which the partner then holds parked), a
-load, or a flit held earlier. The decision follows the specification: lookup
+load, or a flit held earlier. A held flit is presented again no earlier
+than 3 cycles after the cycle that held it, because the hold reaches the
+router in cycle 2 (``REPRESENT``), and other flits may be presented in
+between. The decision follows the specification: lookup
 in the table with the forward of the decision and park registers; first the
 internal operation, a drain in the slot of its round's link (the link that
 lost the last conflict first when both have one), else the owed send picked
-in the cycle before; then the incoming flits, the link that lost the last
-conflict first, accepted when the slot, the bypass gap (no same-line
+in the cycle before; then the incoming flits, the link in a conflict run
+first (the older run when both are in one) and otherwise the link that lost
+the last conflict, accepted when the slot, the bypass gap (no same-line
 operation in this cycle or the two before) and the bank allow; otherwise a
 partial is parked (one per cycle, never into the entry being drained) and a
 load or paired partial is held. The sums then take egress slots, egress
@@ -322,9 +378,33 @@ the next cycle the owed send is decided in the first free slot of its
 window with the held credits, unless a drain goes or the yield has started,
 and then its credits are given back. It pairs with a partner's partial
 parked by the decision of the pick's cycle and then gives the held partner
-credit back. Each link counts its held presentations since its last
-accepted or parked one, and from the cycle after the fourth no drain or owed
-send is decided until that link's next flit is taken.
+credit back.
+
+The yield and the conflict runs follow the sequencer's RTL. No drain or
+owed send is decided, and a picked owed send is dropped, in a cycle in
+which 4 of either link's responses in the 16 cycles before were holds. The
+model keeps the ages of each link's last 4 holds rather than 16 response
+bits, and drops the k-th newest hold once it is older than 12 + k cycles,
+because at most one hold a cycle can join it and it can then never be one of
+4 holds in 16 cycles. The yield decisions are therefore exactly those of
+the RTL's window. A load or paired partial held because the other link's
+flit took its bank, with its own slot, bypass gap and bank otherwise free,
+and a partial held because the other link took the park port, start a
+conflict run of their link for the next 4 cycles, renewed by every such
+hold. When both links are in a run the link whose run began first wins,
+and the bit that names the last loser still toggles at every conflict, as
+in the RTL. The drain of each link when both have one is still chosen by
+that bit alone. The constant ``HOLD_YIELD`` (4) sets the number of holds in
+16 cycles that starts the yield, and ``CONFLICT_RUNS`` and ``YIELD`` turn
+the two rules off.
+
+The router side also keeps, for each flit that waits after a hold, its
+count of holds and the cycles since the last one. A hold 3 or 4 cycles
+after the flit's previous hold adds to the count, and the count ends when 5
+cycles pass without a presentation. A flit is held at most ``HOLD_BOUND``
+(6) times in such a series, the bound of *Dachstein-ARE specification*,
+Holds, for a router that presents a held flit again within 4 cycles. The
+hold of an epoch change is not modelled, so the bound of 7 is not checked.
 
 The checks are:
 
@@ -355,8 +435,8 @@ The checks are:
 - holds: a flit is held only in a cycle in which its slot went to the
   internal operation, the other pipe's operation took its line or bank, the
   other link took the park port, or an operation of its line was decided in
-  one of the two cycles before, and a flit that the router presents in
-  every cycle is held at most 7 times in a row (``HOLD_BOUND``);
+  one of the two cycles before, and a flit that the router presents again
+  3 or 4 cycles after each hold is held at most 6 times (``HOLD_BOUND``);
 - progress (``pipeline_live``): every allreduce completes and every entry is
   freed.
 
@@ -376,7 +456,7 @@ The checks are:
      - 1, 2
      - not modelled
      - no
-     - 182
+     - 192
      - under 1 s
      - fails as recorded (M2)
    * - ``pipeline_result_gap``
@@ -384,112 +464,200 @@ The checks are:
      - 1, 2
      - 1 per link
      - no
-     - 4,134
-     - 1 s
+     - 643
+     - under 1 s
      - fails as recorded (R1)
    * - ``pipeline_pick_history``
      - owed, pick without the history check
      - 2, 1
      - not modelled
      - no
-     - 7,550
-     - 3 s
+     - 5,796
+     - under 1 s
      - fails as recorded
    * - ``pipeline_pick_credit``
      - owed, pick without held credits
      - 2, 1
      - 1 per link
      - no
-     - 214,672
-     - 137 s
+     - 46,751
+     - 7 s
      - fails as recorded
    * - ``pipeline_late_pair``
      - owed, no late pairing
      - 1, 2
      - 1 per link
      - no
-     - 4,188
-     - 1 s
+     - 13,754
+     - 2 s
      - fails as recorded
    * - ``pipeline_frozen_holds``
-     - frozen
+     - frozen, held flit presented again in every cycle
      - 2, 1
      - not modelled
      - no
-     - 96,851
-     - 31 s
+     - 32,637
+     - 2 s
+     - fails as recorded (hold bound)
+   * - ``pipeline_hold_bound``
+     - owed, hold bound of 1
+     - 2, 1
+     - not modelled
+     - no
+     - 17,192
+     - 3 s
      - fails as recorded (hold bound)
    * - ``pipeline_lines``
      - owed
      - 2, 1
      - not modelled
      - no
-     - 224,247
-     - 168 s
+     - 1,472,406
+     - 159 s
+     - pass
+   * - ``pipeline_yield``
+     - owed, yield at 3 holds in 16 cycles
+     - 2, 1
+     - not modelled
+     - no
+     - 1,821,262
+     - 189 s
      - pass
    * - ``pipeline_seq``
      - owed
      - 1, 2
      - 1 per link
      - no
-     - 9,716
-     - 2 s
+     - 22,389
+     - 3 s
      - pass
    * - ``pipeline_live``
      - owed
      - 1, 2
      - 1 per link
      - yes
-     - 9,716
-     - 20 s
+     - 22,389
+     - 24 s
      - pass
 
 The times in both tables come from one ``make model`` run (results in
 ``build/model``) on a shared machine, whose load lengthens them.
-``pipeline_lines``, at 168 s, is the passing run nearest the limit, and
-``pipeline_pick_credit``, at 137 s, the record nearest it. The scan, read
-and pick registers and the hold counts took ``pipeline_lines`` from
-174,129 states to 224,247; no reduction was needed to stay within 300 s.
+``pipeline_yield``, at 189 s, is the run nearest the limit, and every
+record stops within 7 s. The hold window, the hold counts of waiting flits
+and the router's delay took ``pipeline_lines`` from 224,247 states to
+1,472,406. Two changes keep the runs within 300 s. A hold that can no longer count in a yield is dropped from
+the window, and a pick that cannot present a flit in the next cycle is not
+fired, because its successor is that of an empty pick. Together they took
+``pipeline_seq`` from 29,282 states and 468,512 rules fired in 15 s to
+22,389 states and 139,593 rules in 5 s (1 thread).
 
 ``pipeline_lines`` hits every cover statement except the owed result, which
-needs the egress to run shorter than four slots allow, and reaches owed sends
-paired late and picked owed sends dropped for a drain. ``pipeline_seq`` and
+needs the egress to run shorter than four slots allow, a load held twice
+within 4 cycles, a drain or owed send held back by the yield, and a
+conflict that a conflict run gives to the link that alternation would not.
+It reaches owed sends paired late, picked owed sends dropped for a drain,
+and partials held twice within 4 cycles. ``pipeline_seq`` and
 ``pipeline_live`` reach the owed result, owed sends with a credit, paired
 owed sends and late pairing through the single egress credit, but never hold
-a paired partial or drop a picked owed send, which take a second line. Two
-lines with one egress credit per link passed 650,000 states in 300 s without
-finishing (before the registered pick), so the owed result is checked with
-one line only.
+a paired partial, drop a picked owed send or hold a flit twice within 4
+cycles, which take a second line. Two lines with one egress credit per link
+passed 650,000 states in 300 s without finishing (before the registered
+pick), so the owed result is checked with one line only.
 
 The model leaves out barrier and credit flits and the slots they take, the
 drop checks, the link credit count (with a response on the next edge, at
-most two presentations are outstanding, so 4 credits never stop a link), the
-router's own delay (a held flit may be presented again on the next edge,
-earlier than a real router can), and the round-robin order among drainable
-entries (the model takes the lowest index). Because it has no barrier or
+most two presentations are outstanding, so 4 credits never stop a link),
+the round-robin order among drainable entries (the model takes the lowest
+index), and the epoch change with its hold, its clearing of the hold window
+and its end of both conflict runs. The router may present a held flit at
+any time from 3 cycles after its hold, so a flit that comes back later than
+4 cycles starts a new series of holds. Because the model has no barrier or
 credit flits, the pick's condition that none is placed on its link in its
-cycle always holds, and ENABLE and the epoch change, which also drop a
-picked owed send, are not modelled. End-to-end credits of this tile come
-back as soon as its partial leaves the pins.
+cycle always holds, and ENABLE, which also drops a picked owed send, is not
+modelled. End-to-end credits of this tile come back as soon as its partial
+leaves the pins.
 
-The model's yield is the count of held presentations in a row of commit
-fec9d68 (drains and owed sends stop after 4 holds in a row), not the
-window of 4 holds in 16 cycles and the conflict runs that replaced it
-(*Dachstein-ARE specification*, Holds); the model has not been run on
-those rules. The hold bound is checked but does not bind at these sizes. With the
-bound set to 1 (``HOLD_BOUND``), ``pipeline_lines`` and ``pipeline_seq``
-still pass, so no flit presented in every cycle is held twice in a row.
-A cover statement on a hold after the link's fourth hold in a row, tried in
-both runs and not kept, was never hit, so the yield is modelled but not
-shown to matter. The bound of 7 and the argument for it (*Dachstein-ARE
-specification*, Holds) therefore rest on the specification's reasoning,
-and no bench test asserts them yet. Two lines with two allreduces each, the
-next size at which one line's internal operations could take several slots
-of the other's flits, explored over 400,000 states in 300 s without
-finishing, and held no flit twice in a row among them.
+Holds at the model's sizes
+--------------------------
+
+At two lines with one credit per partner the rules never start the yield.
+A full run at the size of ``pipeline_lines`` with cover statements added
+for the purpose (``build/pexp/probe/p1.log``, 1,472,406 states) reached 3
+holds of one link in 16 cycles but never 4, and a flit presented again
+within 4 cycles was held at most twice, always a partial that lost the park
+port. The two lines sit in different banks and the other link's flit of
+the same line is never in order in the same cycle, so two incoming flits
+never meet in a bank. A hold there comes only from a drain or owed send in
+the flit's slot or from the park port, and with one credit per partner each
+link has one credited partial to park at a time. The bound of 6 is
+therefore met with room at these sizes, and no conflict run ever gives a
+conflict to the link that alternation would not have chosen.
+
+Finding H1 of the design review puts a router's earliest presentation of a
+held flit one cycle sooner than the specification's Holds section does. The
+same run with ``REPRESENT`` 2 (``build/pexp/probe/p7.log``, 1,721,728
+states in 380 s, 1 thread) passed every property and gave the same maxima,
+so ``make model`` keeps the specification's 3 until H1 is settled.
+
+Larger sizes were searched with the yield, or a conflict decided by a run,
+turned into an assertion, so that a run stops at the first such state:
+
+.. list-table:: Searches for the yield and the conflict runs (1 thread)
+   :header-rows: 1
+
+   * - size
+     - searched for
+     - states
+     - time
+     - result
+   * - 3 lines, 1 allreduce
+     - yield
+     - 2,210,000
+     - 1,196 s (stopped)
+     - not found, 1,329,089 states left
+   * - 2 lines, 2 allreduces, 1 egress credit per link
+     - yield
+     - 1,020,000
+     - 1,188 s (stopped)
+     - not found, 352,617 states left
+   * - 2 lines, 1 allreduce, 2 credits per partner, 4 entries
+     - yield
+     - 4,520,000
+     - 899 s (stopped)
+     - not found, 554,753 states left
+   * - 3 lines, 1 allreduce
+     - conflict decided by a run
+     - 160,000
+     - 85 s
+     - found, 6 cycles (loads of lines 0 and 2 meet in bank 0)
+   * - 2 lines, 1 allreduce, 2 credits per partner, 4 entries
+     - conflict decided by a run
+     - 60,000
+     - 11 s
+     - found, 6 cycles (two park-port conflicts in a row)
+
+Three lines or two credits per partner are thus the smallest sizes at which
+the conflict runs change an outcome, and no size that finishes within 300 s
+reaches the yield. Neither larger size finishes in 300 s, so the runs are
+checked for safety only at sizes where they never change an outcome. To run
+the yield's paths all the same, ``pipeline_yield`` starts the yield at 3
+holds in 16 cycles (``HOLD_YIELD``), which two lines reach. Drains and
+picked owed sends are then held back (its cover statement is hit) and every
+property holds, which checks how the yield meets the pick's held credits,
+the drain order and the owed sends, though not at the threshold of 4.
+
+The bound's assertion is seen to fail in two records. ``pipeline_hold_bound``
+sets the bound to 1 and fails when a partial is held a second time within 4
+cycles. ``pipeline_frozen_holds`` runs the frozen rules with a router that
+presents a held flit again in every cycle (``REPRESENT`` 1), and fails when
+a load of line 1 on link 1 is held a seventh time while it waits for an
+end-to-end credit. With the router's delay of 3 cycles the frozen rules did
+not reach the bound in 300 s (the run did not finish). The bounds of 6 and
+7 beyond these sizes therefore rest on the argument of *Dachstein-ARE
+specification*, Holds, and no bench test asserts them yet.
 
 Progress is checked on one line: rumur proves its liveness property at
-about 500 states a second on this model, so two lines (224,247 states)
+about 900 states a second on this model, so two lines (1,472,406 states)
 would not finish in 300 s, and a deadlock of the pipeline that needs two
 lines is not excluded by this model.
 
@@ -577,14 +745,25 @@ more.
        of an operation of its line", "owed send of a line that is not owed"
        and "owed result read the bank before the sum of the last round was
        written"
-   * - drains and owed sends stop from the cycle after a link's fourth held
-       presentation in a row until that link's next flit is taken, and a
-       flit presented in every cycle is held at most 7 times in a row
-       (Holds)
+   * - no drain or owed send in a cycle in which 4 of a link's responses
+       in the 16 cycles before were holds (Holds)
      - not modelled
-     - ``streak`` and ``yielding``; ``run`` and the assertion "flit
-       presented in every cycle held more often in a row than the bound";
-       the hold of an epoch change is not modelled
+     - ``window`` (ages of the last 4 holds) and ``yielding``; the hold of
+       an epoch change and its clearing of the window are not modelled
+   * - a flit held because the other link took its bank or the park port
+       starts a conflict run of 4 cycles, a link in a run wins, the older
+       run first (Holds; Both links)
+     - not modelled
+     - ``beaten``, ``run_left`` and ``run_first``, which set the order of
+       the incoming flits; the end of both runs at an epoch change is not
+       modelled
+   * - a flit presented again within 4 cycles of each hold is held at most
+       6 times, 7 with an epoch change (Holds)
+     - not modelled
+     - ``count_hold`` and the assertion "flit presented again within 4
+       cycles held more often than the bound", with the router presenting a
+       held flit again 3 cycles or more after its hold; the bound of 7 is
+       not checked
    * - a paired partial is in order when it arrives, takes no entry and no
        credit, and is never parked (Owed sends; End-to-end credits)
      - rules "every paired partial is awaited by its receiver" and "no
@@ -906,12 +1085,14 @@ Each kind of check was seen to fail once on a bad input:
   spends a credit beside a parked partial of its partner" (kept as a
   record).
 - On the frozen rules, which hold a flit that lacks an egress slot or an
-  end-to-end credit, ``pipeline_frozen_holds`` fails on the hold bound: a
-  load of line 0 on link 1 is presented in every cycle and held eight times
-  in a row while the only credit of partner 0 is in line 1's round-0
-  partial on its way out (kept as a record). The rules of the
-  specification never reach even two holds in a row at these sizes, so no
-  variant of them was found that breaks the bound.
+  end-to-end credit, ``pipeline_frozen_holds`` fails on the hold bound when
+  the router presents a held flit again in every cycle: a load of line 1
+  on link 1 is held a seventh time while it waits for an end-to-end credit
+  (kept as a record).
+- With the hold bound set to 1, ``pipeline_hold_bound`` fails when a
+  partial that lost the park port is held again within 4 cycles (kept as a
+  record). No variant of the specification's rules was found that breaks
+  the bound of 6 at the sizes that finish.
 - With a credit owed back for a paired partial, ``messages_owed_lines``
   fails on its rule "end-to-end credits conserved" (run again after the
   model's invariants became rules, outside ``make model``).

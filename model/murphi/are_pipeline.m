@@ -17,7 +17,10 @@ const
   HOLD_CREDITS: true;
   LATE_PAIR: true;
   YIELD: true;
-  HOLD_BOUND: 7;
+  HOLD_YIELD: 4;
+  CONFLICT_RUNS: true;
+  HOLD_BOUND: 6;
+  REPRESENT: 3;
 
 type
   link_t: 0..1;
@@ -28,8 +31,10 @@ type
   entry_t: 0..ENTRIES-1;
   delay_t: 0..3;
   share_t: 0..SHARE;
-  streak_t: 0..4;
-  run_t: 0..7;
+  age_t: 0..16;
+  run_t: 0..4;
+  holds_t: 0..HOLD_BOUND;
+  since_t: 0..4;
 
   -- abstract lanes: a running partial P(t, level) or a partner's P(p, level)
   value_t: record
@@ -155,11 +160,13 @@ var
   rx: array[link_t] of flit_t;
   winner: link_t;
 
-  -- held presentations in a row of each link, for the yield
-  streak: array[link_t] of streak_t;
+  -- ages of each link's last HOLD_YIELD holds, newest first, 0 past 16
+  -- cycles; older holds never decide a yield, so they are not kept
+  window: array[link_t] of array[1..HOLD_YIELD] of age_t;
 
-  -- holds in a row of the flit now presented, in consecutive cycles
-  run: array[link_t] of run_t;
+  -- cycles left of each link's conflict run, and the link whose run began first
+  run_left: array[link_t] of run_t;
+  run_first: link_t;
 
   -- owed-send scan, read and pick, one cycle each
   scan_valid: boolean;
@@ -185,6 +192,13 @@ var
   host_state: array[line_t] of waiting_t;
   host_link: array[line_t] of link_t;
   results: array[line_t] of gen_t;
+
+  -- holds of a waiting flit whose presentations lie within 4 cycles of each
+  -- other, and the cycles since its last hold (a count of 0: none pending)
+  partner_holds: array[line_t] of array[round_t] of holds_t;
+  partner_since: array[line_t] of array[round_t] of since_t;
+  host_holds: array[line_t] of holds_t;
+  host_since: array[line_t] of since_t;
 
 function egress_of(f: flags_t; op: op_t; r: level_t): link_t;
 begin
@@ -453,6 +467,35 @@ begin
        & (forall p: link_t do !rx[p].valid & !decision[p].valid & !result[p].valid end);
 end;
 
+-- a hold of the flit presented on link p; a count above 0 means that its last
+-- hold lies within 4 cycles
+procedure count_hold(p: link_t);
+begin
+  if rx[p].load then
+    alias n: host_holds[rx[p].line] do
+      cover "load held again within 4 cycles" n > 0;
+      if n > 0 then
+        assert n < HOLD_BOUND "flit presented again within 4 cycles held more often than the bound";
+        n := n + 1;
+      else
+        n := 1;
+      endif;
+      host_since[rx[p].line] := 0;
+    end;
+  else
+    alias n: partner_holds[rx[p].line][p] do
+      cover "partial held again within 4 cycles" n > 0;
+      if n > 0 then
+        assert n < HOLD_BOUND "flit presented again within 4 cycles held more often than the bound";
+        n := n + 1;
+      else
+        n := 1;
+      endif;
+      partner_since[rx[p].line][p] := 0;
+    end;
+  endif;
+end;
+
 startstate "reset"
 begin
   for l: line_t do
@@ -502,8 +545,19 @@ begin
   undefine park_reg; park_reg.valid := false;
   winner := 0;
   for p: link_t do
-    streak[p] := 0;
-    undefine run[p];
+    for k: 1..HOLD_YIELD do
+      window[p][k] := 0;
+    end;
+    run_left[p] := 0;
+  end;
+  run_first := 0;
+  for l: line_t do
+    for r: round_t do
+      partner_holds[l][r] := 0;
+      undefine partner_since[l][r];
+    end;
+    host_holds[l] := 0;
+    undefine host_since[l];
   end;
   scan_valid := false;
   undefine scan_line;
@@ -527,9 +581,24 @@ end;
 -- the host's load of line pick-LINES-1, 2*LINES+1..3*LINES the partner's
 -- paired partial of line pick-2*LINES-1)
 
+-- a pick that cannot present a flit after this cycle gives the successor of
+-- pick 0, so it is not fired
+function may_present(i: link_t; pick: 0..3*LINES): boolean;
+begin
+  if pick = 0 then
+    return true;
+  elsif pick <= LINES then
+    return partner_state[pick - 1][i] = WAIT | partner_gen[pick - 1][i] < GENS;
+  elsif pick <= 2*LINES then
+    return host_state[pick - LINES - 1] = WAIT & host_link[pick - LINES - 1] = i
+         | host_state[pick - LINES - 1] = IDLE & host_gen[pick - LINES - 1] < GENS;
+  endif;
+  return OWED & (partner_state[pick - 2*LINES - 1][i] = WAIT | partner_gen[pick - 2*LINES - 1][i] < GENS);
+end;
+
 ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
   rule "core_clk"
-    OWED | pick0 <= 2*LINES & pick1 <= 2*LINES
+    (OWED | pick0 <= 2*LINES & pick1 <= 2*LINES) & may_present(0, pick0) & may_present(1, pick1)
   ==>
   var eff: table_t;
   var next_decision: array[link_t] of stage_t;
@@ -564,10 +633,11 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
   var next_scan_line: line_t;
   var next_candidate: candidate_t;
   var next_pick: owed_pick_t;
-  var was_held: array[link_t] of boolean;
-  var was_load: array[link_t] of boolean;
-  var was_line: array[link_t] of line_t;
-  var was_run: array[link_t] of run_t;
+  var beaten: array[link_t] of boolean;
+  var begun: array[link_t] of boolean;
+  var left: run_t;
+  var back: boolean;
+  var waiting: boolean;
   begin
 
     -- lookup: table with the forward of the decision register
@@ -579,6 +649,7 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
       undefine next_decision[i];
       next_decision[i].valid := false;
       held[i] := false;
+      beaten[i] := false;
       for j: 1..10 do
         taken[i][j] := (j <= 9) & reserved[i][j];
       end;
@@ -589,14 +660,22 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
     lost := false;
     internal := false;
     internal_pipe := 0;
-    order[0] := winner;
-    order[1] := 1 - winner;
     undefine next_pick;
     next_pick.valid := false;
 
-    -- from the cycle after a link's fourth hold in a row, no drain or owed
-    -- send until that link's next flit is taken
-    yielding := YIELD & exists i: link_t do streak[i] = 4 end;
+    -- a link in a conflict run wins the bank and the park port, the older
+    -- run first; otherwise the link that lost the last conflict
+    order[0] := winner;
+    if exists i: link_t do run_left[i] > 0 end then
+      order[0] := run_first;
+    endif;
+    order[1] := 1 - order[0];
+
+    -- no drain or owed send while 4 of a link's responses in the 16 cycles
+    -- before were holds
+    yielding := YIELD & exists i: link_t do window[i][HOLD_YIELD] > 0 end;
+    waiting := owed_pick.valid | exists x: entry_t do exists r: link_t do drainable(eff, x, r) end end;
+    cover "drain or owed send held back by the yield" yielding & OWED & waiting;
 
     if OWED then
 
@@ -836,6 +915,8 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
               if next_decision[q].valid & (next_decision[q].line = l | next_decision[q].line % 2 = l % 2) then
                 if !(internal & internal_pipe = q) then
                   lost := true;
+                  beaten[p] := true;
+                  cover "conflict decided by a conflict run" order[0] != winner;
                 endif;
               else
                 can_go := true;
@@ -886,8 +967,10 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
               cover "paired partial held" rx[p].paired;
               if !rx[p].load & !rx[p].paired & next_park.valid then
                 lost := true;
+                beaten[p] := true;
+                cover "conflict decided by a conflict run" order[0] != winner;
               endif;
-              assert run[p] < HOLD_BOUND "flit presented in every cycle held more often in a row than the bound";
+              count_hold(p);
               held[p] := true;
             endif;
           end;
@@ -1036,7 +1119,7 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
               if !rx[p].load & next_park.valid then
                 lost := true;
               endif;
-              assert run[p] < HOLD_BOUND "flit presented in every cycle held more often in a row than the bound";
+              count_hold(p);
               held[p] := true;
             endif;
           end;
@@ -1048,35 +1131,102 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
       winner := 1 - winner;
     endif;
 
-    -- router: responses, then the next presentations
-    for i: link_t do
-      was_held[i] := rx[i].valid & held[i];
-      if rx[i].valid then
-        if held[i] then
-          if streak[i] < 4 then
-            streak[i] := streak[i] + 1;
+    -- hold window: every age one cycle older, this cycle's hold at age 1
+    if YIELD & OWED then
+      for i: link_t do
+        for k: 1..HOLD_YIELD do
+          if window[i][k] = 16 then
+            window[i][k] := 0;
+          elsif window[i][k] > 0 then
+            window[i][k] := window[i][k] + 1;
           endif;
-          was_load[i] := rx[i].load;
-          was_line[i] := rx[i].line;
-          was_run[i] := run[i];
-        else
-          streak[i] := 0;
+        end;
+        if rx[i].valid & held[i] then
+          for k: 2..HOLD_YIELD do
+            window[i][HOLD_YIELD + 2 - k] := window[i][HOLD_YIELD + 1 - k];
+          end;
+          window[i][1] := 1;
         endif;
+
+        -- the k-th newest hold can still count in a yield only up to age
+        -- 16 - HOLD_YIELD + k, since at most one hold a cycle joins it
+        for k: 1..HOLD_YIELD do
+          if window[i][k] > 16 - HOLD_YIELD + k then
+            window[i][k] := 0;
+          endif;
+        end;
+      end;
+    endif;
+
+    -- conflict runs: 4 cycles from a hold that lost to the other link; a
+    -- partial that lost the bank but was parked starts none
+    if CONFLICT_RUNS then
+      for i: link_t do
+        beaten[i] := beaten[i] & held[i];
+        left := 0;
+        if run_left[i] > 0 then
+          left := run_left[i] - 1;
+        endif;
+        begun[i] := beaten[i] & left = 0;
+        if beaten[i] then
+          left := 4;
+        endif;
+        run_left[i] := left;
+      end;
+      if run_left[0] > 0 & run_left[1] > 0 then
+        if begun[0] then
+          run_first := 1;
+        elsif begun[1] then
+          run_first := 0;
+        endif;
+      elsif run_left[1] > 0 then
+        run_first := 1;
+      else
+        run_first := 0;
       endif;
+    endif;
+
+    -- router: responses; a held flit waits in the router, and its count of
+    -- holds ends 5 cycles after its last hold
+    for i: link_t do
       if rx[i].valid then
         if rx[i].load then
           if !held[i] then
             host_state[rx[i].line] := IDLE;
             undefine host_link[rx[i].line];
+            host_holds[rx[i].line] := 0;
+            undefine host_since[rx[i].line];
           endif;
         else
           if !held[i] then
             partner_state[rx[i].line][i] := IDLE;
             undefine partner_paired[rx[i].line][i];
             partner_gen[rx[i].line][i] := partner_gen[rx[i].line][i] + 1;
+            partner_holds[rx[i].line][i] := 0;
+            undefine partner_since[rx[i].line][i];
           endif;
         endif;
       endif;
+    end;
+    for m: line_t do
+      if host_holds[m] > 0 then
+        if host_since[m] = 4 then
+          host_holds[m] := 0;
+          undefine host_since[m];
+        else
+          host_since[m] := host_since[m] + 1;
+        endif;
+      endif;
+      for r: round_t do
+        if partner_holds[m][r] > 0 then
+          if partner_since[m][r] = 4 then
+            partner_holds[m][r] := 0;
+            undefine partner_since[m][r];
+          else
+            partner_since[m][r] := partner_since[m][r] + 1;
+          endif;
+        endif;
+      end;
     end;
 
     -- egress: the sums that leave the pins at this edge
@@ -1284,11 +1434,15 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
     for i: link_t do
       undefine rx[i];
       rx[i].valid := false;
-      undefine run[i];
       if i = 0 then pick := pick0; else pick := pick1; endif;
       if pick >= 1 & pick <= LINES | pick > 2*LINES then
         if pick <= LINES then l := pick - 1; else l := pick - 2*LINES - 1; endif;
-        if partner_state[l][i] = WAIT & pick <= LINES
+        -- a held flit comes back no earlier than its hold reaches the router
+        back := true;
+        if partner_holds[l][i] > 0 then
+          back := partner_since[l][i] >= REPRESENT;
+        endif;
+        if partner_state[l][i] = WAIT & pick <= LINES & back
            | partner_state[l][i] = IDLE & partner_gen[l][i] < GENS
              & (pick <= LINES & partner_credits[i] > 0 & sent[l][i] >= partner_gen[l][i]
                 -- paired: this tile's partial of the same allreduce has left
@@ -1314,7 +1468,11 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
         endif;
       elsif pick > LINES then
         l := pick - LINES - 1;
-        if host_state[l] = WAIT & host_link[l] = i
+        back := true;
+        if host_holds[l] > 0 then
+          back := host_since[l] >= REPRESENT;
+        endif;
+        if host_state[l] = WAIT & host_link[l] = i & back
            | host_state[l] = IDLE & host_gen[l] = results[l] & host_gen[l] < GENS then
           if host_state[l] = IDLE then
             host_gen[l] := host_gen[l] + 1;
@@ -1329,14 +1487,6 @@ ruleset pick0: 0..3*LINES; pick1: 0..3*LINES do
           rx[i].value.gen := host_gen[l] - 1;
           rx[i].value.level := 0;
           rx[i].value.own := true;
-        endif;
-      endif;
-      if rx[i].valid then
-        run[i] := 0;
-        if was_held[i] then
-          if rx[i].load = was_load[i] & rx[i].line = was_line[i] then
-            run[i] := was_run[i] + 1;
-          endif;
         endif;
       endif;
     end;

@@ -9,8 +9,8 @@ MODEL_CFLAGS := -O2 -mcx16
 # each run is one model with some constants overridden; OWED=false gives the
 # rules of the frozen RTL, whose faults are kept as records that must still fail
 MODEL_RUNS := messages_lines messages_loads messages_owed_lines messages_owed_loads messages_owed_seq messages_owed_order messages_mesh messages_reset messages_owed_rounds \
-	pipeline_spec pipeline_result_gap pipeline_pick_history pipeline_pick_credit pipeline_late_pair pipeline_frozen_holds \
-	pipeline_lines pipeline_seq pipeline_live
+	pipeline_spec pipeline_result_gap pipeline_pick_history pipeline_pick_credit pipeline_late_pair pipeline_frozen_holds pipeline_hold_bound \
+	pipeline_lines pipeline_yield pipeline_seq pipeline_live
 
 # records: a run with _EXPECT passes only when the checker reports that text
 messages_lines_SRC := are_messages.m
@@ -53,11 +53,19 @@ pipeline_late_pair_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false LATE_PAIR=false
 pipeline_late_pair_EXPECT := owed send spends a credit beside a parked partial of its partner
 pipeline_late_pair_UNCOVERED := .*
 
-# the frozen rules hold a load for an end-to-end credit, past the hold bound
+# the frozen rules hold a load for an end-to-end credit, past the hold bound,
+# when the router presents it again in every cycle
 pipeline_frozen_holds_SRC := are_pipeline.m
-pipeline_frozen_holds_SET := LINES=2 GENS=1 PROGRESS=false OWED=false
-pipeline_frozen_holds_EXPECT := flit presented in every cycle held more often in a row than the bound
+pipeline_frozen_holds_SET := LINES=2 GENS=1 PROGRESS=false OWED=false REPRESENT=1
+pipeline_frozen_holds_EXPECT := flit presented again within 4 cycles held more often than the bound
 pipeline_frozen_holds_UNCOVERED := .*
+
+# the current rules hold a partial twice within 4 cycles, so a bound of one
+# hold fails
+pipeline_hold_bound_SRC := are_pipeline.m
+pipeline_hold_bound_SET := LINES=2 GENS=1 PROGRESS=false HOLD_BOUND=1
+pipeline_hold_bound_EXPECT := flit presented again within 4 cycles held more often than the bound
+pipeline_hold_bound_UNCOVERED := .*
 
 # the owed line and the paired partial at the sizes of the records
 messages_owed_lines_SRC := are_messages.m
@@ -86,20 +94,28 @@ messages_owed_rounds_SRC := are_messages.m
 messages_owed_rounds_SET := TILES=4 ROUNDS=2 LINES=2 GENS=1 SHARE=1 ENTRIES=2 BARRIER=false CORE_RESET=false COMMON_ORDER=true
 
 # egress slots are the only egress limit here, and they never run short
-# enough to owe a result
+# enough to owe a result; no link is held 4 times in 16 cycles, a load is
+# never held twice within 4 cycles, and no conflict falls in a run that
+# the alternation would have given to the other link
 pipeline_lines_SRC := are_pipeline.m
 pipeline_lines_SET := LINES=2 GENS=1 PROGRESS=false
-pipeline_lines_UNCOVERED := owed send of a result
+pipeline_lines_UNCOVERED := owed send of a result\|load held again within 4 cycles\|drain or owed send held back by the yield\|conflict decided by a conflict run
+
+# no link reaches 4 holds in 16 cycles at this size, so the yield starts at
+# 3 here to run its paths: drains and picked owed sends held back
+pipeline_yield_SRC := are_pipeline.m
+pipeline_yield_SET := LINES=2 GENS=1 PROGRESS=false HOLD_YIELD=3
+pipeline_yield_UNCOVERED := owed send of a result\|load held again within 4 cycles\|conflict decided by a conflict run
 
 # one egress credit per link owes results; a paired partial is held, and a
 # picked owed send dropped for a drain, only beside another line
 pipeline_seq_SRC := are_pipeline.m
 pipeline_seq_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=false
-pipeline_seq_UNCOVERED := paired partial held\|picked owed send dropped
+pipeline_seq_UNCOVERED := paired partial held\|picked owed send dropped\|load held again within 4 cycles\|partial held again within 4 cycles\|drain or owed send held back by the yield\|conflict decided by a conflict run
 
 pipeline_live_SRC := are_pipeline.m
 pipeline_live_SET := LINES=1 GENS=2 EGRESS=1 PROGRESS=true
-pipeline_live_UNCOVERED := paired partial held\|picked owed send dropped
+pipeline_live_UNCOVERED := paired partial held\|picked owed send dropped\|load held again within 4 cycles\|partial held again within 4 cycles\|drain or owed send held back by the yield\|conflict decided by a conflict run
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 

@@ -30,9 +30,10 @@ rules were worked through: R1 to R5, Q1 to Q6 and K1 to K10 are fixed in the
 specification and the RTL, and H1 to H5 are fixed in the specification and
 the interface against the RTL as it stands, with no test aimed at H1 to H5
 or K1 to K10 yet (`doc/design_review.rst`). The bench's deadlock cases
-fail on the frozen RTL and pass on the current one. `make model` passes 17
-of 18 runs; messages_owed_rounds does not finish in 300 s, and the models do
-not carry the current hold window. `make signoff` now builds both revisions
+fail on the frozen RTL and pass on the current one. `make model` passes 19
+of 20 runs; messages_owed_rounds does not finish in 300 s, and the pipeline
+model carries the hold window and conflict runs but its sizes do not reach
+the yield. `make signoff` now builds both revisions
 with their views.
 
 Closure runs on the current RTL, level by level: the slice's new clock tree,
