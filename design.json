@@ -60,16 +60,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency,duplicates",
-      "+test=skew",
+      "+test=latency,duplicates,conflict_runs",
+      "+test=skew,hold_bound",
       "+test=late,crossed_lines",
       "+test=gaps,full_loads",
       "+test=collide",
-      "+test=barrier",
+      "+test=barrier,credit_age,epoch_credit",
       "+test=drops,paired,owed_result,owed_scan",
-      "+test=core_reset",
+      "+test=core_reset,epoch_live",
       "+test=reg_reset",
-      "+test=special",
+      "+test=special,egress_grant",
       "+test=registers"
     ]
   },

@@ -521,8 +521,8 @@ are not known. The status column gives the fix of each.
      - Fixed: after 4 held presentations in a row on a link, drains and owed
        sends stop until the link's next flit is taken; a flit presented in
        every cycle is taken at the eighth presentation at the latest
-       (Holds). No bench test asserts the bound yet. This count was replaced
-       by the window of Q2 below.
+       (Holds). This count was replaced by the window of Q2 below, whose
+       bound the bench asserts (Q3).
        The pipeline model carries this count, not the window, and at its
        sizes no flit is held twice in a row, so the yield is not exercised
        there (``pipeline_frozen_holds`` fails on the frozen rules, which
@@ -535,8 +535,10 @@ are not known. The status column gives the fix of each.
      - Fixed in the specification (Clocks and resets, Starting and changing
        epochs, check 8): a reset tile is enabled again only in the new
        epoch, so old flits are dropped by the epoch check. The RTL clears the
-       registered pick on a reset or epoch change. No bench test aims at it
-       yet.
+       registered pick on a reset or epoch change. Bench case ``core_reset``
+       resets with a line owed, and ``epoch_live`` changes the epoch with
+       lines owed (run record *Hold, conflict-run and credit-flit rules in
+       the bench*).
    * - R5
      - End-to-end credits says a credit flit reserves an egress slot, and
        Egress slots says it takes a slot left free by the sums decided in
@@ -554,9 +556,10 @@ worked cases cycle by cycle (a decision in cycle D is that operation's cycle
 1). Six faults were shown. None loses data, deadlocks or gives a wrong sum
 under the two-step epoch procedure. All six are fixed in the
 specification. Q2 needed an RTL change, and the RTL already did what Q4 and
-Q6 now state. The twelve bench runs pass on the changed RTL, but no bench
-test aims at any of the six cases yet, so none is covered. The hold window
-and the conflict runs of Q2 are new rules, reviewed below.
+Q6 now state. The bench now checks each case (run record *Hold,
+conflict-run and credit-flit rules in the bench*), and all of them pass on
+the RTL of 07887d3, as the status column says. The hold window and the
+conflict runs of Q2 are new rules, reviewed below.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +581,11 @@ and the conflict runs of Q2 are new rules, reviewed below.
        obligations: the loop is 15 cycles from placement or pick, the
        minimum grant stays 16, and the loss of one cycle of full rate per
        such flit at a grant of exactly 16 is stated, with 17 or more
-       avoiding it. No RTL change. Not covered by a test.
+       avoiding it. No RTL change. Bench case ``egress_grant`` measured it
+       on the RTL of 520f22c: with the router's credit 3 cycles after it
+       registers the flit, 18 of 96 results went owed for 6 barrier flits
+       at a grant of 16, none at 17 or 20, and none at 16 with the credit
+       after 2 cycles. H3 and K5 below corrected the loops and the cost.
    * - Q2
      - A router cannot present the same flit in consecutive cycles, since
        its response returns only after the router's credit loop, so other
@@ -599,7 +606,15 @@ and the conflict runs of Q2 are new rules, reviewed below.
        link gives its link every conflict of the next 4 cycles. For a router that presents a held
        flit again within 4 cycles, a flit is held at most 6 times. Bench 16
        of 16 pass on the changed RTL (run record *Hold window and conflict
-       runs*); no test asserts the bound yet.
+       runs*). The bench's link model now checks the window in every run (a
+       hold during the yield must match a flit of the other link taken in
+       the same cycle), and case ``conflict_runs`` checks the winner of
+       every conflict. Written to the rule that the next conflict without
+       runs goes to the link that lost the previous one, that case failed
+       on the RTL, whose ``priority_q`` passes after every conflict. The
+       specification and the interface were corrected to the RTL's rule
+       (H2 below), and the case, following it, passes on the RTL of
+       07887d3.
    * - Q3
      - After the yield starts, a load or paired partial can be held only by
        the other link's flit taking the bank or park port, once, and a
@@ -609,7 +624,10 @@ and the conflict runs of Q2 are new rules, reviewed below.
      - low
      - Fixed in the specification (Holds) for the new rules: 4 holds before
        the yield covers the flit and at most 2 by the other link after it,
-       6 in all, 7 with an epoch change. Not covered by a test.
+       6 in all, 7 with an epoch change. The link model asserts the bound
+       in every run; case ``hold_bound`` drives drains and owed sends on
+       both links against one load and reaches 4 holds of it on the RTL,
+       and 7 on a copy that never yields.
    * - Q4
      - An epoch change while ENABLE stays set: the cycle-2 updates of a
        decision of the cycle before the change, and a drain in the change's
@@ -625,8 +643,10 @@ and the conflict runs of Q2 are new rules, reviewed below.
        flag table, tags, barrier and credit counts; no drain, owed send,
        pick or barrier or credit flit in the change's cycle; the header's
        epoch from the decision's cycle, credits only for flits of the
-       current epoch); this was read in the RTL, not simulated. Not covered
-       by a test.
+       current epoch); this was read in the RTL, not simulated. Case
+       ``epoch_live`` now covers it. ``HOLD_COUNT`` left out the flits held
+       in the change's cycle until the RTL fix of 07887d3, on which the
+       case passes.
    * - Q5
      - Starting and changing epochs says the owed send picked in the cycle of
        the change is not decided; the pick rule already forbids that pick,
@@ -641,8 +661,9 @@ and the conflict runs of Q2 are new rules, reviewed below.
      - low
      - Fixed in the specification (End-to-end credits). The RTL already
        placed at most one credit flit per partner until its departure and
-       restarted the age at every departure to the partner; this was read
-       in the RTL, not simulated. Not covered by a test.
+       restarted the age at every departure to the partner. Case
+       ``credit_age`` sees the second credit flit of a partner 26 cycles
+       after the first, and the link model checks the age in every run.
 
 Cases worked without a fault: the owed result after a round-5 accept and
 after an owed round-5 send (bank read after the sum's write in both), a line
@@ -734,6 +755,10 @@ of the five yet.
        can lose a cycle for each and 17 avoids it. The interface states the
        obligation at the pins: the pulse is on ``linkN_tx_credit`` at the
        latest in the third cycle after the flit was on ``linkN_tx_flit``.
+       Bench case ``egress_grant`` measures the loss on the RTL of
+       07887d3: at a grant of 16, with the router's credit 2 cycles after
+       it registers the flit (its limit), 2 of 96 results go owed, and none
+       at 17 or 20.
    * - H4
      - The owed-send pick is not stopped during the yield: a pick holds the
        last partner credit, a sum accepted in the same cycle goes owed for
@@ -987,3 +1012,10 @@ After the RTL change the twelve bench runs pass on the top and on the
 sequencer's configuration, as do the four-state check and the model check
 (run record *Barrier and credit flits that wait*). The bench tests that the
 ten findings and the count still need are listed with the open items.
+Since then the bench covers K1 (a drainable entry, an owed line and a
+barrier in flight across an epoch change with ENABLE set), K6 (the wait of
+a barrier flit due on a saturated link), H5 (a credit flit that departs in
+or after the change's first cycle is not sent and its egress credit
+returns) and the count, each seen to fail on a fault copy (run record
+*Hold, conflict-run and credit-flit rules in the bench*). K2, K3, K4, K5's
+pick cycles, K8 and K10 still have no directed test.

@@ -13,6 +13,11 @@ module are_top_tb;
   localparam int CL_DROP = 4;
   localparam int CL_PAIRED = 5;
 
+  // cycles from the trigger to the bench seeing a barrier flit placed in the cycle that it is due, which is on
+  // the pins 11 cycles after its placement
+  localparam int BARRIER_ARRIVE_LATENCY = 15;
+  localparam int BARRIER_STEP_LATENCY = 12;
+
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_TILE = 12'h004;
   localparam logic [11:0] A_EPOCH = 12'h008;
@@ -109,6 +114,9 @@ module are_top_tb;
     int pres;
     int first;
     int holds;
+    int held_at;
+    bit late;
+    int epoch_holds;
     int due;
   } flit_t;
 
@@ -205,6 +213,13 @@ module are_top_tb;
   int bar_sent [6];
   int bar_taken [6];
   int bar_arrive_at;
+  int bar_arrive_cyc [64];
+  int bar_taken_cyc [6][64];
+  int bar_pin_cyc;
+  bit bar_wait_on;
+  int bar_wait_count;
+  int bar_wait_most;
+  int bar_latency_least [2];
 
   // router
   flit_t rq [2][$];
@@ -240,6 +255,34 @@ module are_top_tb;
   int tag_pres [32];
   int order_signature;
   int empty_credit_flits;
+
+  // hold rules seen at the link
+  bit prompt;
+  bit epoch_watch;
+  bit resp_log_on;
+  int resp_cycle [$];
+  int resp_state [$];
+  logic [1:0] epoch_links;
+  int epoch_old;
+  int epoch_new;
+  int transit_end;
+  int transit_flits;
+  int credit_flits [6];
+  int credit_carried [6];
+  int bar_flits0;
+  int last_calm_cyc;
+  int tag_resp [32];
+  int tag_calm [32];
+  bit hold_hist [2][64];
+  int epoch_hold_cyc;
+  int most_holds;
+  int yield_cycles;
+  int yield_holds;
+
+  // credit flits seen at the link
+  bit zero_hist [6][64];
+  bit sent_hist [6][64];
+  int credit_seen [6];
 
   // fp32 vectors from the model
   logic [31:0] vec_fp32 [0:3*4096];
@@ -468,6 +511,9 @@ module are_top_tb;
     f.pres = 0;
     f.first = -1;
     f.holds = 0;
+    f.held_at = 0;
+    f.late = 0;
+    f.epoch_holds = 0;
     f.due = 0;
     return f;
   endfunction
@@ -632,11 +678,15 @@ module are_top_tb;
       end
       bar_sent[k] = 0;
       bar_taken[k] = 0;
+      for (int c = 0; c < 64; c++) begin
+        sent_hist[k][c] = 0;
+      end
     end
     bar_arrivals = 0;
     bar_done_cnt = 0;
     bar_egress_num = 0;
     bar_egress_round = 0;
+    clear_hold_hist();
     for (int n = 0; n < 2; n++) begin
       n_taken[n] = 0;
       n_taken_load[n] = 0;
@@ -687,11 +737,15 @@ module are_top_tb;
       end
       bar_sent[k] = 0;
       bar_taken[k] = 0;
+      for (int c = 0; c < 64; c++) begin
+        sent_hist[k][c] = 0;
+      end
     end
     bar_arrivals = 0;
     bar_done_cnt = 0;
     bar_egress_num = 0;
     bar_egress_round = 0;
+    clear_hold_hist();
     order_signature = -1;
   endfunction
 
@@ -761,6 +815,7 @@ module are_top_tb;
       end
       CL_BARRIER: begin
         n_taken_load[link]++;
+        bar_taken_cyc[k][bar_taken[k] & 63] = cyc;
         bar_taken[k]++;
         eng_taken_from[k] += int'(f.flit[31:29]);
       end
@@ -787,6 +842,17 @@ module are_top_tb;
     n_holds++;
     progress_cycle = cyc;
     f.holds++;
+    f.held_at = f.pres;
+    // a router that presents a held flit again within 4 cycles sees at most 6 holds of it, 7 with an epoch change
+    if (!f.late) begin
+      if (f.holds > most_holds) begin
+        most_holds = f.holds;
+      end
+      if (f.holds > 6 + f.epoch_holds) begin
+        fail($sformatf("link %0d: %s held %0d times, each time presented again within 4 cycles (%0d epoch changes among them)",
+                       link, flit_name(f), f.holds, f.epoch_holds));
+      end
+    end
     if (trace_line >= 0 && f.line == trace_line) begin
       $display("cycle %0d link %0d held class %0d round %0d sequence %0d (presented %0d)", cyc, link, f.cls,
                f.round_index, f.gen, f.pres);
@@ -804,39 +870,135 @@ module are_top_tb;
     if (strict) begin
       fail($sformatf("link %0d flit held in a contention-free run (line %0d)", link, f.line));
     end
-    if (f.cls == CL_DROP || f.cls == CL_BARRIER || f.cls == CL_CREDIT) begin
+    if ((f.cls == CL_DROP || f.cls == CL_BARRIER || f.cls == CL_CREDIT) && cyc != epoch_hold_cyc) begin
       fail($sformatf("link %0d: a flit that must be taken (class %0d) was held", link, f.cls));
     end
-    rq[link].push_back(f);
+    if (prompt) begin
+      rq[link].push_front(f);
+    end else begin
+      rq[link].push_back(f);
+    end
+  endfunction
+
+  function automatic void clear_hold_hist();
+    for (int n = 0; n < 2; n++) begin
+      for (int c = 0; c < 64; c++) begin
+        hold_hist[n][c] = 0;
+      end
+    end
   endfunction
 
   function automatic void check_responses();
-    flit_t f;
+    flit_t f [2];
+    bit has [2];
+    bit held [2];
+    bit took [2];
+    bit yield;
+    bit epoch_now;
+    int count [2];
+
+    // drains and owed sends stop while either link has 4 holds in the 16 cycles before
     for (int n = 0; n < 2; n++) begin
+      count[n] = 0;
+      for (int c = cyc - 16; c < cyc; c++) begin
+        count[n] += int'(hold_hist[n][c & 63]);
+      end
+      hold_hist[n][cyc & 63] = 0;
+    end
+    yield = count[0] >= 4 || count[1] >= 4;
+
+    for (int n = 0; n < 2; n++) begin
+      has[n] = 0;
+      held[n] = 0;
+      took[n] = 0;
       if (awaiting[n].size() > 0 && awaiting[n][0].due == cyc) begin
-        f = awaiting[n].pop_front();
+        f[n] = awaiting[n].pop_front();
+        has[n] = 1;
         if (rx_credit_w[n] && rx_hold_w[n]) begin
           fail($sformatf("link %0d: credit and hold together", n));
+          has[n] = 0;
         end else if (!rx_credit_w[n] && !rx_hold_w[n]) begin
+          has[n] = 0;
           if (core_window && !ready_w[n]) begin
-            unanswered[n].push_back(f);
-          end else if (!core_window && !ready_w[n] && f.pres + 1 == fall_cyc[n]) begin
+            unanswered[n].push_back(f[n]);
+          end else if (!core_window && !ready_w[n] && f[n].pres + 1 == fall_cyc[n]) begin
             // on the wires while ready was already low: ignored, presented again at the rise
-            unanswered[n].push_back(f);
+            unanswered[n].push_back(f[n]);
           end else begin
-            fail($sformatf("link %0d: no response to the flit presented at cycle %0d", n, f.pres));
+            fail($sformatf("link %0d: no response to the flit presented at cycle %0d", n, f[n].pres));
           end
         end else begin
-          icred[n]++;
-          if (rx_credit_w[n]) begin
-            on_taken(n, f);
-          end else begin
-            on_held(n, f);
-          end
+          held[n] = rx_hold_w[n];
+          took[n] = rx_credit_w[n] && f[n].cls != CL_DROP;
         end
       end else if (rx_credit_w[n] || rx_hold_w[n]) begin
         fail($sformatf("link %0d: response without a presentation", n));
       end
+    end
+
+    // a flit that must be taken is held only in the cycle of an epoch change
+    epoch_now = 0;
+    if (epoch_watch && epoch_hold_cyc < 0) begin
+      for (int n = 0; n < 2; n++) begin
+        if (held[n] && (f[n].cls == CL_DROP || f[n].cls == CL_BARRIER || f[n].cls == CL_CREDIT)) begin
+          epoch_now = 1;
+        end
+      end
+      if (epoch_now) begin
+        epoch_hold_cyc = cyc;
+        epoch_links = {has[1] && held[1], has[0] && held[0]};
+      end
+    end
+    if (resp_log_on && (has[0] || has[1])) begin
+      resp_cycle.push_back(cyc);
+      resp_state.push_back(int'(has[0]) + 2 * int'(held[0]) + 4 * int'(has[1]) + 8 * int'(held[1]) +
+                           16 * int'(has[0] && f[0].tag == 2) + 32 * int'(has[1] && f[1].tag == 2) +
+                           64 * int'(yield));
+    end
+    if (!yield) begin
+      last_calm_cyc = cyc;
+    end
+    for (int n = 0; n < 2; n++) begin
+      if (has[n] && f[n].tag != 0) begin
+        tag_resp[f[n].tag] = cyc;
+        tag_calm[f[n].tag] = last_calm_cyc;
+      end
+    end
+
+    // while the link yields, a hold can only come from the other link's flit, taken in the same cycle
+    if (yield && !epoch_now) begin
+      yield_cycles++;
+      for (int n = 0; n < 2; n++) begin
+        if (held[n]) begin
+          yield_holds++;
+          if (!took[1 - n]) begin
+            fail($sformatf("link %0d: %s held while the links yield (%0d and %0d holds in the 16 cycles before), and link %0d took no flit in that cycle",
+                           n, flit_name(f[n]), count[0], count[1], 1 - n));
+          end
+        end
+      end
+    end
+
+    for (int n = 0; n < 2; n++) begin
+      if (has[n]) begin
+        icred[n]++;
+        if (held[n]) begin
+          if (epoch_now) begin
+            f[n].epoch_holds++;
+          end else begin
+            hold_hist[n][cyc & 63] = 1;
+          end
+          on_held(n, f[n]);
+        end else begin
+          on_taken(n, f[n]);
+        end
+      end
+    end
+
+    // the change clears the count, and its own holds are not counted
+    if (epoch_now) begin
+      clear_hold_hist();
+      epoch_switch();
     end
   endfunction
 
@@ -925,6 +1087,7 @@ module are_top_tb;
       end
     end
     check_latency(line, gen, r, cyc);
+    sent_hist[r][cyc & 63] = 1;
     egress_round[line] = r + 1;
     egress_last[line] = cyc;
     egress_kind[line][r] = paired ? 6 : 2;
@@ -991,6 +1154,9 @@ module are_top_tb;
       return;
     end
     expect_field("barrier egress link", n, link_of(r));
+    if (n == 0) begin
+      bar_flits0++;
+    end
     expect_field("barrier dst", int'(h[26:21]), partner_of(r));
     expect_field("barrier src", int'(h[20:15]), tile);
     expect_field("barrier line", int'(h[14:7]), 0);
@@ -1003,11 +1169,47 @@ module are_top_tb;
       fail($sformatf("barrier round %0d sent before partner %0d's flit was taken", r, r - 1));
     end
     credit_returned(r, int'(h[31:29]));
+    sent_hist[r][cyc & 63] = 1;
+    if (bar_wait_on) begin
+      barrier_wait(r);
+    end
+    bar_pin_cyc = cyc;
     if (r == 5) begin
       bar_egress_num++;
       bar_egress_round = 0;
     end else begin
       bar_egress_round = r + 1;
+    end
+  endfunction
+
+  // A barrier flit is due 3 cycles after barrier_arrive is on the pin, in the cycle after the pulse reaches the
+  // barrier unit, or 2 cycles after the decision of the partner's flit that it follows, but not before the cycle
+  // after this tile's flit of the round before was placed. It is placed at the latest 16 cycles later.
+  function automatic void barrier_wait(input int r);
+    int trigger;
+    int latency;
+    int wait_cycles;
+    if (r == 0) begin
+      trigger = bar_arrive_cyc[bar_egress_num & 63];
+      latency = BARRIER_ARRIVE_LATENCY;
+    end else begin
+      trigger = bar_taken_cyc[r - 1][bar_egress_num & 63];
+      latency = BARRIER_STEP_LATENCY;
+      if (trigger + latency < bar_pin_cyc + 1) begin
+        trigger = bar_pin_cyc + 1 - latency;
+      end
+    end
+    wait_cycles = cyc - trigger - latency;
+    if (cyc - trigger < bar_latency_least[r == 0 ? 0 : 1]) begin
+      bar_latency_least[r == 0 ? 0 : 1] = cyc - trigger;
+    end
+    bar_wait_count++;
+    if (wait_cycles > bar_wait_most) begin
+      bar_wait_most = wait_cycles;
+    end
+    if (wait_cycles < 0 || wait_cycles > 16) begin
+      fail($sformatf("barrier flit of round %0d seen %0d cycles after its %s, a wait of %0d cycles (0 to 16)", r,
+                     cyc - trigger, r == 0 ? "barrier_arrive" : "partner's flit", wait_cycles));
     end
   endfunction
 
@@ -1030,6 +1232,26 @@ module are_top_tb;
       end
       empty_credit_flits++;
     end
+    // Placed 11 cycles before the bench sees it, when credits had been owed for 16 cycles and no flit to the
+    // partner had departed in them. The bench counts a credit as owed from the response and as returned when it
+    // sees the flit that carries it, 3 cycles after its departure, so its count is never below the engine's.
+    for (int c = cyc - 26; c <= cyc - 11; c++) begin
+      if (zero_hist[k][c & 63]) begin
+        fail($sformatf("credit flit to partner %0d, although nothing was owed to it %0d cycles before", k, cyc - c));
+        break;
+      end
+    end
+    for (int c = cyc - 25; c <= cyc - 10; c++) begin
+      if (sent_hist[k][c & 63]) begin
+        fail($sformatf("credit flit to partner %0d %0d cycles after another flit to it, expected 26 or more", k,
+                       cyc - c));
+        break;
+      end
+    end
+    credit_seen[k] = cyc;
+    credit_flits[k]++;
+    credit_carried[k] = int'(h[31:29]);
+    sent_hist[k][cyc & 63] = 1;
     credit_returned(k, int'(h[31:29]));
   endfunction
 
@@ -1071,6 +1293,27 @@ module are_top_tb;
       if (trace_line >= 0 && int'(h[14:7]) == trace_line) begin
         $display("cycle %0d link %0d egress kind %0d round %0d seq %0d credits %0d", cyc, n, h[2:0], h[5:3], h[6],
                  h[31:29]);
+      end
+      // decided before an epoch change: the old epoch, and no credits once it departs after the change
+      // epoch_hold_cyc is 2 cycles after the change's first cycle E, and a flit is seen 3 cycles after it departs
+      if (epoch_hold_cyc >= 0 && cyc >= epoch_hold_cyc && cyc <= transit_end && int'(h[28:27]) == epoch_old) begin
+        if (cyc >= epoch_hold_cyc + 1 && h[31:29] != 0) begin
+          fail($sformatf("link %0d: flit of the old epoch carries %0d credits, departed %0d cycles after the change's first cycle",
+                         n, h[31:29], cyc - epoch_hold_cyc));
+        end
+        if (h[2:0] == 3'd5) begin
+          if (cyc >= epoch_hold_cyc + 1) begin
+            fail($sformatf("link %0d: credit flit of the old epoch to partner %0d sent, departed %0d cycles after the change's first cycle",
+                           n, h[5:3], cyc - epoch_hold_cyc - 1));
+          end
+          credit_flits[h[5:3]]++;
+          credit_carried[h[5:3]] = int'(h[31:29]);
+        end
+        transit_flits++;
+        if (h[2:0] == 3'd3) begin
+          n_results++;
+        end
+        continue;
       end
       expect_field($sformatf("link %0d egress epoch", n), int'(h[28:27]), epoch);
       case (h[2:0])
@@ -1158,6 +1401,9 @@ module are_top_tb;
           f.flit[31:29] = 3'(c);
           f.credits_set = 1;
           plast[f.partner_index] = cyc;
+        end
+        if (f.holds > 0 && cyc - f.held_at > 4) begin
+          f.late = 1;
         end
         f.pres = cyc;
         if (f.tag != 0 && f.tag == release_tag) begin
@@ -1481,6 +1727,10 @@ module are_top_tb;
       end
       check_responses();
       check_egress();
+      for (int k = 0; k < 6; k++) begin
+        zero_hist[k][cyc & 63] = owed_basis[k] == eng_returned[k];
+        sent_hist[k][(cyc + 1) & 63] = 0;
+      end
       drive_tx_credit();
       generate_traffic();
       present();
@@ -1916,6 +2166,9 @@ module are_top_tb;
     hold_partner5_barrier = 0;
     paired_pct = 0;
     hold_limit = 2000;
+    prompt = 0;
+    epoch_watch = 0;
+    epoch_hold_cyc = -1;
     release_tag = 0;
     release_offset = 0;
     release_at = -1;
@@ -3424,11 +3677,17 @@ module are_top_tb;
     bar_goal = 4;
     bar_pct = 15;
     hold_partner5_barrier = 1;
+    bar_wait_on = 1;
+    bar_wait_count = 0;
+    bar_wait_most = 0;
+    bar_latency_least = '{1000, 1000};
+    bar_pin_cyc = cyc;
     for (int b = 0; b < 4; b++) begin
       wait_cycles_quarter(urange(5, 60));
       while (bar_done_cnt < b) begin
         at_next_edge();
       end
+      bar_arrive_cyc[bar_arrivals & 63] = cyc;
       barrier_arrive <= 1;
       bar_arrivals++;
       at_next_edge();
@@ -3450,6 +3709,9 @@ module are_top_tb;
       end
     end
     wait_quiet();
+    bar_wait_on = 0;
+    $display("barrier: %0d barrier flits judged, shortest %0d and %0d cycles from barrier_arrive and from the partner's flit, longest wait %0d cycles",
+             bar_wait_count, bar_latency_least[0], bar_latency_least[1], bar_wait_most);
     if (bar_done_cnt != 4) begin
       fail($sformatf("%0d barrier_done pulses for 4 barriers", bar_done_cnt));
     end
@@ -3458,6 +3720,7 @@ module are_top_tb;
     partners_on = 0;
     bar_goal = 5;
     hold_partner5_barrier = 1;
+    bar_arrive_cyc[bar_arrivals & 63] = cyc;
     barrier_arrive <= 1;
     bar_arrivals++;
     at_next_edge();
@@ -3493,6 +3756,848 @@ module are_top_tb;
   task automatic drop_flit(input int link, input flit_t f, input int bit_index, input bit owed);
     push(link, as_drop(f, bit_index, owed));
     wait_cycles_quarter(6);
+  endtask
+
+  // Loads on link 0 and paired partials of round 3 on link 1, all of bank 0, meet in every cycle, and the router
+  // presents each held flit again at once. The loser of each conflict must be the one that the conflict runs
+  // name, else the link without the priority, which passes to the other link after every conflict, whichever
+  // link won it. While the links yield, line 41 takes its round 0
+  // with partner 1's round 1 parked behind ten other entries, and partner 1's round 1 of the next allreduce,
+  // which the partner may send once this tile's round 1 has left, must be parked beside it.
+  task automatic run_conflict_runs();
+    int start;
+    int lines_a [$];
+    int lines_b [$];
+    int lines_c [$];
+    int run_end [2];
+    bit judged;
+    int run_begin [2];
+    int priority_link;
+    int conflicts;
+    int by_run;
+    int both_runs;
+    int differs;
+    int kept;
+    bit run_won;
+    int next0;
+    int next1;
+    bit overtaken;
+    bit round0_sent;
+    flit_t f;
+    localparam int L = 41;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+    set_goal(0, are_pkg::LINES, 0);
+    hold_limit = 800;
+    credit_flit_after = 2;
+    for (int i = 0; i < 11; i++) begin
+      lines_a.push_back(20 + 2 * i);
+      lines_b.push_back(60 + 2 * i);
+      lines_c.push_back(106 + 2 * i);
+    end
+
+    // lines_a wait for partner 3 with this tile's round-3 partial sent
+    foreach (lines_a[i]) begin
+      seq_goal[lines_a[i]] = done_cnt[lines_a[i]] + 1;
+      send_load(lines_a[i], 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      start = cyc;
+      foreach (lines_a[i]) begin
+        while (egress_round[lines_a[i]] <= k) begin
+          at_next_edge();
+          if (cyc - start > 600) begin
+            fail($sformatf("conflict runs: line %0d did not send round %0d", lines_a[i], k));
+            return;
+          end
+        end
+      end
+      if (k < 3) begin
+        foreach (lines_a[i]) begin
+          send_partial(lines_a[i], k);
+        end
+      end
+    end
+    start = cyc;
+    while (!credits_settled()) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("conflict runs: credits did not settle");
+        return;
+      end
+    end
+    wait_cycles_quarter(8);
+
+    // ten early partials of idle lines take entries 0 to 9, and round 1 of line 41 the next free entry
+    for (int i = 0; i < 10; i++) begin
+      seq_goal[100 + i / 2] = done_cnt[100 + i / 2] + 1;
+      send_partial(100 + i / 2, 4 + i % 2);
+      wait_cycles_quarter(3);
+    end
+    seq_goal[L] = done_cnt[L] + 2;
+    send_load(L, 0);
+    while (!load_taken[L]) begin
+      at_next_edge();
+    end
+    wait_cycles_quarter(3);
+    send_partial(L, 1);
+    wait_cycles_quarter(12);
+
+    // both links present in every cycle; partner 0's credits come back in credit flits between the loads
+    prompt = 1;
+    resp_cycle.delete();
+    resp_state.delete();
+    resp_log_on = 1;
+    next0 = 0;
+    next1 = 0;
+    overtaken = 0;
+    round0_sent = 0;
+    start = cyc;
+    while (next0 < lines_b.size() || next1 < lines_a.size() + lines_c.size() || rq[0].size() + rq[1].size() > 0 ||
+           awaiting[0].size() + awaiting[1].size() > 0 || !overtaken) begin
+      if (rq[0].size() == 0 && next0 < lines_b.size()) begin
+        if (next0 == 5 && !round0_sent) begin
+          round0_sent = 1;
+          f = partial_flit(L, 0, psent[L][0]);
+          f.tag = 4;
+          pcred[0]--;
+          psent[L][0]++;
+          push(0, f);
+        end else begin
+          f = load_flit(lines_b[next0], 0);
+          f.tag = 2;
+          seq_goal[lines_b[next0]] = done_cnt[lines_b[next0]] + 1;
+          push(0, f);
+          next0++;
+        end
+      end
+      // paired partials, then loads, so that the links still yield when the next round 1 comes
+      if (rq[1].size() == 0 && next1 < lines_a.size()) begin
+        f = paired_flit(lines_a[next1], 3, psent[lines_a[next1]][3]);
+        f.tag = 2;
+        psent[lines_a[next1]][3]++;
+        push(1, f);
+        next1++;
+      end else if (rq[1].size() == 0 && next1 < lines_a.size() + lines_c.size()) begin
+        f = load_flit(lines_c[next1 - lines_a.size()], 1);
+        f.tag = 2;
+        seq_goal[lines_c[next1 - lines_a.size()]] = done_cnt[lines_c[next1 - lines_a.size()]] + 1;
+        push(1, f);
+        next1++;
+      end
+      // partner 1 has taken round 1 and may already send the next allreduce's round 1
+      if (!overtaken && egress_round[L] >= 2) begin
+        f = partial_flit(L, 1, psent[L][1]);
+        f.tag = 3;
+        pcred[1]--;
+        psent[L][1]++;
+        rq[0].push_front(f);
+        overtaken = 1;
+      end
+      at_next_edge();
+      if (cyc - start > 300) begin
+        dump_state();
+        fail("conflict runs: the flits were not taken");
+        break;
+      end
+    end
+    resp_log_on = 0;
+    prompt = 0;
+
+    // the priority left by the cases before is not known until a conflict without runs shows it
+    priority_link = -1;
+    conflicts = 0;
+    by_run = 0;
+    both_runs = 0;
+    differs = 0;
+    kept = 0;
+    run_won = 0;
+    run_end = '{-100, -100};
+    run_begin = '{-100, -100};
+    judged = 1;
+    foreach (resp_cycle[i]) begin
+      int r;
+      int st;
+      bit active [2];
+      int expected;
+      int priority_loser;
+      int loser;
+      r = resp_cycle[i];
+      st = resp_state[i];
+      // a drain or owed send may take a pipe once line 41 has round 1 drainable, unless the links yield
+      if (r > tag_resp[4] && !st[6]) begin
+        judged = 0;
+      end
+      if (!judged) begin
+        break;
+      end
+      active[0] = r <= run_end[0];
+      active[1] = r <= run_end[1];
+      if (st[4] && st[5]) begin
+        conflicts++;
+        priority_loser = (priority_link < 0) ? -1 : 1 - priority_link;
+        if (active[0] && active[1]) begin
+          expected = (run_begin[0] < run_begin[1]) ? 1 : 0;
+          both_runs++;
+        end else if (active[0]) begin
+          expected = 1;
+        end else if (active[1]) begin
+          expected = 0;
+        end else begin
+          expected = priority_loser;
+        end
+        if (active[0] || active[1]) begin
+          by_run++;
+          if (priority_loser >= 0 && expected != priority_loser) begin
+            differs++;
+          end
+        end else if (run_won) begin
+          kept++;
+        end
+        run_won = (active[0] || active[1]) && priority_loser >= 0 && expected != priority_loser;
+        if (st[1] == st[3]) begin
+          fail($sformatf("conflict runs: cycle %0d, %s held in a bank conflict", r, st[1] ? "both" : "neither"));
+          continue;
+        end
+        loser = st[1] ? 0 : 1;
+        if (expected >= 0 && loser != expected) begin
+          fail($sformatf("conflict runs: cycle %0d, link %0d held, expected link %0d (runs until %0d and %0d, begun %0d and %0d)",
+                         r, loser, expected, run_end[0], run_end[1], run_begin[0], run_begin[1]));
+        end
+        if (r > run_end[loser]) begin
+          run_begin[loser] = r;
+        end
+        run_end[loser] = r + 4;
+        if (priority_link >= 0) begin
+          priority_link = 1 - priority_link;
+        end else if (!active[0] && !active[1]) begin
+          priority_link = loser;
+        end
+      end else if ((st[1] && st[4]) || (st[3] && st[5])) begin
+        fail($sformatf("conflict runs: cycle %0d, a flit held without a conflict", r));
+      end
+    end
+    $display("conflict runs: %0d conflicts, %0d decided by a run, %0d with both links in a run, %0d against the priority, %0d by the priority kept by the winner of such a conflict, most holds of one flit %0d",
+             conflicts, by_run, both_runs, differs, kept, most_holds);
+    if (both_runs == 0 || differs == 0 || kept == 0) begin
+      fail("conflict runs: no conflict in which the runs decide against the priority, none with two runs, or none decided by the priority after it");
+    end
+
+    // no drain between line 41's round 0 and the next round 1, so round 1 was still parked when it came
+    $display("conflict runs: line %0d round 0 taken at %0d, the next round 1 at %0d, last cycle without the yield %0d",
+             L, tag_resp[4], tag_resp[3], tag_calm[3]);
+    if (tag_calm[3] > tag_resp[4]) begin
+      fail("conflict runs: the links did not yield from line 41's round 0 to the next allreduce's round 1");
+    end
+    finish_lines(0, are_pkg::LINES);
+  endtask
+
+  // Parked rounds 1 and 2 of ten lines become drainable on link 0 while line 60's load waits alone on link 0
+  // between their round-0 partials, which are parked or taken but never held, and the router presents each held
+  // flit again at once. Owed round-3 sums of those lines send on link 1. The load is held by drains and owed
+  // sends until its link's holds start the yield, and then loads of the same bank on link 1 meet it.
+  task automatic run_hold_bound();
+    int start;
+    bit met;
+    flit_t f;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+    set_goal(0, are_pkg::LINES, 0);
+    hold_limit = 800;
+    most_holds = 0;
+    yield_cycles = 0;
+    yield_holds = 0;
+
+    // lines 41 to 51 hold six of partner 3's credits, so round 3 of later lines goes owed
+    defer_credit[3] = 1;
+    for (int l = 41; l < 52; l += 2) begin
+      seq_goal[l] = done_cnt[l] + 1;
+      send_load(l, 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      start = cyc;
+      for (int l = 41; l < 52; l += 2) begin
+        while (egress_round[l] <= k) begin
+          at_next_edge();
+          if (cyc - start > 600) begin
+            dump_state();
+            fail($sformatf("hold bound: line %0d did not send round %0d", l, k));
+            return;
+          end
+        end
+        if (k < 3) begin
+          send_partial(l, k);
+        end
+      end
+    end
+
+    start = cyc;
+    while (!credits_settled()) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("hold bound: credits did not settle");
+        return;
+      end
+    end
+
+    // lines 0 to 18 (even) wait for partner 0 with rounds 1 and 2 parked
+    for (int l = 0; l < 20; l += 2) begin
+      seq_goal[l] = done_cnt[l] + 1;
+      send_load(l, 0);
+    end
+    start = cyc;
+    for (int l = 0; l < 20; l += 2) begin
+      while (!load_taken[l]) begin
+        at_next_edge();
+        if (cyc - start > 400) begin
+          fail($sformatf("hold bound: load of line %0d not taken", l));
+          return;
+        end
+      end
+      send_partial(l, 1);
+      send_partial(l, 2);
+    end
+    start = cyc;
+    while (rq[0].size() + rq[1].size() + awaiting[0].size() + awaiting[1].size() > 0 || egress_round[18] == 0) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("hold bound: the parked rounds were not taken");
+        return;
+      end
+    end
+    wait_cycles_quarter(30);
+
+    // the burst
+    prompt = 1;
+    defer_credit[3] = 0;
+    release_deferred(3);
+    for (int l = 0; l < 20; l += 2) begin
+      if (l == 8) begin
+        seq_goal[60] = done_cnt[60] + 1;
+        f = load_flit(60, 0);
+        f.tag = 5;
+        push(0, f);
+      end
+      send_partial(l, 0);
+    end
+    met = 0;
+    start = cyc;
+    while (rq[0].size() + rq[1].size() + awaiting[0].size() + awaiting[1].size() > 0) begin
+      // once the load is held for the third time, link 1 presents loads of its bank from the next cycle on
+      if (!met && tag_holds[5] == 3) begin
+        met = 1;
+        for (int l = 62; l < 78; l += 2) begin
+          seq_goal[l] = done_cnt[l] + 1;
+          send_load(l, 1);
+        end
+      end
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("hold bound: the burst was not taken");
+        break;
+      end
+    end
+    prompt = 0;
+    $display("hold bound: line 60's load held %0d times; most holds of one flit presented again within 4 cycles %0d (bound 6); %0d cycles of yield with %0d holds in them",
+             tag_holds[5], most_holds, yield_cycles, yield_holds);
+    if (tag_holds[5] < 4 || yield_holds == 0) begin
+      fail($sformatf("hold bound: line 60's load held %0d times and %0d holds during a yield, expected at least 4 and 1",
+                     tag_holds[5], yield_holds));
+    end
+    finish_lines(0, 78);
+  endtask
+
+  // An owed credit goes back in a credit flit placed when it has been owed for 16 cycles with no flit to the
+  // partner, 10 cycles before the pins. Credits still owed after a credit flit wait 16 cycles from its departure.
+  task automatic run_credit_age();
+    flit_t f;
+    int seen;
+    int start;
+    configure(45, (epoch + 1) % 4, 64);
+    core_cycles(40);
+
+    // one credit of partner 4, for a partial past the active line count
+    pcred[4]--;
+    f = as_drop(partial_flit(100, 4, 0), 3, 1);
+    f.tag = 6;
+    credit_flits[4] = 0;
+    push(1, f);
+    start = cyc;
+    while (credit_flits[4] == 0) begin
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("credit age: no credit flit to partner 4");
+        return;
+      end
+    end
+    seen = credit_seen[4] - (tag_pres[6] + 3);
+    $display("credit age: credit flit to partner 4 seen %0d cycles after the response that made the credit owed", seen);
+    if (seen != 27 || credit_carried[4] != 1) begin
+      fail($sformatf("credit age: credit flit %0d cycles after the response, carrying %0d; expected 27 and 1", seen,
+                     credit_carried[4]));
+    end
+
+    // nine credits of partner 3 in consecutive cycles go back as 7, then 2
+    credit_flits[3] = 0;
+    for (int i = 0; i < 9; i++) begin
+      pcred[3]--;
+      f = as_drop(partial_flit(100 + i, 3, 0), 3, 1);
+      f.tag = (i == 0) ? 7 : 0;
+      push(1, f);
+    end
+    start = cyc;
+    while (credit_flits[3] == 0) begin
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("credit age: no credit flit to partner 3");
+        return;
+      end
+    end
+    seen = credit_seen[3] - (tag_pres[7] + 3);
+    if (seen != 27 || credit_carried[3] != 7) begin
+      fail($sformatf("credit age: first credit flit to partner 3 %0d cycles after the response, carrying %0d; expected 27 and 7",
+                     seen, credit_carried[3]));
+    end
+    start = credit_seen[3];
+    while (credit_flits[3] == 1) begin
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("credit age: no second credit flit to partner 3");
+        return;
+      end
+    end
+    seen = credit_seen[3] - start;
+    $display("credit age: second credit flit to partner 3 seen %0d cycles after the first", seen);
+    if (seen != 26 || credit_carried[3] != 2) begin
+      fail($sformatf("credit age: second credit flit to partner 3 %0d cycles after the first, carrying %0d; expected 26 and 2",
+                     seen, credit_carried[3]));
+    end
+    wait_cycles_quarter(20);
+  endtask
+
+  // Lines loaded on link 0 wait at round 5, and paired round-5 partials on link 1 send their results on link 0 in
+  // every cycle while barriers run. A result that waits past cycle 10 went owed.
+  task automatic grant_stream(input int g, input int delay, input bit saturate, output int owed, output int flits);
+    int start;
+    int results;
+    int next;
+    int extra;
+    int bar_before;
+    flit_t f;
+    grant = g;
+    return_min = delay;
+    return_max = delay;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+    set_goal(0, are_pkg::LINES, 0);
+    set_goal(0, 96, 1);
+    partner_off[5] = 1;
+    for (int l = 0; l < 96; l++) begin
+      send_load(l, 0);
+    end
+    partners_on = 1;
+    send_pct = 100;
+    start = cyc;
+    for (int l = 0; l < 96; l++) begin
+      while (egress_round[l] < 6) begin
+        at_next_edge();
+        if (cyc - start > 3000) begin
+          dump_state();
+          fail($sformatf("egress grant: line %0d did not reach round 5", l));
+          return;
+        end
+      end
+    end
+    partners_on = 0;
+    start = cyc;
+    while (!credits_settled()) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("egress grant: credits did not settle");
+        return;
+      end
+    end
+    wait_cycles_quarter(10);
+
+    for (int i = 0; i < 32; i++) begin
+      lat_hist[i] = 0;
+    end
+    results = n_results;
+    bar_before = bar_flits0;
+    barriers_on = 1;
+    bar_pct = 100;
+    bar_goal = bar_egress_num + 3;
+    // the bound on a barrier flit's wait holds while the router returns credits within its obligation
+    bar_wait_on = delay <= 2;
+    bar_pin_cyc = cyc;
+    // Loads of more lines on link 0 send their round-0 partials on link 0 beside the results while partner 0's
+    // credits last, so that two sums a cycle queue for link 0's slots and tie up its credits.
+    if (saturate) begin
+      set_goal(96, are_pkg::LINES, 1);
+    end
+    next = 0;
+    extra = 0;
+    start = cyc;
+    while (next < 96) begin
+      if (rq[1].size() == 0) begin
+        send_paired(next, 5);
+        next++;
+      end
+      if (saturate && rq[0].size() == 0 && 96 + extra < are_pkg::LINES) begin
+        send_load(96 + extra, 0);
+        extra++;
+      end
+      if (next >= 4 && bar_done_cnt == bar_arrivals && bar_arrivals < bar_goal) begin
+        bar_arrive_cyc[bar_arrivals & 63] = cyc;
+        barrier_arrive <= 1;
+        bar_arrivals++;
+      end
+      at_next_edge();
+      barrier_arrive <= 0;
+    end
+    bar_goal = bar_arrivals;
+    line_lo = 0;
+    line_hi = saturate ? are_pkg::LINES : 96;
+    if (saturate) begin
+      partner_off[5] = 0;
+      partners_on = 1;
+    end
+    wait_quiet();
+    partners_on = 0;
+    bar_wait_on = 0;
+    barriers_on = 0;
+    partner_off[5] = 0;
+    owed = 0;
+    for (int i = 11; i < 32; i++) begin
+      owed += lat_hist[i];
+    end
+    flits = bar_flits0 - bar_before;
+    if (n_results - results != (saturate ? are_pkg::LINES : 96)) begin
+      fail($sformatf("egress grant: %0d results for %0d lines", n_results - results, saturate ? are_pkg::LINES : 96));
+    end
+  endtask
+
+  // Egress loss at the least grant, with the router's credit 2 cycles after it registers the flit (its limit),
+  // and once 3 cycles after, beyond its obligation. Barrier flits due on link 0 are placed within 16 cycles and
+  // every barrier completes, also when loads of more lines saturate link 0's egress.
+  task automatic run_egress_grant();
+    int owed [5];
+    int barriers [5];
+    int grants [5] = '{16, 17, 20, 16, 16};
+    int delays [5] = '{2, 2, 2, 3, 2};
+    bit saturated [5] = '{0, 0, 0, 0, 1};
+    for (int i = 0; i < 5; i++) begin
+      bar_wait_count = 0;
+      bar_wait_most = 0;
+      grant_stream(grants[i], delays[i], saturated[i], owed[i], barriers[i]);
+      $display("egress grant: grant %0d, credit %0d cycles after the router registers the flit, saturated %0d: %0d results owed, %0d barrier flits on link 0, %0d barrier flits judged, longest wait %0d cycles",
+               grants[i], delays[i], saturated[i], owed[i], barriers[i], bar_wait_count, bar_wait_most);
+      if (delays[i] <= 2 && bar_wait_count == 0) begin
+        fail($sformatf("egress grant: no barrier flit judged at a grant of %0d", grants[i]));
+      end
+    end
+    if (owed[1] != 0 || owed[2] != 0) begin
+      fail($sformatf("egress grant: %0d results owed at a grant of 17 and %0d at 20; a grant of 17 or more must lose nothing to the credit loop",
+                     owed[1], owed[2]));
+    end
+    start_traffic_defaults();
+  endtask
+
+  // a flit for another tile: dropped by the destination check, or by the epoch check once the epoch has changed
+  function automatic flit_t stray_flit();
+    flit_t f;
+    f = new_flit(CL_DROP);
+    f.drop_bit = 1;
+    f.take_credits = 0;
+    f.credits_set = 1;
+    f.lanes_set = 1;
+    f.flit[31:0] = make_header(2, 3, 0, 5, partner_of(3), tile ^ 1, epoch, 0);
+    return f;
+  endfunction
+
+  function automatic void epoch_switch();
+    for (int n = 0; n < 2; n++) begin
+      foreach (rq[n][i]) begin
+        rq[n][i].cls = CL_DROP;
+        rq[n][i].drop_bit = 0;
+        rq[n][i].owed = 0;
+        rq[n][i].take_credits = 0;
+        rq[n][i].credits_set = 1;
+        rq[n][i].lanes_set = 1;
+      end
+      foreach (awaiting[n][i]) begin
+        awaiting[n][i].cls = CL_DROP;
+        awaiting[n][i].drop_bit = 0;
+        awaiting[n][i].owed = 0;
+        awaiting[n][i].take_credits = 0;
+      end
+    end
+    model_epoch_reset();
+    epoch = epoch_new;
+    transit_end = cyc + 9;
+  endfunction
+
+  // The epoch changes while ENABLE stays set, with lines active, owed and parked, and loads presented in every
+  // cycle on link 0. Every flit of the change's cycle is held, flits decided before it leave with the old epoch
+  // and no credits, and the protocol state is cleared whatever the decisions of the cycle before wrote.
+  task automatic run_epoch_live();
+    int start;
+    logic [31:0] data;
+    hold_limit = 800;
+    configure(9, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+
+    // a barrier that partner 0 never answers is in flight at the change
+    barriers_on = 0;
+    at_next_edge();
+    bar_arrive_cyc[bar_arrivals & 63] = cyc;
+    barrier_arrive <= 1;
+    bar_arrivals++;
+    at_next_edge();
+    barrier_arrive <= 0;
+
+    set_goal(0, 40, 1);
+    line_lo = 0;
+    line_hi = 40;
+    host_on = 1;
+    partners_on = 1;
+    early_pct = 30;
+    send_pct = 50;
+    load_pct = 50;
+    wait_cycles_quarter(120);
+    tx_stop[0] = 1;
+    wait_cycles_quarter(60);
+    host_on = 0;
+    partners_on = 0;
+    start = cyc;
+    while (rq[0].size() + rq[1].size() + awaiting[0].size() + awaiting[1].size() > 0) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("epoch change: the traffic before it was not taken");
+        return;
+      end
+    end
+    rd(A_STATUS, data);
+    if (data[0]) begin
+      fail("epoch change: the engine is idle before the change, so the case clears nothing");
+    end
+
+    // loads of idle lines on link 0 and flits for another tile on link 1, in every cycle across the APPLY
+    epoch_old = epoch;
+    epoch_new = (epoch + 1) % 4;
+    epoch_hold_cyc = -1;
+    epoch_links = 0;
+    transit_flits = 0;
+    epoch_watch = 1;
+    for (int i = 0; i < 60; i++) begin
+      push(0, load_flit(64 + i, 0));
+      push(1, stray_flit());
+    end
+    // link 0's egress credits return, so owed sends and credit flits that carry the credits still owed to
+    // partners 0 to 2 are decided before the change and leave after it
+    tx_stop[0] = 0;
+    wait_cycles_quarter(6);
+    wr(A_EPOCH, 32'(epoch_new));
+    wr(A_APPLY, 32'd1);
+    start = cyc;
+    while (epoch_hold_cyc < 0) begin
+      at_next_edge();
+      if (cyc - start > 40) begin
+        fail("epoch change: no cycle in which the presented flits were held");
+        return;
+      end
+    end
+    $display("epoch change: flits held %0d cycles after the reg_clk edge of the APPLY write, on links %b",
+             epoch_hold_cyc - last_aw_core, epoch_links);
+    if (epoch_links != 2'b11) begin
+      fail($sformatf("epoch change: held on links %b, expected both", epoch_links));
+    end
+
+    // every line idle, no entry, and the rest dropped by the epoch check
+    start = cyc;
+    while (rq[0].size() + rq[1].size() + awaiting[0].size() + awaiting[1].size() > 0 || cyc <= transit_end) begin
+      at_next_edge();
+      if (cyc - start > 200) begin
+        fail("epoch change: the flits of the old epoch were not taken");
+        return;
+      end
+    end
+    wait_cycles_quarter(10);
+    rd_check(A_STATUS, 32'h0000001d, "STATUS after an epoch change while enabled");
+    rd_check(A_APPLIED, applied_value(9, epoch_new, are_pkg::LINES, 1), "APPLIED after an epoch change while enabled");
+    $display("epoch change: %0d flits of the old epoch left after the change", transit_flits);
+    epoch_watch = 0;
+
+    // every line, those cleared included, runs again in the new epoch from full credit counts
+    set_goal(0, 124, 1);
+    finish_lines(0, 124);
+
+    // the barrier of the old epoch is gone, and one of the new epoch completes
+    if (bar_arrivals != 0 || bar_done_cnt != 0) begin
+      fail("epoch change: the bench's barrier state was not cleared");
+    end
+    barriers_on = 1;
+    bar_pct = 100;
+    bar_goal = 1;
+    at_next_edge();
+    bar_arrive_cyc[bar_arrivals & 63] = cyc;
+    barrier_arrive <= 1;
+    bar_arrivals++;
+    at_next_edge();
+    barrier_arrive <= 0;
+    wait_quiet();
+    barriers_on = 0;
+    if (bar_done_cnt != 1) begin
+      fail($sformatf("epoch change: %0d barrier_done pulses for the new epoch's barrier", bar_done_cnt));
+    end
+    rd_check(A_ERR, 32'(exp_err), "ERR_STATUS after the new epoch's barrier");
+  endtask
+
+  // Egress credit count of link 0: with the router's returns stopped, results of lines waiting at round 5 must
+  // take every credit that the router has granted, no more and no fewer.
+  task automatic egress_census(input int lines);
+    int start;
+    set_goal(0, lines, 1);
+    partner_off[5] = 1;
+    for (int l = 0; l < lines; l++) begin
+      send_load(l, 0);
+    end
+    partners_on = 1;
+    send_pct = 100;
+    start = cyc;
+    for (int l = 0; l < lines; l++) begin
+      while (egress_round[l] < 6) begin
+        at_next_edge();
+        if (cyc - start > 3000) begin
+          dump_state();
+          fail($sformatf("egress census: line %0d did not reach round 5", l));
+          return;
+        end
+      end
+    end
+    partners_on = 0;
+    start = cyc;
+    while (!credits_settled() || tx_pending[0] > 0 || return_due[0].size() > 0) begin
+      at_next_edge();
+      if (cyc - start > 400) begin
+        fail("egress census: credits did not settle");
+        return;
+      end
+    end
+    wait_cycles_quarter(10);
+
+    tx_stop[0] = 1;
+    for (int l = 0; l < lines; l++) begin
+      send_paired(l, 5);
+    end
+    start = cyc;
+    while (rq[1].size() + awaiting[1].size() > 0 || cyc - start < 60) begin
+      at_next_edge();
+    end
+    $display("egress census: link 0 stopped with %0d of the router's credits unspent", avail[0]);
+    if (avail[0] != 0) begin
+      fail($sformatf("egress census: the engine stopped with %0d of the router's link-0 credits unspent", avail[0]));
+    end
+    tx_stop[0] = 0;
+    line_lo = 0;
+    line_hi = lines;
+    wait_quiet();
+    partner_off[5] = 0;
+  endtask
+
+  // Credits owed to the six partners make credit flits due in the cycles before an epoch change while enabled.
+  // One that departs before the change's first cycle E leaves with the old epoch and 1 credit, one that departs
+  // in E or later is not sent, and its egress credit returns to the count.
+  task automatic run_epoch_credit();
+    int start;
+    int depart;
+    int sent_before;
+    int dropped_after;
+    flit_t f;
+    int order [6] = '{0, 3, 1, 4, 2, 5};
+    hold_limit = 800;
+    configure(9, (epoch + 1) % 4, 64);
+    core_cycles(40);
+    egress_census(40);
+
+    epoch_old = epoch;
+    epoch_new = (epoch + 1) % 4;
+    epoch_hold_cyc = -1;
+    epoch_links = 0;
+    transit_flits = 0;
+    wr(A_EPOCH, 32'(epoch_new));
+    for (int k = 0; k < 6; k++) begin
+      credit_flits[k] = 0;
+    end
+
+    // one credit of each partner, for partials past the active line count, 3 cycles apart on each link
+    start = cyc;
+    foreach (order[i]) begin
+      int k;
+      k = order[i];
+      pcred[k]--;
+      f = as_drop(partial_flit(100, k, 0), 3, 1);
+      f.tag = 8 + k;
+      push(link_of(k), f);
+      wait_cycles_quarter(i % 2 == 0 ? 1 : 2);
+    end
+    for (int i = 0; i < 80; i++) begin
+      push(1, stray_flit());
+    end
+    while (tag_pres[8 + 0] < start || tag_pres[8 + 1] < start || tag_pres[8 + 2] < start ||
+           tag_pres[8 + 3] < start || tag_pres[8 + 4] < start || tag_pres[8 + 5] < start) begin
+      at_next_edge();
+      if (cyc - start > 60) begin
+        fail("epoch credit: the partials were not presented");
+        return;
+      end
+    end
+
+    // the change falls on the departure of partner 1, and those of partners 4, 2 and 5 follow
+    epoch_watch = 1;
+    while (cyc < tag_pres[8 + 0] + 21) begin
+      at_next_edge();
+    end
+    wr(A_APPLY, 32'd1);
+    start = cyc;
+    while (epoch_hold_cyc < 0) begin
+      at_next_edge();
+      if (cyc - start > 40) begin
+        fail("epoch credit: no cycle in which the presented flits were held");
+        return;
+      end
+    end
+    wait_cycles_quarter(20);
+    epoch_watch = 0;
+
+    // the bench sees a credit flit 3 cycles after its departure and a response 2 cycles after its decision
+    sent_before = 0;
+    dropped_after = 0;
+    for (int k = 0; k < 6; k++) begin
+      depart = tag_pres[8 + k] + 27;
+      $display("epoch credit: partner %0d credit flit departs %0d cycles after the change's first cycle, %0d seen",
+               k, depart - (epoch_hold_cyc - 2), credit_flits[k]);
+      if (depart < epoch_hold_cyc - 2) begin
+        sent_before++;
+        if (credit_flits[k] != 1 || credit_carried[k] != 1) begin
+          fail($sformatf("epoch credit: partner %0d's credit flit departs before the change, %0d seen carrying %0d; expected 1 carrying 1",
+                         k, credit_flits[k], credit_carried[k]));
+        end
+      end else begin
+        dropped_after++;
+        if (credit_flits[k] != 0) begin
+          fail($sformatf("epoch credit: partner %0d's credit flit departs %0d cycles after the change's first cycle and was sent",
+                         k, depart - (epoch_hold_cyc - 2)));
+        end
+      end
+    end
+    if (sent_before == 0 || dropped_after == 0) begin
+      fail($sformatf("epoch credit: %0d credit flits depart before the change and %0d after; the case needs both",
+                     sent_before, dropped_after));
+    end
+
+    // the unsent credit flits gave their egress credits back
+    egress_census(40);
   endtask
 
   task automatic run_drops();
@@ -3717,6 +4822,7 @@ module are_top_tb;
     barriers_on = 1;
     bar_goal = 1;
     bar_pct = 30;
+    bar_arrive_cyc[bar_arrivals & 63] = cyc;
     barrier_arrive <= 1;
     bar_arrivals++;
     at_next_edge();
@@ -4351,6 +5457,12 @@ module are_top_tb;
           "owed_result": run_owed_result();
           "owed_scan": run_owed_scan();
           "duplicates": run_duplicates();
+          "conflict_runs": run_conflict_runs();
+          "hold_bound": run_hold_bound();
+          "credit_age": run_credit_age();
+          "epoch_live": run_epoch_live();
+          "egress_grant": run_egress_grant();
+          "epoch_credit": run_epoch_credit();
           default: fail($sformatf("unknown test %s", cases[i]));
         endcase
       end

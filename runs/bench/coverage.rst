@@ -239,3 +239,60 @@ that partner. Both are legal and neither is excluded. The other six arms are
 those of the table above, at ``are_seq_credits.sv:45``, ``:100`` and
 ``:139`` and ``are_sequencer.sv:190``, ``:859`` and ``:862``. The top and
 the slice were not measured again.
+
+With the hold and credit-flit cases
+-----------------------------------
+
+The bench with the link-model checks and the cases of *Hold, conflict-run and
+credit-flit rules in the bench* was first run on the RTL of 520f22c
+(``verif-seq-bench``, ``verif-top-bench``, ``verif-seq-coverage``,
+``verif-top-coverage`` and the reruns ``verif-seq-bench2`` and
+``verif-seq-coverage2``, all under build/so). Two runs failed on the RTL
+there, ``core_reset,epoch_live`` (HOLD_COUNT) and
+``latency,duplicates,conflict_runs`` (the conflict priority), so the bench
+check was OPEN at 14 of 16 items at the top and 13 of 15 at the sequencer,
+and coverage, which counts only passing runs, gave no figure (ERROR, 1 of 2
+items).
+
+On the RTL of 07887d3, which counts every hold on the pins, and with the
+conflict check following the priority rule as corrected in 830e6c2, the
+checks were run again with the cases ``epoch_credit`` and the saturated
+stream of ``egress_grant`` added, each in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml -D revision=a0 -j 1 --only bench --out build/so/k7-top-bench
+   signoff run signoff/are_top.toml -D revision=a0 -j 1 --only coverage --out build/so/k7-top-coverage
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 1 --only bench --out build/so/k7-sequencer-bench
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 1 --only coverage --out build/so/k7-sequencer-coverage
+   signoff run signoff/are_slice.toml -D revision=a0 -j 1 --only bench --out build/so/k7-slice-bench
+   signoff run signoff/are_slice.toml -D revision=a0 -j 1 --only coverage --out build/so/k7-slice-coverage
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``k7-top-bench``
+     - PASS, 16 of 16 items (291 s); ``bench_flits_per_link_cycle`` 1,
+       ``bench_sum_latency_cycles`` 7,
+       ``bench_contended_flits_per_link_cycle`` 0.8111
+   * - ``k7-sequencer-bench``
+     - PASS, 15 of 15 items (292 s); same figures
+   * - ``k7-slice-bench``
+     - PASS, 15 of 15 items (310 s), all four copies tested; same figures
+   * - ``k7-top-coverage``
+     - PASS (336 s): lines 1,070 of 1,070 (100%), branches 418 of 424
+       (98.58%)
+   * - ``k7-sequencer-coverage``
+     - PASS (321 s): lines 705 of 705 (100%), branches 290 of 295 (98.31%)
+   * - ``k7-slice-coverage``
+     - PASS (328 s): lines 185 of 185 (100%), branches 61 of 61 (100%)
+
+The branches not reached at the sequencer are the saturating arms of the
+credit and owed counts (``are_seq_credits.sv:100`` and ``:139``), the clamp
+of the active line count (``are_sequencer.sv:190``) and two arms of the
+outcome selection by line class (``are_sequencer.sv:926`` and ``:929``).
+The top adds the saturating arm of the drop counter
+(``are_core_regs.sv:140``). The bench's wall time at each level is almost all
+in the Verilator build; the twelve runs together take about 13 s.

@@ -704,3 +704,113 @@ Its survivors over all modules are 1 (the copy's sequence compare above), 9
 and 27 (argued equivalent), and 23 (the conflict-run loss, without a test);
 103 survives in control logic. Mutants 1 and 23 are listed as weaknesses of
 the bench.
+
+Survivors 1 and 23 answered
+---------------------------
+
+The case ``conflict_runs`` (run ``latency,duplicates,conflict_runs``) checks
+the winner of every bank conflict against the conflict runs, and parks
+partner 1's round 1 of line 41 in entry 10 behind ten early partials of idle
+lines, then brings partner 1's round 1 of the next allreduce while the links
+yield, so that the lookup of a link-0 key in entry 10 meets the other
+sequence bit (*Hold, conflict-run and credit-flit rules in the bench*). On a
+copy of the RTL with each mutation selected by a plusarg (build/scratch/fault)
+the case fails with ``same_bank_q`` inverted (mutant 23, ``conflict runs:
+cycle 291, link 1 held, expected link 0``) and with the copy's link-0
+sequence compare stuck at 1 for entry 10 (mutant 1, ``no progress for 4000
+cycles``, the next-sequence partial dropped as a duplicate).
+
+The draws on the RTL of 520f22c (``verif-seq-mutants``, ``verif-top-mutants``
+under build/so) could not judge: with no mutant on, the run
+``latency,duplicates,conflict_runs`` failed on the conflict priority, so both
+reported ERROR with no caught count.
+
+Draws on 07887d3
+----------------
+
+On the RTL of 07887d3, with the conflict check following the corrected
+priority rule and the cases ``epoch_credit`` and the saturated stream of
+``egress_grant`` added, every run passes with no mutant on, and the draws
+were run each in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml -D revision=a0 -j 1 --only mutants --out build/so/k7-top-mutants
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 1 --only mutants --out build/so/k7-sequencer-mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught, all (bar 85%)
+     - caught, control (bar 70%)
+     - time
+   * - ``k7-top-mutants``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 1,091 s
+   * - ``k7-sequencer-mutants``
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 598 s
+
+Both pass their bars. The slice's draw was not run again, since the slice's
+RTL did not change.
+
+New kills against the earlier draws: at the top, mutant 93
+(``are_seq_egress.sv:129``, ``fresh`` stuck at 1 on link 1, a survivor of the
+draw ``final-are_top-mutants``) is caught by the run
+``barrier,credit_age,epoch_credit``, where a credit flit of the old epoch
+that departs in E is then sent. At the sequencer, mutant 23 (``same_bank_q``
+inverted) is caught by the run ``latency,duplicates,conflict_runs``.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - draw, mutant
+     - change
+     - answer
+   * - top 2
+     - ``are_seq_credits.sv:139``, the constant 15 of ``owed_sum > 5'd15``
+       read as 11 for partner 2
+     - equivalent under the protocol, argued and not proved: the credits
+       owed to partner 2 never exceed its share of 11, because every
+       partial that it sends holds one of its 11 credits until this tile
+       returns it, so ``owed_sum`` is at most 11 and the compare is false
+       with either constant. A partner that sends without a credit breaks
+       the rule of End-to-end credits, and the bench never does.
+   * - top 25
+     - ``are_fp32_add.sv:98``, bit 1 of ``shift`` stuck at 0 in the sticky
+       mask of lane 3 of pipe 1 in slice 3
+     - open, no test: the mask then leaves out bits ``shift - 4`` and
+       ``shift - 3`` of the smaller significand for shifts with bit 1 set
+       (3, 6, 7, 10 and up). A designed line whose link-1 sum in lane 15
+       has such an exponent difference, with those bits the only nonzero
+       ones below the round position and the guard set, so that the sticky
+       bit decides between a tie and rounding up, would catch it. It was
+       not written here.
+   * - top 95
+     - ``are_sequencer.sv:822``, the link-1 history-2 term of link 0's
+       drain gap stuck at 1
+     - open, as in the earlier top draw: a drain on link 0 of a line
+       whose operation was decided on pipe 1 two cycles before is needed
+   * - sequencer 1
+     - ``are_seq_tags.sv:240``, the lookup copy's link-0 sequence compare
+       stuck at 1
+     - open: the case ``conflict_runs`` failed on a fault copy of 520f22c
+       with this compare stuck at 1 for entry 10, but the draw on 07887d3
+       lets it survive; which entry the draw mutates in the netlist that
+       Yosys reads, and which entry the case's partial takes on this RTL,
+       were not established
+   * - sequencer 9, 27
+     - ``are_seq_tags.sv:256`` (``park_seq == owed_seq`` stuck at 1) and
+       ``are_sequencer.sv:268`` (a reset constant of ``history3_valid``)
+     - argued equivalent, as recorded above for the same expressions
+   * - sequencer 103
+     - ``are_seq_tags.sv:360``, ``candidate_valid`` not cleared by the
+       epoch change (control)
+     - open: it needs a drainable entry in E - 1 that is still undrained,
+       so that the candidate read in E is kept into E + 1. The case
+       ``epoch_live`` catches the wider fault (``pick_valid_q`` and
+       ``candidate_valid`` both kept) but not this one; an entry held
+       drainable through E by the yield on its link would reach it

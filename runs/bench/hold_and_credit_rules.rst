@@ -1,0 +1,364 @@
+Hold, conflict-run and credit-flit rules in the bench
+=====================================================
+
+The hold window, the conflict runs, the per-flit hold bound, the credit-flit
+age, the epoch change while enabled and the egress loss at the router's least
+grant (*Dachstein-ARE specification*, Holds, End-to-end credits, Link credits,
+Egress slots, Starting and changing epochs) are checked by the bench in its
+link model in every run, and by six cases. The cases run inside six of the
+twelve runs, so the run count stays at twelve.
+
+Link model
+----------
+
+The link model checks these rules at the ports in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - per-flit hold bound
+     - a flit that the router has presented again within 4 cycles of each
+       of its holds is held at most 6 times, 7 when the hold of an epoch
+       change is among them
+   * - hold window
+     - in a cycle in which either link had at least 4 holds in the 16
+       cycles before (epoch-change holds left out, the change clears the
+       count), no drain or owed send is decided, so a hold of one link must
+       match a flit of the other link that is accepted or parked in the
+       same cycle
+   * - credit-flit age
+     - a credit flit to partner k is seen only when the credits owed to k
+       were not zero in any of the 16 cycles that end 11 cycles before it,
+       and when no other flit to k was seen from 25 to 10 cycles before it
+       (a departure restarts the age)
+   * - flits across an epoch change
+     - a flit of the old epoch that departs in the change's first cycle E or
+       later carries no credits, and no credit flit of the old epoch departs
+       in E or later
+   * - barrier-flit wait
+     - while a case enables it, each barrier flit is placed at most 16
+       cycles after it is due: 3 cycles after ``barrier_arrive`` is on the
+       pin, 2 cycles after the decision of the partner's flit that it
+       follows, and never before the cycle after this tile's flit of the
+       round before was placed
+
+The bench sees an egress flit 3 cycles after its departure and a response 2
+cycles after its decision, so E is 2 cycles before the bench sees the holds
+of the change. The barrier latencies from the trigger to the bench, 15 cycles
+from ``barrier_arrive`` and 12 from the partner's response, were derived from
+the specification and match the shortest seen on the RTL in case
+``barrier`` (15 cycles, longest wait 0).
+
+The router model presents a held flit again behind the flits that wait, as
+before, unless a case asks for a prompt router, which presents it again at
+once, 3 cycles after the held presentation. The bench counts a credit as owed
+from the response to the flit and as returned when it sees the flit that
+carries it, so its count is never below the engine's and the age check can
+only be too weak, never wrong.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it drives
+     - what it checks
+   * - ``conflict_runs`` (``latency,duplicates,conflict_runs``)
+     - loads on link 0 and paired round-3 partials, then loads, on link 1,
+       all of bank 0, in every cycle with a prompt router; line 41 takes
+       its round 0 with partner 1's round 1 parked in entry 10 behind ten
+       early partials of idle lines, and partner 1's round 1 of the next
+       allreduce arrives while the links yield
+     - the loser of every bank conflict, from a model of the runs and the
+       priority (a loss gives the link every conflict of the next 4 cycles,
+       the older run wins, else the priority link; the priority passes to
+       the other link after every conflict, whichever link won it), judged
+       while no drain or owed send can go; at least one conflict decided by
+       the priority after a run decided one against it; the next-sequence
+       partial is parked beside the current one and the line completes both
+       allreduces
+   * - ``hold_bound`` (``skew,hold_bound``)
+     - parked rounds 1 and 2 of ten lines become drainable on link 0, owed
+       round-3 sums send on link 1, and line 60's load waits alone on link
+       0 between round-0 partials, with a prompt router; loads of its bank
+       on link 1 from its third hold on
+     - the load is held at least 4 times (the yield is reached for one
+       flit) and never more than 6, and holds fall in yield cycles
+   * - ``credit_age`` (``barrier,credit_age,epoch_credit``)
+     - one partial of partner 4 and then nine of partner 3 dropped by the
+       line check, whose credits are owed back
+     - the credit flit is seen exactly 27 cycles after the response that
+       made the credit owed, carrying 1; partner 3's first carries 7 after
+       27 cycles and the second carries 2, 26 cycles after the first
+   * - ``epoch_credit`` (``barrier,credit_age,epoch_credit``)
+     - one credit owed to each of the six partners, 3 cycles apart on each
+       link, and an APPLY with a new epoch and ENABLE set timed so that the
+       credit flits depart from 4 cycles before E to 3 cycles after it;
+       flits for another tile on link 1 in every cycle; before and after
+       it, an egress census of link 0: results of 40 lines at round 5 with
+       the router's credit returns stopped
+     - a credit flit that departs before E is seen with the old epoch and
+       1 credit, one that departs in E or later is not sent; the census
+       spends exactly the router's credits, so an unsent credit flit has
+       returned its egress credit
+   * - ``epoch_live`` (``core_reset,epoch_live``)
+     - a barrier that partner 0 never answers, then an APPLY with a new
+       epoch and ENABLE set, with lines active, parked, drainable and owed,
+       loads of idle lines on link 0 and flits for another tile on link 1
+       in every cycle; afterwards a barrier of the new epoch
+     - both links held in one cycle (6 cycles after the ``reg_clk`` edge of
+       the APPLY write), flits decided before it leave with the old epoch
+       and no credits once they depart in E or later, later flits of the
+       old epoch dropped with ``ERR_STATUS`` bit 0, no partial of a line
+       that the new epoch has not loaded, STATUS idle (no line, entry or
+       barrier left), every line accepted again in the new epoch from full
+       credit counts, and the new barrier completes with no overrun
+   * - ``egress_grant`` (``special,egress_grant``)
+     - 96 lines loaded on link 0 wait at round 5, and paired round-5
+       partials on link 1 send their results on link 0 in every cycle
+       while barriers run, at grants of 16, 17 and 20 with the router's
+       credit 2 cycles after it registers the flit (its limit), at 16 with
+       3 cycles (beyond it), and at 16 with 2 cycles and loads of 32 more
+       lines on link 0 beside the results
+     - results that leave later than cycle 10 (owed); none at a grant of
+       17 or 20; every barrier flit within its wait bound where the router
+       meets its obligation, and every barrier completes
+
+R1 (an owed result read against the round-5 write) stays covered by the case
+``owed_result`` as recorded in *Review of the owed lines and paired
+partials*; it was not run again on a fault copy here.
+
+Conflict priority
+-----------------
+
+Before commit 830e6c2 the specification gave a conflict without runs to the
+link that lost the previous conflict. The case ``conflict_runs`` was written
+to that rule and failed on the RTL of 520f22c at cycle 2013 (``conflict
+runs: cycle 2013, link 1 held, expected link 0``): ``priority_q`` toggles at
+every conflict, so after a conflict that a run decided against the priority
+link the winner keeps the priority. A review of the specification took the
+RTL's rule as the intended one and corrected the specification and the
+interface in 830e6c2 (Holds, Both links). The case now follows the corrected
+rule. It passes on the RTL of 07887d3, with one conflict in which the
+priority kept by a run's winner decides, and fails on a copy of the RTL that
+gives the priority to the loser of the last bank conflict, at the same cycle
+2013 with the roles reversed.
+
+Results
+-------
+
+The bench was built with the sign-off command's Verilator options, at
+``-O0``, in build/scratch (``build.sh`` there). On the RTL of 520f22c ten of
+the twelve runs passed and two failed, ``core_reset,epoch_live`` on
+``HOLD_COUNT`` (the two flits held in the change's cycle were not counted)
+and ``latency,duplicates,conflict_runs`` on the priority. On the RTL of
+07887d3 with this bench (build/scratch/k7) all twelve pass, and so does the
+sign-off bench check at every level (``k7-top-bench`` 16 of 16 items,
+``k7-sequencer-bench`` and ``k7-slice-bench`` 15 of 15, under build/so; the
+first two and ``k7-top-mutants`` were started on the bench with one unused
+declaration of ``epoch_credit`` that was removed before the other runs). The
+HOLD_COUNT
+fix is confirmed: the count matches the bench in ``epoch_live``, and a copy
+that counts ``hold_q`` alone fails there (``HOLD_COUNT (034) reads 0000016e,
+expected 00000170``).
+
+.. list-table:: Case figures on the RTL of 07887d3
+   :header-rows: 1
+
+   * - case
+     - figure
+   * - ``conflict_runs``
+     - 13 conflicts, 11 decided by a run, 7 with both links in a run, 6
+       decided by a run against the priority, 1 decided by the priority
+       that the winner of such a conflict kept; line 41's round 0 taken at
+       cycle 2000, the next round 1 at 2010, the links yielding from 1996
+   * - ``hold_bound``
+     - line 60's load held 4 times, 4 the most of any flit presented again
+       within 4 cycles (bound 6); 12 cycles of yield with 1 hold in them
+   * - ``credit_age``
+     - 27 cycles, then 26 between two credit flits, as derived from the
+       specification
+   * - ``epoch_credit``
+     - credit flits of partners 0, 3 and 1 depart 4, 3 and 1 cycles before
+       E and are seen carrying 1; those of partners 4, 2 and 5 depart 0, 2
+       and 3 cycles after E and are not sent; the census leaves 0 of the
+       router's credits unspent before and after the change
+   * - ``epoch_live``
+     - held 6 cycles after the APPLY write's ``reg_clk`` edge on both links;
+       3 flits of the old epoch left after the change; the new epoch's
+       barrier completes with ``ERR_STATUS`` 0x03
+   * - ``egress_grant``
+     - see the table below
+
+.. list-table:: Egress at the least grant (``egress_grant``, RTL of 07887d3)
+   :header-rows: 1
+
+   * - grant
+     - router credit after registering the flit
+     - link 0
+     - results owed
+     - barrier flits judged, longest wait
+   * - 16
+     - 2 cycles
+     - results alone
+     - 2 of 96
+     - 18, 2 cycles
+   * - 17
+     - 2 cycles
+     - results alone
+     - 0 of 96
+     - 18, 1 cycle
+   * - 20
+     - 2 cycles
+     - results alone
+     - 0 of 96
+     - 18, 1 cycle
+   * - 16
+     - 3 cycles
+     - results alone
+     - 22 of 96
+     - not judged
+   * - 16
+     - 2 cycles
+     - results and loads of 32 lines
+     - 44 of 128
+     - 18, 4 cycles
+
+A credit 2 cycles after the router registers the flit is the router's limit
+in *Link credits*, and 3 cycles lies beyond its obligation, so the bound on a
+barrier flit's wait is not judged there. At a grant of 16 and the router's
+limit 2 of 96 results go owed, which the specification allows in the cycles
+of owed-send picks, and a grant of 17 or 20 loses none, as it states. The
+bench sees the owed results but not the pick cycles, so that the loss falls
+only in pick cycles is not checked. On the RTL of 520f22c the same stream
+gave 0 owed at 16 with 2 cycles and 18 with 3 cycles; the 22 and 2 now come
+with the side-flit rule of 07887d3, under which a due barrier flit takes the
+link's room from the sums. With loads of 32 more lines beside the results
+two sums a cycle compete for link 0, the barrier flits wait at most 4 cycles
+and all three barriers complete. On a copy with the side-flit wait removed,
+a barrier flit of round 2 waits 75 cycles at a grant of 16.
+
+Faults
+------
+
+Each check was seen to fail on a copy of the RTL with the fault selected by
+a plusarg in the copy (rtl/ untouched). The first twelve rows are from the
+copy of 520f22c in build/scratch/fault, the rest from copies of 07887d3 in
+build/scratch/fault3 to fault6, whose runs with no plusarg pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failure
+   * - yield at 16 holds (never)
+     - ``hold_bound``
+     - ``load of line 60 held while the links yield (4 and 0 holds in the 16
+       cycles before), and link 1 took no flit``, then ``load of line 60
+       held 7 times, each time presented again within 4 cycles``
+   * - yield at 5 holds
+     - ``hold_bound``
+     - the same window failure at cycle 256
+   * - credit-flit age 15
+     - ``credit_age``
+     - ``credit flit 26 cycles after the response, carrying 1; expected 27``
+       and ``credit flit to partner 3 25 cycles after another flit to it``
+   * - credit-flit age 8
+     - ``credit_age``
+     - ``credit flit to partner 4, although nothing was owed to it``
+   * - flag table not cleared by the epoch change
+     - ``epoch_live``
+     - ``line 66 round-0 partial without a load``
+   * - owed credit counts not cleared by the epoch change
+     - ``epoch_live``
+     - ``credit flit to partner 5, although nothing was owed to it 11
+       cycles before`` and ``engine returned 3 credits to partner 5, owes
+       0``
+   * - no hold in the epoch change's cycle
+     - ``epoch_live``
+     - ``epoch change: no cycle in which the presented flits were held``
+   * - a credit in the header of flits of the old epoch
+     - ``epoch_live``
+     - ``link 0: flit of the old epoch carries 1 credits 4 cycles after the
+       change``
+   * - no hold on link 0 in the epoch change's cycle
+     - ``epoch_live``
+     - ``epoch change: held on links 10, expected both``
+   * - egress credit pulses registered one cycle late in the sequencer
+     - ``egress_grant``
+     - ``2 results owed at a grant of 17 and 0 at 20; a grant of 17 must
+       lose nothing to the credit loop``
+   * - ``same_bank_q`` inverted (``are_sequencer.sv``, conflict run)
+     - ``conflict_runs``
+     - ``cycle 291, link 1 held, expected link 0``
+   * - link-0 sequence compare of the lookup copy stuck at 1 for entry 10
+       (``are_seq_tags.sv``)
+     - ``conflict_runs``
+     - ``no progress for 4000 cycles`` (the next-sequence partial dropped as
+       a duplicate)
+   * - priority to the loser of the last bank conflict
+     - ``conflict_runs``
+     - ``cycle 2013, link 0 held, expected link 1``
+   * - ``HOLD_COUNT`` from ``hold_q`` alone
+     - ``epoch_live``
+     - ``HOLD_COUNT (034) reads 0000016e, expected 00000170``
+   * - drain candidates (``pick_valid_q``, ``candidate_valid``) not cleared
+       by the epoch change
+     - ``epoch_live``
+     - ``line 23 sent round 5, expected round 0`` (an old entry drained in
+       the new epoch)
+   * - owed-line read (``owed_valid_q``) not cleared by the epoch change
+     - ``epoch_live``
+     - ``line 33 sent round 1, expected round 0`` (an old line's owed send
+       in the new epoch), then STATUS not idle
+   * - barrier unit not cleared by the epoch change
+     - ``epoch_live``
+     - ``STATUS after an epoch change while enabled (018) reads 0000001e``,
+       then ``barrier round is 1, expected 0``
+   * - credit flit of the old epoch sent at a departure in E
+     - ``epoch_credit``
+     - ``link 1: credit flit of the old epoch to partner 4 sent, departed 0
+       cycles after the change's first cycle``
+   * - egress credit of an unsent credit flit not returned
+     - ``epoch_credit``
+     - ``egress census: the engine stopped with 2 of the router's link-0
+       credits unspent``
+   * - a due barrier or credit flit does not take the link's room
+       (``side_wait`` low)
+     - ``egress_grant``
+     - ``barrier flit of round 2 seen 87 cycles after its partner's flit, a
+       wait of 75 cycles (0 to 16)``
+
+The first flit-across-epoch check was written to start 2 cycles after the
+bench saw the holds, which left out departures in E and E + 1; it now starts
+at departures in E. The first version of ``epoch_credit`` took the bench's
+view of a departure as 2 cycles, and its first runs on the RTL flagged a
+credit flit that departed in E - 1 as missing; a copy of the bench that
+printed the sequencer's departures (build/scratch/dbg3) showed it sent with
+1 credit, as specified, and the bench was corrected.
+
+Not reached or not run
+----------------------
+
+- The bound of 6 holds of one flit: ``hold_bound`` reaches 4 on the RTL.
+- From the list of bench tests wanted after the review of the H1 to H5
+  fixes (*Design review*, Review of the fixes of H1 to H5), these have no
+  directed case: two conflicts in one cycle with drainable entries on both
+  links and a park-port conflict (K2), a router that presents a held flit
+  in cycle 3 or 4 of its held presentation against the bound of 6 (K3),
+  credit pulses around a rise of ``linkN_ready`` (K4), sums owed only in
+  pick cycles at a grant of 16 (K5: the bench sees the owed results, 2 of
+  96, but not the pick cycles), an owed send departing before E with
+  credits (K8), and ``barrier_arrive`` and a round-5 barrier flit in E - 2
+  and E - 1 (K10). K1 (drain and owed send across E), K6 (barrier flit on a
+  saturated link), H5 (unsent credit flit) and the HOLD_COUNT fix are
+  covered by the cases above.
+- A first attempt at the saturated stream of ``egress_grant`` loaded lines
+  128 to 191, which the engine drops by the line check at the active line
+  count of 128 while the bench counted them as taken, and the run stopped
+  on ``no progress``; the case now loads lines 96 to 127.

@@ -28,8 +28,10 @@ Since then the end-to-end credit rules were changed against the deadlocks M1
 and M3 (owed lines and paired partials), and four reviews of the changed
 rules were worked through: R1 to R5, Q1 to Q6 and K1 to K10 are fixed in the
 specification and the RTL, and H1 to H5 are fixed in the specification and
-the interface against the RTL as it stands, with no test aimed at H1 to H5
-or K1 to K10 yet (`doc/design_review.rst`). The bench's deadlock cases
+the interface against the RTL as it stands (`doc/design_review.rst`). The
+bench checks the corrected conflict priority, HOLD_COUNT at an epoch change,
+H5, K1 and K6, and all twelve runs pass on the current RTL; K2 to K5, K8 and
+K10 have no directed test yet (`runs/bench/hold_and_credit_rules.rst`). The bench's deadlock cases
 fail on the frozen RTL and pass on the current one. `make model` passes 19
 of 20 runs; messages_owed_rounds does not finish in 300 s, and the pipeline
 model carries the hold window and conflict runs but its sizes do not reach
@@ -51,8 +53,9 @@ partitions' abstracts.
 
 Open: setup at the sequencer and in flat timing, the accept-or-hold path,
 the top's markers and a top built on routed partitions, Liberty's slew at
-every level, the cell count, the sequencer's outline goal, tests for two listed mutant survivors, bench tests for the
-review findings, B0's route and sign-off, the hand-off views, and a whole
+every level, the cell count, the sequencer's outline goal, the bench tests
+still wanted for the review findings, B0's route and sign-off, the hand-off
+views, and a whole
 `make signoff`. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -80,7 +83,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
-| coverage and mutants | 90% of lines and branches; mutant bars | CI on commit e3fa7ad: top coverage and mutants pass; slice pass in its sign-off (t7e); sequencer coverage 99.7% of lines, its draw 26 of 30 (bar 26) with the case `duplicates`, which catches three of the four survivors in the tags' lookup copy (24 of 30 without it); one copy survivor and one in the conflict runs have no test | pass | met |
+| coverage and mutants | 90% of lines and branches; mutant bars | on the RTL of 07887d3 (`runs/bench/coverage.rst`, `runs/bench/mutants.rst`): top 100% of lines, 98.6% of branches, draw 28 of 30 and 19 of 20; sequencer 100% and 98.3%, draw 27 of 30 and 19 of 20; slice bench passes, coverage 100% and 100%; survivors top 25 and 95 and sequencer 1 and 103 have no test yet | pass | met, survivors open |
 | SLVT share | at most 32% of cells | slice 14.0% (t7), sequencer 6.9% (run4) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
