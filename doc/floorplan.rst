@@ -572,7 +572,12 @@ Every level builds its own tree at the ``clock`` stage, from RVT buffers
 the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), since the
 kit's estimate of 51 ohm/um is well above M5's 19. The port budgets count
 from the mean arrival at the level's registers, so the constraints are read
-again once the tree is built, and setup and then hold are repaired with
+again once the tree is built, on the stage's own estimate of the wires, and
+the estimate is made again after them (``read_constraints_on`` in
+``flow/lib/backend.tcl``). The ``shift`` and ``groute`` stages do the same on
+their estimate and on the global route. Read before any wire was estimated,
+the reference register of the slice arrived 16 ps before sign-off's, and
+every input path read 16 ps better in the flow. Setup and then hold are repaired with
 propagated clocks at both corners (SS for setup, FF for hold). Setup repair
 stops at the level's utilization ceiling. Hold repair does not, with a
 margin of 10 ps, since flat timing reads hold inside a partition a few
@@ -621,6 +626,28 @@ therefore built by region:
 The specification's limits are a clock pin slew of 60 ps at TT and port
 registers within 53.3 ps (5% of the period) of the mean arrival at every
 corner.
+
+The slice's scan enable gets a tree of its own at the same stage, once the
+gate copies exist. ``scan_en`` is held by case analysis in both modes, so
+the repairs take its nets as constant and leave them alone, and the 140 gate
+copies add their test enables to whatever the placement built. In trial t7
+the placement's repair had buffered the net with its case analysis lifted,
+and the copies then left 38 test enables with up to 650 ps of slew at
+sign-off behind one BUFx16f that spanned the row. The clock stage therefore
+takes the placement's buffers out and builds the tree by region:
+
+- a BUFx16f beside the ``scan_en`` pin,
+- a trunk of one BUFx12f a column, chained along the middle of the row,
+- a BUFx12f for each clock region at the centre of its scan enable pins,
+  driven by its column's trunk buffer,
+- leaf BUFx4f cells, each for at most 24 pins, found by halving the region's
+  pins along the longer side of their box.
+
+In A0 that is 3,359 pins (3,201 flip-flops and 158 gates) behind 16 region
+and 196 leaf buffers. With the 16 region buffers on one BUFx16f and no
+trunk, their inputs read up to 986.6 ps of slew on the global route. The
+chained trunk brings the tree's worst slew to 118 ps on the placement's
+estimate. ``test_mode`` reaches no cell in the slice.
 The top's port budgets count from the mean arrival at its own registers,
 and the specification holds its port registers within 53 ps of that mean,
 so the top builds its tree for its own registers apart from the
@@ -739,7 +766,11 @@ legalizes with every unchanged cell locked, removes the detailed
 wires of every net of a new, resized or moved cell (a change of threshold
 voltage alone keeps them), closes the incremental route, routes in detail
 again (three iterations unless a script sets more) if any cell changed, and then runs the scripts'
-``eco_after_route`` step if one is defined. The incremental route starts
+``eco_after_route`` step if one is defined. Where the router stops with
+DRT-1231 at a pin without an access point, the wires of that pin's net are
+removed and the route runs again in the same session. On the routed slice of
+A0 it stopped so at the SE pin of a flop beside new cells, and the retry
+ended with 222 markers (run record *Slice closure*). The incremental route starts
 without the routes of the nets that it did not route itself, so its own
 estimate is not used for timing: on trial t3 it read +12.1 ps of setup where
 the extraction reads -308.3 ps. The top has no script at
@@ -747,7 +778,15 @@ present, so its final stage starts from the detailed route. The slice's
 script repairs slew and load, then setup with the level's margin, then hold
 without spending setup slack. The unchanged nets keep their extracted
 wires, and the nets that the repair changes are timed on the placement's
-estimate. A trial on the routed
+estimate, so slew and load are repaired to 10% under their limits, and once
+more after the hold repair, which loads some nets again. That repair counts
+a net repaired when the placement's estimate of its fix is within the
+limit, and on the routed slice of A0 it left 16 pins over 320 ps. A second
+script (``eco/are_slice/20_slew.tcl``) therefore sizes up each driver whose
+output is still over the limit on the extracted wires, or puts a buffer
+after it where its family has no larger cell, gives the far loads of a net
+whose driver is within the limit a buffer at their centre, and repairs
+setup once more without removing buffers. A trial on the routed
 sequencer (55 port buffers, setup and hold repair on the extracted wires:
 -199.5 ps to +0.2 ps on the repair's own estimate) was stopped in its
 detailed route, which counted 616,492 markers half way through its first
@@ -760,11 +799,18 @@ iterations.
 The top and the slice buffer each input port that meets logic in their
 placement stage, before repair: a BUFx4 in front of the pin, unless the port
 meets only buffers or the data and scan inputs of flip-flops, or is a clock
-port. In the slice these are the 40 command, park, drain and scan inputs.
-``scan_en`` and ``test_mode``, which the modes hold by case analysis, are
-left to the repair, which buffers them as plain nets: with a BUFx4 in front
-of ``scan_en``, the repair took the net behind it as constant, and the
-routed slice had 1.6 ns of slew at the scan enables. Each output port of the
+port. In the slice these are the 39 command, park and drain inputs
+(``park_link`` keeps its synthesis buffer). ``scan_en`` and ``test_mode``,
+which the modes hold by case analysis, get no port buffer here: with a BUFx4
+in front of ``scan_en``, the repair took the net behind it as constant, and
+the routed slice had 1.6 ns of slew at the scan enables. The top leaves them
+to the repair, which buffers them as plain nets, and the slice builds the
+scan enable's tree at its clock stage (clock trees). The slice's placement
+stage first removes the synthesis buffers, named one by one, and keeps every
+buffer at a port, among them the scan port buffers of the global stage.
+Called with no instance, or with the instances as one list argument,
+``remove_buffers`` strips every buffer, which left ``scan_out[0]`` of trial
+t7 driven from the last flop of its chain. Each output port of the
 top that a partition drives (``scan_out[0]`` to ``scan_out[10]``, the ends
 of the partitions' chains) gets a BUFx4 in front of its pin as well. The
 top's and the slice's ``groute`` stages also repair hold on the global

@@ -22,7 +22,7 @@ proc cell_class {inst} {
   if {[regexp {^(input[0-9]|output[0-9]|port_buffer_|scan_in_|scan_out_)} $name]} {
     return port
   }
-  if {[regexp {^(rebuffer|wire[0-9]|load_slew|split|max_cap|max_length|sizeup|clone|place[0-9]|gate_clone)} $name]} {
+  if {[regexp {^(rebuffer|wire[0-9]|load_slew|split|max_cap|max_length|sizeup|clone|place[0-9]|gate_clone|scan_enable_|slew_)} $name]} {
     return repair
   }
   if {[string match ICG* $master]} {

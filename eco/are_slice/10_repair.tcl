@@ -5,7 +5,11 @@
 set_placement_cells
 estimate_parasitics -placement
 read_routed_parasitics
-repair_design -max_utilization $utilization_ceiling
+
+# slew is repaired to 10% under Liberty's limit: with none, trial t7e left 8
+# logic pins up to 360.4 ps at sign-off, whose extraction reads a little
+# more than this one
+repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin
 if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
   if {![string match *RSZ-0025* $message]} {
     error $message
@@ -13,6 +17,10 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $u
   puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# the setup and hold repairs load some nets again
+repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir eco.repaired.electrical.rpt]
 report_stage_timing eco.repaired
 report_hold_timing eco.repaired
 

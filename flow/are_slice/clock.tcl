@@ -143,6 +143,119 @@ dict for {key members} $parts {
   $buffer setPlacementStatus PLACED
 }
 puts "clock: [dict size $parts] region buffers for the registers without a gate"
+
+# scan enable tree by region. scan_en is held by case analysis in both modes,
+# so every later repair leaves its nets alone, and the gate copies above added
+# their test enables to the placement's buffers: sign-off then read up to
+# 650 ps of slew at the gates' SE pins behind one BUFx16f spanning the row. The
+# placement's buffers are taken out and the enable is rebuilt as a port
+# buffer, a trunk, one buffer for each clock region and leaf buffers of at
+# most scan_enable_group pins. test_mode reaches no cell in the slice.
+proc scan_enable_sinks {net sinks_name buffers_name} {
+  upvar 1 $sinks_name sinks $buffers_name buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      scan_enable_sinks [[$inst findITerm Y] getNet] sinks buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+# halves a group of {iterm x y} along its longer side until no part has
+# more than size members
+proc split_group {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lsort -integer -index 1 $members]
+  set ys [lsort -integer -index 2 $members]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_group [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {members} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  return [list [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]]
+}
+
+proc place_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set scan_port [$block findBTerm scan_en]
+set scan_net [$scan_port getNet]
+set sinks {}
+set old_buffers {}
+scan_enable_sinks $scan_net sinks old_buffers
+foreach iterm $sinks {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set box [$scan_port getBBox]
+set port_x [expr {max([$box xMin], round($core_x0 * $dbu))}]
+set port_y [expr {min(max([$box yMin], round(($core_y0 + 1.0) * $dbu)), round(($core_y1 - 1.0) * $dbu))}]
+set trunk [place_buffer BUFx16f_ASAP7_75t_R scan_enable_port $scan_net $port_x $port_y]
+
+# the trunk is a chain of repeaters along the middle of the row, one to a
+# column: one BUFx16f driving the 16 region buffers across the row gave
+# 591 ps of slew at the far ones on the placement's estimate
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {round(($core_x0 + ($column + 0.5) * $column_width) * $dbu)}]
+  set trunk [place_buffer BUFx12f_ASAP7_75t_R scan_enable_column_$column $trunk $x [expr {round($middle * $dbu)}]]
+  set column_net($column) $trunk
+}
+
+set regions [dict create]
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($columns - 1, max(0, int(($x / double($dbu) - $core_x0) / $column_width)))}]
+  set half [expr {$y / double($dbu) < $middle ? "south" : "north"}]
+  dict lappend regions "${column}_$half" [list $iterm $x $y]
+}
+set leaves 0
+dict for {key members} $regions {
+  set branch [place_buffer BUFx12f_ASAP7_75t_R scan_enable_$key $column_net([lindex [split $key _] 0]) {*}[centre_of $members]]
+  set index 0
+  foreach group [split_group $members $scan_enable_group] {
+    set leaf [place_buffer BUFx4f_ASAP7_75t_R scan_enable_${key}_$index $branch {*}[centre_of $group]]
+    foreach member $group {
+      [lindex $member 0] connect $leaf
+    }
+    incr index
+    incr leaves
+  }
+}
+puts "clock: scan_en to [llength $sinks] pins over [dict size $regions] region and $leaves leaf buffers, [llength $old_buffers] placement buffers removed"
+
 global_connect
 detailed_placement
 

@@ -156,7 +156,32 @@ if {[dict size $touched] > 0 || $removed > 0} {
   if {![info exists route_iterations]} {
     set route_iterations 3
   }
-  route_in_detail
+
+  # the router can stop with DRT-1231 at a pin that has no access point, on a
+  # net that no change touched (the SE pin of a flop beside new cells on the
+  # routed slice of A0): that net loses its wires, and the route runs again.
+  # On the slice the retry got past the pin but ended with 222 markers
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_in_detail} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+    if {$net eq "NULL"} {
+      error $message
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] removed, detailed route again"
+  }
 } else {
   puts "eco: no cell changed, so the detailed route stands"
 }

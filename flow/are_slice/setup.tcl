@@ -19,6 +19,9 @@ set setup_margin 20
 set hold_margin 10
 set utilization_ceiling [expr {$revision eq "b0" ? 56 : 62}]
 
+# slew and load margin (%) of the routed repair
+set slew_margin 10
+
 # clock tree: width of a clock gate's region (um), leaf clusters, and the
 # transition on clock nets at SS (ps) that keeps the clock pins under 60 ps
 # at TT
@@ -26,6 +29,9 @@ set clock_column 24.0
 set clock_cluster_size 16
 set clock_cluster_diameter 16
 set clock_slew 80
+
+# scan enable tree: pins behind each leaf buffer
+set scan_enable_group 24
 
 # hold is repaired on the global route too, so that the detailed route starts
 # from a placement whose hold is met

@@ -27,8 +27,21 @@ proc load_stage_corners {stage} {
   global stage_dir
   read_corner_libs
   read_db [file join $stage_dir $stage.odb]
-  read_constraints
   set_parasitics
+  read_constraints
+}
+
+# the port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so once the tree is built they are read on the
+# stage's estimate and the estimate is made again after them, in the order
+# of the final stage: read before any wire, the reference register arrived
+# 16 ps before sign-off's and every input path read 16 ps better
+proc read_constraints_on {estimate} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $estimate
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics $estimate
 }
 
 # register file clock pins are taken off the tree before it is built, since
@@ -154,9 +167,7 @@ proc build_clock_tree {} {
 # again before the repair
 proc repair_after_tree {setup_margin hold_margin max_utilization} {
   set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  read_constraints_on -placement
   repair_timing_within $setup_margin $hold_margin $max_utilization
   join_fences
   detailed_placement

@@ -100,8 +100,8 @@ proc load_stage {stage} {
   global stage_dir
   read_kit_libs
   read_db [file join $stage_dir $stage.odb]
-  read_constraints
   set_parasitics
+  read_constraints
 }
 
 # placed netlist and estimated parasitics for flat timing

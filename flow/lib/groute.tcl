@@ -21,7 +21,7 @@ if {$phase eq "repair"} {
   # over twenty minutes in the slice of the fifth pass.
   with_blocks_as_cells {
     route_globally
-    estimate_parasitics -global_routing
+    read_constraints_on -global_routing
     report_stage_timing groute.before
     repair_design -max_utilization $utilization_ceiling
     if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
@@ -61,7 +61,7 @@ if {$phase eq "shift"} {
   set_placement_cells
   with_blocks_as_cells {
     route_globally
-    estimate_parasitics -global_routing
+    read_constraints_on -global_routing
     report_hold_timing groute.shift.before
     if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
       if {![string match *RSZ-0060* $message]} {
@@ -83,7 +83,7 @@ set_propagated_clock [all_clocks]
 set_placement_cells
 set congestion_iterations 60
 route_globally
-estimate_parasitics -global_routing
+read_constraints_on -global_routing
 
 # the fresh route of the repaired placement detours some nets that the
 # repair's own route did not (the slice's a[12] register of lane 2 drove

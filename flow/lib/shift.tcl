@@ -6,8 +6,7 @@ source [file join $flow_root flow lib backend.tcl]
 set ::env(SDC) [file join $flow_root constraints $level.shift.sdc]
 set ::clock_tree_built 1
 load_stage_corners clock
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_constraints_on -placement
 report_hold_timing shift.before
 
 # a hold miss that is left when repair reaches its buffer count stays in the

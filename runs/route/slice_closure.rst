@@ -530,6 +530,15 @@ repository, and passed in the first run.
      - 0 violations
      - ``build/trials/t7e/build/signoff/are_slice-a0-t7e``
 
+With the electrical row removed, ``signoff run signoff/are_slice.toml -D
+revision=a0 -j 5 --record --out build/signoff/are_slice-a0`` on the same
+database passed 28 checks and failed only the stale pending row of the
+record, after writing its 15 figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL are_slice-a0 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That row is now removed. A run without ``--record`` has not been made since.
+
 What is open
 ------------
 
@@ -562,3 +571,223 @@ Pictures
 ``flow/lib/picture.py`` with cells by unit, the register files, the pins and
 the clock tree; ``slice_closure-t7e-congestion.png`` is its global route's
 usage.
+
+Scan enable tree, port buffers and constraint order (runs s1 and s2)
+--------------------------------------------------------------------
+
+These runs start again from synthesis on the current RTL (26,996 cells;
+the synthesis script had changed for the sequencer's keep attributes) and
+take the slice of A0 through every stage at 4 threads with ``make
+REVISION=a0 THREADS=4`` in the worktree's build folder. They fix the three
+causes that t7e left open.
+
+The scan enables of t7e sat on the placement's repair buffers, which the
+place stage builds with the case analysis on ``scan_en`` lifted. The clock
+stage then connects the test enables of its 140 gate copies to the net of
+the gate that they copy, so that ``net8498`` took 20 gate enables on top of
+its 27 flops, and no later repair looks at the net again, since every later
+stage holds ``scan_en`` constant::
+
+    scan_en <- port loads 21 BUFx16f/A 2 SDFHx1/SE 19
+      ...
+              net8498 <- load_slew8499(BUFx16f_ASAP7_75t_R) loads 47 ICGx1/SE 20 SDFHx1/SE 27
+
+The clock stage now takes those 131 buffers out once the copies exist and
+builds the enable's own tree by region (floorplan document, clock trees).
+In s1 the 16 region buffers hung on one BUFx16f at the pin, and the global
+route read up to 986.6 ps of slew at their inputs, the only pins of the
+slice over the limit there::
+
+    scan_enable_7_south/A                 320.00  986.60 -666.60 (VIOLATED)
+    scan_enable_0_north/A                 320.00  409.98  -89.98 (VIOLATED)
+
+s2 adds the trunk of one BUFx12f a column along the middle of the row, and
+the tree's worst slew on the placement's estimate fell from 591 ps to
+118 ps. ``test_mode`` drives no cell in the slice and needs no tree.
+
+The placement stage now gives ``remove_buffers`` the names of the 1,614
+synthesis buffers and keeps the five buffers at ports (the scan port
+buffers and ``park_link``'s). Given the instances as one list argument,
+the command matched none of them and removed every one of the 1,619
+buffers::
+
+    [WARNING STA-0349] instance '_f8fb6d5f63550000_p_Instance ...' not found.
+    [INFO RSZ-0026] Removed 1619 buffers.
+
+The stages after the tree read the constraints on their own estimate of
+the wires and estimate again after them (``read_constraints_on`` in
+``flow/lib/backend.tcl``, used by the clock, shift and global route stages).
+The global route of s2 before its repair reads -234.8 ps where t7's read
+-199.5 ps, since its input paths now count from the mean arrival on the
+route's wires.
+
+.. list-table:: Slice of A0 at the global route (SS for setup, worst of SS and FF for hold)
+   :header-rows: 1
+
+   * - figure
+     - t7
+     - s1
+     - s2
+   * - setup before repair / after (ps)
+     - -199.5 / +9.8
+     - not read / +7.3
+     - -234.8 / +11.0
+   * - hold after repair (ps)
+     - +9.6
+     - +10.0
+     - +8.7
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - utilization, SLVT share
+     - 57.1%, 14.0%
+     - 56.8%, 15.8%
+     - 56.8%, 16.7%
+   * - scan enable pins over 320 ps
+     - not read (650 ps at sign-off)
+     - 16 (986.6 ps)
+     - 0 (118 ps on the placement's estimate)
+
+Detailed route and the change stage (runs e1 to e3)
+---------------------------------------------------
+
+s2's detailed route ended clean after 7 iterations (10,289, 1,912, 1,445,
+32, 2, 2, 0 markers). Extracted, it reads -25.2 ps of setup and +5.9 ps of
+hold. The change stage's repair (now with 10% of margin on slew and load,
+and once more after the hold repair) found 63 slew and 1 load violation,
+21 setup and 32 hold endpoints, but its own report after the second
+repair still listed 16 pins over 320 ps on the routed wires, up to
+374.4 ps. ``repair_design`` times its fix of a net on the placement's
+estimate, which runs short of the extracted route, so it counted 15 nets
+repaired and changed none of them::
+
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+        final |     +0.0% |       0 |       0 |            15 |         0
+    g_pipe[1].g_lane[2].u_add.b[14]_reg/D  320.00  374.36  -54.36 (VIOLATED)
+    _45644_/B                             320.00  359.46  -39.46 (VIOLATED)
+
+The worst group is ``net8042``, a BUFx16f at x = 110 um whose 33 loads
+spread to x = 161 um. A second change script (``eco/are_slice/20_slew.tcl``)
+now sizes up a driver whose own output is over 288 ps, or buffers after
+it where its family has no larger cell, and gives the far loads of a net
+whose driver is within the limit a BUFx4f of their own at their centre,
+then repairs setup again without removing buffers or sizing down. In e2 it
+split 10 nets and sized up or buffered 7 drivers.
+
+The detailed router of e1 (the first script alone) and of e2 stopped after
+its second iteration on a net that no change had touched::
+
+    [ERROR DRT-1231] Pin g_pipe\[1\].g_lane\[1\].u_add.b\[18\]_reg/SE does not have access point
+    Error: eco.tcl, 162 DRT-1231
+
+e2 removed that net's wires (``scan_enable_0_south_8_net``) and routed
+again in the same session, which got past the pin but stalled at 222
+markers from iteration 1 to 10, spread over the whole row (52 spacing and
+53 short markers among them). Its extraction still read +20.2 ps of setup,
++6.0 ps of hold and no pin over Liberty's slew or load limits in the flow's
+timer, so the two change scripts do what they are for. e3 routes the
+signal nets of every cell beside a changed one again, so that no pin next
+to a new cell keeps a route drawn for its old neighbours, and would retry
+only once.
+
+e3 routed those 1,200 neighbour nets with the 2,215 changed ones, but the
+router stopped at the same pin after its second iteration (7,344 and 655
+markers), so the flop's own pin access, not its neighbours' wires, is the
+likely cause. e3 was stopped during its retry, its neighbour rule was taken
+out of the stage again, and the databases of e2 stand in
+``build/are_slice/a0``. The committed change stage is e2's. The cause at
+that pin is not found, and the stage's retry in the same session is not a
+fix.
+
+Sign-off of e2
+--------------
+
+``signoff run signoff/are_slice.toml -D revision=a0 -j 4 --out
+build/signoff/are_slice-a0-e2`` on e2's final database and GDS (23
+minutes)::
+
+    FAIL  electrical   13 of 14 items passed, 361 s
+            fail pending/*: nothing fails under the pending row are_slice:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 362 s
+    PASS  routing      6 of 6 items passed, 587 s
+    PASS  clocks       10 of 10 items passed, 871 s
+    SIGNOFF FAIL are_slice-a0 (not signed off): 27 passed; failed: electrical; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed but the stale pending row of electrical, which is now
+removed, and the record, which has no figures yet. The routing check and
+the deck (``drc_violations`` 0, 16,942 markers of stock rules not judged)
+pass although the router of e2 ended with 222 markers of its own, and
+sign-off's routing tiles 17 and 21 list 9 and 24 markers of the router's
+kind. That difference was not looked into.
+
+.. list-table:: Slice of A0 at sign-off, t7e against e2
+   :header-rows: 1
+
+   * - figure
+     - t7e
+     - e2
+   * - setup at SS (ps)
+     - +7.5
+     - +20.2
+   * - hold, worst corner (ps)
+     - +9.7 (FF)
+     - +6.0 (FF, both modes)
+   * - pins over Liberty's slew or load at SS
+     - 46 (worst 649.9 ps)
+     - 0
+   * - ports without a buffer
+     - 1 (``scan_out[0]``)
+     - 0
+   * - clock pin slew at TT, port registers from the mean (ps)
+     - 25.3, 45.5
+     - 22.6, 41.4
+   * - clock latency, skew at SS (ps)
+     - 453, 75.2 (t3)
+     - 415, 79.2
+   * - static drop, worst rail
+     - 0.586%
+     - 0.586%
+   * - utilization, cells at the final stage
+     - 57.1%, 31,461
+     - 56.9%, 31,442
+   * - router markers (flow's own count), deck
+     - 0, clean
+     - 222, clean
+
+Cell composition at the final stage of e2 (``scripts/cell_composition.tcl``
+on ``final.odb``): 22,154 logic cells, 1 synthesis buffer (at
+``park_link``), 3,201 flip-flops, 158 clock gates, 896 clock tree cells,
+2,093 hold buffers, 43 port buffers and 2,896 repair buffers (among them
+the 221 cells of the scan enable tree and the change stage's slew
+buffers), 31,442 in all.
+
+B0
+--
+
+B0's slice ran the same scripts at one thread: 55.7% at placement, 60.4%
+at the global route with setup at -15.5 ps, hold at +9.8 ps and no
+overflow (``build/are_slice/b0/groute.log``), and a clean detailed route
+after 7 iterations (9,214, 1,945, 1,413, 28, 2, 2, 0 markers; 2 h 17 min).
+Its change stage, final stage and sign-off were not run, and its floorplan
+check was not run again on this placement.
+
+With the electrical row removed, ``signoff run signoff/are_slice.toml -D
+revision=a0 -j 5 --record --out build/signoff/are_slice-a0`` on the same
+database passed 28 checks and failed only the stale pending row of the
+record, after writing its 15 figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL are_slice-a0 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That row is now removed. A run without ``--record`` has not been made since.
+
+What is open
+------------
+
+- The change stage of the slice stops with DRT-1231 at
+  ``g_pipe[1].g_lane[1].u_add.b[18]_reg/SE`` in every run on s2's route,
+  and its retry in the same session leaves 222 router markers. The
+  database that sign-off judged comes from that retry.
+- The slice's timing views (the ``views.final.done`` stage) were not
+  written for this database.
+- B0's slice is routed only.
