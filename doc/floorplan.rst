@@ -588,8 +588,21 @@ so that it is clocked with the flops (``attach_macro_clocks`` in
 The sequencer's 128 row clock gates of the flag table are taken off in the
 same way, since the tree builder gave them a tree of their own that reached
 them about 200 ps before the flops. Each eight of them, by height, get a
-BUFx8 driven from the net that feeds the leaf buffer of the nearest
-ungated flop, and no such net feeds more than two of these buffers.
+BUFx8 driven from the net that feeds the nearest branch buffer, the buffer
+above the leaf buffers of the ungated flops, and no such net feeds more than
+two of these buffers. The gate buffer and the gate then take the place of
+the branch and the leaf buffer, and the 768 gated flops arrive within about
+30 ps of the others (315 against 285 ps at SS on the global route of
+``run8``). One level lower, beside the leaf buffers, they arrived 64 ps
+later, which pulled the mean arrival up and cost every path out of a flag
+row that much.
+
+After the sequencer's tree, a register that misses as the capture of a path
+while the paths that it launches keep their slack is clocked later by a
+BUFx2 on its own clock pin (useful skew), at most 35 ps after the mean
+arrival, which keeps it within the port registers' 53.3 ps. The tree's
+buffers are then marked dont_touch, because the setup repair on the global
+route otherwise swaps some of them to SLVT and moves whole branches.
 
 The slice's tree is built from its structure (``flow/are_slice/clock.tcl``).
 Its 3,201 registers stand behind 18 clock gates of the netlist, one for each

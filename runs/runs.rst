@@ -731,6 +731,32 @@ tenth iteration.
      - 4,641
      - 60.2%
      - not measured
+   * - ``are_sequencer``
+     - A0
+     - flag rows clocked one tree level up, useful skew, tree kept from repair, ``run8`` of *Sequencer closure on the owed-line RTL*
+     - 34,014 cells, ``LINES`` = 128
+     - global route after the tree and repair
+     - -8.3 (clock gate enables; ``rx0_hold`` -1.6, ``rx1_hold`` +6.6)
+     - -33
+     - -7.9 at FF, -6.0 at SS
+     - 0
+     - not routed
+     - 4,570
+     - 59.3%
+     - 7.5%
+   * - ``are_sequencer``
+     - A0
+     - as ``run8`` with hold repaired on the global route, ``run10`` of *Sequencer closure on the owed-line RTL*
+     - 34,014 cells, ``LINES`` = 128
+     - detailed route, on its own extraction before the routed change
+     - -137.8 (``u_tags.ready_q[57]``; -37.8 at the global route)
+     - -18,961
+     - -13.2
+     - 0
+     - 0 router markers
+     - 4,581 at the global route
+     - 59.4% at the global route
+     - 7.5%
    * - ``are_slice``
      - A0
      - slice closure, trial t7 (``runs/route/slice_closure.rst``)

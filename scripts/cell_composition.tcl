@@ -13,7 +13,7 @@ set classes {logic buffers flops gates clock hold port repair}
 proc cell_class {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {^(clkbuf|clkload|cts_|delaybuf_|clock_)} $name]} {
+  if {[regexp {^(clkbuf|clkload|cts_|delaybuf_|clock_|skew_)} $name]} {
     return clock
   }
   if {[regexp {^hold} $name]} {

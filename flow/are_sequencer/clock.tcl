@@ -19,10 +19,14 @@ foreach group [[ord::get_db_block] getGroups] {
 # which in the first layout of the owed-line RTL reached them about 200 ps
 # before the flops (110 to 419 ps of latency at the global route), so that
 # the gates' enables missed by 288 ps. The gates are taken off before the
-# tree is built, and afterwards each group of eight, by height, gets a BUFx8
-# driven from the net that feeds the leaf buffer of the nearest ungated flop,
-# as the register files do, so that the gates are clocked with the flops.
-# Put straight on the nearest leaf nets, 72 gates landed on one BUFx8.
+# tree is built, and afterwards each group of eight, by height, gets a BUFx8.
+# Its clock comes from the net that feeds the branch buffer above the leaf
+# buffers, so that the gate buffer and the gate stand in the place of the
+# branch and the leaf buffer. Hung one level lower, beside the leaf buffers,
+# the 768 gated flops were clocked 80 ps after the others (369 against
+# 288 ps at the clock stage of run6), which pulled the mean arrival that the
+# port budgets count from up to 306 ps and cost every path out of a flag row
+# that much.
 set block [ord::get_db_block]
 set gate_clocks {}
 foreach inst [$block getInsts] {
@@ -40,17 +44,31 @@ detach_macro_clocks
 build_clock_tree
 attach_macro_clocks
 
-set leaves {}
+# branch buffers: those that drive the leaf buffers of ungated flops
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![ungated_net $net]} {
+  set leaf [$net getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]] || ![ungated_net $net]} {
     continue
   }
-  lappend leaves [concat [$inst getLocation] [list [[[$driver getInst] findITerm A] getNet]]]
+  set branch [[[$leaf getInst] findITerm A] getNet]
+  set branch_driver [$branch getFirstOutput]
+  if {$branch_driver eq "NULL" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set branch_inst [$branch_driver getInst]
+  set feed [[$branch_inst findITerm A] getNet]
+  if {$feed eq "NULL" || [llength [$feed getBTerms]] > 0} {
+    continue
+  }
+  dict set branches [$branch_inst getName] [concat [$branch_inst getLocation] [list $feed]]
+}
+if {[dict size $branches] == 0} {
+  error "clock: no branch buffer above the leaf buffers"
 }
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set gate_clocks [lsort -integer -index 0 $gate_clocks]
@@ -69,12 +87,12 @@ for {set first 0} {$first < [llength $gate_clocks]} {incr first 8} {
   # no feeding net takes more than two of these buffers
   set best ""
   set distance -1
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
+  dict for {name branch} $branches {
+    lassign $branch branch_x branch_y net
     if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= 2} {
       continue
     }
-    set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set length [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
     if {$distance < 0 || $length < $distance} {
       set distance $length
       set best $net
@@ -93,11 +111,97 @@ for {set first 0} {$first < [llength $gate_clocks]} {incr first 8} {
     [lindex $gate 2] connect $clock
   }
 }
-puts "clock: [llength $gate_clocks] clock gates on [dict size $used] nets that feed leaf buffers"
+puts "clock: [llength $gate_clocks] clock gates on [dict size $used] nets that feed branch buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_tree clock
+
+# useful skew: a register that misses as the capture of a path, while the
+# paths that it launches keep their slack, gets a buffer on its own clock
+# pin, ahead of timing repair. Its clock stays within 35 ps after the mean
+# arrival, below the port registers' limit of 53.3 ps, with room for the
+# routes, and the paths that it launches keep the same 60 ps that the
+# captures are brought to, since the global route reads about 50 ps worse
+# than the placement's estimate
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set skew_target 60
+set skew_after_mean 35
+set skew_master BUFx2_ASAP7_75t_R
+set skewed {}
+for {set round 0} {$round < 2} {incr round} {
+  set mean [mean_clock_arrival core_clk slow]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set latency [dict create]
+  dict for {pin corners} $pins {
+    dict set latency [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  # endpoints first: a later search frees the path ends of an earlier one
+  set misses {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $skew_target] {
+    set pin_name [get_full_name [get_property $end endpoint]]
+    if {[regexp {^(.*)/D$} $pin_name -> inst_name]} {
+      lappend misses [list $inst_name [get_property $end slack]]
+    }
+  }
+  set chosen {}
+  foreach miss $misses {
+    lassign $miss inst_name slack
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $latency $inst_name/CLK]} {
+      continue
+    }
+    set launched [find_timing_paths -path_delay max -corner slow -from [get_pins $inst_name/CLK]]
+    if {[llength $launched] == 0} {
+      continue
+    }
+    set launch_slack [get_property [lindex $launched 0] slack]
+    set wanted [expr {min($skew_target - $slack, $launch_slack - $skew_target,
+      $mean + $skew_after_mean - [dict get $latency $inst_name/CLK])}]
+    if {$wanted >= 20} {
+      lappend chosen [list $inst $wanted]
+    }
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  foreach entry $chosen {
+    lassign $entry inst wanted
+    set clock_pin [$inst findITerm CLK]
+    set tag skew_${round}_[string map {[ _ ] _ . _} [$inst getName]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $skew_master -net [[$clock_pin getNet] getName] -load_pins [list [$inst getName]/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tag -net_name $tag
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    lappend skewed [format "%s %.0f" [$inst getName] $wanted]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock: useful skew round $round, [llength $chosen] registers clocked one buffer later"
+}
+foreach entry $skewed {
+  puts "clock: skew buffer on $entry ps wanted"
+}
+
+# the tree stays as built through the later repairs: the setup repair of the
+# global route in run6 swapped eight of its buffers to SLVT, which moved
+# branches by up to 40 ps and made the hold misses on the flag rows' scan
+# inputs
+set kept 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "clock: $kept clock buffers kept from repair"
 
 repair_after_tree $setup_margin $hold_margin $utilization_ceiling
 check_supplies

@@ -6,21 +6,54 @@ source [file join $flow_root flow lib backend.tcl]
 # start and end, and the changed nets are routed again in detail. A script
 # may define eco_after_route, which runs once the detailed route is done.
 # The result is saved as its own stage, which the final stage then fills.
+# Timing is read from the routed database's own extraction (route.spef).
 set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
 if {[llength $patches] == 0} {
   error "no change scripts in eco/$level"
 }
 
 set ::clock_tree_built 1
+set route_spef [file join $stage_dir route.spef]
+
+# the routed wires are extracted in a session of their own, since
+# extract_parasitics drops the detailed router's patches from the database
+# that it runs on (the fourth pass's top lost them so, and sign-off read
+# 10,500 M2 minimum-area markers)
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
+  load_stage_corners route
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $route_spef
+  exit 0
+}
+exec env ECO_PHASE=extract openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+
+# the kit has one set of extraction rules, so both corners read the same wires
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::route_spef
+  }
+}
+
 load_stage_corners route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+read_routed_parasitics
 
-# the global router starts from the routed nets, with the layers and
-# adjustments of the level's global route (route_globally), and its routes
-# give the timing estimates: extract_parasitics would drop the detailed
-# router's patches from the database that this stage saves (the fourth
-# pass's top lost them so, and sign-off read 10,500 M2 minimum-area markers)
+# the port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted wires:
+# read before them, the reference register arrived 16 ps before sign-off's
+# at SS, and an input path that the flow read at +16.0 ps missed by 0.15 ps
+read_constraints
+set_propagated_clock [all_clocks]
+read_routed_parasitics
+report_stage_timing eco.before
+report_hold_timing eco.before
+
+# the incremental global route serves only to route the changed nets. It
+# starts without the routed nets' routes, so its estimate left every
+# unchanged net without wires: on the slice's trial t3 it read +12.1 ps of
+# setup on a database whose extracted setup is -308.3 ps
 set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 set adjustments [list [join $routing_layers -] 0.25]
 if {[info exists routing_adjustments]} {
@@ -30,9 +63,6 @@ foreach {layers adjustment} $adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
-estimate_parasitics -global_routing
-report_stage_timing eco.before
-report_hold_timing eco.before
 
 # where every cell stands before the changes
 proc pin_nets {inst} {

@@ -19,3 +19,14 @@ set utilization_ceiling 62
 # the tags' compare and read muxes crowd a column of the core at 27 pins per
 # um2, where the global route ran out of tracks, so the placer spreads them
 set placement_routability 1
+
+# the decision and command registers launch into wires of up to 60 um, and
+# an SDFHx1 took 145 ps from clock to output on a flag row's 6.7 fF, so
+# repair may size the scan flops
+set scan_flop_sizing 1
+
+# hold is repaired on the global route in both modes, so that the detailed
+# route starts from a placement whose hold is met: run8 left -7.9 ps on flag
+# row scan inputs after the setup repair had swapped their flops to SLVT
+set groute_hold 1
+set groute_shift_hold 1

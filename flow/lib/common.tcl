@@ -259,6 +259,12 @@ proc set_placement_cells {} {
   global routing_layers
   set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+  # a level that sets scan_flop_sizing lets repair size and swap its scan
+  # flops among the rising-edge ones
+  if {[info exists ::scan_flop_sizing] && $::scan_flop_sizing} {
+    unset_dont_use {SDFH*}
+  }
 }
 
 # global placement and scan stitching

@@ -166,6 +166,34 @@ Runs
      - not run
      - not run
      - 57.6% at placement
+   * - ``run8``
+     - flag rows' gate buffers one tree level up, useful skew on 8 registers, tree dont_touch, scan flops sized by repair
+     - 0 / 0
+     - -86.1 before repair / -8.3 (clock gate enables; ``cmd_owed_n_q[1]`` -4.2, reservation +9.1)
+     - -1.6 (``rx0_hold``), +6.6 (``rx1_hold``); credits +22.6
+     - -6.0 at SS, -7.9 at FF
+     - 59.3%
+   * - ``run9``
+     - as ``run8``, placer timing weights 5 on 15% of the nets
+     - placement identical to ``run8``
+     - as ``run8``
+     - as ``run8``
+     - as ``run8``
+     - 59.3%
+   * - ``run10``
+     - as ``run8``, hold repaired on the global route in both modes
+     - 0 / 0
+     - -86.1 before repair / -37.8 (``u_tags.ready_q[57]``)
+     - -37.2 (``rx0_hold``)
+     - -9.7 (shift +10.0)
+     - 59.4%
+   * - ``run11``
+     - as ``run8``, the copy and its compare (4,767 cells) in an exclusive box beside the header pins
+     - 9,695 / not run
+     - -184.5 before repair / not run
+     - -48.8 at placement (``run8`` met)
+     - not run
+     - 57.5% at placement
 
 In shift mode no setup path fails, and hold reads the same worst scan
 input as in function (-66.1 ps in ``run3``, -4.9 ps in ``run4``).
@@ -239,14 +267,133 @@ not in the flow. Because ``run6`` held the build folder, ``run7`` ran the
 same stage scripts, with the fence added, from a copy of ``flow/`` and the
 netlist under ``build/are_sequencer/runs/run7/tree``.
 
+Flag rows on the tree and the routed change
+-------------------------------------------
+
+``run6`` lost most of its slack to the clock rather than the logic. Its
+worst path starts at a flag row clocked at 378.7 ps and ends at
+``owed_pair_reg``, clocked at 210.1 ps, so 168.6 ps of skew stood against a
+path whose logic fits the cycle::
+
+  Startpoint: u_flags.g_row[70].row_q[1]_reg
+  Endpoint: owed_pair_reg
+     8   19.3   48.3   82.8  318.5 ^ clkbuf_gates_0/Y (BUFx8_ASAP7_75t_R)
+     7    4.6   73.3   59.6  378.1 ^ u_flags.g_row[70].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    10    5.2   19.9   41.4 1276.6 ^ clkbuf_leaf_161_core_clk/Y (BUFx8_ASAP7_75t_R)
+                                -76.3   slack (VIOLATED)
+
+Two causes add up. The gate buffers of the flag rows hung beside the leaf
+buffers, so a gate buffer and a gate stood where the other flops have one
+leaf buffer: the 768 gated flops arrived at a mean of 318.9 ps at SS on the
+global route against 254.6 ps for the 3,319 others, which also pulled the
+mean arrival that the port budgets count from above most capture
+registers (``reserve_delay[2]`` was clocked 89 ps before the reference
+register). Second, the setup repair of the global route swapped eight tree
+buffers to SLVT (none at the clock stage, eight in ``groute.repaired.odb``),
+which made one branch 40 ps faster: ``clkbuf_gates_7`` fell from 85 to
+44 ps, and the scan input of ``u_flags.g_row[29].row_q[4]_reg``, whose
+chain neighbour hangs on it, missed hold by 39.0 ps at SS.
+
+The clock stage now feeds each gate buffer from the net that drives the
+nearest branch buffer, one level up, so the gate buffer and the gate take
+the place of the branch and the leaf buffer. It then clocks a register
+later by a BUFx2 on its own clock pin where the register misses as a
+capture at the clock stage (under 60 ps, since the global route reads some
+50 ps worse) while the paths that it launches keep 60 ps, at most 35 ps
+after the mean arrival, so that port registers stay within 53.3 ps. Eight
+registers took one (``owed_pair_reg``, ``park_seq_q_reg``,
+``park_load_link_q_reg``, ``owed_link_q_reg``, ``any_entry_reg``,
+``park_ready_q_reg``, ``priority_q_reg``, ``run_first_q_reg``). The tree's
+433 buffers are then dont_touch, and the sequencer lets repair size its scan
+flops (``scan_flop_sizing``), since an SDFHx1 took 145 ps from clock to
+output on a flag row's 6.7 fF.
+
+.. list-table:: Clock arrival at SS on the global route (ps)
+   :header-rows: 1
+
+   * - run
+     - mean
+     - gated flops, mean (10th to 90th percentile)
+     - other flops, mean (10th to 90th percentile)
+   * - ``run6``
+     - 266.7
+     - 318.9 (275.0 to 349.2)
+     - 254.6 (225.9 to 275.1)
+   * - ``run8``
+     - 291.0
+     - 314.9 (307.6 to 326.0)
+     - 285.4 (271.7 to 295.8)
+
+``run8`` (``make groute-sequencer REVISION=a0 THREADS=4``, from the
+floorplan) reads -8.3 ps of setup at the second global route, on the flag
+rows' clock gate enables, with no overflow. The decision path reads
+``rx0_hold`` -1.6 ps, ``rx1_hold`` +6.6 ps, the reservation +9.1 ps and
+``cmd_owed_n_q[1]`` -4.2 ps, and ``owed_pair_reg`` left the list. Hold
+misses by 6.0 ps at SS and 7.9 ps at FF, on flag-row scan inputs whose
+flops the setup repair had swapped to SLVT or sized up.
+
+Two placement attempts for the header's cone did not help. ``run9`` raised
+the placer's timing weights (``-timing_driven_net_weight_max 5``,
+``-timing_driven_nets_percentage 15``) and got a global placement
+identical to ``run8``'s, byte for byte, so the setting is not in the flow.
+``run11`` held the lookup copy and its compare, four levels deep (4,767
+cells, 704 um2), in an exclusive box beside the header pins, 35.26 um wide
+and 36.5 um high at 55% density. The copy landed at x = 18.7 to 52.6 um,
+but the decision registers moved to x = 72 to 112 um, y = 39 to 54 um, and
+the first global route after the tree overflowed by 9,695 (74.4% of the
+tracks, M2 at 83.2%) and read -184.5 ps before repair, against 0 and
+-86.1 ps in ``run8``. It was stopped there and is not in the flow.
+
+``run10`` is ``run8`` with hold repaired on the global route in both modes
+(``groute_hold``, ``groute_shift_hold``). Shift mode came to +10.0 ps, but
+the fresh route of the repaired placement read -37.8 ps of setup
+(``u_tags.ready_q[57]``, and ``rx0_hold`` -37.2 ps) and -9.7 ps of hold on
+``u_flags.active[91]``. That is 3.5% of the period, over the 2% that
+detailed routing should start from. It was routed anyway, since the
+difference to ``run8`` is the reroute's spread and the routed change
+repairs on the extracted wires. The detailed route ended with 0 markers
+after eight iterations (23,289, 7,930, 6,855, 301, 24, 4, 4, 0), in 60 minutes at 4 threads.
+
+The routed change (``flow/are_sequencer/eco.tcl`` and
+``eco/are_sequencer/10_repair.tcl``, as the slice's) extracts the routed
+database in a session of its own, reads the extraction at both corners,
+reads the constraints again and repairs. On the extracted wires ``run10``
+read -137.8 ps of setup (``u_tags.ready_q[57]``: a BUFx6f net of 45.5 fF
+into an AND5x1 that took 243.5 ps, and a chain of three fanout-10 buffers
+of 70 to 106 ps each) and -13.2 ps of hold. The repair resized 345 cells
+and added hold buffers on 31 endpoints, and read 0.0 ps of setup and
++10.1 ps of hold with the changed nets on the placement's estimate. The
+incremental detailed route then drew 1,297 nets again, with 20,419,
+2,733, 1,689, 100, 22, 20 and 20 markers after its first seven
+iterations, and was killed by the kernel for memory in the eighth, at
+20 GB, while two other routes ran on the machine. Run again, it took the
+same course and ended with 0 markers in its eighth iteration (20,419,
+2,733, 1,689, 100, 22, 20, 20, 0). The final stage, on its own extraction
+and with the constraints read again, reads -64.4 ps of setup at SS
+(``u_tags.link_q[62]``, in the tags' ready and link update of the advance)
+and +9.8 ps of hold, at 59.6% utilization and 7.8% SLVT, and the GDS was
+streamed. ``signoff run --only slack,clocks,routing`` (``--out
+build/signoff/seq-run10-timing``) passes routing (0 markers; it failed
+only on the stale pending row, now removed), hold in every mode and
+corner, and the port registers' distance from the mean. It fails the
+clock slew at TT on 24 flag-row clock pins (66.2 ps at
+``u_flags.g_row[108].row_q[3]_reg/CLK`` against 60 ps), behind the rows'
+ICGx1 gates, and misses setup in function at SS::
+
+  fail setup/func/SS: -0.064354 ns (at least 0), op_round_q[4]_reg/QN to u_tags.link_q[62]_reg/D; 250 of 8300 endpoints miss
+  fail output_setup/func/SS: -0.03257 ns (at least 0), rx0_hdr[9] to rx1_hold; 4 of 142 endpoints miss
+
+The deck, LVS, Liberty's slew limit and the rest of sign-off were not run
+within the session, and the timing views for the top were not written.
 Cell composition
 ----------------
 
-The final stage was not reached, so the composition is that of ``run4``'s
-global route (``scripts/cell_composition.tcl`` with ``STAGE=groute``),
-against 29,004 cells at the final stage of the fifth pass on the frozen RTL.
+``scripts/cell_composition.tcl`` with ``STAGE=final`` on ``run10``, which
+now counts the useful-skew buffers with the tree, against 29,004 cells at
+the final stage of the fifth pass on the frozen RTL. The routed change
+added 33 hold buffers and 53 repair buffers to the detailed route's count.
 
-.. list-table:: Sequencer of A0, ``run4`` at the global route
+.. list-table:: Sequencer of A0, ``run10`` at the final stage
    :header-rows: 1
 
    * - synthesized logic
@@ -258,37 +405,48 @@ against 29,004 cells at the final stage of the fifth pass on the frozen RTL.
      - port buffers
      - repair buffers
      - total
-   * - 24,574
-     - 2,957
-     - 3,166
+   * - 26,755
+     - 3,040
+     - 4,085
      - 128
-     - 524
-     - 145
-     - 136
-     - 767
-     - 32,397
+     - 737
+     - 340
+     - 138
+     - 320
+     - 35,543
 
 What is open
 ------------
 
-- The responses miss by 9.2 and 1.3 ps at SS in ``run6`` and the rest of
-  the header's cone by up to 59.1 ps (the egress reservation and the
-  commands), against the +53 ps that the global route must leave. The
-  placer puts the lookup copy at x = 50 to 77 um, so the cone still runs
-  out to the compare and back to the decision at x = 42 to 46 um, and a
-  fence that holds the copy beside the table overflowed (``run7``). A
-  fence that also takes the decision and the reservation logic, or a
-  narrower one at higher density, is untried.
-- ``owed_pair_reg`` (-76.3 ps) reads the flag table at the west end and
-  compares in the tags at the east end in one cycle.
-- Hold misses by 39.0 ps at SS and 21.9 ps at FF on flag-row scan inputs
-  whose chain neighbours hang on different gate buffers; the scan order
-  does not follow the gate groups. In shift mode ``run6`` has no failing
-  setup path and reads -10.1 ps of hold.
-- The command outputs' registers stand up to 60 um from their pins.
-- The outline grew to 126.90 x 62.37 um with the copy, and the top and B0
-  were not placed again on it.
-- No detailed route, routed change, final stage, GDS or sign-off run was
-  made on this RTL, so the router markers, the deck, LVS and Liberty's slew
-  limit stay unmeasured, and the cell composition at the final stage was
-  not taken.
+- The decision path reads about 0 ps at the global route after the tree
+  (``rx0_hold`` -1.6 ps, ``rx1_hold`` +6.6 ps in ``run8``), against the
+  +53 ps that closure asks. Its side inputs are within 5 to 40 ps of the
+  worst one, so the header's whole cone is slow rather than one branch: the
+  header bits reach the lookup copy at x = 50 to 77 um over the full height
+  (``u_tags.lookup_line_q`` median x = 62 um), and the responses come back
+  from the decision at x = 42 um. Three placements of the copy beside the
+  pins moved the decision away and overflowed (``run2``, ``run7``,
+  ``run11``), and the placer's timing weights changed nothing (``run9``).
+  A change of the RTL that keeps the cycle behaviour was not tried.
+- Hold repaired on the global route costs about 30 ps of setup on the
+  fresh route of the repaired placement (``run10`` against ``run8``); the
+  slice's repair after the reroute (``repair_after_reroute``) is untried on
+  the sequencer.
+- The detailed route of ``run10`` reads -137.8 ps on its extraction, 100 ps
+  worse than its global route, on nets of the tags' ready logic that the
+  global route had estimated far shorter.
+- The routed change of ``run10`` repairs on the extracted wires but leaves
+  -64.4 ps at the final stage: the changed nets are timed on the
+  placement's estimate during the repair, and the rerouted nets came out
+  longer. A second round on the changed database is untried.
+- Only slack, clocks and routing were run in sign-off on ``run10``'s final
+  database, so the deck, LVS and Liberty's slew limit stay unmeasured, and
+  the sequencer's timing views for the top were not written.
+- The outline of 126.90 x 62.37 um (7,915 um2) stays over the goal of
+  6,530 um2, listed in ``signoff/pending``.
+
+B0's sequencer places with these scripts, and ``make REVISION=b0
+VIEW_STAGE=place check-floorplan-all`` passes at every level (10, 8 and 10
+checks; ``build/are_sequencer/runs/b0.check_floorplan_all.2.log``), after
+the top of A0 was placed in this build to give the pin listing that B0's
+top is compared with.
