@@ -636,10 +636,9 @@ partitions (``flow/are_top/clock.tcl``):
   partition's clock pin gets a BUFx8 beside it on the nearest one.
 - A partition's registers are clocked at its pin's arrival plus its
   insertion delay, which its slow view gives as the mean of its shortest
-  and longest clock tree path. The top's tree gets BUFx4 cells after the
-  trunk until its registers' mean arrival reaches the latest partition's
-  registers, and each partition that is still early gets BUFx4 cells ahead
-  of its pin.
+  and longest clock tree path (a placed view counts as zero). The top's
+  tree gets BUFx4 cells after the trunk until its registers' mean arrival
+  reaches the latest partition's registers.
 - The tree builder balances the gated branches against the free ones only
   coarsely, so each leaf buffer whose registers arrive early gets BUFx4
   cells ahead of it, about 30 ps each, up to the 80th percentile of the
@@ -647,10 +646,13 @@ partitions (``flow/are_top/clock.tcl``):
   that is later. With the 80th percentile alone, one port register stood
   56.4 ps after the mean at SS on the global route (limit 53.3 ps,
   ``runs/route/top_closure.rst``).
+- Once the leaves have set the top's mean arrival, each partition that is
+  still early gets BUFx4 cells ahead of its pin. Aligned before the leaves,
+  the routed slices' registers stood about 117 ps before the top's.
 - ``reg_clk`` is divided from ``core_clk`` outside the block and timed with
   it in phase, but its own tree is far shorter, so BUFx4 cells are added at
-  its root until its mean arrival at the slow corner is within 15 ps of
-  ``core_clk``'s.
+  its root, after the leaves as well, until its mean arrival at the slow
+  corner is within 15 ps of ``core_clk``'s.
 
 On the placed top of A0 the leaf buffers took the top's ``core_clk``
 registers from 879 of 2,430 over 53 ps from the mean (1,020 to 1,245 ps at
@@ -686,6 +688,12 @@ row did, and the flat path from the top's ``scan_in[10]`` pin to the first
 flop of a chain in slice 3 missed by 230 ps. The ``shift`` stage then
 repairs hold in the shift mode (``constraints/<level>.shift.sdc``, one
 100 MHz clock, ``scan_en`` at 1), which the functional repair does not see.
+
+The top's scan ports lie on the north edge and its partitions' scan pins on
+their west edges, up to 330 um away (``scan_in[9]`` to slice 3). The wire
+otherwise runs over the partitions, where no repair buffer can stand, so
+the placement stage puts a BUFx12f every 100 um down the west strip on each
+port net that reaches a partition pin, 28 in A0.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -807,5 +815,17 @@ the detailed router and the saved database. Until the fifth pass the top
 routed against obstructions of its own and gave the partitions their M6
 obstruction back after the detailed route, which left 4 spacing markers at
 the partitions' west pins in sign-off's count.
+
+A via's horizontal enclosure reaches 0.014 to 0.027 um beyond its track, so
+a via on a vertical track just west of a partition lands within the spacing
+of the obstruction (0.018 um on M2, 0.072 um on M4 and M6 against a wide
+shape). Before the detailed route, the top therefore blocks every M3, M5
+and M7 track within that reach of a partition's west edge (two tracks on
+each layer, 30 in all) with an obstruction of one wire's width along the
+partition's height (``block_edge_tracks`` in ``flow/lib/backend.tcl``).
+Windows cut to the pin's own track and 0.072 um either side would have kept
+other nets out of them, but left the global router no M6 capacity in the
+gcells at the partitions' edges (252 of overflow), so they stay two pitches
+wide.
 The register files' M4 obstruction hides M5 over them from the slice's
 global route in the same way.

@@ -4,7 +4,8 @@
 
 PNR_LEVELS := are_slice are_sequencer are_top
 PNR_LIB := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/scan.tcl
-PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -exit $(or $(3),flow/$(1)/$(2).tcl) \
+PNR_RUN = LEVEL=$(1) REVISION=$(REVISION) THREADS=$(THREADS) VIEW_STAGE=$(VIEW_STAGE) \
+	SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SEQUENCER_VIEW_STAGE=$(SEQUENCER_VIEW_STAGE) openroad -no_init -exit $(or $(3),flow/$(1)/$(2).tcl) \
 	> build/$(1)/$(REVISION)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(REVISION)/$(2).log; exit 1; }
 
 # the slice is placed by CI, as the synthesis flow expects
@@ -59,6 +60,8 @@ $(foreach level,$(PNR_LEVELS),build/$(level)/$(REVISION)/floorplan.odb): build/a
 # (sign-off's macros check), and a view rewritten by a partition's final
 # stage could change under a top stage that was running
 VIEW_STAGE ?= final
+SLICE_VIEW_STAGE ?= $(VIEW_STAGE)
+SEQUENCER_VIEW_STAGE ?= $(VIEW_STAGE)
 PNR_BACKEND := flow/lib/common.tcl flow/lib/backend.tcl
 
 # a partition's abstract and timing views, one session a corner
@@ -74,7 +77,8 @@ endef
 $(foreach stage,place shift final,$(eval $(call VIEW_RULE,$(stage))))
 
 # the top places the partitions by their abstracts
-build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/views.$(VIEW_STAGE).done build/are_sequencer/$(REVISION)/views.$(VIEW_STAGE).done
+build/are_top/$(REVISION)/floorplan.odb: build/are_slice/$(REVISION)/views.$(SLICE_VIEW_STAGE).done \
+	build/are_sequencer/$(REVISION)/views.$(SEQUENCER_VIEW_STAGE).done
 
 # clock tree, scan hold, global and detailed route, fill
 .PHONY: clock route final gds $(foreach stage,shift groute route final gds,$(addprefix $(stage)-,slice sequencer top))

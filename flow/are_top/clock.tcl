@@ -164,7 +164,7 @@ update_arrivals
 # longest clock tree path. A placed view has no tree, and its arcs count
 # from an ideal clock at the pin, so its insertion delay is taken as zero
 proc insertion_delay {part} {
-  if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "place"} {
+  if {[view_stage $part] eq "place"} {
     return 0.0
   }
   set handle [open [view_file $part _SS.lib]]
@@ -210,35 +210,6 @@ for {set index 0} {$index < 40 && $mean < $latest - 12} {incr index} {
   set mean [mean_clock_arrival core_clk slow]
 }
 puts [format "clock: %d buffers at the root of the top's core_clk tree, whose registers now arrive at %.1f ps" $index $mean]
-
-# each partition that is still early gets buffers ahead of its own pin
-foreach inst $partitions {
-  set name [$inst getName]
-  set box [[$inst findITerm core_clk] getBBox]
-  set arrival [partition_arrival $inst]
-  for {set index 0} {$index < 20 && $arrival < $mean - 12} {incr index} {
-    set driver [[$pin_net($name) getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    delay_loads [$input getNet] [list $input] ${name}_delay_$index [expr {[$box xMin] - 4 * $dbu}] [$box yMin]
-    update_arrivals
-    set arrival [partition_arrival $inst]
-  }
-  puts [format "clock: %s registers at %.1f ps after %d buffers" $name $arrival $index]
-}
-
-# reg_clk is divided from core_clk outside the block and timed with it in
-# phase, but its own tree is far shorter; buffers at its root make up the
-# difference of the mean arrivals at the slow corner
-set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
-set net [[$block findBTerm reg_clk] getNet]
-set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
-puts [format "clock: reg_clk arrives %.1f ps before core_clk" $gap]
-for {set index 0} {$index < 40 && $gap > 15} {incr index} {
-  set net [delay_loads $net [input_loads $net] reg_clk_delay_$index [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
-  update_arrivals
-  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
-}
-puts [format "clock: %d buffers at the root of reg_clk, which now arrives %.1f ps before core_clk" $index $gap]
 
 # the tree builder balances the branches behind the link clock gates against
 # the free ones only coarsely (the gated link registers arrived 35 ps early
@@ -304,6 +275,41 @@ dict for {leaf arrivals} $groups {
 update_arrivals
 puts "clock: $added delay buffers ahead of early leaves"
 report_spread [leaf_groups]
+
+# each partition that is still early gets buffers ahead of its own pin, and
+# reg_clk at its root, once the leaves have set the top's mean: aligned
+# before them, the routed slices' registers stood up to 117 ps before the
+# top's (840.6 to 914.1 ps at SS), which a path into a partition loses in
+# setup and the path back in hold
+set mean [mean_clock_arrival core_clk slow]
+foreach inst $partitions {
+  set name [$inst getName]
+  set box [[$inst findITerm core_clk] getBBox]
+  set arrival [partition_arrival $inst]
+  for {set index 0} {$index < 20 && $arrival < $mean - 12} {incr index} {
+    set driver [[$pin_net($name) getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    delay_loads [$input getNet] [list $input] ${name}_delay_$index [expr {[$box xMin] - 4 * $dbu}] [$box yMin]
+    update_arrivals
+    set arrival [partition_arrival $inst]
+  }
+  puts [format "clock: %s registers at %.1f ps after %d buffers" $name $arrival $index]
+}
+
+# reg_clk is divided from core_clk outside the block and timed with it in
+# phase, but its own tree is far shorter; buffers at its root make up the
+# difference of the mean arrivals at the slow corner
+set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set net [[$block findBTerm reg_clk] getNet]
+set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+puts [format "clock: reg_clk arrives %.1f ps before core_clk" $gap]
+for {set index 0} {$index < 40 && $gap > 15} {incr index} {
+  set net [delay_loads $net [input_loads $net] reg_clk_delay_$index [$port_box xMin] [expr {[$port_box yMin] - 2 * $dbu}]]
+  update_arrivals
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+}
+puts [format "clock: %d buffers at the root of reg_clk, which now arrives %.1f ps before core_clk" $index $gap]
+
 detailed_placement
 report_tree clock
 

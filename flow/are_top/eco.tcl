@@ -103,6 +103,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# a script may also name nets to route again as they are, such as those at
+# the detailed router's last markers (eco_reroute_nets)
+if {[info exists eco_reroute_nets]} {
+  foreach name $eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    dict set touched $name $net
+  }
+}
+
 set removed 0
 foreach name [array names before] {
   if {[$block findInst $name] eq "NULL"} {
@@ -130,7 +142,29 @@ if {[dict size $touched] > 0 || $removed > 0} {
   if {![info exists route_iterations]} {
     set route_iterations 3
   }
-  route_in_detail
+
+  # the incremental detailed route can stop with DRT-1231 at a pin of a net
+  # that kept its wires (link0_tx_flit[511]_reg/SE, 6 um from the nearest
+  # rerouted net); that net loses its wires too and the router runs again
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_in_detail} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin_name has no access point, [$net getName] is routed again as well"
+  }
 } else {
   puts "eco: no cell changed, so the detailed route stands"
 }

@@ -95,6 +95,48 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $buffered] output ports buffered: $buffered"
 
+# a port buffer whose net reaches a partition pin far along the west edge
+# (scan_in[9] on the north edge to slice 3's scan_in[0], 330 um) gets
+# repeaters every 100 um down the west strip: the wire ran over the
+# partitions, where repair could place no buffer, with 779 ps of slew at the
+# pin and 258 ps of wire delay
+set repeater_x [expr {$strip_east - 3.0}]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set part ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set part $iterm
+      }
+    }
+    if {$part eq "" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    lassign [$inst getLocation] buffer_x buffer_y
+    set part_y [expr {[[$part getBBox] yMin] / double($dbu)}]
+    set from_y [expr {$pin eq "Y" ? $buffer_y / double($dbu) : $part_y}]
+    set to_y [expr {$pin eq "Y" ? $part_y : $buffer_y / double($dbu)}]
+    set count [expr {int(abs($to_y - $from_y) / 100.0)}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set y [expr {$from_y + ($to_y - $from_y) * $index / ($count + 1.0)}]
+      set name repeater_[string map {port_buffer_ {}} [$inst getName]]_$index
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -location [list $repeater_x $y] -buffer_name $name
+      # the name gets a number appended, so the new net is found from the far end
+      set net [expr {$pin eq "Y" ? [$part getNet] : [[$inst findITerm A] getNet]}]
+      incr repeaters
+    }
+  }
+}
+puts "place: $repeaters repeaters down the west strip on port nets to the partitions"
+
 repair_level $setup_margin $utilization_ceiling
 
 # scan inputs are open until the chains are stitched after global placement

@@ -28,3 +28,19 @@ set utilization_ceiling 90
 # hold is repaired on the global route's wires too (flow/lib/groute.tcl)
 set groute_hold 1
 set groute_shift_hold 1
+
+# slew and load are repaired once more on the route of the repaired
+# placement, which left 49 pins over Liberty's 320 ps at SS (long lane and
+# scan nets behind INVx1, INVx2 and SDFHx1 drivers), with a margin of 10% for
+# the detailed route
+set repair_after_reroute 1
+set reroute_design_margin 10
+
+# the top's last markers sit at the partitions' edges, where the router's
+# later iterations take a minute or two each: it ended iterations 9 and 10
+# with the same five markers, falling by one every second iteration
+set detail_route_iterations 20
+
+# vias kept off the tracks next to the partitions' west edges in the
+# detailed route (flow/lib/backend.tcl)
+set block_edge_tracks 1

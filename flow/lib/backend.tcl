@@ -259,6 +259,74 @@ proc with_blocks_as_cells {script} {
   return -options $options $message
 }
 
+# vertical tracks at each hardened block's west edge, for the detailed router
+# alone: a via on a track within reach of the edge puts its horizontal
+# enclosure within the spacing of the block's obstruction, which the router
+# takes as a wide shape (a VIA23 on the last M3 track west of slices 0 and 1
+# ended 0.013 um from the M2 obstruction, a VIA67 on the last M7 track reached
+# 0.011 um into slice 2's M6 obstruction). Those tracks are blocked along the
+# block's height by an obstruction of one wire's width, which keeps the next
+# track at the layer's own spacing from it; M4 and M6 pins are reached along
+# their tracks. They are put in just before the detailed route, since they
+# concern where a via lands, which the global router does not decide
+proc via_reach {vertical horizontal} {
+  set reach 0
+  foreach via [[ord::get_db_tech] getVias] {
+    set layers [lmap box [$via getBoxes] {$box getTechLayer}]
+    if {$vertical ni $layers || $horizontal ni $layers} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $horizontal} {
+        set reach [expr {max($reach, -[$box xMin], [$box xMax])}]
+      }
+    }
+  }
+  set wide [expr {10 * [$horizontal getPitch]}]
+  return [expr {$reach + [$horizontal getSpacing $wide $wide]}]
+}
+
+proc block_edge_tracks {} {
+  global routing_layers
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set names {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend names [$layer getName]
+    }
+  }
+  set names [lrange $names [lsearch $names [lindex $routing_layers 0]] [lsearch $names [lindex $routing_layers 1]]]
+  set blocked 0
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set layer [$tech findLayer [lindex $names $index]]
+    if {[$layer getDirection] ne "VERTICAL"} {
+      continue
+    }
+    set reach 0
+    foreach neighbour [list [lindex $names [expr {$index - 1}]] [lindex $names [expr {$index + 1}]]] {
+      if {$neighbour ne ""} {
+        set reach [expr {max($reach, [via_reach $layer [$tech findLayer $neighbour]])}]
+      }
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach x $tracks {
+        if {$x < [$box xMin] && $x + $reach > [$box xMin]} {
+          odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]
+          incr blocked
+        }
+      }
+    }
+  }
+  puts "route: $blocked tracks at the hardened blocks' west edges blocked"
+}
+
 # a level may bound the router's iterations, and is then left with the
 # markers of the last one
 proc route_in_detail {} {

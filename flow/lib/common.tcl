@@ -9,12 +9,27 @@ file mkdir $stage_dir
 set_thread_count $::env(THREADS)
 source [file join $flow_root flow lib scan.tcl]
 
+# the stage whose views the top reads for a partition: VIEW_STAGE for both,
+# unless SLICE_VIEW_STAGE or SEQUENCER_VIEW_STAGE names another for one
+proc view_stage {part} {
+  set names [dict create are_slice SLICE_VIEW_STAGE are_sequencer SEQUENCER_VIEW_STAGE]
+  foreach name [list [dict get $names $part] VIEW_STAGE] {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      return $::env($name)
+    }
+  }
+  return final
+}
+
 # views of the hardened partitions: routed ones in the revision's folder,
 # placed ones (for a top that is only placed) in placed/ below it
-proc view_file {part suffix} {
+proc view_file {part suffix {stage ""}} {
   global flow_root revision
+  if {$stage eq ""} {
+    set stage [view_stage $part]
+  }
   set folder [file join $flow_root build $part $revision]
-  if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "place"} {
+  if {$stage eq "place"} {
     set folder [file join $folder placed]
   }
   return [file join $folder $part$suffix]

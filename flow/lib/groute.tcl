@@ -88,24 +88,35 @@ estimate_parasitics -global_routing
 # the fresh route of the repaired placement detours some nets that the
 # repair's own route did not (the slice's a[12] register of lane 2 drove
 # 34.7 fF with 564 ps of slew), so a level that sets repair_after_reroute
-# repairs once more on this route and routes the changed nets incrementally
+# repairs once more on this route and routes the changed nets incrementally.
+# A level may ask for a slew and load margin there, for the detailed route's
+# longer wires
 if {[info exists repair_after_reroute] && $repair_after_reroute} {
   report_stage_timing groute.rerouted
-  global_route -start_incremental
-  repair_design -max_utilization $utilization_ceiling
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
-    if {![string match *RSZ-0025* $message]} {
-      error $message
-    }
-    puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $stage_dir groute.rerouted.slew.rpt]
+  set margins {}
+  if {[info exists reroute_design_margin]} {
+    set margins [list -slew_margin $reroute_design_margin -cap_margin $reroute_design_margin]
   }
-  if {[info exists groute_hold] && $groute_hold} {
-    repair_timing -hold -hold_margin $hold_margin
+  with_blocks_as_cells {
+    global_route -start_incremental
+    repair_design -max_utilization $utilization_ceiling {*}$margins
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
+      if {![string match *RSZ-0025* $message]} {
+        error $message
+      }
+      puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
+    }
+    if {[info exists groute_hold] && $groute_hold} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
   }
   join_fences
   detailed_placement
   optimize_mirroring
-  global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rerouted.rpt]
+  with_blocks_as_cells {
+    global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rerouted.rpt]
+  }
   estimate_parasitics -global_routing
 }
 check_placement -verbose
@@ -114,4 +125,5 @@ report_utilization
 report_vt_share
 report_stage_timing groute
 report_hold_timing groute
+report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $stage_dir groute.slew.rpt]
 save_stage groute

@@ -50,7 +50,7 @@ if {$view_stage eq "place"} {
 }
 
 if {$tag eq "SS"} {
-  set lef [view_file $level .lef]
+  set lef [view_file $level .lef $view_stage]
   file mkdir [file dirname $lef]
   write_abstract_lef -bloat_occupied_layers $lef
 
@@ -58,7 +58,9 @@ if {$tag eq "SS"} {
   # pin on the west edge, two pitches round it. The router takes the
   # obstruction as a wide shape and keeps 0.072 um from it; one pitch of
   # clearance left 0.064 um beside each pin and gave 453 spacing markers at
-  # the top
+  # the top. Windows of the pin's track and 0.072 um either side left the
+  # global router no M6 capacity at the partitions' edge (252 of overflow in
+  # the gcells at the west edges)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set m6 [[ord::get_db_tech] findLayer M6]
@@ -127,7 +129,7 @@ if {$tag eq "SS"} {
   close $handle
   puts "$lef: M6 obstruction opened at [llength $windows] M6 pins on the west edge"
 }
-set view [view_file $level _$tag.lib]
+set view [view_file $level _$tag.lib $view_stage]
 write_timing_model -library_name ${level}_$tag -cell_name $level $view
 
 # a placed view leaves out the clock tree paths: they hold the delay of the

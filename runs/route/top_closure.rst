@@ -453,3 +453,264 @@ Open
   routed engineering change is written.
 - Sign-off's drop check and ``make check-ir`` on a routed top with the
   partitions' own runs.
+
+Top on the routed slice
+-----------------------
+
+The slice's closure trial t7e left a routed database
+(``build/are_slice/a0/final.odb`` of that trial, sign-off +7.5 ps of setup).
+Its abstract and its SS, TT and FF views were written from it into this
+build with ``flow/lib/view.tcl``, one corner a session, and the top was
+built again from the floorplan on the routed slice and the placed
+sequencer. A level now reads each partition's views from the stage that
+``SLICE_VIEW_STAGE`` or ``SEQUENCER_VIEW_STAGE`` names, both defaulting to
+``VIEW_STAGE`` (``view_stage`` in ``flow/lib/common.tcl``); this top ran
+with ``SLICE_VIEW_STAGE=final SEQUENCER_VIEW_STAGE=place``. All runs used 3
+threads, or 2 beside a B0 run at 1.
+
+.. list-table:: Clock tree paths of the routed slice's views
+   :header-rows: 1
+
+   * - corner
+     - shortest
+     - longest
+   * - SS
+     - 326.3 ps
+     - 417.0 ps
+   * - TT
+     - 245.4 ps
+     - 310.2 ps
+   * - FF
+     - 194.6 ps
+     - 247.3 ps
+
+Partition clocks after the leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a routed slice's insertion delay the top's tree needed 8 BUFx4 cells at
+its root to meet the partitions (``clock: top registers at 469.8 ps, the
+latest partition's registers at 763.1 ps``), and the partitions were then
+aligned to that mean (756.1 to 769.0 ps at SS). The leaf delays that follow
+took the top's own registers from 761.0 to 914.1 ps to 840.6 to 914.1 ps,
+so the partitions stood about 117 ps before the top's registers, which a
+path from the top into a partition loses in setup and the path back in
+hold. The clock stage read -161.5 ps of setup on ``u_slice3/scan_in[0]``.
+The partitions and ``reg_clk`` are now aligned once the leaves have set the
+mean (``flow/are_top/clock.tcl``)::
+
+    clock: u_sequencer registers at 797.1 ps after 13 buffers
+    clock: u_slice0 registers at 802.2 ps after 2 buffers
+    clock: u_slice1 registers at 829.5 ps after 5 buffers
+    clock: u_slice2 registers at 827.7 ps after 3 buffers
+    clock: u_slice3 registers at 825.0 ps after 2 buffers
+    clock: 21 buffers at the root of reg_clk, which now arrives 9.4 ps before core_clk
+
+and the clock stage read -99.9 ps on the same endpoint.
+
+Scan ports to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+That endpoint is the end of the top's wire from ``scan_in[9]`` on the north
+edge to the first chain of slice 3, 330 um south. It ran over the
+partitions, where the repair can place no buffer, and after the global
+route's repair it still read::
+
+    1   54.0   20.1   27.8 1446.5 v port_buffer_scan_in_9_8030/Y (BUFx16f_ASAP7_75t_SL)
+             779.2  258.5 1704.9 v u_slice3/scan_in[0] (are_slice)
+    -118.2   slack (VIOLATED)
+
+The slice's view gives its input pins no slew limit, so neither the repair
+nor the electrical figures saw the 779 ps. The placement stage now puts a
+BUFx12f every 100 um down the west strip on every port net that reaches a
+partition pin (28 in A0 and in B0, ``flow/are_top/place.tcl``), and leaves
+them to the repair like any other buffer. BUFx4 repeaters kept from the
+setup repair made B0 worse (scan_out[10] at -206.6 ps after placement:
+three BUFx4 stages of about 100 ps each), and BUFx4 repeaters left to it
+lost two of three on B0's ``scan_out[10]`` (-110.6 ps). With BUFx12f the
+placement reads 0.0 ps in A0 and -37.5 ps in B0 (was -51.4 ps).
+
+Partition edges
+~~~~~~~~~~~~~~~
+
+Four of the five markers of the last route were vias on the last tracks
+before a partition whose enclosure crossed into the obstruction's spacing.
+The detailed route now starts with every M3, M5 and M7 track blocked whose
+via would put its M2, M4 or M6 enclosure within the spacing of a
+partition's west edge (0.092 um on M3, 0.095 um on M5, 0.099 um on M7; two
+tracks on each layer, 30 obstructions of one wire's width,
+``block_edge_tracks`` in ``flow/lib/backend.tcl``)::
+
+    route: 30 tracks at the hardened blocks' west edges blocked
+
+The fifth marker was a foreign net in an M6 pin window. Windows of the
+pin's track and 0.072 um either side (the spacing to a wide shape) keep
+other nets out, but the global route of the repaired placement then
+overflowed by 252, all in 58 gcells at x = 21.09 to 22.80 um, the
+partitions' west edges, so the windows stay two pitches wide. The
+edge-track obstructions were first put in at the floorplan; that run's
+first global route overflowed by 424, and the same database without them
+by 427, so the obstructions were not its cause, but they concern only
+where vias land and now go in before the detailed route alone. The
+floorplan was not run again after that change, so the global route in the
+table below still carries the 30 obstructions from the floorplan (its
+route of the repaired placement ended at 0 overflow with them), and the
+route stage put the same 30 in once more. The router
+may run 20 iterations at the top (it ended iterations 9 and 10 of the last
+route with the same five markers).
+
+Global route
+~~~~~~~~~~~~
+
+After the tree's repair the routed slices need far more hold buffers at the
+top: 605 in the global route's functional repair (182 on the placed views)
+and 51 after the fresh route. Slew and load are now repaired once more on
+the fresh route of the repaired placement, with 10% of margin, and its
+changed nets routed incrementally (``repair_after_reroute`` and
+``reroute_design_margin``, ``flow/lib/groute.tcl``), which took the pins over
+Liberty's 320 ps at SS from 49 to 5 (worst 327.6 ps at ``_5098_/Y``, an
+INVx2 on ``rx1_flit`` to the sequencer). The first global route of this
+placement overflowed (520 at 15 congestion iterations, against 0 on the
+placed views); the routes of the repaired placement ended at 0.
+
+.. list-table:: Top of A0 at the global route after the tree and its repair
+   :header-rows: 1
+
+   * - run
+     - views
+     - overflow
+     - setup SS
+     - hold func (stage log)
+     - hold shift SS
+     - pins over 320 ps (SS)
+   * - with the shift repair (above)
+     - placed
+     - 0
+     - -20.1 ps
+     - +5.8 ps
+     - +19.7 ps
+     - 49
+   * - routed slice, before the scan repeaters
+     - routed slice, placed sequencer
+     - 0
+     - -118.2 ps (``u_slice3/scan_in[0]``)
+     - +9.0 ps
+     - +10.3 ps (stage log)
+     - 3
+   * - routed slice, scan repeaters
+     - routed slice, placed sequencer
+     - 0
+     - -64.9 ps (``u_sequencer/rx0_hdr[5]``)
+     - -3.2 ps (``rx0_flit[476]_reg/D``)
+     - +10.4 ps (stage log)
+     - 5
+
+The saved ``groute.odb``, routed globally again in a session of its own for
+each mode (60 congestion iterations, 0 overflow, both corners loaded,
+``build/are_top/a0/measure_groute_*.log``), reads:
+
+.. list-table:: Saved global route of the top, timed in a separate session
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - hold FF
+     - pins over 320 ps (SS)
+   * - func
+     - -45.7 ps (``u_sequencer/rx0_hdr[5]``)
+     - +23.0 ps (``link1_tx_flit[313]_reg/D``)
+     - +6.6 ps (``rx0_flit[501]_reg/D``)
+     - 22
+   * - shift
+     - met
+     - +23.1 ps (``link1_tx_flit[38]_reg/D``)
+     - +10.1 ps (``u_sequencer/scan_in[0]``)
+     - 56 (worst 505.7 ps at ``_4542_/Y``)
+
+Hold is met in both modes there, but the fresh route puts more pins over
+Liberty's slew than the stage's own route, in shift most of all, so the
+slew repair on the global route does not yet carry over to another route
+of the same placement.
+
+Every setup miss left is a header bit into the sequencer's placed view,
+whose registers now stand at 797 ps against the top's 840 to 914 ps. The
+functional hold miss of -3.2 ps (43.8 ps in all) appeared after the last
+incremental route, behind the repair's own figure of +10.1 ps.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The detailed route of this global route (3 threads) counted 5,455 markers
+after its first iteration, which took 28 minutes, and was killed at the
+start of the second (SIGKILL, most likely for memory: the machine had 6 to
+10 GB free beside other runs, and the router held 13.5 GB, against a peak of
+19.6 GB in the last route)::
+
+    [INFO DRT-0199]   Number of violations = 5455.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 20% with 5455 violations.
+    Killed
+
+It was started again on the same global route, counted the same 5,455
+markers after the first iteration and was killed again 40% into the second
+(4,451 markers there, 13.7 GB). No routed database of the top on the routed
+slice exists, so the router's and sign-off's marker counts, the routed
+timing in both modes, the port registers and the drop on this layout were
+not measured. Whether the edge-track obstructions and the 20 iterations
+clear the markers is unknown, and the ECO stage's handling of the markers'
+nets and of DRT-1231 (``eco_reroute_nets`` and the retry in
+``flow/are_top/eco.tcl``) has not run.
+
+The placement of this run named its repeaters with a stray bracket
+(``repeater_scan_in_10_8021_1]8043``); the script was corrected and the 28
+names in ``groute.odb`` were changed to the corrected form by a one-off
+odb edit before the second route.
+
+B0
+~~
+
+B0's top was placed again with the changed flow, the corrected repeater
+names included (its partitions' placed views written again with the view
+writer of this flow). Its placement reads
+-37.5 ps of setup on ``scan_out[10]`` (was -51.4 ps), and
+``scripts/check_floorplan.tcl`` passes at every level of B0 (8, 10 and 10
+checks for the sequencer, the slice and the top, with the pin comparison
+against A0). A0's placed top passes its 9.
+
+Open
+~~~~
+
+- The detailed route of the top on the routed slice, and with it every
+  routed figure of this flow: the router's and sign-off's markers, setup and
+  hold in both modes at SS and FF, port registers, the pins over Liberty's
+  slew and the drop. Two attempts were killed for memory in the router's
+  second iteration.
+- Setup at the global route: -64.9 ps, all on header bits into the
+  sequencer's placed view, whose registers now stand 43 to 117 ps before the
+  top's; the sequencer's routed view has not come.
+- Functional hold of -3.2 ps in the stage's log at the global route, left
+  by the last incremental route after the repair's +10.1 ps (+6.6 ps at FF
+  on a fresh route of the same database).
+- 5 pins over 320 ps at SS at the global route (worst 327.6 ps), 22 in func
+  and 56 in shift on a fresh global route of the same database, and no slew
+  limit on the partitions' input pins in their views.
+
+Sign-off's drop check again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending row ``are_top:ir`` is a ``tool:`` row, and the new version of the
+sign-off command (1.6d) asks for such rows to be tried again. With no routed
+top on this flow, its drop check ran on the last session's routed top
+(``final.odb`` of the final flow above), with the routed slice's abstract,
+the slice's own run of trial t7e as its power report, and the placed
+sequencer's abstract and views at the paths that the configuration names
+(links and a copy in the build folder, removed afterwards)::
+
+    signoff run signoff/are_top.toml -D revision=a0 --only ir -j 1 --out build/signoff/are_top-a0-ir-s3
+    OPEN  ir           0 of 1 items passed, 325 s
+            error run: macro are_sequencer: there is no file build/are_sequencer/a0/are_sequencer.gds
+
+It ran the workload's power on the final netlist and stopped on the
+sequencer's missing layout, so it read no drop, and the row stands until
+the sequencer is routed. ``make check-ir`` needs the same runs and was not
+run.
