@@ -1,6 +1,6 @@
-===============================
+================================
 Dachstein-ARE timing constraints
-===============================
+================================
 
 Each level of the engine (``are_top``, ``are_sequencer`` and ``are_slice``)
 is constrained in two modes, functional (``func``) and scan shift

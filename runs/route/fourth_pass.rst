@@ -1,5 +1,5 @@
 Fourth routing pass: the partitions' overflow, the top on the routed partitions (A0)
-==================================================================================
+====================================================================================
 
 The third pass left the slice's global route overflowing by 2,455 after
 repair and the sequencer's by 580, read a drop of 7.64% at the top, and

@@ -1,5 +1,5 @@
 Sequencer closure on the owed-line RTL (A0, global route)
-========================================================
+=========================================================
 
 The sequencer of commit d405e7b (the owed lines and paired partials of
 commit f4905c6, with the flag write and the egress bookkeeping moved to
