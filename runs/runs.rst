@@ -783,3 +783,42 @@ tenth iteration.
      - 5,613
      - 57.1%
      - 14.1%
+   * - ``are_slice``
+     - A0
+     - slice closure, runs s2 and e2: scan enable tree, port buffers kept, constraints after the estimate (``runs/route/slice_closure.rst``)
+     - 26,990 cells
+     - sign-off run, SIGNOFF PASS (``build/signoff/are_slice-a0``, commit 2ee9871)
+     - +20.2
+     - 0
+     - +6.0 at FF
+     - 0
+     - deck and LVS pass, sign-off's routing passes (the change stage's router counted 222)
+     - 3,952 (cells)
+     - 56.9%
+     - 16.7% at the global route
+   * - ``are_sequencer``
+     - A0
+     - ``run10`` through its routed change stage and fill (``runs/route/sequencer_closure.rst``)
+     - 34,014 cells, RTL of 520f22c
+     - final stage, sign-off's slack, clocks and routing only
+     - -64.4 (``op_round_q[4]`` to ``u_tags.link_q[62]``; ``rx1_hold`` -32.6)
+     - not read
+     - +9.8
+     - 0
+     - 0 router markers; deck and LVS not run
+     - not read
+     - 59.6%
+     - 7.8%
+   * - ``are_top``
+     - A0
+     - top on the routed slice (t7e) and the placed sequencer (``runs/route/top_closure.rst``, "Top on the routed slice")
+     - top's own netlist
+     - global route after the tree and repair; detailed route stopped for memory
+     - -64.9 (``u_sequencer/rx0_hdr[5]``)
+     - not read
+     - -3.2 func, +10.4 shift
+     - 0
+     - 5,455 router markers after the first iteration, then stopped
+     - not read
+     - not read
+     - not read

@@ -537,7 +537,56 @@ record, after writing its 15 figures to ``runs/signoff.csv``::
 
     SIGNOFF FAIL are_slice-a0 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-That row is now removed. A run without ``--record`` has not been made since.
+That row was then removed, and the same command, from the slice's flow
+at commit 2ee9871 with the pending list of that commit, ran once more on the
+same database and GDS (``--record``, ``-j 4``, 36 minutes, out
+``build/signoff/are_slice-a0``). It is the slice's first SIGNOFF PASS, and
+its 15 figures are in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  lvs          7 of 7 items passed, 136 s
+    PASS  crossings    2 of 2 items passed, 192 s
+    PASS  rtl          6 of 6 items passed, 697 s
+    PASS  electrical   13 of 13 items passed, 745 s
+    PASS  parasitics   3 of 3 items passed, 746 s
+    PASS  slack        36 of 36 items passed, 747 s
+    PASS  corners      11 of 11 items passed, 747 s
+    PASS  macros       11 of 11 items passed, 1808 s
+    PASS  routing      6 of 6 items passed, 1870 s
+    PASS  bench        15 of 15 items passed, 1909 s
+    PASS  coverage     3 of 3 items passed, 1941 s
+    PASS  power        3 of 3 items passed, 1948 s
+    PASS  exceptions   3 of 3 items passed, 1962 s
+    PASS  clocks       10 of 10 items passed, 1962 s
+    PASS  constrained  19 of 19 items passed, 1962 s
+    PASS  sdc          20 of 20 items passed, 1963 s
+    PASS  ir           2 of 2 items passed, 2011 s
+    PASS  gatesim      24 of 24 items passed, 2132 s
+    PASS  drc          3 of 3 items passed, 2146 s
+    PASS  mutants      2 of 2 items passed, 2168 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS are_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout of this database is in ``runs/route/slice_closure-e2.png``
+(cells by unit, macros, pins, clock tree) and
+``runs/route/slice_closure-e2-congestion.png`` (global route usage).
+
+The pass stands on a database whose change stage ended with 222 markers in
+the detailed router's own count (see above): sign-off's routing check, its
+deck and its LVS all pass on it, and the difference between the router's
+count and sign-off's was not looked into. It is listed as open below.
 
 What is open
 ------------
@@ -779,7 +828,56 @@ record, after writing its 15 figures to ``runs/signoff.csv``::
 
     SIGNOFF FAIL are_slice-a0 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-That row is now removed. A run without ``--record`` has not been made since.
+That row was then removed, and the same command, from the slice's flow
+at commit 2ee9871 with the pending list of that commit, ran once more on the
+same database and GDS (``--record``, ``-j 4``, 36 minutes, out
+``build/signoff/are_slice-a0``). It is the slice's first SIGNOFF PASS, and
+its 15 figures are in ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  lvs          7 of 7 items passed, 136 s
+    PASS  crossings    2 of 2 items passed, 192 s
+    PASS  rtl          6 of 6 items passed, 697 s
+    PASS  electrical   13 of 13 items passed, 745 s
+    PASS  parasitics   3 of 3 items passed, 746 s
+    PASS  slack        36 of 36 items passed, 747 s
+    PASS  corners      11 of 11 items passed, 747 s
+    PASS  macros       11 of 11 items passed, 1808 s
+    PASS  routing      6 of 6 items passed, 1870 s
+    PASS  bench        15 of 15 items passed, 1909 s
+    PASS  coverage     3 of 3 items passed, 1941 s
+    PASS  power        3 of 3 items passed, 1948 s
+    PASS  exceptions   3 of 3 items passed, 1962 s
+    PASS  clocks       10 of 10 items passed, 1962 s
+    PASS  constrained  19 of 19 items passed, 1962 s
+    PASS  sdc          20 of 20 items passed, 1963 s
+    PASS  ir           2 of 2 items passed, 2011 s
+    PASS  gatesim      24 of 24 items passed, 2132 s
+    PASS  drc          3 of 3 items passed, 2146 s
+    PASS  mutants      2 of 2 items passed, 2168 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS are_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout of this database is in ``runs/route/slice_closure-e2.png``
+(cells by unit, macros, pins, clock tree) and
+``runs/route/slice_closure-e2-congestion.png`` (global route usage).
+
+The pass stands on a database whose change stage ended with 222 markers in
+the detailed router's own count (see above): sign-off's routing check, its
+deck and its LVS all pass on it, and the difference between the router's
+count and sign-off's was not looked into. It is listed as open below.
 
 What is open
 ------------
@@ -788,6 +886,10 @@ What is open
   ``g_pipe[1].g_lane[1].u_add.b[18]_reg/SE`` in every run on s2's route,
   and its retry in the same session leaves 222 router markers. The
   database that sign-off judged comes from that retry.
+  B0's change stage meets the same stop at
+  ``g_pipe[1].g_lane[3].u_add.b[7]_reg/SE``, also a scan enable pin, so the
+  cause is likely in the scan enable tree's pin access rather than in one
+  cell.
 - The slice's timing views (the ``views.final.done`` stage) were not
   written for this database.
 - B0's slice is routed only.

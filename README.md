@@ -18,7 +18,8 @@ integration in `doc/integration.rst`. Run records are under `runs/`.
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. The last whole
+Only the slice of A0 is signed off, in a run of its own rather than a whole
+`make signoff`, and release 1.0 has not been made. The last whole
 `make signoff` (clean checkout of commit 7c8b567, netlists of commit 254057b)
 routed and streamed every level of A0 and placed B0; the slice and the
 sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
@@ -38,25 +39,29 @@ model carries the hold window and conflict runs but its sizes do not reach
 the yield. `make signoff` now builds both revisions
 with their views.
 
-Closure runs on the current RTL, level by level: the slice's new clock tree,
-register-file grid and placement meet setup and hold at the global route
-after the tree, and after a routed repair stage its sign-off meets setup (+7.5 ps) and hold
-(+9.7 ps), with clocks, drop, routing, the deck and LVS passing; it misses
-only on 46 pins of Liberty's slew (38 of them clock-gate scan enables) and
-one unbuffered scan output. The
-sequencer's responses miss by 9.2 and 1.3 ps at its global route after the
-tree (they missed by 164 ps), with a copy of the tags' keys for the duplicate
-lookup and the flag table's write line kept as a register of its own; its
-worst path is -76.3 ps, and the copy costs 848 flops and 9.8% of its area. The top, on placed partition views, has
-its port registers within 32 ps and 5 router markers against the
-partitions' abstracts.
+Closure runs on the current RTL, level by level (the slice's run e2 at
+commit 2ee9871, the sequencer's run10 at af693c4, the top at 03a6191): the
+slice of A0 is signed off alone. Its sign-off
+run on the database of its closure run e2 says SIGNOFF PASS with 28 checks
+passing (setup +20.2 ps, hold +6.0 ps, no pin over Liberty's slew, clock
+slew 22.6 ps, port registers 41.4 ps, drop 0.586%, deck and LVS clean;
+`runs/route/slice_closure.rst`, figures in `runs/signoff.csv`); its routed
+change stage still stops once in the detailed router on a scan enable pin
+and leaves 222 markers in the router's own count, which sign-off's routing
+check does not see, and that is open. The sequencer is routed with 0
+markers and a routed change stage, but misses setup by 64.4 ps at its final
+stage (on the RTL before the last sequencer change), and its decision path
+reads about 0 ps at the global route against the +53 ps goal. The top is
+built on the routed slice and the placed sequencer through its global route
+(-64.9 ps on the sequencer's header inputs); its detailed route was stopped
+twice for memory.
 
-Open: setup at the sequencer and in flat timing, the accept-or-hold path,
-the top's markers and a top built on routed partitions, Liberty's slew at
-every level, the cell count, the sequencer's outline goal, the bench tests
-still wanted for the review findings, B0's route and sign-off, the hand-off
-views, and a whole
-`make signoff`. Every open item stands in `signoff/pending` with its figure.
+Open: setup at the sequencer, the top and in flat timing, the accept-or-hold
+path, a top routed on routed partitions with its markers, drop and slew,
+the cell count, the sequencer's outline goal, bench tests still wanted for
+K2 to K5, K8 and K10, B0's change stage and sign-off, the hand-off views,
+and a whole `make signoff`. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -64,31 +69,32 @@ No whole `make signoff` has run since the fifth routing pass (clean checkout
 of commit 7c8b567, netlists of commit 254057b). The column "latest" gives
 each level's newest figure on the current RTL and flow from the closure runs
 named in it, which were made level by level: the slice routed and signed off
-alone (`runs/route/slice_closure.rst`), the sequencer to its global route
-after the tree (`runs/route/sequencer_closure.rst`), and the top on the
-partitions' placed views (`runs/route/top_closure.rst`). The column "fifth
+alone (`runs/route/slice_closure.rst`, run e2), the sequencer routed with
+its change stage (`runs/route/sequencer_closure.rst`, run10), and the top to
+its global route on the routed slice and the placed sequencer
+(`runs/route/top_closure.rst`). The column "fifth
 pass" keeps the last whole run. Timing is at SS for setup and FF for hold,
 with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | latest (A0) | fifth pass (A0) | state |
 |---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice +7.5 ps (sign-off, run t7e: t7 routed with its repair stage); sequencer -76.3 ps at the global route (run6, owed_pair_reg from the flag table to the tags); top -20.1 ps at the global route on placed views | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
-| hold | met at every corner | slice +9.7 ps at FF (sign-off, t7e); sequencer -39.0 ps at SS and -21.9 ps at FF (run6, global route; scan inputs of flag rows on different gate buffers); top +5.8 ps func, shift +19.7 ps at SS (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
-| accept-or-hold path | one cycle | sequencer's responses -9.2 and -1.3 ps at the global route (run6, with the tags' lookup copy), against the +53 ps goal; the header cone still runs out to the copy and back | flat -166.5 ps | open |
-| port registers | within 53.3 ps of the mean clock arrival | slice 42.8 / 31.3 / 24.7 ps at SS / TT / FF (sign-off, t3); top 32.0 / 31.9 / 29.7 ps (global route, placed views) | top 53.9 ps, slice 83.1 ps | met in the slice; top on placed views only |
-| clock slew | at most 60 ps at TT | slice 23.3 ps (sign-off, t3) | slice 183.9 ps | met in the slice |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice passes in sign-off (0.29% VDD, 0.59% VSS in t3); top not measured since its grid change | top 7.63% in sign-off's model ('tool:' row), 1.39 / 1.81% own check; slice 0.83% | met in the slice |
-| routing | no overflow, DRC clean | slice 0 router markers, deck and LVS pass (t7e); top 5 markers against the partitions' abstracts (placed views); sequencer not routed | sequencer 411 markers, top 4 | open |
-| slew and ports | Liberty's limit, every port buffered | slice 46 pins over at SS (38 clock-gate scan enables) and `scan_out[0]` unbuffered (t7e); top 49 pins at the global route | 335 to 380 pins at each level | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice +20.2 ps (sign-off, e2); sequencer -8.3 ps at the global route after the tree (run8), -64.4 ps at its final stage in sign-off (run10, `op_round_q[4]` to `u_tags.link_q[62]`); top -64.9 ps at the global route on the routed slice and placed sequencer | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
+| hold | met at every corner | slice +6.0 ps at FF (sign-off, e2); sequencer +9.8 ps, met in every mode and corner in sign-off (run10 final); top -3.2 ps func, +10.4 ps shift (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
+| accept-or-hold path | one cycle | sequencer's responses -1.6 and +6.6 ps at the global route (run8), against the +53 ps goal; `rx1_hold` -32.6 ps at run10's final stage | flat -166.5 ps | open |
+| port registers | within 53.3 ps of the mean clock arrival | slice 41.4 ps (sign-off, e2); sequencer passes in sign-off (run10); top 32.0 / 31.9 / 29.7 ps (global route, placed views, last session) | top 53.9 ps, slice 83.1 ps | met in the slice and the sequencer; top on placed views only |
+| clock slew | at most 60 ps at TT | slice 22.6 ps (sign-off, e2); sequencer 66.2 ps on 24 flag-row clock pins (run10) | slice 183.9 ps | met in the slice; open in the sequencer |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice passes in sign-off (0.586% on the worse rail, e2); top not measured since its grid change (sign-off's check needs the sequencer's GDS) | top 7.63% in sign-off's model ('tool:' row), 1.39 / 1.81% own check; slice 0.83% | met in the slice |
+| routing | no overflow, DRC clean | slice: sign-off's routing, deck and LVS pass (e2; the change stage's router counted 222 markers); sequencer 0 markers (run10; deck and LVS not run); top 5 markers on placed views (last session), not routed on the routed slice | sequencer 411 markers, top 4 | open |
+| slew and ports | Liberty's limit, every port buffered | slice passes (e2: 0 pins, every port buffered); sequencer every input buffered, slew not run; top 5 pins at the global route | 335 to 380 pins at each level | open |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
 | coverage and mutants | 90% of lines and branches; mutant bars | on the RTL of 07887d3 (`runs/bench/coverage.rst`, `runs/bench/mutants.rst`): top 100% of lines, 98.6% of branches, draw 28 of 30 and 19 of 20; sequencer 100% and 98.3%, draw 27 of 30 and 19 of 20; slice bench passes, coverage 100% and 100%; survivors top 25 and 95 and sequencer 1 and 103 have no test yet | pass | met, survivors open |
-| SLVT share | at most 32% of cells | slice 14.0% (t7), sequencer 6.9% (run4) | 12.4% of the engine | met |
+| SLVT share | at most 32% of cells | slice 16.7% (e2, global route), sequencer 7.8% (run10 final) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
-| cells | about 121,000 placed, 24 macros | slice 31,530 at its final stage (t3), sequencer 32,397 at its global route (run4, before the lookup copy's 2,400 cells) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | slice: every check passes but electrical and the record (t7e, whose verdict read FAIL only on two pending rows since removed); sequencer and top not run | slice and sequencer OPEN, top FAIL | open |
+| cells | about 121,000 placed, 24 macros | slice 31,442 at its final stage (e2), sequencer 35,543 at its final stage (run10) | 173,246 | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS, 28 checks (e2, `build/signoff/are_slice-a0`); sequencer slack, clocks and routing only (run10); top not run; B0's slice routed with 0 markers, its change stage not finished | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
