@@ -822,3 +822,16 @@ tenth iteration.
      - not read
      - not read
      - not read
+   * - ``are_slice``
+     - B0
+     - slice closure flow of run e2 on B0's floorplan (``runs/route/slice_closure.rst``, "B0")
+     - 26,990 cells
+     - sign-off run, SIGNOFF PASS (``build/signoff/are_slice-b0``, commit 2ee9871)
+     - +12.3
+     - 0
+     - +8.3
+     - 0
+     - deck and LVS pass, sign-off's routing passes
+     - 3,894 (cells)
+     - 60.6% of the core, macros counted
+     - not read

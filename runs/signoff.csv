@@ -14,3 +14,18 @@ are_slice-a0,setup_slack_ns,0.020185
 are_slice-a0,synth_cells,26990
 are_slice-a0,timed_endpoints,14588
 are_slice-a0,wire_length_um,243803
+are_slice-b0,bench_contended_flits_per_link_cycle,0.8111
+are_slice-b0,bench_flits_per_link_cycle,1
+are_slice-b0,bench_sum_latency_cycles,7
+are_slice-b0,cell_area_um2,3893.65
+are_slice-b0,core_area_um2,9128.76
+are_slice-b0,die_area_um2,9370.2
+are_slice-b0,excepted_endpoints,0
+are_slice-b0,exceptions,4
+are_slice-b0,hold_slack_ns,0.008294
+are_slice-b0,period_ns,1.06667
+are_slice-b0,power_mw,67.2098
+are_slice-b0,setup_slack_ns,0.012324
+are_slice-b0,synth_cells,26990
+are_slice-b0,timed_endpoints,14526
+are_slice-b0,wire_length_um,231672

@@ -588,6 +588,53 @@ the detailed router's own count (see above): sign-off's routing check, its
 deck and its LVS all pass on it, and the difference between the router's
 count and sign-off's was not looked into. It is listed as open below.
 
+The router's 222 markers were then read again on copies of the databases
+with the router's own checker (``drt::check_drc``, 2 threads):
+
+.. list-table:: Router checker on the slice's databases
+   :header-rows: 1
+
+   * - database
+     - markers
+     - of them at the route's places
+     - shorts
+   * - A0 ``route.odb`` (router ended at 0)
+     - 440
+     - -
+     - 0
+   * - A0 ``eco.odb``
+     - 442
+     - 401
+     - 0
+   * - B0 ``route.odb``
+     - 425
+     - -
+     - 0
+   * - B0 ``eco.odb``
+     - 426
+     - 397
+     - 0
+
+None of A0's 222 (and 15 of B0's 1,229) lie within 0.2 um of a checker
+marker on the same layer, and the router's lists hold 53 and 651 shorts
+where the checker finds none. The retry in the same session starts its
+iteration 0 with the failed attempt's count ("Completing 10% with 222
+violations" before any worker ends) and its last iterations take no time,
+so the count it ends with is the failed attempt's, carried over; the
+checker's 440 on the route that the router itself ended at 0 are of kinds
+that sign-off's routing check and deck do not judge (not examined further).
+DRT-1231 itself is not a pin without access points (pin access reports
+none, and nothing within 3 um of the flop moved, was added or resized):
+the failing access point lies on the east via of the SDFHx1's SE strap,
+9 nm (A0) and 3 nm (B0) from the edge of one of the detailed router's work
+areas, with the net's own M2 on the strap across the edge, and the change
+stage makes the router rip up that untouched scan enable net from the far
+side. About 3,000 pins a pass share that geometry. The change proposed,
+not yet run: the change stage's detailed route in a process of its own
+from the written database, a new process after DRT-1231 once the named
+net's wires are destroyed, and an error when the router's last count is
+not 0.
+
 What is open
 ------------
 
@@ -818,8 +865,57 @@ B0's slice ran the same scripts at one thread: 55.7% at placement, 60.4%
 at the global route with setup at -15.5 ps, hold at +9.8 ps and no
 overflow (``build/are_slice/b0/groute.log``), and a clean detailed route
 after 7 iterations (9,214, 1,945, 1,413, 28, 2, 2, 0 markers; 2 h 17 min).
-Its change stage, final stage and sign-off were not run, and its floorplan
-check was not run again on this placement.
+Its change stage, final stage and GDS then ran with the same scripts at two
+threads (``make REVISION=b0 THREADS=2`` from the routed database). The change
+stage met DRT-1231 at ``g_pipe[1].g_lane[3].u_add.b[7]_reg/SE`` and retried
+in the same session; the final stage reads +12.3 ps of setup. Sign-off
+(``signoff run signoff/are_slice.toml -D revision=b0 -j 2 --record --out
+build/signoff/are_slice-b0``, 46 minutes, commit 2ee9871) says SIGNOFF PASS,
+and its 15 figures are in ``runs/signoff.csv`` beside A0's::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 87 s
+    PASS  crossings    2 of 2 items passed, 260 s
+    PASS  routing      6 of 6 items passed, 564 s
+    PASS  rtl          6 of 6 items passed, 1742 s
+    PASS  macros       11 of 11 items passed, 1765 s
+    PASS  power        3 of 3 items passed, 1805 s
+    PASS  parasitics   3 of 3 items passed, 1855 s
+    PASS  electrical   13 of 13 items passed, 1855 s
+    PASS  slack        36 of 36 items passed, 1855 s
+    PASS  corners      11 of 11 items passed, 1855 s
+    PASS  ir           2 of 2 items passed, 2202 s
+    PASS  bench        15 of 15 items passed, 2279 s
+    PASS  clocks       10 of 10 items passed, 2318 s
+    PASS  exceptions   3 of 3 items passed, 2318 s
+    PASS  constrained  19 of 19 items passed, 2318 s
+    PASS  sdc          20 of 20 items passed, 2319 s
+    PASS  coverage     3 of 3 items passed, 2356 s
+    PASS  gatesim      24 of 24 items passed, 2705 s
+    PASS  drc          3 of 3 items passed, 2720 s
+    PASS  mutants      2 of 2 items passed, 2756 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS are_slice-b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+B0's figures in sign-off: setup +12.3 ps, hold +8.3 ps, clock slew 23.4 ps at
+TT, port registers 34.2 / 26.8 / 22.2 ps from the mean at SS / TT / FF, drop
+0.446% (VDD) and 0.586% (VSS) against 0.6%, die 9,370 um2. The picture is
+``runs/route/slice_closure-b0.png``. Its floorplan check and the own target
+check (utilization at most 56% at the final stage; the change stage's log
+reads 60.6% of the core with the macros counted) were not run on this
+database.
 
 With the electrical row removed, ``signoff run signoff/are_slice.toml -D
 revision=a0 -j 5 --record --out build/signoff/are_slice-a0`` on the same
@@ -879,17 +975,68 @@ the detailed router's own count (see above): sign-off's routing check, its
 deck and its LVS all pass on it, and the difference between the router's
 count and sign-off's was not looked into. It is listed as open below.
 
+The router's 222 markers were then read again on copies of the databases
+with the router's own checker (``drt::check_drc``, 2 threads):
+
+.. list-table:: Router checker on the slice's databases
+   :header-rows: 1
+
+   * - database
+     - markers
+     - of them at the route's places
+     - shorts
+   * - A0 ``route.odb`` (router ended at 0)
+     - 440
+     - -
+     - 0
+   * - A0 ``eco.odb``
+     - 442
+     - 401
+     - 0
+   * - B0 ``route.odb``
+     - 425
+     - -
+     - 0
+   * - B0 ``eco.odb``
+     - 426
+     - 397
+     - 0
+
+None of A0's 222 (and 15 of B0's 1,229) lie within 0.2 um of a checker
+marker on the same layer, and the router's lists hold 53 and 651 shorts
+where the checker finds none. The retry in the same session starts its
+iteration 0 with the failed attempt's count ("Completing 10% with 222
+violations" before any worker ends) and its last iterations take no time,
+so the count it ends with is the failed attempt's, carried over; the
+checker's 440 on the route that the router itself ended at 0 are of kinds
+that sign-off's routing check and deck do not judge (not examined further).
+DRT-1231 itself is not a pin without access points (pin access reports
+none, and nothing within 3 um of the flop moved, was added or resized):
+the failing access point lies on the east via of the SDFHx1's SE strap,
+9 nm (A0) and 3 nm (B0) from the edge of one of the detailed router's work
+areas, with the net's own M2 on the strap across the edge, and the change
+stage makes the router rip up that untouched scan enable net from the far
+side. About 3,000 pins a pass share that geometry. The change proposed,
+not yet run: the change stage's detailed route in a process of its own
+from the written database, a new process after DRT-1231 once the named
+net's wires are destroyed, and an error when the router's last count is
+not 0.
+
 What is open
 ------------
 
 - The change stage of the slice stops with DRT-1231 at
   ``g_pipe[1].g_lane[1].u_add.b[18]_reg/SE`` in every run on s2's route,
-  and its retry in the same session leaves 222 router markers. The
-  database that sign-off judged comes from that retry.
+  and its retry in the same session reports 222 router markers, carried
+  over from the failed attempt (the router's checker finds none of them).
+  The database that sign-off judged comes from that retry, and the change
+  proposed above (a fresh process for each route) has not run.
   B0's change stage meets the same stop at
   ``g_pipe[1].g_lane[3].u_add.b[7]_reg/SE``, also a scan enable pin, so the
   cause is likely in the scan enable tree's pin access rather than in one
   cell.
 - The slice's timing views (the ``views.final.done`` stage) were not
   written for this database.
-- B0's slice is routed only.
+- B0's slice passes sign-off, but the own target check has not judged its
+  final stage, and its change stage's log reads 60.6% of the core (macros
+  counted) against the B0 target of 56% utilization.

@@ -18,8 +18,8 @@ integration in `doc/integration.rst`. Run records are under `runs/`.
 
 ## Status
 
-Only the slice of A0 is signed off, in a run of its own rather than a whole
-`make signoff`, and release 1.0 has not been made. The last whole
+Only the slice is signed off, in A0 and B0, each in a run of its own rather
+than a whole `make signoff`, and release 1.0 has not been made. The last whole
 `make signoff` (clean checkout of commit 7c8b567, netlists of commit 254057b)
 routed and streamed every level of A0 and placed B0; the slice and the
 sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
@@ -45,10 +45,11 @@ slice of A0 is signed off alone. Its sign-off
 run on the database of its closure run e2 says SIGNOFF PASS with 28 checks
 passing (setup +20.2 ps, hold +6.0 ps, no pin over Liberty's slew, clock
 slew 22.6 ps, port registers 41.4 ps, drop 0.586%, deck and LVS clean;
-`runs/route/slice_closure.rst`, figures in `runs/signoff.csv`); its routed
-change stage still stops once in the detailed router on a scan enable pin
-and leaves 222 markers in the router's own count, which sign-off's routing
-check does not see, and that is open. The sequencer is routed with 0
+`runs/route/slice_closure.rst`, figures in `runs/signoff.csv`); B0's slice passes sign-off as
+well (setup +12.3 ps, hold +8.3 ps). The slice's routed change stage still
+stops once in the detailed router on a scan enable pin and retries in the
+same session, whose marker count (222) is the failed attempt's carried over
+(the router's own checker finds none of them); that stop is open. The sequencer is routed with 0
 markers and a routed change stage, but misses setup by 64.4 ps at its final
 stage (on the RTL before the last sequencer change), and its decision path
 reads about 0 ps at the global route against the +53 ps goal. The top is
@@ -59,7 +60,7 @@ twice for memory.
 Open: setup at the sequencer, the top and in flat timing, the accept-or-hold
 path, a top routed on routed partitions with its markers, drop and slew,
 the cell count, the sequencer's outline goal, bench tests still wanted for
-K2 to K5, K8 and K10, B0's change stage and sign-off, the hand-off views,
+K2 to K5, K8 and K10, B0's sequencer and top, the hand-off views,
 and a whole `make signoff`. Every open item stands in `signoff/pending`
 with its figure.
 
@@ -92,9 +93,9 @@ with 5% OCV and 32 ps of setup uncertainty.
 | coverage and mutants | 90% of lines and branches; mutant bars | on the RTL of 07887d3 (`runs/bench/coverage.rst`, `runs/bench/mutants.rst`): top 100% of lines, 98.6% of branches, draw 28 of 30 and 19 of 20; sequencer 100% and 98.3%, draw 27 of 30 and 19 of 20; slice bench passes, coverage 100% and 100%; survivors top 25 and 95 and sequencer 1 and 103 have no test yet | pass | met, survivors open |
 | SLVT share | at most 32% of cells | slice 16.7% (e2, global route), sequencer 7.8% (run10 final) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
-| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
+| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top); B0's slice routed and signed off, its change stage's log reads 60.6% of the core with the macros counted, and the own target check has not judged its final stage | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
 | cells | about 121,000 placed, 24 macros | slice 31,442 at its final stage (e2), sequencer 35,543 at its final stage (run10) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS, 28 checks (e2, `build/signoff/are_slice-a0`); sequencer slack, clocks and routing only (run10); top not run; B0's slice routed with 0 markers, its change stage not finished | slice and sequencer OPEN, top FAIL | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS, 28 checks (e2, `build/signoff/are_slice-a0`); B0 slice SIGNOFF PASS, 28 checks (`build/signoff/are_slice-b0`); sequencer slack, clocks and routing only (run10); top not run | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
