@@ -912,10 +912,19 @@ and its 15 figures are in ``runs/signoff.csv`` beside A0's::
 B0's figures in sign-off: setup +12.3 ps, hold +8.3 ps, clock slew 23.4 ps at
 TT, port registers 34.2 / 26.8 / 22.2 ps from the mean at SS / TT / FF, drop
 0.446% (VDD) and 0.586% (VSS) against 0.6%, die 9,370 um2. The picture is
-``runs/route/slice_closure-b0.png``. Its floorplan check and the own target
-check (utilization at most 56% at the final stage; the change stage's log
-reads 60.6% of the core with the macros counted) were not run on this
-database.
+``runs/route/slice_closure-b0.png``. The own target check
+(``scripts/check_targets.tcl`` with ``STAGE=final`` on this build) then
+judged both revisions' slices at their final stage::
+
+    PASS slvt_are_slice: 5249 of 31442 cells (16.7%), at most 32%
+    PASS utilization_are_slice: 50.5% at the floorplan with scan flops (50.5% without), 56.9% at final (56.9% with scan flops), starting utilization within a point of 50.0%
+    PASS slvt_are_slice: 5975 of 31120 cells (19.2%), at most 32%
+    FAIL utilization_are_slice: 54.3% at the floorplan with scan flops (54.3% without), 60.6% at final (60.6% with scan flops), at most 56.0% with scan flops at the start and at final
+
+(A0 first, then B0.) B0's slice grows by 6.3 points from its floorplan to its
+final stage, as A0's does (50.5% to 56.9%), with the clock tree, the scan
+enable tree, hold and repair buffers, so its outline must start near 49.7%
+to end within 56%. B0's floorplan check was not run again.
 
 With the electrical row removed, ``signoff run signoff/are_slice.toml -D
 revision=a0 -j 5 --record --out build/signoff/are_slice-a0`` on the same
@@ -1037,6 +1046,6 @@ What is open
   cell.
 - The slice's timing views (the ``views.final.done`` stage) were not
   written for this database.
-- B0's slice passes sign-off, but the own target check has not judged its
-  final stage, and its change stage's log reads 60.6% of the core (macros
-  counted) against the B0 target of 56% utilization.
+- B0's slice passes sign-off but fails the own target of at most 56%
+  utilization at its final stage (60.6%, from 54.3% at its floorplan): its
+  outline must leave the same growth room as A0's.

@@ -93,7 +93,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 | coverage and mutants | 90% of lines and branches; mutant bars | on the RTL of 07887d3 (`runs/bench/coverage.rst`, `runs/bench/mutants.rst`): top 100% of lines, 98.6% of branches, draw 28 of 30 and 19 of 20; sequencer 100% and 98.3%, draw 27 of 30 and 19 of 20; slice bench passes, coverage 100% and 100%; survivors top 25 and 95 and sequencer 1 and 103 have no test yet | pass | met, survivors open |
 | SLVT share | at most 32% of cells | slice 16.7% (e2, global route), sequencer 7.8% (run10 final) | 12.4% of the engine | met |
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
-| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top); B0's slice routed and signed off, its change stage's log reads 60.6% of the core with the macros counted, and the own target check has not judged its final stage | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | met at placement |
+| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top); B0's slice routed and signed off, but the own target check fails it at its final stage: 60.6% utilization against 56% (54.3% at its floorplan) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | open: B0 slice utilization at its final stage |
 | cells | about 121,000 placed, 24 macros | slice 31,442 at its final stage (e2), sequencer 35,543 at its final stage (run10) | 173,246 | open |
 | sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS, 28 checks (e2, `build/signoff/are_slice-a0`); B0 slice SIGNOFF PASS, 28 checks (`build/signoff/are_slice-b0`); sequencer slack, clocks and routing only (run10); top not run | slice and sequencer OPEN, top FAIL | open |
 
