@@ -835,3 +835,16 @@ tenth iteration.
      - 3,894 (cells)
      - 60.6% of the core, macros counted
      - not read
+   * - ``are_sequencer``
+     - A0
+     - ``run10``, routed change with repair passes on the kept wires (*Routed change of the sequencer (A0, run10)*)
+     - 34,014 cells, ``LINES`` = 128
+     - final stage, no sign-off run
+     - -69.2 (``owed_pair_entry[2]``; +20.6 in the change's own passes)
+     - -3,376
+     - +10.2
+     - 0
+     - 0 router markers
+     - 4,599
+     - 59.6%
+     - 7.8%

@@ -78,16 +78,41 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
 
-foreach patch $patches {
-  puts "eco: $patch"
-  source $patch
-}
-
 # a cell's footprint: its master without the threshold-voltage suffix, since
 # the three flavours of a cell share one layout but for the implant
 proc footprint {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
   return $base
+}
+
+# the nets of every new, moved or resized cell, and of every cell whose pins
+# changed nets, lose their detailed wires and are routed again; a change of
+# flavour alone keeps them
+proc changed_nets {} {
+  global before
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]} {
+      lassign $before($name) master location orient nets
+      if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
+          && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
+foreach patch $patches {
+  puts "eco: $patch"
+  source $patch
 }
 
 # only new and resized cells move: the others are locked while the changes
@@ -111,26 +136,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets of every new, moved or resized cell, and of every cell whose pins
-# changed nets, lose their detailed wires, so that the router draws them
-# again from the new guides; a change of flavour alone keeps them
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)]} {
-    lassign $before($name) master location orient nets
-    if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
-        && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [changed_nets]
 set removed 0
 foreach name [array names before] {
   if {[$block findInst $name] eq "NULL"} {

@@ -436,9 +436,12 @@ What is open
   worse than its global route, on nets of the tags' ready logic that the
   global route had estimated far shorter.
 - The routed change of ``run10`` repairs on the extracted wires but leaves
-  -64.4 ps at the final stage: the changed nets are timed on the
-  placement's estimate during the repair, and the rerouted nets came out
-  longer. A second round on the changed database is untried.
+  -64.4 ps at the final stage, mostly because the resizer timed the nets of
+  its threshold swaps, which keep their routed wires, on the placement's
+  estimate. The record *Routed change of the sequencer (A0, run10)* gives
+  the cause and the repair passes that now read those nets from the
+  extraction; with them the final stage still reads -69.2 ps, on rerouted
+  nets that came out longer than their estimate.
 - Only slack, clocks and routing were run in sign-off on ``run10``'s final
   database, so the deck, LVS and Liberty's slew limit stay unmeasured, and
   the sequencer's timing views for the top were not written.
