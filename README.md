@@ -79,7 +79,7 @@ with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | latest (A0) | fifth pass (A0) | state |
 |---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice +20.2 ps (sign-off, e2); sequencer -8.3 ps at the global route after the tree (run8), -64.4 ps at its final stage in sign-off (run10, `op_round_q[4]` to `u_tags.link_q[62]`); top -64.9 ps at the global route on the routed slice and placed sequencer | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice +20.2 ps (sign-off, e2); sequencer -8.3 ps at the global route after the tree (run8), -64.4 ps at its final stage in sign-off (run10, `op_round_q[4]` to `u_tags.link_q[62]`), -69.2 ps at the final stage with the corrected routed change (`runs/route/sequencer_eco.rst`, not run in sign-off); top -64.9 ps at the global route on the routed slice and placed sequencer | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
 | hold | met at every corner | slice +6.0 ps at FF (sign-off, e2); sequencer +9.8 ps, met in every mode and corner in sign-off (run10 final); top -3.2 ps func, +10.4 ps shift (global route) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
 | accept-or-hold path | one cycle | sequencer's responses -1.6 and +6.6 ps at the global route (run8), against the +53 ps goal; `rx1_hold` -32.6 ps at run10's final stage | flat -166.5 ps | open |
 | port registers | within 53.3 ps of the mean clock arrival | slice 41.4 ps (sign-off, e2); sequencer passes in sign-off (run10); top 32.0 / 31.9 / 29.7 ps (global route, placed views, last session) | top 53.9 ps, slice 83.1 ps | met in the slice and the sequencer; top on placed views only |
