@@ -653,7 +653,10 @@ start of the second (SIGKILL, most likely for memory: the machine had 6 to
 
 It was started again on the same global route, counted the same 5,455
 markers after the first iteration and was killed again 40% into the second
-(4,451 markers there, 13.7 GB). No routed database of the top on the routed
+(4,451 markers there, 13.7 GB). A third start at 6 threads counted the
+same 5,455 after its first iteration and was stopped 20 minutes in to free
+memory for the slice's sign-off, the bench and the sequencer's route beside
+it (14.8 GB held). No routed database of the top on the routed
 slice exists, so the router's and sign-off's marker counts, the routed
 timing in both modes, the port registers and the drop on this layout were
 not measured. Whether the edge-track obstructions and the 20 iterations

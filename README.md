@@ -55,7 +55,7 @@ stage (on the RTL before the last sequencer change), and its decision path
 reads about 0 ps at the global route against the +53 ps goal. The top is
 built on the routed slice and the placed sequencer through its global route
 (-64.9 ps on the sequencer's header inputs); its detailed route was stopped
-twice for memory.
+three times for memory.
 
 Open: setup at the sequencer, the top and in flat timing, the accept-or-hold
 path, a top routed on routed partitions with its markers, drop and slew,
