@@ -51,7 +51,8 @@ stops once in the detailed router on a scan enable pin and retries in the
 same session, whose marker count (222) is the failed attempt's carried over
 (the router's own checker finds none of them); that stop is open. The sequencer is routed with 0
 markers and a routed change stage, but misses setup by 64.4 ps at its final
-stage (on the RTL before the last sequencer change), and its decision path
+stage (on the RTL before the last sequencer change; -69.2 ps with its
+corrected routed change, `runs/route/sequencer_eco.rst`), and its decision path
 reads about 0 ps at the global route against the +53 ps goal. The top is
 built on the routed slice and the placed sequencer through its global route
 (-64.9 ps on the sequencer's header inputs); its detailed route was stopped
@@ -60,7 +61,8 @@ three times for memory.
 Open: setup at the sequencer, the top and in flat timing, the accept-or-hold
 path, a top routed on routed partitions with its markers, drop and slew,
 the cell count, the sequencer's outline goal, bench tests still wanted for
-K2 to K5, K8 and K10, B0's sequencer and top, the hand-off views,
+K2 to K5, K8 and K10, B0's slice utilization at its final stage (60.6%
+against 56%), B0's sequencer and top, the hand-off views,
 and a whole `make signoff`. Every open item stands in `signoff/pending`
 with its figure.
 
