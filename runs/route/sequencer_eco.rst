@@ -175,3 +175,21 @@ What is open
   ``run10``.
 - The slice's routed change repairs the same way and may lose the same
   margin on its threshold swaps; it was not examined here.
+
+The current RTL's sequencer
+---------------------------
+
+The sequencer of the current RTL (commit 07887d3, with the side-flit wait
+and the HOLD_COUNT change) ran the same flow as ``run10`` to its detailed
+route: the global route after the tree reads -9.5 ps of setup (TNS
+-67.7 ps) and the detailed route ended with 0 markers. Its change stage,
+with the corrected repair above at 8 threads, repaired to +20.1 ps on its
+own view and then stopped in the incremental detailed route, in the second
+iteration::
+
+    [ERROR DRT-1231] Pin u_tags.lookup_round_q\[164\]_reg/SE does not have access point
+    Error: eco.tcl, 168 DRT-1231
+
+It is the stop that the slice's change stage meets at a scan enable pin
+(``runs/route/slice_closure.rst``), and the sequencer's change stage has no
+retry for it. The final stage and sign-off were not reached on this RTL.
