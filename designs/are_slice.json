@@ -54,7 +54,7 @@
       "+test=late,crossed_lines",
       "+test=gaps,full_loads",
       "+test=collide",
-      "+test=barrier,credit_age,epoch_credit",
+      "+test=barrier,credit_age,epoch_credit,epoch_barrier,ready_credit",
       "+test=drops,paired,owed_result,owed_scan",
       "+test=core_reset,epoch_live",
       "+test=reg_reset",

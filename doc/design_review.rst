@@ -1013,9 +1013,17 @@ sequencer's configuration, as do the four-state check and the model check
 (run record *Barrier and credit flits that wait*). The bench tests that the
 ten findings and the count still need are listed with the open items.
 Since then the bench covers K1 (a drainable entry, an owed line and a
-barrier in flight across an epoch change with ENABLE set), K6 (the wait of
-a barrier flit due on a saturated link), H5 (a credit flit that departs in
-or after the change's first cycle is not sent and its egress credit
-returns) and the count, each seen to fail on a fault copy (run record
-*Hold, conflict-run and credit-flit rules in the bench*). K2, K3, K4, K5's
-pick cycles, K8 and K10 still have no directed test.
+barrier in flight across an epoch change with ENABLE set, now with entries
+still undrained in E - 1), K6 (the wait of a barrier flit due on a
+saturated link), H5 (a credit flit that departs in or after the change's
+first cycle is not sent and its egress credit returns) and the count. It
+also covers K4 (credit pulses counted from the second cycle before
+``link0_ready`` rises), K8 (an owed send decided in E - 8 departs in E - 3
+with its credit) and K10 (a last step in E - 1 completes the barrier, one in
+E is overridden, a pulse in E - 2 is lost without an overrun and one in
+E - 1 starts a barrier of the new epoch). Each check was seen to fail on a
+fault copy, and all pass on the RTL (run record *Hold, conflict-run and
+credit-flit rules in the bench*). K2 and K5's pick cycles still have no
+directed test. K3 has none either, because the drains that hold a flit come
+about every third cycle, so a flit presented every fourth cycle is held too
+rarely to bring a hold to the edge of the window.

@@ -165,6 +165,7 @@ module are_top_tb;
   int data_mode;
   int bar_goal;
   bit hold_partner5_barrier;
+  bit partner5_waits;
   int paired_pct;
   int hold_limit;
   bit partner_off [6];
@@ -220,6 +221,7 @@ module are_top_tb;
   int bar_wait_count;
   int bar_wait_most;
   int bar_latency_least [2];
+  int bar_done_total;
 
   // router
   flit_t rq [2][$];
@@ -233,6 +235,9 @@ module are_top_tb;
   int fall_cyc [2];
   int ready_rise_cyc;
   bit tx_stop [2];
+  int pulse_from;
+  int pulse_to;
+  int pulse_cyc [$];
   bit enable_clearing;
   int quiet_cyc;
 
@@ -1355,6 +1360,11 @@ module are_top_tb;
         pulse[n] = 1;
       end
     end
+    // a router that pulses link 0 in every cycle of a window, whatever ready shows
+    if (cyc >= pulse_from && cyc <= pulse_to) begin
+      pulse[0] = 1;
+      pulse_cyc.push_back(cyc);
+    end
     link0_tx_credit <= pulse[0];
     link1_tx_credit <= pulse[1];
   endfunction
@@ -1576,7 +1586,7 @@ module are_top_tb;
           ok = 0;
         end
         // partner 5's round 5 needs nothing from this tile, so it is held from before this tile arrives
-        if (k == 5 && hold_partner5_barrier && n >= 1) begin
+        if (k == 5 && ((hold_partner5_barrier && n >= 1) || partner5_waits)) begin
           ok = 0;
         end
         if (ok) begin
@@ -1681,6 +1691,7 @@ module are_top_tb;
           fail("barrier_done before partners 4 and 5 sent their flits");
         end
         bar_done_cnt++;
+        bar_done_total++;
         progress_cycle = cyc;
       end
       barrier_done_last = barrier_done;
@@ -1825,6 +1836,7 @@ module are_top_tb;
   int last_aw_edge;
   int last_ar_edge;
   int last_aw_core;
+  int aw_total;
   always @(posedge reg_clk) reg_cyc++;
 
   task automatic axi_write_raw(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -1861,6 +1873,7 @@ module are_top_tb;
     reg_edge();
     last_aw_edge = reg_cyc;
     last_aw_core = cyc;
+    aw_total++;
     axi_awvalid = 0;
     axi_wvalid = 0;
     axi_awaddr = 12'(rnd());
@@ -1954,6 +1967,33 @@ module are_top_tb;
       fail($sformatf("write of %03x: response %0d, expected %0d", addr, resp, want));
     end
   endtask
+
+  // A case that must watch the cycles around a write posts it here. The writer looks at the falling edge, so a
+  // write posted a quarter period after a rising edge starts on the same reg_clk edge as a direct call.
+  logic [11:0] bg_addr [4];
+  logic [31:0] bg_data [4];
+  int bg_posted;
+  int bg_written;
+  int bg_written_cyc;
+
+  function automatic void post_write(input logic [11:0] addr, input logic [31:0] data);
+    bg_addr[bg_posted % 4] = addr;
+    bg_data[bg_posted % 4] = data;
+    bg_posted++;
+  endfunction
+
+  initial begin
+    bg_posted = 0;
+    bg_written = 0;
+    forever begin
+      @(negedge core_clk);
+      if (bg_written < bg_posted) begin
+        wr(bg_addr[bg_written % 4], bg_data[bg_written % 4]);
+        bg_written++;
+        bg_written_cyc = cyc;
+      end
+    end
+  end
 
   task automatic rd(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want = OKAY);
     logic [1:0] resp;
@@ -2164,6 +2204,7 @@ module are_top_tb;
     data_mode = 0;
     bar_goal = 0;
     hold_partner5_barrier = 0;
+    partner5_waits = 0;
     paired_pct = 0;
     hold_limit = 2000;
     prompt = 0;
@@ -2172,6 +2213,8 @@ module are_top_tb;
     release_tag = 0;
     release_offset = 0;
     release_at = -1;
+    pulse_from = -1;
+    pulse_to = -1;
     for (int k = 0; k < 6; k++) begin
       partner_off[k] = 0;
       defer_credit[k] = 0;
@@ -3482,6 +3525,10 @@ module are_top_tb;
     int alone;
     int two;
     int left;
+    int returned_before;
+    int returned;
+    int depart;
+    flit_t f;
     configure(45, (epoch + 1) % 4, 64);
     core_cycles(20);
     set_goal(0, 64, 0);
@@ -3552,6 +3599,61 @@ module are_top_tb;
     end
     if (egress_round[left] != 3) begin
       fail($sformatf("owed scan: line %0d sent round 3 without a credit of partner 3", left));
+    end
+
+    // The line left waiting takes partner 3's next credit in an owed send that departs a few cycles before an
+    // epoch change while enabled, with the one credit owed to partner 3 for a partial dropped by the line check.
+    epoch_new = (epoch + 1) % 4;
+    wr(A_EPOCH, 32'(epoch_new));
+    wait_cycles_quarter(40);
+    f = as_drop(partial_flit(100, 3, 0), 3, 1);
+    pcred[3]--;
+    push(1, f);
+    partner3_credit(30);
+    start = cyc;
+    while (tag_pres[30] < start) begin
+      at_next_edge();
+      if (cyc - start > 40) begin
+        fail("owed scan: partner 3's credit flit was not presented");
+        return;
+      end
+    end
+    returned_before = eng_returned[3];
+    returned = -1;
+    epoch_old = epoch;
+    epoch_hold_cyc = -1;
+    transit_flits = 0;
+    epoch_watch = 1;
+    for (int i = 0; i < 40; i++) begin
+      push(1, stray_flit());
+    end
+    while (cyc < tag_pres[30] + 3) begin
+      at_next_edge();
+    end
+    post_write(A_APPLY, 32'd1);
+    depart = -1;
+    start = cyc;
+    while (epoch_hold_cyc < 0 || bg_written < bg_posted || cyc <= transit_end) begin
+      at_next_edge();
+      // the bench sees a flit 3 cycles after its departure
+      if (depart < 0 && egress_round[left] == 4) begin
+        depart = egress_last[left] - 3;
+        returned = eng_returned[3] - returned_before;
+      end
+      if (cyc - start > 80) begin
+        fail("owed scan: no epoch change seen");
+        return;
+      end
+    end
+    epoch_watch = 0;
+    $display("owed scan: owed round 3 of line %0d departs %0d cycles after the epoch change's first cycle, carrying %0d credits",
+             left, depart - (epoch_hold_cyc - 2), returned);
+    if (depart < 0 || depart >= epoch_hold_cyc - 2 || depart < epoch_hold_cyc - 2 - 8) begin
+      fail($sformatf("owed scan: the owed send departs %0d cycles after the change's first cycle, the case needs -8 to -1",
+                     depart < 0 ? 999 : depart - (epoch_hold_cyc - 2)));
+    end else if (returned != 1) begin
+      fail($sformatf("owed scan: owed send departing before the epoch change carries %0d credits to partner 3, expected 1",
+                     returned));
     end
 
     // partner 3 drains the parked partials and every line completes
@@ -3740,6 +3842,179 @@ module are_top_tb;
     end
   endtask
 
+  // A barrier around an epoch change while enabled, in three changes. Partner 5's flit decided in E - 2 steps
+  // the barrier in E - 1, which completes it. Decided in E - 1, its step in E is overridden, and a pulse on
+  // barrier_arrive in E - 2 that meets that barrier belongs to the old epoch and is no overrun. A pulse in
+  // E - 1 with no barrier in flight starts a barrier of the new epoch. The change's first cycle E is 4 cycles
+  // after the core cycle in which the APPLY write is taken.
+  task automatic epoch_barrier_change(input int which);
+    int start;
+    int change;
+    int pulse_at;
+    int done_before;
+    int aw_before;
+    flit_t f;
+    configure(9, (epoch + 1) % 4, are_pkg::LINES);
+    core_cycles(20);
+
+    // a barrier waits at round 5 for partner 5
+    if (which < 2) begin
+      barriers_on = 1;
+      bar_pct = 100;
+      bar_goal = 1;
+      partner5_waits = 1;
+      bar_arrive_cyc[bar_arrivals & 63] = cyc;
+      barrier_arrive <= 1;
+      bar_arrivals++;
+      at_next_edge();
+      barrier_arrive <= 0;
+      start = cyc;
+      while (bar_egress_num < 1 || rq[0].size() + rq[1].size() + awaiting[0].size() + awaiting[1].size() > 0) begin
+        at_next_edge();
+        if (cyc - start > 400) begin
+          fail("epoch barrier: the barrier did not reach round 5");
+          return;
+        end
+      end
+      barriers_on = 0;
+      partner5_waits = 0;
+      wait_cycles_quarter(4);
+    end
+
+    epoch_old = epoch;
+    epoch_new = (epoch + 1) % 4;
+    epoch_hold_cyc = -1;
+    transit_flits = 0;
+    epoch_watch = 1;
+    wr(A_EPOCH, 32'(epoch_new));
+    for (int i = 0; i < 40; i++) begin
+      push(0, stray_flit());
+      push(1, stray_flit());
+    end
+    done_before = bar_done_total;
+    aw_before = aw_total;
+    post_write(A_APPLY, 32'd1);
+    while (aw_total == aw_before) begin
+      @(negedge core_clk);
+    end
+    change = last_aw_core + 4;
+
+    // partner 5's flit is presented in E - 3 or E - 2, ahead of the flits that wait
+    if (which < 2) begin
+      f = barrier_flit(5, 0);
+      bar_sent[5]++;
+      while (cyc < change - 4 + which) begin
+        at_next_edge();
+      end
+      rq[1].push_front(f);
+    end
+    if (which > 0) begin
+      pulse_at = change - 3 + which;
+      while (cyc < pulse_at) begin
+        at_next_edge();
+      end
+      barrier_arrive <= 1;
+      at_next_edge();
+      barrier_arrive <= 0;
+    end
+    start = cyc;
+    while (epoch_hold_cyc < 0 || bg_written < bg_posted || cyc <= transit_end) begin
+      at_next_edge();
+      // the pulse belongs to the new epoch, so its flits carry it and it completes
+      if (which == 2 && epoch_hold_cyc >= 0 && bar_arrivals == 0) begin
+        bar_arrive_cyc[0] = pulse_at;
+        bar_arrivals = 1;
+        barriers_on = 1;
+        bar_pct = 100;
+        bar_goal = 1;
+      end
+      if (cyc - start > 60) begin
+        fail("epoch barrier: no cycle in which the presented flits were held");
+        return;
+      end
+    end
+    if (epoch_hold_cyc - 2 != change) begin
+      fail($sformatf("epoch barrier: the change's first cycle is %0d cycles after the APPLY write, expected 4",
+                     epoch_hold_cyc - 2 - (change - 4)));
+    end
+    epoch_watch = 0;
+    wait_cycles_quarter(20);
+    $display("epoch barrier: %s, %0d barrier_done pulses", which == 0 ? "partner 5 decided in E - 2" :
+             which == 1 ? "partner 5 decided in E - 1, barrier_arrive in E - 2" : "barrier_arrive in E - 1",
+             bar_done_total - done_before);
+    if (which == 0 && bar_done_total - done_before != 1) begin
+      fail($sformatf("epoch barrier: %0d barrier_done pulses for a barrier whose last step is in E - 1, expected 1",
+                     bar_done_total - done_before));
+    end
+    if (which == 1) begin
+      if (bar_done_total != done_before) begin
+        fail("epoch barrier: barrier_done pulsed for a step in the change's first cycle");
+      end
+      rd_check(A_ERR, 32'(exp_err), "ERR_STATUS after a barrier_arrive in E - 2 that met a barrier in flight");
+    end
+    if (which < 2) begin
+      rd_check(A_STATUS, 32'h0000001d, "STATUS after a barrier cleared by an epoch change");
+    end
+    wait_quiet();
+    barriers_on = 0;
+    if (which == 2 && bar_done_total - done_before != 1) begin
+      fail($sformatf("epoch barrier: %0d barrier_done pulses for the barrier started in E - 1, expected 1",
+                     bar_done_total - done_before));
+    end
+  endtask
+
+  task automatic run_epoch_barrier();
+    hold_limit = 800;
+    for (int which = 0; which < 3; which++) begin
+      epoch_barrier_change(which);
+    end
+  endtask
+
+  // Pulses on link0_tx_credit in every cycle from before the APPLY that raises link0_ready until after the
+  // rise, with no other grant. A pulse in cycle c is counted when link0_ready is high in c + 2, so the count
+  // starts with the pulses from the second cycle before the rise, and the egress census must spend exactly
+  // those.
+  task automatic run_ready_credit();
+    int counted;
+    int rise;
+    configure(9, (epoch + 1) % 4, 64);
+    core_cycles(20);
+    quiesce();
+    grant = 0;
+    pulse_cyc.delete();
+    // The window must close in the same cycle whichever process runs first at the edge that ends the write,
+    // so the loop leaves in the cycle after the write's last edge.
+    post_write(A_CTRL, 32'd1);
+    post_write(A_APPLY, 32'd1);
+    pulse_from = cyc + 1;
+    pulse_to = cyc + 1000;
+    while (!link0_ready || bg_written < bg_posted || cyc <= bg_written_cyc) begin
+      at_next_edge();
+      if (cyc - pulse_from > 200) begin
+        fail("ready credit: link0_ready did not rise");
+        return;
+      end
+    end
+    tx_pending[1] = 20;
+    wait_cycles_quarter(4);
+    pulse_to = cyc;
+    core_cycles(1);
+
+    // the bench sees in cycle R what was on the pins in R - 1, and drives its pulses in the cycle it names
+    rise = ready_rise_cyc - 1;
+    counted = 0;
+    foreach (pulse_cyc[i]) begin
+      if (pulse_cyc[i] + 2 >= rise) begin
+        counted++;
+      end
+    end
+    $display("ready credit: %0d pulses from %0d cycles before link0_ready rose to %0d after, %0d of them counted",
+             pulse_cyc.size(), rise - pulse_cyc[0], pulse_cyc[$] - rise, counted);
+    avail[0] += counted;
+    grant = 20;
+    egress_census(40);
+  endtask
+
   // dropped flits
   function automatic flit_t as_drop(input flit_t f, input int bit_index, input bit owed);
     // only a drop by the line check takes the credits field; the others are dropped whole
@@ -3795,6 +4070,11 @@ module are_top_tb;
       lines_b.push_back(60 + 2 * i);
       lines_c.push_back(106 + 2 * i);
     end
+
+    // Line 41 first completes one allreduce, so that its round 1 parked below holds sequence bit 1 and the
+    // next allreduce's round 1 arrives with bit 0. Both orders of the two bits are then met in the lookup.
+    seq_goal[L] = done_cnt[L] + 1;
+    finish_lines(L, L + 1);
 
     // lines_a wait for partner 3 with this tile's round-3 partial sent
     foreach (lines_a[i]) begin
@@ -4343,9 +4623,31 @@ module are_top_tb;
   task automatic run_epoch_live();
     int start;
     logic [31:0] data;
+    flit_t burst [$];
     hold_limit = 800;
     configure(9, (epoch + 1) % 4, are_pkg::LINES);
     core_cycles(20);
+
+    // lines 44 to 54 (even) park rounds 1 and 2 and wait for round 0, which comes just before the change
+    for (int l = 44; l < 56; l += 2) begin
+      seq_goal[l] = done_cnt[l] + 1;
+      send_load(l, 0);
+    end
+    start = cyc;
+    for (int l = 44; l < 56; l += 2) begin
+      while (!load_taken[l]) begin
+        at_next_edge();
+        if (cyc - start > 400) begin
+          fail($sformatf("epoch change: load of line %0d not taken", l));
+          return;
+        end
+      end
+      send_partial(l, 1);
+      send_partial(l, 2);
+      burst.push_back(partial_flit(l, 0, psent[l][0]));
+      pcred[0]--;
+      psent[l][0]++;
+    end
 
     // a barrier that partner 0 never answers is in flight at the change
     barriers_on = 0;
@@ -4398,6 +4700,12 @@ module are_top_tb;
     tx_stop[0] = 0;
     wait_cycles_quarter(6);
     wr(A_EPOCH, 32'(epoch_new));
+
+    // Round 0 of lines 44 to 54 goes ahead of the loads. Their twelve parked rounds then drain one a cycle, and
+    // entries are still drainable but undrained in E - 1, whose candidates the change must clear.
+    while (burst.size() > 0) begin
+      rq[0].push_front(burst.pop_back());
+    end
     wr(A_APPLY, 32'd1);
     start = cyc;
     while (epoch_hold_cyc < 0) begin
@@ -5438,33 +5746,12 @@ module are_top_tb;
           start_traffic_defaults();
           watchdog_cycles += 30000;
         end
-        case (cases[i])
-          "workload": run_workload();
-          "latency": run_latency();
-          "skew": run_skew();
-          "late": run_late();
-          "gaps": run_gaps();
-          "collide": run_collide();
-          "barrier": run_barrier();
-          "drops": run_drops();
-          "core_reset": run_core_reset();
-          "reg_reset": run_reg_reset();
-          "special": run_special();
-          "registers": run_registers();
-          "crossed_lines": run_crossed_lines();
-          "full_loads": run_full_loads();
-          "paired": run_paired();
-          "owed_result": run_owed_result();
-          "owed_scan": run_owed_scan();
-          "duplicates": run_duplicates();
-          "conflict_runs": run_conflict_runs();
-          "hold_bound": run_hold_bound();
-          "credit_age": run_credit_age();
-          "epoch_live": run_epoch_live();
-          "egress_grant": run_egress_grant();
-          "epoch_credit": run_epoch_credit();
-          default: fail($sformatf("unknown test %s", cases[i]));
-        endcase
+        case_name = cases[i];
+        case_runner = runner_of(cases[i]);
+        if (case_runner == 0) begin
+          fail($sformatf("unknown test %s", cases[i]));
+        end
+        wait (case_runner == 0);
       end
     end
     check_counters(1);
@@ -5482,6 +5769,85 @@ module are_top_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // case runners
+  // The cases are shared out among four processes, because gcc takes far longer than linearly to build one
+  // coroutine that inlines every case. The main process names a case and waits until its runner is idle again.
+  string case_name;
+  int case_runner;
+
+  function automatic int runner_of(input string name);
+    case (name)
+      "workload", "latency", "skew", "late", "collide", "drops": return 1;
+      "duplicates", "conflict_runs", "owed_scan", "special", "egress_grant", "registers": return 2;
+      "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired": return 3;
+      "gaps", "full_loads", "crossed_lines", "barrier", "credit_age", "epoch_credit", "epoch_barrier",
+        "ready_credit", "owed_result": return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      wait (case_runner == 1);
+      case (case_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "skew": run_skew();
+        "late": run_late();
+        "collide": run_collide();
+        "drops": run_drops();
+      endcase
+      case_runner = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (case_runner == 2);
+      case (case_name)
+        "duplicates": run_duplicates();
+        "conflict_runs": run_conflict_runs();
+        "owed_scan": run_owed_scan();
+        "special": run_special();
+        "egress_grant": run_egress_grant();
+        "registers": run_registers();
+      endcase
+      case_runner = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (case_runner == 3);
+      case (case_name)
+        "hold_bound": run_hold_bound();
+        "core_reset": run_core_reset();
+        "epoch_live": run_epoch_live();
+        "reg_reset": run_reg_reset();
+        "paired": run_paired();
+      endcase
+      case_runner = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (case_runner == 4);
+      case (case_name)
+        "gaps": run_gaps();
+        "full_loads": run_full_loads();
+        "crossed_lines": run_crossed_lines();
+        "barrier": run_barrier();
+        "credit_age": run_credit_age();
+        "epoch_credit": run_epoch_credit();
+        "epoch_barrier": run_epoch_barrier();
+        "ready_credit": run_ready_credit();
+        "owed_result": run_owed_result();
+      endcase
+      case_runner = 0;
+    end
   end
 
   // watchdog

@@ -296,3 +296,59 @@ outcome selection by line class (``are_sequencer.sv:926`` and ``:929``).
 The top adds the saturating arm of the drop counter
 (``are_core_regs.sv:140``). The bench's wall time at each level is almost all
 in the Verilator build; the twelve runs together take about 13 s.
+
+Bench with the case runners
+---------------------------
+
+The cases ``epoch_barrier`` and ``ready_credit`` and the new parts of
+``owed_scan``, ``conflict_runs`` and ``epoch_live`` made the bench's C++
+build run past the 60-minute limit (*Hold, conflict-run and credit-flit rules
+in the bench*, Build time). With the cases shared out among four runner
+processes the bench checks were run again, one at a time, on the same RTL:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml -D revision=a0 -j 3 --only bench --out build/so/s6-top-bench
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 3 --only bench --out build/so/s6-sequencer-bench
+   signoff run signoff/are_slice.toml -D revision=a0 -j 3 --only bench --out build/so/s6-slice-bench
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``s6-top-bench``
+     - PASS, 16 of 16 items (89 s); ``bench_flits_per_link_cycle`` 1,
+       ``bench_sum_latency_cycles`` 7,
+       ``bench_contended_flits_per_link_cycle`` 0.8111
+   * - ``s6-sequencer-bench``
+     - PASS, 15 of 15 items (90 s); same figures
+   * - ``s6-slice-bench``
+     - PASS, 15 of 15 items (81 s), all four copies tested; same figures
+
+The runs ``s5-top-bench``, ``s5-sequencer-bench`` and ``s5-slice-bench``
+before them failed only in ``ready_credit``, on the process order described
+in that record.
+
+The coverage checks were then run on this bench, one level at a time, with
+``signoff run signoff/<level>.toml -D revision=a0 -j 3 --only coverage``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - lines
+     - branches
+   * - ``s7-are_top-coverage``
+     - PASS, 3 of 3 items (97 s)
+     - 100.0%
+     - 98.58%
+   * - ``s7-are_sequencer-coverage``
+     - PASS, 3 of 3 items (91 s)
+     - 100.0%
+     - 98.31%
+   * - ``s7-are_slice-coverage``
+     - PASS, 3 of 3 items (90 s)
+     - 100.0%
+     - 100.0%

@@ -5,8 +5,9 @@ The hold window, the conflict runs, the per-flit hold bound, the credit-flit
 age, the epoch change while enabled and the egress loss at the router's least
 grant (*Dachstein-ARE specification*, Holds, End-to-end credits, Link credits,
 Egress slots, Starting and changing epochs) are checked by the bench in its
-link model in every run, and by six cases. The cases run inside six of the
-twelve runs, so the run count stays at twelve.
+link model in every run, and by eight cases and a part of ``owed_scan``.
+The cases run inside six of the twelve runs, so the run count stays at
+twelve.
 
 Link model
 ----------
@@ -69,10 +70,11 @@ Cases
      - what it checks
    * - ``conflict_runs`` (``latency,duplicates,conflict_runs``)
      - loads on link 0 and paired round-3 partials, then loads, on link 1,
-       all of bank 0, in every cycle with a prompt router; line 41 takes
-       its round 0 with partner 1's round 1 parked in entry 10 behind ten
-       early partials of idle lines, and partner 1's round 1 of the next
-       allreduce arrives while the links yield
+       all of bank 0, in every cycle with a prompt router; line 41, after
+       one allreduce of its own, takes its round 0 with partner 1's round 1
+       (sequence bit 1) parked in entry 10 behind ten early partials of
+       idle lines, and partner 1's round 1 of the next allreduce (bit 0)
+       arrives while the links yield
      - the loser of every bank conflict, from a model of the runs and the
        priority (a loss gives the link every conflict of the next 4 cycles,
        the older run wins, else the priority link; the priority passes to
@@ -88,13 +90,13 @@ Cases
        on link 1 from its third hold on
      - the load is held at least 4 times (the yield is reached for one
        flit) and never more than 6, and holds fall in yield cycles
-   * - ``credit_age`` (``barrier,credit_age,epoch_credit``)
+   * - ``credit_age`` (``barrier,credit_age,epoch_credit,epoch_barrier,ready_credit``)
      - one partial of partner 4 and then nine of partner 3 dropped by the
        line check, whose credits are owed back
      - the credit flit is seen exactly 27 cycles after the response that
        made the credit owed, carrying 1; partner 3's first carries 7 after
        27 cycles and the second carries 2, 26 cycles after the first
-   * - ``epoch_credit`` (``barrier,credit_age,epoch_credit``)
+   * - ``epoch_credit`` (same run)
      - one credit owed to each of the six partners, 3 cycles apart on each
        link, and an APPLY with a new epoch and ENABLE set timed so that the
        credit flits depart from 4 cycles before E to 3 cycles after it;
@@ -109,7 +111,9 @@ Cases
      - a barrier that partner 0 never answers, then an APPLY with a new
        epoch and ENABLE set, with lines active, parked, drainable and owed,
        loads of idle lines on link 0 and flits for another tile on link 1
-       in every cycle; afterwards a barrier of the new epoch
+       in every cycle, and ahead of the loads the round-0 partials of six
+       lines whose rounds 1 and 2 are parked, so that drainable entries
+       are still undrained in E - 1; afterwards a barrier of the new epoch
      - both links held in one cycle (6 cycles after the ``reg_clk`` edge of
        the APPLY write), flits decided before it leave with the old epoch
        and no credits once they depart in E or later, later flits of the
@@ -127,6 +131,31 @@ Cases
      - results that leave later than cycle 10 (owed); none at a grant of
        17 or 20; every barrier flit within its wait bound where the router
        meets its obligation, and every barrier completes
+   * - ``epoch_barrier`` (``barrier,credit_age,epoch_credit,epoch_barrier,ready_credit``)
+     - three epoch changes with ENABLE set, E taken as 4 cycles after the
+       core cycle of the APPLY write: a barrier waiting at round 5 whose
+       partner-5 flit is decided in E - 2; the same with the flit decided
+       in E - 1 and a pulse on ``barrier_arrive`` in E - 2; a pulse in
+       E - 1 with no barrier in flight
+     - E lies where the bench put it; one ``barrier_done`` for the step in
+       E - 1; none for the step in E, no overrun in ``ERR_STATUS``, no
+       barrier flit after the change and STATUS idle; the barrier started
+       in E - 1 sends its flits with the new epoch and completes
+   * - ``ready_credit`` (same run)
+     - after an APPLY with ENABLE clear, a router that pulses
+       ``link0_tx_credit`` in every cycle from before the APPLY that sets
+       ENABLE until 5 cycles after ``link0_ready`` rises, and grants
+       nothing else; then an egress census of link 0
+     - the census spends exactly the pulses in cycles c with
+       ``link0_ready`` high in c + 2, so none of those while it is low
+       further back is counted
+   * - ``owed_scan``, last part (``drops,paired,owed_result,owed_scan``)
+     - the owed round-3 line left waiting takes partner 3's next credit
+       flit, with one credit owed to partner 3 for a partial dropped by the
+       line check, and an APPLY with a new epoch and ENABLE set is timed so
+       that the owed send departs a few cycles before E
+     - the owed send departs 1 to 8 cycles before E and carries the 1
+       credit owed to partner 3
 
 R1 (an owed result read against the round-5 write) stays covered by the case
 ``owed_result`` as recorded in *Review of the owed lines and paired
@@ -342,22 +371,191 @@ credit flit that departed in E - 1 as missing; a copy of the bench that
 printed the sequencer's departures (build/scratch/dbg3) showed it sent with
 1 credit, as specified, and the bench was corrected.
 
+Epoch-change barrier, ready rise and owed send
+----------------------------------------------
+
+These checks answer K4, K8 and K10 of *Design review*, Review of the fixes of
+H1 to H5, and two survivors of the sequencer's draw. They were written from
+*Dachstein-ARE specification*, Link credits and Starting and changing
+epochs, and run on the RTL of 07887d3 (unchanged on main since) with the
+bench built at ``-O0`` in build/scratch/v8, where all twelve runs pass.
+
+``epoch_barrier`` places E from the APPLY write, 4 cycles after the core
+cycle in which the write is taken (the same offset that ``epoch_live``
+measures from its ``reg_clk`` edge), and fails if the held flits show another
+cycle. The bench drives a flit or a pulse in the cycle it names and sees the
+pins one cycle late, which puts partner 5's flit on the pins in E - 3 or
+E - 2 and the ``barrier_arrive`` pulses in E - 2 and E - 1.
+
+``ready_credit`` uses a router that breaks its obligation on purpose and
+pulses while ``link0_ready`` is low. The census can only count credits, so
+it shows which pulses the engine took, but not in which cycle.
+
+.. list-table:: Figures on the RTL of 07887d3 (build/scratch/v8)
+   :header-rows: 1
+
+   * - case
+     - figure
+   * - ``epoch_barrier``
+     - E 4 cycles after the APPLY write in all three changes; 1, 0 and 1
+       ``barrier_done`` pulses (the last after the new epoch's barrier);
+       ``ERR_STATUS`` as expected
+   * - ``ready_credit``
+     - 25 pulses from 19 cycles before the rise of ``link0_ready`` to 5
+       after it, 8 counted (from the second cycle before the rise), census
+       0 unspent
+   * - ``owed_scan``, last part
+     - the owed round 3 of line 21 departs 3 cycles before E, so it was
+       decided in E - 8, and carries 1 credit
+   * - ``epoch_live``
+     - 8 flits of the old epoch leave after the change (3 before the drain
+       burst)
+
+Each new check was seen to fail on a copy of the RTL in build/scratch/fault7,
+with the fault selected by a plusarg (rtl/ untouched); the same copy with no
+plusarg passes the four runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failure of the new check
+   * - barrier's ``done`` not overridden by the clear (a step in E pulses
+       ``barrier_done``)
+     - ``barrier,...,ready_credit``
+     - ``barrier_done without a barrier in flight``, then ``epoch barrier:
+       barrier_done pulsed for a step in the change's first cycle``
+   * - the barrier unit takes the clear one cycle early (from the
+       unregistered epoch)
+     - ``barrier,...,ready_credit``
+     - ``epoch barrier: 0 barrier_done pulses for a barrier whose last step
+       is in E - 1, expected 1``
+   * - ``barrier_arrive`` one register stage shorter
+     - ``barrier,...,ready_credit``
+     - first the wait check of ``barrier`` (``barrier flit of round 0 seen
+       14 cycles after its barrier_arrive``), and in ``epoch_barrier`` the
+       pulse of E - 1 is cleared and its barrier never completes (``no
+       progress for 4000 cycles``)
+   * - the egress count's hold on the enable taken one cycle late
+     - ``barrier,...,ready_credit``
+     - ``egress census: the engine stopped with 1 of the router's link-0
+       credits unspent``
+   * - no credits in round-3 partials of odd lines (a stand-in for a
+       departure before E that loses its credits)
+     - ``drops,paired,owed_result,owed_scan``
+     - ``owed scan: owed send departing before the epoch change carries 0
+       credits to partner 3, expected 1`` (the credit-flit age check fails
+       earlier in the run on the same fault)
+   * - ``candidate_valid`` not cleared by the epoch change (sequencer
+       mutant 103)
+     - ``core_reset,epoch_live``
+     - ``line 46 sent round 2, expected round 0`` (an old entry drained in
+       E + 1)
+   * - the lookup copy's link-0 sequence compare reads 1 for entry 10
+       (sequencer mutant 1)
+     - ``latency,duplicates,conflict_runs``
+     - ``no progress for 4000 cycles`` (the next allreduce's round 1
+       dropped as a duplicate)
+
+After the rewrite described under Build time, the same faults were run
+again (build/scratch/fault8, and fault10 for ``ready_credit``), and each
+gave the same first failure at the same cycle.
+
+The fault for K8 is not an epoch fault. A departure before E cannot lose its
+credits through a causal fault of the epoch logic, because the engine learns
+of the change only in E, so the copy drops the credits of the partial
+itself. The check is there to hold the rule of Starting and changing
+epochs, that a flit departing before E carries credits as usual.
+
+No check was written for K3. A router in the bench that presents a held
+flit again in cycle 4 instead of 3 was tried in ``hold_bound``. There the
+drains of link 0 are decided about every third cycle (the round-2 partials
+of lines 0 to 18 left 3 cycles apart, with one gap of 4 and one of 2), so
+line 60's load, presented every 3 cycles, meets a drain at each
+presentation and is held 4 times, while a load presented every 4 cycles was
+held at most once, wherever it was placed in the burst (trials in
+build/scratch/v6). With holds that sparse a window of 15 decisions instead
+of 16 changes no outcome, so the case could not fail on that fault and was
+not kept.
+
+Build time
+----------
+
+The first sign-off runs with the cases above (``s4-top-bench``,
+``s4-sequencer-bench`` and ``s4-top-mutants`` under build/so) ended with
+``ERROR ... make had not finished after 60 minutes`` in the C++ build at
+``-O1``. Verilator inlines every task that a process calls, so the bench's
+main process was one C++ coroutine that held every case: 421,876 lines in
+``s4-top-bench``, against 393,489 in ``k7-top-bench``, whose whole bench
+check took 291 s. The three ``fork ... join_none`` blocks of the new cases
+also captured a task-local flag, which Verilator moved into three
+``VDynScope`` class objects allocated inside that coroutine.
+
+The forks were replaced first (a background writer process that looks at
+each falling edge), and then the event wait (a poll of a write count). Each
+build was timed at ``-O1`` on one thread in build/scratch, on a machine
+loaded by routing jobs (load about 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - largest coroutine (lines)
+     - result
+   * - ``tA``: forks replaced, event wait kept
+     - 428,000 (about)
+     - big file still compiling after 11 min, stopped
+   * - ``tB``: forks and event wait replaced
+     - 428,864
+     - big file still compiling after 20 min, stopped
+   * - ``k7giant``: the big file of ``k7-top-bench`` compiled again
+     - 393,489
+     - still compiling after 14 min, stopped
+   * - ``tD``: cases shared out among four runner processes
+     - 128,005
+     - built in 828 s; runner files 2 min, 6 min 50 s, 1 min 13 s and
+       about 2 min
+
+The forks and the event wait were therefore not the cause. gcc's time grows
+much faster than the size of one coroutine (a sample of the compiler showed
+it in ``compute_may_aliases`` and ``update_ssa``), and the old bench was
+already close to that limit. The bench now hands each case to one of four
+runner processes, and the main process waits until that runner is idle
+again, so each case still starts in the same time step. The APPLY writes
+that a case must watch go through the background writer. The checks are
+unchanged.
+
+``ready_credit`` then failed (``egress census: line 0 did not reach round
+5``), with 24 pulses of which 7 were counted instead of 25 and 8. The loop
+that closes the pulse window read the write's end flag in the same time
+step in which the writer set it, and which process ran first had changed
+with the runners. The loop now leaves in the cycle after the write's last
+edge whatever the order. Note that the case passes only with the window
+closing 5 cycles after the rise. With 4 it fails, and the cause of that was
+not found.
+
+With that change the bench checks pass at every level (``s6-top-bench``
+16 of 16 in 89 s at 3 threads, ``s6-sequencer-bench`` 15 of 15 in 90 s,
+``s6-slice-bench`` 15 of 15 in 81 s), and ``ready_credit`` again reports 25
+pulses, 8 counted.
+
 Not reached or not run
 ----------------------
 
+- The coverage checks were not run on the rewritten bench.
 - The bound of 6 holds of one flit: ``hold_bound`` reaches 4 on the RTL.
 - From the list of bench tests wanted after the review of the H1 to H5
-  fixes (*Design review*, Review of the fixes of H1 to H5), these have no
-  directed case: two conflicts in one cycle with drainable entries on both
-  links and a park-port conflict (K2), a router that presents a held flit
-  in cycle 3 or 4 of its held presentation against the bound of 6 (K3),
-  credit pulses around a rise of ``linkN_ready`` (K4), sums owed only in
-  pick cycles at a grant of 16 (K5: the bench sees the owed results, 2 of
-  96, but not the pick cycles), an owed send departing before E with
-  credits (K8), and ``barrier_arrive`` and a round-5 barrier flit in E - 2
-  and E - 1 (K10). K1 (drain and owed send across E), K6 (barrier flit on a
-  saturated link), H5 (unsent credit flit) and the HOLD_COUNT fix are
-  covered by the cases above.
+  fixes (*Design review*, Review of the fixes of H1 to H5), these still
+  have no directed case: two conflicts in one cycle with drainable entries
+  on both links and a park-port conflict (K2), a router that presents a
+  held flit in cycle 4 of its held presentation against the window (K3,
+  see above), and sums owed only in pick cycles at a grant of 16 (K5: the
+  bench sees the owed results, 2 of 96, but not the pick cycles). K1, K4,
+  K6, K8, K10, H5 and the HOLD_COUNT fix are covered by the cases above.
+- The fall of ``linkN_ready``: the pulses of its last two cycles are lost
+  with the count, which the bench cannot see, since the count restarts
+  from 0 at the next rise.
 - A first attempt at the saturated stream of ``egress_grant`` loaded lines
   128 to 191, which the engine drops by the line check at the active line
   count of 128 while the bench counted them as taken, and the run stopped

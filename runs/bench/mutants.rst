@@ -814,3 +814,52 @@ inverted) is caught by the run ``latency,duplicates,conflict_runs``.
        ``epoch_live`` catches the wider fault (``pick_valid_q`` and
        ``candidate_valid`` both kept) but not this one; an entry held
        drainable through E by the yield on its link would reach it
+
+Draws on the bench with the case runners
+----------------------------------------
+
+The cases ``epoch_barrier`` and ``ready_credit``, the owed send before an
+epoch change in ``owed_scan``, line 41's second allreduce in
+``conflict_runs`` and the drain burst in ``epoch_live`` were added for the
+survivors sequencer 1 and 103 and for the review items K4, K8 and K10. Their
+first draws (``s4-top-mutants``) stopped in the C++ build; the bench now
+shares its cases out among four runner processes (*Hold, conflict-run and
+credit-flit rules in the bench*, Build time).
+
+Each new check was run again on the rewritten bench against the fault
+copies of that record (build/scratch/fault8 and, for ``ready_credit``,
+build/scratch/fault10). With no fault every run passes, and each of the
+seven faults gives the same first failure at the same cycle as before the
+rewrite, among them sequencer 1 (``no progress for 4000 cycles``, cycle
+6395) and sequencer 103 (``line 46 sent round 2, expected round 0``, cycle
+2084).
+
+The draws were then made one at a time, each in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml -D revision=a0 -j 3 --only mutants --out build/so/s6-top-mutants
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 3 --only mutants --out build/so/s6-sequencer-mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught, all (bar 85%)
+     - caught, control (bar 70%)
+     - time
+   * - ``s6-top-mutants``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 346 s
+   * - ``s6-sequencer-mutants``
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 143 s
+
+Both pass their bars. The top's survivors are the same as in
+``k7-top-mutants``: 2 (argued equivalent), 25 and 95 (open, no test). At the
+sequencer, mutant 1 is now caught by ``latency,duplicates,conflict_runs`` and
+mutant 103 by ``core_reset,epoch_live``, and the survivors are 9 and 27,
+argued equivalent as above. The slice was not drawn again, since neither its
+RTL nor its part of the bench changed.
