@@ -109,7 +109,7 @@ build/%/$(REVISION)/route.odb: build/%/$(REVISION)/groute.odb $(call CONTENT,flo
 	$(call PNR_RUN,$*,route,flow/lib/route.tcl)
 
 # engineering changes on the routed database, where a level has any
-build/%/$(REVISION)/eco.odb: build/%/$(REVISION)/route.odb $(call CONTENT,flow/%/eco.tcl) $$(call CONTENT,$$(wildcard eco/$$*/*.tcl))
+build/%/$(REVISION)/eco.odb: build/%/$(REVISION)/route.odb $(call CONTENT,flow/%/eco.tcl flow/lib/eco_route.tcl) $$(call CONTENT,$$(wildcard eco/$$*/*.tcl))
 	$(call PNR_RUN,$*,eco)
 
 FINAL_FROM = $(if $(wildcard eco/$(1)/*.tcl),eco,route)

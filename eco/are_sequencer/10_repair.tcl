@@ -13,7 +13,7 @@ repair_design -max_utilization $utilization_ceiling
 # the 428 nets that kept their wires were read from the extraction again.
 # So each pass ends by reading the extraction of every net that keeps its
 # wires, and the next pass repairs what that view still misses
-set kept_spef [file join $stage_dir eco.kept.spef]
+set kept_spef [file join $stage_dir $eco_to.kept.spef]
 proc read_kept_parasitics {} {
   global route_spef kept_spef
   set changed {}
@@ -83,8 +83,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
-report_stage_timing eco.repaired
-report_hold_timing eco.repaired
+report_stage_timing $eco_to.repaired
+report_hold_timing $eco_to.repaired
 
 # the router stopped with 7 markers after the three iterations of the
 # stage's default on the slice's trial t3 (3,492, 332, 206, 7), and it ends

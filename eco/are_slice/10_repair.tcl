@@ -20,9 +20,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # the setup and hold repairs load some nets again
 repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin
-report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir eco.repaired.electrical.rpt]
-report_stage_timing eco.repaired
-report_hold_timing eco.repaired
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir $eco_to.repaired.electrical.rpt]
+report_stage_timing $eco_to.repaired
+report_hold_timing $eco_to.repaired
 
 # the router stopped with 7 markers after the three iterations of the
 # stage's default on trial t3 (3,492, 332, 206, 7), and it ends early once

@@ -122,6 +122,6 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $u
   }
   puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
 }
-report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir eco.electrical.rpt]
-report_stage_timing eco.electrical
-report_hold_timing eco.electrical
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir $eco_to.electrical.rpt]
+report_stage_timing $eco_to.electrical
+report_hold_timing $eco_to.electrical

@@ -29,6 +29,18 @@ foreach group [[ord::get_db_block] getGroups] {
 # that much.
 set block [ord::get_db_block]
 set gate_clocks {}
+
+# an ICGx1 drives its row's clock pins with 66.2 ps of slew at TT on the
+# routed run10, over the 60 ps limit; the next size takes 0.054 um more
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "clock: $sized clock gates sized from ICGx1 to ICGx2"
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm CLK]
@@ -171,11 +183,15 @@ for {set round 0} {$round < 2} {incr round} {
   foreach entry $chosen {
     lassign $entry inst wanted
     set clock_pin [$inst findITerm CLK]
+    # the buffer and its net take different names: with one name for both,
+    # the netlist declared a wire and a cell of the same name, which stopped
+    # the flattening of sign-off's drop analysis and left the nets without
+    # parasitics in its parasitics check (run12)
     set tag skew_${round}_[string map {[ _ ] _ . _} [$inst getName]]
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $skew_master -net [[$clock_pin getNet] getName] -load_pins [list [$inst getName]/CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tag -net_name $tag
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $tag -net_name ${tag}_clk
     [[$inst findITerm CLK] getNet] setSigType CLOCK
     lappend skewed [format "%s %.0f" [$inst getName] $wanted]
   }

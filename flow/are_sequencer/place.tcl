@@ -47,9 +47,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $buffered] input ports buffered"
 
-# a BUFx4 at every output pin that a register drives: the flow never resizes
-# a scan flop, and an SDFHx1 that drove the top's 10 fF and its own wire
-# took 200 ps from clock to output and missed the commands' budget by 22 ps
+# a BUFx4 at every output pin that a cell drives: the flow never resizes a
+# scan flop, and an SDFHx1 that drove the top's 10 fF and its own wire took
+# 200 ps from clock to output and missed the commands' budget by 22 ps. The
+# responses (rx0_credit, rx0_hold, rx1_credit, rx1_hold) come from logic,
+# which sign-off's electrical check found meeting the pins with no buffer
+# on run12
 set buffered {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
@@ -59,7 +62,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
-  if {![[[[$net getFirstOutput] getInst] getMaster] isSequential]} {
+  if {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
@@ -69,7 +72,7 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
   lappend buffered [$bterm getName]
 }
-puts "place: [llength $buffered] registered output ports buffered"
+puts "place: [llength $buffered] output ports buffered"
 
 repair_level $setup_margin $utilization_ceiling
 

@@ -9,6 +9,21 @@ set routing_layers {M2 M6}
 set scan_chains {core_clk {0 1 2}}
 set plain_flops {}
 
+# the estimates are scaled to this level's extraction: on the routed run of
+# the RTL of 07887d3 (run record *Sequencer: estimates scaled to the
+# extraction*) the extraction of the 4,954 nets over 4 fF read a median 1.21
+# times the global route's estimated capacitance and 1.09 times its
+# resistance, so that the global route's -9.5 ps became -106.2 ps on the
+# routed wires
+set rc_scale {1.21 1.09}
+
+# slew, load and setup are repaired once more on the global route of the
+# repaired placement: with the scaled estimates, the repair's own route read
+# -12.7 ps and the fresh route of its placement -44.5 ps (run11), on a flag
+# row's flop whose output net the fresh route made 19.8 fF long
+set repair_after_reroute 1
+set reroute_design_margin 10
+
 # placement and repair: target density, setup and hold margins (ps) and
 # utilization ceiling (%)
 set placement_density 0.68

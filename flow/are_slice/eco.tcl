@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib backend.tcl]
+source [file join $flow_root flow lib eco_route.tcl]
 
 # engineering changes on the routed database: each round is a script in
 # eco/<level>/, applied in name order between an incremental global route's
-# start and end, and the changed nets are routed again in detail. A script
-# may define eco_after_route, which runs once the detailed route is done.
-# The result is saved as its own stage, which the final stage then fills.
+# start and end, and the changed nets are routed again in detail in
+# sessions of their own (flow/lib/eco_route.tcl). The result is saved as its
+# own stage, which the final stage then fills.
 # Timing is read from the routed database's own extraction (route.spef).
 set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
 if {[llength $patches] == 0} {
@@ -13,14 +14,14 @@ if {[llength $patches] == 0} {
 }
 
 set ::clock_tree_built 1
-set route_spef [file join $stage_dir route.spef]
+set route_spef [file join $stage_dir $eco_from.spef]
 
 # the routed wires are extracted in a session of their own, since
 # extract_parasitics drops the detailed router's patches from the database
 # that it runs on (the fourth pass's top lost them so, and sign-off read
 # 10,500 M2 minimum-area markers)
 if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
-  load_stage_corners route
+  load_stage_corners $eco_from
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $route_spef
@@ -35,7 +36,7 @@ proc read_routed_parasitics {} {
   }
 }
 
-load_stage_corners route
+load_stage_corners $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 read_routed_parasitics
@@ -47,8 +48,8 @@ read_routed_parasitics
 read_constraints
 set_propagated_clock [all_clocks]
 read_routed_parasitics
-report_stage_timing eco.before
-report_hold_timing eco.before
+report_stage_timing $eco_to.before
+report_hold_timing $eco_to.before
 
 # the incremental global route serves only to route the changed nets. It
 # starts without the routed nets' routes, so its estimate left every
@@ -152,43 +153,14 @@ puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires rem
 # 21,121) and was stopped, so it runs only when a cell changed, for three
 # iterations unless a script sets its own
 if {[dict size $touched] > 0 || $removed > 0} {
-  global_route -end_incremental -congestion_report_file [file join $stage_dir eco.congestion.rpt]
+  global_route -end_incremental -congestion_report_file [file join $stage_dir $eco_to.congestion.rpt]
   if {![info exists route_iterations]} {
     set route_iterations 3
   }
-
-  # the router can stop with DRT-1231 at a pin that has no access point, on a
-  # net that no change touched (the SE pin of a flop beside new cells on the
-  # routed slice of A0): that net loses its wires, and the route runs again.
-  # On the slice the retry got past the pin but ended with 222 markers
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_in_detail} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-    if {$net eq "NULL"} {
-      error $message
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] removed, detailed route again"
-  }
+  route_changes $route_iterations
 } else {
   puts "eco: no cell changed, so the detailed route stands"
+  check_supplies
+  report_utilization
+  save_stage $eco_to
 }
-if {[info procs eco_after_route] ne ""} {
-  eco_after_route
-}
-
-check_supplies
-report_utilization
-save_stage eco

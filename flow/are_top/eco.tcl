@@ -1,18 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root flow lib backend.tcl]
+source [file join $flow_root flow lib eco_route.tcl]
 
 # engineering changes on the routed database: each round is a script in
 # eco/<level>/, applied in name order between an incremental global route's
-# start and end, and the changed nets are routed again in detail. A script
-# may define eco_after_route, which runs once the detailed route is done.
-# The result is saved as its own stage, which the final stage then fills.
+# start and end, and the changed nets are routed again in detail in
+# sessions of their own (flow/lib/eco_route.tcl). The result is saved as its
+# own stage, which the final stage then fills.
 set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
 if {[llength $patches] == 0} {
   error "no change scripts in eco/$level"
 }
 
 set ::clock_tree_built 1
-load_stage_corners route
+load_stage_corners $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -33,8 +34,8 @@ with_blocks_as_cells {
   global_route -start_incremental
 }
 estimate_parasitics -global_routing
-report_stage_timing eco.before
-report_hold_timing eco.before
+report_stage_timing $eco_to.before
+report_hold_timing $eco_to.before
 
 # where every cell stands before the changes
 proc pin_nets {inst} {
@@ -137,41 +138,15 @@ puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires rem
 # iterations unless a script sets its own
 if {[dict size $touched] > 0 || $removed > 0} {
   with_blocks_as_cells {
-    global_route -end_incremental -congestion_report_file [file join $stage_dir eco.congestion.rpt]
+    global_route -end_incremental -congestion_report_file [file join $stage_dir $eco_to.congestion.rpt]
   }
   if {![info exists route_iterations]} {
     set route_iterations 3
   }
-
-  # the incremental detailed route can stop with DRT-1231 at a pin of a net
-  # that kept its wires (link0_tx_flit[511]_reg/SE, 6 um from the nearest
-  # rerouted net); that net loses its wires too and the router runs again
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_in_detail} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
-      error $message
-    }
-    set pin_name [string map {\\ {}} $pin_name]
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $pin_name has no access point, [$net getName] is routed again as well"
-  }
+  route_changes $route_iterations
 } else {
   puts "eco: no cell changed, so the detailed route stands"
+  check_supplies
+  report_utilization
+  save_stage $eco_to
 }
-if {[info procs eco_after_route] ne ""} {
-  eco_after_route
-}
-
-check_supplies
-report_utilization
-save_stage eco

@@ -336,6 +336,57 @@ proc block_edge_tracks {} {
     }
   }
   puts "route: $blocked tracks at the hardened blocks' west edges blocked"
+
+  # pin windows
+  # The abstracts open their M6 obstruction two pitches round every west-edge
+  # pin so that the global router keeps M6 capacity at the edge. Inside such
+  # a window only the pin's own track is legal, because the tracks beside it
+  # lie 0.064 um or less from the window's edge, under the 0.072 um kept from
+  # a wide shape. The detailed router still took them for other nets' M7 to
+  # M6 vias, so after the global route each of those tracks is blocked across
+  # the window, with a wire-wide strip that keeps the pin's own track legal
+  set m6 [$tech findLayer M6]
+  set clearance [expr {2 * [$m6 getPitch]}]
+  set half [expr {[$m6 getWidth] / 2}]
+  set rows [[$block findTrackGrid $m6] getGridY]
+  set closed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set edge [[$inst getBBox] xMin]
+    set windows {}
+    set centres {}
+    set column $edge
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set layers [lsort -unique [lmap box [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]] {[$box getTechLayer] getName}]]
+      set box [$iterm getBBox]
+      if {$layers ne "M6" || [$box xMin] != $edge} {
+        continue
+      }
+      lappend windows [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+      lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      set column [expr {max($column, [$box xMax] + $clearance)}]
+    }
+    foreach y $rows {
+      if {$y in $centres} {
+        continue
+      }
+      foreach window $windows {
+        lassign $window bottom top
+        if {$y - $half >= $bottom && $y + $half <= $top} {
+          odb::dbObstruction_create $block $m6 $edge [expr {$y - $half}] $column [expr {$y + $half}]
+          incr closed
+          break
+        }
+      }
+    }
+  }
+  puts "route: $closed M6 tracks in the partitions' pin windows blocked"
 }
 
 # a level may bound the router's iterations, and is then left with the

@@ -105,6 +105,36 @@ proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
 
+  # a level may scale the kit's signal layer values to its own extraction,
+  # since the kit's come from the correlation of other designs: rc_scale
+  # holds a factor for capacitance and one for resistance
+  if {[info exists ::rc_scale]} {
+    lassign $::rc_scale cap_factor res_factor
+    set handle [open $platform/setRC.tcl]
+    set scaled 0
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]
+          && $layer ne "M1"} {
+        set_layer_rc -layer $layer -resistance [expr {$res * $res_factor}] -capacitance [expr {$cap * $cap_factor}]
+        incr scaled
+      }
+    }
+    close $handle
+    if {$scaled == 0} {
+      error "set_parasitics: no layer values in $platform/setRC.tcl to scale"
+    }
+
+    # the placement's estimate reads the signal wires' average values, which
+    # take the same factors
+    set handle [open $platform/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> res cap]} {
+      error "set_parasitics: no signal wire values in $platform/setRC.tcl to scale"
+    }
+    set_wire_rc -signal -resistance [expr {$res * $res_factor}] -capacitance [expr {$cap * $cap_factor}]
+  }
+
   # the kit leaves M8 and M9 without resistance, which stops drop analysis;
   # these are the extraction rules' values
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
