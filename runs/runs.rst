@@ -848,3 +848,42 @@ tenth iteration.
      - 4,599
      - 59.6%
      - 7.8%
+   * - ``are_sequencer``
+     - A0
+     - ``run11``, estimates scaled to the extraction (*Sequencer: estimates scaled to the extraction*)
+     - 34,014 cells, ``LINES`` = 128
+     - final stage, sign-off's slack, clocks and routing
+     - -48.4 (``u_tags.ready_q[16]``)
+     - -558.1
+     - +10.0
+     - 0
+     - 0 router markers, routing passes
+     - not read
+     - not read
+     - not read
+   * - ``are_sequencer``
+     - A0
+     - ``run12``, as run11 with the placement's estimate scaled and a repair on the reroute (same record)
+     - 34,014 cells, ``LINES`` = 128
+     - final stage and GDS, sign-off run of 13 checks (``build/signoff/run12-pd``)
+     - -21.0 (``owed_pair_entry[1]``)
+     - -95.9
+     - +9.3
+     - 0
+     - 0 router markers; deck, LVS and routing pass
+     - 4,607.5 (cells)
+     - 60.3%
+     - not read
+   * - ``are_top``
+     - A0
+     - top on the routed slice (t7e) and the routed sequencer (run11), M6 window strips (*Top of A0: markers at the partitions' west pins*)
+     - top's own netlist
+     - detailed route
+     - -140.9 at the global route (``err_status[0]``, reg_clk to core_clk through hold buffers)
+     - not read
+     - -16.4 func, +10.5 shift (global route)
+     - 0
+     - 8 router markers (3 M6 at the west edges, 5 M3)
+     - not read
+     - not read
+     - not read

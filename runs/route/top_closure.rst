@@ -717,3 +717,40 @@ It ran the workload's power on the final netlist and stopped on the
 sequencer's missing layout, so it read no drop, and the row stands until
 the sequencer is routed. ``make check-ir`` needs the same runs and was not
 run.
+
+On the routed partitions
+------------------------
+
+The top was built from its floorplan on the routed slice's views (closure
+run t7e) and the routed sequencer's views (run11 of *Sequencer: estimates
+scaled to the extraction*), with the flow of this session's commit, at 4
+threads, through its detailed route (markers in *Top of A0: markers at the
+partitions' west pins*). Its clock stage put 813 delay buffers ahead of the
+early leaves and 24 at the root of ``reg_clk`` (``reg_clk arrives 739.9 ps
+before core_clk`` before them, -14.5 ps after), and its hold repairs
+inserted 2,453 buffers at the clock stage, 595 in the shift stage and 125
+at the global route.
+
+.. list-table:: global route, A0 top on routed partitions
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - overflow
+     - 0
+   * - setup at SS, core_clk
+     - -140.9 ps, ``err_clear[4]_reg`` (reg_clk) to ``err_status[0]_reg``
+       (core_clk), through 20 hold buffers of about 30 ps each
+   * - hold, func (after repair)
+     - -16.4 ps; at FF the sequencer's header inputs miss by 0.2 to 2.2 ps
+   * - hold, shift (after repair)
+     - +10.5 ps
+
+The worst setup path is a hold repair's cost: the crossing from the
+register port's clock into the core clock carries a chain of hold buffers
+that the repairs put in against the skew between the two trees, and the
+setup repair cannot take them out. Where that skew comes from (the root
+buffers of ``reg_clk`` set against the mean of the core clock's leaves, or
+the shift mode's clocks) was not traced; it is the next item of the top's
+closure, before its routed change stage, its final stage and sign-off,
+none of which ran.

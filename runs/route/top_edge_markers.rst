@@ -176,13 +176,54 @@ blocks 920 tracks at the same 230 pins (``windows_b0.log``).
      - 5 per pin
      - 5 per pin
 
+Detailed route with the strips
+------------------------------
+
+The top was built again from its floorplan with the change, on the routed
+slice's views (closure run t7e) and the routed sequencer's views (run11 of
+*Sequencer: estimates scaled to the extraction*), at 4 threads: the global
+route ends with 0 overflow, and the detailed route logs::
+
+  route: 30 tracks at the hardened blocks' west edges blocked
+  route: 920 M6 tracks in the partitions' pin windows blocked
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0267] cpu time = 02:40:08, elapsed time = 00:47:20, memory = 13325.42 (MB), peak = 18988.64 (MB)
+
+.. list-table:: router markers at the end of the detailed route
+   :header-rows: 1
+
+   * - class
+     - route of 03a6191
+     - with the strips
+   * - M6 at the west edges (spacing and shorts)
+     - 14
+     - 3 (``drain_entry[1]`` at slice 0, ``cfg_tile[3]`` and ``net12884`` at the sequencer, x = 21.80 to 21.93 um)
+   * - M7 short
+     - 1
+     - 0
+   * - M3 spacing at a partition's south edge (y = 148.595 and 18.995 um)
+     - 1
+     - 4
+   * - M3 short west of slice 1 (x = 21.38 um)
+     - 0
+     - 1
+   * - total
+     - 16
+     - 8
+
+The window strips take out 11 of the 14 M6 markers and the M7 short. The
+three M6 markers left lie at the window's outer edge (x = 21.856 um, where
+the main obstruction starts), and the M3 class at the south edges grew to
+four: vias on the M3 track under a partition's south edge, the cause found
+above, which nothing blocks yet. The router's counts after its 21 iterations
+were 6,395, 1,453, 1,511, 406, 342, 261, 203, 199, 170, 170, 73, 45, 39,
+38, 38, 37, 23, 30, 15, 8 and 8. The sequencer's views of run11 differ from those
+of the current flow in timing only; the outline and pins are the plan's.
+
 Not run
 -------
 
-The detailed route was not run with the change, so the marker count after
-it is not known. The nets that lose their M6 track must find another M7 to
-M6 turn west of the blocked M7 tracks, which may cost detour near the edge.
-The M3 marker at the south edge of ``u_slice1`` stays open. Blocking the M2
+The M3 markers at the partitions' south edges stay open. Blocking the M2
 track within via reach below and above each partition's south and north
 edges, as is done for the vertical tracks at the west edge, would address
 it, and was not tried. ``make check-floorplan-all`` was not rerun because
