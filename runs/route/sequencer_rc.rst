@@ -193,3 +193,71 @@ Both causes are fixed in the flow (``flow/are_sequencer/place.tcl`` buffers
 every output that a cell other than a buffer drives,
 ``flow/are_sequencer/clock.tcl`` names the skew nets ``<buffer>_clk``), and
 run13 starts from the placement with them.
+
+Run13: buffered responses and named skew nets
+---------------------------------------------
+
+Run13 is the flow of run12 with the two fixes above, built from synthesis in
+a clean build folder at 8 threads (``make gds-sequencer``). It repeats
+run12's placement exactly (-22.3 ps), and its repaired global route meets
+setup.
+
+.. list-table:: Sequencer of A0, run12 and run13
+   :header-rows: 1
+
+   * - figure
+     - run12
+     - run13
+   * - setup at the placement
+     - -22.3 ps
+     - -22.3 ps
+   * - setup at the global route (after repair and reroute)
+     - -34.0 ps
+     - 0.0 ps (met at the 20 ps margin)
+   * - setup on the detailed route (extraction)
+     - -15.8 ps
+     - -14.7 ps
+   * - nets changed by the routed change stage
+     - 
+     - 107 (94 wires removed), 0 markers
+   * - setup at the final stage
+     - -21.0 ps
+     - +15.05 ps
+   * - hold at the final stage
+     - +9.3 ps
+     - +9.2 ps
+   * - utilization at the final stage
+     - 60.3%
+     - 60.4%
+   * - placed cells
+     - 
+     - 35,874 (30,966 logic cells in sign-off's count)
+
+The change stage's own view read +20.2 ps after one setup pass and +6.7 ps
+of hold after one hold pass, and the final stage's extraction agreed within
+5 ps (``eco:`` lines of ``eco.log``).
+
+``signoff run signoff/are_sequencer.toml -D revision=a0 -j 5`` on run13
+(``build/signoff/are_sequencer-a0``) passed 21 checks: placement, size,
+structure, grid, design, equiv, crossings, lvs, corners, routing, coverage,
+exceptions, constrained, clocks, sdc, bench, power, gatesim, drc and
+mutants. Setup +15.0 ps and hold +9.2 ps at sign-off, clock slew, port
+registers, slew and port buffers, parasitics and the drop pass. The checks
+slack, electrical, parasitics and ir failed only on their pending rows
+("nothing fails under the pending row"), which are removed. Two items
+remain:
+
+- rtl failed on two registers, ``g_egress[0].u_egress.next_kind[2]`` and
+  ``g_egress[1].u_egress.next_kind[2]``. Synthesis keeps bit 2 of each
+  egress slot's kind under the names of the flattened slot array and its
+  next-state net (``slot_header_q[0][104]``, ``slot_header_d[19]``), so the
+  comparison paired those 14 RTL registers with nothing and started them
+  from free values. They are listed under ``[[retimed]]`` in
+  ``signoff/are_sequencer.toml``, and ``--only rtl`` then passed with 3 of
+  12,037 compare points on 20,000 random cycles
+  (``build/signoff/seq-rtl``). Its note says that the random cycles never
+  changed ``g_egress[1].u_egress.next_kind[2]``, so bit 2 of link 1's slot
+  kinds is compared only at its reset value: a weakness of this check,
+  listed in the README.
+- goals: the outline of 7,915 um2 against 6,530 um2 (pending row
+  ``are_sequencer:goals:die_area_um2``).
