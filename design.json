@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,duplicates,conflict_runs",
-      "+test=skew,hold_bound",
+      "+test=skew,hold_bound,hold_edge,drain_conflict",
       "+test=late,crossed_lines",
       "+test=gaps,full_loads",
       "+test=collide",

@@ -255,14 +255,19 @@ module are_top_tb;
   int window_demand [2];
   int max_latency;
   int lat_hist [32];
-  int tag_holds [32];
-  int tag_taken [32];
-  int tag_pres [32];
+  int tag_holds [48];
+  int tag_taken [48];
+  int tag_pres [48];
   int order_signature;
   int empty_credit_flits;
 
   // hold rules seen at the link
   bit prompt;
+  int prompt_wait;
+  flit_t later [2][$];
+  int later_at [2][$];
+  int hold_pres_tag;
+  int hold_pres [$];
   bit epoch_watch;
   bit resp_log_on;
   int resp_cycle [$];
@@ -276,13 +281,19 @@ module are_top_tb;
   int credit_carried [6];
   int bar_flits0;
   int last_calm_cyc;
-  int tag_resp [32];
-  int tag_calm [32];
+  int tag_resp [48];
+  int tag_calm [48];
   bit hold_hist [2][64];
   int epoch_hold_cyc;
   int most_holds;
   int yield_cycles;
   int yield_holds;
+
+  // owed results and link-0 egress during a grant stream
+  bit grant_watch;
+  int owed_accept [$];
+  int owed_seen [$];
+  bit link0_busy [int];
 
   // credit flits seen at the link
   bit zero_hist [6][64];
@@ -878,7 +889,13 @@ module are_top_tb;
     if ((f.cls == CL_DROP || f.cls == CL_BARRIER || f.cls == CL_CREDIT) && cyc != epoch_hold_cyc) begin
       fail($sformatf("link %0d: a flit that must be taken (class %0d) was held", link, f.cls));
     end
-    if (prompt) begin
+    if (hold_pres_tag != 0 && f.tag == hold_pres_tag) begin
+      hold_pres.push_back(f.pres);
+    end
+    if (prompt && prompt_wait > 0) begin
+      later[link].push_back(f);
+      later_at[link].push_back(cyc + prompt_wait);
+    end else if (prompt) begin
       rq[link].push_front(f);
     end else begin
       rq[link].push_back(f);
@@ -1141,6 +1158,10 @@ module are_top_tb;
         break;
       end
     end
+    if (grant_watch && cyc - take_edge[line][gen & 1][6] - 2 > 10) begin
+      owed_accept.push_back(take_edge[line][gen & 1][6]);
+      owed_seen.push_back(cyc);
+    end
     check_latency(line, gen, 6, cyc);
     done_cnt[line]++;
     egress_round[line] = 0;
@@ -1275,6 +1296,9 @@ module are_top_tb;
         continue;
       end
       progress_cycle = cyc;
+      if (grant_watch && n == 0) begin
+        link0_busy[cyc] = 1;
+      end
       if (core_window && restarted) begin
         fail($sformatf("link %0d sent a flit while the core is in reset", n));
         continue;
@@ -1744,6 +1768,13 @@ module are_top_tb;
       end
       drive_tx_credit();
       generate_traffic();
+      // a router that registers its flit output presents a held flit again one cycle later, in cycle 4
+      for (int n = 0; n < 2; n++) begin
+        while (later_at[n].size() > 0 && later_at[n][0] <= cyc) begin
+          void'(later_at[n].pop_front());
+          rq[n].push_front(later[n].pop_front());
+        end
+      end
       present();
       if (cyc - progress_cycle > 4000) begin
         dump_state();
@@ -2208,6 +2239,8 @@ module are_top_tb;
     paired_pct = 0;
     hold_limit = 2000;
     prompt = 0;
+    prompt_wait = 0;
+    hold_pres_tag = 0;
     epoch_watch = 0;
     epoch_hold_cyc = -1;
     release_tag = 0;
@@ -3822,6 +3855,8 @@ module are_top_tb;
     partners_on = 0;
     bar_goal = 5;
     hold_partner5_barrier = 1;
+    // wait_quiet returns on the clock edge, where the pulse would race the pin register and last two cycles
+    at_next_edge();
     bar_arrive_cyc[bar_arrivals & 63] = cyc;
     barrier_arrive <= 1;
     bar_arrivals++;
@@ -3855,7 +3890,8 @@ module are_top_tb;
     int aw_before;
     flit_t f;
     configure(9, (epoch + 1) % 4, are_pkg::LINES);
-    core_cycles(20);
+    // off the clock edge, so that each barrier_arrive pulse lasts one cycle
+    wait_cycles_quarter(20);
 
     // a barrier waits at round 5 for partner 5
     if (which < 2) begin
@@ -3886,6 +3922,9 @@ module are_top_tb;
     epoch_hold_cyc = -1;
     transit_flits = 0;
     epoch_watch = 1;
+    // an overrun flagged by an earlier case would hide one flagged here
+    wr(A_ERR, 32'h000000ff);
+    exp_err = '0;
     wr(A_EPOCH, 32'(epoch_new));
     for (int i = 0; i < 40; i++) begin
       push(0, stray_flit());
@@ -3988,7 +4027,9 @@ module are_top_tb;
     post_write(A_APPLY, 32'd1);
     pulse_from = cyc + 1;
     pulse_to = cyc + 1000;
-    while (!link0_ready || bg_written < bg_posted || cyc <= bg_written_cyc) begin
+    // The router model restarts both links' counts when it sees the rise, a cycle after the pins show it, so
+    // link 1's grant is given only after that. Given earlier, it was lost and the census stopped on link 1.
+    while (!ready_seen[0] || !ready_seen[1] || bg_written < bg_posted || cyc <= bg_written_cyc) begin
       at_next_edge();
       if (cyc - pulse_from > 200) begin
         fail("ready credit: link0_ready did not rise");
@@ -3996,12 +4037,14 @@ module are_top_tb;
       end
     end
     tx_pending[1] = 20;
-    wait_cycles_quarter(4);
-    pulse_to = cyc;
-    core_cycles(1);
 
     // the bench sees in cycle R what was on the pins in R - 1, and drives its pulses in the cycle it names
     rise = ready_rise_cyc - 1;
+    while (cyc < rise + 5) begin
+      at_next_edge();
+    end
+    pulse_to = cyc;
+    core_cycles(1);
     counted = 0;
     foreach (pulse_cyc[i]) begin
       if (pulse_cyc[i] + 2 >= rise) begin
@@ -4387,6 +4430,201 @@ module are_top_tb;
     finish_lines(0, 78);
   endtask
 
+  // Line 70's load on link 0 is held by a drain in each of its first four decisions, and the router presents it
+  // again in cycle 4 of each held presentation, so its decisions are 4 cycles apart and its first hold lies at the
+  // far end of the 16 cycles before its fifth. The drains come from round-0 partials parked for lines whose loads
+  // link 1 presents 4 cycles apart, and the last of them is drainable in the fifth decision, where the window holds
+  // four holds, so the load must be taken there and the drain must wait.
+  task automatic run_hold_edge();
+    localparam int F = 70;
+    int lines [5] = '{72, 75, 76, 79, 80};
+    int first;
+    int start;
+    flit_t f;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    wait_cycles_quarter(20);
+    set_goal(0, are_pkg::LINES, 0);
+    hold_limit = 800;
+    most_holds = 0;
+
+    // round-0 partials of idle lines, drainable once each line's load is taken
+    foreach (lines[i]) begin
+      seq_goal[lines[i]] = done_cnt[lines[i]] + 1;
+      send_partial(lines[i], 0);
+      wait_cycles_quarter(3);
+    end
+    wait_cycles_quarter(30);
+
+    // link 1's loads from first - 4 on, 4 cycles apart, line 70's load at first, of alternating banks so that
+    // each load meets the drain of the line before it on the other bank
+    seq_goal[F] = done_cnt[F] + 1;
+    prompt = 1;
+    prompt_wait = 1;
+    hold_pres.delete();
+    hold_pres_tag = 33;
+    first = cyc + 6;
+    start = cyc;
+    while (tag_taken[33] == 0) begin
+      for (int i = 0; i < 5; i++) begin
+        if (cyc + 1 == first - 4 + 4 * i) begin
+          send_load(lines[i], 1);
+        end
+      end
+      if (cyc + 1 == first) begin
+        f = load_flit(F, 0);
+        f.tag = 33;
+        push(0, f);
+      end
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("hold edge: line 70's load was not taken");
+        break;
+      end
+    end
+    wait_cycles_quarter(30);
+    prompt = 0;
+    prompt_wait = 0;
+    hold_pres_tag = 0;
+
+    $display("hold edge: line %0d's load presented from cycle %0d, held %0d times at %0d cycles after its first presentation, taken at %0d; round 1 of lines %0d to %0d seen %0d, %0d, %0d, %0d and %0d cycles after it",
+             F, first, hold_pres.size(), hold_pres.size() > 0 ? hold_pres[hold_pres.size() - 1] - first : -1,
+             tag_pres[33] - first, lines[0], lines[4], egress_last[lines[0]] - first, egress_last[lines[1]] - first,
+             egress_last[lines[2]] - first, egress_last[lines[3]] - first, egress_last[lines[4]] - first);
+    // four holds in the 16 cycles before the fifth decision stop the drain of that cycle
+    if (hold_pres.size() > 4) begin
+      fail($sformatf("hold edge: line %0d's load held at its presentation %0d cycles after its first, with 4 holds of link 0 in the 16 cycles before that decision",
+                     F, hold_pres[4] - first));
+    end else if (hold_pres.size() < 4) begin
+      fail($sformatf("hold edge: line %0d's load held %0d times, so the case did not reach the edge of the window",
+                     F, hold_pres.size()));
+    end
+    for (int i = 0; i < hold_pres.size() && i < 4; i++) begin
+      if (hold_pres[i] != first + 4 * i) begin
+        fail($sformatf("hold edge: hold %0d of line %0d's load at its presentation %0d cycles after the first, expected %0d",
+                       i + 1, F, hold_pres[i] - first, 4 * i));
+      end
+    end
+    if (tag_pres[33] != first + 16) begin
+      fail($sformatf("hold edge: line %0d's load taken at its presentation %0d cycles after the first, expected 16",
+                     F, tag_pres[33] - first));
+    end
+    // each hold came from the drain of the line loaded 4 cycles before, whose sum left at once
+    for (int i = 0; i < 4; i++) begin
+      if (egress_round[lines[i]] != 2 || egress_last[lines[i]] != first + 4 * i + 9) begin
+        fail($sformatf("hold edge: round 1 of line %0d seen %0d cycles after the first presentation, expected %0d (a drain in the cycle of hold %0d)",
+                       lines[i], egress_last[lines[i]] - first, 4 * i + 9, i + 1));
+      end
+    end
+    if (egress_round[lines[4]] != 2) begin
+      fail($sformatf("hold edge: line %0d's parked round 0 did not drain after the window", lines[4]));
+    end
+    finish_lines(F, lines[4] + 1);
+  endtask
+
+  // With the priority at link 0 and no conflict run, drainable entries on both links meet a partial of each link
+  // that must park. Link 0 drains and parks, link 1's partial is held and link 1 does not drain in that cycle, and
+  // the priority passes to link 1 once, which the next park-port conflict without a run shows. The entries are
+  // made drainable in one cycle (line 91's round 2 taken on link 0 makes its parked round 3 drainable, line 90's
+  // load taken on link 1 its parked round 0), and the partials come in the cycle in which the drain candidates
+  // present both, 4 cycles later.
+  task automatic run_drain_conflict();
+    localparam int A = 90;
+    localparam int B = 91;
+    int start;
+    int winner;
+    int p0;
+    bit ok;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    wait_cycles_quarter(20);
+    set_goal(0, are_pkg::LINES, 0);
+    hold_limit = 800;
+    prompt = 1;
+    for (int l = A; l < A + 12; l++) begin
+      seq_goal[l] = done_cnt[l] + 1;
+    end
+
+    // line 91 awaits round 2 with round 3 parked; line 90 is idle with round 0 parked
+    send_load(B, 0);
+    for (int k = 0; k < 2; k++) begin
+      start = cyc;
+      while (egress_round[B] <= k) begin
+        at_next_edge();
+        if (cyc - start > 100) begin
+          fail($sformatf("drain conflict: line %0d did not send round %0d", B, k));
+          return;
+        end
+      end
+      send_partial(B, k);
+    end
+    wait_cycles_quarter(6);
+    send_partial(B, 3);
+    send_partial(A, 0);
+    // the credits owed for rounds 0 and 1 leave in credit flits before the case goes on
+    wait_cycles_quarter(60);
+
+    // park-port conflicts without a run until one leaves the priority at link 0
+    winner = -1;
+    for (int i = 0; i < 2 && winner != 1; i++) begin
+      send_partial_tagged(A + 2 + 2 * i, 0, 34 + 2 * i);
+      send_partial_tagged(A + 3 + 2 * i, 3, 35 + 2 * i);
+      wait_cycles_quarter(12);
+      if (tag_holds[34 + 2 * i] + tag_holds[35 + 2 * i] != 1) begin
+        fail($sformatf("drain conflict: %0d of two partials that met at the park port were held, expected 1",
+                       tag_holds[34 + 2 * i] + tag_holds[35 + 2 * i]));
+        return;
+      end
+      winner = (tag_holds[35 + 2 * i] != 0) ? 0 : 1;
+    end
+    if (winner != 1) begin
+      fail("drain conflict: the priority could not be brought to link 0");
+      return;
+    end
+
+    // both entries drainable from the same decision
+    p0 = cyc + 1;
+    send_partial(B, 2);
+    send_load(A, 1);
+    while (cyc < p0 + 3) begin
+      at_next_edge();
+    end
+    send_partial_tagged(A + 6, 0, 38);
+    send_partial_tagged(A + 7, 3, 39);
+    while (cyc < p0 + 11) begin
+      at_next_edge();
+    end
+    send_partial_tagged(A + 8, 1, 40);
+    send_partial_tagged(A + 9, 4, 41);
+    wait_cycles_quarter(30);
+    prompt = 0;
+
+    $display("drain conflict: partials at %0d cycles after the entries became drainable, link 0's held %0d and link 1's %0d times; round 1 of line %0d seen %0d cycles after them, round 4 of line %0d %0d; next park-port conflict: link 0 held %0d, link 1 held %0d times",
+             p0 + 4 - p0, tag_holds[38], tag_holds[39], A, egress_last[A] - (p0 + 4), B, egress_last[B] - (p0 + 4),
+             tag_holds[40], tag_holds[41]);
+    // the drains, from the egress of their sums, which leave at once on idle links
+    ok = egress_round[A] == 2 && egress_last[A] == p0 + 13;
+    if (!ok) begin
+      fail($sformatf("drain conflict: round 1 of line %0d seen %0d cycles after the conflict's presentation, expected 9 (link 0's drain in that cycle)",
+                     A, egress_last[A] - (p0 + 4)));
+    end
+    if (egress_round[B] != 5) begin
+      fail($sformatf("drain conflict: line %0d's parked round 3 did not drain", B));
+    end else if (egress_last[B] <= p0 + 13) begin
+      fail($sformatf("drain conflict: round 4 of line %0d seen %0d cycles after the conflict's presentation, so link 1 drained in the conflict's cycle",
+                     B, egress_last[B] - (p0 + 4)));
+    end
+    // the park port to link 0 in the same cycle
+    if (tag_holds[38] != 0 || tag_pres[38] != p0 + 4 || tag_holds[39] != 1) begin
+      fail($sformatf("drain conflict: link 0's partial held %0d times (taken at %0d), link 1's %0d times; expected link 0 parked at once and link 1 held",
+                     tag_holds[38], tag_pres[38] - p0, tag_holds[39]));
+    end
+    // the priority passed once, to link 1
+    if (tag_holds[40] != 1 || tag_holds[41] != 0) begin
+      fail($sformatf("drain conflict: in the next park-port conflict link 0 was held %0d times and link 1 %0d times; the priority must be link 1's",
+                     tag_holds[40], tag_holds[41]));
+    end
+    finish_lines(A, A + 12);
+  endtask
+
   // An owed credit goes back in a credit flit placed when it has been owed for 16 cycles with no flit to the
   // partner, 10 cycles before the pins. Credits still owed after a credit flit wait 16 cycles from its departure.
   task automatic run_credit_age();
@@ -4517,6 +4755,10 @@ module are_top_tb;
     end
     next = 0;
     extra = 0;
+    owed_accept.delete();
+    owed_seen.delete();
+    link0_busy.delete();
+    grant_watch = 1;
     start = cyc;
     while (next < 96) begin
       if (rq[1].size() == 0) begin
@@ -4543,10 +4785,48 @@ module are_top_tb;
       partners_on = 1;
     end
     wait_quiet();
+    grant_watch = 0;
     partners_on = 0;
     bar_wait_on = 0;
     barriers_on = 0;
     partner_off[5] = 0;
+
+    // At the least grant with the router at its limit, a result that finds a free slot misses its credit only in
+    // the cycle of an owed-send pick, whose send is decided in the next cycle and leaves at once (9 to 12 cycles
+    // after the result's decision). Otherwise all four slots of its window were taken. No drain, hold or epoch
+    // change drops a pick here, and no slot reserved in this stream stays empty.
+    if (g == 16 && delay == 2 && !saturate) begin
+      int by_pick;
+      int by_slots;
+      by_pick = 0;
+      by_slots = 0;
+      foreach (owed_accept[i]) begin
+        bit pick;
+        bit full;
+        pick = 0;
+        full = 1;
+        foreach (owed_seen[j]) begin
+          if (owed_seen[j] >= owed_accept[i] + 10 && owed_seen[j] <= owed_accept[i] + 13) begin
+            pick = 1;
+          end
+        end
+        for (int c = owed_accept[i] + 9; c <= owed_accept[i] + 12; c++) begin
+          if (!link0_busy.exists(c)) begin
+            full = 0;
+          end
+        end
+        if (pick) begin
+          by_pick++;
+        end else if (full) begin
+          by_slots++;
+        end else begin
+          fail($sformatf("egress grant: the result of the round-5 partial presented at cycle %0d went owed with a free slot in its window and no owed send decided in the next cycle",
+                         owed_accept[i]));
+        end
+      end
+      $display("egress grant: grant 16, %0d results owed, %0d with an owed send decided in the cycle after theirs (a pick cycle), %0d with every slot of their window taken",
+               owed_accept.size(), by_pick, by_slots);
+    end
     owed = 0;
     for (int i = 11; i < 32; i++) begin
       owed += lat_hist[i];
@@ -5680,6 +5960,7 @@ module are_top_tb;
     ready_rise_cyc = 0;
     empty_credit_flits = 0;
     last_aw_core = 0;
+    grant_watch = 0;
     for (int n = 0; n < 2; n++) begin
       window_demand[n] = 0;
       ready_seen[n] = 0;
@@ -5700,7 +5981,7 @@ module are_top_tb;
         end
       end
     end
-    for (int t = 0; t < 32; t++) begin
+    for (int t = 0; t < 48; t++) begin
       tag_holds[t] = 0;
       tag_taken[t] = 0;
       tag_pres[t] = 0;
@@ -5781,7 +6062,7 @@ module are_top_tb;
     case (name)
       "workload", "latency", "skew", "late", "collide", "drops": return 1;
       "duplicates", "conflict_runs", "owed_scan", "special", "egress_grant", "registers": return 2;
-      "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired": return 3;
+      "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired", "hold_edge", "drain_conflict": return 3;
       "gaps", "full_loads", "crossed_lines", "barrier", "credit_age", "epoch_credit", "epoch_barrier",
         "ready_credit", "owed_result": return 4;
       default: return 0;
@@ -5827,6 +6108,8 @@ module are_top_tb;
         "epoch_live": run_epoch_live();
         "reg_reset": run_reg_reset();
         "paired": run_paired();
+        "hold_edge": run_hold_edge();
+        "drain_conflict": run_drain_conflict();
       endcase
       case_runner = 0;
     end
