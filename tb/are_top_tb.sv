@@ -293,7 +293,9 @@ module are_top_tb;
   bit grant_watch;
   int owed_accept [$];
   int owed_seen [$];
-  bit link0_busy [int];
+  int link0_before [int];
+  int side_wait_from [$];
+  int side_wait_to [$];
 
   // credit flits seen at the link
   bit zero_hist [6][64];
@@ -1108,6 +1110,12 @@ module are_top_tb;
         captured[line][i] = tx_flit_w[n][32 * i + 32 +: 32];
       end
     end
+    if (grant_watch && cyc - take_edge[line][gen & 1][r] - 2 > 10) begin
+      owed_seen.push_back(cyc);
+    end
+    if (grant_watch && n == 0) begin
+      link0_before[cyc] = (cyc - take_edge[line][gen & 1][r] - 2 > 10) ? cyc - 9 : take_edge[line][gen & 1][r] + 1;
+    end
     check_latency(line, gen, r, cyc);
     sent_hist[r][cyc & 63] = 1;
     egress_round[line] = r + 1;
@@ -1162,6 +1170,9 @@ module are_top_tb;
       owed_accept.push_back(take_edge[line][gen & 1][6]);
       owed_seen.push_back(cyc);
     end
+    if (grant_watch && n == 0) begin
+      link0_before[cyc] = (cyc - take_edge[line][gen & 1][6] - 2 > 10) ? cyc - 9 : take_edge[line][gen & 1][6] + 1;
+    end
     check_latency(line, gen, 6, cyc);
     done_cnt[line]++;
     egress_round[line] = 0;
@@ -1196,6 +1207,9 @@ module are_top_tb;
     end
     credit_returned(r, int'(h[31:29]));
     sent_hist[r][cyc & 63] = 1;
+    if (grant_watch && n == 0) begin
+      link0_before[cyc] = cyc - 12;
+    end
     if (bar_wait_on) begin
       barrier_wait(r);
     end
@@ -1230,6 +1244,10 @@ module are_top_tb;
       bar_latency_least[r == 0 ? 0 : 1] = cyc - trigger;
     end
     bar_wait_count++;
+    if (grant_watch && wait_cycles > 0) begin
+      side_wait_from.push_back(cyc - 12 - wait_cycles);
+      side_wait_to.push_back(cyc - 13);
+    end
     if (wait_cycles > bar_wait_most) begin
       bar_wait_most = wait_cycles;
     end
@@ -1296,9 +1314,6 @@ module are_top_tb;
         continue;
       end
       progress_cycle = cyc;
-      if (grant_watch && n == 0) begin
-        link0_busy[cyc] = 1;
-      end
       if (core_window && restarted) begin
         fail($sformatf("link %0d sent a flit while the core is in reset", n));
         continue;
@@ -4701,6 +4716,7 @@ module are_top_tb;
     int next;
     int extra;
     int bar_before;
+    int released;
     flit_t f;
     grant = g;
     return_min = delay;
@@ -4737,6 +4753,29 @@ module are_top_tb;
     end
     wait_cycles_quarter(10);
 
+    // Partner 0 keeps this tile's credits, so the round-0 partials of the last 4 of 15 more lines go owed for
+    // want of a partner credit. Each credit that partner 0 hands back during the stream lets one of them be
+    // picked, at whatever room link 0 then has.
+    if (!saturate) begin
+      defer_credit[0] = 1;
+      for (int l = 96; l < 111; l++) begin
+        seq_goal[l] = done_cnt[l] + 1;
+        send_load(l, 0);
+      end
+      start = cyc;
+      while (egress_round[106] == 0 || rq[0].size() + awaiting[0].size() > 0) begin
+        at_next_edge();
+        if (cyc - start > 200) begin
+          fail("egress grant: the round-0 partials of lines 96 to 106 did not leave");
+          return;
+        end
+      end
+      wait_cycles_quarter(20);
+      if (egress_round[107] != 0) begin
+        fail("egress grant: line 107's round-0 partial left without a credit of partner 0");
+      end
+    end
+
     for (int i = 0; i < 32; i++) begin
       lat_hist[i] = 0;
     end
@@ -4755,9 +4794,12 @@ module are_top_tb;
     end
     next = 0;
     extra = 0;
+    released = 0;
     owed_accept.delete();
     owed_seen.delete();
-    link0_busy.delete();
+    link0_before.delete();
+    side_wait_from.delete();
+    side_wait_to.delete();
     grant_watch = 1;
     start = cyc;
     while (next < 96) begin
@@ -4768,6 +4810,10 @@ module are_top_tb;
       if (saturate && rq[0].size() == 0 && 96 + extra < are_pkg::LINES) begin
         send_load(96 + extra, 0);
         extra++;
+      end
+      if (!saturate && released < 4 && next >= 24 + 20 * released) begin
+        release_deferred_line(0, 96 + released);
+        released++;
       end
       if (next >= 4 && bar_done_cnt == bar_arrivals && bar_arrivals < bar_goal) begin
         bar_arrive_cyc[bar_arrivals & 63] = cyc;
@@ -4791,41 +4837,56 @@ module are_top_tb;
     barriers_on = 0;
     partner_off[5] = 0;
 
-    // At the least grant with the router at its limit, a result that finds a free slot misses its credit only in
-    // the cycle of an owed-send pick, whose send is decided in the next cycle and leaves at once (9 to 12 cycles
-    // after the result's decision). Otherwise all four slots of its window were taken. No drain, hold or epoch
-    // change drops a pick here, and no slot reserved in this stream stays empty.
-    if (g == 16 && delay == 2 && !saturate) begin
+    // With the router at its limit, a result misses its egress credit only while a due barrier flit waits for
+    // three credits, or at a grant of 16 in the cycle of an owed-send pick, whose send is decided in the next
+    // cycle and leaves at once, 10 to 13 cycles after the result's partial was presented. Otherwise it found no
+    // slot, and then every slot of its window (seen 9 to 12 cycles after) carries a flit in the end, since no
+    // slot reserved in this stream stays empty. No drain, hold or epoch change drops a pick here. A loss of
+    // credit whose slot later sums filled passes this check, so it is a necessary condition only.
+    if (delay == 2 && !saturate) begin
       int by_pick;
+      int by_wait;
       int by_slots;
       by_pick = 0;
+      by_wait = 0;
       by_slots = 0;
       foreach (owed_accept[i]) begin
+        int p;
         bit pick;
         bit full;
+        bit waiting;
+        p = owed_accept[i];
         pick = 0;
+        waiting = 0;
         full = 1;
         foreach (owed_seen[j]) begin
-          if (owed_seen[j] >= owed_accept[i] + 10 && owed_seen[j] <= owed_accept[i] + 13) begin
+          if (owed_seen[j] >= p + 10 && owed_seen[j] <= p + 13) begin
             pick = 1;
           end
         end
-        for (int c = owed_accept[i] + 9; c <= owed_accept[i] + 12; c++) begin
-          if (!link0_busy.exists(c)) begin
+        foreach (side_wait_from[j]) begin
+          if (p + 1 >= side_wait_from[j] && p + 1 <= side_wait_to[j]) begin
+            waiting = 1;
+          end
+        end
+        for (int c = p + 9; c <= p + 12; c++) begin
+          if (!link0_before.exists(c)) begin
             full = 0;
           end
         end
-        if (pick) begin
-          by_pick++;
+        if (waiting) begin
+          by_wait++;
         end else if (full) begin
           by_slots++;
+        end else if (pick && g == 16) begin
+          by_pick++;
         end else begin
-          fail($sformatf("egress grant: the result of the round-5 partial presented at cycle %0d went owed with a free slot in its window and no owed send decided in the next cycle",
-                         owed_accept[i]));
+          fail($sformatf("egress grant: at a grant of %0d the result of the round-5 partial presented at cycle %0d went owed with a slot of its window left empty, no barrier flit waiting%s",
+                         g, p, g == 16 ? " and no owed send decided in the next cycle" : ""));
         end
       end
-      $display("egress grant: grant 16, %0d results owed, %0d with an owed send decided in the cycle after theirs (a pick cycle), %0d with every slot of their window taken",
-               owed_accept.size(), by_pick, by_slots);
+      $display("egress grant: grant %0d, %0d results owed: %0d while a barrier flit waited, %0d with every slot of their window taken in the end, %0d with a slot left empty and an owed send decided in the next cycle",
+               g, owed_accept.size(), by_wait, by_slots, by_pick);
     end
     owed = 0;
     for (int i = 11; i < 32; i++) begin
@@ -4834,6 +4895,17 @@ module are_top_tb;
     flits = bar_flits0 - bar_before;
     if (n_results - results != (saturate ? are_pkg::LINES : 96)) begin
       fail($sformatf("egress grant: %0d results for %0d lines", n_results - results, saturate ? are_pkg::LINES : 96));
+    end
+
+    // lines 96 to 110 complete once partner 0 returns the rest of its credits
+    if (!saturate) begin
+      defer_credit[0] = 0;
+      release_deferred(0);
+      line_lo = 96;
+      line_hi = 111;
+      partners_on = 1;
+      wait_quiet();
+      partners_on = 0;
     end
   endtask
 
@@ -4855,10 +4927,6 @@ module are_top_tb;
       if (delays[i] <= 2 && bar_wait_count == 0) begin
         fail($sformatf("egress grant: no barrier flit judged at a grant of %0d", grants[i]));
       end
-    end
-    if (owed[1] != 0 || owed[2] != 0) begin
-      fail($sformatf("egress grant: %0d results owed at a grant of 17 and %0d at 20; a grant of 17 or more must lose nothing to the credit loop",
-                     owed[1], owed[2]));
     end
     start_traffic_defaults();
   endtask
