@@ -1023,7 +1023,10 @@ with its credit) and K10 (a last step in E - 1 completes the barrier, one in
 E is overridden, a pulse in E - 2 is lost without an overrun and one in
 E - 1 starts a barrier of the new epoch). Each check was seen to fail on a
 fault copy, and all pass on the RTL (run record *Hold, conflict-run and
-credit-flit rules in the bench*). K2 and K5's pick cycles still have no
-directed test. K3 has none either, because the drains that hold a flit come
-about every third cycle, so a flit presented every fourth cycle is held too
-rarely to bring a hold to the edge of the window.
+credit-flit rules in the bench*). K2 and K3 now have directed cases
+(``drain_conflict`` and ``hold_edge``), each seen to fail on a fault copy.
+For K5 the stream of ``egress_grant`` reaches sums lost in pick cycles at a
+grant of 16 and none at 17 or 20, as read in a copy of the bench that
+prints the sequencer's room signals, while the bench's own check of it,
+from the ports alone, is a necessary condition that such a loss passes
+(same record, Review findings K2, K3 and K5).

@@ -352,3 +352,40 @@ The coverage checks were then run on this bench, one level at a time, with
      - PASS, 3 of 3 items (90 s)
      - 100.0%
      - 100.0%
+
+Bench with the K2, K3 and K5 cases
+----------------------------------
+
+The bench of 7f9534f adds the cases ``hold_edge`` and ``drain_conflict`` and
+owed lines in ``egress_grant`` (*Hold, conflict-run and credit-flit rules in
+the bench*, Review findings K2, K3 and K5). The coverage checks were run on
+it one level at a time, each in its own folder, with ``signoff run
+signoff/<level>.toml -D revision=a0 -j 4 --only coverage --out
+build/so/s5b-<level>-coverage``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - lines
+     - branches
+   * - ``s5b-top-coverage``
+     - PASS, 3 of 3 items (126 s)
+     - 1,070 of 1,070 (100%)
+     - 418 of 424 (98.58%)
+   * - ``s5b-sequencer-coverage``
+     - PASS, 3 of 3 items (100 s)
+     - 705 of 705 (100%)
+     - 290 of 295 (98.31%)
+   * - ``s5b-slice-coverage``
+     - PASS, 3 of 3 items (97 s)
+     - 185 of 185 (100%)
+     - 61 of 61 (100%)
+
+The figures equal those of the bench before. The branches not reached are
+the same: the saturating arms of the credit and owed counts
+(``are_seq_credits.sv:100`` and ``:139``), the clamp of the active line count
+(``are_sequencer.sv:190``), two arms of the outcome selection by line class
+(``are_sequencer.sv:926`` and ``:929``) and, at the top, the saturating arm
+of the drop counter (``are_core_regs.sv:140``).

@@ -5,7 +5,7 @@ The hold window, the conflict runs, the per-flit hold bound, the credit-flit
 age, the epoch change while enabled and the egress loss at the router's least
 grant (*Dachstein-ARE specification*, Holds, End-to-end credits, Link credits,
 Egress slots, Starting and changing epochs) are checked by the bench in its
-link model in every run, and by eight cases and a part of ``owed_scan``.
+link model in every run, and by ten cases and a part of ``owed_scan``.
 The cases run inside six of the twelve runs, so the run count stays at
 twelve.
 
@@ -54,7 +54,9 @@ the specification and match the shortest seen on the RTL in case
 
 The router model presents a held flit again behind the flits that wait, as
 before, unless a case asks for a prompt router, which presents it again at
-once, 3 cycles after the held presentation. The bench counts a credit as owed
+once, 3 cycles after the held presentation, or for a router that registers
+its flit output as well and presents it again in cycle 4 of the held
+presentation. The bench counts a credit as owed
 from the response to the flit and as returned when it sees the flit that
 carries it, so its count is never below the engine's and the age check can
 only be too weak, never wrong.
@@ -128,9 +130,11 @@ Cases
        credit 2 cycles after it registers the flit (its limit), at 16 with
        3 cycles (beyond it), and at 16 with 2 cycles and loads of 32 more
        lines on link 0 beside the results
-     - results that leave later than cycle 10 (owed); none at a grant of
-       17 or 20; every barrier flit within its wait bound where the router
-       meets its obligation, and every barrier completes
+     - results that leave later than cycle 10 (owed), at first with none
+       allowed at a grant of 17 or 20 (since 7f9534f read against the K5
+       check instead, see Review findings K2, K3 and K5); every barrier
+       flit within its wait bound where the router meets its obligation,
+       and every barrier completes
    * - ``epoch_barrier`` (``barrier,credit_age,epoch_credit,epoch_barrier,ready_credit``)
      - three epoch changes with ENABLE set, E taken as 4 cycles after the
        core cycle of the APPLY write: a barrier waiting at round 5 whose
@@ -468,16 +472,12 @@ of the change only in E, so the copy drops the credits of the partial
 itself. The check is there to hold the rule of Starting and changing
 epochs, that a flit departing before E carries credits as usual.
 
-No check was written for K3. A router in the bench that presents a held
-flit again in cycle 4 instead of 3 was tried in ``hold_bound``. There the
-drains of link 0 are decided about every third cycle (the round-2 partials
-of lines 0 to 18 left 3 cycles apart, with one gap of 4 and one of 2), so
-line 60's load, presented every 3 cycles, meets a drain at each
-presentation and is held 4 times, while a load presented every 4 cycles was
-held at most once, wherever it was placed in the burst (trials in
-build/scratch/v6). With holds that sparse a window of 15 decisions instead
-of 16 changes no outcome, so the case could not fail on that fault and was
-not kept.
+No check was written for K3 at first. A router in the bench that presents a
+held flit again in cycle 4 instead of 3 was tried in ``hold_bound``, whose
+drains of link 0 come about every third cycle, so a load presented every 4
+cycles was held at most once there and a window of 15 decisions changed no
+outcome. The case ``hold_edge`` answers K3 with drains that come every fourth
+cycle (see *Review findings K2, K3 and K5*).
 
 Build time
 ----------
@@ -531,9 +531,10 @@ unchanged.
 that closes the pulse window read the write's end flag in the same time
 step in which the writer set it, and which process ran first had changed
 with the runners. The loop now leaves in the cycle after the write's last
-edge whatever the order. Note that the case passes only with the window
-closing 5 cycles after the rise. With 4 it fails, and the cause of that was
-not found.
+edge whatever the order. The case then passed only with the window closing
+5 cycles after the rise, not 4, and the cause of that was found later
+(*Review findings K2, K3 and K5*, Two faults of the bench): the window was
+not the cause.
 
 With that change the bench checks pass at every level (``s6-top-bench``
 16 of 16 in 89 s at 3 threads, ``s6-sequencer-bench`` 15 of 15 in 90 s,
@@ -543,16 +544,12 @@ pulses, 8 counted.
 Not reached or not run
 ----------------------
 
-- The coverage checks were not run on the rewritten bench.
+- The coverage checks ran on the rewritten bench (*Bench coverage*).
 - The bound of 6 holds of one flit: ``hold_bound`` reaches 4 on the RTL.
-- From the list of bench tests wanted after the review of the H1 to H5
-  fixes (*Design review*, Review of the fixes of H1 to H5), these still
-  have no directed case: two conflicts in one cycle with drainable entries
-  on both links and a park-port conflict (K2), a router that presents a
-  held flit in cycle 4 of its held presentation against the window (K3,
-  see above), and sums owed only in pick cycles at a grant of 16 (K5: the
-  bench sees the owed results, 2 of 96, but not the pick cycles). K1, K4,
-  K6, K8, K10, H5 and the HOLD_COUNT fix are covered by the cases above.
+- K2 and K3 have directed cases since *Review findings K2, K3 and K5*, and
+  K5 has a check whose stimulus does not reach a sum lost in a pick cycle
+  (see there). K1, K4, K6, K8, K10, H5 and the HOLD_COUNT fix are covered by
+  the cases above.
 - The fall of ``linkN_ready``: the pulses of its last two cycles are lost
   with the count, which the bench cannot see, since the count restarts
   from 0 at the next rise.
@@ -560,3 +557,235 @@ Not reached or not run
   128 to 191, which the engine drops by the line check at the active line
   count of 128 while the bench counted them as taken, and the run stopped
   on ``no progress``; the case now loads lines 96 to 127.
+
+Review findings K2, K3 and K5
+-----------------------------
+
+Two cases and one check answer the three findings of *Design review*,
+Review of the fixes of H1 to H5, that had no bench test. They were written
+from *Dachstein-ARE specification*, Holds, Drains and Link credits, and from
+the outcomes table of *Dachstein-ARE interface*. The specification does not
+fix the cycle in which a drainable entry is first drained, so each case
+places its flits in the cycle in which the RTL's drain candidates present
+the entries (4 cycles after the decision that made them drainable), checks
+from the egress that the drains were decided in the cycles it assumes, and
+fails with a message of its own when the stimulus misses them. The cases
+run in the third runner process, at the end of the run
+``skew,hold_bound,hold_edge,drain_conflict``, so the bench keeps twelve runs
+and four runners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it drives
+     - what it checks
+   * - ``hold_edge`` (K3)
+     - round-0 partials of lines 72, 75, 76, 79 and 80 parked while the
+       lines are idle; their loads on link 1 presented 4 cycles apart, from
+       4 cycles before line 70's load on link 0; a router that presents the
+       held load again in cycle 4 of each held presentation
+     - the load is held at its presentations 0, 4, 8 and 12 (by the drains
+       of lines 72 to 79, whose round-1 partials leave exactly 9, 13, 17 and
+       21 cycles after its first presentation), and at its fifth
+       presentation, 16 cycles after the first, it must be taken, because
+       the 16 cycles before that decision hold four holds of link 0 and no
+       drain may take its pipe; line 80's parked round 0 drains afterwards
+   * - ``drain_conflict`` (K2)
+     - park-port conflicts without a run until one is won by link 1, which
+       leaves the priority at link 0; then line 91's round 2 on link 0 (its
+       round 3 parked) and line 90's load on link 1 (its round 0 parked) in
+       one cycle, and 4 cycles later an early partial on each link
+     - link 0 drains (line 90's round 1 leaves 9 cycles after the conflict's
+       presentation, at once), link 0's partial is parked at once, link 1's
+       partial is held, link 1 does not drain in that cycle (line 91's round
+       4 leaves later); in the next park-port conflict without a run link 1
+       wins, so the priority passed to link 1 once
+   * - ``egress_grant`` (K5)
+     - before each stream, partner 0 keeps this tile's credits, so of 15
+       more lines loaded on link 0 the last 4 owe their round-0 partials
+       for want of a partner-0 credit; during the stream of results (grants
+       16, 17 and 20, the router's credit 2 cycles after it registers the
+       flit) partner 0 returns one credit every 20 results, so each owed
+       line is picked while link 0 runs at its limit
+     - each result that goes owed is explained by one of: a due barrier
+       flit waiting in its cycle, every slot of its window carrying a flit
+       in the end (no slot), or, at a grant of 16 only, an owed send
+       decided in the next cycle (seen 10 to 13 cycles after its partial),
+       which is the send of a pick in its cycle; a result owed with a slot
+       left empty and none of these fails
+
+The K5 check is a necessary condition only. Its slot view comes from the
+flits that left, and a sum that missed its credit in a pick cycle leaves a
+free slot that later sums or the owed send itself fill, so such a loss is
+also read as a full window, and a loss of credit at a grant of 17 would
+pass the same way. The earlier check that no result is owed at 17 and 20
+no longer holds on this stream: the owed sends of the 4 lines are extra
+flits on a link that carries a result in every cycle, so a result decided
+in the cycle of an owed send finds no second slot and goes owed at every
+grant. That check was therefore replaced by this one.
+
+Whether the stream reaches the loss was established on a copy of the bench
+that prints the sequencer's room signals for every sum that goes owed
+(build/scratch/dbg7, not kept, since the bench must not reach inside the
+design). At a grant of 16, 3 of the 5 owed results had a free slot
+(``slot_free_one``) and no credit (``egress_room1`` low) in a cycle with the
+pick's ``egress_hold`` set, and the other 2 fell in cycles of a waiting
+barrier flit (``side_wait``). At 17 and at 20 no result missed a credit: 6
+of 7 found no second slot behind the owed send of their cycle and 1 met a
+waiting barrier flit or no slot at all. This agrees with *Dachstein-ARE
+specification*, Link credits: at exactly 16 a sum of the pick's cycle can
+find a free slot and no credit, and 17 or more avoid this loss. The bench
+check alone does not show it.
+
+Two faults of the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``epoch_barrier`` run alone failed with ``ERR_STATUS (01c) reads 00000083,
+expected 00000003``. The first ``barrier_arrive`` pulse of each change was
+driven right after ``core_cycles``, which returns on the rising edge, so the
+pin register took the pulse on that edge and on the next. A trace of a copy
+of the bench showed the pin high at cycles 110 and 111, the sequencer's
+``arrive_q`` at 112 and 113, and the barrier unit's overrun at 114, because
+the second cycle of the pulse met the barrier that the first had started.
+The specification gives ``barrier_arrive`` as a one-cycle pulse and flags a
+pulse while a barrier is in flight as an overrun (Barrier), so the RTL was
+right and the bench wrong. In the whole run the overrun that ``barrier``
+flags on purpose had already set bit 7, which hid the fault and also made
+the check of K10 (no overrun for a pulse in E - 2) unable to fail there. The
+pulse now starts a quarter cycle after an edge, as in the other cases, as
+does the fifth barrier of ``barrier``, which followed ``wait_quiet`` in the
+same way, and ``ERR_STATUS`` is cleared before each change. The pulse in
+E - 2 of the second change was on the pin in E - 2 as intended (cycle 404
+against E = 406 in the trace) and flagged nothing.
+
+``ready_credit`` passed only with the pulse window closing 5 cycles after
+the rise of ``link0_ready``. The failure was reproduced on a copy of the
+bench with the loop exit that was in place before the runners' fix: the
+census stopped with ``egress census: line 0 did not reach round 5`` for 23
+pulses with 6 counted and for 24 with 7. A trace showed the engine's link-0
+count and the bench's equal (7 and 7), while the dump read ``egress
+credits 7 0``, with every line at round 3, whose partial leaves on link 1.
+The case gives link 1 its 20 credits after the loop, and the router model
+sees the rise a cycle after the pins show it and then sets both links'
+counts to the grant, which is 0 in this case. When the loop left in the
+cycle in which the pins showed the rise, link 1's credits were overwritten
+and link 1 never sent. The window's length only moved the loop's exit. The
+RTL counts as the specification says (a pulse in cycle c counted when
+``linkN_ready`` is high in c + 2). The loop now waits until the router model
+has seen the rise on both links, and the window closes 5 cycles after the
+rise, counted from the rise. On a copy that closes it 2, 3, 4 or 6 cycles
+after the rise the case passes, with 5, 6, 7 and 9 pulses counted.
+
+Fault copies
+~~~~~~~~~~~~
+
+The new checks of K2, K3 and K10 were seen to fail on a copy of the RTL
+(build/scratch/fault_s5, rtl/ untouched) with the fault selected by a
+plusarg. The same copy with no plusarg passes the runs named. The K5 check
+was not seen to fail on any fault tried, so it stands as a weakness of the
+bench, listed with the open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - first failure
+   * - window of 15 decisions instead of 16
+     - ``hold_edge``
+     - ``link 0: load of line 70 held while the links yield (4 and 0 holds
+       in the 16 cycles before), and link 1 took no flit in that cycle``,
+       then ``hold edge: line 70's load held at its presentation 16 cycles
+       after its first, with 4 holds of link 0 in the 16 cycles before that
+       decision`` (the window check of ``skew`` and ``hold_bound`` fails
+       first in the whole run)
+   * - priority toggled once for each conflict of a cycle
+     - ``skew,hold_bound,hold_edge,drain_conflict``
+     - ``drain conflict: in the next park-port conflict link 0 was held 0
+       times and link 1 1 times; the priority must be link 1's``
+   * - the park port read against the priority after the drain conflict
+     - ``skew,hold_bound,hold_edge,drain_conflict``
+     - ``drain conflict: link 0's partial held 1 times (taken at 7), link
+       1's 0 times; expected link 0 parked at once and link 1 held``
+   * - overrun flagged in the epoch change's first cycle
+     - ``barrier,credit_age,epoch_credit,epoch_barrier,ready_credit``
+     - ``ERR_STATUS after a barrier_arrive in E - 2 that met a barrier in
+       flight (01c) reads 00000083, expected 00000003``; before the clear
+       of ``ERR_STATUS`` this whole run passed on the same fault
+   * - a barrier or credit flit placed on one free credit instead of three
+     - ``special,egress_grant`` (bench of e428597)
+     - not caught: the stream then loses no result at 16 (0 of 96 owed) and
+       the K5 check has nothing to judge
+   * - a sum needs two free egress credits instead of one (build/scratch/
+       fault_k5, bench of 7f9534f)
+     - ``special,egress_grant``
+     - not caught: 14 results owed at 16 and 9 at 17, every one read as a
+       full window or a waiting barrier flit, which is the limit stated
+       above
+   * - a sum of link 0 loses its room every 50 cycles (same copy)
+     - ``special,egress_grant``
+     - the RTL's own assertion that an owed send finds room stops the run
+       first, so the K5 check is not reached
+
+.. list-table:: Case figures on the RTL as it stands at e428597 (build/scratch/t1)
+   :header-rows: 1
+
+   * - case
+     - figure
+   * - ``hold_edge``
+     - line 70's load held at presentations 0, 4, 8 and 12, taken at 16;
+       round 1 of lines 72, 75, 76 and 79 seen 9, 13, 17 and 21 cycles
+       after the first presentation, of line 80 at 26 (drained in the cycle
+       after the load was taken)
+   * - ``drain_conflict``
+     - link 0's partial parked at once, link 1's held once; line 90's
+       round 1 seen 9 cycles after the conflict's presentation, line 91's
+       round 4 10 cycles after; the next park-port conflict held link 0
+   * - ``egress_grant`` (bench of 7f9534f, build/scratch/t2)
+     - at 16: 5 results owed, 2 while a barrier flit waited and 3 read as a
+       full window (the probe's 3 pick-cycle losses); at 17 and 20: 7 each,
+       1 while a barrier flit waited and 6 with a full window; before the
+       owed lines were added the stream lost 2 of 96 at 16, both in full
+       windows, and none at 17 or 20
+   * - ``ready_credit``
+     - 25 pulses from 19 cycles before the rise to 5 after, 8 counted
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+On the bench of 7f9534f (RTL unchanged), each check in its own folder under
+build/so, with ``signoff run signoff/<level>.toml -D revision=a0 -j 4 --only
+bench --out build/so/s5b-<level>-bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``s5b-top-bench``
+     - PASS, 16 of 16 items (101 s); ``bench_flits_per_link_cycle`` 1,
+       ``bench_sum_latency_cycles`` 7,
+       ``bench_contended_flits_per_link_cycle`` 0.8111
+   * - ``s5b-sequencer-bench``
+     - PASS, 15 of 15 items (87 s); same figures
+   * - ``s5b-slice-bench``
+     - PASS, 15 of 15 items (102 s), all four copies tested; same figures
+
+The bench of e428597, before the owed lines of ``egress_grant``, passed
+``s5-top-bench``, ``s5-sequencer-bench`` and ``s5-slice-bench`` in the same
+way. The draws and the coverage checks on 7f9534f are in *Bench and
+mutants* and *Bench coverage*.
+
+Not reached
+~~~~~~~~~~~
+
+- K5 from the ports: the stream reaches losses in pick cycles at a grant of
+  16, but the bench's check cannot tell them from losses of a slot and was
+  not seen to fail on a fault copy. A check that could would need the
+  cycles of the picks, which no port shows, or a model of the slots that
+  dates every owed send's decision.
+- The bound of 6 holds of one flit: ``hold_bound`` and ``hold_edge`` reach
+  4.
+- ``drain_conflict`` runs the case with the priority at link 0 only, as in
+  the specification's example, and not its mirror with link 1.

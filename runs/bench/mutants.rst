@@ -863,3 +863,133 @@ sequencer, mutant 1 is now caught by ``latency,duplicates,conflict_runs`` and
 mutant 103 by ``core_reset,epoch_live``, and the survivors are 9 and 27,
 argued equivalent as above. The slice was not drawn again, since neither its
 RTL nor its part of the bench changed.
+
+Survivors 25 and 95, and draws with the K2, K3 and K5 cases
+-----------------------------------------------------------
+
+The top's draw on the bench of 1ae2d47 was made again before any change,
+in a folder of its own (``build/so/v0-top-mutants``, 568 s at 2 jobs). It
+passes (28 of 30, 19 of 20), and its survivors are 2, 25 and 95, as in
+``s6-top-mutants``. Its mutant file names the cells exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the draw
+     - state
+   * - 25
+     - ``u_slice3.g_pipe[1].g_lane[3].u_add.shift[1]`` stuck at 0 in
+       ``5'(i + 3) <= shift``, Yosys's ``$le`` pin B, bit 1; in the draw's
+       netlist the cell is ``5'h14 <= {shift[4:2], mutated bit,
+       shift[0]}``, the compare of sticky-mask bit 17
+     - proved equivalent (below)
+   * - 95
+     - ``!(history2_valid[1] && history2_line[1] == candidate_line[n])``
+       stuck at 1 in ``u_sequencer.g_drain[0].gap_ok``: link 0's drain
+       candidate no longer checks pipe 1's operation of two cycles before
+     - equivalent, argued and not proved (below)
+
+The earlier description of 25 in *Draws on 07887d3*, bits ``shift - 4`` and
+``shift - 3`` left out for every shift with bit 1 set, took the stuck bit
+as feeding every compare of the mask. It feeds the compare of bit 17
+alone, which is the mutation proved equivalent before under *Survivors of
+the top's draw*.
+
+Mutant 25
+~~~~~~~~~
+
+``20 <= shift`` does not change when bit 1 of the 5-bit ``shift`` is cleared.
+Twenty is ``10100``: a value of 20 or more has bit 4 set and either bit 3
+set, which clearing bit 1 leaves at 24 or more, or bits 4 to 2 at ``101``,
+which stay 20 or more, and clearing a bit never raises a value. The draw's
+own proof of the mutant ran on the whole design and gave no verdict
+(``proofs/proof25.log`` is empty). The proof was therefore run on the adder
+alone with ``tests/proofs/sticky_mask.sh``, which builds the mutated copy of
+``are_fp32_add`` under build/proofs and runs Yosys's ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2`` and ``equiv_status -assert``
+against the RTL. The mutation is confined to one instance of that module,
+so equivalence of the module is equivalence at the ports of ``are_top``.
+The script also runs the same change on mask bit 16 (``19 <= shift``, which
+differs at a shift of 19) and requires that one to stay unproven, so the
+proof can fail:
+
+.. code-block:: text
+
+   mask bit 17: proved (Found 890 $equiv cells in equiv:)
+   Proved 890 previously unproven $equiv cells.
+   Equivalence successfully proven!
+   mask bit 16: unproved (Found 890 $equiv cells in equiv:)
+   Proved 889 previously unproven $equiv cells.
+   Unproven $equiv ... \sticky_mask_gold [16] \sticky_mask_gate [16]
+   PROOF PASS
+
+No test can kill mutant 25, so none was written. The draw still counts it
+as a survivor, since its own proof did not finish.
+
+Mutant 95
+~~~~~~~~~
+
+A link-0 drain candidate is an entry of round 0 to 2, which is drainable
+only while its line is active at that round, in that entry's sequence, and
+not owed. Every operation on pipe 1 needs a line state that excludes this:
+a load on link 1 needs an idle line; an accept of a partial on link 1 or a
+drain on pipe 1 needs the line at round 3 to 5; an owed send on pipe 1 needs
+an owed line (a partial of round 3 to 5, or a result whose load link is 1).
+A pipe-1 operation in cycle T - 2 therefore leaves its line either at round
+3 or more, or idle, or owed, and from there the line reaches an active
+round 0 to 2 again only through a load, decided in T - 1 at the earliest.
+A load on pipe 0 in T - 1 blocks the drain in T by the check of the
+decision register, which the mutant keeps. A load on pipe 1 makes the
+line's round-0 entry drainable through its registered match, and the
+entry reaches the candidate 4 cycles after the load, so not in T. An
+in-order partial parked in T - 3 or before is drainable at once, but then
+its line was already at round 0 to 2 and not owed, so the pipe-1 operation
+of T - 2 could not be of that line. A paired owed send makes a partner's
+entry drainable only on the pipe of its own round. The term the mutant
+removes is therefore never true while the candidate is valid, for any
+inputs, since the argument uses only the flag and tag updates and not the
+partners' obligations. It was not proved: a miter would need the flag
+table of 128 lines and the 64 tags of both copies, and no invariant strong
+enough for induction was written. This replaces the note of *Draws on
+07887d3*, which asked for a test that no stimulus can provide.
+
+Draws on the bench of 7f9534f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench with ``hold_edge``, ``drain_conflict`` and the owed lines of
+``egress_grant`` (*Hold, conflict-run and credit-flit rules in the bench*,
+Review findings K2, K3 and K5) was drawn at the top and the sequencer, one
+run at a time, each in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/are_top.toml -D revision=a0 -j 4 --only mutants --out build/so/s5b-top-mutants
+   signoff run signoff/are_sequencer.toml -D revision=a0 -j 4 --only mutants --out build/so/s5b-sequencer-mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught, all (bar 85%)
+     - caught, control (bar 70%)
+     - survivors
+     - time
+   * - ``s5b-top-mutants``
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 2, 25 (proved equivalent above, not by the draw), 95 (argued
+       equivalent above)
+     - 405 s
+   * - ``s5b-sequencer-mutants``
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 9 and 27, argued equivalent as before
+     - 189 s
+
+Both pass their bars, with the same mutants and verdicts as the draws on
+the bench of 1ae2d47. The new cases kill no further mutant, since the
+drawn survivors are those that no stimulus reaches. The slice was not drawn
+again: neither its RTL nor the part of the bench that it sees changed
+beyond the cases above, and its bench check passes (``s5b-slice-bench``).
+Top 2 and sequencer 9 and 27 remain argued and not proved.
