@@ -1049,3 +1049,64 @@ What is open
 - B0's slice passes sign-off but fails the own target of at most 56%
   utilization at its final stage (60.6%, from 54.3% at its floorplan): its
   outline must leave the same growth room as A0's.
+
+The change stage in sessions of its own
+---------------------------------------
+
+The slice of A0 was built again from synthesis in a clean build folder at
+8 threads with the change stage that routes its changed nets in sessions of
+their own (``flow/lib/eco_route.tcl``). That stage routed 1,354 nets in its
+first session with 0 markers, and no DRT-1231 stop. Its global route met
+setup, and its own view read +20.3 ps after the repair, but the final
+stage's extraction read -5.7 ps on one path, and sign-off agreed
+(``build/signoff/are_slice-a0`` of run e0: 27 checks pass, slack -5.7 ps,
+hold +9.9 ps, and the record check fails against e2's +20.2 ps).
+
+The path runs from ``g_pipe[0].g_lane[0].u_add.s6_round`` to operand b
+bit 17 of lane 0 in pipe 1. Its last gate, ``_26877_`` (OAI21x1, the
+family's largest), drives 18.9 fF across the register files and reaches the
+flop with 225 ps of slew. It read +5.8 ps on the routed wires before the
+change, so the repair should have taken it to the 20 ps margin, yet the
+change stage's view never listed it, and three runs of the stage left it
+unchanged:
+
+.. list-table:: Slice of A0, change stage trials on one route
+   :header-rows: 1
+
+   * - run
+     - change stage
+     - nets rerouted
+     - own view
+     - final setup
+   * - e0
+     - as committed (repair, slew patch)
+     - 1,354
+     - +20.3 ps
+     - -5.7 ps (``b[17]``)
+   * - e1
+     - the sequencer's passes on the kept wires, estimate scaled by 1.21 and 1.20
+     - 1,816
+     - +20.3 ps
+     - -9.8 ps (``b[17]``)
+   * - e2
+     - as e1 with a setup margin of 50 ps
+     - 2,314
+     - +50.4 ps
+     - -5.4 ps (``b[17]``)
+   * - e3
+     - as committed, with a buffer after ``_26877_`` (``eco/are_slice/30_operand_b.tcl``)
+     - 1,354
+     - +20.3 ps
+     - -4.4 ps (``g_bank[1].u_high.u_macro/raddr_in[5]``)
+
+The scaling (medians of the routed over the placement's estimate on nets
+over 4 fF: capacitance 1.21, resistance 1.20, ``scripts/rc_correlation`` on
+this route) and the wider margin cost more rerouted nets and did not reach
+the path, so they were not kept. The buffer after ``_26877_`` takes that
+path out. The next endpoint is the input ``cmd1_opsel[1]`` into the read
+address of the high register file of bank 1, whose path carries three hold
+buffers and read -0.5 ps in e0 and -4.4 ps in e3. Why the stage's view
+misses a path that the routed wires show failing was not found: the nets
+of the resized and swapped cells around it are timed on the placement's
+estimate until they are routed, which is the likely cause, and was not
+confirmed net by net.
