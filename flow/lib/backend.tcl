@@ -297,6 +297,25 @@ proc via_reach {vertical horizontal} {
   return [expr {$reach + [$horizontal getSpacing $wide $wide]}]
 }
 
+# the same for a horizontal track: how far a via on it reaches north or south
+# on its vertical layer, with that layer's spacing to a wide shape
+proc via_reach_along {horizontal vertical} {
+  set reach 0
+  foreach via [[ord::get_db_tech] getVias] {
+    set layers [lmap box [$via getBoxes] {$box getTechLayer}]
+    if {$vertical ni $layers || $horizontal ni $layers} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $vertical} {
+        set reach [expr {max($reach, -[$box yMin], [$box yMax])}]
+      }
+    }
+  }
+  set wide [expr {10 * [$vertical getPitch]}]
+  return [expr {$reach + [$vertical getSpacing $wide $wide]}]
+}
+
 proc block_edge_tracks {} {
   global routing_layers
   set block [ord::get_db_block]
@@ -336,6 +355,40 @@ proc block_edge_tracks {} {
     }
   }
   puts "route: $blocked tracks at the hardened blocks' west edges blocked"
+
+  # south and north edges
+  # A via on the horizontal track just outside a block's south or north edge
+  # put its vertical layer's enclosure 0.013 um from the block's obstruction
+  # (VIA23 under u_slice1 at y 148.595 um), so those tracks are blocked along
+  # the block's width as well
+  set blocked 0
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set layer [$tech findLayer [lindex $names $index]]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    set reach 0
+    foreach neighbour [list [lindex $names [expr {$index - 1}]] [lindex $names [expr {$index + 1}]]] {
+      if {$neighbour ne ""} {
+        set reach [expr {max($reach, [via_reach_along $layer [$tech findLayer $neighbour]])}]
+      }
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach y $tracks {
+        if {($y < [$box yMin] && $y + $reach > [$box yMin]) || ($y > [$box yMax] && $y - $reach < [$box yMax])} {
+          odb::dbObstruction_create $block $layer [$box xMin] [expr {$y - $half}] [$box xMax] [expr {$y + $half}]
+          incr blocked
+        }
+      }
+    }
+  }
+  puts "route: $blocked tracks at the hardened blocks' south and north edges blocked"
 
   # pin windows
   # The abstracts open their M6 obstruction two pitches round every west-edge

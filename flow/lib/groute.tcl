@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 # and 7 with 15 iterations, and by 0 and 0 with 60 (runs/route/fifth_pass.rst)
 set phase [expr {[info exists ::env(GROUTE_PHASE)] ? $::env(GROUTE_PHASE) : "repair"}]
 if {$phase eq "repair"} {
-  load_stage_corners shift
+  set attempt [expr {[info exists ::env(GROUTE_ATTEMPT)] ? $::env(GROUTE_ATTEMPT) : 1}]
+  load_stage_corners [expr {$attempt > 1 ? "groute.legalized" : "shift"}]
   set_propagated_clock [all_clocks]
   set_placement_cells
 
@@ -19,7 +20,16 @@ if {$phase eq "repair"} {
   # parasitics and the repaired placement is routed again. Hold is left to the
   # routed database unless the level asks for it: its repair here ran for
   # over twenty minutes in the slice of the fifth pass.
-  with_blocks_as_cells {
+  #
+  # The resizer places a new buffer on the straight line between its pins,
+  # which at the top can lie over a partition, and the global router then
+  # finds no route to its pin (GRT-0183, heap underflow during 3D maze
+  # routing, on a buffer of link1_tx_flit[236]'s net over the sequencer). The
+  # new cells are then legalized off the partitions and the route and repair
+  # run again from there, in a session of their own, since the router's
+  # state after the error stopped a second route in the same session
+  # (GRT-0171)
+  set failed [catch {with_blocks_as_cells {
     route_globally
     read_constraints_on -global_routing
     report_stage_timing groute.before
@@ -37,6 +47,17 @@ if {$phase eq "repair"} {
     if {[info exists groute_hold] && $groute_hold} {
       repair_timing -hold -hold_margin $hold_margin
     }
+  }} repair_error]
+  if {$failed} {
+    if {$attempt == 3 || ![string match *GRT-0183* $repair_error]} {
+      error $repair_error
+    }
+    puts "groute: repair attempt $attempt stopped ($repair_error); its cells are legalized and the route and repair run again"
+    join_fences
+    detailed_placement
+    write_db [file join $stage_dir groute.legalized.odb]
+    exec env GROUTE_ATTEMPT=[expr {$attempt + 1}] openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+    exit 0
   }
   join_fences
   detailed_placement
