@@ -887,3 +887,42 @@ tenth iteration.
      - not read
      - not read
      - not read
+   * - ``are_slice``
+     - A0
+     - run e4, clean rebuild with the change stage in sessions of its own and two routed changes (``runs/route/slice_closure.rst``)
+     - 26,990 cells
+     - final stage, SIGNOFF PASS (``build/signoff/are_slice-a0``)
+     - +0.8
+     - 0
+     - +9.0
+     - 0
+     - 0 router markers; deck, LVS and routing pass
+     - 3,954.4 (cells)
+     - 56.9%
+     - not read
+   * - ``are_sequencer``
+     - A0
+     - ``run13``, run12 with the responses buffered and the skew nets named apart (*Sequencer: estimates scaled to the extraction*, "Run13")
+     - 34,018 cells
+     - final stage, sign-off open on its outline goal only (``build/signoff/are_sequencer-a0``)
+     - +15.0
+     - 0
+     - +9.2
+     - 0
+     - 0 router markers; deck, LVS and routing pass
+     - 4,629.8 (cells)
+     - 60.4%
+     - 7.3% at placement
+   * - ``are_top``
+     - A0
+     - top on the slice's run e0 and the sequencer's run13 (*Top of A0*, "Rebuilt on the sequencer's run13")
+     - 6,355 cells of its own
+     - final stage, sign-off fails (``build/signoff/are_top-a0``)
+     - -27.0 (``scan_out[9]``)
+     - -32.7
+     - +0.5 func, -1.3 shift at FF
+     - 0
+     - 5 M6 markers (1 short); 769 M4.W.3 deck markers
+     - 2,140.0 (own cells)
+     - 68.6% with the partitions
+     - not read

@@ -2277,6 +2277,15 @@ module are_top_tb;
     end
   endtask
 
+  // the design's own assertions wait for the first reset to take hold: a
+  // gate-level run starts from random state, and the reset reaches the
+  // partitions through the top's synchronizer
+  initial begin
+    $assertoff(0, dut);
+    core_cycles(4);
+    $asserton(0, dut);
+  end
+
   task automatic reset_both();
     // at least 5 edges of reg_clk in reset
     core_rst_n = 0;

@@ -754,3 +754,147 @@ buffers of ``reg_clk`` set against the mean of the core clock's leaves, or
 the shift mode's clocks) was not traced; it is the next item of the top's
 closure, before its routed change stage, its final stage and sign-off,
 none of which ran.
+
+Rebuilt on the sequencer's run13
+--------------------------------
+
+The top was built again from its floorplan on the routed slice of run e0
+(*Slice closure*, "The change stage in sessions of its own") and the
+routed sequencer of run13 (*Sequencer: estimates scaled to the
+extraction*), each with its views written one corner a session, with the
+flow of this record at 8 threads. The slice's final database then gained
+two routed changes (e3 and e4), which change no pin or outline; the top was
+not built again on them.
+
+Clock stage
+~~~~~~~~~~~
+
+::
+
+    clock: top registers at 472.1 ps, the latest partition's registers at 752.2 ps
+    clock: 8 buffers at the root of the top's core_clk tree, whose registers now arrive at 767.9 ps
+    clock: 2431 top core_clk registers from 759.4 to 886.8 ps, 285 of them over 53 ps from the mean
+    clock: 219 delay buffers ahead of early leaves
+    clock: 2431 top core_clk registers from 815.7 to 886.8 ps, 0 of them over 53 ps from the mean
+    clock: reg_clk arrives 652.2 ps before core_clk
+    clock: 21 buffers at the root of reg_clk, which now arrives -7.9 ps before core_clk
+
+The leaves took 219 delay buffers where the build on run11's sequencer took
+813, and the hold repair 2,264 buffers on 1,403 endpoints (2,453 before).
+The register port's crossing from ``err_clear`` into ``err_status``, which
+carried 20 hold buffers and read -140.9 ps before, reads no miss at any
+stage of this build (the worst ``reg_clk`` endpoint is ``err_clear[4]``'s
+scan input at +84.0 ps at the global route). What made the chain before was
+not traced on the earlier database, which no longer exists.
+
+Global route
+~~~~~~~~~~~~
+
+The repair of the first global route stopped::
+
+    [ERROR GRT-0183] Net net14272: heap underflow during 3D maze routing.
+
+``net14272`` was a new net of the resizer, from a BUFx12f (``wire14272``)
+that it had placed at (33.5, 92.5) um, over the sequencer, on the straight
+line from ``link1_tx_flit[236]_reg`` in the channel to the inverter beside
+its port in the west strip. The partition's obstructions leave a pin there
+no route. A second global route in the same session after the error
+stopped with ``GRT-0171`` (invalid index), and lifting the resizer's wire
+length limit did not keep the buffer away. The stage now legalizes its
+cells after a ``GRT-0183`` and repeats the route and repair in a new session
+(``flow/lib/groute.tcl``), which ended at 0 overflow.
+
+.. list-table:: Top of A0 on run13's sequencer
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold
+   * - clock
+     - -9.4 ps (``u_slice3/scan_in[0]``)
+     - repaired, 2,264 buffers
+   * - global route before repair
+     - -17.9 ps (``u_slice3/scan_in[0]``)
+     - 
+   * - global route (repaired, rerouted)
+     - -6.65 ps
+     - +6.7 ps func, shift repaired in its session
+   * - detailed route
+     - 33.5 minutes, 17.5 GB peak, 5 markers
+     - 
+   * - final stage
+     - -25.1 ps (``scan_out[9]``), -15.8 ps (``rx1_flit[525]_reg/SI``),
+       -4.1 ps (``u_slice3/scan_in[0]``), -3.8 ps (``scan_out[10]``),
+       -0.8 ps (``link0_rx_credit_reg/D``)
+     - +0.6 ps
+
+Utilization is 68.6% of the top's area with the partitions counted.
+
+Markers
+~~~~~~~
+
+The horizontal tracks within a via's reach of each partition's south and
+north edges are now blocked before the detailed route, like the vertical
+tracks at the west edges (``block_edge_tracks`` in
+``flow/lib/backend.tcl``). The four M3 markers at the south edges and the
+M3 short are gone. The router ended its 20 iterations with 5 markers, all
+on M6 in the partitions' pin windows at the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - nets or instances
+     - place (um)
+   * - short
+     - ``rx1_flit[11]`` and ``net14552``
+     - x 21.445 to 21.728, y 291.6
+   * - short
+     - ``u_sequencer`` and ``net14552``
+     - x 21.856 to 21.931, y 291.6 and 300.9
+   * - short
+     - ``u_slice0`` and ``net7508``
+     - x 21.856 to 21.931, y 217.1
+   * - spacing
+     - ``cmd0_egress`` and ``u_slice3``
+     - x 21.803 to 21.856, y 28.4
+
+Other nets reach the windows along a pin's own track, which the strips
+leave open for the pin, and end where the abstract's obstruction starts
+(x 21.856 um). The top has no routed change stage yet, so the final stage's
+setup misses on the scan ports and the link credit stay.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/are_top.toml -D revision=a0 -j 6`` on this database
+(``build/signoff/are_top-a0``, run by hand with the partitions' own reports
+copied beside it) said SIGNOFF FAIL with 21 checks passing:
+
+- passed: size, structure, design, placement, equiv, crossings,
+  parasitics, corners, grid, exceptions, bench, constrained, coverage, sdc,
+  rtl, macros, mutants, power and ir, whose drop reads 1.20% (8.4 mV)
+  against 2.4% in sign-off's own analysis with the partitions' currents,
+  so the three-cut M6 to M8 arrays at the partitions' pins mend what the
+  ``tool:`` row described, and the row is removed; clocks passes as well
+  (port registers 43.9 ps from the mean at SS, clock slew 44.1 ps at TT),
+  and its pending row is removed.
+- slack: setup -27.0 ps on ``scan_out[9]`` from ``u_slice3/scan_out[0]``,
+  -13.9 ps on ``rx1_flit[525]_reg/SI`` from ``scan_in[11]``, hold -1.3 ps
+  in shift at FF on ``rx0_flit[8]_reg/D``; electrical: 120 pins over slew
+  in func and 189 in shift.
+- routing and lvs: the five markers above and the short of ``net14552``
+  with ``rx1_flit[11]``.
+- drc: 769 markers of M4.W.3 at the slices' own M4 to M5 power vias
+  (``via4_5_216_96_2_1_250_58``, enclosures of 0.216 x 0.096 um at
+  0.576 um above a slice's south edge), which the slice's own deck run
+  does not flag. The cause in the merged layout was not found.
+- gatesim: every run stopped at the first edge on the sequencer's own
+  assertion (``are_seq_tags.sv``, the lookup copies against the tags),
+  which checked the random state of a gate-level start before the reset had
+  reached the sequencer through the top's synchronizer. The bench now turns
+  the design's assertions on four cycles after the start, with the reset
+  held, and ``--only gatesim,bench`` then passed 24 and 16 items
+  (``build/signoff/top-gs``).
+- rebuilt: the run made outside make had no ``power_sources.toml`` (make's
+  bumps stage); levels and record stay open.

@@ -18,100 +18,89 @@ integration in `doc/integration.rst`. Run records are under `runs/`.
 
 ## Status
 
-Only the slice is signed off, in A0 and B0, each in a run of its own rather
-than a whole `make signoff`, and release 1.0 has not been made. The last whole
-`make signoff` (clean checkout of commit 7c8b567, netlists of commit 254057b)
-routed and streamed every level of A0 and placed B0; the slice and the
-sequencer were SIGNOFF OPEN and the top SIGNOFF FAIL (`runs/status.rst`,
-`runs/route/fifth_pass.rst`).
+The design is not signed off. Of the three levels of A0, the slice says
+SIGNOFF PASS and the sequencer SIGNOFF OPEN on its outline goal alone, and
+the top fails sign-off on setup, slew, five routing markers with one short,
+a deck rule at the slices' power vias, and the record. B0 was not built in
+these runs, and release 1.0 has not been made.
 
-Since then the end-to-end credit rules were changed against the deadlocks M1
-and M3 (owed lines and paired partials), and four reviews of the changed
-rules were worked through: R1 to R5, Q1 to Q6 and K1 to K10 are fixed in the
-specification and the RTL, and H1 to H5 are fixed in the specification and
-the interface against the RTL as it stands (`doc/design_review.rst`). The
-bench checks the corrected conflict priority, HOLD_COUNT at an epoch change,
-H5, K1, K4, K6, K8 and K10, and the bench check passes on the current RTL
-at the top, the sequencer and the slice (`build/so/s6-*-bench`); K2, K3 and
-K5's pick cycles have no directed test yet
-(`runs/bench/hold_and_credit_rules.rst`). The bench shares its cases out
-among four runner processes, because one process holding them all took gcc
-past the 60-minute build limit. The bench's deadlock cases
-fail on the frozen RTL and pass on the current one. `make model` passes 19
-of 20 runs; messages_owed_rounds does not finish in 300 s, and the pipeline
-model carries the hold window and conflict runs but its sizes do not reach
-the yield. `make signoff` now builds both revisions
-with their views.
+The figures come from level-by-level runs of this repository's flow made
+from synthesis in a clean build folder at 8 threads (commit 50408f0 and
+the commits that follow it, which add two routed changes to the slice, a
+bench fix and records), not from one whole `make signoff`:
 
-Closure runs on the current RTL, level by level (the slice's run e2 at
-commit 2ee9871, the sequencer's run12 and the top's build on routed
-partitions with the flow of this commit): the slice of A0 is signed off
-alone. Its sign-off run on the database of its closure run e2 says SIGNOFF
-PASS with 28 checks passing (setup +20.2 ps, hold +6.0 ps, no pin over
-Liberty's slew, clock slew 22.6 ps, port registers 41.4 ps, drop 0.586%,
-deck and LVS clean; `runs/route/slice_closure.rst`, figures in
-`runs/signoff.csv`); B0's slice passes sign-off as well (setup +12.3 ps,
-hold +8.3 ps). Those two databases were made with the earlier routed change
-stage, which retried DRT-1231 in the same session; the stage now routes in
-sessions of its own and has not remade them. The sequencer's estimates are
-now scaled to its extraction (the routed wires read 1.21 times the
-estimated capacitance): run12 reads -34.0 ps at its global route, -15.8 ps
-on its detailed route (0 markers) and -21.0 ps at its final stage, against
--64.4 ps before, with hold +9.3 ps; its sign-off run of 13 checks passes
-clock slew (ICGx2 gates), routing, the deck and LVS, and fails on four
-unbuffered response outputs and a name clash of its useful-skew nets, both
-fixed in the flow and not yet run to a final stage. The remaining setup
-miss is the owed-pair search's logic depth, about 25 cells in one cycle,
-which needs a register more in the RTL (`runs/route/sequencer_rc.rst`).
-The top, built on the routed slice and the routed sequencer, routes with
-0 overflow and ends its detailed route with 8 markers (16 before the
-partitions' pin windows were narrowed for other nets,
-`runs/route/top_edge_markers.rst`), and reads -140.9 ps at its global route
-on a register-port crossing that its hold repairs filled with buffers; its
-change stage, final stage and sign-off were not run
-(`runs/route/top_closure.rst`).
+- Slice of A0, run e4 (`runs/route/slice_closure.rst`, "The change stage in
+  sessions of its own"): SIGNOFF PASS, 28 checks, setup +0.8 ps, hold
+  +9.0 ps, drop 0.586%, recorded in `runs/signoff.csv`. The change stage
+  now routes its changed nets in sessions of their own; the final stage of
+  the rebuilt slice read -5.7 ps on one path that the stage's repair never
+  reached, and two routed changes under `eco/are_slice/` aimed at single
+  paths close it, with a thin margin.
+- Sequencer of A0, run13 (`runs/route/sequencer_rc.rst`, "Run13"): sign-off
+  passes 26 checks, setup +15.0 ps, hold +9.2 ps, 0 router markers, deck
+  and LVS clean, drop 0.14%, recorded; open only on its outline goal
+  (7,915 against 6,530 um2). The register comparison of bit 2 of the
+  egress slots' kind rests on random cycles that never change it for link
+  1 (the `[[retimed]]` entry in `signoff/are_sequencer.toml`).
+- Top of A0 on those partitions (`runs/route/top_closure.rst`, "Rebuilt on
+  the sequencer's run13"): global route -6.65 ps and +6.7 ps, 5 router
+  markers after the detailed route (all M6 in the partitions' pin
+  windows), final stage -25.1 ps. Its sign-off run (`build/signoff/are_top-a0`,
+  made outside make, so `rebuilt` did not find make's power sources file)
+  passes 21 checks, among them the clocks' port registers and the drop
+  (1.20% against 2.4%, in sign-off's own analysis, so the former `tool:`
+  row is gone), and fails setup (-27.0 ps on `scan_out[9]`), shift hold at
+  FF (-1.3 ps), slew (120 and 189 pins), routing and LVS (one M6 short),
+  and the deck (769 M4.W.3 markers at the slices' power vias). Its
+  gate-level runs failed on the sequencer's own assertions, which checked
+  random state before the reset arrived through the top's synchronizer;
+  the bench now enables the design's assertions once the reset has taken
+  hold, and `--only gatesim,bench` then passed 24 and 16 items.
 
-Open: setup at the sequencer (-21.0 ps, the owed-pair search), the top and
-in flat timing, the accept-or-hold path, the top's 8 markers, its hold
-repairs at the register-port crossing, drop and slew, the cell count, the
-sequencer's outline goal, bench tests still wanted for K2, K3 and K5, B0's
-slice utilization at its final stage (60.6% against 56%; a west strip of
-10.8 um that would widen B0's slices overflowed the top's global route by
-3,174), B0's sequencer and top, the hand-off views, and a whole `make
-signoff`. Every open item stands in `signoff/pending` with its figure.
+The bench checks K2, K3 and K5 of the review now (`runs/bench/hold_and_credit_rules.rst`);
+the K5 check sees only the ports and failed on no fault copy. Top mutant 25
+is proved equivalent (`tests/proofs/sticky_mask.sh`); top 95, top 2 and
+sequencer 9 and 27 are argued only (`runs/bench/mutants.rst`). `make
+model` passes 19 of 20 runs (messages_owed_rounds does not finish in
+300 s).
+
+Open: the top's routed change stage (setup, slew and hold on its
+extraction), its five M6 markers, the deck's M4.W.3 markers, flat timing
+on these runs, the cell count (176,370 placed against 135,000), the
+sequencer's outline goal, B0 at every level (its slice's utilization at
+the final stage, 60.6% against 56%, needs a wider outline that the top's
+strip does not give), the hand-off views, and a whole `make signoff`.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 No whole `make signoff` has run since the fifth routing pass (clean checkout
 of commit 7c8b567, netlists of commit 254057b). The column "latest" gives
-each level's newest figure on the current RTL and flow from the closure runs
-named in it, which were made level by level: the slice routed and signed off
-alone (`runs/route/slice_closure.rst`, run e2), the sequencer routed with
-its change stage (`runs/route/sequencer_rc.rst`, run12), and the top
-through its detailed route on the routed slice and the routed sequencer of
-run11 (`runs/route/top_closure.rst`). The column "fifth
-pass" keeps the last whole run. Timing is at SS for setup and FF for hold,
-with 5% OCV and 32 ps of setup uncertainty.
+the sign-off runs of this session's level-by-level builds on the current
+RTL and flow: the slice of run e4 (`build/signoff/are_slice-a0`), the
+sequencer of run13 (`build/signoff/are_sequencer-a0`) and the top on them
+(`build/signoff/are_top-a0`), described under Status. Timing is at SS for
+setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | latest (A0) | fifth pass (A0) | state |
 |---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice +20.2 ps (sign-off, e2); sequencer -21.0 ps in sign-off (run12, `owed_scan_line[0]` to `owed_pair_entry[1]`, 7 endpoints; -34.0 ps at its global route, -15.8 ps on its detailed route); top -140.9 ps at the global route on routed partitions (`err_clear[4]` to `err_status[0]`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open |
-| hold | met at every corner | slice +6.0 ps at FF (sign-off, e2); sequencer +9.3 ps, met in every mode and corner in sign-off (run12); top -16.4 ps func, +10.5 ps shift (global route on routed partitions) | slice -63.8, top -33.7 ps; flat -87.7 ps | open |
-| accept-or-hold path | one cycle | sequencer's responses -1.6 and +6.6 ps at the global route (run8), against the +53 ps goal; `rx1_hold` -32.6 ps at run10's final stage | flat -166.5 ps | open |
-| port registers | within 53.3 ps of the mean clock arrival | slice 41.4 ps (sign-off, e2); sequencer passes in sign-off (run12); top 32.0 / 31.9 / 29.7 ps (global route, placed views, last session) | top 53.9 ps, slice 83.1 ps | met in the slice and the sequencer; top on placed views only |
-| clock slew | at most 60 ps at TT | slice 22.6 ps (sign-off, e2); sequencer met in sign-off behind ICGx2 gates (run12; 66.2 ps behind ICGx1 in run10) | slice 183.9 ps | met in the slice and the sequencer |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice passes in sign-off (0.586% on the worse rail, e2); top not measured since its grid change (sign-off's check needs the sequencer's GDS) | top 7.63% in sign-off's model ('tool:' row), 1.39 / 1.81% own check; slice 0.83% | met in the slice |
-| routing | no overflow, DRC clean | slice: sign-off's routing, deck and LVS pass (e2; the change stage's router counted 222 markers); sequencer 0 markers, deck and LVS clean in sign-off (run12); top 8 router markers on routed partitions (3 M6 at the west pins, 5 M3), sign-off not run | sequencer 411 markers, top 4 | open |
-| slew and ports | Liberty's limit, every port buffered | slice passes (e2: 0 pins, every port buffered); sequencer no pin over the limit in sign-off (run12), four response outputs unbuffered there (fixed in the flow, not rerun); top 5 pins at the global route (placed views) | 335 to 380 pins at each level | open |
+| core clock | 937.5 MHz (1.0667 ns) | slice +0.8 ps, sequencer +15.0 ps; top -27.0 ps (`u_slice3/scan_out[0]` to `scan_out[9]`, 2 ports) and -13.9 ps (`scan_in[11]` to `rx1_flit[525]_reg/SI`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open at the top |
+| hold | met at every corner | slice +9.0 ps, sequencer +9.2 ps; top +0.5 ps in func, -1.3 ps in shift at FF (`rx0_flit[8]_reg/D`) | slice -63.8, top -33.7 ps; flat -87.7 ps | open at the top |
+| accept-or-hold path | one cycle | met in the sequencer's and the top's sign-off (neither lists it); flat timing not read on these runs | flat -166.5 ps | open until flat timing |
+| port registers | within 53.3 ps of the mean clock arrival | slice 47.7 ps, sequencer 28.0 ps, top 43.9 ps (SS, worst corner) | top 53.9 ps, slice 83.1 ps | met |
+| clock slew | at most 60 ps at TT | slice 22.7 ps, sequencer 32.4 ps, top 44.1 ps | slice 183.9 ps | met |
+| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.586%, sequencer 0.139%, top 1.199%, each in sign-off's own analysis | top 7.63% in sign-off's model, slice 0.83% | met |
+| routing | no overflow, DRC clean | slice and sequencer: 0 markers, deck and LVS clean; top: 0 overflow, 5 M6 markers in the partitions' pin windows (one short, which LVS also finds), 769 M4.W.3 deck markers at the slices' power vias | sequencer 411 markers, top 4 | open at the top |
+| slew and ports | Liberty's limit, every port buffered | slice and sequencer pass; top 120 pins over in func and 189 in shift (worst 453 ps) | 335 to 380 pins at each level | open at the top |
 | throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
 | latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
 | contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
-| coverage and mutants | 90% of lines and branches; mutant bars | coverage on the current bench (`runs/bench/coverage.rst`, runs s7): top 100% of lines, 98.6% of branches; sequencer 100% and 98.3%; slice 100% and 100%. Draws on the current bench (`runs/bench/mutants.rst`): top 28 of 30 and 19 of 20, sequencer 28 of 30 and 20 of 20; slice bench passes; survivors top 25 and 95 have no test yet | pass | met, survivors open |
-| SLVT share | at most 32% of cells | slice 16.7% (e2, global route), sequencer 7.8% (run10 final; not read on run12) | 12.4% of the engine | met |
-| outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2 (sign-off goal passes); sequencer 126.90 x 62.37 um, 7,915 um2, on the current netlist (over its goal; the lookup copy adds 9.8% of its cell area) | | open for the sequencer |
-| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | every level of B0 placed on the current flow, floorplan checks pass (slice 10 of 10, sequencer 8 of 8; the top's pin check needs A0's top); B0's slice routed and signed off, but the own target check fails it at its final stage: 60.6% utilization against 56% (54.3% at its floorplan) | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | open: B0 slice utilization at its final stage |
-| cells | about 121,000 placed, 24 macros | slice 31,442 at its final stage (e2), sequencer 35,543 at its final stage (run10; run12 not counted) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS, 28 checks (e2, `build/signoff/are_slice-a0`); B0 slice SIGNOFF PASS, 28 checks (`build/signoff/are_slice-b0`); sequencer 13 checks on run12 (`build/signoff/run12-pd`): placement, grid, corners and routing pass, clocks, deck and LVS find nothing but their stale pending rows (removed), setup -21.0 ps, port buffers and parasitics fail, drop stopped on the name clash; top not run | slice and sequencer OPEN, top FAIL | open |
+| coverage and mutants | 90% of lines and branches; mutant bars | top 100% of lines and 98.6% of branches, sequencer 100% and 98.3%, slice 100% and 100% (runs s5b, `runs/bench/coverage.rst`); mutants top 28 of 30 and 19 of 20, sequencer 28 of 30 and 20 of 20 (`runs/bench/mutants.rst`); top 25 proved equivalent, top 95, top 2 and sequencer 9 and 27 argued | pass | met, survivors argued |
+| SLVT share | at most 32% of cells | sequencer 7.3% at placement (run13); slice and top not read on these runs | 12.4% of the engine | met where read |
+| outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2, top 74,868 um2 (pass); sequencer 7,915 um2 (the tags' lookup copy) | | open for the sequencer |
+| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | not built in these runs; the last B0 slice ended at 60.6% at its final stage | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | open |
+| cells | about 121,000 placed, 24 macros | 176,370 placed (4 x 31,447 slice, 35,874 sequencer, 14,708 top) | 173,246 | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS (28 checks, recorded); A0 sequencer 26 checks pass, open on its outline goal (recorded); A0 top SIGNOFF FAIL, 21 checks pass; B0 not run | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
