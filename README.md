@@ -66,7 +66,8 @@ model` passes 19 of 20 runs (messages_owed_rounds does not finish in
 
 Open: the top's routed change stage (setup, slew and hold on its
 extraction), its five M6 markers, the deck's M4.W.3 markers, flat timing
-on these runs, the cell count (176,370 placed against 135,000), the
+on these runs (func SS -52.7 ps on a scan input into slice 3, the
+accept-or-hold path -11.7 ps, hold met where read), the cell count (176,370 placed against 135,000), the
 sequencer's outline goal, B0 at every level (its slice's utilization at
 the final stage, 60.6% against 56%, needs a wider outline that the top's
 strip does not give), the hand-off views, and a whole `make signoff`.
@@ -86,7 +87,7 @@ setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 |---|---|---|---|---|
 | core clock | 937.5 MHz (1.0667 ns) | slice +0.8 ps, sequencer +15.0 ps; top -27.0 ps (`u_slice3/scan_out[0]` to `scan_out[9]`, 2 ports) and -13.9 ps (`scan_in[11]` to `rx1_flit[525]_reg/SI`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open at the top |
 | hold | met at every corner | slice +9.0 ps, sequencer +9.2 ps; top +0.5 ps in func, -1.3 ps in shift at FF (`rx0_flit[8]_reg/D`) | slice -63.8, top -33.7 ps; flat -87.7 ps | open at the top |
-| accept-or-hold path | one cycle | met in the sequencer's and the top's sign-off (neither lists it); flat timing not read on these runs | flat -166.5 ps | open until flat timing |
+| accept-or-hold path | one cycle | met in the sequencer's and the top's sign-off; -11.7 ps in flat timing on these runs (`rx0_credit` into `link0_rx_credit_reg`, `build/flat/a0/session`) | flat -166.5 ps | open |
 | port registers | within 53.3 ps of the mean clock arrival | slice 47.7 ps, sequencer 28.0 ps, top 43.9 ps (SS, worst corner) | top 53.9 ps, slice 83.1 ps | met |
 | clock slew | at most 60 ps at TT | slice 22.7 ps, sequencer 32.4 ps, top 44.1 ps | slice 183.9 ps | met |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.586%, sequencer 0.139%, top 1.199%, each in sign-off's own analysis | top 7.63% in sign-off's model, slice 0.83% | met |
