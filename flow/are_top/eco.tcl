@@ -7,21 +7,54 @@ source [file join $flow_root flow lib eco_route.tcl]
 # start and end, and the changed nets are routed again in detail in
 # sessions of their own (flow/lib/eco_route.tcl). The result is saved as its
 # own stage, which the final stage then fills.
+# Timing is read from the routed database's own extraction (route.spef).
 set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
 if {[llength $patches] == 0} {
   error "no change scripts in eco/$level"
 }
 
 set ::clock_tree_built 1
+set route_spef [file join $stage_dir $eco_from.spef]
+
+# the routed wires are extracted in a session of their own, since
+# extract_parasitics drops the detailed router's patches from the database
+# that it runs on (the fourth pass's top lost them so, and sign-off read
+# 10,500 M2 minimum-area markers)
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "extract"} {
+  load_stage_corners $eco_from
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $route_spef
+  exit 0
+}
+exec env ECO_PHASE=extract openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+
+# the kit has one set of extraction rules, so both corners read the same wires
+proc read_routed_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::route_spef
+  }
+}
+
 load_stage_corners $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+read_routed_parasitics
 
-# the global router starts from the routed nets, with the layers and
-# adjustments of the level's global route (route_globally), and its routes
-# give the timing estimates: extract_parasitics would drop the detailed
-# router's patches from the database that this stage saves (the fourth
-# pass's top lost them so, and sign-off read 10,500 M2 minimum-area markers)
+# the port budgets count from the mean clock arrival, which the constraints
+# take when they are read, so they are read again on the extracted wires:
+# read before them, the reference register arrived 16 ps before sign-off's
+# at SS, and an input path that the flow read at +16.0 ps missed by 0.15 ps
+read_constraints
+set_propagated_clock [all_clocks]
+read_routed_parasitics
+report_stage_timing $eco_to.before
+report_hold_timing $eco_to.before
+
+# the incremental global route serves only to route the changed nets. It
+# starts without the routed nets' routes, so its estimate left every
+# unchanged net without wires: on the slice's trial t3 it read +12.1 ps of
+# setup on a database whose extracted setup is -308.3 ps
 set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 set adjustments [list [join $routing_layers -] 0.25]
 if {[info exists routing_adjustments]} {
@@ -30,12 +63,12 @@ if {[info exists routing_adjustments]} {
 foreach {layers adjustment} $adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# the partitions are typed as cells for the global router alone, as at the
+# global route stage (with_blocks_as_cells), so that M7 over them keeps its
+# resources
 with_blocks_as_cells {
   global_route -start_incremental
 }
-estimate_parasitics -global_routing
-report_stage_timing $eco_to.before
-report_hold_timing $eco_to.before
 
 # where every cell stands before the changes
 proc pin_nets {inst} {
@@ -51,16 +84,41 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
 }
 
-foreach patch $patches {
-  puts "eco: $patch"
-  source $patch
-}
-
 # a cell's footprint: its master without the threshold-voltage suffix, since
 # the three flavours of a cell share one layout but for the implant
 proc footprint {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
   return $base
+}
+
+# the nets of every new, moved or resized cell, and of every cell whose pins
+# changed nets, lose their detailed wires and are routed again; a change of
+# flavour alone keeps them
+proc changed_nets {} {
+  global before
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]} {
+      lassign $before($name) master location orient nets
+      if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
+          && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return $changed
+}
+
+foreach patch $patches {
+  puts "eco: $patch"
+  source $patch
 }
 
 # only new and resized cells move: the others are locked while the changes
@@ -84,26 +142,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets of every new, moved or resized cell, and of every cell whose pins
-# changed nets, lose their detailed wires, so that the router draws them
-# again from the new guides; a change of flavour alone keeps them
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)]} {
-    lassign $before($name) master location orient nets
-    if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
-        && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [changed_nets]
 # a script may also name nets to route again as they are, such as those at
 # the detailed router's last markers (eco_reroute_nets)
 if {[info exists eco_reroute_nets]} {
@@ -115,7 +154,6 @@ if {[info exists eco_reroute_nets]} {
     dict set touched $name $net
   }
 }
-
 set removed 0
 foreach name [array names before] {
   if {[$block findInst $name] eq "NULL"} {
