@@ -289,13 +289,28 @@ module are_top_tb;
   int yield_cycles;
   int yield_holds;
 
-  // owed results and link-0 egress during a grant stream
+  // link-0 egress during a grant stream, keyed by the cycle in which the bench sees a flit or by a decision cycle
+  localparam int EG_NONE = 0;
+  localparam int EG_SUM = 1;
+  localparam int EG_OWED = 2;
+  localparam int EG_SIDE = 3;
+  localparam int EG_OTHER = 4;
   bit grant_watch;
-  int owed_accept [$];
-  int owed_seen [$];
-  int link0_before [int];
-  int side_wait_from [$];
-  int side_wait_to [$];
+  int watch_from;
+  int watch_to;
+  bit yield_at [int];
+  int eg_line [int];
+  int pipe1_line [int];
+  bit pipe1_held [int];
+  int pipe0_flits;
+  int last_tx0;
+  int last_pulse0;
+  int eg_kind [int];
+  int eg_after [int];
+  int res_seen [int];
+  bit pulse0 [int];
+  int side_due [int];
+  bit side_bound [int];
 
   // credit flits seen at the link
   bit zero_hist [6][64];
@@ -930,6 +945,9 @@ module are_top_tb;
       hold_hist[n][cyc & 63] = 0;
     end
     yield = count[0] >= 4 || count[1] >= 4;
+    if (grant_watch && yield) begin
+      yield_at[cyc - 2] = 1;
+    end
 
     for (int n = 0; n < 2; n++) begin
       has[n] = 0;
@@ -1000,6 +1018,17 @@ module are_top_tb;
                            n, flit_name(f[n]), count[0], count[1], 1 - n));
           end
         end
+      end
+    end
+
+    // pipe flits of a grant stream, by decision cycle
+    if (grant_watch) begin
+      if (has[0] && f[0].cls != CL_BARRIER && f[0].cls != CL_CREDIT) begin
+        pipe0_flits++;
+      end
+      if (has[1] && f[1].cls == CL_PAIRED) begin
+        pipe1_line[f[1].pres + 1] = f[1].line;
+        pipe1_held[f[1].pres + 1] = held[1];
       end
     end
 
@@ -1110,11 +1139,10 @@ module are_top_tb;
         captured[line][i] = tx_flit_w[n][32 * i + 32 +: 32];
       end
     end
-    if (grant_watch && cyc - take_edge[line][gen & 1][r] - 2 > 10) begin
-      owed_seen.push_back(cyc);
-    end
+    // an owed send of a line that went owed before the stream, or a sum whose partner credit the replay cannot see
     if (grant_watch && n == 0) begin
-      link0_before[cyc] = (cyc - take_edge[line][gen & 1][r] - 2 > 10) ? cyc - 9 : take_edge[line][gen & 1][r] + 1;
+      eg_kind[cyc] = (cyc - take_edge[line][gen & 1][r] - 2 > 10) ? EG_OWED : EG_OTHER;
+      eg_after[cyc] = 0;
     end
     check_latency(line, gen, r, cyc);
     sent_hist[r][cyc & 63] = 1;
@@ -1166,12 +1194,21 @@ module are_top_tb;
         break;
       end
     end
-    if (grant_watch && cyc - take_edge[line][gen & 1][6] - 2 > 10) begin
-      owed_accept.push_back(take_edge[line][gen & 1][6]);
-      owed_seen.push_back(cyc);
-    end
+    // A result later than cycle 10 made its line owed at its decision, and its owed send is decided 5 cycles
+    // after that at the earliest.
     if (grant_watch && n == 0) begin
-      link0_before[cyc] = (cyc - take_edge[line][gen & 1][6] - 2 > 10) ? cyc - 9 : take_edge[line][gen & 1][6] + 1;
+      int decided;
+      decided = take_edge[line][gen & 1][6] + 1;
+      if (decided < watch_from || res_seen.exists(decided)) begin
+        eg_kind[cyc] = EG_OTHER;
+      end else if (cyc - decided > 11) begin
+        eg_kind[cyc] = EG_OWED;
+        eg_after[cyc] = decided + 5;
+        res_seen[decided] = -1;
+      end else begin
+        eg_kind[cyc] = EG_SUM;
+        res_seen[decided] = cyc;
+      end
     end
     check_latency(line, gen, 6, cyc);
     done_cnt[line]++;
@@ -1208,7 +1245,7 @@ module are_top_tb;
     credit_returned(r, int'(h[31:29]));
     sent_hist[r][cyc & 63] = 1;
     if (grant_watch && n == 0) begin
-      link0_before[cyc] = cyc - 12;
+      eg_kind[cyc] = bar_wait_on ? EG_SIDE : EG_OTHER;
     end
     if (bar_wait_on) begin
       barrier_wait(r);
@@ -1229,14 +1266,17 @@ module are_top_tb;
     int trigger;
     int latency;
     int wait_cycles;
+    bit bound;
+    bound = 0;
     if (r == 0) begin
       trigger = bar_arrive_cyc[bar_egress_num & 63];
       latency = BARRIER_ARRIVE_LATENCY;
     end else begin
       trigger = bar_taken_cyc[r - 1][bar_egress_num & 63];
       latency = BARRIER_STEP_LATENCY;
-      if (trigger + latency < bar_pin_cyc + 1) begin
+      if (trigger + latency <= bar_pin_cyc + 1) begin
         trigger = bar_pin_cyc + 1 - latency;
+        bound = 1;
       end
     end
     wait_cycles = cyc - trigger - latency;
@@ -1244,9 +1284,10 @@ module are_top_tb;
       bar_latency_least[r == 0 ? 0 : 1] = cyc - trigger;
     end
     bar_wait_count++;
-    if (grant_watch && wait_cycles > 0) begin
-      side_wait_from.push_back(cyc - 12 - wait_cycles);
-      side_wait_to.push_back(cyc - 13);
+    // placement cycle and due cycle, the latter only a bound when the flit of the round before decides it
+    if (grant_watch && r < 3) begin
+      side_due[cyc - 12] = cyc - 12 - wait_cycles;
+      side_bound[cyc - 12] = bound;
     end
     if (wait_cycles > bar_wait_most) begin
       bar_wait_most = wait_cycles;
@@ -1360,6 +1401,13 @@ module are_top_tb;
         continue;
       end
       expect_field($sformatf("link %0d egress epoch", n), int'(h[28:27]), epoch);
+      if (n == 0) begin
+        last_tx0 = cyc;
+        if (grant_watch) begin
+          eg_kind[cyc] = EG_OTHER;
+          eg_line[cyc] = int'(h[14:7]);
+        end
+      end
       case (h[2:0])
         3'd2: check_egress_partial(n, h, 0);
         3'd6: check_egress_partial(n, h, 1);
@@ -1403,6 +1451,12 @@ module are_top_tb;
     if (cyc >= pulse_from && cyc <= pulse_to) begin
       pulse[0] = 1;
       pulse_cyc.push_back(cyc);
+    end
+    if (pulse[0]) begin
+      last_pulse0 = cyc;
+      if (grant_watch) begin
+        pulse0[cyc] = ready_w[0];
+      end
     end
     link0_tx_credit <= pulse[0];
     link1_tx_credit <= pulse[1];
@@ -4717,6 +4771,279 @@ module are_top_tb;
     wait_cycles_quarter(20);
   endtask
 
+  // Replay of link 0's egress during a grant stream, from the ports alone. A sum decided in cycle T is seen in
+  // T + 8 to T + 11, a barrier flit placed in X is seen in X + 12, and a credit pulse driven in c is counted from
+  // the decision of c + 3. The results' decisions are known from their partials, those of the owed sends are
+  // not. Each path takes a pick or none in every cycle and follows Egress slots, Link credits and the bank rule
+  // of Both links, by which link 1's paired partial is held exactly in the cycle of an owed send in its bank. A
+  // path ends when a result, an owed send, a hold, a barrier placement or a seen flit disagrees with it, and the
+  // check fails when none is left. The bench's view of the hold window tells which picks the yield drops.
+  localparam int REPLAY_PATHS = 256;
+
+  int replay_lost [4];
+  int replay_owed;
+
+  function automatic int eg_at(input int c);
+    return eg_kind.exists(c) ? eg_kind[c] : EG_NONE;
+  endfunction
+
+  // A barrier flit is requested from the cycle in which it is due to its placement: 0 not requested, 1
+  // requested, 2 either, where the flit of the round before gives only a bound on the due cycle.
+  function automatic int side_asked(input int t);
+    for (int x = t; x <= t + 40; x++) begin
+      if (side_due.exists(x)) begin
+        if (x == t || (side_due[x] <= t && !side_bound[x])) begin
+          return 1;
+        end
+        return (side_due[x] <= t) ? 2 : 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int first_free(input int mask);
+    for (int i = 0; i < 4; i++) begin
+      if (((mask >> i) & 1) == 0) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string window_text(input int t);
+    string text;
+    text = "";
+    for (int c = t + 8; c <= t + 12; c++) begin
+      case (eg_at(c))
+        EG_NONE: text = {text, "-"};
+        EG_SUM: text = {text, "r"};
+        EG_OWED: text = {text, "o"};
+        EG_SIDE: text = {text, "b"};
+        default: text = {text, "?"};
+      endcase
+    end
+    return text;
+  endfunction
+
+  function automatic int egress_replay(input int g);
+    int mask [REPLAY_PATHS];
+    int have [REPLAY_PATHS];
+    bit pick [REPLAY_PATHS];
+    bit asking [REPLAY_PATHS];
+    int lost [REPLAY_PATHS][4];
+    int next_mask [REPLAY_PATHS];
+    int next_have [REPLAY_PATHS];
+    bit next_pick [REPLAY_PATHS];
+    bit next_asking [REPLAY_PATHS];
+    int next_lost [REPLAY_PATHS][4];
+    int paths;
+    int best;
+    int deaths;
+    string why;
+
+    // flits that the replay cannot place
+    replay_owed = 0;
+    foreach (eg_kind[c]) begin
+      if (c > watch_to) begin
+        continue;
+      end
+      if (eg_kind[c] == EG_OTHER) begin
+        fail($sformatf("egress replay: link 0 flit seen at cycle %0d is neither a result, an owed send nor a judged barrier flit",
+                       c));
+        return 0;
+      end
+      replay_owed += int'(eg_kind[c] == EG_OWED);
+    end
+    if (pipe0_flits != 0) begin
+      fail($sformatf("egress replay: %0d flits for pipe 0 on link 0, whose holds the replay does not model", pipe0_flits));
+      return 0;
+    end
+
+    paths = 1;
+    deaths = 0;
+    mask[0] = 0;
+    have[0] = g;
+    pick[0] = 0;
+    asking[0] = 0;
+    for (int k = 0; k < 4; k++) begin
+      lost[0][k] = 0;
+    end
+    why = "";
+    for (int t = watch_from; t <= watch_to - 12; t++) begin
+      int n;
+      int request;
+      bit placed;
+      int credit;
+      request = side_asked(t);
+      placed = eg_at(t + 12) == EG_SIDE;
+      credit = (pulse0.exists(t - 2) && pulse0[t - 2]) ? 1 : 0;
+      n = 0;
+      deaths = 0;
+      why = "";
+      for (int i = 0; i < paths; i++) begin
+        for (int option = 0; option < 4; option++) begin
+          int b;
+          bit asked;
+          int m;
+          int h;
+          int takes;
+          int f;
+          int c [4];
+          bit send;
+          bit waiting;
+          bit merged;
+          string dead;
+          // pick for the next cycle, and whether a barrier flit whose due cycle is a bound is requested yet
+          b = option & 1;
+          asked = option >= 2;
+          if (!((request == 0 && !asked) || (request == 1 && asked) || (request == 2 && (asked || !asking[i])))) begin
+            continue;
+          end
+          m = mask[i];
+          h = have[i];
+          takes = 0;
+          dead = "";
+          for (int k = 0; k < 4; k++) begin
+            c[k] = lost[i][k];
+          end
+
+          // owed send picked in the cycle before, first sum of its cycle, dropped while the links yield
+          send = pick[i] && !yield_at.exists(t);
+          if (send) begin
+            f = first_free(m);
+            if (f < 0 || eg_at(t + 8 + f) != EG_OWED) begin
+              dead = "the owed send's first free slot holds no owed send";
+            end else if (t < eg_after[t + 8 + f]) begin
+              dead = "the owed send comes too soon after its line went owed";
+            end else if (h - b < 1) begin
+              dead = "the owed send finds no credit";
+            end else begin
+              m = m | (1 << f);
+              takes++;
+            end
+          end
+
+          // The owed send takes pipe 0 and its bank first, so link 1's paired partial of this cycle is held
+          // exactly when its line is in the same bank. Nothing else holds it in this stream.
+          if (dead == "" && pipe1_line.exists(t)) begin
+            bit clash;
+            clash = send && f >= 0 && ((eg_line[t + 8 + f] ^ pipe1_line[t]) & 1) == 0;
+            if (clash != pipe1_held[t]) begin
+              dead = pipe1_held[t] ? "link 1's paired partial held without an owed send in its bank" :
+                                     "link 1's paired partial taken in the bank of the owed send";
+            end
+          end
+
+          // pick for the next cycle: a credit beyond the owed send's, no barrier flit requested
+          if (dead == "" && b == 1 && (asked || h < 1 + int'(send))) begin
+            dead = "no pick is possible";
+          end
+
+          // barrier flit, placed on three credits
+          if (dead == "" && placed && h < 3) begin
+            dead = $sformatf("barrier flit placed with %0d credits", h);
+          end
+          if (dead == "" && !placed && asked && h >= 3) begin
+            dead = $sformatf("barrier flit due with %0d credits and not placed", h);
+          end
+          takes += int'(placed);
+          waiting = asked && !placed && !pick[i];
+
+          // result of this cycle
+          if (dead == "" && res_seen.exists(t)) begin
+            f = first_free(m);
+            if (!waiting && f >= 0 && h - int'(send) - b >= 1) begin
+              if (res_seen[t] != t + 8 + f) begin
+                dead = res_seen[t] < 0 ? $sformatf("the result should leave at %0d and went owed", t + 8 + f) :
+                                         $sformatf("the result should leave at %0d and left at %0d", t + 8 + f, res_seen[t]);
+              end else begin
+                m = m | (1 << f);
+                takes++;
+              end
+            end else if (res_seen[t] >= 0) begin
+              dead = $sformatf("the result should go owed and left at %0d", res_seen[t]);
+            end else if (waiting) begin
+              c[0]++;
+            end else if (f < 0) begin
+              c[1]++;
+            end else if (b == 1) begin
+              c[2]++;
+            end else begin
+              c[3]++;
+            end
+          end
+
+          // the window's first slot leaves it: a flit was seen there exactly when a decision took it
+          if (dead == "" && (eg_at(t + 8) != EG_NONE) != ((m & 1) == 1)) begin
+            dead = (eg_at(t + 8) != EG_NONE) ? "a flit seen in a slot that no decision took" : "a slot taken and no flit seen";
+          end
+          if (dead != "") begin
+            if (deaths < 3) begin
+              why = $sformatf("%s; %0d credits, pick before %0d, pick %0d, barrier flit requested %0d: %s", why, h,
+                              pick[i], b, asked, dead);
+            end
+            deaths++;
+            continue;
+          end
+
+          m = (m >> 1) | (placed ? 8 : 0);
+          h = h - takes + credit;
+          merged = 0;
+          for (int j = 0; j < n && !merged; j++) begin
+            if (next_mask[j] == m && next_have[j] == h && next_pick[j] == b[0] && next_asking[j] == (asked && !placed) &&
+                next_lost[j][0] == c[0] &&
+                next_lost[j][1] == c[1] && next_lost[j][2] == c[2] && next_lost[j][3] == c[3]) begin
+              merged = 1;
+            end
+          end
+          if (merged) begin
+            continue;
+          end
+          if (n == REPLAY_PATHS) begin
+            fail($sformatf("egress replay: more than %0d paths at decision %0d, so the replay is undecided",
+                           REPLAY_PATHS, t));
+            return 0;
+          end
+          next_mask[n] = m;
+          next_have[n] = h;
+          next_pick[n] = b[0];
+          next_asking[n] = asked && !placed;
+          for (int k = 0; k < 4; k++) begin
+            next_lost[n][k] = c[k];
+          end
+          n++;
+        end
+      end
+      if (n == 0) begin
+        fail($sformatf("egress replay: at a grant of %0d no dating of the owed sends explains link 0 at decision %0d, whose slots seen from cycle %0d hold %s (r result, o owed send, b barrier flit); %0d ways lost%s",
+                       g, t, t + 8, window_text(t), deaths, why));
+        return 0;
+      end
+      paths = n;
+      for (int i = 0; i < n; i++) begin
+        mask[i] = next_mask[i];
+        have[i] = next_have[i];
+        pick[i] = next_pick[i];
+        asking[i] = next_asking[i];
+        for (int k = 0; k < 4; k++) begin
+          lost[i][k] = next_lost[i][k];
+        end
+      end
+    end
+
+    // the path that the rules prefer: no loss of credit outside a pick, and none at all above 16
+    best = 0;
+    for (int i = paths - 1; i >= 0; i--) begin
+      if (lost[i][3] == 0 && (g == 16 || lost[i][2] == 0)) begin
+        best = i;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      replay_lost[k] = lost[best][k];
+    end
+    return paths;
+  endfunction
+
   // Lines loaded on link 0 wait at round 5, and paired round-5 partials on link 1 send their results on link 0 in
   // every cycle while barriers run. A result that waits past cycle 10 went owed.
   task automatic grant_stream(input int g, input int delay, input bit saturate, output int owed, output int flits);
@@ -4804,11 +5131,28 @@ module are_top_tb;
     next = 0;
     extra = 0;
     released = 0;
-    owed_accept.delete();
-    owed_seen.delete();
-    link0_before.delete();
-    side_wait_from.delete();
-    side_wait_to.delete();
+    // The replay starts from a full egress count: every link-0 flit seen and its credit counted.
+    start = cyc;
+    while (avail[0] != grant || tx_pending[0] > 0 || return_due[0].size() > 0 || cyc - last_pulse0 < 3 ||
+           cyc - last_tx0 < 12) begin
+      at_next_edge();
+      if (cyc - start > 100) begin
+        fail("egress grant: link 0's egress credits did not return before the stream");
+        return;
+      end
+    end
+    eg_kind.delete();
+    eg_after.delete();
+    res_seen.delete();
+    pulse0.delete();
+    side_due.delete();
+    side_bound.delete();
+    watch_from = cyc;
+    yield_at.delete();
+    eg_line.delete();
+    pipe1_line.delete();
+    pipe1_held.delete();
+    pipe0_flits = 0;
     grant_watch = 1;
     start = cyc;
     while (next < 96) begin
@@ -4841,61 +5185,33 @@ module are_top_tb;
     end
     wait_quiet();
     grant_watch = 0;
+    watch_to = cyc;
     partners_on = 0;
     bar_wait_on = 0;
     barriers_on = 0;
     partner_off[5] = 0;
 
-    // With the router at its limit, a result misses its egress credit only while a due barrier flit waits for
-    // three credits, or at a grant of 16 in the cycle of an owed-send pick, whose send is decided in the next
-    // cycle and leaves at once, 10 to 13 cycles after the result's partial was presented. Otherwise it found no
-    // slot, and then every slot of its window (seen 9 to 12 cycles after) carries a flit in the end, since no
-    // slot reserved in this stream stays empty. No drain, hold or epoch change drops a pick here. A loss of
-    // credit whose slot later sums filled passes this check, so it is a necessary condition only.
+    // Each result that went owed is judged by the replay of link 0. With the router at its limit, it may miss
+    // its egress credit only in the cycle of an owed-send pick, and only at a grant of 16.
     if (delay == 2 && !saturate) begin
-      int by_pick;
-      int by_wait;
-      int by_slots;
-      by_pick = 0;
-      by_wait = 0;
-      by_slots = 0;
-      foreach (owed_accept[i]) begin
-        int p;
-        bit pick;
-        bit full;
-        bit waiting;
-        p = owed_accept[i];
-        pick = 0;
-        waiting = 0;
-        full = 1;
-        foreach (owed_seen[j]) begin
-          if (owed_seen[j] >= p + 10 && owed_seen[j] <= p + 13) begin
-            pick = 1;
-          end
+      int paths;
+      paths = egress_replay(g);
+      if (paths > 0) begin
+        $display("egress grant: grant %0d, replay of link 0 over decisions %0d to %0d: %0d results owed, %0d while a barrier flit waited, %0d with no free slot, %0d with a free slot and no credit in the cycle of an owed-send pick, %0d with no credit otherwise; %0d owed sends dated, %0d paths",
+                 g, watch_from, watch_to - 12, replay_lost[0] + replay_lost[1] + replay_lost[2] + replay_lost[3],
+                 replay_lost[0], replay_lost[1], replay_lost[2], replay_lost[3], replay_owed, paths);
+        if (replay_lost[3] != 0) begin
+          fail($sformatf("egress grant: at a grant of %0d, %0d results found a free slot and no egress credit outside an owed-send pick",
+                         g, replay_lost[3]));
         end
-        foreach (side_wait_from[j]) begin
-          if (p + 1 >= side_wait_from[j] && p + 1 <= side_wait_to[j]) begin
-            waiting = 1;
-          end
+        if (g > 16 && replay_lost[2] != 0) begin
+          fail($sformatf("egress grant: at a grant of %0d, %0d results lost their egress credit to an owed-send pick",
+                         g, replay_lost[2]));
         end
-        for (int c = p + 9; c <= p + 12; c++) begin
-          if (!link0_before.exists(c)) begin
-            full = 0;
-          end
-        end
-        if (waiting) begin
-          by_wait++;
-        end else if (full) begin
-          by_slots++;
-        end else if (pick && g == 16) begin
-          by_pick++;
-        end else begin
-          fail($sformatf("egress grant: at a grant of %0d the result of the round-5 partial presented at cycle %0d went owed with a slot of its window left empty, no barrier flit waiting%s",
-                         g, p, g == 16 ? " and no owed send decided in the next cycle" : ""));
+        if (g == 16 && replay_lost[2] == 0) begin
+          fail("egress grant: at a grant of 16 no result lost its egress credit to an owed-send pick, so the stream misses the loss");
         end
       end
-      $display("egress grant: grant %0d, %0d results owed: %0d while a barrier flit waited, %0d with every slot of their window taken in the end, %0d with a slot left empty and an owed send decided in the next cycle",
-               g, owed_accept.size(), by_wait, by_slots, by_pick);
     end
     owed = 0;
     for (int i = 11; i < 32; i++) begin
@@ -6037,6 +6353,8 @@ module are_top_tb;
     ready_rise_cyc = 0;
     empty_credit_flits = 0;
     last_aw_core = 0;
+    last_tx0 = 0;
+    last_pulse0 = 0;
     grant_watch = 0;
     for (int n = 0; n < 2; n++) begin
       window_demand[n] = 0;
