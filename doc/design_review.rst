@@ -1026,7 +1026,7 @@ fault copy, and all pass on the RTL (run record *Hold, conflict-run and
 credit-flit rules in the bench*). K2 and K3 now have directed cases
 (``drain_conflict`` and ``hold_edge``), each seen to fail on a fault copy.
 For K5 the stream of ``egress_grant`` reaches sums lost in pick cycles at a
-grant of 16 and none at 17 or 20, as read in a copy of the bench that
-prints the sequencer's room signals, while the bench's own check of it,
-from the ports alone, is a necessary condition that such a loss passes
-(same record, Review findings K2, K3 and K5).
+grant of 16 and none at 17 or 20. The bench checks this by replaying link
+0's egress from the ports, with each owed send dated by the slots, the
+credit pulses and the holds of link 1, and five fault copies of the rule
+fail it (same record, Review findings K2, K3 and K5, Replay of link 0).

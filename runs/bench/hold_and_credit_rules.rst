@@ -131,10 +131,10 @@ Cases
        3 cycles (beyond it), and at 16 with 2 cycles and loads of 32 more
        lines on link 0 beside the results
      - results that leave later than cycle 10 (owed), at first with none
-       allowed at a grant of 17 or 20 (since 7f9534f read against the K5
-       check instead, see Review findings K2, K3 and K5); every barrier
-       flit within its wait bound where the router meets its obligation,
-       and every barrier completes
+       allowed at a grant of 17 or 20, since 7f9534f read against the K5
+       check and since dc8ba06 judged by the replay of link 0 (see Review
+       findings K2, K3 and K5); every barrier flit within its wait bound
+       where the router meets its obligation, and every barrier completes
    * - ``epoch_barrier`` (``barrier,credit_age,epoch_credit,epoch_barrier,ready_credit``)
      - three epoch changes with ENABLE set, E taken as 4 cycles after the
        core cycle of the APPLY write: a barrier waiting at round 5 whose
@@ -266,8 +266,9 @@ in *Link credits*, and 3 cycles lies beyond its obligation, so the bound on a
 barrier flit's wait is not judged there. At a grant of 16 and the router's
 limit 2 of 96 results go owed, which the specification allows in the cycles
 of owed-send picks, and a grant of 17 or 20 loses none, as it states. The
-bench sees the owed results but not the pick cycles, so that the loss falls
-only in pick cycles is not checked. On the RTL of 520f22c the same stream
+bench then saw the owed results but not the pick cycles, so that the loss
+fell only in pick cycles was not checked (it is now, see *Replay of link
+0*). On the RTL of 520f22c the same stream
 gave 0 owed at 16 with 2 cycles and 18 with 3 cycles; the 22 and 2 now come
 with the side-flit rule of 07887d3, under which a due barrier flit takes the
 link's room from the sums. With loads of 32 more lines beside the results
@@ -547,8 +548,7 @@ Not reached or not run
 - The coverage checks ran on the rewritten bench (*Bench coverage*).
 - The bound of 6 holds of one flit: ``hold_bound`` reaches 4 on the RTL.
 - K2 and K3 have directed cases since *Review findings K2, K3 and K5*, and
-  K5 has a check whose stimulus does not reach a sum lost in a pick cycle
-  (see there). K1, K4, K6, K8, K10, H5 and the HOLD_COUNT fix are covered by
+  K5 is judged by the replay of link 0 described there. K1, K4, K6, K8, K10, H5 and the HOLD_COUNT fix are covered by
   the cases above.
 - The fall of ``linkN_ready``: the pulses of its last two cycles are lost
   with the count, which the bench cannot see, since the count restarts
@@ -608,22 +608,22 @@ and four runners.
        16, 17 and 20, the router's credit 2 cycles after it registers the
        flit) partner 0 returns one credit every 20 results, so each owed
        line is picked while link 0 runs at its limit
-     - each result that goes owed is explained by one of: a due barrier
-       flit waiting in its cycle, every slot of its window carrying a flit
-       in the end (no slot), or, at a grant of 16 only, an owed send
-       decided in the next cycle (seen 10 to 13 cycles after its partial),
-       which is the send of a pick in its cycle; a result owed with a slot
-       left empty and none of these fails
+     - link 0's egress replayed from the ports (*Replay of link 0*); a
+       result may miss its egress credit only in the cycle of an owed-send
+       pick and only at a grant of 16, where at least one must
 
-The K5 check is a necessary condition only. Its slot view comes from the
-flits that left, and a sum that missed its credit in a pick cycle leaves a
-free slot that later sums or the owed send itself fill, so such a loss is
-also read as a full window, and a loss of credit at a grant of 17 would
-pass the same way. The earlier check that no result is owed at 17 and 20
-no longer holds on this stream: the owed sends of the 4 lines are extra
-flits on a link that carries a result in every cycle, so a result decided
-in the cycle of an owed send finds no second slot and goes owed at every
-grant. That check was therefore replaced by this one.
+The first K5 check (bench of 7f9534f) explained each owed result by a due
+barrier flit waiting in its cycle, by every slot of its window carrying a
+flit in the end, or, at 16 only, by an owed send decided in the next cycle.
+It was a necessary condition only. Its slot view came from the flits that
+left, and a sum that missed its credit in a pick cycle leaves a free slot
+that later sums or the owed send itself fill, so such a loss was also read
+as a full window, and a loss of credit at a grant of 17 passed the same way.
+The check before it, that no result is owed at 17 and 20, no longer holds
+on this stream: the owed sends of the 4 lines are extra flits on a link that
+carries a result in every cycle, so a result decided in the cycle of an owed
+send finds no second slot and goes owed at every grant. The replay of
+dc8ba06 replaced both.
 
 Whether the stream reaches the loss was established on a copy of the bench
 that prints the sequencer's room signals for every sum that goes owed
@@ -636,7 +636,7 @@ of 7 found no second slot behind the owed send of their cycle and 1 met a
 waiting barrier flit or no slot at all. This agrees with *Dachstein-ARE
 specification*, Link credits: at exactly 16 a sum of the pick's cycle can
 find a free slot and no credit, and 17 or more avoid this loss. The bench
-check alone does not show it.
+check of 7f9534f alone did not show it, and the replay does.
 
 Two faults of the bench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -683,8 +683,8 @@ Fault copies
 The new checks of K2, K3 and K10 were seen to fail on a copy of the RTL
 (build/scratch/fault_s5, rtl/ untouched) with the fault selected by a
 plusarg. The same copy with no plusarg passes the runs named. The K5 check
-was not seen to fail on any fault tried, so it stands as a weakness of the
-bench, listed with the open items.
+of this bench was not seen to fail on any fault tried (the last three rows).
+The replay that replaced it fails on each, see *Replay of link 0*.
 
 .. list-table::
    :header-rows: 1
@@ -777,14 +777,195 @@ The bench of e428597, before the owed lines of ``egress_grant``, passed
 way. The draws and the coverage checks on 7f9534f are in *Bench and
 mutants* and *Bench coverage*.
 
+Replay of link 0
+~~~~~~~~~~~~~~~~
+
+Since dc8ba06 the bench judges K5 by replaying link 0's egress decisions
+after each stream of ``egress_grant`` at the router's limit without loads
+(grants 16, 17 and 20). The replay uses the ports alone and these timings
+of *Dachstein-ARE specification*, Pipeline, Egress slots and Link credits,
+counted in the bench's cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - seen by the bench
+   * - round-5 partial presented in cycle p
+     - its result decided in p + 1
+   * - sum decided in cycle T with a wait of w slots
+     - T + 8 + w (w from 0 to 3); later means owed
+   * - barrier flit placed in cycle X
+     - X + 12
+   * - credit pulse driven in cycle c
+     - counted from the decision of c + 3
+
+The results' decisions, the barrier flits' placements and due cycles, the
+credit pulses, the holds of link 1 and the yield are known from the ports.
+The decision cycles of the owed sends are not. The stream first waits until
+every link-0 credit has returned and no flit is in flight, so the replay
+starts from the full grant. It then follows every path that takes a pick or
+none in each cycle, with these rules:
+
+- the owed send is the first sum of its cycle, takes the first free slot of
+  its window, and comes 5 or more cycles after its line went owed;
+- a pick needs an egress credit beyond the owed send's and no barrier flit
+  requested, and lowers the room of the sums of its cycle by one;
+- a barrier flit is placed on three credits, and while it waits with fewer
+  the link's sums find no credit, except in the cycle of an owed send;
+- a result takes the first free slot that is left when a credit remains
+  beyond those of the owed send and the pick, and otherwise goes owed;
+- link 1's paired partial is held exactly in the cycle of an owed send of
+  its bank, since the internal operation takes its pipe and bank first
+  (Both links), and nothing else holds it in this stream;
+- a flit is seen in a slot exactly when a decision took it.
+
+A path ends at the first disagreement, paths of equal state are merged, and
+the check fails when none is left or when more than 256 are open. Each owed
+result is classed on the path that is left: a barrier flit waiting, no free
+slot, no credit in the cycle of a pick, or no credit otherwise. The check
+also fails on a result of the last class, on any of the pick class at 17 or
+20, and when 16 has none of it, so the stream must keep reaching the loss.
+
+The specification gives the due cycle of a barrier flit that follows this
+tile's flit of the round before only as a bound (not before the cycle after
+that placement). The RTL requests it one cycle later, because the barrier
+unit steps on the registered placement, so the replay lets the request
+start anywhere between the bound and the placement.
+
+.. list-table:: Replay on the RTL of 4407a7b with the bench of dc8ba06 (build/scratch/final)
+   :header-rows: 1
+
+   * - grant
+     - results owed
+     - barrier flit waiting
+     - no free slot
+     - no credit, pick cycle
+     - no credit otherwise
+     - owed sends dated
+   * - 16
+     - 5
+     - 2
+     - 0
+     - 3
+     - 0
+     - 9
+   * - 17
+     - 7
+     - 1
+     - 6
+     - 0
+     - 0
+     - 11
+   * - 20
+     - 7
+     - 0
+     - 7
+     - 0
+     - 0
+     - 11
+
+Two paths are left in each stream, and they differ only by a pick in the
+last cycle replayed. A copy of the bench that also printed the sequencer's
+``pick_go``, ``send_now``, ``egress_have1``, ``egress_have3`` and
+``side_request`` (build/scratch/d5, not kept) confirmed the replay. A count
+kept from the ports with the sequencer's own picks matched
+``egress_have1`` and ``egress_have3`` in every cycle of the three streams,
+the replay's picks were the sequencer's at 16 and 17, and at 20 it dated
+the first of 11 picks 3 cycles late (4661 against 4658), with the same
+classes. The 3 pick-cycle losses at 16 are those at decisions 1924, 1944
+and 1984, where ``egress_room1`` was low with ``slot_free_one`` high. The
+barrier due cycles were the only disagreement found while the replay was
+written (the first version took the bound as exact and lost every path at
+16).
+
+Each fault below was put into a copy of the RTL (build/fault_k5, rtl/
+untouched, the fault chosen by the plusarg ``k5fault``) and run in
+``special,egress_grant`` with the bench of 4407a7b and with that of dc8ba06.
+The copy passes both with no fault. The old bench's K5 check caught none.
+Where the run still failed, the RTL's assertion that an owed send finds
+room stopped it in the saturated stream, after the K5 check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - bench of 4407a7b
+     - replay, first failure
+   * - a sum needs two free egress credits
+     - 16 owed at 16 and 9 at 17, all read as full windows or waiting
+       barrier flits; stopped by the assertion
+     - at 16, decision 1901: the owed send's first free slot holds no owed
+       send on every path
+   * - the pick holds two credits against the sums of its cycle
+     - 14 owed at 16, read in the same way; stopped by the assertion
+     - at 16, decision 1919: the result should leave at 1929 and went
+       owed, or link 1's paired partial was taken in the bank of the owed
+       send
+   * - the pick holds no credit against the sums of its cycle
+     - passes (4 owed at 16)
+     - at 16, decision 1925: link 1's paired partial held without an owed
+       send in its bank; every path with the sequencer's pick in 1924 had
+       ended before
+   * - a barrier flit placed on two credits instead of three
+     - passes (9 owed at 16)
+     - at 16, decision 1908: barrier flit placed with 2 credits
+   * - the pick's hold applied one cycle late
+     - 14 owed at 16; stopped by the assertion
+     - at 16, decision 1921: the owed send's first free slot holds no owed
+       send
+
+Every fault fails the replay at 16. The first two and the barrier fault
+fail it at 17 as well, and none fails it at 20.
+
+Before the hold rule was added, the copy with no hold of the pick passed the
+replay: it dated the pick one cycle late, where the result of 1925 was held
+and so showed nothing. The holds of link 1 tie an owed send to its cycle
+whenever the two lines share a bank.
+
+Sign-off runs with the replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the bench of dc8ba06 (RTL of 4407a7b), with ``signoff run
+signoff/<level>.toml -j 3 --only bench --out build/so-bench-<level>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``so-bench-top``
+     - PASS, 16 of 16 items (158 s, against 138 s for ``so-base`` on the
+       bench of 4407a7b); ``bench_flits_per_link_cycle`` 1,
+       ``bench_sum_latency_cycles`` 7,
+       ``bench_contended_flits_per_link_cycle`` 0.8111
+   * - ``so-bench-sequencer``
+     - PASS, 15 of 15 items (186 s); same figures
+   * - ``so-bench-slice``
+     - PASS, 15 of 15 items (158 s), all four copies tested; same figures
+
+The replay's lines in the log of ``special,egress_grant`` there are those of
+the table above. The machine ran layout jobs meanwhile (load about 17), so
+the times are not comparable with earlier runs. The coverage checks and the
+mutant draws were not run again on this bench.
+
+The twelve runs of the scratch build (build/scratch/final, at ``-O0``) pass
+as well, in 19 s together.
+
 Not reached
 ~~~~~~~~~~~
 
-- K5 from the ports: the stream reaches losses in pick cycles at a grant of
-  16, but the bench's check cannot tell them from losses of a slot and was
-  not seen to fail on a fault copy. A check that could would need the
-  cycles of the picks, which no port shows, or a model of the slots that
-  dates every owed send's decision.
+- K5 is replayed only in the three streams at the router's limit without
+  loads. The stream at 3 cycles has no barrier due cycles judged, and the
+  saturated stream's round-0 partials need partner-0 credits that the
+  ports do not show, so neither is replayed. Link 1's egress is not
+  replayed.
+- The replay does not model the pick's other conditions (the partner
+  credit, the line's quiet cycles and the scan order), nor the exact due
+  cycle of a barrier flit that follows the round before, so a path can
+  pick or wait where the engine could not. This can only let a faulty
+  egress pass, never fail a correct one, and the five faults above were
+  caught regardless.
 - The bound of 6 holds of one flit: ``hold_bound`` and ``hold_edge`` reach
   4.
 - ``drain_conflict`` runs the case with the priority at link 0 only, as in
