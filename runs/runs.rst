@@ -926,3 +926,16 @@ tenth iteration.
      - 2,140.0 (own cells)
      - 68.6% with the partitions
      - not read
+   * - ``are_slice``
+     - A0
+     - run e5, clean rebuild of e4's flow on a new machine (``runs/route/slice_closure.rst``, "Rebuilt on a new machine (run e5)")
+     - 26,990 cells
+     - final stage, SIGNOFF PASS, 29 checks (``build/signoff/are_slice-a0``)
+     - +18.8
+     - 0
+     - +9.4
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.586%
+     - 3,950.9 (cells)
+     - 56.9%
+     - not read
