@@ -939,3 +939,16 @@ tenth iteration.
      - 3,950.9 (cells)
      - 56.9%
      - not read
+   * - ``are_sequencer``
+     - A0
+     - run13 repeated on a new machine (*Sequencer: estimates scaled to the extraction*, "Run13 repeated on a new machine")
+     - 34,018 cells
+     - final stage, sign-off open on its outline goal only, 27 checks pass (``build/signoff/are_sequencer-a0``)
+     - +15.0
+     - 0
+     - +9.2
+     - 0
+     - 0 router markers; deck, LVS and routing pass
+     - 4,629.8 (cells)
+     - 60.4%
+     - not read

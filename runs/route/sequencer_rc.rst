@@ -261,3 +261,36 @@ remain:
   listed in the README.
 - goals: the outline of 7,915 um2 against 6,530 um2 (pending row
   ``are_sequencer:goals:die_area_um2``).
+
+Run13 repeated on a new machine
+-------------------------------
+
+The sequencer of A0 was built again from synthesis in an empty build
+folder at 8 threads, beside the slice, on run13's flow. It repeated run13:
+the change stage's setup pass read +20.2 ps and its hold pass +6.7 ps with
+107 nets of changed cells, the router ended with 0 markers, and the final
+stage read +15.05 ps. ``make signoff-sequencer``
+(``build/signoff/are_sequencer-a0``) says SIGNOFF OPEN with 27 checks
+passing, on the bench of the K5 replay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run13
+     - repeat
+   * - setup at SS
+     - +15.0 ps
+     - +15.0 ps
+   * - hold at FF
+     - +9.2 ps
+     - +9.2 ps
+   * - drop
+     - 0.139%
+     - 0.139%
+   * - placed cells
+     - 35,874
+     - 35,874
+   * - open
+     - goals (outline)
+     - goals (outline)
