@@ -898,3 +898,49 @@ copied beside it) said SIGNOFF FAIL with 21 checks passing:
   (``build/signoff/top-gs``).
 - rebuilt: the run made outside make had no ``power_sources.toml`` (make's
   bumps stage); levels and record stay open.
+
+Rebuilt on a new machine on the slice's run e5
+----------------------------------------------
+
+The top of A0 was built again by ``make gds-top bumps`` on the views of
+the slice's run e5 and the sequencer's repeated run13, both signed off in
+this build folder (SIGNOFF PASS and OPEN on the outline goal). The stages
+up to the global route read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+   * - global placement
+     - -65.2 ps
+   * - placement
+     - +28.4 ps
+   * - clock tree
+     - -75.1 ps
+   * - global route, before repair
+     - -84.4 ps
+   * - global route of the repaired placement, before its repair
+     - -5.75 ps
+
+The global route stage stopped twice on GRT-0183 (heap underflow during 3D
+maze routing). The first, on ``net14314`` in the repair phase, was taken
+by the stage's retry as in the run before. The second came in the session
+that routes the repaired placement again, after the repair on that route
+and its legalization:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net15054: heap underflow during 3D maze routing.
+   Error: groute.tcl, 142 GRT-0183
+
+``net15054`` is a net of that second repair. The error came after the
+legalization and before any line of ``optimize_mirroring``, which ran with
+the incremental router active and the partitions typed as blocks, so the
+router could not reach the new buffer past a partition, as in the first
+GRT-0183 of *Rebuilt on the sequencer's run13*. The stage now mirrors and
+ends the incremental route with the partitions typed as cells, and a
+GRT-0183 there saves the legalized cells and starts the phase again from a
+full route in a session of its own, three times at most. A first version
+of that retry caught only the incremental route's end and missed the error
+(``Error: groute.tcl, 158 GRT-0183``).

@@ -19,77 +19,72 @@ integration in `doc/integration.rst`. Run records are under `runs/`.
 ## Status
 
 The design is not signed off. Of the three levels of A0, the slice says
-SIGNOFF PASS and the sequencer SIGNOFF OPEN on its outline goal alone, and
-the top fails sign-off on setup, slew, five routing markers with one short,
-a deck rule at the slices' power vias, and the record. B0 was not built in
-these runs, and release 1.0 has not been made.
+SIGNOFF PASS and the sequencer SIGNOFF OPEN on its outline goal alone; the
+top is open. B0 was not built in these runs, and release 1.0 has not been
+made.
 
-The figures come from level-by-level runs of this repository's flow made
-from synthesis in a clean build folder at 8 threads (commit 50408f0 and
-the commits that follow it, which add two routed changes to the slice, a
-bench fix and records), not from one whole `make signoff`:
+The slice and sequencer figures come from level-by-level `make` runs from
+synthesis in an empty build folder at 8 threads on commit f50b510 and the
+commits after it, not from one whole `make signoff`:
 
-- Slice of A0, run e4 (`runs/route/slice_closure.rst`, "The change stage in
-  sessions of its own"): SIGNOFF PASS, 28 checks, setup +0.8 ps, hold
-  +9.0 ps, drop 0.586%, recorded in `runs/signoff.csv`. The change stage
-  now routes its changed nets in sessions of their own; the final stage of
-  the rebuilt slice read -5.7 ps on one path that the stage's repair never
-  reached, and two routed changes under `eco/are_slice/` aimed at single
-  paths close it, with a thin margin.
-- Sequencer of A0, run13 (`runs/route/sequencer_rc.rst`, "Run13"): sign-off
-  passes 26 checks, setup +15.0 ps, hold +9.2 ps, 0 router markers, deck
-  and LVS clean, drop 0.14%, recorded; open only on its outline goal
-  (7,915 against 6,530 um2). The register comparison of bit 2 of the
-  egress slots' kind rests on random cycles that never change it for link
-  1 (the `[[retimed]]` entry in `signoff/are_sequencer.toml`).
-- Top of A0 on those partitions (`runs/route/top_closure.rst`, "Rebuilt on
-  the sequencer's run13"): global route -6.65 ps and +6.7 ps, 5 router
-  markers after the detailed route (all M6 in the partitions' pin
-  windows), final stage -25.1 ps. Its sign-off run (`build/signoff/are_top-a0`,
-  made outside make, so `rebuilt` did not find make's power sources file)
-  passes 21 checks, among them the clocks' port registers and the drop
-  (1.20% against 2.4%, in sign-off's own analysis, so the former `tool:`
-  row is gone), and fails setup (-27.0 ps on `scan_out[9]`), shift hold at
-  FF (-1.3 ps), slew (120 and 189 pins), routing and LVS (one M6 short),
-  and the deck (769 M4.W.3 markers at the slices' power vias). Its
-  gate-level runs failed on the sequencer's own assertions, which checked
-  random state before the reset arrived through the top's synchronizer;
-  the bench now enables the design's assertions once the reset has taken
-  hold, and `--only gatesim,bench` then passed 24 and 16 items.
+- Slice of A0, run e5 (`runs/route/slice_closure.rst`, "Rebuilt on a new
+  machine (run e5)"): SIGNOFF PASS, 29 checks, setup +18.8 ps, hold
+  +9.4 ps, drop 0.586%.
+- Sequencer of A0, run13 repeated (`runs/route/sequencer_rc.rst`, "Run13
+  repeated on a new machine"): 27 checks pass, setup +15.0 ps, hold
+  +9.2 ps, drop 0.139%, open only on its outline goal (7,915 against
+  6,530 um2). The register comparison of bit 2 of the egress slots' kind
+  rests on random cycles that never change it for link 1.
+- Top of A0 on those partitions (`runs/route/top_closure.rst`, "Rebuilt
+  on a new machine on the slice's run e5"): built to the global route,
+  which stopped on GRT-0183 in its reroute session; the stage now mirrors
+  and ends that route with the partitions typed as cells and retries from
+  a full route. The top's detailed route, its new routed change stage
+  (`flow/are_top/eco.tcl`, `eco/are_top/`, which repairs slew, setup and
+  hold on the extraction and routes the nets at the router's last markers
+  again) and its sign-off did not run on these partitions. The top's
+  figures in the table are those of its previous build, on the slice's run
+  e0 and the sequencer's run13, made in an earlier build folder
+  (`runs/route/top_closure.rst`, "Rebuilt on the sequencer's run13").
+- The deck's M4.W.3 markers at the top come from the slice's vias onto the
+  register files' 0.096 um supply pins. Single-cut vias inside the pins
+  clear the rule but raised the slice's drop to 0.621% against 0.6%; the
+  fix needs twice the M5 straps over the register files and a new slice
+  build.
 
-The bench checks K2, K3 and K5 of the review now (`runs/bench/hold_and_credit_rules.rst`);
-the K5 check sees only the ports and failed on no fault copy. Top mutant 25
-is proved equivalent (`tests/proofs/sticky_mask.sh`); top 95, top 2 and
-sequencer 9 and 27 are argued only (`runs/bench/mutants.rst`). `make
-model` passes 19 of 20 runs (messages_owed_rounds does not finish in
-300 s).
+The bench's check of review finding K5 now replays link 0's egress from
+the ports, tells a sum lost in a pick cycle from one lost for want of a
+slot, and fails on each of five fault copies of the rule
+(`runs/bench/hold_and_credit_rules.rst`); coverage and mutants passed in
+the sign-off runs above on that bench. Top mutant 25 is proved equivalent
+(`tests/proofs/sticky_mask.sh`); top 95, top 2 and sequencer 9 and 27 are
+argued only (`runs/bench/mutants.rst`). `make model` passes 19 of 20 runs
+(messages_owed_rounds does not finish in 300 s).
 
-Open: the top's routed change stage (setup, slew and hold on its
-extraction), its five M6 markers, the deck's M4.W.3 markers, flat timing
-on these runs (func SS -52.7 ps on a scan input into slice 3, the
-accept-or-hold path -11.7 ps, hold met where read), the cell count (176,370 placed against 135,000), the
-sequencer's outline goal, B0 at every level (its slice's utilization at
-the final stage, 60.6% against 56%, needs a wider outline that the top's
-strip does not give), the hand-off views, and a whole `make signoff`.
-Every open item stands in `signoff/pending` with its figure.
+Open: the top's detailed route, change stage and sign-off on these
+partitions, its five M6 markers of the last build, the deck's M4.W.3
+markers, flat timing, the cell count (176,370 placed against 135,000), the
+sequencer's outline goal, B0 at every level (its slice's utilization at the
+final stage, 60.6% against 56%, needs a wider outline that the top's strip
+does not give), the hand-off views, and a whole `make signoff`. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 No whole `make signoff` has run since the fifth routing pass (clean checkout
 of commit 7c8b567, netlists of commit 254057b). The column "latest" gives
-the sign-off runs of this session's level-by-level builds on the current
-RTL and flow: the slice of run e4 (`build/signoff/are_slice-a0`), the
-sequencer of run13 (`build/signoff/are_sequencer-a0`) and the top on them
-(`build/signoff/are_top-a0`), described under Status. Timing is at SS for
+the sign-off runs of the level-by-level builds described under Status: the
+slice of run e5 and the sequencer of run13 repeated, and the top's previous
+build on the slice's run e0 and the sequencer's run13. Timing is at SS for
 setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 
 | target | specification | latest (A0) | fifth pass (A0) | state |
 |---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice +0.8 ps, sequencer +15.0 ps; top -27.0 ps (`u_slice3/scan_out[0]` to `scan_out[9]`, 2 ports) and -13.9 ps (`scan_in[11]` to `rx1_flit[525]_reg/SI`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open at the top |
-| hold | met at every corner | slice +9.0 ps, sequencer +9.2 ps; top +0.5 ps in func, -1.3 ps in shift at FF (`rx0_flit[8]_reg/D`) | slice -63.8, top -33.7 ps; flat -87.7 ps | open at the top |
+| core clock | 937.5 MHz (1.0667 ns) | slice +18.8 ps, sequencer +15.0 ps; top -27.0 ps (`u_slice3/scan_out[0]` to `scan_out[9]`, 2 ports) and -13.9 ps (`scan_in[11]` to `rx1_flit[525]_reg/SI`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open at the top |
+| hold | met at every corner | slice +9.4 ps, sequencer +9.2 ps; top +0.5 ps in func, -1.3 ps in shift at FF (`rx0_flit[8]_reg/D`) | slice -63.8, top -33.7 ps; flat -87.7 ps | open at the top |
 | accept-or-hold path | one cycle | met in the sequencer's and the top's sign-off; -11.7 ps in flat timing on these runs (`rx0_credit` into `link0_rx_credit_reg`, `build/flat/a0/session`) | flat -166.5 ps | open |
-| port registers | within 53.3 ps of the mean clock arrival | slice 47.7 ps, sequencer 28.0 ps, top 43.9 ps (SS, worst corner) | top 53.9 ps, slice 83.1 ps | met |
-| clock slew | at most 60 ps at TT | slice 22.7 ps, sequencer 32.4 ps, top 44.1 ps | slice 183.9 ps | met |
+| port registers | within 53.3 ps of the mean clock arrival | slice 40.8 ps, sequencer 28.0 ps, top 43.9 ps (SS, worst corner) | top 53.9 ps, slice 83.1 ps | met |
+| clock slew | at most 60 ps at TT | slice 23.3 ps, sequencer 32.4 ps, top 44.1 ps | slice 183.9 ps | met |
 | static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.586%, sequencer 0.139%, top 1.199%, each in sign-off's own analysis | top 7.63% in sign-off's model, slice 0.83% | met |
 | routing | no overflow, DRC clean | slice and sequencer: 0 markers, deck and LVS clean; top: 0 overflow, 5 M6 markers in the partitions' pin windows (one short, which LVS also finds), 769 M4.W.3 deck markers at the slices' power vias | sequencer 411 markers, top 4 | open at the top |
 | slew and ports | Liberty's limit, every port buffered | slice and sequencer pass; top 120 pins over in func and 189 in shift (worst 453 ps) | 335 to 380 pins at each level | open at the top |
@@ -101,7 +96,7 @@ setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
 | outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2, top 74,868 um2 (pass); sequencer 7,915 um2 (the tags' lookup copy) | | open for the sequencer |
 | B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | not built in these runs; the last B0 slice ended at 60.6% at its final stage | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | open |
 | cells | about 121,000 placed, 24 macros | 176,370 placed (4 x 31,447 slice, 35,874 sequencer, 14,708 top) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS (28 checks, recorded); A0 sequencer 26 checks pass, open on its outline goal (recorded); A0 top SIGNOFF FAIL, 21 checks pass; B0 not run | slice and sequencer OPEN, top FAIL | open |
+| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS (run e5, 29 checks); A0 sequencer 27 checks pass, open on its outline goal; A0 top SIGNOFF FAIL, 21 checks pass; B0 not run | slice and sequencer OPEN, top FAIL | open |
 
 ## Building
 
