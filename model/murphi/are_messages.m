@@ -2,6 +2,8 @@
 -- a tile is named by its two index bits, each a scalarset, because flipping
 -- a bit of every index maps the exchange onto itself. rumur then keeps one
 -- state of each group of four, and the model takes one or two rounds only.
+-- the lines are a scalarset too. no rule tells one line from another except
+-- the hosts' common load order, which the first loads record in order.
 
 const
   TILES: 4;
@@ -23,7 +25,7 @@ type
   row_t: scalarset(TILES / 2);
   round_t: 0..ROUNDS-1;
   level_t: 0..ROUNDS;
-  line_t: 0..LINES-1;
+  line_t: scalarset(LINES);
   gen_t: 0..GENS;
   epoch_t: 0..EPOCHS-1;
   share_t: 0..SHARE;
@@ -108,6 +110,9 @@ var
   phase: phase_t;
   epoch: epoch_t;
   resets: 0..1;
+  -- order[m][l]: every host loads line m before line l. it is cleared once
+  -- no host has a load left, since no rule reads it after that.
+  order: array[line_t] of array[line_t] of boolean;
 
 function other_column(x: column_t): column_t;
 begin
@@ -326,14 +331,15 @@ begin
 end;
 
 -- the engine never reads an entry by its index here, so the entries are kept
--- sorted by line, round and sequence, and pools that differ only in their
--- order are one state
-function entry_key(f: flit_t): 0..LINES * ROUNDS * 2;
+-- sorted by round and sequence, and pools that differ only in that order are
+-- one state. entries of two lines at one round and sequence keep their order
+-- of arrival, since a scalarset has no order.
+function entry_key(f: flit_t): 0..ROUNDS * 2;
 begin
   if f.seq then
-    return (f.line * ROUNDS + f.round) * 2 + 1;
+    return f.round * 2 + 1;
   endif;
-  return (f.line * ROUNDS + f.round) * 2;
+  return f.round * 2;
 end;
 
 procedure sort_entries(x: column_t; y: row_t);
@@ -435,6 +441,7 @@ begin
   phase := START;
   epoch := 0;
   resets := 0;
+  clear order;
   for x: column_t do
     for y: row_t do
       reset_core(x, y);
@@ -479,9 +486,9 @@ ruleset x: column_t; y: row_t; l: line_t; link: round_t do
     & tiles[x][y].host.loaded[l] = tiles[x][y].host.results[l]
     & tiles[x][y].host.loaded[l] < GENS
     & room(x, y, link)
-    & (!COMMON_ORDER | forall m: line_t do
-         (m < l -> tiles[x][y].host.loaded[m] > tiles[x][y].host.loaded[l])
-         & (m > l -> tiles[x][y].host.loaded[m] >= tiles[x][y].host.loaded[l]) end)
+    & (!COMMON_ORDER | forall m: line_t do m = l
+         | tiles[x][y].host.loaded[m] > tiles[x][y].host.loaded[l]
+         | tiles[x][y].host.loaded[m] = tiles[x][y].host.loaded[l] & !order[m][l] end)
   ==>
   var f: flit_t;
   begin
@@ -490,7 +497,18 @@ ruleset x: column_t; y: row_t; l: line_t; link: round_t do
     f.line := l;
     f.epoch := epoch;
     push(x, y, link, f);
+    if COMMON_ORDER then
+      for m: line_t do
+        if m != l & tiles[x][y].host.loaded[m] = tiles[x][y].host.loaded[l] then
+          order[l][m] := true;
+        endif;
+      end;
+    endif;
     tiles[x][y].host.loaded[l] := tiles[x][y].host.loaded[l] + 1;
+    if (!CORE_RESET | resets > 0) & forall u: column_t do forall v: row_t do forall m: line_t do
+         tiles[u][v].host.loaded[m] = GENS end end end then
+      clear order;
+    endif;
   end;
 end;
 
