@@ -35,7 +35,8 @@ allreduce is an assertion failure. Idle fields (empty router slots, free
 entries, invalid pipeline stages, the operands of a stage after its operand
 select, the data of a freed entry) are undefined so that they do not
 multiply the states. The message model also leaves the credits field of a
-parked partial undefined, because those credits were taken at the park. A
+parked partial undefined, because those credits were taken at the park, and
+clears the recorded load order once no load is left. A
 message that a state does not expect (a passed round,
 a duplicate, a load on a busy line, a paired partial that its receiver does
 not await, a drop without a reset) is an error. Cover statements mark the
@@ -67,9 +68,22 @@ onto itself. rumur's symmetry reduction then keeps one state of each group
 of up to four; its default heuristic may keep more than one. The bit-flip
 group cannot be written as one scalarset of four tiles, which would also
 allow swaps that break the pairs, so the model is limited to one or two
-rounds. The lines are not a scalarset, because the common load order
-already fixes which line is loaded first, so a state and its image with the
-lines swapped are not both reached. The free order runs only at two tiles.
+rounds.
+
+The lines are a scalarset as well. No rule tells one line from another
+except the common load order, so the order is kept in the variable
+``order`` instead of being fixed by the line index. Each load puts its
+line ahead of every other line that the host has loaded equally often, and
+a host may load a line only when it has loaded no other line fewer times
+and every line ahead of it more times. These are exactly the behaviours
+of one fixed order, with the lines named in the order of their first
+loads. Once every host has made all its loads (and no core reset can
+follow), no rule reads ``order``, so it is cleared, and a state and its
+image with the lines swapped are then one state. The entry pool is kept sorted by round and
+sequence, since the engine never reads an entry by its index. Two entries
+of different lines at one round and sequence keep their order of arrival,
+because a scalarset has no order, so such pools are not always merged.
+The free order runs only at two tiles.
 
 Each ingress link of each tile has a router
 buffer of ``DEPTH`` flits, kept in presentation order, and a sender may put a
@@ -142,7 +156,7 @@ The checks are:
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - 264
+     - 194
      - under 1 s
      - fails as recorded (M1)
    * - ``messages_loads``
@@ -150,7 +164,7 @@ The checks are:
      - 2, 1
      - 3, 1
      - 1, 2, 3
-     - 6,655
+     - 3,621
      - under 1 s
      - fails as recorded (M3)
    * - ``messages_owed_lines``
@@ -158,7 +172,7 @@ The checks are:
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - 694
+     - 457
      - under 1 s
      - pass
    * - ``messages_owed_loads``
@@ -166,7 +180,7 @@ The checks are:
      - 2, 1
      - 3, 1
      - 1, 2, 3
-     - 18,293
+     - 7,994
      - 1 s
      - pass
    * - ``messages_owed_seq``
@@ -174,7 +188,7 @@ The checks are:
      - 2, 1
      - 2, 2
      - 1, 2, 3
-     - 6,058
+     - 5,892
      - under 1 s
      - pass
    * - ``messages_owed_order``
@@ -182,7 +196,7 @@ The checks are:
      - 2, 1
      - 2, 1
      - 1, 2, 3
-     - 861
+     - 459
      - under 1 s
      - pass
    * - ``messages_mesh``
@@ -191,7 +205,7 @@ The checks are:
      - 1, 1
      - 1, 2, 3
      - 27,568
-     - 5 s
+     - 8 s
      - pass
    * - ``messages_reset``
      - owed, barrier, core reset
@@ -199,14 +213,14 @@ The checks are:
      - 1, 2
      - 2, 2, 3
      - 39,631
-     - 1 s
+     - 2 s
      - pass
    * - ``messages_owed_rounds``
      - owed
      - 4, 2
      - 2, 1
      - 1, 2, 3
-     - over 5,130,000 (786,801 left in the queue)
+     - over 3,850,000 (1,147,244 left in the queues)
      - 300 s (time-out)
      - fails (time-out)
 
@@ -221,97 +235,86 @@ passes, so at one round the common load order is not needed.
 four tiles, two rounds and two lines with one credit per partner, so that a
 round-1 owed send can wait for credits that round-0 traffic holds. It does
 not finish in 300 s and is a failed run (figures in the table above, from
-``make model``). The reductions tried did not bring it within the limit:
+``make model``). Runs of 30 minutes at this size, with a router buffer of 3
+flits, show that its state space is larger than the remaining reductions
+by symmetry or idle fields can bring within the limit:
 
-.. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model``
+.. list-table:: Runs of the size of ``messages_owed_rounds`` outside ``make model`` (30 minutes, stopped)
    :header-rows: 1
 
    * - model
-     - router buffer
      - progress checked
      - threads
-     - states explored
-     - time
-     - states left in the queue
-   * - without the symmetry reduction
-     - 2
-     - no
-     - 2
-     - 7,550,000
-     - 900 s (stopped)
-     - 1,143,500, still growing
-   * - tiles as scalarsets, properties as invariants
-     - 2
-     - no
-     - 2
-     - 9,080,000
-     - 1,200 s (stopped)
-     - 1,350,960, still growing
-   * - as in ``make model``
-     - 1
+     - states seen
+     - states in the queues
+   * - lines by index (before the line symmetry)
      - yes
      - 2
-     - 5,960,000
-     - 300 s (stopped)
-     - 698,086, still growing
-   * - as in ``make model``, safety only
-     - 3
+     - 21,170,000
+     - 5,154,690, still growing
+   * - lines by index, state packing and scalarset schedules off
      - no
-     - 1
-     - 12,460,000
-     - 1,480 s (stopped)
-     - 3,382,596
-   * - as in ``make model``, safety only
-     - 1
-     - no
-     - 1
-     - 14,990,000
-     - 1,718 s (stopped)
-     - 1,427,550
-   * - exhaustive symmetry reduction
      - 3
+     - 30,530,000
+     - 6,406,467, still growing
+   * - lines as a scalarset, as in ``make model``
      - yes
-     - 1
-     - 90,000
-     - 60 s (stopped)
-     - 40,057
+     - 2
+     - 19,170,000
+     - 4,526,002, still growing
 
-The symmetry reduction and the checks as rules brought ``messages_mesh``
-from 80,414 states in 16 s to 27,568 states in 6 s, and ``messages_lines``
-from 522 states to 264, but the space at this size is larger than a
-five-minute run covers. Removing the load link from the line's flags, which
-the message model never reads, did not help either. A run of 300 s with 2
-threads expands about 5,400,000 states, and rumur's liveness check then
-expands the remaining states again in each of its passes, while the
-safety check alone with a router buffer of one flit went past 14,990,000
-states in 29 minutes without finishing. A reduction must therefore remove
-well over two thirds of the states to matter. None of the candidates does:
+rumur counts a state as seen when it enters the set, so every figure is a
+lower bound on the number of distinct states after its symmetry reduction,
+and no run came near the end of its search. The space therefore holds more
+than 30.5 million states with the tiles reduced by rumur's default
+heuristic, which keeps between one and four states of each group of four
+tile images. On ``messages_mesh`` it keeps 1.36 (27,568 states against
+20,345 with the exhaustive reduction, which is exact but took 31 s against
+4 s), and the line symmetry merges at most two states into one. Both
+symmetries taken exactly would still leave more than 11 million states at
+the heuristic's ratio on ``messages_mesh``, and more than 3.8 million in any
+case. The fastest run above added about 17,000 states a second with 3
+threads, and the progress check then expands again, in one thread and in
+each of its passes, every state that the search did not link to the goal.
+In a run bounded at depth 24 (2,887,615 states, 3 threads), the search took
+about 2 of the 9 minutes and one such pass the rest. A run that finishes in
+300 s must therefore stay near 2 million states, more than 15 times fewer
+than the 30.5 million already seen, while the two symmetries remove about
+2.7 times at the heuristic's ratio.
+
+No idle field is left to reduce. Empty router slots, free entries, the
+round, owed flag and running partial of an idle line, the credits field of
+a parked partial and of a load, and the fields of a credit flit that it
+does not carry are undefined, and the recorded load order is cleared once
+no load is left. The running partials and the flits' values are functions
+of the round and the tile, so they do not multiply the states. Every other
+field is read again by a rule or by the progress goal. The other candidates
+fall short as well:
 
 - Canonical order of the router buffer. A buffer of one flit, which has no
-  order, went past 14,990,000 states without finishing, so the order of
-  waiting flits is not where the states are. A buffer kept as a multiset
-  would also let the router present a flit ahead of a credit flit that
-  came before it, which the ordered buffer, rotated only by holds, cannot
-  do, so the progress property would change meaning.
-- Symmetry between the two lines. Every host loads line 0 before line 1,
-  so a state and its image with the lines swapped are both reached only
-  after every host has loaded both lines. Merging those pairs removes at
-  most half of the states.
+  order, went past 14,990,000 states in 29 minutes without finishing
+  (safety only, 1 thread, before the line symmetry). A buffer kept as a
+  multiset would also let the router present a flit ahead of a credit flit
+  that came before it, which the ordered buffer, rotated only by holds,
+  cannot do, so the progress property would change meaning.
+- Loads on one link. With every load on link 0, which leaves out the
+  router room that a load takes from round-1 partials and is therefore a
+  cut rather than a reduction, a run with progress passed 14,290,000
+  states in 15 minutes (3 threads) without finishing.
 - A smaller bound. One flit per router buffer, two entries (one credit for
   each of two partners), one credit and two lines are already the least
   that this case needs.
-- Exhaustive symmetry reduction. It expanded about 1,500 states a second
-  against about 9,600 with the default heuristic (1 thread), which more
-  than cancels what it merges.
 - A longer time-out. No run of this size has finished at any time-out
-  tried, the longest 29 minutes, so no budget can be named for it.
+  tried, the longest 30 minutes, so no budget can be named for it.
 
-``perf`` on the single-thread run puts 55% of the time in reading and
+``perf`` on a single-thread run puts 55% of the time in reading and
 writing the packed state and 14% in the symmetry reduction's swaps and
 compares. No run of this size has finished, so neither safety nor progress
 is proved at it, and progress across rounds rests on the argument under
-Larger sizes. The runs are in ``build/mexp`` (``safe3.log``, ``safe1.log``,
-``exh.log``).
+Larger sizes. The runs are in ``build/exp`` (``base``, ``safe``,
+``sym2_full``, the bounded run ``b24``, the exhaustive and heuristic
+``messages_mesh`` runs ``mesh_x`` and ``mesh_h``, and ``e2f`` for the loads
+on one link) and the earlier ones in ``build/mexp``.
 
 The model leaves out the link credit loop (presentation and response are one
 step here and are timed in the pipeline model), egress credits beyond the
@@ -456,7 +459,7 @@ The checks are:
      - 1, 2
      - not modelled
      - no
-     - 192
+     - 142
      - under 1 s
      - fails as recorded (M2)
    * - ``pipeline_result_gap``
@@ -464,31 +467,31 @@ The checks are:
      - 1, 2
      - 1 per link
      - no
-     - 643
-     - under 1 s
+     - 10,001
+     - 2 s
      - fails as recorded (R1)
    * - ``pipeline_pick_history``
      - owed, pick without the history check
      - 2, 1
      - not modelled
      - no
-     - 5,796
-     - under 1 s
+     - 23,831
+     - 6 s
      - fails as recorded
    * - ``pipeline_pick_credit``
      - owed, pick without held credits
      - 2, 1
      - 1 per link
      - no
-     - 46,751
-     - 7 s
+     - 52,506
+     - 11 s
      - fails as recorded
    * - ``pipeline_late_pair``
      - owed, no late pairing
      - 1, 2
      - 1 per link
      - no
-     - 13,754
+     - 12,793
      - 2 s
      - fails as recorded
    * - ``pipeline_frozen_holds``
@@ -496,7 +499,7 @@ The checks are:
      - 2, 1
      - not modelled
      - no
-     - 32,637
+     - 23,675
      - 2 s
      - fails as recorded (hold bound)
    * - ``pipeline_hold_bound``
@@ -504,8 +507,8 @@ The checks are:
      - 2, 1
      - not modelled
      - no
-     - 17,192
-     - 3 s
+     - 72,197
+     - 13 s
      - fails as recorded (hold bound)
    * - ``pipeline_lines``
      - owed
@@ -513,7 +516,7 @@ The checks are:
      - not modelled
      - no
      - 1,472,406
-     - 159 s
+     - 229 s
      - pass
    * - ``pipeline_yield``
      - owed, yield at 3 holds in 16 cycles
@@ -521,7 +524,7 @@ The checks are:
      - not modelled
      - no
      - 1,821,262
-     - 189 s
+     - 232 s
      - pass
    * - ``pipeline_seq``
      - owed
@@ -537,13 +540,16 @@ The checks are:
      - 1 per link
      - yes
      - 22,389
-     - 24 s
+     - 25 s
      - pass
 
-The times in both tables come from one ``make model`` run (results in
-``build/model``) on a shared machine, whose load lengthens them.
-``pipeline_yield``, at 189 s, is the run nearest the limit, and every
-record stops within 7 s. The hold window, the hold counts of waiting flits
+The figures in both tables come from one ``make model`` run of the model
+with the lines as a scalarset (results in ``build/model``, log in
+``build/make-model.log``) on a shared machine, whose load lengthens the
+times: 19 of the 20 runs pass, and ``messages_owed_rounds`` fails on its
+time-out. ``pipeline_yield``, at 232 s, is the run nearest the limit, and
+every record stops within 13 s. A record's state count changes from run to
+run, because the two threads race to the first error. The hold window, the hold counts of waiting flits
 and the router's delay took ``pipeline_lines`` from 224,247 states to
 1,472,406. Two changes keep the runs within 300 s. A hold that can no longer count in a yield is dropped from
 the window, and a pick that cannot present a flit in the next cycle is not
