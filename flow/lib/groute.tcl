@@ -134,27 +134,9 @@ if {[info exists repair_after_reroute] && $repair_after_reroute} {
   }
   join_fences
   detailed_placement
-
-  # GRT-0183 also stops this incremental route on a new buffer's net (the
-  # top of A0 on the slice's run e5, after the repair phase's own retry,
-  # where the router ran during optimize_mirroring with the partitions typed
-  # as blocks, so mirroring now runs with them typed as cells). The legalized cells are
-  # saved as the repaired placement, and the phase starts again from a full
-  # route of it in a session of its own
-  set reroute_attempt [expr {[info exists ::env(GROUTE_REROUTE_ATTEMPT)] ? $::env(GROUTE_REROUTE_ATTEMPT) : 1}]
-  set failed [catch {with_blocks_as_cells {
-    optimize_mirroring
+  optimize_mirroring
+  with_blocks_as_cells {
     global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rerouted.rpt]
-  }} reroute_error]
-  if {$failed} {
-    if {$reroute_attempt == 3 || ![string match *GRT-0183* $reroute_error]} {
-      error $reroute_error
-    }
-    puts "groute: reroute attempt $reroute_attempt stopped ($reroute_error); its legalized cells are routed again from a full route"
-    write_db [file join $stage_dir groute.repaired.odb]
-    exec env GROUTE_PHASE=route GROUTE_REROUTE_ATTEMPT=[expr {$reroute_attempt + 1}] \
-      openroad -no_init -exit [info script] >@ stdout 2>@ stderr
-    exit 0
   }
   estimate_parasitics -global_routing
 }

@@ -934,13 +934,16 @@ and its legalization:
    [ERROR GRT-0183] Net net15054: heap underflow during 3D maze routing.
    Error: groute.tcl, 142 GRT-0183
 
-``net15054`` is a net of that second repair. The error came after the
-legalization and before any line of ``optimize_mirroring``, which ran with
-the incremental router active and the partitions typed as blocks, so the
-router could not reach the new buffer past a partition, as in the first
-GRT-0183 of *Rebuilt on the sequencer's run13*. The stage now mirrors and
-ends the incremental route with the partitions typed as cells, and a
-GRT-0183 there saves the legalized cells and starts the phase again from a
-full route in a session of its own, three times at most. A first version
-of that retry caught only the incremental route's end and missed the error
-(``Error: groute.tcl, 158 GRT-0183``).
+``net15054`` is a net of that second repair. Two changes were tried on
+that session alone, each started from the same repaired placement: the
+mirroring and the end of the incremental route run with the partitions
+typed as cells inside a retry that starts the phase again from a full
+route after GRT-0183, and then the legalization inside that retry as
+well. Both stopped on the same net, outside the retry
+(``Error: groute.tcl, 158 GRT-0183`` and ``160``, the line that closes the
+reroute repair's block), so the error comes earlier in that block, most
+likely from the global routes that the repair itself updates while it
+sizes and buffers with the partitions typed as blocks for those updates.
+Neither change was kept. The next step is a retry around the whole
+reroute repair, as the repair phase has, and the top's detailed route,
+change stage and sign-off then follow; none of them ran in this build.

@@ -37,9 +37,9 @@ commits after it, not from one whole `make signoff`:
   rests on random cycles that never change it for link 1.
 - Top of A0 on those partitions (`runs/route/top_closure.rst`, "Rebuilt
   on a new machine on the slice's run e5"): built to the global route,
-  which stopped on GRT-0183 in its reroute session; the stage now mirrors
-  and ends that route with the partitions typed as cells and retries from
-  a full route. The top's detailed route, its new routed change stage
+  which stopped on GRT-0183 in the session that repairs and routes the
+  repaired placement again; two retries tried there missed the error, whose
+  place in that repair is not found. The top's detailed route, its new routed change stage
   (`flow/are_top/eco.tcl`, `eco/are_top/`, which repairs slew, setup and
   hold on the extraction and routes the nets at the router's last markers
   again) and its sign-off did not run on these partitions. The top's
