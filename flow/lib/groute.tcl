@@ -119,7 +119,14 @@ if {[info exists repair_after_reroute] && $repair_after_reroute} {
   if {[info exists reroute_design_margin]} {
     set margins [list -slew_margin $reroute_design_margin -cap_margin $reroute_design_margin]
   }
-  with_blocks_as_cells {
+  # GRT-0183 stops this repair too (the top of A0 on the slice's run e5, on
+  # net15054): the resizer's own incremental route update legalizes the new
+  # buffers and reroutes their nets inside repair_design, so the error comes
+  # from within the repair. As in the repair phase, the cells are then
+  # legalized and saved as the repaired placement, and this phase starts
+  # again from a full route of it in a session of its own
+  set reroute_attempt [expr {[info exists ::env(GROUTE_REROUTE_ATTEMPT)] ? $::env(GROUTE_REROUTE_ATTEMPT) : 1}]
+  set failed [catch {with_blocks_as_cells {
     global_route -start_incremental
     repair_design -max_utilization $utilization_ceiling {*}$margins
     if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $utilization_ceiling} message]} {
@@ -131,6 +138,19 @@ if {[info exists repair_after_reroute] && $repair_after_reroute} {
     if {[info exists groute_hold] && $groute_hold} {
       repair_timing -hold -hold_margin $hold_margin
     }
+  }} reroute_error]
+  if {$failed} {
+    if {$reroute_attempt == 3 || ![string match *GRT-0183* $reroute_error]} {
+      error $reroute_error
+    }
+    puts "groute: reroute repair attempt $reroute_attempt stopped ($reroute_error); its cells are legalized and routed again from a full route"
+    join_fences
+    detailed_placement
+    optimize_mirroring
+    write_db [file join $stage_dir groute.repaired.odb]
+    exec env GROUTE_PHASE=route GROUTE_REROUTE_ATTEMPT=[expr {$reroute_attempt + 1}] \
+      openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+    exit 0
   }
   join_fences
   detailed_placement
