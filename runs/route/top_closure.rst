@@ -947,3 +947,42 @@ sizes and buffers with the partitions typed as blocks for those updates.
 Neither change was kept. The next step is a retry around the whole
 reroute repair, as the repair phase has, and the top's detailed route,
 change stage and sign-off then follow; none of them ran in this build.
+
+The retry around the whole reroute repair
+-----------------------------------------
+
+The reroute session now catches GRT-0183 around its whole repair (the
+incremental route's start, ``repair_design``, setup and hold repair),
+legalizes and mirrors the cells, saves them as the repaired placement and
+starts the session again from a full route of it, at most three times.
+Run by hand on the same repaired placement (``GROUTE_PHASE=route``,
+8 threads), the first attempt stopped on the same net and was taken:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net15054: heap underflow during 3D maze routing.
+   groute: reroute repair attempt 1 stopped (GRT-0183); its cells are legalized and routed again from a full route
+
+The DPL summary of all 15,076 cells just before the error confirms that
+the error comes from the resizer's own route update inside
+``repair_design``, which legalizes before it routes the changed nets.
+``net15054`` is a net that this repair creates; it is absent from the
+repaired placement that the session reads. The second attempt ran to the
+end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS
+     - hold
+   * - full route of the repaired placement, attempt 2
+     - -4.96 ps (13 endpoints)
+     -
+   * - after its repair (226 buffers for 188 slew pins, 1 buffer and 3 sizes for setup, 14 hold buffers)
+     - +8.05 ps (``u_sequencer/rx1_hdr[12]``)
+     - +9.9 ps
+
+Utilization 68.7%, SLVT 1.0% of 15,316 cells. The partitions' global
+route stages, which did not meet the error, are unchanged by the retry and
+were not run again.
