@@ -5,7 +5,22 @@
 set_placement_cells
 estimate_parasitics -placement
 read_routed_parasitics
+
+# the hold delay cells keep their size through the slew repair: in the first
+# run of this stage it sized hold12477 on link0_rx_flit[458] from HB4xp67
+# (210 ps at SS) to BUFx2 (59 ps), and the link 0 ingress register's hold at
+# SS fell from +123.5 ps to -38.4 ps, which the hold repair after it did not
+# mend (RSZ-0064). A slew miss at such a cell's output is still repaired by
+# buffering its net
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+puts "eco: [llength $hold_cells] hold delay cells kept at their size through the slew repair"
+if {[llength $hold_cells] > 0} {
+  set_dont_touch $hold_cells
+}
 repair_design -max_utilization $utilization_ceiling
+if {[llength $hold_cells] > 0} {
+  unset_dont_touch $hold_cells
+}
 
 # the resizer times every net of a cell that it touches on the placement's
 # estimate, also where a change of flavour keeps the cell's routed wires:

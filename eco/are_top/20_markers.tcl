@@ -9,7 +9,7 @@ set report [file join $stage_dir $eco_from.drc.rpt]
 if {![file exists $report]} {
   error "eco: no report $report of the detailed route"
 }
-set channel [open $report]
+set report_channel [open $report]
 set markers 0
 set eco_reroute_nets {}
 set marker_nets {}
@@ -20,7 +20,7 @@ proc eco_marker_done {} {
   }
   set marker_nets {}
 }
-while {[gets $channel line] >= 0} {
+while {[gets $report_channel line] >= 0} {
   set line [string trim $line]
   if {[string match "violation type:*" $line]} {
     eco_marker_done
@@ -45,5 +45,5 @@ while {[gets $channel line] >= 0} {
   }
 }
 eco_marker_done
-close $channel
+close $report_channel
 puts "eco: $markers markers of the detailed route, [llength $eco_reroute_nets] nets routed again: [join $eco_reroute_nets]"

@@ -91,9 +91,13 @@ proc footprint {master_name} {
   return $base
 }
 
-# the nets of every new, moved or resized cell, and of every cell whose pins
-# changed nets, lose their detailed wires and are routed again; a change of
-# flavour alone keeps them
+# the nets of every new, moved or resized cell lose their detailed wires and
+# are routed again, and of a cell that kept its place and footprint only the
+# nets that its pins changed to; a change of flavour alone keeps them. Taken
+# whole, a register whose data input got a buffer gave up its clock net too:
+# the first run of this stage estimated 307 nets, among them the tree's leaf
+# nets, by the placement, and read -110.6 ps of hold at SS at the link 0
+# ingress registers against +9.8 ps on the routed wires
 proc changed_nets {} {
   global before
   set changed {}
@@ -102,7 +106,13 @@ proc changed_nets {} {
     if {[info exists before($name)]} {
       lassign $before($name) master location orient nets
       if {[footprint [[$inst getMaster] getName]] eq [footprint $master] && [$inst getLocation] eq $location
-          && [$inst getOrient] eq $orient && [pin_nets $inst] eq $nets} {
+          && [$inst getOrient] eq $orient} {
+        foreach iterm [$inst getITerms] old $nets {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getName] ne $old && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed [$net getName] $net
+          }
+        }
         continue
       }
     }
