@@ -986,3 +986,62 @@ end:
 Utilization 68.7%, SLVT 1.0% of 15,316 cells. The partitions' global
 route stages, which did not meet the error, are unchanged by the retry and
 were not run again.
+
+Detailed route and the first run of the routed change stage
+-----------------------------------------------------------
+
+From that global route the top went through ``make gds-top`` (8 threads):
+the detailed route, the routed change stage (``flow/are_top/eco.tcl`` with
+``eco/are_top/``), fill and stream. The detailed router took its 20
+iterations and ended with 12 markers, all on M6 where top nets meet the
+partitions' pin windows at their west edges (x 21.80 to 21.93 um):
+
+.. code-block:: text
+
+   markers after iterations 0 to 20
+   5916 1204 1116 222 187 100 98 98 21 21 21 15 15 12 12 12 12 12 12 12 12
+
+The first run of the change stage stopped twice and showed two faults of
+the stage, each fixed before the next run:
+
+- The repair's view read -110.6 ps of hold at SS at ``rx0_flit[458]_reg/D``
+  against +9.8 ps before it, and the hold repair changed nothing
+  (RSZ-0064). A diagnostic session on the routed database showed the
+  slew repair sizing ``hold12477`` on ``link0_rx_flit[458]`` from HB4xp67
+  (210 ps at SS) to BUFx2 (59 ps), and the path's hold at SS going from
+  +123.5 ps to -38.4 ps on the routed wires. The stage also counted a
+  register's clock leaf net among the changed nets whenever its data net
+  changed, so that 307 nets, the tree's leaves among them, were timed on the
+  placement's estimate. The hold delay cells (2,367) are now kept at their
+  size through the slew repair, and a cell that keeps its place and
+  footprint gives up only the nets that its pins changed to.
+- The marker script stopped on ``can't set "channel": variable is array``
+  (the plan's array of channel widths); its report handle has a name of its
+  own now.
+
+The second run read, in the repair's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS
+     - hold
+   * - routed database, before the changes
+     - met (+2.8 ps at ``u_slice3/scan_in[0]``)
+     - +9.8 ps
+   * - after slew (71 buffers, 16 sizes), setup and hold repair
+     - +2.8 ps on the kept wires, 153 nets estimated
+     - -19.8 ps at FF on the kept wires (``rx0_flit[458]_reg/D``), met in the resizer's own view, so its four passes changed nothing
+   * - final stage, extracted
+     - +4.99 ps
+     - +6.6 ps
+
+The 12 nets at the route stage's markers and the 177 nets of changed cells
+were routed again (1785, 118, 77, 39, 33, 33, ... markers, ending at 11).
+The 11 markers stand where the 12 stood: 6 spacing and 5 shorts on M6 at
+the pin windows of the slices and the sequencer, each naming a top net and
+a partition or two top nets (``cmd1_delay[0]`` with ``cmd1_line[7]``). So
+routing those nets again from scratch does not clear them, and their cause
+is in the windows themselves. Utilization 68.7%, SLVT 1.1% of 15,401
+cells.
