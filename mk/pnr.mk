@@ -42,6 +42,9 @@ build/%/$(REVISION)/floorplan.odb: build/%/synth.v $(call CONTENT,flow/%/setup.t
 build/%/$(REVISION)/pdn.odb: build/%/$(REVISION)/floorplan.odb $(call CONTENT,flow/%/pdn.tcl)
 	$(call PNR_RUN,$*,pdn)
 
+# the slice's grid replaces its vias onto the register files' supply pins
+build/are_slice/$(REVISION)/pdn.odb: $(call CONTENT,flow/lib/pin_vias.tcl)
+
 build/%/$(REVISION)/global.odb: build/%/$(REVISION)/pdn.odb $(call CONTENT,flow/lib/global.tcl constraints/%.func.sdc)
 	$(call PNR_RUN,$*,global,flow/lib/global.tcl)
 
