@@ -115,7 +115,12 @@ build/%/$(REVISION)/route.odb: build/%/$(REVISION)/groute.odb $(call CONTENT,flo
 build/%/$(REVISION)/eco.odb: build/%/$(REVISION)/route.odb $(call CONTENT,flow/%/eco.tcl flow/lib/eco_route.tcl) $$(call CONTENT,$$(wildcard eco/$$*/*.tcl))
 	$(call PNR_RUN,$*,eco)
 
-FINAL_FROM = $(if $(wildcard eco/$(1)/*.tcl),eco,route)
+# a second round of changes on the first round's database, where a level
+# has one (flow/lib/eco_route.tcl)
+build/%/$(REVISION)/eco2.odb: build/%/$(REVISION)/eco.odb $$(call CONTENT,$$(wildcard eco/$$*/round2/*.tcl))
+	ECO_ROUND=2 $(call PNR_RUN,$*,eco2,flow/$*/eco.tcl)
+
+FINAL_FROM = $(if $(wildcard eco/$(1)/round2/*.tcl),eco2,$(if $(wildcard eco/$(1)/*.tcl),eco,route))
 build/%/$(REVISION)/final.odb: build/%/$(REVISION)/$$(call FINAL_FROM,$$*).odb $(call CONTENT,flow/lib/final.tcl)
 	FINAL_FROM=$(call FINAL_FROM,$*) $(call PNR_RUN,$*,final,flow/lib/final.tcl)
 

@@ -8,9 +8,9 @@ source [file join $flow_root flow lib eco_route.tcl]
 # sessions of their own (flow/lib/eco_route.tcl). The result is saved as its
 # own stage, which the final stage then fills.
 # Timing is read from the routed database's own extraction (route.spef).
-set patches [lsort [glob -nocomplain [file join $flow_root eco $level *.tcl]]]
+set patches [lsort [glob -nocomplain [file join $eco_patch_dir *.tcl]]]
 if {[llength $patches] == 0} {
-  error "no change scripts in eco/$level"
+  error "no change scripts in $eco_patch_dir"
 }
 
 set ::clock_tree_built 1

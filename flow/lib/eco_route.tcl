@@ -15,12 +15,29 @@
 # ECO_PHASE=route it is the routing session: it routes, saves the stage and
 # ends the session.
 
-# a round of changes reads the stage ECO_FROM (route unless set) and saves
-# ECO_TO (eco unless set). A second round from the sequencer's eco.odb of
-# run11 stopped in its repair with RSZ-0074 (a net whose global route
-# reached 1 of its 4 pins), so the make flow runs one round
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+# a round of changes reads the stage ECO_FROM and saves ECO_TO. The first
+# round (ECO_ROUND 1, the default) reads the route stage, saves eco and takes
+# the scripts in eco/<level>/; a level with a folder eco/<level>/round2 has a
+# second round, from eco to eco2, with the scripts there. A second round
+# from the sequencer's eco.odb of run11 stopped in its repair with RSZ-0074
+# (a net whose global route reached 1 of its 4 pins), so only a level that
+# needs one has it: the slice, whose first round's repair timed the changed
+# nets by the placement's estimate and read its early register files' write
+# data as met, and whose routed wires then missed by 95.6 ps
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_patch_dir [file join $flow_root eco $level]
+if {$eco_round == 1} {
+  set eco_from_default route
+  set eco_to_default eco
+} elseif {$eco_round == 2} {
+  set eco_patch_dir [file join $eco_patch_dir round2]
+  set eco_from_default eco
+  set eco_to_default eco2
+} else {
+  error "eco: no round $eco_round"
+}
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : $eco_from_default}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : $eco_to_default}]
 
 proc eco_route_pin_net {pin_name} {
   set block [ord::get_db_block]
