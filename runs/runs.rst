@@ -952,3 +952,29 @@ tenth iteration.
      - 4,629.8 (cells)
      - 60.4%
      - not read
+   * - ``are_slice``
+     - A0
+     - run e6, straps at half pitch over the register files, single-cut vias onto their pins, a second change round (``runs/route/slice_closure.rst``, "Run e6")
+     - 26,990 cells
+     - final stage, SIGNOFF PASS, 29 checks, lock included (build folder of its own)
+     - +8.98
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.34% VDD, 0.46% VSS; M4.W.3 probe 0 edges
+     - 3,960.3 (cells)
+     - 57.0%
+     - 15.4%
+   * - ``are_top``
+     - A0
+     - top on the slice's run e5 and the sequencer's run13, with its routed change stage (*Top of A0*, "Detailed route and the first run of the routed change stage")
+     - 15,401 cells of its own
+     - final stage, sign-off fails (``build/signoff/are_top-a0``)
+     - met (final stage +4.99)
+     - 0
+     - met (final stage +6.6)
+     - 0
+     - 11 M6 markers (1 short); port registers 74.0 ps; drop 5.18%; 38 and 104 pins over slew
+     - not read
+     - 68.7% with the partitions
+     - 1.1% of its own cells

@@ -8,95 +8,58 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![A0 engine, routed, cells by unit (clean-checkout run of commit 7c8b567)](runs/route/engine-a0.png)
+![A0 engine at its final stage, cells by unit (slice run e5, sequencer run13, top on them; commit 35457d3)](runs/route/engine-a0.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
 `doc/constraints.rst`, the protocol models in `doc/protocol_model.rst`, the
 design review in `doc/design_review.rst` and the notes for the tile's
-integration in `doc/integration.rst`. Run records are under `runs/`.
+integration in `doc/integration.rst`. Run records are under `runs/`; the
+long status is `runs/status.rst`.
 
 ## Status
 
-The design is not signed off. Of the three levels of A0, the slice says
-SIGNOFF PASS and the sequencer SIGNOFF OPEN on its outline goal alone; the
-top is open. B0 was not built in these runs, and release 1.0 has not been
-made.
+**The design is not signed off, and release 1.0 has not been made.** No
+whole `make signoff` has run since the fifth routing pass (commit 7c8b567).
+The figures below come from level-by-level `make` runs at 8 threads in one
+build folder, each signed off by `make signoff-<level>`:
 
-The slice and sequencer figures come from level-by-level `make` runs from
-synthesis in an empty build folder at 8 threads on commit f50b510 and the
-commits after it, not from one whole `make signoff`:
+- Slice of A0: run e5 SIGNOFF PASS (29 checks), the slice under the top
+  below. Run e6, with the register files' power vias that meet the deck's
+  M4.W.3, is the slice's flow now: SIGNOFF PASS (29 checks) on its own, but
+  no top has been built on it yet.
+- Sequencer of A0: run13, 27 checks pass, open only on its outline goal.
+- Top of A0 on slice e5 and sequencer run13: setup and hold met at sign-off
+  for the first time; open on port-register skew, slew, 11 M6 markers (one
+  short), the drop, and the deck's M4.W.3 markers from e5's vias.
+- B0 was not built in these runs; flat timing was last read on earlier
+  builds.
 
-- Slice of A0, run e5 (`runs/route/slice_closure.rst`, "Rebuilt on a new
-  machine (run e5)"): SIGNOFF PASS, 29 checks, setup +18.8 ps, hold
-  +9.4 ps, drop 0.586%.
-- Sequencer of A0, run13 repeated (`runs/route/sequencer_rc.rst`, "Run13
-  repeated on a new machine"): 27 checks pass, setup +15.0 ps, hold
-  +9.2 ps, drop 0.139%, open only on its outline goal (7,915 against
-  6,530 um2). The register comparison of bit 2 of the egress slots' kind
-  rests on random cycles that never change it for link 1.
-- Top of A0 on those partitions (`runs/route/top_closure.rst`, "Rebuilt
-  on a new machine on the slice's run e5"): built to the global route,
-  which stopped on GRT-0183 in the session that repairs and routes the
-  repaired placement again; two retries tried there missed the error, whose
-  place in that repair is not found. The top's detailed route, its new routed change stage
-  (`flow/are_top/eco.tcl`, `eco/are_top/`, which repairs slew, setup and
-  hold on the extraction and routes the nets at the router's last markers
-  again) and its sign-off did not run on these partitions. The top's
-  figures in the table are those of its previous build, on the slice's run
-  e0 and the sequencer's run13, made in an earlier build folder
-  (`runs/route/top_closure.rst`, "Rebuilt on the sequencer's run13").
-- The deck's M4.W.3 markers at the top come from the slice's vias onto the
-  register files' 0.096 um supply pins. Single-cut vias inside the pins
-  clear the rule but raised the slice's drop to 0.621% against 0.6%; the
-  fix needs twice the M5 straps over the register files and a new slice
-  build.
+Every open item stands in `signoff/pending` with its figure and cause.
 
-The bench's check of review finding K5 now replays link 0's egress from
-the ports, tells a sum lost in a pick cycle from one lost for want of a
-slot, and fails on each of five fault copies of the rule
-(`runs/bench/hold_and_credit_rules.rst`); coverage and mutants passed in
-the sign-off runs above on that bench. Top mutant 25 is proved equivalent
-(`tests/proofs/sticky_mask.sh`); top 95, top 2 and sequencer 9 and 27 are
-argued only (`runs/bench/mutants.rst`). `make model` passes 19 of 20 runs
-(messages_owed_rounds does not finish in 300 s).
+## Targets and results (A0)
 
-Open: the top's detailed route, change stage and sign-off on these
-partitions, its five M6 markers of the last build, the deck's M4.W.3
-markers, flat timing, the cell count (176,370 placed against 135,000), the
-sequencer's outline goal, B0 at every level (its slice's utilization at the
-final stage, 60.6% against 56%, needs a wider outline that the top's strip
-does not give), the hand-off views, and a whole `make signoff`. Every open
-item stands in `signoff/pending` with its figure.
+Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
+uncertainty. Runs: slice e5 and e6 (`runs/route/slice_closure.rst`),
+sequencer run13 (`runs/route/sequencer_rc.rst`), top on e5 and run13
+(`runs/route/top_closure.rst`), flow of commit 926cca0 for e6 and of
+commits up to 35457d3 for the others.
 
-## Targets and results
-
-No whole `make signoff` has run since the fifth routing pass (clean checkout
-of commit 7c8b567, netlists of commit 254057b). The column "latest" gives
-the sign-off runs of the level-by-level builds described under Status: the
-slice of run e5 and the sequencer of run13 repeated, and the top's previous
-build on the slice's run e0 and the sequencer's run13. Timing is at SS for
-setup and FF for hold, with 5% OCV and 32 ps of setup uncertainty.
-
-| target | specification | latest (A0) | fifth pass (A0) | state |
-|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | slice +18.8 ps, sequencer +15.0 ps; top -27.0 ps (`u_slice3/scan_out[0]` to `scan_out[9]`, 2 ports) and -13.9 ps (`scan_in[11]` to `rx1_flit[525]_reg/SI`) | slice -377.9, sequencer -229.3, top -230.4 ps; flat -377.9 ps | open at the top |
-| hold | met at every corner | slice +9.4 ps, sequencer +9.2 ps; top +0.5 ps in func, -1.3 ps in shift at FF (`rx0_flit[8]_reg/D`) | slice -63.8, top -33.7 ps; flat -87.7 ps | open at the top |
-| accept-or-hold path | one cycle | met in the sequencer's and the top's sign-off; -11.7 ps in flat timing on these runs (`rx0_credit` into `link0_rx_credit_reg`, `build/flat/a0/session`) | flat -166.5 ps | open |
-| port registers | within 53.3 ps of the mean clock arrival | slice 40.8 ps, sequencer 28.0 ps, top 43.9 ps (SS, worst corner) | top 53.9 ps, slice 83.1 ps | met |
-| clock slew | at most 60 ps at TT | slice 23.3 ps, sequencer 32.4 ps, top 44.1 ps | slice 183.9 ps | met |
-| static IR drop | 3% per rail (2.4% top, 0.6% each partition) | slice 0.586%, sequencer 0.139%, top 1.199%, each in sign-off's own analysis | top 7.63% in sign-off's model, slice 0.83% | met |
-| routing | no overflow, DRC clean | slice and sequencer: 0 markers, deck and LVS clean; top: 0 overflow, 5 M6 markers in the partitions' pin windows (one short, which LVS also finds), 769 M4.W.3 deck markers at the slices' power vias | sequencer 411 markers, top 4 | open at the top |
-| slew and ports | Liberty's limit, every port buffered | slice and sequencer pass; top 120 pins over in func and 189 in shift (worst 453 ps) | 335 to 380 pins at each level | open at the top |
-| throughput | 1 flit per link per cycle | 1.0 (bench run `workload`) | 1.0 | met at RTL |
-| latency, no contention | at most 10 cycles | 7 (bench run `latency`) | 7 | met at RTL |
-| contended rate | (bench figure) | 0.811 flits per link cycle | | measured |
-| coverage and mutants | 90% of lines and branches; mutant bars | top 100% of lines and 98.6% of branches, sequencer 100% and 98.3%, slice 100% and 100% (runs s5b, `runs/bench/coverage.rst`); mutants top 28 of 30 and 19 of 20, sequencer 28 of 30 and 20 of 20 (`runs/bench/mutants.rst`); top 25 proved equivalent, top 95, top 2 and sequencer 9 and 27 argued | pass | met, survivors argued |
-| SLVT share | at most 32% of cells | sequencer 7.3% at placement (run13); slice and top not read on these runs | 12.4% of the engine | met where read |
-| outline goals | slice 10,240 um2, sequencer 6,530 um2, top 75,200 um2 | slice 10,088 um2, top 74,868 um2 (pass); sequencer 7,915 um2 (the tags' lookup copy) | | open for the sequencer |
-| B0 utilization, channels, M7, pins | slice at most 56%, sequencer at most 62%, channels at most 12 um, a third of M7, pins identical | not built in these runs; the last B0 slice ended at 60.6% at its final stage | 55.0%, 58.3%, 9.08 to 9.28 um, 1,000 of 3,000, identical | open |
-| cells | about 121,000 placed, 24 macros | 176,370 placed (4 x 31,447 slice, 35,874 sequencer, 14,708 top) | 173,246 | open |
-| sign-off, A0 and B0 | SIGNOFF PASS | A0 slice SIGNOFF PASS (run e5, 29 checks); A0 sequencer 27 checks pass, open on its outline goal; A0 top SIGNOFF FAIL, 21 checks pass; B0 not run | slice and sequencer OPEN, top FAIL | open |
+| target | specification | slice e5 / e6 | sequencer run13 | top (on e5) | state |
+|---|---|---|---|---|---|
+| core clock | 937.5 MHz (1.0667 ns) | +18.8 / +8.98 ps | +15.0 ps | met at sign-off (flow's final stage +4.99 ps) | met |
+| hold | every corner | +9.4 / +10.0 ps | +9.2 ps | met at sign-off (final stage +6.6 ps) | met |
+| port registers | within 53.3 ps of the mean arrival | 40.8 ps / pass | 28.0 ps | 74.0 ps at SS (57 of 2,189 over) | open at the top |
+| clock slew | at most 60 ps at TT | 23.3 ps / pass | 32.4 ps | pass | met |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.586% / 0.46% | 0.139% | 5.18% VDD, 2.73% VSS | open at the top |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 11 M6 markers at the pin windows (1 short, also in LVS); M4.W.3 at e5's vias (fixed in e6) | open at the top |
+| slew, ports | Liberty's limit, every port buffered | pass | pass | 38 pins over in func, 104 in shift (worst 414 ps) | open at the top |
+| throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
+| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.3%; 28 of 30, 20 of 20 | 100%, 98.6%; 28 of 30, 19 of 20 | met, survivors argued (`runs/bench/mutants.rst`) |
+| outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 um2 | 74,868 um2 | open for the sequencer |
+| cells | about 121,000 placed (135,000 corrected) | 31,441 / 31,517 | 35,874 | 15,401 own | 177,039 in all on e5, open |
+| sign-off | SIGNOFF PASS | PASS / PASS | OPEN (outline goal) | FAIL | open |
+| B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built | open |
 
 ## Building
 
