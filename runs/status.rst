@@ -52,7 +52,7 @@ What is open, and the next step for each
   opens, not in the route.
 - The top's drop: both worst nodes lie inside slices away from the bump
   columns, where sign-off draws each partition's current; not analysed yet.
-- Flat timing on these sign-off runs, cell count (177,039 placed against
+- Flat timing at SS in func (-29.3 ps setup, -0.2 ps hold), cell count (177,039 placed against
   the corrected 135,000), the sequencer's outline goal, B0 at every level
   (its slice's utilization at the final stage), the hand-off views, a
   whole ``make signoff`` and release 1.0.

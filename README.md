@@ -32,8 +32,11 @@ build folder, each signed off by `make signoff-<level>`:
 - Top of A0 on slice e5 and sequencer run13: setup and hold met at sign-off
   for the first time; open on port-register skew, slew, 11 M6 markers (one
   short), the drop, and the deck's M4.W.3 markers from e5's vias.
-- B0 was not built in these runs; flat timing was last read on earlier
-  builds.
+- Flat timing on those three sign-off runs: func at SS misses setup by
+  29.3 ps (scan_in[9] into slice 3's chain, 35 endpoints) and hold by
+  0.2 ps; func at FF and shift at both corners pass; the accept-or-hold
+  path meets (+18.0 ps).
+- B0 was not built in these runs.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -57,6 +60,7 @@ commits up to 35457d3 for the others.
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.3%; 28 of 30, 20 of 20 | 100%, 98.6%; 28 of 30, 19 of 20 | met, survivors argued (`runs/bench/mutants.rst`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 um2 | 74,868 um2 | open for the sequencer |
+| flat timing | setup and hold in both modes at SS and FF | | | func SS -29.3 ps setup, -0.2 ps hold; the rest pass | open |
 | cells | about 121,000 placed (135,000 corrected) | 31,441 / 31,517 | 35,874 | 15,401 own | 177,039 in all on e5, open |
 | sign-off | SIGNOFF PASS | PASS / PASS | OPEN (outline goal) | FAIL | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built | open |
