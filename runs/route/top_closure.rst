@@ -1045,3 +1045,60 @@ a partition or two top nets (``cmd1_delay[0]`` with ``cmd1_line[7]``). So
 routing those nets again from scratch does not clear them, and their cause
 is in the windows themselves. Utilization 68.7%, SLVT 1.1% of 15,401
 cells.
+
+Sign-off of the top on the slice's run e5
+-----------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=4`` (``build/signoff/are_top-a0``). The
+first start failed its rebuilt check at once: the committed bump sources
+lacked the die's ninth row of bumps (y 332 to 348 um) that
+``flow/are_top/bumps.tcl`` writes for this die. The file was regenerated,
+committed, and the run started again. Its verdicts:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row are_top:slack: remove the row
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 38 pins over; worst _5089_/Y 0.3634 ns (at most 0.32)
+           fail slew/shift/SS: 104 pins over; worst _5310_/Y 0.4142 ns (at most 0.32)
+   FAIL  clocks       11 of 13 items passed
+           fail port_skew/func/SS/core_clk: 0.074006 ns (at most 0.053334), link1_tx_flit[385]_reg/CLK at 0.9216, mean 0.8476; 57 of 2189 port registers over
+           fail port_skew/func/TT/core_clk: 0.057253 ns (at most 0.053334), link1_tx_flit[477]_reg/CLK at 0.6668, mean 0.6096; 18 of 2189 port registers over
+   OPEN  routing      4 of 7 items passed
+           fail rules/Metal_Spacing/M6: 6 ...
+           fail rules/Short/M6: 5 ...
+           fail shorts: 1 shorts: cmd1_delay[0] to cmd1_line[7] on M6 at 21.491 57.936 um
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.1809 % (at most 2.4), 36.3 mV at u_slice1 (116.916, 176.004)
+           fail drop/VSS: 2.7259 % (at most 2.4), 19.1 mV at u_slice3 (116.91, 45.054)
+   OPEN  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: cmd1_delay[0] to cmd1_line[7]
+
+Every other check that had finished when this record was written passed:
+lock, rebuilt, size, structure, design, equiv, crossings, parasitics,
+corners, placement, bench (16 runs), grid, power, rtl, exceptions,
+constrained, sdc, macros, coverage, gatesim and mutants (2 of 2, survivors
+2 and 25 as argued in ``runs/bench/mutants.rst``). Setup and hold meet in
+both modes at every corner for the first time at the top, and the pending
+row on slack was taken out as the command asks.
+
+The port-register skew is the clock stage's own result: its balance left
+``2431 top core_clk registers from 833.6 to 957.5 ps, 57 of them over 53 ps
+from the mean`` (``clock.log``), where the build on slice e0 had 43.9 ps at
+sign-off. The drop is far above the 1.199% of that build; both worst nodes
+lie inside slices, away from the bump columns at x 19, 27, 59, 67, 99,
+107, 139, 147, 179 and 187 um, and the cause was not analysed.
+
+The deck ran last (6,710 s) on 159 of the die's 792 windows and found the
+769 M4.W.3 markers of the slice's e5 vias, as in the build before. The
+verdict:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 6710 s
+           fail rule/M4.W.3: 769 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   SIGNOFF FAIL are_top-a0 (not signed off): 22 passed; failed: ir, slack, clocks; open: routing, drc, lvs, electrical, levels, record
+
+The slack failure is only the pending row that the command asked to remove;
+it was removed after this run.
