@@ -240,11 +240,12 @@ partial (kind 2) to partner k only while it holds one of partner k's
 credits. It starts with the partner's full share, spends one when it decides
 the operation that sends the partial (an accept or drain whose sum leaves at
 once, or an owed send), and gains those that arrive in the credits field of
-flits from partner k. Each partial therefore has an entry reserved for it at
-its destination, so a partial can always be parked. A sum that finds no
-credit does not wait in the router: it stays in the bank and its line is
-owed. A paired partial (kind 6) spends no credit, because its receiver awaits
-it and never parks it.
+flits from partner k. Credits spent or gained by a decision in cycle t count
+for the decisions and the owed-send pick of cycle t + 1. Each partial
+therefore has an entry reserved for it at its destination, so a partial can
+always be parked. A sum that finds no credit does not wait in the router: it
+stays in the bank and its line is owed. A paired partial (kind 6) spends no
+credit, because its receiver awaits it and never parks it.
 
 The receiver owes partner k one credit for each partial (kind 2) of partner
 k that it has finished with: accepted, dropped by check 4, or drained from
@@ -289,13 +290,14 @@ registered at the pins at the end of cycle 1.
 
 Cycle 1 holds only what the response needs: the flag lookup with the forward
 of the cycle before, the checks, the pipeline slot, the bypass gap, the bank
-and the park port. The internal operation enters it from registers, because a
-drain candidate is read from the tags a cycle ahead and an owed send is
-picked a cycle ahead (see Owed sends). The egress slot of each sum and
-whether it leaves at once are chosen in cycle 1 beside the response, which
-does not wait for them. The slot map, the credit counts, the flag and tag
-writes and the owed credits are updated from the decision register in cycle
-2, and the next cycle's lookup and pick see them through a forward.
+and the park port. The internal operation enters it from registers, because
+each link's drain candidate is read from the tags a cycle ahead, with the
+park and drain of the decision register forwarded (see Drains), and an owed
+send is picked a cycle ahead (see Owed sends). The egress slot of each sum
+and whether it leaves at once are chosen in cycle 1 beside the response,
+which does not wait for them. The slot map, the credit counts, the flag and
+tag writes and the owed credits are updated from the decision register in
+cycle 2, and the next cycle's lookup and pick see them through a forward.
 
 Checks (drop)
 -------------
@@ -501,17 +503,24 @@ Drains
 ------
 
 A parked entry becomes drainable when its line, not owed, reaches the
-entry's round in the entry's sequence. A drain takes the pipeline slot of the
-link of its round, ahead of that link's incoming flit, which is then parked
-or held, so the line furthest behind always advances. A drain needs the
-bypass gap and the early-buffer read port only. Its sum leaves at once or
-makes the line owed, exactly as for an accept, and a round-5 drain whose
+entry's round in the entry's sequence. A drain takes the pipeline slot of
+the link of its round, ahead of that link's incoming flit, which is then
+parked or held, so the line furthest behind always advances. A drain needs
+the bypass gap and the early-buffer read port only. Its sum leaves at once
+or makes the line owed, exactly as for an accept, and a round-5 drain whose
 result cannot leave makes the line owed at round 6. When several entries of
 one link are drainable, they are taken in round-robin order of their entry
-index. When both links have one, the priority link drains, whether or not a
-conflict run is on, and the priority passes to the other link (see Holds).
-At most one park happens in a cycle, because the
-early-arrival buffer has one write port.
+index, and a link can drain in consecutive cycles. When both links have one,
+the priority link drains, whether or not a conflict run is on, and the
+priority passes to the other link (see Holds). At most one park happens in a
+cycle, because the early-arrival buffer has one write port.
+
+The park of an in-order partial in cycle t lets its drain be decided from
+cycle t + 2. An entry that becomes drainable when its line reaches the
+entry's round, by an accept, drain or owed send in cycle t, can be drained
+from cycle t + 3, the first cycle that the bypass gap allows. Every drain
+waits for the bypass gap after the last operation of its line, and a
+candidate that the gap blocks is offered again in the next cycle.
 
 Owed sends
 ----------

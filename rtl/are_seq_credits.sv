@@ -34,6 +34,15 @@ module are_seq_credits (
   localparam int EGRESS_MAX = 31;
   localparam int OWED_WAIT = 16;
 
+  // a count that reaches need, from its flags for 1 to 5
+  function automatic logic reaches(input logic [5:1] at_least, input logic signed [4:0] need);
+    if (need <= 5'sd0) begin
+      reaches = 1'b1;
+    end else begin
+      reaches = at_least[3'(need)];
+    end
+  endfunction
+
   // egress credits per link
   for (genvar l = 0; l < 2; l++) begin : g_egress
     logic [4:0] count_q;
@@ -113,23 +122,21 @@ module are_seq_credits (
       end
     end
 
-    // the decision of the cycle before is not yet in the count
-    always_comb begin
-      case (partner_use[p])
-        2'd0: {partner_have2[p], partner_have1[p]} = at_least_q[2:1];
-        2'd1: {partner_have2[p], partner_have1[p]} = at_least_q[3:2];
-        default: {partner_have2[p], partner_have1[p]} = at_least_q[4:3];
-      endcase
-    end
+    // The decision of the cycle before is not yet in the count: its spend
+    // and the credits it took from a flit's header are forwarded, and the
+    // sums of this cycle also see the credit held for the owed send of the
+    // next.
+    logic signed [4:0] change;
+    logic signed [4:0] held_change;
 
-    // the sums of this cycle see the credit held for the owed send of the next
+    assign change = 5'(partner_use[p]) - 5'(gain);
+    assign held_change = change + 5'(partner_hold[p]);
+
     always_comb begin
-      case (3'(partner_use[p]) + 3'(partner_hold[p]))
-        3'd0: {partner_room2[p], partner_room1[p]} = at_least_q[2:1];
-        3'd1: {partner_room2[p], partner_room1[p]} = at_least_q[3:2];
-        3'd2: {partner_room2[p], partner_room1[p]} = at_least_q[4:3];
-        default: {partner_room2[p], partner_room1[p]} = at_least_q[5:4];
-      endcase
+      partner_have1[p] = reaches(at_least_q, change + 5'sd1);
+      partner_have2[p] = reaches(at_least_q, change + 5'sd2);
+      partner_room1[p] = reaches(at_least_q, held_change + 5'sd1);
+      partner_room2[p] = reaches(at_least_q, held_change + 5'sd2);
     end
 
     // owed credits leave in the header of each flit to the partner

@@ -32,9 +32,9 @@ module are_seq_egress
   localparam int SLOTS = 8;
 
   logic [SLOTS:1] slot_valid_q;
-  logic [16:0] slot_header_q [SLOTS:1];
+  logic [SLOTS:1][16:0] slot_header_q;
   logic [SLOTS:1] slot_valid_d;
-  logic [16:0] slot_header_d [SLOTS:1];
+  logic [SLOTS:1][16:0] slot_header_d;
 
   always_comb begin
     for (int k = 1; k < SLOTS; k++) begin

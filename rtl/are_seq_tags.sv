@@ -112,8 +112,28 @@ module are_seq_tags
 
   // park against the advances of the same decision
   logic [1:0] park_meets;
+  logic park_drainable;
+  logic park_link;
+
   for (genvar i = 0; i < 2; i++) begin : g_park_meets
     assign park_meets[i] = advance_valid[i] && park_line == advance_line[i] && park_round == advance_round[i] && park_seq == advance_seq[i];
+  end
+
+  // An early partial keeps the load link of its lookup, which is current
+  // while its line is active: a paired owed send can make it drainable
+  // without another advance.
+  assign park_drainable = park_ready | (|(park_meets & ~advance_owed));
+
+  always_comb begin
+    if (park_ready) begin
+      park_link = park_load_link;
+    end else if (park_meets[0]) begin
+      park_link = advance_load_link[0];
+    end else if (park_meets[1]) begin
+      park_link = advance_load_link[1];
+    end else begin
+      park_link = park_load_link;
+    end
   end
 
   // a load on pipe 1 reaches round 0 of its line
@@ -170,19 +190,8 @@ module are_seq_tags
       round_d[e] = park_hit ? park_round : round_q[e];
       seq_d[e] = park_hit ? park_seq : seq_q[e];
       if (park_hit) begin
-        ready_d[e] = park_ready | (|(park_meets & ~advance_owed));
-        // An early partial keeps the load link of its lookup, which is
-        // current while its line is active: a paired owed send can make it
-        // drainable without another advance.
-        if (park_ready) begin
-          link_d[e] = park_load_link;
-        end else if (park_meets[0]) begin
-          link_d[e] = advance_load_link[0];
-        end else if (park_meets[1]) begin
-          link_d[e] = advance_load_link[1];
-        end else begin
-          link_d[e] = park_load_link;
-        end
+        ready_d[e] = park_drainable;
+        link_d[e] = park_link;
       end else begin
         ready_d[e] = (ready_q[e] & ~drain_hit) | (|(meets & ~advance_owed)) | paired_hit;
         if (meets[0]) begin
@@ -278,51 +287,85 @@ module are_seq_tags
 
   // round-robin drain candidate per link
   //
-  // The pick is registered as a one-hot mask and the picked entry is read in
-  // the next cycle, so an entry reaches the candidate two cycles after the
-  // flag write that made it ready. The drain held in the decision register
-  // moves the window past the entry it took and masks that entry. A pick made
-  // while that drain was still being decided is dropped in the read cycle,
-  // and a drain decided while the candidate is registered is caught by the
-  // blocked check of the decision.
-  logic [ENTRIES-1:0] upper;
+  // Both picks read the tags with the park and the drain of the decision
+  // register forwarded, so that a parked partial is drainable at once. An
+  // advance makes an entry drainable from the next cycle, which is as soon
+  // as the bypass gap allows its drain. The second pick leaves out the entry
+  // offered in this cycle and stands in for the first when this cycle's
+  // decision drains that entry, which lets a link drain in every cycle.
+  function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
+    logic [ENTRIES-1:0] at_or_after;
+    at_or_after = mask & window;
+    rotate_pick = (|at_or_after) ? first_one(at_or_after) : first_one(mask);
+  endfunction
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_upper
-    assign upper[e] = round_q[e] >= 3'd3;
+  logic [ENTRIES-1:0] parked;
+  logic [ENTRIES-1:0] drained;
+  logic [ENTRIES-1:0] drainable_now;
+  logic [ENTRIES-1:0] upper_now;
+  logic park_upper;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_drainable
+    assign parked[e] = park_valid && park_entry == ENTRY_BITS'(e);
+    assign drained[e] = drain_valid && drain_entry == ENTRY_BITS'(e);
+    assign upper_now[e] = parked[e] ? park_upper : round_q[e] >= 3'd3;
   end
+
+  assign park_upper = park_round >= 3'd3;
+  assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_drainable}});
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic own_drain;
     logic [ENTRIES-1:0] window_q;
-    logic [ENTRIES-1:0] chosen_q;
     logic [ENTRIES-1:0] window;
-    logic [ENTRIES-1:0] drained;
     logic [ENTRIES-1:0] drainable;
-    logic [ENTRIES-1:0] at_or_after;
-    logic [ENTRIES-1:0] pick;
-    logic [ENTRIES-1:0] pick_q;
-    logic pick_valid_q;
-    logic pick_drained;
-    logic [LINE_BITS-1:0] pick_line;
-    logic [2:0] pick_round;
-    logic pick_seq;
-    logic pick_link;
+    logic [ENTRIES-1:0] offered;
+    logic [1:0][ENTRIES-1:0] pick;
+    logic [1:0][ENTRIES-1:0] pick_q;
+    logic [1:0] pick_valid_q;
+    logic [1:0][ENTRY_BITS-1:0] pick_entry_q;
+    logic [1:0][LINE_BITS-1:0] pick_line_q;
+    logic [1:0][2:0] pick_round_q;
+    logic [1:0] pick_seq_q;
+    logic [1:0] pick_link_q;
+    logic [1:0][LINE_BITS-1:0] pick_line;
+    logic [1:0][2:0] pick_round;
+    logic [1:0] pick_seq;
+    logic [1:0] pick_link;
+    logic [1:0] pick_parked;
 
-    // entries at and after the candidate of the cycle before, the one that a
-    // drain of this link in the decision register took
+    // the decision register's drain of this link took the entry offered in
+    // the cycle before; the window moves past it
     assign own_drain = drain_valid && drain_link == n[0];
-    assign window = own_drain ? chosen_q << 1 : window_q;
-    assign drained = own_drain ? chosen_q & ~(chosen_q << 1) : '0;
-    assign drainable = ready_q & ~drained & (n == 0 ? ~upper : upper);
-    assign at_or_after = drainable & window;
+    assign window = own_drain ? ({ENTRIES{1'b1}} << drain_entry) << 1 : window_q;
+    assign offered = own_drain ? pick_q[1] : pick_q[0];
+    assign drainable = drainable_now & (n == 0 ? ~upper_now : upper_now);
+    assign pick[0] = rotate_pick(drainable, window);
+    assign pick[1] = rotate_pick(drainable & ~offered, window);
 
-    // with nothing drainable the pick is entry 0, as an index would give
-    always_comb begin
-      if (|at_or_after) begin
-        pick = first_one(at_or_after);
-      end else begin
-        pick = first_one(drainable);
-        pick[0] = pick[0] | ~(|drainable);
+    for (genvar i = 0; i < 2; i++) begin : g_pick
+      assign pick_parked[i] = |(pick[i] & parked);
+
+      always_comb begin
+        pick_line[i] = '0;
+        pick_round[i] = '0;
+        pick_seq[i] = 1'b0;
+        pick_link[i] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          pick_line[i] = pick_line[i] | (pick[i][e] ? line_q[e] : '0);
+          pick_round[i] = pick_round[i] | (pick[i][e] ? round_q[e] : '0);
+          pick_seq[i] = pick_seq[i] | (pick[i][e] & seq_q[e]);
+          pick_link[i] = pick_link[i] | (pick[i][e] & link_q[e]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pick_q[i] <= pick[i];
+        pick_entry_q[i] <= encode(pick[i]);
+        pick_line_q[i] <= pick_parked[i] ? park_line : pick_line[i];
+        pick_round_q[i] <= pick_parked[i] ? park_round : pick_round[i];
+        pick_seq_q[i] <= pick_parked[i] ? park_seq : pick_seq[i];
+        pick_link_q[i] <= pick_parked[i] ? park_link : pick_link[i];
       end
     end
 
@@ -331,42 +374,27 @@ module are_seq_tags
     always_ff @(posedge clk) begin
       if (rst) begin
         window_q <= '1;
-        pick_valid_q <= 1'b0;
+        pick_valid_q <= '0;
       end else begin
         window_q <= window;
-        pick_valid_q <= |drainable;
-      end
-      pick_q <= pick;
-    end
-
-    // read of the picked entry
-    assign pick_drained = |(pick_q & drained);
-
-    always_comb begin
-      pick_line = '0;
-      pick_round = '0;
-      pick_seq = 1'b0;
-      pick_link = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        pick_line = pick_line | (pick_q[e] ? line_q[e] : '0);
-        pick_round = pick_round | (pick_q[e] ? round_q[e] : '0);
-        pick_seq = pick_seq | (pick_q[e] & seq_q[e]);
-        pick_link = pick_link | (pick_q[e] & link_q[e]);
+        pick_valid_q[0] <= |drainable;
+        pick_valid_q[1] <= |(drainable & ~offered);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        candidate_valid[n] <= 1'b0;
-      end else begin
-        candidate_valid[n] <= pick_valid_q && !pick_drained;
+    assign candidate_valid[n] = pick_valid_q[own_drain];
+    assign candidate_entry[n] = pick_entry_q[own_drain];
+    assign candidate_line[n] = pick_line_q[own_drain];
+    assign candidate_round[n] = pick_round_q[own_drain];
+    assign candidate_seq[n] = pick_seq_q[own_drain];
+    assign candidate_load_link[n] = pick_link_q[own_drain];
+
+    // the offered entry is drainable, and never the one being drained
+    always @(posedge clk) begin
+      if (!rst && candidate_valid[n]) begin
+        assert (ready_q[candidate_entry[n]] && valid_q[candidate_entry[n]]);
+        assert (!(own_drain && drain_entry == candidate_entry[n]));
       end
-      chosen_q <= {ENTRIES{1'b1}} << candidate_entry[n];
-      candidate_entry[n] <= encode(pick_q);
-      candidate_line[n] <= pick_line;
-      candidate_round[n] <= pick_round;
-      candidate_seq[n] <= pick_seq;
-      candidate_load_link[n] <= pick_link;
     end
   end
 

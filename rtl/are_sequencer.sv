@@ -813,14 +813,11 @@ module are_sequencer
   pipe_t [1:0] drain_fields;
 
   for (genvar n = 0; n < 2; n++) begin : g_drain
-    logic blocked;
     logic gap_ok;
     logic result;
 
-    // the decision register may already drain this candidate
-    assign blocked = op_valid_q[n] && op_drain_q[n] && drain_entry_q == candidate_entry[n];
     assign gap_ok = !(op_valid_q[0] && op_line_q[0] == candidate_line[n]) && !(op_valid_q[1] && op_line_q[1] == candidate_line[n]) && !(history2_valid[0] && history2_line[0] == candidate_line[n]) && !(history2_valid[1] && history2_line[1] == candidate_line[n]);
-    assign drain_go[n] = candidate_valid[n] && !epoch_clear && !yielding && !blocked && gap_ok;
+    assign drain_go[n] = candidate_valid[n] && !epoch_clear && !yielding && gap_ok;
 
     assign result = candidate_round[n] == 3'd5;
     assign drain_fields[n].line = candidate_line[n];

@@ -78,9 +78,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties scan_out low and leaves scan_in open; chains are stitched after placement"
 
-[[retimed]]
-registers = ["g_egress[*].u_egress.slot_header_q[*][2]"]
-reason = "synthesis keeps bit 2 of each egress slot's kind under the names of the flattened slot array and its next-state net (slot_header_q[0][104], slot_header_d[19]), which the comparison pairs with no register of the RTL; what they feed is compared over the random runs"
-
 [power]
 workload = "test=workload"
