@@ -65,24 +65,30 @@ module are_seq_credits (
       end
     end
 
-    // the decision of the cycle before is not yet in the count
+    // The decision of the cycle before is not yet in the count, and the
+    // count reads 0 from the first cycle that the link is not ready, although
+    // the register clears only at its end.
+    logic [6:1] usable;
+
+    assign usable = at_least_q & {6{enable}};
+
     always_comb begin
       case (egress_use[l])
-        2'd0: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[3:1];
-        2'd1: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[4:2];
-        2'd2: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[5:3];
-        default: {egress_have3[l], egress_have2[l], egress_have1[l]} = at_least_q[6:4];
+        2'd0: {egress_have3[l], egress_have2[l], egress_have1[l]} = usable[3:1];
+        2'd1: {egress_have3[l], egress_have2[l], egress_have1[l]} = usable[4:2];
+        2'd2: {egress_have3[l], egress_have2[l], egress_have1[l]} = usable[5:3];
+        default: {egress_have3[l], egress_have2[l], egress_have1[l]} = usable[6:4];
       endcase
     end
 
     // the sums of this cycle see the credit held for the owed send of the next
     always_comb begin
       case (3'(egress_use[l]) + 3'(egress_hold[l]))
-        3'd0: {egress_room2[l], egress_room1[l]} = at_least_q[2:1];
-        3'd1: {egress_room2[l], egress_room1[l]} = at_least_q[3:2];
-        3'd2: {egress_room2[l], egress_room1[l]} = at_least_q[4:3];
-        3'd3: {egress_room2[l], egress_room1[l]} = at_least_q[5:4];
-        default: {egress_room2[l], egress_room1[l]} = at_least_q[6:5];
+        3'd0: {egress_room2[l], egress_room1[l]} = usable[2:1];
+        3'd1: {egress_room2[l], egress_room1[l]} = usable[3:2];
+        3'd2: {egress_room2[l], egress_room1[l]} = usable[4:3];
+        3'd3: {egress_room2[l], egress_room1[l]} = usable[5:4];
+        default: {egress_room2[l], egress_room1[l]} = usable[6:5];
       endcase
     end
   end

@@ -13,6 +13,7 @@ module are_seq_tags
   input  logic            drain_valid,
   input  logic            drain_link,
   input  logic [ENTRY_BITS-1:0]      drain_entry,
+  input  logic [1:0]      drain_now,
   input  logic [1:0]      advance_valid,
   input  logic [1:0]      advance_owed,
   input  logic [1:0][LINE_BITS-1:0] advance_line,
@@ -287,18 +288,11 @@ module are_seq_tags
 
   // round-robin drain candidate per link
   //
-  // Both picks read the tags with the park and the drain of the decision
-  // register forwarded, so that a parked partial is drainable at once. An
-  // advance makes an entry drainable from the next cycle, which is as soon
-  // as the bypass gap allows its drain. The second pick leaves out the entry
-  // offered in this cycle and stands in for the first when this cycle's
-  // decision drains that entry, which lets a link drain in every cycle.
-  function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
-    logic [ENTRIES-1:0] at_or_after;
-    at_or_after = mask & window;
-    rotate_pick = (|at_or_after) ? first_one(at_or_after) : first_one(mask);
-  endfunction
-
+  // The pick reads the tags with the park and the drain of the decision
+  // register forwarded, so that a parked partial is drainable at once, and
+  // leaves out the candidate that this cycle's decision drains, so that a
+  // link can drain in every cycle. An advance makes its entry drainable from
+  // the next cycle, which is as soon as the bypass gap allows the drain.
   logic [ENTRIES-1:0] parked;
   logic [ENTRIES-1:0] drained;
   logic [ENTRIES-1:0] drainable_now;
@@ -315,57 +309,36 @@ module are_seq_tags
   assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_drainable}});
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
-    logic own_drain;
+    logic [ENTRIES-1:0] offered_q;
     logic [ENTRIES-1:0] window_q;
     logic [ENTRIES-1:0] window;
     logic [ENTRIES-1:0] drainable;
-    logic [ENTRIES-1:0] offered;
-    logic [1:0][ENTRIES-1:0] pick;
-    logic [1:0][ENTRIES-1:0] pick_q;
-    logic [1:0] pick_valid_q;
-    logic [1:0][ENTRY_BITS-1:0] pick_entry_q;
-    logic [1:0][LINE_BITS-1:0] pick_line_q;
-    logic [1:0][2:0] pick_round_q;
-    logic [1:0] pick_seq_q;
-    logic [1:0] pick_link_q;
-    logic [1:0][LINE_BITS-1:0] pick_line;
-    logic [1:0][2:0] pick_round;
-    logic [1:0] pick_seq;
-    logic [1:0] pick_link;
-    logic [1:0] pick_parked;
+    logic [ENTRIES-1:0] at_or_after;
+    logic [ENTRIES-1:0] pick;
+    logic pick_parked;
+    logic [LINE_BITS-1:0] pick_line;
+    logic [2:0] pick_round;
+    logic pick_seq;
+    logic pick_link;
 
-    // the decision register's drain of this link took the entry offered in
-    // the cycle before; the window moves past it
-    assign own_drain = drain_valid && drain_link == n[0];
-    assign window = own_drain ? ({ENTRIES{1'b1}} << drain_entry) << 1 : window_q;
-    assign offered = own_drain ? pick_q[1] : pick_q[0];
-    assign drainable = drainable_now & (n == 0 ? ~upper_now : upper_now);
-    assign pick[0] = rotate_pick(drainable, window);
-    assign pick[1] = rotate_pick(drainable & ~offered, window);
+    // entries after the one that this cycle's decision drains, else after
+    // the link's last drain
+    assign window = drain_now[n] ? ~(offered_q | (offered_q - 1'b1)) : window_q;
+    assign drainable = drainable_now & ~(offered_q & {ENTRIES{drain_now[n]}}) & (n == 0 ? ~upper_now : upper_now);
+    assign at_or_after = drainable & window;
+    assign pick = (|at_or_after) ? first_one(at_or_after) : first_one(drainable);
+    assign pick_parked = |(pick & parked);
 
-    for (genvar i = 0; i < 2; i++) begin : g_pick
-      assign pick_parked[i] = |(pick[i] & parked);
-
-      always_comb begin
-        pick_line[i] = '0;
-        pick_round[i] = '0;
-        pick_seq[i] = 1'b0;
-        pick_link[i] = 1'b0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          pick_line[i] = pick_line[i] | (pick[i][e] ? line_q[e] : '0);
-          pick_round[i] = pick_round[i] | (pick[i][e] ? round_q[e] : '0);
-          pick_seq[i] = pick_seq[i] | (pick[i][e] & seq_q[e]);
-          pick_link[i] = pick_link[i] | (pick[i][e] & link_q[e]);
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        pick_q[i] <= pick[i];
-        pick_entry_q[i] <= encode(pick[i]);
-        pick_line_q[i] <= pick_parked[i] ? park_line : pick_line[i];
-        pick_round_q[i] <= pick_parked[i] ? park_round : pick_round[i];
-        pick_seq_q[i] <= pick_parked[i] ? park_seq : pick_seq[i];
-        pick_link_q[i] <= pick_parked[i] ? park_link : pick_link[i];
+    always_comb begin
+      pick_line = '0;
+      pick_round = '0;
+      pick_seq = 1'b0;
+      pick_link = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pick_line = pick_line | (pick[e] ? line_q[e] : '0);
+        pick_round = pick_round | (pick[e] ? round_q[e] : '0);
+        pick_seq = pick_seq | (pick[e] & seq_q[e]);
+        pick_link = pick_link | (pick[e] & link_q[e]);
       end
     end
 
@@ -374,26 +347,24 @@ module are_seq_tags
     always_ff @(posedge clk) begin
       if (rst) begin
         window_q <= '1;
-        pick_valid_q <= '0;
+        candidate_valid[n] <= 1'b0;
       end else begin
         window_q <= window;
-        pick_valid_q[0] <= |drainable;
-        pick_valid_q[1] <= |(drainable & ~offered);
+        candidate_valid[n] <= |drainable;
       end
+      offered_q <= pick;
+      candidate_entry[n] <= encode(pick);
+      candidate_line[n] <= pick_parked ? park_line : pick_line;
+      candidate_round[n] <= pick_parked ? park_round : pick_round;
+      candidate_seq[n] <= pick_parked ? park_seq : pick_seq;
+      candidate_load_link[n] <= pick_parked ? park_link : pick_link;
     end
 
-    assign candidate_valid[n] = pick_valid_q[own_drain];
-    assign candidate_entry[n] = pick_entry_q[own_drain];
-    assign candidate_line[n] = pick_line_q[own_drain];
-    assign candidate_round[n] = pick_round_q[own_drain];
-    assign candidate_seq[n] = pick_seq_q[own_drain];
-    assign candidate_load_link[n] = pick_link_q[own_drain];
-
-    // the offered entry is drainable, and never the one being drained
+    // the candidate is drainable, and never the entry being drained
     always @(posedge clk) begin
       if (!rst && candidate_valid[n]) begin
         assert (ready_q[candidate_entry[n]] && valid_q[candidate_entry[n]]);
-        assert (!(own_drain && drain_entry == candidate_entry[n]));
+        assert (!(drain_valid && drain_entry == candidate_entry[n]));
       end
     end
   end

@@ -383,6 +383,7 @@ module are_sequencer
   logic free_one;
   logic free_two;
   logic [1:0] candidate_valid;
+  logic [1:0] drain_pick;
   logic [1:0][5:0] candidate_entry;
   logic [1:0][7:0] candidate_line;
   logic [1:0][2:0] candidate_round;
@@ -403,6 +404,7 @@ module are_sequencer
     .drain_valid(|op_drain_q),
     .drain_link(op_drain_q[1]),
     .drain_entry(drain_entry_q),
+    .drain_now(drain_pick),
     .advance_valid(op_valid_q & ~op_result),
     .advance_owed(~op_sends_q),
     .advance_line(write_line_q),
@@ -864,7 +866,6 @@ module are_sequencer
   assign send_fields.paired = send_paired_q || send_pair_late;
 
   // one internal operation: a drain, the priority link's first, or else the owed send
-  logic [1:0] drain_pick;
   logic internal_valid;
   logic internal_pipe;
   logic internal_lost;
