@@ -174,11 +174,11 @@ again no later than cycle 4 of each held presentation is held at most 6
 times (7 when an epoch change falls among them) and is taken at the seventh
 presentation at the latest (*Dachstein-ARE specification*, Holds).
 
-Partials leave as kind 2, or as paired partials (kind 6) when the partner's
-partial of the same line, round and sequence is parked in the engine. The
-engine takes a paired partial only in order: it never parks one, owes no
-end-to-end credit for it, holds it when its pipe is busy, and drops one that
-its line does not await with ``ERR_STATUS`` bit 2.
+Partials leave as kind 2, and an owed send leaves as a paired partial
+(kind 6) when the partner's partial of the same line, round and sequence is
+parked in the engine. The engine takes a paired partial only in order: it
+never parks one, owes no end-to-end credit for it, holds it when its pipe is
+busy, and drops one that its line does not await with ``ERR_STATUS`` bit 2.
 
 The router's obligations:
 
@@ -259,8 +259,9 @@ by byte. Fields not listed read as 0 and ignore writes.
      - LINES
      - RW
      - 0
-     - bits 8:0 active line count, 0 to ``LINES`` (staged; larger values
-       are taken as ``LINES``)
+     - bits 8:0 active line count, 0 to ``LINES`` (staged; reads back as
+       written, larger values are taken as ``LINES``, and APPLIED shows the
+       count in use)
    * - 0x010
      - APPLY
      - WO
@@ -276,7 +277,7 @@ by byte. Fields not listed read as 0 and ignore writes.
    * - 0x018
      - STATUS
      - RO
-     - 0
+     - 0x11
      - bit 0 idle (no active line, no early entry, no barrier in flight and
        no flit in the pipeline), bit 1 barrier in flight, bit 2 link 0
        ready, bit 3 link 1 ready, bit 4 quiet (no flit in the pipeline or
@@ -372,7 +373,8 @@ Outcomes where requests meet
    * - a drain and an owed send can both go
      - the drain goes; at most one of them is decided in a cycle; the owed
        send, picked in the cycle before, is dropped and picked again later
-   * - drainable entries on both links
+   * - drainable entries on both links whose drains could both be decided
+       in the cycle
      - the priority link drains (conflict runs do not apply to drains); the
        priority passes to the other link
    * - drainable entries on both links and a bank or park-port conflict of
@@ -403,7 +405,9 @@ Outcomes where requests meet
        together for one cycle once both are valid, and the slave takes one
        write and one read at a time
    * - ERR_STATUS write-one-to-clear in the cycle that the core sets the flag
-     - the flag stays set; the clear acts on one core edge only
+     - the flag stays set; the clear acts on one core edge only (for the
+       two edges see *Dachstein-ARE specification*, Checks (drop) and Clocks
+       and resets)
    * - ``barrier_arrive`` while a barrier is in flight
      - ignored; ERR_STATUS bit 7
    * - a flit in the first cycle after a core reset ends
@@ -416,8 +420,10 @@ Outcomes where requests meet
        taken on the next ``reg_clk`` edge and completes normally
    * - an APPLY that changes the epoch while ENABLE stays set, with flits in
        the pipeline
-     - every flit presented in the first cycle of the new epoch is held; the
-       partials, paired partials, results and barrier flits decided before it
+     - the first cycle of the new epoch is the cycle after APPLIED shows it;
+       every flit decided in that cycle (presented in the cycle before it)
+       is held; the partials, paired partials, results and barrier flits
+       decided before it
        leave with the old epoch, and those still in the engine at the change
        carry no credits; a credit flit placed in the
        9 cycles before it has not departed yet and is not sent, its slot

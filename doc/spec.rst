@@ -86,9 +86,11 @@ A flit has 544 bits: the header in bits 31:0 and lane i (0 to 15) in bits
 
 A load comes from the tile's host and a result goes to it: both have src and
 dst equal to the tile index, and the engine ignores the round, seq and credits
-fields of a load. Barrier and credit flits carry lanes of zero. A paired
-partial is a partial that its receiver is known to await (see Owed sends): it
-takes no early-arrival entry and spends no end-to-end credit.
+fields of a load. Fields that a kind does not use are 0 (the round and
+credits of a result, the seq of a credit flit), and barrier and credit flits
+carry lanes of zero. A paired partial is a partial that its receiver is
+known to await (see Owed sends): it takes no early-arrival entry and spends
+no end-to-end credit.
 
 Lines and sequences
 ===================
@@ -219,16 +221,19 @@ egress loss. The pick's hold on a partner credit can cost a sum at any grant
 (see Owed sends). The sustained contention-free workload sends no barrier
 flit, credit flit or owed send, so its rate of 1.0 does not depend on it.
 
-The engine counts at most 31 egress credits per link, and holds the count
-at 0 while ``linkN_ready`` is low. A pulse on ``linkN_tx_credit`` in cycle c
-reaches the counter at the end of cycle c + 2 and is counted when
-``linkN_ready`` is high in that cycle. The engine therefore counts the
-pulses from the second cycle before ``linkN_ready`` rises to the third cycle
-before it falls. The router sends no pulse while ``linkN_ready`` is low, so
-what it grants after the rise is counted whole, and the pulses of the last
-two cycles before the fall are lost with the count. Flits that were already
-decided still leave after ``linkN_ready`` falls (within 10 cycles); the
-router takes them into the buffer that their credits reserved and returns
+The engine counts at most 31 egress credits per link. The count is cleared at
+the end of every cycle in which ``linkN_ready`` is low, so the decisions of
+the first such cycle still see the count of the cycle before, and from the
+second on it is 0. A pulse on ``linkN_tx_credit`` in cycle c reaches the
+counter at the end of cycle c + 2 and is counted when ``linkN_ready`` is high
+in that cycle. The egress credit that an unsent credit flit returns is counted
+when ``linkN_ready`` is high in its departure cycle. The engine therefore
+counts the pulses from the second cycle before ``linkN_ready`` rises to the
+third cycle before it falls. The router sends no pulse while ``linkN_ready``
+is low, so what it grants after the rise is counted whole, and the pulses of
+the last two cycles before the fall are lost with the count. Flits that were
+already decided still leave after ``linkN_ready`` falls (within 10 cycles);
+the router takes them into the buffer that their credits reserved and returns
 no credit for them.
 
 End-to-end credits
@@ -251,7 +256,9 @@ k that it has finished with: accepted, dropped by check 4, or drained from
 the early-arrival buffer. It owes none for a paired partial. It returns owed
 credits, at most 7 per flit, in the credits field of the next partial,
 paired partial or barrier flit that it sends to partner k. Credits leave at
-departure, the cycle before the flit is registered at the pins.
+departure, the cycle before the flit is registered at the pins, and a
+departure in cycle d carries the credits owed for decisions up to cycle
+d - 2.
 
 The engine keeps an age of the credits owed to each partner. The age is 0
 while nothing is owed and in the cycle after the departure of a flit to that
@@ -313,15 +320,17 @@ these checks in order fails:
 4. line: a load or a partial of either kind names a line below the active
    line count;
 5. load on a busy line: a load names an active line;
-6. passed round: a partial or barrier of the current sequence is for a round
-   that its line or barrier has passed, or a partial of the other sequence
-   names an idle line (or a barrier flit of the other sequence arrives while
-   no barrier is in flight), which can only be left over from the allreduce
-   or barrier that has finished;
-7. duplicate: a partial (in order or early) or a barrier whose line, round
-   and sequence already hold an entry or a received flag;
-8. paired partial not awaited: a paired partial is not in order (flagged as
-   a kind error, ``ERR_STATUS`` bit 2).
+6. passed round: a partial (kind 2) or barrier of the current sequence is
+   for a round that its line or barrier has passed, or a partial (kind 2) of
+   the other sequence names an idle line (or a barrier flit of the other
+   sequence arrives while no barrier is in flight), which can only be left
+   over from the allreduce or barrier that has finished;
+7. duplicate: a partial (kind 2, in order or early), an in-order paired
+   partial or a barrier whose line, round and sequence already hold an entry
+   or a received flag;
+8. paired partial not awaited: a paired partial that is not in order, for
+   any reason, flagged as a kind error (``ERR_STATUS`` bit 2). For a paired
+   partial this check comes after check 3 and ahead of checks 4 to 7.
 
 The credits field of a flit dropped by check 4 is taken (the sender did
 spend them), and a partial (kind 2) dropped by it is owed back to its
@@ -332,6 +341,9 @@ credits were counted then, and check 8 a paired partial that the rules
 below never send within one epoch. A paired partial that fails check 8 can
 only come from a tile that was reset, or from a router that presents a flit
 to the wrong engine, so it is flagged as a kind error.
+
+A drop decided in cycle 1 sets its ``ERR_STATUS`` flag at the end of
+cycle 4.
 
 Accept, park and hold
 ---------------------
@@ -370,9 +382,12 @@ response does not depend on it.
 
 A partial (kind 2) that is not accepted, in order or early, is parked when
 the early-arrival write port is free this cycle; its entry was reserved by
-the sender's credit, so the pool always has one for it. Otherwise the flit
-is held, and the router presents it again (see Holds for the timing that
-the bound on holds needs). A load or a paired partial is never parked, so
+the sender's credit, so the pool always has one for it. A park takes the
+lowest entry that holds no tag in its cycle, or the highest such entry when
+the park of the cycle before took the lowest, since the tag of that park is
+written only in the flag write of its cycle 2. Otherwise the flit is held,
+and the router presents it again (see Holds for the timing that the bound on
+holds needs). A load or a paired partial is never parked, so
 one that cannot be accepted is held. An in-order partial that is parked is drainable
 at once.
 
@@ -389,7 +404,7 @@ A flit is held only in a cycle in which one of these holds:
   the park port that this partial needed;
 - an operation of its line was decided in this cycle on the other pipe or in
   one of the two cycles before;
-- the applied epoch changes in this cycle.
+- it is the first cycle of a new epoch (see Starting and changing epochs).
 
 In each case but the last the engine decided another operation in that cycle
 or in one of the two before. A held flit therefore waits only for the
@@ -410,8 +425,10 @@ restarts at every such hold while it lasts. In a run the link wins the bank
 and park-port conflicts, except against an older run of the other link:
 when both links are in a run, the link whose run began first wins. With
 neither in a run, the priority link wins. A conflict is two incoming flits
-for one bank or for the park port, or drainable entries on both links (see
-Drains). The priority is one register, link 0's after a core reset. Every
+for one bank or for the park port, or drains of both links that could both
+be decided in the cycle, which excludes a yield and a drain that waits for
+its line's bypass gap (see Drains). The priority is one register, link 0's
+after a core reset. Every
 conflict of a cycle reads the value that it had at the start of the cycle,
 and it passes to the other link once at the end of every cycle that had a
 conflict, whichever link won and however many conflicts the cycle had. In a
@@ -508,8 +525,9 @@ bypass gap and the early-buffer read port only. Its sum leaves at once or
 makes the line owed, exactly as for an accept, and a round-5 drain whose
 result cannot leave makes the line owed at round 6. When several entries of
 one link are drainable, they are taken in round-robin order of their entry
-index. When both links have one, the priority link drains, whether or not a
-conflict run is on, and the priority passes to the other link (see Holds).
+index. When drains of both links could go in one cycle, the priority link
+drains, whether or not a conflict run is on, and the priority passes to the
+other link (see Holds).
 At most one park happens in a cycle, because the
 early-arrival buffer has one write port.
 
@@ -548,14 +566,14 @@ these hold:
   is due on the link in cycle P, placed or waiting;
 - ENABLE is set and the epoch does not change in cycle P.
 
-The egress credit and the partner credit are held from the pick: the sums
-decided in cycle P see one credit fewer of the link and of partner R, so
-they cannot take the ones that the owed send needs. With no barrier or credit
-flit of cycle P the last slot of the owed send's window is free, since the
-sums of cycle P reach at most the slot before it. The owed send is the first
-sum of its cycle and takes the first free slot of its window, so it always
-leaves at once. A pick that asked for spare credits instead of holding one
-would stop for good on a link whose last credits no flit returns.
+The egress credit is held from the pick, and a credit of partner R as well
+unless the pick pairs. The sums decided in cycle P therefore see one credit
+fewer and cannot take the ones that the owed send needs. With no barrier or
+credit flit of cycle P the last slot of the owed send's window is free, since
+the sums of cycle P reach at most the slot before it. The owed send is the
+first sum of its cycle and takes the first free slot of its window, so it
+always leaves at once. A pick that asked for spare credits instead of holding
+one would stop for good on a link whose last credits no flit returns.
 
 In cycle P + 1 the owed send is decided unless a drain goes, a link's holds
 have started the yield, or the epoch changes; it is then dropped and the line
@@ -606,6 +624,13 @@ received mask of the current and of the next sequence. A received barrier
 flit is always accepted (it takes no pipeline slot and no entry), unless
 dropped by the checks. A pulse on ``barrier_arrive`` while a barrier is in
 flight is ignored and flagged as a barrier overrun.
+
+A pulse on ``barrier_arrive`` in cycle 0 makes the round-0 flit due in cycle
+3 (see Egress slots). The barrier passes round k in a step, the cycle after
+the decision of partner k's round-k flit, or later when that flit came early
+or the engine's own round-k flit still waits for its slot. A step of round 0
+to 4 makes the next flit due in the next cycle, and ``barrier_done`` is on
+the pin in the second cycle after the step of round 5.
 
 Credit flits
 ------------
@@ -707,7 +732,11 @@ which it is due, in the slot one past the last that the sums of that cycle
 can take: it leaves the pins 10 cycles after the cycle of its placement,
 where a sum decided in that cycle leaves after 6 to 9. It needs three egress
 credits of its link, one for itself and two for the sums of its cycle, and
-takes one. At most one barrier or credit flit is placed on a link in a
+takes one. It counts the credit held by an owed-send pick as free, whether
+the owed send is then decided or dropped, because no pick is made on a link
+in a cycle in which a barrier or credit flit is due on it, and in the cycle
+after the pick the owed send is one of the two sums that the flit leaves
+credits for. At most one barrier or credit flit is placed on a link in a
 cycle, the barrier flit first, then the credit flit of the lowest partner.
 The sums of the next cycle can therefore not take the last slot of their
 window, which the owed-send pick relies on.
@@ -813,9 +842,11 @@ ignore them. This differs from AXI, which wants BVALID and RVALID low from the
 moment ARESETn is low, so ``reg_rst_n`` must not be the fabric's ARESETn
 unless the fabric waits those 5 edges.
 
-A write on the register side acts in the core on the first ``core_clk`` edge
-after the ``reg_clk`` edge that performs it, exactly once, although the
-register-side signal lasts two core cycles.
+A write of APPLY or ``ERR_STATUS`` acts in the core exactly once, on the
+first ``core_clk`` edge after the ``reg_clk`` edge that follows its write
+handshake, which is the third ``core_clk`` edge after the handshake edge,
+although the register-side strobe lasts two core cycles. APPLIED shows an
+APPLY from that edge.
 
 A core reset alone clears every line, early entry, barrier, credit count,
 error flag and counter, and the applied configuration, so ``linkN_ready``
@@ -859,7 +890,9 @@ disagree on the epoch. An APPLY that changes the epoch clears the protocol
 state of the core: every line idle with seq 0 and nothing parked, every
 early-arrival entry free, the barrier idle with seq 0 and empty masks, every
 end-to-end credit count at its partner's full share and every owed count at
-0. Software starts or changes the epoch in two steps:
+0. An APPLY that keeps the epoch keeps the protocol state, so clearing and
+setting ENABLE pauses the engine. Software starts or changes the epoch in
+two steps:
 
 1. On every tile, stop issuing loads and barriers, APPLY with ENABLE clear,
    and wait until STATUS reports the pipeline quiet. Then write the tile
@@ -882,7 +915,9 @@ epoch.
 
 The epoch may also change while ENABLE stays set, for instance when software
 skips step 1. This is defined, although the lines in flight are lost as in
-the procedure. Let E be the first cycle in which the new epoch is applied:
+the procedure. The first cycle of a new epoch (E) is the first cycle whose
+decisions use the new configuration, the cycle after APPLIED shows it, in
+which ``linkN_ready`` also follows ENABLE. The change has these effects:
 
 - In E every flit that is decided is held, no drain or owed send is
   decided, no owed send is picked and no barrier or credit flit is placed.
