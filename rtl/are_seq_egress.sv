@@ -34,35 +34,41 @@ module are_seq_egress
   logic [SLOTS:1] slot_valid_q;
   logic [SLOTS:1][16:0] slot_header_q;
   logic [SLOTS:1] slot_valid_d;
-  logic [SLOTS:1][16:0] slot_header_d;
 
   always_comb begin
     for (int k = 1; k < SLOTS; k++) begin
       slot_valid_d[k] = slot_valid_q[k + 1];
-      slot_header_d[k] = slot_header_q[k + 1];
     end
     slot_valid_d[SLOTS] = 1'b0;
-    slot_header_d[SLOTS] = slot_header_q[SLOTS];
     for (int i = 0; i < 2; i++) begin
       if (reserve_valid[i]) begin
         slot_valid_d[4 + 32'(reserve_delay[i])] = 1'b1;
-        slot_header_d[4 + 32'(reserve_delay[i])] = reserve_header[i];
       end
     end
     if (side_valid) begin
       slot_valid_d[SLOTS] = 1'b1;
-      slot_header_d[SLOTS] = side_header;
     end
   end
 
+  // The headers shift and take their writes in the register itself: a
+  // next-state net would equal the output of the slot above, and synthesis
+  // would name the flops after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= '0;
     end else begin
       slot_valid_q <= slot_valid_d;
     end
-    for (int k = 1; k <= SLOTS; k++) begin
-      slot_header_q[k] <= slot_header_d[k];
+    for (int k = 1; k < SLOTS; k++) begin
+      slot_header_q[k] <= slot_header_q[k + 1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (reserve_valid[i]) begin
+        slot_header_q[4 + 32'(reserve_delay[i])] <= reserve_header[i];
+      end
+    end
+    if (side_valid) begin
+      slot_header_q[SLOTS] <= side_header;
     end
   end
 
