@@ -82,10 +82,13 @@ foreach part {are_slice are_sequencer} {
   set macro_area($part) [dict get $synthesis($part) macro_area]
 }
 
-# starting utilization; b0 leaves room under its ceiling for placement repair
+# starting utilization; b0 leaves room under its ceiling for placement repair.
+# The sequencer's height sets the die's: at 0.56 its 4,564 um2 of cells
+# (with scan flops) took 64.5 um and a die row more than the top's outline
+# goal allows, so a0 starts at b0's 0.57 (63.5 um)
 set utilization(a0,are_slice) 0.50
 set utilization(b0,are_slice) 0.54
-set utilization(a0,are_sequencer) 0.56
+set utilization(a0,are_sequencer) 0.57
 set utilization(b0,are_sequencer) 0.57
 
 proc lattice_up {value pitch} {
