@@ -288,11 +288,13 @@ module are_seq_tags
 
   // round-robin drain candidate per link
   //
-  // The pick reads the tags with the park and the drain of the decision
-  // register forwarded, so that a parked partial is drainable at once, and
-  // leaves out the candidate that this cycle's decision drains, so that a
-  // link can drain in every cycle. An advance makes its entry drainable from
-  // the next cycle, which is as soon as the bypass gap allows the drain.
+  // The pick reads the tags with the drain of the decision register and
+  // its park of an in-order partial forwarded, so that such a partial is
+  // drainable at once, and leaves out the candidate that this cycle's
+  // decision drains, so that a link can drain in every cycle. An advance,
+  // also one that meets the park of its own decision, makes its entry
+  // drainable from the next cycle, which is as soon as the bypass gap allows
+  // the drain.
   logic [ENTRIES-1:0] parked;
   logic [ENTRIES-1:0] drained;
   logic [ENTRIES-1:0] drainable_now;
@@ -306,7 +308,7 @@ module are_seq_tags
   end
 
   assign park_upper = park_round >= 3'd3;
-  assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_drainable}});
+  assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_ready}});
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] offered_q;
@@ -357,7 +359,7 @@ module are_seq_tags
       candidate_line[n] <= pick_parked ? park_line : pick_line;
       candidate_round[n] <= pick_parked ? park_round : pick_round;
       candidate_seq[n] <= pick_parked ? park_seq : pick_seq;
-      candidate_load_link[n] <= pick_parked ? park_link : pick_link;
+      candidate_load_link[n] <= pick_parked ? park_load_link : pick_link;
     end
 
     // the candidate is drainable, and never the entry being drained
