@@ -152,6 +152,17 @@ bumps: build/are_top/$(REVISION)/power_sources.toml
 build/are_top/$(REVISION)/power_sources.toml: build/are_top/$(REVISION)/pdn.odb $(call CONTENT,flow/are_top/bumps.tcl)
 	$(call PNR_RUN,are_top,bumps)
 
+# the committed bump sources of both revisions, each from its own grid, so
+# that neither is left behind when the grid or the die changes; the top's
+# grid does not read the partitions' stage, so placed views serve
+# (VIEW_STAGE=place)
+.PHONY: power-sources
+power-sources:
+	$(MAKE) bumps REVISION=a0
+	$(MAKE) bumps REVISION=b0
+	cp build/are_top/a0/power_sources.toml signoff/are_top.power_a0.toml
+	cp build/are_top/b0/power_sources.toml signoff/are_top.power_b0.toml
+
 # floorplan and scan targets: CI checks the placed slice, the rest on demand
 check-floorplan: $(SLICE_PLACED)
 	LEVEL=are_slice REVISION=$(REVISION) THREADS=$(THREADS) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -310,12 +310,27 @@ module are_seq_tags
   assign park_upper = park_round >= 3'd3;
   assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_ready}});
 
+  // first drainable entry at or after the window, else the first at all
+  function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
+    logic [2*ENTRIES-1:0] both;
+    logic [2*ENTRIES-1:0] below;
+    both = {mask, mask & window};
+    below = both << 1;
+    for (int s = 1; s < 2 * ENTRIES; s = s * 2) begin
+      below = below | (below << s);
+    end
+    both = both & ~below;
+    rotate_pick = both[ENTRIES-1:0] | both[2*ENTRIES-1:ENTRIES];
+  endfunction
+
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] offered_q;
     logic [ENTRIES-1:0] window_q;
+    logic [ENTRIES-1:0] after_offered;
     logic [ENTRIES-1:0] window;
     logic [ENTRIES-1:0] drainable;
-    logic [ENTRIES-1:0] at_or_after;
+    logic [ENTRIES-1:0] keep;
+    logic [ENTRIES-1:0] skip;
     logic [ENTRIES-1:0] pick;
     logic pick_parked;
     logic [LINE_BITS-1:0] pick_line;
@@ -323,12 +338,15 @@ module are_seq_tags
     logic pick_seq;
     logic pick_link;
 
-    // entries after the one that this cycle's decision drains, else after
-    // the link's last drain
-    assign window = drain_now[n] ? ~(offered_q | (offered_q - 1'b1)) : window_q;
-    assign drainable = drainable_now & ~(offered_q & {ENTRIES{drain_now[n]}}) & (n == 0 ? ~upper_now : upper_now);
-    assign at_or_after = drainable & window;
-    assign pick = (|at_or_after) ? first_one(at_or_after) : first_one(drainable);
+    // Both picks are made before this cycle's decision is known: one keeps
+    // the candidate offered now, the other leaves it out and starts after
+    // it, as a drain of it requires, and the decision chooses late.
+    assign after_offered = ~(offered_q | (offered_q - 1'b1));
+    assign drainable = drainable_now & (n == 0 ? ~upper_now : upper_now);
+    assign keep = rotate_pick(drainable, window_q);
+    assign skip = rotate_pick(drainable & ~offered_q, after_offered);
+    assign pick = drain_now[n] ? skip : keep;
+    assign window = drain_now[n] ? after_offered : window_q;
     assign pick_parked = |(pick & parked);
 
     always_comb begin
@@ -352,7 +370,7 @@ module are_seq_tags
         candidate_valid[n] <= 1'b0;
       end else begin
         window_q <= window;
-        candidate_valid[n] <= |drainable;
+        candidate_valid[n] <= drain_now[n] ? |(drainable & ~offered_q) : |drainable;
       end
       offered_q <= pick;
       candidate_entry[n] <= encode(pick);

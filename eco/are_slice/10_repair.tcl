@@ -18,8 +18,21 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $u
 }
 repair_timing -hold -hold_margin $hold_margin
 
-# the setup and hold repairs load some nets again
-repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin
+# The setup and hold repairs load some nets again. A net that they split can
+# lack a global route here (RSZ-0074 in the slice's second round, on a net
+# whose load took a hold buffer): the changed nets are then routed globally
+# and the repair runs once more.
+if {[catch {repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "repair_design stopped at RSZ-0074; changed nets routed globally before a second try"
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_routed_parasitics
+  repair_design -max_utilization $utilization_ceiling -slew_margin $slew_margin -cap_margin $slew_margin
+}
 report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir $eco_to.repaired.electrical.rpt]
 report_stage_timing $eco_to.repaired
 report_hold_timing $eco_to.repaired
