@@ -70,7 +70,8 @@
       "+test=core_reset,epoch_live",
       "+test=reg_reset",
       "+test=special,egress_grant",
-      "+test=registers"
+      "+test=registers",
+      "+test=drain_gap,drain_burst,credit_forward"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1342,7 +1342,15 @@ module are_top_tb;
 
   function automatic void check_egress();
     logic [31:0] h;
-    for (int n = 0; n < 2; n++) begin
+    bit swap;
+    // A result on link 0 can leave in the cycle of its line's round-5 partial on link 1, when that partial waited
+    // three slots and partner 5's partial was accepted 3 cycles after its decision, so link 1 is checked first then.
+    swap = tx_valid_w[0] && tx_valid_w[1] && tx_flit_w[0][2:0] == 3'd3 &&
+           (tx_flit_w[1][2:0] == 3'd2 || tx_flit_w[1][2:0] == 3'd6) && tx_flit_w[1][5:3] == 3'd5 &&
+           tx_flit_w[1][14:7] == tx_flit_w[0][14:7];
+    for (int i = 0; i < 2; i++) begin
+      int n;
+      n = swap ? 1 - i : i;
       if (!tx_valid_w[n]) begin
         // the lanes are free only in the cycle in which the core enters reset
         if (core_window && restarted) begin
@@ -4703,6 +4711,278 @@ module are_top_tb;
     finish_lines(A, A + 12);
   endtask
 
+  // lines lo to hi - 1 have sent their round-k partial
+  task automatic sent_round(input int lo, input int hi, input int k, input string what, output bit ok);
+    int start;
+    start = cyc;
+    ok = 1;
+    for (int l = lo; l < hi; l++) begin
+      while (egress_round[l] <= k) begin
+        at_next_edge();
+        if (cyc - start > 100) begin
+          fail($sformatf("%s: line %0d did not send round %0d", what, l, k));
+          ok = 0;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Partner 0's round-0 partial is accepted in cycle T and partner 1's round-1 partial, one cycle behind it, is
+  // parked in order for the bypass gap in T + 1. The drain candidate read in T + 2 sees the park, so the drain is
+  // decided in T + 3, the first cycle that the gap allows, and its round-2 partial is on the pins in T + 10.
+  task automatic run_drain_gap();
+    localparam int L = 20;
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int p;
+    int n;
+    int seen1;
+    int seen2;
+    bit ok;
+    grant = 31;
+    credit_flit_after = 1000;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    wait_cycles_quarter(20);
+    set_goal(0, are_pkg::LINES, 0);
+    seq_goal[L] = done_cnt[L] + 1;
+    n = done_cnt[L];
+
+    send_load(L, 0);
+    sent_round(L, L + 1, 0, "drain gap", ok);
+    if (!ok) begin
+      return;
+    end
+    wait_cycles_quarter(10);
+    rd(A_PARKS, parks_before);
+
+    // both partials on link 0 in consecutive cycles
+    at_next_edge();
+    p = cyc + 1;
+    send_partial(L, 0);
+    send_partial(L, 1);
+    seen1 = -1;
+    seen2 = -1;
+    while (seen2 < 0 && cyc < p + 40) begin
+      at_next_edge();
+      if (seen1 < 0 && egress_round[L] >= 2) begin
+        seen1 = egress_last[L];
+      end
+      if (seen2 < 0 && egress_round[L] >= 3) begin
+        seen2 = egress_last[L];
+      end
+    end
+    rd(A_PARKS, parks_after);
+
+    // the bench sees a flit one cycle after it is on the pins, and T is p + 1
+    $display("drain gap: round 1 of line %0d on the pins in T + %0d, round 2 in T + %0d", L, seen1 - p - 2,
+             seen2 - p - 2);
+    if (take_edge[L][n & 1][1] != p || take_edge[L][n & 1][2] != p + 1 || parks_after - parks_before != 1) begin
+      fail($sformatf("drain gap: partials taken at p + %0d and p + %0d with %0d parked, expected p, p + 1 and one park",
+                     take_edge[L][n & 1][1] - p, take_edge[L][n & 1][2] - p, parks_after - parks_before));
+    end
+    if (seen1 != p + 9) begin
+      fail($sformatf("drain gap: round 1 of line %0d on the pins in T + %0d, expected T + 7", L, seen1 - p - 2));
+    end
+    if (seen2 != p + 12) begin
+      fail($sformatf("drain gap: round 2 of line %0d on the pins in T + %0d, expected T + 10 (drain decided in T + 3)",
+                     L, seen2 < 0 ? 999 : seen2 - p - 2));
+    end
+    credit_flit_after = 20;
+    finish_lines(L, L + 1);
+  endtask
+
+  // Lines 0 to 7 on link 0 have partner 1's round-1 partials parked early, and partner 0's round-0 partials come
+  // in cycles p0 to p0 + 7. Link 0 then has 16 operations, one in each cycle from p0 + 1 to p0 + 8, because the
+  // incoming partial is accepted whenever no drain takes its slot. Later a cycle goes without one only when the
+  // drain candidate's line had its round-0 operation two cycles before, once for each round-0 operation from
+  // p0 + 7 on (at most 5, since lines 0 to 2 are accepted in p0 + 1 to p0 + 3), or once at the end, when the
+  // last entry was made drainable in the cycle before. The last drain is therefore decided by p0 + 22 and its
+  // round-2 partial is on the pins by p0 + 29, or p0 + 30 when partner 0's credit flit takes the slot of
+  // p0 + 28. A candidate that the gap stops stays the candidate, so no more than two cycles in a row go
+  // without an operation, and consecutive link-0 flits are at most 3 cycles apart.
+  task automatic run_drain_burst();
+    int p0;
+    int n;
+    int first;
+    int last;
+    int widest;
+    int widest_at;
+    int dep1 [8];
+    int dep2 [8];
+    int link0 [$];
+    bit ok;
+    grant = 31;
+    credit_flit_after = 1000;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    wait_cycles_quarter(20);
+    set_goal(0, are_pkg::LINES, 0);
+    for (int l = 0; l < 8; l++) begin
+      seq_goal[l] = done_cnt[l] + 1;
+      send_load(l, 0);
+    end
+    sent_round(0, 8, 0, "drain burst", ok);
+    if (!ok) begin
+      return;
+    end
+
+    // round 1 parked early
+    for (int l = 0; l < 8; l++) begin
+      send_partial(l, 1);
+    end
+    wait_cycles_quarter(30);
+    for (int l = 0; l < 8; l++) begin
+      if (!taken(l, 1, done_cnt[l]) || egress_round[l] != 1) begin
+        fail($sformatf("drain burst: partner 1's round-1 partial of line %0d not parked", l));
+        return;
+      end
+    end
+
+    // round 0 in eight consecutive cycles
+    at_next_edge();
+    p0 = cyc + 1;
+    n = done_cnt[0];
+    for (int l = 0; l < 8; l++) begin
+      send_partial(l, 0);
+      dep1[l] = -1;
+      dep2[l] = -1;
+    end
+    first = -1;
+    last = -1;
+    while (last < 0 && cyc < p0 + 80) begin
+      at_next_edge();
+      if (last_tx0 == cyc) begin
+        link0.push_back(cyc);
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (dep1[l] < 0 && egress_round[l] >= 2) begin
+          dep1[l] = egress_last[l];
+        end
+        if (dep2[l] < 0 && egress_round[l] >= 3) begin
+          dep2[l] = egress_last[l];
+        end
+      end
+      last = cyc;
+      for (int l = 0; l < 8; l++) begin
+        if (dep1[l] < 0 || dep2[l] < 0) begin
+          last = -1;
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (take_edge[l][n & 1][1] != p0 + l) begin
+        fail($sformatf("drain burst: round 0 of line %0d taken at p0 + %0d, expected p0 + %0d", l,
+                       take_edge[l][n & 1][1] - p0, l));
+        return;
+      end
+      if (dep1[l] < 0 || dep2[l] < 0) begin
+        fail($sformatf("drain burst: line %0d sent %0d of its round-1 and round-2 partials", l,
+                       int'(dep1[l] >= 0) + int'(dep2[l] >= 0)));
+        return;
+      end
+    end
+
+    // the bench sees a flit one cycle after it is on the pins
+    first = dep1[0];
+    last = dep2[0];
+    for (int l = 1; l < 8; l++) begin
+      first = (dep1[l] < first) ? dep1[l] : first;
+      last = (dep2[l] > last) ? dep2[l] : last;
+    end
+    widest = 0;
+    widest_at = first;
+    for (int i = 1; i < link0.size(); i++) begin
+      if (link0[i - 1] >= first && link0[i] <= last && link0[i] - link0[i - 1] > widest) begin
+        widest = link0[i] - link0[i - 1];
+        widest_at = link0[i - 1];
+      end
+    end
+    $display("drain burst: round 2 of lines 0 to 7 on the pins at p0 + %0d %0d %0d %0d %0d %0d %0d %0d, the last at p0 + %0d; link-0 flits at most %0d cycles apart",
+             dep2[0] - p0 - 1, dep2[1] - p0 - 1, dep2[2] - p0 - 1, dep2[3] - p0 - 1, dep2[4] - p0 - 1,
+             dep2[5] - p0 - 1, dep2[6] - p0 - 1, dep2[7] - p0 - 1, last - p0 - 1, widest);
+    if (last - p0 - 1 > 30) begin
+      fail($sformatf("drain burst: the last round-2 partial was on the pins at p0 + %0d, expected p0 + 30 at the latest",
+                     last - p0 - 1));
+    end
+    if (widest > 3) begin
+      fail($sformatf("drain burst: link 0 sent no flit for %0d cycles after p0 + %0d while entries waited, expected at most 2",
+                     widest - 1, widest_at - p0 - 1));
+    end
+    credit_flit_after = 20;
+    finish_lines(0, 8);
+  endtask
+
+  // This tile has spent all 11 of partner 0's credits. Partner 0 returns one in the credits field of its partial
+  // accepted on link 0 in cycle T, and a load on link 1 decided in T + 1 needs it for its round-0 partial. The
+  // counts of T + 1 see the gain through the forward, so that partial leaves at once, 7 cycles after the load.
+  task automatic run_credit_forward();
+    localparam int A = 30;
+    localparam int B = 41;
+    flit_t f;
+    int start;
+    int latency;
+    bit ok;
+    grant = 31;
+    credit_flit_after = 1000;
+    configure(45, (epoch + 1) % 4, are_pkg::LINES);
+    wait_cycles_quarter(20);
+    set_goal(0, are_pkg::LINES, 0);
+    for (int l = A; l <= B; l++) begin
+      seq_goal[l] = done_cnt[l] + 1;
+    end
+
+    // eleven round-0 partials, which partner 0 parks and keeps the credits of
+    defer_credit[0] = 1;
+    for (int l = A; l < A + 11; l++) begin
+      send_load(l, 0);
+      wait_cycles_quarter(4);
+    end
+    sent_round(A, A + 11, 0, "credit forward", ok);
+    if (!ok) begin
+      return;
+    end
+    wait_cycles_quarter(10);
+    if (share[0] + eng_taken_from[0] - eng_sent_to[0] != 0) begin
+      fail($sformatf("credit forward: the engine still holds %0d credits of partner 0",
+                     share[0] + eng_taken_from[0] - eng_sent_to[0]));
+      return;
+    end
+
+    // partner 0 finishes line A's partial, returns its credit with its round-0 partial of line A + 1, and the
+    // host's load of line B follows one cycle behind on link 1
+    release_deferred_line(0, A);
+    wait_cycles_quarter(2);
+    send_partial_tagged(A + 1, 0, 42);
+    at_next_edge();
+    f = load_flit(B, 1);
+    f.tag = 43;
+    push(1, f);
+    start = cyc;
+    while (egress_round[B] == 0) begin
+      at_next_edge();
+      if (cyc - start > 60) begin
+        fail($sformatf("credit forward: line %0d did not send round 0", B));
+        return;
+      end
+    end
+    latency = egress_last[B] - tag_pres[43] - 2;
+    $display("credit forward: partner 0's partial taken with %0d credits in T, the load decided in T + %0d, its round-0 partial on the pins %0d cycles after the load",
+             eng_taken_from[0], tag_pres[43] - tag_pres[42], latency);
+    if (eng_taken_from[0] != 1 || tag_holds[42] != 0 || tag_holds[43] != 0 || tag_pres[43] != tag_pres[42] + 1) begin
+      fail($sformatf("credit forward: partner 0's partial carried %0d credits and was held %0d times, the load held %0d times and decided %0d cycles after it; expected 1, 0, 0 and 1",
+                     eng_taken_from[0], tag_holds[42], tag_holds[43], tag_pres[43] - tag_pres[42]));
+    end
+    if (latency != 7) begin
+      fail($sformatf("credit forward: round 0 of line %0d on the pins %0d cycles after its load, expected 7 (partner 0's credit gained in the cycle before)",
+                     B, latency));
+    end
+
+    defer_credit[0] = 0;
+    release_deferred(0);
+    credit_flit_after = 20;
+    finish_lines(A, B + 1);
+  endtask
+
   // An owed credit goes back in a credit flit placed when it has been owed for 16 cycles with no flit to the
   // partner, 10 cycles before the pins. Credits still owed after a credit flit wait 16 cycles from its departure.
   task automatic run_credit_age();
@@ -6448,7 +6728,7 @@ module are_top_tb;
   end
 
   // case runners
-  // The cases are shared out among four processes, because gcc takes far longer than linearly to build one
+  // The cases are shared out among five processes, because gcc takes far longer than linearly to build one
   // coroutine that inlines every case. The main process names a case and waits until its runner is idle again.
   string case_name;
   int case_runner;
@@ -6460,6 +6740,7 @@ module are_top_tb;
       "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired", "hold_edge", "drain_conflict": return 3;
       "gaps", "full_loads", "crossed_lines", "barrier", "credit_age", "epoch_credit", "epoch_barrier",
         "ready_credit", "owed_result": return 4;
+      "drain_gap", "drain_burst", "credit_forward": return 5;
       default: return 0;
     endcase
   endfunction
@@ -6523,6 +6804,18 @@ module are_top_tb;
         "epoch_barrier": run_epoch_barrier();
         "ready_credit": run_ready_credit();
         "owed_result": run_owed_result();
+      endcase
+      case_runner = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (case_runner == 5);
+      case (case_name)
+        "drain_gap": run_drain_gap();
+        "drain_burst": run_drain_burst();
+        "credit_forward": run_credit_forward();
       endcase
       case_runner = 0;
     end
