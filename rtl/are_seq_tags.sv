@@ -296,19 +296,38 @@ module are_seq_tags
   // drainable from the next cycle, which is as soon as the bypass gap allows
   // the drain.
   logic [ENTRIES-1:0] parked;
-  logic [ENTRIES-1:0] drained;
-  logic [ENTRIES-1:0] drainable_now;
-  logic [ENTRIES-1:0] upper_now;
-  logic park_upper;
+  logic [ENTRIES-1:0] drained_q;
+  logic [ENTRIES-1:0] lower_q;
+  logic [ENTRIES-1:0] upper_q;
+  logic [1:0][ENTRIES-1:0] offered_q;
+  logic [1:0] park_to;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_drainable
     assign parked[e] = park_valid && park_entry == ENTRY_BITS'(e);
-    assign drained[e] = drain_valid && drain_entry == ENTRY_BITS'(e);
-    assign upper_now[e] = parked[e] ? park_upper : round_q[e] >= 3'd3;
+    assign lower_q[e] = ready_q[e] && round_q[e] < 3'd3;
+    assign upper_q[e] = ready_q[e] && round_q[e] >= 3'd3;
   end
 
-  assign park_upper = park_round >= 3'd3;
-  assign drainable_now = (ready_q & ~drained) | (parked & {ENTRIES{park_ready}});
+  assign park_to[0] = park_ready && park_round < 3'd3;
+  assign park_to[1] = park_ready && park_round >= 3'd3;
+
+  // the entry that the decision register drains, kept as the mask it was
+  // offered in, so that the pick needs no decode of it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained_q <= '0;
+    end else begin
+      drained_q <= (offered_q[0] & {ENTRIES{drain_now[0]}}) | (offered_q[1] & {ENTRIES{drain_now[1]}});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (drained_q[e] == (drain_valid && drain_entry == ENTRY_BITS'(e)));
+      end
+    end
+  end
 
   // first drainable entry at or after the window, else the first at all
   function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
@@ -324,7 +343,6 @@ module are_seq_tags
   endfunction
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
-    logic [ENTRIES-1:0] offered_q;
     logic [ENTRIES-1:0] window_q;
     logic [ENTRIES-1:0] after_offered;
     logic [ENTRIES-1:0] window;
@@ -341,10 +359,10 @@ module are_seq_tags
     // Both picks are made before this cycle's decision is known: one keeps
     // the candidate offered now, the other leaves it out and starts after
     // it, as a drain of it requires, and the decision chooses late.
-    assign after_offered = ~(offered_q | (offered_q - 1'b1));
-    assign drainable = drainable_now & (n == 0 ? ~upper_now : upper_now);
+    assign after_offered = ~(offered_q[n] | (offered_q[n] - 1'b1));
+    assign drainable = ((n == 0 ? lower_q : upper_q) & ~drained_q) | (parked & {ENTRIES{park_to[n]}});
     assign keep = rotate_pick(drainable, window_q);
-    assign skip = rotate_pick(drainable & ~offered_q, after_offered);
+    assign skip = rotate_pick(drainable & ~offered_q[n], after_offered);
     assign pick = drain_now[n] ? skip : keep;
     assign window = drain_now[n] ? after_offered : window_q;
     assign pick_parked = |(pick & parked);
@@ -370,9 +388,9 @@ module are_seq_tags
         candidate_valid[n] <= 1'b0;
       end else begin
         window_q <= window;
-        candidate_valid[n] <= drain_now[n] ? |(drainable & ~offered_q) : |drainable;
+        candidate_valid[n] <= drain_now[n] ? |(drainable & ~offered_q[n]) : |drainable;
       end
-      offered_q <= pick;
+      offered_q[n] <= pick;
       candidate_entry[n] <= encode(pick);
       candidate_line[n] <= pick_parked ? park_line : pick_line;
       candidate_round[n] <= pick_parked ? park_round : pick_round;
