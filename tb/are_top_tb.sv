@@ -4511,8 +4511,8 @@ module are_top_tb;
   // Line 70's load on link 0 is held by a drain in each of its first four decisions, and the router presents it
   // again in cycle 4 of each held presentation, so its decisions are 4 cycles apart and its first hold lies at the
   // far end of the 16 cycles before its fifth. The drains come from round-0 partials parked for lines whose loads
-  // link 1 presents 4 cycles apart, and the last of them is drainable in the fifth decision, where the window holds
-  // four holds, so the load must be taken there and the drain must wait.
+  // link 1 presents 4 cycles apart, each drain 3 cycles after its line's load, and the last of them is drainable in
+  // the fifth decision, where the window holds four holds, so the load must be taken there and the drain must wait.
   task automatic run_hold_edge();
     localparam int F = 70;
     int lines [5] = '{72, 75, 76, 79, 80};
@@ -4533,8 +4533,8 @@ module are_top_tb;
     end
     wait_cycles_quarter(30);
 
-    // link 1's loads from first - 4 on, 4 cycles apart, line 70's load at first, of alternating banks so that
-    // each load meets the drain of the line before it on the other bank
+    // link 1's loads from first - 3 on, 4 cycles apart, line 70's load at first; a load decided in cycle t lets
+    // its line's parked round 0 drain from t + 3, the cycle of the next decision of line 70's load
     seq_goal[F] = done_cnt[F] + 1;
     prompt = 1;
     prompt_wait = 1;
@@ -4544,7 +4544,7 @@ module are_top_tb;
     start = cyc;
     while (tag_taken[33] == 0) begin
       for (int i = 0; i < 5; i++) begin
-        if (cyc + 1 == first - 4 + 4 * i) begin
+        if (cyc + 1 == first - 3 + 4 * i) begin
           send_load(lines[i], 1);
         end
       end
@@ -4593,8 +4593,10 @@ module are_top_tb;
                        lines[i], egress_last[lines[i]] - first, 4 * i + 9, i + 1));
       end
     end
-    if (egress_round[lines[4]] != 2) begin
-      fail($sformatf("hold edge: line %0d's parked round 0 did not drain after the window", lines[4]));
+    // the window of the next cycle holds three holds, so line 80's drain goes there
+    if (egress_round[lines[4]] != 2 || egress_last[lines[4]] != first + 26) begin
+      fail($sformatf("hold edge: round 1 of line %0d seen %0d cycles after the first presentation, expected 26 (a drain in the cycle after the fifth decision)",
+                     lines[4], egress_last[lines[4]] - first));
     end
     finish_lines(F, lines[4] + 1);
   endtask
