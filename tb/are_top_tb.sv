@@ -4605,14 +4605,15 @@ module are_top_tb;
   // that must park. Link 0 drains and parks, link 1's partial is held and link 1 does not drain in that cycle, and
   // the priority passes to link 1 once, which the next park-port conflict without a run shows. The entries are
   // made drainable in one cycle (line 91's round 2 taken on link 0 makes its parked round 3 drainable, line 90's
-  // load taken on link 1 its parked round 0), and the partials come in the cycle in which the drain candidates
-  // present both, 4 cycles later.
+  // load taken on link 1 its parked round 0), and the partials come in the first cycle in which both can drain,
+  // 3 cycles later.
   task automatic run_drain_conflict();
     localparam int A = 90;
     localparam int B = 91;
     int start;
     int winner;
     int p0;
+    int meet;
     bit ok;
     configure(45, (epoch + 1) % 4, are_pkg::LINES);
     wait_cycles_quarter(20);
@@ -4660,16 +4661,18 @@ module are_top_tb;
       return;
     end
 
-    // both entries drainable from the same decision
+    // both entries drainable from the same decision, and the partials presented so that they are decided in the
+    // first cycle of the drains, 3 cycles after that decision
     p0 = cyc + 1;
+    meet = p0 + 3;
     send_partial(B, 2);
     send_load(A, 1);
-    while (cyc < p0 + 3) begin
+    while (cyc < meet - 1) begin
       at_next_edge();
     end
     send_partial_tagged(A + 6, 0, 38);
     send_partial_tagged(A + 7, 3, 39);
-    while (cyc < p0 + 11) begin
+    while (cyc < meet + 7) begin
       at_next_edge();
     end
     send_partial_tagged(A + 8, 1, 40);
@@ -4678,22 +4681,22 @@ module are_top_tb;
     prompt = 0;
 
     $display("drain conflict: partials at %0d cycles after the entries became drainable, link 0's held %0d and link 1's %0d times; round 1 of line %0d seen %0d cycles after them, round 4 of line %0d %0d; next park-port conflict: link 0 held %0d, link 1 held %0d times",
-             p0 + 4 - p0, tag_holds[38], tag_holds[39], A, egress_last[A] - (p0 + 4), B, egress_last[B] - (p0 + 4),
+             meet - p0, tag_holds[38], tag_holds[39], A, egress_last[A] - meet, B, egress_last[B] - meet,
              tag_holds[40], tag_holds[41]);
     // the drains, from the egress of their sums, which leave at once on idle links
-    ok = egress_round[A] == 2 && egress_last[A] == p0 + 13;
+    ok = egress_round[A] == 2 && egress_last[A] == meet + 9;
     if (!ok) begin
       fail($sformatf("drain conflict: round 1 of line %0d seen %0d cycles after the conflict's presentation, expected 9 (link 0's drain in that cycle)",
-                     A, egress_last[A] - (p0 + 4)));
+                     A, egress_last[A] - meet));
     end
     if (egress_round[B] != 5) begin
       fail($sformatf("drain conflict: line %0d's parked round 3 did not drain", B));
-    end else if (egress_last[B] <= p0 + 13) begin
-      fail($sformatf("drain conflict: round 4 of line %0d seen %0d cycles after the conflict's presentation, so link 1 drained in the conflict's cycle",
-                     B, egress_last[B] - (p0 + 4)));
+    end else if (egress_last[B] != meet + 10) begin
+      fail($sformatf("drain conflict: round 4 of line %0d seen %0d cycles after the conflict's presentation, expected 10 (link 1's drain in the cycle after the conflict)",
+                     B, egress_last[B] - meet));
     end
     // the park port to link 0 in the same cycle
-    if (tag_holds[38] != 0 || tag_pres[38] != p0 + 4 || tag_holds[39] != 1) begin
+    if (tag_holds[38] != 0 || tag_pres[38] != meet || tag_holds[39] != 1) begin
       fail($sformatf("drain conflict: link 0's partial held %0d times (taken at %0d), link 1's %0d times; expected link 0 parked at once and link 1 held",
                      tag_holds[38], tag_pres[38] - p0, tag_holds[39]));
     end
