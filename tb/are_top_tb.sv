@@ -5865,7 +5865,8 @@ module are_top_tb;
     configure(45, 1, 64);
     wr(A_IRQEN, 32'h00000001);
     core_cycles(20);
-    set_goal(0, 48, 4);
+    // line 47 stays idle until the load that the reset finds owed
+    set_goal(0, 47, 4);
     host_on = 1;
     partners_on = 1;
     early_pct = 20;
@@ -5891,23 +5892,35 @@ module are_top_tb;
         fail("no round-0 partial of lines 48 to 57 left before the core reset");
       end
     end
-    // link 0 returns no egress credit until a line has been owed for a while, so the reset finds it owed
+    // link 0 returns no egress credit from here on, and once the engine has spent the last one the sum of line
+    // 47's load finds none, so the line is owed at round 0 when the core enters reset
     tx_stop[0] = 1;
     begin
-      int owed_line;
-      owed_line = -1;
-      for (int i = 0; i < 600 && owed_line < 0; i++) begin
+      int start;
+      start = cyc;
+      while (avail[0] > 0 && cyc - start < 600) begin
         at_next_edge();
-        for (int l = 0; l < 58; l++) begin
-          if (load_taken[l] && egress_round[l] == 0 && cyc - take_edge[l][done_cnt[l] & 1][0] > 20) begin
-            owed_line = l;
-          end
+      end
+      if (avail[0] > 0) begin
+        fail($sformatf("link 0 kept %0d egress credits before the core reset", avail[0]));
+      end
+    end
+    send_load(47, 1);
+    begin
+      int start;
+      start = cyc;
+      while (!load_taken[47] || egress_round[47] != 0 || cyc - take_edge[47][done_cnt[47] & 1][0] <= 20) begin
+        at_next_edge();
+        if (cyc - start > 600) begin
+          break;
         end
       end
-      if (owed_line < 0) begin
-        fail("no line owed before the core reset");
+      if (!load_taken[47] || egress_round[47] != 0) begin
+        fail($sformatf("line 47 not owed at round 0 before the core reset (load taken %0d, round-0 partial sent %0d)",
+                       load_taken[47], egress_round[47]));
       end else begin
-        $display("core reset: line %0d owed at round 0 when the core enters reset", owed_line);
+        $display("core reset: line 47 owed at round 0 for %0d cycles when the core enters reset",
+                 cyc - take_edge[47][done_cnt[47] & 1][0]);
       end
     end
     // core reset alone, mid-cycle
