@@ -4519,8 +4519,8 @@ module are_top_tb;
   // Line 70's load on link 0 is held by a drain in each of its first four decisions, and the router presents it
   // again in cycle 4 of each held presentation, so its decisions are 4 cycles apart and its first hold lies at the
   // far end of the 16 cycles before its fifth. The drains come from round-0 partials parked for lines whose loads
-  // link 1 presents 4 cycles apart, and the last of them is drainable in the fifth decision, where the window holds
-  // four holds, so the load must be taken there and the drain must wait.
+  // link 1 presents 4 cycles apart, each drain 3 cycles after its line's load, and the last of them is drainable in
+  // the fifth decision, where the window holds four holds, so the load must be taken there and the drain must wait.
   task automatic run_hold_edge();
     localparam int F = 70;
     int lines [5] = '{72, 75, 76, 79, 80};
@@ -4541,8 +4541,8 @@ module are_top_tb;
     end
     wait_cycles_quarter(30);
 
-    // link 1's loads from first - 4 on, 4 cycles apart, line 70's load at first, of alternating banks so that
-    // each load meets the drain of the line before it on the other bank
+    // link 1's loads from first - 3 on, 4 cycles apart, line 70's load at first; a load decided in cycle t lets
+    // its line's parked round 0 drain from t + 3, the cycle of the next decision of line 70's load
     seq_goal[F] = done_cnt[F] + 1;
     prompt = 1;
     prompt_wait = 1;
@@ -4552,7 +4552,7 @@ module are_top_tb;
     start = cyc;
     while (tag_taken[33] == 0) begin
       for (int i = 0; i < 5; i++) begin
-        if (cyc + 1 == first - 4 + 4 * i) begin
+        if (cyc + 1 == first - 3 + 4 * i) begin
           send_load(lines[i], 1);
         end
       end
@@ -4601,8 +4601,10 @@ module are_top_tb;
                        lines[i], egress_last[lines[i]] - first, 4 * i + 9, i + 1));
       end
     end
-    if (egress_round[lines[4]] != 2) begin
-      fail($sformatf("hold edge: line %0d's parked round 0 did not drain after the window", lines[4]));
+    // the window of the next cycle holds three holds, so line 80's drain goes there
+    if (egress_round[lines[4]] != 2 || egress_last[lines[4]] != first + 26) begin
+      fail($sformatf("hold edge: round 1 of line %0d seen %0d cycles after the first presentation, expected 26 (a drain in the cycle after the fifth decision)",
+                     lines[4], egress_last[lines[4]] - first));
     end
     finish_lines(F, lines[4] + 1);
   endtask
@@ -4611,14 +4613,15 @@ module are_top_tb;
   // that must park. Link 0 drains and parks, link 1's partial is held and link 1 does not drain in that cycle, and
   // the priority passes to link 1 once, which the next park-port conflict without a run shows. The entries are
   // made drainable in one cycle (line 91's round 2 taken on link 0 makes its parked round 3 drainable, line 90's
-  // load taken on link 1 its parked round 0), and the partials come in the cycle in which the drain candidates
-  // present both, 4 cycles later.
+  // load taken on link 1 its parked round 0), and the partials come in the first cycle in which both can drain,
+  // 3 cycles later.
   task automatic run_drain_conflict();
     localparam int A = 90;
     localparam int B = 91;
     int start;
     int winner;
     int p0;
+    int meet;
     bit ok;
     configure(45, (epoch + 1) % 4, are_pkg::LINES);
     wait_cycles_quarter(20);
@@ -4666,16 +4669,18 @@ module are_top_tb;
       return;
     end
 
-    // both entries drainable from the same decision
+    // both entries drainable from the same decision, and the partials presented so that they are decided in the
+    // first cycle of the drains, 3 cycles after that decision
     p0 = cyc + 1;
+    meet = p0 + 3;
     send_partial(B, 2);
     send_load(A, 1);
-    while (cyc < p0 + 3) begin
+    while (cyc < meet - 1) begin
       at_next_edge();
     end
     send_partial_tagged(A + 6, 0, 38);
     send_partial_tagged(A + 7, 3, 39);
-    while (cyc < p0 + 11) begin
+    while (cyc < meet + 7) begin
       at_next_edge();
     end
     send_partial_tagged(A + 8, 1, 40);
@@ -4684,22 +4689,22 @@ module are_top_tb;
     prompt = 0;
 
     $display("drain conflict: partials at %0d cycles after the entries became drainable, link 0's held %0d and link 1's %0d times; round 1 of line %0d seen %0d cycles after them, round 4 of line %0d %0d; next park-port conflict: link 0 held %0d, link 1 held %0d times",
-             p0 + 4 - p0, tag_holds[38], tag_holds[39], A, egress_last[A] - (p0 + 4), B, egress_last[B] - (p0 + 4),
+             meet - p0, tag_holds[38], tag_holds[39], A, egress_last[A] - meet, B, egress_last[B] - meet,
              tag_holds[40], tag_holds[41]);
     // the drains, from the egress of their sums, which leave at once on idle links
-    ok = egress_round[A] == 2 && egress_last[A] == p0 + 13;
+    ok = egress_round[A] == 2 && egress_last[A] == meet + 9;
     if (!ok) begin
       fail($sformatf("drain conflict: round 1 of line %0d seen %0d cycles after the conflict's presentation, expected 9 (link 0's drain in that cycle)",
-                     A, egress_last[A] - (p0 + 4)));
+                     A, egress_last[A] - meet));
     end
     if (egress_round[B] != 5) begin
       fail($sformatf("drain conflict: line %0d's parked round 3 did not drain", B));
-    end else if (egress_last[B] <= p0 + 13) begin
-      fail($sformatf("drain conflict: round 4 of line %0d seen %0d cycles after the conflict's presentation, so link 1 drained in the conflict's cycle",
-                     B, egress_last[B] - (p0 + 4)));
+    end else if (egress_last[B] != meet + 10) begin
+      fail($sformatf("drain conflict: round 4 of line %0d seen %0d cycles after the conflict's presentation, expected 10 (link 1's drain in the cycle after the conflict)",
+                     B, egress_last[B] - meet));
     end
     // the park port to link 0 in the same cycle
-    if (tag_holds[38] != 0 || tag_pres[38] != p0 + 4 || tag_holds[39] != 1) begin
+    if (tag_holds[38] != 0 || tag_pres[38] != meet || tag_holds[39] != 1) begin
       fail($sformatf("drain conflict: link 0's partial held %0d times (taken at %0d), link 1's %0d times; expected link 0 parked at once and link 1 held",
                      tag_holds[38], tag_pres[38] - p0, tag_holds[39]));
     end
@@ -6140,7 +6145,8 @@ module are_top_tb;
     configure(45, 1, 64);
     wr(A_IRQEN, 32'h00000001);
     core_cycles(20);
-    set_goal(0, 48, 4);
+    // line 47 stays idle until the load that the reset finds owed
+    set_goal(0, 47, 4);
     host_on = 1;
     partners_on = 1;
     early_pct = 20;
@@ -6166,23 +6172,35 @@ module are_top_tb;
         fail("no round-0 partial of lines 48 to 57 left before the core reset");
       end
     end
-    // link 0 returns no egress credit until a line has been owed for a while, so the reset finds it owed
+    // link 0 returns no egress credit from here on, and once the engine has spent the last one the sum of line
+    // 47's load finds none, so the line is owed at round 0 when the core enters reset
     tx_stop[0] = 1;
     begin
-      int owed_line;
-      owed_line = -1;
-      for (int i = 0; i < 600 && owed_line < 0; i++) begin
+      int start;
+      start = cyc;
+      while (avail[0] > 0 && cyc - start < 600) begin
         at_next_edge();
-        for (int l = 0; l < 58; l++) begin
-          if (load_taken[l] && egress_round[l] == 0 && cyc - take_edge[l][done_cnt[l] & 1][0] > 20) begin
-            owed_line = l;
-          end
+      end
+      if (avail[0] > 0) begin
+        fail($sformatf("link 0 kept %0d egress credits before the core reset", avail[0]));
+      end
+    end
+    send_load(47, 1);
+    begin
+      int start;
+      start = cyc;
+      while (!load_taken[47] || egress_round[47] != 0 || cyc - take_edge[47][done_cnt[47] & 1][0] <= 20) begin
+        at_next_edge();
+        if (cyc - start > 600) begin
+          break;
         end
       end
-      if (owed_line < 0) begin
-        fail("no line owed before the core reset");
+      if (!load_taken[47] || egress_round[47] != 0) begin
+        fail($sformatf("line 47 not owed at round 0 before the core reset (load taken %0d, round-0 partial sent %0d)",
+                       load_taken[47], egress_round[47]));
       end else begin
-        $display("core reset: line %0d owed at round 0 when the core enters reset", owed_line);
+        $display("core reset: line 47 owed at round 0 for %0d cycles when the core enters reset",
+                 cyc - take_edge[47][done_cnt[47] & 1][0]);
       end
     end
     // core reset alone, mid-cycle
