@@ -4403,8 +4403,10 @@ module are_top_tb;
 
   // Parked rounds 1 and 2 of ten lines become drainable on link 0 while line 60's load waits alone on link 0
   // between their round-0 partials, which are parked or taken but never held, and the router presents each held
-  // flit again at once. Owed round-3 sums of those lines send on link 1. The load is held by drains and owed
-  // sends until its link's holds start the yield, and then loads of the same bank on link 1 meet it.
+  // flit again at once. The load is held by the drains until its link's holds start the yield, and then loads
+  // of the same bank on link 1 meet it. Partner 3's credits held back from lines 41 to 51 return in a credit flit
+  // at the start of the burst, before any round-3 sum needs one, so every round-3 sum leaves at once and the case
+  // decides no owed send.
   task automatic run_hold_bound();
     int start;
     bit met;
@@ -6154,7 +6156,7 @@ module are_top_tb;
     load_pct = 15;
     load_link_mode = 1;
     core_cycles(300);
-    // loads of lines 48 to 57 on both links, so that round-0 partials wait in the link 0 queue when the reset comes
+    // loads of lines 48 to 57 on both links
     for (int i = 0; i < 5; i++) begin
       send_load(48 + 2 * i, 0);
       send_load(49 + 2 * i, 1);
