@@ -303,28 +303,37 @@ module are_seq_tags
   logic [1:0] park_to;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_drainable
-    assign parked[e] = park_valid && park_entry == ENTRY_BITS'(e);
     assign lower_q[e] = ready_q[e] && round_q[e] < 3'd3;
     assign upper_q[e] = ready_q[e] && round_q[e] >= 3'd3;
   end
 
-  assign park_to[0] = park_ready && park_round < 3'd3;
-  assign park_to[1] = park_ready && park_round >= 3'd3;
+  assign park_to[0] = park_valid && park_ready && park_round < 3'd3;
+  assign park_to[1] = park_valid && park_ready && park_round >= 3'd3;
 
-  // the entry that the decision register drains, kept as the mask it was
-  // offered in, so that the pick needs no decode of it
+  // The entries that the decision register drains and parks come as masks
+  // registered with it, so that the pick needs no decode: the drained one as
+  // it was offered, the parked one from the pool's choice, which takes the
+  // highest free entry when the park before took the lowest.
+  logic [ENTRIES-1:0] pool_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drained_q <= '0;
     end else begin
       drained_q <= (offered_q[0] & {ENTRIES{drain_now[0]}}) | (offered_q[1] & {ENTRIES{drain_now[1]}});
     end
+    for (int e = 0; e < ENTRIES; e++) begin
+      pool_q[e] <= ((park_valid && park_entry == free_low) ? free_high : free_low) == ENTRY_BITS'(e);
+    end
   end
+
+  assign parked = pool_q & {ENTRIES{park_valid}};
 
   always @(posedge clk) begin
     if (!rst) begin
       for (int e = 0; e < ENTRIES; e++) begin
         assert (drained_q[e] == (drain_valid && drain_entry == ENTRY_BITS'(e)));
+        assert (parked[e] == (park_valid && park_entry == ENTRY_BITS'(e)));
       end
     end
   end
@@ -360,7 +369,7 @@ module are_seq_tags
     // the candidate offered now, the other leaves it out and starts after
     // it, as a drain of it requires, and the decision chooses late.
     assign after_offered = ~(offered_q[n] | (offered_q[n] - 1'b1));
-    assign drainable = ((n == 0 ? lower_q : upper_q) & ~drained_q) | (parked & {ENTRIES{park_to[n]}});
+    assign drainable = ((n == 0 ? lower_q : upper_q) & ~drained_q) | (pool_q & {ENTRIES{park_to[n]}});
     assign keep = rotate_pick(drainable, window_q);
     assign skip = rotate_pick(drainable & ~offered_q[n], after_offered);
     assign pick = drain_now[n] ? skip : keep;

@@ -112,8 +112,11 @@ set south_band_min 16.0
 
 # the sequencer is about twice as wide as it is tall: as a full-width row
 # (190 um by 34 um) its wiring was almost all east-west and its global route
-# needed 111% of the derated tracks
-set sequencer_aspect 2.0
+# needed 111% of the derated tracks. Its height sets the die's, and at 2.0
+# the netlist with the drain pick (4,363 um2) was 64.8 um tall and took the
+# die a row over the top's outline goal; at 2.1 it is 132.3 um wide and
+# 63.5 um tall
+set sequencer_aspect 2.1
 
 # partition outlines: the slices are full-width rows and the sequencer
 # keeps a0's width in both revisions; heights follow from area and
