@@ -351,15 +351,23 @@ module are_seq_tags
     rotate_pick = both[ENTRIES-1:0] | both[2*ENTRIES-1:ENTRIES];
   endfunction
 
+  // entries after the parked one, for its place in the round-robin order
+  logic [ENTRIES-1:0] after_pool;
+
+  assign after_pool = ~(pool_q | (pool_q - 1'b1));
+
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] window_q;
     logic [ENTRIES-1:0] after_offered;
     logic [ENTRIES-1:0] window;
     logic [ENTRIES-1:0] drainable;
-    logic [ENTRIES-1:0] keep;
-    logic [ENTRIES-1:0] skip;
+    logic [1:0][ENTRIES-1:0] tag_pick;
+    logic [1:0][ENTRIES-1:0] windows;
+    logic [1:0] park_first;
+    logic [1:0] any;
     logic [ENTRIES-1:0] pick;
-    logic pick_parked;
+    logic [ENTRIES-1:0] from_tags;
+    logic take_park;
     logic [LINE_BITS-1:0] pick_line;
     logic [2:0] pick_round;
     logic pick_seq;
@@ -367,14 +375,33 @@ module are_seq_tags
 
     // Both picks are made before this cycle's decision is known: one keeps
     // the candidate offered now, the other leaves it out and starts after
-    // it, as a drain of it requires, and the decision chooses late.
+    // it, as a drain of it requires, and the decision chooses late. Each
+    // picks among the tags, and the entry that the decision register parks
+    // takes the pick's place where it comes first in the round-robin order,
+    // so the park's timing stays off the pick.
     assign after_offered = ~(offered_q[n] | (offered_q[n] - 1'b1));
-    assign drainable = ((n == 0 ? lower_q : upper_q) & ~drained_q) | (pool_q & {ENTRIES{park_to[n]}});
-    assign keep = rotate_pick(drainable, window_q);
-    assign skip = rotate_pick(drainable & ~offered_q[n], after_offered);
-    assign pick = drain_now[n] ? skip : keep;
+    assign drainable = (n == 0 ? lower_q : upper_q) & ~drained_q;
+    assign windows[0] = window_q;
+    assign windows[1] = after_offered;
+    assign tag_pick[0] = rotate_pick(drainable, window_q);
+    assign tag_pick[1] = rotate_pick(drainable & ~offered_q[n], after_offered);
+    assign any[0] = |drainable;
+    assign any[1] = |(drainable & ~offered_q[n]);
+
+    for (genvar i = 0; i < 2; i++) begin : g_order
+      logic park_inside;
+      logic pick_inside;
+
+      assign park_inside = |(pool_q & windows[i]);
+      assign pick_inside = |(tag_pick[i] & windows[i]);
+      assign park_first[i] = park_to[n] && (!any[i] || (park_inside && !pick_inside)
+        || (park_inside == pick_inside && |(tag_pick[i] & after_pool)));
+    end
+
+    assign from_tags = drain_now[n] ? tag_pick[1] : tag_pick[0];
+    assign take_park = drain_now[n] ? park_first[1] : park_first[0];
+    assign pick = take_park ? pool_q : from_tags;
     assign window = drain_now[n] ? after_offered : window_q;
-    assign pick_parked = |(pick & parked);
 
     always_comb begin
       pick_line = '0;
@@ -382,10 +409,10 @@ module are_seq_tags
       pick_seq = 1'b0;
       pick_link = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        pick_line = pick_line | (pick[e] ? line_q[e] : '0);
-        pick_round = pick_round | (pick[e] ? round_q[e] : '0);
-        pick_seq = pick_seq | (pick[e] & seq_q[e]);
-        pick_link = pick_link | (pick[e] & link_q[e]);
+        pick_line = pick_line | (from_tags[e] ? line_q[e] : '0);
+        pick_round = pick_round | (from_tags[e] ? round_q[e] : '0);
+        pick_seq = pick_seq | (from_tags[e] & seq_q[e]);
+        pick_link = pick_link | (from_tags[e] & link_q[e]);
       end
     end
 
@@ -397,14 +424,14 @@ module are_seq_tags
         candidate_valid[n] <= 1'b0;
       end else begin
         window_q <= window;
-        candidate_valid[n] <= drain_now[n] ? |(drainable & ~offered_q[n]) : |drainable;
+        candidate_valid[n] <= park_to[n] || (drain_now[n] ? any[1] : any[0]);
       end
       offered_q[n] <= pick;
-      candidate_entry[n] <= encode(pick);
-      candidate_line[n] <= pick_parked ? park_line : pick_line;
-      candidate_round[n] <= pick_parked ? park_round : pick_round;
-      candidate_seq[n] <= pick_parked ? park_seq : pick_seq;
-      candidate_load_link[n] <= pick_parked ? park_load_link : pick_link;
+      candidate_entry[n] <= take_park ? park_entry : encode(from_tags);
+      candidate_line[n] <= take_park ? park_line : pick_line;
+      candidate_round[n] <= take_park ? park_round : pick_round;
+      candidate_seq[n] <= take_park ? park_seq : pick_seq;
+      candidate_load_link[n] <= take_park ? park_load_link : pick_link;
     end
 
     // the candidate is drainable, and never the entry being drained
