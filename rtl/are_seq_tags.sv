@@ -338,6 +338,16 @@ module are_seq_tags
     end
   end
 
+  // entries above a one-hot mask's bit, through log-depth prefix ors
+  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] one_hot);
+    logic [ENTRIES-1:0] mask;
+    mask = one_hot << 1;
+    for (int s = 1; s < ENTRIES; s = s * 2) begin
+      mask = mask | (mask << s);
+    end
+    above = mask;
+  endfunction
+
   // first drainable entry at or after the window, else the first at all
   function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
     logic [2*ENTRIES-1:0] both;
@@ -354,7 +364,7 @@ module are_seq_tags
   // entries after the parked one, for its place in the round-robin order
   logic [ENTRIES-1:0] after_pool;
 
-  assign after_pool = ~(pool_q | (pool_q - 1'b1));
+  assign after_pool = above(pool_q);
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] window_q;
@@ -379,7 +389,7 @@ module are_seq_tags
     // picks among the tags, and the entry that the decision register parks
     // takes the pick's place where it comes first in the round-robin order,
     // so the park's timing stays off the pick.
-    assign after_offered = ~(offered_q[n] | (offered_q[n] - 1'b1));
+    assign after_offered = above(offered_q[n]);
     assign drainable = (n == 0 ? lower_q : upper_q) & ~drained_q;
     assign windows[0] = window_q;
     assign windows[1] = after_offered;
