@@ -368,6 +368,7 @@ module are_seq_tags
 
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] window_q;
+    logic [ENTRIES-1:0] after_offered_q;
     logic [ENTRIES-1:0] after_offered;
     logic [ENTRIES-1:0] window;
     logic [ENTRIES-1:0] drainable;
@@ -389,7 +390,7 @@ module are_seq_tags
     // picks among the tags, and the entry that the decision register parks
     // takes the pick's place where it comes first in the round-robin order,
     // so the park's timing stays off the pick.
-    assign after_offered = above(offered_q[n]);
+    assign after_offered = after_offered_q;
     assign drainable = (n == 0 ? lower_q : upper_q) & ~drained_q;
     assign windows[0] = window_q;
     assign windows[1] = after_offered;
@@ -437,6 +438,7 @@ module are_seq_tags
         candidate_valid[n] <= park_to[n] || (drain_now[n] ? any[1] : any[0]);
       end
       offered_q[n] <= pick;
+      after_offered_q <= take_park ? after_pool : above(from_tags);
       candidate_entry[n] <= take_park ? park_entry : encode(from_tags);
       candidate_line[n] <= take_park ? park_line : pick_line;
       candidate_round[n] <= take_park ? park_round : pick_round;
