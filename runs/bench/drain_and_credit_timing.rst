@@ -1,0 +1,93 @@
+Drain timing and the credit-gain forward in the bench
+=====================================================
+
+Three directed cases check the drain timing and the forward of end-to-end
+credits that the specification gives (*Dachstein-ARE specification*,
+Decision, Drains and End-to-end credits). They run together in the bench's
+thirteenth run, ``+test=drain_gap,drain_burst,credit_forward``. A sum
+decided in cycle D is on the pins in D + 7 when it leaves at once, and the
+bench sees it one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - assertion
+     - RTL before the change
+     - RTL after it
+   * - ``drain_gap``
+     - link 0 only, one line; partner 0's round-0 partial accepted in T,
+       partner 1's round-1 partial presented one cycle behind it and parked
+       in order in T + 1
+     - round-2 partial on the pins in T + 10 (drain decided in T + 3)
+     - fails: on the pins in T + 12
+     - T + 10
+   * - ``drain_burst``
+     - lines 0 to 7 loaded on link 0; partner 1's round-1 partials parked
+       early, then partner 0's round-0 partials in eight consecutive
+       cycles from p0
+     - last round-2 partial on the pins by p0 + 30; link-0 flits at most
+       3 cycles apart while entries are drainable
+     - fails: p0 + 39 (drains decided in p0 + 5, 8, 11, 17, 20, 23, 29, 32)
+     - p0 + 23, flits at most 1 cycle apart
+   * - ``credit_forward``
+     - partner 0's 11 credits spent by eleven lines; its round-0 partial of
+       the second line carries one credit and is accepted in T; a load on
+       link 1 is decided in T + 1 and sends to partner 0
+     - the load's round-0 partial on the pins 7 cycles after the load
+     - fails: 12 cycles (the line became owed and left in an owed send)
+     - 7 cycles
+
+The bound of ``drain_burst`` follows from the rules: link 0 has 16
+operations and can take one in every cycle from p0 + 1 to p0 + 8. After
+that a cycle can only go idle when the candidate's line had an operation
+two cycles before (at most once for each of the five later round-0
+partials) or when the last entry became drainable in the cycle before, so
+the last drain is decided by p0 + 22 and its sum is on the pins by p0 + 29,
+one more for the credit flit that partner 0's owed credits place. The
+spacing check was seen to fail on a copy of the RTL that drains at most
+once in four cycles. ``credit_forward`` also checks that partner 0's partial
+carried exactly one credit and that nothing was held.
+
+Cases retimed to the new drain timing
+-------------------------------------
+
+Three cases were built around the drain candidate of the earlier RTL, which
+offered an entry four cycles after the decision that made it drainable. They
+keep their rules and are retimed to the specification's cycles:
+
+- ``hold_edge``: link 1's loads come one cycle later (decided at
+  first - 2 + 4i), so that their drains again fall in the cycles of line
+  70's first four decisions. Line 70's load is held at its first four
+  presentations and taken at its fifth, the drain sums are seen at first +
+  9, 13, 17 and 21 as before, and line 80's drain is now checked at the
+  exact cycle (first + 18, sum seen at first + 26), where before only its
+  drain was checked.
+- ``drain_conflict``: the two partials now meet the drain candidates at
+  p0 + 4, one cycle earlier. Link 0 drains and parks, link 1's partial is
+  held once, and link 1's drain is now checked at p0 + 5, where before it
+  was only checked not to fall in the conflict's cycle.
+- ``core_reset``: with the faster drains and credits no line was owed when
+  the reset came. Line 47 is kept out of the random traffic and loaded on
+  link 1 once link 0's egress credits are spent, so it is owed at round 0,
+  and the case now requires that line itself to be owed for more than 20
+  cycles at the reset (21 in the run).
+
+Each tightened check was seen to fail on a planted fault: the drain one
+cycle late after a lost conflict (``drain_conflict``, 11 against 10), a hold
+window of 17 cycles (``hold_edge``, 27 against 26), and a bench that never
+stops link 0's credits (``core_reset``).
+
+The comment of ``hold_bound`` claimed owed round-3 sums on link 1; partner
+3's held-back credits return at the start of the burst, so every round-3
+sum leaves at once and the case decides no owed send. The comment now says
+so; no check depended on it.
+
+One change to the shared egress check: a result on link 0 can leave in the
+same cycle as its own round-5 partial on link 1, and the check read link 0
+first and reported the result as early. In that case link 1 is now read
+first; the random sequences of the other runs are unchanged.
+
+Bench result (``signoff run signoff/are_top.toml --only bench`` on the RTL of
+this change): 17 of 17 items passed.
