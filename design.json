@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=latency,duplicates,conflict_runs",
       "+test=skew,hold_bound,hold_edge,drain_conflict",
-      "+test=late,crossed_lines",
+      "+test=late,crossed_lines,drain_gap,drain_burst,credit_forward",
       "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier,credit_age,epoch_credit,epoch_barrier,ready_credit",
@@ -70,8 +70,7 @@
       "+test=core_reset,epoch_live",
       "+test=reg_reset",
       "+test=special,egress_grant",
-      "+test=registers",
-      "+test=drain_gap,drain_burst,credit_forward"
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,8 +3,10 @@ Drain timing and the credit-gain forward in the bench
 
 Three directed cases check the drain timing and the forward of end-to-end
 credits that the specification gives (*Dachstein-ARE specification*,
-Decision, Drains and End-to-end credits). They run together in the bench's
-thirteenth run, ``+test=drain_gap,drain_burst,credit_forward``. A sum
+Decision, Drains and End-to-end credits). They run after ``late`` and
+``crossed_lines`` in the run ``+test=late,crossed_lines,drain_gap,drain_burst,credit_forward``,
+since the design's bench allows at most twelve runs (a run of their own
+failed the design check, 13 runs). A sum
 decided in cycle D is on the pins in D + 7 when it leaves at once, and the
 bench sees it one cycle later.
 
@@ -90,4 +92,4 @@ first and reported the result as early. In that case link 1 is now read
 first; the random sequences of the other runs are unchanged.
 
 Bench result (``signoff run signoff/are_top.toml --only bench`` on the RTL of
-this change): 17 of 17 items passed.
+this change): 16 of 16 items passed.
