@@ -978,3 +978,29 @@ tenth iteration.
      - not read
      - 68.7% with the partitions
      - 1.1% of its own cells
+   * - ``are_slice``
+     - A0
+     - run e7, e6's flow from a clean build with the second change round's two mends (``runs/route/slice_closure.rst``, "Run e7")
+     - 26,990 cells
+     - final stage, SIGNOFF PASS, 29 checks, lock included (``build/signoff/are_slice-a0``)
+     - +10.9
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.457%
+     - 3,959.0 (cells)
+     - 57.0%
+     - not read
+   * - ``are_sequencer``
+     - A0
+     - the one-cycle drain pick, last of ten trials (``runs/route/sequencer_drain.rst``)
+     - 38,500 cells
+     - placement; the tree stage's repair unfinished, no sign-off
+     - -102.6 (placement)
+     - -38,556 (repair's own figure)
+     - not analysed
+     - n/a
+     - n/a
+     - 4,434.9 (synthesis)
+     - 58.7% at placement
+     - not read

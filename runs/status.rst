@@ -14,34 +14,47 @@ checkout of commit 7c8b567). The present figures come from level-by-level
 ``make`` runs in one build folder at 8 threads, from synthesis, each level
 signed off by ``make signoff-<level> SIGNOFF_JOBS=4``:
 
-- Slice of A0, run e5 (flow of e4): SIGNOFF PASS, 29 checks, setup
-  +18.8 ps, hold +9.4 ps, drop 0.586%. The top below is built on it.
-- Slice of A0, run e6, in a build folder of its own on e5's floorplan: the
-  macro grid's M5 straps at half the core's pitch over the register files,
-  the grid's vias onto their 0.096 um M4 supply pins replaced by single-cut
-  vias in a 0.072 um enclosure at the grid stage, and a second round of
-  routed changes (``eco/are_slice/round2``). SIGNOFF PASS, 29 checks with
-  the lock, setup +8.98 ps, hold +10.0 ps, drop 0.34% on VDD and 0.46% on
-  VSS. A KLayout probe of M4.W.3 on the slice's grid counted 0 edges on e6
-  and 2,342 on e5. The committed flow is e6's.
-- Sequencer of A0, run13 repeated: 27 checks pass, open only on its outline
-  goal (7,915 against 6,530 um2); setup +15.0 ps, hold +9.2 ps.
-- Top of A0 on slice e5 and sequencer run13: global route +8.05 ps after
-  the reroute repair's new retry took GRT-0183; detailed route to 12 M6
-  markers; the routed change stage ran for the first time and was mended
-  twice; final stage +4.99 ps setup and +6.6 ps hold. Sign-off
-  (``build/signoff/are_top-a0``): setup and hold met in both modes; fails
-  on port-register skew (74.0 ps at SS, 57 of 2,189 registers over 53.3 ps),
-  slew (38 pins in func, 104 in shift), the 11 M6 markers at the partitions'
-  pin windows (one short between two top nets, which LVS also finds), the
-  drop (5.18% on VDD and 2.73% on VSS against 2.4%) and the deck (see the
-  top's record).
+- RTL: the sequencer picks and reads each link's drain candidate in one
+  cycle, with the decision register's drain and in-order park forwarded,
+  so an in-order park drains two cycles after it and a link can drain in
+  consecutive cycles; end-to-end credits gained by a decision count for the
+  next cycle's decisions and owed-send pick; the egress count reads 0 from
+  the first cycle that a link is not ready; the egress slots' header flops
+  keep their RTL names. The bench passes its 12 runs, with three new cases
+  that failed on the RTL before and three cases retimed
+  (``runs/bench/drain_and_credit_timing.rst``). The specification and the
+  interface state the timing, and a list of corrections and gaps was closed.
+- Slice of A0, run e7 (e6's flow from a clean build, with two mends of the
+  second change round): SIGNOFF PASS, 29 checks with the lock, setup
+  +10.9 ps, hold +10.1 ps, drop 0.457%, port registers 49.8 ps.
+- Sequencer of A0 with the drain pick: 10.8% more cell area (4,434.9 um2),
+  laid out at 135.0 x 63.45 um so that the die keeps 351.0 um; its
+  placement reads -102.6 ps (506 endpoints) and the tree -170.1 ps before
+  repair, against run13's -22.3 ps at placement. Ten trials of the pick's
+  structure are recorded in ``runs/route/sequencer_drain.rst``. The run was
+  left going into its later stages; it has no sign-off.
+- Sequencer of A0, run13 (RTL before the change): 27 checks pass, open only
+  on its outline goal.
+- Top of A0 on slice e5 and sequencer run13 (RTL before the change):
+  sign-off fails on port-register skew (74.0 ps), slew (38 and 104 pins),
+  11 M6 markers at the partitions' pin windows (one short), the drop
+  (5.18% and 2.73% against 2.4%) and e5's M4.W.3 vias; setup and hold met.
+- Bump sources: B0's committed file rebuilt from B0's grid (450 VDD feed
+  points, as A0's); A0's, rebuilt from A0's grid, is unchanged.
 
 What is open, and the next step for each
 ----------------------------------------
 
-- The top on slice e6: build it (``make gds-top bumps``) and sign it off;
-  that removes e5's M4.W.3 markers from the top's deck run.
+- The sequencer's timing with the one-cycle drain pick: the pick and read
+  of a candidate in one cycle reach the decision's register through two
+  64-entry priority picks and a field read, and the owed-pair search and
+  the header paths lost 60 to 150 ps against run13 in the same placement.
+  The next step is a floorplan that places the tags' pick beside the
+  candidate registers and the decision, or a pick that reads only the
+  fields the decision needs in its first half.
+- The top on slice e7 and the new sequencer: build it (``make gds-top``)
+  and sign it off, then flat timing; that removes e5's M4.W.3 markers from
+  the top's deck run.
 - Port-register skew at the top: the clock stage's own balance left 57
   registers over 53 ps from the mean (``clock.log``), mostly the link 1
   egress registers; the tree's balance of that group is to be redone.

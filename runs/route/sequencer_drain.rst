@@ -107,8 +107,10 @@ repeats run13's placement exactly.
      - two prefixes in series from ``offered_q``; ``rx0_hold`` -103.9
    * - that window registered
      - 4,434.9
-     - see below
-     -
+     - -102.6
+     - ``round_q`` through the ready split, the pick and the read, with a
+       120 ps wire into ``candidate_load_link[1]``; owed-pair search
+       -86.3, ``rx0_hold`` -103.9
 
 The sequencer grew by 10.8% in cell area. At the plan's 56% starting
 utilization and an aspect of 2.0 it would have been 64.5 um tall and taken
@@ -119,4 +121,19 @@ like B0 and sets the aspect to 2.1 (``flow/lib/plan.tcl``): the sequencer is
 Result
 ------
 
-The run of the last row is recorded below as far as it got.
+The run of the last row (``make gds-sequencer``, 8 threads, commit of the
+last row) placed at -102.6 ps with 506 endpoints missing, repair ending at
+-107.8 ps after 7,211 resizes and 93 buffers. The tree stage read -170.1 ps
+over 845 endpoints before its repair, led by the owed-pair search
+(``owed_pair_entry[2]``), and its repair had not finished a pass after 25
+minutes. The run was left going; no later stage and no sign-off of the
+sequencer with the drain pick exist.
+
+The candidate path is now a pick and a read from registers, about 25 cells
+from ``round_q`` to the candidate registers, where run13's read came from a
+registered pick. The other misses are paths the change did not touch
+(owed-pair search, header responses), which lost 60 to 150 ps against
+run13's placement: the new logic in the tags draws their cells apart.
+Closing it needs either the tags' pick placed beside the candidate
+registers and the decision, or a candidate whose fields the decision reads
+later in its cycle; neither was tried.
