@@ -45,8 +45,10 @@ The egress slots' headers shift in the register itself, with no next-state
 array: the next-state net of slot k equalled the output of slot k + 1, and
 synthesis named the flops after it (``slot_header_d[19]``), so the RTL
 comparison could not pair bit 2 of the slot kinds. The flops are now
-``slot_header_q[N]``, and the ``[[retimed]]`` entry of the sequencer's
-sign-off configuration is gone.
+``slot_header_q[N]`` in the synthesized netlist, and the ``[[retimed]]``
+entry of the sequencer's sign-off configuration is gone. The sign-off's
+``rtl`` check, which would prove them, has not run on this netlist, since
+its layout has no final stage.
 
 Trials at synthesis and placement
 ---------------------------------
