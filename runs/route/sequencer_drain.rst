@@ -114,6 +114,11 @@ repeats run13's placement exactly.
        120 ps wire into ``candidate_load_link[1]``; owed-pair search
        -86.3, ``rx0_hold`` -103.9
 
+A last trial registered the ready flags already split by round, so the pick
+starts from flops: synthesis 4,511.4 um2, placement -91.3 ps (629
+endpoints), led by the same candidate registers. It gained 11 ps but took
+the sequencer to 64.53 um and the die to 353.7 um, so it was not kept.
+
 The sequencer grew by 10.8% in cell area. At the plan's 56% starting
 utilization and an aspect of 2.0 it would have been 64.5 um tall and taken
 the die a row over the top's outline goal, so the plan starts A0 at 0.57
