@@ -338,27 +338,14 @@ module are_seq_tags
     end
   end
 
-  // entries above a one-hot mask's bit, through log-depth prefix ors
-  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] one_hot);
-    logic [ENTRIES-1:0] mask;
-    mask = one_hot << 1;
+  // entries above the lowest set bit of a mask, through log-depth prefix ors
+  function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] prefix;
+    prefix = mask << 1;
     for (int s = 1; s < ENTRIES; s = s * 2) begin
-      mask = mask | (mask << s);
+      prefix = prefix | (prefix << s);
     end
-    above = mask;
-  endfunction
-
-  // first drainable entry at or after the window, else the first at all
-  function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] mask, input logic [ENTRIES-1:0] window);
-    logic [2*ENTRIES-1:0] both;
-    logic [2*ENTRIES-1:0] below;
-    both = {mask, mask & window};
-    below = both << 1;
-    for (int s = 1; s < 2 * ENTRIES; s = s * 2) begin
-      below = below | (below << s);
-    end
-    both = both & ~below;
-    rotate_pick = both[ENTRIES-1:0] | both[2*ENTRIES-1:ENTRIES];
+    above = prefix;
   endfunction
 
   // entries after the parked one, for its place in the round-robin order
@@ -369,15 +356,17 @@ module are_seq_tags
   for (genvar n = 0; n < 2; n++) begin : g_candidate
     logic [ENTRIES-1:0] window_q;
     logic [ENTRIES-1:0] after_offered_q;
-    logic [ENTRIES-1:0] after_offered;
     logic [ENTRIES-1:0] window;
     logic [ENTRIES-1:0] drainable;
-    logic [1:0][ENTRIES-1:0] tag_pick;
+    logic [1:0][ENTRIES-1:0] masks;
     logic [1:0][ENTRIES-1:0] windows;
+    logic [1:0][ENTRIES-1:0] tag_pick;
+    logic [1:0][ENTRIES-1:0] tag_after;
     logic [1:0] park_first;
     logic [1:0] any;
     logic [ENTRIES-1:0] pick;
     logic [ENTRIES-1:0] from_tags;
+    logic [ENTRIES-1:0] after_tags;
     logic take_park;
     logic [LINE_BITS-1:0] pick_line;
     logic [2:0] pick_round;
@@ -390,29 +379,41 @@ module are_seq_tags
     // picks among the tags, and the entry that the decision register parks
     // takes the pick's place where it comes first in the round-robin order,
     // so the park's timing stays off the pick.
-    assign after_offered = after_offered_q;
     assign drainable = (n == 0 ? lower_q : upper_q) & ~drained_q;
+    assign masks[0] = drainable;
+    assign masks[1] = drainable & ~offered_q[n];
     assign windows[0] = window_q;
-    assign windows[1] = after_offered;
-    assign tag_pick[0] = rotate_pick(drainable, window_q);
-    assign tag_pick[1] = rotate_pick(drainable & ~offered_q[n], after_offered);
-    assign any[0] = |drainable;
-    assign any[1] = |(drainable & ~offered_q[n]);
+    assign windows[1] = after_offered_q;
 
-    for (genvar i = 0; i < 2; i++) begin : g_order
+    // The first entry in the window and the first of all are found side by
+    // side from the prefixes that also give the window after the pick, and
+    // the park's order is decided from the masks, so that neither waits for
+    // the pick.
+    for (genvar i = 0; i < 2; i++) begin : g_pick
+      logic [ENTRIES-1:0] in_window;
+      logic [ENTRIES-1:0] window_above;
+      logic [ENTRIES-1:0] all_above;
+      logic any_in_window;
       logic park_inside;
-      logic pick_inside;
 
+      assign in_window = masks[i] & windows[i];
+      assign window_above = above(in_window);
+      assign all_above = above(masks[i]);
+      assign any_in_window = |in_window;
+      assign any[i] = |masks[i];
+      assign tag_pick[i] = any_in_window ? in_window & ~window_above : masks[i] & ~all_above;
+      assign tag_after[i] = any_in_window ? window_above : all_above;
+
+      // the parked entry is never drainable itself
       assign park_inside = |(pool_q & windows[i]);
-      assign pick_inside = |(tag_pick[i] & windows[i]);
-      assign park_first[i] = park_to[n] && (!any[i] || (park_inside && !pick_inside)
-        || (park_inside == pick_inside && |(tag_pick[i] & after_pool)));
+      assign park_first[i] = park_to[n] && (park_inside ? !(|(in_window & ~after_pool)) : !any_in_window && !(|(masks[i] & ~after_pool)));
     end
 
     assign from_tags = drain_now[n] ? tag_pick[1] : tag_pick[0];
+    assign after_tags = drain_now[n] ? tag_after[1] : tag_after[0];
     assign take_park = drain_now[n] ? park_first[1] : park_first[0];
     assign pick = take_park ? pool_q : from_tags;
-    assign window = drain_now[n] ? after_offered : window_q;
+    assign window = drain_now[n] ? after_offered_q : window_q;
 
     always_comb begin
       pick_line = '0;
@@ -438,7 +439,7 @@ module are_seq_tags
         candidate_valid[n] <= park_to[n] || (drain_now[n] ? any[1] : any[0]);
       end
       offered_q[n] <= pick;
-      after_offered_q <= take_park ? after_pool : above(from_tags);
+      after_offered_q <= take_park ? after_pool : after_tags;
       candidate_entry[n] <= take_park ? park_entry : encode(from_tags);
       candidate_line[n] <= take_park ? park_line : pick_line;
       candidate_round[n] <= take_park ? park_round : pick_round;

@@ -1004,3 +1004,16 @@ tenth iteration.
      - 4,434.9 (synthesis)
      - 58.7% at placement
      - not read
+   * - ``are_sequencer``
+     - A0
+     - the drain pick restructured, synthesis buffers removed at placement (``runs/route/sequencer_drain.rst``, Result)
+     - 38,428 cells
+     - final stage, sign-off 25 checks pass, ``rtl`` and ``record`` fail, outline goal open (``build/signoff/are_sequencer-a0``)
+     - +26.5
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.119%
+     - 5,140.2 (cells)
+     - 62.2% of the core at the final stage
+     - 17.0% (6,586 of 38,792)

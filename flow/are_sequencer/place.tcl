@@ -13,6 +13,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Synthesis buffers high-fan-out nets in trees of BUFx2 before placement,
+# and repair keeps them: on the netlist of the one-cycle drain pick their
+# stages drove up to 32 fF at 210 ps of slew, on the header's fan-out and
+# the owed-pair search among others. They are removed, as in the slice, so
+# that repair buffers each net for its placement. Buffers at ports stay,
+# and the instances go as separate arguments, since remove_buffers with no
+# argument or with one list strips every buffer.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers] > 0} {
+  remove_buffers {*}$synthesis_buffers
+}
+puts "place: [llength $synthesis_buffers] synthesis buffers removed"
+
 # a BUFx4 at every input pin that reaches logic, so that the top's driver
 # sees one known load and the header's fan-out tree starts at the pin; the
 # scan inputs have theirs from stitching

@@ -125,22 +125,143 @@ the die a row over the top's outline goal, so the plan starts A0 at 0.57
 like B0 and sets the aspect to 2.1 (``flow/lib/plan.tcl``): the sequencer is
 135.0 um wide and the die stays 213.3 x 351.0 um.
 
+Synthesis buffers and the pick's structure
+------------------------------------------
+
+The placed netlist of the last row still held 3,114 buffers that synthesis
+had put on high-fanout nets before placement, in trees of BUFx2 that the
+placement's repair keeps. Once placed, their stages drove up to 32 fF at
+210 ps of slew: the header bits into the decision, ``owed_line`` into the
+64 tags' compares, and the decision's drain choice (``drain_now``) into the
+pick's window, drained and offered masks at the core's east edge (four
+BUFx2 stages, 430 ps, on the path into ``candidate_valid[0]``). The slice's
+placement stage has removed such buffers since its closure runs; the
+sequencer's now does the same (``flow/are_sequencer/place.tcl``), keeping
+those at ports, so that repair buffers each net for its placement.
+
+The pick itself was restructured without a change of function
+(``rtl/are_seq_tags.sv``). Each of the two picks finds the first entry in
+the window and the first of all from two 64-entry prefixes side by side,
+in place of one 128-entry prefix. The window after the picked entry is
+taken from the same prefixes, where it was a further prefix behind the
+pick. The parked entry's place in the round-robin order is decided from
+the masks, in parallel with the pick. A Yosys equivalence of the module
+against the last row's (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2`` with the registers paired by name) proved all
+6,265 points; the same run with the park order's window test inverted left
+4 unproven, so the proof can fail.
+
+.. list-table:: Trials after the last row, synthesis and placement at 8 threads (6 for C)
+   :header-rows: 1
+
+   * - trial
+     - cell area (um2)
+     - placement WNS (ps)
+     - worst path at placement
+   * - A: the pick restructured as above
+     - 4,425.7
+     - -89.9 (TNS -11,793)
+     - ``round_q`` through the pick and read into ``candidate_round[4]``;
+       ``candidate_valid[0]`` -79.5 through the drain choice's BUFx2 tree
+   * - B: the drained, parked and offered entries as registered indices
+       decoded at the pick, both picks read, the drain choice selecting at
+       the candidate registers
+     - 4,526.4
+     - -283.3
+     - ``rx1_hold`` through the header's BUFx2 tree (three stages at up to
+       32.6 fF); owed-pair search -242.1
+   * - C: indices as in B, one read after the drain choice
+     - 4,360.1
+     - -202.1
+     - ``op_line_q`` through the drain choice ahead of the read
+   * - B with the synthesis buffers removed at placement
+     - 4,526.4
+     - -258.1
+     - owed-pair search; ``rx0_hold`` -253.0
+   * - **A with the synthesis buffers removed at placement**
+     - **4,425.7**
+     - **-36.9 (TNS -1,060)**
+     - ``candidate_round[1]``; ``owed_pair`` -34.7, ``park_entry[2]``
+       -32.3, ``rx0_hold`` -32.1
+   * - D: both candidates registered, one selected in the next cycle by the
+       registered drain choice; synthesis buffers removed
+     - 4,394.9
+     - -95.2 (TNS -7,853)
+     - the egress slot reservation; ``rx0_hold`` -86.5
+
+B, C and D each take the decision's drain choice off part of the pick, but
+moved the decision's own paths apart at placement, and none came within
+50 ps of A with the buffers removed, which was kept.
+
 Result
 ------
 
-The run of the last row (``make gds-sequencer``, 8 threads, commit of the
-last row) placed at -102.6 ps with 506 endpoints missing, repair ending at
--107.8 ps after 7,211 resizes and 93 buffers. The tree stage read -170.1 ps
-over 845 endpoints before its repair, led by the owed-pair search
-(``owed_pair_entry[2]``), and its repair had not finished a pass after 25
-minutes. The run was left going; no later stage and no sign-off of the
-sequencer with the drain pick exist.
+The kept trial was laid out whole (``make gds-sequencer``, 8 threads, from
+the placement above):
 
-The candidate path is now a pick and a read from registers, about 25 cells
-from ``round_q`` to the candidate registers, where run13's read came from a
-registered pick. The other misses are paths the change did not touch
-(owed-pair search, header responses), which lost 60 to 150 ps against
-run13's placement: the new logic in the tags draws their cells apart.
-Closing it needs either the tags' pick placed beside the candidate
-registers and the decision, or a candidate whose fields the decision reads
-later in its cycle; neither was tried.
+.. list-table:: Sequencer of A0 with the one-cycle drain pick, flow figures at SS
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - placement
+     - -36.9
+     -
+   * - tree, after its repair
+     - -15.8
+     - +8.2
+   * - global route after repair (scaled estimates)
+     - -31.0
+     - +10.3
+   * - detailed route, extraction (0 markers)
+     - +3.4
+     - +6.1
+   * - routed change stage (``eco/are_sequencer/10_repair.tcl``)
+     - met
+     - +9.9
+   * - final
+     - +26.2
+     - +10.0
+
+The tree stage's repair, which had not finished a pass in 40 minutes on the
+earlier netlist, ended within the 28 minutes of the stage. The detailed
+route took 25 minutes and left no marker, and the change stage routed 63
+nets again with no marker.
+The final stage reads 62.2% utilization of the core (5,171 of 8,316 um2).
+Sign-off of this run is recorded under *Sign-off* below.
+
+Sign-off
+--------
+
+``make signoff-sequencer`` (4 jobs) on this run passed 25 checks: setup
++26.5 ps and hold +10.0 ps over every mode and corner, port registers
+39.9 ps from the mean arrival at SS, clock slew 35.2 ps, drop 0.119% on VDD
+and 0.111% on VSS, no router marker, and the deck and LVS. The bench, its
+coverage and the mutant draw passed with survivors 9, 20 and 26 (the park's
+sequence compare against the owed line, bit 1 of the lookup copy's round on
+a park, and the reset value of ``history3_valid``), which no bench case
+kills yet. Three checks did not pass::
+
+    FAIL  rtl          4 of 5 items passed
+          fail registers: 2 of 4264 registers' next states differ from the RTL:
+          g_egress[0].u_egress.slot_header_q[104], g_egress[1].u_egress.slot_header_q[104]
+          note: 2 registers of the RTL have no partner:
+          g_egress[1].u_egress.slot_header_q[121], g_egress[0].u_egress.slot_header_q[121]
+    OPEN  goals        0 of 1 items passed
+    FAIL  record       11 of 17 items passed
+
+Flat bit 121 is bit 2 of the last egress slot's kind, which only a barrier
+or credit flit writes, and both kinds set it. The RTL held the slot's
+header when no flit entered, so the bit could only ever become 1, and
+synthesis, with no initial value to keep, made it the constant 1. The
+comparison starts from zero and finds no register to pair with it, and
+slot 7's bit 2 (flat 104), which shifts it in, then differs. Bit 1 of the
+same kind, which both kinds clear, became the constant 0 and was paired,
+which is why only bit 2 is named. The mend is to clear the last slot's
+header when no flit enters (``rtl/are_seq_egress.sv``), so that the bit is
+a register again; it needs the sequencer synthesized and laid out again.
+
+The record check compared the run with run13's figures in
+``runs/signoff.csv``, which now carries this run's. The goal is the outline
+row of ``signoff/pending``.
