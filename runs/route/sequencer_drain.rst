@@ -265,3 +265,9 @@ a register again; it needs the sequencer synthesized and laid out again.
 The record check compared the run with run13's figures in
 ``runs/signoff.csv``, which now carries this run's. The goal is the outline
 row of ``signoff/pending``.
+
+.. figure:: sequencer_drain-a0.png
+
+   The run's final stage (commit c012433), cells by unit. The tags take the
+   east three fifths of the core, and the decision, the egress headers and
+   the credits lie between them and the flag table at the pins.
