@@ -60,13 +60,13 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency,duplicates,conflict_runs",
+      "+test=latency,duplicates,conflict_runs,lookup_round",
       "+test=skew,hold_bound,hold_edge,drain_conflict",
       "+test=late,crossed_lines,drain_gap,drain_burst,credit_forward",
       "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier,credit_age,epoch_credit,epoch_barrier,ready_credit",
-      "+test=drops,paired,owed_result,owed_scan",
+      "+test=drops,paired,owed_result,owed_scan,owed_copy",
       "+test=core_reset,epoch_live",
       "+test=reg_reset",
       "+test=special,egress_grant",

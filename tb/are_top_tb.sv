@@ -12,6 +12,7 @@ module are_top_tb;
   localparam int CL_CREDIT = 3;
   localparam int CL_DROP = 4;
   localparam int CL_PAIRED = 5;
+  localparam int CL_COPY = 6;
 
   // cycles from the trigger to the bench seeing a barrier flit placed in the cycle that it is due, which is on
   // the pins 11 cycles after its placement
@@ -856,6 +857,10 @@ module are_top_tb;
         n_taken_load[link]++;
         eng_taken_from[k] += int'(f.flit[31:29]);
       end
+      CL_COPY: begin
+        // parked as the next allreduce's partial and never finished, so no credit is owed for it
+        n_parkable++;
+      end
       default: ;
     endcase
   endfunction
@@ -865,6 +870,7 @@ module are_top_tb;
       CL_LOAD: return $sformatf("load of line %0d", f.line);
       CL_PARTIAL: return $sformatf("partial of line %0d round %0d", f.line, f.round_index);
       CL_PAIRED: return $sformatf("paired partial of line %0d round %0d", f.line, f.round_index);
+      CL_COPY: return $sformatf("copy of the partial of line %0d round %0d sequence %0d", f.line, f.round_index, f.gen);
       CL_BARRIER: return $sformatf("barrier flit of round %0d", f.round_index);
       CL_CREDIT: return $sformatf("credit flit of partner %0d", f.partner_index);
       default: return $sformatf("flit with header %08x", f.flit[31:0]);
@@ -4990,6 +4996,144 @@ module are_top_tb;
     finish_lines(A, B + 1);
   endtask
 
+  // With entries 0 to 44 taken, partner 2's early round-2 partial of an idle line is parked in entry 45. The
+  // duplicate lookup must compare that entry's whole round: partner 0's early round-0 partial of the line is
+  // parked beside it, and a copy of the round-2 partial is dropped as a duplicate.
+  task automatic run_lookup_round();
+    localparam int L = 40;
+    localparam int FIRST = 16;
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int fillers [6] = '{2, 11, 1, 11, 10, 10};
+    int count;
+    flit_t f;
+    configure(45, (epoch + 1) % 4, 64);
+    wait_cycles_quarter(20);
+    set_goal(0, 64, 0);
+    rd(A_PARKS, parks_before);
+
+    // early partials of idle lines, three cycles apart, so that each park takes the lowest free entry
+    count = 0;
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < fillers[k]; i++) begin
+        seq_goal[FIRST + i] = done_cnt[FIRST + i] + 1;
+        send_partial(FIRST + i, k);
+        count++;
+        wait_cycles_quarter(3);
+      end
+    end
+    wait_cycles_quarter(10);
+    rd(A_PARKS, parks_after);
+    if (parks_after - parks_before != 32'(count)) begin
+      fail($sformatf("lookup round: %0d of %0d early partials parked", parks_after - parks_before, count));
+      return;
+    end
+
+    // round 2 into entry 45, then round 0 of the same line and a copy of round 2
+    seq_goal[L] = done_cnt[L] + 1;
+    send_partial(L, 2);
+    wait_cycles_quarter(6);
+    send_partial(L, 0);
+    wait_cycles_quarter(6);
+    rd(A_PARKS, parks_after);
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT after a round-0 partial beside a parked round 2 of its line");
+    if (parks_after - parks_before != 32'(count + 2)) begin
+      fail($sformatf("lookup round: line %0d round 0 not parked beside its round 2 in entry %0d (%0d of %0d parked)",
+                     L, count, parks_after - parks_before, count + 2));
+    end
+    f = as_drop(partial_flit(L, 2, done_cnt[L]), 6, 0);
+    push(link_of(2), f);
+    wait_cycles_quarter(6);
+    rd(A_PARKS, parks_after);
+    rd_check(A_DROPS, 32'(n_drops), "DROP_COUNT after a copy of the round-2 partial in entry 45");
+    rd_check(A_ERR, 32'(exp_err), "ERR_STATUS after a copy of the round-2 partial in entry 45");
+    if (parks_after - parks_before != 32'(count + 2)) begin
+      fail($sformatf("lookup round: copy of line %0d round 2 parked", L));
+    end
+
+    finish_lines(FIRST, L + 1);
+  endtask
+
+  // An owed line pairs its owed partial only with the partner's partial of its own sequence. Line 30 finishes
+  // one allreduce, partner 0 then keeps all of this tile's credits, and line 30's next round-0 sum is owed. A
+  // copy of partner 0's round-0 partial of the finished allreduce, which the engine takes as the next
+  // allreduce's, is parked, and the owed partial must wait for a credit and leave as kind 2.
+  task automatic run_owed_copy();
+    localparam int L = 30;
+    localparam int A = 0;
+    logic [31:0] parks_before;
+    logic [31:0] parks_after;
+    int start;
+    bit ok;
+    flit_t f;
+    configure(45, (epoch + 1) % 4, 64);
+    wait_cycles_quarter(20);
+    set_goal(0, 64, 0);
+    seq_goal[L] = done_cnt[L] + 1;
+    finish_lines(L, L + 1);
+
+    // eleven round-0 partials, which partner 0 parks and keeps the credits of
+    partner_off[0] = 1;
+    defer_credit[0] = 1;
+    for (int l = A; l < A + 11; l++) begin
+      seq_goal[l] = done_cnt[l] + 1;
+      send_load(l, 0);
+      wait_cycles_quarter(4);
+    end
+    sent_round(A, A + 11, 0, "owed copy", ok);
+    if (!ok) begin
+      return;
+    end
+    wait_cycles_quarter(10);
+    if (share[0] + eng_taken_from[0] - eng_sent_to[0] != 0) begin
+      fail($sformatf("owed copy: the engine still holds %0d credits of partner 0",
+                     share[0] + eng_taken_from[0] - eng_sent_to[0]));
+      return;
+    end
+
+    // line L's round 0 is owed, and the copy of its previous round-0 partial is parked
+    seq_goal[L] = done_cnt[L] + 1;
+    send_load(L, 0);
+    wait_cycles_quarter(20);
+    if (egress_round[L] != 0) begin
+      fail($sformatf("owed copy: line %0d sent round 0 without a credit of partner 0", L));
+      return;
+    end
+    rd(A_PARKS, parks_before);
+    f = partial_flit(L, 0, done_cnt[L] - 1);
+    f.cls = CL_COPY;
+    f.credits_set = 1;
+    push(0, f);
+    wait_cycles_quarter(40);
+    rd(A_PARKS, parks_after);
+    if (parks_after - parks_before != 1) begin
+      fail($sformatf("owed copy: %0d parks for the copy of line %0d round 0, expected 1", parks_after - parks_before,
+                     L));
+    end
+    if (egress_round[L] != 0) begin
+      fail($sformatf("owed copy: line %0d sent round 0 as kind %0d with no credit of partner 0 and only the finished allreduce's partial parked",
+                     L, egress_kind[L][0]));
+    end
+
+    // partner 0's credits come back, and the owed partial leaves as kind 2
+    defer_credit[0] = 0;
+    release_deferred(0);
+    start = cyc;
+    while (egress_round[L] == 0 && cyc - start < 200) begin
+      at_next_edge();
+    end
+    if (egress_round[L] == 0) begin
+      fail($sformatf("owed copy: line %0d did not send round 0 after partner 0's credits returned", L));
+    end else if (egress_kind[L][0] != 2) begin
+      fail($sformatf("owed copy: owed round 0 of line %0d left as kind %0d, expected 2", L, egress_kind[L][0]));
+    end
+    partner_off[0] = 0;
+    finish_lines(A, L + 1);
+
+    // the copy stays parked under the line's next sequence until the epoch changes
+    configure(45, (epoch + 1) % 4, 64);
+  endtask
+
   // An owed credit goes back in a credit flit placed when it has been owed for 16 cycles with no flit to the
   // partner, 10 cycles before the pins. Credits still owed after a credit flit wait 16 cycles from its departure.
   task automatic run_credit_age();
@@ -6760,7 +6904,7 @@ module are_top_tb;
       "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired", "hold_edge", "drain_conflict": return 3;
       "gaps", "full_loads", "crossed_lines", "barrier", "credit_age", "epoch_credit", "epoch_barrier",
         "ready_credit", "owed_result": return 4;
-      "drain_gap", "drain_burst", "credit_forward": return 5;
+      "drain_gap", "drain_burst", "credit_forward", "lookup_round", "owed_copy": return 5;
       default: return 0;
     endcase
   endfunction
@@ -6836,6 +6980,8 @@ module are_top_tb;
         "drain_gap": run_drain_gap();
         "drain_burst": run_drain_burst();
         "credit_forward": run_credit_forward();
+        "lookup_round": run_lookup_round();
+        "owed_copy": run_owed_copy();
       endcase
       case_runner = 0;
     end
