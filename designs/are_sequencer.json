@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=latency,duplicates,conflict_runs,lookup_round",
       "+test=skew,hold_bound,hold_edge,drain_conflict",
-      "+test=late,crossed_lines",
+      "+test=late,crossed_lines,drain_gap,drain_burst,credit_forward",
       "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier,credit_age,epoch_credit,epoch_barrier,ready_credit",
