@@ -1017,3 +1017,16 @@ tenth iteration.
      - 5,140.2 (cells)
      - 62.2% of the core at the final stage
      - 17.0% (6,586 of 38,792)
+   * - ``are_top``
+     - A0
+     - top on slice e7 and the sequencer of the drain pick (``runs/route/top_closure.rst``, last section)
+     - 14,315 own cells at the global route
+     - final stage after the first routed change round; the second round stopped at GRT-0703; no sign-off
+     - -168.1
+     - -586.7
+     - +5.3
+     - 0
+     - 8 router markers on M6 at the partitions' pin windows
+     - 51,101 (global route, partitions included)
+     - 69.4% of the core, partitions included
+     - 0.8% (108 of 14,315) at the global route

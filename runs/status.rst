@@ -27,14 +27,21 @@ signed off by ``make signoff-<level> SIGNOFF_JOBS=4``:
 - Slice of A0, run e7 (e6's flow from a clean build, with two mends of the
   second change round): SIGNOFF PASS, 29 checks with the lock, setup
   +10.9 ps, hold +10.1 ps, drop 0.457%, port registers 49.8 ps.
-- Sequencer of A0 with the drain pick: 10.8% more cell area (4,434.9 um2),
-  laid out at 135.0 x 63.45 um so that the die keeps 351.0 um; its
-  placement reads -102.6 ps (506 endpoints) and the tree -170.1 ps before
-  repair, against run13's -22.3 ps at placement. Ten trials of the pick's
-  structure are recorded in ``runs/route/sequencer_drain.rst``. The run was
-  left going into its later stages; it has no sign-off.
+- Sequencer of A0 with the drain pick (commit c012433): the pick was
+  restructured without a change of function (a Yosys equivalence of the
+  module proves it), and the placement stage removes the synthesis buffer
+  trees as the slice's does; placement went from -102.6 to -36.9 ps. The
+  run reached its final stage at 135.0 x 63.18 um, and its sign-off passes
+  25 checks (setup +26.5 ps, hold +10.0 ps, port registers 39.9 ps, drop
+  0.119%). It fails ``rtl`` on bit 2 of the last egress slot's kind, which
+  synthesis holds as a constant, and ``record`` against run13's figures,
+  which ``runs/signoff.csv`` now replaces; the outline goal is open
+  (``runs/route/sequencer_drain.rst``).
 - Sequencer of A0, run13 (RTL before the change): 27 checks pass, open only
   on its outline goal.
+- Top of A0 on slice e7 and the sequencer of the drain pick: built to its
+  final stage (setup -168.1 ps, hold +5.3 ps, 8 M6 markers), not signed
+  off.
 - Top of A0 on slice e5 and sequencer run13 (RTL before the change):
   sign-off fails on port-register skew (74.0 ps), slew (38 and 104 pins),
   11 M6 markers at the partitions' pin windows (one short), the drop
@@ -45,16 +52,16 @@ signed off by ``make signoff-<level> SIGNOFF_JOBS=4``:
 What is open, and the next step for each
 ----------------------------------------
 
-- The sequencer's timing with the one-cycle drain pick: the pick and read
-  of a candidate in one cycle reach the decision's register through two
-  64-entry priority picks and a field read, and the owed-pair search and
-  the header paths lost 60 to 150 ps against run13 in the same placement.
-  The next step is a floorplan that places the tags' pick beside the
-  candidate registers and the decision, or a pick that reads only the
-  fields the decision needs in its first half.
-- The top on slice e7 and the new sequencer: build it (``make gds-top``)
-  and sign it off, then flat timing; that removes e5's M4.W.3 markers from
-  the top's deck run.
+- The sequencer's RTL comparison: the mend clears the last egress slot's
+  header when no flit enters, so that its kind bit is a register; it needs
+  the sequencer synthesized and laid out again, and the top built on that.
+- The top on slice e7 and the new sequencer: built to its final stage,
+  which reads -168.1 ps after the first routed change round on nets that
+  came out long once routed; a second round stopped in the router with
+  GRT-0703, twice (``runs/route/top_closure.rst``, last section). The pin
+  that GRT-0703 names is to be found and its net routed again before the
+  repair; then sign-off and flat timing, which also removes e5's M4.W.3
+  markers from the top's deck run.
 - Port-register skew at the top: the clock stage's own balance left 57
   registers over 53 ps from the mean (``clock.log``), mostly the link 1
   egress registers; the tree's balance of that group is to be redone.

@@ -24,26 +24,34 @@ whole `make signoff` has run since the fifth routing pass (commit 7c8b567).
 The figures below come from level-by-level `make` runs at 8 threads in one
 build folder, each signed off by `make signoff-<level>`:
 
-- RTL: the sequencer's drain candidates now meet the specification's
-  timing (a drain two cycles after an in-order park, three after its line's
-  last operation, and one link can drain in consecutive cycles), end-to-end
+- RTL: the sequencer's drain candidates meet the specification's timing (a
+  drain two cycles after an in-order park, three after its line's last
+  operation, and one link can drain in consecutive cycles), end-to-end
   credits gained by a decision count for the next cycle's decisions, and
   the egress count reads 0 from the first cycle that a link is not ready.
   The bench has three cases for them (`runs/bench/drain_and_credit_timing.rst`)
-  and passes all 12 runs.
+  and two that kill survivors of the sequencer's mutant draw
+  (`runs/bench/mutants.rst`), and passes all 12 runs.
 - Slice of A0: run e7, e6's flow from a clean build, SIGNOFF PASS
   (29 checks, setup +10.9 ps, hold +10.1 ps, drop 0.457%).
-- Sequencer of A0 with the one-cycle drain pick: not closed. Its placement
-  reads -102.6 ps (506 endpoints) against run13's -22.3 ps, and the tree
-  -170.1 ps before repair; the pick and read of a candidate in one cycle,
-  the owed-pair search and the header paths all miss
-  (`runs/route/sequencer_drain.rst`). Run13, on the RTL before the change,
-  passed 27 checks and was open only on its outline goal.
-- Top of A0: last built on slice e5 and sequencer run13, on the RTL before
-  this change; open there on port-register skew, slew, 11 M6 markers (one
-  short), the drop, and the deck's M4.W.3 markers from e5's vias. It has
-  not been built on the present slice and sequencer, and so neither has
-  flat timing (last: func at SS -29.3 ps setup, -0.2 ps hold).
+- Sequencer of A0 with the one-cycle drain pick (commit c012433): laid out
+  to its final stage, 25 sign-off checks pass (setup +26.5 ps, hold
+  +10.0 ps, port registers 39.9 ps, drop 0.119%, deck, LVS and routing
+  clean). The pick was restructured without a change of function, and the
+  placement now removes the synthesis buffer trees, which took placement
+  from -102.6 to -36.9 ps (`runs/route/sequencer_drain.rst`). Sign-off's
+  RTL comparison fails on bit 2 of the last egress slot's kind, which
+  synthesis holds as a constant; the mend is a change of the RTL that needs
+  the sequencer laid out again. The outline goal stays open.
+- Top of A0: built again on slice e7 and the sequencer of the drain pick,
+  to its final stage, and not signed off. After its first routed change
+  round, whose changed nets came out long once routed, the final stage
+  reads -168.1 ps on five link 0 flit inputs, and a second round stopped
+  in the router (GRT-0703); 8 M6 markers remain at the partitions' pin
+  windows (`runs/route/top_closure.rst`, last section). Its last sign-off,
+  on slice e5 and sequencer run13, failed on port-register skew, slew,
+  11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing has not run on
+  the present levels (last: func at SS -29.3 ps setup, -0.2 ps hold).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -55,25 +63,26 @@ Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e7 (`runs/route/slice_closure.rst`, flow of commit
 5249703), sequencer run13 on the RTL before the one-cycle drain pick
 (`runs/route/sequencer_rc.rst`) and the sequencer with it
-(`runs/route/sequencer_drain.rst`, placement and tree only), top on slice
-e5 and run13 (`runs/route/top_closure.rst`, commits up to 35457d3).
+(`runs/route/sequencer_drain.rst`, run of commit c012433, signed off by
+`make signoff-sequencer`), top on slice e5 and run13
+(`runs/route/top_closure.rst`, commits up to 35457d3).
 
 | target | specification | slice e7 | sequencer run13 / drain pick | top (on e5, run13) | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +15.0 ps / -102.6 ps at placement | met at sign-off (flow's final stage +4.99 ps) | open for the sequencer |
-| hold | every corner | +10.1 ps | +9.2 ps / not reached | met at sign-off (final stage +6.6 ps) | open for the sequencer |
-| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 28.0 ps / not reached | 74.0 ps at SS (57 of 2,189 over) | open at the top |
-| clock slew | at most 60 ps at TT | 25.0 ps | 32.4 ps / not reached | pass | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.139% / not reached | 5.18% VDD, 2.73% VSS | open at the top |
-| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean / not reached | 11 M6 markers at the pin windows (1 short, also in LVS); M4.W.3 at e5's vias (fixed since e6) | open at the top |
-| slew, ports | Liberty's limit, every port buffered | pass | pass / not reached | 38 pins over in func, 104 in shift (worst 414 ps) | open at the top |
+| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +15.0 ps / +26.5 ps | met at sign-off (flow's final stage +4.99 ps) | met where signed off |
+| hold | every corner | +10.1 ps | +9.2 ps / +10.0 ps | met at sign-off (final stage +6.6 ps) | met where signed off |
+| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 28.0 ps / 39.9 ps | 74.0 ps at SS (57 of 2,189 over) | open at the top |
+| clock slew | at most 60 ps at TT | 25.0 ps | 32.4 ps / 35.2 ps | pass | met where signed off |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.139% / 0.119% | 5.18% VDD, 2.73% VSS | open at the top |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean / 0 markers, clean | 11 M6 markers at the pin windows (1 short, also in LVS); M4.W.3 at e5's vias (fixed since e6) | open at the top |
+| slew, ports | Liberty's limit, every port buffered | pass | pass / pass | 38 pins over in func, 104 in shift (worst 414 ps) | open at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
-| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | bars met in make ci (top draw: 3 survivors) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
-| outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 / 8,566 um2 | 74,868 um2 (die 213.3 x 351.0 um kept) | open for the sequencer |
+| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | bars met in make ci (top draw: 3 survivors) and in the drain pick's sign-off (3 survivors, 2 since killed) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
+| outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 / 8,529 um2 | 74,868 um2 (die 213.3 x 351.0 um kept) | open for the sequencer |
 | flat timing | setup and hold in both modes at SS and FF | | | func SS -29.3 ps setup, -0.2 ps hold on e5 and run13; the rest pass | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 | 35,874 / 38,500 synthesized | 15,401 own | 177,039 in all on e5, open |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) / not run | FAIL | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 | 35,874 / 38,428 synthesized | 15,401 own | 177,039 in all on e5, open |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) / FAIL (rtl: 2 registers; record, since recorded) | FAIL | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
