@@ -52,7 +52,9 @@ module are_seq_egress
 
   // The headers shift and take their writes in the register itself: a
   // next-state net would equal the output of the slot above, and synthesis
-  // would name the flops after it.
+  // would name the flops after it. The last slot holds no header without a
+  // flit, since a bit that only a flit could set would be held as a constant
+  // by synthesis and the RTL comparison could not pair it.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid_q <= '0;
@@ -67,9 +69,7 @@ module are_seq_egress
         slot_header_q[4 + 32'(reserve_delay[i])] <= reserve_header[i];
       end
     end
-    if (side_valid) begin
-      slot_header_q[SLOTS] <= side_header;
-    end
+    slot_header_q[SLOTS] <= side_valid ? side_header : '0;
   end
 
   // free slots of the window seen by the decision: delays 0 to 3

@@ -1030,3 +1030,16 @@ tenth iteration.
      - 51,101 (global route, partitions included)
      - 69.4% of the core, partitions included
      - 0.8% (108 of 14,315) at the global route
+   * - ``are_sequencer``
+     - A0
+     - the drain pick with the last egress slot cleared when no flit enters (``runs/route/sequencer_drain.rst``, Run with the last slot cleared)
+     - 38,357 cells
+     - final stage, sign-off 26 checks pass (``rtl`` among them), ``record`` fails on wire length before the figures were recorded, outline goal open
+     - +21.6
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.138%
+     - 5,133.3 (cells)
+     - 62.1% of the core at the final stage
+     - 17.6% (6,830 of 38,781)

@@ -27,19 +27,19 @@ signed off by ``make signoff-<level> SIGNOFF_JOBS=4``:
 - Slice of A0, run e7 (e6's flow from a clean build, with two mends of the
   second change round): SIGNOFF PASS, 29 checks with the lock, setup
   +10.9 ps, hold +10.1 ps, drop 0.457%, port registers 49.8 ps.
-- Sequencer of A0 with the drain pick (commit c012433): the pick was
-  restructured without a change of function (a Yosys equivalence of the
-  module proves it), and the placement stage removes the synthesis buffer
-  trees as the slice's does; placement went from -102.6 to -36.9 ps. The
-  run reached its final stage at 135.0 x 63.18 um, and its sign-off passes
-  25 checks (setup +26.5 ps, hold +10.0 ps, port registers 39.9 ps, drop
-  0.119%). It fails ``rtl`` on bit 2 of the last egress slot's kind, which
-  synthesis holds as a constant, and ``record`` against run13's figures,
-  which ``runs/signoff.csv`` now replaces; the outline goal is open
-  (``runs/route/sequencer_drain.rst``).
+- Sequencer of A0 with the drain pick: the pick was restructured without a
+  change of function (a Yosys equivalence of the module proves it), and the
+  placement stage removes the synthesis buffer trees as the slice's does;
+  placement went from -102.6 to -36.9 ps. The first run (commit c012433)
+  failed ``rtl`` on bit 2 of the last egress slot's kind, which synthesis
+  held as a constant. The RTL now clears that slot's header when no flit
+  enters, and the run of that RTL passes 26 checks, ``rtl`` among them
+  (setup +21.6 ps, hold +9.7 ps, port registers 34.7 ps, drop 0.138%); its
+  ``record`` failed on wire length before ``runs/signoff.csv`` took its
+  figures, and the outline goal is open (``runs/route/sequencer_drain.rst``).
 - Sequencer of A0, run13 (RTL before the change): 27 checks pass, open only
   on its outline goal.
-- Top of A0 on slice e7 and the sequencer of the drain pick: built to its
+- Top of A0 on slice e7 and the first run of the drain pick: built to its
   final stage (setup -168.1 ps, hold +5.3 ps, 8 M6 markers), not signed
   off.
 - Top of A0 on slice e5 and sequencer run13 (RTL before the change):
@@ -52,9 +52,8 @@ signed off by ``make signoff-<level> SIGNOFF_JOBS=4``:
 What is open, and the next step for each
 ----------------------------------------
 
-- The sequencer's RTL comparison: the mend clears the last egress slot's
-  header when no flit enters, so that its kind bit is a register; it needs
-  the sequencer synthesized and laid out again, and the top built on that.
+- The top on the sequencer's second run: the top was built on the first,
+  so it is to be built again on the second's views.
 - The top on slice e7 and the new sequencer: built to its final stage,
   which reads -168.1 ps after the first routed change round on nets that
   came out long once routed; a second round stopped in the router with

@@ -258,13 +258,62 @@ synthesis, with no initial value to keep, made it the constant 1. The
 comparison starts from zero and finds no register to pair with it, and
 slot 7's bit 2 (flat 104), which shifts it in, then differs. Bit 1 of the
 same kind, which both kinds clear, became the constant 0 and was paired,
-which is why only bit 2 is named. The mend is to clear the last slot's
-header when no flit enters (``rtl/are_seq_egress.sv``), so that the bit is
-a register again; it needs the sequencer synthesized and laid out again.
+which is why only bit 2 is named. The mend clears the last slot's header
+when no flit enters (``rtl/are_seq_egress.sv``), so that the bit is a
+register again; the next section lays it out.
 
 The record check compared the run with run13's figures in
-``runs/signoff.csv``, which now carries this run's. The goal is the outline
-row of ``signoff/pending``.
+``runs/signoff.csv``. The goal is the outline row of ``signoff/pending``.
+
+Run with the last slot cleared
+------------------------------
+
+With the mend, synthesis keeps ``slot_header_q[121]`` of both egress units
+as registers (38,357 cells, 4,415.9 um2). The run started again from
+synthesis (``make gds-sequencer``, 8 threads) with the same flow. Its
+placement read 15 ps worse than the run before, as a small change of the
+netlist can move a placement, and the later stages made it up:
+
+.. list-table:: The run with the last slot cleared, flow figures at SS
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - placement
+     - -52.1
+     -
+   * - tree, after its repair
+     - -4.1
+     - +9.1
+   * - global route after repair (scaled estimates)
+     - -11.5
+     -
+   * - detailed route, extraction (0 markers)
+     - +3.4
+     - +5.9
+   * - routed change stage
+     - +21.9
+     -
+   * - final
+     - +22.0
+     - +9.7
+
+Its sign-off (4 to 6 jobs) passed 26 checks, ``rtl`` among them (5 of 5,
+every register paired): setup +21.6 ps, hold +9.7 ps, port registers
+34.7 ps from the mean at SS, clock slew 41.1 ps, drop 0.136% on VDD and
+0.138% on VSS, no router marker, deck and LVS clean, and the mutant draw
+29 of 30 with the bench's new cases, 26 the only survivor. ``record``
+failed only on the wire length, 287,110 um against the 279,660 um of the
+run before (2.7%); ``runs/signoff.csv`` now carries this run's figures, and
+the outline goal is open as before::
+
+    FAIL  record       16 of 17 items passed
+          fail wire_length_um: 2.8711e+05, recorded as 2.7966e+05 (within 5.59e+03)
+    SIGNOFF FAIL are_sequencer-a0 (not signed off): 26 passed; failed: record; open: goals
+
+Sign-off was not run again after the figures were recorded. The top of A0
+is built on the run before, not on this one.
 
 .. figure:: sequencer_drain-a0.png
 

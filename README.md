@@ -34,16 +34,18 @@ build folder, each signed off by `make signoff-<level>`:
   (`runs/bench/mutants.rst`), and passes all 12 runs.
 - Slice of A0: run e7, e6's flow from a clean build, SIGNOFF PASS
   (29 checks, setup +10.9 ps, hold +10.1 ps, drop 0.457%).
-- Sequencer of A0 with the one-cycle drain pick (commit c012433): laid out
-  to its final stage, 25 sign-off checks pass (setup +26.5 ps, hold
-  +10.0 ps, port registers 39.9 ps, drop 0.119%, deck, LVS and routing
-  clean). The pick was restructured without a change of function, and the
-  placement now removes the synthesis buffer trees, which took placement
-  from -102.6 to -36.9 ps (`runs/route/sequencer_drain.rst`). Sign-off's
-  RTL comparison fails on bit 2 of the last egress slot's kind, which
-  synthesis holds as a constant; the mend is a change of the RTL that needs
-  the sequencer laid out again. The outline goal stays open.
-- Top of A0: built again on slice e7 and the sequencer of the drain pick,
+- Sequencer of A0 with the one-cycle drain pick, laid out twice
+  (`runs/route/sequencer_drain.rst`). The pick was restructured without a
+  change of function, and the placement now removes the synthesis buffer
+  trees, which took placement from -102.6 to -36.9 ps. The first run
+  (commit c012433) failed sign-off's RTL comparison on bit 2 of the last
+  egress slot's kind, which synthesis held as a constant. The RTL now
+  clears that slot's header when no flit enters, and the run of that RTL
+  passes 26 checks, the comparison among them (setup +21.6 ps, hold
+  +9.7 ps, port registers 34.7 ps, drop 0.138%, deck, LVS and routing
+  clean). Its record check failed on wire length before its figures were
+  recorded, and the outline goal stays open.
+- Top of A0: built again on slice e7 and the first run of the drain pick,
   to its final stage, and not signed off. After its first routed change
   round, whose changed nets came out long once routed, the final stage
   reads -168.1 ps on five link 0 flit inputs, and a second round stopped
@@ -63,26 +65,25 @@ Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e7 (`runs/route/slice_closure.rst`, flow of commit
 5249703), sequencer run13 on the RTL before the one-cycle drain pick
 (`runs/route/sequencer_rc.rst`) and the sequencer with it
-(`runs/route/sequencer_drain.rst`, run of commit c012433, signed off by
-`make signoff-sequencer`), top on slice e5 and run13
+(`runs/route/sequencer_drain.rst`, the run with the last slot cleared), top on slice e5 and run13
 (`runs/route/top_closure.rst`, commits up to 35457d3).
 
 | target | specification | slice e7 | sequencer run13 / drain pick | top (on e5, run13) | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +15.0 ps / +26.5 ps | met at sign-off (flow's final stage +4.99 ps) | met where signed off |
-| hold | every corner | +10.1 ps | +9.2 ps / +10.0 ps | met at sign-off (final stage +6.6 ps) | met where signed off |
-| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 28.0 ps / 39.9 ps | 74.0 ps at SS (57 of 2,189 over) | open at the top |
-| clock slew | at most 60 ps at TT | 25.0 ps | 32.4 ps / 35.2 ps | pass | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.139% / 0.119% | 5.18% VDD, 2.73% VSS | open at the top |
+| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +15.0 ps / +21.6 ps | met at sign-off (flow's final stage +4.99 ps) | met where signed off |
+| hold | every corner | +10.1 ps | +9.2 ps / +9.7 ps | met at sign-off (final stage +6.6 ps) | met where signed off |
+| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 28.0 ps / 34.7 ps | 74.0 ps at SS (57 of 2,189 over) | open at the top |
+| clock slew | at most 60 ps at TT | 25.0 ps | 32.4 ps / 41.1 ps | pass | met where signed off |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.139% / 0.138% | 5.18% VDD, 2.73% VSS | open at the top |
 | routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean / 0 markers, clean | 11 M6 markers at the pin windows (1 short, also in LVS); M4.W.3 at e5's vias (fixed since e6) | open at the top |
 | slew, ports | Liberty's limit, every port buffered | pass | pass / pass | 38 pins over in func, 104 in shift (worst 414 ps) | open at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
-| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | bars met in make ci (top draw: 3 survivors) and in the drain pick's sign-off (3 survivors, 2 since killed) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
+| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | bars met in make ci (top draw: 3 survivors) and in the drain pick's sign-off (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 / 8,529 um2 | 74,868 um2 (die 213.3 x 351.0 um kept) | open for the sequencer |
 | flat timing | setup and hold in both modes at SS and FF | | | func SS -29.3 ps setup, -0.2 ps hold on e5 and run13; the rest pass | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 | 35,874 / 38,428 synthesized | 15,401 own | 177,039 in all on e5, open |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) / FAIL (rtl: 2 registers; record, since recorded) | FAIL | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 | 35,874 / 38,357 synthesized | 15,401 own | 177,039 in all on e5, open |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) / FAIL (record, since recorded; outline goal open) | FAIL | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
