@@ -585,8 +585,11 @@ always leaves at once. A pick that asked for spare credits instead of holding
 one would stop for good on a link whose last credits no flit returns.
 
 In cycle P + 1 the owed send is decided unless a drain goes, a link's holds
-have started the yield, or the epoch changes; it is then dropped and the line
-is picked again later. When partner R's partial is parked here, including one
+have started the yield, ENABLE is clear (its link is then not ready and its
+egress count reads 0) or the epoch changes; it is then dropped and the line
+is picked again later. Only an owed send that is decided pairs, so a
+parked partial becomes drainable through a pairing only when the engine's
+own partial leaves. When partner R's partial is parked here, including one
 parked by the decision of cycle P, the sum goes as a paired partial (kind 6)
 and spends no credit, even when a credit is held. Otherwise a partial goes
 as kind 2 and spends one credit of partner R. The owed send clears owed in
@@ -636,8 +639,8 @@ flight is ignored and flagged as a barrier overrun.
 
 A pulse on ``barrier_arrive`` in cycle 0 makes the round-0 flit due in cycle
 3 (see Egress slots). The barrier passes round k in a step, the cycle after
-the decision of partner k's round-k flit, or later when that flit came early
-or the engine's own round-k flit still waits for its slot. A step of round 0
+the later of the decision of partner k's round-k flit and the placement of
+the engine's own round-k flit. A step of round 0
 to 4 makes the next flit due in the next cycle, and ``barrier_done`` is on
 the pin in the second cycle after the step of round 5.
 
@@ -754,9 +757,9 @@ A due flit that finds fewer than three credits waits, and the link gives
 way to it. While it waits, no owed send is picked on the link, and every sum
 for the link finds no egress credit and makes its line owed, so the credits
 that return stay in the count. Without this a link whose sums take every
-returning credit would never place it. In the cycle of an owed send on the
-link, picked the cycle before, the sums keep their credits, so the owed send
-keeps its room. No credit of the link is taken after that cycle, and every
+returning credit would never place it. In the cycle after an owed-send pick on
+the link, the sums keep their credits, whether the owed send is then decided
+or dropped, so the owed send keeps its room. No credit of the link is taken after that cycle, and every
 credit taken before returns within the longest loop (see Link credits), so
 a flit that is first in that order is placed at the latest 16 cycles after
 it becomes due, while ``linkN_ready`` is high and the router returns credits
@@ -943,9 +946,7 @@ which ``linkN_ready`` also follows ENABLE. The change has these effects:
   from a read made in E or before, and the first drain or owed send of the
   new epoch is read from the cleared state in E + 1 at the earliest.
 - A barrier in flight is cleared with the rest. It completes only when its
-  last step, the cycle after the decision of partner 5's barrier flit (or
-  later, when its own round-5 flit still waits for its slot), falls in
-  E - 1 or before, and ``barrier_done`` then pulses as usual. Otherwise it
+  last step (see Barrier) falls in E - 1 or before, and ``barrier_done`` then pulses as usual. Otherwise it
   ends without ``barrier_done`` and sends no further flit, and so does the
   barrier on every partner. A pulse on ``barrier_arrive`` in E - 2 or before
   belongs to the old epoch, and one in E - 2 that meets a barrier in flight

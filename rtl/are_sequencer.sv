@@ -847,7 +847,9 @@ module are_sequencer
   logic send_pair_late;
   pipe_t send_fields;
 
-  assign send_now = send_q && !epoch_clear && !yielding && !(|drain_go);
+  // A send picked just before ENABLE clears finds its egress count at 0, so
+  // it waits for the next pick like one that a drain displaces.
+  assign send_now = send_q && enable_q && !epoch_clear && !yielding && !(|drain_go);
 
   // A partner's partial parked by the decision of the pick's own cycle is
   // seen only now. The send must pair with it, because the tags match a

@@ -82,13 +82,10 @@ foreach part {are_slice are_sequencer} {
   set macro_area($part) [dict get $synthesis($part) macro_area]
 }
 
-# starting utilization; b0 leaves room under its ceiling for placement repair.
-# The sequencer's height sets the die's: at 0.56 its 4,564 um2 of cells
-# (with scan flops) took 64.5 um and a die row more than the top's outline
-# goal allows, so a0 starts at b0's 0.57 (63.5 um)
+# starting utilization; b0 leaves room under its ceiling for placement repair
 set utilization(a0,are_slice) 0.50
 set utilization(b0,are_slice) 0.54
-set utilization(a0,are_sequencer) 0.57
+set utilization(a0,are_sequencer) 0.56
 set utilization(b0,are_sequencer) 0.57
 
 proc lattice_up {value pitch} {
@@ -112,11 +109,11 @@ set south_band_min 16.0
 
 # the sequencer is about twice as wide as it is tall: as a full-width row
 # (190 um by 34 um) its wiring was almost all east-west and its global route
-# needed 111% of the derated tracks. Its height sets the die's, and at 2.0
-# the netlist with the drain pick (4,363 um2) was 64.8 um tall and took the
-# die a row over the top's outline goal; at 2.1 it is 132.3 um wide and
-# 63.5 um tall
-set sequencer_aspect 2.1
+# needed 111% of the derated tracks. Its height sets the die's, and at 2.1
+# the netlist with the drain pick (4,723 um2 with scan flops, at 56%) was
+# 135.0 um wide and 64.3 um tall, a die row over the top's outline goal; at
+# 2.2 it is 137.7 um wide and 62.9 um tall
+set sequencer_aspect 2.2
 
 # partition outlines: the slices are full-width rows and the sequencer
 # keeps a0's width in both revisions; heights follow from area and
