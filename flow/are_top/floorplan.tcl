@@ -108,6 +108,64 @@ if {$unplaced != 0} {
 }
 place_pin_column $north north $north_pin_west $north_pin_east {M5 M7}
 
+# link lane registers in a fence along the west edge. Placed freely, 610
+# of the 2,176 flit registers stood east of the strip, up to 90 um from
+# their pins, and a repair buffer of the change stage on such an input path
+# was routed 200 um round a full channel and missed by 168 ps
+proc pin_registers {net port_dir} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isSequential]} {
+      if {($port_dir eq "INPUT" && $pin eq "D") || ($port_dir eq "OUTPUT" && [$iterm isOutputSignal])} {
+        return [list $inst]
+      }
+    } elseif {$port_dir eq "OUTPUT" && [$iterm isOutputSignal] && [regexp {^(INV|BUF)} [$master getName]]} {
+      # the scan flops have only QN, so an output register drives its pin
+      # through an inverter, which joins it
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set found [pin_registers [$input getNet] OUTPUT]
+        if {[llength $found] > 0} {
+          return [linsert $found 0 $inst]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# the header bits (0 to 31) and the handshakes stay free, since their
+# registers serve the accept-or-hold path through the sequencer
+set link_registers {}
+foreach name $west {
+  if {![regexp {_flit\[(\d+)\]$} $name -> bit] || $bit < 32} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    lappend link_registers {*}[pin_registers $net [$bterm getIoType]]
+  }
+}
+lassign [rect_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set fence_area 0.0
+foreach inst $link_registers {
+  set master [$inst getMaster]
+  set fence_area [expr {$fence_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set fence_width [expr {ceil($fence_area / ($link_fence_density * ($core_y1 - $core_y0)) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block link_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $fence_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region link_registers]
+foreach inst $link_registers {
+  $group addInst $inst
+}
+puts [format "link_registers fence: %d cells, %.0f um2, %.2f um wide" [llength $link_registers] $fence_area $fence_width]
+
 # strip and channel rows stop short of the partitions
 insert_taps 1.08 1.08
 

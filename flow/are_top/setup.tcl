@@ -18,9 +18,11 @@ set global_route_cells {are_slice are_sequencer}
 set scan_chains {core_clk {11 12 13 14} reg_clk {15}}
 set plain_flops {u_core_reset_sync.* u_reg_reset_sync.*}
 
-# placement and repair: target density, setup and hold margins (ps) and
-# utilization ceiling (%)
+# placement and repair: target density, the density of the lane register
+# fence (floorplan.tcl), setup and hold margins (ps) and utilization
+# ceiling (%)
 set placement_density 0.60
+set link_fence_density 0.35
 set setup_margin 20
 set hold_margin 10
 set utilization_ceiling 90
