@@ -55,7 +55,7 @@
       "+test=gaps,full_loads",
       "+test=collide",
       "+test=barrier,credit_age,epoch_credit,epoch_barrier,ready_credit",
-      "+test=drops,paired,owed_result,owed_scan,owed_copy",
+      "+test=drops,paired,owed_result,owed_scan,owed_copy,owed_pause",
       "+test=core_reset,epoch_live",
       "+test=reg_reset",
       "+test=special,egress_grant",

@@ -1378,6 +1378,12 @@ module are_top_tb;
         if (cyc > fall_cyc[n] + 10) begin
           fail($sformatf("link %0d sent a flit %0d cycles after ready fell", n, cyc - fall_cyc[n]));
         end
+        // The count reads 0 from the first cycle with ready low, so the last sums are decided in the cycle before
+        // it and are seen at most 9 cycles after the fall, a cycle before a barrier or credit flit placed then.
+        if (cyc > fall_cyc[n] + 9 && tx_flit_w[n][2:0] != 3'd4 && tx_flit_w[n][2:0] != 3'd5) begin
+          fail($sformatf("link %0d sent a sum %0d cycles after ready fell, decided while its egress count was 0", n,
+                         cyc - fall_cyc[n]));
+        end
         if (quiet_cyc > fall_cyc[n]) begin
           fail($sformatf("link %0d sent a flit after STATUS reported quiet", n));
         end
@@ -5134,6 +5140,168 @@ module are_top_tb;
     configure(45, (epoch + 1) % 4, 64);
   endtask
 
+  // Partner 0's round-0 partials of eight owed lines are parked in consecutive cycles, so the lines' owed sends
+  // pair and follow one another, and an APPLY with ENABLE clear lands among them, one cycle later in each pass.
+  // A send picked in the cycle before the APPLY takes effect finds its egress count at 0 and must be dropped.
+  // Decided, it would make partner 0's parked partial drainable although this tile's round-0 partial never
+  // left, and partner 0 would never finish the line.
+  task automatic run_owed_pause();
+    localparam int OWED = 11;
+    localparam int LAST = 19;
+    int p0;
+    int apply_at;
+    int apply_first;
+    int fall;
+    int ahead;
+    int split;
+    int start;
+    bit ok;
+    grant = 31;
+    split = 0;
+    for (int pass = 0; pass < 16; pass++) begin
+      configure(45, (epoch + 1) % 4, 64);
+      wait_cycles_quarter(20);
+      set_goal(0, 64, 0);
+
+      // eleven round-0 partials, which partner 0 parks and keeps the credits of
+      partner_off[0] = 1;
+      defer_credit[0] = 1;
+      for (int l = 0; l < OWED; l++) begin
+        seq_goal[l] = done_cnt[l] + 1;
+        send_load(l, 0);
+        wait_cycles_quarter(2);
+      end
+      sent_round(0, OWED, 0, "owed pause", ok);
+      if (!ok) begin
+        return;
+      end
+      if (share[0] + eng_taken_from[0] - eng_sent_to[0] != 0) begin
+        fail($sformatf("owed pause: the engine still holds %0d credits of partner 0",
+                       share[0] + eng_taken_from[0] - eng_sent_to[0]));
+        return;
+      end
+
+      // eight lines owed at round 0
+      for (int l = OWED; l < LAST; l++) begin
+        seq_goal[l] = done_cnt[l] + 1;
+        send_load(l, 0);
+        wait_cycles_quarter(2);
+      end
+      wait_cycles_quarter(20);
+      for (int l = OWED; l < LAST; l++) begin
+        if (egress_round[l] != 0) begin
+          fail($sformatf("owed pause: line %0d sent round 0 without a credit of partner 0", l));
+          return;
+        end
+      end
+      wr(A_CTRL, 32'd0);
+
+      // The handshake can only fall on a reg_clk edge, so even passes present the partials one core cycle later
+      // and every pass moves the write one cycle further from them.
+      reg_edge();
+      wait_cycles_quarter(1 - pass % 2);
+      send_partial_tagged(OWED, 0, 44);
+      for (int l = OWED + 1; l < LAST; l++) begin
+        send_partial(l, 0);
+      end
+      repeat (pass / 2) begin
+        reg_edge();
+      end
+      enable_clearing = 1;
+      wr(A_APPLY, 32'd1);
+      p0 = tag_pres[44];
+      apply_at = last_aw_core - p0;
+      if (pass == 0) begin
+        apply_first = apply_at;
+      end
+      if (apply_at != apply_first + pass) begin
+        fail($sformatf("owed pause: APPLY handshake at p0 + %0d in pass %0d, expected p0 + %0d", apply_at, pass,
+                       apply_first + pass));
+      end
+
+      // ENABLE set again in the same epoch once both links are down and their decided flits have left
+      start = cyc;
+      while (ready_seen[0] || ready_seen[1]) begin
+        at_next_edge();
+        if (cyc - start > 40) begin
+          fail("owed pause: ready did not fall after APPLY with ENABLE clear");
+          return;
+        end
+      end
+      fall = fall_cyc[0];
+      if (fall - last_aw_core != 5) begin
+        fail($sformatf("owed pause: ready seen low %0d cycles after the APPLY handshake, expected 5", fall - last_aw_core));
+      end
+      wait_cycles_quarter(14);
+
+      // Link 0 carries only the owed sends, each in the first slot of its window, so one decided in the cycle
+      // before ready fell is seen 6 cycles after the bench sees ready low.
+      for (int l = OWED; l < LAST; l++) begin
+        if (egress_round[l] > 0 && egress_last[l] > fall + 6) begin
+          fail($sformatf("owed pause: round 0 of line %0d left %0d cycles after ready fell, so its owed send was decided with ready low",
+                         l, egress_last[l] - fall));
+        end
+      end
+      for (int i = 0; i < LAST - OWED; i++) begin
+        if (take_edge[OWED + i][done_cnt[OWED + i] & 1][1] != p0 + i) begin
+          fail($sformatf("owed pause: partner 0's partial of line %0d taken from its presentation at p0 + %0d, expected p0 + %0d",
+                         OWED + i, take_edge[OWED + i][done_cnt[OWED + i] & 1][1] - p0, i));
+        end
+      end
+      ahead = 0;
+      for (int l = OWED; l < LAST; l++) begin
+        ahead += int'(egress_round[l] > 0);
+      end
+
+      configure(45, epoch, 64);
+      enable_clearing = 0;
+
+      // partner 0 must see this tile's round-0 partial of every line whose partial it had parked here
+      start = cyc;
+      ok = 0;
+      while (!ok && cyc - start < 100) begin
+        at_next_edge();
+        ok = 1;
+        for (int l = OWED; l < LAST; l++) begin
+          ok &= egress_round[l] > 0;
+        end
+      end
+      for (int l = OWED; l < LAST; l++) begin
+        if (egress_round[l] == 0) begin
+          fail($sformatf("owed pause: round 0 of line %0d never left, so partner 0 cannot finish the line (APPLY handshake at p0 + %0d)",
+                         l, apply_at));
+        end
+      end
+      // the epoch change of the next pass clears the line that cannot finish
+      if (!ok) begin
+        continue;
+      end
+
+      // the other partials of every line
+      defer_credit[0] = 0;
+      release_deferred(0);
+      partner_off[0] = 0;
+      finish_lines(0, LAST);
+      for (int l = 0; l < LAST; l++) begin
+        if (done_cnt[l] != seq_goal[l]) begin
+          fail($sformatf("owed pause: line %0d did not finish after the pause", l));
+        end
+      end
+      for (int l = OWED; l < LAST; l++) begin
+        if (egress_kind[l][0] != 6) begin
+          fail($sformatf("owed pause: round 0 of owed line %0d left as kind %0d, expected a paired partial", l,
+                         egress_kind[l][0]));
+        end
+      end
+      $display("owed pause: APPLY handshake at p0 + %0d, ready seen low at p0 + %0d, %0d of %0d paired partials before the pause",
+               apply_at, fall - p0, ahead, LAST - OWED);
+      split += int'(ahead > 0 && ahead < LAST - OWED);
+    end
+    if (split == 0) begin
+      fail("owed pause: no pass put the APPLY among the owed sends");
+    end
+  endtask
+
   // An owed credit goes back in a credit flit placed when it has been owed for 16 cycles with no flit to the
   // partner, 10 cycles before the pins. Credits still owed after a credit flit wait 16 cycles from its departure.
   task automatic run_credit_age();
@@ -6904,7 +7072,7 @@ module are_top_tb;
       "hold_bound", "core_reset", "epoch_live", "reg_reset", "paired", "hold_edge", "drain_conflict": return 3;
       "gaps", "full_loads", "crossed_lines", "barrier", "credit_age", "epoch_credit", "epoch_barrier",
         "ready_credit", "owed_result": return 4;
-      "drain_gap", "drain_burst", "credit_forward", "lookup_round", "owed_copy": return 5;
+      "drain_gap", "drain_burst", "credit_forward", "lookup_round", "owed_copy", "owed_pause": return 5;
       default: return 0;
     endcase
   endfunction
@@ -6982,6 +7150,7 @@ module are_top_tb;
         "credit_forward": run_credit_forward();
         "lookup_round": run_lookup_round();
         "owed_copy": run_owed_copy();
+        "owed_pause": run_owed_pause();
       endcase
       case_runner = 0;
     end

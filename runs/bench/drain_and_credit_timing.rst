@@ -93,3 +93,86 @@ first; the random sequences of the other runs are unchanged.
 
 Bench result (``signoff run signoff/are_top.toml --only bench`` on the RTL of
 this change): 16 of 16 items passed.
+
+Owed send at an ENABLE pause
+----------------------------
+
+An owed send is picked one cycle ahead of its decision. The specification
+drops it in its decision cycle when ENABLE is clear, because the link is then
+not ready and its egress count reads 0 (*Dachstein-ARE specification*, Owed
+sends and Link credits). The sequencer of commit 32512d5 decided such a send.
+Its sum found no egress slot and never left, but the paired send still made
+partner 0's parked partial drainable. The line then went on to round 1 while
+partner 0 never received this tile's round-0 partial, so partner 0 could not
+finish the line. Commit 3fa8b82 adds ENABLE to the decision of the owed send.
+
+The case ``owed_pause`` runs last in
+``+test=drops,paired,owed_result,owed_scan,owed_copy,owed_pause`` in all
+three design files. Both links have 31 egress credits. Eleven loads on link
+0, two cycles apart, spend partner 0's 11 credits, which partner 0 keeps.
+Eight more loads (lines 11 to 18) are owed at round 0, and partner 0's
+round-0 partials of them are presented in eight consecutive cycles from p0
+and parked early, so their owed sends pair. CTRL is written with ENABLE
+clear beforehand, and the APPLY handshake falls at p0 + 4 in the first of 16
+passes and one cycle later in each further pass. Each pass starts with an
+epoch change. Once both links are down, ENABLE is set again in the same
+epoch, and the partners present the other partials of every line. The case
+fails when:
+
+- ready is not seen low 5 cycles after the APPLY handshake, or partner 0's
+  partials are not taken from their presentations at p0 to p0 + 7;
+- a round-0 partial is seen more than 6 cycles after the bench sees ready
+  low, since link 0 then carries only owed sends, each in the first slot of
+  its window, so it was decided with ready low;
+- any of the eight lines has not sent its round-0 partial within 100 cycles
+  of the new ENABLE, or sent it as another kind than a paired partial;
+- a line does not finish after the pause (the sums are checked lane by lane
+  as they leave), or no pass finds the APPLY among the owed sends.
+
+A pass that loses a partial goes on to the next pass, whose epoch change
+clears the line. The shared egress check now also fails a sum seen more than
+9 cycles after the bench sees ready low, a cycle earlier than the 10 that it
+allows a barrier or credit flit placed in the last cycle before the fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequencer RTL
+     - result of the run
+     - first lines
+   * - commit 32512d5
+     - fails at the third pass (handshake at p0 + 6) on the design's
+       assertion
+     - ``%Error: are_sequencer.sv:1123: Assertion failed in are_top_tb.dut.u_sequencer``
+   * - commit 32512d5, assertion removed
+     - fails at p0 + 6 to p0 + 9, where the bench stops at 8 errors; a run
+       without that limit also fails at p0 + 14 and p0 + 15
+     - ``BENCH FAIL cycle 5396: line 17 sent round 1, expected round 0``,
+       ``BENCH FAIL cycle 5491: owed pause: round 0 of line 17 never left, so
+       partner 0 cannot finish the line (APPLY handshake at p0 + 6)``
+   * - commit 3fa8b82
+     - passes all 16 passes; 3 of the 8 paired partials leave before the
+       pause at p0 + 4, 8 of 8 from p0 + 16
+     - ``owed pause: APPLY handshake at p0 + 6, ready seen low at p0 + 11,
+       3 of 8 paired partials before the pause``
+
+The two bounds on sums after the fall were seen to fail on copies of the RTL
+with planted faults. With the 32512d5 sequencer and an egress count that
+stays usable while ENABLE is clear, the case reports ``round 0 of line 12
+left 7 cycles after ready fell``. With picks and decisions that ignore
+ENABLE and a count that is not cleared, the shared check reports ``link 0
+sent a sum 10 cycles after ready fell``. On the 32512d5 sequencer without
+the assertion, the passes at p0 + 4, p0 + 5 and p0 + 10 to p0 + 19 pass,
+since no owed send is decided in the first cycle of their pause. An APPLY earlier than p0 + 4 would make
+the router present the last of partner 0's partials while ready is low, so
+the first pass already finds three owed sends gone and no pass pauses on
+them. The checks of the stimulus itself (the presentation cycles, ready 5
+cycles after the handshake, a pass among the sends and the paired kind) were
+not seen to fail on a bad input.
+
+Bench result on the RTL of commit 3fa8b82 (``signoff run --only bench``):
+``are_top`` 16 of 16 items passed, ``are_sequencer`` and ``are_slice`` 15 of
+15. The run with the new case takes 11,555 cycles and 0.38 s, against 4,259
+cycles and 0.12 s before, and the bench check of ``are_top`` took 69 s
+against 63 s. Coverage of ``are_top`` is 100% of lines (1,088) and 98.4% of
+branches (440 of 447). The mutant draw was not run again.
