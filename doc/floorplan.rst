@@ -4,8 +4,8 @@ Dachstein-ARE floorplan
 
 The engine is a rectangle with the link pins on its west edge and the control
 pins on the western half of its north edge. East of a west strip that holds
-the pin registers, the partitions are stacked north to south: the sequencer,
-then slices 0, 1, 2 and 3. The slices are full-width rows. The sequencer
+the links' lane registers, the partitions are stacked north to south: the
+sequencer, then slices 0, 1, 2 and 3. The slices are full-width rows. The sequencer
 sits at the north-west corner, and the rest of its band is the top's own
 area, which faces only slice 0 and the north edge. The channels between the
 rows and the bands along the north and south edges carry the top's own cells, the
@@ -34,9 +34,10 @@ prints the figures it used (``plan: are_slice ...``), so an outline always
 follows the netlist it was built from, and ``make place`` rebuilds every
 figure below from the committed files.
 
-The figures in this document are those of the netlists of commit 254057b
-(the sequencer with its registered drain pick). The table gives the
-synthesis figures that the plan reads.
+The figures in this document are those of the netlists of commit 3fa8b82
+(the sequencer with its one-cycle drain pick and the owed-send fix), except
+where a table names another netlist. The table gives the synthesis figures
+that the plan reads.
 
 .. list-table:: Synthesis
    :header-rows: 1
@@ -48,16 +49,16 @@ synthesis figures that the plan reads.
      - with scan flops (um2)
      - macros (um2)
    * - ``are_slice``
-     - 27,164
-     - 3,193
-     - 3,106.1
-     - 3,338.9
+     - 26,990
+     - 3,201
+     - 3,085.5
+     - 3,318.9
      - 1,591.7
    * - ``are_sequencer``
-     - 27,418
-     - 3,033
-     - 3,221.2
-     - 3,442.3
+     - 38,598
+     - 4,214
+     - 4,446.9
+     - 4,754.1
      - 0
 
 A partition's core area is its cell and macro area over its starting
@@ -73,16 +74,17 @@ tracks, of which the top keeps 1,985 after the reservation and loses about
 next to the top's own M7 wiring. A wider row widens the tile further beyond
 its plan of about 205 um.
 
-The sequencer is twice as wide as it is tall, and both revisions use A0's
-width. As a full-width row of 190.6 um by 34.3 um, its global route needed
-111% of the derated tracks (overflow 326,417), nearly all of it on the
-horizontal layers (M2 220%, M4 141%, M6 103%, against M3 73% and M5 29%).
-In a row that flat, the logic spreads east and west and every cut across the
-row is crossed by more wires than its 34 um of horizontal tracks hold. The
-same netlist, placed without fences and routed globally in outlines of equal
-area, gave these overflows:
+The sequencer is about 2.2 times as wide as it is tall, and both revisions
+use A0's width. As a full-width row of 190.6 um by 34.3 um, the sequencer of
+the first full pass (28,649 cells) needed 111% of the derated tracks at its
+global route (overflow 326,417), nearly all of it on the horizontal layers
+(M2 220%, M4 141%, M6 103%, against M3 73% and M5 29%). In a row that flat,
+the logic spreads east and west and every cut across the row is crossed by
+more wires than its 34 um of horizontal tracks hold. The same netlist,
+placed without fences and routed globally in outlines of equal area, gave
+these overflows (run record *Floorplan rework and second routing pass*):
 
-.. list-table:: Sequencer outline trials (global placement and global route only)
+.. list-table:: Sequencer outline trials, netlist of the first full pass (global placement and global route only)
    :header-rows: 1
 
    * - outline (um)
@@ -110,11 +112,15 @@ area, gave these overflows:
      - 0
      - 53.9%
 
-These trials had no repair and no fences, so the sequencer takes the ratio
-of 2, with margin for the repair buffers. No sequencer
-outline can fill a band between two full-width slices, so the sequencer
-takes the north-west corner, and the top's area east of it is a band along
-the north edge rather than a channel.
+These trials had no repair and no fences, so the sequencer takes a ratio of
+about 2, with margin for the repair buffers. The plan sets the core width to
+the square root of 2.2 times the core area and rounds the outline up to the
+power lattice, which gives 140.4 x 62.1 um. At 2.1 the sequencer would be
+135.0 um wide and 64.5 um tall, and the die one lattice step taller
+(353.7 um), which puts A0 at 75,444 um2, over the top's outline goal of
+75,200 um2 (74,868 um2 at 2.2). No sequencer outline can fill a band between two
+full-width slices, so the sequencer takes the north-west corner, and the
+top's area east of it is a band along the north edge rather than a channel.
 
 The west strip is 21.6 um wide. In the first global route of the top, with
 a strip of 13.5 um, the strip's M3 overflowed by 35,043, because the lane
@@ -130,8 +136,8 @@ tracks (M3, M5 and the kept M7) in a strip of 18.9 um; 21.6 um gives 85%.
      - A0
      - B0
    * - die (um)
-     - 213.30 x 345.60
-     - 191.97 x 345.60
+     - 213.30 x 351.00
+     - 191.97 x 351.00
    * - top core margin (um)
      - 1.08
      - 1.08
@@ -139,17 +145,17 @@ tracks (M3, M5 and the kept M7) in a strip of 18.9 um; 21.6 um gives 85%.
      - 21.60
      - 21.60
    * - slice (um, rows)
-     - 190.62 x 53.19 (193)
-     - 169.29 x 55.62 (202)
+     - 190.62 x 52.92 (192)
+     - 169.29 x 55.35 (201)
    * - sequencer (um, rows)
-     - 113.40 x 55.89 (203)
-     - 113.40 x 55.08 (200)
+     - 140.40 x 62.10 (226)
+     - 140.40 x 61.02 (222)
    * - slice utilization, with scan flops
      - 50.0%
-     - 54.0%
+     - 53.8%
    * - sequencer utilization, with scan flops
-     - 56.0%
-     - 57.0%
+     - 55.9%
+     - 56.9%
 
 B0 keeps the die height, so the west pins keep their places, and its north
 pins stand between 21.6 um and 95.99 um (half of B0's width) in both
@@ -170,16 +176,16 @@ origin to the next is a multiple of 2.7 um. The pitch is set by B0's taller
 slices plus a channel of at least 8 um, and A0 keeps the same origins with
 wider channels.
 
-The gaps between the rows are the top's only east-west tracks: M7 runs
-north and south, and the partitions hold M2 to M6. Every lane wire crosses
-the line x = 21.6 um from the pin registers in the strip into a gap. Each
+The gaps between the rows are the top's only east-west tracks: M7 runs north
+and south, and the partitions hold M2 to M6. Every lane wire crosses the
+line x = 21.6 um from the lane registers in the strip into a gap. Each
 channel between two slices takes one slice's link 1 lanes and the next one's
-link 0 lanes, 512 wires against about 423 M4 and M6 tracks, so lane wires
-must also run east in the bands and reach their slice over the rows on M7.
-The south band is therefore 17.8 um, and the north band 10.5 um, which also
-lets the north pins out over the sequencer. At the line x = 21.6 um the gaps
-add up to 74.8 um, about 2,730 M4 and M6 tracks for 2,048 lane wires, with
-M2 on top of that.
+link 0 lanes, 512 wires against about 433 M4 and M6 tracks in A0, so lane
+wires must also run east in the bands and reach their slice over the rows on
+M7. The south band is therefore 17.8 um, and the north band 9.7 um in A0,
+which also lets the north pins out over the sequencer. At the line
+x = 21.6 um the gaps of A0 add up to 75.1 um, about 2,740 M4 and M6 tracks
+for 2,048 lane wires, with M2 on top of that.
 
 .. list-table:: Row stack (y of the south edge, um)
    :header-rows: 1
@@ -190,24 +196,24 @@ M2 on top of that.
      - B0 space above
    * - ``u_sequencer``
      - 278.10
-     - 10.53 (north band)
-     - 11.34 (north band)
+     - 9.72 (north band)
+     - 10.80 (north band)
    * - ``u_slice0``
      - 213.30
-     - 11.61
-     - 9.18
+     - 11.88
+     - 9.45
    * - ``u_slice1``
      - 148.50
-     - 11.61
-     - 9.18
+     - 11.88
+     - 9.45
    * - ``u_slice2``
      - 83.70
-     - 11.61
-     - 9.18
+     - 11.88
+     - 9.45
    * - ``u_slice3``
      - 18.90
-     - 11.61
-     - 9.18
+     - 11.88
+     - 9.45
 
 The south band below slice 3 is 17.82 um to the core edge. Every partition
 is placed R0 at x = 21.6 um, and is raised from its lattice origin to the
@@ -215,17 +221,53 @@ next multiple of 0.192 um, the common period of the M4 (0.048 um) and M6
 (0.064 um) pitches, so that its west pins on both layers lie on the top's
 tracks. The sequencer and slices 1 and 3 are raised 0.108 um, slices 0 and 2
 0.012 um, and the top's M8 straps take the middle of the two phases (see
-`Power grid`_). East of the sequencer, from x = 135.0 um to the
+`Power grid`_). East of the sequencer, from x = 162.0 um to the
 east edge, the top's own area lies between slice 0 and the north edge. It
 holds top cells and carries lane wires east and west.
 
-Link 0's header is at the north-west corner (y = 344.5 um) and link 1's at
-the middle of the west edge (y = 172.8 um). The sequencer's header pins
+Link 0's header is at the north-west corner (y = 349.9 um) and link 1's at
+the middle of the west edge (y = 175.5 um). The sequencer's header pins
 stand at the south end of its west edge, as near the point between the two
 headers as the edge reaches. The top's header and response registers need
 not stand at the pins: the link ports have 427 ps and 480 ps of the cycle
 outside, and the wire from a pin to its register fits in the rest, so the
 accept-or-hold path from register to register can stay near the sequencer.
+
+The lane registers stand at the pins. The rx and tx registers of flit bits
+32 to 543 of both links, with the inverter that drives each output pin from
+its register, are 3,072 cells and 791 um2, and they are placed in an
+exclusive fence along the west edge of the core, 6.53 um wide over the whole
+core height at 35% density. The header bits 0 to 31 and the handshake
+registers are left out of the fence and placed freely, because they serve
+the accept-or-hold path through the sequencer. Without the fence, in the
+top of A0 built on slice run e7 and the first run of the sequencer with the
+one-cycle drain pick, 610 of the 2,176 flit registers stood east of the
+strip, up to 90 um from their pins, and a repair buffer of the routed change
+stage on one such input path was routed 200 um round a full channel and
+missed by 168 ps. A trial of the fence on the same partitions, taken to the
+global route, gave these figures:
+
+.. list-table:: Lane register fence trial, top of A0 on slice run e7 and the first drain-pick sequencer (global route)
+   :header-rows: 1
+
+   * - measure
+     - lane registers placed freely
+     - lane registers fenced
+   * - top register clock arrivals before balancing (ps)
+     - 756.8 to 890.0
+     - 720.7 to 839.5
+   * - delay buffers added by balancing
+     - 251
+     - 158
+   * - wire length (mm)
+     - 496
+     - 483
+   * - M7 use
+     - 6.3%
+     - 2.8%
+
+With the fence the global route has no overflow, and it reads +16.3 ps of
+setup and +10.3 ps of hold slack.
 
 Pins
 ====
@@ -246,7 +288,7 @@ alternating between two layers so that two neighbours never share a track.
        then ``rx_flit[i]`` beside ``tx_flit[i]`` for i = 0 to 543
        (2,188 pins)
      - M4, M6
-     - 344.52 down to 1.08
+     - 349.92 down to 1.08
    * - north
      - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, barrier,
@@ -315,14 +357,15 @@ flag table and the decision back to the response pins in one cycle. The
 sequencer's header pins stand at the south end of its west edge, and the
 flag table stands in an exclusive fence against the west edge, over the
 full core height at 50% density. The fence holds the table's own cells
-(``u_flags``, 916 cells: the row registers and their clock gates) and the
+(``u_flags``, 1,033 cells: the row registers and their clock gates) and the
 rows' write logic, which synthesis leaves without the table's name: every
-cell whose loads all lie in the table joins it, three levels deep (2,264
+cell whose loads all lie in the table joins it, three levels deep (1,915
 cells), so that the next-state muxes, line decode and row enables stand
-beside their rows. With the table's own cells alone, 1,706 nets crossed the
-fence's east edge and the global route overflowed there by 580 along the
-whole edge; with the write logic, 968 nets cross it. The fence is 3,180
-cells and 19.66 um wide in A0. Timing-driven placement keeps the decision logic near it. The fence is
+beside their rows. On the netlist of commit 254057b, with the table's own
+cells alone, 1,706 nets crossed the fence's east edge and the global route
+overflowed there by 580 along the whole edge, and with the write logic 968
+nets crossed it. The fence is 2,948 cells and 18.20 um wide in A0.
+Timing-driven placement keeps the decision logic near it. The fence is
 released at the clock stage, so that the tree's and the repairs' buffers
 are placed freely, and the scan port buffers, which stand on the west pins,
 join the fence before legalization.

@@ -24,8 +24,8 @@ the east tenth of the tile's width goes to the matrix engine.
      - A0
      - B0
    * - outline (um)
-     - 213.30 x 345.60
-     - 191.97 x 345.60
+     - 213.30 x 351.00
+     - 191.97 x 351.00
    * - west edge
      - link 0 from the north-west corner, then link 1, on M4 and M6
      - same pins, positions, layers and order as A0

@@ -1151,8 +1151,10 @@ adders with their bypass and egress queues, and the sequencer's early-arrival
 tags with their lookups and drain choice, are larger than the plan assumed,
 and the top's own logic smaller. The planned size is therefore corrected to
 about 135,000 cells: about 25,500 for each slice, 26,000 for the sequencer
-and 6,000 for the top's own logic. The cell counts of the current netlists
-stand in the run records.
+and 6,000 for the top's own logic. The present netlists (commit 3fa8b82)
+are larger again, mainly in the sequencer: 25,371 cells for each slice,
+35,468 for the sequencer and 6,284 of the top's own, 143,236 in all without
+buffers and ties (152,913 with them).
 
 Floorplan and budgets
 =====================
@@ -1168,12 +1170,13 @@ timing constraints*). Their main figures, from the current netlists, are:
      - A0
      - B0
    * - die
-     - 213.3 x 345.6 um
-     - 191.97 x 345.6 um (east tenth removed)
+     - 213.3 x 351.0 um
+     - 191.97 x 351.0 um (east tenth removed)
    * - partitions, north to south
-     - the sequencer (113.4 x 55.9 um) at the north-west corner, then slices
+     - the sequencer (140.4 x 62.1 um) at the north-west corner, then slices
        0 to 3 as rows 190.6 um wide
-     - the same sequencer outline, slices 169.3 um wide and taller
+     - the sequencer at A0's width (140.4 x 61.0 um), slices 169.3 um wide
+       and taller
    * - channels between rows
      - at most 12 um
      - at most 12 um
@@ -1184,10 +1187,10 @@ timing constraints*). Their main figures, from the current netlists, are:
      - 1,024 wires, 54% of the kept tracks left after power
      - 60%
    * - starting utilization (slice, sequencer)
-     - 49.9%, 55.9%
-     - 53.7%, 56.8% (limits 56% and 62%)
+     - 50.0%, 55.9%
+     - 53.8%, 56.9% (limits 56% and 62%)
 
-The die is taller than the plan's 240 um because the cells are about 11%
+The die is taller than the plan's 240 um because the cells are about 18%
 more than the plan's estimate (see Size), because a full-width sequencer row
 could not be routed and the sequencer's band holds it beside the top's own
 area, and because the bands carry lane wires. The link pins take the whole west
