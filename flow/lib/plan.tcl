@@ -110,9 +110,9 @@ set south_band_min 16.0
 # the sequencer is about twice as wide as it is tall: as a full-width row
 # (190 um by 34 um) its wiring was almost all east-west and its global route
 # needed 111% of the derated tracks. Its height sets the die's, and at 2.1
-# the netlist with the drain pick (4,723 um2 with scan flops, at 56%) was
-# 135.0 um wide and 64.3 um tall, a die row over the top's outline goal; at
-# 2.2 it is 137.7 um wide and 62.9 um tall
+# the netlist with the drain pick (4,754 um2 with scan flops, at 56%) is
+# 135.0 um wide and 64.5 um tall, a die row over the top's outline goal; at
+# 2.2 it is 140.4 um wide and 62.1 um tall
 set sequencer_aspect 2.2
 
 # partition outlines: the slices are full-width rows and the sequencer
