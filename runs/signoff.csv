@@ -2,18 +2,18 @@ name,figure,value
 are_sequencer-a0,bench_contended_flits_per_link_cycle,0.8064
 are_sequencer-a0,bench_flits_per_link_cycle,1
 are_sequencer-a0,bench_sum_latency_cycles,7
-are_sequencer-a0,cell_area_um2,5133.3
-are_sequencer-a0,core_area_um2,8316.4
-are_sequencer-a0,die_area_um2,8529.3
+are_sequencer-a0,cell_area_um2,5229.3
+are_sequencer-a0,core_area_um2,8501.3
+are_sequencer-a0,die_area_um2,8718.8
 are_sequencer-a0,excepted_endpoints,0
 are_sequencer-a0,exceptions,4
-are_sequencer-a0,hold_slack_ns,0.009697
+are_sequencer-a0,hold_slack_ns,0.010013
 are_sequencer-a0,period_ns,1.06667
-are_sequencer-a0,power_mw,12.469
-are_sequencer-a0,setup_slack_ns,0.021575
-are_sequencer-a0,synth_cells,38357
+are_sequencer-a0,power_mw,12.617
+are_sequencer-a0,setup_slack_ns,0.020846
+are_sequencer-a0,synth_cells,38598
 are_sequencer-a0,timed_endpoints,17390
-are_sequencer-a0,wire_length_um,287110
+are_sequencer-a0,wire_length_um,300720
 are_slice-a0,bench_contended_flits_per_link_cycle,0.8111
 are_slice-a0,bench_flits_per_link_cycle,1
 are_slice-a0,bench_sum_latency_cycles,7

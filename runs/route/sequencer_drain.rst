@@ -320,3 +320,71 @@ is built on the run before, not on this one.
    The run's final stage (commit c012433), cells by unit. The tags take the
    east three fifths of the core, and the decision, the egress headers and
    the credits lie between them and the flag table at the pins.
+
+Run at the starting utilization of 56%
+--------------------------------------
+
+The run before started A0's sequencer at 57%, against the specification's
+56%, because at 56% and an aspect of 2.1 the outline took a row more than
+the die's height allows under the top's outline goal. The plan now starts
+A0's sequencer at 56% with an aspect of 2.2, so the outline is wider and
+no taller, and the die stays 351.0 um tall. The same commit (3fa8b82)
+drops an owed send whose pick fell in the cycle before ENABLE cleared
+(specification, Owed sends), which changes the sequencer's netlist, so the
+run started again from synthesis (``make gds-sequencer``, 8 threads):
+
+.. list-table:: Outline and netlist
+   :header-rows: 1
+
+   * - run
+     - cells
+     - with scan flops (um2)
+     - outline (um)
+     - at the floorplan
+     - final
+   * - the run before (commit 32512d5)
+     - 38,357
+     - 4,723.1
+     - 135.00 x 63.18
+     - 57%
+     - 62.1%
+   * - this run (commit 3fa8b82)
+     - 38,598
+     - 4,754.1
+     - 140.40 x 62.10
+     - 55.9%
+     - 61.9%
+
+.. list-table:: Flow figures at SS (hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - placement
+     - -50.2
+     -
+   * - tree, after its repair
+     - -3.9
+     - +8.5
+   * - global route after its repairs
+     - +3.3
+     - +10.2
+   * - detailed route, extraction (0 markers)
+     - +20.9
+     - +8.5
+   * - routed change stage, hold repair (75 nets)
+     - +20.9
+     - +5.8
+   * - final
+     - +21.0
+     - +10.0
+
+The routed change stage met setup on the route's extraction, repaired hold
+on 75 nets and routed them with 0 markers, after one new session for a pin
+without an access point (``u_tags.lookup_line_q[156]_reg/SE``, DRT-1231).
+SLVT cells are 17.9% of the final stage's.
+
+.. figure:: are_sequencer-a0.png
+
+   The final stage of this run (commit 3fa8b82), cells by unit.

@@ -21,30 +21,30 @@ long status is `runs/status.rst`.
 
 **The design is not signed off, and release 1.0 has not been made.** No
 whole `make signoff` has run since the fifth routing pass (commit 7c8b567).
-The figures below come from level-by-level `make` runs at 8 threads in one
-build folder, each signed off by `make signoff-<level>`:
+The figures below come from level-by-level runs at 7 or 8 threads in one
+build folder, with the flow's own stage scripts and `signoff run` on each
+level:
 
 - RTL: the sequencer's drain candidates meet the specification's timing (a
   drain two cycles after an in-order park, three after its line's last
   operation, and one link can drain in consecutive cycles), end-to-end
-  credits gained by a decision count for the next cycle's decisions, and
-  the egress count reads 0 from the first cycle that a link is not ready.
-  The bench has three cases for them (`runs/bench/drain_and_credit_timing.rst`)
-  and two that kill survivors of the sequencer's mutant draw
-  (`runs/bench/mutants.rst`), and passes all 12 runs.
-- Slice of A0: run e7, e6's flow from a clean build, SIGNOFF PASS
-  (29 checks, setup +10.9 ps, hold +10.1 ps, drop 0.457%).
-- Sequencer of A0 with the one-cycle drain pick, laid out twice
-  (`runs/route/sequencer_drain.rst`). The pick was restructured without a
-  change of function, and the placement now removes the synthesis buffer
-  trees, which took placement from -102.6 to -36.9 ps. The first run
-  (commit c012433) failed sign-off's RTL comparison on bit 2 of the last
-  egress slot's kind, which synthesis held as a constant. The RTL now
-  clears that slot's header when no flit enters, and the run of that RTL
-  passes 26 checks, the comparison among them (setup +21.6 ps, hold
-  +9.7 ps, port registers 34.7 ps, drop 0.138%, deck, LVS and routing
-  clean). Its record check failed on wire length before its figures were
-  recorded, and the outline goal stays open.
+  credits gained by a decision count for the next cycle's decisions, the
+  egress count reads 0 from the first cycle that a link is not ready, and
+  an owed send picked in the cycle before ENABLE clears is dropped rather
+  than decided. The bench has four cases for them
+  (`runs/bench/drain_and_credit_timing.rst`) and two that kill survivors of
+  the sequencer's mutant draw (`runs/bench/mutants.rst`), and passes all 12
+  runs.
+- Slice of A0: run e7 (e6's flow from a clean build), signed off again on
+  the present RTL and bench: SIGNOFF PASS (29 checks, setup +10.9 ps, hold
+  +10.1 ps, drop 0.457%, port registers 49.8 ps).
+- Sequencer of A0: laid out from synthesis at the specification's starting
+  utilization of 56% (55.9% at the floorplan, 140.40 x 62.10 um at an
+  aspect of 2.2, commit 3fa8b82; `runs/route/sequencer_drain.rst`, Run at
+  the starting utilization of 56%). Its sign-off passes 27 checks (setup
+  +20.8 ps, hold +10.0 ps, port registers 34.7 ps, clock slew 33.6 ps, drop
+  0.136%, deck, LVS and routing clean, mutants 29 of 30) and is OPEN only
+  on its outline goal, which is listed in `signoff/pending`.
 - Top of A0: built again on slice e7 and the first run of the drain pick,
   to its final stage, and not signed off. After its first routed change
   round, whose changed nets came out long once routed, the final stage
