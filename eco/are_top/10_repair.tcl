@@ -98,10 +98,66 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
+# endpoints that the kept wires still read short of hold get a delay cell
+# in front of their pin, sized up until the kept wires meet it. The resizer
+# times every net on the placement's estimate when it starts, so on the top
+# of slice e7 it read the scan path into link1_tx_flit[240]_reg/SI as met
+# while the kept wires read -21.7 ps, and four passes left it. A pin whose
+# setup slack could not take the largest cell is left and reported
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_added {}
+for {set round 1} {$round <= [llength $delay_cells]} {incr round} {
+  # the paths are read out before any other timing query or change, since
+  # either frees them
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    lappend short [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  set changes 0
+  foreach item $short {
+    lassign $item pin hold_slack
+    set pin_name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 250} {
+      puts [format "eco: %s short of hold by %.1f ps, setup slack %.1f ps too small for a delay cell" \
+        $pin_name [expr {-$hold_slack}] $setup_slack]
+      continue
+    }
+    if {[dict exists $delay_added $pin_name]} {
+      lassign [dict get $delay_added $pin_name] cell size
+      if {$size + 1 >= [llength $delay_cells]} {
+        continue
+      }
+      incr size
+      replace_cell $cell [lindex $delay_cells $size]
+    } else {
+      set name eco_hold_[dict size $delay_added]
+      set size 0
+      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+      # the buffer's name may take a suffix, so it is found as the pin's driver
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set cell [get_full_name [get_cells -of_objects $driver]]
+    }
+    dict set delay_added $pin_name [list $cell $size]
+    incr changes
+  }
+  estimate_parasitics -placement
+  read_kept_parasitics
+  puts [format "eco: delay cell round %d, %d changes, hold reads %.1f ps" $round $changes [sta::worst_slack -min]]
+  if {$changes == 0} {
+    break
+  }
+}
+
 report_stage_timing $eco_to.repaired
 report_hold_timing $eco_to.repaired
 
 # the router stopped with 7 markers after the three iterations of the
 # stage's default on the slice's trial t3 (3,492, 332, 206, 7), and it ends
-# early once none is left
-set route_iterations 10
+# early once none is left. With the lane registers fenced, a trial of the
+# top still fell from 74 to 43 markers over iterations 7 to 10, most of them
+# beside the M5 straps' vias at the fence's east edge
+set route_iterations 20
