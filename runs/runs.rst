@@ -1043,3 +1043,29 @@ tenth iteration.
      - 5,133.3 (cells)
      - 62.1% of the core at the final stage
      - 17.6% (6,830 of 38,781)
+   * - ``are_sequencer``
+     - A0
+     - started at the specification's 56% with the owed-send stop at a cleared ENABLE (``runs/route/sequencer_drain.rst``, Run at the starting utilization of 56%)
+     - 38,598 cells
+     - final stage, sign-off OPEN: 27 checks pass, outline goal open (``build/signoff/are_sequencer-a0``)
+     - +20.8
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.136%
+     - 5,229.3 (cells)
+     - 61.9% of the core at the final stage
+     - 17.9% (7,068 of 39,467)
+   * - ``are_top``
+     - A0
+     - lane registers fenced, on slice e7 and the sequencer at 56% (``runs/route/top_closure.rst``, last section)
+     - 14,065 own cells at the final stage
+     - final stage, not signed off yet
+     - -34.7
+     - -51.1
+     - +10.6
+     - 0
+     - 8 router markers on M6 at the slices' pin windows
+     - 51,274 (final stage, partitions included)
+     - 69.6% of the core, partitions included
+     - 0.5% (69 of 14,065)

@@ -8,7 +8,7 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![A0 engine at its final stage, cells by unit (slice run e5, sequencer run13, top on them; commit 35457d3)](runs/route/engine-a0.png)
+![A0 engine at its final stage, cells by unit (slice run e7, sequencer at 56%, top on them; commit c19cd7e)](runs/route/engine-a0.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
@@ -45,15 +45,17 @@ level:
   +20.8 ps, hold +10.0 ps, port registers 34.7 ps, clock slew 33.6 ps, drop
   0.136%, deck, LVS and routing clean, mutants 29 of 30) and is OPEN only
   on its outline goal, which is listed in `signoff/pending`.
-- Top of A0: built again on slice e7 and the first run of the drain pick,
-  to its final stage, and not signed off. After its first routed change
-  round, whose changed nets came out long once routed, the final stage
-  reads -168.1 ps on five link 0 flit inputs, and a second round stopped
-  in the router (GRT-0703); 8 M6 markers remain at the partitions' pin
-  windows (`runs/route/top_closure.rst`, last section). Its last sign-off,
-  on slice e5 and sequencer run13, failed on port-register skew, slew,
-  11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing has not run on
-  the present levels (last: func at SS -29.3 ps setup, -0.2 ps hold).
+- Top of A0: built on slice e7 and the sequencer at 56%, with the links'
+  lane registers in a fence along the west edge and a change round that
+  adds delay cells where the routed wires still miss hold
+  (`runs/route/top_closure.rst`, last section). Its final stage reads
+  -34.7 ps of setup on two scan paths from `scan_in[9]` and `scan_in[10]`
+  to slice 3, 330 um away, every other endpoint met, hold +10.6 ps and 8 M6
+  markers at the slices' pin windows. It has not been signed off yet. Its
+  last sign-off, on slice e5 and sequencer run13, failed on port-register
+  skew, slew, 11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing has
+  not run on the present levels (last: func at SS -29.3 ps setup, -0.2 ps
+  hold).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -63,27 +65,28 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e7 (`runs/route/slice_closure.rst`, flow of commit
-5249703), sequencer run13 on the RTL before the one-cycle drain pick
-(`runs/route/sequencer_rc.rst`) and the sequencer with it
-(`runs/route/sequencer_drain.rst`, the run with the last slot cleared), top on slice e5 and run13
-(`runs/route/top_closure.rst`, commits up to 35457d3).
+5249703, signed off again on the present RTL), the sequencer at 56%
+(`runs/route/sequencer_drain.rst`, last section, commit 3fa8b82) and the
+top on them (`runs/route/top_closure.rst`, last section, commit c19cd7e).
+The top's figures are its flow's final stage until its sign-off has run.
 
-| target | specification | slice e7 | sequencer run13 / drain pick | top (on e5, run13) | state |
+| target | specification | slice e7 | sequencer at 56% | top (final stage) | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +15.0 ps / +21.6 ps | met at sign-off (flow's final stage +4.99 ps) | met where signed off |
-| hold | every corner | +10.1 ps | +9.2 ps / +9.7 ps | met at sign-off (final stage +6.6 ps) | met where signed off |
-| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 28.0 ps / 34.7 ps | 74.0 ps at SS (57 of 2,189 over) | open at the top |
-| clock slew | at most 60 ps at TT | 25.0 ps | 32.4 ps / 41.1 ps | pass | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.139% / 0.138% | 5.18% VDD, 2.73% VSS | open at the top |
-| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean / 0 markers, clean | 11 M6 markers at the pin windows (1 short, also in LVS); M4.W.3 at e5's vias (fixed since e6) | open at the top |
-| slew, ports | Liberty's limit, every port buffered | pass | pass / pass | 38 pins over in func, 104 in shift (worst 414 ps) | open at the top |
+| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +20.8 ps | -34.7 ps on two scan paths into slice 3, the rest met | open at the top |
+| hold | every corner | +10.1 ps | +10.0 ps | +10.6 ps | met in the flow |
+| starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
+| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 34.7 ps | tree stage: 0 of 2,431 over 53 ps (804.2 to 874.1 ps) | to be signed off at the top |
+| clock slew | at most 60 ps at TT | 25.0 ps | 33.6 ps | not yet measured | met where signed off |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.136% | not yet measured (5.18% VDD in the last top sign-off, on e5) | open at the top |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 overflow, 8 M6 markers at the slices' pin windows | open at the top |
+| slew, ports | Liberty's limit, every port buffered | pass | pass | not yet measured | to be signed off at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
-| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | bars met in make ci (top draw: 3 survivors) and in the drain pick's sign-off (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
-| outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 7,915 / 8,529 um2 | 74,868 um2 (die 213.3 x 351.0 um kept) | open for the sequencer |
-| flat timing | setup and hold in both modes at SS and FF | | | func SS -29.3 ps setup, -0.2 ps hold on e5 and run13; the rest pass | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 | 35,874 / 38,357 synthesized | 15,401 own | 177,039 in all on e5, open |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) / FAIL (record, since recorded; outline goal open) | FAIL | open |
+| coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
+| outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
+| flat timing | setup and hold in both modes at SS and FF | | | not run on the present levels | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,467 placed | 14,065 own | open |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | not run yet | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
