@@ -1030,3 +1030,54 @@ grant of 16 and none at 17 or 20. The bench checks this by replaying link
 0's egress from the ports, with each owed send dated by the slots, the
 credit pulses and the holds of link 1, and five fault copies of the rule
 fail it (same record, Review findings K2, K3 and K5, Replay of link 0).
+
+Review of the lane register fence and the sequencer at 56%
+==========================================================
+
+Two floorplan changes were reviewed from the requirements and the plan
+alone (the floorplan, and the specification's and the constraints'
+sections on size and budgets): the links' lane registers (flit bits 32 to
+543 of both links and the inverter in front of each output pin, 3,072
+cells) in an exclusive fence 6.53 um wide along the top's west edge, and
+A0's sequencer at the specification's 56% with an aspect of 2.2. The review
+found no fault that a case could show. The cases worked, with their
+figures:
+
+- the fence holds 791 um2 of cells in 2,279 um2 (34.7%, 36.4% with the tap
+  of each of its 1,292 rows), and the hold cells, tree buffers and lane
+  drivers that stand east of it take about 13% of the strip beside it, at
+  most 15 um from their registers;
+- a lane input leaves about 429 ps after 427 ps outside the pin,
+  uncertainty, setup, 5% OCV and the port-register skew bound, and two
+  HB4xp67 take about 150 ps of it; a lane output leaves about 470 ps, of
+  which the register and its pin inverter take about 125 ps;
+- the strip's worst cut carries about 920 wires against 1,152 vertical
+  tracks, the fence moves no wire out of the strip, and the fence's east
+  edge is crossed by about 12.6 wires per um against about 34 M4 and M6
+  tracks per um;
+- the west pins stand 0.16 um apart, 6.6 M4 and 5.0 M6 tracks a pin on
+  each layer's own pins, with every register at least 1.08 um from the
+  edge;
+- with the header registers free, link 1's header pins lie 125 um and link
+  0's 92 um from the sequencer's header pins, and the accept-or-hold
+  path's legs keep about 429 ps and 322 ps;
+- the longest lane wire to its channel is 306 um in A0, inside the plan's
+  bound of about 400 um for the top's share;
+- in B0, with the same fence, the openings at x = 21.6 um give 2,422 M4 and
+  M6 tracks for 2,048 lane wires, and each slice-to-slice channel's
+  shortfall of 167 tracks is taken by spare tracks elsewhere with detours
+  of at most 398 um;
+- the sequencer's core of 136.66 um rounds up to an outline of 140.40 um,
+  226 rows give 62.10 um, and A0 starts at 55.9% and B0 at 56.9%, which
+  with 3.1 points of repair is 60.0% against B0's ceiling of 62%;
+- the row stack adds up to 351.0 um in both revisions, the channels are
+  11.78 to 11.98 um after the raises, the north band 9.61 um, and the north
+  pins' span (21.6 to 95.99 um) lies over the sequencer with no track
+  between 95.985 um and 95.99 um.
+
+The review noted that the plan did not say where the input paths' hold
+cells stand when the fence is never released; the floorplan now says that
+they and the transmit clock gates stand east of it. The fence together
+with the sequencer at 56% was routed in the top of A0 built on them
+(run record *Top closure*, last section); B0's top has not been taken
+through the tree or routing with the fence.

@@ -239,7 +239,11 @@ its register, are 3,072 cells and 791 um2, and they are placed in an
 exclusive fence along the west edge of the core, 6.53 um wide over the whole
 core height at 35% density. The header bits 0 to 31 and the handshake
 registers are left out of the fence and placed freely, because they serve
-the accept-or-hold path through the sequencer. Without the fence, in the
+the accept-or-hold path through the sequencer. The fence stays through
+every stage, and only the registers and inverters belong to it, so the hold
+cells in front of the receive registers, the transmit clock gates, the
+tree's buffers and the lane drivers stand in the strip east of it, at most
+about 15 um from their registers. Without the fence, in the
 top of A0 built on slice run e7 and the first run of the sequencer with the
 one-cycle drain pick, 610 of the 2,176 flit registers stood east of the
 strip, up to 90 um from their pins, and a repair buffer of the routed change
