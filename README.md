@@ -53,9 +53,11 @@ level:
   to slice 3, 330 um away, every other endpoint met, hold +10.6 ps and 8 M6
   markers at the slices' pin windows. It has not been signed off yet. Its
   last sign-off, on slice e5 and sequencer run13, failed on port-register
-  skew, slew, 11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing has
-  not run on the present levels (last: func at SS -29.3 ps setup, -0.2 ps
-  hold).
+  skew, slew, 11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing on
+  the flow's final netlists of the three levels reads -65.1 ps of setup at
+  SS in func (the same scan path, followed into slice 3) and -8.2 ps of
+  hold at link 1 transmit registers; shift at SS misses hold by 0.5 ps, and
+  both modes pass at FF (`signoff/pending`, flat-timing).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -84,7 +86,7 @@ The top's figures are its flow's final stage until its sign-off has run.
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
-| flat timing | setup and hold in both modes at SS and FF | | | not run on the present levels | open |
+| flat timing | setup and hold in both modes at SS and FF | | | func SS -65.1 ps setup, -8.2 ps hold; shift SS -0.5 ps hold; FF passes (flow's final netlists) | open |
 | cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,467 placed | 14,065 own | open |
 | sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | not run yet | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
