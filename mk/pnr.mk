@@ -115,6 +115,9 @@ build/%/$(REVISION)/route.odb: build/%/$(REVISION)/groute.odb $(call CONTENT,flo
 build/%/$(REVISION)/eco.odb: build/%/$(REVISION)/route.odb $(call CONTENT,flow/%/eco.tcl flow/lib/eco_route.tcl) $$(call CONTENT,$$(wildcard eco/$$*/*.tcl))
 	$(call PNR_RUN,$*,eco)
 
+# the top's routed change runs the slice's electrical fix as well
+build/are_top/$(REVISION)/eco.odb: $(call CONTENT,eco/are_slice/20_slew.tcl)
+
 # a second round of changes on the first round's database, where a level
 # has one (flow/lib/eco_route.tcl)
 build/%/$(REVISION)/eco2.odb: build/%/$(REVISION)/eco.odb $$(call CONTENT,$$(wildcard eco/$$*/round2/*.tcl))

@@ -38,6 +38,10 @@ set groute_shift_hold 1
 set repair_after_reroute 1
 set reroute_design_margin 10
 
+# the routed change's electrical fix (eco/are_top/15_slew.tcl) works to 10%
+# under Liberty's slew and load limits, as the slice's does
+set slew_margin 10
+
 # the top's last markers sit at the partitions' edges, where the router's
 # later iterations take a minute or two each: it ended iterations 9 and 10
 # with the same five markers, falling by one every second iteration

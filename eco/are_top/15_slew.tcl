@@ -1,0 +1,15 @@
+# drivers that the routed wires still read over the slew or load limit are
+# sized up or buffered by the slice's routed electrical change
+# (eco/are_slice/20_slew.tcl), since repair_design above times its fix of a
+# net on the placement's estimate: the top built on slice e7 left 63 pins
+# over Liberty's 320 ps in func (370 ps at the INVx2 after
+# rx0_flit[486]_reg, 100 um from slice 3's pin) and 158 in shift (427 ps at
+# the INVx1 in front of link0_tx_flit[425]) at sign-off. Shift loads every
+# output with 10 fF, where func loads the link outputs with 5 fF, and the
+# routed change otherwise sees func alone, so the outputs take the larger
+# load for this change, and the functional constraints are read again after
+# it
+set_load 10 [all_outputs]
+source [file join $flow_root eco are_slice 20_slew.tcl]
+read_constraints
+set_propagated_clock [all_clocks]
