@@ -2,6 +2,49 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage global
 
+# M7 is kept off a band over each partition's west pin column, so that the
+# top's nets reach those pins along M6 from the west strip. Nets that run on
+# M7 over the slices (park_valid, park_entry[3] and park_entry[5] from the
+# sequencer) dropped onto M6 east of their pin's window in the partition's
+# obstruction, which the abstract opens only to two M6 pitches east of the
+# pins: 8 shorts at x = 21.86 to 21.99 um in the top built on slice e7, and
+# routing those nets again in the change round left them. The router took
+# M7 tracks just east of the window, so the band reaches eight M7 pitches
+# (0.512 um) east of it, where a drop would cross far more obstruction than
+# the way in from the strip along the pin's own track
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m6_pitch [[$tech findLayer M6] getPitch]
+set m7_layer [$tech findLayer M7]
+set m7_pitch [$m7_layer getPitch]
+foreach part [$block getInsts] {
+  set master [$part getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set reach 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] == 0} {
+          set reach [expr {max($reach, [$box xMax])}]
+        }
+      }
+    }
+  }
+  if {$reach == 0} {
+    continue
+  }
+  set box [$part getBBox]
+  set east [expr {[$box xMin] + $reach + 2 * $m6_pitch + 8 * $m7_pitch}]
+  odb::dbObstruction_create $block $m7_layer [$box xMin] [$box yMin] $east [$box yMax]
+  puts [format "place: M7 kept off %s from x %.3f to %.3f um" [$part getName] \
+    [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {$east / double([$block getDbUnitsPerMicron])}]]
+}
+
 # global placement can leave a cell over a partition, where no row is
 # within the legalizer's reach (B0: link1_tx_flit[413]_reg at 46.3, 45.1 um
 # over slice 3), so such a cell is first put beside the partition's west
