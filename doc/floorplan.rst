@@ -170,9 +170,11 @@ utilization; the present netlists do not need this.
 Row stack
 =========
 
-Every partition origin lies on the power lattice of 2.7 um (the pitch of the
-top's M8 straps, see `Power grid`_), so the row pitch from one partition
-origin to the next is a multiple of 2.7 um. The pitch is set by B0's taller
+Every partition origin lies on the power lattice of 2.7 um, so the row pitch
+from one partition origin to the next is a multiple of 2.7 um. The top's M8
+straps serve a pair of partition pins each and repeat every 5.4 um (see
+`Power grid`_), so every origin must also fall on the same phase of 5.4 um,
+which the present row pitch of 64.8 um keeps. The pitch is set by B0's taller
 slices plus a channel of at least 8 um, and A0 keeps the same origins with
 wider channels.
 
@@ -494,12 +496,18 @@ the own check 0.29% and 0.55%; the worst VSS node is the early buffer's,
 beside the clock root buffer.
 
 The top has rails and M5 and M6 straps of its own in the strip and the
-channels, and M8 and M9 straps over the whole tile. The M8 straps are
-0.288 um wide, with VDD and VSS each on a pitch of 2.7 um, and their phase is
-read from the partitions' VDD pins, so every partition VDD and VSS strap lies
-under an M8 strap of its net. The partitions' raises onto the signal tracks
-spread their pins' phases by 0.096 um, so the straps take the middle, and
-each M8 strap still overlaps each M6 pin by at least 0.24 um. (pdngen's
+channels, and M8 and M9 straps over the whole tile. M8 is the only layer
+that carries current east and west, from the bump columns to the partitions'
+pin middles between them. Its straps are 1.6 um wide, one of each net for
+each pair of partition pins (VSS 1.35 um below VDD), on a pitch of 5.4 um:
+the VDD strap reaches up from the bottom edge of its pins and the VSS strap
+down from the top edge of theirs, so the gaps between straps (1.062 and
+1.138 um) keep the deck's spacing of 1 um between long M8 edges. Their phase
+is read from the partitions' VDD pins, so every partition VDD and VSS strap
+lies under an M8 strap of its net, and the top's own M6 straps pair the same
+way. The partitions' raises onto the signal tracks spread their pins' phases
+by 0.096 um, so the straps take the middle, and each M8 strap still overlaps
+each M6 pin by at least 0.24 um. (pdngen's
 offset places a strap's centre line. Until the fifth pass the straps stood
 0.144 um below the pins' middle and overlapped the pins of the sequencer and
 slices 1 and 3 by 0.096 um only.) M9 straps are 1.6 um wide, VDD and VSS 4 um
@@ -516,8 +524,8 @@ an M7 pad of 0.032 x 0.24 um. Only one track of a pair carries cuts, since
 cuts on both would stand 0.032 um apart, under the 0.034 um that V6 needs.
 
 The static drop limit of 3% per rail is shared as 2.4% for the top and 0.6%
-for each partition. A partition is fed over its M6 pins, which the top's M8
-covers every 2.7 um. The top is fed only at the die's bumps: one bump for each
+for each partition. A partition is fed over its M6 pins, each of which lies
+under an M8 strap of its net. The top is fed only at the die's bumps: one bump for each
 rail on a 40 um pitch (VDD at x, y = 20 + 40i, 20 + 40j um in tile
 coordinates, VSS at 40 + 40i, 40 + 40j um), each modelled as five feed points
 every 4 um on each M9 strap of its net under its 16 um pad. Each register file

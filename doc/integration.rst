@@ -57,7 +57,7 @@ Power
 =====
 
 The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal voltage. Its grid has M8
-straps on a 2.7 um pitch and M9 straps joined to them. The abstract gives the
+straps 1.6 um wide, one of each net on a 5.4 um pitch, and M9 straps joined to them. The abstract gives the
 M8 and M9 straps as the supply pins.
 
 The drop figures assume the die's bumps directly above the block: one bump for

@@ -11,7 +11,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # strap lattice, read from the partitions' M6 power pins: every VDD pin must
-# sit on one M8 VDD strap and every VSS pin on one VSS strap
+# sit under one M8 VDD strap and every VSS pin under one VSS strap
 proc partition_pin_boxes {net_name} {
   global block
   set boxes {}
@@ -34,7 +34,11 @@ proc partition_pin_boxes {net_name} {
   }
   return $boxes
 }
-set pitch [expr {round($power_pitch * $dbu)}]
+# a partition's pins repeat every two lattice pitches, VSS 1.35 um below VDD,
+# and one M8 strap of each net serves a pair, so every partition must stand
+# on the same phase of the longer pitch
+set pair_pitch [expr {2 * $power_pitch}]
+set pitch [expr {round($pair_pitch * $dbu)}]
 array unset phase
 foreach net_name {VDD VSS} {
   foreach box [partition_pin_boxes $net_name] {
@@ -45,12 +49,12 @@ foreach net_name {VDD VSS} {
   }
   # the partitions are raised by different amounts onto the signal tracks
   # (floorplan.tcl), so their pins' phases spread by up to 0.096 um; the
-  # straps take the middle, and each strap of 0.288 um still overlaps each
-  # pin of 0.288 um by at least 0.24 um for its via stacks
+  # straps take the middle, and each M8 strap still overlaps each pin of
+  # 0.288 um by at least 0.24 um for its via stacks
   set phases [lsort -integer -unique $phase($net_name)]
   set spread [expr {[lindex $phases end] - [lindex $phases 0]}]
   if {$spread > round(0.1 * $dbu)} {
-    error "$net_name pins of the partitions spread [format %.3f [expr {$spread / double($dbu)}]] um on the [format %.2f $power_pitch] um lattice"
+    error "$net_name pins of the partitions spread [format %.3f [expr {$spread / double($dbu)}]] um on the [format %.2f $pair_pitch] um lattice"
   }
   set pin_phase($net_name) [expr {([lindex $phases 0] + [lindex $phases end]) / 2}]
   puts [format "%s pins of the partitions within %.3f um on the lattice" $net_name [expr {$spread / double($dbu)}]]
@@ -59,8 +63,23 @@ foreach net_name {VDD VSS} {
 # half width taken off as well, the straps stood 0.144 um below the pins'
 # middle and overlapped the pins of the sequencer and slices 1 and 3 by
 # 0.096 um only
-set m8_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - $core_y0) + 10 * $power_pitch, $power_pitch)}]
-set m6_offset [expr {fmod($m8_offset, $power_pitch)}]
+set pin_offset [expr {fmod(($pin_phase(VDD) / double($dbu) - $core_y0) + 10 * $pair_pitch, $pair_pitch)}]
+
+# the top's own M6 straps pair as the partitions' pins do, VSS below VDD,
+# so that each lies under an M8 strap of its net
+set m6_offset [expr {fmod($pin_offset - $power_pitch / 2 + $pair_pitch, $pair_pitch)}]
+
+# M8 is the only layer that carries current east and west, from the bump
+# columns to the partitions' pin middles between them, where the drop
+# analysis draws each partition's current. The straps are as wide as the
+# deck's spacing of 1 um between long M8 edges allows: the VDD strap reaches
+# up from the bottom edge of its pins and the VSS strap down from the top
+# edge of theirs, so the gap between a pin pair's straps stays at the pins'
+# own 1.062 um, and the gap to the next pair's straps takes the rest. Both
+# layers start each pair with VSS, so their offsets place the VSS strap
+set m8_width 1.6
+set m8_spacing [expr {$power_pitch / 2 - 0.288}]
+set m8_offset [expr {fmod($pin_offset - $power_pitch / 2 + 0.144 - $m8_width / 2 + $pair_pitch, $pair_pitch)}]
 
 # grid: rails and M5/M6 straps for the strip and channels, M8 and M9 over
 # the whole tile for the bumps
@@ -69,9 +88,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$power_pitch / 2 - 0.288}] \
-  -pitch [expr {2 * $power_pitch}] -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing [expr {$power_pitch / 2 - 0.288}] \
-  -pitch $power_pitch -offset $m8_offset
+  -pitch $pair_pitch -offset $m6_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $pair_pitch -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
