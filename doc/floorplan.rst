@@ -510,7 +510,7 @@ by 0.096 um, so the straps take the middle, and each M8 strap still overlaps
 each M6 pin by at least 0.24 um. (pdngen's
 offset places a strap's centre line. Until the fifth pass the straps stood
 0.144 um below the pins' middle and overlapped the pins of the sequencer and
-slices 1 and 3 by 0.096 um only.) M9 straps are 1.6 um wide, VDD and VSS 4 um
+slices 1 and 3 by 0.096 um only.) M9 straps are 2 um wide, the kit's widest, VDD and VSS 4 um
 apart, each on an 8 um pitch, joined to M8 with vias at a cut pitch of
 0.114 um. M6 (partition pins and the top's own M6 straps) is joined to M8 by
 via stacks of single VIA67 and VIA78 cuts every 2.3 um along each overlap.

@@ -82,7 +82,8 @@ set m8_spacing [expr {$power_pitch / 2 - 0.288}]
 set m8_offset [expr {fmod($pin_offset - $power_pitch / 2 + 0.144 - $m8_width / 2 + $pair_pitch, $pair_pitch)}]
 
 # grid: rails and M5/M6 straps for the strip and channels, M8 and M9 over
-# the whole tile for the bumps
+# the whole tile for the bumps. M9 takes the kit's widest strap, 2 um, which
+# keeps the centre lines and so the bumps' feed points
 define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -91,7 +92,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$power_pitch / 
   -pitch $pair_pitch -offset $m6_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $pair_pitch -offset $m8_offset -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
