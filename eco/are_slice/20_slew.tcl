@@ -13,12 +13,44 @@ foreach inst [$block getInsts] {
   dict set names [string map {\\ {}} [$inst getName]] $inst
 }
 
+# The load is read against the same margin under each pin's own limit. The
+# installed OpenROAD lists no capacitance violator (report_check_types
+# -max_capacitance -violators prints nothing and its violation count reads 0
+# while the worst pin's own check reads VIOLATED: _24922_/Y at 23.40 fF
+# against 23.04 fF on slice run e8, which sign-off failed), so the loads come
+# from the list of the pins with the least capacitance slack, and the stage
+# stops if the last pin of that list is itself within the margin
+set load_share [expr {(100 - $slew_margin) / 100.0}]
+set load_count 5000
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -no_line_splits
+report_check_types -max_slew -violators -no_line_splits
 set report [sta::redirect_string_end]
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_count $load_count -no_line_splits
+set load_report [sta::redirect_string_end]
+set over_load {}
+set listed 0
+set last_share 0.0
+foreach line [split $load_report \n] {
+  if {![regexp {^(\S+/\w+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((VIOLATED|MET)\)} $line -> pin limit load]} {
+    continue
+  }
+  incr listed
+  set last_share [expr {$limit > 0 ? $load / $limit : 0.0}]
+  if {$last_share > $load_share} {
+    lappend over_load "$pin $limit $load 0 (VIOLATED)"
+  }
+}
+if {$listed == 0} {
+  error "eco: no pin in the capacitance list"
+}
+if {$listed == $load_count && $last_share > $load_share} {
+  error "eco: the $load_count pins listed by capacitance slack all lie within the margin; the list is too short"
+}
+puts "eco: [llength $over_load] of $listed pins listed by capacitance slack over [format %.0f [expr {100 * $load_share}]]% of their limit"
 set drivers [dict create]
 set far_loads [dict create]
-foreach line [split $report \n] {
+foreach line [concat [split $report \n] $over_load] {
   if {![regexp {^(\S+)/(\w+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
     continue
   }
@@ -122,6 +154,7 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -max_utilization $u
   }
   puts "repair_timing -setup stopped at the utilization ceiling of $utilization_ceiling%"
 }
-report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir $eco_to.electrical.rpt]
+report_check_types -max_slew -violators > [file join $stage_dir $eco_to.electrical.rpt]
+report_check_types -max_capacitance -max_count 20 >> [file join $stage_dir $eco_to.electrical.rpt]
 report_stage_timing $eco_to.electrical
 report_hold_timing $eco_to.electrical
