@@ -1069,3 +1069,29 @@ tenth iteration.
      - 51,274 (final stage, partitions included)
      - 69.6% of the core, partitions included
      - 0.5% (69 of 14,065)
+   * - ``are_slice``
+     - A0
+     - run e8, e7's flow on a new machine's tools, with the routed electrical change reading loads from the list by capacitance slack (``runs/route/slice_closure.rst``, "Run e8")
+     - 26,990 cells
+     - final stage, SIGNOFF PASS, 29 checks, lock included (``build/signoff/are_slice-a0``)
+     - +20.6
+     - 0
+     - +8.9
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.448%
+     - 3,959.4 (cells)
+     - 57.0%
+     - not read
+   * - ``are_sequencer``
+     - A0
+     - the run at 56% built again on a new machine's tools (``runs/route/sequencer_drain.rst``, last section)
+     - 38,598 cells
+     - final stage, sign-off OPEN: 27 checks pass, outline goal open (``build/signoff/are_sequencer-a0``)
+     - +20.8
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; deck, LVS and routing pass; drop 0.136%
+     - 5,229.3 (cells)
+     - 61.9% of the core at the final stage
+     - not read

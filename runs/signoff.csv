@@ -14,21 +14,21 @@ are_sequencer-a0,setup_slack_ns,0.020846
 are_sequencer-a0,synth_cells,38598
 are_sequencer-a0,timed_endpoints,17390
 are_sequencer-a0,wire_length_um,300720
-are_slice-a0,bench_contended_flits_per_link_cycle,0.8111
+are_slice-a0,bench_contended_flits_per_link_cycle,0.8064
 are_slice-a0,bench_flits_per_link_cycle,1
 are_slice-a0,bench_sum_latency_cycles,7
-are_slice-a0,cell_area_um2,3954.37
+are_slice-a0,cell_area_um2,3959.4
 are_slice-a0,core_area_um2,9825.75
 are_slice-a0,die_area_um2,10087.6
 are_slice-a0,excepted_endpoints,0
 are_slice-a0,exceptions,4
-are_slice-a0,hold_slack_ns,0.008975
+are_slice-a0,hold_slack_ns,0.008936
 are_slice-a0,period_ns,1.06667
-are_slice-a0,power_mw,67.4976
-are_slice-a0,setup_slack_ns,0.000765
+are_slice-a0,power_mw,67.4905
+are_slice-a0,setup_slack_ns,0.020639
 are_slice-a0,synth_cells,26990
 are_slice-a0,timed_endpoints,14588
-are_slice-a0,wire_length_um,244077
+are_slice-a0,wire_length_um,243105
 are_slice-b0,bench_contended_flits_per_link_cycle,0.8111
 are_slice-b0,bench_flits_per_link_cycle,1
 are_slice-b0,bench_sum_latency_cycles,7

@@ -388,3 +388,26 @@ SLVT cells are 17.9% of the final stage's.
 .. figure:: are_sequencer-a0.png
 
    The final stage of this run (commit 3fa8b82), cells by unit.
+
+Run at 56% built again on a new machine
+---------------------------------------
+
+The same run was built again from synthesis (``make gds-sequencer``, 8
+threads) on a new machine, whose OpenROAD is version 26Q2, beside slice
+run e8. Every figure above repeated: placement -50.16 ps, tree -3.93 ps,
+global route +3.34 ps, detailed route with 0 markers and +20.92 ps on its
+extraction, 75 nets of the change stage's hold repair routed with 0
+markers after the same new session for ``u_tags.lookup_line_q[156]_reg/SE``
+(DRT-1231), and the final stage at +21.02 ps of setup, +10.0 ps of hold
+and 61.9% utilization.
+
+Its sign-off (``make signoff-sequencer SIGNOFF_JOBS=4``, with the lock)
+repeated the earlier one: SIGNOFF OPEN with 27 checks passed and only the
+outline goal open (8,718.8 um2 against 6,530 um2), setup +20.8 ps at SS,
+hold +10.0 ps at FF, port registers 34.7 ps from the mean, clock slew
+33.6 ps, drop 0.136%, 39,468 placed cells, mutants 29 of 30::
+
+   PASS  slack        30 of 30 items passed, 256 s
+   PASS  drc          3 of 3 items passed, 1282 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN are_sequencer-a0 (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
