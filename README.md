@@ -35,16 +35,19 @@ level:
   (`runs/bench/drain_and_credit_timing.rst`) and two that kill survivors of
   the sequencer's mutant draw (`runs/bench/mutants.rst`), and passes all 12
   runs.
-- Slice of A0: run e7 (e6's flow from a clean build), signed off again on
-  the present RTL and bench: SIGNOFF PASS (29 checks, setup +10.9 ps, hold
-  +10.1 ps, drop 0.457%, port registers 49.8 ps).
+- Slice of A0: run e8, e7's flow built again on this machine's tools, with
+  the routed electrical change reading loads from the list of pins by
+  capacitance slack (the installed OpenROAD lists no capacitance violator):
+  SIGNOFF PASS (29 checks, setup +20.6 ps, hold +8.9 ps, drop 0.448%, port
+  registers 48.5 ps; `runs/route/slice_closure.rst`, Run e8).
 - Sequencer of A0: laid out from synthesis at the specification's starting
   utilization of 56% (55.9% at the floorplan, 140.40 x 62.10 um at an
   aspect of 2.2, commit 3fa8b82; `runs/route/sequencer_drain.rst`, Run at
   the starting utilization of 56%). Its sign-off passes 27 checks (setup
   +20.8 ps, hold +10.0 ps, port registers 34.7 ps, clock slew 33.6 ps, drop
   0.136%, deck, LVS and routing clean, mutants 29 of 30) and is OPEN only
-  on its outline goal, which is listed in `signoff/pending`.
+  on its outline goal, which is listed in `signoff/pending`. Built again on
+  this machine, it repeated every figure and its sign-off.
 - Top of A0: built on slice e7 and the sequencer at 56%, with the links'
   lane registers in a fence along the west edge and a change round that
   adds delay cells where the routed wires still miss hold
@@ -66,20 +69,20 @@ Every open item stands in `signoff/pending` with its figure and cause.
 ## Targets and results (A0)
 
 Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
-uncertainty. Runs: slice e7 (`runs/route/slice_closure.rst`, flow of commit
-5249703, signed off again on the present RTL), the sequencer at 56%
-(`runs/route/sequencer_drain.rst`, last section, commit 3fa8b82) and the
+uncertainty. Runs: slice e8 (`runs/route/slice_closure.rst`, Run e8, commit
+62490c8), the sequencer at 56% (`runs/route/sequencer_drain.rst`, its run at
+56% built again, commit 3fa8b82's flow) and the
 top on them (`runs/route/top_closure.rst`, last section, commit c19cd7e).
 The top's figures are its flow's final stage until its sign-off has run.
 
-| target | specification | slice e7 | sequencer at 56% | top (final stage) | state |
+| target | specification | slice e8 | sequencer at 56% | top (final stage) | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +10.9 ps | +20.8 ps | -34.7 ps on two scan paths into slice 3, the rest met | open at the top |
-| hold | every corner | +10.1 ps | +10.0 ps | +10.6 ps | met in the flow |
+| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | -34.7 ps on two scan paths into slice 3, the rest met | open at the top |
+| hold | every corner | +8.9 ps | +10.0 ps | +10.6 ps | met in the flow |
 | starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
-| port registers | within 53.3 ps of the mean arrival | 49.8 ps | 34.7 ps | tree stage: 0 of 2,431 over 53 ps (804.2 to 874.1 ps) | to be signed off at the top |
-| clock slew | at most 60 ps at TT | 25.0 ps | 33.6 ps | not yet measured | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.457% | 0.136% | not yet measured (5.18% VDD in the last top sign-off, on e5) | open at the top |
+| port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | tree stage: 0 of 2,431 over 53 ps (804.2 to 874.1 ps) | to be signed off at the top |
+| clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | not yet measured | met where signed off |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | not yet measured (5.18% VDD in the last top sign-off, on e5) | open at the top |
 | routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 overflow, 8 M6 markers at the slices' pin windows | open at the top |
 | slew, ports | Liberty's limit, every port buffered | pass | pass | not yet measured | to be signed off at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
