@@ -1095,3 +1095,16 @@ tenth iteration.
      - 5,229.3 (cells)
      - 61.9% of the core at the final stage
      - not read
+   * - ``are_top``
+     - A0
+     - on slice e8 and the sequencer at 56%, with the wide M8 and M9 grid, the M7 band over the partitions' west pins, the routed electrical change and the second change round's wide M3 repeater nets (``runs/route/top_closure.rst``, last section)
+     - not counted
+     - final stage, not signed off
+     - +17.6
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers
+     - not read
+     - 69.6% of the core, partitions included
+     - not read

@@ -387,7 +387,8 @@ SLVT cells are 17.9% of the final stage's.
 
 .. figure:: are_sequencer-a0.png
 
-   The final stage of this run (commit 3fa8b82), cells by unit.
+   The final stage of this run (flow of commit 3fa8b82), cells by unit,
+   drawn from its rebuild below at commit bc18e41.
 
 Run at 56% built again on a new machine
 ---------------------------------------

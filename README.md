@@ -8,7 +8,7 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![A0 engine at its final stage, cells by unit (slice run e7, sequencer at 56%, top on them; commit c19cd7e)](runs/route/engine-a0.png)
+![A0 engine at its final stage, cells by unit (slice run e8, sequencer at 56%, top on them; flow of commit afe46bb, drawn at commit bc18e41)](runs/route/engine-a0.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
@@ -48,19 +48,25 @@ level:
   0.136%, deck, LVS and routing clean, mutants 29 of 30) and is OPEN only
   on its outline goal, which is listed in `signoff/pending`. Built again on
   this machine, it repeated every figure and its sign-off.
-- Top of A0: built on slice e7 and the sequencer at 56%, with the links'
-  lane registers in a fence along the west edge and a change round that
-  adds delay cells where the routed wires still miss hold
-  (`runs/route/top_closure.rst`, last section). Its final stage reads
-  -34.7 ps of setup on two scan paths from `scan_in[9]` and `scan_in[10]`
-  to slice 3, 330 um away, every other endpoint met, hold +10.6 ps and 8 M6
-  markers at the slices' pin windows. It has not been signed off yet. Its
-  last sign-off, on slice e5 and sequencer run13, failed on port-register
-  skew, slew, 11 M6 markers, the drop and e5's M4.W.3 vias. Flat timing on
-  the flow's final netlists of the three levels reads -65.1 ps of setup at
-  SS in func (the same scan path, followed into slice 3) and -8.2 ps of
-  hold at link 1 transmit registers; shift at SS misses hold by 0.5 ps, and
-  both modes pass at FF (`signoff/pending`, flat-timing).
+- Top of A0: built on slice e8 and the sequencer at 56%, with the links'
+  lane registers fenced along the west edge, a grid of wide M8 and M9
+  straps, M7 kept off the partitions' west pin columns, the slice's routed
+  electrical change in the change round, and a second round that routes
+  the repeater chains down the west strip at twice the M3 width
+  (`runs/route/top_closure.rst`, last section). Its final stage meets setup
+  at every endpoint (+17.6 ps at SS; the scan paths from `scan_in[9]` to
+  slice 3 that missed by 34.7 ps in the build before now read +26.2 ps),
+  hold +7.8 ps at FF, 0 overflow and 0 router markers. It has not been
+  signed off: its sign-off did not fit in the session after the rebuild on
+  a new machine. Its last sign-off, on slice e5 and sequencer run13, failed
+  on port-register skew, slew, 11 M6 markers, the drop and e5's M4.W.3
+  vias. Flat timing on the flow's final netlists of the three levels reads
+  -136.6 ps of setup at SS in func, at slice 3's early register file write
+  data from the sequencer's `park_link`, whose port buffer drives the
+  top's net to the four slices with 119 fF (an estimate: the register
+  files' view is typical only), and -6.1 ps of hold at link 1 transmit
+  registers; shift at SS misses hold by 4.7 ps, and both modes pass at FF
+  (`signoff/pending`, flat-timing).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -72,24 +78,24 @@ Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e8 (`runs/route/slice_closure.rst`, Run e8, commit
 62490c8), the sequencer at 56% (`runs/route/sequencer_drain.rst`, its run at
 56% built again, commit 3fa8b82's flow) and the
-top on them (`runs/route/top_closure.rst`, last section, commit c19cd7e).
+top on them (`runs/route/top_closure.rst`, last section, flow of commit afe46bb).
 The top's figures are its flow's final stage until its sign-off has run.
 
 | target | specification | slice e8 | sequencer at 56% | top (final stage) | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | -34.7 ps on two scan paths into slice 3, the rest met | open at the top |
-| hold | every corner | +8.9 ps | +10.0 ps | +10.6 ps | met in the flow |
+| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | +17.6 ps | met in the flow, to be signed off at the top |
+| hold | every corner | +8.9 ps | +10.0 ps | +7.8 ps | met in the flow |
 | starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
 | port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | tree stage: 0 of 2,431 over 53 ps (804.2 to 874.1 ps) | to be signed off at the top |
 | clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | not yet measured | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | not yet measured (5.18% VDD in the last top sign-off, on e5) | open at the top |
-| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 overflow, 8 M6 markers at the slices' pin windows | open at the top |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | not yet measured; the grid's own estimate 2.29% VDD (5.18% VDD in the last top sign-off, on e5) | open at the top |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 overflow, 0 markers | met in the flow, deck not run |
 | slew, ports | Liberty's limit, every port buffered | pass | pass | not yet measured | to be signed off at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
-| flat timing | setup and hold in both modes at SS and FF | | | func SS -65.1 ps setup, -8.2 ps hold; shift SS -0.5 ps hold; FF passes (flow's final netlists) | open |
+| flat timing | setup and hold in both modes at SS and FF | | | func SS -136.6 ps setup (park_link into slice 3's register file, estimate), -6.1 ps hold; shift SS -4.7 ps hold; FF passes (flow's final netlists) | open |
 | cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,467 placed | 14,065 own | open |
 | sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | not run yet | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
