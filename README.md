@@ -96,7 +96,7 @@ The top's figures are its flow's final stage until its sign-off has run.
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
 | flat timing | setup and hold in both modes at SS and FF | | | func SS -136.6 ps setup (park_link into slice 3's register file, estimate), -6.1 ps hold; shift SS -4.7 ps hold; FF passes (flow's final netlists) | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,467 placed | 14,065 own | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,468 placed | not counted on this build (14,065 own in the build before) | open |
 | sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | not run yet | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
