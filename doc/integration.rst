@@ -228,6 +228,16 @@ the routed top into ``build/views/<revision>/``:
      - ``are_top.pins.csv``
      - every signal pin with its side, layer, position and order
 
+The timing model gives each input pin one setup and one hold value, written
+for an ideal edge at the pin, and each output one clock-to-output table over
+its load, which serves early and late paths alike. Timing with it is
+therefore close only where the tile drives each input with a sharp edge, as
+the block's own constraints assume (a BUFx4 beside every input pin), and its
+early paths out of the block read long. Inside the block the same holds for
+the partitions' views, and flat timing with the netlists and parasitics of
+all three levels is the check (``make flat-timing``); it fails at SS on the
+present build, which the README lists as open.
+
 The timing model and every timing figure inside the slices rest on the
 register files' typical-corner model, which the flow derates by 10% at the
 slow and fast corners, so the slices' figures at SS and FF are estimates.

@@ -1098,13 +1098,13 @@ tenth iteration.
    * - ``are_top``
      - A0
      - on slice e8 and the sequencer at 56%, with the wide M8 and M9 grid, the M7 band over the partitions' west pins, the routed electrical change and the second change round's wide M3 repeater nets (``runs/route/top_closure.rst``, last section)
-     - not counted
-     - final stage, not signed off
+     - 6,355 cells (14,119 placed at the final stage)
+     - final stage, sign-off OPEN: 27 checks pass, open on slew, drop and levels (``build/signoff/are_top-a0``); flat timing of the three sign-off runs fails at SS (-136.6 ps setup, -6.1 ps hold in func, -4.7 ps hold in shift)
      - +17.6
      - 0
-     - +7.8
+     - +7.7
      - 0
-     - 0 router markers
+     - 0 router markers; deck, LVS trace and routing pass; drop 2.52% on VDD
      - not read
      - 69.6% of the core, partitions included
      - not read

@@ -39,11 +39,14 @@ configuration:
   fenced, M8 straps of 1.6 um and M9 straps of 2 um, M7 kept off the
   partitions' west pin columns, the slice's routed electrical change in the
   change round and a second round that routes the west strip's repeater
-  chains at twice the M3 width: final stage at +17.6 ps of setup and
-  +7.8 ps of hold, 0 overflow, 0 router markers; not signed off
-  (``runs/route/top_closure.rst``, last section).
+  chains at twice the M3 width (flow of commit afe46bb): SIGNOFF OPEN, 27
+  checks pass (setup +17.6 ps, hold +7.7 ps, port registers 49.5 ps, clock
+  slew 37.4 ps, routing, deck and LVS trace clean, bench, coverage, gate
+  simulation, equivalence, RTL match and mutants), open on slew (4 pins
+  over at SS in func, 65 in shift), the drop (2.52% on VDD) and the levels
+  check (``runs/route/top_closure.rst``, last section).
 - Top of A0 on slice e5 and sequencer run13 (RTL before the drain pick),
-  the last top signed off: it failed on port-register skew (74.0 ps), slew
+  the top's sign-off before: it failed on port-register skew (74.0 ps), slew
   (38 and 104 pins), 11 M6 markers at the partitions' pin windows (one
   short), the drop (5.18% and 2.73% against 2.4%) and e5's M4.W.3 vias.
 - Bump sources: both revisions' committed files are built from their own
@@ -52,22 +55,28 @@ configuration:
 What is open, and the next step for each
 ----------------------------------------
 
-- The top's sign-off on the present levels (about two and a half hours
-  with the deck), then flat timing on the three sign-off runs. It reads
-  the slew, the drop and the deck of this build for the first time.
-- The top's drop: OpenROAD's own analysis of the new grid reads 2.29% on
-  VDD against the top's 2.4%, so sign-off's figure, which ran about 10%
-  above that analysis on the grid before, may still miss; the rest of the
-  drop lies in M8 between the unfed M9 straps and those under the bumps.
-- Flat timing on the flow's final netlists: func SS -136.6 ps of setup at
-  slice 3's early register file write data from the sequencer's
-  ``park_link`` (its port buffer drives the top's net to the four slices
-  with 119 fF and 181 ps of slew; an estimate, the register files' view
-  being typical only), which the partitions' timing views do not show to
-  the top; hold -6.1 ps (func) and -4.7 ps (shift) at link 1 transmit
-  registers at SS. The top's repair is to buffer such partition-to-partition
-  nets by what flat timing reads.
-- Cell count (about 180,000 placed against the corrected 135,000), the
+- Flat timing on the sign-off runs' netlists fails at SS: func -136.6 ps
+  of setup at slice 3's early register file write data from the
+  sequencer's ``park_link`` (1,039 ps of slew at slice 3's pin; an
+  estimate, the register files' view being typical only), -6.1 ps of hold
+  at link 1 transmit registers, shift -4.7 ps of hold from ``scan_in[13]``.
+  The partitions' views give no slew limit and scalar pin constraints, and
+  their clock-to-output arcs serve early paths with one table, so the
+  top's own timing meets all three. A change round that buffers the
+  partitions' pins on the routed top did not finish its incremental global
+  route (``eco/are_top/trial/``, outside the build). Next step: the pin
+  buffers and repeaters in the top's placement, hold repaired with the
+  partitions' early arcs derated, and the top built again from placement.
+- The top's slew at sign-off: the link output drivers about 100 um from
+  their ports want a larger size in the route stage's repair, with shift's
+  output load.
+- The top's drop: 2.52% on VDD against 2.4%, at slice 1's pin middle. M8
+  is at the deck's spacing and M9 at its widest strap. Next step: find
+  where the 17.6 mV lies (M9, M8 or the via stacks down to the slices' M6
+  pins) with the own drop check, change the grid there and build the top
+  again from its grid.
+- Cell count (143,236 logic cells over the three levels at sign-off, about
+  180,000 placed, against the corrected 135,000), the
   sequencer's outline goal, B0 at every level (its slice's utilization at
   the final stage), the hand-off views, a whole ``make signoff`` and
   release 1.0.

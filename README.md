@@ -52,21 +52,26 @@ level:
   lane registers fenced along the west edge, a grid of wide M8 and M9
   straps, M7 kept off the partitions' west pin columns, the slice's routed
   electrical change in the change round, and a second round that routes
-  the repeater chains down the west strip at twice the M3 width
-  (`runs/route/top_closure.rst`, last section). Its final stage meets setup
-  at every endpoint (+17.6 ps at SS; the scan paths from `scan_in[9]` to
-  slice 3 that missed by 34.7 ps in the build before now read +26.2 ps),
-  hold +7.8 ps at FF, 0 overflow and 0 router markers. It has not been
-  signed off: its sign-off did not fit in the session after the rebuild on
-  a new machine. Its last sign-off, on slice e5 and sequencer run13, failed
-  on port-register skew, slew, 11 M6 markers, the drop and e5's M4.W.3
-  vias. Flat timing on the flow's final netlists of the three levels reads
-  -136.6 ps of setup at SS in func, at slice 3's early register file write
-  data from the sequencer's `park_link`, whose port buffer drives the
-  top's net to the four slices with 119 fF (an estimate: the register
-  files' view is typical only), and -6.1 ps of hold at link 1 transmit
-  registers; shift at SS misses hold by 4.7 ps, and both modes pass at FF
-  (`signoff/pending`, flat-timing).
+  the repeater chains down the west strip at twice the M3 width (flow of
+  commit afe46bb; `runs/route/top_closure.rst`, last two sections). Its
+  sign-off says SIGNOFF OPEN: 27 checks pass (setup +17.6 ps, hold +7.7
+  ps, port registers 49.5 ps, clock slew 37.4 ps, routing, deck and LVS
+  trace clean, bench, coverage, gate simulation, equivalence and mutants),
+  and it is open on slew (4 pins over 320 ps at SS in func, 65 in shift,
+  at link output drivers about 100 um from their ports), the drop (2.52%
+  on VDD against 2.4%) and the levels check (the sequencer's own run is
+  OPEN); its figures are recorded in `runs/signoff.csv`. Flat timing on
+  the sign-off runs' netlists fails at SS: -136.6 ps of setup in func at
+  slice 3's early register file write data from the sequencer's
+  `park_link` (1,039 ps of slew at slice 3's pin; an estimate, the
+  register files' view being typical only) and -6.1 ps of hold, -4.7 ps of
+  hold in shift; both modes pass at FF. The partitions' timing views carry
+  no slew limit and one scalar constraint per input pin, and their
+  clock-to-output arcs serve early paths with one table, so the top's own
+  timing does not see these misses. A change round that buffers the
+  partitions' pins on the routed top (`eco/are_top/trial/`) did not finish
+  its incremental global route and is outside the build; the buffers
+  belong in the top's placement (`signoff/pending`, flat-timing).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -78,26 +83,26 @@ Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e8 (`runs/route/slice_closure.rst`, Run e8, commit
 62490c8), the sequencer at 56% (`runs/route/sequencer_drain.rst`, its run at
 56% built again, commit 3fa8b82's flow) and the
-top on them (`runs/route/top_closure.rst`, last section, flow of commit afe46bb).
-The top's figures are its flow's final stage until its sign-off has run.
+top on them (`runs/route/top_closure.rst`, last section, flow of commit afe46bb),
+each from its own sign-off run (`build/signoff/<level>-a0`).
 
-| target | specification | slice e8 | sequencer at 56% | top (final stage) | state |
+| target | specification | slice e8 | sequencer at 56% | top | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | +17.6 ps | met in the flow, to be signed off at the top |
-| hold | every corner | +8.9 ps | +10.0 ps | +7.8 ps | met in the flow |
+| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | +17.6 ps | met; flat timing of the three levels misses by 136.6 ps at SS (see flat timing) |
+| hold | every corner | +8.9 ps | +10.0 ps | +7.7 ps | met; flat timing misses by 6.1 ps (func) and 4.7 ps (shift) at SS |
 | starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
-| port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | tree stage: 0 of 2,431 over 53 ps (804.2 to 874.1 ps) | to be signed off at the top |
-| clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | not yet measured | met where signed off |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | not yet measured; the grid's own estimate 2.29% VDD (5.18% VDD in the last top sign-off, on e5) | open at the top |
-| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 overflow, 0 markers | met in the flow, deck not run |
-| slew, ports | Liberty's limit, every port buffered | pass | pass | not yet measured | to be signed off at the top |
+| port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | 49.5 ps | met |
+| clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | 37.4 ps | met |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | 2.52% VDD (17.6 mV at slice 1), VSS within | open at the top |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 markers, deck clean (159 of 792 windows) | met |
+| slew, ports | Liberty's limit, every port buffered | pass | pass | 4 pins over at SS in func, 65 in shift; ports buffered | open at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
-| flat timing | setup and hold in both modes at SS and FF | | | func SS -136.6 ps setup (park_link into slice 3's register file, estimate), -6.1 ps hold; shift SS -4.7 ps hold; FF passes (flow's final netlists) | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 | 39,468 placed | not counted on this build (14,065 own in the build before) | open |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | not run yet | open |
+| flat timing | setup and hold in both modes at SS and FF | | | func SS -136.6 ps setup (park_link into slice 3's register file, estimate), -6.1 ps hold; shift SS -4.7 ps hold; FF passes (sign-off runs' netlists) | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 placed, 25,371 logic | 39,468 placed, 35,468 logic | 14,119 placed; 143,236 logic cells over all levels | open (+18.4% on 121,000 in logic cells) |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | OPEN (slew, drop, levels) | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
