@@ -59,19 +59,22 @@ level:
   trace clean, bench, coverage, gate simulation, equivalence and mutants),
   and it is open on slew (4 pins over 320 ps at SS in func, 65 in shift,
   at link output drivers about 100 um from their ports), the drop (2.52%
-  on VDD against 2.4%) and the levels check (the sequencer's own run is
-  OPEN); its figures are recorded in `runs/signoff.csv`. Flat timing on
-  the sign-off runs' netlists fails at SS: -136.6 ps of setup in func at
-  slice 3's early register file write data from the sequencer's
-  `park_link` (1,039 ps of slew at slice 3's pin; an estimate, the
-  register files' view being typical only) and -6.1 ps of hold, -4.7 ps of
-  hold in shift; both modes pass at FF. The partitions' timing views carry
-  no slew limit and one scalar constraint per input pin, and their
-  clock-to-output arcs serve early paths with one table, so the top's own
-  timing does not see these misses. A change round that buffers the
-  partitions' pins on the routed top (`eco/are_top/trial/`) did not finish
-  its incremental global route and is outside the build; the buffers
-  belong in the top's placement (`signoff/pending`, flat-timing).
+  on VDD against 2.4%, where sign-off draws each slice's current at the
+  middle of its pins; the own drop check, with the current along the pins,
+  reads 1.20% and stands in under a `tool:` row) and the levels check (the
+  sequencer's own run is OPEN); its figures are recorded in
+  `runs/signoff.csv`. Flat timing on the sign-off runs' netlists fails at
+  SS: -136.6 ps of setup in func at slice 3's early register file write
+  data from the sequencer's `park_link` (1,039 ps of slew at slice 3's
+  pin; an estimate, the register files' view being typical only) and -6.1
+  ps of hold, -4.7 ps of hold in shift; both modes pass at FF. The
+  partitions' timing views carry no slew limit and one scalar constraint
+  per input pin, and their clock-to-output arcs serve early paths with one
+  table, so the top's own timing does not see these misses. A change round
+  that buffers the partitions' pins on the routed top
+  (`eco/are_top/trial/`) did not finish its incremental global route and
+  is outside the build; the buffers belong in the top's placement
+  (`signoff/pending`, flat-timing).
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
@@ -93,7 +96,7 @@ each from its own sign-off run (`build/signoff/<level>-a0`).
 | starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
 | port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | 49.5 ps | met |
 | clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | 37.4 ps | met |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | 2.52% VDD (17.6 mV at slice 1), VSS within | open at the top |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | sign-off 2.52% VDD (17.6 mV at slice 1's pin middle), VSS within; own check with each slice's current along its pins 1.20% VDD, 1.05% VSS | open at the top: sign-off draws a partition's current at its pins' middles (`tool:` row in `signoff/pending`), the own check stands in |
 | routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 markers, deck clean (159 of 792 windows) | met |
 | slew, ports | Liberty's limit, every port buffered | pass | pass | 4 pins over at SS in func, 65 in shift; ports buffered | open at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
