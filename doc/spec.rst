@@ -898,13 +898,15 @@ Starting and changing epochs
 ============================
 
 A flit of another epoch is dropped, so tiles must not exchange while they
-disagree on the epoch. An APPLY that changes the epoch clears the protocol
-state of the core: every line idle with seq 0 and nothing parked, every
-early-arrival entry free, the barrier idle with seq 0 and empty masks, every
-end-to-end credit count at its partner's full share and every owed count at
-0. An APPLY that keeps the epoch keeps the protocol state, so clearing and
-setting ENABLE pauses the engine. Software starts or changes the epoch in
-two steps:
+disagree on the epoch. A flit of an earlier use of the same epoch cannot be
+told from a new one, so an epoch must not be applied while the router may
+still present flits of an earlier use of it. An APPLY that changes the epoch
+clears the protocol state of the core: every line idle with seq 0 and
+nothing parked, every early-arrival entry free, the barrier idle with seq 0
+and empty masks, every end-to-end credit count at its partner's full share
+and every owed count at 0. An APPLY that keeps the epoch keeps the protocol
+state, so clearing and setting ENABLE pauses the engine. Software starts or
+changes the epoch in two steps:
 
 1. On every tile, stop issuing loads and barriers, APPLY with ENABLE clear,
    and wait until STATUS reports the pipeline quiet. Then write the tile
