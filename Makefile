@@ -2,7 +2,7 @@
 REVISION ?= a0
 THREADS ?= 8
 
-.PHONY: all clean xprop model-check
+.PHONY: all clean xprop model-check view-merge-check
 
 all: place
 
@@ -20,4 +20,9 @@ xprop:
 model-check:
 	python3 model/test_are_model.py
 
-ci: xprop model-check
+# the join of the partitions' timing views (flow/lib/view_merge.py) on small
+# views, and the inputs it must refuse
+view-merge-check:
+	python3 tests/view/test_view_merge.py
+
+ci: xprop model-check view-merge-check

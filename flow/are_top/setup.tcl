@@ -50,3 +50,55 @@ set detail_route_iterations 20
 # vias kept off the tracks next to the partitions' west edges in the
 # detailed route (flow/lib/backend.tcl)
 set block_edge_tracks 1
+
+# allowances of the top's flow for what its timing on the partitions' views
+# and its own registers cannot show, which flat timing of the sign-off
+# netlists (scripts/flat_timing.tcl) found at SS on the build of commit
+# afe46bb; sign-off reads the committed constraints alone
+proc flow_allowances {} {
+  set sdc [file join $::flow_root constraints $::level.func.sdc]
+  if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    set sdc $::env(SDC)
+  }
+  # a view's clock-to-output arc is one table, the partition's longest path
+  # to the pin, which the top's early paths also read: slice 1's arc to
+  # tx1_lanes[6] took 480.8 ps early against 455.7 ps flat, and
+  # link1_tx_flit[166]_reg/D read +18.1 ps of hold against -6.1 ps flat.
+  # Hold repair reads the partitions' arcs 5% shorter than the
+  # constraints' early derate
+  set parts [get_cells {u_sequencer u_slice0 u_slice1 u_slice2 u_slice3}]
+  if {[llength $parts] != 5} {
+    error "flow_allowances: [llength $parts] of the 5 partitions found"
+  }
+  set_timing_derate -early -cell_delay 0.90 $parts
+
+  if {[string match *.shift.sdc $sdc]} {
+    # shift's input budgets count from the mean arrival over the top's own
+    # registers here and over every register of the engine in flat timing,
+    # which read scan_in[13] to link1_tx_flit[101]_reg/SI at -4.7 ps where
+    # the top's timing read +19.4 ps: hold repair reads the inputs 25 ps
+    # earlier
+    if {![info exists ::shift] || ![info exists ::data_in]} {
+      error "flow_allowances: $sdc no longer sets shift and data_in"
+    }
+    set_input_delay {*}$::shift -min -25 $::data_in
+  } else {
+    # shift loads every output with 10 fF, func the link outputs with 5:
+    # repair sizes for the larger, after 65 link outputs' drivers broke
+    # Liberty's slew at SS in shift at sign-off
+    set_load 10 [all_outputs]
+  }
+}
+
+# the allowances follow every reading of the constraints, except in the
+# final stage, whose reports time the design as sign-off does
+if {[info procs ::read_constraints_as_written] eq ""} {
+  rename ::read_constraints ::read_constraints_as_written
+  proc ::read_constraints {} {
+    read_constraints_as_written
+    if {![info exists ::env(FINAL_FROM)]} {
+      flow_allowances
+      puts "constraints: the top's flow allowances applied"
+    }
+  }
+}
