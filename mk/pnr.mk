@@ -69,7 +69,7 @@ PNR_BACKEND := flow/lib/common.tcl flow/lib/backend.tcl
 
 # a partition's abstract and timing views, one session a corner
 define VIEW_RULE
-build/%/$$(REVISION)/views.$(1).done: build/%/$$(REVISION)/$(1).odb $$(call CONTENT,flow/lib/view.tcl flow/lib/view_merge.py constraints/%.func.sdc)
+build/%/$$(REVISION)/views.$(1).done: build/%/$$(REVISION)/$(1).odb $$(call CONTENT,flow/lib/view.tcl flow/lib/timing_model.tcl flow/lib/view_merge.py constraints/%.func.sdc)
 	for corner in SS TT FF; do \
 	  LEVEL=$$* REVISION=$$(REVISION) THREADS=$$(THREADS) CORNER=$$$$corner VIEW_STAGE=$(1) \
 	    openroad -no_init -exit flow/lib/view.tcl > build/$$*/$$(REVISION)/view_$(1)_$$$$corner.log 2>&1 \

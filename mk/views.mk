@@ -8,7 +8,7 @@ views: $(VIEWS_DIR)/views.done
 
 $(VIEWS_DIR)/views.done: build/are_top/$(REVISION)/final.odb build/are_top/$(REVISION)/final.gds \
 	$(foreach level,$(PNR_LEVELS),$(call SIGNOFF_STATUS,$(level))) \
-	$(call CONTENT,flow/lib/handoff.tcl constraints/are_top.func.sdc constraints/are_top.shift.sdc)
+	$(call CONTENT,flow/lib/handoff.tcl flow/lib/timing_model.tcl flow/lib/view_merge.py constraints/are_top.func.sdc constraints/are_top.shift.sdc)
 	mkdir -p $(VIEWS_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  MODEL=1 MODE=func CORNER=$$corner $(VIEW_RUN) > $(VIEWS_DIR)/model_$$corner.log 2>&1 \

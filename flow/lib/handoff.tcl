@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_root scripts floorplan_measures.tcl]
+source [file join $flow_root flow lib timing_model.tcl]
 
 # views of the routed engine for chip integration, one corner and one mode a
 # session: with several corners loaded the timing model would take the slow
@@ -50,7 +51,10 @@ set_parasitics
 read_spef [file join $stage_dir final.spef]
 
 if {[info exists ::env(MODEL)]} {
-  write_timing_model -library_name are_top_$tag -cell_name are_top [file join $views are_top_$tag.lib]
+  # input arcs as tables of the input slew, with the derates' cost in the
+  # input constraints (flow/lib/timing_model.tcl)
+  write_slew_model are_top_$tag are_top [file join $views are_top_$tag.lib] \
+    [file join $views model_$tag] $text
   puts "wrote are_top_$tag.lib"
 } else {
   # port constraints with the mean clock arrivals written as numbers: the

@@ -1,14 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_root flow lib timing_model.tcl]
 
 # abstract and timing view of a routed partition for the top, one corner a
 # session: with several corners loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top
 set tag $::env(CORNER)
-
-# input slews (ps) at which the view's input arcs are written; the last is
-# the limit at those inputs, under Liberty's 320 ps so that the partition's
-# first gate behind the pin stays within it
-set view_input_slews {0 80 160 240}
 read_kit_libs $tag
 set view_stage $::env(VIEW_STAGE)
 read_db [file join $stage_dir $view_stage.odb]
@@ -134,85 +130,8 @@ if {$tag eq "SS"} {
   close $handle
   puts "$lef: M6 obstruction opened at [llength $windows] M6 pins on the west edge"
 }
-# the view's input arcs are tables of the input slew: write_timing_model
-# gives each input's constraints as scalars and each combinational arc as a
-# table of the load alone, at the slew that the session sets, and the views
-# written at an ideal input edge read the top's paths into the partitions up
-# to 198 ps better than flat timing did at 1,039 ps of slew on a slice's pin.
-# One write for each slew of the index is joined into the view by
-# flow/lib/view_merge.py, which also sets the largest as the limit of those
-# inputs, so that the top's repair and sign-off keep their slew in the
-# tables' range.
-#
-# write_timing_model also leaves out the constraints' derates (a late derate
-# of 1.5 left every value of the slice's view as it was), while the top
-# derates only its own paths and the view's arcs, not a constraint. So each
-# input's setup and hold constraints take on what the derates cost its worst
-# path inside the partition: the difference of the port's slack without and
-# with them, at each slew and for each edge (29 to 35 ps of setup and 23 to
-# 29 ps of hold on the slice's inputs at SS)
-proc port_slacks {} {
-  set found {}
-  foreach port [all_inputs -no_clocks] {
-    set values {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      lappend values [get_property $port $property]
-    }
-    dict set found [get_full_name $port] $values
-  }
-  return $found
-}
-
 set view [view_file $level _$tag.lib $view_stage]
-set writes {}
-set derated {}
-foreach slew $view_input_slews {
-  set_input_transition $slew [all_inputs -no_clocks]
-  set write [file join $stage_dir view_${view_stage}_${tag}_slew$slew.lib]
-  write_timing_model -library_name ${level}_$tag -cell_name $level $write
-  dict set derated $slew [port_slacks]
-}
-# the constraints' derates, each set to 1 (this OpenROAD has no
-# reset_timing_derate)
-set derates 0
-foreach line [split $text \n] {
-  if {[string match set_timing_derate* $line]} {
-    if {[regsub -all {(\s)[0-9]+\.[0-9]+(\s|$)} $line {\11.0\2} plain] != 1} {
-      error "no single factor in '$line'"
-    }
-    uplevel #0 $plain
-    incr derates
-  }
-}
-if {$derates == 0} {
-  error "$sdc sets no derate"
-}
-foreach slew $view_input_slews {
-  set_input_transition $slew [all_inputs -no_clocks]
-  set costs [file join $stage_dir view_${view_stage}_${tag}_derate$slew.txt]
-  set handle [open $costs w]
-  puts $handle "# port, then the derates' cost (ps) of setup rise, setup fall, hold rise and hold fall"
-  set counted 0
-  dict for {name plain} [port_slacks] {
-    set with [dict get $derated $slew $name]
-    set line [list $name]
-    foreach a $plain b $with {
-      if {![string is double -strict $a] || ![string is double -strict $b] || abs($a) > 1e6 || abs($b) > 1e6} {
-        set line {}
-        break
-      }
-      lappend line [format %.4f [expr {$a - $b}]]
-    }
-    if {$line ne ""} {
-      puts $handle [join $line " "]
-      incr counted
-    }
-  }
-  close $handle
-  lappend writes $slew=$write=$costs
-  puts "view: $counted inputs with the derates' cost at $slew ps"
-}
-puts [exec python3 [file join $flow_root flow lib view_merge.py] $view {*}$writes]
+write_slew_model ${level}_$tag $level $view [file join $stage_dir view_${view_stage}_$tag] $text
 
 # a placed view leaves out the clock tree paths: they hold the delay of the
 # unbuffered clock nets behind the clock gates, which no tree will have

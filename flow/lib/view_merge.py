@@ -1,25 +1,26 @@
-"""A partition's timing view with its input arcs indexed by input slew.
+"""A timing model with its input arcs indexed by input slew.
 
 OpenROAD's write_timing_model gives an input's setup and hold constraints as
 scalars and a combinational arc's delay and slew as tables of the load
 alone, each at the input slew that the session sets; 150 ps of input slew
-moved the slice's setup constraints by 16 to 46 ps at SS. flow/lib/view.tcl
-therefore writes each corner's view once for each of a few input slews
-from one session, and this script joins the writes into one view:
+moved the slice's setup constraints by 16 to 46 ps at SS.
+flow/lib/timing_model.tcl therefore writes each corner's model (a
+partition's view, or the engine's hand-off model) once for each of a few
+input slews from one session, and this script joins the writes into one:
 
 - setup and hold constraints become tables of the constrained pin's
   transition, one entry for each write, each raised by what the
   constraints' derates cost the pin's worst path at that slew (the COSTS
-  file that view.tcl writes beside each write; write_timing_model itself
-  leaves the derates out);
+  file written beside each write; write_timing_model itself leaves the
+  derates out);
 - combinational delay and transition tables gain the input's transition as
   their first index;
 - every other group (clock-to-output, the clock tree paths) is taken from
   the first write, and must be the same in all of them within 0.5 ps;
 - each input pin with a timing check or a combinational arc gets the
-  largest slew written as its max_transition, so the top's timing never
-  reads a table beyond its range, and the top's repair and sign-off hold
-  the pins to it.
+  largest slew written as its max_transition, so timing that reads the
+  model never reads a table beyond its range, and repair and sign-off
+  hold the pins to it.
 
     python3 flow/lib/view_merge.py VIEW SLEW=WRITE=COSTS [...]
 
