@@ -305,3 +305,27 @@ bypass, and are timed as ordinary inputs against the shift clock. Sign-off
 takes the reset crossings from the ``[[crossing]]`` entries of the top's
 configuration: scheme ``reset`` in ``func``, and ``other`` in ``shift``
 because the bypass is a test path.
+
+Allowances of the top's flow
+============================
+
+Sign-off reads the committed SDC files alone. The top's flow reads them with
+three allowances of its own (``flow_allowances`` in
+``flow/are_top/setup.tcl``), for what its timing on the partitions' views
+and its own registers cannot show and flat timing of the three levels
+found at SS:
+
+- The partitions' early arcs are derated to 0.90 instead of 0.95, since a
+  view's clock-to-output arc is the longest path to its pin and serves the
+  top's early paths too (slice 1's arc to ``tx1_lanes[6]`` took 480.8 ps
+  early in the top's timing against 455.7 ps flat).
+- In ``shift``, every data input's minimum delay is 25 ps lower, since the
+  budgets count from the mean arrival over the top's own registers in the
+  top's timing and over every register of the engine in flat timing
+  (``scan_in[13]`` to ``link1_tx_flit[101]_reg/SI`` read +19.4 ps in the
+  top's timing and -4.7 ps flat).
+- In ``func``, every output is loaded with 10 fF, the load of ``shift``,
+  so that the link outputs' drivers are sized for both modes.
+
+The final stage's reports leave the allowances out and time the design as
+sign-off does.

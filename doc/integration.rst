@@ -215,7 +215,9 @@ the routed top into ``build/views/<revision>/``:
    * - timing model
      - ``are_top_SS.lib``, ``are_top_TT.lib``, ``are_top_FF.lib``
      - OpenSTA's timing model writer, one corner a session, from an SDC
-       without the clock pins' driving cell
+       without the input drivers, written at four input slews and joined
+       into tables of the input slew, with the derates' cost added to the
+       input constraints
    * - netlist and parasitics
      - ``are_top.v``, ``are_sequencer.v``, ``are_slice.v`` and a SPEF of each
      - the final stage of each level, from OpenROAD's extraction with the
@@ -228,15 +230,20 @@ the routed top into ``build/views/<revision>/``:
      - ``are_top.pins.csv``
      - every signal pin with its side, layer, position and order
 
-The timing model gives each input pin one setup and one hold value, written
-for an ideal edge at the pin, and each output one clock-to-output table over
-its load, which serves early and late paths alike. Timing with it is
-therefore close only where the tile drives each input with a sharp edge, as
-the block's own constraints assume (a BUFx4 beside every input pin), and its
-early paths out of the block read long. Inside the block the same holds for
-the partitions' views, and flat timing with the netlists and parasitics of
-all three levels is the check (``make flat-timing``); it fails at SS on the
-present build, which the README lists as open.
+The timing model gives each input's setup and hold constraints as tables of
+the input's slew at 0, 80, 160 and 240 ps, and each combinational arc as a
+table of the input's slew and the load (``flow/lib/timing_model.tcl`` writes
+the model once for each slew and ``flow/lib/view_merge.py`` joins the
+writes). Each such input carries a ``max_transition`` of 240 ps, so that
+timing never reads beyond the tables; the tile must meet it. The
+constraints also hold what the 5% derates cost the worst path behind each
+input, which OpenSTA's model writer leaves out. Each output has one
+clock-to-output table over its load, the longest path to the pin, which
+serves early and late paths alike, so early paths out of the block read
+long. The partitions' views inside the block are written the same way, and
+flat timing with the netlists and parasitics of all three levels is the
+check (``make flat-timing``); the README says what it reads on the present
+build.
 
 The timing model and every timing figure inside the slices rest on the
 register files' typical-corner model, which the flow derates by 10% at the
