@@ -184,12 +184,22 @@ puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires rem
 # way through its first iteration (the route stage's whole first iteration:
 # 21,121) and was stopped, so it runs only when a cell changed, for three
 # iterations unless a script sets its own
+# The incremental global route may leave overflow for the detailed router:
+# on the top built on the slew-limited partition views (commit 574531c), with
+# 4,596 repair buffers in the strip, the first round's 560 nets stopped it
+# with GRT-0232 (congestion too high). Overflow left there is reported, and
+# the detailed route then runs at least the route stage's iterations
 if {[dict size $touched] > 0 || $removed > 0} {
+  set congestion_report [file join $stage_dir $eco_to.congestion.rpt]
   with_blocks_as_cells {
-    global_route -end_incremental -congestion_report_file [file join $stage_dir $eco_to.congestion.rpt]
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
   }
   if {![info exists route_iterations]} {
     set route_iterations 3
+  }
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    puts "eco: the incremental global route left overflow ($congestion_report)"
+    set route_iterations [expr {max($route_iterations, $detail_route_iterations)}]
   }
   route_changes $route_iterations
 } else {
