@@ -187,8 +187,10 @@ puts "eco: [dict size $touched] nets of changed cells, $wires detailed wires rem
 # The incremental global route may leave overflow for the detailed router:
 # on the top built on the slew-limited partition views (commit 574531c), with
 # 4,596 repair buffers in the strip, the first round's 560 nets stopped it
-# with GRT-0232 (congestion too high). Overflow left there is reported, and
-# the detailed route then runs at least the route stage's iterations
+# with GRT-0232 (congestion too high). With -allow_congestion it ended with
+# GRT-0115 and wrote no congestion report, and the detailed route ran the 20
+# iterations that both rounds' scripts ask; where a report is written, the
+# route stage's iterations are the least
 if {[dict size $touched] > 0 || $removed > 0} {
   set congestion_report [file join $stage_dir $eco_to.congestion.rpt]
   with_blocks_as_cells {

@@ -8,7 +8,7 @@ rounds. It is built in ASAP7 for 937.5 MHz as a top (`are_top`) with one
 sequencer partition and four slice partitions, and is released as revisions
 A0 and B0 from one netlist.
 
-![A0 engine at its final stage, cells by unit (slice run e8, sequencer at 56%, top on them; flow of commit afe46bb, drawn at commit bc18e41)](runs/route/engine-a0.png)
+![A0 engine at its final stage, cells by unit (slice run e8, sequencer at 56%, top on their slew-limited views; flow of commit 6fa76a0, drawn at that commit)](runs/route/engine-a0.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
@@ -48,33 +48,31 @@ level:
   0.136%, deck, LVS and routing clean, mutants 29 of 30) and is OPEN only
   on its outline goal, which is listed in `signoff/pending`. Built again on
   this machine, it repeated every figure and its sign-off.
-- Top of A0: built on slice e8 and the sequencer at 56%, with the links'
-  lane registers fenced along the west edge, a grid of wide M8 and M9
-  straps, M7 kept off the partitions' west pin columns, the slice's routed
-  electrical change in the change round, and a second round that routes
-  the repeater chains down the west strip at twice the M3 width (flow of
-  commit afe46bb; `runs/route/top_closure.rst`, last two sections). Its
-  sign-off says SIGNOFF OPEN: 27 checks pass (setup +17.6 ps, hold +7.7
-  ps, port registers 49.5 ps, clock slew 37.4 ps, routing, deck and LVS
-  trace clean, bench, coverage, gate simulation, equivalence and mutants),
-  and it is open on slew (4 pins over 320 ps at SS in func, 65 in shift,
-  at link output drivers about 100 um from their ports), the drop (2.52%
-  on VDD against 2.4%, where sign-off draws each slice's current at the
-  middle of its pins; the own drop check, with the current along the pins,
-  reads 1.20% and stands in under a `tool:` row) and the levels check (the
-  sequencer's own run is OPEN); its figures are recorded in
-  `runs/signoff.csv`. Flat timing on the sign-off runs' netlists fails at
-  SS: -136.6 ps of setup in func at slice 3's early register file write
-  data from the sequencer's `park_link` (1,039 ps of slew at slice 3's
-  pin; an estimate, the register files' view being typical only) and -6.1
-  ps of hold, -4.7 ps of hold in shift; both modes pass at FF. The
-  partitions' timing views carry no slew limit and one scalar constraint
-  per input pin, and their clock-to-output arcs serve early paths with one
-  table, so the top's own timing does not see these misses. A change round
-  that buffers the partitions' pins on the routed top
-  (`eco/are_top/trial/`) did not finish its incremental global route and
-  is outside the build; the buffers belong in the top's placement
-  (`signoff/pending`, flat-timing).
+- Partition views: each view's input constraints and combinational arcs
+  are now tables of the input slew (0 to 240 ps), every such input has a
+  limit of 240 ps, and the constraints carry what the 5% derates cost the
+  path behind the pin, which OpenSTA's model writer leaves out (31 to 46 ps
+  of setup on average at SS). The views before read the top's paths into
+  the partitions up to 198 ps better than flat timing. The engine's own
+  hand-off model is written the same way (`flow/lib/timing_model.tcl`).
+- Top of A0: built again from its floorplan on those views, on slice e8 and
+  the sequencer at 56% (flow of commit 6fa76a0;
+  `runs/route/top_closure.rst`, last section). Its sign-off says
+  SIGNOFF FAIL: SIGNOFF_FAILS. It misses setup in func at SS by 88.7 ps at
+  7 endpoints (the scan inputs' paths into slices 3 and 2, which func times
+  with the lock's half-period budget across about 330 um, and the
+  sequencer's header decision path), has 6 M6 markers (4 shorts) at the
+  sequencer's west pin column that its change rounds left (routing and the
+  LVS trace fail on them), 13 pins over Liberty's slew on long nets of its
+  own, and the drop as before (2.52% on VDD in sign-off's model, a `tool:`
+  row; signoff 1.6d reads the same). Hold is met at every corner, and no
+  partition input exceeds its new slew limit. Flat timing of its final
+  stage fails only func SS setup, by 44.2 ps on the same paths (24
+  endpoints), and passes hold everywhere; the slew miss into slice 3's
+  register files (-136.6 ps before) and both hold misses are gone. Every
+  miss stands in `signoff/pending`. The sign-off figures of the build
+  before (commit afe46bb: SIGNOFF OPEN, setup +17.6 ps) were read on the
+  old views, which hid these paths.
 - B0: the committed bump sources of both revisions are rebuilt from their
   own grids (`make power-sources`); B0 was not laid out further.
 
