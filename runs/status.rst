@@ -35,17 +35,29 @@ configuration:
   +10.0 ps, port registers 34.7 ps, clock slew 33.6 ps, drop 0.136%,
   mutants 29 of 30), open only on its outline goal
   (``runs/route/sequencer_drain.rst``, last section).
-- Top of A0 on slice e8 and the sequencer at 56%, with the lane registers
-  fenced, M8 straps of 1.6 um and M9 straps of 2 um, M7 kept off the
-  partitions' west pin columns, the slice's routed electrical change in the
-  change round and a second round that routes the west strip's repeater
-  chains at twice the M3 width (flow of commit afe46bb): SIGNOFF OPEN, 27
-  checks pass (setup +17.6 ps, hold +7.7 ps, port registers 49.5 ps, clock
-  slew 37.4 ps, routing, deck and LVS trace clean, bench, coverage, gate
-  simulation, equivalence, RTL match and mutants), open on slew (4 pins
-  over at SS in func, 65 in shift), the drop (2.52% on VDD in sign-off's
-  model, 1.20% in the own check) and the levels check
-  (``runs/route/top_closure.rst``, last section).
+- Partition views (``flow/lib/timing_model.tcl``): input constraints and
+  combinational arcs as tables of the input slew at 0, 80, 160 and 240 ps,
+  a limit of 240 ps at those inputs, and the derates' cost of each input's
+  worst path in its constraints (31 to 46 ps of setup on average at SS),
+  which the model writer leaves out.
+- Top of A0 on slice e8 and the sequencer at 56%, built again from its
+  floorplan on those views (flow of commit 6fa76a0): SIGNOFF FAIL, 23
+  checks pass (hold +7.8 ps, port registers 50.2 ps, clock slew 24.1 ps,
+  clocks, grid, power 300.5 mW, bench, coverage, gate simulation,
+  equivalence and mutants); it fails setup in func at SS by 88.7 ps (7
+  endpoints: ``scan_in[9]`` and ``scan_in[7]`` into slices 3 and 2, the
+  sequencer's ``rx0_hdr`` and ``rx1_hdr``), routing, the deck and the LVS
+  trace on 6 M6 markers at the sequencer's west pin column that its change
+  rounds left, and the record (its figures moved); open on slew (13 pins on
+  long nets of its own), the drop (``tool:`` row) and the levels check.
+  Flat timing of its final stage fails func SS setup by 44.2 ps on the same
+  paths and passes every hold (``runs/route/top_closure.rst``, last
+  section).
+- Top of A0 on the views before, flow of commit afe46bb: SIGNOFF OPEN, 27
+  checks pass (setup +17.6 ps, hold +7.7 ps), read on views that hid the
+  slew at the partitions' pins and the derates inside them; flat timing of
+  its sign-off netlists failed func SS setup by 136.6 ps and hold by 6.1
+  ps (func) and 4.7 ps (shift).
 - Top of A0 on slice e5 and sequencer run13 (RTL before the drain pick),
   the top's sign-off before: it failed on port-register skew (74.0 ps), slew
   (38 and 104 pins), 11 M6 markers at the partitions' pin windows (one
@@ -56,26 +68,26 @@ configuration:
 What is open, and the next step for each
 ----------------------------------------
 
-- Flat timing on the sign-off runs' netlists fails at SS: func -136.6 ps
-  of setup at slice 3's early register file write data from the
-  sequencer's ``park_link`` (1,039 ps of slew at slice 3's pin; an
-  estimate, the register files' view being typical only), -6.1 ps of hold
-  at link 1 transmit registers, shift -4.7 ps of hold from ``scan_in[13]``.
-  The partitions' views give no slew limit and scalar pin constraints, and
-  their clock-to-output arcs serve early paths with one table, so the
-  top's own timing meets all three. A change round that buffers the
-  partitions' pins on the routed top did not finish its incremental global
-  route (``eco/are_top/trial/``, outside the build). Next step: the pin
-  buffers and repeaters in the top's placement, hold repaired with the
-  partitions' early arcs derated, and the top built again from placement.
-- The top's slew at sign-off: the link output drivers about 100 um from
-  their ports want a larger size in the route stage's repair, with shift's
-  output load.
+- The top's setup in func at SS (-88.7 ps at sign-off, -44.2 ps flat): the
+  scan inputs' paths into slices 3 and 2 cross about 330 um of the west
+  strip and then run inside the slice to the chain's first flop, and the
+  sequencer's header decision path leaves the top no room. Next step: the
+  chains' first flops nearer the slices' scan pins, and a shorter decision
+  path in the sequencer or a later sequencer clock, with its ``rxN_credit``
+  outputs taking the difference.
+- The top's 6 M6 markers at the sequencer's west pin column (routing, deck,
+  LVS trace): the next step is to route the markers' nets again in the
+  second change round, as the first round's ``20_markers.tcl`` does.
+- The top's slew: 13 pins on long nets of its own (the inputs of
+  ``wire*`` buffers that ``repair_design`` puts on long nets, and a few
+  register outputs) over 320 ps at sign-off, which the change rounds' slew
+  repair (``eco/are_top/15_slew.tcl``) left.
 - The top's drop: sign-off reads 2.52% on VDD against 2.4%, at slice 1's
   pin middle, where it draws each partition's current; the own drop check
   (``scripts/check_ir.tcl``), with that current spread over the 1,760 VDD
-  vias that land on each slice's pins, reads 1.20% on VDD and 1.05%
-  on VSS, and fails at four times the partitions' power (4.80%, 2.94%).
+  vias that land on each slice's pins, reads 1.20% on VDD and 0.97%
+  on VSS on the top's present build, and fails at four times the
+  partitions' power (4.80%, 2.94%); signoff 1.6d reads the same 2.519%.
   The item stays open under a ``tool:`` row, with the own check standing
   in.
 - Cell count (143,236 logic cells over the three levels at sign-off, about

@@ -58,7 +58,8 @@ level:
 - Top of A0: built again from its floorplan on those views, on slice e8 and
   the sequencer at 56% (flow of commit 6fa76a0;
   `runs/route/top_closure.rst`, last section). Its sign-off says
-  SIGNOFF FAIL: SIGNOFF_FAILS. It misses setup in func at SS by 88.7 ps at
+  SIGNOFF FAIL: 23 checks pass, and it fails slack, routing, the deck, the
+  LVS trace and the record. It misses setup in func at SS by 88.7 ps at
   7 endpoints (the scan inputs' paths into slices 3 and 2, which func times
   with the lock's half-period budget across about 330 um, and the
   sequencer's header decision path), has 6 M6 markers (4 shorts) at the
@@ -66,7 +67,8 @@ level:
   LVS trace fail on them), 13 pins over Liberty's slew on long nets of its
   own, and the drop as before (2.52% on VDD in sign-off's model, a `tool:`
   row; signoff 1.6d reads the same). Hold is met at every corner, and no
-  partition input exceeds its new slew limit. Flat timing of its final
+  partition input exceeds its new slew limit, though the partitions'
+  `test_mode` pins, which have none, reach up to 325 ps. Flat timing of its final
   stage fails only func SS setup, by 44.2 ps on the same paths (24
   endpoints), and passes hold everywhere; the slew miss into slice 3's
   register files (-136.6 ps before) and both hold misses are gone. Every
@@ -83,27 +85,28 @@ Every open item stands in `signoff/pending` with its figure and cause.
 Timing at SS for setup and FF for hold, 5% OCV, 32 ps of setup
 uncertainty. Runs: slice e8 (`runs/route/slice_closure.rst`, Run e8, commit
 62490c8), the sequencer at 56% (`runs/route/sequencer_drain.rst`, its run at
-56% built again, commit 3fa8b82's flow) and the
-top on them (`runs/route/top_closure.rst`, last section, flow of commit afe46bb),
-each from its own sign-off run (`build/signoff/<level>-a0`).
+56% built again, commit 3fa8b82's flow) and the top on their slew-limited,
+derated views (`runs/route/top_closure.rst`, last section, flow of commit
+6fa76a0), each from its own sign-off run (`build/signoff/<level>-a0`); flat
+timing from `make flat-timing FLAT_STAGE=final` on the same build.
 
 | target | specification | slice e8 | sequencer at 56% | top | state |
 |---|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | +17.6 ps | met; flat timing of the three levels misses by 136.6 ps at SS (see flat timing) |
-| hold | every corner | +8.9 ps | +10.0 ps | +7.7 ps | met; flat timing misses by 6.1 ps (func) and 4.7 ps (shift) at SS |
+| core clock | 937.5 MHz (1.0667 ns) | +20.6 ps | +20.8 ps | -88.7 ps (func SS, 7 endpoints: scan inputs into slices 3 and 2, the sequencer's header inputs) | open at the top; flat timing misses by 44.2 ps on the same paths |
+| hold | every corner | +8.9 ps | +10.0 ps | +7.8 ps | met; flat timing +7.8 ps (func FF) |
 | starting utilization | slice 50%, sequencer 56% | 50.0% | 55.9% | | met |
-| port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | 49.5 ps | met |
-| clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | 37.4 ps | met |
-| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | sign-off 2.52% VDD (17.6 mV at slice 1's pin middle), VSS within; own check with each slice's current along its pins 1.20% VDD, 1.05% VSS | open at the top: sign-off draws a partition's current at its pins' middles (`tool:` row in `signoff/pending`), the own check stands in |
-| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 0 markers, deck clean (159 of 792 windows) | met |
-| slew, ports | Liberty's limit, every port buffered | pass | pass | 4 pins over at SS in func, 65 in shift; ports buffered | open at the top |
+| port registers | within 53.3 ps of the mean arrival | 48.5 ps | 34.7 ps | 50.2 ps | met |
+| clock slew | at most 60 ps at TT | 24.8 ps | 33.6 ps | 24.1 ps | met |
+| static drop | 3% per rail: 2.4% top, 0.6% each partition | 0.448% | 0.136% | sign-off 2.519% VDD (17.6 mV at slice 1's pin middle); own check with each slice's current along its pins 1.20% VDD, 0.97% VSS (fails at four times the partitions' power: 4.80%, 2.94%) | open at the top: sign-off draws a partition's current at its pins' middles (`tool:` row in `signoff/pending`), the own check stands in |
+| routing and deck | no overflow, DRC clean | 0 markers, clean | 0 markers, clean | 6 M6 markers (4 shorts) at the sequencer's pin column; the deck finds 2 M6.AUX.3 there (159 of 792 windows) | open at the top |
+| slew, ports | Liberty's limit, every port buffered | pass | pass | 13 pins over at SS in func and shift, on long nets of the top; partition inputs within 240 ps; ports buffered | open at the top |
 | throughput, latency | 1 flit per link per cycle; at most 10 cycles | 1.0; 7 cycles (bench) | | | met at RTL |
 | drains | two cycles after an in-order park, consecutive drains on one link | | drain_gap T + 10, drain_burst p0 + 23 (bench) | | met at RTL |
 | coverage, mutants | 90% lines and branches; mutant bars | 100%, 100% | 100%, 98.1%; 29 of 30 (1 survivor, argued) | | met, survivors argued (`runs/bench/mutants.rst`, `signoff/pending`) |
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
-| flat timing | setup and hold in both modes at SS and FF | | | func SS -136.6 ps setup (park_link into slice 3's register file, estimate), -6.1 ps hold; shift SS -4.7 ps hold; FF passes (sign-off runs' netlists) | open |
-| cells | about 121,000 placed (135,000 corrected) | 31,503 placed, 25,371 logic | 39,468 placed, 35,468 logic | 14,119 placed; 143,236 logic cells over all levels | open (+18.4% on 121,000 in logic cells) |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | OPEN (slew, drop, levels) | open |
+| flat timing | setup and hold in both modes at SS and FF | | | func SS -44.2 ps setup (24 endpoints), hold +11.3 ps; func FF, shift SS and FF pass | open |
+| cells | about 121,000 placed (135,000 corrected) | 31,503 placed, 25,371 logic | 39,468 placed, 35,468 logic | 14,977 placed; 143,236 logic cells over all levels | open (+18.4% on 121,000 in logic cells) |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | FAIL (slack, routing, deck, LVS trace), open on slew, drop and levels | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
