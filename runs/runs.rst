@@ -1019,7 +1019,7 @@ tenth iteration.
      - 17.0% (6,586 of 38,792)
    * - ``are_top``
      - A0
-     - top on slice e7 and the sequencer of the drain pick (``runs/route/top_closure.rst``, last section)
+     - top on slice e7 and the sequencer of the drain pick (``runs/route/top_closure.rst``, section "Top on slice e7 and the sequencer of the drain pick")
      - 14,315 own cells at the global route
      - final stage after the first routed change round; the second round stopped at GRT-0703; no sign-off
      - -168.1
@@ -1058,7 +1058,7 @@ tenth iteration.
      - 17.9% (7,068 of 39,467)
    * - ``are_top``
      - A0
-     - lane registers fenced, on slice e7 and the sequencer at 56% (``runs/route/top_closure.rst``, last section)
+     - lane registers fenced, on slice e7 and the sequencer at 56% (``runs/route/top_closure.rst``, section "Top with the lane registers fenced, on the sequencer at 56%")
      - 14,065 own cells at the final stage
      - final stage, not signed off yet
      - -34.7
@@ -1097,7 +1097,7 @@ tenth iteration.
      - not read
    * - ``are_top``
      - A0
-     - on slice e8 and the sequencer at 56%, with the wide M8 and M9 grid, the M7 band over the partitions' west pins, the routed electrical change and the second change round's wide M3 repeater nets (``runs/route/top_closure.rst``, last section)
+     - on slice e8 and the sequencer at 56%, with the wide M8 and M9 grid, the M7 band over the partitions' west pins, the routed electrical change and the second change round's wide M3 repeater nets (``runs/route/top_closure.rst``, section "Sign-off of the top on slice e8, and the partitions' pins")
      - 6,355 cells (14,119 placed at the final stage)
      - final stage, sign-off OPEN: 27 checks pass, open on slew, drop and levels (``build/signoff/are_top-a0``); flat timing of the three sign-off runs fails at SS (-136.6 ps setup, -6.1 ps hold in func, -4.7 ps hold in shift)
      - +17.6
@@ -1108,3 +1108,16 @@ tenth iteration.
      - not read
      - 69.6% of the core, partitions included
      - not read
+   * - ``are_top``
+     - A0
+     - built again from its floorplan on the partitions' slew-limited, derated views, with the flow's allowances (flow of commit 6fa76a0, ``runs/route/top_closure.rst``, last section)
+     - 6,355 cells (14,977 placed at the final stage)
+     - final stage, SIGNOFF FAIL: 23 checks pass, fails slack, routing, deck, LVS trace and record, open on slew, drop and levels (``build/signoff/are_top-a0``); flat timing fails func SS setup by 44.2 ps, passes every hold
+     - -88.7
+     - -285.1
+     - +7.8
+     - 0
+     - 6 router markers on M6 at the sequencer's pin column (4 shorts), 2 M6.AUX.3 in the deck; drop 2.519% on VDD (own check 1.20%)
+     - 2,235.7 (the top's own cells)
+     - 69.8% of the core, partitions included
+     - 1.0% (145 of 14,976)

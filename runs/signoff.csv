@@ -47,16 +47,16 @@ are_slice-b0,wire_length_um,231672
 are_top-a0,bench_contended_flits_per_link_cycle,0.8064
 are_top-a0,bench_flits_per_link_cycle,1
 are_top-a0,bench_sum_latency_cycles,7
-are_top-a0,cell_area_um2,2089.75
+are_top-a0,cell_area_um2,2235.67
 are_top-a0,core_area_um2,73654.1
 are_top-a0,die_area_um2,74868.3
 are_top-a0,excepted_endpoints,4
 are_top-a0,exceptions,8
-are_top-a0,hold_slack_ns,0.007699
+are_top-a0,hold_slack_ns,0.007797
 are_top-a0,max_delays_ns,3.199
 are_top-a0,period_ns,1.06667
-are_top-a0,power_mw,299.841
-are_top-a0,setup_slack_ns,0.017578
+are_top-a0,power_mw,300.508
+are_top-a0,setup_slack_ns,-0.088737
 are_top-a0,synth_cells,6355
 are_top-a0,timed_endpoints,15136
-are_top-a0,wire_length_um,454436
+are_top-a0,wire_length_um,460076

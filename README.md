@@ -59,7 +59,9 @@ level:
   the sequencer at 56% (flow of commit 6fa76a0;
   `runs/route/top_closure.rst`, last section). Its sign-off says
   SIGNOFF FAIL: 23 checks pass, and it fails slack, routing, the deck, the
-  LVS trace and the record. It misses setup in func at SS by 88.7 ps at
+  LVS trace and the record; with those misses listed in `signoff/pending`,
+  its repeat with `--record` says SIGNOFF OPEN and wrote its figures to
+  `runs/signoff.csv`. It misses setup in func at SS by 88.7 ps at
   7 endpoints (the scan inputs' paths into slices 3 and 2, which func times
   with the lock's half-period budget across about 330 um, and the
   sequencer's header decision path), has 6 M6 markers (4 shorts) at the
@@ -106,7 +108,7 @@ timing from `make flat-timing FLAT_STAGE=final` on the same build.
 | outline goals | slice 10,240, sequencer 6,530, top 75,200 um2 | 10,088 um2 | 8,719 um2 | 74,868 um2 (die 213.3 x 351.0 um) | open for the sequencer |
 | flat timing | setup and hold in both modes at SS and FF | | | func SS -44.2 ps setup (24 endpoints), hold +11.3 ps; func FF, shift SS and FF pass | open |
 | cells | about 121,000 placed (135,000 corrected) | 31,503 placed, 25,371 logic | 39,468 placed, 35,468 logic | 14,977 placed; 143,236 logic cells over all levels | open (+18.4% on 121,000 in logic cells) |
-| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | FAIL (slack, routing, deck, LVS trace), open on slew, drop and levels | open |
+| sign-off | SIGNOFF PASS | PASS | OPEN (outline goal) | OPEN with the misses listed: slack, routing, deck, LVS trace, slew, drop and levels (FAIL before they were listed) | open |
 | B0 | every target, slice at most 56%, sequencer 62%, pins identical | not built (last B0 slice 60.6% at its final stage) | not built | not built; bump sources rebuilt | open |
 
 ## Building
